@@ -18,6 +18,78 @@ bool BandFigures::operator==(const BandFigures& other) const
 
 uint32_t read_bursts(uint32_t bytes) { return (bytes + burst_bytes_max - 1) / burst_bytes_max; }
 
+uint32_t read_clocks(uint32_t bytes) { return clocks_per_burst_doubled * read_bursts(bytes) + bytes / 2; }
+
+uint32_t finish_cycles(uint32_t starting, const std::vector<FinishPlacement>& placements)
+{
+    // times in HyperRAM clocks, two to a core cycle
+    const uint64_t turnaround = 2 * uint64_t(finish_turnaround_cycles);
+    uint64_t continuing = placements.size() - std::min<uint64_t>(starting, placements.size());
+
+    // walker: budget entry, then the records of the placements that start here
+    uint64_t device = read_clocks(budget_entry_bytes) + turnaround;
+    if (starting)
+        device += std::max<uint64_t>(read_clocks(starting * placement_record_bytes),
+                                     2 * uint64_t(finish_record_cycles) * starting);
+    device += 2 * uint64_t(finish_entry_cycles) * continuing + turnaround;
+
+    std::array<uint64_t, band_lines> lane_done{};
+    std::array<std::vector<std::pair<uint64_t, uint32_t>>, band_lines> held;
+    for (const FinishPlacement& placement : placements) {
+        // wait until every lane fed has room for its whole segment
+        uint64_t room = 0;
+        for (int lane = 0; lane < band_lines; lane++) {
+            if (!placement.words[lane])
+                continue;
+            uint32_t total = placement.words[lane];
+            const auto& segments = held[lane];
+            for (size_t index = segments.size(); index-- > 0;) {
+                total += segments[index].second;
+                if (total > lane_buffer_words) {
+                    room = std::max(room, segments[index].first);
+                    break;
+                }
+            }
+        }
+        uint64_t time = std::max(device, room ? room + turnaround : 0) + 2 * uint64_t(finish_setup_cycles);
+
+        // tile-row headers, each waited for, then the mask chunk, then the line blocks
+        for (const FinishRow& row : placement.rows)
+            time += read_clocks(row.header_bytes) + turnaround;
+        if (placement.mask_bytes)
+            time += read_clocks(placement.mask_bytes);
+        std::array<uint64_t, band_lines> arrival{};
+        for (const FinishRow& row : placement.rows) {
+            uint32_t total = 0;
+            for (const auto& line : row.lines)
+                total += line.second;
+            uint32_t offset = 0;
+            for (const auto& [lane, bytes] : row.lines) {
+                offset += bytes;
+                uint32_t bursts = read_bursts(offset);
+                uint32_t delivered = std::min(bursts * burst_bytes_max, total);
+                arrival[lane] = std::max(arrival[lane], time + clocks_per_burst_doubled * bursts + delivered / 2);
+            }
+            time += read_clocks(total);
+        }
+        device = time;
+
+        // a lane finishes no earlier than its last word arrives
+        for (int lane = 0; lane < band_lines; lane++) {
+            if (!placement.words[lane])
+                continue;
+            lane_done[lane] = std::max(lane_done[lane], arrival[lane]) + 2 * uint64_t(placement.cost[lane]);
+            held[lane].push_back({lane_done[lane], placement.words[lane]});
+        }
+    }
+
+    uint64_t last = device;
+    for (uint64_t done : lane_done)
+        last = std::max(last, done);
+    uint64_t cycles = (last + 1) / 2 + finish_band_end_cycles;
+    return uint32_t(std::min<uint64_t>(cycles, UINT32_MAX));
+}
+
 const char* budget_name(Budget budget)
 {
     switch (budget) {
@@ -27,6 +99,7 @@ const char* budget_name(Budget budget)
     case Budget::bursts: return "bursts";
     case Budget::bytes: return "bytes";
     case Budget::clocks: return "clocks";
+    case Budget::finish: return "finish";
     }
     return "unknown";
 }
@@ -43,6 +116,8 @@ Budget check_band_budget(const BandFigures& figures)
         return Budget::bytes;
     if (uint64_t(clocks_per_burst_doubled) * figures.reads + figures.bytes / 2 > budget_clocks)
         return Budget::clocks;
+    if (figures.finish > budget_finish_cycles)
+        return Budget::finish;
     return Budget::none;
 }
 
@@ -160,6 +235,13 @@ std::vector<BandFigures> compute_band_figures(int bands, const std::vector<Place
         band.bytes += bytes;
     };
 
+    // each band's placements in fetch order for the finish figure
+    struct Fetched {
+        uint16_t paint_order;
+        FinishPlacement placement;
+    };
+    std::vector<std::vector<Fetched>> fetched(bands);
+
     // budget entry and record reads of the walker
     std::vector<uint32_t> starting(bands, 0);
     for (const PlacementRecord& record : records)
@@ -184,9 +266,12 @@ std::vector<BandFigures> compute_band_figures(int bands, const std::vector<Place
             BandFigures& figure = figures[band];
             figure.placements++;
             const MaskChunkLayout* chunk = nullptr;
+            fetched[band].push_back({record.paint_order, {}});
+            FinishPlacement& item = fetched[band].back().placement;
             if (mask) {
                 chunk = &mask->chunks[band - record.first_band()];
                 add_read(figure, chunk->length);
+                item.mask_bytes = chunk->length;
             }
 
             int top = std::max(band * band_lines, record.y) - record.y;
@@ -194,6 +279,7 @@ std::vector<BandFigures> compute_band_figures(int bands, const std::vector<Place
             for (int row = top / tile_height; row <= (bottom - 1) / tile_height; row++) {
                 const TileRowLayout& tile_row = layout.rows.at(row);
                 add_read(figure, tile_row.header_bytes());
+                item.rows.push_back({tile_row.header_bytes(), {}});
                 uint32_t blocks = 0;
                 for (int line = std::max(top, row * tile_height); line < std::min(bottom, (row + 1) * tile_height);
                      line++) {
@@ -203,22 +289,36 @@ std::vector<BandFigures> compute_band_figures(int bands, const std::vector<Place
                     if (segment_descriptor_words + mask_bytes / 4 + line_block_bytes(line_blocks) / 4 >
                         segment_words_max)
                         throw std::invalid_argument("a lane segment is longer than 1,018 words");
-                    lanes[band][(record.y + line) % band_lines] +=
-                        disabled_color_cycles(line_blocks, record.color_enables);
+                    int lane = (record.y + line) % band_lines;
+                    uint32_t disabled = disabled_color_cycles(line_blocks, record.color_enables);
+                    lanes[band][lane] += disabled;
+                    item.rows.back().lines.push_back({lane, line_block_bytes(line_blocks)});
+                    item.words[lane] = segment_descriptor_words + mask_bytes / 4 + line_block_bytes(line_blocks) / 4;
+                    item.cost[lane] += disabled;
                 }
                 add_read(figure, blocks);
             }
 
             for (int line = top; line < bottom; line++) {
                 int mask_bytes = chunk ? chunk->line_bytes[line - chunk->first_line] : -1;
-                lanes[band][(record.y + line) % band_lines] +=
-                    placement_line_cost(record.width, record.color_enables, mask_bytes);
+                uint32_t cost = placement_line_cost(record.width, record.color_enables, mask_bytes);
+                lanes[band][(record.y + line) % band_lines] += cost;
+                item.cost[(record.y + line) % band_lines] += cost;
             }
         }
     }
 
-    for (int band = 0; band < bands; band++)
+    for (int band = 0; band < bands; band++) {
         figures[band].lane_cycles = *std::max_element(lanes[band].begin(), lanes[band].end());
+
+        // the walker merges by paint order, keeping list order on ties
+        std::stable_sort(fetched[band].begin(), fetched[band].end(),
+                         [](const Fetched& a, const Fetched& b) { return a.paint_order < b.paint_order; });
+        std::vector<FinishPlacement> order;
+        for (const Fetched& entry : fetched[band])
+            order.push_back(entry.placement);
+        figures[band].finish = std::min(finish_cycles(starting[band], order), finish_field_max);
+    }
     return figures;
 }
 
@@ -310,7 +410,7 @@ PageBuild build_page(uint16_t page_number, int lines, const std::vector<Placemen
         append32(out, figure.reads);
         append32(out, figure.bytes);
         append32(out, figure.lane_cycles);
-        append32(out, figure.placements);
+        append32(out, figure.placements | std::min(figure.finish, finish_field_max) << 16);
     }
     append32(out, crc32(out.data() + budget_offset, out.size() - budget_offset));
 

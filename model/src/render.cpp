@@ -41,7 +41,8 @@ bool load_page(const HyperRam& ram, uint32_t page_address, PageData& page, PageR
         return refuse("budget table CRC");
     for (int band = 0; band < bands; band++) {
         const uint8_t* entry = &table[16 * band];
-        page.budgeted.push_back({load32(entry), load32(entry + 4), load32(entry + 8), load32(entry + 12)});
+        uint32_t word3 = load32(entry + 12);
+        page.budgeted.push_back({load32(entry), load32(entry + 4), load32(entry + 8), word3 & 0xFFFF, word3 >> 16});
     }
     result.budgeted = page.budgeted;
 
@@ -194,6 +195,7 @@ PageResult render_page(const HyperRam& ram, const Directory& directory, uint32_t
             add_read(budget_entry_bytes);
             if (starting[band])
                 add_read(starting[band] * placement_record_bytes);
+            std::vector<FinishPlacement> finish_order;
 
             for (int index : paint) {
                 const PlacementRecord& record = records[index];
@@ -207,6 +209,8 @@ PageResult render_page(const HyperRam& ram, const Directory& directory, uint32_t
                 report.object = record.object;
                 report.band = band;
                 report.list_index = index;
+                finish_order.emplace_back();
+                FinishPlacement& item = finish_order.back();
 
                 // read and expand the mask chunk
                 MaskChunk chunk;
@@ -214,6 +218,7 @@ PageResult render_page(const HyperRam& ram, const Directory& directory, uint32_t
                     // the length comes from the record or the previous chunk
                     uint32_t length = cursor.mask_length;
                     add_read(length);
+                    item.mask_bytes = length;
                     std::vector<uint8_t> bytes = ram.read(cursor.mask_address, length);
                     chunk = parse_mask_chunk(bytes.data(), bytes.size(), bottom - top, record.width);
                     if (chunk.code == CorruptCode::none && chunk.length != length) {
@@ -237,8 +242,9 @@ PageResult render_page(const HyperRam& ram, const Directory& directory, uint32_t
                     int mask_bytes = -1;
                     if (record.mask_present)
                         mask_bytes = chunk.code == CorruptCode::none ? chunk.line_bytes[line - top] : 0;
-                    lane[(record.y + line) % band_lines] +=
-                        placement_line_cost(record.width, record.color_enables, mask_bytes);
+                    uint32_t cost = placement_line_cost(record.width, record.color_enables, mask_bytes);
+                    lane[(record.y + line) % band_lines] += cost;
+                    item.cost[(record.y + line) % band_lines] += cost;
                 }
 
                 // tile rows the band's lines fall in
@@ -253,6 +259,7 @@ PageResult render_page(const HyperRam& ram, const Directory& directory, uint32_t
                     int row_lines = tile_row_lines(record.height, row);
                     uint32_t header_size = 8u * row_lines + 8u;
                     add_read(header_size);
+                    item.rows.push_back({header_size, {}});
                     std::vector<uint8_t> header_bytes = ram.read(cursor.row_address, header_size);
                     HeaderCheck check = parse_tile_row_header(header_bytes.data(), header_bytes.size(), row_lines);
                     int first = std::max(top, row * tile_height) - row * tile_height;
@@ -294,8 +301,16 @@ PageResult render_page(const HyperRam& ram, const Directory& directory, uint32_t
                     uint32_t length = 0;
                     for (int line = first; line < last; line++) {
                         length += line_block_bytes(check.header.blocks[line]);
-                        lane[(record.y + row * tile_height + line) % band_lines] +=
-                            disabled_color_cycles(check.header.blocks[line], record.color_enables);
+                        int lane_index = (record.y + row * tile_height + line) % band_lines;
+                        uint32_t disabled = disabled_color_cycles(check.header.blocks[line], record.color_enables);
+                        lane[lane_index] += disabled;
+                        item.cost[lane_index] += disabled;
+                        uint32_t mask_bytes = record.mask_present && chunk.code == CorruptCode::none
+                                                  ? chunk.line_bytes[row * tile_height + line - top]
+                                                  : 0;
+                        item.rows.back().lines.push_back({lane_index, line_block_bytes(check.header.blocks[line])});
+                        item.words[lane_index] = segment_descriptor_words + mask_bytes / 4 +
+                                                 line_block_bytes(check.header.blocks[line]) / 4;
                     }
                     add_read(length);
                     std::vector<uint8_t> code = ram.read(cursor.row_address + offset, length);
@@ -344,6 +359,7 @@ PageResult render_page(const HyperRam& ram, const Directory& directory, uint32_t
             }
 
             measured.lane_cycles = *std::max_element(lane.begin(), lane.end());
+            measured.finish = std::min(finish_cycles(starting[band], finish_order), finish_field_max);
             result.measured.push_back(measured);
 
             // spoil from the band's first line on a fault or a budget difference

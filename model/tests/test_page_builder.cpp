@@ -30,8 +30,9 @@ static rme::BandFigures stored_figures(const Scene& page, int band)
 {
     const uint32_t table = ref::word_at(page.page.bytes, 12);
     const Bytes& bytes = page.page.bytes;
+    uint32_t word3 = ref::word_at(bytes, table + 16 * band + 12);
     return {ref::word_at(bytes, table + 16 * band), ref::word_at(bytes, table + 16 * band + 4),
-            ref::word_at(bytes, table + 16 * band + 8), ref::word_at(bytes, table + 16 * band + 12)};
+            ref::word_at(bytes, table + 16 * band + 8), word3 & 0xFFFF, word3 >> 16};
 }
 
 TEST(page_header_fields)
@@ -359,6 +360,10 @@ TEST(admission_at_and_over_each_budget)
         {"bursts one over", {1281, 4000, 100, 1}, rme::Budget::bursts},
         {"bytes one over", {100, 131073, 100, 1}, rme::Budget::bytes},
         {"clocks one over", {1000, 124712, 100, 1}, rme::Budget::clocks},
+        {"finish at limit", {10, 4000, 100, 1 | 54000u << 16}, rme::Budget::none},
+        {"finish one over", {10, 4000, 100, 1 | 54001u << 16}, rme::Budget::finish},
+        {"finish saturated", {10, 4000, 100, 1 | 0xFFFFu << 16}, rme::Budget::finish},
+        {"placements one over with the finish field set", {10, 4000, 100, 257 | 40000u << 16}, rme::Budget::placements},
     };
     for (const LimitCase& limit : cases) {
         Scene page;

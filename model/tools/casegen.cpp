@@ -213,21 +213,25 @@ int generate(const casegen::Spec& request, const std::string& folder)
             summary << " " << budget_name(result.budget.budget) << " in band " << result.budget.band;
         if (result.spoiled)
             summary << ", spoiled from line " << result.spoil_line << " (" << cause_name(result.cause) << ")";
-        summary << "\n  band   reads    bytes  lane  placements  clocks@13  clocks@19\n";
+        summary << "\n  band   reads    bytes  lane  placements  clocks@13  clocks@19  finish\n";
         for (size_t band = 0; band < result.budgeted.size(); band++) {
             const BandFigures& figure = result.budgeted[band];
             char text[160];
-            std::snprintf(text, sizeof text, "  %4zu  %6u  %7u  %5u  %10u  %9u  %9u\n", band, figure.reads, figure.bytes,
-                          figure.lane_cycles, figure.placements, figure.clocks(clocks_per_burst_single),
-                          figure.clocks(clocks_per_burst_doubled));
+            std::snprintf(text, sizeof text, "  %4zu  %6u  %7u  %5u  %10u  %9u  %9u  %6u\n", band, figure.reads,
+                          figure.bytes, figure.lane_cycles, figure.placements, figure.clocks(clocks_per_burst_single),
+                          figure.clocks(clocks_per_burst_doubled), figure.finish);
             summary << text;
         }
 
         // check the outcome the kind was built for
         std::string problem;
-        if (spec.kind == "budget_over") {
+        bool late = page.note.find("without the figure") != std::string::npos ||
+                    page.note.find("over the finish limit") != std::string::npos;
+        if (spec.kind == "budget_over" || late) {
             if (result.admission != Admission::over_budget)
                 problem = "page over a budget was admitted";
+            else if (late && result.budget.budget != Budget::finish)
+                problem = "late page refused for another budget";
         } else if (spec.kind.rfind("corrupt_", 0) == 0) {
             int code = std::atoi(spec.kind.c_str() + 8);
             if (result.reports.empty() || int(result.reports.front().code) != code || result.spoil_line != 16)
@@ -238,6 +242,14 @@ int generate(const casegen::Spec& request, const std::string& folder)
         if (mismatches)
             problem += (problem.empty() ? "" : ", ") + std::to_string(mismatches) +
                        " lines differ from the rasters";
+
+        // the finish figure recounted from the image must match the table
+        for (size_t band = 0; band < result.measured.size() && !result.spoiled; band++)
+            if (result.measured[band].finish != result.budgeted[band].finish) {
+                problem += (problem.empty() ? "" : ", ") + std::string("finish figure of band ") +
+                           std::to_string(band) + " recounted as " + std::to_string(result.measured[band].finish);
+                break;
+            }
         if (!problem.empty()) {
             std::cout << "  FAIL page " << result.page_number << ": " << problem << "\n";
             failures++;

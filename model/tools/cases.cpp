@@ -718,6 +718,76 @@ void make_budget(Builder& builder, const Spec& spec, bool over)
     }
 }
 
+// Lower bound on a band's lane finish with nothing fetched ahead: the reads of the
+// placements before the heavy ones at single latency, then the heavy ones' decoding at
+// one group a cycle on one lane
+uint32_t late_lower_bound(const Builder& builder, int lines, const std::vector<Placement>& early, int band,
+                          uint32_t heavy_groups)
+{
+    BandFigures reads = builder.try_page(0, lines, early).figures[band];
+    return (reads.clocks(clocks_per_burst_single) + 1) / 2 + heavy_groups;
+}
+
+const uint32_t band_period_cycles = 54237;
+
+// Masked 256-pixel literal objects painted first, full-width flat layers behind them,
+// in every band: within every other budget, but late without the finish figure
+void make_late_band(Builder& builder, const Spec& spec)
+{
+    int lines = round_up_lines(std::max(spec.lines, 24));
+    uint16_t literal = builder.add_object(make_raster(256, lines, Content::noise, spec.seed));
+    uint16_t flat = builder.add_object(make_raster(page_width, lines, Content::flat, spec.seed + 1));
+
+    std::vector<Placement> early;
+    for (int i = 0; i < 40; i++) {
+        Placement p = placement(literal, (i * 256) % page_width, 0, MergeMode::knockout, 0xF, 0);
+        MaskRaster mask(256, lines, 0);
+        for (int y = 0; y < lines; y++)
+            for (int x = 0; x < 256; x++)
+                mask.set(x, y, x >= 16 + (y + i) % 32 && x < 240 - (y * 3 + i) % 32);
+        p.mask = mask;
+        early.push_back(p);
+    }
+    std::vector<Placement> placements = early;
+    for (int layer = 0; layer < 8; layer++)
+        placements.push_back(placement(flat, 0, 0, layer % 2 ? MergeMode::overprint : MergeMode::knockout, 0xF,
+                                       uint16_t(1 + layer)));
+
+    uint32_t bound = late_lower_bound(builder, lines, early, 0, 8 * 4 * page_width / group_pixels);
+    if (bound <= band_period_cycles)
+        throw std::logic_error("late band case is not late: " + std::to_string(bound));
+    PageBuild page = builder.try_page(1, lines, placements);
+    BudgetCheck check = check_page_budget(page.figures);
+    if (check.budget != Budget::finish)
+        throw std::logic_error(std::string("late band case refused for ") + budget_name(check.budget));
+    builder.add_page(lines, placements, "late band, at least " + std::to_string(bound) + " cycles without the figure");
+}
+
+// A wide literal layer feeds the lanes one line after another, so each lane waits for
+// its own line while the others are read. With one flat layer behind it the page
+// prints on time. With eight it stays within every other budget, but its finish
+// figure is over the limit.
+void make_starved_lane(Builder& builder, const Spec& spec)
+{
+    int lines = round_up_lines(std::max(spec.lines, 24));
+    uint16_t literal = builder.add_object(make_raster(1024, lines, Content::noise, spec.seed));
+    uint16_t flat = builder.add_object(make_raster(page_width, lines, Content::flat, spec.seed + 1));
+
+    for (int flats : {1, 8}) {
+        std::vector<Placement> placements;
+        for (int column = 0; column < page_width / 1024; column++)
+            placements.push_back(placement(literal, column * 1024, 0, MergeMode::knockout, 0xF, 0));
+        for (int layer = 0; layer < flats; layer++)
+            placements.push_back(placement(flat, 0, 0, MergeMode::overprint, 0xF, uint16_t(1 + layer)));
+        BudgetCheck check = check_page_budget(builder.try_page(1, lines, placements).figures);
+        Budget wanted = flats == 1 ? Budget::none : Budget::finish;
+        if (check.budget != wanted)
+            throw std::logic_error(std::string("starved lane page refused for ") + budget_name(check.budget));
+        builder.add_page(lines, placements,
+                         flats == 1 ? "starved lanes, on time" : "starved lanes, over the finish limit");
+    }
+}
+
 // Two bands with every feature once
 void make_short(Builder& builder, const Spec& spec)
 {
@@ -804,7 +874,7 @@ std::vector<std::string> kinds()
     return {"dense", "mask_edges", "paint_order", "masked256", "corrupt_1", "corrupt_1_value", "corrupt_2",
             "corrupt_3", "corrupt_4", "corrupt_5", "corrupt_5_end", "corrupt_6", "corrupt_7", "corrupt_7_count",
             "corrupt_7_length", "corrupt_8", "corrupt_8_crc", "corrupt_8_bits", "corrupt_8_count", "budget_limit",
-            "budget_over", "short", "random"};
+            "budget_over", "short", "random", "late_band", "starved_lane"};
 }
 
 int default_lines(const std::string& kind)
@@ -850,6 +920,10 @@ Case make_case(const Spec& spec_in)
         make_short(builder, spec);
     else if (kind == "random")
         make_random(builder, spec);
+    else if (kind == "late_band")
+        make_late_band(builder, spec);
+    else if (kind == "starved_lane")
+        make_starved_lane(builder, spec);
     else
         throw std::invalid_argument("unknown case kind " + kind);
 

@@ -34,6 +34,16 @@ constexpr uint32_t budget_clocks = 81355;
 constexpr uint32_t clocks_per_burst_single = 13;
 constexpr uint32_t clocks_per_burst_doubled = 19;  // the figure the budget uses
 
+// Finish figure: limit, allowances and the lane code buffer it assumes
+constexpr uint32_t budget_finish_cycles = 54000;
+constexpr uint32_t finish_field_max = 0xFFFF;        // word 3 [31:16] saturates here
+constexpr uint32_t finish_turnaround_cycles = 24;    // last word of a read to the next request on the device
+constexpr uint32_t finish_setup_cycles = 8;          // planner set-up of each placement
+constexpr uint32_t finish_record_cycles = 10;        // walker merge of a starting record
+constexpr uint32_t finish_entry_cycles = 3;          // walker merge of a continuing entry
+constexpr uint32_t finish_band_end_cycles = 64;      // last token to the band end
+constexpr uint32_t lane_buffer_words = 1018;
+
 enum class MergeMode : uint8_t { knockout = 0, overprint = 1 };
 
 struct Placement {
@@ -75,10 +85,12 @@ struct BandFigures {
     uint32_t bytes = 0;
     uint32_t lane_cycles = 0;  // busiest lane
     uint32_t placements = 0;
+    uint32_t finish = 0;  // finish figure in core cycles, saturated at 65,535
 
     uint32_t clocks(uint32_t per_burst = clocks_per_burst_doubled) const {
         return per_burst * reads + bytes / 2;
     }
+    // The finish figure is left out: nothing recounts it while the band is fetched
     bool operator==(const BandFigures& other) const;
     bool operator!=(const BandFigures& other) const { return !(*this == other); }
 };
@@ -86,7 +98,7 @@ struct BandFigures {
 // Bursts of one read of B bytes: ceil(B / 512)
 uint32_t read_bursts(uint32_t bytes);
 
-enum class Budget : uint8_t { none = 0, lane_cycles, placements, bursts, bytes, clocks };
+enum class Budget : uint8_t { none = 0, lane_cycles, placements, bursts, bytes, clocks, finish };
 const char* budget_name(Budget budget);
 
 // First budget a band exceeds, in the table order; none when every figure is within
@@ -135,6 +147,26 @@ PageBuild build_page(uint16_t page_number, int lines, const std::vector<Placemen
 std::vector<BandFigures> compute_band_figures(int bands, const std::vector<PlacementRecord>& records,
                                               const std::map<uint16_t, ObjectLayout>& objects,
                                               const std::vector<std::optional<EncodedMask>>& masks);
+
+// What the finish figure needs of one placement in one band, in fetch order
+struct FinishRow {
+    uint32_t header_bytes = 0;
+    std::vector<std::pair<int, uint32_t>> lines;  // lane and line block bytes, in read order
+};
+
+struct FinishPlacement {
+    uint32_t mask_bytes = 0;  // the band's mask chunk, 0 without a mask
+    std::vector<FinishRow> rows;
+    std::array<uint32_t, band_lines> words{};  // segment words of each lane, 0 where not covered
+    std::array<uint32_t, band_lines> cost{};   // lane cycles of each lane, disabled colors included
+};
+
+// Finish figure of a band with `starting` placements that start in it, the placements
+// in fetch order. Core cycles, not saturated.
+uint32_t finish_cycles(uint32_t starting, const std::vector<FinishPlacement>& placements);
+
+// HyperRAM clocks of one read of B bytes at doubled latency: 19 a burst and one per 2 bytes
+uint32_t read_clocks(uint32_t bytes);
 
 // Lane cost of a placement on one of its lines: 16 + mask + sum over enabled colors
 // and tile columns of (tile width / 8 + 6). mask_bytes is the mask line's byte
