@@ -657,6 +657,13 @@ carries it, with the failing band (over budget) or record (bad record).
      - Placement record: CRC, zero bits, geometry, mask fields, sort order (first
        failing record)
      - 1
+   * - 13
+     - An object would pass its pin limit (failing record)
+     - 1
+   * - 14
+     - Finish figure of a band above 54,000 cycles (first failing band), checked after
+       the five budgets above
+     - 2
 
 Host port registers
 ~~~~~~~~~~~~~~~~~~~

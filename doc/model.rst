@@ -224,6 +224,15 @@ exits non-zero with a ``FAIL`` line when any check fails.
    * - ``budget_over``
      - 24 each
      - Five pages, each with band 2 just over one budget, refused at admission.
+   * - ``late_band``
+     - 24
+     - Forty masked 256-pixel literal objects painted before eight full-width flat
+       layers in every band. Within every other budget, refused for its finish figure.
+       The generator checks that a band would take longer than the band period.
+   * - ``starved_lane``
+     - 24 each
+     - A layer of eight 1,024-pixel literal objects, then one flat layer (admitted) or
+       eight (refused for its finish figure).
    * - ``short``
      - 16
      - Two bands with overprint under a mask across the side boundary, a right-edge

@@ -209,6 +209,89 @@ compress differently from 4:1:
      - 43,327 (39.9%)
      - 45,637 (42.1%)
 
+Finish figure per band
+----------------------
+
+A band's lanes must finish within one band period of the moment they can start it,
+because band b is merged while band b - 1 is sent and its first line leaves on the
+trigger 8 lines after band b - 1's first line. The band period at 7,375 lines a
+second is 8 x 50 MHz / 7,375 = 54,237 core cycles. The specification's finish figure
+counts the reads, the fetcher's waits and the lanes' own work, so its limit keeps back
+only what it leaves out:
+
+.. list-table:: Finish limit
+   :header-rows: 1
+
+   * - Item
+     - Core cycles
+   * - Band period
+     - 54,237
+   * - A burst of another port already on the device (19 + 512 / 2 = 275 clocks)
+     - 138
+   * - 100 ppm between the core clock and the encoder over a band
+     - 6
+   * - Spare
+     - 93
+   * - Limit
+     - 54,000
+
+Because the busiest lane may take 48,000 cycles, a band at the lane budget leaves 6,000
+cycles for the reads that come before its first placement's lines and for waits on
+lane room. The cases below were expanded by the model at commit d5c974c with the
+seed of their manifest.
+
+.. list-table:: Finish figure, measured by the model
+   :header-rows: 1
+
+   * - Case
+     - Busiest lane
+     - Clocks at 19
+     - Finish figure
+     - Outcome
+   * - dense (four full-width layers, 1,024 bands)
+     - 19,520
+     - at most 42,851
+     - 40,500 to 41,270
+     - admitted
+   * - masked256 (256 bands)
+     - at most 24,064
+     - at most 45,637
+     - 25,669 to 27,599
+     - admitted
+   * - budget_limit, page at the clock budget, band 2
+     - 11,363
+     - 81,355
+     - 53,715
+     - admitted
+   * - starved_lane, page 1 (a literal layer, one flat layer)
+     - 9,872
+     - at most 40,025
+     - at most 25,319
+     - admitted
+   * - starved_lane, page 2 (a literal layer, eight flat layers)
+     - 44,032
+     - at most 56,118
+     - 59,549 in band 0
+     - refused, finish
+   * - late_band (40 masked literal objects, eight flat layers)
+     - 46,560
+     - at most 71,716
+     - above 65,535 in band 0
+     - refused, finish
+
+The dense case waits on lane room more than on reads: a full-width segment takes
+about 680 words, so the next layer's line can be held only once the lane has finished
+the layer before it. In the starved pages every lane waits for its own line of each
+literal object while the seven other lines are read, which is why page 1's figure is
+two and a half times its busiest lane.
+
+The late_band page is within every other budget but cannot be printed at rate. Its
+40 masked objects and the walker's reads take at least 25,804 cycles at single
+latency before the flat layers' line blocks arrive, and the 8 flat layers then need at least 8 x 4,096 cycles
+of decoding on each lane, so a band with nothing fetched ahead takes at least 58,572
+cycles against the 54,237 of the band period. The case generator checks this lower
+bound before it writes the case.
+
 Downloads
 ---------
 

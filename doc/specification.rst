@@ -327,7 +327,8 @@ whole table.
    * - 2
      - Cycles of the busiest lane in the band.
    * - 3
-     - Number of placements that cross the band.
+     - Number of placements that cross the band in [15:0], and the band's finish
+       figure in core cycles in [31:16], 65,535 for any larger figure.
 
 Each placement record is six words. The list is sorted by first band (y div 8) and,
 within a first band, by paint order.
@@ -399,8 +400,8 @@ ranges and sort order. Then it pins the objects as described under Object direct
        is refused and removed from the queue.
    * - 2
      - over budget
-     - A band exceeds a budget. The page is refused and removed from the queue, and
-       the refusal names the band.
+     - A band exceeds a budget, the finish figure included. The page is refused and
+       removed from the queue, and the refusal names the band.
    * - 3
      - not resident
      - An object is not resident. The pins taken are released and the page is tried
@@ -448,6 +449,44 @@ placements start in the band, one read of their records (24 bytes each). A read 
 bytes is split into ceil(B / 512) bursts, each of 512 bytes except the last, and the
 reads figure counts bursts. The bytes figure is the sum of every read's bytes.
 
+Finish figure
+~~~~~~~~~~~~~
+
+The busiest lane figure assumes that a lane always has its input. It does not count
+the reads that come before a placement's line blocks, nor a lane that waits for its
+own line while the other lanes' lines are read. The finish figure bounds the time
+from the start of a band to the end of its last lane's work, and it counts both. The
+band starts when every lane has finished the band before and the band store half is
+free. The fetcher has then already started the band, so every read is at least as
+far along as the figure assumes.
+
+The figure is worked out in HyperRAM clocks (two to a core cycle) over the band's
+placements in fetch order, which is paint order with list order on ties:
+
+1. The walker reads the budget entry and, after a turnaround T, the records of the
+   placements that start in the band. The records take the longer of their read and
+   10 cycles each, every continuing placement adds 3 cycles, and another T follows.
+2. A placement waits until every lane it feeds can hold its whole segment. A lane's
+   segment counts as held until the lane finishes that placement, and the lane holds
+   at most 1,018 words. When the placement had to wait, T is added to the time the
+   room appears. Then 8 cycles of set-up follow.
+3. The placement's tile-row headers are read, each followed by T, then its mask
+   chunk, then the line blocks of each tile row. A read of B bytes in n bursts takes
+   19n + B / 2 clocks, and the line of a lane has arrived when the burst that holds
+   its last byte ends.
+4. A lane starts the placement when it has finished the one before and its line has
+   arrived, and it finishes cost(p, l) core cycles later, the disabled colors'
+   blocks included.
+
+The figure is the latest lane finish (or the end of the last read, if later), rounded
+up to whole core cycles, plus 64 cycles for the last token to reach the band end. T
+is 24 core cycles. A lane that is fed slowly is therefore counted by its arrival
+times, and a page whose reads come before heavy lane work is counted by the sum.
+
+The page builder writes the figure into the budget table. The scheduler checks it at
+admission, but the walker and fetcher do not recount it while the band is fetched,
+so a wrong figure in the table is not found.
+
 Per-band admission budgets
 --------------------------
 
@@ -470,6 +509,8 @@ admission a page in which any band exceeds one of these budgets.
      - 131,072
    * - HyperRAM clocks, 19 per burst plus one per 2 bytes
      - 81,355 (75% of the band period)
+   * - Finish figure
+     - 54,000 core cycles
 
 The budgets cannot all be reached in one band: 1,280 bursts and 131,072 bytes would
 take 19 x 1,280 + 131,072 / 2 = 89,856 clocks, above the clock budget. The burst budget
@@ -488,6 +529,13 @@ clocks (64% of the band). At the first budgets of 1,024 bursts, 98,304 bytes and
 case. Its worst band in theory is the one where one row of stacked objects ends and
 the next starts, with 256 placements, 775 bursts, 118,800 bytes and 74,125 clocks
 (68.3%). It fits, and it uses the whole placement budget.
+
+The finish limit is the 54,237-cycle band period less 237 cycles for what the figure
+does not count: a burst of another port that is already on the device when the band
+starts (275 clocks, 138 cycles) and 100 ppm between the core clock and the encoder
+(6 cycles). The figure assumes that no download or admission burst is taken between
+the fetcher's reads. A lane finish within the limit therefore meets the band's
+deadline only while downloads are held off during the band's fetch.
 
 The rate is guaranteed for pages within these budgets, with objects at least 256
 pixels wide. The design case is four layers over every pixel, either four full-width

@@ -95,6 +95,9 @@ module rme_scheduler_admission #(
     localparam [3:0] REASON_MASK       = 4'd11;
     localparam [3:0] REASON_ORDER      = 4'd12;
     localparam [3:0] REASON_PIN_LIMIT  = 4'd13;
+    localparam [3:0] REASON_FINISH     = 4'd14;
+
+    localparam [15:0] FINISH_LIMIT = 16'd54000;
 
     localparam [3:0] S_IDLE        = 4'd0;
     localparam [3:0] S_HEADER      = 4'd1;
@@ -257,7 +260,8 @@ module rme_scheduler_admission #(
     reg        pin_limit;
     reg [15:0] pin_failed_index;
 
-    assign refuse_outcome = (refuse_reason >= REASON_LANE && refuse_reason <= REASON_CLOCKS) ? 2'd2 : 2'd1;
+    assign refuse_outcome = ((refuse_reason >= REASON_LANE && refuse_reason <= REASON_CLOCKS) ||
+                             refuse_reason == REASON_FINISH) ? 2'd2 : 2'd1;
 
     reg  [31:0] crc;
     wire [31:0] crc_next;
@@ -301,7 +305,9 @@ module rme_scheduler_admission #(
     reg [12:0] over_band;
 
     wire [17:0] clocks_sum = {2'd0, clocks_bursts} + {1'b0, rd_data[17:1]};
-    wire        over_places = rd_data > 32'd256;
+    // word 3 holds the placements in [15:0] and the finish figure in [31:16]
+    wire        over_places = rd_data[15:0] > 16'd256;
+    wire        over_finish = rd_data[31:16] > FINISH_LIMIT;
 
     wire [15:0] record_remaining = record_total - record_index;
 
@@ -563,13 +569,14 @@ module rme_scheduler_admission #(
                             default: begin
                                 table_band <= table_band + 13'd1;
                                 if (!over_found && (over_lane || over_places || over_bursts ||
-                                                    over_bytes || over_clocks)) begin
+                                                    over_bytes || over_clocks || over_finish)) begin
                                     over_found  <= 1'b1;
                                     over_band   <= table_band;
                                     over_reason <= over_lane ? REASON_LANE :
                                                    over_places ? REASON_PLACEMENTS :
                                                    over_bursts ? REASON_BURSTS :
-                                                   over_bytes ? REASON_BYTES : REASON_CLOCKS;
+                                                   over_bytes ? REASON_BYTES :
+                                                   over_clocks ? REASON_CLOCKS : REASON_FINISH;
                                 end
                             end
                         endcase

@@ -172,7 +172,8 @@ module rme_scheduler_walker (
     /* verilator lint_on UNUSEDSIGNAL */
     wire [7:0]  record_bursts = {3'd0, record_bytes[13:9]};
 
-    wire [15:0] places_low = (rd_data[31:9] != 23'd0) ? 16'hFFFF : {7'd0, rd_data[8:0]};
+    // word 3 carries the finish figure in [31:16], which admission has checked
+    wire [15:0] places_low = (rd_data[15:9] != 7'd0) ? 16'hFFFF : {7'd0, rd_data[8:0]};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -252,14 +253,14 @@ module rme_scheduler_walker (
                             2'd1: budget_bytes  <= rd_data;
                             2'd2: budget_lane   <= rd_data;
                             default: begin
-                                budget_places <= rd_data;
+                                budget_places <= {16'd0, rd_data[15:0]};
                                 // placements that start here: the entry's count less those continuing
                                 if (places_low > {7'd0, continuing})
                                     new_count <= (places_low - {7'd0, continuing} > cursor_left) ?
                                                  cursor_left[8:0] : places_low[8:0] - continuing;
                                 else
                                     new_count <= 9'd0;
-                                if (rd_data > 32'd256)
+                                if (rd_data[15:0] > 16'd256)
                                     fault_limit <= 1'b1;
                             end
                         endcase

@@ -274,7 +274,7 @@ void expect_pages(Scenario& scenario)
                                  detail == "placement outside the page" ? 10 : detail == "placement mask offset" ? 11 :
                                  detail.rfind("pin limit", 0) == 0 ? 13 : 12;
         } else if (result.admission == Admission::over_budget) {
-            page.refuse_reason = 2 + int(result.budget.budget);
+            page.refuse_reason = result.budget.budget == Budget::finish ? 14 : 2 + int(result.budget.budget);
             page.refuse_detail = result.budget.band;
         }
         if (result.spoiled) {
@@ -908,7 +908,7 @@ private:
                 fail("page " + std::to_string(dut_->refuse_number) + " refused but expected to be admitted");
             } else {
                 PageSpec& page = s_.pages[index];
-                int outcome = (page.refuse_reason >= 3 && page.refuse_reason <= 7) ? 2 : 1;
+                int outcome = ((page.refuse_reason >= 3 && page.refuse_reason <= 7) || page.refuse_reason == 14) ? 2 : 1;
                 if (int(dut_->refuse_outcome) != outcome)
                     fail("refusal outcome " + std::to_string(dut_->refuse_outcome));
                 if (int(dut_->refuse_reason) != page.refuse_reason || int(dut_->refuse_detail) != page.refuse_detail)
@@ -1642,6 +1642,7 @@ Scenario scenario_budget_table(bool over)
         {"bursts", 0, budget_bursts, -1, 0},
         {"bytes", 1, budget_bytes, -1, 0},
         {"clocks", 0, 1200, 1, 2 * (budget_clocks - 19 * 1200)},
+        {"finish", 3, budget_finish_cycles << 16, -1, 0},
     };
     uint32_t address = original.address;
     uint16_t number = 30;
@@ -1653,7 +1654,11 @@ Scenario scenario_budget_table(bool over)
         store_u32(bytes, 28, crc32(bytes.data(), 28));
         uint32_t entry = table + 16 * 2;
         uint32_t bump = over ? (change.word == 1 ? 4 : 1) : 0;
-        if (change.word2 >= 0) {
+        if (change.value >> 16) {
+            // the finish field beside the band's own placement count
+            uint32_t places = load_u32(bytes, entry + 4 * change.word) & 0xFFFF;
+            store_u32(bytes, entry + 4 * change.word, places | (change.value + (bump << 16)));
+        } else if (change.word2 >= 0) {
             store_u32(bytes, entry + 4 * change.word, change.value);
             store_u32(bytes, entry + 4 * change.word2, change.value2 + 2 * bump);
         } else {
@@ -1828,6 +1833,8 @@ int main(int argc, char** argv)
         {"lane_corrupt_6", [] { return scenario_lane_fault("corrupt_6"); }, 2000000},
         {"lane_corrupt_8", [] { return scenario_lane_fault("corrupt_8"); }, 2000000},
         {"budget_limit", scenario_budget_limit, 6000000},
+        {"late_band", [] { return from_case("late_band", 24, 1); }, 2000000},
+        {"starved_lane", [] { return from_case("starved_lane", 24, 1); }, 4000000},
         {"budget_table_at_limit", [] { return scenario_budget_table(false); }, 3000000},
         {"budget_table_over", [] { return scenario_budget_table(true); }, 2000000},
         {"budget_difference", scenario_budget_difference, 2000000},
