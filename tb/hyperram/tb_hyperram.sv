@@ -197,6 +197,15 @@ module tb_hyperram;
     bit          first_cycle_done    = 0;
     bit          force_present [3];
 
+    // Request presented while the hyperram domain is held
+    bit          held_request = 0;
+    int          held_port    = 2;
+    int          held_seq     = -1;
+    bit          held_done    = 0;
+    longint      held_accept_cycle = -1;
+    longint      release_cycle = 0;
+    longint      core_cycle = 0;
+
     task automatic new_request(int port);
         int words;
         int region;
@@ -307,6 +316,10 @@ module tb_hyperram;
                     pend_addr.push_back(present_addr[p]);
                     if (p == first_cycle_port && first_cycle_request && first_cycle_seq < 0)
                         first_cycle_seq = global_seq;
+                    if (p == held_port && held_request && held_seq < 0) begin
+                        held_seq = global_seq;
+                        held_accept_cycle = core_cycle;
+                    end
                     global_seq++;
                     issued++;
                     for (int w = 0; w < present_words[p]; w++) begin
@@ -367,6 +380,10 @@ module tb_hyperram;
                                 check(!got_error, "first-cycle read failed");
                                 first_cycle_done = 1;
                             end
+                            if (pend_seq[0] == held_seq) begin
+                                check(!got_error, "read held across the reset failed");
+                                held_done = 1;
+                            end
                             retire();
                         end
                     end
@@ -390,6 +407,10 @@ module tb_hyperram;
                         if (pend_seq[0] == first_cycle_seq) begin
                             check(!done_error[p], "first-cycle write failed");
                             first_cycle_done = 1;
+                        end
+                        if (pend_seq[0] == held_seq) begin
+                            check(!done_error[p], "write held across the reset failed");
+                            held_done = 1;
                         end
                         retire();
                     end
@@ -444,6 +465,20 @@ module tb_hyperram;
     always @(posedge core_clk)
         if (!core_rst && device_reset_detected)
             device_resets++;
+
+    always @(posedge core_clk)
+        core_cycle <= core_cycle + 1;
+
+    // Check the port rule away from the edges: no request is taken while
+    // either domain behind the ports is in reset
+    int ready_in_reset = 0;
+
+    always @(negedge core_clk)
+        if ((core_rst || hyperram_rst) && req_ready != 3'b000) begin
+            ready_in_reset++;
+            check(0, $sformatf("req_ready %b while in reset (core_rst %0b, hyperram_rst %0b)", req_ready,
+                               core_rst, hyperram_rst));
+        end
 
     // ------------------------------------------------------------------
     // Test sequence
@@ -519,6 +554,38 @@ module tb_hyperram;
         req_words[8*port +: 8] <= 8'(present_words[port]);
         $display("%s: %s of %0d words presented in the first cycle", label,
                  present_write[port] ? "write" : "read", present_words[port]);
+    endtask
+
+    // Present a request while the hyperram domain is held; it must wait
+    // through the start-up and then complete without an error
+    task automatic held_access(int port, string label);
+        held_request = 1;
+        held_port    = port;
+        held_seq     = -1;
+        held_done    = 0;
+        held_accept_cycle = -1;
+        new_request(port);
+        force_present[port] = 1;
+        req_valid[port] <= 1'b1;
+        req_write[port] <= present_write[port];
+        req_addr[21*port +: 21] <= present_addr[port];
+        req_words[8*port +: 8] <= 8'(present_words[port]);
+        $display("%s: %s of %0d words presented on port %0d during the reset", label,
+                 present_write[port] ? "write" : "read", present_words[port], port);
+    endtask
+
+    task automatic check_held(string label);
+        int limit;
+        limit = 0;
+        while (!held_done && limit < 300000) begin
+            @(posedge core_clk);
+            limit++;
+        end
+        check(held_done, {label, ": request held across the reset did not complete"});
+        check(held_accept_cycle > release_cycle, {label, ": request held across the reset taken before the release"});
+        $display("%s: request held across the reset taken %0d core cycles after the release", label,
+                 held_accept_cycle - release_cycle);
+        held_request = 0;
     endtask
 
     task automatic check_first_cycle(string label);
@@ -600,14 +667,23 @@ module tb_hyperram;
         hyperram_rst = 1'b1;
         $display("hyperram reset: asserted with %0d requests in flight", total_in_flight());
         traffic_on = 0;
-        repeat (20) @(posedge hyperram_clk);
+        repeat (6) @(posedge hyperram_clk);
+        for (int wait_cycles = 0; wait_cycles < 200 && (presenting[2] || sending[2]); wait_cycles++)
+            @(posedge core_clk);
+        check(!presenting[2] && !sending[2], "hyperram reset: port 2 still busy in the reset");
+        @(posedge core_clk);
+        #0.1;
+        held_access(2, "hyperram reset");
+        repeat (14) @(posedge hyperram_clk);
         resets_before = device_resets;
         @(posedge hyperram_clk) hyperram_rst <= 1'b0;
         #0.1;
+        release_cycle = core_cycle;
         first_cycle_access(0, "hyperram reset");
         wait_core(20);
         tolerate_errors = 0;
         check_first_cycle("hyperram reset");
+        check_held("hyperram reset");
         wait_ready("hyperram reset");
         check(error_words + error_writes != 0, "hyperram reset: nothing failed");
         $display("hyperram reset: %0d read words and %0d writes completed with an error",
