@@ -16,9 +16,9 @@ TB_CPP = $(ROOT)/tb/link/tb_link_side.cpp $(ROOT)/tb/link/link_receiver.cpp
 VERILATOR_FLAGS = --cc --exe --build -O2 -Wno-fatal --top-module rme_link_side -GSIDE=1 \
                   -CFLAGS "-O2 -I$(abspath $(ROOT)/tb/link)"
 
-.PHONY: all test lint sim sim_lib phy xcheck ooc seeds mutants
+.PHONY: all test lint sim sim_lib phy xcheck clock_lane ooc seeds mutants
 
-all test: lint sim sim_lib phy xcheck
+all test: lint sim sim_lib phy xcheck clock_lane
 
 lint:
 	@echo "lint: verilator -Wall and iverilog -g2005"
@@ -83,19 +83,36 @@ ooc_phy_context: $(OOC)/phy.json
 ooc: $(addprefix ooc_side_,$(SEEDS)) $(addprefix ooc_phy_,$(SEEDS))
 	python3 $(OOC_DIR)/summary.py $(OOC) $(SEEDS)
 
+# Run an Icarus testbench, which needs its PASS line because vvp exits with 0
+# after $finish(1)
+define run_vvp
+	timeout $(2) vvp -n $(BUILD)/$(1).vvp > $(BUILD)/$(1).log 2>&1; status=$$?; \
+	    cat $(BUILD)/$(1).log; [ $$status -eq 0 ] && grep -q "^PASS $(1)" $(BUILD)/$(1).log
+endef
+
 # Serializer wiring with behavioural primitives
 PHY_MODELS = $(addprefix $(ROOT)/tb/link/ecp5/,ODDRX2F.v ECLKSYNCB.v CLKDIVF.v OB.v)
 
 phy:
 	mkdir -p $(BUILD)
 	iverilog -g2012 -o $(BUILD)/tb_link_phy.vvp -s tb_link_phy $(ROOT)/tb/link/tb_link_phy.v $(ROOT)/fpga/link/rme_link_phy.v $(PHY_MODELS)
-	timeout 60 vvp -n $(BUILD)/tb_link_phy.vvp
+	$(call run_vvp,tb_link_phy,60)
+
+# Forwarded clock lane across register resets, with the reset controller
+RESET_RTL = $(addprefix $(ROOT)/fpga/reset/,rme_reset_controller.v rme_ddr_clock_sync.v) \
+            $(addprefix $(ROOT)/rtl/lib/,rme_pulse_sync.v rme_reset_sync.v)
+
+clock_lane:
+	mkdir -p $(BUILD)
+	iverilog -g2012 -o $(BUILD)/tb_link_clock_lane.vvp -s tb_link_clock_lane $(ROOT)/tb/link/tb_link_clock_lane.v \
+	    $(RESET_RTL) $(RTL) $(ROOT)/rtl/lib/rme_sync_bit.v $(LIB) $(ROOT)/fpga/link/rme_link_phy.v $(PHY_MODELS)
+	$(call run_vvp,tb_link_clock_lane,120)
 
 # Four-state run in Icarus with the library synchronizer
 xcheck:
 	mkdir -p $(BUILD)
 	iverilog -g2012 -o $(BUILD)/tb_link_side_x.vvp -s tb_link_side_x $(ROOT)/tb/link/tb_link_side_x.v $(RTL) $(ROOT)/rtl/lib/rme_sync_bit.v $(LIB)
-	timeout 60 vvp -n $(BUILD)/tb_link_side_x.vvp
+	$(call run_vvp,tb_link_side_x,60)
 
 # Planted faults that tb_link_side must catch, about three minutes
 mutants:
