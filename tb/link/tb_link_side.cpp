@@ -103,6 +103,8 @@ public:
                 line_fire = dut_->line_valid && dut_->line_ready;
                 data_fire = dut_->data_valid && dut_->data_ready;
                 check_core_ports();
+                if (watched_ != nullptr && job_ == watched_ && dut_->line_valid && watched_edge_ == 0)
+                    watched_edge_ = core_cycles_ + 1;
             }
             dut_->core_clk = core_level_;
             next_core_ += kCorePeriod / 2;
@@ -120,6 +122,8 @@ public:
             if (core_release_) {
                 core_release_ = false;
                 dut_->core_rst = 0;
+                release_edge_ = core_cycles_;
+                release_time_ = now_;
             }
             drive(line_fire, data_fire);
             dut_->eval();
@@ -133,6 +137,17 @@ public:
                 link_release_ = false;
                 dut_->link_rst = 0;
                 link_release_cycle_ = rx.cycle();
+                release_edge_ = core_cycles_;
+                release_time_ = now_;
+                if (release_offer_ != nullptr && job_ == nullptr) {
+                    job_ = release_offer_;
+                    mode_ = Drive::Offer;
+                    countdown_ = 0;
+                    sent_ = 0;
+                    stalled_ = 0;
+                    offer_line();
+                }
+                release_offer_ = nullptr;
                 dut_->eval();
             }
         }
@@ -200,6 +215,20 @@ public:
     bool driver_idle() const { return queue_.empty() && job_ == nullptr; }
 
     uint64_t link_release_cycle() const { return link_release_cycle_; }
+
+    // A descriptor offered as the link reset is released, so the first core edge
+    // after the release sees it
+    void offer_at_link_release(Job *job) { release_offer_ = job; }
+
+    // The first core edge at which a job's descriptor is offered, against the
+    // last core edge before the last release of either reset
+    void watch_offer(Job *job) {
+        watched_ = job;
+        watched_edge_ = 0;
+    }
+    uint64_t watched_edge() const { return watched_edge_; }
+    uint64_t release_edge() const { return release_edge_; }
+    double release_time() const { return release_time_; }
     double link_time(uint64_t cycle) const { return cycle >= 1 ? link_times_[cycle - 1] : 0.0; }
     double link_period() const { return link_period_; }
     std::mt19937 &rng() { return rng_; }
@@ -363,6 +392,11 @@ private:
     bool link_in_reset_ = true;
     uint64_t link_reset_start_ = 0;
     uint64_t link_release_cycle_ = 0;
+    uint64_t release_edge_ = 0;
+    double release_time_ = 0.0;
+    Job *release_offer_ = nullptr;
+    Job *watched_ = nullptr;
+    uint64_t watched_edge_ = 0;
 
     std::deque<Job *> queue_;
     Job *job_ = nullptr;
@@ -702,12 +736,31 @@ int main(int argc, char **argv) {
         s.check(frame_count);
     }
 
-    // Link reset alone in mid-frame, during the first rows, and between frames
-    for (int variant = 0; variant < 4; variant++) {
+    // Link reset alone in mid-frame, during the first rows, and between frames,
+    // then with the next line offered in the first core clock after the release
+    for (int variant = 0; variant < 5; variant++) {
         static const char *names[] = {"link reset mid-frame", "link reset late in frame", "link reset at frame start",
-                                      "link reset between frames"};
+                                      "link reset between frames", "link reset, line offered in the first cycle after"};
         Scenario s(bench, figures, names[variant]);
-        if (variant < 3) {
+        Job *held = nullptr;
+        if (variant == 4) {
+            Job *job = s.make_job(Job::Sequencer);
+            job->gap = 100;
+            bench.queue_job(job);
+            Job *next = s.make_job(Job::Random);
+            bench.run_until([&] { return bench.rx.in_frame(); }, 100000, "frame start");
+            bench.run_link(uniform(100, 900));
+            s.expect({Expect::CutAny, job});
+            bench.assert_link_reset();
+            bench.run_until([&] { return bench.driver_idle(); }, 100000, "cut line dropped");
+            bench.run_link(uniform(3, 40));
+            bench.offer_at_link_release(next);
+            bench.watch_offer(next);
+            bench.release_link_reset();
+            s.expect({Expect::OwnAbort, nullptr, 0, 0, true});
+            s.expect({Expect::Line, next});
+            held = next;
+        } else if (variant < 3) {
             Job *job = s.make_job(Job::Sequencer);
             job->gap = 100;
             bench.queue_job(job);
@@ -722,6 +775,7 @@ int main(int argc, char **argv) {
             bench.queue_job(next);
             bench.run_link(uniform(3, 40));
             bench.release_link_reset();
+            held = next;
             s.expect({Expect::OwnAbort, nullptr, 0, 0, true});
             s.expect({Expect::Line, next});
         } else {
@@ -742,6 +796,13 @@ int main(int argc, char **argv) {
                 break;
             }
         }
+        if (held != nullptr) {
+            printf("  next line taken %.0f ns after the release\n", (held->accept_time - bench.release_time()) / 1000.0);
+            if (held->accept_time <= bench.release_time()) fail("line taken while the link domain was in reset");
+        }
+        if (variant == 4 && bench.watched_edge() != bench.release_edge() + 1)
+            fail("line offered at core edge %llu, not in the first after the release (%llu)",
+                 (unsigned long long)bench.watched_edge(), (unsigned long long)bench.release_edge() + 1);
         s.check(frame_count);
     }
 
@@ -771,9 +832,15 @@ int main(int argc, char **argv) {
         bench.run_core(uniform(2, 8));
         Job *next = s.make_job(Job::Random);
         bench.queue_job(next);
+        bench.watch_offer(next);
         s.expect({Expect::Line, next});
         bench.release_core_reset();
         s.drain();
+        if (bench.watched_edge() != bench.release_edge() + 1)
+            fail("line offered at core edge %llu, not in the first after the release (%llu)",
+                 (unsigned long long)bench.watched_edge(), (unsigned long long)bench.release_edge() + 1);
+        printf("  line offered in the first core cycle after the release, taken %.0f ns after it\n",
+               (next->accept_time - bench.release_time()) / 1000.0);
         s.check(frame_count);
     }
 
