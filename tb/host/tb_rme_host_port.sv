@@ -313,6 +313,71 @@ module tb_rme_host_port;
     always @(posedge usb_clk)
         usb_cycle = usb_cycle + 1;
 
+    // Check the port rules away from the edges: neither register FIFO takes a
+    // word while either side is in reset, and the FT232H is not strobed while
+    // the usb domain is in reset
+    always @(negedge usb_clk) begin
+        if ((usb_rst || core_rst) && dut.usb_request_ready)
+            fail("request FIFO ready while a side is in reset");
+        if (usb_rst && (!rd_n || !wr_n))
+            fail("FT232H strobed during the usb reset");
+    end
+
+    always @(negedge core_clk)
+        if ((usb_rst || core_rst) && dut.core_response_ready)
+            fail("response FIFO ready while a side is in reset");
+
+    // Record what stands at the first usb clock after a release, from values
+    // that only change at usb edges and are sampled between them
+    reg     watch_core_release = 1'b0;
+    reg     watch_usb_release = 1'b0;
+    reg     core_released = 1'b0;
+    reg     usb_released = 1'b0;
+    reg     request_valid_now = 1'b0;
+    reg     request_ready_now = 1'b0;
+    reg     rxf_n_now = 1'b1;
+    reg     rd_n_now = 1'b1;
+    integer first_cycle_checks = 0;
+    integer release_cycle = -1;
+    integer taken_cycle = -1;
+
+    always @(negedge core_rst)
+        if (watch_core_release)
+            core_released = 1'b1;
+
+    always @(negedge usb_rst)
+        if (watch_usb_release)
+            usb_released = 1'b1;
+
+    always @(negedge usb_clk) begin
+        request_valid_now = dut.usb_request_valid;
+        request_ready_now = dut.usb_request_ready;
+        rxf_n_now = rxf_n;
+        rd_n_now = rd_n;
+    end
+
+    always @(posedge usb_clk) begin
+        if (core_released) begin
+            core_released = 1'b0;
+            watch_core_release = 1'b0;
+            release_cycle = usb_cycle;
+            if (!request_valid_now)
+                fail("no register request standing at the first usb clock after the core release");
+            first_cycle_checks = first_cycle_checks + 1;
+        end
+        if (usb_released) begin
+            usb_released = 1'b0;
+            watch_usb_release = 1'b0;
+            release_cycle = usb_cycle;
+            if (rxf_n_now)
+                fail("no command byte waiting at the first usb clock after the usb release");
+            first_cycle_checks = first_cycle_checks + 1;
+        end
+        if (release_cycle >= 0 && taken_cycle < 0 &&
+            ((request_valid_now && request_ready_now) || !rd_n_now))
+            taken_cycle = usb_cycle;
+    end
+
     // Reset a domain for some cycles of its clock, asserted off the edge
     task automatic pulse_usb_reset(input integer cycles);
         #(3.1);
@@ -427,8 +492,12 @@ module tb_rme_host_port;
         if (dropped == 0)
             fail("no access was dropped by a core reset");
 
-        // Command waiting while the core is in reset, taken in its first cycle out
+        // Command waiting while the core is in reset, standing at the first usb
+        // clock after the release
         $display("access in the first cycle after core reset");
+        watch_core_release = 1'b1;
+        release_cycle = -1;
+        taken_cycle = -1;
         fork
             pulse_core_reset(300);
             begin
@@ -437,6 +506,8 @@ module tb_rme_host_port;
             end
         join
         bus_read_checked(16'h0010);
+        $display("  request standing at the release, taken by the request FIFO %0d usb clocks after it",
+                 taken_cycle - release_cycle);
 
         // Core held in reset longer than the push time-out
         $display("core held in reset");
@@ -484,6 +555,9 @@ module tb_rme_host_port;
 
         // Command already waiting in the first cycle after usb reset
         $display("access in the first cycle after usb reset");
+        watch_usb_release = 1'b1;
+        release_cycle = -1;
+        taken_cycle = -1;
         fork
             pulse_usb_reset(30);
             begin
@@ -492,6 +566,10 @@ module tb_rme_host_port;
             end
         join
         bus_read_checked(16'h0020);
+        $display("  command byte waiting at the release, first read strobe %0d usb clocks after it",
+                 taken_cycle - release_cycle);
+        if (first_cycle_checks != 2)
+            fail($sformatf("%0d first-cycle checks made, expected 2", first_cycle_checks));
 
         // Register resets go out only after their response
         $display("soft reset requests");
