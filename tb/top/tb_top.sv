@@ -314,6 +314,13 @@ module tb_top;
             release_time[domain] = $realtime;
     end
 
+    // Fail any edge clock stop or divider reset after power-up
+    always @(posedge link_left_eclk_stop or posedge link_left_ddr_rst or posedge link_right_eclk_stop or
+             posedge link_right_ddr_rst)
+        if (powered)
+            fail_now($sformatf("link edge clock start-up ran after power-up (STOP %b%b, divider reset %b%b)",
+                               link_left_eclk_stop, link_right_eclk_stop, link_left_ddr_rst, link_right_ddr_rst));
+
     // ------------------------------------------------------------------
     // Host download over RGMII
     // ------------------------------------------------------------------
@@ -741,11 +748,12 @@ module tb_top;
                     8.0);
         check_clock("eth_rx", eth_rx_meter.ppm(), phy.ppm, eth_rx_meter.shortest, eth_rx_meter.longest, 8.0);
         check_clock("usb", usb_meter.ppm(), usb_ppm, usb_meter.shortest, usb_meter.longest, 16.666);
-        // The link fabric clocks stop during a link reset, so only their average is checked
-        check_clock("link_left", link_left_meter.ppm(), link_left_source.ppm, 10.0, 10.0, 10.0,
-                    domain_resets[4] != 0);
-        check_clock("link_right", link_right_meter.ppm(), link_right_source.ppm, 10.0, 10.0, 10.0,
-                    domain_resets[5] != 0);
+        // A link reset must not stop its fabric clock or clock lane (RR-6), so
+        // every period is checked in every scenario
+        check_clock("link_left", link_left_meter.ppm(), link_left_source.ppm, link_left_meter.shortest,
+                    link_left_meter.longest, 10.0);
+        check_clock("link_right", link_right_meter.ppm(), link_right_source.ppm, link_right_meter.shortest,
+                    link_right_meter.longest, 10.0);
         $display("HyperRAM model: %0d bursts, %0d refresh collisions, %0d errors", hram.bursts, hram.collisions,
                  hram.errors);
         if (hram.errors != 0)
