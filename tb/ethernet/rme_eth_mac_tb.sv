@@ -143,6 +143,26 @@ module rme_eth_mac_tb;
             fail("rx_valid high while its logic is in reset");
     end
 
+    // What the MAC sees on RGMII at the first eth_rx clock after a release
+    bit rx_released = 1'b0;
+    bit rx_dv_first_cycle = 1'b0;
+
+    always @(negedge eth_rx_rst)
+        rx_released = 1'b1;
+
+    always @(posedge eth_rx_clk)
+        if (rx_released) begin
+            rx_released = 1'b0;
+            rx_dv_first_cycle = phy_rx_dv;
+        end
+
+    task automatic check_rx_first_cycle(string label);
+        @(posedge eth_rx_clk);
+        #2;
+        if (!rx_dv_first_cycle)
+            fail($sformatf("%s: no frame on the wire in the first eth_rx clock after the release", label));
+    endtask
+
     // Receive FIFO level watch
     int rx_peak_level = 0;
 
@@ -528,6 +548,7 @@ module rme_eth_mac_tb;
         phy.send_q.push_back(host_frame(next_seq++, 100));
         exp_rx_good++;
         release_eth_rx();
+        check_rx_first_cycle("power-up");
         $display("phase power-up: resets released, first-cycle accesses queued");
 
         // Management poll
@@ -686,6 +707,7 @@ module rme_eth_mac_tb;
         @(negedge eth_rx_clk);
         phy.send_q.push_back(host_frame(next_seq++, 600));
         release_eth_rx();
+        check_rx_first_cycle("RXC stop");
         exp_rx_good = 1;
         queue_mixed_rx();
         wait_rx_quiet(500.0);
