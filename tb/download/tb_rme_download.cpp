@@ -220,6 +220,7 @@ public:
     std::array<uint32_t, 4> event_word{};
 
     bool in_reset = true;
+    bool offer_in_reset = false;  // present the next receive word during a reset
     uint64_t ready_while_busy = 0;
 
     bool failed() const { return !error.empty(); }
@@ -284,6 +285,7 @@ public:
         run(clocks);
         top->rst = 0;
         in_reset = false;
+        offer_in_reset = false;
         status_base = status_frames.size();
     }
 
@@ -569,7 +571,8 @@ private:
         // receive port
         top->rx_flush = rx_flush_now;
         top->rx_valid = 0;
-        if (!rx_flush_now && !rx_queue.empty() && !in_reset && !(rx_position > 0 && chance(rng, settings.rx_gap))) {
+        if (!rx_flush_now && !rx_queue.empty() && (!in_reset || offer_in_reset) &&
+            !(rx_position > 0 && chance(rng, settings.rx_gap))) {
             const RxFrame& f = rx_queue.front();
             top->rx_valid = 1;
             top->rx_data = f.words[rx_position];
@@ -647,6 +650,15 @@ private:
 
     void observe()
     {
+        // No port takes a transfer while the core is in reset. The simulation
+        // starts with rst high and no edge on it, so the first clock is skipped.
+        if (in_reset && cycle > 0 && (top->rx_ready || top->s_req_ready || top->f_req_ready || top->event_ready)) {
+            fail("a port is ready during the core reset (rx " + std::to_string(top->rx_ready) + ", s_req " +
+                 std::to_string(top->s_req_ready) + ", f_req " + std::to_string(top->f_req_ready) + ", event " +
+                 std::to_string(top->event_ready) + ")");
+            return;
+        }
+
         if (!in_reset && top->dir_busy && top->rx_ready)
             ready_while_busy++;
 
@@ -1069,10 +1081,11 @@ void case_core_reset(Bench& bench)
     std::printf("    reset with %llu bursts issued, frame %u expected\n", (unsigned long long)bench.bursts,
                 bench.top->expected_sequence);
     bench.rx_queue.clear();
+    // session start offered during the reset and still waiting in the first clock after the release
+    bench.send(frame(session_start, 500, 8, 0, 0));
+    bench.offer_in_reset = true;
     bench.core_reset(2);
     bench.note_reset_for_status();
-    // session start waiting in the first clock after the release
-    bench.send(frame(session_start, 500, 8, 0, 0));
     bench.send(frame(object_data, 501, 8, 9, 0, pattern(16, 1)));
     bench.send(frame(object_start, 502, 8, 9, 0x40000, word_data(64)));
     bench.send(frame(object_data, 503, 8, 9, 0, pattern(64, 2)));
