@@ -228,6 +228,7 @@ public:
     }
     uint64_t watched_edge() const { return watched_edge_; }
     uint64_t release_edge() const { return release_edge_; }
+    uint64_t ready_in_link_reset() const { return ready_in_link_reset_; }
     double release_time() const { return release_time_; }
     double link_time(uint64_t cycle) const { return cycle >= 1 ? link_times_[cycle - 1] : 0.0; }
     double link_period() const { return link_period_; }
@@ -348,6 +349,8 @@ private:
             if (dut_->line_ready) fail("line_ready high during link reset");
             if (!dut_->side_reset) fail("side_reset low during link reset");
         }
+        if (link_in_reset_ && dut_->line_ready && core_cycles_ - link_reset_start_ > ready_in_link_reset_)
+            ready_in_link_reset_ = core_cycles_ - link_reset_start_;
     }
 
     // Independent check that all six lanes start a frame on the same bit, from
@@ -393,6 +396,7 @@ private:
     uint64_t link_reset_start_ = 0;
     uint64_t link_release_cycle_ = 0;
     uint64_t release_edge_ = 0;
+    uint64_t ready_in_link_reset_ = 0;
     double release_time_ = 0.0;
     Job *release_offer_ = nullptr;
     Job *watched_ = nullptr;
@@ -861,6 +865,8 @@ int main(int argc, char **argv) {
 
     printf("figures: %u good frames, %u spoiled frames, %u receiver locks\n", figures.frames_good, figures.frames_bad,
            bench.rx.lock_count);
+    printf("figures: line_ready high at most %llu core clocks into a link reset\n",
+           (unsigned long long)bench.ready_in_link_reset());
     printf("figures: six-lane start checked on %u frames, %d back-to-back frames with 4 idle slots\n",
            bench.start_checks(), figures.tight_pairs);
     printf("figures: core lead over the link, sequencer rate %.0f ns (%.1f slots), random stalls %.0f ns\n",
