@@ -70,10 +70,13 @@ in the changes.
      - major
      - The first word of every frame and line is marked. A flush reaches the other
        side as an abort, and the reader restarts only at a marked word.
-     - The MAC testbench (tb/ethernet) stops RXC mid-frame with a backlog. The
-       top-level scenarios reset_eth_rx (reset at byte 153 of a frame, then a clean
-       download by replay) and reset_link_left (cut line, abort frame, spoil from the
-       next line, clean next page).
+     - The MAC testbench (tb/ethernet) stops RXC mid-frame with a backlog and
+       receives a frame that starts in the first eth_rx clock after the release. The
+       link testbench (tb/link) resets the link side mid-frame, late in the frame, at
+       its start and between frames, and offers the next line during the reset and
+       in the first core clock after it. The top-level scenarios reset_eth_rx (reset
+       at byte 153 of a frame, then a clean download by replay) and reset_link_left
+       (cut line, abort frame, spoil from the next line, clean next page).
    * - AR-7
      - Pulsing RESET# with the hyperram domain reset stops self-refresh while the
        directory still shows every object resident.
@@ -82,7 +85,9 @@ in the changes.
        its configuration register and then frees every entry and page.
      - The top-level scenario reset_hyperram: the page is spoiled with reason 3 and
        the next page prints correctly from the retained objects. The HyperRAM
-       testbench (tb/hyperram) detects a device reset.
+       testbench (tb/hyperram) detects a device reset, finds no device reset after a
+       hyperram reset alone, and serves a request held through that reset and one
+       presented in the first core clock after it without an error.
    * - AR-8
      - After a core reset the expected sequence number restarts while the host holds
        later frames, and the directory sweep can free an object that a new frame has
@@ -90,9 +95,11 @@ in the changes.
      - major
      - After a core reset the engine reports it and accepts only a session start. The
        receive FIFO and the scheduler stay not ready until the sweep ends.
-     - The download testbench (tb/download): core reset mid-download, the first word
-       taken only after the sweep. The top-level scenario reset_core: session restart,
-       abort frames on both sides and a clean reprint.
+     - The download testbench (tb/download): core reset mid-download, a session
+       start offered during the reset and in the first clock after it, taken only
+       after the sweep, with every port closed during the reset. The top-level
+       scenario reset_core: session restart, abort frames on both sides and a clean
+       reprint.
    * - AR-9
      - Admission finds an object resident early in its scan and a rewrite of it is
        accepted before the page pins it, so the page prints a mix of versions.
@@ -243,8 +250,12 @@ in the changes.
      - major
      - The start-up sequences run at power-up and after a loss of lock only. A
        register reset releases the link logic alone.
-     - Not yet covered. Planned: a reset controller testbench check that a register
-       reset of a link side never asserts STOP.
+     - The link testbench's clock_lane run (tb/link) times every edge of both clock
+       lane pads, through the reset controller, the serializers and models of the
+       edge clock cells, across a register reset of each domain, and fails on a gap
+       or on STOP or the divider reset rising. The top-level testbench checks every
+       link clock period in every scenario and fails on a link edge clock start-up
+       after power-up.
    * - RR-7
      - The masked design case's worst band is where one row of stacked objects ends
        and the next starts: 256 placements, 775 bursts, 118,800 bytes and 74,125

@@ -31,10 +31,18 @@ as a clear (RTL).
    * - Aspect
      - Effect
    * - Ports not ready
-     - ``reg_ready`` is low during the reset and high from the first clock after it.
-       The download engine holds ``rx_ready`` low, and the scheduler stays idle,
-       until the sweep ends. Each HyperRAM request port and each link side's
-       ``line_ready`` stay low until their FIFOs have reopened.
+     - ``reg_ready`` is low during the reset and rises at the first clock edge after
+       it, so an access presented in the first cycle is taken at the second edge
+       (RTL). The download engine holds ``rx_ready`` low, and the scheduler stays
+       idle, until the sweep ends. Each HyperRAM request port and each link side's
+       ``line_ready`` stay low until their FIFOs have reopened. The host port's
+       request FIFO takes no command while the core is held.
+   * - At the release
+     - A transfer waiting at a port, or presented in the first clock after the
+       release, is taken once that port opens and completes normally. A frame
+       waiting at the receive port is taken only after the sweep, 2,049 clocks
+       after the release. A HyperRAM request does not wait for a start-up, because
+       the hyperram domain stays ready.
    * - FIFOs flushed
      - The Ethernet receive and transmit FIFOs, the HyperRAM command and response
        FIFOs, both link side FIFOs and the host port's register FIFOs.
@@ -77,7 +85,11 @@ driven, so the array is kept.
    * - Aspect
      - Effect
    * - Ports not ready
-     - Every HyperRAM request port holds ``req_ready`` low until the start-up ends.
+     - Every HyperRAM request port holds ``req_ready`` low from the assertion of the
+       reset until the start-up ends, because the command FIFO closes at once.
+   * - At the release
+     - A request presented during the reset or in the first core clock after it
+       waits through the start-up and then completes without an error.
    * - FIFOs flushed
      - The command and response FIFOs. Every request in flight completes with
        ``rd_error`` or ``done_error``, in request order, and a write may be written in
@@ -125,6 +137,10 @@ has run for 100 us, so a lost PHY clock behaves as this reset.
      - ``rx_valid`` stays low while the receive FIFO is closed.
    * - FIFOs flushed
      - The receive FIFO: the frame on the wire and every frame waiting are lost.
+   * - At the release
+     - A frame whose preamble is on RGMII in the first eth_rx clock after the
+       release is received and delivered, because the FIFO reopens before its first
+       word is written.
    * - Other side
      - The core sees ``rx_flush`` and the download engine drops its partial frame
        without an acknowledge or a replay request. The pause request ends, so eth_tx
@@ -151,6 +167,9 @@ eth_tx
    * - FIFOs flushed
      - The transmit FIFO. The frame on the wire stops without its FCS, frames waiting
        are lost, and a frame the engine is writing is dropped (``count_tx_dropped``).
+   * - At the release
+     - A frame offered during the reset and still offered in the first clock after
+       it is taken once the FIFO has reopened and is sent whole.
    * - Other side
      - The engine's acknowledges, replay requests, refused frames and status frames
        that were waiting are lost. The engine does not send them again.
@@ -168,9 +187,10 @@ eth_tx
 link_left and link_right
 ------------------------
 
-A reset of one link side also restarts its edge clock, so that side's fabric clock
-and clock lane stop while the side is held and for 0.64 us after. The side's reset is
-released 0.32 us after its clock restarts. The other side is not affected.
+A reset of one link side resets its link-domain logic only. The edge clock, the
+fabric clock and the forwarded clock lane keep running, because the edge clock
+start-up runs only at power-up and after a loss of lock (design review table,
+RR-6). The other side is not affected.
 
 .. list-table:: Reset of one link domain
    :header-rows: 1
@@ -179,9 +199,16 @@ released 0.32 us after its clock restarts. The other side is not affected.
    * - Aspect
      - Effect
    * - Ports not ready
-     - That side's ``line_ready`` stays low until its FIFO flush handshake ends.
+     - That side's ``line_ready`` falls within two core clocks of the assertion,
+       because the core side learns of the reset through the flush request
+       synchronizer. A descriptor taken in those clocks is dropped with its line.
+       ``line_ready`` then stays low until the FIFO flush handshake ends.
        ``data_ready`` stays high, so the side takes and drops the rest of the line.
        ``side_reset`` is high until the side takes its next descriptor.
+   * - At the release
+     - A descriptor offered during the reset or in the first core clock after the
+       release waits for the flush handshake and is sent whole after the abort
+       frame.
    * - FIFOs flushed
      - That side's line FIFO.
    * - Link pins
@@ -202,11 +229,13 @@ usb
 ---
 
 The subsystem has no usb-domain logic. The host port's bridge, command engine and
-local registers are reset, and its FIFOs to the core domain flush. An access that
-has already reached the register bus is finished there, and its response is
-dropped. The trace settings return to zero, so an armed capture triggers at once and
-stops. You resynchronize the host port by sending eight zero bytes. The clock monitor
-also holds usb in reset while CLKOUT is absent and for 100 us after it returns.
+local registers are reset, and its FIFOs to the core domain flush. The FT232H is not
+read or written while the domain is held. An access that has already reached the
+register bus is finished there, and its response is dropped. The trace settings
+return to zero, so an armed capture triggers at once and stops. Bytes that wait in
+the FT232H at the release are read within a few clocks and form a command as usual.
+You resynchronize the host port by sending eight zero bytes. The clock monitor also
+holds usb in reset while CLKOUT is absent and for 100 us after it returns.
 
 ref
 ---
@@ -217,6 +246,107 @@ first start-up reports a device reset and the directory is cleared. No register 
 resets the ref domain, and a board reset holds every other domain but not ref. Note
 that the clock monitors and the lock filters run on the reference clock, so a stopped
 oscillator is not detected.
+
+Tests of the resets
+-------------------
+
+Each reset is tested alone in mid-traffic, with a transfer presented while the
+domain is held, and with a transfer presented in exactly the first clock after the
+release. The port rules are checked between clock edges in every unit testbench
+named below, so a ready that rises during a reset fails wherever it happens. The
+top-level testbench cannot time an access to one clock, so the first-cycle
+transfers are made in the unit testbenches. The table gives each testbench
+(``tb/<unit>``) with its scenario or phase and, in quotes, the start of the message
+that fails the check.
+
+.. list-table:: Where each reset is tested
+   :header-rows: 1
+   :widths: 10 14 24 26 26
+
+   * - Domain
+     - Port
+     - Mid-traffic reset
+     - Transfer during the reset
+     - Transfer in the first cycle after
+   * - core
+     - Register requests from the host port
+     - ``top`` reset_core, ``host`` core reset mid-access
+     - ``host``: "request FIFO ready while a side is in reset"
+     - ``host`` access in the first cycle after core reset: "no register request
+       standing at the first usb clock after the core release"
+   * - core
+     - Frames into the download engine
+     - ``download`` core_reset
+     - ``download`` core_reset, session start offered in the reset: "a port is
+       ready during the core reset"
+     - ``download`` core_reset: "receive port ready before the sweep ended"
+   * - core
+     - Ethernet transmit
+     - ``ethernet`` core reset alone, mid-traffic
+     - ``ethernet``: "tx_ready high while its logic is in reset"
+     - ``ethernet`` core reset phase, frame standing at the release, transmit
+       scoreboard
+   * - core
+     - HyperRAM requests
+     - ``hyperram`` core reset
+     - ``hyperram``: "req_ready ... while in reset"
+     - ``hyperram``: "core reset: first-cycle access did not complete"
+   * - core
+     - Line descriptors
+     - ``link`` core reset mid-frame, after the last payload row, before the frame
+       starts
+     - ``link``: "core port ready during core reset"
+     - ``link`` core reset scenarios: "line offered at core edge"
+   * - hyperram
+     - HyperRAM requests
+     - ``top`` reset_hyperram, ``hyperram`` hyperram reset
+     - ``hyperram``: "req_ready ... while in reset", "request held across the reset
+       taken before the release"
+     - ``hyperram``: "hyperram reset: first-cycle access did not complete"
+   * - eth_rx
+     - RGMII receive
+     - ``top`` reset_eth_rx, ``ethernet`` eth_rx reset alone and RXC stop
+     - ``ethernet``: "rx_valid high while its logic is in reset", and the receive
+       counters after the frame cut by the reset
+     - ``ethernet`` power-up and RXC stop: "no frame on the wire in the first
+       eth_rx clock after the release"
+   * - eth_tx
+     - Ethernet transmit
+     - ``top`` reset_eth_tx, ``ethernet`` eth_tx reset alone
+     - ``ethernet``: "tx_ready high while its logic is in reset", "frame not
+       offered during the eth_tx reset"
+     - ``ethernet`` eth_tx reset with the frame standing at the release:
+       ``count_tx_frames``
+   * - link_left, link_right
+     - Line descriptors
+     - ``top`` reset_link_left and reset_link_right, ``link`` link reset mid-frame,
+       late in the frame, at its start and between frames
+     - ``link``: "line_ready high during link reset", "line taken while the link
+       domain was in reset"
+     - ``link`` link reset, line offered in the first cycle after: "line offered at
+       core edge"
+   * - link_left, link_right
+     - Forwarded clock lane
+     - ``link`` clock_lane (register resets of every domain), ``top`` link clock
+       meters in every scenario
+     - ``link`` clock_lane: "forwarded clock lane stopped"; ``top``: "link edge
+       clock start-up ran after power-up"
+     - as for the transfer during the reset
+   * - usb
+     - FT232H and register responses
+     - ``top`` reset_usb, ``host`` usb reset mid-access
+     - ``host``: "FT232H strobed during the usb reset", "response FIFO ready while
+       a side is in reset"
+     - ``host`` access in the first cycle after usb reset: "no command byte waiting
+       at the first usb clock after the usb release"
+
+Two transfers are not tested to the clock. A register access presented on
+``reg_valid`` in the first cycle after a core reset is not made by any testbench,
+because the host port's bus master issues a waiting access only after its request
+FIFO has reopened. The top-level read queued across the core reset checks only that
+it is answered. The designed exceptions to the port rule, a link side's
+``line_ready`` in the first two clocks of a link reset and its ``data_ready`` during
+the reset, are measured in ``tb/link`` and not treated as failures there.
 
 Spoiled pages
 -------------
