@@ -157,6 +157,7 @@ module rme_eth_mac_tb;
         end
 
     task automatic check_rx_first_cycle(string label);
+        rx_dv_first_cycle = 1'b0;
         @(posedge eth_rx_clk);
         #2;
         if (!rx_dv_first_cycle)

@@ -471,14 +471,10 @@ module tb_hyperram;
 
     // Check the port rule away from the edges: no request is taken while
     // either domain behind the ports is in reset
-    int ready_in_reset = 0;
-
     always @(negedge core_clk)
-        if ((core_rst || hyperram_rst) && req_ready != 3'b000) begin
-            ready_in_reset++;
-            check(0, $sformatf("req_ready %b while in reset (core_rst %0b, hyperram_rst %0b)", req_ready,
-                               core_rst, hyperram_rst));
-        end
+        check(!((core_rst || hyperram_rst) && req_ready != 3'b000),
+              $sformatf("req_ready %b while in reset (core_rst %0b, hyperram_rst %0b)", req_ready, core_rst,
+                        hyperram_rst));
 
     // ------------------------------------------------------------------
     // Test sequence
@@ -556,20 +552,23 @@ module tb_hyperram;
                  present_write[port] ? "write" : "read", present_words[port]);
     endtask
 
-    // Present a request while the hyperram domain is held; it must wait
-    // through the start-up and then complete without an error
+    // Present a request while the hyperram domain is held, or take the one that
+    // the port already presents; it must wait through the start-up and then
+    // complete without an error
     task automatic held_access(int port, string label);
         held_request = 1;
         held_port    = port;
         held_seq     = -1;
         held_done    = 0;
         held_accept_cycle = -1;
-        new_request(port);
-        force_present[port] = 1;
-        req_valid[port] <= 1'b1;
-        req_write[port] <= present_write[port];
-        req_addr[21*port +: 21] <= present_addr[port];
-        req_words[8*port +: 8] <= 8'(present_words[port]);
+        if (!presenting[port]) begin
+            new_request(port);
+            force_present[port] = 1;
+            req_valid[port] <= 1'b1;
+            req_write[port] <= present_write[port];
+            req_addr[21*port +: 21] <= present_addr[port];
+            req_words[8*port +: 8] <= 8'(present_words[port]);
+        end
         $display("%s: %s of %0d words presented on port %0d during the reset", label,
                  present_write[port] ? "write" : "read", present_words[port], port);
     endtask
@@ -668,9 +667,9 @@ module tb_hyperram;
         $display("hyperram reset: asserted with %0d requests in flight", total_in_flight());
         traffic_on = 0;
         repeat (6) @(posedge hyperram_clk);
-        for (int wait_cycles = 0; wait_cycles < 200 && (presenting[2] || sending[2]); wait_cycles++)
+        for (int wait_cycles = 0; wait_cycles < 200 && sending[2]; wait_cycles++)
             @(posedge core_clk);
-        check(!presenting[2] && !sending[2], "hyperram reset: port 2 still busy in the reset");
+        check(!sending[2], "hyperram reset: port 2 still sending write data in the reset");
         @(posedge core_clk);
         #0.1;
         held_access(2, "hyperram reset");
