@@ -252,10 +252,12 @@ Tests of the resets
 
 Each reset is tested alone in mid-traffic, with a transfer presented while the
 domain is held, and with a transfer presented in exactly the first clock after the
-release. The port rules are checked between clock edges in every unit testbench
-named below, so a ready that rises during a reset fails wherever it happens. The
-top-level testbench cannot time an access to one clock, so the first-cycle
-transfers are made in the unit testbenches. The table gives each testbench
+release. Where the presenting logic is itself in the reset (a HyperRAM request or a
+line descriptor during a core reset), only the closed port is checked. The port
+rules are checked away from the clock edges in every unit testbench named below, so
+a ready that rises during a reset fails wherever it happens. The top-level
+testbench cannot time an access to one clock, so the first-cycle transfers are made
+in the unit testbenches. The table gives each testbench
 (``tb/<unit>``) with its scenario or phase and, in quotes, the start of the message
 that fails the check.
 
