@@ -323,6 +323,69 @@ void make_masked256(Builder& builder, const Spec& spec)
     builder.add_page(lines, placements, "four layers of masked 256-pixel objects");
 }
 
+// Masked 256-pixel placement with an ellipse of random size
+Placement masked256_placement(uint16_t object, int column, int y, int height, int layer, Random& random)
+{
+    Placement p = placement(object, column * 256, y, layer % 2 ? MergeMode::overprint : MergeMode::knockout, 0xF,
+                            uint16_t(layer));
+    MaskRaster mask(256, height, 0);
+    int radius_x = random.uniform(64, 128), radius_y = random.uniform(height / 4 + 1, height / 2 + 1);
+    int center_y = height / 2;
+    for (int line = 0; line < height; line++)
+        for (int x = 0; x < 256; x++) {
+            double dx = (x - 128) / double(radius_x), dy = (line - center_y) / double(radius_y);
+            mask.set(x, line, dx * dx + dy * dy <= 1.0);
+        }
+    p.mask = mask;
+    return p;
+}
+
+// The masked design case's worst band: one row of four masked layers ends after the
+// band's fourth line and the next row starts on its fifth, so 256 placements cross
+// band 1 and 128 of them start there
+void make_masked256_worst(Builder& builder, const Spec& spec)
+{
+    int lines = std::max(16, round_up_lines(spec.lines));
+    Random random(spec.seed);
+    const int first_height = 12;
+    std::vector<uint16_t> first, second;
+    for (int i = 0; i < 8; i++) {
+        first.push_back(builder.add_object(make_raster(256, first_height, Content::smooth, spec.seed * 32 + i)));
+        second.push_back(
+            builder.add_object(make_raster(256, lines - first_height, Content::smooth, spec.seed * 32 + 16 + i)));
+    }
+    std::vector<Placement> placements;
+    for (int layer = 0; layer < 4; layer++)
+        for (int column = 0; column < page_width / 256; column++)
+            placements.push_back(
+                masked256_placement(first[random.uniform(0, 7)], column, 0, first_height, layer, random));
+    for (int layer = 0; layer < 4; layer++)
+        for (int column = 0; column < page_width / 256; column++)
+            placements.push_back(masked256_placement(second[random.uniform(0, 7)], column, first_height,
+                                                     lines - first_height, layer, random));
+    builder.add_page(lines, placements, "masked256 worst band: one row ends and the next starts in band 1");
+}
+
+// Two pages printed back to back: the first ends in a band with one line of
+// content, the second has four full-width layers in its first band
+void make_back_to_back(Builder& builder, const Spec& spec)
+{
+    int first_lines = std::max(1, spec.lines / band_lines) * band_lines + 1;
+    std::vector<Placement> first, second;
+    for (int layer = 0; layer < 4; layer++) {
+        MergeMode mode = layer % 2 ? MergeMode::overprint : MergeMode::knockout;
+        uint16_t tall = builder.add_object(
+            make_raster(page_width, first_lines, Content::structured, spec.seed * 16 + layer));
+        first.push_back(placement(tall, 0, 0, mode, 0xF, uint16_t(layer)));
+        uint16_t band = builder.add_object(
+            make_raster(page_width, band_lines, Content::structured, spec.seed * 16 + 8 + layer));
+        second.push_back(placement(band, 0, 0, mode, 0xF, uint16_t(layer)));
+        second.push_back(placement(band, 0, band_lines, mode, 0xF, uint16_t(layer)));
+    }
+    builder.add_page(first_lines, first, "four full-width layers, one line in the last band");
+    builder.add_page(2 * band_lines, second, "four full-width layers from line 0");
+}
+
 // Corrupt one tile line, tile-row header or mask chunk of band 2
 void make_corrupt(Builder& builder, Case& out, const Spec& spec, const std::string& variant)
 {
@@ -804,7 +867,7 @@ std::vector<std::string> kinds()
     return {"dense", "mask_edges", "paint_order", "masked256", "corrupt_1", "corrupt_1_value", "corrupt_2",
             "corrupt_3", "corrupt_4", "corrupt_5", "corrupt_5_end", "corrupt_6", "corrupt_7", "corrupt_7_count",
             "corrupt_7_length", "corrupt_8", "corrupt_8_crc", "corrupt_8_bits", "corrupt_8_count", "budget_limit",
-            "budget_over", "short", "random"};
+            "budget_over", "short", "random", "masked256_worst", "back_to_back"};
 }
 
 int default_lines(const std::string& kind)
@@ -817,8 +880,10 @@ int default_lines(const std::string& kind)
         return 1024;
     if (kind.rfind("corrupt_", 0) == 0)
         return 64;
-    if (kind == "short")
+    if (kind == "short" || kind == "masked256_worst")
         return 16;
+    if (kind == "back_to_back")
+        return 17;
     return 24;
 }
 
@@ -850,6 +915,10 @@ Case make_case(const Spec& spec_in)
         make_short(builder, spec);
     else if (kind == "random")
         make_random(builder, spec);
+    else if (kind == "masked256_worst")
+        make_masked256_worst(builder, spec);
+    else if (kind == "back_to_back")
+        make_back_to_back(builder, spec);
     else
         throw std::invalid_argument("unknown case kind " + kind);
 
