@@ -36,8 +36,13 @@ module ft232h_model #(
         data_to_fpga = 8'h00;
     end
 
+    // CLKOUT stops low while running is clear, as when the USB side suspends
+    bit running = 1'b1;
+
     always begin
-        #(half_period) clkout = ~clkout;
+        #(half_period);
+        if (running || clkout)
+            clkout = ~clkout;
     end
 
     task automatic report(input string message);

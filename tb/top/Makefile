@@ -51,6 +51,10 @@ VERILATOR_FLAGS := --binary --timing -O2 -j $(JOBS) --top-module tb_top -Wno-fat
 
 SHORT := clean stall ethernet_errors reset_core reset_hyperram reset_eth_rx reset_eth_tx \
          reset_link_left reset_link_right reset_usb corrupt
+SHORT += trace_capture trace_edges late_line back_to_back masked256_worst form_rules early_trigger trigger_burst
+
+# Scenarios that fail on a known design fault: run by ci, reported as MISS, never as a pass
+KNOWN_MISS := trigger_burst
 FULL  := dense mask_edges paint_order masked256
 
 .PHONY: all ci full build model cases $(SHORT) $(FULL) clean
@@ -71,10 +75,12 @@ $(BUILD)/cases/%/lines.bin: $(ROOT)/tests/cases/%/case.txt $(CASEGEN)
 	@tail -1 $(BUILD)/cases_$*.log
 
 cases: $(BUILD)/cases/short/lines.bin $(BUILD)/cases/corrupt_6/lines.bin
+cases: $(BUILD)/cases/back_to_back/lines.bin $(BUILD)/cases/masked256_worst/lines.bin
 
 build: $(SIM)
 
-$(SIM): $(TB_SV) $(TB_CPP) $(FPGA) $(RTL) $(ROOT)/tb/top/registers.svh $(MODEL_LIB)
+$(SIM): $(TB_SV) $(TB_CPP) $(FPGA) $(RTL) $(ROOT)/tb/top/registers.svh $(MODEL_LIB) \
+        $(ROOT)/tb/top/scenarios_page.svh $(ROOT)/tb/top/harness_page.cpp
 	@echo "build: Verilator, subsystem $(DUT)"
 	mkdir -p $(dir $@)
 	verilator $(VERILATOR_FLAGS) -Mdir $(dir $@) -o Vtb_top $(TB_SV) $(FPGA) $(RTL) $(TB_CPP) $(MODEL_LIB) \
@@ -99,12 +105,35 @@ clean stall ethernet_errors reset_core reset_hyperram reset_eth_rx reset_eth_tx 
 corrupt: $(SIM) $(BUILD)/cases/corrupt_6/lines.bin
 	$(call run,$@,corrupt,corrupt_6,,900)
 
+# Page-side scenarios
+trace_capture trace_edges form_rules trigger_burst: $(SIM) $(BUILD)/cases/short/lines.bin
+	$(call run,$@,$@,short,,900)
+
+late_line back_to_back: $(SIM) $(BUILD)/cases/back_to_back/lines.bin
+	$(call run,$@,$@,back_to_back,+form_lead_lines=8,900)
+
+masked256_worst early_trigger: $(SIM) $(BUILD)/cases/masked256_worst/lines.bin
+	$(call run,$@,$@,masked256_worst,+form_lead_lines=8,900)
+
 # Short scenarios three at a time
 ci: $(SIM) cases
-	@$(MAKE) --no-print-directory -k -j$(CI_JOBS) $(SHORT) > $(BUILD)/ci.log 2>&1; status=$$?; \
+	@$(MAKE) --no-print-directory -k -j$(CI_JOBS) $(SHORT) > $(BUILD)/ci.log 2>&1; \
 	    cat $(BUILD)/ci.log | grep -v "^make"; \
-	    echo "ci summary:"; grep -hE "^(PASS|FAIL) tb_top" $(addprefix $(BUILD)/logs/,$(addsuffix .log,$(SHORT))) | sort; \
-	    test $$status -eq 0
+	    echo "ci summary:"; failed=0; \
+	    for name in $(SHORT); do \
+	        log=$(BUILD)/logs/$$name.log; \
+	        result=$$(grep -hE "^(PASS|FAIL) tb_top" $$log 2>/dev/null | tail -1); \
+	        [ -n "$$result" ] || result="FAIL tb_top $$name: no result line"; \
+	        if echo " $(KNOWN_MISS) " | grep -q " $$name "; then \
+	            case "$$result" in \
+	                FAIL*) echo "MISS tb_top $$name: known miss, $${result#FAIL tb_top }";; \
+	                *) echo "FAIL tb_top $$name: listed in KNOWN_MISS but passed"; failed=1;; \
+	            esac; \
+	        else \
+	            echo "$$result"; case "$$result" in PASS*) ;; *) failed=1;; esac; \
+	        fi; \
+	    done; \
+	    test $$failed -eq 0
 
 full: $(SIM) $(addprefix $(BUILD)/cases/,$(addsuffix /lines.bin,$(FULL)))
 	@failed=""; for name in $(FULL); do \

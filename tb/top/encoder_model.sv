@@ -12,6 +12,8 @@ module encoder_model #(
 
     bit      enable        = 1'b0;
     bit      form_request  = 1'b0;
+    bit      extra_request = 1'b0;
+    longint  extra_triggers = 0;
     longint  triggers      = 0;
     longint  forms         = 0;
     realtime trigger_times [$];
@@ -44,6 +46,16 @@ module encoder_model #(
             #(PULSE_NS);
             trigger = 1'b0;
         end
+    end
+
+    // Raise one trigger off the line grid on request
+    always @(posedge extra_request) begin
+        trigger = 1'b1;
+        trigger_times.push_back($realtime);
+        extra_triggers++;
+        #(PULSE_NS);
+        trigger = 1'b0;
+        extra_request = 1'b0;
     end
 
 endmodule

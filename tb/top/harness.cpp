@@ -95,6 +95,10 @@ struct Instance {
     std::vector<LineTiming> timing[2];
 };
 
+// Page scenarios (harness_page.cpp) that let a spoiled line be late
+bool page_late_allowed(const Instance& instance, int line);
+bool page_late_expected();
+
 // Tolerance after a reset that reaches a side
 struct Window {
     bool open = false;
@@ -396,7 +400,8 @@ void measure_line(Harness& h, Instance& instance, int line)
     }
     double start = h.trigger_ns[trigger];
     double prototype = std::max(left.end_ns, right.end_ns) - start;
-    if (prototype > kLinePeriodNs)
+    bool late_allowed = page_late_allowed(instance, line);
+    if (prototype > kLinePeriodNs && !late_allowed)
         fail("page %u line %d left %.2f us after its trigger, above the line period of %.2f us",
              h.pages[instance.page].number, line, prototype / 1000.0, kLinePeriodNs / 1000.0);
     double silicon = 0;
@@ -411,7 +416,7 @@ void measure_line(Harness& h, Instance& instance, int line)
         silicon = std::max(silicon, value);
         cycles_max = std::max(cycles_max, cycles);
     }
-    if (silicon > kSiliconLimitNs)
+    if (silicon > kSiliconLimitNs && !late_allowed)
         fail("page %u line %d: silicon time %.3f us, above %.2f us", h.pages[instance.page].number, line,
              silicon / 1000.0, kSiliconLimitNs / 1000.0);
     h.stats.prototype_max_ns = std::max(h.stats.prototype_max_ns, prototype);
@@ -1122,7 +1127,7 @@ void tb_check_latency(int cycles)
     double device_ns = cycles * 20.0;
     note("  MAX_LATENCY %d core cycles (%.2f us), receivers measured at most %.2f us", cycles, device_ns / 1000.0,
          tb->stats.prototype_max_ns / 1000.0);
-    if (cycles > 6779)
+    if (cycles > 6779 && !page_late_expected())
         fail("MAX_LATENCY %d cycles, above the deadline of 6,779", cycles);
     if (tb->stats.lines_measured && std::fabs(device_ns - tb->stats.prototype_max_ns) > 2000.0)
         fail("MAX_LATENCY %.2f us differs from the %.2f us measured by more than 2 us", device_ns / 1000.0,
@@ -1199,3 +1204,5 @@ int tb_finish(int stuck)
 }
 
 }  // extern "C"
+
+#include "harness_page.cpp"

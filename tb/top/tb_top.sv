@@ -958,7 +958,10 @@ module tb_top;
         end
 
         // Print every page of the queue
-        print_all(scenario);
+        if (is_page_scenario(scenario))
+            run_page_scenario(scenario);
+        else
+            print_all(scenario);
         if (scenario == "reset_core") begin
             while (!tb_host_restarted() && $realtime < 30.0e6)
                 #1000;
@@ -976,6 +979,7 @@ module tb_top;
         end
         if (scenario == "reset_hyperram")
             expected_done *= 2;
+        expected_done += page_extra_done;
         wait_events();
         reg_read(REG_MAX_LATENCY, data);
         tb_check_latency(int'(data));
@@ -985,5 +989,7 @@ module tb_top;
         $display("HYPERRAM_STATUS %08x", data);
         finish(1'b0);
     end
+
+    `include "scenarios_page.svh"
 
 endmodule
