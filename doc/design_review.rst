@@ -54,7 +54,10 @@ in the changes.
        than its decode time.
      - major
      - Pages are whole bands, and the page builder pads the last band with blank lines.
-     - Not yet covered. Planned: back-to-back pages at full rate.
+     - Top-level scenario ``back_to_back`` (case ``back_to_back``): a 17-line page,
+       padded to three bands, then a page with four full-width layers whose
+       top-of-form falls between the first page's last trigger and the next. Both
+       pages print clean.
    * - AR-5
      - In silicon, a 1.28 us line read, 13.65 us of payload and a 3.3 us framing
        allowance exceed the 16.95 us line period.
@@ -253,7 +256,9 @@ in the changes.
      - minor
      - The placement budget stays at 256, and the specification states that the
        masked design case uses all of it.
-     - Not yet covered. Planned: a case built on that band.
+     - Top-level scenario ``masked256_worst`` (case ``masked256_worst``): band 1 holds
+       256 masked placements and 775 bursts. With the model's compression it needs
+       80,212 bytes and 54,831 clocks (50.5%), and it prints clean.
    * - RR-8
      - A 4,032-byte line block leaves 5 words of a lane's 1,018-word code buffer, so a
        mask line of 24 bytes or more makes the segment overflow and stalls the lanes

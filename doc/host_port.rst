@@ -140,6 +140,12 @@ last sample. Without wrapped, the valid samples start at address 0. Set the mask
 and value before you arm, because they cross to the core domain as static
 levels. A mask of zero triggers on the first sample.
 
+A usb reset during a read-out cuts the response, and no byte of it is sent after the
+reset. The capture itself is in the core domain, so it keeps its state, its trigger
+and end addresses and its samples, and after you resynchronize you can read the same
+samples again. The trigger settings read as zero, so you write them again before you
+arm the next capture.
+
 Bus timing
 ----------
 

@@ -232,6 +232,15 @@ exits non-zero with a ``FAIL`` line when any check fails.
      - 1,024
      - A seeded mix of objects, masks, modes, enables and paint orders, trimmed to the
        budgets.
+   * - ``masked256_worst``
+     - 16
+     - The masked design case's worst band as band 1: four masked layers of 12-line
+       objects end after its fourth line and four of the next row start on its fifth,
+       so 256 placements cross it and 128 start in it.
+   * - ``back_to_back``
+     - 17, then 16
+     - Two pages of four full-width layers. The first has one line of content in its
+       last band, and the second is queued behind it to be printed straight after.
 
 .. list-table:: Corrupt cases (object line 20, tile row 1 line 4, color 0, column 1)
    :header-rows: 1

@@ -61,10 +61,11 @@ clock.
 | Whole design on seeds 1 to 4 (`make full`) | every clock met on all four seeds of this netlist; seeds 1 and 3 from a byte-identical netlist of a working-tree copy | seed 1: core 58.82 MHz (50); seed 3: core 62.45; seed 2: core 61.05 MHz (50); seed 4: core 56.69 MHz (50), hyperram 118.01 (100), eth_tx 177.78 (125), eth_rx 171.09 (125), link_left 114.63 (100), link_right 113.96 (100), usb 141.78 (60); 29 crossings within bounds | 62492cc, `runs/full_run_62492cc.rst` |
 | Hold timing | met | no hold violation on any seed (nextpnr-ecp5 checks hold within each clock) | `runs/full_run_62492cc.rst` |
 | Top-level testbench, short scenarios | met | 11 scenarios pass: clean, stall, Ethernet errors, corrupt tile, a reset of each domain alone | f263297 and CI |
+| Top-level testbench, page-side scenarios | 7 of 8 pass, 1 known miss | trace capture and read-out with a usb reset, late line, back-to-back pages (AR-4), masked256 worst band (RR-7), top-of-form rules and an early trigger pass; trigger_burst misses (MAX_LATENCY) | f3eb9bf, `make -C tb/top ci` |
 | Top-level testbench, full cases | partly | masked256 (HyperRAM at most 41.6% of a band) and mask_edges pass on f263297; dense and paint_order matched every line on a pre-commit build | `runs/toptb_full.rst` |
 | Line latency | met | at most 14.19 us prototype (limit 135.59), 14.064 us silicon (limit 16.95) | `runs/toptb_full.rst` |
 | LUT estimate of about 50,000 | not met | about 73,000 slice logic cells (87% of the device) | `runs/full_pnr_first.rst` |
-| Trace capture, USB host port | built | | e3799d5 |
+| Trace capture, USB host port | met at the top level | 8,192 samples equal to the testbench's own record of the 36 probes, trigger at the first, last and a split position, read again after a usb reset | trace_capture and trace_edges |
 | 90% line coverage, netlist smoke test, four-state run of the whole design | not yet done | | |
 | Spot-color knockout groups | not yet built | after release | |
 | CI on a clean checkout with an empty HOME | met | `.ci/run` passes in 12 min 30 s, every planted bug caught | 53ae631 |
@@ -96,6 +97,10 @@ clock.
   for each link side, a registered free-space output) are not made yet.
 - Dense and paint_order have matched every line only on a build from before the
   scheduler and the abort flags were committed; each takes about 3.5 hours.
+- MAX_LATENCY leaves out the line of a third waiting trigger, because the line
+  sequencer times only the head line and one held line. After a burst of triggers it
+  read 25.12 us where the receivers measured 36.28 us. The page is spoiled with
+  reason 6 as specified. The top-level scenario trigger_burst is kept as a known miss.
 - The subsystem's integration file waives the unused-signal lint for unit status
   outputs that no register maps.
 - The line sequencer's side port assumes the SRAM macro holds its read data while
