@@ -485,6 +485,17 @@ time. All core registers return to their reset values on a core reset.
      - RO
      - 0
      - Core cycles in that band in which the fetcher waited for HyperRAM
+   * - 0x0220
+     - FINISH_OVERRUN
+     - RO
+     - 0
+     - [31:16] bands whose lanes finished later than their finish figure
+       (saturating), [15:0] largest overrun in core cycles
+   * - 0x0224
+     - FINISH_OVERRUN_BAND
+     - RO
+     - 0
+     - [12:0] band of the largest overrun
    * - 0x0300
      - EXPECTED_SEQUENCE
      - RO

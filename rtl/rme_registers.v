@@ -60,6 +60,8 @@ module rme_registers (
     input  wire [31:0]  band_bytes,
     input  wire [31:0]  band_lane_cycles,
     input  wire [31:0]  band_hyperram_wait,
+    input  wire [31:0]  finish_overrun,
+    input  wire [12:0]  finish_overrun_band,
 
     // download counters
     input  wire [31:0]  expected_sequence,
@@ -152,6 +154,8 @@ module rme_registers (
             16'h0214: read_value = band_bytes;
             16'h0218: read_value = band_lane_cycles;
             16'h021C: read_value = band_hyperram_wait;
+            16'h0220: read_value = finish_overrun;
+            16'h0224: read_value = {19'd0, finish_overrun_band};
             16'h0300: read_value = expected_sequence;
             16'h0304: read_value = frames_accepted;
             16'h0308: read_value = frames_refused;

@@ -374,6 +374,17 @@ module rme_subsystem (
     wire [15:0]  lane_in_kind;
     wire [87:0]  lane_in_space;
     wire [31:0]  lane_end_taken;
+    wire [7:0]   merge_handed;
+    // per-band finish, seen only by the testbenches
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire         finish_valid;
+    wire [12:0]  finish_band;
+    wire [23:0]  finish_cycles;
+    wire [15:0]  finish_figure;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [15:0]  status_finish_overruns;
+    wire [15:0]  status_finish_worst;
+    wire [12:0]  status_finish_worst_band;
     wire [7:0]   corrupt_valid;
     wire [31:0]  corrupt_code;
     wire [87:0]  corrupt_object;
@@ -492,6 +503,7 @@ module rme_subsystem (
         .lane_in_kind           (lane_in_kind),
         .lane_in_space          (lane_in_space),
         .lane_end_taken         (lane_end_taken),
+        .merge_handed           (merge_handed),
         .corrupt_valid          (corrupt_valid),
         .corrupt_code           (corrupt_code),
         .corrupt_object         (corrupt_object),
@@ -539,6 +551,13 @@ module rme_subsystem (
         .band_status_wait       (band_status_wait),
         .band_status_cycles     (band_status_cycles),
         .band_status_spoiled    (band_status_spoiled),
+        .finish_valid           (finish_valid),
+        .finish_band            (finish_band),
+        .finish_cycles          (finish_cycles),
+        .finish_figure          (finish_figure),
+        .status_finish_overruns (status_finish_overruns),
+        .status_finish_worst    (status_finish_worst),
+        .status_finish_worst_band(status_finish_worst_band),
         .status_fetch_state     (status_fetch_state),
         .status_fetch_band      (status_fetch_band),
         .status_merge_page      (status_merge_page),
@@ -608,7 +627,6 @@ module rme_subsystem (
     wire [287:0]  store_merge_wr_addr;
     wire [1023:0] store_merge_wr_data0;
     wire [1023:0] store_merge_wr_data1;
-    wire [7:0]    merge_handed;
     wire [1:0]    merge_release;
 
     // Band end markers taken by each color unit, for the fetcher's band accounting
@@ -1006,6 +1024,8 @@ module rme_subsystem (
         .band_bytes         (band_bytes),
         .band_lane_cycles   (band_lane_cycles),
         .band_hyperram_wait (band_hyperram_wait),
+        .finish_overrun     ({status_finish_overruns, status_finish_worst}),
+        .finish_overrun_band(status_finish_worst_band),
         .expected_sequence  (expected_sequence),
         .frames_accepted    (count_accepted),
         .frames_refused     (count_refused),

@@ -73,6 +73,7 @@ module rme_scheduler #(
     output wire [15:0]  lane_in_kind,
     input  wire [87:0]  lane_in_space,
     input  wire [31:0]  lane_end_taken,
+    input  wire [7:0]   merge_handed,
     input  wire [7:0]   corrupt_valid,
     input  wire [31:0]  corrupt_code,
     input  wire [87:0]  corrupt_object,
@@ -128,6 +129,13 @@ module rme_scheduler #(
     output wire [23:0]  band_status_wait,
     output wire [23:0]  band_status_cycles,
     output wire         band_status_spoiled,
+    output wire         finish_valid,
+    output wire [12:0]  finish_band,
+    output wire [23:0]  finish_cycles,
+    output wire [15:0]  finish_figure,
+    output wire [15:0]  status_finish_overruns,
+    output wire [15:0]  status_finish_worst,
+    output wire [12:0]  status_finish_worst_band,
     output wire [3:0]   status_fetch_state,
     output wire [12:0]  status_fetch_band,
     output wire [15:0]  status_merge_page,
@@ -292,6 +300,7 @@ module rme_scheduler #(
     wire [31:0]  budget_bytes;
     wire [31:0]  budget_lane;
     wire [31:0]  budget_places;
+    wire [15:0]  budget_finish;
     wire [7:0]   walk_reads;
     wire [15:0]  walk_bytes;
     wire         walk_waiting;
@@ -322,6 +331,7 @@ module rme_scheduler #(
         .budget_bytes  (budget_bytes),
         .budget_lane   (budget_lane),
         .budget_places (budget_places),
+        .budget_finish (budget_finish),
         .walk_reads    (walk_reads),
         .walk_bytes    (walk_bytes),
         .waiting       (walk_waiting),
@@ -490,6 +500,25 @@ module rme_scheduler #(
         .status_reports       (status_reports),
         .status_merge_page    (status_merge_page),
         .status_merge_band    (status_merge_band)
+    );
+
+    // band finish against its figure
+    rme_scheduler_finish finish (
+        .clk              (clk),
+        .rst              (rst),
+        .walk_start       (walk_start),
+        .walk_band        (walk_band),
+        .walk_done        (walk_done),
+        .walk_figure      (budget_finish),
+        .lane_end_taken   (lane_end_taken),
+        .merge_handed     (merge_handed),
+        .finish_valid     (finish_valid),
+        .finish_band      (finish_band),
+        .finish_cycles    (finish_cycles),
+        .finish_figure    (finish_figure),
+        .status_overruns  (status_finish_overruns),
+        .status_worst     (status_finish_worst),
+        .status_worst_band(status_finish_worst_band)
     );
 
 endmodule

@@ -23,6 +23,7 @@ module rme_scheduler_walker (
     output reg  [31:0]  budget_bytes,
     output reg  [31:0]  budget_lane,
     output reg  [31:0]  budget_places,
+    output reg  [15:0]  budget_finish,
     output reg  [7:0]   walk_reads,
     output reg  [15:0]  walk_bytes,
     output wire         waiting,
@@ -187,6 +188,7 @@ module rme_scheduler_walker (
             budget_bytes   <= 32'd0;
             budget_lane    <= 32'd0;
             budget_places  <= 32'd0;
+            budget_finish  <= 16'd0;
             walk_reads     <= 8'd0;
             walk_bytes     <= 16'd0;
             rd_req_valid   <= 1'b0;
@@ -254,6 +256,7 @@ module rme_scheduler_walker (
                             2'd2: budget_lane   <= rd_data;
                             default: begin
                                 budget_places <= {16'd0, rd_data[15:0]};
+                                budget_finish <= rd_data[31:16];
                                 // placements that start here: the entry's count less those continuing
                                 if (places_low > {7'd0, continuing})
                                     new_count <= (places_low - {7'd0, continuing} > cursor_left) ?

@@ -4,7 +4,7 @@ BUILD := $(ROOT)/build/scheduler
 
 RTL := $(addprefix $(ROOT)/rtl/scheduler/, \
 	rme_scheduler_crc32.v rme_scheduler_port_mux.v rme_scheduler_admission.v \
-	rme_scheduler_walker.v rme_scheduler_fetcher.v rme_scheduler_spoil.v rme_scheduler.v)
+	rme_scheduler_walker.v rme_scheduler_fetcher.v rme_scheduler_spoil.v rme_scheduler_finish.v rme_scheduler.v)
 LIB   := $(ROOT)/fpga/lib/rme_sram_1r1w.v
 TB    := $(ROOT)/tb/scheduler/tb_rme_scheduler.cpp
 MODEL := $(wildcard $(ROOT)/model/src/*.cpp) $(ROOT)/model/tools/cases.cpp

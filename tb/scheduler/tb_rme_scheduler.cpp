@@ -229,6 +229,7 @@ struct Scenario {
     int lane_rate = 70;              // percent of cycles a lane takes a word
     uint64_t lanes_hold_until = 0;   // lanes take nothing before this cycle
     int array_lost_band = -1;        // the HyperRAM array is lost while this band is fetched
+    bool device_timing = false;      // memory at the finish figure's burst timing, lanes never hold back
 };
 
 uint32_t load_u32(const std::vector<uint8_t>& bytes, size_t at) { return load32(&bytes[at]); }
@@ -527,6 +528,9 @@ private:
     std::vector<std::pair<int, uint64_t>> busy_pages_;   // queued and not yet refused or done, from cycle
     bool missing_resolved_ = false;
     uint64_t band_status_count_ = 0;
+    uint64_t finish_count_ = 0;
+    int64_t finish_margin_ = INT64_MAX;
+    int finish_margin_band_ = -1;
     int reports_seen_ = 0;
 
     void build_expectations()
@@ -648,7 +652,7 @@ private:
         dut_->hr0_rd_valid = 0;
         dut_->hr1_rd_valid = 0;
         Burst* b = head();
-        if (b && cycle_ >= b->ready_at && (rd_presented_ || chance(85))) {
+        if (b && cycle_ >= b->ready_at && (rd_presented_ || s_.device_timing || chance(85))) {
             rd_presented_ = true;
             rd_port_ = b->port;
             uint32_t data = word_at(s_.ram, b->address + uint32_t(b->sent));
@@ -691,7 +695,7 @@ private:
             Lane& lane = lane_[l];
             int used = int(lane.fifo.size());
             set_bits(dut_->lane_in_space, 11 * l, 11, uint64_t(lane_capacity - used));
-            if (used < lane_capacity && chance(90))
+            if (used < lane_capacity && (s_.device_timing || chance(90)))
                 ready |= 1u << l;
             for (int c = 0; c < 4; c++)
                 if (!lane.color_due[c].empty() && cycle_ >= lane.color_due[c].front() && !lane.color_done[c]) {
@@ -792,7 +796,13 @@ private:
             if (b.words < 1 || b.words > 128)
                 fail("request of " + std::to_string(b.words) + " words");
             uint64_t previous = bursts_.empty() ? 0 : bursts_.back().ready_at;
-            b.ready_at = std::max(previous, cycle_ + uint64_t(uniform(8, 40)));
+            if (s_.device_timing) {
+                // 19 HyperRAM clocks of overhead a burst, then a word a cycle
+                uint64_t end = bursts_.empty() ? 0 : bursts_.back().ready_at + bursts_.back().words;
+                b.ready_at = std::max(end, cycle_ + 1) + 10;
+            } else {
+                b.ready_at = std::max(previous, cycle_ + uint64_t(uniform(8, 40)));
+            }
             uint32_t phase = s_.memory_error_port == 0 ? 3 : 2;
             if (port == s_.memory_error_port && s_.memory_error_band >= 0 && !error_injected_ &&
                 dut_->status_fetch_band == uint32_t(s_.memory_error_band) && dut_->status_fetch_state == phase) {
@@ -956,6 +966,20 @@ private:
         if (dut_->band_status_valid) {
             band_status_count_++;
             check_band_status();
+        }
+
+        // band finish against the figure in its budget entry
+        if (dut_->finish_valid) {
+            finish_count_++;
+            int64_t margin = int64_t(dut_->finish_figure) - int64_t(dut_->finish_cycles);
+            if (margin < finish_margin_) {
+                finish_margin_ = margin;
+                finish_margin_band_ = int(dut_->finish_band);
+            }
+            if (margin < 0 && s_.device_timing)
+                fail("band " + std::to_string(dut_->finish_band) + " finished in " +
+                     std::to_string(dut_->finish_cycles) + " cycles, over its figure of " +
+                     std::to_string(dut_->finish_figure));
         }
 
         // page done once every lane merged its last band
@@ -1234,6 +1258,15 @@ private:
 
     void final_checks()
     {
+        if (finish_count_)
+            std::printf("  finish: %llu bands measured, smallest margin %lld cycles in band %d\n",
+                        (unsigned long long)finish_count_, (long long)finish_margin_, finish_margin_band_);
+        if (s_.device_timing && !admitted_.empty() && finish_count_ == 0)
+            fail("no band finish measured");
+        if (s_.device_timing && dut_->status_finish_overruns != 0)
+            fail("overrun count " + std::to_string(dut_->status_finish_overruns) + ", largest " +
+                 std::to_string(dut_->status_finish_worst) + " cycles in band " +
+                 std::to_string(dut_->status_finish_worst_band));
         for (int o = 0; o < directory_entries; o++)
             if (directory_[o].pins != s_.directory[o].pins)
                 fail("object " + std::to_string(o) + " has " + std::to_string(directory_[o].pins) + " pins, " +
@@ -1370,6 +1403,16 @@ Scenario scenario_lane_fault(const std::string& kind)
 {
     Scenario scenario = from_case(kind, 64, 1);
     lane_faults_from_model(scenario, true);
+    return scenario;
+}
+
+// The finish figure is checked only where the testbench's memory and lanes are at least
+// as fast as the figure assumes
+Scenario timed(Scenario scenario)
+{
+    scenario.device_timing = true;
+    scenario.stall_lanes = false;
+    scenario.lane_rate = 100;
     return scenario;
 }
 
@@ -1835,6 +1878,12 @@ int main(int argc, char** argv)
         {"budget_limit", scenario_budget_limit, 6000000},
         {"late_band", [] { return from_case("late_band", 24, 1); }, 2000000},
         {"starved_lane", [] { return from_case("starved_lane", 24, 1); }, 4000000},
+        {"dense_timed", [] { return timed(from_case("dense", 32, 1)); }, 2000000},
+        {"masked256_timed", [] { return timed(from_case("masked256", 16, 1)); }, 2000000},
+        {"random_11_timed", [] { return timed(from_case("random", 64, 11)); }, 2000000},
+        {"paint_order_timed", [] { return timed(from_case("paint_order", 256, 1)); }, 2000000},
+        {"budget_limit_timed", [] { return timed(scenario_budget_limit()); }, 6000000},
+        {"starved_lane_timed", [] { return timed(from_case("starved_lane", 24, 1)); }, 4000000},
         {"budget_table_at_limit", [] { return scenario_budget_table(false); }, 3000000},
         {"budget_table_over", [] { return scenario_budget_table(true); }, 2000000},
         {"budget_difference", scenario_budget_difference, 2000000},
