@@ -20,21 +20,26 @@ uint32_t read_bursts(uint32_t bytes) { return (bytes + burst_bytes_max - 1) / bu
 
 uint32_t read_clocks(uint32_t bytes) { return clocks_per_burst_doubled * read_bursts(bytes) + bytes / 2; }
 
-uint32_t finish_cycles(uint32_t starting, const std::vector<FinishPlacement>& placements)
+uint32_t finish_cycles(uint32_t starting, const std::vector<FinishPlacement>& placements,
+                       FinishInterference interference)
 {
     // times in HyperRAM clocks, two to a core cycle
     const uint64_t turnaround = 2 * uint64_t(finish_turnaround_cycles);
     uint64_t continuing = placements.size() - std::min<uint64_t>(starting, placements.size());
+    const bool every_gap = interference.gaps == FinishGaps::every_gap;
+    const uint64_t delay = interference.gaps == FinishGaps::none ? 0 : interference.delay_clocks;
+    auto exposed = [&](bool gap) { return gap ? delay : 0; };
 
     // walker: budget entry, then the records of the placements that start here
-    uint64_t device = read_clocks(budget_entry_bytes) + turnaround;
+    uint64_t device = exposed(true) + read_clocks(budget_entry_bytes) + turnaround;
     if (starting)
-        device += std::max<uint64_t>(read_clocks(starting * placement_record_bytes),
+        device += std::max<uint64_t>(exposed(every_gap) + read_clocks(starting * placement_record_bytes),
                                      2 * uint64_t(finish_record_cycles) * starting);
     device += 2 * uint64_t(finish_entry_cycles) * continuing + turnaround;
 
     std::array<uint64_t, band_lines> lane_done{};
     std::array<std::vector<std::pair<uint64_t, uint32_t>>, band_lines> held;
+    bool first = true;
     for (const FinishPlacement& placement : placements) {
         // wait until every lane fed has room for its whole segment
         uint64_t room = 0;
@@ -51,11 +56,20 @@ uint32_t finish_cycles(uint32_t starting, const std::vector<FinishPlacement>& pl
                 }
             }
         }
+        bool waited = room && room + turnaround > device;
         uint64_t time = std::max(device, room ? room + turnaround : 0) + 2 * uint64_t(finish_setup_cycles);
 
+        // the walker's merge ahead of the first placement is a long quiet spell too
+        time += exposed(every_gap || waited || first);
+        first = false;
+
         // tile-row headers, each waited for, then the mask chunk, then the line blocks
-        for (const FinishRow& row : placement.rows)
-            time += read_clocks(row.header_bytes) + turnaround;
+        for (size_t row = 0; row < placement.rows.size(); row++) {
+            if (row)
+                time += exposed(every_gap);
+            time += read_clocks(placement.rows[row].header_bytes) + turnaround;
+        }
+        time += exposed(every_gap);
         if (placement.mask_bytes)
             time += read_clocks(placement.mask_bytes);
         std::array<uint64_t, band_lines> arrival{};

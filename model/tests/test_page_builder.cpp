@@ -257,6 +257,25 @@ TEST(budget_entry_without_disabled_term_spoils)
 // Literal 16 x 2 object: 7 bytes a color, 28-byte line blocks, 24-byte header
 // Lane costs: wide 16 + 4 x (38 + 8) = 200 with every color enabled; small one-color
 // masked 16 + (2 + 1 + 8) + 8 = 35, plus ceil(3 x 7 / 4) = 6 for colors 1 to 3
+// Two placements on lane 0 whose segments cannot both be held, so the second waits for
+// lane room. Other ports' bursts delay the band start, the first placement and every
+// later wait for room, and under plain priority also every turnaround and set-up.
+TEST(finish_figure_counts_other_ports_bursts)
+{
+    rme::FinishPlacement placement;
+    placement.rows.push_back({64, {{0, 2000}}});
+    placement.words[0] = 600;
+    placement.cost[0] = 3000;
+    std::vector<rme::FinishPlacement> band = {placement, placement};
+
+    uint32_t quiet = rme::finish_cycles(0, band);
+    uint32_t long_waits = rme::finish_cycles(0, band, {rme::FinishGaps::long_waits, 200});
+    uint32_t every_gap = rme::finish_cycles(0, band, {rme::FinishGaps::every_gap, 200});
+    CHECK_EQ(long_waits, quiet + 300);
+    CHECK_EQ(every_gap, quiet + 500);
+    CHECK_EQ(rme::finish_cycles(0, band, {rme::FinishGaps::none, 200}), quiet);
+}
+
 TEST(budget_figures_two_placements_by_hand)
 {
     scene::Random random(41);

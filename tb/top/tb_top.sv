@@ -266,6 +266,30 @@ module tb_top;
         if (hyperram_phy_cs_n != 2'b11)
             hram_busy <= hram_busy + 1;
 
+    // Band finish against the figure in its budget entry
+    int     finish_bands = 0;
+    int     finish_overruns = 0;
+    int     finish_margin = 65536;
+    int     finish_margin_band = -1;
+
+`ifndef STUB_SUBSYSTEM
+    always @(posedge core_clk)
+        if (dut.subsystem.finish_valid) begin
+            int margin;
+            margin = int'(dut.subsystem.finish_figure) - int'(dut.subsystem.finish_cycles);
+            finish_bands++;
+            if (margin < finish_margin) begin
+                finish_margin = margin;
+                finish_margin_band = int'(dut.subsystem.finish_band);
+            end
+            if (margin < 0) begin
+                finish_overruns++;
+                $display("band %0d finished in %0d cycles, over its figure of %0d", dut.subsystem.finish_band,
+                         dut.subsystem.finish_cycles, dut.subsystem.finish_figure);
+            end
+        end
+`endif
+
     always @(posedge encoder_trigger)
         tb_trigger($realtime, core_cycles, hram_busy);
 
@@ -748,6 +772,12 @@ module tb_top;
                     domain_resets[5] != 0);
         $display("HyperRAM model: %0d bursts, %0d refresh collisions, %0d errors", hram.bursts, hram.collisions,
                  hram.errors);
+`ifndef STUB_SUBSYSTEM
+        $display("band finish: %0d bands measured, smallest margin %0d cycles in band %0d, overrun count %0d",
+                 finish_bands, finish_margin, finish_margin_band, dut.subsystem.status_finish_overruns);
+        if (finish_overruns != 0 || dut.subsystem.status_finish_overruns != 0)
+            tb_fail($sformatf("%0d bands finished later than their finish figure", finish_overruns));
+`endif
         if (hram.errors != 0)
             tb_fail("HyperRAM model reported protocol errors");
         if (phy.errors != 0)

@@ -161,9 +161,23 @@ struct FinishPlacement {
     std::array<uint32_t, band_lines> cost{};   // lane cycles of each lane, disabled colors included
 };
 
+// Bursts of the other HyperRAM ports that a band's reads can wait behind. Under plain
+// fixed priority one can slip into every gap of the fetcher's read stream (the band
+// start, a turnaround after a header or the walker's entry, a placement's set-up and a
+// wait for lane room). Under a rule that admits them only after a long quiet spell of
+// the band's own requesters, only the band start and the waits for lane room are
+// exposed. Each exposed read is delayed by up to `delay_clocks` HyperRAM clocks.
+enum class FinishGaps : uint8_t { none = 0, every_gap, long_waits };
+
+struct FinishInterference {
+    FinishGaps gaps = FinishGaps::none;
+    uint32_t delay_clocks = 0;
+};
+
 // Finish figure of a band with `starting` placements that start in it, the placements
 // in fetch order. Core cycles, not saturated.
-uint32_t finish_cycles(uint32_t starting, const std::vector<FinishPlacement>& placements);
+uint32_t finish_cycles(uint32_t starting, const std::vector<FinishPlacement>& placements,
+                       FinishInterference interference = {});
 
 // HyperRAM clocks of one read of B bytes at doubled latency: 19 a burst and one per 2 bytes
 uint32_t read_clocks(uint32_t bytes);
