@@ -209,10 +209,17 @@ in the changes.
        full-width placements behind them reach the lanes, which then need 43,920
        cycles, so lane 7 finishes at 66,533 cycles against a 54,237-cycle band.
      - major
-     - Not fixed yet. The fix is a per-band finish figure (reads up to each
-       placement's line blocks plus the lane work after it), computed by the page
-       builder and the walker and budgeted at about 50,000 cycles.
-     - Open, listed in the known issues.
+     - Fixed in part. The page builder computes a per-band finish figure (reads in
+       fetch order, waits for headers and lane room, a lane waiting for its own line)
+       and admission refuses a band over 54,000 cycles with reason 14. The scheduler
+       measures every band's finish against its figure and counts overruns in
+       FINISH_OVERRUN. Still open: the figure assumes that no download or admission
+       burst is taken between the fetcher's reads. With one such burst in every gap
+       the masked design case and the placement budget page are over the limit, and
+       the rule that would bound them is not built.
+     - ``late_band`` and ``starved_lane`` cases (model and scheduler testbench), the
+       six timed scenarios of the scheduler testbench and every top-level scenario
+       (no band over its figure), the model's interference unit test.
    * - RR-3
      - A host that lost a refused frame repeats every frame that each later
        acknowledge covers, for ever, because its refused count never catches up.

@@ -292,6 +292,63 @@ of decoding on each lane, so a band with nothing fetched ahead takes at least 58
 cycles against the 54,237 of the band period. The case generator checks this lower
 bound before it writes the case.
 
+Other ports' bursts in the fetch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures above assume that no download or admission burst is taken between the
+fetcher's reads. A 128-word burst at doubled latency takes 19 + 256 = 275 clocks, and
+a write also holds the arbiter for its 128 data words first, so a burst of each kind
+taken in one gap can delay the next read by up to 2 x 275 + 256 = 806 clocks. The
+table below gives the finish figure with each exposed read delayed by a whole burst.
+It was made with the model's ``FinishGaps`` accounting switched on in a copy of the
+page builder at commit 243bd1b, with each case's manifest seed, and the case
+generator's own budget check.
+
+.. list-table:: Finish figure with other ports' bursts
+   :header-rows: 1
+
+   * - Case
+     - As committed
+     - Every gap, 275 clocks
+     - Every gap, 806 clocks
+     - Long waits only, 531 clocks
+   * - dense, every band
+     - 40,500 to 41,270
+     - 41,737 to 42,507
+     - not run
+     - 41,827 to 42,597
+   * - masked256, every band
+     - 25,669 to 27,599
+     - 61,006 to 62,936, refused
+     - not run
+     - 26,200 to 28,130
+   * - budget_limit, lane page
+     - 49,385
+     - 49,905
+     - 50,967
+     - 49,916
+   * - budget_limit, placement page
+     - 28,569
+     - above 65,535, refused
+     - above 65,535, refused
+     - 29,100
+   * - budget_limit, largest of the five pages
+     - 53,715
+     - not reached
+     - not reached
+     - 52,807
+   * - starved_lane, page 1
+     - 25,319
+     - 28,043
+     - 33,353
+     - 25,850
+
+The case generator solves each budget page anew, so the pages behind the last
+column are not the same placements as the committed ones. With every gap exposed,
+the generator stops at the placement page, so the later budget pages were not built.
+The last column assumes the quiet-spell rule of the specification with one burst
+in flight (256 clocks of write data and one 275-clock burst). That rule is not built.
+
 Downloads
 ---------
 

@@ -483,9 +483,14 @@ up to whole core cycles, plus 64 cycles for the last token to reach the band end
 is 24 core cycles. A lane that is fed slowly is therefore counted by its arrival
 times, and a page whose reads come before heavy lane work is counted by the sum.
 
-The page builder writes the figure into the budget table. The scheduler checks it at
-admission, but the walker and fetcher do not recount it while the band is fetched,
-so a wrong figure in the table is not found.
+The page builder writes the figure into the budget table and the scheduler checks it
+at admission. While the page prints, the scheduler measures each band from its start
+to the moment the last lane's band end marker is taken by the merge units. The start
+is the latest of three events: the walker starts the band, every lane has ended the
+band before, and the band store half that the band is merged into has been released.
+A band that takes longer than its figure is counted in FINISH_OVERRUN, with the
+largest overrun and its band (see the interface's register table). Bands of a page
+whose fetch was aborted are not measured reliably.
 
 Per-band admission budgets
 --------------------------
@@ -536,6 +541,18 @@ starts (275 clocks, 138 cycles) and 100 ppm between the core clock and the encod
 (6 cycles). The figure assumes that no download or admission burst is taken between
 the fetcher's reads. A lane finish within the limit therefore meets the band's
 deadline only while downloads are held off during the band's fetch.
+
+Under the arbiter's fixed priority that assumption does not hold. Port 0 wins only
+while it is requesting, so a download write or an admission read can be taken in any
+gap of the fetcher's read stream, and the fetcher's next read then waits behind it.
+A write also holds the arbiter for its data (up to 128 cycles) before the fetcher's
+request is taken. Sizes and margins gives the figures with one 128-word burst in every
+gap, which put the masked design case and the placement budget page over the limit.
+A rule that admits the other ports only after the band's own requesters have been
+quiet for longer than any turnaround, set-up or walker merge, with one such burst in
+flight, leaves exposed only the band start, the first placement and each wait for lane
+room. The model can count either case (``FinishGaps`` in the page builder), but the
+arbiter does not have that rule, and the figures in the budget table count neither.
 
 The rate is guaranteed for pages within these budgets, with objects at least 256
 pixels wide. The design case is four layers over every pixel, either four full-width

@@ -375,13 +375,10 @@ module rme_subsystem (
     wire [87:0]  lane_in_space;
     wire [31:0]  lane_end_taken;
     wire [7:0]   merge_handed;
-    // per-band finish, seen only by the testbenches
-    /* verilator lint_off UNUSEDSIGNAL */
     wire         finish_valid;
     wire [12:0]  finish_band;
     wire [23:0]  finish_cycles;
     wire [15:0]  finish_figure;
-    /* verilator lint_on UNUSEDSIGNAL */
     wire [15:0]  status_finish_overruns;
     wire [15:0]  status_finish_worst;
     wire [12:0]  status_finish_worst_band;

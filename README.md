@@ -75,9 +75,18 @@ clock.
   of about 50,000 LUTs. The scheduler and fetcher take about 17,800 LUT4 against
   3,000, the merge units and band store about 10,700 more than estimated, and the
   decoder lanes about 8% more. The estimates are kept as they are.
-- A page within every budget can still be late (review row RR-2): reads that come
-  before lane work are not bounded by any budget. The fix, a per-band finish figure,
-  is not made.
+- The per-band finish figure (review row RR-2) assumes that no download or
+  admission burst is taken between the fetcher's reads, which the HyperRAM arbiter's
+  fixed priority does not ensure. With one 128-word burst in every gap of the read
+  stream, masked256 reaches 62,936 cycles and the placement budget page more than
+  65,535, against the 54,000-cycle limit. A rule that admits the other ports only
+  after a long quiet spell of the band's requesters would keep every case within the
+  limit (at most 52,807 cycles in the model), but it is not built
+  (`doc/sizes_and_margins.rst`).
+- The scheduler testbench checks the finish figure only in its six timed scenarios,
+  whose memory follows the figure's burst timing and whose lanes take a word every
+  cycle. Its other scenarios use a slower random memory and print their margins
+  without a check, and several of them overrun (by up to 7,578 cycles).
 - The HyperRAM read capture margin is 0.14 ns measured to the eye edge and -0.26 ns
   after the assumed 0.4 ns of drift, because training runs only at start-up (RR-4).
 - DQ and RWDS use IDDRX2F and ODDRX2F on one pin, which nextpnr 0.11 packs with a
