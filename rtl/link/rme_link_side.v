@@ -27,6 +27,20 @@ module rme_link_side #(
     output wire [27:0]  lane_bits
 );
 
+    // Close the core-side ports in a link reset
+    // The link reset asserts this reset at once, without waiting for a core
+    // clock, and it releases in the core clock. The FIFO write side then waits
+    // for the flush handshake, so neither port opens before the link side is
+    // out of reset and flushed.
+    wire link_rst_core;
+    wire port_rst = core_rst | link_rst_core;
+
+    rme_reset_sync link_reset_cross (
+        .clk     (core_clk),
+        .rst_in  (link_rst),
+        .rst_out (link_rst_core)
+    );
+
     wire        row_valid;
     wire [95:0] row_data;
     wire        row_first;
@@ -36,7 +50,7 @@ module rme_link_side #(
 
     rme_link_packer #(.SIDE(SIDE)) packer (
         .clk          (core_clk),
-        .rst          (core_rst),
+        .rst          (port_rst),
         .line_valid   (line_valid),
         .line_ready   (line_ready),
         .line_page    (line_page),
@@ -67,7 +81,7 @@ module rme_link_side #(
 
     rme_link_fifo fifo (
         .wr_clk     (core_clk),
-        .wr_rst     (core_rst),
+        .wr_rst     (port_rst),
         .wr_en      (row_valid),
         .wr_data    (row_data),
         .wr_first   (row_first),

@@ -7,7 +7,8 @@ SEED  ?= 1
 RTL = $(ROOT)/rtl/link/rme_link_side.v \
       $(ROOT)/rtl/link/rme_link_packer.v \
       $(ROOT)/rtl/link/rme_link_fifo.v \
-      $(ROOT)/rtl/link/rme_link_framer.v
+      $(ROOT)/rtl/link/rme_link_framer.v \
+      $(ROOT)/rtl/lib/rme_reset_sync.v
 
 LIB = $(ROOT)/fpga/lib/rme_sram_2c.v
 
@@ -100,7 +101,7 @@ phy:
 
 # Forwarded clock lane across register resets, with the reset controller
 RESET_RTL = $(addprefix $(ROOT)/fpga/reset/,rme_reset_controller.v rme_ddr_clock_sync.v) \
-            $(addprefix $(ROOT)/rtl/lib/,rme_pulse_sync.v rme_reset_sync.v)
+            $(ROOT)/rtl/lib/rme_pulse_sync.v
 
 clock_lane:
 	mkdir -p $(BUILD)

@@ -338,19 +338,20 @@ private:
         job_ = nullptr;
     }
 
-    // Ports must stay closed while the logic behind them is in reset. The side
-    // learns of a link reset through a synchronizer, so allow four clocks.
+    // Check that both ports stay closed while the logic behind them is in
+    // reset, from the first core edge after either reset asserts
     void check_core_ports() {
         if (dut_->core_rst) {
             if (dut_->line_ready || dut_->data_ready) fail("core port ready during core reset");
             return;
         }
-        if (link_in_reset_ && core_cycles_ > link_reset_start_ + 4) {
-            if (dut_->line_ready) fail("line_ready high during link reset");
-            if (!dut_->side_reset) fail("side_reset low during link reset");
+        if (!link_in_reset_) return;
+        if (dut_->line_ready || dut_->data_ready) {
+            ready_in_link_reset_++;
+            fail("%s high at core edge %llu of a link reset", dut_->line_ready ? "line_ready" : "data_ready",
+                 (unsigned long long)(core_cycles_ - link_reset_start_ + 1));
         }
-        if (link_in_reset_ && dut_->line_ready && core_cycles_ - link_reset_start_ > ready_in_link_reset_)
-            ready_in_link_reset_ = core_cycles_ - link_reset_start_;
+        if (!dut_->side_reset) fail("side_reset low during link reset");
     }
 
     // Independent check that all six lanes start a frame on the same bit, from
@@ -865,7 +866,7 @@ int main(int argc, char **argv) {
 
     printf("figures: %u good frames, %u spoiled frames, %u receiver locks\n", figures.frames_good, figures.frames_bad,
            bench.rx.lock_count);
-    printf("figures: line_ready high at most %llu core clocks into a link reset\n",
+    printf("figures: %llu core edges with a port ready during a link reset\n",
            (unsigned long long)bench.ready_in_link_reset());
     printf("figures: six-lane start checked on %u frames, %d back-to-back frames with 4 idle slots\n",
            bench.start_checks(), figures.tight_pairs);
