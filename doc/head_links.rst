@@ -23,7 +23,7 @@ Ports
    * - ``line_valid``, ``line_ready``
      - core
      - One descriptor a frame. ``line_ready`` is low while the FIFO is closed or
-       full and while a line's data is being taken.
+       full, while a line's data is being taken and during a link reset.
    * - ``line_page[15:0]``, ``line_number[15:0]``
      - core
      - Page number and line number for the header.
@@ -46,6 +46,9 @@ Ports
 
 The parameter ``SIDE`` (0 left, 1 right) sets flag bit 3. The core-side ports use
 ``core_clk`` and ``core_rst``, and the framer uses ``link_clk`` and ``link_rst``.
+``link_rst`` also resets the core-side packer and FIFO write side through an
+``rme_reset_sync`` in the core clock, so it takes effect there at once and is
+released on a core clock edge.
 
 Packing and the FIFO
 --------------------
@@ -138,7 +141,8 @@ time (an underrun), the framer does the following:
    cut frame, flags abort and spoiled.
 
 After a flush, the side takes and discards the rest of the line's data transfers
-(``data_ready`` stays high). A new descriptor also ends the line, so the sequencer
+(``data_ready`` stays high). A link reset closes both ports instead, so the
+sequencer must drop the rest of the line itself when it sees ``side_reset``. A new descriptor also ends the line, so the sequencer
 can stop sending data to that side as soon as it sees ``side_reset``. A stall
 shorter than the lead is absorbed.
 
@@ -157,8 +161,8 @@ reopens, and ``line_ready`` is low until the handshake ends.
      - What the side does
    * - Link reset
      - The frame in progress is cut off, and the data lanes are held high while
-       the reset lasts. The clock lane keeps running. The core side drops the rest
-       of its line and raises ``side_reset``. After the release the lanes send
+       the reset lasts. The clock lane keeps running. The core side is held in
+       reset with it, so both ports close and ``side_reset`` rises at once. After the release the lanes send
        idle for at least 400 slots and then an abort frame with page 0, line 0 and
        frame count 0. Because the cut frame is at most 346 slots long, a receiver
        that is still counting the cut frame is back in idle before the abort

@@ -199,12 +199,14 @@ RR-6). The other side is not affected.
    * - Aspect
      - Effect
    * - Ports not ready
-     - That side's ``line_ready`` falls within two core clocks of the assertion,
-       because the core side learns of the reset through the flush request
-       synchronizer. A descriptor taken in those clocks is dropped with its line.
-       ``line_ready`` then stays low until the FIFO flush handshake ends.
-       ``data_ready`` stays high, so the side takes and drops the rest of the line.
-       ``side_reset`` is high until the side takes its next descriptor.
+     - The link reset also holds that side's core-side port logic in reset. It
+       asserts there without waiting for a core clock edge and is released in the
+       core clock (``rme_reset_sync``), so ``line_ready`` and ``data_ready`` fall
+       and ``side_reset`` rises as the reset asserts. Both ports stay low until
+       the core side is out of reset and the FIFO flush handshake has ended.
+       The line sequencer drops the rest of the cut line itself when it sees
+       ``side_reset``. ``side_reset`` is high until the side takes its next
+       descriptor.
    * - At the release
      - A descriptor offered during the reset or in the first core clock after the
        release waits for the flush handshake and is sent whole after the abort
@@ -277,6 +279,15 @@ that fails the check.
      - ``host`` access in the first cycle after core reset: "no register request
        standing at the first usb clock after the core release"
    * - core
+     - Register bus (``reg_valid``)
+     - ``registers`` core reset in mid-traffic: "the reset did not cut exactly
+       one answer in flight"
+     - ``registers`` write held through the reset: "reg_ready high at an edge
+       during the core reset", "the write held in the reset was taken"
+     - ``registers`` power-up, mid-traffic and first-cycle phases: "access
+       presented in the first cycle after the release not taken at edge 2", and
+       the answer check "answered ..., expected"
+   * - core
      - Frames into the download engine
      - ``download`` core_reset
      - ``download`` core_reset, session start offered in the reset: "a port is
@@ -323,7 +334,8 @@ that fails the check.
      - Line descriptors
      - ``top`` reset_link_left and reset_link_right, ``link`` link reset mid-frame,
        late in the frame, at its start and between frames
-     - ``link``: "line_ready high during link reset", "line taken while the link
+     - ``link``: "line_ready high at core edge", "data_ready high at core
+       edge", "side_reset low during link reset", "line taken while the link
        domain was in reset"
      - ``link`` link reset, line offered in the first cycle after: "line offered at
        core edge"
@@ -342,13 +354,14 @@ that fails the check.
      - ``host`` access in the first cycle after usb reset: "no command byte waiting
        at the first usb clock after the usb release"
 
-Two transfers are not tested to the clock. A register access presented on
-``reg_valid`` in the first cycle after a core reset is not made by any testbench,
-because the host port's bus master issues a waiting access only after its request
-FIFO has reopened. The top-level read queued across the core reset checks only that
-it is answered. The designed exceptions to the port rule, a link side's
-``line_ready`` in the first two clocks of a link reset and its ``data_ready`` during
-the reset, are measured in ``tb/link`` and not treated as failures there.
+The register bus is tested to the clock only in ``tb/registers``, because the host
+port's bus master issues a waiting access only after its request FIFO has reopened.
+The top-level read queued across the core reset checks only that it is answered.
+
+Note that a link reset reaches the core-side ports asynchronously, so
+``line_ready`` and ``data_ready`` can fall close to a core clock edge at the line
+sequencer's port. ``tb/link`` drives the reset between edges and cannot show what
+the sequencer's flip-flops capture then.
 
 Spoiled pages
 -------------

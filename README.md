@@ -96,11 +96,11 @@ clock.
   for each link side, a registered free-space output) are not made yet.
 - Dense and paint_order have matched every line only on a build from before the
   scheduler and the abort flags were committed; each takes about 3.5 hours.
-- A link side's `line_ready` can take a descriptor in the first two core clocks of a
-  link reset, before the flush request has crossed, and its `data_ready` stays high
-  during the reset. The packer drops such a line with `side_reset`. A register
-  access on `reg_valid` in the first cycle after a core reset is not tested to the
-  clock (doc/resets.rst, Tests of the resets).
+- A link reset closes that side's `line_ready` and `data_ready` asynchronously to
+  the core clock. When it asserts close to a core edge, the line sequencer's port
+  flip-flops can capture the fall in part, which no testbench or timing run checks.
+  Closing the ports in the core clock before the link domain enters reset would need
+  the reset controller to announce the link reset first, and this is not done.
 - The subsystem's integration file waives the unused-signal lint for unit status
   outputs that no register maps.
 - The line sequencer's side port assumes the SRAM macro holds its read data while
