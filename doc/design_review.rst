@@ -73,8 +73,9 @@ in the changes.
      - The MAC testbench (tb/ethernet) stops RXC mid-frame with a backlog and
        receives a frame that starts in the first eth_rx clock after the release. The
        link testbench (tb/link) resets the link side mid-frame, late in the frame, at
-       its start and between frames, and offers the next line during the reset and
-       in the first core clock after it. The top-level scenarios reset_eth_rx (reset
+       its start and between frames, checks both core-side ports closed at every
+       core edge of the reset, and offers the next line during the reset and in the
+       first core clock after it. The top-level scenarios reset_eth_rx (reset
        at byte 153 of a frame, then a clean download by replay) and reset_link_left
        (cut line, abort frame, spoil from the next line, clean next page).
    * - AR-7

@@ -53,7 +53,7 @@ clock.
 | Tile decoder lane | met | 73.19 MHz OOC against 66.7 MHz; 2,797 logic cells a lane | 97d0b77, `runs/decoder_ooc.md` |
 | Place, clip and merge unit | met | 106.2 MHz OOC against 66.7 MHz | c2ee36b, `runs/merge_ooc.md` |
 | Band store and line sequencer | met | 80.0 MHz OOC against 66.7 MHz | c2ee36b, `runs/merge_ooc.md` |
-| Head link side | met | link 137.6 MHz, core 122.3 MHz with the serializers against 133.3/66.7 | 1528be2, `runs/link_ooc.md` |
+| Head link side | met with the serializers, side alone missed on one seed | with the serializers link 134.5 MHz, core 128.4 MHz (seed 1); side alone link 126.3 MHz on seed 1 against 133.3, 136.5 and 140.8 on seeds 2 and 3 | 57ad942, `runs/link_ooc.md` |
 | Download engine and directory | met | 129.1 and 149.3 MHz OOC against 66.7 MHz | 60b2e0b, `runs/download_ooc.md` |
 | Scheduler, walker and fetcher | met | 70.67 MHz OOC against 66.7 MHz | b964bc5, `runs/scheduler_ooc.md` |
 | Whole design, synthesis | done | 53,812 LUT4, 6,135 CCU2C, 37,310 FF, 138 DP16KD | trial at c2ee36b, `runs/full_pnr_first.rst` |
@@ -100,7 +100,9 @@ clock.
   the core clock. When it asserts close to a core edge, the line sequencer's port
   flip-flops can capture the fall in part, which no testbench or timing run checks.
   Closing the ports in the core clock before the link domain enters reset would need
-  the reset controller to announce the link reset first, and this is not done.
+  the reset controller to announce the link reset first, and this is not done. Since
+  that change the side alone misses link_clk out of context on seed 1 (126.3 MHz
+  against 133.3), while seeds 2 and 3 and the run with the serializers meet it.
 - The subsystem's integration file waives the unused-signal lint for unit status
   outputs that no register maps.
 - The line sequencer's side port assumes the SRAM macro holds its read data while

@@ -73,6 +73,36 @@ The lane_bits flip-flops drive the ODDRX2F data inputs over 3.0 to 4.6 ns of
 routing (phy seed 1, `--detailed-timing-report`). nextpnr times these as link_clk
 paths, so they are inside the figures above.
 
+## Link reset into the core side
+
+Commit 57ad942 resets the core-side packer and FIFO write side from `link_rst`
+through an `rme_reset_sync` in the core clock. It adds three flip-flops and an OR
+gate in the core domain and nothing in the link domain. Seeds 1 to 3 of `side` and
+seed 1 of `phy` were run on it with the `ooc_side_%` and `ooc_phy_%` targets; seeds 4
+of `side` and 2 to 4 of `phy` were not run. Seed 1 of `side` was also run on its
+parent 40a6b63 with the same tools.
+
+| Run | Seed | Commit | core_clk MHz | link_clk MHz | Hold violations |
+|---|---|---|---|---|---|
+| side | 1 | 40a6b63 | 138.5 | 147.7 | 0 |
+| side | 1 | 57ad942 | 144.7 | 126.3, misses 133.3 | 0 |
+| side | 2 | 57ad942 | 137.3 | 136.5 | 0 |
+| side | 3 | 57ad942 | 140.8 | 140.8 | 0 |
+| phy | 1 | 57ad942 | 128.4 | 134.5 | 0 |
+
+The failing path of side seed 1 is the FIFO flush into a lane word, unchanged
+logic that the placer spread further than before:
+
+    Source fifo.read_flushing_TRELLIS_FF_Q.Q
+    Net fetch_flush (67,45) -> (67,49)
+    Sink lane_bits_TRELLIS_FF_Q_19.DI
+    2.02 ns logic, 5.90 ns routing
+
+The longest link to core crossing on these runs is 1.13 ns (phy seed 1). The new
+path from `link_rst` into the clear of the core-side synchronizer is an input port
+out of context, so it is checked only in the whole-design run, which was not made
+on this commit.
+
 ## The serializers out of context
 
 nextpnr 0.11 cannot place the ODDRX2F structure truly out of context. These runs
