@@ -144,10 +144,16 @@ byte ranges of queued or printing pages for the page busy refusal.
 
 ``Host`` cuts objects into frames of 1,024 data bytes (session start, then per object
 start, data and end, then page data), keeps up to 32 frames unacknowledged and resends
-from the oldest one on a replay request or 2 ms after its last acknowledge. Call
-``poll`` with the current time to get the next frame to send, and ``receive`` for each
-engine frame. After a core reset, ``restart`` starts a new session and resends every
-object or page that was not acknowledged in full.
+from the oldest one on a replay request or 2 ms after its last acknowledge. It sends
+nothing after the session start until the session start is acknowledged. A refused
+frame marks its object or page for a repeat, and so does every frame that an
+acknowledge newly covers when the acknowledge's refused count is above the host's own.
+The host then takes that count as its own, so a lost refused frame causes one repeat
+only. Marked objects and pages are sent again from their first frame, with new
+sequence numbers, once every frame sent before them is acknowledged. Call ``poll``
+with the current time to get the next frame to send, and ``receive`` for each engine
+frame. After a core reset, ``restart`` starts a new session and resends every object
+or page that was not acknowledged in full or waits for a repeat.
 
 Status frames carry one of these event codes in their first data word.
 

@@ -1,6 +1,8 @@
 // Download protocol engine and host
 #include "rme/download.h"
 
+#include <algorithm>
+
 #include "bytes.h"
 
 namespace rme {
@@ -266,67 +268,86 @@ Host::Host(uint16_t session, uint32_t first_sequence, const std::vector<Download
     build(session, first_sequence);
 }
 
-void Host::build(uint16_t session, uint32_t first_sequence)
+void Host::add_unit(int unit)
 {
-    frames_.clear();
-    unit_of_.clear();
-    unit_first_.clear();
-    session_ = session;
-    first_sequence_ = first_sequence;
-    acked_ = 0;
-    next_ = 0;
-
-    uint32_t sequence = first_sequence;
-    auto add = [&](FrameHeader header, const std::vector<uint8_t>& data, int unit) {
-        header.sequence = sequence++;
-        header.session = session;
+    auto add = [&](FrameHeader header, const std::vector<uint8_t>& data) {
+        header.sequence = sequence_++;
+        header.session = session_;
         frames_.push_back(make_frame(header, data));
         unit_of_.push_back(unit);
     };
 
-    FrameHeader start;
-    start.type = uint8_t(FrameType::session_start);
-    unit_first_.push_back(0);
-    add(start, {}, 0);
-
-    int unit = 1;
-    for (const DownloadObject& object : objects_) {
-        unit_first_.push_back(frames_.size());
+    if (unit == 0) {
+        FrameHeader start;
+        start.type = uint8_t(FrameType::session_start);
+        add(start, {});
+    } else if (size_t(unit) <= objects_.size()) {
+        const DownloadObject& object = objects_[size_t(unit) - 1];
         FrameHeader header;
         header.object = object.number;
         header.type = uint8_t(FrameType::object_start);
         header.argument = object.base;
         std::vector<uint8_t> size;
         append32(size, uint32_t(object.bytes.size()));
-        add(header, size, unit);
+        add(header, size);
         for (size_t offset = 0; offset < object.bytes.size(); offset += frame_data_max) {
             size_t end = std::min(object.bytes.size(), offset + frame_data_max);
             header.type = uint8_t(FrameType::object_data);
             header.argument = uint32_t(offset);
-            add(header, std::vector<uint8_t>(object.bytes.begin() + offset, object.bytes.begin() + end), unit);
+            add(header, std::vector<uint8_t>(object.bytes.begin() + offset, object.bytes.begin() + end));
         }
         header.type = uint8_t(FrameType::object_end);
         header.argument = 0;
-        add(header, {}, unit);
-        unit++;
-    }
-    for (const DownloadPage& page : pages_) {
-        unit_first_.push_back(frames_.size());
+        add(header, {});
+    } else {
+        const DownloadPage& page = pages_[size_t(unit) - 1 - objects_.size()];
         for (size_t offset = 0; offset < page.bytes.size(); offset += frame_data_max) {
             size_t end = std::min(page.bytes.size(), offset + frame_data_max);
             FrameHeader header;
             header.type = uint8_t(FrameType::page_data);
             header.argument = page.address + uint32_t(offset);
-            add(header, std::vector<uint8_t>(page.bytes.begin() + offset, page.bytes.begin() + end), unit);
+            add(header, std::vector<uint8_t>(page.bytes.begin() + offset, page.bytes.begin() + end));
         }
-        unit++;
     }
+}
+
+void Host::build(uint16_t session, uint32_t first_sequence)
+{
+    frames_.clear();
+    unit_of_.clear();
+    session_ = session;
+    first_sequence_ = first_sequence;
+    sequence_ = first_sequence;
+    acked_ = 0;
+    next_ = 0;
+    refusals_counted_ = 0;
+    repeat_.assign(1 + objects_.size() + pages_.size(), false);
+    for (size_t unit = 0; unit < repeat_.size(); unit++)
+        add_unit(int(unit));
 }
 
 uint32_t Host::next_unacked_sequence() const { return first_sequence_ + uint32_t(acked_); }
 
+size_t Host::repeats_waiting() const { return size_t(std::count(repeat_.begin(), repeat_.end(), true)); }
+
+void Host::mark(size_t frame_index)
+{
+    if (frame_index < unit_of_.size() && unit_of_[frame_index] != 0)
+        repeat_[size_t(unit_of_[frame_index])] = true;
+}
+
 std::optional<Frame> Host::poll(uint64_t now_ns)
 {
+    // send the marked units again once the window is empty
+    if (acked_ == frames_.size() && repeats_waiting()) {
+        for (size_t unit = 1; unit < repeat_.size(); unit++)
+            if (repeat_[unit]) {
+                repeat_[unit] = false;
+                add_unit(int(unit));
+                repeats_++;
+            }
+        last_ack_ns_ = now_ns;
+    }
     if (done())
         return std::nullopt;
 
@@ -336,7 +357,10 @@ std::optional<Frame> Host::poll(uint64_t now_ns)
         last_ack_ns_ = now_ns;
         resends_++;
     }
-    if (next_ < frames_.size() && next_ - acked_ < size_t(window)) {
+
+    // the session start goes alone until it is acknowledged
+    size_t limit = acked_ == 0 ? 1 : size_t(window);
+    if (next_ < frames_.size() && next_ - acked_ < limit) {
         if (next_ == acked_)
             last_ack_ns_ = now_ns;
         return frames_[next_++];
@@ -353,6 +377,13 @@ void Host::receive(const Frame& frame, uint64_t now_ns)
     switch (FrameType(header.type)) {
     case FrameType::acknowledge:
         if (index > acked_ && index <= frames_.size()) {
+            // refusals lost on the way: repeat what this acknowledge newly covers, and
+            // take its count so that the same gap is not repeated again
+            if (int32_t(header.argument - refusals_counted_) > 0) {
+                for (size_t k = acked_; k < index; k++)
+                    mark(k);
+                refusals_counted_ = header.argument;
+            }
             acked_ = index;
             last_ack_ns_ = now_ns;
             if (next_ < acked_)
@@ -370,6 +401,8 @@ void Host::receive(const Frame& frame, uint64_t now_ns)
         break;
     case FrameType::refused:
         refusals_.push_back(frame);
+        refusals_counted_++;
+        mark(index);
         break;
     default:
         break;
@@ -378,12 +411,13 @@ void Host::receive(const Frame& frame, uint64_t now_ns)
 
 void Host::restart(uint16_t session, uint32_t first_sequence, uint64_t now_ns)
 {
-    // keep the units not acknowledged in full
+    // keep the units not acknowledged in full or marked for a repeat
+    for (size_t k = acked_; k < frames_.size(); k++)
+        mark(k);
     std::vector<DownloadObject> objects;
     std::vector<DownloadPage> pages;
-    for (size_t unit = 1; unit < unit_first_.size(); unit++) {
-        size_t last = unit + 1 < unit_first_.size() ? unit_first_[unit + 1] : frames_.size();
-        if (last <= acked_)
+    for (size_t unit = 1; unit < repeat_.size(); unit++) {
+        if (!repeat_[unit])
             continue;
         if (unit <= objects_.size())
             objects.push_back(objects_[unit - 1]);

@@ -11,6 +11,7 @@ set(model_test_areas
     link_frame
     spoil
     download
+    host
 )
 
 foreach(area ${model_test_areas})

@@ -138,6 +138,10 @@ struct DownloadPage {
 
 // Host side: go-back-N with a window of 32 frames, resend from the oldest
 // unacknowledged frame on a replay request or 2 ms after the last acknowledge.
+// Nothing but the session start is sent until the session start is acknowledged.
+// A refused frame, or an acknowledge whose refused count is above the host's own,
+// marks the objects and pages of the frames concerned, and each marked one is sent
+// again from its first frame once every frame sent before is acknowledged.
 class Host {
 public:
     static constexpr int window = 32;
@@ -148,7 +152,7 @@ public:
     Host(uint16_t session, uint32_t first_sequence, const std::vector<DownloadObject>& objects,
          const std::vector<DownloadPage>& pages);
 
-    // Every frame of the plan, numbered, as first sent
+    // Every frame of the plan, numbered, as first sent, followed by any repeats
     const std::vector<Frame>& plan() const { return frames_; }
 
     // Next frame to send at time now, if the window or a resend allows one
@@ -156,28 +160,39 @@ public:
     // Engine frame received at time now; frames of another session are ignored
     void receive(const Frame& frame, uint64_t now_ns);
     // After a core reset of the engine: start a new session and resend every unit
-    // (object or page) that is not acknowledged in full, from its first frame
+    // (object or page) that is not acknowledged in full or waits for a repeat, from
+    // its first frame
     void restart(uint16_t session, uint32_t first_sequence, uint64_t now_ns);
 
-    bool done() const { return acked_ == frames_.size(); }
+    bool done() const { return acked_ == frames_.size() && repeats_waiting() == 0; }
     uint32_t next_unacked_sequence() const;
     size_t resends() const { return resends_; }
     const std::vector<Frame>& refusals() const { return refusals_; }
+    // Refused frames of the session as the host counts them
+    uint32_t refusals_counted() const { return refusals_counted_; }
+    // Objects and pages waiting to be sent again, and those sent again so far
+    size_t repeats_waiting() const;
+    size_t repeats() const { return repeats_; }
 
 private:
     void build(uint16_t session, uint32_t first_sequence);
+    void add_unit(int unit);
+    void mark(size_t frame_index);
 
     std::vector<DownloadObject> objects_;
     std::vector<DownloadPage> pages_;
     std::vector<Frame> frames_;
-    std::vector<int> unit_of_;    // unit index of each frame
-    std::vector<size_t> unit_first_;
+    std::vector<int> unit_of_;    // unit index of each frame, 0 for the session start
+    std::vector<bool> repeat_;    // units to send again
     uint16_t session_ = 0;
     uint32_t first_sequence_ = 0;
+    uint32_t sequence_ = 0;       // number of the next frame added to the plan
     size_t acked_ = 0;            // frames acknowledged
     size_t next_ = 0;             // next frame to send
     uint64_t last_ack_ns_ = 0;
     size_t resends_ = 0;
+    size_t repeats_ = 0;
+    uint32_t refusals_counted_ = 0;
     std::vector<Frame> refusals_;
 };
 
