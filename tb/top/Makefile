@@ -51,7 +51,9 @@ VERILATOR_FLAGS := --binary --timing -O2 -j $(JOBS) --top-module tb_top -Wno-fat
 
 SHORT := clean stall ethernet_errors reset_core reset_hyperram reset_eth_rx reset_eth_tx \
          reset_link_left reset_link_right reset_usb corrupt
+SHORT += rxc_short rxc_long link_lost pause_stream reset_hyperram_download
 FULL  := dense mask_edges paint_order masked256
+FULL_RUNS := pause_dense
 
 .PHONY: all ci full build model cases $(SHORT) $(FULL) clean
 
@@ -74,7 +76,9 @@ cases: $(BUILD)/cases/short/lines.bin $(BUILD)/cases/corrupt_6/lines.bin
 
 build: $(SIM)
 
-$(SIM): $(TB_SV) $(TB_CPP) $(FPGA) $(RTL) $(ROOT)/tb/top/registers.svh $(MODEL_LIB)
+NETWORK := $(ROOT)/tb/top/scenarios_network.svh $(ROOT)/tb/top/harness_network.cpp
+
+$(SIM): $(TB_SV) $(TB_CPP) $(FPGA) $(RTL) $(ROOT)/tb/top/registers.svh $(NETWORK) $(MODEL_LIB)
 	@echo "build: Verilator, subsystem $(DUT)"
 	mkdir -p $(dir $@)
 	verilator $(VERILATOR_FLAGS) -Mdir $(dir $@) -o Vtb_top $(TB_SV) $(FPGA) $(RTL) $(TB_CPP) $(MODEL_LIB) \
@@ -96,6 +100,9 @@ endef
 clean stall ethernet_errors reset_core reset_hyperram reset_eth_rx reset_eth_tx reset_link_left reset_link_right reset_usb: $(SIM) $(BUILD)/cases/short/lines.bin
 	$(call run,$@,$@,short,,900)
 
+rxc_short rxc_long link_lost pause_stream reset_hyperram_download: $(SIM) $(BUILD)/cases/short/lines.bin
+	$(call run,$@,$@,short,,900)
+
 corrupt: $(SIM) $(BUILD)/cases/corrupt_6/lines.bin
 	$(call run,$@,corrupt,corrupt_6,,900)
 
@@ -107,11 +114,22 @@ ci: $(SIM) cases
 	    test $$status -eq 0
 
 full: $(SIM) $(addprefix $(BUILD)/cases/,$(addsuffix /lines.bin,$(FULL)))
-	@failed=""; for name in $(FULL); do \
+	@failed=""; for name in $(FULL) $(FULL_RUNS); do \
 	    $(MAKE) --no-print-directory full_$$name || failed="$$failed $$name"; \
 	done; \
-	echo "full: $(words $(FULL)) cases, failed:$${failed:- none}"; \
+	echo "full: $(words $(FULL) $(FULL_RUNS)) runs, failed:$${failed:- none}"; \
 	test -z "$$failed"
+
+# Object stream at the full rate under the whole dense page, and under its first 64 lines
+full_pause_dense: $(SIM) $(BUILD)/cases/dense/lines.bin
+	$(call run,full_pause_dense,pause_stream,dense,+timeout_ms=1400 +form_lead_lines=8,86400)
+
+$(BUILD)/cases/dense_64/lines.bin: $(ROOT)/tests/cases/dense/case.txt $(CASEGEN)
+	@echo "cases: expanding dense at 64 lines"
+	$(CASEGEN) --manifest $< --lines 64 --out $(BUILD)/cases/dense_64 > $(BUILD)/cases_dense_64.log 2>&1 || (cat $(BUILD)/cases_dense_64.log; false)
+
+medium_pause_dense: $(SIM) $(BUILD)/cases/dense_64/lines.bin
+	$(call run,medium_pause_dense,pause_stream,dense_64,+timeout_ms=200 +form_lead_lines=8,7200)
 
 full_%: $(SIM) $(BUILD)/cases/%/lines.bin
 	$(call run,full_$*,clean,$*,+timeout_ms=1400 +form_lead_lines=8,86400)

@@ -1199,3 +1199,5 @@ int tb_finish(int stuck)
 }
 
 }  // extern "C"
+
+#include "harness_network.cpp"

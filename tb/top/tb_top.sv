@@ -739,7 +739,8 @@ module tb_top;
                     hyperram_meter.longest, 10.0);
         check_clock("eth_tx", eth_tx_meter.ppm(), eth_tx_source.ppm, eth_tx_meter.shortest, eth_tx_meter.longest,
                     8.0);
-        check_clock("eth_rx", eth_rx_meter.ppm(), phy.ppm, eth_rx_meter.shortest, eth_rx_meter.longest, 8.0);
+        check_clock("eth_rx", eth_rx_meter.ppm(), phy.ppm, network_rxc_stopped ? 8.0 : eth_rx_meter.shortest,
+                    network_rxc_stopped ? 8.0 : eth_rx_meter.longest, 8.0, network_rxc_stopped);
         check_clock("usb", usb_meter.ppm(), usb_ppm, usb_meter.shortest, usb_meter.longest, 16.666);
         // The link fabric clocks stop during a link reset, so only their average is checked
         check_clock("link_left", link_left_meter.ppm(), link_left_source.ppm, 10.0, 10.0, 10.0,
@@ -776,6 +777,8 @@ module tb_top;
         if (set > 100.0 || set < -100.0)
             tb_fail($sformatf("clock %s set to %.2f ppm, outside 100 ppm", name, set));
     endtask
+
+    `include "scenarios_network.svh"
 
     // Watchdog
     initial begin
@@ -958,7 +961,10 @@ module tb_top;
         end
 
         // Print every page of the queue
-        print_all(scenario);
+        if (network_scenario(scenario))
+            network_print();
+        else
+            print_all(scenario);
         if (scenario == "reset_core") begin
             while (!tb_host_restarted() && $realtime < 30.0e6)
                 #1000;
@@ -976,6 +982,7 @@ module tb_top;
         end
         if (scenario == "reset_hyperram")
             expected_done *= 2;
+        expected_done *= network_page_prints;
         wait_events();
         reg_read(REG_MAX_LATENCY, data);
         tb_check_latency(int'(data));
