@@ -121,8 +121,10 @@ in the changes.
        confirmed, so an acknowledge and a resident state always follow the confirmed
        writes. A write error leaves the sequence at that frame and requests replay.
      - The download testbench (tb/download): write errors on either burst leave the
-       sequence at that frame and request replay. Not yet covered: a hyperram reset
-       during an object download in the top-level testbench.
+       sequence at that frame and request replay. The top-level testbench's
+       reset_hyperram_download scenario resets the hyperram domain during a write
+       burst of object data, and the array then matches the case's image and the page
+       that places the object prints clean.
    * - PR-3
      - A frame refused because its object is pinned either lets the rest of the
        object in, or blocks the sequence until the page prints, which can deadlock
@@ -133,7 +135,9 @@ in the changes.
        data frames are refused as not loading.
      - The download Murphi model (make model), the model unit tests of refusals
        (model/tests), and the download testbench (tb/download), in which a refused
-       rewrite of a pinned object leaves the old copy whole.
+       rewrite of a pinned object leaves the old copy whole. The model unit tests of
+       the ``Host`` check that it repeats a refused object once the object is
+       released.
    * - PR-4
      - A corrupted length in a tile-row header selects the codes of another line. Every
        CRC-8 is valid, so the wrong lines print unflagged.
@@ -160,7 +164,8 @@ in the changes.
      - Every acknowledge carries the session's count of refused frames, and a host that
        has seen fewer repeats the frames it covers.
      - The download Murphi model, with the variant without the count failing as
-       expected.
+       expected, and the model unit tests of the ``Host``, in which refused frames
+       that never reach it are found from the count and repeated.
    * - MR-3
      - A session start is resent, a core reset happens, and the late copy starts the
        session again after the engine has processed later frames, which are then
@@ -169,7 +174,8 @@ in the changes.
      - The host sends nothing else of a session until its session start is
        acknowledged.
      - The download Murphi model, with the variant without the rule failing as
-       expected.
+       expected, and the model unit tests of the ``Host``, in which only the session
+       start leaves before its acknowledge, also after a time-out and a restart.
    * - MR-4
      - Page data accepted during the release pass of a page changes its placement list
        while the pins are being released, so one object is released twice and another
@@ -218,8 +224,9 @@ in the changes.
        acknowledge covers, for ever, because its refused count never catches up.
      - major
      - When the host schedules the repeat it takes the acknowledge's count.
-     - Not yet covered. Planned: a variant of the download Murphi model without the
-       rule.
+     - The model unit tests of the ``Host``: after a lost refused frame, the repeats
+       acknowledged with the same count are not repeated again. Not yet covered: a
+       variant of the download Murphi model without the rule.
    * - RR-4
      - The HyperRAM read margin of 940 ps is measured to the middle of the RWDS
        transition. Measured to the eye edge it is 0.14 ns, and -0.26 ns after the

@@ -289,6 +289,13 @@ few clocks.
 RXC that stops makes the clock monitor hold eth_rx in reset, which has the effect in
 the table. A frame cut off on the wire ends with a bad FCS and is dropped.
 
+A link that goes down while RXC keeps running resets nothing. The PHY puts nothing on
+the receive pins, a frame cut off by the loss ends with a bad FCS and is dropped, and
+``link_up`` falls at the next MDIO read, so STATUS bit 3 reads 0 within 100 us. No
+other logic acts on ``link_up``. An admitted page therefore prints on from the cache,
+and once the link is back the host resends the lost frames on a replay request or on
+its time-out. The bit-exact model has no link state, so nothing in it changes.
+
 MDIO poller
 -----------
 
