@@ -45,7 +45,7 @@ clock.
 | Unit or target | Status | Figure | Commit, run |
 |---|---|---|---|
 | Specification, interface, review table | written | review rows AR-1 to AR-9, PR-1 to PR-4, MR-1 to MR-6, RR-1 to RR-8 | `doc/` |
-| Bit-exact model and unit tests | met | 34 ctest entries pass (the unit cases and the case checks) | 4ba50ec, CI |
+| Bit-exact model and unit tests | met | 35 ctest entries pass (the unit cases, the Host tests and the case checks) | c1878cb, CI |
 | Murphi models | met | download 9.2 million states, pipeline 215,000 states, 8 runs in 3 min 38 s | 315c13b, `doc/protocol_models.rst` |
 | CDC library and host port | met | FIFO 171.2 MHz OOC against 167 MHz, host port 160.5 MHz against 80 MHz | e3799d5, `runs/top_ooc.md` |
 | RGMII MAC | met | eth_rx 179.7, eth_tx 173.8, core 166.9 MHz OOC against 167/167/66.7 | b952433, `runs/ethernet_ooc.md` |
@@ -60,7 +60,8 @@ clock.
 | Whole design, place and route, seed 1 | routed, one clock missed | core 55.83 MHz (target 50), hyperram 121.80 (100), eth_tx 176.52 (125), eth_rx 164.15 (125), usb 126.44 (60), link_right 102.24 (100), link_left 94.19 (100) missed; 29 crossings within bounds | trial at c2ee36b, `runs/full_pnr_first.rst` |
 | Whole design on seeds 1 to 4 (`make full`) | every clock met on all four seeds of this netlist; seeds 1 and 3 from a byte-identical netlist of a working-tree copy | seed 1: core 58.82 MHz (50); seed 3: core 62.45; seed 2: core 61.05 MHz (50); seed 4: core 56.69 MHz (50), hyperram 118.01 (100), eth_tx 177.78 (125), eth_rx 171.09 (125), link_left 114.63 (100), link_right 113.96 (100), usb 141.78 (60); 29 crossings within bounds | 62492cc, `runs/full_run_62492cc.rst` |
 | Hold timing | met | no hold violation on any seed (nextpnr-ecp5 checks hold within each clock) | `runs/full_run_62492cc.rst` |
-| Top-level testbench, short scenarios | met | 11 scenarios pass: clean, stall, Ethernet errors, corrupt tile, a reset of each domain alone | f263297 and CI |
+| Top-level testbench, short scenarios | met | 16 scenarios pass: clean, stall, Ethernet errors, corrupt tile, a reset of each domain alone, RXC lost for 30 us and for 2 ms, PHY link lost, pause frames under an object stream, a hyperram reset during an object download | 1f7acd1, seeds 1 and 2, `runs/toptb_network.rst` |
+| Downloads beside a printing page (`pause_stream`, short case) | measured | 74.5 MB/s of object data with HyperRAM 40.4% busy in the short case, 64.7 MB/s with 61.3% busy under the first 64 lines of dense, pause frames on the wire, nothing dropped; the whole dense page not run | 1f7acd1, `runs/toptb_network.rst` |
 | Top-level testbench, full cases | partly | masked256 (HyperRAM at most 41.6% of a band) and mask_edges pass on f263297; dense and paint_order matched every line on a pre-commit build | `runs/toptb_full.rst` |
 | Line latency | met | at most 14.19 us prototype (limit 135.59), 14.064 us silicon (limit 16.95) | `runs/toptb_full.rst` |
 | LUT estimate of about 50,000 | not met | about 73,000 slice logic cells (87% of the device) | `runs/full_pnr_first.rst` |
@@ -103,5 +104,11 @@ clock.
   promise.
 - Pad timing is not checked by nextpnr; the interface budgets in doc/timing_budgets.rst
   rest on assumed figures.
-- The model's `Host` repeats whole jobs after a refusal and does not follow the
-  refused-count rule or wait for its session start to be acknowledged.
+- Downloads reach about 70 to 75 MB/s of object data in the top-level testbench
+  while HyperRAM is only about 40% busy, against the 89.5 to 124.4 MB/s that
+  HyperRAM leaves at the design cases (Sizes and margins, Downloads). The engine
+  takes a frame only after the previous frame's writes are confirmed, so a 1,024-byte
+  frame costs its read from the receive FIFO, two write bursts and the confirmation
+  in turn (about 13.7 us at 74.5 MB/s). This is an estimate from the figures, and the
+  engine's time per frame has not been traced at the top level. No rate is required,
+  and pause frames hold the host to the rate reached.
