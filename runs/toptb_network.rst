@@ -32,7 +32,8 @@ Results
    * - ``pause_stream``
      - 1, 2
      - PASS. 37 XOFF and 38 XON in the page, nothing dropped, no replay or resend
-   * - ``reset_hyperram_download`` (reset in an object data write burst)
+   * - ``reset_hyperram_download`` (reset in a write burst after object 5's end was
+       sent)
      - 1, 2
      - PASS. 1 replay, array equal to the case's image, page clean
    * - ``medium_pause_dense`` (dense, 64 lines)

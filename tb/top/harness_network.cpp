@@ -142,8 +142,9 @@ void tb_net_stream_word(int index, int* address, int* value)
     *value = 0;
 }
 
-// Type of the frame the host sent last
+// Type and object number of the frame the host sent last
 int tb_net_last_type() { return tb->outgoing.size() > 14 ? tb->outgoing[14] : 0; }
+int tb_net_last_object() { return tb->outgoing.size() > 26 ? tb->outgoing[24] << 8 | tb->outgoing[25] : -1; }
 
 // A reset with no page queued or printing leaves no spoil to expect
 void tb_net_forget_spoil()

@@ -12,6 +12,7 @@
     import "DPI-C" function int      tb_net_stream_words();
     import "DPI-C" function void     tb_net_stream_word(input int index, output int address, output int value);
     import "DPI-C" function int      tb_net_last_type();
+    import "DPI-C" function int      tb_net_last_object();
     import "DPI-C" function void     tb_net_forget_spoil();
 
     localparam logic [15:0] NET_CONTROL         = 16'h0004;
@@ -247,23 +248,31 @@
         end
     endtask
 
-    // Hyperram reset while an object's data is written
+    // Hyperram reset while the last data of the first object is written, with its
+    // object end already sent, so that a resident state ahead of the writes shows
     initial begin
         wait (powered);
         if (scenario == "reset_hyperram_download") begin
             wait (download_enable);
-            while (!(frames_on_wire >= 6 && tb_net_last_type() == 3 && hyperram_phy_cs_n != 2'b11 &&
-                     hyperram_phy_dq_oe))
+            while (tb_net_last_type() != 4)
+                @(posedge eth_rx_clk);
+
+            // Hold the host's next frame so that the last write burst is the object's
+            hold_frames = 1'b1;
+            while (!(hyperram_phy_cs_n != 2'b11 && hyperram_phy_dq_oe))
                 @(posedge hyperram_clk);
             request_reset(1);
+            wait (hyperram_rst);
+            wait (!hyperram_rst);
+            hold_frames = 1'b0;
         end
     end
 
     always @(posedge hyperram_rst)
         if (powered && scenario == "reset_hyperram_download") begin
-            $display("hyperram reset in the download: host's last frame type %0d, host done %0d, write burst %0d",
-                     tb_net_last_type(), tb_host_done(), hyperram_phy_cs_n != 2'b11 && hyperram_phy_dq_oe);
-            if (tb_net_last_type() != 3 || tb_host_done())
+            $display("hyperram reset in the download: host's last frame type %0d of object %0d, write burst %0d",
+                     tb_net_last_type(), tb_net_last_object(), hyperram_phy_cs_n != 2'b11 && hyperram_phy_dq_oe);
+            if (tb_host_done())
                 fail_now("the hyperram reset missed the object download");
         end
 
