@@ -2,11 +2,12 @@ Top-level testbench, network scenarios
 ======================================
 
 The network scenarios ran in the top-level testbench on ``rme_prototype`` with the
-real subsystem, built from commit 1f7acd1 (the scenarios) on top of c1878cb (the
-model's ``Host`` that waits for its session start and follows the refused-count
-rule). The short ones ran with ``make -C tb/top ci`` on seed 1, and one at a time on
-seed 2. The medium run is ``make -C tb/top medium_pause_dense``, the dense case cut
-to its first 64 lines (8 bands) at the full 8,192-pixel width.
+real subsystem, with the model's ``Host`` that waits for its session start and
+follows the refused-count rule (commit c1878cb). The scenarios were first committed
+in 1f7acd1, and reset_hyperram_download was retimed in 2dc94c3. The short ones ran
+with ``make -C tb/top ci`` on seed 1 at both commits, and one at a time on seed 2.
+The medium run is ``make -C tb/top medium_pause_dense`` at 1f7acd1, the dense case
+cut to its first 64 lines (8 bands) at the full 8,192-pixel width.
 
 Results
 -------
@@ -41,8 +42,10 @@ Results
      - PASS. Every line of both sides equal to the model, 161 XOFF in the page,
        nothing dropped, about 3 minutes
 
-Every one of the 16 short scenarios passed in ``make -C tb/top ci`` (8 min 14 s with
-three at a time on a loaded machine).
+Every one of the 16 short scenarios passed in ``make -C tb/top ci``: 8 min 14 s at
+1f7acd1 and 3 min 34 s at 2dc94c3, three at a time on a shared machine. Alone, the
+longest new ones took 70 s (``rxc_long``), 56 s (``link_lost``) and 42 s
+(``pause_stream``) of one core.
 
 Downloads beside a printing page
 --------------------------------
