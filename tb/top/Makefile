@@ -52,10 +52,12 @@ VERILATOR_FLAGS := --binary --timing -O2 -j $(JOBS) --top-module tb_top -Wno-fat
 SHORT := clean stall ethernet_errors reset_core reset_hyperram reset_eth_rx reset_eth_tx \
          reset_link_left reset_link_right reset_usb corrupt
 SHORT += trace_capture trace_edges late_line back_to_back masked256_worst form_rules early_trigger trigger_burst
+SHORT += rxc_short rxc_long link_lost pause_stream reset_hyperram_download
 
 # Scenarios that fail on a known design fault: run by ci, reported as MISS, never as a pass
 KNOWN_MISS := trigger_burst
 FULL  := dense mask_edges paint_order masked256
+FULL_RUNS := pause_dense
 
 .PHONY: all ci full build model cases $(SHORT) $(FULL) clean
 
@@ -79,7 +81,9 @@ cases: $(BUILD)/cases/back_to_back/lines.bin $(BUILD)/cases/masked256_worst/line
 
 build: $(SIM)
 
-$(SIM): $(TB_SV) $(TB_CPP) $(FPGA) $(RTL) $(ROOT)/tb/top/registers.svh $(MODEL_LIB) \
+NETWORK := $(ROOT)/tb/top/scenarios_network.svh $(ROOT)/tb/top/harness_network.cpp
+
+$(SIM): $(TB_SV) $(TB_CPP) $(FPGA) $(RTL) $(ROOT)/tb/top/registers.svh $(NETWORK) $(MODEL_LIB) \
         $(ROOT)/tb/top/scenarios_page.svh $(ROOT)/tb/top/harness_page.cpp
 	@echo "build: Verilator, subsystem $(DUT)"
 	mkdir -p $(dir $@)
@@ -100,6 +104,9 @@ define run
 endef
 
 clean stall ethernet_errors reset_core reset_hyperram reset_eth_rx reset_eth_tx reset_link_left reset_link_right reset_usb: $(SIM) $(BUILD)/cases/short/lines.bin
+	$(call run,$@,$@,short,,900)
+
+rxc_short rxc_long link_lost pause_stream reset_hyperram_download: $(SIM) $(BUILD)/cases/short/lines.bin
 	$(call run,$@,$@,short,,900)
 
 corrupt: $(SIM) $(BUILD)/cases/corrupt_6/lines.bin
@@ -136,11 +143,22 @@ ci: $(SIM) cases
 	    test $$failed -eq 0
 
 full: $(SIM) $(addprefix $(BUILD)/cases/,$(addsuffix /lines.bin,$(FULL)))
-	@failed=""; for name in $(FULL); do \
+	@failed=""; for name in $(FULL) $(FULL_RUNS); do \
 	    $(MAKE) --no-print-directory full_$$name || failed="$$failed $$name"; \
 	done; \
-	echo "full: $(words $(FULL)) cases, failed:$${failed:- none}"; \
+	echo "full: $(words $(FULL) $(FULL_RUNS)) runs, failed:$${failed:- none}"; \
 	test -z "$$failed"
+
+# Object stream at the full rate under the whole dense page, and under its first 64 lines
+full_pause_dense: $(SIM) $(BUILD)/cases/dense/lines.bin
+	$(call run,full_pause_dense,pause_stream,dense,+timeout_ms=1400 +form_lead_lines=8,86400)
+
+$(BUILD)/cases/dense_64/lines.bin: $(ROOT)/tests/cases/dense/case.txt $(CASEGEN)
+	@echo "cases: expanding dense at 64 lines"
+	$(CASEGEN) --manifest $< --lines 64 --out $(BUILD)/cases/dense_64 > $(BUILD)/cases_dense_64.log 2>&1 || (cat $(BUILD)/cases_dense_64.log; false)
+
+medium_pause_dense: $(SIM) $(BUILD)/cases/dense_64/lines.bin
+	$(call run,medium_pause_dense,pause_stream,dense_64,+timeout_ms=200 +form_lead_lines=8,7200)
 
 full_%: $(SIM) $(BUILD)/cases/%/lines.bin
 	$(call run,full_$*,clean,$*,+timeout_ms=1400 +form_lead_lines=8,86400)

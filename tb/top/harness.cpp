@@ -1206,3 +1206,4 @@ int tb_finish(int stuck)
 }  // extern "C"
 
 #include "harness_page.cpp"
+#include "harness_network.cpp"

@@ -770,7 +770,8 @@ module tb_top;
                     hyperram_meter.longest, 10.0);
         check_clock("eth_tx", eth_tx_meter.ppm(), eth_tx_source.ppm, eth_tx_meter.shortest, eth_tx_meter.longest,
                     8.0);
-        check_clock("eth_rx", eth_rx_meter.ppm(), phy.ppm, eth_rx_meter.shortest, eth_rx_meter.longest, 8.0);
+        check_clock("eth_rx", eth_rx_meter.ppm(), phy.ppm, network_rxc_stopped ? 8.0 : eth_rx_meter.shortest,
+                    network_rxc_stopped ? 8.0 : eth_rx_meter.longest, 8.0, network_rxc_stopped);
         check_clock("usb", usb_meter.ppm(), usb_ppm, usb_meter.shortest, usb_meter.longest, 16.666);
         // A link reset must not stop its fabric clock or clock lane (RR-6), so
         // every period is checked in every scenario
@@ -814,6 +815,8 @@ module tb_top;
         if (set > 100.0 || set < -100.0)
             tb_fail($sformatf("clock %s set to %.2f ppm, outside 100 ppm", name, set));
     endtask
+
+    `include "scenarios_network.svh"
 
     // Watchdog
     initial begin
@@ -998,6 +1001,8 @@ module tb_top;
         // Print every page of the queue
         if (is_page_scenario(scenario))
             run_page_scenario(scenario);
+        if (network_scenario(scenario))
+            network_print();
         else
             print_all(scenario);
         if (scenario == "reset_core") begin
@@ -1017,6 +1022,7 @@ module tb_top;
         end
         if (scenario == "reset_hyperram")
             expected_done *= 2;
+        expected_done *= network_page_prints;
         expected_done += page_extra_done;
         wait_events();
         reg_read(REG_MAX_LATENCY, data);
