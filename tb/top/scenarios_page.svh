@@ -319,6 +319,10 @@
         longint forms_before = encoder.forms;
         tb_page_allow_spoil(16, 17, 6);
         tb_page_allow_late(1);
+
+        // Band 2's fetch waits for the held clock, so its finish monitor must report it
+        finish_overruns_expected = 1;
+        finish_overrun_band_expected = 2;
         fork
             print_all("late_line");
             begin

@@ -271,6 +271,8 @@ module tb_top;
     int     finish_overruns = 0;
     int     finish_margin = 65536;
     int     finish_margin_band = -1;
+    int     finish_overruns_expected = 0;
+    int     finish_overrun_band_expected = -1;
 
 `ifndef STUB_SUBSYSTEM
     always @(posedge core_clk)
@@ -284,6 +286,8 @@ module tb_top;
             end
             if (margin < 0) begin
                 finish_overruns++;
+                if (int'(dut.subsystem.finish_band) != finish_overrun_band_expected)
+                    tb_fail($sformatf("band %0d overran its finish figure, not expected", dut.subsystem.finish_band));
                 $display("band %0d finished in %0d cycles, over its figure of %0d", dut.subsystem.finish_band,
                          dut.subsystem.finish_cycles, dut.subsystem.finish_figure);
             end
@@ -784,8 +788,10 @@ module tb_top;
 `ifndef STUB_SUBSYSTEM
         $display("band finish: %0d bands measured, smallest margin %0d cycles in band %0d, overrun count %0d",
                  finish_bands, finish_margin, finish_margin_band, dut.subsystem.status_finish_overruns);
-        if (finish_overruns != 0 || dut.subsystem.status_finish_overruns != 0)
-            tb_fail($sformatf("%0d bands finished later than their finish figure", finish_overruns));
+        if (finish_overruns != finish_overruns_expected ||
+            int'(dut.subsystem.status_finish_overruns) != finish_overruns_expected)
+            tb_fail($sformatf("%0d bands finished later than their finish figure, %0d expected", finish_overruns,
+                              finish_overruns_expected));
 `endif
         if (hram.errors != 0)
             tb_fail("HyperRAM model reported protocol errors");
