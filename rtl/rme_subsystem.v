@@ -37,6 +37,7 @@ module rme_subsystem (
     output wire        hyperram_rwds_oe,
     input  wire [15:0] hyperram_dq_in,
     input  wire [1:0]  hyperram_rwds_in,
+    input  wire [1:0]  hyperram_rwds_edge_in,
     output wire [7:0]  hyperram_capture_phase,
     input  wire        hyperram_phase_ready,
     input  wire        hyperram_device_ready,
@@ -127,6 +128,7 @@ module rme_subsystem (
         .phy_rwds_oe             (hyperram_rwds_oe),
         .phy_dq_in               (hyperram_dq_in),
         .phy_rwds_in             (hyperram_rwds_in),
+        .phy_rwds_edge_in        (hyperram_rwds_edge_in),
         .phy_capture_phase       (hyperram_capture_phase),
         .phy_phase_ready         (hyperram_phase_ready),
         .phy_device_ready        (hyperram_device_ready)

@@ -21,6 +21,7 @@ module rme_hyperram_phy #(
     input  wire        rwds_oe,
     output reg  [15:0] dq_in,
     output reg  [1:0]  rwds_in,
+    output reg  [1:0]  rwds_edge,
     input  wire [7:0]  capture_phase,
     output reg         phase_ready,
     output reg         device_ready,
@@ -247,12 +248,15 @@ module rme_hyperram_phy #(
     );
 
     // Take the first or the second slot of each beat
+    // The RWDS slots not taken lie half a beat from the captured ones and
+    // feed the controller's phase detector.
     wire [8:0] first_beat  = capture_late ? slot1 : slot0;
     wire [8:0] second_beat = capture_late ? slot3 : slot2;
 
     always @(posedge hyperram_clk) begin
-        dq_in   <= {first_beat[7:0], second_beat[7:0]};
-        rwds_in <= {first_beat[8], second_beat[8]};
+        dq_in     <= {first_beat[7:0], second_beat[7:0]};
+        rwds_in   <= {first_beat[8], second_beat[8]};
+        rwds_edge <= capture_late ? {slot0[8], slot2[8]} : {slot1[8], slot3[8]};
     end
 
 endmodule

@@ -3,7 +3,8 @@
 
 module rme_hyperram #(
     parameter        LATENCY   = 6,
-    parameter [15:0] CR0_VALUE = 16'h8F17
+    parameter [15:0] CR0_VALUE = 16'h8F17,
+    parameter        TRACKING  = 1
 ) (
     input  wire        core_clk,
     input  wire        core_rst,
@@ -46,6 +47,7 @@ module rme_hyperram #(
     output wire        phy_rwds_oe,
     input  wire [15:0] phy_dq_in,
     input  wire [1:0]  phy_rwds_in,
+    input  wire [1:0]  phy_rwds_edge_in,
     output wire [7:0]  phy_capture_phase,
     input  wire        phy_phase_ready,
     input  wire        phy_device_ready
@@ -133,6 +135,7 @@ module rme_hyperram #(
     wire        sequencer_ready;
     wire        sequencer_device_reset;
     wire        sequencer_init_failed;
+    wire [7:0]  sequencer_capture_phase;
     wire [3:0]  sequencer_latency;
     wire [7:0]  sequencer_eye_width;
     wire        sequencer_double_latency;
@@ -150,7 +153,7 @@ module rme_hyperram #(
     rme_sync_bit #(.STAGES(2), .WIDTH(22)) status_cross (
         .clk (core_clk),
         .rst (core_rst),
-        .d   ({sequencer_response_dropped, sequencer_init_failed, phy_capture_phase,
+        .d   ({sequencer_response_dropped, sequencer_init_failed, sequencer_capture_phase,
                sequencer_latency, sequencer_eye_width}),
         .q   (status_sync)
     );
@@ -217,7 +220,8 @@ module rme_hyperram #(
         .LATENCY     (LATENCY),
         .CR0_VALUE   (CR0_VALUE),
         .FIFO_DEPTH  (512),
-        .LEVEL_WIDTH (10)
+        .LEVEL_WIDTH (10),
+        .TRACKING    (TRACKING)
     ) sequencer (
         .clk               (hyperram_clk),
         .rst               (hyperram_rst),
@@ -241,12 +245,14 @@ module rme_hyperram #(
         .phy_rwds_oe       (phy_rwds_oe),
         .phy_dq_in         (phy_dq_in),
         .phy_rwds_in       (phy_rwds_in),
+        .phy_rwds_edge_in  (phy_rwds_edge_in),
         .phy_capture_phase (phy_capture_phase),
         .phy_phase_ready   (phy_phase_ready),
         .phy_device_ready  (phy_device_ready),
         .ready             (sequencer_ready),
         .device_reset      (sequencer_device_reset),
         .init_failed       (sequencer_init_failed),
+        .capture_phase     (sequencer_capture_phase),
         .capture_latency   (sequencer_latency),
         .eye_width         (sequencer_eye_width),
         .double_latency    (sequencer_double_latency),

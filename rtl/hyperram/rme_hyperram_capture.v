@@ -8,7 +8,10 @@ module rme_hyperram_capture #(
     input  wire        rst,
 
     input  wire [1:0]  rwds_in,
+    input  wire [1:0]  rwds_edge_in,
     input  wire [15:0] dq_in,
+    input  wire        edge_late,
+    input  wire        track_enable,
 
     input  wire        train_start,
     input  wire        read_start,
@@ -22,7 +25,10 @@ module rme_hyperram_capture #(
     output reg         done,
     output reg         train_pass,
     output reg  [6:0]  train_first,
-    output wire        busy
+    output wire        busy,
+
+    output reg  [1:0]  votes_up,
+    output reg  [1:0]  votes_down
 );
 
     localparam [9:0] READ_CYCLE  = 10'd8;
@@ -83,10 +89,16 @@ module rme_hyperram_capture #(
     reg        prev_rwds_second;
     reg [7:0]  prev_dq_second;
     reg [9:0]  sample_cycle;
+    reg        edge_first;
+    reg        edge_second;
+    reg        prev_edge_second;
 
     always @(posedge clk) begin
         rwds_first       <= rwds_in[1];
         rwds_second      <= rwds_in[0];
+        edge_first       <= rwds_edge_in[1];
+        edge_second      <= rwds_edge_in[0];
+        prev_edge_second <= edge_second;
         dq_first         <= dq_in[15:8];
         dq_second        <= dq_in[7:0];
         prev_rwds_second <= rwds_second;
@@ -110,6 +122,30 @@ module rme_hyperram_capture #(
     wire [7:0]  high_byte = odd_start ? prev_dq_second   : dq_first;
     wire        low_rwds  = odd_start ? rwds_first       : rwds_second;
     wire [7:0]  low_byte  = odd_start ? dq_first         : dq_second;
+
+    // Phase detector on the RWDS samples half a beat after the capture slot
+    // An edge sample that still shows the earlier beat asks for a later
+    // capture, which is one tap less. Beats around the data add unbiased
+    // votes only, so the window is simply the cycles with a word due.
+    wire edge_mid   = edge_late ? edge_second : edge_first;
+    wire edge_cross = edge_late ? edge_first  : prev_edge_second;
+    wire turn_mid   = rwds_first ^ rwds_second;
+    wire turn_cross = prev_rwds_second ^ rwds_first;
+    wire track_now  = track_enable & word_due;
+    wire up_mid     = track_now & turn_mid   & (edge_mid   == rwds_second);
+    wire down_mid   = track_now & turn_mid   & (edge_mid   == rwds_first);
+    wire up_cross   = track_now & turn_cross & (edge_cross == rwds_first);
+    wire down_cross = track_now & turn_cross & (edge_cross == prev_rwds_second);
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            votes_up   <= 2'd0;
+            votes_down <= 2'd0;
+        end else begin
+            votes_up   <= {1'b0, up_mid} + {1'b0, up_cross};
+            votes_down <= {1'b0, down_mid} + {1'b0, down_cross};
+        end
+    end
 
     // Scan both beats of the sample cycle
     reg  [SCAN_WIDTH-1:0] scan;

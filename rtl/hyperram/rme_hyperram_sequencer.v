@@ -7,7 +7,12 @@ module rme_hyperram_sequencer #(
     parameter        TRAIN_WORDS  = 8,
     parameter        FIFO_DEPTH   = 512,
     parameter        LEVEL_WIDTH  = 10,
-    parameter        INIT_TRIES   = 3
+    parameter        INIT_TRIES   = 3,
+    parameter        TRACKING     = 1,
+    parameter        TRACK_VOTES  = 64,
+    parameter        SETTLE_VOTES = 8,
+    parameter [6:0]  HALF_BEAT_TAPS = 7'd100,
+    parameter        SETTLE_READS = 48
 ) (
     input  wire                   clk,
     input  wire                   rst,
@@ -37,6 +42,7 @@ module rme_hyperram_sequencer #(
     output reg                    phy_rwds_oe,
     input  wire [15:0]            phy_dq_in,
     input  wire [1:0]             phy_rwds_in,
+    input  wire [1:0]             phy_rwds_edge_in,
     output reg  [7:0]             phy_capture_phase,
     input  wire                   phy_phase_ready,
     input  wire                   phy_device_ready,
@@ -45,6 +51,7 @@ module rme_hyperram_sequencer #(
     output reg                    ready,
     output reg                    device_reset,
     output reg                    init_failed,
+    output reg  [7:0]             capture_phase,
     output reg  [3:0]             capture_latency,
     output reg  [7:0]             eye_width,
     output reg                    double_latency,
@@ -89,6 +96,7 @@ module rme_hyperram_sequencer #(
     localparam [3:0] ST_VERIFY_CHECK = 4'd11;
     localparam [3:0] ST_FAIL        = 4'd12;
     localparam [3:0] ST_READY       = 4'd13;
+    localparam [3:0] ST_SETTLE      = 4'd14;
 
     // ------------------------------------------------------------------
     // Read capture
@@ -105,6 +113,9 @@ module rme_hyperram_sequencer #(
     wire        read_start;
     wire [6:0]  read_first_beat;
     wire [8:0]  read_words;
+    wire [1:0]  votes_up;
+    wire [1:0]  votes_down;
+    wire        track_active;
 
     rme_hyperram_capture #(
         .TRAIN_WORDS (TRAIN_WORDS)
@@ -112,7 +123,10 @@ module rme_hyperram_sequencer #(
         .clk         (clk),
         .rst         (rst),
         .rwds_in     (phy_rwds_in),
+        .rwds_edge_in (phy_rwds_edge_in),
         .dq_in       (phy_dq_in),
+        .edge_late   (phy_capture_phase[7]),
+        .track_enable (track_active),
         .train_start (train_start),
         .read_start  (read_start),
         .first_beat  (read_first_beat),
@@ -123,13 +137,16 @@ module rme_hyperram_sequencer #(
         .done        (capture_done),
         .train_pass  (capture_pass),
         .train_first (capture_first),
-        .busy        (capture_busy)
+        .busy        (capture_busy),
+        .votes_up    (votes_up),
+        .votes_down  (votes_down)
     );
 
     // ------------------------------------------------------------------
     // Transaction engine
     // ------------------------------------------------------------------
 
+    reg  [3:0]  read_latency;
     reg         bus_active;
     reg         gap_active;
     reg  [1:0]  gap_count;
@@ -200,12 +217,12 @@ module rme_hyperram_sequencer #(
     assign train_start     = start & (start_kind == KIND_TRAIN);
     assign read_start      = bus_active & kind_read & (cycle == LATENCY_SEEN);
     assign read_first_beat = (latency_double ? BEAT_DOUBLE : BEAT_SINGLE) +
-                             {3'd0, capture_latency};
+                             {3'd0, read_latency};
     assign read_words      = words16;
 
     // Pick the RWDS sample taken in the second CA clock
-    wire [8:0] ca_sample_cycle = CA_SAMPLE + {6'd0, capture_latency[3:1]};
-    wire       ca_rwds = capture_latency[0] ? phy_rwds_in[0] : phy_rwds_in[1];
+    wire [8:0] ca_sample_cycle = CA_SAMPLE + {6'd0, read_latency[3:1]};
+    wire       ca_rwds = read_latency[0] ? phy_rwds_in[0] : phy_rwds_in[1];
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -550,7 +567,37 @@ module rme_hyperram_sequencer #(
             serve_ok <= (state == ST_READY) & (fetch_left == 8'd0) & (queue_count == 2'd0);
     end
 
-    wire serving = serve_ok & can_start & head_checked & ~cmd_flush;
+    // Capture phase tracking
+    // Votes from the phase detector are summed, and one tap is moved at an
+    // idle point once they pass TRACK_VOTES either way, or SETTLE_VOTES on
+    // the settling reads. No burst starts while a move is due or the PHY is
+    // still moving the tap.
+    reg  signed [9:0] votes;
+    reg  [5:0]  settle_reads;
+
+    assign track_active = (TRACKING != 0) & ~init_failed &
+                          ((state == ST_READY) | (state == ST_SETTLE));
+
+    wire signed [9:0] votes_next = votes + $signed({8'd0, votes_up}) -
+                                   $signed({8'd0, votes_down});
+    wire settling    = (state == ST_SETTLE);
+    wire track_up    = settling ? (votes >= SETTLE_VOTES)  : (votes >= TRACK_VOTES);
+    wire track_down  = settling ? (votes <= -SETTLE_VOTES) : (votes <= -TRACK_VOTES);
+    wire track_due   = track_active & (track_up | track_down);
+    wire track_quiet = idle & ~bus_active & ~capture_busy;
+    wire track_move  = track_due & track_quiet;
+    wire track_clear = ~track_due & (settle == 3'd7) & phy_phase_ready;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            votes <= 10'sd0;
+        else if (!track_active || track_move)
+            votes <= 10'sd0;
+        else if (votes > -10'sd250 && votes < 10'sd250)
+            votes <= votes_next;
+    end
+
+    wire serving = serve_ok & can_start & head_checked & ~cmd_flush & track_clear;
 
     // Training results
     wire       pick_valid;
@@ -593,6 +640,14 @@ module rme_hyperram_sequencer #(
                 if (can_start && settle == 3'd7 && phy_phase_ready) begin
                     start         = 1'b1;
                     start_kind    = KIND_TRAIN;
+                    start_ca      = CA_CR0_READ;
+                    start_words16 = TRAIN_WORDS;
+                end
+            end
+            ST_SETTLE: begin
+                if (can_start && track_clear && settle_reads != 6'd0) begin
+                    start         = 1'b1;
+                    start_kind    = KIND_REG_READ;
                     start_ca      = CA_CR0_READ;
                     start_words16 = TRAIN_WORDS;
                 end
@@ -642,7 +697,10 @@ module rme_hyperram_sequencer #(
             ready             <= 1'b0;
             device_reset      <= 1'b0;
             init_failed       <= 1'b0;
+            capture_phase     <= 8'd0;
             capture_latency   <= 4'd0;
+            read_latency      <= 4'd0;
+            settle_reads      <= 6'd0;
             eye_width         <= 8'd0;
             double_latency    <= 1'b0;
         end else begin
@@ -695,6 +753,7 @@ module rme_hyperram_sequencer #(
                         state <= ST_FAIL;
                     end else begin
                         phy_capture_phase <= pick_phase;
+                        capture_phase     <= pick_phase;
                         eye_width         <= sweep_eye_width;
                         settle            <= 3'd0;
                         state             <= ST_FINAL_WAIT;
@@ -707,6 +766,7 @@ module rme_hyperram_sequencer #(
                 ST_FINAL_READ: begin
                     if (capture_done) begin
                         capture_latency <= measured[3:0];
+                        read_latency    <= measured[3:0];
                         state <= (capture_pass && measured_ok) ? ST_CR0_READ : ST_FAIL;
                     end
                 end
@@ -738,9 +798,21 @@ module rme_hyperram_sequencer #(
                         state <= ST_VERIFY_CHECK;
                 end
                 ST_VERIFY_CHECK: begin
-                    if (reg_word_valid)
-                        state <= (reg_word == CR0_VALUE && !reg_word_error) ?
-                                 ST_READY : ST_FAIL;
+                    if (reg_word_valid) begin
+                        settle_reads <= SETTLE_READS;
+                        if (reg_word != CR0_VALUE || reg_word_error)
+                            state <= ST_FAIL;
+                        else
+                            state <= (TRACKING != 0) ? ST_SETTLE : ST_READY;
+                    end
+                end
+
+                // Let the tracking settle on reads of its own
+                ST_SETTLE: begin
+                    if (start)
+                        settle_reads <= settle_reads - 6'd1;
+                    else if (settle_reads == 6'd0 && track_quiet && !track_due)
+                        state <= ST_READY;
                 end
 
                 // Retry the whole start-up a few times, then report it
@@ -762,6 +834,32 @@ module rme_hyperram_sequencer #(
 
                 default: state <= ST_POWER;
             endcase
+
+            // Move the tap one step, or hop to the other slot at either end
+            // A hop moves by the nominal half beat, so the tracking settles
+            // on reads of its own before requests are served again. The
+            // sample instant can move by a whole beat, and the read latency
+            // follows it.
+            if (track_move) begin
+                settle <= 3'd0;
+                if (track_up && phy_capture_phase[6:0] == 7'd127) begin
+                    phy_capture_phase <= {~phy_capture_phase[7], 7'd127 - HALF_BEAT_TAPS};
+                    if (!phy_capture_phase[7])
+                        read_latency <= read_latency - 4'd1;
+                    settle_reads <= SETTLE_READS;
+                    state        <= ST_SETTLE;
+                end else if (track_up) begin
+                    phy_capture_phase[6:0] <= phy_capture_phase[6:0] + 7'd1;
+                end else if (phy_capture_phase[6:0] == 7'd0) begin
+                    phy_capture_phase <= {~phy_capture_phase[7], HALF_BEAT_TAPS};
+                    if (phy_capture_phase[7])
+                        read_latency <= read_latency + 4'd1;
+                    settle_reads <= SETTLE_READS;
+                    state        <= ST_SETTLE;
+                end else begin
+                    phy_capture_phase[6:0] <= phy_capture_phase[6:0] - 7'd1;
+                end
+            end
         end
     end
 

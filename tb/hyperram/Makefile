@@ -23,14 +23,20 @@ PHY_TB := $(ROOT)/tb/hyperram/tb_hyperram_phy.v \
 CASES ?= 21000:25 24000:25 27000:25 30000:25 33000:25 36000:25 39000:25 \
          26100:20 29300:20 32600:20 27400:30 31200:30 34800:30
 
+# Drift runs: delay, tap, drift in ps. The model's eye is narrowed to the
+# DQ window of the capture budget, so that the drift alone closes it.
+DRIFT_CASES ?= 30000:25:400 32800:20:-400 30300:20:-400 27400:30:400
+DRIFT_ARGS  ?= +drift +drift_cycles=300000 +aperture_ps=300 +dq_aperture_ps=4000 \
+               +dcd_ps=100 +jitter_ps=100
+
 # ECP5 cell models, read where Yosys installed them
 ECP5_CELLS := $(shell yosys-config --datdir)/ecp5
 
 TB_WARNINGS := -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-INITIALDLY -Wno-ZERODLY
 
-.PHONY: all lint sim phy ooc clean
+.PHONY: all test lint sim drift phy ooc clean
 
-all test: lint sim phy
+all test: lint sim drift phy
 
 # Lint the silicon source and the PHY
 lint:
@@ -47,6 +53,11 @@ $(BUILD)/obj_tb/tb_hyperram: $(RTL) $(LIB) $(TB)
 	mkdir -p $(BUILD)
 	verilator --binary --timing -j 3 -O2 --top-module tb_hyperram \
 	    -Mdir $(BUILD)/obj_tb $(TB_WARNINGS) $(TB) $(RTL) $(LIB) -o tb_hyperram
+
+$(BUILD)/obj_fixed/tb_hyperram_fixed: $(RTL) $(LIB) $(TB)
+	mkdir -p $(BUILD)
+	verilator --binary --timing -j 3 -O2 --top-module tb_hyperram -GTRACKING=0 \
+	    -Mdir $(BUILD)/obj_fixed $(TB_WARNINGS) $(TB) $(RTL) $(LIB) -o tb_hyperram_fixed
 
 # Run the controller testbench at every case, then the capture budget
 sim: $(BUILD)/obj_tb/tb_hyperram
@@ -75,3 +86,27 @@ ooc:
 
 clean:
 	rm -rf $(BUILD)
+
+# Drift the output delay with the tracking on, which must read every word,
+# and with it off, which must lose words to the drift
+drift: $(BUILD)/obj_tb/tb_hyperram $(BUILD)/obj_fixed/tb_hyperram_fixed
+	@for case in $(DRIFT_CASES); do \
+	    delay=$${case%%:*}; rest=$${case#*:}; tap=$${rest%%:*}; drift=$${rest#*:}; \
+	    log=$(BUILD)/drift_$${delay}_$${tap}.log; \
+	    echo "drift: capture delay $$delay ps, tap $$tap ps, drift $$drift ps, tracking on"; \
+	    timeout 300 $(BUILD)/obj_tb/tb_hyperram +delay_ps=$$delay +tap_ps=$$tap \
+	        +drift_ps=$$drift +seed=$$delay $(DRIFT_ARGS) > $$log 2>&1; status=$$?; \
+	    grep -E "ready after|drift: (worst|[0-9]+ words)|PASS|FAIL|check failed" $$log | head -n 12; \
+	    if [ $$status -ne 0 ]; then echo "FAIL drift at $$delay ps (exit $$status)"; exit 1; fi; \
+	    grep -q "^PASS tb_hyperram" $$log || { echo "FAIL drift at $$delay ps"; exit 1; }; \
+	    log=$(BUILD)/drift_fixed_$${delay}_$${tap}.log; \
+	    echo "drift: capture delay $$delay ps, tap $$tap ps, drift $$drift ps, tracking off (must fail)"; \
+	    timeout 300 $(BUILD)/obj_fixed/tb_hyperram_fixed +delay_ps=$$delay +tap_ps=$$tap \
+	        +drift_ps=$$drift +seed=$$delay $(DRIFT_ARGS) > $$log 2>&1; status=$$?; \
+	    grep -E "ready after|drift: (worst|[0-9]+ words)|PASS|FAIL" $$log | head -n 6; \
+	    if [ $$status -eq 124 ] || [ $$status -gt 128 ]; then echo "FAIL drift: run without tracking did not finish (exit $$status)"; exit 1; fi; \
+	    if ! grep -q "^FAIL tb_hyperram" $$log || ! grep -Eq "^drift: ([1-9][0-9]* words wrong|[0-9]+ words wrong and [1-9][0-9]* with an error)" $$log; then \
+	        echo "FAIL drift: run without tracking did not lose words at $$delay ps"; exit 1; fi; \
+	    echo "drift: run without tracking lost words, as expected"; \
+	done
+	@echo "PASS drift"

@@ -16,6 +16,7 @@ module hyperram_model (
     input  logic        rwds_oe,
     output logic [15:0] dq_in,
     output logic [1:0]  rwds_in,
+    output logic [1:0]  rwds_edge,
     input  logic [7:0]  capture_phase,
     output logic        phase_ready,
     output logic        device_ready
@@ -32,7 +33,13 @@ module hyperram_model (
     int   delay_ps          = 30000;
     int   tap_ps            = 25;
     int   aperture_ps       = 500;
+    int   dq_aperture_ps    = 500;
     int   jitter_ps         = 100;
+    int   dcd_ps            = 0;
+    int   drift_ps          = 0;
+    int   drift_cycles      = 100000;
+    int   drift_start       = -1;
+    int   delay_now_ps      = 30000;
     int   collision_percent = 20;
     int   power_up_cycles   = 1000;
     bit   verbose           = 0;
@@ -87,6 +94,13 @@ module hyperram_model (
     initial begin
         void'($value$plusargs("delay_ps=%d", delay_ps));
         void'($value$plusargs("tap_ps=%d", tap_ps));
+        void'($value$plusargs("aperture_ps=%d", aperture_ps));
+        void'($value$plusargs("dq_aperture_ps=%d", dq_aperture_ps));
+        void'($value$plusargs("jitter_ps=%d", jitter_ps));
+        void'($value$plusargs("dcd_ps=%d", dcd_ps));
+        void'($value$plusargs("drift_ps=%d", drift_ps));
+        void'($value$plusargs("drift_cycles=%d", drift_cycles));
+        delay_now_ps = delay_ps;
         void'($value$plusargs("collision_percent=%d", collision_percent));
         void'($value$plusargs("seed=%d", seed));
         if (seed == 0)
@@ -263,38 +277,59 @@ module hyperram_model (
     logic [7:0] applied_phase = 8'd0;
     int         settle_left   = 0;
 
-    function automatic logic [8:0] sample(int beat);
+    // Start of beat k after duty-cycle distortion: beats from the CK rising
+    // edge are shorter by twice dcd_ps, so every beat keeps its middle
+    function automatic longint beat_start(longint k);
+        return k * 5000 + ((k % 2 == 0) ? dcd_ps : -dcd_ps);
+    endfunction
+
+    function automatic logic [8:0] sample(int beat, int half);
         longint instant;
         longint offset;
-        int     source;
-        int     phase;
+        longint source;
         int     near;
         logic [8:0] value;
 
-        instant = longint'(beat) * 5000 + (applied_phase[7] ? 2500 : 0) -
+        instant = longint'(beat) * 5000 + half * 2500 + (applied_phase[7] ? 2500 : 0) -
                   longint'(applied_phase[6:0]) * tap_ps +
                   (next_random() % (2 * jitter_ps + 1)) - jitter_ps;
-        offset  = instant - delay_ps;
-        source  = int'(offset / 5000);
+        offset  = instant - delay_now_ps;
+        source  = offset / 5000;
         if (offset < 0)
             source = source - 1;
-        phase   = int'(offset - longint'(source) * 5000);
-        near    = (phase < 5000 - phase) ? phase : 5000 - phase;
+        if (offset < beat_start(source))
+            source = source - 1;
+        else if (offset >= beat_start(source + 1))
+            source = source + 1;
+        near    = int'(offset - beat_start(source));
+        if (beat_start(source + 1) - offset < near)
+            near = int'(beat_start(source + 1) - offset);
         value   = next_random()[8:0];
-        if (settle_left == 0 && near * 2 >= aperture_ps && source >= 0) begin
-            if (beat_rwds_on[source % HISTORY])
+        if (settle_left == 0 && source >= 0) begin
+            if (beat_rwds_on[source % HISTORY] && near * 2 >= aperture_ps)
                 value[8] = beat_rwds[source % HISTORY];
-            if (beat_dq_on[source % HISTORY])
+            if (beat_dq_on[source % HISTORY] && near * 2 >= dq_aperture_ps)
                 value[7:0] = beat_dq[source % HISTORY];
         end
         return value;
+    endfunction
+
+    // Ramp the output delay by drift_ps over drift_cycles from drift_start
+    function automatic int drifted_delay();
+        longint run;
+        if (drift_start < 0 || drift_ps == 0)
+            return delay_ps;
+        run = longint'(cycle - drift_start);
+        if (run > drift_cycles)
+            run = drift_cycles;
+        return delay_ps + int'(longint'(drift_ps) * run / drift_cycles);
     endfunction
 
     // Signed distance in ps from the capture instant to the nearest transition
     function automatic int phase_margin(logic [7:0] code);
         longint instant;
         int     phase;
-        instant = longint'(code[7] ? 2500 : 0) - longint'(code[6:0]) * tap_ps - delay_ps;
+        instant = longint'(code[7] ? 2500 : 0) - longint'(code[6:0]) * tap_ps - delay_now_ps;
         phase = int'(((instant % 5000) + 5000) % 5000);
         return (phase < 5000 - phase) ? phase : 5000 - phase;
     endfunction
@@ -305,12 +340,15 @@ module hyperram_model (
 
     logic [8:0] first_sample;
     logic [8:0] second_sample;
+    logic [8:0] first_edge;
+    logic [8:0] second_edge;
 
     initial begin
         phase_ready  = 1'b0;
         device_ready = 1'b0;
         dq_in        = 16'd0;
         rwds_in      = 2'b00;
+        rwds_edge    = 2'b00;
         for (int i = 0; i < HISTORY; i++) begin
             beat_dq_on[i]   = 0;
             beat_rwds_on[i] = 0;
@@ -337,11 +375,16 @@ module hyperram_model (
         phase_ready  <= (settle_left == 0) && (capture_phase == applied_phase);
         device_ready <= (cycle >= power_up_cycles);
 
-        // Present the two capture beats of the cycle that starts now
-        first_sample  = sample(2 * cycle);
-        second_sample = sample(2 * cycle + 1);
-        dq_in   <= {first_sample[7:0], second_sample[7:0]};
-        rwds_in <= {first_sample[8], second_sample[8]};
+        // Present the two capture beats of the cycle that starts now, and
+        // RWDS in the slots half a beat later
+        delay_now_ps  = drifted_delay();
+        first_sample  = sample(2 * cycle, 0);
+        second_sample = sample(2 * cycle + 1, 0);
+        first_edge    = sample(2 * cycle - (applied_phase[7] ? 1 : 0), 1);
+        second_edge   = sample(2 * cycle + (applied_phase[7] ? 0 : 1), 1);
+        dq_in     <= {first_sample[7:0], second_sample[7:0]};
+        rwds_in   <= {first_sample[8], second_sample[8]};
+        rwds_edge <= {first_edge[8], second_edge[8]};
     end
 
 endmodule

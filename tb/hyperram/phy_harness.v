@@ -47,6 +47,7 @@ module phy_harness (
     wire        rwds_oe;
     wire [15:0] dq_in;
     wire [1:0]  rwds_in;
+    wire [1:0]  rwds_edge;
     wire [7:0]  capture_phase;
     wire        phase_ready;
     wire        device_ready;
@@ -85,6 +86,7 @@ module phy_harness (
         .phy_rwds_oe       (rwds_oe),
         .phy_dq_in         (dq_in),
         .phy_rwds_in       (rwds_in),
+        .phy_rwds_edge_in  (rwds_edge),
         .phy_capture_phase (capture_phase),
         .phy_phase_ready   (phase_ready),
         .phy_device_ready  (device_ready),
@@ -110,6 +112,7 @@ module phy_harness (
         .rwds_oe          (rwds_oe),
         .dq_in            (dq_in),
         .rwds_in          (rwds_in),
+        .rwds_edge        (rwds_edge),
         .capture_phase    (capture_phase),
         .phase_ready      (phase_ready),
         .device_ready     (device_ready),

@@ -1,7 +1,9 @@
 // HyperRAM controller testbench
 `timescale 1ns/1ps
 
-module tb_hyperram;
+module tb_hyperram #(
+    parameter int TRACKING = 1
+);
 
     // ------------------------------------------------------------------
     // Clocks and resets
@@ -52,11 +54,14 @@ module tb_hyperram;
     logic        phy_rwds_oe;
     logic [15:0] phy_dq_in;
     logic [1:0]  phy_rwds_in;
+    logic [1:0]  phy_rwds_edge;
     logic [7:0]  phy_capture_phase;
     logic        phy_phase_ready;
     logic        phy_device_ready;
 
-    rme_hyperram dut (
+    rme_hyperram #(
+        .TRACKING (TRACKING)
+    ) dut (
         .core_clk                (core_clk),
         .core_rst                (core_rst),
         .hyperram_clk            (hyperram_clk),
@@ -92,6 +97,7 @@ module tb_hyperram;
         .phy_rwds_oe             (phy_rwds_oe),
         .phy_dq_in               (phy_dq_in),
         .phy_rwds_in             (phy_rwds_in),
+        .phy_rwds_edge_in        (phy_rwds_edge),
         .phy_capture_phase       (phy_capture_phase),
         .phy_phase_ready         (phy_phase_ready),
         .phy_device_ready        (phy_device_ready)
@@ -107,6 +113,7 @@ module tb_hyperram;
         .rwds_oe       (phy_rwds_oe),
         .dq_in         (phy_dq_in),
         .rwds_in       (phy_rwds_in),
+        .rwds_edge     (phy_rwds_edge),
         .capture_phase (phy_capture_phase),
         .phase_ready   (phy_phase_ready),
         .device_ready  (phy_device_ready)
@@ -159,6 +166,7 @@ module tb_hyperram;
     int          completed       = 0;
     int          error_words     = 0;
     int          error_writes    = 0;
+    int          wrong_words     = 0;
     int          global_seq      = 0;
     bit          tolerate_errors = 0;
     int          read_percent    = 50;
@@ -352,6 +360,8 @@ module tb_hyperram;
                             error_words++;
                         end else begin
                             check(!got_error, "good word after an error in one read");
+                            if (want[32] && rd_data[32*p +: 32] != want[31:0])
+                                wrong_words++;
                             if (want[32])
                                 check(rd_data[32*p +: 32] == want[31:0],
                                       $sformatf("port %0d read data %h, expected %h",
@@ -569,6 +579,53 @@ module tb_hyperram;
         model.collision_percent = 20;
     endtask
 
+    // Follow the capture phase while the controller is ready
+    int tap_moves  = 0;
+    int slot_hops  = 0;
+    int worst_margin = 5000;
+    bit watch_phase = 0;
+    logic [7:0] watched_phase = 8'd0;
+
+    always @(posedge hyperram_clk) begin
+        if (watch_phase && dut.sequencer.state == 4'd13 && phy_phase_ready &&
+            !dut.sequencer.capture_busy) begin
+            if (model.phase_margin(phy_capture_phase) < worst_margin)
+                worst_margin = model.phase_margin(phy_capture_phase);
+        end
+        if (watch_phase && phy_capture_phase != watched_phase) begin
+            if (phy_capture_phase[7] != watched_phase[7])
+                slot_hops++;
+            else
+                tap_moves++;
+        end
+        watched_phase <= phy_capture_phase;
+    end
+
+    // Read and write through a delay that drifts by drift_ps, then check
+    // every word
+    task automatic drift_run();
+        int drift_end;
+        model.drift_start = model.cycle;
+        drift_end = model.cycle + model.drift_cycles + 20000;
+        worst_margin = 5000;
+        watch_phase = 1;
+        $display("drift: %0d ps over %0d clocks from clock %0d, tracking %0s", model.drift_ps,
+                 model.drift_cycles, model.drift_start, TRACKING != 0 ? "on" : "off");
+        while (model.cycle < drift_end) begin
+            run_traffic(200, "drift");
+            $display("drift: clock %0d, delay %0d ps, phase %h, %0d tap moves, %0d slot hops, %0d words wrong, %0d with an error",
+                     model.cycle, model.delay_now_ps, phy_capture_phase, tap_moves, slot_hops,
+                     wrong_words, error_words);
+        end
+        watch_phase = 0;
+        $display("drift: worst distance from a ready capture phase to the RWDS transition %0d ps",
+                 worst_margin);
+        $display("drift: %0d words wrong and %0d with an error, %0d tap moves, %0d slot hops",
+                 wrong_words, error_words, tap_moves, slot_hops);
+        check(wrong_words == 0 && error_words == 0 && error_writes == 0,
+              "drift: read words lost to the drift");
+    endtask
+
     initial begin
         int resets_before;
         void'($value$plusargs("seed=%d", seed));
@@ -587,6 +644,19 @@ module tb_hyperram;
         wait_ready("power-up");
         wait_core(10);
         check(device_resets == 1, $sformatf("power-up: %0d device resets reported, expected 1", device_resets));
+
+        // Drift run alone
+        if ($test$plusargs("drift")) begin
+            drift_run();
+            check(model.errors == 0, $sformatf("%0d protocol errors in the model", model.errors));
+            if (failures == 0) begin
+                $display("PASS tb_hyperram");
+                $finish;
+            end else begin
+                $display("FAIL tb_hyperram: %0d checks failed", failures);
+                $fatal(1);
+            end
+        end
 
         // Random traffic on all three ports
         run_traffic(400, "traffic");

@@ -118,6 +118,7 @@ module tb_top;
     wire         hyperram_phy_rwds_oe;
     wire [15:0]  hyperram_phy_dq_in;
     wire [1:0]   hyperram_phy_rwds_in;
+    wire [1:0]   hyperram_phy_rwds_edge;
     wire [7:0]   hyperram_phy_capture_phase;
     wire         hyperram_phy_phase_ready;
     wire         hyperram_phy_device_ready;
@@ -159,6 +160,7 @@ module tb_top;
         .hyperram_phy_rwds_oe       (hyperram_phy_rwds_oe),
         .hyperram_phy_dq_in         (hyperram_phy_dq_in),
         .hyperram_phy_rwds_in       (hyperram_phy_rwds_in),
+        .hyperram_phy_rwds_edge     (hyperram_phy_rwds_edge),
         .hyperram_phy_capture_phase (hyperram_phy_capture_phase),
         .hyperram_phy_phase_ready   (hyperram_phy_phase_ready),
         .hyperram_phy_device_ready  (hyperram_phy_device_ready),
@@ -195,6 +197,7 @@ module tb_top;
         .rwds_oe       (hyperram_phy_rwds_oe),
         .dq_in         (hyperram_phy_dq_in),
         .rwds_in       (hyperram_phy_rwds_in),
+        .rwds_edge     (hyperram_phy_rwds_edge),
         .capture_phase (hyperram_phy_capture_phase),
         .phase_ready   (hyperram_phy_phase_ready),
         .device_ready  (hyperram_phy_device_ready)

@@ -34,6 +34,7 @@ module rme_subsystem (
     output wire         hyperram_rwds_oe,
     input  wire  [15:0] hyperram_dq_in,
     input  wire  [1:0]  hyperram_rwds_in,
+    input  wire  [1:0]  hyperram_rwds_edge_in,
     output wire  [7:0]  hyperram_capture_phase,
     input  wire         hyperram_phase_ready,
     input  wire         hyperram_device_ready,
