@@ -18,6 +18,7 @@ module tb_hyperram_phy;
     reg         rwds_oe = 1'b0;
     wire [15:0] dq_in;
     wire [1:0]  rwds_in;
+    wire [1:0]  rwds_edge;
     reg  [7:0]  capture_phase = 8'd0;
     wire        phase_ready;
     wire        device_ready;
@@ -44,6 +45,7 @@ module tb_hyperram_phy;
         .rwds_oe          (rwds_oe),
         .dq_in            (dq_in),
         .rwds_in          (rwds_in),
+        .rwds_edge        (rwds_edge),
         .capture_phase    (capture_phase),
         .phase_ready      (phase_ready),
         .device_ready     (device_ready),
@@ -133,6 +135,14 @@ module tb_hyperram_phy;
                     steps_bad = steps_bad + 1;
                 if (rwds_in != {~dq_in[8], dq_in[8]})
                     steps_bad = steps_bad + 1;
+                // Check the RWDS slots half a beat from the captured ones.
+                // A tap of 100 moves the bytes' change between the two slots
+                // of a beat, so each edge slot then sees the later beat.
+                if (phase[6:0] != 7'd100 && rwds_edge != rwds_in)
+                    steps_bad = steps_bad + 1;
+                if (phase[6:0] == 7'd100 && (phase[7] ? rwds_edge[0] != rwds_in[1] :
+                                                        rwds_edge[1] != rwds_in[0]))
+                    steps_bad = steps_bad + 1;
                 previous = dq_in[7:0];
                 previous_valid = 1'b1;
             end
@@ -206,6 +216,8 @@ module tb_hyperram_phy;
         capture_stream(8'h80);
         capture_stream(8'h28);
         capture_stream(8'hA8);
+        capture_stream(8'h64);
+        capture_stream(8'hE4);
 
         if (failures == 0) begin
             $display("PASS tb_hyperram_phy");
