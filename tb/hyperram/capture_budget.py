@@ -45,6 +45,66 @@ def margin(select, tap, delay, tap_ps):
     return min(phase, BEAT_PS - phase)
 
 
+def edge_margin(select, tap, delay, tap_ps, eye_ps):
+    """Distance from the sample to the nearer edge of the RWDS eye."""
+    return margin(select, tap, delay, tap_ps) - (BEAT_PS - eye_ps) // 2
+
+
+def votes(select, tap, delay, tap_ps):
+    """Net phase detector vote of the slot half a beat after the sample.
+
+    The falling and rising RWDS transitions sit the duty-cycle distortion
+    either side of their middle. A vote inside the IDDR window is random and
+    counts as zero. A positive vote asks for one tap more."""
+    instant = (1 - select) * (BEAT_PS // 2) - tap * tap_ps - delay
+    if select == 1:
+        instant += BEAT_PS
+    x = (instant + BEAT_PS // 2) % BEAT_PS - BEAT_PS // 2
+    window = FPGA["IDDRX2F setup plus hold window / 2"]
+    total = 0
+    for transition in (DEVICE["CK duty-cycle distortion at the device"],
+                       -DEVICE["CK duty-cycle distortion at the device"]):
+        if x > transition + window:
+            total += 1
+        elif x < transition - window:
+            total -= 1
+    return total
+
+
+def settle(select, tap, delay, tap_ps):
+    """Step the tap until the votes balance, hopping slots at either end."""
+    for _ in range(4 * TAPS):
+        vote = votes(select, tap, delay, tap_ps)
+        if vote == 0:
+            return select, tap
+        if vote > 0 and tap == TAPS - 1:
+            select, tap = 1 - select, TAPS - 1 - HALF_BEAT_TAPS
+        elif vote < 0 and tap == 0:
+            select, tap = 1 - select, HALF_BEAT_TAPS
+        else:
+            tap += 1 if vote > 0 else -1
+    return None
+
+
+def tracked(delay, tap_ps, eye_ps, drift):
+    """Worst eye-edge distance while the delay drifts from the trained point."""
+    pick = train(delay, tap_ps, eye_ps, "two slots, gap rule")
+    if pick is None:
+        return -BEAT_PS
+    worst = BEAT_PS
+    for sign in (1, -1):
+        state = settle(pick[0], pick[1], delay, tap_ps)
+        for step in range(0, drift + 1, 20):
+            if state is None:
+                return -BEAT_PS
+            state = settle(state[0], state[1], delay + sign * step, tap_ps)
+            if state is None:
+                return -BEAT_PS
+            worst = min(worst, edge_margin(state[0], state[1], delay + sign * step,
+                                           tap_ps, eye_ps))
+    return worst
+
+
 def longest_run(results, selects):
     best_length, best_end, best_select = 0, 0, 0
     for select in selects:
@@ -113,21 +173,28 @@ def train(delay, tap_ps, eye_ps, method):
 def sweep(tap_ps, eye_ps, method):
     low = FIXED_PS + BOARD_PS + DEVICE["tCKD min (CK to DQ valid)"] - 1000
     high = FIXED_PS + BOARD_PS + DEVICE["tCKD max"] + 1000
+    drift = FPGA["drift after training, temperature and voltage"]
     worst = (BEAT_PS, 0)
     for delay in range(low, high + 1, 20):
-        pick = train(delay, tap_ps, eye_ps, method)
-        value = -1 if pick is None else margin(pick[0], pick[1], delay, tap_ps)
+        if method == "gap rule, tracking":
+            value = tracked(delay, tap_ps, eye_ps, drift)
+        else:
+            pick = train(delay, tap_ps, eye_ps, method)
+            value = -BEAT_PS if pick is None else \
+                edge_margin(pick[0], pick[1], delay, tap_ps, eye_ps)
         if value < worst[0]:
             worst = (value, delay)
     return worst, (low, high)
 
 
-# Sweep the training rule over the delay range, compare with simpler rules
+# Sweep the training rules over the delay range, then the tracking
 def main():
     # Take another RWDS to DQ skew from the command line
     for argument in sys.argv[1:]:
         if argument.startswith("--tdss-ps="):
             DEVICE["tDSS/tDSH (RWDS to DQ skew)"] = int(argument.split("=", 1)[1])
+        if argument.startswith("--dcd-ps="):
+            DEVICE["CK duty-cycle distortion at the device"] = int(argument.split("=", 1)[1])
     print("Round-trip delay: tCKD %d to %d ps (assumed) plus %d ps of FPGA, board and "
           "pipeline delay, swept 1 ns wider on each side"
           % (DEVICE["tCKD min (CK to DQ valid)"], DEVICE["tCKD max"], FIXED_PS + BOARD_PS))
@@ -135,26 +202,33 @@ def main():
         FPGA["DQ to RWDS input skew, same bank and code"] + \
         FPGA["IDDRX2F setup plus hold window / 2"] + \
         FPGA["slot spacing error, edge clock duty cycle"]
-    print("DQ margin = worst RWDS distance - %d ps" % dq_loss)
+    drift = FPGA["drift after training, temperature and voltage"]
+    print("DQ margin = worst distance to the RWDS eye edge - %d ps" % dq_loss)
+    print("Untracked rules lose the %d ps drift as well; the tracking is run through it"
+          % drift)
     print()
-    print("%-26s %6s %6s %14s %13s" % ("method", "eye ps", "tap ps", "worst RWDS ps",
-                                      "DQ margin ps"))
+    print("%-26s %6s %6s %14s %13s %13s" % ("method", "eye ps", "tap ps", "eye edge ps",
+                                           "DQ margin ps", "after drift"))
     worst_of = {}
-    for method in ("taps only", "two slots, longest run", "two slots, gap rule"):
+    methods = ("taps only", "two slots, longest run", "two slots, gap rule",
+               "gap rule, tracking")
+    for method in methods:
         for eye_ps in EYES_PS:
             for tap_ps in (20, 25, 30):
                 (worst, at), _ = sweep(tap_ps, eye_ps, method)
                 dq = worst - dq_loss
-                worst_of[method] = min(worst_of.get(method, BEAT_PS), dq)
-                print("%-26s %6d %6d %14d %13d" % (method, eye_ps, tap_ps, worst, dq))
+                after = dq if method == "gap rule, tracking" else dq - drift
+                worst_of[method] = min(worst_of.get(method, (BEAT_PS, BEAT_PS)),
+                                       (dq, after), key=lambda pair: pair[1])
+                print("%-26s %6d %6d %14d %13d %13d" % (method, eye_ps, tap_ps, worst,
+                                                        dq, after))
     print()
-    for method, value in worst_of.items():
-        print("%-26s worst DQ margin %5d ps" % (method, value))
-    drift = FPGA["drift after training, temperature and voltage"]
-    if worst_of["two slots, gap rule"] < drift:
-        print("FAIL capture_budget: gap rule leaves less than the %d ps drift allowance" % drift)
+    for method, (value, after) in worst_of.items():
+        print("%-26s worst DQ margin %5d ps, %5d ps after drift" % (method, value, after))
+    if worst_of["gap rule, tracking"][1] <= 0:
+        print("FAIL capture_budget: the tracked capture leaves no DQ margin")
         return 1
-    if worst_of["taps only"] > 0:
+    if worst_of["taps only"][0] > 0:
         print("FAIL capture_budget: delay taps alone were expected to fall short")
         return 1
     print("PASS capture_budget")
