@@ -111,9 +111,11 @@ Status outputs
      - The start-up failed three times. The controller takes requests, and reads will
        report errors.
    * - ``status_capture_phase[7:0]``
-     - Trained capture phase: bit 7 selects the second slot, bits [6:0] the delay tap.
+     - Capture phase chosen by the start-up sweep: bit 7 selects the second slot,
+       bits [6:0] the delay tap. The tracking moves the phase from there, and the
+       moves are not reported.
    * - ``status_capture_latency[3:0]``
-     - Read round trip in 5 ns beats, 4 to 11.
+     - Read round trip in 5 ns beats, 4 to 11, measured at start-up.
    * - ``status_eye_width[7:0]``
      - Longest run of passing taps in the training sweep.
    * - ``status_double_latency``
@@ -205,9 +207,10 @@ After its own reset the sequencer waits for ``phy_device_ready`` and then:
 4. Writes CR0 = 0x8F17: normal operation, default drive strength, latency 6,
    variable latency, legacy wrapped bursts, which are unused.
 5. Reads CR0 back and expects 0x8F17.
+6. Lets the tracking settle on 48 reads of CR0, eight words each (see Read capture).
 
 A failed step starts the sequence again, up to three times. The sweep takes about
-12,800 clocks, and the whole start-up 134 us after ``phy_device_ready``. At power-up
+12,800 clocks, and the whole start-up about 146 us after ``phy_device_ready``. At power-up
 the PHY adds 152 us for the RESET# pulse and the device's power-up time.
 
 Resets
@@ -252,6 +255,11 @@ the clock, bit 0 and bits [7:0] to the second half.
    * - ``phy_dq_in[15:0]``, ``phy_rwds_in[1:0]``
      - from PHY
      - Captured DQ and RWDS for two beats, registered.
+   * - ``phy_rwds_edge_in[1:0]``
+     - from PHY
+     - RWDS in the slot that the capture phase does not take, half a beat from
+       each captured beat, registered with it. Bit 1 is slot 1 or slot 0, bit 0
+       is slot 3 or slot 2, for bit 7 of the phase low or high.
    * - ``phy_capture_phase[7:0]``
      - to PHY
      - Bit 7 takes the second capture slot of each beat, bits [6:0] set the delay tap.
@@ -304,15 +312,102 @@ the phase in one of three ways:
 A read is then taken at fixed beats: clock D plus the measured round trip. Each
 16-bit word must show RWDS high then low, or it is marked in error.
 
-Capture against RWDS with the bank's DQS logic (DQSBUFM with IDDRX2DQA and a DDRDLLA)
-was the other candidate. It packs and routes in nextpnr-ecp5 0.11. It was not chosen
-for four reasons. Its gearing delivers four beats on a 50 MHz clock, half the
-hyperram clock. Its DLL must lock to a 100 MHz edge clock, and that range is not
-confirmed for this device. Its read window is built for DDR3 preambles. There are no
-simulation models, so the capture could not be tested here. A capture on a selected
-clock through X1 gearing fails in packing, because an IOLOGIC has one clock for its
-input and output registers. The delay taps alone cover 2.5 ns to 3.8 ns of the
-5 ns beat, which is not enough.
+Phase tracking
+~~~~~~~~~~~~~~
+
+The device's clock-to-data time drifts with temperature and voltage after the
+start-up, by up to 400 ps over a page (assumed). The sweep leaves a DQ margin of
+only 140 ps to the eye edge (see the budget below), so the capture phase is kept
+centred on every read, not only at start-up. Training again between pages was the
+other choice. It was not taken because the whole drift allowance can build up within
+one page, and because a sweep takes 128 us of HyperRAM time, which the band budgets
+do not hold.
+
+Because the two slots of a beat are half a beat apart, the slot that the phase does
+not take sits on the RWDS transition when the captured slot is in the middle of the
+eye. The PHY delivers RWDS from that slot on ``phy_rwds_edge_in``, and
+``rme_hyperram_capture`` uses it as a bang-bang phase detector. For every pair of
+captured beats of a read whose RWDS differs, the edge sample between them votes for
+one tap less if it still shows the earlier beat, and for one tap more if it already
+shows the later one. Both transitions (high to low inside a word, low to high between
+words) vote, so duty-cycle distortion, which moves them in opposite directions,
+cancels.
+
+The sequencer sums the votes. When the sum reaches 64 either way, it holds the next
+burst, moves the tap by one at the next point where no burst or capture is running,
+clears the sum and waits for ``phy_phase_ready``. A move costs about 7 clocks, and the
+drift runs of the testbench moved a tap about once every 2,300 clocks.
+
+When the tap would move past 0 or 127, the phase hops to the other slot instead, with
+the tap set 100 taps (the nominal half beat) the other way. A hop can move the sample
+instant by a whole beat, so the read latency is corrected by one beat where needed
+(a hop from slot 1 at tap 0 adds a beat, a hop from slot 0 at tap 127 takes one off).
+Because the real half beat is 83 to 125 taps for taps of 30 to 20 ps, the sequencer
+then serves no request until it has run 48 reads of CR0, on which the tap moves every
+8 votes. The same settling reads end the start-up, which they make about 12 us
+longer. A hop happens at most once for every 2.5 ns of drift.
+
+.. list-table:: Tracking parameters of ``rme_hyperram_sequencer``
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - ``TRACKING``
+     - 1
+     - 0 leaves the phase at its start-up value, as the controller did before.
+   * - ``TRACK_VOTES``
+     - 64
+     - Votes for one tap move while requests are served.
+   * - ``SETTLE_VOTES``
+     - 8
+     - Votes for one tap move on the settling reads.
+   * - ``HALF_BEAT_TAPS``
+     - 100
+     - Taps added or taken at a hop.
+   * - ``SETTLE_READS``
+     - 48
+     - Reads of CR0 after the start-up and after every hop.
+
+Input and output gearing on one pin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+DQ and RWDS each have an IDDRX2F and an ODDRX2F in one I/O logic cell. nextpnr-ecp5
+0.11 packs this with the warning below and sets the cell's mode to ``ODDRXN``, with
+both ``IDDRXN.MODE`` and ``ODDRXN.MODE`` set to their X2 values:
+
+.. code-block:: text
+
+   Warning: Use of IDDRXN and ODDRXN primitives on the same pin is unofficial and unsupported!
+
+The arrangement is kept, and the warning is expected in every pack of the PHY. The
+two arrangements that pack without it were rejected:
+
+- The DQS group cells (DQSBUFM, IDDRX2DQA, ODDRX2DQA, TSHX2DQA and a DDRDLLA), which
+  the vendor supports on bidirectional pins. They pack and route on the present pins,
+  because RWDS is on K2, the DQS pad of group LDQ29. They capture with the strobe
+  instead of a trained slot, so neither the sweep nor the tracking applies, and the
+  design would have to be done again. Their gearing delivers four beats on a 50 MHz
+  clock, half the hyperram clock. The DLL must lock to a 100 MHz edge clock, which
+  is not confirmed for this device. The read window is built for DDR3 preambles, and
+  there are no simulation models, so the capture could not be tested here.
+- Single-rate gearing (IDDRX1F, ODDRX1F) at 100 MHz. It gives one sample instant
+  a beat, and the delay taps cover only 2.5 ns to 3.8 ns of the 5 ns beat, so the
+  worst DQ margin is -1,060 ps to the eye edge. It also has no second slot for the
+  phase detector. A capture on a selected clock fails in packing, because an I/O
+  logic cell has one clock for its input and output registers.
+
+What this leaves unchecked is listed below. It must be checked on the board before
+the read path is relied on. You sweep the capture phase with training reads and
+compare the passing taps with the budget, then read a known pattern at the tracked
+phase while the board warms up.
+
+- Whether the input gearing of a cell in ``ODDRXN`` mode captures at all in the
+  device. Nothing in the tools or the database confirms it.
+- The slot order and latency of IDDRX2F and ODDRX2F and the DELAYF tap size. The PHY
+  testbench uses behavioural models written to the assumed behaviour.
+- The pad, board and device timing of the budget below, which nextpnr does not
+  model.
 
 Interface timing budget
 -----------------------
@@ -358,54 +453,144 @@ assumed. FPGA and board figures are assumed as well. nextpnr does not model the 
 
 For reads the round trip from the PHY's output register through CK, the device's
 clock-to-data time and back to the capture register is taken as 28.6 ns plus tCKD.
-tCKD is assumed to be 1 ns to 7 ns. ``tb/hyperram/capture_budget.py`` runs the
-training rule over that whole range with 1 ns more at each end, in 20 ps steps, for
-tap sizes of 20, 25 and 30 ps and RWDS eyes of 4.3 ns and 3.4 ns. It reports the
-worst distance from the chosen sample to an RWDS transition. The DQ margin is that
-distance less 1.3 ns: tDSS/tDSH of 0.8 ns, DQ to RWDS input skew of 0.15 ns, half the
-IDDR set-up and hold window of 0.15 ns and a slot spacing error of 0.2 ns.
+tCKD is assumed to be 1 ns to 7 ns. ``tb/hyperram/capture_budget.py`` runs each
+capture rule over that whole range with 1 ns more at each end, in 20 ps steps, for
+tap sizes of 20, 25 and 30 ps and RWDS eyes of 4.3 ns and 3.4 ns. It measures the
+worst distance from the chosen sample to the nearer edge of the RWDS eye, not to the
+middle of its transition. The DQ margin is that distance less 1.3 ns: tDSS/tDSH of
+0.8 ns, DQ to RWDS input skew of 0.15 ns, half the IDDR set-up and hold window of
+0.15 ns and a slot spacing error of 0.2 ns.
 
-.. list-table:: Read capture, worst case over the whole round-trip range
+A rule without tracking also loses the drift after training, assumed to be 400 ps.
+For the tracked capture, the script trains with the gap rule and then steps a model
+of the tracking loop through 400 ps of drift in each direction, in 20 ps steps. In
+the model the edge sample votes against each of the two RWDS transitions, which sit
+the duty-cycle distortion (250 ps, assumed) either side of their middle, and a vote
+within the IDDR window counts as none. The loop comes to rest where the votes balance,
+so its error is what the drift leaves, and no drift allowance is taken off.
+
+.. list-table:: Read capture, worst DQ margin over the whole round-trip range
    :header-rows: 1
 
    * - Method
-     - Worst DQ margin
+     - At training
+     - After 400 ps of drift
    * - Delay taps only, one sample instant a beat (X1 gearing)
-     - -480 ps
+     - -1,060 ps
+     - -1,460 ps
    * - Two slots, longest passing run
+     - -440 ps
+     - -840 ps
+   * - Two slots, gap rule, trained at start-up only
      - 140 ps
-   * - Two slots, gap rule (the design)
-     - 940 ps
+     - -260 ps
+   * - Two slots, gap rule, tracked (the design)
+     - 305 ps
+     - 305 ps
 
-The 940 ps must cover drift after training, assumed to be 400 ps, which leaves
-540 ps. The training runs only at start-up, so a hyperram-domain reset is the way to
-retrain.
+All four rows are the worst case at the 3.4 ns eye. The tracked figure is 250 ps with
+no duty-cycle distortion and 350 ps with 100 ps (``--dcd-ps=0`` and ``--dcd-ps=100``),
+because the IDDR window then leaves the loop more room. The script fails if the
+tracked margin is not above zero.
 
 Verification
 ------------
 
 ``make -C tb/hyperram`` lints the sources, runs the controller testbench, the budget
-script and the PHY testbench. It takes about 20 seconds, the build included.
+script, the drift runs and the PHY testbench. It takes about a minute and a half, the
+two builds included.
 
 The controller testbench ``tb_hyperram`` runs the controller through a model of the
 PHY and device at the parallel interface (``hyperram_model.sv``). The model decodes
 CA, applies the latency from CR0, doubles it at random for refresh collisions, keeps
 CR0, and can be reset so that its array and CR0 are lost. It samples each capture
-beat at the instant set by the capture phase and returns random bits near a
-transition and on undriven beats. It flags any breach of the CS# rules, CA not driven,
-and both sides driving DQ or RWDS. The testbench drives random reads and writes of 1
-to 128 words on all three ports with stalls, and checks every word against a copy of
-the memory. It checks global order and port priority, resets the hyperram domain
-alone in the middle of a burst, resets the core domain alone in the middle of a
-burst, presents a request in the first cycle after each reset, and resets the
-device. It is run at 13 round-trip delays from 21 ns to 39 ns with taps of 20, 25
-and 30 ps. Every run trains to within 260 ps of the middle of the eye.
+beat, and the RWDS edge slot half a beat later, at the instant set by the capture
+phase, and returns random bits near a transition and on undriven beats. It flags any
+breach of the CS# rules, CA not driven, and both sides driving DQ or RWDS. The
+testbench drives random reads and writes of 1 to 128 words on all three ports with
+stalls, and checks every word against a copy of the memory. It checks global order
+and port priority, resets the hyperram domain alone in the middle of a burst, resets
+the core domain alone in the middle of a burst, presents a request in the first
+cycle after each reset, and resets the device. It is run at 13 round-trip delays from
+21 ns to 39 ns with taps of 20, 25 and 30 ps. Every run trains to within 260 ps of the
+middle of the eye.
+
+The model's settings below are plusargs. The drift runs narrow the eye to the budget
+and drift the output delay by 400 ps over 300,000 clocks, about a thousand times
+faster than over a page, after the start-up.
+
+.. list-table:: Device model settings
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Drift runs
+     - Meaning
+   * - ``+delay_ps``
+     - 30000
+     - per run
+     - Round trip at start-up
+   * - ``+tap_ps``
+     - 25
+     - per run
+     - Delay tap size
+   * - ``+aperture_ps``
+     - 500
+     - 300
+     - Window around an RWDS transition that returns random bits
+   * - ``+dq_aperture_ps``
+     - 500
+     - 4000
+     - The same for DQ, which leaves a DQ window of 1 ns
+   * - ``+dcd_ps``
+     - 0
+     - 100
+     - Duty-cycle distortion, each beat boundary moved this far
+   * - ``+jitter_ps``
+     - 100
+     - 100
+     - Uniform jitter of every sample instant
+   * - ``+drift_ps``, ``+drift_cycles``
+     - 0, 100000
+     - plus or minus 400, 300000
+     - Total drift of the output delay and the clocks it ramps over
+
+Each drift run (``+drift``) runs random traffic until 20,000 clocks after the drift
+has ended and fails if any word is wrong or has an error. The same run is repeated
+with a second build at ``TRACKING`` = 0 (``-GTRACKING=0``), which must fail with lost
+words. ``make`` fails if the tracked run fails or the untracked one passes, crashes or
+times out.
+
+.. list-table:: Drift runs of ``make -C tb/hyperram drift``
+   :header-rows: 1
+
+   * - Round trip, tap, drift
+     - Tracked
+     - Untracked
+   * - 30.0 ns, 25 ps, +400 ps
+     - every word right, 145 tap moves
+     - 6,725 words wrong
+   * - 32.8 ns, 20 ps, -400 ps
+     - every word right, 153 tap moves, 1 hop
+     - 8,719 words wrong
+   * - 30.3 ns, 20 ps, -400 ps
+     - every word right, 132 tap moves, 1 hop
+     - 12,421 words wrong
+   * - 27.4 ns, 30 ps, +400 ps
+     - every word right, 164 tap moves
+     - 7,081 words wrong
+
+The worst distance of a ready capture phase from the RWDS transition was 2,463 ps
+tracked and 2,080 ps untracked. Note that an untracked run whose training error lies
+against the drift can pass (34.9 ns and 32.4 ns at 20 ps, +400 ps), so the runs were
+chosen where the drift closes the eye.
 
 The PHY testbench ``tb_hyperram_phy`` uses behavioural models of the ECP5 I/O cells,
 written to the behaviour assumed above, because Yosys ships only black boxes. It
 checks the RESET# pulse, that DQ is stable for 2 ns on each side of every CK edge, the
 CS# set-up, the bus release, and that both slots and several taps capture
-consecutive beats.
+consecutive beats. At a tap of 100, which puts the bytes' change between the two
+slots of a beat, it checks that each RWDS edge slot shows the later beat.
 
 ``make -C tb/hyperram ooc`` runs place and route, which takes about two minutes. The
 results are kept in the run record.

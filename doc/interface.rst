@@ -294,6 +294,11 @@ and ready high, and a port whose logic is in reset holds ready low.
      - 16, 2
      - hyperram
      - Captured DQ and RWDS of two beats
+   * - ``hyperram_rwds_edge_in``
+     - in
+     - 2
+     - hyperram
+     - RWDS in the slots half a beat from the captured ones, for the phase tracking
    * - ``hyperram_capture_phase``
      - out
      - 8
@@ -624,7 +629,7 @@ clocks.
    * - [11:8]
      - Read round trip in 5 ns beats
    * - [23:16]
-     - Capture phase: [23] second slot, [22:16] delay tap
+     - Capture phase chosen at start-up: [23] second slot, [22:16] delay tap
    * - [31:24]
      - Eye width in taps
 
