@@ -225,17 +225,28 @@ in the changes.
        transition. Measured to the eye edge it is 0.14 ns, and -0.26 ns after the
        assumed 0.4 ns of drift, because training runs only at start-up.
      - major
-     - Not fixed yet. The budget script must measure to the eye edge, and the
-       capture phase must be re-centred between pages.
-     - Open, listed in the known issues.
+     - The budget script measures to the eye edge. The controller tracks the capture
+       phase on every read with a phase detector on the RWDS slot half a beat from
+       the captured one, moves the delay tap at idle points and hops to the other
+       slot at either end of the taps. The tracked DQ margin is 305 ps through the
+       drift (250 ps at least over 0 to 250 ps of duty-cycle distortion).
+     - The drift runs of ``make -C tb/hyperram test``: the device model's output
+       delay drifts by 400 ps, and four runs read every word with tracking, two of
+       them through a slot hop. The same runs with ``TRACKING`` = 0 lose words and are
+       checked to fail. The budget script fails on a tracked margin of zero or less.
    * - RR-5
      - DQ and RWDS need IDDRX2F and ODDRX2F on one pin, which nextpnr 0.11 packs with
        a warning that the mode is unofficial and unsupported. Nothing in the project
        checks that this read path works in the device.
      - major
-     - Not fixed. The mode is recorded as unverified, and capture with the DQS logic
-       (which packs and routes) is the fallback.
-     - Open, listed in the known issues.
+     - Kept, with the reason written down: the DQS group cells would replace the
+       trained and tracked capture with a strobe capture that has no simulation
+       model and an unconfirmed DLL range at 100 MHz, and single-rate gearing cannot
+       reach the whole beat. The warning is still there in every pack. The I/O logic
+       mode (``ODDRXN`` with both X2 sub-modes set) and what stays unchecked are
+       listed in the HyperRAM controller and PHY document.
+     - Open. The pack of the whole design shows the warning once, and the board
+       check of the read path (a phase sweep and a warm-up read) is not done.
    * - RR-6
      - A register reset of a link side ran the edge clock start-up again, which
        stopped the forwarded clock lane while the side was held and for 0.64 us

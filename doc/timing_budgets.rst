@@ -86,7 +86,8 @@ HyperRAM
 
 The PHY uses 4:1 gearing on a 200 MHz edge clock. CK is high in the middle two of
 the four 2.5 ns slots, so its edges fall in the middle of the DQ bits. Read data is
-captured by the edge clock at a phase that the start-up trains. The device figures
+captured by the edge clock at a phase that the start-up trains and that the
+controller then tracks on every read. The device figures
 are those of a typical 3.0 V, 100 MHz, 64 Mbit HyperRAM and are assumed, as are the
 FPGA and board figures.
 
@@ -125,25 +126,48 @@ FPGA and board figures.
 For reads the round trip is 28.6 ns plus the device's CK-to-data time, assumed 1 to
 7 ns. The budget script ``tb/hyperram/capture_budget.py`` runs the training rule over
 that range and 1 ns beyond each end, for taps of 20, 25 and 30 ps and RWDS eyes of
-4.3 and 3.4 ns. The DQ margin is the worst distance from the chosen sample to an RWDS
-transition, less 1.3 ns (RWDS-to-DQ skew 0.8 ns, DQ-to-RWDS input skew 0.15 ns, half
-the IDDR window 0.15 ns, slot spacing error 0.2 ns).
+4.3 and 3.4 ns. It then runs a model of the tracking loop through the drift. The DQ
+margin is the worst distance from the sample to the edge of the RWDS eye, less 1.3 ns
+(RWDS-to-DQ skew 0.8 ns, DQ-to-RWDS input skew 0.15 ns, half the IDDR window
+0.15 ns, slot spacing error 0.2 ns, all assumed).
 
-.. list-table:: HyperRAM read capture
+.. list-table:: HyperRAM read capture, worst case at the 3.4 ns eye
    :header-rows: 1
 
    * - Item
      - Figure
-   * - Worst DQ margin of the training rule (script output)
-     - 940 ps
+   * - Half of the RWDS eye (assumed eye 3.4 ns)
+     - 1,700 ps
+   * - DQ losses (assumed)
+     - 1,300 ps
+   * - Best DQ margin, sample in the middle of the eye
+     - 400 ps
+   * - Error of the start-up sweep (gap rule, script output)
+     - 260 ps
+   * - DQ margin after the sweep (script output)
+     - 140 ps
    * - Drift after training, temperature and voltage (assumed)
      - 400 ps
-   * - Margin
-     - 540 ps
+   * - DQ margin with the phase left at its start-up value
+     - -260 ps
+   * - Error of the tracked phase through the drift, duty-cycle distortion 250 ps
+       (script output)
+     - 95 ps
+   * - DQ margin with tracking (script output)
+     - 305 ps
+   * - DQ margin with tracking, duty-cycle distortion 0 to 250 ps (script output)
+     - 250 ps at least
 
-Note that this budget holds for the pads of the PHY's timing harness. The input
-gearing routes only on the A and C pads of each pin quad, and the committed LPF
-places DQ and RWDS on other pads (see the problems listed for the pin plan).
+The tracking is described in the HyperRAM controller and PHY document, section Phase
+tracking. Its error is the distance at which the phase detector's votes balance, and
+it does not grow with the drift as long as the drift is slow against the reads (the
+controller moves one tap for every 64 net votes, and a read of 64 words gives up to
+128).
+The budget holds for the bank 7 pads of the committed LPF, which are also those of
+the PHY's timing harness. Note that it assumes the input gearing works on pins that
+also carry output gearing. nextpnr packs that combination only as an unofficial mode,
+so the whole read path is unchecked until it is measured on the board (see the
+HyperRAM controller and PHY document, section Input and output gearing on one pin).
 
 Head links
 ----------

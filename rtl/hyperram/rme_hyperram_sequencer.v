@@ -571,9 +571,13 @@ module rme_hyperram_sequencer #(
     // Votes from the phase detector are summed, and one tap is moved at an
     // idle point once they pass TRACK_VOTES either way, or SETTLE_VOTES on
     // the settling reads. No burst starts while a move is due or the PHY is
-    // still moving the tap.
+    // still moving the tap. The decisions are registered to keep the vote
+    // adder off the start path, so they lag the votes by one clock.
     reg  signed [9:0] votes;
     reg  [5:0]  settle_reads;
+    reg         track_up;
+    reg         track_down;
+    reg         track_open;
 
     assign track_active = (TRACKING != 0) & ~init_failed &
                           ((state == ST_READY) | (state == ST_SETTLE));
@@ -581,23 +585,30 @@ module rme_hyperram_sequencer #(
     wire signed [9:0] votes_next = votes + $signed({8'd0, votes_up}) -
                                    $signed({8'd0, votes_down});
     wire settling    = (state == ST_SETTLE);
-    wire track_up    = settling ? (votes >= SETTLE_VOTES)  : (votes >= TRACK_VOTES);
-    wire track_down  = settling ? (votes <= -SETTLE_VOTES) : (votes <= -TRACK_VOTES);
-    wire track_due   = track_active & (track_up | track_down);
+    wire votes_high  = settling ? (votes >= SETTLE_VOTES)  : (votes >= TRACK_VOTES);
+    wire votes_low   = settling ? (votes <= -SETTLE_VOTES) : (votes <= -TRACK_VOTES);
+    wire track_due   = track_up | track_down;
     wire track_quiet = idle & ~bus_active & ~capture_busy;
     wire track_move  = track_due & track_quiet;
-    wire track_clear = ~track_due & (settle == 3'd7) & phy_phase_ready;
 
     always @(posedge clk or posedge rst) begin
-        if (rst)
-            votes <= 10'sd0;
-        else if (!track_active || track_move)
-            votes <= 10'sd0;
-        else if (votes > -10'sd250 && votes < 10'sd250)
-            votes <= votes_next;
+        if (rst) begin
+            votes      <= 10'sd0;
+            track_up   <= 1'b0;
+            track_down <= 1'b0;
+            track_open <= 1'b0;
+        end else begin
+            if (!track_active || track_move)
+                votes <= 10'sd0;
+            else if (votes > -10'sd250 && votes < 10'sd250)
+                votes <= votes_next;
+            track_up   <= track_active & ~track_move & votes_high;
+            track_down <= track_active & ~track_move & votes_low;
+            track_open <= ~track_move & ~track_due & (settle == 3'd7) & phy_phase_ready;
+        end
     end
 
-    wire serving = serve_ok & can_start & head_checked & ~cmd_flush & track_clear;
+    wire serving = serve_ok & can_start & head_checked & ~cmd_flush & track_open;
 
     // Training results
     wire       pick_valid;
@@ -645,7 +656,7 @@ module rme_hyperram_sequencer #(
                 end
             end
             ST_SETTLE: begin
-                if (can_start && track_clear && settle_reads != 6'd0) begin
+                if (can_start && track_open && settle_reads != 6'd0) begin
                     start         = 1'b1;
                     start_kind    = KIND_REG_READ;
                     start_ca      = CA_CR0_READ;
