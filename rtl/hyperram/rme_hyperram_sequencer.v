@@ -575,6 +575,7 @@ module rme_hyperram_sequencer #(
     // adder off the start path, so they lag the votes by one clock.
     reg  signed [9:0] votes;
     reg  [5:0]  settle_reads;
+    reg         settle_pending;
     reg         track_up;
     reg         track_down;
     reg         track_open;
@@ -646,46 +647,40 @@ module rme_hyperram_sequencer #(
         reserve       = 1'b0;
         reserve_words = 9'd0;
 
+        // The start-up bursts set their fields whether or not they start, to
+        // keep the conditions off the field multiplexers
         case (state)
             ST_SWEEP_WAIT, ST_FINAL_WAIT: begin
-                if (can_start && settle == 3'd7 && phy_phase_ready) begin
-                    start         = 1'b1;
-                    start_kind    = KIND_TRAIN;
-                    start_ca      = CA_CR0_READ;
-                    start_words16 = TRAIN_WORDS;
-                end
+                start         = can_start & (settle == 3'd7) & phy_phase_ready;
+                start_kind    = KIND_TRAIN;
+                start_ca      = CA_CR0_READ;
+                start_words16 = TRAIN_WORDS;
             end
             ST_SETTLE: begin
-                if (can_start && track_open && settle_reads != 6'd0) begin
-                    start         = 1'b1;
-                    start_kind    = KIND_REG_READ;
-                    start_ca      = CA_CR0_READ;
-                    start_words16 = TRAIN_WORDS;
-                end
+                start         = can_start & track_open & settle_pending;
+                start_kind    = KIND_REG_READ;
+                start_ca      = CA_CR0_READ;
+                start_words16 = TRAIN_WORDS;
             end
             ST_CR0_READ, ST_VERIFY_READ: begin
-                if (can_start) begin
-                    start         = 1'b1;
-                    start_kind    = KIND_REG_READ;
-                    start_ca      = CA_CR0_READ;
-                    start_words16 = 9'd1;
-                end
+                start         = can_start;
+                start_kind    = KIND_REG_READ;
+                start_ca      = CA_CR0_READ;
+                start_words16 = 9'd1;
             end
             ST_CR0_WRITE: begin
-                if (can_start) begin
-                    start         = 1'b1;
-                    start_kind    = KIND_REG_WRITE;
-                    start_ca      = CA_CR0_WRITE;
-                    start_words16 = 9'd1;
-                end
+                start         = can_start;
+                start_kind    = KIND_REG_WRITE;
+                start_ca      = CA_CR0_WRITE;
+                start_words16 = 9'd1;
             end
             ST_READY: begin
+                start_kind = head_write ? KIND_WRITE : KIND_READ;
                 if (serving) begin
                     if (!head_first) begin
                         drop_pop = 1'b1;
                     end else if (head_fits) begin
                         start         = 1'b1;
-                        start_kind    = head_write ? KIND_WRITE : KIND_READ;
                         header_pop    = 1'b1;
                         reserve       = 1'b1;
                         reserve_words = head_write ? 9'd1 : {1'b0, head_words};
@@ -712,6 +707,7 @@ module rme_hyperram_sequencer #(
             capture_latency   <= 4'd0;
             read_latency      <= 4'd0;
             settle_reads      <= 6'd0;
+            settle_pending    <= 1'b0;
             eye_width         <= 8'd0;
             double_latency    <= 1'b0;
         end else begin
@@ -810,7 +806,8 @@ module rme_hyperram_sequencer #(
                 end
                 ST_VERIFY_CHECK: begin
                     if (reg_word_valid) begin
-                        settle_reads <= SETTLE_READS;
+                        settle_reads   <= SETTLE_READS;
+                        settle_pending <= 1'b1;
                         if (reg_word != CR0_VALUE || reg_word_error)
                             state <= ST_FAIL;
                         else
@@ -820,10 +817,12 @@ module rme_hyperram_sequencer #(
 
                 // Let the tracking settle on reads of its own
                 ST_SETTLE: begin
-                    if (start)
-                        settle_reads <= settle_reads - 6'd1;
-                    else if (settle_reads == 6'd0 && track_quiet && !track_due)
+                    if (start) begin
+                        settle_reads   <= settle_reads - 6'd1;
+                        settle_pending <= (settle_reads != 6'd1);
+                    end else if (!settle_pending && track_quiet && !track_due) begin
                         state <= ST_READY;
+                    end
                 end
 
                 // Retry the whole start-up a few times, then report it
@@ -857,16 +856,18 @@ module rme_hyperram_sequencer #(
                     phy_capture_phase <= {~phy_capture_phase[7], 7'd127 - HALF_BEAT_TAPS};
                     if (!phy_capture_phase[7])
                         read_latency <= read_latency - 4'd1;
-                    settle_reads <= SETTLE_READS;
-                    state        <= ST_SETTLE;
+                    settle_reads   <= SETTLE_READS;
+                    settle_pending <= 1'b1;
+                    state          <= ST_SETTLE;
                 end else if (track_up) begin
                     phy_capture_phase[6:0] <= phy_capture_phase[6:0] + 7'd1;
                 end else if (phy_capture_phase[6:0] == 7'd0) begin
                     phy_capture_phase <= {~phy_capture_phase[7], HALF_BEAT_TAPS};
                     if (phy_capture_phase[7])
                         read_latency <= read_latency + 4'd1;
-                    settle_reads <= SETTLE_READS;
-                    state        <= ST_SETTLE;
+                    settle_reads   <= SETTLE_READS;
+                    settle_pending <= 1'b1;
+                    state          <= ST_SETTLE;
                 end else begin
                     phy_capture_phase[6:0] <= phy_capture_phase[6:0] - 7'd1;
                 end
