@@ -17,9 +17,9 @@ The HyperRAM controller gives three requesters in the core domain access to the
 write data. A response entry is {epoch[1:0], error, data[31:0]}, one for each read
 word and one for each write, the first of each request marked. The prototype's PHY,
 ``rme_hyperram_phy`` in ``fpga/hyperram``, turns the PHY-parallel interface into the
-twelve pins of bank 7. The controller uses 1,861 LUT4, 1,073 flip-flops and two
-block RAMs on the LFE5U-85F, of which the sequencer takes 1,085 LUT4 and the arbiter
-419.
+twelve pins of bank 7. The controller uses 2,087 LUT4, 1,113 flip-flops and two
+block RAMs on the LFE5U-85F, of which the sequencer takes 1,322 LUT4 and the arbiter
+419 (seed 1 of the run record HyperRAM read capture with phase tracking).
 
 Request ports
 -------------
@@ -336,7 +336,7 @@ cancels.
 The sequencer sums the votes. When the sum reaches 64 either way, it holds the next
 burst, moves the tap by one at the next point where no burst or capture is running,
 clears the sum and waits for ``phy_phase_ready``. A move costs about 7 clocks, and the
-drift runs of the testbench moved a tap about once every 2,300 clocks.
+drift runs of the testbench moved a tap once every 2,100 to 2,700 clocks.
 
 When the tap would move past 0 or 127, the phase hops to the other slot instead, with
 the tap set 100 taps (the nominal half beat) the other way. A hop can move the sample
@@ -488,7 +488,8 @@ so its error is what the drift leaves, and no drift allowance is taken off.
      - 305 ps
      - 305 ps
 
-All four rows are the worst case at the 3.4 ns eye. The tracked figure is 250 ps with
+The figures are the script's output on commit 56661dc. All four rows are the worst
+case at the 3.4 ns eye. The tracked figure is 250 ps with
 no duty-cycle distortion and 350 ps with 100 ps (``--dcd-ps=0`` and ``--dcd-ps=100``),
 because the IDDR window then leaves the loop more room. The script fails if the
 tracked margin is not above zero.
@@ -568,20 +569,21 @@ times out.
      - Tracked
      - Untracked
    * - 30.0 ns, 25 ps, +400 ps
-     - every word right, 145 tap moves
+     - every word right, 165 tap moves
      - 6,725 words wrong
    * - 32.8 ns, 20 ps, -400 ps
-     - every word right, 153 tap moves, 1 hop
+     - every word right, 131 tap moves, 1 hop
      - 8,719 words wrong
    * - 30.3 ns, 20 ps, -400 ps
-     - every word right, 132 tap moves, 1 hop
+     - every word right, 141 tap moves, 1 hop
      - 12,421 words wrong
    * - 27.4 ns, 30 ps, +400 ps
-     - every word right, 164 tap moves
+     - every word right, 167 tap moves
      - 7,081 words wrong
 
-The worst distance of a ready capture phase from the RWDS transition was 2,463 ps
-tracked and 2,080 ps untracked. Note that an untracked run whose training error lies
+The figures are from commit 56661dc, recorded in the run record HyperRAM read capture
+with phase tracking. The worst distance of a ready capture phase from the RWDS
+transition was 2,445 ps tracked and 2,080 ps untracked. Note that an untracked run whose training error lies
 against the drift can pass (34.9 ns and 32.4 ns at 20 ps, +400 ps), so the runs were
 chosen where the drift closes the eye.
 

@@ -158,8 +158,8 @@ margin is the worst distance from the sample to the edge of the RWDS eye, less 1
    * - DQ margin with tracking, duty-cycle distortion 0 to 250 ps (script output)
      - 250 ps at least
 
-The tracking is described in the HyperRAM controller and PHY document, section Phase
-tracking. Its error is the distance at which the phase detector's votes balance, and
+The script outputs are from commit 56661dc. The tracking is described in the HyperRAM
+controller and PHY document, section Phase tracking. Its error is the distance at which the phase detector's votes balance, and
 it does not grow with the drift as long as the drift is slow against the reads (the
 controller moves one tap for every 64 net votes, and a read of 64 words gives up to
 128).

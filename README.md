@@ -49,7 +49,8 @@ clock.
 | Murphi models | met | download 9.2 million states, pipeline 215,000 states, 8 runs in 3 min 38 s | 315c13b, `doc/protocol_models.rst` |
 | CDC library and host port | met | FIFO 171.2 MHz OOC against 167 MHz, host port 160.5 MHz against 80 MHz | e3799d5, `runs/top_ooc.md` |
 | RGMII MAC | met | eth_rx 179.7, eth_tx 173.8, core 166.9 MHz OOC against 167/167/66.7 | b952433, `runs/ethernet_ooc.md` |
-| HyperRAM controller and PHY | met OOC, capture open | 134.6 MHz hyperram, 132.4 MHz core OOC against 133/66.7; 13 and 19 clocks a read | 97d0b77, `runs/hyperram_ooc.md` |
+| HyperRAM controller and PHY | met OOC | 133.55 MHz hyperram (worst of 3 seeds), 121.92 MHz core OOC against 133/66.7; 13 and 19 clocks a read | 56661dc, `runs/hyperram_capture_ooc.rst` |
+| HyperRAM read capture | tracked in simulation, read path unchecked in the device | DQ margin 305 ps to the eye edge through 400 ps of drift (assumed figures); drift runs read every word, and fail without tracking | 56661dc, `runs/hyperram_capture_ooc.rst` |
 | Tile decoder lane | met | 73.19 MHz OOC against 66.7 MHz; 2,797 logic cells a lane | 97d0b77, `runs/decoder_ooc.md` |
 | Place, clip and merge unit | met | 106.2 MHz OOC against 66.7 MHz | c2ee36b, `runs/merge_ooc.md` |
 | Band store and line sequencer | met | 80.0 MHz OOC against 66.7 MHz | c2ee36b, `runs/merge_ooc.md` |
@@ -78,11 +79,13 @@ clock.
 - A page within every budget can still be late (review row RR-2): reads that come
   before lane work are not bounded by any budget. The fix, a per-band finish figure,
   is not made.
-- The HyperRAM read capture margin is 0.14 ns measured to the eye edge and -0.26 ns
-  after the assumed 0.4 ns of drift, because training runs only at start-up (RR-4).
 - DQ and RWDS use IDDRX2F and ODDRX2F on one pin, which nextpnr 0.11 packs with a
-  warning that the mode is unofficial and unsupported. Nothing checks this read path
-  in the device (RR-5).
+  warning that the mode is unofficial and unsupported, and with the I/O logic set to
+  its output mode. The arrangement is kept because the alternatives lose the tracked
+  capture, and the read path stays unchecked until it is measured on the board (RR-5).
+- The HyperRAM capture tracking holds 305 ps of DQ margin only on assumed device,
+  board and FPGA figures, and the controller's `hyperram_clk` clears its 133 MHz OOC
+  target by only 0.4% to 1.8%.
 - The lane cost formula does not count input starvation; a lane fed at 30% of its
   input rate exceeds the formula by up to 383 cycles in its testbench.
 - A corrupt tile must be reported at least 5 cycles before its lane's last band end
