@@ -123,7 +123,7 @@ module rme_hyperram_capture #(
     wire        low_rwds  = odd_start ? rwds_first       : rwds_second;
     wire [7:0]  low_byte  = odd_start ? dq_first         : dq_second;
 
-    // Phase detector on the RWDS samples half a beat after the capture slot
+    // Vote with the RWDS samples half a beat from the captured slots
     // An edge sample that still shows the earlier beat asks for a later
     // capture, which is one tap less. Beats around the data add unbiased
     // votes only, so the window is simply the cycles with a word due.
