@@ -112,7 +112,32 @@ Every pack of the PHY harness still gives the one warning:
 
    Warning: Use of IDDRXN and ODDRXN primitives on the same pin is unofficial and unsupported!
 
-PACK_SECTION
+``make synth pack`` of the whole design (``nextpnr-ecp5 --85k --package CABGA756
+--speed 8 --pack-only``) gives the same single warning before and after, in line 160
+of the pack log, and no other warning. Synthesis took 17 min 25 s before and
+16 min 55 s after.
+
+.. list-table:: Whole design, synthesis and pack
+   :header-rows: 1
+
+   * - Figure
+     - Before (6aa5dd5)
+     - After (56661dc)
+   * - LUT4, not counting carry cells
+     - 53,216
+     - 53,279
+   * - CCU2C
+     - 6,205
+     - 6,227
+   * - Flip-flops
+     - 37,316
+     - 37,358
+   * - Slice logic cells after packing
+     - 72,579
+     - 72,714
+   * - Warnings in the pack log
+     - 1 (the gearing mode)
+     - 1 (the gearing mode)
 
 Simulation
 ----------
@@ -175,7 +200,8 @@ Not checked
 - The drift runs drift about a thousand times faster than a real page, and the model
   has uniform jitter and a fixed duty-cycle distortion. A tracking loop with slower,
   noisier RWDS edges was not simulated.
-- The top-level testbench and the whole-design pack ran on the change (see the
-  README status), but no whole-design place and route was run.
+- The top-level testbench's short scenarios passed on the change (11 of 11, with
+  ``CI_JOBS=2 JOBS=2`` to stay within the shared cores, 7 min 47 s). No whole-design
+  place and route was run.
 - A hop in the middle of heavy traffic holds requests for about 48 reads. Its effect
   on a full band was not measured. It happens at most once for every 2.5 ns of drift.
