@@ -103,7 +103,7 @@ drift: $(BUILD)/obj_tb/tb_hyperram $(BUILD)/obj_fixed/tb_hyperram_fixed
 	    echo "drift: capture delay $$delay ps, tap $$tap ps, drift $$drift ps, tracking off (must fail)"; \
 	    timeout 300 $(BUILD)/obj_fixed/tb_hyperram_fixed +delay_ps=$$delay +tap_ps=$$tap \
 	        +drift_ps=$$drift +seed=$$delay $(DRIFT_ARGS) > $$log 2>&1; status=$$?; \
-	    grep -E "ready after|drift: (worst|[0-9]+ words)|PASS|FAIL" $$log | head -n 6; \
+	    grep -E "ready after|drift: (worst|[0-9]+ words)|PASS|FAIL" $$log | head -n 6 | sed 's/^/  untracked: /'; \
 	    if [ $$status -eq 124 ] || [ $$status -gt 128 ]; then echo "FAIL drift: run without tracking did not finish (exit $$status)"; exit 1; fi; \
 	    if ! grep -q "^FAIL tb_hyperram" $$log || ! grep -Eq "^drift: ([1-9][0-9]* words wrong|[0-9]+ words wrong and [1-9][0-9]* with an error)" $$log; then \
 	        echo "FAIL drift: run without tracking did not lose words at $$delay ps"; exit 1; fi; \
