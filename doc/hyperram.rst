@@ -498,7 +498,7 @@ Verification
 ------------
 
 ``make -C tb/hyperram`` lints the sources, runs the controller testbench, the budget
-script, the drift runs and the PHY testbench. It takes about a minute and a half, the
+script, the drift runs and the PHY testbench. It takes about 50 seconds, the
 two builds included.
 
 The controller testbench ``tb_hyperram`` runs the controller through a model of the

@@ -189,6 +189,9 @@ What failed on purpose
   its edge check at taps of 100. The change was reverted.
 - With the model loop in the budget script stepping the wrong way, the script failed
   with a tracked margin of -6,300 ps. The change was reverted.
+- With ``DRIFT_CASES=34900:20:400``, a case whose untracked run passes, ``make -C
+  tb/hyperram drift`` failed with ``FAIL drift: run without tracking did not lose
+  words at 34900 ps``, so the check of the expected failure works.
 
 Not checked
 -----------
