@@ -268,12 +268,18 @@ TEST(finish_figure_counts_other_ports_bursts)
     placement.cost[0] = 3000;
     std::vector<rme::FinishPlacement> band = {placement, placement};
 
-    uint32_t quiet = rme::finish_cycles(0, band);
+    uint32_t quiet = rme::finish_cycles(0, band, {rme::FinishGaps::none, 0});
     uint32_t long_waits = rme::finish_cycles(0, band, {rme::FinishGaps::long_waits, 200});
     uint32_t every_gap = rme::finish_cycles(0, band, {rme::FinishGaps::every_gap, 200});
     CHECK_EQ(long_waits, quiet + 300);
     CHECK_EQ(every_gap, quiet + 500);
     CHECK_EQ(rme::finish_cycles(0, band, {rme::FinishGaps::none, 200}), quiet);
+
+    // the default counts one write of the other ports at each long wait
+    CHECK_EQ(rme::finish_other_burst_clocks, 531u);
+    CHECK_EQ(rme::finish_cycles(0, band),
+             rme::finish_cycles(0, band, {rme::FinishGaps::long_waits, rme::finish_other_burst_clocks}));
+    CHECK(rme::finish_cycles(0, band) > quiet);
 }
 
 TEST(budget_figures_two_placements_by_hand)

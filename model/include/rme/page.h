@@ -164,14 +164,19 @@ struct FinishPlacement {
 // Bursts of the other HyperRAM ports that a band's reads can wait behind. Under plain
 // fixed priority one can slip into every gap of the fetcher's read stream (the band
 // start, a turnaround after a header or the walker's entry, a placement's set-up and a
-// wait for lane room). Under a rule that admits them only after a long quiet spell of
-// the band's own requesters, only the band start and the waits for lane room are
-// exposed. Each exposed read is delayed by up to `delay_clocks` HyperRAM clocks.
+// wait for lane room). The arbiter admits them only while the band's own requesters
+// are in a long wait, one burst at a time, so only the band start, the first placement
+// and the waits for lane room are exposed. Each exposed read is delayed by up to
+// `delay_clocks` HyperRAM clocks.
 enum class FinishGaps : uint8_t { none = 0, every_gap, long_waits };
 
+// One burst of another port: 128 words of write data through the arbiter, then the
+// burst on the device at doubled latency (19 + 256 clocks)
+constexpr uint32_t finish_other_burst_clocks = 2 * 128 + clocks_per_burst_doubled + burst_bytes_max / 2;
+
 struct FinishInterference {
-    FinishGaps gaps = FinishGaps::none;
-    uint32_t delay_clocks = 0;
+    FinishGaps gaps = FinishGaps::long_waits;
+    uint32_t delay_clocks = finish_other_burst_clocks;
 };
 
 // Finish figure of a band with `starting` placements that start in it, the placements
