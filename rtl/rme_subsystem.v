@@ -82,6 +82,8 @@ module rme_subsystem (
     wire [2:0]  hr_rd_error;
     wire [2:0]  hr_done_valid;
     wire [2:0]  hr_done_error;
+    wire        hr_other_open;
+    wire        hr1_req_own;
     wire        hr_status_ready;
     wire        hr_array_lost;
     wire        hr_init_failed;
@@ -111,6 +113,8 @@ module rme_subsystem (
         .rd_error                (hr_rd_error),
         .done_valid              (hr_done_valid),
         .done_error              (hr_done_error),
+        .other_open              (hr_other_open),
+        .port1_own               (hr1_req_own),
         .status_ready            (hr_status_ready),
         .device_reset_detected   (hr_array_lost),
         .status_init_failed      (hr_init_failed),
@@ -476,6 +480,8 @@ module rme_subsystem (
         .hr1_rd_data            (hr_rd_data[63:32]),
         .hr1_rd_last            (hr_rd_last[1]),
         .hr1_rd_error           (hr_rd_error[1]),
+        .hr_other_open          (hr_other_open),
+        .hr1_req_own            (hr1_req_own),
         .s_req_valid            (s_req_valid),
         .s_req_ready            (s_req_ready),
         .s_req_op               (s_req_op),

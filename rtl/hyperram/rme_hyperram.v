@@ -27,6 +27,10 @@ module rme_hyperram #(
     output wire [2:0]  done_valid,
     output wire [2:0]  done_error,
 
+    // Ports 1 and 2 may start a burst, and port 1's request is not held back
+    input  wire        other_open,
+    input  wire        port1_own,
+
     // Status, core domain
     output wire        status_ready,
     output wire        device_reset_detected,
@@ -199,6 +203,8 @@ module rme_hyperram #(
         .rd_error         (rd_error),
         .done_valid       (done_valid),
         .done_error       (done_error),
+        .other_open       (other_open),
+        .port1_own        (port1_own),
         .controller_ready (ready_sync),
         .cmd_valid        (cmd_wr_valid),
         .cmd_ready        (cmd_wr_ready),

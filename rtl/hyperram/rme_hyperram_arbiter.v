@@ -28,6 +28,10 @@ module rme_hyperram_arbiter #(
     output reg  [2:0]  done_valid,
     output reg  [2:0]  done_error,
 
+    // Ports 1 and 2 may start a burst, and port 1's request is not held back
+    input  wire        other_open,
+    input  wire        port1_own,
+
     // Controller state from the hyperram domain
     input  wire        controller_ready,
 
@@ -54,6 +58,7 @@ module rme_hyperram_arbiter #(
     reg                   order_write  [0:ORDER_DEPTH-1];
     reg [7:0]             order_words  [0:ORDER_DEPTH-1];
     reg [1:0]             order_epoch  [0:ORDER_DEPTH-1];
+    reg                   order_other  [0:ORDER_DEPTH-1];
     reg [ORDER_DEPTH-1:0] order_failed;
     reg [ORDER_WIDTH-1:0] order_head;
     reg [ORDER_WIDTH-1:0] order_tail;
@@ -71,8 +76,14 @@ module rme_hyperram_arbiter #(
     reg [7:0]  send_left;
     reg        send_drop;
 
+    // A held-back burst of port 1 or 2 is in flight
+    reg        other_busy;
+    wire       other_free = other_open & ~other_busy;
+    wire [2:0] eligible   = req_valid & {other_free, port1_own | other_free, 1'b1};
+
     // Pick the highest-priority port
-    wire [1:0] pick = req_valid[0] ? 2'd0 : req_valid[1] ? 2'd1 : 2'd2;
+    wire [1:0] pick = eligible[0] ? 2'd0 : eligible[1] ? 2'd1 : 2'd2;
+    wire       pick_other = (pick == 2'd2) | ((pick == 2'd1) & ~port1_own);
 
     wire        pick_write = req_write[pick];
     wire [20:0] pick_addr  = req_addr[21*pick +: 21];
@@ -83,7 +94,7 @@ module rme_hyperram_arbiter #(
     wire [31:0] pick_header = {1'b0, epoch, pick_write, pick_count, pick_addr};
 
     wire order_room = (order_count != ORDER_DEPTH);
-    wire can_accept = ~sending & (|req_valid) & controller_ready & order_room & ~flush &
+    wire can_accept = ~sending & (|eligible) & controller_ready & order_room & ~flush &
                       (pick_bad | cmd_ready);
     wire accept     = can_accept;
 
@@ -141,6 +152,7 @@ module rme_hyperram_arbiter #(
     wire [7:0] head_words  = order_words[order_head];
     wire [1:0] head_epoch  = order_epoch[order_head];
     wire       head_failed = order_failed[order_head];
+    wire       head_other  = order_other[order_head];
     wire       head_valid  = (order_count != 0);
 
     reg  [7:0] head_done;
@@ -214,7 +226,14 @@ module rme_hyperram_arbiter #(
             head_done    <= 8'd0;
             head_sticky  <= 1'b0;
             epoch        <= 2'd0;
+            other_busy   <= 1'b0;
         end else begin
+            // Hold ports 1 and 2 to one burst from acceptance to completion
+            if (order_pop && head_other)
+                other_busy <= 1'b0;
+            if (order_push && pick_other)
+                other_busy <= 1'b1;
+
             if (order_push) begin
                 order_tail               <= order_tail + 1'b1;
                 order_failed[order_tail] <= pick_bad;
@@ -249,6 +268,7 @@ module rme_hyperram_arbiter #(
             order_write[order_tail] <= pick_write;
             order_words[order_tail] <= pick_words;
             order_epoch[order_tail] <= epoch;
+            order_other[order_tail] <= pick_other;
         end
     end
 

@@ -41,6 +41,8 @@ module rme_scheduler #(
     input  wire [31:0]  hr1_rd_data,
     input  wire         hr1_rd_last,
     input  wire         hr1_rd_error,
+    output wire         hr_other_open,
+    output wire         hr1_req_own,
 
     // directory port S
     output wire         s_req_valid,
@@ -204,7 +206,14 @@ module rme_scheduler #(
         .port_rd_ready(hr1_rd_ready),
         .port_rd_data (hr1_rd_data),
         .port_rd_last (hr1_rd_last),
-        .port_rd_error(hr1_rd_error)
+        .port_rd_error(hr1_rd_error),
+        .fetch_req_valid(hr0_req_valid),
+        .fetch_req_ready(hr0_req_ready),
+        .fetch_rd_valid (hr0_rd_valid),
+        .fetch_rd_ready (hr0_rd_ready),
+        .fetch_rd_last  (hr0_rd_last),
+        .long_wait      (hr_other_open),
+        .req_own        (hr1_req_own)
     );
 
     // admission

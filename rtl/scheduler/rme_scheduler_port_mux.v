@@ -1,7 +1,9 @@
 // HyperRAM port 1 share
 `default_nettype none
 
-module rme_scheduler_port_mux (
+module rme_scheduler_port_mux #(
+    parameter [6:0] QUIET_CYCLES = 7'd64
+) (
     input  wire        clk,
     input  wire        rst,
 
@@ -38,7 +40,18 @@ module rme_scheduler_port_mux (
     output wire        port_rd_ready,
     input  wire [31:0] port_rd_data,
     input  wire        port_rd_last,
-    input  wire        port_rd_error
+    input  wire        port_rd_error,
+
+    // port 0, the band fetcher, observed
+    input  wire        fetch_req_valid,
+    input  wire        fetch_req_ready,
+    input  wire        fetch_rd_valid,
+    input  wire        fetch_rd_ready,
+    input  wire        fetch_rd_last,
+
+    // the band's own requesters are in a long wait, and port 1 carries the walker
+    output wire        long_wait,
+    output wire        req_own
 );
 
     // One burst at a time, so read data always belongs to the owner.
@@ -55,6 +68,8 @@ module rme_scheduler_port_mux (
     assign wr_data     = 32'd0;
     assign a_req_ready = !busy && !pick && req_ready;
     assign b_req_ready = !busy && pick && req_ready;
+
+    assign req_own     = pick;
 
     assign a_rd_valid    = busy && !owner && port_rd_valid;
     assign b_rd_valid    = busy && owner && port_rd_valid;
@@ -76,6 +91,36 @@ module rme_scheduler_port_mux (
             end
         end
     end
+
+    // Count the fetcher's bursts from request to last word
+    reg [4:0] fetch_bursts;
+    wire      fetch_start = fetch_req_valid && fetch_req_ready;
+    wire      fetch_end   = fetch_rd_valid && fetch_rd_ready && fetch_rd_last;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            fetch_bursts <= 5'd0;
+        else
+            fetch_bursts <= fetch_bursts + {4'd0, fetch_start} - {4'd0, fetch_end};
+    end
+
+    // Treat a quiet spell longer than any turnaround or set-up of the fetch as a long
+    // wait. The fetcher and walker pause that long only for lane room, between bands
+    // and when idle. The flag is registered and may stay high in the first cycle of a
+    // new request, which is safe because port 0 and the walker win the arbiter.
+    wire      own_active = fetch_req_valid || fetch_bursts != 5'd0 || b_req_valid || (busy && owner);
+    reg [6:0] quiet;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            quiet <= 7'd0;
+        else if (own_active)
+            quiet <= 7'd0;
+        else if (quiet != QUIET_CYCLES)
+            quiet <= quiet + 7'd1;
+    end
+
+    assign long_wait = (quiet == QUIET_CYCLES);
 
 endmodule
 

@@ -28,9 +28,9 @@ ECP5_CELLS := $(shell yosys-config --datdir)/ecp5
 
 TB_WARNINGS := -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-INITIALDLY -Wno-ZERODLY
 
-.PHONY: all lint sim phy ooc clean
+.PHONY: all lint sim arbiter phy ooc clean
 
-all test: lint sim phy
+all test: lint arbiter sim phy
 
 # Lint the silicon source and the PHY
 lint:
@@ -60,6 +60,17 @@ sim: $(BUILD)/obj_tb/tb_hyperram
 	    grep -q "^PASS tb_hyperram" $$log || exit 1; \
 	done
 	python3 $(ROOT)/tb/hyperram/capture_budget.py
+
+# Check the arbiter's hold rule for ports 1 and 2
+$(BUILD)/obj_arbiter/tb_arbiter: $(ROOT)/rtl/hyperram/rme_hyperram_arbiter.v $(ROOT)/tb/hyperram/tb_arbiter.sv
+	mkdir -p $(BUILD)
+	verilator --binary --timing -j 3 --top-module tb_arbiter -Mdir $(BUILD)/obj_arbiter \
+	    $(TB_WARNINGS) $(ROOT)/tb/hyperram/tb_arbiter.sv $(ROOT)/rtl/hyperram/rme_hyperram_arbiter.v -o tb_arbiter
+
+arbiter: $(BUILD)/obj_arbiter/tb_arbiter
+	@echo "arbiter: hold rule for ports 1 and 2"
+	timeout 60 $(BUILD)/obj_arbiter/tb_arbiter > $(BUILD)/arbiter.log 2>&1; status=$$?; \
+	    cat $(BUILD)/arbiter.log; [ $$status -eq 0 ] && grep -q "^PASS tb_arbiter" $(BUILD)/arbiter.log
 
 # Run the PHY testbench on behavioural I/O cells
 phy:

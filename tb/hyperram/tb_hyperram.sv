@@ -76,6 +76,8 @@ module tb_hyperram;
         .rd_error                (rd_error),
         .done_valid              (done_valid),
         .done_error              (done_error),
+        .other_open              (1'b1),
+        .port1_own               (1'b1),
         .status_ready            (status_ready),
         .device_reset_detected   (device_reset_detected),
         .status_init_failed      (status_init_failed),
