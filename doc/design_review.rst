@@ -219,17 +219,23 @@ in the changes.
        full-width placements behind them reach the lanes, which then need 43,920
        cycles, so lane 7 finishes at 66,533 cycles against a 54,237-cycle band.
      - major
-     - Fixed in part. The page builder computes a per-band finish figure (reads in
+     - Fixed. The page builder computes a per-band finish figure (reads in
        fetch order, waits for headers and lane room, a lane waiting for its own line)
        and admission refuses a band over 54,000 cycles with reason 14. The scheduler
        measures every band's finish against its figure and counts overruns in
-       FINISH_OVERRUN. Still open: the figure assumes that no download or admission
-       burst is taken between the fetcher's reads. With one such burst in every gap
-       the masked design case and the placement budget page are over the limit, and
-       the rule that would bound them is not built.
+       FINISH_OVERRUN. The HyperRAM arbiter lets a download write or an admission
+       read start only while the fetcher and walker have been quiet for 64 cycles
+       (a wait for lane room, between bands or idle), with one such burst in flight,
+       and the figure adds that burst (531 HyperRAM clocks) at the band start, ahead
+       of the first placement and at each wait for lane room. The masked design case
+       and every budget page stay within the limit, the page at the clock budget
+       being a new 195-placement page because the former one is now over it.
      - ``late_band`` and ``starved_lane`` cases (model and scheduler testbench), the
        six timed scenarios of the scheduler testbench and every top-level scenario
-       (no band over its figure), the model's interference unit test.
+       (no band over its figure), the model's interference unit test, and the
+       arbiter testbench ``tb_arbiter`` (fails on the former fixed priority). No
+       testbench runs a download during a band's fetch, so the rule's bound is not
+       measured against a printing band.
    * - RR-3
      - A host that lost a refused frame repeats every frame that each later
        acknowledge covers, for ever, because its refused count never catches up.

@@ -59,10 +59,20 @@ scheduler and walker, port 2 downloads. Ports are packed into vectors, so port p
      - out
      - One pulse for each write, after the device has taken its last word. There is
        no ready, so the requester must take it.
+   * - ``other_open``
+     - in
+     - Ports 1 and 2 may start a burst. The scheduler raises it while the band
+       fetcher and walker are in a long wait.
+   * - ``port1_own``
+     - in
+     - Port 1's request is the walker's, which is never held back.
 
 The arbiter takes a new request only when no write is still sending its data, so a
 burst that has started is never preempted. Among the ports with ``req_valid`` high it
-takes the lowest-numbered one. Every read and every write confirmation comes back in
+takes the lowest-numbered one that it may serve. Port 0 may always be served. Ports 1
+and 2 are held back while ``other_open`` is low, except that port 1 is served when
+``port1_own`` is high. While one held-back burst is in flight (from its request to
+its last read word or its write confirmation), no other one is taken. Every read and every write confirmation comes back in
 the order the requests were taken, across all ports, and a port that holds
 ``rd_ready`` low holds back every response behind its own. At most 16 requests can be
 in flight. Every port holds ``req_ready`` low while the core domain is in reset and
@@ -399,7 +409,17 @@ the memory. It checks global order and port priority, resets the hyperram domain
 alone in the middle of a burst, resets the core domain alone in the middle of a
 burst, presents a request in the first cycle after each reset, and resets the
 device. It is run at 13 round-trip delays from 21 ns to 39 ns with taps of 20, 25
-and 30 ps. Every run trains to within 260 ps of the middle of the eye.
+and 30 ps. Every run trains to within 260 ps of the middle of the eye. The testbench holds
+``other_open`` and ``port1_own`` high. Its last measurement writes 128-word bursts on
+port 2 back to back at doubled latency and prints the download rate that one write in
+flight allows.
+
+The arbiter testbench ``tb_arbiter`` drives the arbiter alone with a simple device.
+With ``other_open`` low it checks that no request of port 1 or 2 is taken, while port
+0 and then the walker's port 1 requests are. With ``other_open`` high it checks that
+exactly one port 2 write starts, and that ports 1 and 2 never have two bursts in
+flight together. With the arbiter's former fixed priority every one of these checks
+fails.
 
 The PHY testbench ``tb_hyperram_phy`` uses behavioural models of the ECP5 I/O cells,
 written to the behaviour assumed above, because Yosys ships only black boxes. It

@@ -226,7 +226,8 @@ only what it leaves out:
      - Core cycles
    * - Band period
      - 54,237
-   * - A burst of another port already on the device (19 + 512 / 2 = 275 clocks)
+   * - A burst of another port already on the device (19 + 512 / 2 = 275 clocks),
+       counted by the figure as well and kept as margin
      - 138
    * - 100 ppm between the core clock and the encoder over a band
      - 6
@@ -237,8 +238,9 @@ only what it leaves out:
 
 Because the busiest lane may take 48,000 cycles, a band at the lane budget leaves 6,000
 cycles for the reads that come before its first placement's lines and for waits on
-lane room. The cases below were expanded by the model at commit d5c974c with the
-seed of their manifest.
+lane room. The cases below were expanded by the model at commit f329810 with the
+seed of their manifest, with one other-port burst of 531 clocks at each long wait
+(see below).
 
 .. list-table:: Finish figure, measured by the model
    :header-rows: 1
@@ -251,33 +253,43 @@ seed of their manifest.
    * - dense (four full-width layers, 1,024 bands)
      - 19,520
      - at most 42,851
-     - 40,500 to 41,270
+     - 41,827 to 42,597
      - admitted
    * - masked256 (256 bands)
      - at most 24,064
      - at most 45,637
-     - 25,669 to 27,599
+     - 26,200 to 28,130
+     - admitted
+   * - budget_limit, page at the bytes budget, band 2
+     - 11,147
+     - 81,116
+     - 52,807
      - admitted
    * - budget_limit, page at the clock budget, band 2
-     - 11,363
+     - 11,320
      - 81,355
-     - 53,715
+     - 52,779
      - admitted
    * - starved_lane, page 1 (a literal layer, one flat layer)
      - 9,872
      - at most 40,025
-     - at most 25,319
+     - at most 25,850
      - admitted
    * - starved_lane, page 2 (a literal layer, eight flat layers)
      - 44,032
      - at most 56,118
-     - 59,549 in band 0
+     - 60,080 in band 0
      - refused, finish
    * - late_band (40 masked literal objects, eight flat layers)
      - 46,560
      - at most 71,716
      - above 65,535 in band 0
      - refused, finish
+
+The case generator solves each budget page anew. The page at the clock budget that it
+built before, 219 placements with a figure of 53,715 cycles without other ports'
+bursts, would now be at least 54,246 cycles and refused, so the generator builds a
+195-placement page at the same clock budget instead.
 
 The dense case waits on lane room more than on reads: a full-width segment takes
 about 680 words, so the next layer's line can be held only once the lane has finished
@@ -295,14 +307,16 @@ bound before it writes the case.
 Other ports' bursts in the fetch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures above assume that no download or admission burst is taken between the
-fetcher's reads. A 128-word burst at doubled latency takes 19 + 256 = 275 clocks, and
-a write also holds the arbiter for its 128 data words first, so a burst of each kind
-taken in one gap can delay the next read by up to 2 x 275 + 256 = 806 clocks. The
-table below gives the finish figure with each exposed read delayed by a whole burst.
-It was made with the model's ``FinishGaps`` accounting switched on in a copy of the
-page builder at commit 243bd1b, with each case's manifest seed, and the case
-generator's own budget check.
+The arbiter lets a download write or an admission read start only while the band's
+fetcher and walker are in a long wait, with one such burst in flight (the
+specification's finish figure gives the rule). A 128-word burst at doubled latency
+takes 19 + 256 = 275 clocks, and a write also holds the arbiter for its 128 data words
+first, so a burst of each kind taken in one gap can delay the next read by up to 2 x
+275 + 256 = 806 clocks. The table below gives the finish figure with each exposed read
+delayed by a whole burst. It was made with the model's ``FinishGaps`` accounting
+switched on in a copy of the page builder at commit 243bd1b, with each case's manifest
+seed, and the case generator's own budget check. The last column is the model's
+default since commit f329810, and it matches the figures above.
 
 .. list-table:: Finish figure with other ports' bursts
    :header-rows: 1
@@ -346,8 +360,11 @@ generator's own budget check.
 The case generator solves each budget page anew, so the pages behind the last
 column are not the same placements as the committed ones. With every gap exposed,
 the generator stops at the placement page, so the later budget pages were not built.
-The last column assumes the quiet-spell rule of the specification with one burst
-in flight (256 clocks of write data and one 275-clock burst). That rule is not built.
+The last column counts one burst in flight (256 clocks of write data and one
+275-clock burst) at the band start, ahead of the first placement and at every wait for
+lane room, which is what the arbiter's rule lets in. Plain fixed priority, the first
+two columns, would put the masked design case and the placement budget page over the
+limit.
 
 Downloads
 ---------

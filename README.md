@@ -76,14 +76,15 @@ clock.
   of about 50,000 LUTs. The scheduler and fetcher take about 17,800 LUT4 against
   3,000, the merge units and band store about 10,700 more than estimated, and the
   decoder lanes about 8% more. The estimates are kept as they are.
-- The per-band finish figure (review row RR-2) assumes that no download or
-  admission burst is taken between the fetcher's reads, which the HyperRAM arbiter's
-  fixed priority does not ensure. With one 128-word burst in every gap of the read
-  stream, masked256 reaches 62,936 cycles and the placement budget page more than
-  65,535, against the 54,000-cycle limit. A rule that admits the other ports only
-  after a long quiet spell of the band's requesters would keep every case within the
-  limit (at most 52,807 cycles in the model), but it is not built
-  (`doc/sizes_and_margins.rst`).
+- The HyperRAM arbiter holds download writes and admission reads back until the
+  fetcher and walker have been quiet for 64 cycles, one such burst at a time, and the
+  finish figure counts one burst at the band start, ahead of the first placement and
+  at every wait for lane room (review row RR-2). The quiet spell is observed at the
+  fetcher's port rather than taken from its state, and no testbench runs downloads
+  during a band's fetch, so the bound has been checked only by the arbiter testbench
+  and by bands without concurrent downloads. The former page at the clock budget
+  (219 placements) would now be refused for its finish figure, at least 54,246
+  cycles; the case generator builds a 195-placement page at the same budget instead.
 - The scheduler testbench checks the finish figure only in its six timed scenarios,
   whose memory follows the figure's burst timing and whose lanes take a word every
   cycle. Its other scenarios use a slower random memory and print their margins
