@@ -604,6 +604,8 @@ module tb_hyperram;
     int gap_single_read;
     int gap_double_read;
     int gap_single_write;
+    int gap_full_write;
+    int gap_longest;
 
     task automatic measure(int write_percent, int collision, int words, output int overhead);
         int gaps [$];
@@ -627,6 +629,7 @@ module tb_hyperram;
         run_traffic(0, "measure");
         gaps.sort();
         overhead = gaps[0] - 2 * words;
+        gap_longest = gaps[gaps.size() - 1];
         $display("measure: %0s of %0d words, collisions %0d%%: burst every %0d to %0d clocks, overhead %0d clocks",
                  write_percent != 0 ? "writes" : "reads", words, collision, gaps[0],
                  gaps[gaps.size() - 1], overhead);
@@ -727,6 +730,11 @@ module tb_hyperram;
         measure(0, 0, 8, gap_single_read);
         measure(0, 100, 8, gap_double_read);
         measure(100, 0, 8, gap_single_write);
+
+        // Download rate with port 2 one burst at a time: 512 bytes a gap at 100 MHz
+        measure(100, 100, 128, gap_full_write);
+        $display("download rate: %.1f MB/s at the longest gap of %0d clocks, one 128-word write in flight",
+                 512.0 * 100.0 / real'(gap_longest), gap_longest);
 
         check(model.errors == 0, $sformatf("%0d protocol errors in the model", model.errors));
         check(!status_response_dropped, "response entries dropped");
