@@ -535,24 +535,57 @@ case. Its worst band in theory is the one where one row of stacked objects ends 
 the next starts, with 256 placements, 775 bursts, 118,800 bytes and 74,125 clocks
 (68.3%). It fits, and it uses the whole placement budget.
 
-The finish limit is the 54,237-cycle band period less 237 cycles for what the figure
-does not count: a burst of another port that is already on the device when the band
-starts (275 clocks, 138 cycles) and 100 ppm between the core clock and the encoder
-(6 cycles). The figure assumes that no download or admission burst is taken between
-the fetcher's reads. A lane finish within the limit therefore meets the band's
-deadline only while downloads are held off during the band's fetch.
+The fetcher's reads follow each other with short gaps: a turnaround after a tile-row
+header or the walker's entry, and a placement's set-up. Download writes (port 2) and
+admission reads (port 1) are kept out of these gaps. The HyperRAM arbiter lets either
+of them start a burst only while the band's own requesters are in a long wait, and
+only when no other such burst is in flight. The scheduler's port 1 share declares the
+long wait once the fetcher has had no read requested or in flight, and the walker no
+read requested or in flight, for 64 consecutive core cycles. That is longer than any
+turnaround or set-up, so the wait is one for lane room, the walker's merge ahead of
+the first placement, the time between bands, or an idle fetcher. The walker's own
+reads share port 1 with admission, and they are never held back.
 
-Under the arbiter's fixed priority that assumption does not hold. Port 0 wins only
-while it is requesting, so a download write or an admission read can be taken in any
-gap of the fetcher's read stream, and the fetcher's next read then waits behind it.
-A write also holds the arbiter for its data (up to 128 cycles) before the fetcher's
-request is taken. Sizes and margins gives the figures with one 128-word burst in every
-gap, which put the masked design case and the placement budget page over the limit.
-A rule that admits the other ports only after the band's own requesters have been
-quiet for longer than any turnaround, set-up or walker merge, with one such burst in
-flight, leaves exposed only the band start, the first placement and each wait for lane
-room. The model can count either case (``FinishGaps`` in the page builder), but the
-arbiter does not have that rule, and the figures in the budget table count neither.
+A burst let in this way can delay the next read by at most its write data (128
+cycles, 256 HyperRAM clocks, during which the arbiter takes no request) and the burst
+itself (19 + 256 clocks at doubled latency), 531 clocks in all. The finish figure
+adds 531 clocks at the band start, ahead of the first placement and ahead of every
+placement that waits for lane room. A wait for lane room can also fall between two
+bursts of one placement's line blocks. The burst taken there ends no later than the
+figure allows, because each of those waits ends no later than the room for the
+placement's whole segment, which the figure waits for.
+
+The band-start allowance counts one burst, and the arbiter has at most one held-back
+burst in flight at any time, including between pages. An admission read and two
+download writes can therefore no longer be queued together at the band start. The
+finish limit is the 54,237-cycle band period less 237 cycles: a burst of another port
+on the device at the band start (275 clocks, 138 cycles), which the figure now counts
+as well and which is kept as margin, and 100 ppm between the core clock and the
+encoder (6 cycles). A lane finish within the limit therefore meets the band's
+deadline with downloads and admission running.
+
+Between pages, and whenever the fetcher is idle, the flag stays high and ports 1 and
+2 take the HyperRAM one burst at a time. That costs download rate, because the next
+write's data can no longer stream into the controller while the previous write runs
+on the device. The rates below were measured at commit da52012 with the rule in
+place, the HyperRAM-side figure by the controller testbench (``tb_hyperram``, 13 runs)
+and the host figure by the top-level testbench's ``clean`` scenario.
+
+.. list-table:: Download rate
+   :header-rows: 1
+
+   * - Condition
+     - Figure
+     - Measured
+   * - Idle, HyperRAM side, 128-word writes on port 2 at doubled latency
+     - 140 MB/s (HyperRAM at 70% efficiency)
+     - 93.3 MB/s (one write every 548 to 549 clocks), below the figure
+   * - Idle, host over Ethernet, the short case's 47,920 frame bytes
+     - 118.7 MB/s (wire rate)
+     - 63.1 MB/s (759.1 us), against 75.2 MB/s (637.1 us) without the rule
+   * - While printing
+     - the rest after about 60 MB/s of tile reads
+     - not measured, because no testbench downloads while a page prints
 
 The rate is guaranteed for pages within these budgets, with objects at least 256
 pixels wide. The design case is four layers over every pixel, either four full-width
