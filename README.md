@@ -85,6 +85,13 @@ clock.
   and by bands without concurrent downloads. The former page at the clock budget
   (219 placements) would now be refused for its finish figure, at least 54,246
   cycles; the case generator builds a 195-placement page at the same budget instead.
+  With one held-back burst in flight the idle download rate falls: port 2 writes
+  128-word bursts at 93.3 MB/s against the 140 MB/s figure, and the short case's
+  download took 759.1 us instead of 637.1 us in the top-level testbench.
+- The top-level scenario late_line fails its finish check: it holds the HyperRAM
+  clock for 1.25 ms, so band 2 of page 1 takes 73,175 cycles against its figure of
+  24,072. The scenario predates the finish check, and its band has to be left out of
+  the check or the hold shortened.
 - The scheduler testbench checks the finish figure only in its six timed scenarios,
   whose memory follows the figure's burst timing and whose lanes take a word every
   cycle. Its other scenarios use a slower random memory and print their margins
