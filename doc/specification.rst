@@ -567,7 +567,7 @@ deadline with downloads and admission running.
 Between pages, and whenever the fetcher is idle, the flag stays high and ports 1 and
 2 take the HyperRAM one burst at a time. That costs download rate, because the next
 write's data can no longer stream into the controller while the previous write runs
-on the device. The rates below were measured at commit da52012 with the rule in
+on the device. The rates below were measured at commit 4915770 with the rule in
 place, the HyperRAM-side figure by the controller testbench (``tb_hyperram``, 13 runs)
 and the host figure by the top-level testbench's ``clean`` scenario.
 
