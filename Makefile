@@ -37,7 +37,7 @@ unit-tests:
 	done
 
 top-tb:
-	$(MAKE) --no-print-directory -j1 -C tb/top ci
+	$(MAKE) --no-print-directory -j1 -C tb/top CI_JOBS=6 ci
 
 # Whole design for the LFE5U-85F, packed for the CABGA756 package
 synth: $(OUT)/flow/rme_top.json
