@@ -91,6 +91,10 @@ module rme_prototype (
     wire       eth_tx_rst;
     wire       link_left_rst;
     wire       link_right_rst;
+    wire       link_left_closing;
+    wire       link_left_closed;
+    wire       link_right_closing;
+    wire       link_right_closed;
     wire       usb_rst;
     wire [6:0] soft_reset;
     wire [6:0] domain_hold;
@@ -118,6 +122,10 @@ module rme_prototype (
         .link_left_rst        (link_left_rst),
         .link_right_clk       (link_right_clk),
         .link_right_rst       (link_right_rst),
+        .link_left_closing    (link_left_closing),
+        .link_left_closed     (link_left_closed),
+        .link_right_closing   (link_right_closing),
+        .link_right_closed    (link_right_closed),
         .link_left_eclk_stop  (link_left_eclk_stop),
         .link_left_ddr_rst    (link_left_ddr_rst),
         .link_right_eclk_stop (link_right_eclk_stop),
@@ -236,6 +244,10 @@ module rme_prototype (
         .link_left_rst          (link_left_rst),
         .link_right_clk         (link_right_clk),
         .link_right_rst         (link_right_rst),
+        .link_left_closing      (link_left_closing),
+        .link_left_closed       (link_left_closed),
+        .link_right_closing     (link_right_closing),
+        .link_right_closed      (link_right_closed),
         .reg_valid              (reg_valid),
         .reg_ready              (reg_ready),
         .reg_write              (reg_write),

@@ -15,6 +15,12 @@ module rme_subsystem (
     input  wire        link_right_clk,
     input  wire        link_right_rst,
 
+    // link closing requests, not synchronized, and their acknowledges, core domain
+    input  wire        link_left_closing,
+    output wire        link_left_closed,
+    input  wire        link_right_closing,
+    output wire        link_right_closed,
+
     // register bus, core domain
     input  wire        reg_valid,
     output wire        reg_ready,
@@ -819,6 +825,8 @@ module rme_subsystem (
         .data_word    (left_data_word),
         .line_sent    (left_line_sent),
         .side_reset   (left_side_reset),
+        .link_closing (link_left_closing),
+        .link_closed  (link_left_closed),
         .link_clk     (link_left_clk),
         .link_rst     (link_left_rst),
         .lane_bits    (link_left_lane_bits)
@@ -839,6 +847,8 @@ module rme_subsystem (
         .data_word    (right_data_word),
         .line_sent    (right_line_sent),
         .side_reset   (right_side_reset),
+        .link_closing (link_right_closing),
+        .link_closed  (link_right_closed),
         .link_clk     (link_right_clk),
         .link_rst     (link_right_rst),
         .lane_bits    (link_right_lane_bits)

@@ -30,6 +30,11 @@ module rme_reset_controller #(
     input  wire       link_right_clk,
     output wire       link_right_rst,
 
+    output wire       link_left_closing,
+    input  wire       link_left_closed,
+    output wire       link_right_closing,
+    input  wire       link_right_closed,
+
     output wire       link_left_eclk_stop,
     output wire       link_left_ddr_rst,
     output wire       link_right_eclk_stop,
@@ -198,8 +203,40 @@ module rme_reset_controller #(
         .done      (link_right_sequence_done)
     );
 
-    assign link_left_hold  = hold[LINK_LEFT] | ~link_left_sequence_done;
-    assign link_right_hold = hold[LINK_RIGHT] | ~link_right_sequence_done;
+    // Close each link side's core ports before its link reset
+    // closing waits for the last acknowledge to fall, unless the core is held,
+    // whose reset also forces the acknowledge. Once raised it stays up until
+    // the link hold has been applied, so a short request still ends in a
+    // link reset.
+    wire [1:0] link_request = {hold[LINK_RIGHT] | ~link_right_sequence_done,
+                               hold[LINK_LEFT] | ~link_left_sequence_done};
+    wire [1:0] closed_sync;
+    reg  [1:0] closing;
+    reg  [1:0] link_hold;
+
+    rme_sync_bit #(.STAGES(2), .WIDTH(2)) closed_cross (
+        .clk (ref_clk),
+        .rst (ref_rst),
+        .d   ({link_right_closed, link_left_closed}),
+        .q   (closed_sync)
+    );
+
+    wire [1:0] may_close = ~closed_sync | {2{hold[CORE]}};
+
+    always @(posedge ref_clk or posedge ref_rst) begin
+        if (ref_rst) begin
+            closing   <= 2'b11;
+            link_hold <= 2'b11;
+        end else begin
+            closing   <= (link_request & (closing | may_close)) | (closing & ~link_hold);
+            link_hold <= closing & (link_hold | closed_sync);
+        end
+    end
+
+    assign link_left_closing  = closing[0];
+    assign link_right_closing = closing[1];
+    assign link_left_hold     = link_hold[0];
+    assign link_right_hold    = link_hold[1];
 
     assign domain_hold = {hold[USB], link_right_hold, link_left_hold, hold[ETH_RX:CORE]};
 

@@ -22,24 +22,50 @@ module rme_link_side #(
     output wire         line_sent,
     output wire         side_reset,
 
+    input  wire         link_closing,
+    output wire         link_closed,
+
     input  wire         link_clk,
     input  wire         link_rst,
     output wire [27:0]  lane_bits
 );
 
-    // Close the core-side ports in a link reset
-    // The link reset asserts this reset at once, without waiting for a core
-    // clock, and it releases in the core clock. The FIFO write side then waits
-    // for the flush handshake, so neither port opens before the link side is
-    // out of reset and flushed.
-    wire link_rst_core;
-    wire port_rst = core_rst | link_rst_core;
+    // Close the core-side ports ahead of a link reset
+    // The reset controller raises link_closing and asserts link_rst only after
+    // link_closed has come back, so the ports fall on a core edge well before
+    // the link domain enters reset. The synchronizer has no reset so that it
+    // keeps the request through a core reset.
+    wire closing_core;
+    reg  closed;
 
-    rme_reset_sync link_reset_cross (
-        .clk     (core_clk),
-        .rst_in  (link_rst),
-        .rst_out (link_rst_core)
+    rme_sync_bit #(.STAGES(2), .WIDTH(1)) closing_cross (
+        .clk (core_clk),
+        .rst (1'b0),
+        .d   (link_closing),
+        .q   (closing_core)
     );
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst)
+            closed <= 1'b1;
+        else
+            closed <= closing_core;
+    end
+
+    assign link_closed = closed;
+
+    // Gate the port outputs with the flop itself, because the packer's reset
+    // goes through the asynchronous reset pins and is not a timed path.
+    wire packer_rst = core_rst | closed;
+    wire packer_line_ready;
+    wire packer_data_ready;
+    wire packer_side_reset;
+    wire fifo_sent;
+
+    assign line_ready = packer_line_ready & ~closed;
+    assign data_ready = packer_data_ready & ~closed;
+    assign side_reset = packer_side_reset | closed;
+    assign line_sent  = fifo_sent & ~closed;
 
     wire        row_valid;
     wire [95:0] row_data;
@@ -50,18 +76,18 @@ module rme_link_side #(
 
     rme_link_packer #(.SIDE(SIDE)) packer (
         .clk          (core_clk),
-        .rst          (port_rst),
+        .rst          (packer_rst),
         .line_valid   (line_valid),
-        .line_ready   (line_ready),
+        .line_ready   (packer_line_ready),
         .line_page    (line_page),
         .line_number  (line_number),
         .line_spoiled (line_spoiled),
         .line_abort   (line_abort),
         .line_last    (line_last),
         .data_valid   (data_valid),
-        .data_ready   (data_ready),
+        .data_ready   (packer_data_ready),
         .data_word    (data_word),
-        .side_reset   (side_reset),
+        .side_reset   (packer_side_reset),
         .row_valid    (row_valid),
         .row_data     (row_data),
         .row_first    (row_first),
@@ -81,7 +107,7 @@ module rme_link_side #(
 
     rme_link_fifo fifo (
         .wr_clk     (core_clk),
-        .wr_rst     (port_rst),
+        .wr_rst     (core_rst),
         .wr_en      (row_valid),
         .wr_data    (row_data),
         .wr_first   (row_first),
@@ -97,7 +123,7 @@ module rme_link_side #(
         .rd_open    (fetch_open),
         .rd_abandon (abandon),
         .rd_flush   (fetch_flush),
-        .wr_sent    (line_sent),
+        .wr_sent    (fifo_sent),
         .rd_sent    (sent)
     );
 

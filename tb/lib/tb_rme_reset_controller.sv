@@ -15,13 +15,24 @@ module tb_rme_reset_controller;
     reg link_right_clk = 1'b0;
     reg usb_clk = 1'b0;
     reg rxc_enable = 1'b1;
+    reg left_enable = 1'b1;
+    reg right_enable = 1'b1;
 
     always #(REF_PERIOD / 2) ref_clk = ~ref_clk;
     always #(10.003) core_clk = ~core_clk;
     always #(5.001) hyperram_clk = ~hyperram_clk;
     always #(4.0) eth_tx_clk = ~eth_tx_clk;
-    always #(5.0) link_left_clk = ~link_left_clk;
-    always #(4.999) link_right_clk = ~link_right_clk;
+    always begin
+        #(5.0);
+        if (left_enable)
+            link_left_clk = ~link_left_clk;
+    end
+
+    always begin
+        #(4.999);
+        if (right_enable)
+            link_right_clk = ~link_right_clk;
+    end
     always #(8.333) usb_clk = ~usb_clk;
 
     always begin
@@ -42,6 +53,8 @@ module tb_rme_reset_controller;
     wire       hyperram_divider_rst;
     wire [6:0] domain_hold;
     wire [3:0] locked_stable;
+    wire [1:0] closing;
+    wire [1:0] closed;
 
     rme_clock_monitor rxc_monitor (
         .monitored_clk (eth_rx_clk),
@@ -81,6 +94,10 @@ module tb_rme_reset_controller;
         .link_left_rst        (link_left_rst),
         .link_right_clk       (link_right_clk),
         .link_right_rst       (link_right_rst),
+        .link_left_closing    (closing[0]),
+        .link_left_closed     (closed[0]),
+        .link_right_closing   (closing[1]),
+        .link_right_closed    (closed[1]),
         .link_left_eclk_stop  (left_stop),
         .link_left_ddr_rst    (left_ddr_rst),
         .link_right_eclk_stop (right_stop),
@@ -119,6 +136,94 @@ module tb_rme_reset_controller;
 
     always @(negedge hyperram_divider_rst)
         reset_n_rise = $realtime;
+
+    // Core side of each link side as rme_link_side builds it, with its
+    // acknowledge held back a set number of core clocks
+    integer   ack_delay [0:1];
+    realtime  closed_at [0:1];
+    integer   sequenced [0:1];
+    integer   with_core [0:1];
+
+    genvar side;
+    generate
+        for (side = 0; side < 2; side = side + 1) begin : link_core
+            reg [1:0]  closing_sync = 2'b00;
+            reg [63:0] closing_late = 64'd0;
+            reg        closed_reg;
+            wire       link_rst = side ? link_right_rst : link_left_rst;
+
+            initial begin
+                ack_delay[side] = 0;
+                sequenced[side] = 0;
+                with_core[side] = 0;
+            end
+
+            always @(posedge core_clk) begin
+                closing_sync <= {closing_sync[0], closing[side]};
+                closing_late <= {closing_late[62:0], closing_sync[1]};
+            end
+
+            wire closing_core = ack_delay[side] == 0 ? closing_sync[1] : closing_late[ack_delay[side] - 1];
+
+            always @(posedge core_clk or posedge core_rst) begin
+                if (core_rst)
+                    closed_reg <= 1'b1;
+                else
+                    closed_reg <= closing_core;
+            end
+
+            assign closed[side] = closed_reg;
+
+            always @(posedge closed_reg)
+                closed_at[side] = $realtime;
+
+            // Check that the ports closed a core clock before the link reset
+            always @(posedge link_rst) begin
+                if (core_rst) begin
+                    with_core[side] = with_core[side] + 1;
+                end else if (!closing[side] || !closed_reg) begin
+                    fail($sformatf("link side %0d reset without its closing handshake", side));
+                end else if ($realtime - closed_at[side] < 20.0) begin
+                    fail($sformatf("link side %0d reset %0.1f ns after its ports closed", side,
+                                   $realtime - closed_at[side]));
+                end else begin
+                    sequenced[side] = sequenced[side] + 1;
+                end
+            end
+
+            // Check the four-phase order of the request
+            always @(posedge closing[side]) begin
+                if (!ref_rst && closed_reg && !core_rst)
+                    fail($sformatf("link side %0d closing raised while its last acknowledge is high", side));
+            end
+        end
+    endgenerate
+
+    // Report how each link reset was applied since the last call
+    integer sequenced_before [0:1];
+    integer with_core_before [0:1];
+
+    task automatic mark_links;
+        sequenced_before[0] = sequenced[0];
+        sequenced_before[1] = sequenced[1];
+        with_core_before[0] = with_core[0];
+        with_core_before[1] = with_core[1];
+    endtask
+
+    task automatic expect_links(input integer left_sequenced, input integer right_sequenced,
+                                input integer left_core, input integer right_core);
+        integer counts [0:3];
+        counts[0] = sequenced[0] - sequenced_before[0];
+        counts[1] = sequenced[1] - sequenced_before[1];
+        counts[2] = with_core[0] - with_core_before[0];
+        counts[3] = with_core[1] - with_core_before[1];
+        $display("  link resets after closing: left %0d, right %0d; with the core held: left %0d, right %0d",
+                 counts[0], counts[1], counts[2], counts[3]);
+        if (counts[0] != left_sequenced || counts[1] != right_sequenced ||
+            counts[2] != left_core || counts[3] != right_core)
+            fail($sformatf("expected link resets after closing %0d/%0d, with the core %0d/%0d",
+                           left_sequenced, right_sequenced, left_core, right_core));
+    endtask
 
     // Check the edge clock start-up order of each side
     reg left_stop_seen = 1'b0;
@@ -192,8 +297,37 @@ module tb_rme_reset_controller;
                  reset_n_rise / 1000.0, fall_time[0] / 1000.0);
 
         $display("register resets, one domain each");
+        mark_links;
         for (i = 0; i < 7; i = i + 1)
             soft_reset_alone(i);
+        expect_links(1, 1, 0, 0);
+
+        // An acknowledge slower than the register reset's stretch
+        $display("link_left register reset, acknowledge 40 core clocks late");
+        mark_links;
+        ack_delay[0] = 40;
+        soft_reset_alone(4);
+        ack_delay[0] = 0;
+        expect_links(1, 0, 0, 0);
+
+        // A second request while the last acknowledge is still high
+        $display("link_left register reset again as soon as closing falls, acknowledge 20 core clocks late");
+        mark_links;
+        ack_delay[0] = 20;
+        @(posedge usb_clk);
+        soft_reset <= 7'b0010000;
+        @(posedge usb_clk);
+        soft_reset <= 7'd0;
+        @(negedge closing[0]);
+        @(posedge usb_clk);
+        soft_reset <= 7'b0010000;
+        @(posedge usb_clk);
+        soft_reset <= 7'd0;
+        wait_ref(120);
+        ack_delay[0] = 0;
+        if (link_left_rst)
+            fail("link_left not released after two register resets");
+        expect_links(2, 0, 0, 0);
 
         // RXC lost: eth_rx held, nothing else
         $display("RXC lost and back");
@@ -214,19 +348,56 @@ module tb_rme_reset_controller;
             fail($sformatf("eth_rx released %0.2f us after RXC returned", ($realtime - back_at) / 1000.0));
         $display("  eth_rx released %0.2f us after RXC returned", ($realtime - back_at) / 1000.0);
 
-        // Lock lost on the lower-left PLL: link_left alone
-        $display("lower-left PLL loses lock");
+        // Lock lost on the lower-left PLL: link_left alone, its clock stopped
+        $display("lower-left PLL loses lock and its clock stops");
+        mark_links;
         pll_locked[2] = 1'b0;
+        left_enable = 1'b0;
         wait_ref(40);
         if (resets != 7'b0010000)
             fail($sformatf("lock loss held %b", resets));
+        left_enable = 1'b1;
         pll_locked[2] = 1'b1;
         wait_ref(400);
         if (resets != 7'h00)
             fail("link_left not released after lock returned");
+        expect_links(1, 0, 0, 0);
+
+        // Lock lost on the lower-right PLL with a slow acknowledge
+        $display("lower-right PLL loses lock and its clock stops, acknowledge 20 core clocks late");
+        mark_links;
+        ack_delay[1] = 20;
+        pll_locked[3] = 1'b0;
+        right_enable = 1'b0;
+        wait_ref(40);
+        if (resets != 7'b0100000)
+            fail($sformatf("lock loss held %b", resets));
+        right_enable = 1'b1;
+        pll_locked[3] = 1'b1;
+        wait_ref(400);
+        ack_delay[1] = 0;
+        if (resets != 7'h00)
+            fail("link_right not released after lock returned");
+        expect_links(0, 1, 0, 0);
+
+        // The core PLL and the lower-left PLL lose lock together
+        $display("core and lower-left PLLs lose lock together");
+        mark_links;
+        pll_locked[0] = 1'b0;
+        pll_locked[2] = 1'b0;
+        wait_ref(40);
+        if (resets != 7'b0010011)
+            fail($sformatf("lock loss held %b", resets));
+        pll_locked[0] = 1'b1;
+        pll_locked[2] = 1'b1;
+        wait_ref(400);
+        if (resets != 7'h00)
+            fail("domains not released after lock returned");
+        expect_links(0, 0, 1, 0);
 
         // Board reset holds everything
         $display("board reset");
+        mark_links;
         board_rst_n = 1'b0;
         wait_ref(20);
         if (resets != 7'h7f)
@@ -237,6 +408,7 @@ module tb_rme_reset_controller;
         wait_ref(80);
         if (resets != 7'h00)
             fail("domains not released after board reset");
+        expect_links(0, 0, 1, 1);
 
         $display("PASS tb_rme_reset_controller");
         $finish;

@@ -7,8 +7,7 @@ SEED  ?= 1
 RTL = $(ROOT)/rtl/link/rme_link_side.v \
       $(ROOT)/rtl/link/rme_link_packer.v \
       $(ROOT)/rtl/link/rme_link_fifo.v \
-      $(ROOT)/rtl/link/rme_link_framer.v \
-      $(ROOT)/rtl/lib/rme_reset_sync.v
+      $(ROOT)/rtl/link/rme_link_framer.v
 
 LIB = $(ROOT)/fpga/lib/rme_sram_2c.v
 
@@ -101,7 +100,7 @@ phy:
 
 # Forwarded clock lane across register resets, with the reset controller
 RESET_RTL = $(addprefix $(ROOT)/fpga/reset/,rme_reset_controller.v rme_ddr_clock_sync.v) \
-            $(ROOT)/rtl/lib/rme_pulse_sync.v
+            $(addprefix $(ROOT)/rtl/lib/,rme_pulse_sync.v rme_reset_sync.v)
 
 clock_lane:
 	mkdir -p $(BUILD)
@@ -117,4 +116,4 @@ xcheck:
 
 # Planted faults that tb_link_side must catch, about three minutes
 mutants:
-	python3 $(ROOT)/tb/link/mutants.py
+	MUTANTS_BUILD=$(abspath $(BUILD))/mutants python3 $(ROOT)/tb/link/mutants.py

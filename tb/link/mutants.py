@@ -6,7 +6,7 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-BUILD = os.path.join(ROOT, "build", "link", "mutants")
+BUILD = os.environ.get("MUTANTS_BUILD", os.path.join(ROOT, "build", "link", "mutants"))
 
 # name, file, then pairs of original text and replacement
 MUTANTS = [
@@ -31,6 +31,11 @@ MUTANTS = [
      "gray_to_bin[i] = gray_to_bin[i+1] ^ gray[i];", "gray_to_bin[i] = gray[i];"),
     ("reader_keeps_pointer", "rme_link_fifo.v",
      "read_keep ? read_bin + {9'd0, read_step} : 10'd0;", "read_keep ? read_bin + {9'd0, read_step} : read_bin;"),
+    ("ports_close_on_request", "rme_link_side.v",
+     "assign line_ready = packer_line_ready & ~closed;", "assign line_ready = packer_line_ready & ~closed & ~link_closing;",
+     "assign data_ready = packer_data_ready & ~closed;", "assign data_ready = packer_data_ready & ~closed & ~link_closing;"),
+    ("acknowledge_before_close", "rme_link_side.v",
+     "assign link_closed = closed;", "assign link_closed = closing_core;"),
 ]
 
 SOURCES = ["rme_link_side.v", "rme_link_packer.v", "rme_link_fifo.v", "rme_link_framer.v"]
@@ -41,7 +46,7 @@ def build(folder, sync):
     rtl = [os.path.join(folder, name) for name in SOURCES]
     command = ["verilator", "--cc", "--exe", "--build", "-O2", "-Wno-fatal", "--top-module", "rme_link_side",
                "-GSIDE=1", "-CFLAGS", f"-O2 -I{ROOT}/tb/link", "-Mdir", os.path.join(folder, "obj")] + rtl + [
-        f"{ROOT}/rtl/lib/rme_reset_sync.v", f"{ROOT}/fpga/lib/rme_sram_2c.v", sync,
+        f"{ROOT}/fpga/lib/rme_sram_2c.v", sync,
         f"{ROOT}/tb/link/tb_link_side.cpp", f"{ROOT}/tb/link/link_receiver.cpp"]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode == 0, result.stdout + result.stderr

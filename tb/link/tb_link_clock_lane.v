@@ -22,6 +22,7 @@ module tb_link_clock_lane;
     wire       ref_rst;
     wire       core_rst, hyperram_rst, eth_tx_rst, eth_rx_rst, usb_rst;
     wire       left_rst, right_rst;
+    wire       left_closing, left_closed, right_closing, right_closed;
     wire       left_stop, left_ddr_rst, right_stop, right_ddr_rst;
     wire       hyperram_eclk_stop, hyperram_divider_rst;
     wire [6:0] domain_hold;
@@ -57,6 +58,10 @@ module tb_link_clock_lane;
         .link_left_rst        (left_rst),
         .link_right_clk       (right_clk),
         .link_right_rst       (right_rst),
+        .link_left_closing    (left_closing),
+        .link_left_closed     (left_closed),
+        .link_right_closing   (right_closing),
+        .link_right_closed    (right_closed),
         .link_left_eclk_stop  (left_stop),
         .link_left_ddr_rst    (left_ddr_rst),
         .link_right_eclk_stop (right_stop),
@@ -88,6 +93,8 @@ module tb_link_clock_lane;
         .data_word    (128'd0),
         .line_sent    (left_sent),
         .side_reset   (left_side_reset),
+        .link_closing (left_closing),
+        .link_closed  (left_closed),
         .link_clk     (left_clk),
         .link_rst     (left_rst),
         .lane_bits    (left_bits)
@@ -108,6 +115,8 @@ module tb_link_clock_lane;
         .data_word    (128'd0),
         .line_sent    (right_sent),
         .side_reset   (right_side_reset),
+        .link_closing (right_closing),
+        .link_closed  (right_closed),
         .link_clk     (right_clk),
         .link_rst     (right_rst),
         .lane_bits    (right_bits)

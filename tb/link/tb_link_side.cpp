@@ -83,6 +83,7 @@ public:
         printf("seed %u, link clock %.3f MHz against core 50 MHz\n", seed, 1e6 / link_period_);
         dut_->core_rst = 1;
         dut_->link_rst = 1;
+        dut_->link_closing = 1;
         dut_->eval();
     }
 
@@ -116,6 +117,7 @@ public:
             next_link_ += link_period_ / 2;
         }
         dut_->eval();
+        watch_ports(core_rise);
         if (core_rise) {
             core_cycles_++;
             if (dut_->line_sent) sent_times_.push_back(now_);
@@ -127,6 +129,7 @@ public:
             }
             drive(line_fire, data_fire);
             dut_->eval();
+            watch_ports(false);
         }
         if (link_rise) {
             link_cycles_++;
@@ -149,6 +152,7 @@ public:
                 }
                 release_offer_ = nullptr;
                 dut_->eval();
+                watch_ports(false);
             }
         }
     }
@@ -190,13 +194,25 @@ public:
     }
     void release_core_reset() { core_release_ = true; }
 
+    // Link reset as the reset controller sequences it: closing request, the
+    // side's acknowledge, then the reset two to four reference clocks later
     void assert_link_reset() {
+        dut_->link_closing = 1;
+        dut_->eval();
+        watch_ports(false);
+        if (!run_until([&] { return dut_->link_closed; }, 100, "link_closed")) return;
+        double delay = std::uniform_real_distribution<double>(80000.0, 160000.0)(rng_);
+        double until = now_ + delay;
+        while (now_ < until) step();
+        check_closed_before_reset();
         dut_->link_rst = 1;
         dut_->eval();
+        watch_ports(false);
         link_reset_start_ = core_cycles_;
         link_in_reset_ = true;
     }
     void release_link_reset() {
+        dut_->link_closing = 0;
         link_release_ = true;
         uint64_t end = link_cycles_ + 1;
         while (link_cycles_ < end) step();
@@ -204,6 +220,7 @@ public:
     }
 
     void release_both() {
+        dut_->link_closing = 0;
         core_release_ = true;
         link_release_ = true;
         run_link(4);
@@ -229,6 +246,7 @@ public:
     uint64_t watched_edge() const { return watched_edge_; }
     uint64_t release_edge() const { return release_edge_; }
     uint64_t ready_in_link_reset() const { return ready_in_link_reset_; }
+    double min_close_lead() const { return min_close_lead_; }
     double release_time() const { return release_time_; }
     double link_time(uint64_t cycle) const { return cycle >= 1 ? link_times_[cycle - 1] : 0.0; }
     double link_period() const { return link_period_; }
@@ -338,9 +356,36 @@ private:
         job_ = nullptr;
     }
 
+    // Record when the ports last fell, and whether a core edge moved them
+    void watch_ports(bool core_edge) {
+        bool open = dut_->line_ready || dut_->data_ready;
+        if (ports_open_ && !open) {
+            closed_at_ = now_;
+            closed_on_edge_ = core_edge;
+        }
+        ports_open_ = open;
+    }
+
+    // Check that both ports fell on a core edge at least one core clock before
+    // the link reset asserts, and that side_reset is already high
+    void check_closed_before_reset() {
+        if (dut_->line_ready || dut_->data_ready) {
+            fail("%s high as the link reset asserts", dut_->line_ready ? "line_ready" : "data_ready");
+            return;
+        }
+        if (!dut_->side_reset) fail("side_reset low as the link reset asserts");
+        if (!closed_on_edge_) fail("ports fell between core edges before the link reset");
+        double lead = now_ - closed_at_;
+        min_close_lead_ = std::min(min_close_lead_, lead);
+        if (lead < kCorePeriod)
+            fail("ports fell only %.1f ns before the link reset asserts", lead / 1000.0);
+    }
+
     // Check that both ports stay closed while the logic behind them is in
     // reset, from the first core edge after either reset asserts
     void check_core_ports() {
+        if (dut_->link_closed && (dut_->line_ready || dut_->data_ready))
+            fail("%s high at a core edge with link_closed high", dut_->line_ready ? "line_ready" : "data_ready");
         if (dut_->core_rst) {
             if (dut_->line_ready || dut_->data_ready) fail("core port ready during core reset");
             return;
@@ -399,6 +444,10 @@ private:
     uint64_t release_edge_ = 0;
     uint64_t ready_in_link_reset_ = 0;
     double release_time_ = 0.0;
+    bool ports_open_ = false;
+    double closed_at_ = 0.0;
+    bool closed_on_edge_ = true;
+    double min_close_lead_ = 1e18;
     Job *release_offer_ = nullptr;
     Job *watched_ = nullptr;
     uint64_t watched_edge_ = 0;
@@ -868,6 +917,7 @@ int main(int argc, char **argv) {
            bench.rx.lock_count);
     printf("figures: %llu core edges with a port ready during a link reset\n",
            (unsigned long long)bench.ready_in_link_reset());
+    printf("figures: ports closed at least %.0f ns before a link reset asserts\n", bench.min_close_lead() / 1000.0);
     printf("figures: six-lane start checked on %u frames, %d back-to-back frames with 4 idle slots\n",
            bench.start_checks(), figures.tight_pairs);
     printf("figures: core lead over the link, sequencer rate %.0f ns (%.1f slots), random stalls %.0f ns\n",

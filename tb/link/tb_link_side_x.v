@@ -8,6 +8,8 @@ module tb_link_side_x;
     reg          link_clk = 1'b0;
     reg          core_rst = 1'b1;
     reg          link_rst = 1'b1;
+    reg          link_closing = 1'b1;
+    wire         link_closed;
     reg          line_valid = 1'b0;
     reg  [15:0]  line_page = 16'd7;
     reg  [15:0]  line_number = 16'd0;
@@ -38,6 +40,8 @@ module tb_link_side_x;
         .data_word    (data_word),
         .line_sent    (line_sent),
         .side_reset   (side_reset),
+        .link_closing (link_closing),
+        .link_closed  (link_closed),
         .link_clk     (link_clk),
         .link_rst     (link_rst),
         .lane_bits    (lane_bits)
@@ -49,7 +53,7 @@ module tb_link_side_x;
 
     // Check every output on every clock after release
     always @(posedge core_clk) begin
-        if (!core_rst && ^{line_ready, data_ready, line_sent, side_reset} === 1'bx) begin
+        if (!core_rst && ^{line_ready, data_ready, line_sent, side_reset, link_closed} === 1'bx) begin
             if (unknown < 5) $display("  error: unknown core-side output at %0t", $time);
             unknown = unknown + 1;
         end
@@ -67,7 +71,10 @@ module tb_link_side_x;
     initial begin
         $display("tb_link_side_x: one line and one abort descriptor after reset");
         #95 core_rst = 1'b0;
-        @(posedge link_clk) link_rst = 1'b0;
+        @(posedge link_clk) begin
+            link_rst = 1'b0;
+            link_closing = 1'b0;
+        end
 
         // One line, offered in the first clock after reset
         @(posedge core_clk) line_valid <= 1'b1;

@@ -20,6 +20,8 @@ module rme_link_ooc_top (
     input  wire [127:0] data_word,
     output wire         line_sent,
     output wire         side_reset,
+    input  wire         link_closing,
+    output wire         link_closed,
 
     output wire [6:0]   lane_pad
 );
@@ -97,6 +99,8 @@ module rme_link_ooc_top (
         .data_word    (data_word),
         .line_sent    (line_sent),
         .side_reset   (side_reset),
+        .link_closing (link_closing),
+        .link_closed  (link_closed),
         .link_clk     (link_clk),
         .link_rst     (link_rst),
         .lane_bits    (lane_bits)

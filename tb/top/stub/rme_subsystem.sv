@@ -14,6 +14,10 @@ module rme_subsystem (
     input  wire         link_left_rst,
     input  wire         link_right_clk,
     input  wire         link_right_rst,
+    input  wire         link_left_closing,
+    output wire         link_left_closed,
+    input  wire         link_right_closing,
+    output wire         link_right_closed,
 
     input  wire         reg_valid,
     output logic        reg_ready,
@@ -180,6 +184,8 @@ module rme_subsystem (
         .data_word    (data_word[0]),
         .line_sent    (line_sent[0]),
         .side_reset   (side_reset[0]),
+        .link_closing (link_left_closing),
+        .link_closed  (link_left_closed),
         .link_clk     (link_left_clk),
         .link_rst     (link_left_rst),
         .lane_bits    (link_left_lane_bits)
@@ -200,6 +206,8 @@ module rme_subsystem (
         .data_word    (data_word[1]),
         .line_sent    (line_sent[1]),
         .side_reset   (side_reset[1]),
+        .link_closing (link_right_closing),
+        .link_closed  (link_right_closed),
         .link_clk     (link_right_clk),
         .link_rst     (link_right_rst),
         .lane_bits    (link_right_lane_bits)
