@@ -207,6 +207,14 @@ The crossings inside the subsystem are listed in the specification.
      - domain hold
      - ``rme_reset_sync`` in the domain clock
    * - ref
+     - core
+     - link closing request, one per side
+     - ``rme_sync_bit``, two stages without a reset, in each link side
+   * - core
+     - ref
+     - link closed acknowledge, one per side
+     - ``rme_sync_bit``, two stages
+   * - ref
      - banks 6 and 3
      - ECLKSYNCB STOP, CLKDIVF RST, ODDRX2F RST
      - static levels, changed four ref cycles apart
@@ -265,6 +273,15 @@ reset until it has ended.
 Each release takes three clocks of the domain. A domain whose clock has stopped
 stays in reset, because the assertion is asynchronous and the release needs the
 clock.
+
+The link domains are not held directly. For each link side the controller first
+raises ``link_left_closing`` or ``link_right_closing``, waits for the side's
+acknowledge (``link_left_closed``, ``link_right_closed``) through two ref stages,
+and only then applies the link hold. The side closes its core-side ports on a core
+edge before it acknowledges, so a link reset never closes them between core
+edges. The request and the hold end together, and the side's ports then wait for
+the FIFO flush handshake. The sequence is described with the link resets in the
+resets chapter.
 
 The register bits are in the local register space of the host port (register
 ``0x0004``, see the host port description). Writing a 1 to bit n resets domain n

@@ -46,9 +46,14 @@ Ports
 
 The parameter ``SIDE`` (0 left, 1 right) sets flag bit 3. The core-side ports use
 ``core_clk`` and ``core_rst``, and the framer uses ``link_clk`` and ``link_rst``.
-``link_rst`` also resets the core-side packer and FIFO write side through an
-``rme_reset_sync`` in the core clock, so it takes effect there at once and is
-released on a core clock edge.
+A link reset is announced on ``link_closing`` before ``link_rst`` asserts. The side
+synchronizes the request to the core clock, and on the next core edge it holds
+``line_ready`` and ``data_ready`` low, raises ``side_reset``, resets the packer and
+raises ``link_closed``. The reset controller asserts ``link_rst`` only after it has
+seen ``link_closed``, so the ports fall on a core clock edge at least four core
+clocks before the link domain enters reset. ``link_rst`` never reaches the
+core-side logic directly. The FIFO write side learns of the link reset through
+the flush handshake.
 
 Packing and the FIFO
 --------------------
@@ -160,9 +165,10 @@ reopens, and ``line_ready`` is low until the handshake ends.
    * - Event
      - What the side does
    * - Link reset
-     - The frame in progress is cut off, and the data lanes are held high while
-       the reset lasts. The clock lane keeps running. The core side is held in
-       reset with it, so both ports close and ``side_reset`` rises at once. After the release the lanes send
+     - Both ports close and ``side_reset`` rises on a core edge when the closing
+       request arrives, before the reset itself. The frame in progress is cut
+       off, and the data lanes are held high while the reset lasts. The clock
+       lane keeps running. After the release the lanes send
        idle for at least 400 slots and then an abort frame with page 0, line 0 and
        frame count 0. Because the cut frame is at most 346 slots long, a receiver
        that is still counting the cut frame is back in idle before the abort

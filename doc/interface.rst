@@ -239,6 +239,18 @@ and ready high, and a port whose logic is in reset holds ready low.
      - 1 each
      - link_right
      - 100 MHz fabric clock of the right side and its reset
+   * - ``link_left_closing``, ``link_right_closing``
+     - in
+     - 1 each
+     - ref
+     - Request to close that side's line ports ahead of its link reset. It is
+       synchronized to the core clock inside the link side.
+   * - ``link_left_closed``, ``link_right_closed``
+     - out
+     - 1 each
+     - core
+     - Acknowledge: that side's ``line_ready`` and ``data_ready`` are held low
+       and ``side_reset`` is high. High during a core reset.
    * - ``reg_valid``, ``reg_ready``
      - in, out
      - 1 each

@@ -192,6 +192,32 @@ fabric clock and the forwarded clock lane keep running, because the edge clock
 start-up runs only at power-up and after a loss of lock (design review table,
 RR-6). The other side is not affected.
 
+Every link reset is sequenced so that the line sequencer never sees a port fall
+between core clock edges. The reset controller raises the side's closing request,
+the side closes its core-side ports on a core edge and acknowledges, and only then
+is the link hold applied. The request crosses two core stages and the
+acknowledge two ref stages, so the ports are closed at least two ref clocks
+(80 ns, four core clocks) before ``link_rst`` asserts. Once raised, the request
+stays up until the hold has been applied, so a register reset that ends early
+still resets the link domain. A new request waits until the last acknowledge has
+fallen. A register reset of a link side holds its link domain for about 0.55 us,
+less than the other domains, because the handshake takes part of the 16-clock
+stretch.
+
+When the core is held at the same time (power-up, the board reset, a loss of lock
+of the upper-left PLL), the side's acknowledge is forced by the core reset. The
+link reset then follows within a few ref clocks, and the line sequencer is in
+reset too, so the order does not matter.
+
+A loss of lock of the side's own PLL stops the link clock before the reset
+controller has reacted. The core clock still runs, so the ports close on a core
+edge as above and the link reset is applied afterwards. The line in flight stops
+on the lanes where the clock stopped, with the clock lane stopped too, and the
+rest of it stays in the FIFO until the reset flushes it. The head sees an
+unfinished frame and no CRC. The line sequencer drops the rest of the line as
+for any link reset, the page is spoiled with reason 7 from the next line that
+starts, and after the lock returns the side sends idle and its abort frame.
+
 .. list-table:: Reset of one link domain
    :header-rows: 1
    :widths: 22 78
@@ -199,14 +225,15 @@ RR-6). The other side is not affected.
    * - Aspect
      - Effect
    * - Ports not ready
-     - The link reset also holds that side's core-side port logic in reset. It
-       asserts there without waiting for a core clock edge and is released in the
-       core clock (``rme_reset_sync``), so ``line_ready`` and ``data_ready`` fall
-       and ``side_reset`` rises as the reset asserts. Both ports stay low until
-       the core side is out of reset and the FIFO flush handshake has ended.
-       The line sequencer drops the rest of the cut line itself when it sees
-       ``side_reset``. ``side_reset`` is high until the side takes its next
-       descriptor.
+     - The reset controller first raises ``link_left_closing`` or
+       ``link_right_closing``. On a core clock edge the side holds
+       ``line_ready`` and ``data_ready`` low, raises ``side_reset`` and
+       acknowledges, and the link domain is reset only after the acknowledge
+       has reached the controller. Both ports stay low until the closing
+       request has ended, the link side is out of reset and the FIFO flush
+       handshake has ended. The line sequencer drops the rest of the cut line
+       itself when it sees ``side_reset``. ``side_reset`` is high until the
+       side takes its next descriptor.
    * - At the release
      - A descriptor offered during the reset or in the first core clock after the
        release waits for the flush handshake and is sent whole after the abort
@@ -336,7 +363,11 @@ that fails the check.
        late in the frame, at its start and between frames
      - ``link``: "line_ready high at core edge", "data_ready high at core
        edge", "side_reset low during link reset", "line taken while the link
-       domain was in reset"
+       domain was in reset", and for the closing sequence "high as the link
+       reset asserts", "ports fell between core edges", "ports fell only",
+       "high at a core edge with link_closed high". ``lib`` reset controller:
+       "reset without its closing handshake", "closing raised while its last
+       acknowledge is high"
      - ``link`` link reset, line offered in the first cycle after: "line offered at
        core edge"
    * - link_left, link_right
@@ -358,10 +389,13 @@ The register bus is tested to the clock only in ``tb/registers``, because the ho
 port's bus master issues a waiting access only after its request FIFO has reopened.
 The top-level read queued across the core reset checks only that it is answered.
 
-Note that a link reset reaches the core-side ports asynchronously, so
-``line_ready`` and ``data_ready`` can fall close to a core clock edge at the line
-sequencer's port. ``tb/link`` drives the reset between edges and cannot show what
-the sequencer's flip-flops capture then.
+``tb/link`` drives the closing request as the reset controller does and asserts
+``link_rst`` 80 to 160 ns after the acknowledge, at a random point between edges.
+It checks that both ports fell on a core edge at least one core clock earlier. The
+reset controller testbench in ``tb/lib`` models the core side of both link sides,
+with the acknowledge delayed by up to 40 core clocks, and checks the order for
+register resets, two requests in a row, a lock loss with the link clock stopped,
+a lock loss together with the core PLL, and the board reset.
 
 Spoiled pages
 -------------

@@ -53,7 +53,7 @@ clock.
 | Tile decoder lane | met | 73.19 MHz OOC against 66.7 MHz; 2,797 logic cells a lane | 97d0b77, `runs/decoder_ooc.md` |
 | Place, clip and merge unit | met | 106.2 MHz OOC against 66.7 MHz | c2ee36b, `runs/merge_ooc.md` |
 | Band store and line sequencer | met | 80.0 MHz OOC against 66.7 MHz | c2ee36b, `runs/merge_ooc.md` |
-| Head link side | met with the serializers, side alone missed on one seed | with the serializers link 134.5 MHz, core 128.4 MHz (seed 1); side alone link 126.3 MHz on seed 1 against 133.3, 136.5 and 140.8 on seeds 2 and 3 | 57ad942, `runs/link_ooc.md` |
+| Head link side | met on the seeds run | side alone link 144.1 and 148.8 MHz, core 131.2 and 141.0 MHz against 133.3/66.7 (seeds 1 and 2, 66cab93); with the serializers link 134.5 MHz, core 128.4 MHz (seed 1, 57ad942, not rerun) | 66cab93, `runs/link_ooc.md` |
 | Download engine and directory | met | 129.1 and 149.3 MHz OOC against 66.7 MHz | 60b2e0b, `runs/download_ooc.md` |
 | Scheduler, walker and fetcher | met | 70.67 MHz OOC against 66.7 MHz | b964bc5, `runs/scheduler_ooc.md` |
 | Whole design, synthesis | done | 53,812 LUT4, 6,135 CCU2C, 37,310 FF, 138 DP16KD | trial at c2ee36b, `runs/full_pnr_first.rst` |
@@ -106,13 +106,12 @@ clock.
   for each link side, a registered free-space output) are not made yet.
 - Dense and paint_order have matched every line only on a build from before the
   scheduler and the abort flags were committed; each takes about 3.5 hours.
-- A link reset closes that side's `line_ready` and `data_ready` asynchronously to
-  the core clock. When it asserts close to a core edge, the line sequencer's port
-  flip-flops can capture the fall in part, which no testbench or timing run checks.
-  Closing the ports in the core clock before the link domain enters reset would need
-  the reset controller to announce the link reset first, and this is not done. Since
-  that change the side alone misses link_clk out of context on seed 1 (126.3 MHz
-  against 133.3), while seeds 2 and 3 and the run with the serializers meet it.
+- A link reset is now announced to the link side, which closes `line_ready` and
+  `data_ready` on a core edge and acknowledges before the reset controller asserts
+  the link reset (`tb/link` and the reset controller testbench check the order).
+  The whole-design crossing check has not been run on the two new crossings
+  (closing request into the core, acknowledge into ref), and the side alone out of
+  context is recorded in `runs/link_ooc.md` for seeds 1 and 2 only.
 - MAX_LATENCY leaves out the line of a third waiting trigger, because the line
   sequencer times only the head line and one held line. After a burst of triggers it
   read 25.12 us where the receivers measured 36.28 us. The page is spoiled with

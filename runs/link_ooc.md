@@ -103,6 +103,32 @@ path from `link_rst` into the clear of the core-side synchronizer is an input po
 out of context, so it is checked only in the whole-design run, which was not made
 on this commit.
 
+## Closing handshake in place of the link reset into the core side
+
+Commit 66cab93 removes the `rme_reset_sync` of `link_rst` in the core clock. The
+packer is reset instead by a core flip-flop that follows a two-stage synchronizer
+of `link_closing`, the same flip-flop gates `line_ready`, `data_ready`,
+`side_reset` and `line_sent`, and the FIFO write side is reset by `core_rst`
+only. Seeds 1 and 2 of `side` were run on it with `make -C tb/link ooc_side_1
+ooc_side_2` and `tb/link/ooc/summary.py`. Seeds 3 and 4 of `side` and every `phy`
+seed were not run.
+
+| Run | Seed | Commit | core_clk MHz | link_clk MHz | Hold violations |
+|---|---|---|---|---|---|
+| side | 1 | 57ad942 | 144.7 | 126.3, misses 133.3 | 0 |
+| side | 2 | 57ad942 | 137.3 | 136.5 | 0 |
+| side | 1 | 66cab93 | 131.2 | 144.1 | 0 |
+| side | 2 | 66cab93 | 141.0 | 148.8 | 0 |
+
+Both seeds now meet link_clk. The link-domain logic is unchanged, so the seed 1
+miss on 57ad942 is taken as a placement effect and not as a fix. After synthesis
+one side has 1,363 LUT4, 45 CCU2C, 878 flip-flops and 6 DP16KD.
+
+The new crossings (`link_closing` from ref into the core clock, `link_closed`
+from the core clock into ref) are input and output ports out of context. They are
+listed in `fpga/flow/crossings.txt`, but the whole-design run that checks them was
+not made on this commit.
+
 ## The serializers out of context
 
 nextpnr 0.11 cannot place the ODDRX2F structure truly out of context. These runs
