@@ -9,7 +9,7 @@ module rme_decoder_code_buffer #(
 
     input  wire        lane_in_valid,
     output wire        lane_in_ready,
-    output wire [10:0] lane_in_space,
+    output reg  [10:0] lane_in_space,
     input  wire [31:0] lane_in_data,
     input  wire [1:0]  lane_in_kind,
 
@@ -41,13 +41,6 @@ module rme_decoder_code_buffer #(
 
     assign lane_in_ready = open && !full;
 
-    // Words the writer may still write, for the fetcher's burst decisions
-    wire [10:0] room = WRITE_LIMIT[10:0] - stored[10:0];
-
-    assign lane_in_space = !open ? 11'd0 :
-                           stored[17] ? WRITE_LIMIT[10:0] :
-                           full ? 11'd0 : room;
-
     // start a segment without a bubble
     wire [17:0] fetch_word = segment_start ? segment_word : read_pointer;
     wire [16:0] fetch_left = segment_start ? segment_words : words_left;
@@ -57,17 +50,40 @@ module rme_decoder_code_buffer #(
     wire        present    = !ahead[17] && (ahead != 18'd0);
     wire        issue      = (fetch_left != 17'd0) && present && fetch_allow;
 
+    // The free space for the fetcher's burst decisions is registered, so the fetcher
+    // starts from a flip-flop. It counts this cycle's write at once and the read
+    // pointer before this cycle's increment, so it can only under-state the space.
+    // A rewind to a new segment is seen at once through fetch_word. Both fill levels
+    // are formed ahead of the write, which arrives late from the fetcher.
+    wire [17:0] stored_next = write_pointer - fetch_word;
+    wire [17:0] stored_more = write_pointer + 18'd1 - fetch_word;
+    wire [10:0] space_next  = write ? space_left(stored_more) : space_left(stored_next);
+
+    function [10:0] space_left;
+        input [17:0] fill;
+        begin
+            if (fill[17])
+                space_left = WRITE_LIMIT[10:0];
+            else if (fill >= WRITE_LIMIT)
+                space_left = 11'd0;
+            else
+                space_left = WRITE_LIMIT[10:0] - fill[10:0];
+        end
+    endfunction
+
     assign word_missing = (words_left != 17'd0) && (stored[17] || (stored == 18'd0)) && !word_valid;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             open          <= 1'b0;
+            lane_in_space <= 11'd0;
             write_pointer <= 18'd0;
             read_pointer  <= 18'd0;
             words_left    <= 17'd0;
             word_valid    <= 1'b0;
         end else begin
-            open <= 1'b1;
+            open          <= 1'b1;
+            lane_in_space <= space_next;
             if (write)
                 write_pointer <= write_pointer + 18'd1;
             read_pointer <= issue ? fetch_next : fetch_word;

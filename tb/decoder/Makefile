@@ -8,6 +8,7 @@ RTL := $(addprefix $(ROOT)/rtl/decoder/, \
 	rme_decoder_output.v rme_decoder_lane.v)
 LIB   := $(ROOT)/fpga/lib/rme_sram_1r1w.v
 TB    := $(ROOT)/tb/decoder/tb_rme_decoder_lane.cpp
+PROBE := $(ROOT)/tb/decoder/buffer_probe.vlt
 MODEL := $(wildcard $(ROOT)/model/src/*.cpp)
 SIM   := $(BUILD)/obj/Vrme_decoder_lane
 
@@ -22,10 +23,10 @@ test: $(SIM)
 known-issues: $(SIM)
 	$(SIM) +case=input_bound
 
-$(SIM): $(RTL) $(LIB) $(TB) $(MODEL)
+$(SIM): $(RTL) $(LIB) $(TB) $(PROBE) $(MODEL)
 	mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 3 --top-module rme_decoder_lane -Mdir $(BUILD)/obj \
-		-CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include" $(RTL) $(LIB) $(TB) $(MODEL)
+		-CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include" $(PROBE) $(RTL) $(LIB) $(TB) $(MODEL)
 
 lint:
 	mkdir -p $(BUILD)
@@ -47,10 +48,10 @@ ooc:
 TRACE_SIM := $(BUILD)/trace/Vrme_decoder_lane
 CASE ?= tokens
 
-trace: $(RTL) $(LIB) $(TB) $(MODEL)
+trace: $(RTL) $(LIB) $(TB) $(PROBE) $(MODEL)
 	mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 3 --trace --top-module rme_decoder_lane -Mdir $(BUILD)/trace \
-		-CFLAGS "-O1 -std=c++17 -I$(ROOT)/model/include" $(RTL) $(LIB) $(TB) $(MODEL)
+		-CFLAGS "-O1 -std=c++17 -I$(ROOT)/model/include" $(PROBE) $(RTL) $(LIB) $(TB) $(MODEL)
 	$(TRACE_SIM) +case=$(CASE) +vcd=$(BUILD)/trace.vcd
 
 # Planted faults in copies of the RTL, each of which the testbench must catch (outside CI)

@@ -12,6 +12,7 @@ BUILD = os.path.join(ROOT, "build", "decoder", "mutants")
 RTL = os.path.join(ROOT, "rtl", "decoder")
 LIB = os.path.join(ROOT, "fpga", "lib", "rme_sram_1r1w.v")
 TB = os.path.join(ROOT, "tb", "decoder", "tb_rme_decoder_lane.cpp")
+PROBE = os.path.join(ROOT, "tb", "decoder", "buffer_probe.vlt")
 MODEL = sorted(os.path.join(ROOT, "model", "src", name)
                for name in os.listdir(os.path.join(ROOT, "model", "src")) if name.endswith(".cpp"))
 
@@ -30,6 +31,8 @@ MUTANTS = [
      "next_place <= line_word + (total_bytes >> 2);", "line block padding not skipped"),
     ("rme_decoder_code_buffer.v", "(18'd1 << ADDR_WIDTH) - 18'd6", "(18'd1 << ADDR_WIDTH) - 18'd1",
      "code buffer reserve too small for a rewind"),
+    ("rme_decoder_code_buffer.v", "write ? space_left(stored_more)", "write ? space_left(stored_next)",
+     "registered free space misses the cycle's write"),
 ]
 
 
@@ -49,7 +52,7 @@ def run(index):
     sources = sorted(os.path.join(folder, "rtl", f) for f in os.listdir(os.path.join(folder, "rtl")))
     build = ["verilator", "--cc", "--exe", "--build", "-j", "1", "--top-module", "rme_decoder_lane",
              "-Mdir", os.path.join(folder, "obj"), "-CFLAGS", "-O2 -std=c++17 -I" + os.path.join(ROOT, "model", "include")]
-    result = subprocess.run(build + sources + [LIB, TB] + MODEL, capture_output=True, text=True)
+    result = subprocess.run(build + [PROBE] + sources + [LIB, TB] + MODEL, capture_output=True, text=True)
     if result.returncode != 0:
         return index, "NOT BUILT", result.stderr.strip().splitlines()[-1:]
     result = subprocess.run([os.path.join(folder, "obj", "Vrme_decoder_lane")], capture_output=True, text=True,

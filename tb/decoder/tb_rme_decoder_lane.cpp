@@ -13,6 +13,7 @@
 #include <verilated.h>
 
 #include "Vrme_decoder_lane.h"
+#include "Vrme_decoder_lane___024root.h"
 #if VM_TRACE
 #include <verilated_vcd_c.h>
 #endif
@@ -444,6 +445,7 @@ struct RunResult {
     long min_slack = 1L << 30;
     long max_busy = 0;
     long max_cost = 0;
+    int max_space_lag = 0;  // words by which lane_in_space under-stated the buffer
     std::vector<std::string> over;  // bands above the cost formula
 };
 
@@ -651,6 +653,13 @@ public:
             tick();
             result.cycles++;
 
+            // the registered free space must never exceed the buffer's own
+            int true_space = buffer_space();
+            if (int(dut_->lane_in_space) > true_space)
+                fail("lane_in_space " + std::to_string(dut_->lane_in_space) + " above the buffer's free space " +
+                     std::to_string(true_space));
+            result.max_space_lag = std::max(result.max_space_lag, true_space - int(dut_->lane_in_space));
+
             bool finished = input == expected.stream.size() && report == expected.reports.size();
             for (int color = 0; color < 4; color++)
                 finished = finished && position[color] == expected.groups[color].size();
@@ -676,6 +685,20 @@ private:
         if (a.end || b.end)
             return a.end == b.end && a.band_last == b.band_last;
         return a.pixels == b.pixels && a.mask == b.mask && a.x == b.x && a.mode == b.mode;
+    }
+
+    // free space from the code buffer's pointers, as the unregistered figure was formed
+    int buffer_space() const
+    {
+        const int limit = 1018;
+        const auto* root = dut_->rootp;
+        if (!root->rme_decoder_lane__DOT__code_buffer__DOT__open)
+            return 0;
+        uint32_t stored = (root->rme_decoder_lane__DOT__code_buffer__DOT__write_pointer -
+                           root->rme_decoder_lane__DOT__code_buffer__DOT__read_pointer) & 0x3FFFF;
+        if (stored & 0x20000)
+            return limit;
+        return stored >= uint32_t(limit) ? 0 : limit - int(stored);
     }
 
     void tick()
@@ -1074,7 +1097,7 @@ int main(int argc, char** argv)
                bands.size(), expected.placements, expected.group_count, expected.reports.size(), result.cycles);
         if (result.max_cost)
             printf(" busy max %6ld cost max %6ld least slack %5ld", result.max_busy, result.max_cost, result.min_slack);
-        printf(" %s\n", result.pass ? "ok" : "FAILED");
+        printf(" space lag %d %s\n", result.max_space_lag, result.pass ? "ok" : "FAILED");
         const Census& census = expected.census;
         printf("  tokens: run %ld literal %ld copy %ld (overlapping %ld, distance 31 %ld), one group %ld\n",
                census.runs, census.literals, census.copies, census.overlapping, census.far, census.single);
