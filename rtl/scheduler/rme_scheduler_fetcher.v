@@ -1101,16 +1101,19 @@ module rme_scheduler_fetcher (
             tq_tail  <= 3'd0;
             tq_count <= 4'd0;
         end else begin
-            if (tag_push) begin
-                tq[tq_tail] <= {tag_kind, tag_words, tag_lines, tag_top, tag_bottom, tag_lane, tag_row,
-                                tag_first, tag_last};
-                tq_tail     <= tq_tail + 3'd1;
-            end
+            if (tag_push)
+                tq_tail <= tq_tail + 3'd1;
             if (tq_pop)
                 tq_head <= tq_head + 3'd1;
             tq_count <= tq_count + {3'd0, tag_push} - {3'd0, tq_pop};
         end
     end
+
+    // Keep the queue's storage out of the reset process, so it maps to distributed RAM
+    always @(posedge clk)
+        if (tag_push && !tq_flush)
+            tq[tq_tail] <= {tag_kind, tag_words, tag_lines, tag_top, tag_bottom, tag_lane, tag_row,
+                            tag_first, tag_last};
 
     localparam [3:0] R_IDLE  = 4'd0;
     localparam [3:0] R_HDR   = 4'd1;
@@ -1158,10 +1161,8 @@ module rme_scheduler_fetcher (
     assign fault_object = ctx_entry[10:0];
 
     // per lane: the line's block lengths, its tile row and line, its mask bytes
-    reg [63:0]  lane_blocks    [0:7];
+    reg [79:0]  lane_header    [0:7];
     reg [16:0]  lane_words     [0:7];
-    reg [11:0]  lane_row       [0:7];
-    reg [3:0]   lane_line      [0:7];
     reg [15:0]  lane_mask_bytes[0:7];
     reg [2:0]   desc_left      [0:7];
     reg         desc_d4        [0:7];
@@ -1331,7 +1332,10 @@ module rme_scheduler_fetcher (
     // a stopped page takes only band end tags, once its lanes are finished
     wire   tags_open   = (!abort || abort_done) && !fault_now;
     assign router_idle = (route_state == R_IDLE) && tq_count == 4'd0 && (!abort || abort_done);
-    assign tq_pop      = (route_state == R_IDLE) && tq_count != 4'd0 && tags_open;
+    // A placement's header waits until the last descriptor is out, because it replaces
+    // the context and the store that the descriptor visitor reads.
+    assign tq_pop      = (route_state == R_IDLE) && tq_count != 4'd0 && tags_open &&
+                         !(t_kind == TAG_HEADER && desc_busy_r != 8'd0);
 
     reg [7:0] owe_any;
     always @* begin
@@ -1368,6 +1372,59 @@ module rme_scheduler_fetcher (
             else if (cost_arm && ctx_covered[i])
                 cost_add[i] = {8'd0, ctx_cost};
         end
+    end
+
+    // Each lane's block lengths, tile row and line, kept for its descriptor. Only the
+    // descriptor visitor reads the store, one lane at a time, so it maps to
+    // distributed RAM.
+    always @(posedge clk)
+        if (cost_line)
+            lane_header[hdr_target] <= {hdr_c0, hdr_c1, head_data, cur_row, hdr_line};
+
+    // Descriptor words go out one lane at a time. The visitor stays on a lane until
+    // its descriptor is out or the lane stalls, then moves to the next lane with a
+    // word due. Band end and padding words share the same data bus, in cycles
+    // without a descriptor word.
+    reg  [2:0]  visit;
+    wire [7:0]  desc_due;
+    wire [79:0] visit_header = lane_header[visit];
+    wire [2:0]  visit_left   = desc_left[visit];
+    wire        visit_go     = desc_due[visit] && out_free[visit];
+    reg  [31:0] visit_word;
+    reg  [2:0]  visit_next;
+
+    generate
+        for (l = 0; l < 8; l = l + 1) begin : due
+            assign desc_due[l] = desc_busy_r[l] && (desc_left[l] != 3'd1 || desc_d4[l]);
+        end
+    endgenerate
+
+    always @* begin
+        case (visit_left)
+            3'd5:    visit_word = {10'd0, ctx_entry[16:13], ctx_entry[12], ctx_entry[11], 5'd0, ctx_entry[10:0]};
+            3'd4:    visit_word = {2'd0, ctx_entry[59:46], 3'd0, ctx_entry[29:17]};
+            3'd3:    visit_word = visit_header[79:48];
+            3'd2:    visit_word = visit_header[47:16];
+            default: visit_word = {visit_header[15:0], lane_mask_bytes[visit]};
+        endcase
+    end
+
+    wire [31:0] shared_word = visit_go ? visit_word :
+                              ends_active ? {14'd0, ends_spoiled, ends_last, 3'd0, band} : 32'd0;
+
+    // next lane with a descriptor word due, counting round from the one after this
+    always @* begin
+        visit_next = visit;
+        for (i = 7; i >= 1; i = i - 1)
+            if (desc_due[visit + i[2:0]])
+                visit_next = visit + i[2:0];
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            visit <= 3'd0;
+        else if (!(visit_go && visit_left != 3'd1))
+            visit <= visit_next;
     end
 
     // each lane's segment (descriptor, mask line, line block) must fit its code buffer
@@ -1464,9 +1521,6 @@ module rme_scheduler_fetcher (
                 lane_cost[i]       <= 24'd0;
                 lane_mask_bytes[i] <= 16'd0;
                 lane_words[i]      <= 17'd0;
-                lane_blocks[i]     <= 64'd0;
-                lane_row[i]        <= 12'd0;
-                lane_line[i]       <= 4'd0;
                 burst_got[i]       <= 8'd0;
                 done_got[i]        <= 8'd0;
                 out_valid[i]       <= 1'b0;
@@ -1524,20 +1578,13 @@ module rme_scheduler_fetcher (
                 if (out_valid[i] && lane_in_ready[i])
                     out_valid[i] <= 1'b0;
                 if (out_free[i]) begin
-                    if (desc_busy[i] && (desc_left[i] != 3'd1 || desc_d4[i])) begin
+                    if (visit_go && visit == i[2:0]) begin
                         out_valid[i] <= 1'b1;
                         out_kind[i]  <= KIND_DESCRIPTOR;
+                        out_data[i]  <= shared_word;
                         desc_left[i] <= desc_left[i] - 3'd1;
                         if (desc_left[i] == 3'd1)
                             desc_busy_r[i] <= 1'b0;
-                        case (desc_left[i])
-                            3'd5: out_data[i] <= {10'd0, ctx_entry[16:13], ctx_entry[12], ctx_entry[11], 5'd0,
-                                                  ctx_entry[10:0]};
-                            3'd4: out_data[i] <= {2'd0, ctx_entry[59:46], 3'd0, ctx_entry[29:17]};
-                            3'd3: out_data[i] <= lane_blocks[i][63:32];
-                            3'd2: out_data[i] <= lane_blocks[i][31:0];
-                            default: out_data[i] <= {lane_row[i], lane_line[i], lane_mask_bytes[i]};
-                        endcase
                     end else if (route_here[i]) begin
                         out_valid[i] <= 1'b1;
                         out_kind[i]  <= route_kind;
@@ -1546,20 +1593,20 @@ module rme_scheduler_fetcher (
                             owe_mask[i] <= owe_mask[i] - 14'd1;
                         else
                             owe_code[i] <= owe_code[i] - 17'd1;
-                    end else if (ends_active && !ends_done[i] && !desc_busy[i]) begin
+                    end else if (!visit_go && ends_active && !ends_done[i] && !desc_busy[i]) begin
                         out_valid[i] <= 1'b1;
                         out_kind[i]  <= KIND_BAND_END;
-                        out_data[i]  <= {14'd0, ends_spoiled, ends_last, 3'd0, band};
+                        out_data[i]  <= shared_word;
                         ends_done[i] <= 1'b1;
-                    end else if (pad_active && !desc_busy[i] && owe_mask[i] != 14'd0) begin
+                    end else if (!visit_go && pad_active && !desc_busy[i] && owe_mask[i] != 14'd0) begin
                         out_valid[i] <= 1'b1;
                         out_kind[i]  <= KIND_MASK;
-                        out_data[i]  <= 32'd0;
+                        out_data[i]  <= shared_word;
                         owe_mask[i]  <= owe_mask[i] - 14'd1;
-                    end else if (pad_active && !desc_busy[i] && owe_code[i] != 17'd0) begin
+                    end else if (!visit_go && pad_active && !desc_busy[i] && owe_code[i] != 17'd0) begin
                         out_valid[i] <= 1'b1;
                         out_kind[i]  <= KIND_CODE;
-                        out_data[i]  <= 32'd0;
+                        out_data[i]  <= shared_word;
                         owe_code[i]  <= owe_code[i] - 17'd1;
                     end
                 end
@@ -1682,10 +1729,7 @@ module rme_scheduler_fetcher (
                                     hdr_offset <= hdr_offset + block_words;
                                 if (hdr_in_band) begin
                                     hdr_code                <= hdr_code + block_words;
-                                    lane_blocks[hdr_target] <= {hdr_c0, hdr_c1, head_data};
                                     lane_words[hdr_target]  <= block_words[16:0];
-                                    lane_row[hdr_target]    <= cur_row;
-                                    lane_line[hdr_target]   <= hdr_line;
                                 end
                             end
                         end else begin
