@@ -1168,7 +1168,6 @@ module rme_scheduler_fetcher (
     reg         desc_d4        [0:7];
     reg [13:0]  owe_mask       [0:7];
     reg [16:0]  owe_code       [0:7];
-    reg [23:0]  lane_cost      [0:7];
 
     generate
         for (l = 0; l < 8; l = l + 1) begin : words_out
@@ -1307,10 +1306,10 @@ module rme_scheduler_fetcher (
     assign head_take = take_internal || route_ok;
 
     // band end, lane cost maximum
-    reg [23:0]  max_low  [0:3];
-    reg [23:0]  max_high [0:1];
+    reg [23:0]  max_run;
+    reg         cost_walk;
     reg [23:0]  max_all;
-    reg [1:0]   max_step;
+    reg [2:0]   max_step;
     reg         band_ready_r;
     reg         band_done_r;
     reg         router_fault_r;
@@ -1332,10 +1331,10 @@ module rme_scheduler_fetcher (
     // a stopped page takes only band end tags, once its lanes are finished
     wire   tags_open   = (!abort || abort_done) && !fault_now;
     assign router_idle = (route_state == R_IDLE) && tq_count == 4'd0 && (!abort || abort_done);
-    // A placement's header waits until the last descriptor is out, because it replaces
-    // the context and the store that the descriptor visitor reads.
+    // A placement's header waits until the last descriptor is out and its costs are
+    // added, because it replaces the context that the visitor and the cost walk read.
     assign tq_pop      = (route_state == R_IDLE) && tq_count != 4'd0 && tags_open &&
-                         !(t_kind == TAG_HEADER && desc_busy_r != 8'd0);
+                         !(t_kind == TAG_HEADER && (desc_busy_r != 8'd0 || cost_walk));
 
     reg [7:0] owe_any;
     always @* begin
@@ -1355,22 +1354,67 @@ module rme_scheduler_fetcher (
                                     (mask_sum_next + 18'd28 == {words_total[15:0], 2'b00}));
     wire [2:0]  next_mask_lane  = mask_lane + 3'd1;
 
-    // Lane cost additions: the mask terms once the lengths are in, the disabled colors
-    // of each line from its header, and the placement's own terms at the last header
-    // when it has no mask. They never meet in one cycle.
+    // Lane cost additions: the disabled colors of each line from its header, then the
+    // placement's own terms (with the mask terms once the lengths are in, or at the
+    // last header when it has no mask) added to each covered lane in turn.
     wire        cost_line = route_state == R_HDR && head_take && !is_crc_word && word_index != 18'd0 &&
                             !word_index[0] && hdr_in_band;
     wire        cost_arm  = route_state == R_HDR && head_take && is_crc_word && cur_last && !ctx_entry[12];
-    reg  [23:0] cost_add [0:7];
-    always @* begin
-        for (i = 0; i < 8; i = i + 1) begin
-            cost_add[i] = 24'd0;
-            if (mask_lengths && ctx_covered[i])
-                cost_add[i] = {8'd0, ctx_cost} + (mask_bad ? 24'd0 : {9'd0, lane_mask_bytes[i][15:1]});
-            else if (cost_line && hdr_target == i[2:0])
-                cost_add[i] = {6'd0, off_words};
-            else if (cost_arm && ctx_covered[i])
-                cost_add[i] = {8'd0, ctx_cost};
+
+    // The costs live in distributed RAM with one read-modify-write a cycle. A lane not
+    // written since the band started reads as zero.
+    reg  [23:0] cost_store [0:7];
+    reg  [7:0]  cost_used;
+    reg  [2:0]  cost_lane;
+    reg  [7:0]  cost_lanes;
+    reg  [15:0] cost_term;
+    reg         cost_masked;
+    reg  [14:0] cost_mask [0:7];
+
+    wire [2:0]  cost_index = cost_line ? hdr_target : cost_walk ? cost_lane : max_step;
+    wire [23:0] cost_now   = cost_used[cost_index] ? cost_store[cost_index] : 24'd0;
+    wire [23:0] cost_step  = {8'd0, cost_term} + (cost_masked ? {9'd0, cost_mask[cost_lane]} : 24'd0);
+    wire        cost_write = cost_line || (cost_walk && cost_lanes[cost_lane]);
+    wire [23:0] cost_sum   = cost_now + (cost_line ? {6'd0, off_words} : cost_step);
+    wire [23:0] cost_larger = (max_step == 3'd0 || cost_now > max_run) ? cost_now : max_run;
+
+    always @(posedge clk)
+        if (cost_write)
+            cost_store[cost_index] <= cost_sum;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            cost_used   <= 8'd0;
+            cost_walk   <= 1'b0;
+            cost_lane   <= 3'd0;
+            cost_lanes  <= 8'd0;
+            cost_term   <= 16'd0;
+            cost_masked <= 1'b0;
+            for (i = 0; i < 8; i = i + 1)
+                cost_mask[i] <= 15'd0;
+        end else if (walk_start) begin
+            cost_used <= 8'd0;
+            cost_walk <= 1'b0;
+        end else begin
+            if (cost_write)
+                cost_used[cost_index] <= 1'b1;
+
+            // walk the covered lanes, giving way to a header line
+            if (cost_walk && !cost_line) begin
+                cost_lane <= cost_lane + 3'd1;
+                if (cost_lane == 3'd7)
+                    cost_walk <= 1'b0;
+            end
+
+            if (mask_lengths || cost_arm) begin
+                cost_walk   <= 1'b1;
+                cost_lane   <= 3'd0;
+                cost_lanes  <= ctx_covered;
+                cost_term   <= ctx_cost;
+                cost_masked <= mask_lengths && !mask_bad;
+                for (i = 0; i < 8; i = i + 1)
+                    cost_mask[i] <= lane_mask_bytes[i][15:1];
+            end
         end
     end
 
@@ -1381,10 +1425,12 @@ module rme_scheduler_fetcher (
         if (cost_line)
             lane_header[hdr_target] <= {hdr_c0, hdr_c1, head_data, cur_row, hdr_line};
 
-    // Descriptor words go out one lane at a time. The visitor stays on a lane until
-    // its descriptor is out or the lane stalls, then moves to the next lane with a
-    // word due. Band end and padding words share the same data bus, in cycles
-    // without a descriptor word.
+    // Descriptor words go out one lane at a time. The visitor waits at the
+    // placement's first lane, stays on a lane until its descriptor is out or the lane
+    // stalls, then moves to the next lane with a word due. The first two words are
+    // the same in every lane, so every lane at the same word takes them together.
+    // Band end and padding words share the same data bus, in cycles without a
+    // descriptor word.
     reg  [2:0]  visit;
     wire [7:0]  desc_due;
     wire [79:0] visit_header = lane_header[visit];
@@ -1423,9 +1469,40 @@ module rme_scheduler_fetcher (
     always @(posedge clk or posedge rst) begin
         if (rst)
             visit <= 3'd0;
+        else if (desc_busy_r == 8'd0)
+            visit <= ctx_first_lane;
         else if (!(visit_go && visit_left != 3'd1))
             visit <= visit_next;
     end
+
+    // what each lane output register takes this cycle
+    wire [7:0] visit_here;
+    wire [7:0] ends_here;
+    wire [7:0] pad_mask_here;
+    wire [7:0] pad_code_here;
+    wire [7:0] out_load;
+    wire [7:0] mask_word_out;
+    wire [7:0] code_word_out;
+    wire [1:0] out_kind_next [0:7];
+    generate
+        for (l = 0; l < 8; l = l + 1) begin : take
+            wire fill_free = out_free[l] && !visit_go && !route_here[l] && !desc_busy_r[l];
+            assign visit_here[l]    = visit_go && (visit == l || (visit_left[2] && desc_busy_r[l] &&
+                                                                desc_left[l] == visit_left && out_free[l]));
+            assign ends_here[l]     = fill_free && ends_active && !ends_done[l];
+            assign pad_mask_here[l] = fill_free && !ends_here[l] && pad_active && owe_mask[l] != 14'd0;
+            assign pad_code_here[l] = fill_free && !ends_here[l] && pad_active && owe_mask[l] == 14'd0 &&
+                                      owe_code[l] != 17'd0;
+            assign out_load[l]      = visit_here[l] || route_here[l] || ends_here[l] || pad_mask_here[l] ||
+                                      pad_code_here[l];
+            assign mask_word_out[l] = (route_here[l] && route_kind == KIND_MASK) || pad_mask_here[l];
+            assign code_word_out[l] = (route_here[l] && route_kind != KIND_MASK) || pad_code_here[l];
+            assign out_kind_next[l] = visit_here[l] ? KIND_DESCRIPTOR :
+                                      route_here[l] ? route_kind :
+                                      ends_here[l] ? KIND_BAND_END :
+                                      pad_mask_here[l] ? KIND_MASK : KIND_CODE;
+        end
+    endgenerate
 
     // each lane's segment (descriptor, mask line, line block) must fit its code buffer
     reg         segment_long;
@@ -1511,14 +1588,14 @@ module rme_scheduler_fetcher (
             reserve_clear         <= 1'b0;
             list_wr_en            <= 1'b0;
             list_wr_index         <= 8'd0;
-            max_step              <= 2'd0;
+            max_step              <= 3'd0;
+            max_run               <= 24'd0;
             max_all               <= 24'd0;
             for (i = 0; i < 8; i = i + 1) begin
                 desc_left[i]       <= 3'd0;
                 desc_d4[i]         <= 1'b0;
                 owe_mask[i]        <= 14'd0;
                 owe_code[i]        <= 17'd0;
-                lane_cost[i]       <= 24'd0;
                 lane_mask_bytes[i] <= 16'd0;
                 lane_words[i]      <= 17'd0;
                 burst_got[i]       <= 8'd0;
@@ -1541,8 +1618,6 @@ module rme_scheduler_fetcher (
             // a new band starts with no cost and no kept placements
             if (walk_start)
                 keep_count <= 9'd0;
-            for (i = 0; i < 8; i = i + 1)
-                lane_cost[i] <= walk_start ? 24'd0 : lane_cost[i] + cost_add[i];
 
             // planner's next tile row and mask chunk for the write-back
             if (update_valid) begin
@@ -1577,39 +1652,22 @@ module rme_scheduler_fetcher (
             for (i = 0; i < 8; i = i + 1) begin
                 if (out_valid[i] && lane_in_ready[i])
                     out_valid[i] <= 1'b0;
-                if (out_free[i]) begin
-                    if (visit_go && visit == i[2:0]) begin
-                        out_valid[i] <= 1'b1;
-                        out_kind[i]  <= KIND_DESCRIPTOR;
-                        out_data[i]  <= shared_word;
-                        desc_left[i] <= desc_left[i] - 3'd1;
-                        if (desc_left[i] == 3'd1)
-                            desc_busy_r[i] <= 1'b0;
-                    end else if (route_here[i]) begin
-                        out_valid[i] <= 1'b1;
-                        out_kind[i]  <= route_kind;
-                        out_data[i]  <= head_data;
-                        if (route_kind == KIND_MASK)
-                            owe_mask[i] <= owe_mask[i] - 14'd1;
-                        else
-                            owe_code[i] <= owe_code[i] - 17'd1;
-                    end else if (!visit_go && ends_active && !ends_done[i] && !desc_busy[i]) begin
-                        out_valid[i] <= 1'b1;
-                        out_kind[i]  <= KIND_BAND_END;
-                        out_data[i]  <= shared_word;
-                        ends_done[i] <= 1'b1;
-                    end else if (!visit_go && pad_active && !desc_busy[i] && owe_mask[i] != 14'd0) begin
-                        out_valid[i] <= 1'b1;
-                        out_kind[i]  <= KIND_MASK;
-                        out_data[i]  <= shared_word;
-                        owe_mask[i]  <= owe_mask[i] - 14'd1;
-                    end else if (!visit_go && pad_active && !desc_busy[i] && owe_code[i] != 17'd0) begin
-                        out_valid[i] <= 1'b1;
-                        out_kind[i]  <= KIND_CODE;
-                        out_data[i]  <= shared_word;
-                        owe_code[i]  <= owe_code[i] - 17'd1;
-                    end
+                if (out_load[i]) begin
+                    out_valid[i] <= 1'b1;
+                    out_kind[i]  <= out_kind_next[i];
+                    out_data[i]  <= route_here[i] ? head_data : shared_word;
                 end
+                if (visit_here[i]) begin
+                    desc_left[i] <= desc_left[i] - 3'd1;
+                    if (desc_left[i] == 3'd1)
+                        desc_busy_r[i] <= 1'b0;
+                end
+                if (ends_here[i])
+                    ends_done[i] <= 1'b1;
+                if (mask_word_out[i])
+                    owe_mask[i] <= owe_mask[i] - 14'd1;
+                if (code_word_out[i])
+                    owe_code[i] <= owe_code[i] - 17'd1;
             end
 
             // the mask lengths are in: release each lane's d4 and its mask words
@@ -1699,7 +1757,7 @@ module rme_scheduler_fetcher (
                             end
                             default: begin
                                 ends_last   <= t_last;
-                                max_step    <= 2'd0;
+                                max_step    <= 3'd0;
                                 route_state <= R_MAX;
                             end
                         endcase
@@ -1882,22 +1940,15 @@ module rme_scheduler_fetcher (
 
                 // busiest lane of the band
                 R_MAX: begin
-                    max_step <= max_step + 2'd1;
-                    case (max_step)
-                        2'd0: begin
-                            for (i = 0; i < 4; i = i + 1)
-                                max_low[i] <= (lane_cost[2*i] > lane_cost[2*i+1]) ? lane_cost[2*i] : lane_cost[2*i+1];
-                        end
-                        2'd1: begin
-                            max_high[0] <= (max_low[0] > max_low[1]) ? max_low[0] : max_low[1];
-                            max_high[1] <= (max_low[2] > max_low[3]) ? max_low[2] : max_low[3];
-                        end
-                        default: begin
-                            max_all      <= (max_high[0] > max_high[1]) ? max_high[0] : max_high[1];
+                    if (!cost_walk) begin
+                        max_step <= max_step + 3'd1;
+                        max_run  <= cost_larger;
+                        if (max_step == 3'd7) begin
+                            max_all      <= cost_larger;
                             band_ready_r <= 1'b1;
                             route_state  <= R_WAIT;
                         end
-                    endcase
+                    end
                 end
 
                 R_WAIT: begin
