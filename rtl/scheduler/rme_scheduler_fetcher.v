@@ -558,7 +558,7 @@ module rme_scheduler_fetcher (
     wire [21:0] hdr_row_words;
     wire [17:0] hdr_code_offset;
     wire [17:0] hdr_code_words;
-    wire [16:0] lane_code_words [0:7];
+    reg  [16:0] block_store [0:7];
     reg         update_valid;
     reg  [11:0] update_row;
     reg  [20:0] update_row_addr;
@@ -859,7 +859,7 @@ module rme_scheduler_fetcher (
                     read_left       <= code_total[row_slot];
                     split_lane      <= row_lane[row_slot];
                     split_last      <= row_lane[row_slot] + (row_bottom[row_slot][2:0] - row_top[row_slot][2:0]);
-                    split_line_left <= lane_code_words[row_lane[row_slot]];
+                    split_line_left <= block_store[row_lane[row_slot]];
                     if (abort) begin
                         plan_state <= P_STOP;
                     end else if (tag_room && !band_tag_push) begin
@@ -882,7 +882,7 @@ module rme_scheduler_fetcher (
                         burst_count[split_lane] <= burst_count[split_lane] + split_line_left[7:0];
                         split_left              <= split_left - split_line_left[7:0];
                         split_lane              <= split_lane + 3'd1;
-                        split_line_left         <= lane_code_words[split_lane + 3'd1];
+                        split_line_left         <= block_store[split_lane + 3'd1];
                         if (split_left == split_line_left[7:0] || split_lane == split_last)
                             plan_state <= P_ISSUE;
                     end else begin
@@ -1169,12 +1169,6 @@ module rme_scheduler_fetcher (
     reg [13:0]  owe_mask       [0:7];
     reg [16:0]  owe_code       [0:7];
 
-    generate
-        for (l = 0; l < 8; l = l + 1) begin : words_out
-            assign lane_code_words[l] = lane_words[l];
-        end
-    endgenerate
-
     // header parse
     reg [31:0]  hdr_word0;
     reg [15:0]  hdr_c0;
@@ -1418,12 +1412,14 @@ module rme_scheduler_fetcher (
         end
     end
 
-    // Each lane's block lengths, tile row and line, kept for its descriptor. Only the
-    // descriptor visitor reads the store, one lane at a time, so it maps to
-    // distributed RAM.
+    // Each lane's block lengths, tile row and line, kept for its descriptor, and its
+    // line block length for the planner's split and the router. They are read one
+    // lane at a time, so they map to distributed RAM, one copy for each read.
     always @(posedge clk)
-        if (cost_line)
+        if (cost_line) begin
             lane_header[hdr_target] <= {hdr_c0, hdr_c1, head_data, cur_row, hdr_line};
+            block_store[hdr_target] <= block_words[16:0];
+        end
 
     // Descriptor words go out one lane at a time. The visitor waits at the
     // placement's first lane, stays on a lane until its descriptor is out or the lane
@@ -1743,8 +1739,8 @@ module rme_scheduler_fetcher (
                             TAG_CODE: begin
                                 code_lane      <= t_lane;
                                 code_last_lane <= t_lane + (t_bottom[2:0] - t_top[2:0]);
-                                code_left      <= lane_words[t_lane];
-                                code_has       <= lane_words[t_lane] != 17'd0;
+                                code_left      <= block_store[t_lane];
+                                code_has       <= block_store[t_lane] != 17'd0;
                                 route_state    <= (t_words == 18'd0) ? R_IDLE : R_CODE;
                             end
                             TAG_END: begin
@@ -1925,16 +1921,16 @@ module rme_scheduler_fetcher (
                         end
                         if (code_left == 17'd1 && code_lane != code_last_lane) begin
                             code_lane <= code_lane + 3'd1;
-                            code_left <= lane_words[code_lane + 3'd1];
-                            code_has  <= lane_words[code_lane + 3'd1] != 17'd0;
+                            code_left <= block_store[code_lane + 3'd1];
+                            code_has  <= block_store[code_lane + 3'd1] != 17'd0;
                         end else begin
                             code_left <= code_left - 17'd1;
                             code_has  <= code_left != 17'd1;
                         end
                     end else if (head_valid && !code_has && code_lane != code_last_lane) begin
                         code_lane <= code_lane + 3'd1;
-                        code_left <= lane_words[code_lane + 3'd1];
-                        code_has  <= lane_words[code_lane + 3'd1] != 17'd0;
+                        code_left <= block_store[code_lane + 3'd1];
+                        code_has  <= block_store[code_lane + 3'd1] != 17'd0;
                     end
                 end
 
