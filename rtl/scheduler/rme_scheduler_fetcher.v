@@ -1163,7 +1163,9 @@ module rme_scheduler_fetcher (
     // per lane: the line's block lengths, its tile row and line, its mask bytes
     reg [79:0]  lane_header    [0:7];
     reg [16:0]  lane_words     [0:7];
-    reg [15:0]  lane_mask_bytes[0:7];
+    reg [15:0]  mask_even      [0:3];
+    reg [15:0]  mask_odd       [0:3];
+    reg         mask_void;
     reg [2:0]   desc_left      [0:7];
     reg         desc_d4        [0:7];
     reg [13:0]  owe_mask       [0:7];
@@ -1347,6 +1349,21 @@ module rme_scheduler_fetcher (
                                     !(!odd_used && odd_bytes != 16'd0) &&
                                     (mask_sum_next + 18'd28 == {words_total[15:0], 2'b00}));
     wire [2:0]  next_mask_lane  = mask_lane + 3'd1;
+    wire [2:0]  next_mask_line  = mask_line + 3'd1;
+    wire [13:0] next_mask_words = next_mask_line[0] ? mask_odd[next_mask_line[2:1]][15:2] :
+                                                      mask_even[next_mask_line[2:1]][15:2];
+
+    // The line lengths of the mask chunk are also kept by line, even and odd lines
+    // apart, so each can be written once a word. The router, the visitor and the
+    // cost walk read one line at a time from them, in distributed RAM.
+    wire        mask_length_word = route_state == R_MASK && head_take && word_index >= 18'd2 && word_index <= 18'd5;
+    always @(posedge clk)
+        if (mask_length_word) begin
+            if (even_used)
+                mask_even[word_index[1:0] - 2'd2] <= even_bytes;
+            if (odd_used)
+                mask_odd[word_index[1:0] - 2'd2] <= odd_bytes;
+        end
 
     // Lane cost additions: the disabled colors of each line from its header, then the
     // placement's own terms (with the mask terms once the lengths are in, or at the
@@ -1363,11 +1380,13 @@ module rme_scheduler_fetcher (
     reg  [7:0]  cost_lanes;
     reg  [15:0] cost_term;
     reg         cost_masked;
-    reg  [14:0] cost_mask [0:7];
 
     wire [2:0]  cost_index = cost_line ? hdr_target : cost_walk ? cost_lane : max_step;
     wire [23:0] cost_now   = cost_used[cost_index] ? cost_store[cost_index] : 24'd0;
-    wire [23:0] cost_step  = {8'd0, cost_term} + (cost_masked ? {9'd0, cost_mask[cost_lane]} : 24'd0);
+    wire [2:0]  cost_line_index = cost_lane - ctx_first_lane;
+    wire [14:0] cost_mask       = cost_line_index[0] ? mask_odd[cost_line_index[2:1]][15:1] :
+                                                       mask_even[cost_line_index[2:1]][15:1];
+    wire [23:0] cost_step  = {8'd0, cost_term} + (cost_masked ? {9'd0, cost_mask} : 24'd0);
     wire        cost_write = cost_line || (cost_walk && cost_lanes[cost_lane]);
     wire [23:0] cost_sum   = cost_now + (cost_line ? {6'd0, off_words} : cost_step);
     wire [23:0] cost_larger = (max_step == 3'd0 || cost_now > max_run) ? cost_now : max_run;
@@ -1384,8 +1403,6 @@ module rme_scheduler_fetcher (
             cost_lanes  <= 8'd0;
             cost_term   <= 16'd0;
             cost_masked <= 1'b0;
-            for (i = 0; i < 8; i = i + 1)
-                cost_mask[i] <= 15'd0;
         end else if (walk_start) begin
             cost_used <= 8'd0;
             cost_walk <= 1'b0;
@@ -1406,8 +1423,6 @@ module rme_scheduler_fetcher (
                 cost_lanes  <= ctx_covered;
                 cost_term   <= ctx_cost;
                 cost_masked <= mask_lengths && !mask_bad;
-                for (i = 0; i < 8; i = i + 1)
-                    cost_mask[i] <= lane_mask_bytes[i][15:1];
             end
         end
     end
@@ -1433,6 +1448,9 @@ module rme_scheduler_fetcher (
     wire [2:0]  visit_left   = desc_left[visit];
     wire        visit_go     = desc_due[visit] && out_free[visit];
     reg  [31:0] visit_word;
+    wire [2:0]  visit_line   = visit - ctx_first_lane;
+    wire [15:0] visit_mask   = mask_void ? 16'd0 :
+                               visit_line[0] ? mask_odd[visit_line[2:1]] : mask_even[visit_line[2:1]];
     reg  [2:0]  visit_next;
 
     generate
@@ -1447,7 +1465,7 @@ module rme_scheduler_fetcher (
             3'd4:    visit_word = {2'd0, ctx_entry[59:46], 3'd0, ctx_entry[29:17]};
             3'd3:    visit_word = visit_header[79:48];
             3'd2:    visit_word = visit_header[47:16];
-            default: visit_word = {visit_header[15:0], lane_mask_bytes[visit]};
+            default: visit_word = {visit_header[15:0], visit_mask};
         endcase
     end
 
@@ -1500,17 +1518,25 @@ module rme_scheduler_fetcher (
         end
     endgenerate
 
-    // each lane's segment (descriptor, mask line, line block) must fit its code buffer
+    // Each lane's segment (descriptor, mask line, line block) must fit its code buffer.
+    // The two lines of a length word are checked as the word passes, and the lowest
+    // failing lane is kept for the report.
     reg         segment_long;
-    reg [2:0]   segment_first;
+    reg  [2:0]  segment_lane;
+    wire [2:0]  segment_first = segment_lane - ctx_first_lane;
+    wire [2:0]  even_lane     = ctx_first_lane + even_line[2:0];
+    wire [2:0]  odd_lane      = ctx_first_lane + odd_line[2:0];
+    wire        even_long     = even_used && ({4'd0, even_bytes[15:2]} + {1'b0, block_store[even_lane]} > 18'd1013);
+    wire        odd_long      = odd_used && ({4'd0, odd_bytes[15:2]} + {1'b0, block_store[odd_lane]} > 18'd1013);
+    reg         segment_long_next;
+    reg  [2:0]  segment_lane_next;
     always @* begin
-        segment_long  = 1'b0;
-        segment_first = 3'd0;
-        for (i = 7; i >= 0; i = i - 1)
-            if (ctx_covered[i] && ({4'd0, lane_mask_bytes[i][15:2]} + {1'b0, lane_words[i]} > 18'd1013)) begin
-                segment_long  = 1'b1;
-                segment_first = i[2:0] - ctx_first_lane;
-            end
+        segment_long_next = segment_long || even_long || odd_long;
+        segment_lane_next = segment_lane;
+        if (even_long && (!segment_long || even_lane < segment_lane))
+            segment_lane_next = even_lane;
+        if (odd_long && (!(segment_long || even_long) || odd_lane < segment_lane_next))
+            segment_lane_next = odd_lane;
     end
 
     always @(posedge clk or posedge rst) begin
@@ -1568,6 +1594,9 @@ module rme_scheduler_fetcher (
             mask_has              <= 1'b0;
             code_has              <= 1'b0;
             desc_busy_r           <= 8'd0;
+            mask_void             <= 1'b0;
+            segment_long          <= 1'b0;
+            segment_lane          <= 3'd0;
             surplus_due           <= 1'b0;
             surplus_fed           <= 8'd0;
             surplus_size          <= 8'd0;
@@ -1592,7 +1621,6 @@ module rme_scheduler_fetcher (
                 desc_d4[i]         <= 1'b0;
                 owe_mask[i]        <= 14'd0;
                 owe_code[i]        <= 17'd0;
-                lane_mask_bytes[i] <= 16'd0;
                 lane_words[i]      <= 17'd0;
                 burst_got[i]       <= 8'd0;
                 done_got[i]        <= 8'd0;
@@ -1671,8 +1699,10 @@ module rme_scheduler_fetcher (
                 mask_started <= 1'b1;
                 mask_line    <= 3'd0;
                 mask_lane    <= ctx_first_lane;
-                mask_left    <= (mask_bad || segment_long) ? 14'd0 : lane_mask_bytes[ctx_first_lane][15:2];
-                mask_has     <= !(mask_bad || segment_long) && lane_mask_bytes[ctx_first_lane][15:2] != 14'd0;
+                mask_left    <= (mask_bad || segment_long) ? 14'd0 : mask_even[0][15:2];
+                mask_has     <= !(mask_bad || segment_long) && mask_even[0][15:2] != 14'd0;
+                if (mask_bad || segment_long)
+                    mask_void <= 1'b1;
                 if (!mask_bad && segment_long) begin
                     mask_bad     <= 1'b1;
                     segment_bad  <= 1'b1;
@@ -1681,9 +1711,8 @@ module rme_scheduler_fetcher (
                 for (i = 0; i < 8; i = i + 1)
                     if (ctx_covered[i]) begin
                         desc_d4[i]  <= 1'b1;
-                        owe_mask[i] <= (mask_bad || segment_long) ? 14'd0 : lane_mask_bytes[i][15:2];
                         if (mask_bad || segment_long)
-                            lane_mask_bytes[i] <= 16'd0;
+                            owe_mask[i] <= 14'd0;
                     end
             end
 
@@ -1726,6 +1755,7 @@ module rme_scheduler_fetcher (
                             TAG_MASK: begin
                                 mask_bad      <= 1'b0;
                                 segment_bad   <= 1'b0;
+                                segment_long  <= 1'b0;
                                 mask_sum      <= 18'd0;
                                 mask_len_ok   <= 1'b0;
                                 mask_count_ok <= 1'b0;
@@ -1808,6 +1838,7 @@ module rme_scheduler_fetcher (
                                 hdr_fault_r <= 1'b0;
                                 // every lane's descriptor may go once the last header passed
                                 if (cur_last) begin
+                                    mask_void <= !ctx_entry[12];
                                     for (i = 0; i < 8; i = i + 1)
                                         if (ctx_covered[i]) begin
                                             desc_left[i] <= 3'd5;
@@ -1815,8 +1846,6 @@ module rme_scheduler_fetcher (
                                             desc_d4[i]   <= !ctx_entry[12];
                                             owe_code[i]  <= lane_words[i];
                                             owe_mask[i]  <= 14'd0;
-                                            if (!ctx_entry[12])
-                                                lane_mask_bytes[i] <= 16'd0;
                                         end
                                 end
                             end
@@ -1855,9 +1884,11 @@ module rme_scheduler_fetcher (
                                     mask_align_line <= odd_line[2:0];
                                 end
                                 if (even_used)
-                                    lane_mask_bytes[ctx_first_lane + even_line[2:0]] <= even_bytes;
+                                    owe_mask[even_lane] <= even_bytes[15:2];
                                 if (odd_used)
-                                    lane_mask_bytes[ctx_first_lane + odd_line[2:0]] <= odd_bytes;
+                                    owe_mask[odd_lane] <= odd_bytes[15:2];
+                                segment_long <= segment_long_next;
+                                segment_lane <= segment_lane_next;
                                 if (word_index == 18'd5) begin
                                     mask_bad     <= mask_header_bad;
                                     mask_lengths <= 1'b1;
@@ -1894,16 +1925,16 @@ module rme_scheduler_fetcher (
                             if (mask_left == 14'd1) begin
                                 mask_line <= mask_line + 3'd1;
                                 mask_lane <= next_mask_lane;
-                                mask_left <= lane_mask_bytes[next_mask_lane][15:2];
-                                mask_has  <= lane_mask_bytes[next_mask_lane][15:2] != 14'd0;
+                                mask_left <= next_mask_words;
+                                mask_has  <= next_mask_words != 14'd0;
                             end else begin
                                 mask_left <= mask_left - 14'd1;
                             end
                         end else if (!mask_has && head_valid && !is_crc_word) begin
                             mask_line <= mask_line + 3'd1;
                             mask_lane <= next_mask_lane;
-                            mask_left <= lane_mask_bytes[next_mask_lane][15:2];
-                            mask_has  <= lane_mask_bytes[next_mask_lane][15:2] != 14'd0;
+                            mask_left <= next_mask_words;
+                            mask_has  <= next_mask_words != 14'd0;
                         end
                     end
                 end
@@ -1973,8 +2004,9 @@ module rme_scheduler_fetcher (
                         route_state <= R_PAD;
                         for (i = 0; i < 8; i = i + 1)
                             if (desc_busy[i] && !desc_d4[i]) begin
-                                desc_d4[i]         <= 1'b1;
-                                lane_mask_bytes[i] <= 16'd0;
+                                desc_d4[i]  <= 1'b1;
+                                owe_mask[i] <= 14'd0;
+                                mask_void   <= 1'b1;
                             end
                     end
                 end
