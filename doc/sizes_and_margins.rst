@@ -338,6 +338,70 @@ The design cases fit with room to spare. The specification limits a line block t
 buffer's 1,018 words, and the fetcher reports a longer one as corrupt, so a segment
 always waits whole in its lane and no lane holds up the others in one read.
 
+The free space that a lane reports to the fetcher (``lane_in_space``) is registered in
+the code buffer, so the fetcher's burst decisions start from a flip-flop. The
+registered value is formed from the write pointer after the cycle's write and from
+the read position before the cycle's read (the segment start on a rewind). A write
+therefore shows at once, and a read shows one cycle late, which can only under-state
+the space. A rewind to a new segment moves the read position back by up to 5 words
+and is seen at once. The fetcher subtracts its reservations from this value as
+before, and a word that a lane takes is still counted once, in the reservation until
+the write pointer shows it. The decoder testbench compares the registered value with
+the space formed from the buffer's pointers after every clock. It never exceeded it,
+and the largest lag was 1 word in every case.
+
+Band fetcher
+------------
+
+HyperRAM returns at most one word a core cycle, and the fetcher routes each word to
+one lane, so most of its per-lane state is needed one lane at a time. The fetcher
+keeps that state in distributed RAM, read at one lane index, and visits the lanes in
+turn where several lanes need the same step:
+
+- Descriptors. The first two descriptor words are the same in every lane and go to
+  every waiting lane at once. The other three words go one lane at a time from the
+  placement's first lane on, so a placement of n lanes takes 2 + 3n cycles of the
+  shared word bus (26 for 8 lanes, against 5 when every lane had its own).
+- Lane cost. Each placement's own terms are added to its covered lanes one lane a
+  cycle, 8 cycles a placement, and the busiest lane of the band is found in 8 cycles.
+- Line block and mask line lengths are read one lane or line at a time from small
+  RAM copies written with the header and the mask chunk.
+
+The next placement's header waits until the previous descriptors are out and its
+cost walk has ended, because it replaces what they read. That is at most 26 + 8 = 34
+cycles a placement, or 8,704 cycles for a band of 256 placements (16% of the band),
+if none of it overlapped other work. It normally does overlap, because the planner
+keeps up to four bursts in flight and the response FIFO holds the next header's
+words meanwhile. The scheduler testbench (commit 77a10de against 6aa5dd5) measured
+the changes below. The longest hold of read data in any case rose from 6 to 13
+cycles, against the testbench's limit of 64.
+
+.. list-table:: Fetch time of the busiest band of a case, scheduler testbench
+   :header-rows: 1
+
+   * - Case
+     - Cycles before
+     - Cycles after
+   * - masked256 (128 masked 256-pixel placements)
+     - 27,978
+     - 28,091
+   * - dense (four full-width layers)
+     - 25,113
+     - 25,177
+   * - random_11
+     - 38,562
+     - 38,546
+   * - slow_lanes
+     - 33,818
+     - 34,315
+   * - Any of the other 22 cases
+     - 930 to 24,301
+     - -3.4% to +2.8% of its own figure
+
+The burst decision is not serial. Each lane's reservation and free space change in
+every cycle with that lane's own writes, so they stay in registers and a burst is
+checked against all eight lanes in one cycle, as before.
+
 Trigger to line
 ---------------
 

@@ -1356,7 +1356,7 @@ module rme_scheduler_fetcher (
     // The line lengths of the mask chunk are also kept by line, even and odd lines
     // apart, so each can be written once a word. The router, the visitor and the
     // cost walk read one line at a time from them, in distributed RAM.
-    wire        mask_length_word = route_state == R_MASK && head_take && word_index >= 18'd2 && word_index <= 18'd5;
+    wire        mask_length_word = route_state == R_MASK && head_valid && word_index >= 18'd2 && word_index <= 18'd5;
     always @(posedge clk)
         if (mask_length_word) begin
             if (even_used)
@@ -1365,12 +1365,16 @@ module rme_scheduler_fetcher (
                 mask_odd[word_index[1:0] - 2'd2] <= odd_bytes;
         end
 
+    // Header and mask length words never go to a lane, so they are taken whenever they
+    // are valid. Testing head_valid instead of head_take keeps the lane outputs' ready
+    // out of the header parse, the cost and the length stores.
+
     // Lane cost additions: the disabled colors of each line from its header, then the
     // placement's own terms (with the mask terms once the lengths are in, or at the
     // last header when it has no mask) added to each covered lane in turn.
-    wire        cost_line = route_state == R_HDR && head_take && !is_crc_word && word_index != 18'd0 &&
+    wire        cost_line = route_state == R_HDR && head_valid && !is_crc_word && word_index != 18'd0 &&
                             !word_index[0] && hdr_in_band;
-    wire        cost_arm  = route_state == R_HDR && head_take && is_crc_word && cur_last && !ctx_entry[12];
+    wire        cost_arm  = route_state == R_HDR && head_valid && is_crc_word && cur_last && !ctx_entry[12];
 
     // The costs live in distributed RAM with one read-modify-write a cycle. A lane not
     // written since the band started reads as zero.
@@ -1792,7 +1796,7 @@ module rme_scheduler_fetcher (
 
                 // tile-row header: CRC, line count, zero bits, lengths
                 R_HDR: begin
-                    if (head_take) begin
+                    if (head_valid) begin
                         word_index <= word_index + 18'd1;
                         if (!is_crc_word)
                             crc <= crc_next;
