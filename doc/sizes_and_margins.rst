@@ -367,6 +367,10 @@ turn where several lanes need the same step:
 - Line block and mask line lengths are read one lane or line at a time from small
   RAM copies written with the header and the mask chunk.
 
+These stores are plain arrays of at most eight entries rather than ``rme_sram_*``
+macros, because each is read in the same cycle as its address is formed and a
+macro returns its data a cycle later. The prototype maps them to distributed RAM.
+
 The next placement's header waits until the previous descriptors are out and its
 cost walk has ended, because it replaces what they read. That is at most 26 + 8 = 34
 cycles a placement, or 8,704 cycles for a band of 256 placements (16% of the band),

@@ -55,7 +55,7 @@ clock.
 | Band store and line sequencer | met | 80.0 MHz OOC against 66.7 MHz | c2ee36b, `runs/merge_ooc.md` |
 | Head link side | met | link 137.6 MHz, core 122.3 MHz with the serializers against 133.3/66.7 | 1528be2, `runs/link_ooc.md` |
 | Download engine and directory | met | 129.1 and 149.3 MHz OOC against 66.7 MHz | 60b2e0b, `runs/download_ooc.md` |
-| Scheduler, walker and fetcher | met | 70.67 MHz OOC against 66.7 MHz | b964bc5, `runs/scheduler_ooc.md` |
+| Scheduler, walker and fetcher | met | 77.39, 79.08 and 71.79 MHz OOC on seeds 1 to 3 against 66.7 MHz; 14,980 logic cells (17,753 before the serial fetcher) | fdb7556, `runs/scheduler_serial_ooc.rst` |
 | Whole design, synthesis | done | 53,812 LUT4, 6,135 CCU2C, 37,310 FF, 138 DP16KD | trial at c2ee36b, `runs/full_pnr_first.rst` |
 | Whole design, place and route, seed 1 | routed, one clock missed | core 55.83 MHz (target 50), hyperram 121.80 (100), eth_tx 176.52 (125), eth_rx 164.15 (125), usb 126.44 (60), link_right 102.24 (100), link_left 94.19 (100) missed; 29 crossings within bounds | trial at c2ee36b, `runs/full_pnr_first.rst` |
 | Whole design on seeds 1 to 4 (`make full`) | every clock met on all four seeds of this netlist; seeds 1 and 3 from a byte-identical netlist of a working-tree copy | seed 1: core 58.82 MHz (50); seed 3: core 62.45; seed 2: core 61.05 MHz (50); seed 4: core 56.69 MHz (50), hyperram 118.01 (100), eth_tx 177.78 (125), eth_rx 171.09 (125), link_left 114.63 (100), link_right 113.96 (100), usb 141.78 (60); 29 crossings within bounds | 62492cc, `runs/full_run_62492cc.rst` |
@@ -72,9 +72,12 @@ clock.
 ## Known issues
 
 - The design needs about 73,000 slice logic cells against the requirements' estimate
-  of about 50,000 LUTs. The scheduler and fetcher take about 17,800 LUT4 against
-  3,000, the merge units and band store about 10,700 more than estimated, and the
-  decoder lanes about 8% more. The estimates are kept as they are.
+  of about 50,000 LUTs. The scheduler and fetcher take about 15,000 logic cells
+  against 3,000 (17,800 before the fetcher kept its per-lane state in distributed RAM),
+  the merge units and band store about 10,700 more than estimated, and the decoder
+  lanes about 12% more (2,921 cells on seed 1 with the registered free space). The
+  estimates are kept as they are. The whole design has not been placed and routed
+  since the serial fetcher.
 - A page within every budget can still be late (review row RR-2): reads that come
   before lane work are not bounded by any budget. The fix, a per-band finish figure,
   is not made.
@@ -92,8 +95,10 @@ clock.
   its FIFO logic placed on the far side of the die from bank 6; on commit 62492cc it
   reached 114.63 MHz on seed 4 and 109.72 MHz on seed 2. Seed 1 of a byte-identical netlist met every clock
   (link_left 108.45 MHz), but no region keeps the link sides at their banks. The core clock's worst
-  path runs from each lane's free-space output into the fetcher. The fixes (a region
-  for each link side, a registered free-space output) are not made yet.
+  path ran from each lane's free-space output into the fetcher. The free-space output
+  is now registered in the code buffer (Sizes and margins, section Lane code buffer),
+  but no whole-design run has measured it yet, and the region for each link side is
+  not made.
 - Dense and paint_order have matched every line only on a build from before the
   scheduler and the abort flags were committed; each takes about 3.5 hours.
 - The subsystem's integration file waives the unused-signal lint for unit status
