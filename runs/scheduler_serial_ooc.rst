@@ -172,6 +172,15 @@ The registered free space adds 82 logic cells and 11 flip-flops to each decoder 
 (2,921 against 2,839 cells on seed 1 of the lane's own out-of-context run, 74.04 MHz
 against 73.87 MHz before), about 660 cells over the eight lanes.
 
+Whole design
+------------
+
+``make synth pack`` on commit 5573163 (the RTL of fdb7556) gave 50,320 LUT4, 6,137
+CCU2C, 627 DPR16X4, 36,029 flip-flops and 138 DP16KD, and packed into 69,981 of
+83,640 slice logic cells (83%). The full run of commit 62492cc, whose RTL differs
+from the "before" commit in four files by 13 lines, had 53,179 LUT4 and 72,552 cells
+(87%). The whole design was packed only, not placed and routed.
+
 Not met or not checked
 ----------------------
 
@@ -182,8 +191,8 @@ queues and the band figures) and the per-lane state that changes every cycle: th
 reservation and free space of each lane, the owed mask and code words and the words
 each lane took from the burst in flight. A serial burst decision was not tried.
 
-The worst paths after the change were not pipelined further. The whole design was
-not placed and routed with this change, so the effect on the core clock's free-space
-path is not measured. Only setup timing is reported, and hold was not checked. A
+The worst paths after the change were not pipelined further. Because the whole
+design was not placed and routed with this change, the effect on the core clock's
+free-space path is not measured. Only setup timing is reported, and hold was not checked. A
 band at every budget at once (256 placements of eight lanes) was not simulated; the
 derived bound for the visitor's cost is in Sizes and margins.

@@ -76,8 +76,9 @@ clock.
   against 3,000 (17,800 before the fetcher kept its per-lane state in distributed RAM),
   the merge units and band store about 10,700 more than estimated, and the decoder
   lanes about 12% more (2,921 cells on seed 1 with the registered free space). The
-  estimates are kept as they are. The whole design has not been placed and routed
-  since the serial fetcher.
+  estimates are kept as they are. With the serial fetcher the whole design packs
+  into 69,981 slice logic cells (83%, commit 5573163), but it has not been placed and
+  routed since.
 - A page within every budget can still be late (review row RR-2): reads that come
   before lane work are not bounded by any budget. The fix, a per-band finish figure,
   is not made.
