@@ -361,7 +361,9 @@ turn where several lanes need the same step:
 - Descriptors. The first two descriptor words are the same in every lane and go to
   every waiting lane at once. The other three words go one lane at a time from the
   placement's first lane on, so a placement of n lanes takes 2 + 3n cycles of the
-  shared word bus (26 for 8 lanes, against 5 when every lane had its own).
+  shared word bus. The visitor spends one more cycle on each lane whose last word
+  waits for the mask lengths, so a placement takes at most 34 cycles for 8 lanes,
+  against 5 when every lane had its own.
 - Lane cost. Each placement's own terms are added to its covered lanes one lane a
   cycle, 8 cycles a placement, and the busiest lane of the band is found in 8 cycles.
 - Line block and mask line lengths are read one lane or line at a time from small
@@ -372,8 +374,8 @@ macros, because each is read in the same cycle as its address is formed and a
 macro returns its data a cycle later. The prototype maps them to distributed RAM.
 
 The next placement's header waits until the previous descriptors are out and its
-cost walk has ended, because it replaces what they read. That is at most 26 + 8 = 34
-cycles a placement, or 8,704 cycles for a band of 256 placements (16% of the band),
+cost walk has ended, because it replaces what they read. That is at most 34 + 8 = 42
+cycles a placement, or 10,752 cycles for a band of 256 placements (20% of the band),
 if none of it overlapped other work. It normally does overlap, because the planner
 keeps up to four bursts in flight and the response FIFO holds the next header's
 words meanwhile. The scheduler testbench (commit 77a10de against 6aa5dd5) measured
