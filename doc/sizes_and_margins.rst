@@ -404,6 +404,11 @@ cycles, against the testbench's limit of 64.
      - 930 to 24,301
      - -3.4% to +2.8% of its own figure
 
+The design case at full rate passed in the top-level testbench on commit 5573163
+(``make -C tb/top full_masked256``: 2,048 lines at 7,375 lines a second, every line
+of both sides equal to the model, HyperRAM busy at most 41.5% of a band period against
+41.6% on commit f263297).
+
 The burst decision is not serial. Each lane's reservation and free space change in
 every cycle with that lane's own writes, so they stay in registers and a burst is
 checked against all eight lanes in one cycle, as before.

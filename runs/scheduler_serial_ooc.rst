@@ -172,6 +172,25 @@ The registered free space adds 82 logic cells and 11 flip-flops to each decoder 
 (2,921 against 2,839 cells on seed 1 of the lane's own out-of-context run, 74.04 MHz
 against 73.87 MHz before), about 660 cells over the eight lanes.
 
+Rate
+----
+
+The scheduler testbench passed every case after each step, and the fetch times of
+its busiest bands are compared in Sizes and margins, section Band fetcher. The
+top-level testbench passed its 11 short scenarios on commits 636c5fb, 77a10de and
+fdb7556, and the full masked256 case (four layers of masked 256-pixel objects, 2,048
+lines at 7,375 lines a second) on commit 5573163 in 43 min:
+
+.. code-block:: text
+
+   peak 45057 clocks (41.5% of the band period)
+   HyperRAM model: 105017 bursts, 20985 refresh collisions, 0 errors
+   PASS tb_top clean
+
+Every line of both sides equalled the model, and the largest trigger-to-line time
+printed was 14.18 us (silicon 14.062 us). The dense and paint_order full cases were
+not run.
+
 Whole design
 ------------
 
