@@ -56,7 +56,7 @@ clock.
 | Band store and line sequencer | met | 80.0 MHz OOC against 66.7 MHz | c2ee36b, `runs/merge_ooc.md` |
 | Head link side | met on the seeds run | side alone link 144.1 and 148.8 MHz, core 131.2 and 141.0 MHz against 133.3/66.7 (seeds 1 and 2, 66cab93); with the serializers link 134.5 MHz, core 128.4 MHz (seed 1, 57ad942, not rerun) | 66cab93, `runs/link_ooc.md` |
 | Download engine and directory | met | 129.1 and 149.3 MHz OOC against 66.7 MHz | 60b2e0b, `runs/download_ooc.md` |
-| Scheduler, walker and fetcher | met | 70.67 MHz OOC against 66.7 MHz | b964bc5, `runs/scheduler_ooc.md` |
+| Scheduler, walker and fetcher | met | 77.39, 79.08 and 71.79 MHz OOC on seeds 1 to 3 against 66.7 MHz; 14,980 logic cells (17,753 before the serial fetcher) | fdb7556, `runs/scheduler_serial_ooc.rst` |
 | Whole design, synthesis | done | 53,812 LUT4, 6,135 CCU2C, 37,310 FF, 138 DP16KD | trial at c2ee36b, `runs/full_pnr_first.rst` |
 | Whole design, place and route, seed 1 | routed, one clock missed | core 55.83 MHz (target 50), hyperram 121.80 (100), eth_tx 176.52 (125), eth_rx 164.15 (125), usb 126.44 (60), link_right 102.24 (100), link_left 94.19 (100) missed; 29 crossings within bounds | trial at c2ee36b, `runs/full_pnr_first.rst` |
 | Whole design on seeds 1 to 4 (`make full`) | every clock met on all four seeds of this netlist; seeds 1 and 3 from a byte-identical netlist of a working-tree copy | seed 1: core 58.82 MHz (50); seed 3: core 62.45; seed 2: core 61.05 MHz (50); seed 4: core 56.69 MHz (50), hyperram 118.01 (100), eth_tx 177.78 (125), eth_rx 171.09 (125), link_left 114.63 (100), link_right 113.96 (100), usb 141.78 (60); 29 crossings within bounds | 62492cc, `runs/full_run_62492cc.rst` |
@@ -64,7 +64,7 @@ clock.
 | Top-level testbench, short scenarios | met | 16 scenarios pass: clean, stall, Ethernet errors, corrupt tile, a reset of each domain alone, RXC lost for 30 us and for 2 ms, PHY link lost, pause frames under an object stream, a hyperram reset during an object download | 2dc94c3, seeds 1 and 2, `runs/toptb_network.rst` |
 | Top-level testbench, page-side scenarios | 7 of 8 pass, 1 known miss | trace capture and read-out with a usb reset, late line, back-to-back pages (AR-4), masked256 worst band (RR-7), top-of-form rules and an early trigger pass; trigger_burst misses (MAX_LATENCY) | f3eb9bf, `make -C tb/top ci` |
 | Downloads beside a printing page (`pause_stream`, short case) | measured | 74.5 MB/s of object data with HyperRAM 40.4% busy in the short case, 64.7 MB/s with 61.3% busy under the first 64 lines of dense, pause frames on the wire, nothing dropped; the whole dense page not run | 1f7acd1, `runs/toptb_network.rst` |
-| Top-level testbench, full cases | partly | masked256 (HyperRAM at most 41.6% of a band) and mask_edges pass on f263297; dense and paint_order matched every line on a pre-commit build | `runs/toptb_full.rst` |
+| Top-level testbench, full cases | partly | masked256 (HyperRAM at most 41.6% of a band) and mask_edges pass on f263297, masked256 (41.5%) again on 5573163 with the serial fetcher; dense and paint_order matched every line on a pre-commit build | `runs/toptb_full.rst`, `runs/scheduler_serial_ooc.rst` |
 | Line latency | met | at most 14.19 us prototype (limit 135.59), 14.064 us silicon (limit 16.95) | `runs/toptb_full.rst` |
 | LUT estimate of about 50,000 | not met | about 73,000 slice logic cells (87% of the device) | `runs/full_pnr_first.rst` |
 | Trace capture, USB host port | met at the top level | 8,192 samples equal to the testbench's own record of the 36 probes, trigger at the first, last and a split position, read again after a usb reset | trace_capture and trace_edges |
@@ -75,9 +75,13 @@ clock.
 ## Known issues
 
 - The design needs about 73,000 slice logic cells against the requirements' estimate
-  of about 50,000 LUTs. The scheduler and fetcher take about 17,800 LUT4 against
-  3,000, the merge units and band store about 10,700 more than estimated, and the
-  decoder lanes about 8% more. The estimates are kept as they are.
+  of about 50,000 LUTs. The scheduler and fetcher take about 15,000 logic cells
+  against 3,000 (17,800 before the fetcher kept its per-lane state in distributed RAM),
+  the merge units and band store about 10,700 more than estimated, and the decoder
+  lanes about 12% more (2,921 cells on seed 1 with the registered free space). The
+  estimates are kept as they are. With the serial fetcher the whole design packs
+  into 69,981 slice logic cells (83%, commit 5573163), but it has not been placed and
+  routed since.
 - The HyperRAM arbiter holds download writes and admission reads back until the
   fetcher and walker have been quiet for 64 cycles, one such burst at a time, and the
   finish figure counts one burst at the band start, ahead of the first placement and
@@ -90,10 +94,6 @@ clock.
   With one held-back burst in flight the idle download rate falls: port 2 writes
   128-word bursts at 93.3 MB/s against the 140 MB/s figure, and the short case's
   download took 759.1 us instead of 637.1 us in the top-level testbench.
-- The top-level scenario late_line fails its finish check: it holds the HyperRAM
-  clock for 1.25 ms, so band 2 of page 1 takes 73,175 cycles against its figure of
-  24,072. The scenario predates the finish check, and its band has to be left out of
-  the check or the hold shortened.
 - The scheduler testbench checks the finish figure only in its six timed scenarios,
   whose memory follows the figure's burst timing and whose lanes take a word every
   cycle. Its other scenarios use a slower random memory and print their margins
@@ -114,8 +114,10 @@ clock.
   its FIFO logic placed on the far side of the die from bank 6; on commit 62492cc it
   reached 114.63 MHz on seed 4 and 109.72 MHz on seed 2. Seed 1 of a byte-identical netlist met every clock
   (link_left 108.45 MHz), but no region keeps the link sides at their banks. The core clock's worst
-  path runs from each lane's free-space output into the fetcher. The fixes (a region
-  for each link side, a registered free-space output) are not made yet.
+  path ran from each lane's free-space output into the fetcher. The free-space output
+  is now registered in the code buffer (Sizes and margins, section Lane code buffer),
+  but no whole-design run has measured it yet, and the region for each link side is
+  not made.
 - Dense and paint_order have matched every line only on a build from before the
   scheduler and the abort flags were committed; each takes about 3.5 hours.
 - A link reset is now announced to the link side, which closes `line_ready` and
