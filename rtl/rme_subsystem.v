@@ -85,6 +85,7 @@ module rme_subsystem (
     wire [2:0]  hr_done_error;
     wire        hr_other_open;
     wire        hr1_req_own;
+    wire        hr_other_hold;
     wire        hr_status_ready;
     wire        hr_array_lost;
     wire        hr_init_failed;
@@ -116,6 +117,7 @@ module rme_subsystem (
         .done_error              (hr_done_error),
         .other_open              (hr_other_open),
         .port1_own               (hr1_req_own),
+        .other_hold              (hr_other_hold),
         .status_ready            (hr_status_ready),
         .device_reset_detected   (hr_array_lost),
         .status_init_failed      (hr_init_failed),
@@ -484,6 +486,7 @@ module rme_subsystem (
         .hr1_rd_error           (hr_rd_error[1]),
         .hr_other_open          (hr_other_open),
         .hr1_req_own            (hr1_req_own),
+        .hr_other_hold          (hr_other_hold),
         .s_req_valid            (s_req_valid),
         .s_req_ready            (s_req_ready),
         .s_req_op               (s_req_op),

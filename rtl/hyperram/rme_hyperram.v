@@ -28,9 +28,11 @@ module rme_hyperram #(
     output wire [2:0]  done_valid,
     output wire [2:0]  done_error,
 
-    // Ports 1 and 2 may start a burst, and port 1's request is not held back
+    // Ports 1 and 2 may start a burst, port 1's request is not held back, and
+    // ports 1 and 2 are held to one burst in flight
     input  wire        other_open,
     input  wire        port1_own,
+    input  wire        other_hold,
 
     // Status, core domain
     output wire        status_ready,
@@ -208,6 +210,7 @@ module rme_hyperram #(
         .done_error       (done_error),
         .other_open       (other_open),
         .port1_own        (port1_own),
+        .other_hold       (other_hold),
         .controller_ready (ready_sync),
         .cmd_valid        (cmd_wr_valid),
         .cmd_ready        (cmd_wr_ready),

@@ -28,9 +28,11 @@ module rme_hyperram_arbiter #(
     output reg  [2:0]  done_valid,
     output reg  [2:0]  done_error,
 
-    // Ports 1 and 2 may start a burst, and port 1's request is not held back
+    // Ports 1 and 2 may start a burst, port 1's request is not held back, and
+    // ports 1 and 2 are held to one burst in flight
     input  wire        other_open,
     input  wire        port1_own,
+    input  wire        other_hold,
 
     // Controller state from the hyperram domain
     input  wire        controller_ready,
@@ -76,9 +78,10 @@ module rme_hyperram_arbiter #(
     reg [7:0]  send_left;
     reg        send_drop;
 
-    // A held-back burst of port 1 or 2 is in flight
-    reg        other_busy;
-    wire       other_free = other_open & ~other_busy;
+    // Bursts of ports 1 and 2 in flight. Under the hold a new one waits until none
+    // is left, so the bursts let in while the hold was off drain first.
+    reg [ORDER_WIDTH:0] other_count;
+    wire       other_free = other_open & (~other_hold | (other_count == {(ORDER_WIDTH+1){1'b0}}));
     wire [2:0] eligible   = req_valid & {other_free, port1_own | other_free, 1'b1};
 
     // Pick the highest-priority port
@@ -226,13 +229,11 @@ module rme_hyperram_arbiter #(
             head_done    <= 8'd0;
             head_sticky  <= 1'b0;
             epoch        <= 2'd0;
-            other_busy   <= 1'b0;
+            other_count  <= {(ORDER_WIDTH+1){1'b0}};
         end else begin
-            // Hold ports 1 and 2 to one burst from acceptance to completion
-            if (order_pop && head_other)
-                other_busy <= 1'b0;
-            if (order_push && pick_other)
-                other_busy <= 1'b1;
+            // Count ports 1 and 2 from acceptance to completion
+            other_count <= other_count + {{ORDER_WIDTH{1'b0}}, order_push & pick_other} -
+                           {{ORDER_WIDTH{1'b0}}, order_pop & head_other};
 
             if (order_push) begin
                 order_tail               <= order_tail + 1'b1;

@@ -43,6 +43,7 @@ module rme_scheduler #(
     input  wire         hr1_rd_error,
     output wire         hr_other_open,
     output wire         hr1_req_own,
+    output wire         hr_other_hold,
 
     // directory port S
     output wire         s_req_valid,
@@ -216,6 +217,11 @@ module rme_scheduler #(
         .req_own        (hr1_req_own)
     );
 
+    // Hold ports 1 and 2 to one burst in flight while a page is admitted or fetched
+    wire        page_active;
+
+    assign hr_other_hold = page_active || (status_fetch_state != 4'd0);
+
     // admission
     wire        fetch_valid;
     wire        fetch_slot;
@@ -274,6 +280,7 @@ module rme_scheduler #(
         .fetch_list_word       (fetch_list_word),
         .fetch_lost            (fetch_lost),
         .fetch_take            (fetch_take),
+        .page_active           (page_active),
         .busy_valid            (busy_valid),
         .busy_begin            (busy_begin),
         .busy_end              (busy_end),

@@ -62,6 +62,9 @@ module rme_scheduler_admission #(
     output wire        fetch_lost,
     input  wire        fetch_take,
 
+    // a page under admission or admitted
+    output wire        page_active,
+
     // pages queued or printing
     output wire [3:0]  busy_valid,
     output wire [91:0] busy_begin,
@@ -228,6 +231,10 @@ module rme_scheduler_admission #(
     reg [16:0] retry_timer;
 
     assign queue_pop = (state == S_ADMIT) || (state == S_REFUSE);
+
+    // Leave out the wait for a missing object. Every way to S_ADMIT runs from
+    // S_HEADER to S_LAST_OP without passing S_IDLE or S_WAIT.
+    assign page_active = ring_valid[0] || ring_valid[1] || (state != S_IDLE && state != S_WAIT);
 
     // page under admission
     reg [22:0] page_addr;

@@ -24,6 +24,7 @@ module tb_arbiter;
     logic [2:0]  done_error;
     logic        other_open = 1'b0;
     logic        port1_own  = 1'b0;
+    logic        other_hold = 1'b1;
     logic        cmd_valid;
     logic [31:0] cmd_data;
     logic        cmd_first;
@@ -52,6 +53,7 @@ module tb_arbiter;
         .done_error       (done_error),
         .other_open       (other_open),
         .port1_own        (port1_own),
+        .other_hold       (other_hold),
         .controller_ready (1'b1),
         .cmd_valid        (cmd_valid),
         .cmd_ready        (1'b1),
@@ -76,6 +78,7 @@ module tb_arbiter;
 
     // Device: one command at a time, 40 cycles, then one response word for a write
     // or one a word for a read
+    int          device_cycles = 40;
     logic [31:0] headers[$];
     always @(posedge clk)
         if (cmd_valid && cmd_first)
@@ -89,7 +92,7 @@ module tb_arbiter;
             if (headers.size() == 0)
                 continue;
             header = headers.pop_front();
-            repeat (40) @(posedge clk);
+            repeat (device_cycles) @(posedge clk);
             words = header[28] ? 1 : int'(header[27:21]) + 1;
             for (int i = 0; i < words; i++) begin
                 rsp_valid <= 1'b1;
@@ -106,6 +109,9 @@ module tb_arbiter;
     int other_in_flight = 0;
     int own_accepted = 0;
     int most_in_flight = 0;
+    int held_starts = 0;
+    int held_late = 0;
+    int held_first_port = -1;
     bit order[$];
 
     always @(posedge clk) begin
@@ -114,6 +120,13 @@ module tb_arbiter;
                 if (req_valid[port] && req_ready[port]) begin
                     automatic bit other = port == 2 || port == 1 && !port1_own;
                     order.push_back(other);
+                    if (other && other_hold) begin
+                        held_starts++;
+                        if (held_first_port < 0)
+                            held_first_port = port;
+                        if (other_in_flight != 0)
+                            held_late++;
+                    end
                     if (other) begin
                         other_accepted++;
                         other_in_flight++;
@@ -185,6 +198,38 @@ module tb_arbiter;
             repeat (600) @(posedge clk);
             check(other_accepted == taken, "a burst started after the flag fell");
         end
+
+        // hold off: port 2 writes queue up behind each other
+        $display("arbiter: hold off, port 2 requesting");
+        other_hold      <= 1'b0;
+        other_open      <= 1'b1;
+        device_cycles   = 600;
+        most_in_flight  = 0;
+        req_valid       <= 3'b100;
+        for (int cycle = 0; cycle < 3000 && other_in_flight < 4; cycle++)
+            @(posedge clk);
+        repeat (2) @(posedge clk);
+        check(most_in_flight >= 4, $sformatf("only %0d bursts in flight with the hold off", most_in_flight));
+
+        // hold on with bursts queued: nothing of ports 1 and 2 starts until they drain,
+        // port 1 goes first, then one at a time
+        $display("arbiter: hold on with %0d bursts in flight, ports 1 and 2 requesting", other_in_flight);
+        other_hold      <= 1'b1;
+        held_starts     = 0;
+        held_late       = 0;
+        held_first_port = -1;
+        req_valid       <= 3'b110;
+        for (int cycle = 0; cycle < 6000 && other_in_flight != 0; cycle++)
+            @(posedge clk);
+        check(other_in_flight == 0, $sformatf("%0d bursts still in flight 6,000 cycles after the hold",
+                                              other_in_flight));
+        most_in_flight = other_in_flight;
+        repeat (4000) @(posedge clk);
+        check(held_late == 0, $sformatf("%0d bursts started under the hold with others in flight", held_late));
+        check(held_first_port == 1, $sformatf("port %0d went first after the hold", held_first_port));
+        check(held_starts > 4, $sformatf("only %0d bursts in 4,000 cycles under the hold", held_starts));
+        check(most_in_flight == 1, $sformatf("%0d bursts in flight together under the hold", most_in_flight));
+        $display("arbiter: %0d bursts under the hold, %0d started early", held_starts, held_late);
 
         if (failures == 0)
             $display("PASS tb_arbiter");

@@ -83,6 +83,7 @@ module tb_hyperram #(
         .done_error              (done_error),
         .other_open              (1'b1),
         .port1_own               (1'b1),
+        .other_hold              (other_hold),
         .status_ready            (status_ready),
         .device_reset_detected   (device_reset_detected),
         .status_init_failed      (status_init_failed),
@@ -163,6 +164,7 @@ module tb_hyperram #(
 
     // Traffic control from the test sequence
     bit          traffic_on      = 0;
+    logic        other_hold      = 1'b1;
     int          traffic_target  = 0;
     int          issued          = 0;
     int          completed       = 0;
@@ -615,6 +617,7 @@ module tb_hyperram #(
     int gap_double_read;
     int gap_single_write;
     int gap_full_write;
+    int gap_idle_write;
     int gap_longest;
 
     task automatic measure(int write_percent, int collision, int words, output int overhead);
@@ -805,6 +808,15 @@ module tb_hyperram #(
         measure(100, 100, 128, gap_full_write);
         $display("download rate: %.1f MB/s at the longest gap of %0d clocks, one 128-word write in flight",
                  512.0 * 100.0 / real'(gap_longest), gap_longest);
+
+        // Download rate with the hold off, as with no page admitted
+        other_hold = 1'b0;
+        measure(100, 100, 128, gap_idle_write);
+        $display("download rate: %.1f MB/s at the longest gap of %0d clocks, hold off",
+                 512.0 * 100.0 / real'(gap_longest), gap_longest);
+        check(512.0 * 100.0 / real'(gap_longest) >= 140.0,
+              $sformatf("download rate %.1f MB/s with the hold off, below 140 MB/s", 512.0 * 100.0 / real'(gap_longest)));
+        other_hold = 1'b1;
 
         check(model.errors == 0, $sformatf("%0d protocol errors in the model", model.errors));
         check(!status_response_dropped, "response entries dropped");

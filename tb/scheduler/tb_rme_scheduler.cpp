@@ -618,6 +618,11 @@ private:
 
         sample_transfers(accept0, accept1, accept_s, accept_f);
         check_busy();
+
+        // The arbiter drains downloads only under the hold, so every read of a page
+        // must start under it
+        if ((accept0 || accept1) && !dut_->hr_other_hold)
+            fail(std::string("port ") + (accept0 ? "0" : "1") + " read started with ports 1 and 2 not held");
         if (dut_->hr0_rd_valid && !dut_->hr0_rd_ready) {
             if (++stall_run_ > max_stall_)
                 max_stall_ = stall_run_;

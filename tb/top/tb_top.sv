@@ -297,6 +297,27 @@ module tb_top;
         end
 `endif
 
+    // Bursts of HyperRAM ports 1 and 2 in flight as a band's walk starts, at most
+    // the one that the finish figure counts
+    int walk_starts = 0;
+    int walk_other_most = 0;
+
+`ifndef STUB_SUBSYSTEM
+    always @(posedge core_clk)
+        if (dut.subsystem.scheduler.walk_start) begin
+            int in_flight;
+            in_flight = int'(dut.subsystem.hyperram.arbiter.other_count);
+            walk_starts++;
+            if (in_flight > walk_other_most)
+                walk_other_most = in_flight;
+            if (in_flight > 1)
+                tb_fail($sformatf("%0d bursts of ports 1 and 2 in flight as band %0d starts", in_flight,
+                                  dut.subsystem.scheduler.walk_band));
+            if (!dut.subsystem.hr_other_hold)
+                tb_fail($sformatf("ports 1 and 2 not held as band %0d starts", dut.subsystem.scheduler.walk_band));
+        end
+`endif
+
     always @(posedge encoder_trigger)
         tb_trigger($realtime, core_cycles, hram_busy);
 
@@ -795,6 +816,8 @@ module tb_top;
             int'(dut.subsystem.status_finish_overruns) != finish_overruns_expected)
             tb_fail($sformatf("%0d bands finished later than their finish figure, %0d expected", finish_overruns,
                               finish_overruns_expected));
+        $display("band starts: %0d walks, at most %0d bursts of ports 1 and 2 in flight at a walk start",
+                 walk_starts, walk_other_most);
 `endif
         if (hram.errors != 0)
             tb_fail("HyperRAM model reported protocol errors");
