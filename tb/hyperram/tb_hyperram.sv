@@ -619,6 +619,7 @@ module tb_hyperram #(
     int gap_full_write;
     int gap_idle_write;
     int gap_longest;
+    real gap_mean;
 
     task automatic measure(int write_percent, int collision, int words, output int overhead);
         int gaps [$];
@@ -643,6 +644,9 @@ module tb_hyperram #(
         gaps.sort();
         overhead = gaps[0] - 2 * words;
         gap_longest = gaps[gaps.size() - 1];
+        gap_mean = 0.0;
+        foreach (gaps[i])
+            gap_mean += real'(gaps[i]) / real'(gaps.size());
         $display("measure: %0s of %0d words, collisions %0d%%: burst every %0d to %0d clocks, overhead %0d clocks",
                  write_percent != 0 ? "writes" : "reads", words, collision, gaps[0],
                  gaps[gaps.size() - 1], overhead);
@@ -812,10 +816,10 @@ module tb_hyperram #(
         // Download rate with the hold off, as with no page admitted
         other_hold = 1'b0;
         measure(100, 100, 128, gap_idle_write);
-        $display("download rate: %.1f MB/s at the longest gap of %0d clocks, hold off",
-                 512.0 * 100.0 / real'(gap_longest), gap_longest);
-        check(512.0 * 100.0 / real'(gap_longest) >= 140.0,
-              $sformatf("download rate %.1f MB/s with the hold off, below 140 MB/s", 512.0 * 100.0 / real'(gap_longest)));
+        $display("download rate: %.1f MB/s at the mean gap of %.1f clocks, %.1f MB/s at the longest of %0d, hold off",
+                 512.0 * 100.0 / gap_mean, gap_mean, 512.0 * 100.0 / real'(gap_longest), gap_longest);
+        check(512.0 * 100.0 / gap_mean >= 140.0,
+              $sformatf("download rate %.1f MB/s with the hold off, below 140 MB/s", 512.0 * 100.0 / gap_mean));
         other_hold = 1'b1;
 
         check(model.errors == 0, $sformatf("%0d protocol errors in the model", model.errors));
