@@ -232,17 +232,24 @@ in the changes.
        measures every band's finish against its figure and counts overruns in
        FINISH_OVERRUN. The HyperRAM arbiter lets a download write or an admission
        read start only while the fetcher and walker have been quiet for 64 cycles
-       (a wait for lane room, between bands or idle), with one such burst in flight,
-       and the figure adds that burst (531 HyperRAM clocks) at the band start, ahead
+       (a wait for lane room, between bands or idle), with one such burst in flight
+       while a page is under admission, admitted or fetched. The bursts let in while
+       the engine was idle drain before admission's first read, and the figure adds
+       one burst (531 HyperRAM clocks) at the band start, ahead
        of the first placement and at each wait for lane room. The masked design case
        and every budget page stay within the limit, the page at the clock budget
        being a new 195-placement page because the former one is now over it.
      - ``late_band`` and ``starved_lane`` cases (model and scheduler testbench), the
        six timed scenarios of the scheduler testbench and every top-level scenario
        (no band over its figure), the model's interference unit test, and the
-       arbiter testbench ``tb_arbiter`` (fails on the former fixed priority). No
-       testbench runs a download during a band's fetch, so the rule's bound is not
-       measured against a printing band.
+       arbiter testbench ``tb_arbiter`` (fails on the former fixed priority and on a
+       hold that does not drain). The streaming scenarios (``pause_stream``,
+       ``rxc_short``, ``link_lost``, ``reset_hyperram_download`` and
+       ``medium_pause_dense``) download during the page's fetch with no band over its
+       figure (smallest margins 2,078 cycles in the short case and 17,753 under dense),
+       and they check at every band start that at most one burst of ports 1 and 2 is in
+       flight. Downloads while a page prints still run one write at a time (45.1 MB/s
+       under dense, below the testbench's 46.5 MB/s).
    * - RR-3
      - A host that lost a refused frame repeats every frame that each later
        acknowledge covers, for ever, because its refused count never catches up.

@@ -66,13 +66,18 @@ scheduler and walker, port 2 downloads. Ports are packed into vectors, so port p
    * - ``port1_own``
      - in
      - Port 1's request is the walker's, which is never held back.
+   * - ``other_hold``
+     - in
+     - Ports 1 and 2 are held to one burst in flight. The scheduler raises it while a
+       page is under admission, admitted or fetched.
 
 The arbiter takes a new request only when no write is still sending its data, so a
 burst that has started is never preempted. Among the ports with ``req_valid`` high it
 takes the lowest-numbered one that it may serve. Port 0 may always be served. Ports 1
 and 2 are held back while ``other_open`` is low, except that port 1 is served when
-``port1_own`` is high. While one held-back burst is in flight (from its request to
-its last read word or its write confirmation), no other one is taken. Every read and every write confirmation comes back in
+``port1_own`` is high. While ``other_hold`` is high and a held-back burst is in flight
+(from its request to its last read word or its write confirmation), no other one is
+taken, so the bursts taken while it was low drain before the next one starts. Every read and every write confirmation comes back in
 the order the requests were taken, across all ports, and a port that holds
 ``rd_ready`` low holds back every response behind its own. At most 16 requests can be
 in flight. Every port holds ``req_ready`` low while the core domain is in reset and
@@ -524,9 +529,11 @@ and port priority, resets the hyperram domain alone in the middle of a burst, re
 the core domain alone in the middle of a burst, presents a request in the first
 cycle after each reset, and resets the device. It is run at 13 round-trip delays from
 21 ns to 39 ns with taps of 20, 25 and 30 ps. Every run trains to within 260 ps of the
-middle of the eye. The testbench holds ``other_open`` and ``port1_own`` high. Its last measurement writes 128-word bursts on
-port 2 back to back at doubled latency and prints the download rate that one write in
-flight allows.
+middle of the eye. The testbench holds ``other_open`` and ``port1_own`` high, and ``other_hold`` high
+until its last measurement. That measurement writes 128-word bursts on port 2 back to
+back at doubled latency, first with ``other_hold`` high, printing the download rate
+that one write in flight allows, and then with it low, where the run fails below
+140 MB/s.
 
 The model's settings below are plusargs. The drift runs narrow the eye to the budget
 and drift the output delay by 400 ps over 300,000 clocks, about a thousand times
@@ -604,7 +611,11 @@ With ``other_open`` low it checks that no request of port 1 or 2 is taken, while
 0 and then the walker's port 1 requests are. With ``other_open`` high it checks that
 exactly one port 2 write starts, and that ports 1 and 2 never have two bursts in
 flight together. With the arbiter's former fixed priority every one of these checks
-fails.
+fails. With ``other_hold`` low it checks that port 2 writes queue up (at least four in
+flight), and then, with the hold raised and ports 1 and 2 requesting, that nothing of
+ports 1 and 2 starts until they have drained, that port 1 goes first, and that at most
+one burst is in flight afterwards. An arbiter that clears its hold at the first
+completion fails these checks.
 
 The PHY testbench ``tb_hyperram_phy`` uses behavioural models of the ECP5 I/O cells,
 written to the behaviour assumed above, because Yosys ships only black boxes. It

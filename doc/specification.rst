@@ -538,8 +538,9 @@ the next starts, with 256 placements, 775 bursts, 118,800 bytes and 74,125 clock
 The fetcher's reads follow each other with short gaps: a turnaround after a tile-row
 header or the walker's entry, and a placement's set-up. Download writes (port 2) and
 admission reads (port 1) are kept out of these gaps. The HyperRAM arbiter lets either
-of them start a burst only while the band's own requesters are in a long wait, and
-only when no other such burst is in flight. The scheduler's port 1 share declares the
+of them start a burst only while the band's own requesters are in a long wait, and,
+while the hold described below is on, only when no other such burst is in flight.
+The scheduler's port 1 share declares the
 long wait once the fetcher has had no read requested or in flight, and the walker no
 read requested or in flight, for 64 consecutive core cycles. That is longer than any
 turnaround or set-up, so the wait is one for lane room, the walker's merge ahead of
@@ -555,21 +556,53 @@ bursts of one placement's line blocks. The burst taken there ends no later than 
 figure allows, because each of those waits ends no later than the room for the
 placement's whole segment, which the figure waits for.
 
-The band-start allowance counts one burst, and the arbiter has at most one held-back
-burst in flight at any time, including between pages. An admission read and two
-download writes can therefore no longer be queued together at the band start. The
-finish limit is the 54,237-cycle band period less 237 cycles: a burst of another port
-on the device at the band start (275 clocks, 138 cycles), which the figure now counts
-as well and which is kept as margin, and 100 ppm between the core clock and the
-encoder (6 cycles). A lane finish within the limit therefore meets the band's
-deadline with downloads and admission running.
+The band-start allowance counts one burst. The scheduler therefore holds ports 1 and
+2 to one burst in flight (``other_hold``) whenever a band can be fetched, and lets
+them run back to back only while the engine is idle. The hold is on while admission
+reads or checks a page, while a page is admitted (from admission to its release after
+printing) and while the fetcher is not idle. It is off only while no page is admitted
+and admission is idle or waiting for a missing object. With the hold off the arbiter
+takes bursts of ports 1 and 2 up to its 16 requests in flight. With the hold on it
+takes a new one only when none is in flight, counting each burst from its request to
+its last read word or its write confirmation.
 
-Between pages, and whenever the fetcher is idle, the flag stays high and ports 1 and
-2 take the HyperRAM one burst at a time. That costs download rate, because the next
-write's data can no longer stream into the controller while the previous write runs
-on the device. The rates below were measured at commit 4915770 with the rule in
-place, the HyperRAM-side figure by the controller testbench (``tb_hyperram``, 13 runs)
-and the host figure by the top-level testbench's ``clean`` scenario.
+The allowance holds at every band start for these reasons:
+
+1. A band's fetch starts only for an admitted page and with the fetcher out of its
+   idle state, so the hold is on.
+2. Admission requests the page header in the cycle it leaves its idle state, and it
+   reaches the admitted state from there without passing through the idle or
+   waiting states. The hold is therefore on from the header request until the page
+   is released and the fetcher is idle again.
+3. The header read is a port 1 burst of admission. Under the hold the arbiter takes
+   it only when no burst of ports 1 and 2 is in flight, so every burst taken while the
+   hold was off has completed before it. From then on at most one such burst is in
+   flight.
+
+At every band start at most one burst of ports 1 and 2 is therefore in flight or
+queued, which is the one the figure counts. The drain delays only the page's
+admission, by the bursts in flight, which the download engine keeps to one frame's two
+writes (review row PR-2). The arbiter testbench checks the drain and fails on an
+arbiter that clears its hold after the first completion. The scheduler testbench
+checks that every read of ports 0 and 1 starts with the hold on, and the top-level
+testbench checks at every band start that the hold is on and at most one burst of
+ports 1 and 2 is in flight.
+
+An admission read and two download writes can no longer be queued together at the
+band start. The finish limit is the 54,237-cycle band period less 237 cycles: a burst
+of another port on the device at the band start (275 clocks, 138 cycles), which the
+figure now counts as well and which is kept as margin, and 100 ppm between the core
+clock and the encoder (6 cycles). A lane finish within the limit therefore meets the
+band's deadline with downloads and admission running.
+
+While a page prints, downloads still run one write at a time in the long waits, and
+the next write's data cannot stream into the controller while the previous write
+runs on the device. The hold is not lifted between the bands of a page, because the
+fetcher's next walk can start at any time after a band's reads. The HyperRAM-side
+figure below is from the controller testbench (``tb_hyperram``, 13 runs) at commit
+1ed4d9e, and the host figures are from the top-level testbench at commit 1ffbd64,
+with the idle rate taken from the ``clean`` scenario's download before the page and
+the rates while printing from ``pause_stream`` (top-of-form to the page's last line).
 
 .. list-table:: Download rate
    :header-rows: 1
@@ -577,19 +610,37 @@ and the host figure by the top-level testbench's ``clean`` scenario.
    * - Condition
      - Figure
      - Measured
+     - With the hold at all times (commit 4e46a76)
    * - Idle, HyperRAM side, 128-word writes on port 2 at doubled latency
      - 140 MB/s (HyperRAM at 70% efficiency)
-     - 93.3 MB/s (one write every 548 to 549 clocks), below the figure
+     - 180.2 MB/s (mean of 30 gaps, 284.1 clocks; longest gap 547 to 549 clocks)
+     - 93.3 MB/s (one write every 548 to 549 clocks)
    * - Idle, host over Ethernet, the short case's 47,920 frame bytes
      - 118.7 MB/s (wire rate)
-     - 63.1 MB/s (759.1 us), against 75.2 MB/s (637.1 us) without the rule
-   * - While printing
-     - the rest after about 60 MB/s of tile reads
-     - not measured, because no testbench downloads while a page prints
+     - 75.1 MB/s (638.3 us), limited by the download engine
+     - 63.1 MB/s (759.1 us)
+   * - While the short case prints, ``pause_stream``
+     - the rest after the tile reads
+     - 62.4 MB/s, HyperRAM 32.4% busy
+     - 61.9 MB/s, HyperRAM 32.4% busy
+   * - While the first 64 lines of dense print, ``medium_pause_dense``
+     - the rest after about 60 MB/s of tile reads, and at least 46.5 MB/s in the
+       testbench
+     - 45.1 MB/s, HyperRAM 50.6% busy, below the testbench's 46.5 MB/s
+     - 45.1 MB/s, HyperRAM 50.6% busy
 
-The rate is guaranteed for pages within these budgets, with objects at least 256
-pixels wide. The design case is four layers over every pixel, either four full-width
-objects or four layers of 256-pixel objects under masks at any position.
+When idle, the HyperRAM side takes writes faster than the wire delivers them, and the
+host's rate is set by the download engine. It takes a frame only after the previous
+frame's writes are confirmed (review row PR-2), so each 1,024-byte frame costs its
+read from the receive FIFO, two write bursts and the confirmation in turn. While a
+page prints, the hold sets the rate. Before the hold (commit 1f7acd1) the same runs
+gave 74.5 MB/s in the short case and 64.7 MB/s under dense.
+
+The HyperRAM time left for downloads (Sizes and margins, Downloads) holds for pages
+within these budgets, with objects at least 256 pixels wide, but while a page prints
+the engine reaches only the rates in the table above. The design case is four layers
+over every pixel, either four full-width objects or four layers of 256-pixel objects
+under masks at any position.
 
 Download protocol
 -----------------

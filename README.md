@@ -63,7 +63,7 @@ clock.
 | Hold timing | met | no hold violation on any seed (nextpnr-ecp5 checks hold within each clock) | `runs/full_run_62492cc.rst` |
 | Top-level testbench, short scenarios | met | 16 scenarios pass: clean, stall, Ethernet errors, corrupt tile, a reset of each domain alone, RXC lost for 30 us and for 2 ms, PHY link lost, pause frames under an object stream, a hyperram reset during an object download | 2dc94c3, seeds 1 and 2, `runs/toptb_network.rst` |
 | Top-level testbench, page-side scenarios | 7 of 8 pass, 1 known miss | trace capture and read-out with a usb reset, late line, back-to-back pages (AR-4), masked256 worst band (RR-7), top-of-form rules and an early trigger pass; trigger_burst misses (MAX_LATENCY) | f3eb9bf, `make -C tb/top ci` |
-| Downloads beside a printing page (`pause_stream`, short case) | measured | 74.5 MB/s of object data with HyperRAM 40.4% busy in the short case, 64.7 MB/s with 61.3% busy under the first 64 lines of dense, pause frames on the wire, nothing dropped; the whole dense page not run | 1f7acd1, `runs/toptb_network.rst` |
+| Downloads beside a printing page (`pause_stream`, short case) | measured, dense run below its floor | 62.4 MB/s of object data with HyperRAM 32.4% busy in the short case, 45.1 MB/s with 50.6% busy under the first 64 lines of dense (floor 46.5 MB/s), no band over its finish figure, pause frames on the wire, nothing dropped; the whole dense page not run | 1ffbd64, Specification, Download rate |
 | Top-level testbench, full cases | partly | masked256 (HyperRAM at most 41.6% of a band) and mask_edges pass on f263297; dense and paint_order matched every line on a pre-commit build | `runs/toptb_full.rst` |
 | Line latency | met | at most 14.19 us prototype (limit 135.59), 14.064 us silicon (limit 16.95) | `runs/toptb_full.rst` |
 | LUT estimate of about 50,000 | not met | about 73,000 slice logic cells (87% of the device) | `runs/full_pnr_first.rst` |
@@ -79,17 +79,20 @@ clock.
   3,000, the merge units and band store about 10,700 more than estimated, and the
   decoder lanes about 8% more. The estimates are kept as they are.
 - The HyperRAM arbiter holds download writes and admission reads back until the
-  fetcher and walker have been quiet for 64 cycles, one such burst at a time, and the
-  finish figure counts one burst at the band start, ahead of the first placement and
-  at every wait for lane room (review row RR-2). The quiet spell is observed at the
-  fetcher's port rather than taken from its state, and no testbench runs downloads
-  during a band's fetch, so the bound has been checked only by the arbiter testbench
-  and by bands without concurrent downloads. The former page at the clock budget
-  (219 placements) would now be refused for its finish figure, at least 54,246
-  cycles; the case generator builds a 195-placement page at the same budget instead.
-  With one held-back burst in flight the idle download rate falls: port 2 writes
-  128-word bursts at 93.3 MB/s against the 140 MB/s figure, and the short case's
-  download took 759.1 us instead of 637.1 us in the top-level testbench.
+  fetcher and walker have been quiet for 64 cycles, and while a page is under
+  admission, admitted or fetched it takes one such burst at a time. The finish figure
+  counts one burst at the band start, ahead of the first placement and at every wait
+  for lane room (review row RR-2). The quiet spell is observed at the fetcher's port
+  rather than taken from its state. The former page at the clock budget (219
+  placements) would now be refused for its finish figure, at least 54,246 cycles; the
+  case generator builds a 195-placement page at the same budget instead.
+- Downloads while a page prints run one write at a time, because the hold is not
+  lifted between bands. Under the first 64 lines of dense the object stream reaches
+  45.1 MB/s with HyperRAM 50.6% busy, so `make -C tb/top medium_pause_dense` fails its
+  46.5 MB/s floor (it did so before the idle hold was lifted as well, and reached
+  64.7 MB/s before the hold existed). The short case reaches 62.4 MB/s against 74.5
+  MB/s before the hold. Lifting the hold between bands needs a proven bound on when
+  the fetcher's next walk can start, which is not made.
 - The top-level scenario late_line fails its finish check: it holds the HyperRAM
   clock for 1.25 ms, so band 2 of page 1 takes 73,175 cycles against its figure of
   24,072. The scenario predates the finish check, and its band has to be left out of
@@ -136,11 +139,11 @@ clock.
   promise.
 - Pad timing is not checked by nextpnr; the interface budgets in doc/timing_budgets.rst
   rest on assumed figures.
-- Downloads reach about 70 to 75 MB/s of object data in the top-level testbench
-  while HyperRAM is only about 40% busy, against the 89.5 to 124.4 MB/s that
-  HyperRAM leaves at the design cases (Sizes and margins, Downloads). The engine
-  takes a frame only after the previous frame's writes are confirmed, so a 1,024-byte
-  frame costs its read from the receive FIFO, two write bursts and the confirmation
-  in turn (about 13.7 us at 74.5 MB/s). This is an estimate from the figures, and the
-  engine's time per frame has not been traced at the top level. No rate is required,
-  and pause frames hold the host to the rate reached.
+- With the engine idle, downloads reach 75.1 MB/s of object data in the top-level
+  testbench (the short case's 47,920 frame bytes in 638.3 us) against the 118.7 MB/s
+  wire rate, while the HyperRAM side alone takes port 2 writes at 180.2 MB/s (`tb_hyperram`). The engine
+  takes a frame only after the previous frame's writes are confirmed (review row
+  PR-2), so a 1,024-byte frame costs its read from the receive FIFO, two write bursts
+  and the confirmation in turn (about 13.6 us at 75.1 MB/s). This is an estimate from
+  the figures, and the engine's time per frame has not been traced at the top level.
+  Pause frames hold the host to the rate reached.
