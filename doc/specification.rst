@@ -618,7 +618,7 @@ the rates while printing from ``pause_stream`` (top-of-form to the page's last l
    * - Idle, host over Ethernet, the short case's 47,920 frame bytes
      - 118.7 MB/s (wire rate)
      - 75.1 MB/s (638.3 us), limited by the download engine
-     - 63.1 MB/s (759.1 us)
+     - 63.0 MB/s (760.3 us)
    * - While the short case prints, ``pause_stream``
      - the rest after the tile reads
      - 62.4 MB/s, HyperRAM 32.4% busy
