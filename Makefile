@@ -40,14 +40,10 @@ top-tb:
 	$(MAKE) --no-print-directory -j1 -C tb/top ci
 
 # Whole design for the LFE5U-85F, packed for the CABGA756 package
-synth: $(OUT)/flow/rme_top.json
+synth:
+	bash fpga/flow/synth.sh $(OUT)/flow
 
-$(OUT)/flow/rme_top.json: $(RTL_SOURCES) $(FPGA_SOURCES) fpga/flow/synth.tcl
-	@mkdir -p $(OUT)/flow
-	FLOW_BUILD=$(OUT)/flow yosys -q -l $(OUT)/flow/synth.log -c fpga/flow/synth.tcl
-	python3 scripts/flow_report.py synth $(OUT)/flow/synth.log
-
-pack: $(OUT)/flow/rme_top.json
+pack: synth
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(OUT)/flow/rme_top.json \
 	    --lpf fpga/rme_top.lpf --pack-only --log $(OUT)/flow/pack.log
 	python3 scripts/flow_report.py pack $(OUT)/flow/pack.log

@@ -12,6 +12,7 @@ UTILIZATION = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X1
 FMAX = re.compile(r"^(?:Info|Warning|ERROR): Max frequency for clock\s+'(.+)': (\d+\.\d+) MHz \((PASS|FAIL) at (\d+\.\d+) MHz\)$")
 EMPTY = re.compile(r"^Info: Clock '(.+)' has no interior paths$")
 HOLD = re.compile(r"^Info: (\d+) Hold/min time violations")
+HISTOGRAM = "Info: Slack histogram:"
 HEADER = re.compile(r"^Info: Critical path report for clock '(.+)' \((posedge|negedge) -> (posedge|negedge)\):$")
 SEGMENT = re.compile(r"^Info:\s+(clk-to-clk|clk-skew|clk-to-q|source|routing|logic|setup|hold)\s+(-?\d+\.\d+)\s+"
                      r"(-?\d+\.\d+)\s+(Source|Net)\s+(\S+)(?:\s+\((\d+),(\d+)\) -> \((\d+),(\d+)\))?")
@@ -144,8 +145,12 @@ def analyse(folder, frequencies, lpf):
     if not any("achieved" in clock for clock in result["clocks"].values()):
         result["problems"].append("no Max frequency line after routing")
     if result["hold"] is None:
-        # nextpnr prints the hold line only when there are violations
-        result["hold"] = 0
+        # nextpnr prints the hold line only when there are violations, and always
+        # ends its routed timing report with the slack histogram
+        if HISTOGRAM in lines:
+            result["hold"] = 0
+        else:
+            result["problems"].append("the routed timing report has no slack histogram, so hold is unknown")
     if result["hold"]:
         result["problems"].append("%d hold violations" % result["hold"])
     hold_errors = [line for line in result["errors"] if "Hold/min time violation" in line]
@@ -196,7 +201,7 @@ def print_seed(result):
         verdict = "met" if figures["achieved"] >= figures["target"] and figures["verdict"] == "PASS" else "MISSED"
         print("route: %s: %-20s %8.2f MHz against %7.2f MHz, slack %6.2f ns  %s" %
               (name, clock, figures["achieved"], figures["target"], slack, verdict))
-    if result.get("routed"):
+    if result.get("routed") and result["hold"] is not None:
         print("route: %s: %d hold violations" % (name, result["hold"]))
     for cell in UTILIZATION:
         figures = result.get("utilization", {}).get(cell)
@@ -216,11 +221,62 @@ def print_seed(result):
         print("route: %s: problem: %s" % (name, text))
 
 
+def read_baseline(path):
+    # Clock name, then the achieved MHz of each seed or "none" where not recorded
+    seeds = None
+    figures = {}
+    for number, line in enumerate(read(path).splitlines(), 1):
+        text = line.split("#", 1)[0].split()
+        if not text:
+            continue
+        if text[0] == "clock":
+            seeds = text[1:]
+            continue
+        if seeds is None or len(text) != len(seeds) + 1:
+            raise Unreadable("%s:%d: expected a clock and one figure per seed after the clock line" %
+                             (path, number))
+        for seed, value in zip(seeds, text[1:]):
+            if value != "none":
+                try:
+                    figures[(text[0], seed)] = float(value)
+                except ValueError:
+                    raise Unreadable("%s:%d: %s is not a frequency" % (path, number, value))
+    if not figures:
+        raise Unreadable("%s holds no figure" % path)
+    return figures
+
+
+def print_baseline(results, baseline, label):
+    print("route: before and after, achieved MHz against %s" % label)
+    print("route: %-8s %-20s %8s %10s %10s %8s" % ("seed", "clock", "target", label, "this run", "change"))
+    for result in results:
+        name = os.path.basename(result["folder"].rstrip("/"))
+        for clock, figures in sorted(result["clocks"].items()):
+            if "achieved" not in figures:
+                continue
+            before = baseline.get((clock, name))
+            if before is None:
+                print("route: %-8s %-20s %8.2f %10s %10.2f %8s" %
+                      (name, clock, figures["target"], "none", figures["achieved"], ""))
+            else:
+                print("route: %-8s %-20s %8.2f %10.2f %10.2f %+8.2f" %
+                      (name, clock, figures["target"], before, figures["achieved"], figures["achieved"] - before))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folders", nargs="+", help="seed folders, the committed seed first")
     parser.add_argument("--lpf", default="fpga/rme_top.lpf")
+    parser.add_argument("--baseline", help="achieved MHz per clock and seed of an earlier run")
     args = parser.parse_args()
+
+    baseline = None
+    if args.baseline:
+        try:
+            baseline = read_baseline(args.baseline)
+        except Unreadable as error:
+            print("FAIL route_report: %s" % error)
+            sys.exit(1)
 
     try:
         frequencies = read_frequencies(args.lpf)
@@ -259,6 +315,9 @@ def main():
         "%10.0f" % result["wall"] if result["wall"] is not None else "%10s" % "none" for result in results)))
     print("route: %-20s %s" % ("verdict", " ".join(
         "%10s" % ("met" if not result["problems"] else "MISSED") for result in results)))
+
+    if baseline is not None:
+        print_baseline(results, baseline, os.path.splitext(os.path.basename(args.baseline))[0].split("_")[-1])
 
     missed = [name for name, result in zip(names, results) if result["problems"]]
     committed_met = not results[0]["problems"]

@@ -37,39 +37,46 @@ done
 } > "$build/run_info.txt"
 sed 's/^/full_run: /' "$build/run_info.txt"
 
-# Synthesize once for every seed
+# Synthesize once for every seed, unless the stamp matches the inputs
+bash fpga/flow/synth.sh "$build" || exit 1
 netlist=$build/rme_top.json
-if [ ! -f "$netlist" ] || [ fpga/flow/synth.tcl -nt "$netlist" ] ||
-   [ -n "$(find rtl fpga -name '*.v' -newer "$netlist" | head -n 1)" ]; then
-    echo "full_run: synthesis, warnings in $build/synth.log"
-    if ! FLOW_BUILD=$build yosys -q -l "$build/synth.log" -c fpga/flow/synth.tcl > "$build/synth.out" 2>&1; then
-        grep "ERROR" "$build/synth.out"
-        echo "FAIL full_run: synthesis failed, see $build/synth.log"
-        exit 1
-    fi
-else
-    echo "full_run: netlist $netlist is newer than every source, synthesis skipped"
-fi
-python3 scripts/flow_report.py synth "$build/synth.log" || exit 1
 
 # Place and route one seed on one core
 committed_seed=1
-seeds="$committed_seed 2 3 4"
+seeds=${FLOW_SEEDS:-"$committed_seed 2 3 4"}
 jobs=${FLOW_JOBS:-4}
 limit=${FLOW_TIMEOUT:-14400}
+if [ "${seeds%% *}" != "$committed_seed" ]; then
+    echo "FAIL full_run: FLOW_SEEDS must start with the committed seed $committed_seed"
+    exit 1
+fi
 
 place_route() {
     local folder=$build/seed$1
     rm -rf "$folder"
     mkdir -p "$folder"
+    python3 scripts/flow_stamp.py show route "$folder/route.stamp" --netlist "$netlist" \
+        --setting "seed $1" > "$folder/route.inputs" || return
     /usr/bin/time -v -o "$folder/time.txt" timeout "$limit" \
         nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
             --json "$netlist" --lpf fpga/rme_top.lpf \
+            --pre-place fpga/flow/regions.py \
             --placer static --seed "$1" --threads 1 \
             --report "$folder/report.json" --detailed-timing-report \
             --write "$folder/routed.json" --textcfg "$folder/rme_top.config" \
             --log "$folder/nextpnr.log" > "$folder/nextpnr.out" 2>&1
-    echo $? > "$folder/exit_status"
+    local status=$?
+    echo $status > "$folder/exit_status"
+
+    # Stamp a finished run, but never one stopped at the time limit or a crash
+    if [ "$status" -eq 0 ] || { [ "$status" -eq 1 ] && grep -q "^Info: Routing complete" "$folder/nextpnr.log"; }; then
+        local results=""
+        for file in exit_status nextpnr.log time.txt report.json routed.json rme_top.config; do
+            [ -s "$folder/$file" ] && results="$results --result $folder/$file"
+        done
+        python3 scripts/flow_stamp.py write route "$folder/route.stamp" --inputs "$folder/route.inputs" \
+            $results > /dev/null
+    fi
 }
 
 stage() {
@@ -91,9 +98,20 @@ stage() {
     fi
 }
 
+# Keep a seed whose stamp matches the netlist, the scripts and the tools
+pending=()
+for seed in $seeds; do
+    python3 scripts/flow_stamp.py check route "$build/seed$seed/route.stamp" --netlist "$netlist" \
+        --setting "seed $seed" | sed "s/^/full_run: seed $seed: /"
+    case ${PIPESTATUS[0]} in
+        0) ;;
+        1) pending+=("$seed") ;;
+        *) echo "FAIL full_run: the stamp of seed $seed could not be checked"; exit 1 ;;
+    esac
+done
+
 # Run the seeds side by side and wait for all of them
-echo "full_run: nextpnr-ecp5 --placer static on seeds $seeds, $jobs at a time, $limit s limit each"
-pending=($seeds)
+echo "full_run: nextpnr-ecp5 --placer static on seeds ${pending[*]:-none}, $jobs at a time, $limit s limit each"
 running=()
 declare -A pid_of
 last_report=$(date +%s)
@@ -133,7 +151,8 @@ for seed in $seeds; do
     folders="$folders $build/seed$seed"
 done
 echo "full_run: timing and utilization"
-python3 scripts/route_report.py --lpf fpga/rme_top.lpf $folders | tee "$build/route_report.txt"
+python3 scripts/route_report.py --lpf fpga/rme_top.lpf --baseline fpga/flow/baseline_62492cc.txt $folders |
+    tee "$build/route_report.txt"
 [ "${PIPESTATUS[0]}" -eq 0 ] || failed=1
 
 for seed in $seeds; do
@@ -146,8 +165,10 @@ for seed in $seeds; do
     [ "$status" -eq 0 ] || failed=1
     if [ -f "$folder/routed.json" ]; then
         python3 scripts/placement_png.py "$folder/routed.json" "$folder/placement.png" \
-            --netlist "$netlist" --title "rme_top seed $seed" > "$folder/placement.txt"
+            --netlist "$netlist" --title "rme_top seed $seed" --regions fpga/flow/regions.py \
+            > "$folder/placement.txt"
         status=$?
+        grep -E "region|FAIL" "$folder/placement.txt"
         tail -n 1 "$folder/placement.txt"
         [ "$status" -eq 0 ] || failed=1
     else

@@ -1,0 +1,102 @@
+# Placement regions of the head link sides
+
+# Run by nextpnr-ecp5 before placement (--pre-place). The static placer ignores
+# regions while it spreads the cells and keeps them when it legalises and refines,
+# so a region must leave room for the cells of other units moved out of it.
+
+# Side, cell name prefixes, columns and rows of the die grid (inclusive)
+REGIONS = [
+    ("link_left", ("prototype.subsystem.link_left.", "link_left_phy."), (0, 21), (57, 82)),
+    ("link_right", ("prototype.subsystem.link_right.", "link_right_phy."), (105, 126), (57, 82)),
+]
+
+# A side may fill at most this share of the region's sites of any type
+FILL_LIMIT = 0.5
+
+# Every side must have cells of each of these types
+EXPECTED_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "IOLOGIC", "TRELLIS_IO")
+
+
+class RegionError(Exception):
+    pass
+
+
+def bel_xy(name):
+    # Bel names read X<column>/Y<row>/<site>
+    fields = name.split("/")
+    if len(fields) < 3 or not fields[0].startswith("X") or not fields[1].startswith("Y"):
+        raise RegionError("cannot read the bel name %s" % name)
+    return int(fields[0][1:]), int(fields[1][1:])
+
+
+def inside(region, x, y):
+    _, _, columns, rows = region
+    return columns[0] <= x <= columns[1] and rows[0] <= y <= rows[1]
+
+
+def side_of(name):
+    for region in REGIONS:
+        if name.startswith(region[1]):
+            return region
+    return None
+
+
+def count_sites(context):
+    sites = {region[0]: {} for region in REGIONS}
+    for bel in context.getBels():
+        location = context.getBelLocation(bel)
+        for region in REGIONS:
+            if inside(region, location.x, location.y):
+                kind = context.getBelType(bel)
+                sites[region[0]][kind] = sites[region[0]].get(kind, 0) + 1
+    return sites
+
+
+def apply(context):
+    # Sort the cells of each side by type
+    members = {region[0]: [] for region in REGIONS}
+    for name, cell in context.cells:
+        region = side_of(name)
+        if region is not None:
+            members[region[0]].append((name, cell))
+    sites = count_sites(context)
+
+    for region in REGIONS:
+        side, _, columns, rows = region
+        cells = members[side]
+        used = {}
+        for _, cell in cells:
+            used[cell.type] = used.get(cell.type, 0) + 1
+
+        # Refuse a netlist whose names no longer match
+        missing = [kind for kind in EXPECTED_TYPES if not used.get(kind)]
+        if missing:
+            raise RegionError("%s: no %s cell matches %s" % (side, ", ".join(missing), " or ".join(region[1])))
+
+        # Check the room in the region for every type
+        for kind, count in sorted(used.items()):
+            available = sites[side].get(kind, 0)
+            if count > FILL_LIMIT * available:
+                raise RegionError("%s: %d %s cells need more than %.0f%% of the %d sites in columns %d to %d, "
+                                  "rows %d to %d" % (side, count, kind, 100 * FILL_LIMIT, available,
+                                                     columns[0], columns[1], rows[0], rows[1]))
+            print("regions: %s %-13s %5d of %5d sites (%4.1f%%)" %
+                  (side, kind, count, available, 100.0 * count / available), flush=True)
+
+        # Pads and any other placed cell must already sit in the region
+        for name, cell in cells:
+            if cell.bel:
+                x, y = bel_xy(cell.bel)
+                if not inside(region, x, y):
+                    raise RegionError("%s: %s is placed at %s, outside the region" % (side, name, cell.bel))
+
+        context.createRectangularRegion(side, columns[0], rows[0], columns[1], rows[1])
+        for name, _ in cells:
+            context.constrainCellToRegion(name, side)
+        print("regions: %s: %d cells held to columns %d to %d, rows %d to %d" %
+              (side, len(cells), columns[0], columns[1], rows[0], rows[1]), flush=True)
+
+
+# nextpnr defines ctx, and scripts/placement_png.py imports REGIONS alone
+if "ctx" in globals():
+    apply(ctx)  # noqa: F821
