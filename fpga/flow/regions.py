@@ -83,12 +83,16 @@ def apply(context):
             print("regions: %s %-13s %5d of %5d sites (%4.1f%%)" %
                   (side, kind, count, available, 100.0 * count / available), flush=True)
 
-        # Pads and any other placed cell must already sit in the region
+        # Pads must already sit in the region. The LPF places them through the BEL
+        # attribute, which the placer binds only after this script has run.
         for name, cell in cells:
-            if cell.bel:
-                x, y = bel_xy(cell.bel)
+            location = cell.bel or (cell.attrs["BEL"] if "BEL" in cell.attrs else None)
+            if location:
+                x, y = bel_xy(str(location))
                 if not inside(region, x, y):
-                    raise RegionError("%s: %s is placed at %s, outside the region" % (side, name, cell.bel))
+                    raise RegionError("%s: %s is placed at %s, outside the region" % (side, name, location))
+            elif cell.type == "TRELLIS_IO":
+                raise RegionError("%s: pad %s has no location" % (side, name))
 
         context.createRectangularRegion(side, columns[0], rows[0], columns[1], rows[1])
         for name, _ in cells:
