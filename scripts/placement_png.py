@@ -350,6 +350,7 @@ def main():
     # Place every cell in its tile and slice
     group_index = {name: index for index, (name, _) in enumerate(GROUPS)}
     counts = [0] * len(GROUPS)
+    spread = [([], []) for _ in GROUPS]
     slices = {}
     tiles = {}
     placed = 0
@@ -363,6 +364,8 @@ def main():
         x, y, site = int(match.group(1)), int(match.group(2)), match.group(3)
         index = group_index[classify(named(name))]
         counts[index] += 1
+        spread[index][0].append(x)
+        spread[index][1].append(y)
         placed += 1
         slice_match = re.match(r"^SLICE([A-D])", site)
         if slice_match:
@@ -424,8 +427,15 @@ def main():
     size = write_png(args.png, width, height, pixels, palette, comment)
     print("placement_png: %d placed cells on a %d by %d grid, %d by %d pixels, %d bytes" %
           (placed, columns, rows, width, height, size))
+    # Give the box that holds the middle 80% of each unit's cells
     for index, (name, _) in enumerate(GROUPS):
-        print("placement_png: %-14s %7d cells" % (name, counts[index]))
+        if not counts[index]:
+            print("placement_png: %-14s %7d cells" % (name, 0))
+            continue
+        xs, ys = sorted(spread[index][0]), sorted(spread[index][1])
+        low, high = int(0.1 * (len(xs) - 1)), int(0.9 * (len(xs) - 1))
+        print("placement_png: %-14s %7d cells, columns %3d to %3d, rows %3d to %3d (middle 80%%)" %
+              (name, counts[index], xs[low], xs[high], ys[low], ys[high]))
     if size > 100 * 1024:
         fail("%s is %d bytes, above 100 KB" % (args.png, size))
     print("PASS placement_png: %s" % args.png)

@@ -71,7 +71,7 @@ place_route() {
     # Stamp a finished run, but never one stopped at the time limit or a crash
     if [ "$status" -eq 0 ] || { [ "$status" -eq 1 ] && grep -q "^Info: Routing complete" "$folder/nextpnr.log"; }; then
         local results=""
-        for file in exit_status nextpnr.log time.txt report.json routed.json rme_top.config; do
+        for file in exit_status nextpnr.out nextpnr.log time.txt report.json routed.json rme_top.config; do
             [ -s "$folder/$file" ] && results="$results --result $folder/$file"
         done
         python3 scripts/flow_stamp.py write route "$folder/route.stamp" --inputs "$folder/route.inputs" \
@@ -157,6 +157,15 @@ python3 scripts/route_report.py --lpf fpga/rme_top.lpf --baseline fpga/flow/base
 
 for seed in $seeds; do
     folder=$build/seed$seed
+
+    # Require the region script's summary, which nextpnr prints on its standard output
+    held=$(grep -c "^regions: link_[a-z]*: [0-9]* cells held" "$folder/nextpnr.out" 2> /dev/null)
+    if [ "${held:-0}" -ne 2 ]; then
+        echo "full_run: seed $seed: the link side regions were not both applied"
+        failed=1
+    fi
+    grep "^regions: link_[a-z]*: " "$folder/nextpnr.out" 2> /dev/null | sed "s/^/full_run: seed $seed: /"
+
     echo "full_run: clock crossings of seed $seed"
     python3 scripts/crossing_check.py "$folder/nextpnr.log" --lpf fpga/rme_top.lpf \
         --table fpga/flow/crossings.txt > "$folder/crossings.txt"
