@@ -23,6 +23,8 @@ documents after it are binding, and the unit documents give each unit's own desi
      - Clock domains, PLL settings, reset sources and top-level crossings
    * - :doc:`pin_plan`
      - Pins, banks and I/O standards (generated from the LPF)
+   * - :doc:`floorplan`
+     - Die grid, pad positions, the link side regions and where each unit sits
    * - :doc:`timing_budgets`
      - Timing budget of every external interface and the list of clock crossings
    * - :doc:`design_review`
@@ -50,6 +52,7 @@ documents after it are binding, and the unit documents give each unit's own desi
    interface
    clocks_resets
    pin_plan
+   floorplan
    timing_budgets
    design_review
    protocol_models
