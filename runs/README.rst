@@ -16,20 +16,36 @@ You start the full-size run with ``make full``, or without the system testbench 
 
    bash fpga/flow/full_run.sh build/flow
 
-The script synthesizes ``rme_top`` once with ``fpga/flow/synth.tcl`` (or reuses the
-netlist if it is newer than every source), then places and routes it with
-``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf fpga/rme_top.lpf --placer
-static`` on the committed seed 1 and on seeds 2, 3 and 4. The seeds run side by side,
-one core each, and the script prints the stage of each running seed every five
-minutes. Set ``FLOW_JOBS`` to run fewer at a time on a shared machine. A seed that
-has not finished after ``FLOW_TIMEOUT`` seconds (14,400 unless set) is stopped and
-counts as a miss. No
+The script synthesizes ``rme_top`` once through ``fpga/flow/synth.sh``, then places
+and routes it with ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf
+fpga/rme_top.lpf --pre-place fpga/flow/regions.py --placer static`` on the committed
+seed 1 and on seeds 2, 3 and 4. The region script holds each head link side next to
+its bank (see the floorplan). The seeds run side by side, one core each, and the
+script prints the stage of each running seed every five minutes. Set ``FLOW_JOBS`` to
+run fewer at a time on a shared machine, and ``FLOW_SEEDS`` to run fewer seeds (the
+list must start with seed 1). A seed that has not finished after ``FLOW_TIMEOUT``
+seconds (14,400 unless set) is stopped and counts as a miss. No
 ``--timing-allow-fail`` or ``--lpf-allow-unconstrained`` option is used, so nextpnr
 exits non-zero on a missed clock or a hold violation. The script still keeps that
 seed's log and reports, goes on with the other seeds, and counts the seed as a miss.
 It then checks every seed, draws its placement and packs the committed seed with
 ``ecppack`` if it routed. It exits non-zero if any seed missed any clock or hold, or if
 any check failed or could not run.
+
+Whether a result is rebuilt is decided from content, never from file dates.
+``scripts/flow_stamp.py`` hashes every ``.v`` file under ``rtl`` and ``fpga``,
+``synth.tcl`` and ``synth.sh`` and the Yosys version, and writes the list of hashes
+to ``synth.stamp`` beside the netlist, together with the hashes of the netlist, the
+synthesis log and the cell counts. A seed's ``route.stamp`` adds the LPF,
+``full_run.sh``, ``regions.py``, the netlist, the nextpnr version and the seed.
+The inputs are hashed when the stage starts, so a file edited while it runs makes
+the next run redo it. A stage is skipped only if every input and every stamped
+result still has its stamped hash, so a restored build folder or a fresh checkout
+with newer file dates cannot keep a stale netlist. A seed is stamped only when
+nextpnr exits with 0, or with 1 after routing completed. A seed stopped at the
+time limit or crashed always runs again. ``make synth`` uses the same script, and
+``make synth`` and ``make pack`` reuse a netlist whose stamp matches. A stamp that
+cannot be checked (a missing tool, an unreadable file) stops the flow.
 
 .. list-table:: Files of a full-size run in the build folder
    :header-rows: 1
@@ -42,11 +58,15 @@ any check failed or could not run.
      - date, commit, count of uncommitted files, tool versions
    * - ``synth.log``, ``utilization.txt``, ``rme_top.json``
      - synthesis log, cell counts and netlist
+   * - ``synth.stamp``, ``seedN/route.stamp``
+     - hashes of the inputs and results of synthesis and of each seed
    * - ``route_report.txt``
      - per seed and clock the achieved and target frequency, hold, utilization,
        run time and the worst path of each clock
    * - ``seedN/nextpnr.log``, ``seedN/report.json``
      - nextpnr log and its JSON report with detailed net timing
+   * - ``seedN/nextpnr.out``
+     - nextpnr's standard output, with the region script's summary
    * - ``seedN/routed.json``, ``seedN/rme_top.config``
      - routed design and its textual configuration
    * - ``seedN/time.txt``, ``seedN/exit_status``
@@ -106,6 +126,16 @@ Gray bound too. A port path bound is only a sanity check, and the pad timing of
 each interface is in its timing budget. A pin-to-pin combinational path, a clock
 without a ``FREQUENCY``, a missing cross-domain section or a line in a path that
 cannot be parsed fails the check.
+
+The route report also compares every clock of every seed with the same seed of the
+run of commit 62492cc, whose figures are kept in ``fpga/flow/baseline_62492cc.txt``
+as the run record gives them. Where that record has no figure the table says none.
+The hold count is taken as zero only when the routed timing report ends with its
+slack histogram, so a log cut short fails.
+
+Each seed's ``nextpnr.out`` must carry the region script's summary of both link
+sides, and ``scripts/placement_png.py --regions`` fails if a link side has no cell in
+its region or any cell outside it.
 
 ``scripts/placement_png.py`` draws the placement from the routed JSON on the tile
 grid of the device (logic, block RAM rows, DSP rows and I/O), colored by the unit
