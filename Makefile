@@ -7,10 +7,10 @@ RTL_SOURCES  := $(sort $(shell find rtl -name '*.v'))
 FPGA_SOURCES := $(sort $(shell find fpga -name '*.v'))
 UNIT_BENCHES := lib host link ethernet hyperram decoder merge bandstore scheduler directory download
 
-.PHONY: ci lint model-test unit-tests top-tb pins synth pack planted-bugs model full cases
+.PHONY: ci lint model-test unit-tests top-tb pins synth pack regions planted-bugs model full cases
 
 # Test command of CI
-ci: lint pins model-test unit-tests top-tb synth pack planted-bugs
+ci: lint pins model-test unit-tests top-tb synth pack regions planted-bugs
 	@echo "PASS ci"
 
 lint:
@@ -47,6 +47,21 @@ pack: synth
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(OUT)/flow/rme_top.json \
 	    --lpf fpga/rme_top.lpf --pack-only --log $(OUT)/flow/pack.log
 	python3 scripts/flow_report.py pack $(OUT)/flow/pack.log
+
+# Link side regions applied to the packed netlist, without placement
+regions: synth
+	@echo "regions: nextpnr-ecp5 --run fpga/flow/regions_check.py"
+	@if ! nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(OUT)/flow/rme_top.json \
+	    --lpf fpga/rme_top.lpf --run fpga/flow/regions_check.py --log $(OUT)/flow/regions.log \
+	    > $(OUT)/flow/regions.out 2>&1; then \
+	    grep -E "^regions|Error|ERROR" $(OUT)/flow/regions.out; \
+	    echo "FAIL regions: the region script stopped nextpnr"; exit 1; \
+	fi
+	@if [ "$$(grep -c '^regions: link_[a-z]*: [0-9]* cells held' $(OUT)/flow/regions.out)" -ne 2 ]; then \
+	    echo "FAIL regions: the summary of both link sides is missing"; exit 1; \
+	fi
+	@grep "^regions:" $(OUT)/flow/regions.out
+	@echo "PASS regions: both link sides fit their regions"
 
 planted-bugs:
 	python3 scripts/plant_bugs.py check --work $(OUT)/planted

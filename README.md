@@ -25,8 +25,11 @@ The test command, which CI runs through `.ci/run` on a clean checkout:
 It lints every RTL and wrapper file, checks the pin plan against the device database,
 builds the model and runs its unit tests and case checks, runs every unit testbench
 and the top-level testbench, synthesizes the whole design for the LFE5U-85F and packs
-it for the CABGA756 package, and checks that each planted bug in
-`tests/planted_bugs.csv` is caught.
+it for the CABGA756 package, applies the placement regions of the two head link sides
+to the packed netlist, and checks that each planted bug in `tests/planted_bugs.csv`
+is caught. Synthesis runs again only when the content of a source, `synth.tcl`,
+`synth.sh` or the Yosys version changes (see `runs/README.rst`), never because of
+file dates.
 
 Other targets:
 
