@@ -177,7 +177,7 @@ for seed in $seeds; do
             --netlist "$netlist" --title "rme_top seed $seed" --regions fpga/flow/regions.py \
             > "$folder/placement.txt"
         status=$?
-        grep -E "region|FAIL" "$folder/placement.txt"
+        grep "^placement_png: region " "$folder/placement.txt"
         tail -n 1 "$folder/placement.txt"
         [ "$status" -eq 0 ] || failed=1
     else
