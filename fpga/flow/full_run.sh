@@ -75,7 +75,7 @@ place_route() {
             [ -s "$folder/$file" ] && results="$results --result $folder/$file"
         done
         python3 scripts/flow_stamp.py write route "$folder/route.stamp" --inputs "$folder/route.inputs" \
-            $results > /dev/null
+            $results | sed "s/^/full_run: seed $1: /"
     fi
 }
 
