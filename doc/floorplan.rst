@@ -136,8 +136,9 @@ The architecture puts the link transmitters and their FIFO RAMs at the left and
 right edges, each color's band RAMs beside its merge unit and two lanes, the
 HyperRAM controller by bank 7 and the MAC by bank 2. Without regions the placer
 keeps the interface units near their pads but mixes the core units. The boxes
-below hold the middle 80% of each unit's cells in seed 4 of the run in
-``runs/full_run_62492cc.rst``, which had no regions.
+below hold the middle 80% of each unit's cells in seed 4 of the run recorded in
+"Full run of commit 62492cc, seeds 1 to 4", which had no regions. They were read
+from its routed design by ``scripts/placement_png.py`` at commit 0bb689e.
 
 .. list-table:: Unit placement, 62492cc seed 4
    :header-rows: 1
@@ -188,8 +189,8 @@ below hold the middle 80% of each unit's cells in seed 4 of the run in
      - 7 to 22
 
 In that run link_left sat at columns 45 to 60 of the bottom rows, far from
-bank 6, and still met 100 MHz. The first whole-design run
-(``runs/full_pnr_first.rst``) put it at columns 99 to 106 and missed. The regions
+bank 6, and still met 100 MHz. The first whole-design run (run record "First
+place and route of the whole design") put it at columns 99 to 106 and missed. The regions
 remove that dependence on the seed.
 
 Open points
