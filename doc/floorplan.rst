@@ -188,8 +188,8 @@ from its routed design by ``scripts/placement_png.py`` at commit 0bb689e.
      - 37 to 58
      - 7 to 22
 
-In that run link_left sat at columns 45 to 60 of the bottom rows, far from
-bank 6, and still met 100 MHz. The first whole-design run (run record "First
+In that run the middle 80% of link_left's cells sat at columns 43 to 58, rows 81
+to 92, far from bank 6, and link_left_clk still met 100 MHz. The first whole-design run (run record "First
 place and route of the whole design") put it at columns 99 to 106 and missed. The regions
 remove that dependence on the seed.
 
