@@ -281,18 +281,63 @@ def write_png(path, width, height, pixels, palette, comment):
     return len(data)
 
 
+def read_regions(path):
+    # Run the region script without nextpnr, which leaves only its tables
+    scope = {}
+    try:
+        with open(path) as handle:
+            exec(compile(handle.read(), path, "exec"), scope)
+    except (OSError, SyntaxError) as error:
+        fail("cannot read the regions in %s: %s" % (path, error))
+    regions = scope.get("REGIONS")
+    if not regions:
+        fail("%s defines no REGIONS" % path)
+    return regions
+
+
+def check_regions(cells, regions, path):
+    failures = 0
+    for side, prefixes, columns, rows in regions:
+        held = 0
+        outside = []
+        for name, cell in cells.items():
+            if not name.startswith(tuple(prefixes)):
+                continue
+            bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+            match = BEL.match(bel or "")
+            if not match:
+                outside.append("%s (no bel)" % name)
+                continue
+            x, y = int(match.group(1)), int(match.group(2))
+            if columns[0] <= x <= columns[1] and rows[0] <= y <= rows[1]:
+                held += 1
+            else:
+                outside.append("%s at %s" % (name, bel))
+        print("placement_png: region %s: %d cells inside columns %d to %d, rows %d to %d, %d outside" %
+              (side, held, columns[0], columns[1], rows[0], rows[1], len(outside)), flush=True)
+        for text in outside[:5]:
+            print("placement_png: region %s: outside: %s" % (side, text))
+        if not held or outside:
+            failures += 1
+    if failures:
+        fail("%d of %d regions of %s are empty or not kept" % (failures, len(regions), path))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("routed", help="JSON written by nextpnr --write")
     parser.add_argument("png")
     parser.add_argument("--netlist", help="synthesized JSON, for the module of every scope")
     parser.add_argument("--title", default="")
+    parser.add_argument("--regions", help="region script whose rectangles every placed cell must keep")
     parser.add_argument("--device", default="LFE5U-85F")
     parser.add_argument("--database", default=os.environ.get("TRELLIS_DB", "/usr/local/share/trellis/database"))
     args = parser.parse_args()
 
     print("placement_png: reading %s" % args.routed, flush=True)
     cells = top_module(load(args.routed), args.routed).get("cells", {})
+    if args.regions:
+        check_regions(cells, read_regions(args.regions), args.regions)
     scopes = scope_modules(cells)
     if not scopes and args.netlist:
         print("placement_png: reading scopes from %s" % args.netlist, flush=True)
@@ -305,6 +350,7 @@ def main():
     # Place every cell in its tile and slice
     group_index = {name: index for index, (name, _) in enumerate(GROUPS)}
     counts = [0] * len(GROUPS)
+    spread = [([], []) for _ in GROUPS]
     slices = {}
     tiles = {}
     placed = 0
@@ -318,6 +364,8 @@ def main():
         x, y, site = int(match.group(1)), int(match.group(2)), match.group(3)
         index = group_index[classify(named(name))]
         counts[index] += 1
+        spread[index][0].append(x)
+        spread[index][1].append(y)
         placed += 1
         slice_match = re.match(r"^SLICE([A-D])", site)
         if slice_match:
@@ -379,8 +427,15 @@ def main():
     size = write_png(args.png, width, height, pixels, palette, comment)
     print("placement_png: %d placed cells on a %d by %d grid, %d by %d pixels, %d bytes" %
           (placed, columns, rows, width, height, size))
+    # Give the box that holds the middle 80% of each unit's cells
     for index, (name, _) in enumerate(GROUPS):
-        print("placement_png: %-14s %7d cells" % (name, counts[index]))
+        if not counts[index]:
+            print("placement_png: %-14s %7d cells" % (name, 0))
+            continue
+        xs, ys = sorted(spread[index][0]), sorted(spread[index][1])
+        low, high = int(0.1 * (len(xs) - 1)), int(0.9 * (len(xs) - 1))
+        print("placement_png: %-14s %7d cells, columns %3d to %3d, rows %3d to %3d (middle 80%%)" %
+              (name, counts[index], xs[low], xs[high], ys[low], ys[high]))
     if size > 100 * 1024:
         fail("%s is %d bytes, above 100 KB" % (args.png, size))
     print("PASS placement_png: %s" % args.png)
