@@ -75,13 +75,18 @@ module rme_line_side_port (
 
     assign data_valid = head_valid && (state == ACTIVE);
 
+    // Read the head word again in every clock that it waits, because the macro
+    // holds its read data for one clock only. With eight credits the writer
+    // never reaches the head's address.
+    reg  [3:0] head_pointer;
+
     rme_sram_1r1w #(.ADDR_WIDTH(4), .DATA_WIDTH(128)) fifo (
         .clk     (clk),
         .wr_en   (word_valid),
         .wr_addr (write_pointer),
         .wr_data (word),
-        .rd_en   (fetch),
-        .rd_addr (read_pointer),
+        .rd_en   (fetch || head_valid),
+        .rd_addr (fetch ? read_pointer : head_pointer),
         .rd_data (data_word)
     );
 
@@ -89,13 +94,16 @@ module rme_line_side_port (
         if (rst) begin
             write_pointer <= 4'd0;
             read_pointer  <= 4'd0;
+            head_pointer  <= 4'd0;
             stored        <= 5'd0;
             head_valid    <= 1'b0;
         end else begin
             if (word_valid)
                 write_pointer <= write_pointer + 4'd1;
-            if (fetch)
+            if (fetch) begin
                 read_pointer <= read_pointer + 4'd1;
+                head_pointer <= read_pointer;
+            end
             stored     <= stored + {4'd0, word_valid} - {4'd0, fetch};
             head_valid <= fetch || (head_valid && !pop);
         end

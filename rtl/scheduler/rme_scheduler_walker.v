@@ -139,8 +139,16 @@ module rme_scheduler_walker (
         .rd_data(ram_rd_data)
     );
 
+    // Capture each continuing placement the clock after its read, because the
+    // macro holds its read data for one clock only.
+    reg [183:0] cont_entry;
+
+    always @(posedge clk)
+        if (cont_pending)
+            cont_entry <= ram_rd_data;
+
     // merge choice: a continuing placement goes first on equal paint order
-    wire [15:0] cont_paint   = ram_rd_data[91:76];
+    wire [15:0] cont_paint   = cont_entry[91:76];
     wire [15:0] staged_paint = staged_entry[91:76];
     wire        cont_more    = cont_valid || cont_pending || (cont_read != continuing);
     wire        new_more     = new_merged != new_count;
@@ -155,7 +163,7 @@ module rme_scheduler_walker (
         if (merging) begin
             ram_wr_en   = (take_cont || take_new) && room;
             ram_wr_addr = {1'b0, write_index[7:0]};
-            ram_wr_data = take_cont ? ram_rd_data : staged_entry;
+            ram_wr_data = take_cont ? cont_entry : staged_entry;
         end
     end
 

@@ -24,7 +24,7 @@ known-issues: $(SIM)
 
 $(SIM): $(RTL) $(LIB) $(TB) $(MODEL)
 	mkdir -p $(BUILD)
-	verilator --cc --exe --build -j 3 --top-module rme_decoder_lane -Mdir $(BUILD)/obj \
+	verilator --cc --exe --build -j 3 +define+RME_SRAM_SCRAMBLE_IDLE --top-module rme_decoder_lane -Mdir $(BUILD)/obj \
 		-CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include" $(RTL) $(LIB) $(TB) $(MODEL)
 
 lint:
@@ -49,7 +49,7 @@ CASE ?= tokens
 
 trace: $(RTL) $(LIB) $(TB) $(MODEL)
 	mkdir -p $(BUILD)
-	verilator --cc --exe --build -j 3 --trace --top-module rme_decoder_lane -Mdir $(BUILD)/trace \
+	verilator --cc --exe --build -j 3 +define+RME_SRAM_SCRAMBLE_IDLE --trace --top-module rme_decoder_lane -Mdir $(BUILD)/trace \
 		-CFLAGS "-O1 -std=c++17 -I$(ROOT)/model/include" $(RTL) $(LIB) $(TB) $(MODEL)
 	$(TRACE_SIM) +case=$(CASE) +vcd=$(BUILD)/trace.vcd
 

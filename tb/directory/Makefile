@@ -17,7 +17,7 @@ test: $(SIM)
 
 $(SIM): $(RTL) $(LIB) $(TB)
 	mkdir -p $(BUILD)
-	verilator --cc --exe --build -j 3 --top-module rme_directory -Mdir $(BUILD)/obj \
+	verilator --cc --exe --build -j 3 +define+RME_SRAM_SCRAMBLE_IDLE --top-module rme_directory -Mdir $(BUILD)/obj \
 		-CFLAGS "-O2 -std=c++17" $(RTL) $(LIB) $(TB)
 
 lint:

@@ -20,7 +20,7 @@ test: $(SIM)
 
 $(SIM): $(RTL) $(DIR) $(LIB) $(TOP) $(TB) $(MODEL)
 	mkdir -p $(BUILD)
-	verilator --cc --exe --build -j 3 --top-module tb_rme_download_top -Mdir $(BUILD)/obj \
+	verilator --cc --exe --build -j 3 +define+RME_SRAM_SCRAMBLE_IDLE --top-module tb_rme_download_top -Mdir $(BUILD)/obj \
 		-CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include" $(RTL) $(DIR) $(LIB) $(TOP) $(TB) $(MODEL)
 
 lint:

@@ -24,7 +24,7 @@ test: $(BUILD)/tb/Vrme_eth_mac_tb
 
 $(BUILD)/tb/Vrme_eth_mac_tb: $(LIB_RTL) $(MAC_RTL) $(TB_SRC)
 	mkdir -p $(BUILD)/tb
-	verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -O2 -j 3 +define+RME_SRAM_SCRAMBLE_IDLE -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module rme_eth_mac_tb -Mdir $(BUILD)/tb $(TB_SRC) $(LIB_RTL) $(MAC_RTL)
 
 mutants:
@@ -32,7 +32,7 @@ mutants:
 
 xcheck:
 	mkdir -p $(BUILD)
-	iverilog -g2012 -o $(BUILD)/xcheck.vvp $(ROOT)/tb/ethernet/rme_eth_mac_xcheck.v $(LIB_RTL) $(MAC_RTL)
+	iverilog -g2012 -DRME_SRAM_SCRAMBLE_IDLE -o $(BUILD)/xcheck.vvp $(ROOT)/tb/ethernet/rme_eth_mac_xcheck.v $(LIB_RTL) $(MAC_RTL)
 	vvp -n $(BUILD)/xcheck.vvp
 
 lint:

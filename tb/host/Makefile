@@ -15,7 +15,7 @@ SOURCES = $(ROOT)/tb/host/tb_rme_host_port.sv \
           $(ROOT)/rtl/lib/rme_reset_sync.v \
           $(ROOT)/fpga/lib/rme_sram_2c.v
 
-VERILATOR_FLAGS = --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_rme_host_port
+VERILATOR_FLAGS = --binary --timing -O2 +define+RME_SRAM_SCRAMBLE_IDLE -Wno-fatal -Wno-lint -Wno-style --top-module tb_rme_host_port
 
 .PHONY: all test
 
@@ -38,7 +38,7 @@ all test: trace
 
 $(BUILD)/trace/tb: $(TRACE_SOURCES)
 	mkdir -p $(dir $@)
-	verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_rme_trace_capture -Mdir $(dir $@) -o tb $(TRACE_SOURCES) > $(dir $@)/build.log 2>&1 || (cat $(dir $@)/build.log; exit 1)
+	verilator --binary --timing -O2 +define+RME_SRAM_SCRAMBLE_IDLE -Wno-fatal -Wno-lint -Wno-style --top-module tb_rme_trace_capture -Mdir $(dir $@) -o tb $(TRACE_SOURCES) > $(dir $@)/build.log 2>&1 || (cat $(dir $@)/build.log; exit 1)
 
 trace: $(BUILD)/trace/tb
 	$(BUILD)/trace/tb

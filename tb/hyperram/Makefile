@@ -45,7 +45,7 @@ lint:
 
 $(BUILD)/obj_tb/tb_hyperram: $(RTL) $(LIB) $(TB)
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 3 -O2 --top-module tb_hyperram \
+	verilator --binary --timing -j 3 -O2 +define+RME_SRAM_SCRAMBLE_IDLE --top-module tb_hyperram \
 	    -Mdir $(BUILD)/obj_tb $(TB_WARNINGS) $(TB) $(RTL) $(LIB) -o tb_hyperram
 
 # Run the controller testbench at every case, then the capture budget

@@ -9,7 +9,7 @@ FIFO_SOURCES = $(ROOT)/tb/lib/tb_rme_async_fifo.sv \
                $(ROOT)/rtl/lib/rme_reset_sync.v \
                $(ROOT)/fpga/lib/rme_sram_2c.v
 
-VERILATOR_FLAGS = --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_rme_async_fifo
+VERILATOR_FLAGS = --binary --timing -O2 +define+RME_SRAM_SCRAMBLE_IDLE -Wno-fatal -Wno-lint -Wno-style --top-module tb_rme_async_fifo
 
 .PHONY: all test fifo_small fifo_large
 

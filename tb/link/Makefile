@@ -13,7 +13,7 @@ LIB = $(ROOT)/fpga/lib/rme_sram_2c.v
 
 TB_CPP = $(ROOT)/tb/link/tb_link_side.cpp $(ROOT)/tb/link/link_receiver.cpp
 
-VERILATOR_FLAGS = --cc --exe --build -O2 -Wno-fatal --top-module rme_link_side -GSIDE=1 \
+VERILATOR_FLAGS = --cc --exe --build -O2 +define+RME_SRAM_SCRAMBLE_IDLE -Wno-fatal --top-module rme_link_side -GSIDE=1 \
                   -CFLAGS "-O2 -I$(abspath $(ROOT)/tb/link)"
 
 .PHONY: all test lint sim sim_lib phy xcheck ooc seeds mutants
@@ -94,7 +94,7 @@ phy:
 # Four-state run in Icarus with the library synchronizer
 xcheck:
 	mkdir -p $(BUILD)
-	iverilog -g2012 -o $(BUILD)/tb_link_side_x.vvp -s tb_link_side_x $(ROOT)/tb/link/tb_link_side_x.v $(RTL) $(ROOT)/rtl/lib/rme_sync_bit.v $(LIB)
+	iverilog -g2012 -DRME_SRAM_SCRAMBLE_IDLE -o $(BUILD)/tb_link_side_x.vvp -s tb_link_side_x $(ROOT)/tb/link/tb_link_side_x.v $(RTL) $(ROOT)/rtl/lib/rme_sync_bit.v $(LIB)
 	timeout 60 vvp -n $(BUILD)/tb_link_side_x.vvp
 
 # Planted faults that tb_link_side must catch, about three minutes

@@ -21,7 +21,7 @@ seeds: $(SIM)
 
 $(SIM): $(RTL) $(STORE) $(LIB) $(TB)
 	mkdir -p $(BUILD)
-	verilator --cc --exe --build -j 3 -O2 --x-initial unique --top-module tb_merge_harness -Mdir $(BUILD)/obj \
+	verilator --cc --exe --build -j 3 +define+RME_SRAM_SCRAMBLE_IDLE -O2 --x-initial unique --top-module tb_merge_harness -Mdir $(BUILD)/obj \
 		-CFLAGS "-O2 -std=c++17" $(RTL) $(STORE) $(LIB) $(TB) > $(BUILD)/build.log 2>&1 || (cat $(BUILD)/build.log; false)
 
 lint:

@@ -21,7 +21,7 @@ test: $(SIM)
 # The retry interval is cut to 3,000 cycles so the timed retry runs in the test.
 $(SIM): $(RTL) $(LIB) $(TB) $(MODEL)
 	mkdir -p $(BUILD)
-	verilator --cc --exe --build -j 3 --top-module rme_scheduler -GRETRY_CYCLES="17'd3000" -Mdir $(BUILD)/obj \
+	verilator --cc --exe --build -j 3 +define+RME_SRAM_SCRAMBLE_IDLE --top-module rme_scheduler -GRETRY_CYCLES="17'd3000" -Mdir $(BUILD)/obj \
 		-CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/model/tools" $(RTL) $(LIB) $(TB) $(MODEL)
 
 lint:
@@ -46,7 +46,7 @@ CASE ?= short
 
 trace: $(RTL) $(LIB) $(TB) $(MODEL)
 	mkdir -p $(BUILD)
-	verilator --cc --exe --build -j 3 --trace --top-module rme_scheduler -GRETRY_CYCLES="17'd3000" \
+	verilator --cc --exe --build -j 3 +define+RME_SRAM_SCRAMBLE_IDLE --trace --top-module rme_scheduler -GRETRY_CYCLES="17'd3000" \
 		-Mdir $(BUILD)/trace -CFLAGS "-O1 -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/model/tools" \
 		$(RTL) $(LIB) $(TB) $(MODEL)
 	$(TRACE_SIM) +case=$(CASE) +keep +vcd=$(BUILD)/trace.vcd $(TRACE_ARGS)

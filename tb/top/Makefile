@@ -45,6 +45,9 @@ RTL := $(sort $(RTL))
 DEFINES := $(if $(LEFT_SIDE),+define+LEFT_SIDE=$(LEFT_SIDE)) $(if $(RIGHT_SIDE),+define+RIGHT_SIDE=$(RIGHT_SIDE))
 endif
 
+# Scramble SRAM read data on every clock without a read
+DEFINES += +define+RME_SRAM_SCRAMBLE_IDLE
+
 VERILATOR_FLAGS := --binary --timing -O2 -j $(JOBS) --top-module tb_top -Wno-fatal -Wno-lint -Wno-style $(EXTRA_FLAGS) \
                    -Wno-TIMESCALEMOD -I$(ROOT)/tb/top $(DEFINES) \
                    -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/tb/link"
