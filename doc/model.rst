@@ -275,6 +275,12 @@ exits non-zero with a ``FAIL`` line when any check fails.
    * - ``corrupt_7_length``
      - Tile row 1 row length 4 bytes longer, CRC-32 updated
      - 7
+   * - ``corrupt_7_segment``
+     - A noise object one tile row tall, placed at page line 16, whose line 4 lane
+       segment (descriptor, mask line and line block) is exactly 1,018 words. Its
+       color 3 block is then made 4 bytes longer, with the row length and the CRC-32
+       updated, so the report names tile row 0, line 4.
+     - 7
    * - ``corrupt_8``
      - Band 2 mask chunk with a run one pixel longer, CRC-32 updated
      - 8

@@ -323,9 +323,80 @@ void make_masked256(Builder& builder, const Spec& spec)
     builder.add_page(lines, placements, "four layers of masked 256-pixel objects");
 }
 
+// A masked line whose lane segment is exactly 1,018 words, then grown by one word:
+// line 4's color 3 block takes 4 more bytes, inserted at the end of its line block,
+// with the row length and the CRC-32 of the tile-row header updated. Every other
+// length and line stays consistent, so only the segment limit is broken.
+void make_segment(Builder& builder, Case& out, const Spec& spec)
+{
+    int lines = std::max(48, round_up_lines(spec.lines));
+    uint16_t background = builder.add_object(make_raster(page_width, lines, Content::smooth, spec.seed));
+
+    // widest noise object whose line blocks stay within 4,032 bytes
+    uint16_t target = 0;
+    bool found = false;
+    for (int width = 3712; width >= 1024 && !found; width -= 64) {
+        try {
+            target = builder.add_object(make_raster(width, 16, Content::noise, spec.seed + 1));
+            found = true;
+        } catch (const std::invalid_argument&) {
+        }
+    }
+    const ObjectLayout& layout = builder.layout(target);
+    const TileRowLayout& row = layout.rows[0];
+    uint32_t block_words = line_block_bytes(row.blocks[4]) / 4;
+    if (!found || block_words < 900 || block_words > segment_words_max - segment_descriptor_words - 6)
+        throw std::logic_error("no line block for the segment case");
+
+    // mask line 4 fills the segment to the limit, two runs on every other line
+    int mask_words = int(segment_words_max - segment_descriptor_words - block_words);
+    Placement p = placement(target, 3000, 16, MergeMode::knockout, 0xF, 1);
+    MaskRaster mask(layout.width, 16, 1);
+    for (int y = 0; y < 16; y++)
+        set_mask_runs(mask, y, y == 4 ? 2 * mask_words : 2);
+    p.mask = mask;
+    std::vector<Placement> placements = {placement(background, 0, 0, MergeMode::knockout, 0xF, 0), p};
+
+    // check that the segment is at the limit: one more mask word is refused
+    Placement longer = p;
+    set_mask_runs(*longer.mask, 4, 2 * mask_words + 2);
+    bool refused = false;
+    try {
+        builder.try_page(1, lines, {placements[0], longer});
+    } catch (const std::invalid_argument&) {
+        refused = true;
+    }
+    if (!refused)
+        throw std::logic_error("segment case is not at 1,018 words");
+    builder.add_page(lines, placements, "corrupt 7_segment");
+
+    // grow line 4's color 3 block by one word
+    std::vector<uint8_t>& bytes = builder.object(target).encoded.bytes;
+    uint8_t* header = &bytes[row.offset];
+    uint32_t length = ((uint32_t(header[1]) << 16) | (uint32_t(header[2]) << 8) | header[3]) + 4;
+    header[1] = uint8_t(length >> 16);
+    header[2] = uint8_t(length >> 8);
+    header[3] = uint8_t(length);
+    uint8_t* color3 = header + 4 + 8 * 4 + 6;
+    uint16_t grown = uint16_t(((color3[0] << 8) | color3[1]) + 4);
+    color3[0] = uint8_t(grown >> 8);
+    color3[1] = uint8_t(grown);
+    uint32_t crc = crc32(header, row.header_bytes() - 4);
+    for (int i = 0; i < 4; i++)
+        header[row.header_bytes() - 4 + i] = uint8_t(crc >> (24 - 8 * i));
+    uint32_t block_end = row.line_offsets[4] + line_block_bytes(row.blocks[4]);
+    bytes.insert(bytes.begin() + block_end, 4, uint8_t(0));
+    out.corruption = "tile row 0, line 4: segment of 1,018 words grown to 1,019 by 4 bytes in color 3, "
+                     "header CRC-32 updated";
+}
+
 // Corrupt one tile line, tile-row header or mask chunk of band 2
 void make_corrupt(Builder& builder, Case& out, const Spec& spec, const std::string& variant)
 {
+    if (variant == "7_segment") {
+        make_segment(builder, out, spec);
+        return;
+    }
     int lines = std::max(48, round_up_lines(spec.lines));
     uint16_t background = builder.add_object(make_raster(page_width, lines, Content::smooth, spec.seed));
 
@@ -803,7 +874,7 @@ std::vector<std::string> kinds()
 {
     return {"dense", "mask_edges", "paint_order", "masked256", "corrupt_1", "corrupt_1_value", "corrupt_2",
             "corrupt_3", "corrupt_4", "corrupt_5", "corrupt_5_end", "corrupt_6", "corrupt_7", "corrupt_7_count",
-            "corrupt_7_length", "corrupt_8", "corrupt_8_crc", "corrupt_8_bits", "corrupt_8_count", "budget_limit",
+            "corrupt_7_length", "corrupt_7_segment", "corrupt_8", "corrupt_8_crc", "corrupt_8_bits", "corrupt_8_count", "budget_limit",
             "budget_over", "short", "random"};
 }
 

@@ -1718,13 +1718,13 @@ Scenario scenario_hidden_record()
     return scenario;
 }
 
-// A masked line whose segment is exactly 1,018 words, then its tile-row header grown
-// by one word with every length and the CRC kept consistent: a segment of 1,019
-// words, code 7 against that line
-Scenario scenario_long_segment()
+// A masked line whose segment is exactly 1,018 words, printed clean. Grown, its
+// tile-row header takes one word more with every length and the CRC kept
+// consistent: a segment of 1,019 words, code 7 against that line
+Scenario scenario_segment(bool grow)
 {
     Scenario scenario;
-    scenario.name = "long_segment";
+    scenario.name = grow ? "long_segment" : "segment_at_limit";
     PageMaker maker(scenario);
     int width = 0;
     uint16_t object = 0;
@@ -1754,7 +1754,13 @@ Scenario scenario_long_segment()
     for (int y = 0; y < 16; y++)
         mask_runs(*masked.mask, y, y == 4 ? 2 * mask_words : 2);
     PageBuild build = maker.build(40, 16, {masked});
-    maker.add(build, "segment at 1,018 words, then grown");
+    maker.add(build, grow ? "segment at 1,018 words, then grown" : "segment at 1,018 words");
+    if (!grow) {
+        expect_pages(scenario);
+        if (!scenario.pages[0].reports.empty() || scenario.pages[0].spoil_band >= 0)
+            throw std::logic_error("the model spoils a segment at the limit");
+        return scenario;
+    }
 
     // grow line 4's color 3 block by 4 bytes
     header[3] += 4;
@@ -1819,7 +1825,9 @@ int main(int argc, char** argv)
         {"random_7", [] { return from_case("random", 64, 7); }, 2000000},
         {"random_11", [] { return from_case("random", 64, 11); }, 2000000},
         {"long_line_block", scenario_long_line_block, 2000000},
-        {"long_segment", scenario_long_segment, 2000000},
+        {"segment_at_limit", [] { return scenario_segment(false); }, 2000000},
+        {"long_segment", [] { return scenario_segment(true); }, 2000000},
+        {"corrupt_7_segment", [] { return from_case("corrupt_7_segment", 64); }, 2000000},
         {"corrupt_7_length", [] { return from_case("corrupt_7_length", 64); }, 2000000},
         {"corrupt_7", [] { return from_case("corrupt_7", 64); }, 2000000},
         {"corrupt_7_count", [] { return from_case("corrupt_7_count", 64); }, 2000000},
