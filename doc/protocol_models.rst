@@ -517,6 +517,35 @@ at 5. The directory entry of object 1 must stay resident and its data unchanged 
 the page ends. After the page ends, the host must repeat the download and object 1
 must then hold the new data.
 
+A host that never catches up with the refusal count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The count in the acknowledge only works if the host takes it over. A host that keeps
+its own count of refused frames received, and repeats whenever an acknowledge carries
+a different one, stays one behind for good after a single lost refusal. Every later
+acknowledge then differs and makes it repeat what that acknowledge covers, so the
+download is sent again and again. The checked model therefore asserts that a repeat
+from an acknowledge always covers a refused frame that is still in the host's window,
+which holds with the rule because the first acknowledge that covers a refused frame
+already carries its count.
+
+Run ``download_ack_count_kept`` sets ``HOST_TAKES_ACK_COUNT`` to false and fails that
+assertion ("the host repeats frames that no refusal calls for") in 14 steps. The host
+sends object free 1 and resends it after a time-out, so a second copy is on its way.
+The page pins objects 0 and 1, the engine refuses the first copy as pinned, and the
+refused frame is lost. The acknowledge with count 1 makes the host repeat the object
+download, which is right. The engine then acknowledges the late copy with count 1
+again, and the host, still at count 0, schedules the repeat a second time although
+nothing was refused since.
+
+The fix is the rule of the specification: when the host schedules the repeat it takes
+the acknowledge's count as its own. The checked model passes with it.
+
+Directed test. In the top-level or download testbench, drop one refused frame, then
+let the host time out and resend. The host must repeat the refused download exactly
+once, and the acknowledges that follow must carry the same count and cause no further
+repeat.
+
 A stale session start after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -13,6 +13,7 @@ const
 
   -- Proposed fixes and readings, true in the checked model
   ACK_CARRIES_REFUSALS: true;
+  HOST_TAKES_ACK_COUNT: true;
   START_SENT_ALONE: true;
   PAGE_BUSY_THROUGH_RELEASE: true;
 
@@ -501,10 +502,17 @@ begin
   case ACKNOWLEDGE:
     assert offset <= hostCount "acknowledge outside the host window";
     if ACK_CARRIES_REFUSALS & m.refusals != hostRefusalsSeen then
+      -- A repeat is only called for by a refused frame whose refusal was lost,
+      -- and that frame is still in the window until an acknowledge covers it.
+      assert exists k: WindowSlot do
+          k < offset & hostWindow[k].processed & !hostWindow[k].accepted
+        end "the host repeats frames that no refusal calls for";
       for k: WindowSlot do
         if k < offset then MarkRedo(JobOf(hostWindow[k].frame)); end;
       end;
-      hostRefusalsSeen := m.refusals;
+      if HOST_TAKES_ACK_COUNT then
+        hostRefusalsSeen := m.refusals;
+      end;
     end;
     HostRetire(offset);
 

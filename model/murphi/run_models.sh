@@ -122,6 +122,8 @@ check directory_pipeline_admission_every_cycle "$pipeline" \
     "invariant \"no requester waits past the bound\" failed" 1 ADMISSION_GAP=0
 check download_refusal_as_specified "$download" \
     "invariant \"a finished host sees its downloads in place\" failed" 1 ACK_CARRIES_REFUSALS=false
+check download_ack_count_kept "$download" \
+    "the host repeats frames that no refusal calls for" 1 HOST_TAKES_ACK_COUNT=false
 check download_session_as_specified "$download" \
     "frame processed twice" 1 START_SENT_ALONE=false
 check download_page_busy_as_specified "$download" \
