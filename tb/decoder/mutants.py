@@ -47,7 +47,7 @@ def run(index):
         handle.write(source.replace(text, replacement))
 
     sources = sorted(os.path.join(folder, "rtl", f) for f in os.listdir(os.path.join(folder, "rtl")))
-    build = ["verilator", "--cc", "--exe", "--build", "-j", "1", "--top-module", "rme_decoder_lane",
+    build = ["verilator", "--cc", "--exe", "--build", "-j", "1", "+define+RME_SRAM_SCRAMBLE_IDLE", "--top-module", "rme_decoder_lane",
              "-Mdir", os.path.join(folder, "obj"), "-CFLAGS", "-O2 -std=c++17 -I" + os.path.join(ROOT, "model", "include")]
     result = subprocess.run(build + sources + [LIB, TB] + MODEL, capture_output=True, text=True)
     if result.returncode != 0:

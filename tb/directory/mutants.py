@@ -47,7 +47,7 @@ def run(index):
     path = os.path.join(folder, "rme_directory.v")
     with open(path, "w") as handle:
         handle.write(source.replace(text, replacement))
-    build = ["verilator", "--cc", "--exe", "--build", "-j", "1", "--top-module", "rme_directory",
+    build = ["verilator", "--cc", "--exe", "--build", "-j", "1", "+define+RME_SRAM_SCRAMBLE_IDLE", "--top-module", "rme_directory",
              "-Mdir", os.path.join(folder, "obj"), "-CFLAGS", "-O2 -std=c++17", path, LIB, TB]
     result = subprocess.run(build, capture_output=True, text=True)
     if result.returncode != 0:

@@ -77,7 +77,7 @@ def run(index):
     with open(path, "w") as handle:
         handle.write(source.replace(text, replacement))
     sources = sorted(os.path.join(folder, "rtl", f) for f in os.listdir(os.path.join(folder, "rtl")))
-    build = ["verilator", "--cc", "--exe", "--build", "-j", "1", "--top-module", "tb_rme_download_top",
+    build = ["verilator", "--cc", "--exe", "--build", "-j", "1", "+define+RME_SRAM_SCRAMBLE_IDLE", "--top-module", "tb_rme_download_top",
              "-Mdir", os.path.join(folder, "obj"), "-CFLAGS", "-O2 -std=c++17 -I" + os.path.join(ROOT, "model", "include")]
     result = subprocess.run(build + sources + OTHERS + MODEL, capture_output=True, text=True)
     if result.returncode != 0:

@@ -40,7 +40,7 @@ PY
         continue
     fi
     echo "mutant $name: building"
-    if ! verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style \
+    if ! verilator --binary --timing -O2 -j 3 +define+RME_SRAM_SCRAMBLE_IDLE -Wno-fatal -Wno-lint -Wno-style \
             --top-module rme_eth_mac_tb -Mdir "$dir/obj" $tb $lib "$dir"/rtl/*.v > "$dir/build.log" 2>&1; then
         echo "mutant $name: build failed, see $dir/build.log"
         survivors=$((survivors + 1))

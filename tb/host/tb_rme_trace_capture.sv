@@ -66,13 +66,14 @@ module tb_rme_trace_capture;
         force_trigger <= 1'b0;
     endtask
 
+    // Drive the read on the falling edge and take the data one clock later, the
+    // only clock in which the macro holds it
     task automatic read_sample(input [12:0] address, output [35:0] value);
-        @(posedge usb_clk);
-        read_en <= 1'b1;
-        read_address <= address;
-        @(posedge usb_clk);
-        read_en <= 1'b0;
-        @(posedge usb_clk);
+        @(negedge usb_clk);
+        read_en = 1'b1;
+        read_address = address;
+        @(negedge usb_clk);
+        read_en = 1'b0;
         value = read_data;
     endtask
 

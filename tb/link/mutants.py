@@ -39,7 +39,7 @@ SEEDS = ["1", "2", "3"]
 
 def build(folder, sync):
     rtl = [os.path.join(folder, name) for name in SOURCES]
-    command = ["verilator", "--cc", "--exe", "--build", "-O2", "-Wno-fatal", "--top-module", "rme_link_side",
+    command = ["verilator", "--cc", "--exe", "--build", "-O2", "+define+RME_SRAM_SCRAMBLE_IDLE", "-Wno-fatal", "--top-module", "rme_link_side",
                "-GSIDE=1", "-CFLAGS", f"-O2 -I{ROOT}/tb/link", "-Mdir", os.path.join(folder, "obj")] + rtl + [
         f"{ROOT}/fpga/lib/rme_sram_2c.v", sync,
         f"{ROOT}/tb/link/tb_link_side.cpp", f"{ROOT}/tb/link/link_receiver.cpp"]
