@@ -85,6 +85,7 @@ module rme_line_sequencer #(
     localparam [3:0]  REASON_LINK  = 4'd7;
     localparam [3:0]  REASON_EARLY = 4'd8;
     localparam [3:0]  CREDITS = 4'd8;
+    localparam        SPOIL_SETTLE = 16;
 
     integer page_entry, buffer_entry, queue_entry, order, job_entry, job_index, side_index, spoil_entry;
 
@@ -256,12 +257,22 @@ module rme_line_sequencer #(
     reg [12:0] buffer_band [0:1];
     reg [3:0]  buffer_lines_read [0:1];
 
+    // Take a band only SPOIL_SETTLE cycles after the last merge unit handed it
+    // over. A lane may report a corrupt tile two cycles before its band end
+    // marker, and the scheduler's spoil path is longer than the hand-over path,
+    // so without the wait the spoil could arrive after its band was taken.
+    reg [2*SPOIL_SETTLE-1:0] handed_delay;
+
     always @(posedge clk or posedge rst) begin
-        if (rst)
-            handed_all <= 2'b00;
-        else
-            handed_all <= {&{merge_handed[7], merge_handed[5], merge_handed[3], merge_handed[1]},
-                           &{merge_handed[6], merge_handed[4], merge_handed[2], merge_handed[0]}};
+        if (rst) begin
+            handed_delay <= {2*SPOIL_SETTLE{1'b0}};
+            handed_all   <= 2'b00;
+        end else begin
+            handed_delay <= {handed_delay[2*SPOIL_SETTLE-3:0],
+                             &{merge_handed[7], merge_handed[5], merge_handed[3], merge_handed[1]},
+                             &{merge_handed[6], merge_handed[4], merge_handed[2], merge_handed[0]}};
+            handed_all   <= handed_delay[2*SPOIL_SETTLE-1 -: 2];
+        end
     end
 
     // A released buffer's hand-over flags take a few cycles to fall, so a

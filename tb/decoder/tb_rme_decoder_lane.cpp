@@ -437,11 +437,17 @@ struct RunOptions {
     unsigned seed = 1;
 };
 
+// A corrupt report must come before its lane's last band end marker. The line
+// sequencer waits 16 cycles after a band is handed over for the spoil path, which
+// covers a report up to 10 cycles late, so the lane's own order is what counts.
+constexpr long report_margin = 1;
+
 struct RunResult {
     bool pass = true;
     std::string error;
     long cycles = 0;
     long min_slack = 1L << 30;
+    long min_margin = 1L << 30;  // cycles from a corrupt report to its band's last end marker
     long max_busy = 0;
     long max_cost = 0;
     std::vector<std::string> over;  // bands above the cost formula
@@ -526,6 +532,7 @@ public:
         size_t report = 0;
         size_t band = 0;
         bool band_sampled = false;
+        long report_cycle = -1;
         long idle = 0;
         uint8_t last_valid = 0;
         Group last_group[4];
@@ -614,6 +621,15 @@ public:
                 for (int color = 0; color < 4; color++)
                     all = all && !(((valid & ~ready) >> color) & 1);
                 if (all) {
+                    if (report_cycle >= 0) {
+                        long margin = result.cycles - report_cycle;
+                        result.min_margin = std::min(result.min_margin, margin);
+                        if (margin < report_margin)
+                            fail("band " + std::to_string(band) + ": corrupt report only " + std::to_string(margin) +
+                                 " cycles before the last band end marker, at least " +
+                                 std::to_string(report_margin) + " needed");
+                        report_cycle = -1;
+                    }
                     band++;
                     band_sampled = false;
                 }
@@ -622,6 +638,7 @@ public:
 
             if (dut_->corrupt_valid) {
                 progress = true;
+                report_cycle = result.cycles;
                 Report got{dut_->corrupt_code,  dut_->corrupt_object, dut_->corrupt_tile_row,
                            dut_->corrupt_line,  dut_->corrupt_color,  dut_->corrupt_column};
                 if (report >= expected.reports.size()) {
@@ -913,6 +930,23 @@ const std::vector<Case>& cases()
                  }
              return true;
          }},
+        {"corrupt_last", true,
+         [](Rng& rng, std::vector<Band>& bands, RunOptions& options) {
+             // the corrupt placement ends its band, so the band end marker follows
+             // the report as closely as the lane allows
+             options.ready_rate = 1.0;
+             const int plan[][2] = {{1, 0}, {1, 2}, {2, 0}, {3, 1}, {4, 0}, {5, 0}, {5, 3}, {6, 0},
+                                    {8, 0}, {8, 2}, {8, 4}};
+             for (int round = 0; round < 2; round++)
+                 for (const auto& item : plan) {
+                     Band band;
+                     band.placements.push_back(random_placement(rng, 512, 0xF, chance(rng, 0.5)));
+                     band.placements.push_back(item[0] == 8 ? mask_fault_placement(rng, item[1])
+                                                            : corrupt_placement(rng, item[0], item[1]));
+                     bands.push_back(band);
+                 }
+             return true;
+         }},
         {"backpressure", true,
          [](Rng& rng, std::vector<Band>& bands, RunOptions& options) {
              options.ready_rate = 0.4;
@@ -1074,6 +1108,8 @@ int main(int argc, char** argv)
                bands.size(), expected.placements, expected.group_count, expected.reports.size(), result.cycles);
         if (result.max_cost)
             printf(" busy max %6ld cost max %6ld least slack %5ld", result.max_busy, result.max_cost, result.min_slack);
+        if (result.min_margin < (1L << 30))
+            printf(" least report margin %ld", result.min_margin);
         printf(" %s\n", result.pass ? "ok" : "FAILED");
         const Census& census = expected.census;
         printf("  tokens: run %ld literal %ld copy %ld (overlapping %ld, distance 31 %ld), one group %ld\n",

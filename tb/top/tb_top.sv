@@ -720,6 +720,83 @@ module tb_top;
         #(50000.0);
     endtask
 
+`ifndef STUB_SUBSYSTEM
+    // ------------------------------------------------------------------
+    // Corrupt report margin
+    // ------------------------------------------------------------------
+
+    // A lane's corrupt report must come before the last color takes its band end
+    // marker, and the spoil must reach the line sequencer before the sequencer
+    // takes that band. The sequencer waits 16 cycles after a hand-over for it.
+    localparam int REPORT_MARGIN = 1;
+
+    longint   margin_cycle = 0;
+    longint   report_cycle [8];
+    bit       report_open [8];
+    bit [3:0] end_seen [8];
+    int       reports_timed = 0;
+    int       spoils_checked = 0;
+    longint   spoil_from = -1;
+    longint   handover_from = -1;
+    longint   spoil_latency = -1;
+    longint   handover_latency = -1;
+    longint   margin_least = -1;
+
+    // Each lane's state is kept with blocking assignments, so a report and the
+    // last end marker in the same clock give a margin of 0.
+    always @(posedge core_clk) begin
+        margin_cycle++;
+        for (int lane = 0; lane < 8; lane++) begin
+            longint margin;
+            if (dut.core_rst) begin
+                report_open[lane] = 1'b0;
+                end_seen[lane]    = 4'd0;
+                continue;
+            end
+            if (dut.subsystem.corrupt_valid[lane]) begin
+                report_open[lane]  = 1'b1;
+                report_cycle[lane] = margin_cycle;
+                if (spoil_from < 0 && spoil_latency < 0)
+                    spoil_from = margin_cycle;
+            end
+            end_seen[lane] = end_seen[lane] | dut.subsystem.lane_end_taken[4*lane +: 4];
+            if (end_seen[lane] == 4'hF) begin
+                end_seen[lane] = 4'd0;
+                if (report_open[lane]) begin
+                    margin = margin_cycle - report_cycle[lane];
+                    if (handover_latency < 0)
+                        handover_from = margin_cycle;
+                    reports_timed++;
+                    if (margin_least < 0 || margin < margin_least)
+                        margin_least = margin;
+                    if (margin < REPORT_MARGIN)
+                        fail_now($sformatf("lane %0d: corrupt report only %0d core cycles before its band end marker, at least %0d needed",
+                                           lane, margin, REPORT_MARGIN));
+                    report_open[lane] = 1'b0;
+                end
+            end
+        end
+
+        // measure the report-to-spoil and end-to-hand-over paths
+        if (!dut.core_rst && spoil_from >= 0 && dut.subsystem.sequencer.spoil_valid_q) begin
+            spoil_latency = margin_cycle - spoil_from;
+            spoil_from = -1;
+        end
+        if (!dut.core_rst && handover_from >= 0 && dut.subsystem.sequencer.hand_over) begin
+            handover_latency = margin_cycle - handover_from;
+            handover_from = -1;
+        end
+
+        // a spoil for the page being merged must name a band not yet taken
+        if (!dut.core_rst && dut.subsystem.sequencer.spoil_valid_q && dut.subsystem.sequencer.window_found) begin
+            spoils_checked++;
+            if (dut.subsystem.sequencer.spoil_band_q < dut.subsystem.sequencer.window_handed)
+                fail_now($sformatf("spoil of band %0d reached the line sequencer after %0d bands were taken",
+                                   dut.subsystem.sequencer.spoil_band_q, dut.subsystem.sequencer.window_handed));
+        end
+    end
+`endif
+
     int expected_done = 0;
 
     task automatic finish(input bit stuck);
@@ -754,6 +831,14 @@ module tb_top;
             tb_fail("PHY model reported errors on the transmit side or MDIO");
         if (usb.errors != 0)
             tb_fail("FT232H model reported bus errors");
+`ifndef STUB_SUBSYSTEM
+        if (reports_timed != 0 || spoils_checked != 0)
+            $display("corrupt reports: %0d timed against their band end, least margin %0d core cycles (at least %0d), %0d spoils checked against the bands taken",
+                     reports_timed, margin_least, REPORT_MARGIN, spoils_checked);
+        if (spoil_latency >= 0 || handover_latency >= 0)
+            $display("corrupt reports: first report to sequencer spoil %0d core cycles, its band end to hand-over %0d",
+                     spoil_latency, handover_latency);
+`endif
         failures = tb_failures();
         $display("simulated %.3f ms", $realtime / 1.0e6);
         if (failures == 0)
