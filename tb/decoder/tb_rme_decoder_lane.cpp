@@ -114,6 +114,7 @@ struct Expected {
     std::array<std::vector<Group>, 4> groups;
     std::vector<Report> reports;
     std::vector<uint32_t> cost;  // per band
+    std::vector<size_t> reports_through;  // reports of this band and the ones before
     std::vector<int> intended;   // corrupt codes the case planted
     int placements = 0;
     long group_count = 0;
@@ -406,6 +407,7 @@ bool build_expected(const std::vector<Band>& bands, Expected& expected, std::str
             expected.groups[color].push_back(end);
         }
         expected.cost.push_back(cost);
+        expected.reports_through.push_back(expected.reports.size());
     }
 
     // every planted fault must be one that the model finds
@@ -621,6 +623,8 @@ public:
                 for (int color = 0; color < 4; color++)
                     all = all && !(((valid & ~ready) >> color) & 1);
                 if (all) {
+                    if (band < expected.reports_through.size() && report < expected.reports_through[band])
+                        fail("band " + std::to_string(band) + ": band end marker taken before its corrupt report");
                     if (report_cycle >= 0) {
                         long margin = result.cycles - report_cycle;
                         result.min_margin = std::min(result.min_margin, margin);
