@@ -11,7 +11,8 @@ MR-6 from the Murphi models of the download protocol and the directory pipeline
 stood. Rows RR-1 to RR-8 come from a review of the changed plan (HyperRAM capture and
 clocking, download confirmation and refusals, mask chunk links, line block limit, cost
 formula and budgets, directory bypasses, link clocking) by a reviewer who had no part
-in the changes.
+in the changes. Rows IR-1 and IR-2 come from a reading of the RTL against the SRAM
+macro interface and against the timing of the spoil path.
 
 .. list-table::
    :header-rows: 1
@@ -218,8 +219,9 @@ in the changes.
        acknowledge covers, for ever, because its refused count never catches up.
      - major
      - When the host schedules the repeat it takes the acknowledge's count.
-     - Not yet covered. Planned: a variant of the download Murphi model without the
-       rule.
+     - The download Murphi model (make model) asserts that every repeat caused by an
+       acknowledge covers a refused frame still in the host's window. The variant
+       download_ack_count_kept, without the rule, fails that assertion as expected.
    * - RR-4
      - The HyperRAM read margin of 940 ps is measured to the middle of the RWDS
        transition. Measured to the eye edge it is 0.14 ns, and -0.26 ns after the
@@ -261,4 +263,34 @@ in the changes.
      - minor
      - The whole segment (descriptor, mask line and line block) is limited to 1,018
        words, and a longer one is corrupt with code 7.
-     - Not yet covered on the RTL. The model's renderer and page builder check it.
+     - The scheduler testbench (tb/scheduler) on the RTL: segment_at_limit (a segment
+       of exactly 1,018 words prints clean), long_segment and the case
+       corrupt_7_segment (1,019 words, reported with code 7 against its line and the
+       page spoiled from that band). The model's renderer and page builder check it
+       too.
+   * - IR-1
+     - The line sequencer's side ports and the walker's merge of continuing
+       placements use SRAM read data in clocks after the one that follows the read.
+       The block RAM holds its output, but the macro interface does not promise it,
+       so a silicon build could send wrong words to a link side or write wrong
+       entries into a band's placement list.
+     - major
+     - A side port reads its waiting head word again in every clock, and the walker
+       registers each continuing placement in the clock after its read. No other
+       SRAM user in the subsystem relies on held data.
+     - The wrappers' simulation define RME_SRAM_SCRAMBLE_IDLE, set in every unit
+       testbench with an SRAM and in the top-level testbench, turns read data to noise
+       after every clock without a read. The old side port fails the band store
+       testbench and the old walker fails 22 of 30 scheduler cases with it.
+   * - IR-2
+     - A lane can report a corrupt tile only one clock before its band end marker,
+       and the spoil path through the scheduler is longer than the hand-over path
+       through the merge units. The sequencer could then take the band for sending
+       before the spoil arrives and send it unflagged.
+     - major
+     - The line sequencer takes a band 16 clocks after the last merge unit hands it
+       over, which covers the longest spoil path with up to ten reports waiting.
+     - The decoder testbench (tb/decoder, case corrupt_last) and the top-level
+       testbench check that every report comes before its band end marker, and the
+       top-level testbench checks that no spoil reaches the sequencer after its band
+       was taken. No scenario puts ten reports in one clock.

@@ -351,6 +351,52 @@ and ready high, and a port whose logic is in reset holds ready low.
      - core
      - Subsystem activity, shown on status LED 2
 
+SRAM macro ports
+----------------
+
+Every RAM of the subsystem is an SRAM macro with one write port and one read port,
+``rme_sram_1r1w`` in one clock or ``rme_sram_2c`` with a write clock and a read clock.
+In the prototype both are block RAM wrappers in ``fpga/lib``, and a silicon build puts
+the macros of the silicon library behind the same ports.
+
+.. list-table:: Ports of rme_sram_1r1w and rme_sram_2c
+   :header-rows: 1
+   :widths: 22 7 16 55
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk`` (``wr_clk``, ``rd_clk`` in ``rme_sram_2c``)
+     - in
+     - 1
+     - Clock of both ports, or of the write and the read port
+   * - ``wr_en``, ``wr_addr``, ``wr_data``
+     - in
+     - 1, ``ADDR_WIDTH``, ``DATA_WIDTH``
+     - Write of ``wr_data`` at ``wr_addr`` on the rising edge with ``wr_en`` high
+   * - ``rd_en``, ``rd_addr``
+     - in
+     - 1, ``ADDR_WIDTH``
+     - Read of ``rd_addr`` on the rising edge with ``rd_en`` high
+   * - ``rd_data``
+     - out
+     - ``DATA_WIDTH``
+     - Data of the read, valid in the clock after the read only
+
+Read data is defined in exactly one clock, the one after the rising edge that took the
+read. After a clock with ``rd_en`` low it is undefined, so a user that needs the word
+for longer registers it in that clock or reads it again. A read of the address that
+is written on the same edge returns undefined data, and the write itself completes.
+Users in the subsystem keep both rules, for example the side ports of the line
+sequencer read their waiting head word again in every clock in which it waits.
+
+The block RAM keeps its output while ``rd_en`` is low, which would hide a user that
+relies on held data. The wrappers therefore take the simulation define
+``RME_SRAM_SCRAMBLE_IDLE``, which replaces ``rd_data`` with a pseudo-random word after
+every clock without a read. Every unit testbench with an SRAM and the top-level
+testbench set it, and synthesis never does.
+
 Register bus
 ------------
 

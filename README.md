@@ -44,7 +44,7 @@ clock.
 
 | Unit or target | Status | Figure | Commit, run |
 |---|---|---|---|
-| Specification, interface, review table | written | review rows AR-1 to AR-9, PR-1 to PR-4, MR-1 to MR-6, RR-1 to RR-8 | `doc/` |
+| Specification, interface, review table | written | review rows AR-1 to AR-9, PR-1 to PR-4, MR-1 to MR-6, RR-1 to RR-8, IR-1 and IR-2 | `doc/` |
 | Bit-exact model and unit tests | met | 34 ctest entries pass (the unit cases and the case checks) | 4ba50ec, CI |
 | Murphi models | met | download 9.2 million states, pipeline 215,000 states, 8 runs in 3 min 38 s | 315c13b, `doc/protocol_models.rst` |
 | CDC library and host port | met | FIFO 171.2 MHz OOC against 167 MHz, host port 160.5 MHz against 80 MHz | e3799d5, `runs/top_ooc.md` |
@@ -85,9 +85,10 @@ clock.
   in the device (RR-5).
 - The lane cost formula does not count input starvation; a lane fed at 30% of its
   input rate exceeds the formula by up to 383 cycles in its testbench.
-- A corrupt tile must be reported at least 5 cycles before its lane's last band end
-  marker, or the band could be handed to the sequencer before the spoil arrives. The
-  top-level corrupt scenario passes, but the margin is not asserted.
+- The line sequencer waits 16 clocks after a band's hand-over so that a late corrupt
+  report still spoils it (review row IR-2). The testbenches check the order of every
+  report and spoil they see, but no scenario has ten reports waiting in one clock, the
+  case that the 16 clocks are sized for.
 - link_left_clk reached 94.19 MHz against 100 MHz in the first whole-design run, with
   its FIFO logic placed on the far side of the die from bank 6; on commit 62492cc it
   reached 114.63 MHz on seed 4 and 109.72 MHz on seed 2. Seed 1 of a byte-identical netlist met every clock
@@ -98,9 +99,8 @@ clock.
   scheduler and the abort flags were committed; each takes about 3.5 hours.
 - The subsystem's integration file waives the unused-signal lint for unit status
   outputs that no register maps.
-- The line sequencer's side port assumes the SRAM macro holds its read data while
-  `rd_en` is low, which the FPGA library does and the macro interface does not
-  promise.
+- The SRAM wrappers scramble idle read data in simulation only (`RME_SRAM_SCRAMBLE_IDLE`),
+  so nothing checks the silicon macros' own behaviour after a clock without a read.
 - Pad timing is not checked by nextpnr; the interface budgets in doc/timing_budgets.rst
   rest on assumed figures.
 - The model's `Host` repeats whole jobs after a refusal and does not follow the
