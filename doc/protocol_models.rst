@@ -110,6 +110,12 @@ the search and takes about half of its time.
      - 667,453
      - 4,127,919
      - 12 s
+   * - ``download_ack_count_kept``
+     - the host repeats frames that no refusal calls for
+     - fails as expected
+     - 6,886
+     - 27,422
+     - 0 s
    * - ``download_session_as_specified``
      - frame processed twice
      - fails as expected

@@ -798,18 +798,23 @@ printed without the flag.
   starts. A line cut off by a link reset ends on that side with an abort frame.
 
 A lane reports a corrupt tile before it passes on the end marker of the band, but
-the report can come as little as one clock earlier. The spoil then takes longer through
-the scheduler than the end marker takes through the merge units, because the
-scheduler applies one report a clock and up to ten (eight lanes, the fetcher and a
-HyperRAM error) can wait at once. To avoid a band being taken for sending before its
-spoil arrives, the line sequencer takes a band only 16 core clocks after the last
-merge unit has handed it over. The worst spoil reaches the sequencer about 12 clocks
-after its report, and a band hand-over about 6 clocks after its last end marker, so the
-wait covers a report that comes up to 10 clocks after its end marker. The wait adds
-16 clocks (0.32 us in the prototype) to the time from a band's last merge to its first
-line, which no deadline of a band on time comes near. The decoder and top-level
-testbenches check that every report comes before its band end marker and that no
-spoil reaches the sequencer after its band was taken.
+the report can come as little as one clock earlier. With several reports waiting, the
+spoil can then take longer through the scheduler than the end marker takes through the
+merge units, because the scheduler applies one report a clock and up to ten (eight
+lanes, the fetcher and a HyperRAM error) can wait at once. To avoid a band being taken
+for sending before its spoil arrives, the line sequencer takes a band only 16 core
+clocks after the last merge unit has handed it over.
+
+A single report reaches the sequencer 4 clocks after the lane raises it, which the
+top-level corrupt scenario measures and prints. With ten reports waiting the last one
+takes about 9 clocks more, because the scheduler holds the spoil until it has applied
+them all. A band end marker reaches the sequencer's hand-over at least 6 clocks after
+it is taken, and the wait adds 16, so even then the spoil arrives at least 9 clocks
+ahead. These two figures are read from the RTL and not measured. The wait adds 16
+clocks (0.32 us in the prototype) to the time from a band's last merge to its first
+line, which no band on time comes near. The decoder and top-level testbenches check
+that every report comes before its band end marker, and the top-level testbench checks
+that no spoil reaches the sequencer after its band was taken.
 
 Every line from the spoiled line to the page's last line is sent blank (level 0) with
 the spoiled flag. The page's pins are released at its end, and the host is told by a
