@@ -55,7 +55,10 @@ macro interface and against the timing of the spoil path.
        than its decode time.
      - major
      - Pages are whole bands, and the page builder pads the last band with blank lines.
-     - Not yet covered. Planned: back-to-back pages at full rate.
+     - Top-level scenario ``back_to_back`` (case ``back_to_back``): a 17-line page,
+       padded to three bands, then a page with four full-width layers whose
+       top-of-form falls between the first page's last trigger and the next. Both
+       pages print clean.
    * - AR-5
      - In silicon, a 1.28 us line read, 13.65 us of payload and a 3.3 us framing
        allowance exceed the 16.95 us line period.
@@ -71,10 +74,13 @@ macro interface and against the timing of the spoil path.
      - major
      - The first word of every frame and line is marked. A flush reaches the other
        side as an abort, and the reader restarts only at a marked word.
-     - The MAC testbench (tb/ethernet) stops RXC mid-frame with a backlog. The
-       top-level scenarios reset_eth_rx (reset at byte 153 of a frame, then a clean
-       download by replay) and reset_link_left (cut line, abort frame, spoil from the
-       next line, clean next page).
+     - The MAC testbench (tb/ethernet) stops RXC mid-frame with a backlog and
+       receives a frame that starts in the first eth_rx clock after the release. The
+       link testbench (tb/link) resets the link side mid-frame, late in the frame, at
+       its start and between frames, and offers the next line during the reset and
+       in the first core clock after it. The top-level scenarios reset_eth_rx (reset
+       at byte 153 of a frame, then a clean download by replay) and reset_link_left
+       (cut line, abort frame, spoil from the next line, clean next page).
    * - AR-7
      - Pulsing RESET# with the hyperram domain reset stops self-refresh while the
        directory still shows every object resident.
@@ -83,7 +89,9 @@ macro interface and against the timing of the spoil path.
        its configuration register and then frees every entry and page.
      - The top-level scenario reset_hyperram: the page is spoiled with reason 3 and
        the next page prints correctly from the retained objects. The HyperRAM
-       testbench (tb/hyperram) detects a device reset.
+       testbench (tb/hyperram) detects a device reset, finds no device reset after a
+       hyperram reset alone, and serves a request held through that reset and one
+       presented in the first core clock after it without an error.
    * - AR-8
      - After a core reset the expected sequence number restarts while the host holds
        later frames, and the directory sweep can free an object that a new frame has
@@ -91,9 +99,11 @@ macro interface and against the timing of the spoil path.
      - major
      - After a core reset the engine reports it and accepts only a session start. The
        receive FIFO and the scheduler stay not ready until the sweep ends.
-     - The download testbench (tb/download): core reset mid-download, the first word
-       taken only after the sweep. The top-level scenario reset_core: session restart,
-       abort frames on both sides and a clean reprint.
+     - The download testbench (tb/download): core reset mid-download, a session
+       start offered during the reset and in the first clock after it, taken only
+       after the sweep, with every port closed during the reset. The top-level
+       scenario reset_core: session restart, abort frames on both sides and a clean
+       reprint.
    * - AR-9
      - Admission finds an object resident early in its scan and a rewrite of it is
        accepted before the page pins it, so the page prints a mix of versions.
@@ -210,10 +220,17 @@ macro interface and against the timing of the spoil path.
        full-width placements behind them reach the lanes, which then need 43,920
        cycles, so lane 7 finishes at 66,533 cycles against a 54,237-cycle band.
      - major
-     - Not fixed yet. The fix is a per-band finish figure (reads up to each
-       placement's line blocks plus the lane work after it), computed by the page
-       builder and the walker and budgeted at about 50,000 cycles.
-     - Open, listed in the known issues.
+     - Fixed in part. The page builder computes a per-band finish figure (reads in
+       fetch order, waits for headers and lane room, a lane waiting for its own line)
+       and admission refuses a band over 54,000 cycles with reason 14. The scheduler
+       measures every band's finish against its figure and counts overruns in
+       FINISH_OVERRUN. Still open: the figure assumes that no download or admission
+       burst is taken between the fetcher's reads. With one such burst in every gap
+       the masked design case and the placement budget page are over the limit, and
+       the rule that would bound them is not built.
+     - ``late_band`` and ``starved_lane`` cases (model and scheduler testbench), the
+       six timed scenarios of the scheduler testbench and every top-level scenario
+       (no band over its figure), the model's interference unit test.
    * - RR-3
      - A host that lost a refused frame repeats every frame that each later
        acknowledge covers, for ever, because its refused count never catches up.
@@ -245,8 +262,12 @@ macro interface and against the timing of the spoil path.
      - major
      - The start-up sequences run at power-up and after a loss of lock only. A
        register reset releases the link logic alone.
-     - Not yet covered. Planned: a reset controller testbench check that a register
-       reset of a link side never asserts STOP.
+     - The link testbench's clock_lane run (tb/link) times every edge of both clock
+       lane pads, through the reset controller, the serializers and models of the
+       edge clock cells, across a register reset of each domain, and fails on a gap
+       or on STOP or the divider reset rising. The top-level testbench checks every
+       link clock period in every scenario and fails on a link edge clock start-up
+       after power-up.
    * - RR-7
      - The masked design case's worst band is where one row of stacked objects ends
        and the next starts: 256 placements, 775 bursts, 118,800 bytes and 74,125
@@ -255,7 +276,9 @@ macro interface and against the timing of the spoil path.
      - minor
      - The placement budget stays at 256, and the specification states that the
        masked design case uses all of it.
-     - Not yet covered. Planned: a case built on that band.
+     - Top-level scenario ``masked256_worst`` (case ``masked256_worst``): band 1 holds
+       256 masked placements and 775 bursts. With the model's compression it needs
+       80,212 bytes and 54,831 clocks (50.5%), and it prints clean.
    * - RR-8
      - A 4,032-byte line block leaves 5 words of a lane's 1,018-word code buffer, so a
        mask line of 24 bytes or more makes the segment overflow and stalls the lanes
@@ -283,10 +306,10 @@ macro interface and against the timing of the spoil path.
        after every clock without a read. The old side port fails the band store
        testbench and the old walker fails 22 of 30 scheduler cases with it.
    * - IR-2
-     - A lane can report a corrupt tile only one clock before its band end marker,
-       and the spoil path through the scheduler is longer than the hand-over path
-       through the merge units. The sequencer could then take the band for sending
-       before the spoil arrives and send it unflagged.
+     - A lane can report a corrupt tile only one clock before its band end marker.
+       With several reports waiting, the spoil path through the scheduler is longer
+       than the hand-over path through the merge units, so the sequencer could take
+       the band for sending before the spoil arrives and send it unflagged.
      - major
      - The line sequencer takes a band 16 clocks after the last merge unit hands it
        over, which covers the longest spoil path with up to ten reports waiting.

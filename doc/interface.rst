@@ -531,6 +531,17 @@ time. All core registers return to their reset values on a core reset.
      - RO
      - 0
      - Core cycles in that band in which the fetcher waited for HyperRAM
+   * - 0x0220
+     - FINISH_OVERRUN
+     - RO
+     - 0
+     - [31:16] bands whose lanes finished later than their finish figure
+       (saturating), [15:0] largest overrun in core cycles
+   * - 0x0224
+     - FINISH_OVERRUN_BAND
+     - RO
+     - 0
+     - [12:0] band of the largest overrun
    * - 0x0300
      - EXPECTED_SEQUENCE
      - RO
@@ -703,6 +714,13 @@ carries it, with the failing band (over budget) or record (bad record).
      - Placement record: CRC, zero bits, geometry, mask fields, sort order (first
        failing record)
      - 1
+   * - 13
+     - An object would pass its pin limit (failing record)
+     - 1
+   * - 14
+     - Finish figure of a band above 54,000 cycles (first failing band), checked after
+       the five budgets above
+     - 2
 
 Host port registers
 ~~~~~~~~~~~~~~~~~~~

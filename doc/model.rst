@@ -224,6 +224,15 @@ exits non-zero with a ``FAIL`` line when any check fails.
    * - ``budget_over``
      - 24 each
      - Five pages, each with band 2 just over one budget, refused at admission.
+   * - ``late_band``
+     - 24
+     - Forty masked 256-pixel literal objects painted before eight full-width flat
+       layers in every band. Within every other budget, refused for its finish figure.
+       The generator checks that a band would take longer than the band period.
+   * - ``starved_lane``
+     - 24 each
+     - A layer of eight 1,024-pixel literal objects, then one flat layer (admitted) or
+       eight (refused for its finish figure).
    * - ``short``
      - 16
      - Two bands with overprint under a mask across the side boundary, a right-edge
@@ -232,6 +241,15 @@ exits non-zero with a ``FAIL`` line when any check fails.
      - 1,024
      - A seeded mix of objects, masks, modes, enables and paint orders, trimmed to the
        budgets.
+   * - ``masked256_worst``
+     - 16
+     - The masked design case's worst band as band 1: four masked layers of 12-line
+       objects end after its fourth line and four of the next row start on its fifth,
+       so 256 placements cross it and 128 start in it.
+   * - ``back_to_back``
+     - 17, then 16
+     - Two pages of four full-width layers. The first has one line of content in its
+       last band, and the second is queued behind it to be printed straight after.
 
 .. list-table:: Corrupt cases (object line 20, tile row 1 line 4, color 0, column 1)
    :header-rows: 1

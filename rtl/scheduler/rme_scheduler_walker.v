@@ -23,6 +23,7 @@ module rme_scheduler_walker (
     output reg  [31:0]  budget_bytes,
     output reg  [31:0]  budget_lane,
     output reg  [31:0]  budget_places,
+    output reg  [15:0]  budget_finish,
     output reg  [7:0]   walk_reads,
     output reg  [15:0]  walk_bytes,
     output wire         waiting,
@@ -180,7 +181,8 @@ module rme_scheduler_walker (
     /* verilator lint_on UNUSEDSIGNAL */
     wire [7:0]  record_bursts = {3'd0, record_bytes[13:9]};
 
-    wire [15:0] places_low = (rd_data[31:9] != 23'd0) ? 16'hFFFF : {7'd0, rd_data[8:0]};
+    // word 3 carries the finish figure in [31:16], which admission has checked
+    wire [15:0] places_low = (rd_data[15:9] != 7'd0) ? 16'hFFFF : {7'd0, rd_data[8:0]};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -194,6 +196,7 @@ module rme_scheduler_walker (
             budget_bytes   <= 32'd0;
             budget_lane    <= 32'd0;
             budget_places  <= 32'd0;
+            budget_finish  <= 16'd0;
             walk_reads     <= 8'd0;
             walk_bytes     <= 16'd0;
             rd_req_valid   <= 1'b0;
@@ -260,14 +263,15 @@ module rme_scheduler_walker (
                             2'd1: budget_bytes  <= rd_data;
                             2'd2: budget_lane   <= rd_data;
                             default: begin
-                                budget_places <= rd_data;
+                                budget_places <= {16'd0, rd_data[15:0]};
+                                budget_finish <= rd_data[31:16];
                                 // placements that start here: the entry's count less those continuing
                                 if (places_low > {7'd0, continuing})
                                     new_count <= (places_low - {7'd0, continuing} > cursor_left) ?
                                                  cursor_left[8:0] : places_low[8:0] - continuing;
                                 else
                                     new_count <= 9'd0;
-                                if (rd_data > 32'd256)
+                                if (rd_data[15:0] > 16'd256)
                                     fault_limit <= 1'b1;
                             end
                         endcase

@@ -266,6 +266,30 @@ module tb_top;
         if (hyperram_phy_cs_n != 2'b11)
             hram_busy <= hram_busy + 1;
 
+    // Band finish against the figure in its budget entry
+    int     finish_bands = 0;
+    int     finish_overruns = 0;
+    int     finish_margin = 65536;
+    int     finish_margin_band = -1;
+
+`ifndef STUB_SUBSYSTEM
+    always @(posedge core_clk)
+        if (dut.subsystem.finish_valid) begin
+            int margin;
+            margin = int'(dut.subsystem.finish_figure) - int'(dut.subsystem.finish_cycles);
+            finish_bands++;
+            if (margin < finish_margin) begin
+                finish_margin = margin;
+                finish_margin_band = int'(dut.subsystem.finish_band);
+            end
+            if (margin < 0) begin
+                finish_overruns++;
+                $display("band %0d finished in %0d cycles, over its figure of %0d", dut.subsystem.finish_band,
+                         dut.subsystem.finish_cycles, dut.subsystem.finish_figure);
+            end
+        end
+`endif
+
     always @(posedge encoder_trigger)
         tb_trigger($realtime, core_cycles, hram_busy);
 
@@ -313,6 +337,13 @@ module tb_top;
         always @(negedge domain_rst[domain])
             release_time[domain] = $realtime;
     end
+
+    // Fail any edge clock stop or divider reset after power-up
+    always @(posedge link_left_eclk_stop or posedge link_left_ddr_rst or posedge link_right_eclk_stop or
+             posedge link_right_ddr_rst)
+        if (powered)
+            fail_now($sformatf("link edge clock start-up ran after power-up (STOP %b%b, divider reset %b%b)",
+                               link_left_eclk_stop, link_right_eclk_stop, link_left_ddr_rst, link_right_ddr_rst));
 
     // ------------------------------------------------------------------
     // Host download over RGMII
@@ -818,13 +849,20 @@ module tb_top;
                     8.0);
         check_clock("eth_rx", eth_rx_meter.ppm(), phy.ppm, eth_rx_meter.shortest, eth_rx_meter.longest, 8.0);
         check_clock("usb", usb_meter.ppm(), usb_ppm, usb_meter.shortest, usb_meter.longest, 16.666);
-        // The link fabric clocks stop during a link reset, so only their average is checked
-        check_clock("link_left", link_left_meter.ppm(), link_left_source.ppm, 10.0, 10.0, 10.0,
-                    domain_resets[4] != 0);
-        check_clock("link_right", link_right_meter.ppm(), link_right_source.ppm, 10.0, 10.0, 10.0,
-                    domain_resets[5] != 0);
+        // A link reset must not stop its fabric clock or clock lane (RR-6), so
+        // every period is checked in every scenario
+        check_clock("link_left", link_left_meter.ppm(), link_left_source.ppm, link_left_meter.shortest,
+                    link_left_meter.longest, 10.0);
+        check_clock("link_right", link_right_meter.ppm(), link_right_source.ppm, link_right_meter.shortest,
+                    link_right_meter.longest, 10.0);
         $display("HyperRAM model: %0d bursts, %0d refresh collisions, %0d errors", hram.bursts, hram.collisions,
                  hram.errors);
+`ifndef STUB_SUBSYSTEM
+        $display("band finish: %0d bands measured, smallest margin %0d cycles in band %0d, overrun count %0d",
+                 finish_bands, finish_margin, finish_margin_band, dut.subsystem.status_finish_overruns);
+        if (finish_overruns != 0 || dut.subsystem.status_finish_overruns != 0)
+            tb_fail($sformatf("%0d bands finished later than their finish figure", finish_overruns));
+`endif
         if (hram.errors != 0)
             tb_fail("HyperRAM model reported protocol errors");
         if (phy.errors != 0)
@@ -1043,7 +1081,10 @@ module tb_top;
         end
 
         // Print every page of the queue
-        print_all(scenario);
+        if (is_page_scenario(scenario))
+            run_page_scenario(scenario);
+        else
+            print_all(scenario);
         if (scenario == "reset_core") begin
             while (!tb_host_restarted() && $realtime < 30.0e6)
                 #1000;
@@ -1061,6 +1102,7 @@ module tb_top;
         end
         if (scenario == "reset_hyperram")
             expected_done *= 2;
+        expected_done += page_extra_done;
         wait_events();
         reg_read(REG_MAX_LATENCY, data);
         tb_check_latency(int'(data));
@@ -1070,5 +1112,7 @@ module tb_top;
         $display("HYPERRAM_STATUS %08x", data);
         finish(1'b0);
     end
+
+    `include "scenarios_page.svh"
 
 endmodule
