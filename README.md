@@ -52,7 +52,7 @@ clock.
 | HyperRAM controller and PHY | met OOC, capture open | 134.6 MHz hyperram, 132.4 MHz core OOC against 133/66.7; 13 and 19 clocks a read | 97d0b77, `runs/hyperram_ooc.md` |
 | Tile decoder lane | met | 73.19 MHz OOC against 66.7 MHz; 2,797 logic cells a lane | 97d0b77, `runs/decoder_ooc.md` |
 | Place, clip and merge unit | met | 106.2 MHz OOC against 66.7 MHz | c2ee36b, `runs/merge_ooc.md` |
-| Band store and line sequencer | met | 80.0 MHz OOC against 66.7 MHz | c2ee36b, `runs/merge_ooc.md` |
+| Band store and line sequencer | met | 79.4 MHz OOC against 66.7 MHz (seed 2: 77.8) | 99ee4e2, `runs/merge_ooc.md` |
 | Head link side | met | link 137.6 MHz, core 122.3 MHz with the serializers against 133.3/66.7 | 1528be2, `runs/link_ooc.md` |
 | Download engine and directory | met | 129.1 and 149.3 MHz OOC against 66.7 MHz | 60b2e0b, `runs/download_ooc.md` |
 | Scheduler, walker and fetcher | met | 70.67 MHz OOC against 66.7 MHz | b964bc5, `runs/scheduler_ooc.md` |

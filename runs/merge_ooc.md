@@ -84,6 +84,25 @@ The merge unit closed on its first run (103.87 MHz with 5,782 LUT4). The aligner
 word selection was then rewritten as AND-OR gating of the pending, low and spill-over
 parts, and the final run gave 106.15 MHz with 5,173 LUT4.
 
+## Side port re-read and spoil wait
+
+Commit 99ee4e2 changed the sequencer in two ways. Each side port now reads its
+waiting head word again in every clock, because the SRAM macro holds its read data for
+one clock only, which puts a select on the 4-bit read address of its word FIFO. The
+sequencer also takes a band 16 clocks after its hand-over, which adds a 16-stage,
+2-bit delay line. Both sequencer seeds were run again with the same commands:
+
+| Block | Seed | Fmax (MHz) | LUT4 | CCU2C | Slice comb. | FF | DP16KD | DPR16X4 |
+|---|---|---|---|---|---|---|---|---|
+| Sequencer and band store | 1 | 79.43 | 6,189 | 313 | 7,373 | 1,966 | 64 | 64 |
+| Sequencer and band store | 2 | 77.75 | | | | | | |
+
+Both close at 66.7 MHz. Seed 1 is 0.56 MHz and seed 2 1.52 MHz below the earlier
+runs. The worst paths are still in the status and spoil logic, ending in
+`status_spoil_reason` (seed 1, 12.59 ns) and `status_spoil_line` (seed 2, 12.86 ns),
+and neither passes through the side ports. The 40 added flip-flops are the delay line
+and the two head pointers.
+
 ## Area against the architecture's estimate
 
 The architecture estimates 2,800 LUTs for each merge unit and 1,800 for the band store
@@ -111,4 +130,5 @@ color's RAMs sit beside its merge unit and the two link sides sit at opposite ed
 The path from the band store to each side port is therefore longer than here. It has
 two register stages each way (plus the band store's output register), but its routed
 delay across the die has not been measured. No hold analysis beyond nextpnr's own
-was made, and only seeds 1 to 3 (merge) and 1 to 2 (sequencer) were run.
+was made, and only seeds 1 to 3 (merge) and 1 to 2 (sequencer) were run, the sequencer
+seeds twice.
