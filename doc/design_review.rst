@@ -77,8 +77,9 @@ macro interface and against the timing of the spoil path.
      - The MAC testbench (tb/ethernet) stops RXC mid-frame with a backlog and
        receives a frame that starts in the first eth_rx clock after the release. The
        link testbench (tb/link) resets the link side mid-frame, late in the frame, at
-       its start and between frames, and offers the next line during the reset and
-       in the first core clock after it. The top-level scenarios reset_eth_rx (reset
+       its start and between frames, checks both core-side ports closed at every
+       core edge of the reset, and offers the next line during the reset and in the
+       first core clock after it. The top-level scenarios reset_eth_rx (reset
        at byte 153 of a frame, then a clean download by replay) and reset_link_left
        (cut line, abort frame, spoil from the next line, clean next page).
    * - AR-7
@@ -132,8 +133,10 @@ macro interface and against the timing of the spoil path.
        confirmed, so an acknowledge and a resident state always follow the confirmed
        writes. A write error leaves the sequence at that frame and requests replay.
      - The download testbench (tb/download): write errors on either burst leave the
-       sequence at that frame and request replay. Not yet covered: a hyperram reset
-       during an object download in the top-level testbench.
+       sequence at that frame and request replay. The top-level testbench's
+       reset_hyperram_download scenario resets the hyperram domain during a write
+       burst of object data, and the array then matches the case's image and the page
+       that places the object prints clean.
    * - PR-3
      - A frame refused because its object is pinned either lets the rest of the
        object in, or blocks the sequence until the page prints, which can deadlock
@@ -144,7 +147,9 @@ macro interface and against the timing of the spoil path.
        data frames are refused as not loading.
      - The download Murphi model (make model), the model unit tests of refusals
        (model/tests), and the download testbench (tb/download), in which a refused
-       rewrite of a pinned object leaves the old copy whole.
+       rewrite of a pinned object leaves the old copy whole. The model unit tests of
+       the ``Host`` check that it repeats a refused object once the object is
+       released.
    * - PR-4
      - A corrupted length in a tile-row header selects the codes of another line. Every
        CRC-8 is valid, so the wrong lines print unflagged.
@@ -171,7 +176,8 @@ macro interface and against the timing of the spoil path.
      - Every acknowledge carries the session's count of refused frames, and a host that
        has seen fewer repeats the frames it covers.
      - The download Murphi model, with the variant without the count failing as
-       expected.
+       expected, and the model unit tests of the ``Host``, in which refused frames
+       that never reach it are found from the count and repeated.
    * - MR-3
      - A session start is resent, a core reset happens, and the late copy starts the
        session again after the engine has processed later frames, which are then
@@ -180,7 +186,8 @@ macro interface and against the timing of the spoil path.
      - The host sends nothing else of a session until its session start is
        acknowledged.
      - The download Murphi model, with the variant without the rule failing as
-       expected.
+       expected, and the model unit tests of the ``Host``, in which only the session
+       start leaves before its acknowledge, also after a time-out and a restart.
    * - MR-4
      - Page data accepted during the release pass of a page changes its placement list
        while the pins are being released, so one object is released twice and another
@@ -220,17 +227,23 @@ macro interface and against the timing of the spoil path.
        full-width placements behind them reach the lanes, which then need 43,920
        cycles, so lane 7 finishes at 66,533 cycles against a 54,237-cycle band.
      - major
-     - Fixed in part. The page builder computes a per-band finish figure (reads in
+     - Fixed. The page builder computes a per-band finish figure (reads in
        fetch order, waits for headers and lane room, a lane waiting for its own line)
        and admission refuses a band over 54,000 cycles with reason 14. The scheduler
        measures every band's finish against its figure and counts overruns in
-       FINISH_OVERRUN. Still open: the figure assumes that no download or admission
-       burst is taken between the fetcher's reads. With one such burst in every gap
-       the masked design case and the placement budget page are over the limit, and
-       the rule that would bound them is not built.
+       FINISH_OVERRUN. The HyperRAM arbiter lets a download write or an admission
+       read start only while the fetcher and walker have been quiet for 64 cycles
+       (a wait for lane room, between bands or idle), with one such burst in flight,
+       and the figure adds that burst (531 HyperRAM clocks) at the band start, ahead
+       of the first placement and at each wait for lane room. The masked design case
+       and every budget page stay within the limit, the page at the clock budget
+       being a new 195-placement page because the former one is now over it.
      - ``late_band`` and ``starved_lane`` cases (model and scheduler testbench), the
        six timed scenarios of the scheduler testbench and every top-level scenario
-       (no band over its figure), the model's interference unit test.
+       (no band over its figure), the model's interference unit test, and the
+       arbiter testbench ``tb_arbiter`` (fails on the former fixed priority). No
+       testbench runs a download during a band's fetch, so the rule's bound is not
+       measured against a printing band.
    * - RR-3
      - A host that lost a refused frame repeats every frame that each later
        acknowledge covers, for ever, because its refused count never catches up.
@@ -239,22 +252,35 @@ macro interface and against the timing of the spoil path.
      - The download Murphi model (make model) asserts that every repeat caused by an
        acknowledge covers a refused frame still in the host's window. The variant
        download_ack_count_kept, without the rule, fails that assertion as expected.
+       The model unit tests of the ``Host``: after a lost refused frame, the repeats
+       acknowledged with the same count are not repeated again.
    * - RR-4
      - The HyperRAM read margin of 940 ps is measured to the middle of the RWDS
        transition. Measured to the eye edge it is 0.14 ns, and -0.26 ns after the
        assumed 0.4 ns of drift, because training runs only at start-up.
      - major
-     - Not fixed yet. The budget script must measure to the eye edge, and the
-       capture phase must be re-centred between pages.
-     - Open, listed in the known issues.
+     - The budget script measures to the eye edge. The controller tracks the capture
+       phase on every read with a phase detector on the RWDS slot half a beat from
+       the captured one, moves the delay tap at idle points and hops to the other
+       slot at either end of the taps. The tracked DQ margin is 305 ps through the
+       drift (250 ps at least over 0 to 250 ps of duty-cycle distortion).
+     - The drift runs of ``make -C tb/hyperram test``: the device model's output
+       delay drifts by 400 ps, and four runs read every word with tracking, two of
+       them through a slot hop. The same runs with ``TRACKING`` = 0 lose words and are
+       checked to fail. The budget script fails on a tracked margin of zero or less.
    * - RR-5
      - DQ and RWDS need IDDRX2F and ODDRX2F on one pin, which nextpnr 0.11 packs with
        a warning that the mode is unofficial and unsupported. Nothing in the project
        checks that this read path works in the device.
      - major
-     - Not fixed. The mode is recorded as unverified, and capture with the DQS logic
-       (which packs and routes) is the fallback.
-     - Open, listed in the known issues.
+     - Kept, with the reason written down: the DQS group cells would replace the
+       trained and tracked capture with a strobe capture that has no simulation
+       model and an unconfirmed DLL range at 100 MHz, and single-rate gearing cannot
+       reach the whole beat. The warning is still there in every pack. The I/O logic
+       mode (``ODDRXN`` with both X2 sub-modes set) and what stays unchecked are
+       listed in the HyperRAM controller and PHY document.
+     - Open. The pack of the whole design shows the warning once, and the board
+       check of the read path (a phase sweep and a warm-up read) is not done.
    * - RR-6
      - A register reset of a link side ran the edge clock start-up again, which
        stopped the forwarded clock lane while the side was held and for 0.64 us

@@ -37,6 +37,7 @@ module rme_subsystem (
     output wire        hyperram_rwds_oe,
     input  wire [15:0] hyperram_dq_in,
     input  wire [1:0]  hyperram_rwds_in,
+    input  wire [1:0]  hyperram_rwds_edge_in,
     output wire [7:0]  hyperram_capture_phase,
     input  wire        hyperram_phase_ready,
     input  wire        hyperram_device_ready,
@@ -82,6 +83,8 @@ module rme_subsystem (
     wire [2:0]  hr_rd_error;
     wire [2:0]  hr_done_valid;
     wire [2:0]  hr_done_error;
+    wire        hr_other_open;
+    wire        hr1_req_own;
     wire        hr_status_ready;
     wire        hr_array_lost;
     wire        hr_init_failed;
@@ -111,6 +114,8 @@ module rme_subsystem (
         .rd_error                (hr_rd_error),
         .done_valid              (hr_done_valid),
         .done_error              (hr_done_error),
+        .other_open              (hr_other_open),
+        .port1_own               (hr1_req_own),
         .status_ready            (hr_status_ready),
         .device_reset_detected   (hr_array_lost),
         .status_init_failed      (hr_init_failed),
@@ -127,6 +132,7 @@ module rme_subsystem (
         .phy_rwds_oe             (hyperram_rwds_oe),
         .phy_dq_in               (hyperram_dq_in),
         .phy_rwds_in             (hyperram_rwds_in),
+        .phy_rwds_edge_in        (hyperram_rwds_edge_in),
         .phy_capture_phase       (hyperram_capture_phase),
         .phy_phase_ready         (hyperram_phase_ready),
         .phy_device_ready        (hyperram_device_ready)
@@ -476,6 +482,8 @@ module rme_subsystem (
         .hr1_rd_data            (hr_rd_data[63:32]),
         .hr1_rd_last            (hr_rd_last[1]),
         .hr1_rd_error           (hr_rd_error[1]),
+        .hr_other_open          (hr_other_open),
+        .hr1_req_own            (hr1_req_own),
         .s_req_valid            (s_req_valid),
         .s_req_ready            (s_req_ready),
         .s_req_op               (s_req_op),

@@ -3,7 +3,8 @@
 
 module rme_hyperram #(
     parameter        LATENCY   = 6,
-    parameter [15:0] CR0_VALUE = 16'h8F17
+    parameter [15:0] CR0_VALUE = 16'h8F17,
+    parameter        TRACKING  = 1
 ) (
     input  wire        core_clk,
     input  wire        core_rst,
@@ -27,6 +28,10 @@ module rme_hyperram #(
     output wire [2:0]  done_valid,
     output wire [2:0]  done_error,
 
+    // Ports 1 and 2 may start a burst, and port 1's request is not held back
+    input  wire        other_open,
+    input  wire        port1_own,
+
     // Status, core domain
     output wire        status_ready,
     output wire        device_reset_detected,
@@ -46,6 +51,7 @@ module rme_hyperram #(
     output wire        phy_rwds_oe,
     input  wire [15:0] phy_dq_in,
     input  wire [1:0]  phy_rwds_in,
+    input  wire [1:0]  phy_rwds_edge_in,
     output wire [7:0]  phy_capture_phase,
     input  wire        phy_phase_ready,
     input  wire        phy_device_ready
@@ -133,6 +139,7 @@ module rme_hyperram #(
     wire        sequencer_ready;
     wire        sequencer_device_reset;
     wire        sequencer_init_failed;
+    wire [7:0]  sequencer_capture_phase;
     wire [3:0]  sequencer_latency;
     wire [7:0]  sequencer_eye_width;
     wire        sequencer_double_latency;
@@ -150,7 +157,7 @@ module rme_hyperram #(
     rme_sync_bit #(.STAGES(2), .WIDTH(22)) status_cross (
         .clk (core_clk),
         .rst (core_rst),
-        .d   ({sequencer_response_dropped, sequencer_init_failed, phy_capture_phase,
+        .d   ({sequencer_response_dropped, sequencer_init_failed, sequencer_capture_phase,
                sequencer_latency, sequencer_eye_width}),
         .q   (status_sync)
     );
@@ -199,6 +206,8 @@ module rme_hyperram #(
         .rd_error         (rd_error),
         .done_valid       (done_valid),
         .done_error       (done_error),
+        .other_open       (other_open),
+        .port1_own        (port1_own),
         .controller_ready (ready_sync),
         .cmd_valid        (cmd_wr_valid),
         .cmd_ready        (cmd_wr_ready),
@@ -217,7 +226,8 @@ module rme_hyperram #(
         .LATENCY     (LATENCY),
         .CR0_VALUE   (CR0_VALUE),
         .FIFO_DEPTH  (512),
-        .LEVEL_WIDTH (10)
+        .LEVEL_WIDTH (10),
+        .TRACKING    (TRACKING)
     ) sequencer (
         .clk               (hyperram_clk),
         .rst               (hyperram_rst),
@@ -241,12 +251,14 @@ module rme_hyperram #(
         .phy_rwds_oe       (phy_rwds_oe),
         .phy_dq_in         (phy_dq_in),
         .phy_rwds_in       (phy_rwds_in),
+        .phy_rwds_edge_in  (phy_rwds_edge_in),
         .phy_capture_phase (phy_capture_phase),
         .phy_phase_ready   (phy_phase_ready),
         .phy_device_ready  (phy_device_ready),
         .ready             (sequencer_ready),
         .device_reset      (sequencer_device_reset),
         .init_failed       (sequencer_init_failed),
+        .capture_phase     (sequencer_capture_phase),
         .capture_latency   (sequencer_latency),
         .eye_width         (sequencer_eye_width),
         .double_latency    (sequencer_double_latency),

@@ -118,6 +118,7 @@ module tb_top;
     wire         hyperram_phy_rwds_oe;
     wire [15:0]  hyperram_phy_dq_in;
     wire [1:0]   hyperram_phy_rwds_in;
+    wire [1:0]   hyperram_phy_rwds_edge;
     wire [7:0]   hyperram_phy_capture_phase;
     wire         hyperram_phy_phase_ready;
     wire         hyperram_phy_device_ready;
@@ -159,6 +160,7 @@ module tb_top;
         .hyperram_phy_rwds_oe       (hyperram_phy_rwds_oe),
         .hyperram_phy_dq_in         (hyperram_phy_dq_in),
         .hyperram_phy_rwds_in       (hyperram_phy_rwds_in),
+        .hyperram_phy_rwds_edge     (hyperram_phy_rwds_edge),
         .hyperram_phy_capture_phase (hyperram_phy_capture_phase),
         .hyperram_phy_phase_ready   (hyperram_phy_phase_ready),
         .hyperram_phy_device_ready  (hyperram_phy_device_ready),
@@ -195,6 +197,7 @@ module tb_top;
         .rwds_oe       (hyperram_phy_rwds_oe),
         .dq_in         (hyperram_phy_dq_in),
         .rwds_in       (hyperram_phy_rwds_in),
+        .rwds_edge     (hyperram_phy_rwds_edge),
         .capture_phase (hyperram_phy_capture_phase),
         .phase_ready   (hyperram_phy_phase_ready),
         .device_ready  (hyperram_phy_device_ready)
@@ -271,6 +274,8 @@ module tb_top;
     int     finish_overruns = 0;
     int     finish_margin = 65536;
     int     finish_margin_band = -1;
+    int     finish_overruns_expected = 0;
+    int     finish_overrun_band_expected = -1;
 
 `ifndef STUB_SUBSYSTEM
     always @(posedge core_clk)
@@ -284,6 +289,8 @@ module tb_top;
             end
             if (margin < 0) begin
                 finish_overruns++;
+                if (int'(dut.subsystem.finish_band) != finish_overrun_band_expected)
+                    tb_fail($sformatf("band %0d overran its finish figure, not expected", dut.subsystem.finish_band));
                 $display("band %0d finished in %0d cycles, over its figure of %0d", dut.subsystem.finish_band,
                          dut.subsystem.finish_cycles, dut.subsystem.finish_figure);
             end
@@ -847,7 +854,8 @@ module tb_top;
                     hyperram_meter.longest, 10.0);
         check_clock("eth_tx", eth_tx_meter.ppm(), eth_tx_source.ppm, eth_tx_meter.shortest, eth_tx_meter.longest,
                     8.0);
-        check_clock("eth_rx", eth_rx_meter.ppm(), phy.ppm, eth_rx_meter.shortest, eth_rx_meter.longest, 8.0);
+        check_clock("eth_rx", eth_rx_meter.ppm(), phy.ppm, network_rxc_stopped ? 8.0 : eth_rx_meter.shortest,
+                    network_rxc_stopped ? 8.0 : eth_rx_meter.longest, 8.0, network_rxc_stopped);
         check_clock("usb", usb_meter.ppm(), usb_ppm, usb_meter.shortest, usb_meter.longest, 16.666);
         // A link reset must not stop its fabric clock or clock lane (RR-6), so
         // every period is checked in every scenario
@@ -860,8 +868,10 @@ module tb_top;
 `ifndef STUB_SUBSYSTEM
         $display("band finish: %0d bands measured, smallest margin %0d cycles in band %0d, overrun count %0d",
                  finish_bands, finish_margin, finish_margin_band, dut.subsystem.status_finish_overruns);
-        if (finish_overruns != 0 || dut.subsystem.status_finish_overruns != 0)
-            tb_fail($sformatf("%0d bands finished later than their finish figure", finish_overruns));
+        if (finish_overruns != finish_overruns_expected ||
+            int'(dut.subsystem.status_finish_overruns) != finish_overruns_expected)
+            tb_fail($sformatf("%0d bands finished later than their finish figure, %0d expected", finish_overruns,
+                              finish_overruns_expected));
 `endif
         if (hram.errors != 0)
             tb_fail("HyperRAM model reported protocol errors");
@@ -899,6 +909,8 @@ module tb_top;
         if (set > 100.0 || set < -100.0)
             tb_fail($sformatf("clock %s set to %.2f ppm, outside 100 ppm", name, set));
     endtask
+
+    `include "scenarios_network.svh"
 
     // Watchdog
     initial begin
@@ -1083,6 +1095,8 @@ module tb_top;
         // Print every page of the queue
         if (is_page_scenario(scenario))
             run_page_scenario(scenario);
+        if (network_scenario(scenario))
+            network_print();
         else
             print_all(scenario);
         if (scenario == "reset_core") begin
@@ -1102,6 +1116,7 @@ module tb_top;
         end
         if (scenario == "reset_hyperram")
             expected_done *= 2;
+        expected_done *= network_page_prints;
         expected_done += page_extra_done;
         wait_events();
         reg_read(REG_MAX_LATENCY, data);

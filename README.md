@@ -45,23 +45,25 @@ clock.
 | Unit or target | Status | Figure | Commit, run |
 |---|---|---|---|
 | Specification, interface, review table | written | review rows AR-1 to AR-9, PR-1 to PR-4, MR-1 to MR-6, RR-1 to RR-8, IR-1 and IR-2 | `doc/` |
-| Bit-exact model and unit tests | met | 34 ctest entries pass (the unit cases and the case checks) | 4ba50ec, CI |
+| Bit-exact model and unit tests | met | 35 ctest entries pass (the unit cases, the Host tests and the case checks) | c1878cb, CI |
 | Murphi models | met | download 9.2 million states, pipeline 215,000 states, 8 runs in 3 min 38 s | 315c13b, `doc/protocol_models.rst` |
 | CDC library and host port | met | FIFO 171.2 MHz OOC against 167 MHz, host port 160.5 MHz against 80 MHz | e3799d5, `runs/top_ooc.md` |
 | RGMII MAC | met | eth_rx 179.7, eth_tx 173.8, core 166.9 MHz OOC against 167/167/66.7 | b952433, `runs/ethernet_ooc.md` |
-| HyperRAM controller and PHY | met OOC, capture open | 134.6 MHz hyperram, 132.4 MHz core OOC against 133/66.7; 13 and 19 clocks a read | 97d0b77, `runs/hyperram_ooc.md` |
+| HyperRAM controller and PHY | met OOC | 133.55 MHz hyperram (worst of 3 seeds), 121.92 MHz core OOC against 133/66.7; 13 and 19 clocks a read | 56661dc, `runs/hyperram_capture_ooc.rst` |
+| HyperRAM read capture | tracked in simulation, read path unchecked in the device | DQ margin 305 ps to the eye edge through 400 ps of drift (assumed figures); drift runs read every word, and fail without tracking | 56661dc, `runs/hyperram_capture_ooc.rst` |
 | Tile decoder lane | met | 73.19 MHz OOC against 66.7 MHz; 2,797 logic cells a lane | 97d0b77, `runs/decoder_ooc.md` |
 | Place, clip and merge unit | met | 106.2 MHz OOC against 66.7 MHz | c2ee36b, `runs/merge_ooc.md` |
 | Band store and line sequencer | met | 79.4 MHz OOC against 66.7 MHz (seed 2: 77.8) | 99ee4e2, `runs/merge_ooc.md` |
-| Head link side | met | link 137.6 MHz, core 122.3 MHz with the serializers against 133.3/66.7 | 1528be2, `runs/link_ooc.md` |
+| Head link side | met with the serializers, side alone missed on one seed | with the serializers link 134.5 MHz, core 128.4 MHz (seed 1); side alone link 126.3 MHz on seed 1 against 133.3, 136.5 and 140.8 on seeds 2 and 3 | 57ad942, `runs/link_ooc.md` |
 | Download engine and directory | met | 129.1 and 149.3 MHz OOC against 66.7 MHz | 60b2e0b, `runs/download_ooc.md` |
 | Scheduler, walker and fetcher | met | 70.67 MHz OOC against 66.7 MHz | b964bc5, `runs/scheduler_ooc.md` |
 | Whole design, synthesis | done | 53,812 LUT4, 6,135 CCU2C, 37,310 FF, 138 DP16KD | trial at c2ee36b, `runs/full_pnr_first.rst` |
 | Whole design, place and route, seed 1 | routed, one clock missed | core 55.83 MHz (target 50), hyperram 121.80 (100), eth_tx 176.52 (125), eth_rx 164.15 (125), usb 126.44 (60), link_right 102.24 (100), link_left 94.19 (100) missed; 29 crossings within bounds | trial at c2ee36b, `runs/full_pnr_first.rst` |
 | Whole design on seeds 1 to 4 (`make full`) | every clock met on all four seeds of this netlist; seeds 1 and 3 from a byte-identical netlist of a working-tree copy | seed 1: core 58.82 MHz (50); seed 3: core 62.45; seed 2: core 61.05 MHz (50); seed 4: core 56.69 MHz (50), hyperram 118.01 (100), eth_tx 177.78 (125), eth_rx 171.09 (125), link_left 114.63 (100), link_right 113.96 (100), usb 141.78 (60); 29 crossings within bounds | 62492cc, `runs/full_run_62492cc.rst` |
 | Hold timing | met | no hold violation on any seed (nextpnr-ecp5 checks hold within each clock) | `runs/full_run_62492cc.rst` |
-| Top-level testbench, short scenarios | met | 11 scenarios pass: clean, stall, Ethernet errors, corrupt tile, a reset of each domain alone | f263297 and CI |
+| Top-level testbench, short scenarios | met | 16 scenarios pass: clean, stall, Ethernet errors, corrupt tile, a reset of each domain alone, RXC lost for 30 us and for 2 ms, PHY link lost, pause frames under an object stream, a hyperram reset during an object download | 2dc94c3, seeds 1 and 2, `runs/toptb_network.rst` |
 | Top-level testbench, page-side scenarios | 7 of 8 pass, 1 known miss | trace capture and read-out with a usb reset, late line, back-to-back pages (AR-4), masked256 worst band (RR-7), top-of-form rules and an early trigger pass; trigger_burst misses (MAX_LATENCY) | f3eb9bf, `make -C tb/top ci` |
+| Downloads beside a printing page (`pause_stream`, short case) | measured | 74.5 MB/s of object data with HyperRAM 40.4% busy in the short case, 64.7 MB/s with 61.3% busy under the first 64 lines of dense, pause frames on the wire, nothing dropped; the whole dense page not run | 1f7acd1, `runs/toptb_network.rst` |
 | Top-level testbench, full cases | partly | masked256 (HyperRAM at most 41.6% of a band) and mask_edges pass on f263297; dense and paint_order matched every line on a pre-commit build | `runs/toptb_full.rst` |
 | Line latency | met | at most 14.19 us prototype (limit 135.59), 14.064 us silicon (limit 16.95) | `runs/toptb_full.rst` |
 | LUT estimate of about 50,000 | not met | about 73,000 slice logic cells (87% of the device) | `runs/full_pnr_first.rst` |
@@ -76,23 +78,33 @@ clock.
   of about 50,000 LUTs. The scheduler and fetcher take about 17,800 LUT4 against
   3,000, the merge units and band store about 10,700 more than estimated, and the
   decoder lanes about 8% more. The estimates are kept as they are.
-- The per-band finish figure (review row RR-2) assumes that no download or
-  admission burst is taken between the fetcher's reads, which the HyperRAM arbiter's
-  fixed priority does not ensure. With one 128-word burst in every gap of the read
-  stream, masked256 reaches 62,936 cycles and the placement budget page more than
-  65,535, against the 54,000-cycle limit. A rule that admits the other ports only
-  after a long quiet spell of the band's requesters would keep every case within the
-  limit (at most 52,807 cycles in the model), but it is not built
-  (`doc/sizes_and_margins.rst`).
+- The HyperRAM arbiter holds download writes and admission reads back until the
+  fetcher and walker have been quiet for 64 cycles, one such burst at a time, and the
+  finish figure counts one burst at the band start, ahead of the first placement and
+  at every wait for lane room (review row RR-2). The quiet spell is observed at the
+  fetcher's port rather than taken from its state, and no testbench runs downloads
+  during a band's fetch, so the bound has been checked only by the arbiter testbench
+  and by bands without concurrent downloads. The former page at the clock budget
+  (219 placements) would now be refused for its finish figure, at least 54,246
+  cycles; the case generator builds a 195-placement page at the same budget instead.
+  With one held-back burst in flight the idle download rate falls: port 2 writes
+  128-word bursts at 93.3 MB/s against the 140 MB/s figure, and the short case's
+  download took 759.1 us instead of 637.1 us in the top-level testbench.
+- The top-level scenario late_line fails its finish check: it holds the HyperRAM
+  clock for 1.25 ms, so band 2 of page 1 takes 73,175 cycles against its figure of
+  24,072. The scenario predates the finish check, and its band has to be left out of
+  the check or the hold shortened.
 - The scheduler testbench checks the finish figure only in its six timed scenarios,
   whose memory follows the figure's burst timing and whose lanes take a word every
   cycle. Its other scenarios use a slower random memory and print their margins
   without a check, and several of them overrun (by up to 7,578 cycles).
-- The HyperRAM read capture margin is 0.14 ns measured to the eye edge and -0.26 ns
-  after the assumed 0.4 ns of drift, because training runs only at start-up (RR-4).
 - DQ and RWDS use IDDRX2F and ODDRX2F on one pin, which nextpnr 0.11 packs with a
-  warning that the mode is unofficial and unsupported. Nothing checks this read path
-  in the device (RR-5).
+  warning that the mode is unofficial and unsupported, and with the I/O logic set to
+  its output mode. The arrangement is kept because the alternatives lose the tracked
+  capture, and the read path stays unchecked until it is measured on the board (RR-5).
+- The HyperRAM capture tracking holds 305 ps of DQ margin only on assumed device,
+  board and FPGA figures, and the controller's `hyperram_clk` clears its 133 MHz OOC
+  target by only 0.4% to 1.8%.
 - The lane cost formula does not count input starvation; a lane fed at 30% of its
   input rate exceeds the formula by up to 383 cycles in its testbench.
 - The line sequencer waits 16 clocks after a band's hand-over so that a late corrupt
@@ -107,11 +119,13 @@ clock.
   for each link side, a registered free-space output) are not made yet.
 - Dense and paint_order have matched every line only on a build from before the
   scheduler and the abort flags were committed; each takes about 3.5 hours.
-- A link side's `line_ready` can take a descriptor in the first two core clocks of a
-  link reset, before the flush request has crossed, and its `data_ready` stays high
-  during the reset. The packer drops such a line with `side_reset`. A register
-  access on `reg_valid` in the first cycle after a core reset is not tested to the
-  clock (doc/resets.rst, Tests of the resets).
+- A link reset closes that side's `line_ready` and `data_ready` asynchronously to
+  the core clock. When it asserts close to a core edge, the line sequencer's port
+  flip-flops can capture the fall in part, which no testbench or timing run checks.
+  Closing the ports in the core clock before the link domain enters reset would need
+  the reset controller to announce the link reset first, and this is not done. Since
+  that change the side alone misses link_clk out of context on seed 1 (126.3 MHz
+  against 133.3), while seeds 2 and 3 and the run with the serializers meet it.
 - MAX_LATENCY leaves out the line of a third waiting trigger, because the line
   sequencer times only the head line and one held line. After a burst of triggers it
   read 25.12 us where the receivers measured 36.28 us. The page is spoiled with
@@ -122,5 +136,11 @@ clock.
   so nothing checks the silicon macros' own behaviour after a clock without a read.
 - Pad timing is not checked by nextpnr; the interface budgets in doc/timing_budgets.rst
   rest on assumed figures.
-- The model's `Host` repeats whole jobs after a refusal and does not follow the
-  refused-count rule or wait for its session start to be acknowledged.
+- Downloads reach about 70 to 75 MB/s of object data in the top-level testbench
+  while HyperRAM is only about 40% busy, against the 89.5 to 124.4 MB/s that
+  HyperRAM leaves at the design cases (Sizes and margins, Downloads). The engine
+  takes a frame only after the previous frame's writes are confirmed, so a 1,024-byte
+  frame costs its read from the receive FIFO, two write bursts and the confirmation
+  in turn (about 13.7 us at 74.5 MB/s). This is an estimate from the figures, and the
+  engine's time per frame has not been traced at the top level. No rate is required,
+  and pause frames hold the host to the rate reached.
