@@ -61,9 +61,9 @@ targets are not part of CI.
 Results
 ~~~~~~~
 
-These figures are from one ``make model`` run on the 15-core development machine with
-other jobs running. The liveness check of the download model runs on one thread after
-the search and takes about half of its time.
+These figures are from one ``make model`` run at commit 440075e on the 15-core
+development machine with other jobs running. The liveness check of the download model
+runs on one thread after the search and takes about half of its time.
 
 .. list-table:: Runs of make model
    :header-rows: 1
@@ -79,19 +79,19 @@ the search and takes about half of its time.
      - pass
      - 9,205,288
      - 73,927,048
-     - 152 s
+     - 192 s
    * - ``directory_pipeline``
      - pass
      - pass
      - 214,986
      - 2,880,765
-     - 14 s
+     - 16 s
    * - ``directory_pipeline_no_bypass``
      - lookup returns the latest value
      - fails as expected
      - 10,497
      - 68,719
-     - 2 s
+     - 1 s
    * - ``directory_pipeline_as_specified``
      - lookup returns the latest value
      - fails as expected
@@ -109,7 +109,7 @@ the search and takes about half of its time.
      - fails as expected
      - 667,453
      - 4,127,919
-     - 12 s
+     - 11 s
    * - ``download_ack_count_kept``
      - the host repeats frames that no refusal calls for
      - fails as expected
@@ -129,9 +129,11 @@ the search and takes about half of its time.
      - 828,306
      - 2 s
 
-The whole target takes about four minutes. Both checked models finish well inside
-the five-minute limit, so neither is cut down. A single-threaded run of ``download``
-took 285 s, which is why the checked models use three threads.
+The whole target took 4 min 38 s. Both checked models finish inside the five-minute
+limit, so neither is cut down. A single-threaded run of ``download`` took 285 s, which
+is why the checked models use three threads. An earlier run with two threads, on a
+machine loaded well past its core count, failed ``download`` on the limit (its search
+alone took 241 s), so the margin depends on the load.
 
 Download model
 --------------

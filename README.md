@@ -32,7 +32,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make model` | Runs both Murphi models with rumur (about 4 minutes), outside CI |
+| `make model` | Runs both Murphi models with rumur (about 5 minutes), outside CI |
 | `make cases` | Expands the full-size test cases from their manifests |
 | `make full` | The full-size runs: full cases in the top-level testbench, and place and route of the whole design on seeds 1 to 4 with reports, outside CI |
 
@@ -45,8 +45,8 @@ clock.
 | Unit or target | Status | Figure | Commit, run |
 |---|---|---|---|
 | Specification, interface, review table | written | review rows AR-1 to AR-9, PR-1 to PR-4, MR-1 to MR-6, RR-1 to RR-8, IR-1 and IR-2 | `doc/` |
-| Bit-exact model and unit tests | met | 35 ctest entries pass (the unit cases, the Host tests and the case checks) | c1878cb, CI |
-| Murphi models | met | download 9.2 million states, pipeline 215,000 states, 8 runs in 3 min 38 s | 315c13b, `doc/protocol_models.rst` |
+| Bit-exact model and unit tests | met | 40 ctest entries pass (the unit cases, the Host tests and the case checks) | 440075e, `ctest` |
+| Murphi models | met | download 9.2 million states, pipeline 215,000 states, 9 runs in 4 min 38 s, the RR-3 variant failing as expected | 440075e, `doc/protocol_models.rst` |
 | CDC library and host port | met | FIFO 171.2 MHz OOC against 167 MHz, host port 160.5 MHz against 80 MHz | e3799d5, `runs/top_ooc.md` |
 | RGMII MAC | met | eth_rx 179.7, eth_tx 173.8, core 166.9 MHz OOC against 167/167/66.7 | b952433, `runs/ethernet_ooc.md` |
 | HyperRAM controller and PHY | met OOC | 133.55 MHz hyperram (worst of 3 seeds), 121.92 MHz core OOC against 133/66.7; 13 and 19 clocks a read | 56661dc, `runs/hyperram_capture_ooc.rst` |
@@ -64,6 +64,7 @@ clock.
 | Top-level testbench, short scenarios | met | 16 scenarios pass: clean, stall, Ethernet errors, corrupt tile, a reset of each domain alone, RXC lost for 30 us and for 2 ms, PHY link lost, pause frames under an object stream, a hyperram reset during an object download | 2dc94c3, seeds 1 and 2, `runs/toptb_network.rst` |
 | Top-level testbench, page-side scenarios | 7 of 8 pass, 1 known miss | trace capture and read-out with a usb reset, late line, back-to-back pages (AR-4), masked256 worst band (RR-7), top-of-form rules and an early trigger pass; trigger_burst misses (MAX_LATENCY) | f3eb9bf, `make -C tb/top ci` |
 | Downloads beside a printing page (`pause_stream`, short case) | measured | 74.5 MB/s of object data with HyperRAM 40.4% busy in the short case, 64.7 MB/s with 61.3% busy under the first 64 lines of dense, pause frames on the wire, nothing dropped; the whole dense page not run | 1f7acd1, `runs/toptb_network.rst` |
+| Top-level testbench with idle SRAM read data scrambled | met | 23 of the 24 short and page-side scenarios pass, trigger_burst misses as before; every corrupt report before its band end marker (least margin 2 clocks), no spoil after its band was taken | 440075e, `make -C tb/top ci` |
 | Top-level testbench, full cases | partly | masked256 (HyperRAM at most 41.6% of a band) and mask_edges pass on f263297; dense and paint_order matched every line on a pre-commit build | `runs/toptb_full.rst` |
 | Line latency | met | at most 14.19 us prototype (limit 135.59), 14.064 us silicon (limit 16.95) | `runs/toptb_full.rst` |
 | LUT estimate of about 50,000 | not met | about 73,000 slice logic cells (87% of the device) | `runs/full_pnr_first.rst` |
