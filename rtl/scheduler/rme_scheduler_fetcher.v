@@ -558,7 +558,7 @@ module rme_scheduler_fetcher (
     wire [21:0] hdr_row_words;
     wire [17:0] hdr_code_offset;
     wire [17:0] hdr_code_words;
-    wire [16:0] lane_code_words [0:7];
+    reg  [16:0] block_store [0:7];
     reg         update_valid;
     reg  [11:0] update_row;
     reg  [20:0] update_row_addr;
@@ -859,7 +859,7 @@ module rme_scheduler_fetcher (
                     read_left       <= code_total[row_slot];
                     split_lane      <= row_lane[row_slot];
                     split_last      <= row_lane[row_slot] + (row_bottom[row_slot][2:0] - row_top[row_slot][2:0]);
-                    split_line_left <= lane_code_words[row_lane[row_slot]];
+                    split_line_left <= block_store[row_lane[row_slot]];
                     if (abort) begin
                         plan_state <= P_STOP;
                     end else if (tag_room && !band_tag_push) begin
@@ -882,7 +882,7 @@ module rme_scheduler_fetcher (
                         burst_count[split_lane] <= burst_count[split_lane] + split_line_left[7:0];
                         split_left              <= split_left - split_line_left[7:0];
                         split_lane              <= split_lane + 3'd1;
-                        split_line_left         <= lane_code_words[split_lane + 3'd1];
+                        split_line_left         <= block_store[split_lane + 3'd1];
                         if (split_left == split_line_left[7:0] || split_lane == split_last)
                             plan_state <= P_ISSUE;
                     end else begin
@@ -1101,16 +1101,19 @@ module rme_scheduler_fetcher (
             tq_tail  <= 3'd0;
             tq_count <= 4'd0;
         end else begin
-            if (tag_push) begin
-                tq[tq_tail] <= {tag_kind, tag_words, tag_lines, tag_top, tag_bottom, tag_lane, tag_row,
-                                tag_first, tag_last};
-                tq_tail     <= tq_tail + 3'd1;
-            end
+            if (tag_push)
+                tq_tail <= tq_tail + 3'd1;
             if (tq_pop)
                 tq_head <= tq_head + 3'd1;
             tq_count <= tq_count + {3'd0, tag_push} - {3'd0, tq_pop};
         end
     end
+
+    // Keep the queue's storage out of the reset process, so it maps to distributed RAM
+    always @(posedge clk)
+        if (tag_push && !tq_flush)
+            tq[tq_tail] <= {tag_kind, tag_words, tag_lines, tag_top, tag_bottom, tag_lane, tag_row,
+                            tag_first, tag_last};
 
     localparam [3:0] R_IDLE  = 4'd0;
     localparam [3:0] R_HDR   = 4'd1;
@@ -1158,22 +1161,15 @@ module rme_scheduler_fetcher (
     assign fault_object = ctx_entry[10:0];
 
     // per lane: the line's block lengths, its tile row and line, its mask bytes
-    reg [63:0]  lane_blocks    [0:7];
+    reg [79:0]  lane_header    [0:7];
     reg [16:0]  lane_words     [0:7];
-    reg [11:0]  lane_row       [0:7];
-    reg [3:0]   lane_line      [0:7];
-    reg [15:0]  lane_mask_bytes[0:7];
+    reg [15:0]  mask_even      [0:3];
+    reg [15:0]  mask_odd       [0:3];
+    reg         mask_void;
     reg [2:0]   desc_left      [0:7];
     reg         desc_d4        [0:7];
     reg [13:0]  owe_mask       [0:7];
     reg [16:0]  owe_code       [0:7];
-    reg [23:0]  lane_cost      [0:7];
-
-    generate
-        for (l = 0; l < 8; l = l + 1) begin : words_out
-            assign lane_code_words[l] = lane_words[l];
-        end
-    endgenerate
 
     // header parse
     reg [31:0]  hdr_word0;
@@ -1306,10 +1302,10 @@ module rme_scheduler_fetcher (
     assign head_take = take_internal || route_ok;
 
     // band end, lane cost maximum
-    reg [23:0]  max_low  [0:3];
-    reg [23:0]  max_high [0:1];
+    reg [23:0]  max_run;
+    reg         cost_walk;
     reg [23:0]  max_all;
-    reg [1:0]   max_step;
+    reg [2:0]   max_step;
     reg         band_ready_r;
     reg         band_done_r;
     reg         router_fault_r;
@@ -1331,7 +1327,10 @@ module rme_scheduler_fetcher (
     // a stopped page takes only band end tags, once its lanes are finished
     wire   tags_open   = (!abort || abort_done) && !fault_now;
     assign router_idle = (route_state == R_IDLE) && tq_count == 4'd0 && (!abort || abort_done);
-    assign tq_pop      = (route_state == R_IDLE) && tq_count != 4'd0 && tags_open;
+    // A placement's header waits until the last descriptor is out and its costs are
+    // added, because it replaces the context that the visitor and the cost walk read.
+    assign tq_pop      = (route_state == R_IDLE) && tq_count != 4'd0 && tags_open &&
+                         !(t_kind == TAG_HEADER && (desc_busy_r != 8'd0 || cost_walk));
 
     reg [7:0] owe_any;
     always @* begin
@@ -1350,37 +1349,198 @@ module rme_scheduler_fetcher (
                                     !(!odd_used && odd_bytes != 16'd0) &&
                                     (mask_sum_next + 18'd28 == {words_total[15:0], 2'b00}));
     wire [2:0]  next_mask_lane  = mask_lane + 3'd1;
+    wire [2:0]  next_mask_line  = mask_line + 3'd1;
+    wire [13:0] next_mask_words = next_mask_line[0] ? mask_odd[next_mask_line[2:1]][15:2] :
+                                                      mask_even[next_mask_line[2:1]][15:2];
 
-    // Lane cost additions: the mask terms once the lengths are in, the disabled colors
-    // of each line from its header, and the placement's own terms at the last header
-    // when it has no mask. They never meet in one cycle.
-    wire        cost_line = route_state == R_HDR && head_take && !is_crc_word && word_index != 18'd0 &&
+    // The line lengths of the mask chunk are also kept by line, even and odd lines
+    // apart, so each can be written once a word. The router, the visitor and the
+    // cost walk read one line at a time from them, in distributed RAM.
+    wire        mask_length_word = route_state == R_MASK && head_valid && word_index >= 18'd2 && word_index <= 18'd5;
+    always @(posedge clk)
+        if (mask_length_word) begin
+            if (even_used)
+                mask_even[word_index[1:0] - 2'd2] <= even_bytes;
+            if (odd_used)
+                mask_odd[word_index[1:0] - 2'd2] <= odd_bytes;
+        end
+
+    // Header and mask length words never go to a lane, so they are taken whenever they
+    // are valid. Testing head_valid instead of head_take keeps the lane outputs' ready
+    // out of the header parse, the cost and the length stores.
+
+    // Lane cost additions: the disabled colors of each line from its header, then the
+    // placement's own terms (with the mask terms once the lengths are in, or at the
+    // last header when it has no mask) added to each covered lane in turn.
+    wire        cost_line = route_state == R_HDR && head_valid && !is_crc_word && word_index != 18'd0 &&
                             !word_index[0] && hdr_in_band;
-    wire        cost_arm  = route_state == R_HDR && head_take && is_crc_word && cur_last && !ctx_entry[12];
-    reg  [23:0] cost_add [0:7];
-    always @* begin
-        for (i = 0; i < 8; i = i + 1) begin
-            cost_add[i] = 24'd0;
-            if (mask_lengths && ctx_covered[i])
-                cost_add[i] = {8'd0, ctx_cost} + (mask_bad ? 24'd0 : {9'd0, lane_mask_bytes[i][15:1]});
-            else if (cost_line && hdr_target == i[2:0])
-                cost_add[i] = {6'd0, off_words};
-            else if (cost_arm && ctx_covered[i])
-                cost_add[i] = {8'd0, ctx_cost};
+    wire        cost_arm  = route_state == R_HDR && head_valid && is_crc_word && cur_last && !ctx_entry[12];
+
+    // The costs live in distributed RAM with one read-modify-write a cycle. A lane not
+    // written since the band started reads as zero.
+    reg  [23:0] cost_store [0:7];
+    reg  [7:0]  cost_used;
+    reg  [2:0]  cost_lane;
+    reg  [7:0]  cost_lanes;
+    reg  [15:0] cost_term;
+    reg         cost_masked;
+
+    wire [2:0]  cost_index = cost_line ? hdr_target : cost_walk ? cost_lane : max_step;
+    wire [23:0] cost_now   = cost_used[cost_index] ? cost_store[cost_index] : 24'd0;
+    wire [2:0]  cost_line_index = cost_lane - ctx_first_lane;
+    wire [14:0] cost_mask       = cost_line_index[0] ? mask_odd[cost_line_index[2:1]][15:1] :
+                                                       mask_even[cost_line_index[2:1]][15:1];
+    wire [23:0] cost_step  = {8'd0, cost_term} + (cost_masked ? {9'd0, cost_mask} : 24'd0);
+    wire        cost_write = cost_line || (cost_walk && cost_lanes[cost_lane]);
+    wire [23:0] cost_sum   = cost_now + (cost_line ? {6'd0, off_words} : cost_step);
+    wire [23:0] cost_larger = (max_step == 3'd0 || cost_now > max_run) ? cost_now : max_run;
+
+    always @(posedge clk)
+        if (cost_write)
+            cost_store[cost_index] <= cost_sum;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            cost_used   <= 8'd0;
+            cost_walk   <= 1'b0;
+            cost_lane   <= 3'd0;
+            cost_lanes  <= 8'd0;
+            cost_term   <= 16'd0;
+            cost_masked <= 1'b0;
+        end else if (walk_start) begin
+            cost_used <= 8'd0;
+            cost_walk <= 1'b0;
+        end else begin
+            if (cost_write)
+                cost_used[cost_index] <= 1'b1;
+
+            // walk the covered lanes, giving way to a header line
+            if (cost_walk && !cost_line) begin
+                cost_lane <= cost_lane + 3'd1;
+                if (cost_lane == 3'd7)
+                    cost_walk <= 1'b0;
+            end
+
+            if (mask_lengths || cost_arm) begin
+                cost_walk   <= 1'b1;
+                cost_lane   <= 3'd0;
+                cost_lanes  <= ctx_covered;
+                cost_term   <= ctx_cost;
+                cost_masked <= mask_lengths && !mask_bad;
+            end
         end
     end
 
-    // each lane's segment (descriptor, mask line, line block) must fit its code buffer
-    reg         segment_long;
-    reg [2:0]   segment_first;
+    // Each lane's block lengths, tile row and line, kept for its descriptor, and its
+    // line block length for the planner's split and the router. They are read one
+    // lane at a time, so they map to distributed RAM, one copy for each read.
+    always @(posedge clk)
+        if (cost_line) begin
+            lane_header[hdr_target] <= {hdr_c0, hdr_c1, head_data, cur_row, hdr_line};
+            block_store[hdr_target] <= block_words[16:0];
+        end
+
+    // Descriptor words go out one lane at a time. The visitor waits at the
+    // placement's first lane, stays on a lane until its descriptor is out or the lane
+    // stalls, then moves to the next lane with a word due. The first two words are
+    // the same in every lane, so every lane at the same word takes them together.
+    // Band end and padding words share the same data bus, in cycles without a
+    // descriptor word.
+    reg  [2:0]  visit;
+    wire [7:0]  desc_due;
+    wire [79:0] visit_header = lane_header[visit];
+    wire [2:0]  visit_left   = desc_left[visit];
+    wire        visit_go     = desc_due[visit] && out_free[visit];
+    reg  [31:0] visit_word;
+    wire [2:0]  visit_line   = visit - ctx_first_lane;
+    wire [15:0] visit_mask   = mask_void ? 16'd0 :
+                               visit_line[0] ? mask_odd[visit_line[2:1]] : mask_even[visit_line[2:1]];
+    reg  [2:0]  visit_next;
+
+    generate
+        for (l = 0; l < 8; l = l + 1) begin : due
+            assign desc_due[l] = desc_busy_r[l] && (desc_left[l] != 3'd1 || desc_d4[l]);
+        end
+    endgenerate
+
     always @* begin
-        segment_long  = 1'b0;
-        segment_first = 3'd0;
-        for (i = 7; i >= 0; i = i - 1)
-            if (ctx_covered[i] && ({4'd0, lane_mask_bytes[i][15:2]} + {1'b0, lane_words[i]} > 18'd1013)) begin
-                segment_long  = 1'b1;
-                segment_first = i[2:0] - ctx_first_lane;
-            end
+        case (visit_left)
+            3'd5:    visit_word = {10'd0, ctx_entry[16:13], ctx_entry[12], ctx_entry[11], 5'd0, ctx_entry[10:0]};
+            3'd4:    visit_word = {2'd0, ctx_entry[59:46], 3'd0, ctx_entry[29:17]};
+            3'd3:    visit_word = visit_header[79:48];
+            3'd2:    visit_word = visit_header[47:16];
+            default: visit_word = {visit_header[15:0], visit_mask};
+        endcase
+    end
+
+    wire [31:0] shared_word = visit_go ? visit_word :
+                              ends_active ? {14'd0, ends_spoiled, ends_last, 3'd0, band} : 32'd0;
+
+    // next lane with a descriptor word due, counting round from the one after this
+    always @* begin
+        visit_next = visit;
+        for (i = 7; i >= 1; i = i - 1)
+            if (desc_due[visit + i[2:0]])
+                visit_next = visit + i[2:0];
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            visit <= 3'd0;
+        else if (desc_busy_r == 8'd0)
+            visit <= ctx_first_lane;
+        else if (!(visit_go && visit_left != 3'd1))
+            visit <= visit_next;
+    end
+
+    // what each lane output register takes this cycle
+    wire [7:0] visit_here;
+    wire [7:0] ends_here;
+    wire [7:0] pad_mask_here;
+    wire [7:0] pad_code_here;
+    wire [7:0] out_load;
+    wire [7:0] mask_word_out;
+    wire [7:0] code_word_out;
+    wire [1:0] out_kind_next [0:7];
+    generate
+        for (l = 0; l < 8; l = l + 1) begin : take
+            wire fill_free = out_free[l] && !visit_go && !route_here[l] && !desc_busy_r[l];
+            assign visit_here[l]    = visit_go && (visit == l || (visit_left[2] && desc_busy_r[l] &&
+                                                                desc_left[l] == visit_left && out_free[l]));
+            assign ends_here[l]     = fill_free && ends_active && !ends_done[l];
+            assign pad_mask_here[l] = fill_free && !ends_here[l] && pad_active && owe_mask[l] != 14'd0;
+            assign pad_code_here[l] = fill_free && !ends_here[l] && pad_active && owe_mask[l] == 14'd0 &&
+                                      owe_code[l] != 17'd0;
+            assign out_load[l]      = visit_here[l] || route_here[l] || ends_here[l] || pad_mask_here[l] ||
+                                      pad_code_here[l];
+            assign mask_word_out[l] = (route_here[l] && route_kind == KIND_MASK) || pad_mask_here[l];
+            assign code_word_out[l] = (route_here[l] && route_kind != KIND_MASK) || pad_code_here[l];
+            assign out_kind_next[l] = visit_here[l] ? KIND_DESCRIPTOR :
+                                      route_here[l] ? route_kind :
+                                      ends_here[l] ? KIND_BAND_END :
+                                      pad_mask_here[l] ? KIND_MASK : KIND_CODE;
+        end
+    endgenerate
+
+    // Each lane's segment (descriptor, mask line, line block) must fit its code buffer.
+    // The two lines of a length word are checked as the word passes, and the lowest
+    // failing lane is kept for the report.
+    reg         segment_long;
+    reg  [2:0]  segment_lane;
+    wire [2:0]  segment_first = segment_lane - ctx_first_lane;
+    wire [2:0]  even_lane     = ctx_first_lane + even_line[2:0];
+    wire [2:0]  odd_lane      = ctx_first_lane + odd_line[2:0];
+    wire        even_long     = even_used && ({4'd0, even_bytes[15:2]} + {1'b0, block_store[even_lane]} > 18'd1013);
+    wire        odd_long      = odd_used && ({4'd0, odd_bytes[15:2]} + {1'b0, block_store[odd_lane]} > 18'd1013);
+    reg         segment_long_next;
+    reg  [2:0]  segment_lane_next;
+    always @* begin
+        segment_long_next = segment_long || even_long || odd_long;
+        segment_lane_next = segment_lane;
+        if (even_long && (!segment_long || even_lane < segment_lane))
+            segment_lane_next = even_lane;
+        if (odd_long && (!(segment_long || even_long) || odd_lane < segment_lane_next))
+            segment_lane_next = odd_lane;
     end
 
     always @(posedge clk or posedge rst) begin
@@ -1438,6 +1598,9 @@ module rme_scheduler_fetcher (
             mask_has              <= 1'b0;
             code_has              <= 1'b0;
             desc_busy_r           <= 8'd0;
+            mask_void             <= 1'b0;
+            segment_long          <= 1'b0;
+            segment_lane          <= 3'd0;
             surplus_due           <= 1'b0;
             surplus_fed           <= 8'd0;
             surplus_size          <= 8'd0;
@@ -1454,19 +1617,15 @@ module rme_scheduler_fetcher (
             reserve_clear         <= 1'b0;
             list_wr_en            <= 1'b0;
             list_wr_index         <= 8'd0;
-            max_step              <= 2'd0;
+            max_step              <= 3'd0;
+            max_run               <= 24'd0;
             max_all               <= 24'd0;
             for (i = 0; i < 8; i = i + 1) begin
                 desc_left[i]       <= 3'd0;
                 desc_d4[i]         <= 1'b0;
                 owe_mask[i]        <= 14'd0;
                 owe_code[i]        <= 17'd0;
-                lane_cost[i]       <= 24'd0;
-                lane_mask_bytes[i] <= 16'd0;
                 lane_words[i]      <= 17'd0;
-                lane_blocks[i]     <= 64'd0;
-                lane_row[i]        <= 12'd0;
-                lane_line[i]       <= 4'd0;
                 burst_got[i]       <= 8'd0;
                 done_got[i]        <= 8'd0;
                 out_valid[i]       <= 1'b0;
@@ -1487,8 +1646,6 @@ module rme_scheduler_fetcher (
             // a new band starts with no cost and no kept placements
             if (walk_start)
                 keep_count <= 9'd0;
-            for (i = 0; i < 8; i = i + 1)
-                lane_cost[i] <= walk_start ? 24'd0 : lane_cost[i] + cost_add[i];
 
             // planner's next tile row and mask chunk for the write-back
             if (update_valid) begin
@@ -1523,46 +1680,22 @@ module rme_scheduler_fetcher (
             for (i = 0; i < 8; i = i + 1) begin
                 if (out_valid[i] && lane_in_ready[i])
                     out_valid[i] <= 1'b0;
-                if (out_free[i]) begin
-                    if (desc_busy[i] && (desc_left[i] != 3'd1 || desc_d4[i])) begin
-                        out_valid[i] <= 1'b1;
-                        out_kind[i]  <= KIND_DESCRIPTOR;
-                        desc_left[i] <= desc_left[i] - 3'd1;
-                        if (desc_left[i] == 3'd1)
-                            desc_busy_r[i] <= 1'b0;
-                        case (desc_left[i])
-                            3'd5: out_data[i] <= {10'd0, ctx_entry[16:13], ctx_entry[12], ctx_entry[11], 5'd0,
-                                                  ctx_entry[10:0]};
-                            3'd4: out_data[i] <= {2'd0, ctx_entry[59:46], 3'd0, ctx_entry[29:17]};
-                            3'd3: out_data[i] <= lane_blocks[i][63:32];
-                            3'd2: out_data[i] <= lane_blocks[i][31:0];
-                            default: out_data[i] <= {lane_row[i], lane_line[i], lane_mask_bytes[i]};
-                        endcase
-                    end else if (route_here[i]) begin
-                        out_valid[i] <= 1'b1;
-                        out_kind[i]  <= route_kind;
-                        out_data[i]  <= head_data;
-                        if (route_kind == KIND_MASK)
-                            owe_mask[i] <= owe_mask[i] - 14'd1;
-                        else
-                            owe_code[i] <= owe_code[i] - 17'd1;
-                    end else if (ends_active && !ends_done[i] && !desc_busy[i]) begin
-                        out_valid[i] <= 1'b1;
-                        out_kind[i]  <= KIND_BAND_END;
-                        out_data[i]  <= {14'd0, ends_spoiled, ends_last, 3'd0, band};
-                        ends_done[i] <= 1'b1;
-                    end else if (pad_active && !desc_busy[i] && owe_mask[i] != 14'd0) begin
-                        out_valid[i] <= 1'b1;
-                        out_kind[i]  <= KIND_MASK;
-                        out_data[i]  <= 32'd0;
-                        owe_mask[i]  <= owe_mask[i] - 14'd1;
-                    end else if (pad_active && !desc_busy[i] && owe_code[i] != 17'd0) begin
-                        out_valid[i] <= 1'b1;
-                        out_kind[i]  <= KIND_CODE;
-                        out_data[i]  <= 32'd0;
-                        owe_code[i]  <= owe_code[i] - 17'd1;
-                    end
+                if (out_load[i]) begin
+                    out_valid[i] <= 1'b1;
+                    out_kind[i]  <= out_kind_next[i];
+                    out_data[i]  <= route_here[i] ? head_data : shared_word;
                 end
+                if (visit_here[i]) begin
+                    desc_left[i] <= desc_left[i] - 3'd1;
+                    if (desc_left[i] == 3'd1)
+                        desc_busy_r[i] <= 1'b0;
+                end
+                if (ends_here[i])
+                    ends_done[i] <= 1'b1;
+                if (mask_word_out[i])
+                    owe_mask[i] <= owe_mask[i] - 14'd1;
+                if (code_word_out[i])
+                    owe_code[i] <= owe_code[i] - 17'd1;
             end
 
             // the mask lengths are in: release each lane's d4 and its mask words
@@ -1570,8 +1703,10 @@ module rme_scheduler_fetcher (
                 mask_started <= 1'b1;
                 mask_line    <= 3'd0;
                 mask_lane    <= ctx_first_lane;
-                mask_left    <= (mask_bad || segment_long) ? 14'd0 : lane_mask_bytes[ctx_first_lane][15:2];
-                mask_has     <= !(mask_bad || segment_long) && lane_mask_bytes[ctx_first_lane][15:2] != 14'd0;
+                mask_left    <= (mask_bad || segment_long) ? 14'd0 : mask_even[0][15:2];
+                mask_has     <= !(mask_bad || segment_long) && mask_even[0][15:2] != 14'd0;
+                if (mask_bad || segment_long)
+                    mask_void <= 1'b1;
                 if (!mask_bad && segment_long) begin
                     mask_bad     <= 1'b1;
                     segment_bad  <= 1'b1;
@@ -1580,9 +1715,8 @@ module rme_scheduler_fetcher (
                 for (i = 0; i < 8; i = i + 1)
                     if (ctx_covered[i]) begin
                         desc_d4[i]  <= 1'b1;
-                        owe_mask[i] <= (mask_bad || segment_long) ? 14'd0 : lane_mask_bytes[i][15:2];
                         if (mask_bad || segment_long)
-                            lane_mask_bytes[i] <= 16'd0;
+                            owe_mask[i] <= 14'd0;
                     end
             end
 
@@ -1625,6 +1759,7 @@ module rme_scheduler_fetcher (
                             TAG_MASK: begin
                                 mask_bad      <= 1'b0;
                                 segment_bad   <= 1'b0;
+                                segment_long  <= 1'b0;
                                 mask_sum      <= 18'd0;
                                 mask_len_ok   <= 1'b0;
                                 mask_count_ok <= 1'b0;
@@ -1638,8 +1773,8 @@ module rme_scheduler_fetcher (
                             TAG_CODE: begin
                                 code_lane      <= t_lane;
                                 code_last_lane <= t_lane + (t_bottom[2:0] - t_top[2:0]);
-                                code_left      <= lane_words[t_lane];
-                                code_has       <= lane_words[t_lane] != 17'd0;
+                                code_left      <= block_store[t_lane];
+                                code_has       <= block_store[t_lane] != 17'd0;
                                 route_state    <= (t_words == 18'd0) ? R_IDLE : R_CODE;
                             end
                             TAG_END: begin
@@ -1652,7 +1787,7 @@ module rme_scheduler_fetcher (
                             end
                             default: begin
                                 ends_last   <= t_last;
-                                max_step    <= 2'd0;
+                                max_step    <= 3'd0;
                                 route_state <= R_MAX;
                             end
                         endcase
@@ -1661,7 +1796,7 @@ module rme_scheduler_fetcher (
 
                 // tile-row header: CRC, line count, zero bits, lengths
                 R_HDR: begin
-                    if (head_take) begin
+                    if (head_valid) begin
                         word_index <= word_index + 18'd1;
                         if (!is_crc_word)
                             crc <= crc_next;
@@ -1682,10 +1817,7 @@ module rme_scheduler_fetcher (
                                     hdr_offset <= hdr_offset + block_words;
                                 if (hdr_in_band) begin
                                     hdr_code                <= hdr_code + block_words;
-                                    lane_blocks[hdr_target] <= {hdr_c0, hdr_c1, head_data};
                                     lane_words[hdr_target]  <= block_words[16:0];
-                                    lane_row[hdr_target]    <= cur_row;
-                                    lane_line[hdr_target]   <= hdr_line;
                                 end
                             end
                         end else begin
@@ -1710,6 +1842,7 @@ module rme_scheduler_fetcher (
                                 hdr_fault_r <= 1'b0;
                                 // every lane's descriptor may go once the last header passed
                                 if (cur_last) begin
+                                    mask_void <= !ctx_entry[12];
                                     for (i = 0; i < 8; i = i + 1)
                                         if (ctx_covered[i]) begin
                                             desc_left[i] <= 3'd5;
@@ -1717,8 +1850,6 @@ module rme_scheduler_fetcher (
                                             desc_d4[i]   <= !ctx_entry[12];
                                             owe_code[i]  <= lane_words[i];
                                             owe_mask[i]  <= 14'd0;
-                                            if (!ctx_entry[12])
-                                                lane_mask_bytes[i] <= 16'd0;
                                         end
                                 end
                             end
@@ -1757,9 +1888,11 @@ module rme_scheduler_fetcher (
                                     mask_align_line <= odd_line[2:0];
                                 end
                                 if (even_used)
-                                    lane_mask_bytes[ctx_first_lane + even_line[2:0]] <= even_bytes;
+                                    owe_mask[even_lane] <= even_bytes[15:2];
                                 if (odd_used)
-                                    lane_mask_bytes[ctx_first_lane + odd_line[2:0]] <= odd_bytes;
+                                    owe_mask[odd_lane] <= odd_bytes[15:2];
+                                segment_long <= segment_long_next;
+                                segment_lane <= segment_lane_next;
                                 if (word_index == 18'd5) begin
                                     mask_bad     <= mask_header_bad;
                                     mask_lengths <= 1'b1;
@@ -1796,16 +1929,16 @@ module rme_scheduler_fetcher (
                             if (mask_left == 14'd1) begin
                                 mask_line <= mask_line + 3'd1;
                                 mask_lane <= next_mask_lane;
-                                mask_left <= lane_mask_bytes[next_mask_lane][15:2];
-                                mask_has  <= lane_mask_bytes[next_mask_lane][15:2] != 14'd0;
+                                mask_left <= next_mask_words;
+                                mask_has  <= next_mask_words != 14'd0;
                             end else begin
                                 mask_left <= mask_left - 14'd1;
                             end
                         end else if (!mask_has && head_valid && !is_crc_word) begin
                             mask_line <= mask_line + 3'd1;
                             mask_lane <= next_mask_lane;
-                            mask_left <= lane_mask_bytes[next_mask_lane][15:2];
-                            mask_has  <= lane_mask_bytes[next_mask_lane][15:2] != 14'd0;
+                            mask_left <= next_mask_words;
+                            mask_has  <= next_mask_words != 14'd0;
                         end
                     end
                 end
@@ -1823,37 +1956,30 @@ module rme_scheduler_fetcher (
                         end
                         if (code_left == 17'd1 && code_lane != code_last_lane) begin
                             code_lane <= code_lane + 3'd1;
-                            code_left <= lane_words[code_lane + 3'd1];
-                            code_has  <= lane_words[code_lane + 3'd1] != 17'd0;
+                            code_left <= block_store[code_lane + 3'd1];
+                            code_has  <= block_store[code_lane + 3'd1] != 17'd0;
                         end else begin
                             code_left <= code_left - 17'd1;
                             code_has  <= code_left != 17'd1;
                         end
                     end else if (head_valid && !code_has && code_lane != code_last_lane) begin
                         code_lane <= code_lane + 3'd1;
-                        code_left <= lane_words[code_lane + 3'd1];
-                        code_has  <= lane_words[code_lane + 3'd1] != 17'd0;
+                        code_left <= block_store[code_lane + 3'd1];
+                        code_has  <= block_store[code_lane + 3'd1] != 17'd0;
                     end
                 end
 
                 // busiest lane of the band
                 R_MAX: begin
-                    max_step <= max_step + 2'd1;
-                    case (max_step)
-                        2'd0: begin
-                            for (i = 0; i < 4; i = i + 1)
-                                max_low[i] <= (lane_cost[2*i] > lane_cost[2*i+1]) ? lane_cost[2*i] : lane_cost[2*i+1];
-                        end
-                        2'd1: begin
-                            max_high[0] <= (max_low[0] > max_low[1]) ? max_low[0] : max_low[1];
-                            max_high[1] <= (max_low[2] > max_low[3]) ? max_low[2] : max_low[3];
-                        end
-                        default: begin
-                            max_all      <= (max_high[0] > max_high[1]) ? max_high[0] : max_high[1];
+                    if (!cost_walk) begin
+                        max_step <= max_step + 3'd1;
+                        max_run  <= cost_larger;
+                        if (max_step == 3'd7) begin
+                            max_all      <= cost_larger;
                             band_ready_r <= 1'b1;
                             route_state  <= R_WAIT;
                         end
-                    endcase
+                    end
                 end
 
                 R_WAIT: begin
@@ -1882,8 +2008,9 @@ module rme_scheduler_fetcher (
                         route_state <= R_PAD;
                         for (i = 0; i < 8; i = i + 1)
                             if (desc_busy[i] && !desc_d4[i]) begin
-                                desc_d4[i]         <= 1'b1;
-                                lane_mask_bytes[i] <= 16'd0;
+                                desc_d4[i]  <= 1'b1;
+                                owe_mask[i] <= 14'd0;
+                                mask_void   <= 1'b1;
                             end
                     end
                 end
