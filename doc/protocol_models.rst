@@ -61,9 +61,9 @@ targets are not part of CI.
 Results
 ~~~~~~~
 
-These figures are from one ``make model`` run on the 15-core development machine with
-other jobs running. The liveness check of the download model runs on one thread after
-the search and takes about half of its time.
+These figures are from one ``make model`` run at commit 440075e on the 15-core
+development machine with other jobs running. The liveness check of the download model
+runs on one thread after the search and takes about half of its time.
 
 .. list-table:: Runs of make model
    :header-rows: 1
@@ -79,19 +79,19 @@ the search and takes about half of its time.
      - pass
      - 9,205,288
      - 73,927,048
-     - 152 s
+     - 192 s
    * - ``directory_pipeline``
      - pass
      - pass
      - 214,986
      - 2,880,765
-     - 14 s
+     - 16 s
    * - ``directory_pipeline_no_bypass``
      - lookup returns the latest value
      - fails as expected
      - 10,497
      - 68,719
-     - 2 s
+     - 1 s
    * - ``directory_pipeline_as_specified``
      - lookup returns the latest value
      - fails as expected
@@ -109,7 +109,13 @@ the search and takes about half of its time.
      - fails as expected
      - 667,453
      - 4,127,919
-     - 12 s
+     - 11 s
+   * - ``download_ack_count_kept``
+     - the host repeats frames that no refusal calls for
+     - fails as expected
+     - 6,886
+     - 27,422
+     - 0 s
    * - ``download_session_as_specified``
      - frame processed twice
      - fails as expected
@@ -123,9 +129,11 @@ the search and takes about half of its time.
      - 828,306
      - 2 s
 
-The whole target takes about four minutes. Both checked models finish well inside
-the five-minute limit, so neither is cut down. A single-threaded run of ``download``
-took 285 s, which is why the checked models use three threads.
+The whole target took 4 min 38 s. Both checked models finish inside the five-minute
+limit, so neither is cut down. A single-threaded run of ``download`` took 285 s, which
+is why the checked models use three threads. An earlier run with two threads, on a
+machine loaded well past its core count, failed ``download`` on the limit (its search
+alone took 241 s), so the margin depends on the load.
 
 Download model
 --------------
@@ -516,6 +524,35 @@ Each acknowledge must carry a refusal count one higher for each refused frame, e
 at 5. The directory entry of object 1 must stay resident and its data unchanged until
 the page ends. After the page ends, the host must repeat the download and object 1
 must then hold the new data.
+
+A host that never catches up with the refusal count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The count in the acknowledge only works if the host takes it over. A host that keeps
+its own count of refused frames received, and repeats whenever an acknowledge carries
+a different one, stays one behind for good after a single lost refusal. Every later
+acknowledge then differs and makes it repeat what that acknowledge covers, so the
+download is sent again and again. The checked model therefore asserts that a repeat
+from an acknowledge always covers a refused frame that is still in the host's window,
+which holds with the rule because the first acknowledge that covers a refused frame
+already carries its count.
+
+Run ``download_ack_count_kept`` sets ``HOST_TAKES_ACK_COUNT`` to false and fails that
+assertion ("the host repeats frames that no refusal calls for") in 14 steps. The host
+sends object free 1 and resends it after a time-out, so a second copy is on its way.
+The page pins objects 0 and 1, the engine refuses the first copy as pinned, and the
+refused frame is lost. The acknowledge with count 1 makes the host repeat the object
+download, which is right. The engine then acknowledges the late copy with count 1
+again, and the host, still at count 0, schedules the repeat a second time although
+nothing was refused since.
+
+The fix is the rule of the specification: when the host schedules the repeat it takes
+the acknowledge's count as its own. The checked model passes with it.
+
+Directed test. In the top-level or download testbench, drop one refused frame, then
+let the host time out and resend. The host must repeat the refused download exactly
+once, and the acknowledges that follow must carry the same count and cause no further
+repeat.
 
 A stale session start after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

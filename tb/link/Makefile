@@ -13,7 +13,7 @@ LIB = $(ROOT)/fpga/lib/rme_sram_2c.v
 
 TB_CPP = $(ROOT)/tb/link/tb_link_side.cpp $(ROOT)/tb/link/link_receiver.cpp
 
-VERILATOR_FLAGS = --cc --exe --build -O2 -Wno-fatal --top-module rme_link_side -GSIDE=1 \
+VERILATOR_FLAGS = --cc --exe --build -O2 +define+RME_SRAM_SCRAMBLE_IDLE -Wno-fatal --top-module rme_link_side -GSIDE=1 \
                   -CFLAGS "-O2 -I$(abspath $(ROOT)/tb/link)"
 
 .PHONY: all test lint sim sim_lib phy xcheck clock_lane ooc seeds mutants
@@ -104,14 +104,14 @@ RESET_RTL = $(addprefix $(ROOT)/fpga/reset/,rme_reset_controller.v rme_ddr_clock
 
 clock_lane:
 	mkdir -p $(BUILD)
-	iverilog -g2012 -o $(BUILD)/tb_link_clock_lane.vvp -s tb_link_clock_lane $(ROOT)/tb/link/tb_link_clock_lane.v \
+	iverilog -g2012 -DRME_SRAM_SCRAMBLE_IDLE -o $(BUILD)/tb_link_clock_lane.vvp -s tb_link_clock_lane $(ROOT)/tb/link/tb_link_clock_lane.v \
 	    $(RESET_RTL) $(RTL) $(ROOT)/rtl/lib/rme_sync_bit.v $(LIB) $(ROOT)/fpga/link/rme_link_phy.v $(PHY_MODELS)
 	$(call run_vvp,tb_link_clock_lane,120)
 
 # Four-state run in Icarus with the library synchronizer
 xcheck:
 	mkdir -p $(BUILD)
-	iverilog -g2012 -o $(BUILD)/tb_link_side_x.vvp -s tb_link_side_x $(ROOT)/tb/link/tb_link_side_x.v $(RTL) $(ROOT)/rtl/lib/rme_sync_bit.v $(LIB)
+	iverilog -g2012 -DRME_SRAM_SCRAMBLE_IDLE -o $(BUILD)/tb_link_side_x.vvp -s tb_link_side_x $(ROOT)/tb/link/tb_link_side_x.v $(RTL) $(ROOT)/rtl/lib/rme_sync_bit.v $(LIB)
 	$(call run_vvp,tb_link_side_x,60)
 
 # Planted faults that tb_link_side must catch, about three minutes

@@ -45,6 +45,9 @@ RTL := $(sort $(RTL))
 DEFINES := $(if $(LEFT_SIDE),+define+LEFT_SIDE=$(LEFT_SIDE)) $(if $(RIGHT_SIDE),+define+RIGHT_SIDE=$(RIGHT_SIDE))
 endif
 
+# Scramble SRAM read data on every clock without a read
+DEFINES += +define+RME_SRAM_SCRAMBLE_IDLE
+
 VERILATOR_FLAGS := --binary --timing -O2 -j $(JOBS) --top-module tb_top -Wno-fatal -Wno-lint -Wno-style $(EXTRA_FLAGS) \
                    -Wno-TIMESCALEMOD -I$(ROOT)/tb/top $(DEFINES) \
                    -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/tb/link"
@@ -96,7 +99,7 @@ define run
 	@mkdir -p $(BUILD)/logs
 	@timeout $(5) $(SIM) +scenario=$(2) +case=$(BUILD)/cases/$(3) +seed=$(SEED) +verilator+seed+$(SEED) $(4) \
 	    > $(BUILD)/logs/$(1).log 2>&1; status=$$?; \
-	    grep -E "^(PASS|FAIL|  error|reset |download |page admitted|top-of-form|image|lines:|host:|link:|  page|  LAST|  MAX|simulated|\[)" \
+	    grep -E "^(PASS|FAIL|  error|reset |download |page admitted|top-of-form|image|lines:|host:|link:|  page|  LAST|  MAX|simulated|corrupt reports|\[)" \
 	        $(BUILD)/logs/$(1).log | sed "s/^/$(1): /"; \
 	    if [ $$status -eq 124 ]; then echo "FAIL tb_top $(2): wall-clock time-out"; exit 1; fi; \
 	    grep -q "^PASS tb_top $(2)" $(BUILD)/logs/$(1).log || \

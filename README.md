@@ -35,7 +35,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make model` | Runs both Murphi models with rumur (about 4 minutes), outside CI |
+| `make model` | Runs both Murphi models with rumur (about 5 minutes), outside CI |
 | `make cases` | Expands the full-size test cases from their manifests |
 | `make full` | The full-size runs: full cases in the top-level testbench, and place and route of the whole design on seeds 1 to 4 with reports, outside CI |
 
@@ -47,16 +47,16 @@ clock.
 
 | Unit or target | Status | Figure | Commit, run |
 |---|---|---|---|
-| Specification, interface, review table | written | review rows AR-1 to AR-9, PR-1 to PR-4, MR-1 to MR-6, RR-1 to RR-8 | `doc/` |
-| Bit-exact model and unit tests | met | 35 ctest entries pass (the unit cases, the Host tests and the case checks) | c1878cb, CI |
-| Murphi models | met | download 9.2 million states, pipeline 215,000 states, 8 runs in 3 min 38 s | 315c13b, `doc/protocol_models.rst` |
+| Specification, interface, review table | written | review rows AR-1 to AR-9, PR-1 to PR-4, MR-1 to MR-6, RR-1 to RR-8, IR-1 and IR-2 | `doc/` |
+| Bit-exact model and unit tests | met | 40 ctest entries pass (the unit cases, the Host tests and the case checks) | 440075e, `ctest` |
+| Murphi models | met | download 9.2 million states, pipeline 215,000 states, 9 runs in 4 min 38 s, the RR-3 variant failing as expected | 440075e, `doc/protocol_models.rst` |
 | CDC library and host port | met | FIFO 171.2 MHz OOC against 167 MHz, host port 160.5 MHz against 80 MHz | e3799d5, `runs/top_ooc.md` |
 | RGMII MAC | met | eth_rx 179.7, eth_tx 173.8, core 166.9 MHz OOC against 167/167/66.7 | b952433, `runs/ethernet_ooc.md` |
 | HyperRAM controller and PHY | met OOC | 133.55 MHz hyperram (worst of 3 seeds), 121.92 MHz core OOC against 133/66.7; 13 and 19 clocks a read | 56661dc, `runs/hyperram_capture_ooc.rst` |
 | HyperRAM read capture | tracked in simulation, read path unchecked in the device | DQ margin 305 ps to the eye edge through 400 ps of drift (assumed figures); drift runs read every word, and fail without tracking | 56661dc, `runs/hyperram_capture_ooc.rst` |
 | Tile decoder lane | met | 73.19 MHz OOC against 66.7 MHz; 2,797 logic cells a lane | 97d0b77, `runs/decoder_ooc.md` |
 | Place, clip and merge unit | met | 106.2 MHz OOC against 66.7 MHz | c2ee36b, `runs/merge_ooc.md` |
-| Band store and line sequencer | met | 80.0 MHz OOC against 66.7 MHz | c2ee36b, `runs/merge_ooc.md` |
+| Band store and line sequencer | met | 79.4 MHz OOC against 66.7 MHz (seed 2: 77.8) | 99ee4e2, `runs/merge_ooc.md` |
 | Head link side | met on the seeds run | side alone link 144.1 and 148.8 MHz, core 131.2 and 141.0 MHz against 133.3/66.7 (seeds 1 and 2, 66cab93); with the serializers link 134.5 MHz, core 128.4 MHz (seed 1, 57ad942, not rerun) | 66cab93, `runs/link_ooc.md` |
 | Download engine and directory | met | 129.1 and 149.3 MHz OOC against 66.7 MHz | 60b2e0b, `runs/download_ooc.md` |
 | Scheduler, walker and fetcher | met | 77.39, 79.08 and 71.79 MHz OOC on seeds 1 to 3 against 66.7 MHz; 14,980 logic cells (17,753 before the serial fetcher) | fdb7556, `runs/scheduler_serial_ooc.rst` |
@@ -68,6 +68,7 @@ clock.
 | Top-level testbench, short scenarios | met | 16 scenarios pass: clean, stall, Ethernet errors, corrupt tile, a reset of each domain alone, RXC lost for 30 us and for 2 ms, PHY link lost, pause frames under an object stream, a hyperram reset during an object download | 2dc94c3, seeds 1 and 2, `runs/toptb_network.rst` |
 | Top-level testbench, page-side scenarios | 7 of 8 pass, 1 known miss | trace capture and read-out with a usb reset, late line, back-to-back pages (AR-4), masked256 worst band (RR-7), top-of-form rules and an early trigger pass; trigger_burst misses (MAX_LATENCY) | f3eb9bf, `make -C tb/top ci` |
 | Downloads beside a printing page (`pause_stream`, short case) | measured, dense run below its floor | 62.4 MB/s of object data with HyperRAM 32.4% busy in the short case, 45.1 MB/s with 50.6% busy under the first 64 lines of dense (floor 46.5 MB/s), no band over its finish figure, pause frames on the wire, nothing dropped; the whole dense page not run | 1ffbd64, Specification, Download rate |
+| Top-level testbench with idle SRAM read data scrambled | met | 23 of the 24 short and page-side scenarios pass, trigger_burst misses as before; every corrupt report before its band end marker (least margin 2 clocks), no spoil after its band was taken | 440075e, `make -C tb/top ci` |
 | Top-level testbench, full cases | partly | masked256 (HyperRAM at most 41.6% of a band) and mask_edges pass on f263297, masked256 (41.5%) again on 5573163 with the serial fetcher; dense and paint_order matched every line on a pre-commit build | `runs/toptb_full.rst`, `runs/scheduler_serial_ooc.rst` |
 | Line latency | met | at most 14.19 us prototype (limit 135.59), 14.064 us silicon (limit 16.95) | `runs/toptb_full.rst` |
 | LUT estimate of about 50,000 | not met | about 73,000 slice logic cells (87% of the device) | `runs/full_pnr_first.rst` |
@@ -114,9 +115,10 @@ clock.
   target by only 0.4% to 1.8%.
 - The lane cost formula does not count input starvation; a lane fed at 30% of its
   input rate exceeds the formula by up to 383 cycles in its testbench.
-- A corrupt tile must be reported at least 5 cycles before its lane's last band end
-  marker, or the band could be handed to the sequencer before the spoil arrives. The
-  top-level corrupt scenario passes, but the margin is not asserted.
+- The line sequencer waits 16 clocks after a band's hand-over so that a late corrupt
+  report still spoils it (review row IR-2). The testbenches check the order of every
+  report and spoil they see, but no scenario has ten reports waiting in one clock, the
+  case that the 16 clocks are sized for.
 - link_left_clk reached 94.19 MHz against 100 MHz in the first whole-design run,
   with its FIFO logic placed on the far side of the die from bank 6. On commit 62492cc
   it reached 114.63 MHz on seed 4 and 109.72 MHz on seed 2, and seed 1 of a
@@ -146,9 +148,8 @@ clock.
   reason 6 as specified. The top-level scenario trigger_burst is kept as a known miss.
 - The subsystem's integration file waives the unused-signal lint for unit status
   outputs that no register maps.
-- The line sequencer's side port assumes the SRAM macro holds its read data while
-  `rd_en` is low, which the FPGA library does and the macro interface does not
-  promise.
+- The SRAM wrappers scramble idle read data in simulation only (`RME_SRAM_SCRAMBLE_IDLE`),
+  so nothing checks the silicon macros' own behaviour after a clock without a read.
 - Pad timing is not checked by nextpnr; the interface budgets in doc/timing_budgets.rst
   rest on assumed figures.
 - With the engine idle, downloads reach 75.1 MB/s of object data in the top-level
