@@ -3,16 +3,22 @@ Design review table
 
 The architecture was reviewed before design work by working concrete cases through
 it. Each row below gives the case that failed, its severity, the fix that went into
-the specification and the test or run that covers it. A row marked not yet covered has
-no test or run yet. Rows AR-1 to AR-9 come from the first review of the plan, rows
-PR-1 to PR-4 from a second reading of the plan and the requirements, and rows MR-1 to
-MR-6 from the Murphi models of the download protocol and the directory pipeline
+the specification and the test or run that covers it, named by its make target and
+its case, scenario or check. A row, or the part of a row, marked not covered says
+why. Rows AR-1 to AR-9 come from the first review of the plan, rows PR-1 to PR-4
+from a second reading of the plan and the requirements, and rows MR-1 to MR-6 from
+the Murphi models of the download protocol and the directory pipeline
 (doc/protocol_models.rst), which failed on the text of the specification as it then
 stood. Rows RR-1 to RR-8 come from a review of the changed plan (HyperRAM capture and
 clocking, download confirmation and refusals, mask chunk links, line block limit, cost
-formula and budgets, directory bypasses, link clocking) by a reviewer who had no part
-in the changes. Rows IR-1 and IR-2 come from a reading of the RTL against the SRAM
-macro interface and against the timing of the spoil path.
+formula and budgets, directory bypasses, link clocking). Rows IR-1 and IR-2 come from
+a reading of the RTL against the SRAM macro interface and against the timing of the
+spoil path.
+
+The model unit tests are run by ctest (``make model-test``), and the Murphi models
+and their variants by ``make model`` (outside CI). Every unit testbench named below
+runs in CI through ``make unit-tests``, and the top-level scenarios through
+``make -C tb/top ci``, except the full-size runs of ``make -C tb/top full``.
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +36,13 @@ macro interface and against the timing of the spoil path.
      - critical
      - One band fetcher reads each placement's tile-row header once and the band's
        lines of all colors in one contiguous read, and reads each mask chunk once.
-     - The top-level testbench's full run of masked256 (2,048 lines at 7,375 lines a
-       second, runs/toptb_full.rst) reports HyperRAM busy time per band, at most
-       41.5% of the band period.
+     - The top-level full run of masked256 (``make -C tb/top full_masked256``, 2,048
+       lines at 7,375 lines a second, outside CI), which fails on a late line and on a
+       band over its finish figure. It passed on commits f263297 and 5573163
+       (runs/toptb_full.rst, runs/scheduler_serial_ooc.rst) with HyperRAM busy at most
+       41.6% of the band period. The busy figure is printed, not checked. In CI the
+       scheduler testbench's case masked256_timed checks every band's finish against
+       its figure on 16 lines of the case.
    * - AR-2
      - Fourteen full-width flat layers need few bytes but 57,344 lane cycles against a
        54,237-cycle band, so a byte-based admission lets in a page that spoils.
@@ -40,16 +50,28 @@ macro interface and against the timing of the spoil path.
      - The page header gives reads, bytes, busiest lane cycles and placements per
        band, and admission checks each against its budget. The walker recounts and
        spoils on a difference.
-     - The scheduler testbench (tb/scheduler) admits pages at the lane-cycle,
-       placement and byte limits, refuses one over each, and spoils on a budget
-       difference. The burst and clock limits are tested through edited tables only.
+     - The scheduler testbench (``make -C tb/scheduler test``) on the RTL. Case
+       budget_limit admits and prints pages built at the lane-cycle, placement and
+       byte limits. Cases budget_table_at_limit and budget_table_over set one band's
+       table entry to each of the six budgets and one past it, and each page over is
+       refused with its reason. Case budget_difference spoils with reason 4. The
+       burst, clock and finish limits are reached through edited tables only. In the
+       model, the cases budget_limit and budget_over (pages at and just over five
+       budgets, checked by ctest) and the unit tests admission_at_and_over_each_budget,
+       admission_lane_cycles_built_page and admission_placements_built_page.
    * - AR-3
      - A headline painted over a panel but starting ten lines higher is knocked out
        by the panel when placements are ordered by first line.
      - major
      - Every placement has a paint order, and each band's list is kept in paint order.
-     - The top-level testbench's full run of paint_order (8,192 lines, every line of
-       both sides equal to the model, runs/toptb_full.rst).
+     - The scheduler testbench's cases paint_order (4,096 lines) and
+       paint_order_timed, which compare every lane's words with the band's placements
+       in paint order, and the model unit tests review_overlap_headline_stays_visible,
+       paint_order_beats_list_position, paint_order_tie_in_list_order and
+       placement_list_sorted_by_band_then_paint_order. The top-level full run of
+       paint_order (8,192 lines) matched every line of both sides on a build made
+       before commit b964bc5, with two power-up abort flag errors since fixed, and has
+       not been run again on a commit (runs/toptb_full.rst).
    * - AR-4
      - A one-line last band leaves the next page's first band a merge window shorter
        than its decode time.
@@ -65,34 +87,45 @@ macro interface and against the timing of the spoil path.
      - major
      - A side starts its frame as soon as its first row is in the FIFO. A frame is
        346 slots (13.84 us).
-     - The top-level testbench asserts the silicon time of every line, at most
-       14.064 us in every scenario and full run, and the link side testbench (tb/link)
-       at most 14.08 us.
+     - The top-level testbench fails a line whose silicon time is over 16.95 us, in
+       every scenario and full run. The largest measured is 14.064 us
+       (runs/toptb_full.rst). The link side testbench (``make -C tb/link sim``) fails
+       a frame that starts more than 16 link clocks after its first row, and a line
+       whose silicon time is over 15.67 us (the line period less the 1.28 us line
+       read).
    * - AR-6
      - A FIFO flush mid-frame makes the reader take the next frame's start as the rest
        of the cut frame, and a link reset mid-line shifts every later frame.
      - major
      - The first word of every frame and line is marked. A flush reaches the other
        side as an abort, and the reader restarts only at a marked word.
-     - The MAC testbench (tb/ethernet) stops RXC mid-frame with a backlog and
-       receives a frame that starts in the first eth_rx clock after the release. The
-       link testbench (tb/link) resets the link side mid-frame, late in the frame, at
-       its start and between frames, checks both core-side ports closed at every
-       core edge of the reset, and offers the next line during the reset and in the
-       first core clock after it. The top-level scenarios reset_eth_rx (reset
-       at byte 153 of a frame, then a clean download by replay) and reset_link_left
-       (cut line, abort frame, spoil from the next line, clean next page).
+     - The MAC testbench (``make -C tb/ethernet test``), phase RXC stop: RXC stops
+       mid-frame with a backlog and a partial read, and a frame that starts in the
+       first eth_rx clock after the release is received whole. Its receive check
+       fails on a first-word mark inside a frame without a flush. The link side
+       testbench (``make -C tb/link sim``) resets the link domain mid-frame, late in
+       the frame, at its start and between frames, checks both core-side ports closed
+       at every core edge of the reset, and offers the next line during the reset and
+       in the first core clock after it, which must follow the abort frame. The
+       top-level scenarios reset_eth_rx (reset while a frame is on the wire, download
+       completed by replay), reset_link_left and reset_link_right (cut line, abort
+       frame with page 0, line 0 and count 0, spoil with reason 7 from the next line).
+       No top-level scenario prints a page after a link reset.
    * - AR-7
      - Pulsing RESET# with the hyperram domain reset stops self-refresh while the
        directory still shows every object resident.
      - major
      - RESET# is driven at power-up only. The controller detects a device reset from
        its configuration register and then frees every entry and page.
-     - The top-level scenario reset_hyperram: the page is spoiled with reason 3 and
-       the next page prints correctly from the retained objects. The HyperRAM
-       testbench (tb/hyperram) detects a device reset, finds no device reset after a
-       hyperram reset alone, and serves a request held through that reset and one
-       presented in the first core clock after it without an error.
+     - The top-level scenario reset_hyperram: the page is spoiled with reason 3 from
+       a band start and then prints clean again from the retained objects. The
+       HyperRAM testbench (``make -C tb/hyperram sim``) reports one device reset at
+       power-up and one after a device reset, reports none after a hyperram reset
+       alone, and serves a request held through that reset and one presented in the
+       first core clock after it without an error. The scheduler testbench's case
+       array_lost (a device reset during a fetch, spoiled with reason 3, pins kept out
+       of the cleared directory) and the download testbench's case device_reset
+       (no frame taken while the directory clears).
    * - AR-8
      - After a core reset the expected sequence number restarts while the host holds
        later frames, and the directory sweep can free an object that a new frame has
@@ -100,20 +133,26 @@ macro interface and against the timing of the spoil path.
      - major
      - After a core reset the engine reports it and accepts only a session start. The
        receive FIFO and the scheduler stay not ready until the sweep ends.
-     - The download testbench (tb/download): core reset mid-download, a session
-       start offered during the reset and in the first clock after it, taken only
-       after the sweep, with every port closed during the reset. The top-level
-       scenario reset_core: session restart, abort frames on both sides and a clean
-       reprint.
+     - The download testbench (``make -C tb/download test``), case core_reset: core
+       reset mid-download, a session start offered during the reset and in the first
+       clock after it, taken only after the 2,048-clock sweep, every port closed
+       during the reset, and a resident object kept with no pins. Case
+       stale_session_start replays the Murphi counterexample of row MR-3 on the RTL.
+       The top-level scenario reset_core: session restart, abort frames on both sides
+       and a clean reprint.
    * - AR-9
      - Admission finds an object resident early in its scan and a rewrite of it is
        accepted before the page pins it, so the page prints a mix of versions.
      - major
      - Admission checks and pins each object in one read-modify-write, and a write to
        a pinned object is refused.
-     - Partly. The download Murphi model interleaves an admission scan with writes and
-       checks that no write reaches a pinned object (make model). Planned: a rewrite
-       timed into the admission scan in the top-level testbench.
+     - Partly. The download Murphi model (``make model``, model download) interleaves
+       an admission scan with writes and asserts that no write reaches a pinned
+       object. On the RTL the directory testbench (``make -C tb/directory test``)
+       refuses an object start in the clock right behind a check and pin (case
+       back_to_back) and of an entry at the pin limit (case pin_limit). Not covered:
+       a rewrite timed into a running admission scan of the subsystem. Planned in the
+       top-level testbench.
    * - PR-1
      - Each of a side's six FIFOs has its own pointer synchronizer, so one lane can
        start a slot later than the other five and the receiver assembles words from
@@ -122,8 +161,10 @@ macro interface and against the timing of the spoil path.
      - major
      - The six lane RAMs of a side share one write and one read pointer, so one frame
        controller starts all six lanes on the same slot.
-     - The link side testbench (tb/link) resolves every synchronizer bit a random
-       clock late and checks that all six lanes start on the same slot.
+     - The link side testbench (``make -C tb/link sim``) is built with a synchronizer
+       that resolves every changed bit a random clock late, and it fails when the six
+       lanes do not start a frame on the same bit ("lanes started a frame on
+       different bits").
    * - PR-2
      - An object rewrite is acknowledged and marked resident while its last HyperRAM
        writes are still queued. A hyperram reset then loses them, and later pages
@@ -132,11 +173,13 @@ macro interface and against the timing of the spoil path.
      - The engine takes the next frame only after the previous frame's writes are
        confirmed, so an acknowledge and a resident state always follow the confirmed
        writes. A write error leaves the sequence at that frame and requests replay.
-     - The download testbench (tb/download): write errors on either burst leave the
-       sequence at that frame and request replay. The top-level testbench's
-       reset_hyperram_download scenario resets the hyperram domain during a write
-       burst of object data, and the array then matches the case's image and the page
-       that places the object prints clean.
+     - The download testbench (``make -C tb/download test``), case write_error:
+       write errors on either burst leave the sequence at that frame and request
+       replay, and a failed object write leaves the object loading. The top-level
+       scenario reset_hyperram_download resets the hyperram domain during the last
+       write burst of an object whose object end is already on the wire. The array
+       then matches the case's image and the page that places the object prints
+       clean. The Murphi model asserts that acknowledged data is in HyperRAM.
    * - PR-3
      - A frame refused because its object is pinned either lets the rest of the
        object in, or blocks the sequence until the page prints, which can deadlock
@@ -145,10 +188,12 @@ macro interface and against the timing of the spoil path.
      - A refused frame consumes its sequence number and is answered with a refused
        frame. A refused object start leaves the object resident and whole, and its
        data frames are refused as not loading.
-     - The download Murphi model (make model), the model unit tests of refusals
-       (model/tests), and the download testbench (tb/download), in which a refused
-       rewrite of a pinned object leaves the old copy whole. The model unit tests of
-       the ``Host`` check that it repeats a refused object once the object is
+     - The download Murphi model (``make model``, model download). The model unit
+       tests refusals_consume_sequence_and_change_nothing and
+       refused_object_start_keeps_resident_copy. The download testbench's cases
+       refusals and rewrite_pinned, in which a refused rewrite of a pinned object
+       leaves the old copy whole. The ``Host`` unit test
+       refused_frame_repeats_its_object repeats a refused object once the object is
        released.
    * - PR-4
      - A corrupted length in a tile-row header selects the codes of another line. Every
@@ -156,18 +201,21 @@ macro interface and against the timing of the spoil path.
      - major
      - Every tile-row header carries a CRC-32 and its lengths must add up to the tile
        row's length. The fetcher checks both before it uses a length.
-     - Model unit test of a header whose length selects another line, the
-       corrupt_7_length case, and the scheduler testbench's corrupted header length
-       (code 7) on the RTL.
+     - The model unit tests code7_zero_lengths_select_other_line_crc_stale,
+       code7_zero_lengths_select_other_line_crc_rewritten and
+       code7_row_length_does_not_add_up, the case corrupt_7_length (checked by ctest
+       for code 7 from line 16), and the scheduler testbench's cases corrupt_7_length
+       and deferred_spoil on the RTL.
    * - MR-1
      - Two updates of one directory entry in consecutive cycles: the second one's RAM
        read falls in the cycle of the first one's write, returns undefined data, and
        the single bypass from the write stage no longer holds that write.
      - major
      - A second bypass holds the previous cycle's write.
-     - The directory pipeline Murphi model (make model), with the one-bypass variant
-       failing as expected, and both counterexamples as directed cases in the
-       directory testbench (tb/directory).
+     - The directory pipeline Murphi model (``make model``), with the one-bypass
+       variant directory_pipeline_as_specified and the variant without bypasses
+       failing as expected. Both counterexamples are directed cases of the directory
+       testbench (``make -C tb/directory test``), read_meets_write and back_to_back.
    * - MR-2
      - A refused frame is lost on the way to the host. The acknowledge that covers it
        looks the same as for an accepted frame, so the host never learns of the
@@ -175,9 +223,10 @@ macro interface and against the timing of the spoil path.
      - major
      - Every acknowledge carries the session's count of refused frames, and a host that
        has seen fewer repeats the frames it covers.
-     - The download Murphi model, with the variant without the count failing as
-       expected, and the model unit tests of the ``Host``, in which refused frames
-       that never reach it are found from the count and repeated.
+     - The download Murphi model, with the variant download_refusal_as_specified
+       (no count) failing as expected, and the ``Host`` unit test
+       lost_refusals_found_by_the_acknowledge_count, in which refused frames that never
+       reach the host are found from the count and repeated.
    * - MR-3
      - A session start is resent, a core reset happens, and the late copy starts the
        session again after the engine has processed later frames, which are then
@@ -185,9 +234,12 @@ macro interface and against the timing of the spoil path.
      - major
      - The host sends nothing else of a session until its session start is
        acknowledged.
-     - The download Murphi model, with the variant without the rule failing as
-       expected, and the model unit tests of the ``Host``, in which only the session
-       start leaves before its acknowledge, also after a time-out and a restart.
+     - The download Murphi model, with the variant download_session_as_specified
+       (without the rule) failing as expected. The ``Host`` unit tests
+       session_start_goes_alone_until_acknowledged and
+       session_start_waits_again_after_restart. The download testbench's case
+       stale_session_start, in which a late session start copy after a core reset
+       changes nothing.
    * - MR-4
      - Page data accepted during the release pass of a page changes its placement list
        while the pins are being released, so one object is released twice and another
@@ -195,23 +247,35 @@ macro interface and against the timing of the spoil path.
      - major
      - Page data is refused as page busy from the moment a page is queued until its
        release pass has ended.
-     - The download Murphi model, with the variant that refuses only while queued or
-       printing failing as expected.
+     - The download Murphi model, with the variant download_page_busy_as_specified
+       (refused only while queued or printing) failing as expected. The download
+       testbench's case page_busy_release checks on the RTL that page data is refused
+       while the busy range of a page in its release pass is set and taken after it
+       clears. The scheduler testbench checks each page's busy range from its queueing
+       to its page-done, and its hold through the release pass is checked only in the
+       Murphi model.
    * - MR-5
      - With admission issuing a directory request every clock, fixed priority starves
        the band fetcher's lookup without bound.
      - minor
      - The download engine issues at most one request every 3 clocks and admission at
        most one every 2, so a lookup waits at most 3 clocks.
-     - The directory pipeline Murphi model, with the every-clock variant failing its
-       wait bound as expected.
+     - The directory pipeline Murphi model, with the variant
+       directory_pipeline_admission_every_cycle failing its wait bound as expected.
+       The directory testbench's case spaced fails when the fetcher waits more than 3
+       clocks under random traffic with the download and admission gaps.
    * - MR-6
      - A page places one object more than 8,191 times, never gets all its pins and is
        retried for ever.
      - minor
      - A page places one object at most 4,095 times, and a page that meets the pin
        limit is refused as a bad page.
-     - Model unit test of admission at the pin limit.
+     - The model unit test admission_refuses_object_not_resident (an object at
+       8,191 pins refuses the page as bad, one at 8,190 admits it). On the RTL the
+       scheduler testbench's case pin_limit (refused with reason 13 at that record)
+       and the directory testbench's case pin_limit (a pin at the limit refused).
+       Not covered: the page builder does not check the rule of at most 4,095
+       placements of one object, which the host must keep.
    * - RR-1
      - The HyperRAM PHY in bank 7 and the left link side in bank 6 both take the
        left ECLK0, and a CLKDIVF must sit at the index of its edge clock, so the pin
@@ -219,8 +283,10 @@ macro interface and against the timing of the spoil path.
      - critical
      - The bank 6 edge clock enters through an ECLKBRIDGECS, which moves it to ECLK1
        and CLKDIV1.
-     - Not yet covered. Planned: the CI pack of the whole design with every geared
-       bank.
+     - The CI pack of the whole design (``make pack``), which fails if nextpnr cannot
+       pack the edge clocks of the three geared banks. The first place and route of
+       the whole design put bank 6 on ECLK1 and banks 7 and 3 on ECLK0
+       (runs/full_pnr_first.rst).
    * - RR-2
      - A page within every budget is late: 24 masked 256-pixel placements of literal
        code, painted first, take 42,939 HyperRAM clocks of reads before the 9
@@ -271,10 +337,12 @@ macro interface and against the timing of the spoil path.
        the captured one, moves the delay tap at idle points and hops to the other
        slot at either end of the taps. The tracked DQ margin is 305 ps through the
        drift (250 ps at least over 0 to 250 ps of duty-cycle distortion).
-     - The drift runs of ``make -C tb/hyperram test``: the device model's output
-       delay drifts by 400 ps, and four runs read every word with tracking, two of
-       them through a slot hop. The same runs with ``TRACKING`` = 0 lose words and are
-       checked to fail. The budget script fails on a tracked margin of zero or less.
+     - The drift runs of ``make -C tb/hyperram drift`` (part of ``test``): the device
+       model's output delay drifts by 400 ps, and four runs read every word with
+       tracking, two of them through a slot hop. The same runs with ``TRACKING`` = 0
+       lose words and are checked to fail. The budget script
+       (tb/hyperram/capture_budget.py, run by ``make -C tb/hyperram sim``) fails on a
+       tracked margin of zero or less.
    * - RR-5
      - DQ and RWDS need IDDRX2F and ODDRX2F on one pin, which nextpnr 0.11 packs with
        a warning that the mode is unofficial and unsupported. Nothing in the project
@@ -286,8 +354,9 @@ macro interface and against the timing of the spoil path.
        reach the whole beat. The warning is still there in every pack. The I/O logic
        mode (``ODDRXN`` with both X2 sub-modes set) and what stays unchecked are
        listed in the HyperRAM controller and PHY document.
-     - Open. The pack of the whole design shows the warning once, and the board
-       check of the read path (a phase sweep and a warm-up read) is not done.
+     - Not covered, because no board is at hand. The read path in the device needs a
+       board check (a phase sweep and a warm-up read), which has not been done. The
+       pack of the whole design shows the warning once.
    * - RR-6
      - A register reset of a link side ran the edge clock start-up again, which
        stopped the forwarded clock lane while the side was held and for 0.64 us
@@ -295,8 +364,8 @@ macro interface and against the timing of the spoil path.
      - major
      - The start-up sequences run at power-up and after a loss of lock only. A
        register reset releases the link logic alone.
-     - The link testbench's clock_lane run (tb/link) times every edge of both clock
-       lane pads, through the reset controller, the serializers and models of the
+     - The link testbench's clock_lane run (``make -C tb/link clock_lane``) times
+       every edge of both clock lane pads, through the reset controller, the serializers and models of the
        edge clock cells, across a register reset of each domain, and fails on a gap
        or on STOP or the divider reset rising. The top-level testbench checks every
        link clock period in every scenario and fails on a link edge clock start-up
@@ -311,7 +380,9 @@ macro interface and against the timing of the spoil path.
        masked design case uses all of it.
      - Top-level scenario ``masked256_worst`` (case ``masked256_worst``): band 1 holds
        256 masked placements and 775 bursts. With the model's compression it needs
-       80,212 bytes and 54,831 clocks (50.5%), and it prints clean.
+       80,212 bytes and 54,831 clocks (50.5%), and it prints clean with no band over
+       its finish figure. The case is also checked by ctest against its committed
+       summary.
    * - RR-8
      - A 4,032-byte line block leaves 5 words of a lane's 1,018-word code buffer, so a
        mask line of 24 bytes or more makes the segment overflow and stalls the lanes
@@ -319,11 +390,12 @@ macro interface and against the timing of the spoil path.
      - minor
      - The whole segment (descriptor, mask line and line block) is limited to 1,018
        words, and a longer one is corrupt with code 7.
-     - The scheduler testbench (tb/scheduler) on the RTL: segment_at_limit (a segment
-       of exactly 1,018 words prints clean), long_segment and the case
-       corrupt_7_segment (1,019 words, reported with code 7 against its line and the
-       page spoiled from that band). The model's renderer and page builder check it
-       too.
+     - The scheduler testbench (``make -C tb/scheduler test``) on the RTL: cases
+       segment_at_limit (a segment of exactly 1,018 words prints clean), long_segment
+       and corrupt_7_segment (1,019 words, reported with code 7 against its line and
+       the page spoiled from that band). The model's renderer reports the same code,
+       its page builder refuses to build a longer segment, and ctest checks the case
+       corrupt_7_segment for code 7 from line 16.
    * - IR-1
      - The line sequencer's side ports and the walker's merge of continuing
        placements use SRAM read data in clocks after the one that follows the read.
@@ -334,10 +406,13 @@ macro interface and against the timing of the spoil path.
      - A side port reads its waiting head word again in every clock, and the walker
        registers each continuing placement in the clock after its read. No other
        SRAM user in the subsystem relies on held data.
-     - The wrappers' simulation define RME_SRAM_SCRAMBLE_IDLE, set in every unit
-       testbench with an SRAM and in the top-level testbench, turns read data to noise
-       after every clock without a read. The old side port fails the band store
-       testbench and the old walker fails 22 of 30 scheduler cases with it.
+     - The wrappers' simulation define RME_SRAM_SCRAMBLE_IDLE, set in the Makefile of
+       every unit testbench with an SRAM and of the top-level testbench, turns read
+       data to noise after every clock without a read, so the band store testbench
+       (``make -C tb/bandstore test``), the scheduler testbench and the top-level
+       testbench fail on a user of held data. With it the old side port failed the
+       band store testbench and the old walker 22 of 30 scheduler cases, when the fix
+       went in (commit c97866e). That mutation is not rerun.
    * - IR-2
      - A lane can report a corrupt tile only one clock before its band end marker.
        With several reports waiting, the spoil path through the scheduler is longer
@@ -346,7 +421,9 @@ macro interface and against the timing of the spoil path.
      - major
      - The line sequencer takes a band 16 clocks after the last merge unit hands it
        over, which covers the longest spoil path with up to ten reports waiting.
-     - The decoder testbench (tb/decoder, case corrupt_last) and the top-level
-       testbench check that every report comes before its band end marker, and the
-       top-level testbench checks that no spoil reaches the sequencer after its band
-       was taken. No scenario puts ten reports in one clock.
+     - The decoder testbench (``make -C tb/decoder test``, case corrupt_last) and
+       the top-level testbench (every scenario with the real subsystem) check that
+       every report comes before its band end marker, and the top-level testbench
+       checks that no spoil reaches the sequencer after its band was taken. Not
+       covered: no scenario puts ten reports in one clock, so the longest spoil path
+       is argued from the RTL only.
