@@ -311,7 +311,7 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        (no band over its figure), the model's interference unit test, and the
        arbiter testbench ``tb_arbiter`` (fails on the former fixed priority and on a
        hold that does not drain). The streaming scenarios (``pause_stream``,
-       ``rxc_short``, ``link_lost``, ``reset_hyperram_download`` and
+       ``rxc_short``, ``rxc_long``, ``link_lost`` and
        ``medium_pause_dense``) download during the page's fetch with no band over its
        figure (smallest margins 2,078 cycles in the short case and 17,753 under dense),
        and they check at every band start that at most one burst of ports 1 and 2 is in

@@ -282,13 +282,23 @@ Tests of the resets
 Each reset is tested alone in mid-traffic, with a transfer presented while the
 domain is held, and with a transfer presented in exactly the first clock after the
 release. Where the presenting logic is itself in the reset (a HyperRAM request or a
-line descriptor during a core reset), only the closed port is checked. The port
-rules are checked away from the clock edges in every unit testbench named below, so
-a ready that rises during a reset fails wherever it happens. The top-level
-testbench cannot time an access to one clock, so the first-cycle transfers are made
-in the unit testbenches. The table gives each testbench
-(``tb/<unit>``) with its scenario or phase and, in quotes, the start of the message
-that fails the check.
+line descriptor during a core reset), only the closed port is checked. The
+``ethernet``, ``hyperram`` and ``host`` testbenches check the port rules between the
+clock edges, so a ready that rises during a reset fails wherever it happens. The
+``registers`` and ``link`` testbenches and the FIFO testbench in ``lib`` check them
+at every edge of the port's clock, and the ``download`` testbench, which is cycle
+based, once in every clock, so a ready that rises and falls again between two edges
+is not seen there. The reset controller testbench in ``lib`` checks the closing
+handshake at every change of its signals. The top-level testbench cannot time an
+access to one clock, so the first-cycle transfers are made in the unit testbenches.
+Every one of them runs in CI with ``make -C tb/<unit> test``. The table gives each
+testbench (``tb/<unit>``) with its scenario or phase and, in quotes, the message or
+the part of it that fails the check.
+
+The ``link`` testbench builds the right side (``SIDE`` = 1). The left side is the
+same RTL with the side bit of the frame flags cleared, so its port rules and its
+first-cycle transfer are covered by the same runs. Both sides are built only in the
+``link`` clock_lane run and in the top-level testbench.
 
 .. list-table:: Where each reset is tested
    :header-rows: 1
@@ -339,17 +349,19 @@ that fails the check.
      - ``link`` core reset scenarios: "line offered at core edge"
    * - hyperram
      - HyperRAM requests
-     - ``top`` reset_hyperram, ``hyperram`` hyperram reset
+     - ``top`` reset_hyperram (during a page's fetch) and reset_hyperram_download
+       (during a write burst), ``hyperram`` hyperram reset
      - ``hyperram``: "req_ready ... while in reset", "request held across the reset
        taken before the release"
      - ``hyperram``: "hyperram reset: first-cycle access did not complete"
    * - eth_rx
      - RGMII receive
-     - ``top`` reset_eth_rx, ``ethernet`` eth_rx reset alone and RXC stop
+     - ``top`` reset_eth_rx, rxc_short and rxc_long (RXC stopped, so the clock
+       monitor holds eth_rx), ``ethernet`` eth_rx reset alone and RXC stop
      - ``ethernet``: "rx_valid high while its logic is in reset", and the receive
        counters after the frame cut by the reset
      - ``ethernet`` power-up and RXC stop: "no frame on the wire in the first
-       eth_rx clock after the release"
+       eth_rx clock after the release", and the receive scoreboard for that frame
    * - eth_tx
      - Ethernet transmit
      - ``top`` reset_eth_tx, ``ethernet`` eth_tx reset alone
@@ -366,10 +378,10 @@ that fails the check.
        domain was in reset", and for the closing sequence "high as the link
        reset asserts", "ports fell between core edges", "ports fell only",
        "high at a core edge with link_closed high". ``lib`` reset controller:
-       "reset without its closing handshake", "closing raised while its last
-       acknowledge is high"
+       "link side ... reset without its closing handshake", "link side ... closing
+       raised while its last acknowledge is high"
      - ``link`` link reset, line offered in the first cycle after: "line offered at
-       core edge"
+       core edge", then "line taken while the link domain was in reset"
    * - link_left, link_right
      - Forwarded clock lane
      - ``link`` clock_lane (register resets of every domain), ``top`` link clock

@@ -979,6 +979,45 @@ FIFO depth, the band store, the lane code buffer and the trigger-to-line latency
 the prototype and in silicon. Resets of one domain and spoiled pages states what a
 reset of each clock domain alone does and what each spoil condition does.
 
+Every domain's reset is tested alone in mid-traffic, and a transfer is presented in
+exactly the first clock after its release. The table below names the testbench
+(``tb/<unit>``) and scenario of each. Resets of one domain and spoiled pages (Tests
+of the resets) gives every port and the message of each check.
+
+.. list-table:: Reset tests by clock domain
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Domain
+     - Mid-traffic reset
+     - Transfer in the first cycle after the release
+   * - core
+     - ``top`` reset_core, ``host``, ``registers``, ``download`` core_reset,
+       ``ethernet``, ``hyperram`` and ``link`` core reset phases
+     - ``registers`` and ``host`` register accesses, ``download`` session start,
+       ``ethernet`` transmit frame, ``hyperram`` request, ``link`` line descriptor
+   * - hyperram
+     - ``top`` reset_hyperram and reset_hyperram_download, ``hyperram`` hyperram
+       reset
+     - ``hyperram`` request after the hyperram reset
+   * - eth_rx
+     - ``top`` reset_eth_rx, rxc_short and rxc_long, ``ethernet`` eth_rx reset and
+       RXC stop
+     - ``ethernet`` frame on RGMII after power-up and after the RXC stop
+   * - eth_tx
+     - ``top`` reset_eth_tx, ``ethernet`` eth_tx reset
+     - ``ethernet`` frame offered through the eth_tx reset
+   * - link_left
+     - ``top`` reset_link_left, ``link`` link reset phases (built as the right side),
+       ``link`` clock_lane
+     - ``link`` line descriptor after the link reset (built as the right side)
+   * - link_right
+     - ``top`` reset_link_right, ``link`` link reset phases, ``link`` clock_lane
+     - ``link`` line descriptor after the link reset
+   * - usb
+     - ``top`` reset_usb, ``host`` usb reset mid-access
+     - ``host`` command byte waiting at the usb release
+
 Figures from the requirements
 -----------------------------
 
