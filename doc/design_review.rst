@@ -308,8 +308,10 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        being a new 195-placement page because the former one is now over it.
      - ``late_band`` and ``starved_lane`` cases (model and scheduler testbench), the
        six timed scenarios of the scheduler testbench and every top-level scenario
-       (no band over its figure), the model's interference unit test, and the
-       arbiter testbench ``tb_arbiter`` (fails on the former fixed priority and on a
+       (no band over its figure), the model unit test
+       finish_figure_counts_other_ports_bursts, and the
+       arbiter testbench ``tb_arbiter`` (``make -C tb/hyperram arbiter``, fails on the
+       former fixed priority and on a
        hold that does not drain). The streaming scenarios (``pause_stream``,
        ``rxc_short``, ``rxc_long``, ``link_lost`` and
        ``medium_pause_dense``) download during the page's fetch with no band over its
@@ -325,8 +327,9 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
      - The download Murphi model (make model) asserts that every repeat caused by an
        acknowledge covers a refused frame still in the host's window. The variant
        download_ack_count_kept, without the rule, fails that assertion as expected.
-       The model unit tests of the ``Host``: after a lost refused frame, the repeats
-       acknowledged with the same count are not repeated again.
+       The ``Host`` unit test repeat_not_repeated_for_an_old_count: after a lost
+       refused frame, the repeats acknowledged with the same count are not repeated
+       again.
    * - RR-4
      - The HyperRAM read margin of 940 ps is measured to the middle of the RWDS
        transition. Measured to the eye edge it is 0.14 ns, and -0.26 ns after the
