@@ -279,8 +279,8 @@ raises ``link_left_closing`` or ``link_right_closing``, waits for the side's
 acknowledge (``link_left_closed``, ``link_right_closed``) through two ref stages,
 and only then applies the link hold. The side closes its core-side ports on a core
 edge before it acknowledges, so a link reset never closes them between core
-edges. The request ends one ref clock before the hold, and the side's ports then
-wait for the FIFO flush handshake. The sequence is described with the link resets in the
+edges. The request ends one ref clock before the hold is released, and the side's
+ports then wait for the FIFO flush handshake. The sequence is described with the link resets in the
 resets chapter.
 
 The register bits are in the local register space of the host port (register

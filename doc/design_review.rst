@@ -13,7 +13,10 @@ stood. Rows RR-1 to RR-8 come from a review of the changed plan (HyperRAM captur
 clocking, download confirmation and refusals, mask chunk links, line block limit, cost
 formula and budgets, directory bypasses, link clocking). Rows IR-1 and IR-2 come from
 a reading of the RTL against the SRAM macro interface and against the timing of the
-spoil path.
+spoil path. Rows RR2-1 to RR2-6 come from a review of the plan as changed after commit
+6aa5dd5 (finish figure, arbiter hold, serial band fetcher, capture phase tracking, link
+reset sequence, line sequencer wait and link side regions). No fault was found in the
+link side regions.
 
 The model unit tests are run by ctest (``make model-test``), and the Murphi models
 and their variants by ``make model`` (outside CI). Every unit testbench named below
@@ -430,3 +433,82 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        checks that no spoil reaches the sequencer after its band was taken. Not
        covered: no scenario puts ten reports in one clock, so the longest spoil path
        is argued from the RTL only.
+   * - RR2-1
+     - The phase tracking takes its votes from reads only, and downloads only write.
+       While the engine is idle, or an admitted page waits for its top-of-form with
+       its first bands merged, no read is made and the assumed 400 ps of drift can build
+       up. The first reads then have -95 ps of DQ margin (400 ps at the eye centre,
+       less 95 ps of tracking error and 400 ps of drift) with RWDS still correct, so
+       no error is flagged. The loop needs up to 20 x 64 = 1,280 net votes (640 words
+       at 20 ps taps) to catch up, so the next page's header or records fail their
+       CRC-32 and a good page is refused as bad, or the waiting page's next band is
+       spoiled as corrupt.
+     - major
+     - Open. Proposed: read CR0 as in the settling reads whenever no read has been
+       made for a fixed time (for example 50 us), only while the fetcher is idle or in
+       a long wait, and count that short read in the figure's band-start allowance.
+     - Not covered. The drift runs (``make -C tb/hyperram drift``) keep random reads
+       going through the whole drift.
+   * - RR2-2
+     - The finish figure counts no time of the phase tracking. A hop holds every
+       request for its 48 settling reads, about 12 us or 600 core cycles by the
+       start-up figures, and each tap move holds the next burst for about 7 clocks
+       (40 to 52 moves in a band's 108,474 clocks at the drift runs' rate, up to
+       about 180 cycles). The limit is only 237 cycles below the band period, so a band
+       at 54,000 cycles with a hop in its reads takes about 54,600, is counted in
+       FINISH_OVERRUN and ends about 360 cycles after the band period. Each line's own
+       6,779-cycle deadline absorbs one such band (read from the RTL, not run), but a
+       finish within the limit no longer meets the band's deadline as the
+       specification states.
+     - major
+     - Open. Proposed: start a hop only at a band start or in a long wait, and add one
+       hop and the tap moves of the band's own reads to the figure's allowances.
+     - Not covered. No scheduler or top-level scenario drifts the capture phase, so
+       no band meets a tap move or a hop.
+   * - RR2-3
+     - While a page prints, downloads reach 45.1 MB/s under the first 64 lines of
+       dense with HyperRAM 50.6% busy. The requirements leave about 80 MB/s (140 MB/s
+       less 60 MB/s of tile reads), and the testbench's floor is 46.5 MB/s. The same
+       run gave 64.7 MB/s before the hold (commit 1f7acd1), because writes now start
+       only after 64 quiet cycles of the fetcher and walker and only one at a time.
+     - major
+     - Open. Proposed: let the next write's data enter the controller while the
+       previous write runs, with still one burst on the device, and lift the hold
+       between bands once the start of the fetcher's next walk is bounded and counted
+       in the figure.
+     - ``make -C tb/top medium_pause_dense``, which fails its 46.5 MB/s floor and is
+       kept as a listed miss.
+   * - RR2-4
+     - With 20 ps taps the half beat is 125 taps and the taps end at 127. A hop from
+       slot 0 at tap 127 settles at slot 1 tap 3, and a drift back of 80 ps hops
+       again to slot 0, which settles at tap 124. A temperature swing of 80 ps at that
+       phase causes two hops (about 1,200 core cycles of held requests, see RR2-2) in
+       each swing, against the HyperRAM document's "at most once for every 2.5 ns of
+       drift".
+     - minor
+     - Open. Proposed: hop only after the votes have asked for several moves past the
+       tap end, which the 305 ps margin allows, and land at the half beat measured at
+       start-up. The HyperRAM document now gives the drift back that causes the next
+       hop for each tap size (80 ps, 725 ps and 1.37 ns).
+     - Not covered. The drift runs drift in one direction only.
+   * - RR2-5
+     - The line sequencer counts a page's first band as merged only when it takes the
+       band, 16 clocks after the last merge unit hands it over. A first trigger in
+       those 16 clocks spoils the whole page with reason 8, although the specification,
+       the interface and the resets document spoil only a trigger that arrives before
+       the first band is merged.
+     - minor
+     - Open. Proposed: state in the three documents that the first band counts as
+       merged 16 clocks after its hand-over.
+     - Not covered. No scenario puts the first trigger in that window.
+   * - RR2-6
+     - The clock and reset plan said that the link closing request ends one ref clock
+       before the hold, and the resets document says that it stays up until the hold
+       has been applied. The reset controller drops it one ref clock before it
+       releases the hold.
+     - minor
+     - Fixed in the clock and reset plan, which now says that the request ends one ref
+       clock before the hold is released.
+     - Not covered as to the release. The reset controller testbench
+       (``make -C tb/lib reset_controller``) fails a link reset without its closing
+       handshake and a request raised while the last acknowledge is high.

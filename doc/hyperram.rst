@@ -360,7 +360,10 @@ instant by a whole beat, so the read latency is corrected by one beat where need
 Because the real half beat is 83 to 125 taps for taps of 30 to 20 ps, the sequencer
 then serves no request until it has run 48 reads of CR0, on which the tap moves every
 8 votes. The same settling reads end the start-up, which they make about 12 us
-longer. A hop happens at most once for every 2.5 ns of drift.
+longer. A drift in one direction causes at most one hop for about every 2.5 ns. A drift
+back after a hop causes the next hop sooner, because the phase settles where the tap
+range overlaps the other slot: after 80 ps with 20 ps taps, 725 ps with 25 ps taps and
+1.37 ns with 30 ps taps (design review table, RR2-4).
 
 .. list-table:: Tracking parameters of ``rme_hyperram_sequencer``
    :header-rows: 1
