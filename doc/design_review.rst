@@ -498,8 +498,10 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        the interface and the resets document spoil only a trigger that arrives before
        the first band is merged.
      - minor
-     - Open. Proposed: state in the three documents that the first band counts as
-       merged 16 clocks after its hand-over.
+     - Fixed in the documents: the specification (Line timing and spoiled pages), the
+       interface's spoil table and the resets document's reason table now say that the
+       first band counts as merged when the line sequencer takes it, 16 core clocks
+       after its hand-over.
      - Not covered. No scenario puts the first trigger in that window.
    * - RR2-6
      - The clock and reset plan said that the link closing request ends one ref clock

@@ -946,7 +946,8 @@ Triggers and pages
        trigger with four lines already waiting is dropped.
    * - A trigger with no page started, or after a page's last line
      - Counted in TRIGGERS and otherwise ignored.
-   * - The first trigger of a page before its first band is merged
+   * - The first trigger of a page before its first band is merged, which is 16 core
+       clocks after the last merge unit hands the band over
      - The whole page is spoiled with reason 8.
    * - A top-of-form while a page still has lines to send
      - Ignored (RTL).

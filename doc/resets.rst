@@ -457,7 +457,8 @@ found.
      - The next line that starts
      - On the reset side the cut line ends with an abort frame
    * - 8
-     - The page's first trigger arrives before its first band is merged
+     - The page's first trigger arrives before its first band is merged (taken by the
+       line sequencer, 16 core clocks after its hand-over)
      - Line 0, so the whole page is blank
      -
 

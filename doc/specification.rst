@@ -952,7 +952,9 @@ spoil can then take longer through the scheduler than the end marker takes throu
 merge units, because the scheduler applies one report a clock and up to ten (eight
 lanes, the fetcher and a HyperRAM error) can wait at once. To avoid a band being taken
 for sending before its spoil arrives, the line sequencer takes a band only 16 core
-clocks after the last merge unit has handed it over.
+clocks after the last merge unit has handed it over. A band counts as merged only
+when the sequencer takes it, so a page's first trigger within those 16 clocks of the
+first band's hand-over also spoils the whole page with reason 8.
 
 A single report reaches the sequencer 4 clocks after the lane raises it, which the
 top-level corrupt scenario measures and prints. With ten reports waiting the last one
