@@ -118,14 +118,84 @@ routed figure (45.49 against 55.83 MHz on the first run).
      - 125.45
      - 136.04
 
-What is open
-------------
+Routed seed 1
+-------------
 
-Routing had not finished when this record was written, 85 minutes into the run.
-Seed 1 was at 486,000 router iterations with 28,941 overused wires, and seed 2 at
-214,000 iterations with 185,387, about half the rate of the 62492cc run on a less
-loaded machine. So the routed frequencies, the hold result, the crossing check,
-the region check on the routed design and the placement picture are not yet
-known, and it is not yet shown that link_left and link_right meet 100 MHz after
-routing. The core clock's placement estimate on seed 1 is 4 MHz below that of
-62492cc seed 1, which may cost core margin.
+Seed 1 exited with 0 after 1 h 45 min (6,303 s, 2.2 GB peak). The report lines
+were made by the scripts of commit 8a0419d on the trial's seed folder::
+
+   route: seed1: link_left_clk          118.53 MHz against  100.00 MHz, slack   1.56 ns  met
+   route: seed1: link_right_clk         104.19 MHz against  100.00 MHz, slack   0.40 ns  met
+   route: seed1: 0 hold violations
+   PASS crossing_check: 29 pairs, every one within its bound (margin 1.0 ns)
+   placement_png: region link_left: 2385 cells inside columns 0 to 21, rows 57 to 82, 1 outside
+   placement_png: region link_left: outside: prototype.subsystem.link_left.packer.side_reset_LUT4_C_Z_LUT4_Z_D_LUT4_Z_D_LUT4_Z_1 at X10/Y84/SLICED.K1
+   placement_png: region link_right: 2353 cells inside columns 105 to 126, rows 57 to 82, 0 outside
+
+It used 72,579 of 83,640 logic cells (86.8%), 37,316 flip-flops and 138 of 208
+DP16KD.
+
+.. list-table:: Seed 1, routed (MHz), before and after the regions
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - 62492cc seed 1
+     - Regions seed 1
+   * - core_clk
+     - 50
+     - 58.82
+     - 55.01
+   * - hyperram_clk
+     - 100
+     - 123.43
+     - 124.04
+   * - eth_tx_clk
+     - 125
+     - 160.72
+     - 178.51
+   * - rgmii_rxc
+     - 125
+     - 162.39
+     - 150.20
+   * - link_left_clk
+     - 100
+     - 108.45
+     - 118.53
+   * - link_right_clk
+     - 100
+     - 110.20
+     - 104.19
+   * - usb_clkout
+     - 60
+     - 132.14
+     - 129.52
+   * - ref_clk_ul
+     - 25
+     - none
+     - 226.81
+
+The 62492cc seed 1 figures come from the byte-identical netlist of that record.
+link_right's worst path now runs inside its FIFO read logic
+(``link_right.fifo.read_flushing`` to ``read_step``), with its longest net from
+(117,69) to (121,73). The core clock's worst path still starts at
+``lanes[4].decoder.code_buffer.write_pointer`` and ends in the fetcher.
+
+.. image:: full_run_regions_seed1.png
+
+What failed and what is open
+----------------------------
+
+- The region check after routing fails on seed 1. One LUT of link_left's packer
+  (its side reset logic) was placed at row 84, two rows below the region, although
+  the region script had constrained it. The cause is not known. One suspect is a
+  move of a cell group whose root is outside the side, which the refinement placer
+  may not test against the child's region. The check stays as it is, so the run
+  counts as failed.
+- link_right met 100 MHz with 0.40 ns of slack, less than the 1.22 ns of 62492cc
+  seed 4. The core clock lost 3.8 MHz against 62492cc seed 1 and kept 1.82 ns.
+- Seed 2 was still routing when this record was written (at 247,000 router
+  iterations with 172,270 overused wires after 76 minutes of routing), so the
+  release rule (the committed seed and one other) is not shown for this netlist.
+- The picture above was drawn by the same run of ``scripts/placement_png.py``,
+  which draws before it fails on the region check.

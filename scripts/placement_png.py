@@ -319,8 +319,7 @@ def check_regions(cells, regions, path):
             print("placement_png: region %s: outside: %s" % (side, text))
         if not held or outside:
             failures += 1
-    if failures:
-        fail("%d of %d regions of %s are empty or not kept" % (failures, len(regions), path))
+    return failures
 
 
 def main():
@@ -336,8 +335,11 @@ def main():
 
     print("placement_png: reading %s" % args.routed, flush=True)
     cells = top_module(load(args.routed), args.routed).get("cells", {})
+    # Check the regions first, but draw the picture even when they fail
+    region_failures = 0
     if args.regions:
-        check_regions(cells, read_regions(args.regions), args.regions)
+        regions = read_regions(args.regions)
+        region_failures = check_regions(cells, regions, args.regions)
     scopes = scope_modules(cells)
     if not scopes and args.netlist:
         print("placement_png: reading scopes from %s" % args.netlist, flush=True)
@@ -438,6 +440,8 @@ def main():
               (name, counts[index], xs[low], xs[high], ys[low], ys[high]))
     if size > 100 * 1024:
         fail("%s is %d bytes, above 100 KB" % (args.png, size))
+    if region_failures:
+        fail("%d of %d regions of %s are empty or not kept" % (region_failures, len(regions), args.regions))
     print("PASS placement_png: %s" % args.png)
 
 
