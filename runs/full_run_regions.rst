@@ -122,7 +122,7 @@ Routed seed 1
 -------------
 
 Seed 1 exited with 0 after 1 h 45 min (6,303 s, 2.2 GB peak). The report lines
-were made by the scripts of commit 8a0419d on the trial's seed folder::
+were made by the scripts of commit c0e88b2 on the trial's seed folder::
 
    route: seed1: link_left_clk          118.53 MHz against  100.00 MHz, slack   1.56 ns  met
    route: seed1: link_right_clk         104.19 MHz against  100.00 MHz, slack   0.40 ns  met

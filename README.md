@@ -62,7 +62,7 @@ clock.
 | Whole design, synthesis | done | 53,812 LUT4, 6,135 CCU2C, 37,310 FF, 138 DP16KD | trial at c2ee36b, `runs/full_pnr_first.rst` |
 | Whole design, place and route, seed 1 | routed, one clock missed | core 55.83 MHz (target 50), hyperram 121.80 (100), eth_tx 176.52 (125), eth_rx 164.15 (125), usb 126.44 (60), link_right 102.24 (100), link_left 94.19 (100) missed; 29 crossings within bounds | trial at c2ee36b, `runs/full_pnr_first.rst` |
 | Whole design on seeds 1 to 4 (`make full`) | every clock met on all four seeds of this netlist; seeds 1 and 3 from a byte-identical netlist of a working-tree copy | seed 1: core 58.82 MHz (50); seed 3: core 62.45; seed 2: core 61.05 MHz (50); seed 4: core 56.69 MHz (50), hyperram 118.01 (100), eth_tx 177.78 (125), eth_rx 171.09 (125), link_left 114.63 (100), link_right 113.96 (100), usb 141.78 (60); 29 crossings within bounds | 62492cc, `runs/full_run_62492cc.rst` |
-| Link side regions | loaded and placed, routing open | both regions applied on seeds 1 and 2 (link_left 2,386 cells, link_right 2,353, at most 39.7% of a region's sites); placement estimates link_left 117.81, link_right 118.89 and 132.94 MHz (100); routed figures not yet in | 5618863, `runs/full_run_regions.rst` |
+| Link side regions | seed 1 routed, region check failed | seed 1: link_left 118.53 MHz, link_right 104.19 (100), core 55.01 (50), every clock met, 0 hold violations, 29 crossings within bounds; one link_left LUT placed two rows outside its region; seed 2 still routing | 5618863, `runs/full_run_regions.rst` |
 | Hold timing | met | no hold violation on any seed (nextpnr-ecp5 checks hold within each clock) | `runs/full_run_62492cc.rst` |
 | Top-level testbench, short scenarios | met | 11 scenarios pass: clean, stall, Ethernet errors, corrupt tile, a reset of each domain alone | f263297 and CI |
 | Top-level testbench, full cases | partly | masked256 (HyperRAM at most 41.6% of a band) and mask_edges pass on f263297; dense and paint_order matched every line on a pre-commit build | `runs/toptb_full.rst` |
@@ -97,10 +97,10 @@ clock.
   it reached 114.63 MHz on seed 4 and 109.72 MHz on seed 2, and seed 1 of a
   byte-identical netlist met every clock (link_left 108.45 MHz). `fpga/flow/regions.py`
   now holds each link side next to its bank (see `doc/floorplan.rst`). A trial on
-  seeds 1 and 2 loaded both regions and placed, but its routed figures are not in
-  yet, so it is not yet shown that the regions keep 100 MHz after routing. The core
-  clock's placement estimate on seed 1 was 41.39 MHz against 45.35 MHz on 62492cc
-  seed 1.
+  seeds 1 and 2 loaded both regions. Seed 1 met every clock (link_left 118.53 MHz,
+  link_right 104.19 MHz with 0.40 ns of slack), but one LUT of link_left was placed
+  two rows outside its region for a reason not yet known, so the region check after
+  routing fails. Seed 2 had not finished routing.
 - The core clock's worst path runs from each lane's free-space output into the
   fetcher. The fix (a registered free-space output) is not made yet.
 - The static placer ignores regions while it spreads the cells and applies them only
