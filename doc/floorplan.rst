@@ -200,3 +200,6 @@ Open points
   RAM groups of the architecture are not held together. No region is set for them,
   because the core clock met on every seed so far.
 - The HyperRAM controller and the MAC stay near banks 7 and 2 without a region.
+- On seed 1 of the trial in "Link side regions, trial on seeds 1 and 2", one LUT of
+  link_left's packer was placed at row 84, outside its region, although it was
+  constrained. The cause is not known, and the region check fails on that run.
