@@ -12,7 +12,8 @@ stood. Rows RR-1 to RR-8 come from a review of the changed plan (HyperRAM captur
 clocking, download confirmation and refusals, mask chunk links, line block limit, cost
 formula and budgets, directory bypasses, link clocking) by a reviewer who had no part
 in the changes. Rows IR-1 and IR-2 come from a reading of the RTL against the SRAM
-macro interface and against the timing of the spoil path.
+macro interface and against the timing of the spoil path, and rows IR-3 and IR-4 from
+a reading of the line sequencer against the trigger and top-of-form rules.
 
 .. list-table::
    :header-rows: 1
@@ -350,3 +351,25 @@ macro interface and against the timing of the spoil path.
        testbench check that every report comes before its band end marker, and the
        top-level testbench checks that no spoil reaches the sequencer after its band
        was taken. No scenario puts ten reports in one clock.
+   * - IR-3
+     - After a burst of triggers, the line sequencer timed only the line in flight
+       and one held line. The lines of a third and fourth waiting trigger had no
+       timer, so MAX_LATENCY read 25.12 us where the receivers measured 36.28 us.
+     - minor
+     - Every line the sequencer holds, up to four, has its own saturating counter
+       from its trigger, and MAX_LATENCY takes the largest of any sent line.
+     - The band store testbench (tb/bandstore, four lines waiting) compares
+       MAX_LATENCY with its own measurement after four triggers 30 clocks apart, and
+       the top-level scenario ``trigger_burst`` compares it with the receivers.
+   * - IR-4
+     - The specification ignored a top-of-form while a page still had lines to send,
+       but the line sequencer starts the next page once the printing page has had its
+       last trigger. On a press with no gap between sheets, the wording would skip a
+       whole sheet whenever the top-of-form came while the last line was still sent.
+     - minor
+     - The specification now follows the design. A top-of-form is ignored only
+       before the printing page's last trigger.
+     - The band store testbench (tb/bandstore) sends a top-of-form during a page,
+       which must be ignored, and the next page's top-of-form 200 clocks after the
+       last trigger, while the last line is still being sent, which must start that
+       page.

@@ -517,7 +517,7 @@ time. All core registers return to their reset values on a core reset.
      - MAX_LATENCY
      - RO
      - 0
-     - Largest trigger-to-line latency of a sent line, in core cycles
+     - Largest trigger-to-line latency of any sent line, in core cycles
    * - 0x0208
      - TRIGGERS
      - RO
@@ -942,14 +942,19 @@ Triggers and pages
      - Held with its own deadline timer, and its line starts when the line in flight
        has left both sides.
    * - A trigger while one line is sent and another is held
-     - The page is spoiled with reason 6 from the first line not started (RTL). A
-       trigger with four lines already waiting is dropped.
+     - The page is spoiled with reason 6 from the first line not started (RTL). The
+       line still waits with its own timer, and its latency counts in MAX_LATENCY
+       like any other. A trigger with four lines already waiting is dropped.
    * - A trigger with no page started, or after a page's last line
      - Counted in TRIGGERS and otherwise ignored.
    * - The first trigger of a page before its first band is merged
      - The whole page is spoiled with reason 8.
-   * - A top-of-form while a page still has lines to send
+   * - A top-of-form before the printing page's last trigger
      - Ignored (RTL).
+   * - A top-of-form after the printing page's last trigger, while its last line is
+       still read or sent
+     - Starts the next admitted page. Its first line waits behind the last line of
+       the previous page like any held line.
    * - A top-of-form with no admitted page
      - Ignored. A page admitted later starts at the next top-of-form.
    * - A trigger and a top-of-form in one clock

@@ -574,8 +574,9 @@ Trigger to line
 ---------------
 
 The line sequencer counts each line's latency from the cycle in which it sees the
-trigger edge to the cycle in which both sides report the frame sent. The core part
-below was counted in the RTL, not measured.
+trigger edge to the cycle in which both sides report the frame sent. Each of the four
+lines it can hold has its own counter. The core part below was counted in the RTL, not
+measured.
 
 .. list-table:: Trigger-to-line latency
    :header-rows: 1

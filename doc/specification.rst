@@ -935,6 +935,12 @@ is sent on the (n + 1)th encoder trigger after that top-of-form. A line must lea
 both sides within one line period of its trigger. The line period at 7,375 lines a
 second is 135.59 us, so the deadline is 6,779 core cycles.
 
+A top-of-form is ignored until the printing page has had its last trigger. The next
+one starts the next admitted page, even while the last line is still being sent,
+because the top-of-form marks the paper and the next page's first line can wait
+behind the last line like any other line. Up to four lines can wait for the sides,
+each timed from its own trigger.
+
 A page is spoiled by a corrupt tile or mask, a HyperRAM error, a budget figure that
 differs from its entry, a line that misses its deadline, a link reset, or a trigger
 that arrives before the page's first band is merged. A spoiled page is never partly

@@ -290,13 +290,12 @@ module rme_line_sequencer #(
     wire        page_start  = top_of_form_edge && !trigger_page_valid && start_found;
     wire        trigger_take  = trigger_edge && trigger_page_valid;
 
-    // Line jobs in trigger order; the head and the held trigger are timed
+    // Line jobs in trigger order, each timed from its trigger
     reg  [3:0]  job_valid;
     reg  [1:0]  job_slot [0:3];
     reg  [15:0] job_line [0:3];
     reg  [3:0]  job_last;
-    reg  [15:0] job_time0, job_time1;
-    reg         job_timed0, job_timed1;
+    reg  [15:0] job_time [0:3];
     reg         committed;
 
     wire [2:0] job_count = job_valid[3] ? 3'd4 : job_valid[2] ? 3'd3 :
@@ -305,8 +304,8 @@ module rme_line_sequencer #(
     wire [1:0]  head_slot = job_slot[0];
     wire [15:0] head_line = job_line[0];
 
-    wire expired0 = job_valid[0] && (!job_timed0 || job_time0 > DEADLINE);
-    wire expired1 = job_valid[1] && (!job_timed1 || job_time1 > DEADLINE);
+    wire expired0 = job_valid[0] && (job_time[0] > DEADLINE);
+    wire expired1 = job_valid[1] && (job_time[1] > DEADLINE);
 
     reg [3:0] lines_done;
     always @(*) begin
@@ -669,11 +668,8 @@ module rme_line_sequencer #(
             for (job_index = 0; job_index < 4; job_index = job_index + 1) begin
                 job_slot[job_index] <= 2'd0;
                 job_line[job_index] <= 16'd0;
+                job_time[job_index] <= 16'd0;
             end
-            job_time0   <= 16'd0;
-            job_time1   <= 16'd0;
-            job_timed0  <= 1'b0;
-            job_timed1  <= 1'b0;
             early_valid <= 1'b0;
             early_slot  <= 2'd0;
             held_valid  <= 1'b0;
@@ -685,11 +681,10 @@ module rme_line_sequencer #(
                 link_line[job_index]  <= 16'd0;
             end
         end else begin
-            // Count the head's and the held trigger's cycles
-            if (job_time0 != 16'hFFFF)
-                job_time0 <= job_time0 + 16'd1;
-            if (job_time1 != 16'hFFFF)
-                job_time1 <= job_time1 + 16'd1;
+            // Count every waiting line's cycles, saturating
+            for (job_index = 0; job_index < 4; job_index = job_index + 1)
+                if (job_time[job_index] != 16'hFFFF)
+                    job_time[job_index] <= job_time[job_index] + 16'd1;
 
             // Shift out a retired line
             if (retire) begin
@@ -698,11 +693,10 @@ module rme_line_sequencer #(
                     job_slot[job_index]  <= job_slot[job_index+1];
                     job_line[job_index]  <= job_line[job_index+1];
                     job_last[job_index]  <= job_last[job_index+1];
+                    job_time[job_index]  <= (job_time[job_index+1] == 16'hFFFF) ? 16'hFFFF :
+                                            job_time[job_index+1] + 16'd1;
                 end
                 job_valid[3] <= 1'b0;
-                job_time0    <= (job_time1 == 16'hFFFF) ? job_time1 : job_time1 + 16'd1;
-                job_timed0   <= job_timed1;
-                job_timed1   <= 1'b0;
             end
 
             // Queue a trigger's line
@@ -711,14 +705,7 @@ module rme_line_sequencer #(
                 job_slot[push_position[1:0]]  <= trigger_slot;
                 job_line[push_position[1:0]]  <= trigger_line;
                 job_last[push_position[1:0]]  <= trigger_last;
-                if (push_position == 3'd0) begin
-                    job_time0  <= 16'd1;
-                    job_timed0 <= 1'b1;
-                end
-                if (push_position == 3'd1) begin
-                    job_time1  <= 16'd1;
-                    job_timed1 <= 1'b1;
-                end
+                job_time[push_position[1:0]]  <= 16'd1;
             end
 
             // Clear recorded events, then latch new ones
@@ -1021,8 +1008,8 @@ module rme_line_sequencer #(
 
             if (retire && (&sent_seen)) begin
                 status_lines_sent <= status_lines_sent + 32'd1;
-                if (job_timed0 && job_time0 > status_latency_max)
-                    status_latency_max <= job_time0;
+                if (job_time[0] > status_latency_max)
+                    status_latency_max <= job_time[0];
             end
             if (latency_clear)
                 status_latency_max <= 16'd0;

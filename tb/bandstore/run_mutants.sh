@@ -7,10 +7,12 @@ SEQ=rtl/bandstore/rme_line_sequencer.v
 PORT=rtl/bandstore/rme_line_side_port.v
 
 mutants=(
-  "deadline missed by 1000 cycles@$SEQ@job_time0 > DEADLINE);@job_time0 > DEADLINE + 1000);"
-  "deadline 1000 cycles early@$SEQ@job_time0 > DEADLINE);@job_time0 > DEADLINE - 1000);"
+  "deadline missed by 1000 cycles@$SEQ@job_time\[0\] > DEADLINE);@job_time[0] > DEADLINE + 1000);"
+  "deadline 1000 cycles early@$SEQ@job_time\[0\] > DEADLINE);@job_time[0] > DEADLINE - 1000);"
   "early trigger not checked@$SEQ@queue_handed\[trigger_slot\] == 13'd0) begin@1'b0) begin"
   "second held trigger not spoiled@$SEQ@held_valid <= 1'b1;@held_valid <= 1'b0;"
+  "lines behind the held one untimed@$SEQ@if (job_time\[job_index\] != 16'hFFFF)@if (job_index < 2 \&\& job_time[job_index] != 16'hFFFF)"
+  "top-of-form ignored until the last line has left@$SEQ@top_of_form_edge \&\& !trigger_page_valid \&\& start_found;@top_of_form_edge \&\& !trigger_page_valid \&\& (job_valid == 4'd0) \&\& start_found;"
   "words not cleared after reading@$SEQ@store_wr_en     <= store_rd_en;@store_wr_en     <= 1'b0;"
   "abandoned buffer not cleared@$SEQ@store_wr_en     <= 1'b1;@store_wr_en     <= 1'b0;"
   "spoiled lines read the band@$SEQ@store_rd_en     <= issue \&\& !sending_spoiled;@store_rd_en     <= issue;"

@@ -54,7 +54,8 @@ struct Scenario {
     int bands = 1;
     int period = 2500;
     int back_to_back = -1;
-    int burst = -1;
+    int burst = -1, burst_lines = 3;
+    int form_after_last = -1, form_during_line = -1;
     bool early = false;
     int late_line = -1, late_side = 0, late_extra = 0;
     int cut_line = -1, cut_side = 0, cut_after = 0;
@@ -404,6 +405,20 @@ void step() {
             }
         } else {
             tofs_sent++;
+
+            // Check that a top-of-form meant to start a page while the previous
+            // page's last line is still out really falls in that line
+            if (scenario && scenario->form_after_last >= 0 && pulse.page >= 0) {
+                PageInfo &before = pages[pulse.page];
+                int last = before.bands * 8 - 1;
+                bool triggered = before.trigger_cycle.count(last) > 0;
+                bool out = triggered && before.sent_sides[last] < 2;
+                printf("  top-of-form %ld cycles after page %d's last trigger, its last line %s\n",
+                       triggered ? cycle - before.trigger_cycle[last] : -1L, pulse.page,
+                       out ? "still being sent" : "not in flight");
+                CHECK(out, "top-of-form for the next page does not fall while page %d's last line is sent",
+                      pulse.page);
+            }
         }
     }
     top->encoder_trigger = pin_hold[0] > 0;
@@ -562,14 +577,19 @@ void run_scenario(const Scenario &sc, int &next_page) {
             tof = start + 150;
 
         // Top-of-form, then one trigger a line
-        pulses.push_back({tof, 1, number, -1});
+        pulses.push_back({tof, 1, i > 0 ? scenario_pages[i - 1] : -1, -1});
         long when = tof + (sc.early ? 60 : 500);
+        long last_trigger = when;
         for (int line = 0; line < sc.bands * 8; line++) {
             pulses.push_back({when, 0, number, line});
-            bool close = line == sc.back_to_back || (sc.burst >= 0 && (line == sc.burst || line == sc.burst + 1));
+            last_trigger = when;
+            if (i == 0 && line == sc.form_during_line)
+                pulses.push_back({when + 100, 1, -1, -1});
+            bool close = line == sc.back_to_back ||
+                         (sc.burst >= 0 && line >= sc.burst && line < sc.burst + sc.burst_lines - 1);
             when += close ? 30 : sc.period;
         }
-        tof = when + 1000;
+        tof = sc.form_after_last >= 0 ? last_trigger + sc.form_after_last : when + 1000;
     }
 
     if (sc.reset_line >= 0) {
@@ -623,6 +643,10 @@ int main(int argc, char **argv) {
     s = Scenario(); s.name = "two triggers back to back"; s.bands = 2; s.back_to_back = 5; list.push_back(s);
     s = Scenario(); s.name = "second held trigger"; s.burst = 2; s.expect_first = 3; s.expect_reason = 6;
     list.push_back(s);
+    s = Scenario(); s.name = "four lines waiting"; s.bands = 2; s.period = 6000; s.burst = 2; s.burst_lines = 4;
+    s.clear_latency = true; s.expect_first = 3; s.expect_reason = 6; list.push_back(s);
+    s = Scenario(); s.name = "top-of-form during the page and during its last line"; s.pages = 2;
+    s.form_during_line = 3; s.form_after_last = 200; list.push_back(s);
     s = Scenario(); s.name = "early trigger"; s.early = true; s.expect_first = 0; s.expect_reason = 8;
     list.push_back(s);
     s = Scenario(); s.name = "line just inside the deadline"; s.period = 6780; s.late_line = 3; s.late_side = 0;
@@ -684,6 +708,9 @@ int main(int argc, char **argv) {
             CHECK(difference >= -8 && difference <= 8, "latency max %u after clear, testbench %ld",
                   top->status_latency_max, tb_latency_max);
         }
+        if (sc.name == "four lines waiting")
+            CHECK(tb_latency_max > 3500, "latency max %ld in the testbench: the fourth line did not wait behind "
+                  "three lines", tb_latency_max);
         if (sc.name == "line just inside the deadline")
             CHECK(tb_latency_max > DEADLINE - 600 && top->status_latency_max <= DEADLINE,
                   "latency max %u (testbench %ld) should sit just inside the deadline", top->status_latency_max,
