@@ -58,7 +58,7 @@ SHORT += trace_capture trace_edges late_line back_to_back masked256_worst form_r
 SHORT += rxc_short rxc_long link_lost pause_stream reset_hyperram_download
 
 # Scenarios that fail on a known design fault: run by ci, reported as MISS, never as a pass
-KNOWN_MISS := trigger_burst
+KNOWN_MISS :=
 FULL  := dense mask_edges paint_order masked256
 FULL_RUNS := pause_dense
 
