@@ -47,7 +47,7 @@ clock.
 
 | Unit or target | Status | Figure | Commit, run |
 |---|---|---|---|
-| Specification, interface, review table | written | review rows AR-1 to AR-9, PR-1 to PR-4, MR-1 to MR-6, RR-1 to RR-8, IR-1 and IR-2 | `doc/` |
+| Specification, interface, review table | written | review rows AR-1 to AR-9, PR-1 to PR-4, MR-1 to MR-6, RR-1 to RR-8, IR-1 to IR-4 | `doc/` |
 | Bit-exact model and unit tests | met | 40 ctest entries pass (the unit cases, the Host tests and the case checks) | 440075e, `ctest` |
 | Murphi models | met | download 9.2 million states, pipeline 215,000 states, 9 runs in 4 min 38 s, the RR-3 variant failing as expected | 440075e, `doc/protocol_models.rst` |
 | CDC library and host port | met | FIFO 171.2 MHz OOC against 167 MHz, host port 160.5 MHz against 80 MHz | e3799d5, `runs/top_ooc.md` |
@@ -56,7 +56,7 @@ clock.
 | HyperRAM read capture | tracked in simulation, read path unchecked in the device | DQ margin 305 ps to the eye edge through 400 ps of drift (assumed figures); drift runs read every word, and fail without tracking | 56661dc, `runs/hyperram_capture_ooc.rst` |
 | Tile decoder lane | met | 73.19 MHz OOC against 66.7 MHz; 2,797 logic cells a lane | 97d0b77, `runs/decoder_ooc.md` |
 | Place, clip and merge unit | met | 106.2 MHz OOC against 66.7 MHz | c2ee36b, `runs/merge_ooc.md` |
-| Band store and line sequencer | met | 79.4 MHz OOC against 66.7 MHz (seed 2: 77.8) | 99ee4e2, `runs/merge_ooc.md` |
+| Band store and line sequencer | met | 78.05 MHz OOC against 66.7 MHz on seed 1 with a timer for every waiting line (79.4 on 99ee4e2, seed 2 there 77.8, not rerun) | f897bbf, `runs/merge_ooc.md` |
 | Head link side | met on the seeds run | side alone link 144.1 and 148.8 MHz, core 131.2 and 141.0 MHz against 133.3/66.7 (seeds 1 and 2, 66cab93); with the serializers link 134.5 MHz, core 128.4 MHz (seed 1, 57ad942, not rerun) | 66cab93, `runs/link_ooc.md` |
 | Download engine and directory | met | 129.1 and 149.3 MHz OOC against 66.7 MHz | 60b2e0b, `runs/download_ooc.md` |
 | Scheduler, walker and fetcher | met | 77.39, 79.08 and 71.79 MHz OOC on seeds 1 to 3 against 66.7 MHz; 14,980 logic cells (17,753 before the serial fetcher) | fdb7556, `runs/scheduler_serial_ooc.rst` |
@@ -142,10 +142,6 @@ clock.
   The whole-design crossing check has not been run on the two new crossings
   (closing request into the core, acknowledge into ref), and the side alone out of
   context is recorded in `runs/link_ooc.md` for seeds 1 and 2 only.
-- MAX_LATENCY leaves out the line of a third waiting trigger, because the line
-  sequencer times only the head line and one held line. After a burst of triggers it
-  read 25.12 us where the receivers measured 36.28 us. The page is spoiled with
-  reason 6 as specified. The top-level scenario trigger_burst is kept as a known miss.
 - The subsystem's integration file waives the unused-signal lint for unit status
   outputs that no register maps.
 - The SRAM wrappers scramble idle read data in simulation only (`RME_SRAM_SCRAMBLE_IDLE`),

@@ -103,6 +103,30 @@ runs. The worst paths are still in the status and spoil logic, ending in
 and neither passes through the side ports. The 40 added flip-flops are the delay line
 and the two head pointers.
 
+## A timer for every waiting line
+
+Commit f897bbf gives each of the four lines the sequencer can hold its own 16-bit
+saturating counter from its trigger. Before it, only the line in flight and one held
+line were timed, so MAX_LATENCY missed the lines of a third and fourth waiting trigger.
+The counters move down with their lines when the head line retires. The sequencer was
+run again on seed 1 with the same commands (`make -C tb/bandstore ooc`):
+
+| Block | Commit | Seed | Fmax (MHz) | LUT4 | CCU2C | Slice comb. | FF | DP16KD | DPR16X4 |
+|---|---|---|---|---|---|---|---|---|---|
+| Sequencer and band store | 99ee4e2 | 1 | 79.43 | 6,189 | 313 | 7,373 | 1,966 | 64 | 64 |
+| Sequencer and band store | f897bbf | 1 | 78.05 | 6,286 | 329 | 7,510 | 1,996 | 64 | 64 |
+
+It closes at 66.7 MHz, 1.38 MHz below the earlier seed 1 run. The report's last lines:
+
+    Info: Max frequency for clock 'clk': 78.05 MHz (PASS at 66.70 MHz)
+
+The worst path is 12.81 ns over 28 cells, with 3.08 ns of logic and 9.35 ns of
+routing. It starts at a job register, passes the spoiled-line compare of the head line
+(`head_spoiled`, a carry chain) and the spoil logic, and ends in a register fed by
+`page_done_now`, so it does not pass through the new counters. The 30 added
+flip-flops are the two new counters less the two flags that marked a timed line.
+Seed 2 was not run again for this change.
+
 ## Area against the architecture's estimate
 
 The architecture estimates 2,800 LUTs for each merge unit and 1,800 for the band store
@@ -131,4 +155,4 @@ The path from the band store to each side port is therefore longer than here. It
 two register stages each way (plus the band store's output register), but its routed
 delay across the die has not been measured. No hold analysis beyond nextpnr's own
 was made, and only seeds 1 to 3 (merge) and 1 to 2 (sequencer) were run, the sequencer
-seeds twice.
+seeds twice and seed 1 a third time after commit f897bbf.
