@@ -953,8 +953,8 @@ Triggers and pages
      - Ignored (RTL).
    * - A top-of-form after the printing page's last trigger, while its last line is
        still read or sent
-     - Starts the next admitted page. Its first line waits behind the last line of
-       the previous page like any held line.
+     - Starts the next admitted page. If its first trigger comes before that last
+       line has left both sides, its first line is held like any other.
    * - A top-of-form with no admitted page
      - Ignored. A page admitted later starts at the next top-of-form.
    * - A trigger and a top-of-form in one clock
