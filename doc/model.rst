@@ -256,6 +256,12 @@ exits non-zero with a ``FAIL`` line when any check fails.
      - 17, then 16
      - Two pages of four full-width layers. The first has one line of content in its
        last band, and the second is queued behind it to be printed straight after.
+   * - ``budget_all``
+     - 8
+     - One band at the placement and lane cycle budgets at once (256 placements of
+       eight lines, 48,000 lane cycles), with the most bytes that the finish limit
+       admits beside them. Full-width flat layers, noise objects and one width-tuned
+       layer are spread among 16-pixel placements.
 
 .. list-table:: Corrupt cases (object line 20, tile row 1 line 4, color 0, column 1)
    :header-rows: 1

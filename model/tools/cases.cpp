@@ -852,6 +852,101 @@ void make_budget(Builder& builder, const Spec& spec, bool over)
     }
 }
 
+// One band at the placement and lane cycle budgets at once, with as many bytes as the
+// finish limit admits beside them. The burst and clock budgets cannot be reached beside
+// the byte budget (Per-band admission budgets), and with 256 placements and 48,000
+// lane cycles the finish figure passes its limit before the bytes reach theirs.
+struct AllBudgetsMix {
+    int flats = 0;
+    int heavies = 0;
+    int mediums = 0;
+    int tuner_width = 0;
+    int tuner_runs = 0;  // mask runs on every tuner line, 0 for no mask
+};
+
+std::vector<Placement> all_budgets_placements(Builder& builder, const Spec& spec, const AllBudgetsMix& mix)
+{
+    uint16_t full = builder.add_object(make_raster(page_width, band_lines, Content::flat, spec.seed));
+    uint16_t heavy = builder.add_object(make_raster(2048, band_lines, Content::noise, spec.seed));
+    uint16_t medium = builder.add_object(make_raster(256, band_lines, Content::noise, spec.seed + 1));
+    uint16_t small = builder.add_object(make_raster(16, band_lines, Content::flat, spec.seed));
+    uint16_t tuner = mix.tuner_width
+                         ? builder.add_object(make_raster(mix.tuner_width, band_lines, Content::flat, spec.seed + 2))
+                         : uint16_t(0);
+
+    // spread the large placements evenly between the small ones
+    int larges = mix.flats + mix.heavies + mix.mediums + (mix.tuner_width ? 1 : 0);
+    int smalls = int(budget_placements) - larges;
+    std::vector<Placement> out;
+    int large = 0;
+    for (int i = 0; i < smalls; i++) {
+        while (large < larges && large * smalls <= i * larges) {
+            int k = large++;
+            uint16_t object = k < mix.flats ? full : k < mix.flats + mix.heavies ? heavy :
+                              k < mix.flats + mix.heavies + mix.mediums ? medium : tuner;
+            Placement p = placement(object, 0, 0, MergeMode::knockout, 0xF, uint16_t(out.size()));
+            if (object == tuner && mix.tuner_runs) {
+                MaskRaster mask(mix.tuner_width, band_lines, 1);
+                for (int y = 0; y < band_lines; y++)
+                    set_mask_runs(mask, y, mix.tuner_runs);
+                p.mask = mask;
+            }
+            out.push_back(p);
+        }
+        out.push_back(placement(small, (i * 16) % page_width, 0, MergeMode::knockout, 1, uint16_t(out.size())));
+    }
+    if (large < larges)
+        throw std::logic_error("every-budget band: large placements left over");
+    return out;
+}
+
+void make_budget_all(Builder& builder, const Spec& spec)
+{
+    AllBudgetsMix best;
+    uint32_t best_bytes = 0;
+    for (int flats = 0; flats <= 9; flats++)
+        for (int heavies = 0; heavies <= 8; heavies++)
+            for (int mediums = 0; mediums <= 8; mediums++) {
+                AllBudgetsMix mix{flats, heavies, mediums, 0, 0};
+                Case scratch;
+                Builder trial(scratch);
+                BandFigures base = trial.try_page(0, band_lines, all_budgets_placements(trial, spec, mix)).figures[0];
+                if (base.lane_cycles >= budget_lane_cycles)
+                    continue;
+
+                // A flat tuner with every color on gives each lane the rest exactly. It
+                // takes the place of one small placement, so the rest is corrected once.
+                uint32_t rest = budget_lane_cycles - base.lane_cycles;
+                std::vector<BandFigures> figures;
+                for (int attempt = 0; attempt < 2; attempt++) {
+                    mix.tuner_width = 0;
+                    for (int width = 16; width <= page_width && !mix.tuner_width; width += 16)
+                        for (int runs = 0; runs <= 64 && runs <= width && !mix.tuner_width; runs += 2)
+                            if (placement_line_cost(width, 0xF, runs ? 2 * runs : -1) == rest) {
+                                mix.tuner_width = width;
+                                mix.tuner_runs = runs;
+                            }
+                    if (!mix.tuner_width)
+                        break;
+                    Case again;
+                    Builder tuned(again);
+                    figures = tuned.try_page(0, band_lines, all_budgets_placements(tuned, spec, mix)).figures;
+                    rest += budget_lane_cycles - figures[0].lane_cycles;
+                }
+                if (!mix.tuner_width)
+                    continue;
+                const BandFigures& band = figures[0];
+                if (band.placements != budget_placements || band.lane_cycles != budget_lane_cycles ||
+                    check_page_budget(figures).budget != Budget::none || band.bytes <= best_bytes)
+                    continue;
+                best = mix;
+                best_bytes = band.bytes;
+            }
+    if (best_bytes == 0)
+        throw std::logic_error("no band reaches the placement and lane budgets together");
+    builder.add_page(band_lines, all_budgets_placements(builder, spec, best), "256 placements at 48,000 lane cycles");
+}
+
 // Lower bound on a band's lane finish with nothing fetched ahead: the reads of the
 // placements before the heavy ones at single latency, then the heavy ones' decoding at
 // one group a cycle on one lane
@@ -1009,7 +1104,7 @@ std::vector<std::string> kinds()
             "corrupt_3", "corrupt_4", "corrupt_5", "corrupt_5_end", "corrupt_6", "corrupt_7", "corrupt_7_count",
             "corrupt_7_length", "corrupt_7_segment", "corrupt_8", "corrupt_8_crc", "corrupt_8_bits", "corrupt_8_count",
             "budget_limit", "budget_over", "short", "random", "late_band", "starved_lane", "masked256_worst",
-            "back_to_back"};
+            "back_to_back", "budget_all"};
 }
 
 int default_lines(const std::string& kind)
@@ -1026,6 +1121,8 @@ int default_lines(const std::string& kind)
         return 16;
     if (kind == "back_to_back")
         return 17;
+    if (kind == "budget_all")
+        return 8;
     return 24;
 }
 
@@ -1065,6 +1162,8 @@ Case make_case(const Spec& spec_in)
         make_masked256_worst(builder, spec);
     else if (kind == "back_to_back")
         make_back_to_back(builder, spec);
+    else if (kind == "budget_all")
+        make_budget_all(builder, spec);
     else
         throw std::invalid_argument("unknown case kind " + kind);
 

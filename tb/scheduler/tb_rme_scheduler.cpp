@@ -224,9 +224,12 @@ struct Scenario {
     std::vector<LaneReport> lane_reports;
     int memory_error_band = -1;      // rd_error while this band of page 0 is fetched
     int memory_error_port = 0;       // 0 fetcher, 1 walker
+    int memory_error_words = 0;      // only a burst of at least this many words gets the error
+    bool abort_timing = false;       // time the fetch abort of page 0's spoiled band
     int missing_object = -1;         // object left loading until the scheduler waits
     bool stall_lanes = true;
     int lane_rate = 70;              // percent of cycles a lane takes a word
+    int ready_rate = 90;             // percent of cycles a lane with room is ready
     uint64_t lanes_hold_until = 0;   // lanes take nothing before this cycle
     int array_lost_band = -1;        // the HyperRAM array is lost while this band is fetched
     bool device_timing = false;      // memory at the finish figure's burst timing, lanes never hold back
@@ -700,7 +703,7 @@ private:
             Lane& lane = lane_[l];
             int used = int(lane.fifo.size());
             set_bits(dut_->lane_in_space, 11 * l, 11, uint64_t(lane_capacity - used));
-            if (used < lane_capacity && (s_.device_timing || chance(90)))
+            if (used < lane_capacity && (s_.device_timing || chance(s_.ready_rate)))
                 ready |= 1u << l;
             for (int c = 0; c < 4; c++)
                 if (!lane.color_due[c].empty() && cycle_ >= lane.color_due[c].front() && !lane.color_done[c]) {
@@ -761,6 +764,10 @@ private:
             std::printf("  object %d made resident after %u retries at cycle %llu\n", s_.missing_object,
                         unsigned(dut_->status_retries), (unsigned long long)cycle_);
         }
+        if (s_.abort_timing && abort_band_start_ == 0 && dut_->status_fetch_state != 0 &&
+            dut_->status_fetch_band == uint32_t(s_.pages[0].spoil_band))
+            abort_band_start_ = cycle_;
+
         // the array is lost: the directory clears every entry
         dut_->hyperram_array_lost = 0;
         if (s_.array_lost_band >= 0 && !array_lost_ && dut_->status_fetch_state == 3 &&
@@ -775,6 +782,58 @@ private:
         }
     }
     bool array_lost_ = false;
+
+    // abort of page 0's spoiled band
+    uint64_t abort_fault_ = 0;
+    uint64_t abort_band_start_ = 0;
+    std::array<uint64_t, lanes> abort_end_{};
+    uint64_t abort_descriptors_ = 0;
+    uint64_t abort_data_ = 0;
+
+    void time_abort(int l, const LaneWord& word)
+    {
+        const Lane& lane = lane_[l];
+        if (lane.expected.empty() || abort_fault_ == 0)
+            return;
+        const Segment& seg = lane.expected.front();
+        if (seg.page != 0 || seg.band != s_.pages[0].spoil_band)
+            return;
+        if (word.kind == 3)
+            abort_end_[l] = cycle_;
+        else if (word.kind == 0)
+            abort_descriptors_++;
+        else
+            abort_data_++;
+    }
+
+    // The specification bounds no abort as such. Every band, a spoiled one included,
+    // must still reach its lanes' band ends within the finish limit of its start, or
+    // its blank lines miss their deadline. The band is timed here from the cycle the
+    // fetcher moved to it, which is no later than the start the finish figure counts.
+    void check_abort()
+    {
+        int band = s_.pages[0].spoil_band;
+        uint64_t last = *std::max_element(abort_end_.begin(), abort_end_.end());
+        uint64_t first = *std::min_element(abort_end_.begin(), abort_end_.end());
+        std::printf("  abort: error word taken at cycle %llu, band %d fetched from cycle %llu, %llu descriptor and "
+                    "%llu data words after the error, band ends from cycle %llu to %llu\n",
+                    (unsigned long long)abort_fault_, band, (unsigned long long)abort_band_start_,
+                    (unsigned long long)abort_descriptors_, (unsigned long long)abort_data_,
+                    (unsigned long long)first, (unsigned long long)last);
+        if (abort_fault_ == 0 || abort_band_start_ == 0 || first == 0) {
+            fail("abort not timed: no error word, band start or band end seen");
+            return;
+        }
+        std::printf("  abort: %llu cycles from the error word to the last band end, band %d ended %llu cycles "
+                    "after its fetch started (limit %u)\n",
+                    (unsigned long long)(last - abort_fault_), band, (unsigned long long)(last - abort_band_start_),
+                    unsigned(budget_finish_cycles));
+        if (abort_descriptors_ == 0)
+            fail("no descriptor word was pending at the abort");
+        if (last - abort_band_start_ > budget_finish_cycles)
+            fail("spoiled band " + std::to_string(band) + " ended " + std::to_string(last - abort_band_start_) +
+                 " cycles after its start, over the finish limit");
+    }
 
     static std::array<uint32_t, 3> pack_entry(const DirectoryEntry& entry)
     {
@@ -810,7 +869,7 @@ private:
             }
             uint32_t phase = s_.memory_error_port == 0 ? 3 : 2;
             if (port == s_.memory_error_port && s_.memory_error_band >= 0 && !error_injected_ &&
-                dut_->status_fetch_band == uint32_t(s_.memory_error_band) && dut_->status_fetch_state == phase) {
+                b.words >= s_.memory_error_words && dut_->status_fetch_band == uint32_t(s_.memory_error_band) && dut_->status_fetch_state == phase) {
                 b.error = true;
                 error_injected_ = true;
                 std::printf("  read error injected in band %d at cycle %llu\n", s_.memory_error_band,
@@ -825,6 +884,8 @@ private:
             bool taken = rd_port_ == 0 ? (dut_->hr0_rd_valid && dut_->hr0_rd_ready)
                                        : (dut_->hr1_rd_valid && dut_->hr1_rd_ready);
             if (taken) {
+                if (b->error && rd_port_ == 0 && abort_fault_ == 0)
+                    abort_fault_ = cycle_;
                 rd_presented_ = false;
                 if (++b->sent == b->words)
                     bursts_.pop_front();
@@ -879,6 +940,8 @@ private:
                 if (int(lane.fifo.size()) >= lane_capacity)
                     fail("lane " + std::to_string(l) + " written beyond its free space");
                 lane.fifo.push_back(word);
+                if (s_.abort_timing)
+                    time_abort(l, word);
                 check_lane_word(l, word);
             }
             consume(l);
@@ -1290,6 +1353,8 @@ private:
                  " pages admitted");
         if (s_.memory_error_band >= 0 && !error_injected_)
             fail("read error never injected");
+        if (s_.abort_timing)
+            check_abort();
         if (s_.missing_object >= 0 && !missing_resolved_)
             fail("missing object never made resident");
         bool any_report = false;
@@ -1418,6 +1483,22 @@ Scenario timed(Scenario scenario)
     scenario.device_timing = true;
     scenario.stall_lanes = false;
     scenario.lane_rate = 100;
+    return scenario;
+}
+
+// A read error on a line block burst, while the later lanes' descriptors still wait,
+// with the memory and lanes at the finish figure's pace
+Scenario scenario_abort_pending()
+{
+    Scenario scenario = timed(from_case("dense", 32, 3));
+    scenario.memory_error_band = 1;
+    scenario.memory_error_words = 128;
+    scenario.abort_timing = true;
+    PageSpec& page = scenario.pages[0];
+    page.spoil_band = 1;
+    page.spoil_reason = 3;
+    page.fetch_spoil = true;
+    page.reports.clear();
     return scenario;
 }
 
@@ -1564,7 +1645,11 @@ public:
                     seed = seed * 1103515245u + 12345u;
                     raster.set(c, x, y, noise ? uint8_t(seed >> 16 & 3) : uint8_t((c + y / 4 + x / 512) & 3));
                 }
-        EncodedObject encoded = build_object(raster);
+        return add_object(build_object(raster));
+    }
+
+    uint16_t add_object(const EncodedObject& encoded)
+    {
         uint16_t number = uint16_t(next_number_);
         next_number_ += 3;
         s_.ram.write(next_address_, encoded.bytes);
@@ -1575,6 +1660,28 @@ public:
         next_address_ = (next_address_ + uint32_t(encoded.bytes.size()) + 255u) & ~255u;
         layouts_[number] = encoded.layout;
         return number;
+    }
+
+    // An object whose line blocks are all empty. It is only valid under a placement
+    // that enables no color, because the lanes then decode none of its blocks.
+    uint16_t hollow(int width, int height)
+    {
+        EncodedObject encoded;
+        encoded.layout.width = width;
+        encoded.layout.height = height;
+        for (int top = 0; top < height; top += tile_height) {
+            TileRowLayout row;
+            row.offset = uint32_t(encoded.bytes.size());
+            row.lines = std::min(tile_height, height - top);
+            row.length = row.header_bytes();
+            row.blocks.assign(size_t(row.lines), LineBlockBytes{});
+            row.line_offsets.assign(size_t(row.lines), row.offset + row.length);
+            std::vector<uint8_t> header = encode_tile_row_header(row.length, row.blocks);
+            encoded.bytes.insert(encoded.bytes.end(), header.begin(), header.end());
+            encoded.layout.rows.push_back(row);
+        }
+        encoded.layout.size = uint32_t(encoded.bytes.size());
+        return add_object(encoded);
     }
 
     PageBuild build(uint16_t number, int lines, const std::vector<Placement>& placements) const
@@ -1671,6 +1778,65 @@ Scenario scenario_budget_limit()
         throw std::logic_error("bytes page missed its figure: " + std::to_string(bytes_build.figures[2].bytes));
     maker.add(bytes_build, "at bytes");
 
+    expect_pages(scenario);
+    return scenario;
+}
+
+// Back-to-back placements whose next header could overtake the previous placement.
+// A hollow placement sends no line block, so its tags end while its descriptors still
+// go out (eight lanes) or while its cost walk still reads the mask lengths (one masked
+// lane at lane 7, walked last). The header after it is a short one on another lane.
+// Lane 7 carries the most work, so a wrong cost there changes the band's figure.
+Scenario scenario_header_wait(const std::string& name, int ready_rate)
+{
+    Scenario scenario;
+    scenario.name = name;
+    scenario.ready_rate = ready_rate;
+    PageMaker maker(scenario);
+    uint16_t tall = maker.hollow(16, 8);
+    uint16_t one = maker.hollow(16, 1);
+    uint16_t small = maker.object(16, 1, true);
+
+    std::vector<Placement> list;
+    auto add = [&](Placement p) {
+        p.paint_order = uint16_t(list.size());
+        list.push_back(p);
+    };
+    for (int band = 0; band < 2; band++) {
+        int top = 8 * band;
+        for (int k = 0; k < 40; k++) {
+            // fill every mask length entry with other values now and then
+            if (k % 5 == 0) {
+                Placement spread = place(tall, 16 * k, top, 0, 0);
+                spread.mask = MaskRaster(16, 8, 1);
+                for (int y = 0; y < 8; y++)
+                    mask_runs(*spread.mask, y, 2 + 2 * ((y + k) % 6));
+                add(spread);
+            }
+
+            // one masked lane, then a header on another lane
+            Placement masked = place(one, 16 * k, top + 7, 0, 0);
+            masked.mask = MaskRaster(16, 1, 1);
+            mask_runs(*masked.mask, 0, 2 + 2 * (k % 6));
+            add(masked);
+            Placement next = place(small, 16 * k + 640, top + k % 7, uint8_t(1 + k % 15), 0);
+            if (k % 2) {
+                next.mask = MaskRaster(16, 1, 1);
+                mask_runs(*next.mask, 0, 4 + 2 * (k % 4));
+            }
+            add(next);
+
+            // every lane's descriptor, then a header on a late lane
+            add(place(tall, 16 * k + 1280, top, 0, 0));
+            Placement late = place(small, 16 * k + 1920, top + 6 + k % 2, 0xF, 0);
+            if (k % 3 == 0) {
+                late.mask = MaskRaster(16, 1, 1);
+                mask_runs(*late.mask, 0, 6);
+            }
+            add(late);
+        }
+    }
+    maker.add(maker.build(50, 16, list), name);
     expect_pages(scenario);
     return scenario;
 }
@@ -1896,6 +2062,8 @@ int main(int argc, char** argv)
         {"random_11_timed", [] { return timed(from_case("random", 64, 11)); }, 2000000},
         {"paint_order_timed", [] { return timed(from_case("paint_order", 256, 1)); }, 2000000},
         {"budget_limit_timed", [] { return timed(scenario_budget_limit()); }, 6000000},
+        {"budget_all", [] { return from_case("budget_all", 8, 1); }, 6000000},
+        {"budget_all_timed", [] { return timed(from_case("budget_all", 8, 1)); }, 6000000},
         {"starved_lane_timed", [] { return timed(from_case("starved_lane", 24, 1)); }, 4000000},
         {"budget_table_at_limit", [] { return scenario_budget_table(false); }, 3000000},
         {"budget_table_over", [] { return scenario_budget_table(true); }, 2000000},
@@ -1906,6 +2074,9 @@ int main(int argc, char** argv)
         {"slow_lanes", scenario_slow_lanes, 4000000},
         {"walker_error", scenario_walker_error, 2000000},
         {"array_lost", scenario_array_lost, 2000000},
+        {"abort_pending", scenario_abort_pending, 2000000},
+        {"header_wait", [] { return scenario_header_wait("header_wait", 90); }, 2000000},
+        {"header_wait_held", [] { return scenario_header_wait("header_wait_held", 40); }, 2000000},
         {"deferred_spoil", scenario_deferred_spoil, 2000000},
         {"invalid_pages", scenario_invalid, 3000000},
         {"pin_limit", scenario_pin_limit, 1000000},
