@@ -566,6 +566,48 @@ The design case at full rate passed in the top-level testbench on commit 5573163
 of both sides equal to the model, HyperRAM busy at most 41.5% of a band period against
 41.6% on commit f263297).
 
+A lane's line block words can only follow its own descriptor (read from the RTL), so
+with line blocks of nonzero length every descriptor is out before the placement's last
+tag ends, and the next header finds them out. The wait for descriptors therefore
+matters only after a placement with an empty line block, which an object can hold only
+in colors that the placement does not enable, because nothing checks a color block
+that is not decoded. The wait for the cost walk matters after a masked placement whose
+last covered lane is walked late, when its last words and the next header's tag follow
+within the eight cycles of the walk. The scheduler testbench scenarios ``header_wait``
+and ``header_wait_held`` (lanes ready in 40% of cycles) use hollow placements (empty
+line blocks, no color enabled) for both: eight-lane ones before a one-line header, and
+one-line masked ones on lane 7 before a header on another lane, with lane 7 the
+busiest lane of each band. ``make -C tb/scheduler mutants`` removes each half of the
+wait in turn, and both scenarios fail on each mutant. Without the descriptor half a
+lane receives a wrong descriptor word, and without the cost-walk half lane 7's cost is
+read with the next placement's first lane, so the band is spoiled for a budget
+difference.
+
+The band at the placement and lane budgets together (case ``budget_all``: 256
+eight-line placements, 48,000 lane cycles, 617 bursts and 107,756 bytes, finish figure
+53,302 cycles) takes 37,110 cycles to fetch in the scheduler testbench's timed
+scenario and 43,885 cycles with its random memory and lanes (testbench of commit
+a582440). Its finish is within the figure by 16,160 cycles, but the testbench's lanes
+take a word a cycle without doing the lane work, so this does not measure the lane
+side. The top-level scenario ``budget_all`` prints the band with every line equal to
+the model.
+
+When a page is stopped during a band, the router throws away the reads in flight (at
+most four bursts of 128 words), lets the descriptors still due go out, and pads every
+lane's owed mask and code words, one a cycle in each lane. Padding waits in every
+cycle that carries a descriptor word, which lengthens a stop by at most the 34 cycles
+of one placement's descriptors, because the header wait keeps a single placement's
+descriptors in flight. Counted from the RTL, a stop with ready lanes takes at most
+about 552 cycles of drain, 34 of descriptors, 1,013 of padding and a few cycles for
+the band end, about 1,610 cycles. The specification sets no bound for a stop itself,
+and it does not measure the finish of a stopped band. The scheduler testbench holds a
+stopped band to the 54,000-cycle finish limit that every band has for its lines'
+deadlines, counted from the cycle the fetcher moved to the band, which is no later
+than the band start of the finish figure. In the scenario ``abort_pending`` (timed
+``dense``, a read error on a line block burst of band 1 with ten descriptor words
+still due), the last lane took band 1's end 1,243 cycles after the failed word and
+1,348 cycles after the fetcher moved to band 1 (testbench of commit a582440).
+
 The burst decision is not serial. Each lane's reservation and free space change in
 every cycle with that lane's own writes, so they stay in registers and a burst is
 checked against all eight lanes in one cycle, as before.

@@ -13,7 +13,7 @@ SIM   := $(BUILD)/obj/Vrme_scheduler
 FREQ ?= 66.7
 SEED ?= 1
 
-.PHONY: test lint ooc trace
+.PHONY: test lint ooc trace mutants
 
 test: $(SIM)
 	$(SIM)
@@ -23,6 +23,10 @@ $(SIM): $(RTL) $(LIB) $(TB) $(MODEL)
 	mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 3 +define+RME_SRAM_SCRAMBLE_IDLE --top-module rme_scheduler -GRETRY_CYCLES="17'd3000" -Mdir $(BUILD)/obj \
 		-CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/model/tools" $(RTL) $(LIB) $(TB) $(MODEL)
+
+# Each half of the fetcher's header wait removed in turn, outside CI
+mutants:
+	python3 $(ROOT)/tb/scheduler/mutants.py --build $(BUILD)/mutants
 
 lint:
 	mkdir -p $(BUILD)

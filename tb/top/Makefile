@@ -54,7 +54,7 @@ VERILATOR_FLAGS := --binary --timing -O2 -j $(JOBS) --top-module tb_top -Wno-fat
 
 SHORT := clean stall ethernet_errors reset_core reset_hyperram reset_eth_rx reset_eth_tx \
          reset_link_left reset_link_right reset_usb corrupt
-SHORT += trace_capture trace_edges late_line back_to_back masked256_worst form_rules early_trigger trigger_burst
+SHORT += trace_capture trace_edges late_line back_to_back masked256_worst budget_all form_rules early_trigger trigger_burst
 SHORT += rxc_short rxc_long link_lost pause_stream reset_hyperram_download
 
 # Scenarios that fail on a known design fault: run by ci, reported as MISS, never as a pass
@@ -81,6 +81,7 @@ $(BUILD)/cases/%/lines.bin: $(ROOT)/tests/cases/%/case.txt $(CASEGEN)
 
 cases: $(BUILD)/cases/short/lines.bin $(BUILD)/cases/corrupt_6/lines.bin
 cases: $(BUILD)/cases/back_to_back/lines.bin $(BUILD)/cases/masked256_worst/lines.bin
+cases: $(BUILD)/cases/budget_all/lines.bin
 
 build: $(SIM)
 
@@ -124,6 +125,9 @@ late_line back_to_back: $(SIM) $(BUILD)/cases/back_to_back/lines.bin
 
 masked256_worst early_trigger: $(SIM) $(BUILD)/cases/masked256_worst/lines.bin
 	$(call run,$@,$@,masked256_worst,+form_lead_lines=8,900)
+
+budget_all: $(SIM) $(BUILD)/cases/budget_all/lines.bin
+	$(call run,$@,$@,budget_all,+form_lead_lines=8,900)
 
 # Short scenarios three at a time
 ci: $(SIM) cases
