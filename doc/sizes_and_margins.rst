@@ -585,9 +585,10 @@ difference.
 
 The band at the placement and lane budgets together (case ``budget_all``: 256
 eight-line placements, 48,000 lane cycles, 617 bursts and 107,756 bytes, finish figure
-53,302 cycles) takes 37,110 cycles to fetch in the scheduler testbench's timed
-scenario and 43,885 cycles with its random memory and lanes (testbench of commit
-a582440). Its finish is within the figure by 16,160 cycles, but the testbench's lanes
+53,302 cycles) takes 37,115 cycles to fetch in the scheduler testbench's timed
+scenario and 43,511 cycles with its random memory and lanes (``make -C tb/scheduler
+test`` on commit c5f84a6, where the random state depends on the cases run before).
+Its finish is within the figure by 16,154 cycles, but the testbench's lanes
 take a word a cycle without doing the lane work, so this does not measure the lane
 side. The top-level scenario ``budget_all`` prints the band with every line equal to
 the model.
@@ -606,7 +607,7 @@ deadlines, counted from the cycle the fetcher moved to the band, which is no lat
 than the band start of the finish figure. In the scenario ``abort_pending`` (timed
 ``dense``, a read error on a line block burst of band 1 with ten descriptor words
 still due), the last lane took band 1's end 1,243 cycles after the failed word and
-1,348 cycles after the fetcher moved to band 1 (testbench of commit a582440).
+1,349 cycles after the fetcher moved to band 1 (same run).
 
 The burst decision is not serial. Each lane's reservation and free space change in
 every cycle with that lane's own writes, so they stay in registers and a burst is

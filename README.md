@@ -60,13 +60,14 @@ clock.
 | Head link side | met on the seeds run | side alone link 144.1 and 148.8 MHz, core 131.2 and 141.0 MHz against 133.3/66.7 (seeds 1 and 2, 66cab93); with the serializers link 134.5 MHz, core 128.4 MHz (seed 1, 57ad942, not rerun) | 66cab93, `runs/link_ooc.md` |
 | Download engine and directory | met | 129.1 and 149.3 MHz OOC against 66.7 MHz | 60b2e0b, `runs/download_ooc.md` |
 | Scheduler, walker and fetcher | met | 77.39, 79.08 and 71.79 MHz OOC on seeds 1 to 3 against 66.7 MHz; 14,980 logic cells (17,753 before the serial fetcher) | fdb7556, `runs/scheduler_serial_ooc.rst` |
+| Fetcher header wait, stop and every-budget band | met in the scheduler testbench | each half of the header wait removed is caught by header_wait and header_wait_held (`make -C tb/scheduler mutants`); a stop with descriptor words due ends its band 1,349 cycles after the band's fetch began (finish limit 54,000); 256 placements at 48,000 lane cycles fetched in 37,115 cycles at the figure's burst timing | c5f84a6, `make -C tb/scheduler test`, Sizes and margins, section Band fetcher |
 | Whole design, synthesis | done | 53,812 LUT4, 6,135 CCU2C, 37,310 FF, 138 DP16KD | trial at c2ee36b, `runs/full_pnr_first.rst` |
 | Whole design, place and route, seed 1 | routed, one clock missed | core 55.83 MHz (target 50), hyperram 121.80 (100), eth_tx 176.52 (125), eth_rx 164.15 (125), usb 126.44 (60), link_right 102.24 (100), link_left 94.19 (100) missed; 29 crossings within bounds | trial at c2ee36b, `runs/full_pnr_first.rst` |
 | Whole design on seeds 1 to 4 (`make full`) | every clock met on all four seeds of this netlist; seeds 1 and 3 from a byte-identical netlist of a working-tree copy | seed 1: core 58.82 MHz (50); seed 3: core 62.45; seed 2: core 61.05 MHz (50); seed 4: core 56.69 MHz (50), hyperram 118.01 (100), eth_tx 177.78 (125), eth_rx 171.09 (125), link_left 114.63 (100), link_right 113.96 (100), usb 141.78 (60); 29 crossings within bounds | 62492cc, `runs/full_run_62492cc.rst` |
 | Link side regions | loaded and placed, routing open | both regions applied on seeds 1 and 2 (link_left 2,386 cells, link_right 2,353, at most 39.7% of a region's sites); placement estimates link_left 117.81, link_right 118.89 and 132.94 MHz (100); routed figures not yet in | 5618863, `runs/full_run_regions.rst` |
 | Hold timing | met | no hold violation on any seed (nextpnr-ecp5 checks hold within each clock) | `runs/full_run_62492cc.rst` |
 | Top-level testbench, short scenarios | met | 16 scenarios pass: clean, stall, Ethernet errors, corrupt tile, a reset of each domain alone, RXC lost for 30 us and for 2 ms, PHY link lost, pause frames under an object stream, a hyperram reset during an object download | 2dc94c3, seeds 1 and 2, `runs/toptb_network.rst` |
-| Top-level testbench, page-side scenarios | 7 of 8 pass, 1 known miss | trace capture and read-out with a usb reset, late line, back-to-back pages (AR-4), masked256 worst band (RR-7), top-of-form rules and an early trigger pass; trigger_burst misses (MAX_LATENCY) | f3eb9bf, `make -C tb/top ci` |
+| Top-level testbench, page-side scenarios | 8 of 9 pass, 1 known miss | trace capture and read-out with a usb reset, late line, back-to-back pages (AR-4), masked256 worst band (RR-7), top-of-form rules and an early trigger pass; the budget_all band (256 placements at 48,000 lane cycles) passes on c5f84a6; trigger_burst misses (MAX_LATENCY) | f3eb9bf and c5f84a6, `make -C tb/top ci` |
 | Downloads beside a printing page (`pause_stream`, short case) | measured, dense run below its floor | 62.4 MB/s of object data with HyperRAM 32.4% busy in the short case, 45.1 MB/s with 50.6% busy under the first 64 lines of dense (floor 46.5 MB/s), no band over its finish figure, pause frames on the wire, nothing dropped; the whole dense page not run | 1ffbd64, Specification, Download rate |
 | Top-level testbench with idle SRAM read data scrambled | met | 23 of the 24 short and page-side scenarios pass, trigger_burst misses as before; every corrupt report before its band end marker (least margin 2 clocks), no spoil after its band was taken | 440075e, `make -C tb/top ci` |
 | Top-level testbench, full cases | partly | masked256 (HyperRAM at most 41.6% of a band) and mask_edges pass on f263297, masked256 (41.5%) again on 5573163 with the serial fetcher; dense and paint_order matched every line on a pre-commit build | `runs/toptb_full.rst`, `runs/scheduler_serial_ooc.rst` |
@@ -102,7 +103,19 @@ clock.
   64.7 MB/s before the hold existed). The short case reaches 62.4 MB/s against 74.5
   MB/s before the hold. Lifting the hold between bands needs a proven bound on when
   the fetcher's next walk can start, which is not made.
-- The scheduler testbench checks the finish figure only in its six timed scenarios,
+- The fetcher's wait for the previous placement's descriptors can only matter after a
+  placement with an empty line block (read from the RTL), so the scheduler testbench
+  reaches it with hollow placements: objects whose line blocks are empty, under
+  placements that enable no color. No decoder lane or top-level scenario has been run
+  with an empty line block.
+- The case `budget_all` reaches the placement and lane cycle budgets in one band but
+  not the byte or clock budgets (107,756 bytes and 65,601 clocks), because in every
+  mix its generator tries the finish figure passes 54,000 cycles first. That is a
+  result of the search, not a proof that no band reaches three budgets.
+- The specification gives no bound for a fetch stop. The scheduler testbench holds a
+  stopped band to the finish limit, and the stop's own length of about 1,610 cycles
+  with ready lanes is counted from the RTL, not proven.
+- The scheduler testbench checks the finish figure only in its eight timed scenarios,
   whose memory follows the figure's burst timing and whose lanes take a word every
   cycle. Its other scenarios use a slower random memory and print their margins
   without a check, and several of them overrun (by up to 7,578 cycles).
