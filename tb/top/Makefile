@@ -4,6 +4,7 @@
 #   make -C tb/top full        full-size cases, hours
 #   make -C tb/top <scenario>  one scenario (see SHORT below)
 #   make -C tb/top DUT=stub ci the same against the subsystem stand-in
+#   make -C tb/top page_mutants page-side checks against planted faults, outside ci
 
 ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD ?= $(ROOT)/build/toptb
@@ -55,14 +56,17 @@ VERILATOR_FLAGS := --binary --timing -O2 -j $(JOBS) --top-module tb_top -Wno-fat
 SHORT := clean stall ethernet_errors reset_core reset_hyperram reset_eth_rx reset_eth_tx \
          reset_link_left reset_link_right reset_usb corrupt
 SHORT += trace_capture trace_edges late_line back_to_back masked256_worst form_rules early_trigger trigger_burst
+SHORT += trigger_rules trigger_drop
 SHORT += rxc_short rxc_long link_lost pause_stream reset_hyperram_download
 
-# Scenarios that fail on a known design fault: run by ci, reported as MISS, never as a pass
-KNOWN_MISS := trigger_burst
+# Scenarios that fail on a known design fault: run by ci, reported as MISS, never as a pass.
+# A known miss with any error other than KNOWN_MISS_ERROR still fails.
+KNOWN_MISS := trigger_burst trigger_drop
+KNOWN_MISS_ERROR := MAX_LATENCY [0-9.]+ us differs from the [0-9.]+ us measured
 FULL  := dense mask_edges paint_order masked256
 FULL_RUNS := pause_dense
 
-.PHONY: all ci full build model cases $(SHORT) $(FULL) clean
+.PHONY: all ci full build model cases $(SHORT) $(FULL) clean page_mutants
 
 all: ci
 
@@ -116,7 +120,7 @@ corrupt: $(SIM) $(BUILD)/cases/corrupt_6/lines.bin
 	$(call run,$@,corrupt,corrupt_6,,900)
 
 # Page-side scenarios
-trace_capture trace_edges form_rules trigger_burst: $(SIM) $(BUILD)/cases/short/lines.bin
+trace_capture trace_edges form_rules trigger_burst trigger_rules trigger_drop: $(SIM) $(BUILD)/cases/short/lines.bin
 	$(call run,$@,$@,short,,900)
 
 late_line back_to_back: $(SIM) $(BUILD)/cases/back_to_back/lines.bin
@@ -135,9 +139,13 @@ ci: $(SIM) cases
 	        result=$$(grep -hE "^(PASS|FAIL) tb_top" $$log 2>/dev/null | tail -1); \
 	        [ -n "$$result" ] || result="FAIL tb_top $$name: no result line"; \
 	        if echo " $(KNOWN_MISS) " | grep -q " $$name "; then \
+	            errors=$$(echo "$$result" | sed -n 's/^FAIL tb_top [a-z_0-9]*: \([0-9]*\) errors$$/\1/p'); \
+	            known=$$(grep -cE "^  error: $(KNOWN_MISS_ERROR)" $$log); \
 	            case "$$result" in \
-	                FAIL*) echo "MISS tb_top $$name: known miss, $${result#FAIL tb_top }";; \
-	                *) echo "FAIL tb_top $$name: listed in KNOWN_MISS but passed"; failed=1;; \
+	                PASS*) echo "FAIL tb_top $$name: listed in KNOWN_MISS but passed"; failed=1;; \
+	                *) if [ -n "$$errors" ] && [ "$$errors" = "$$known" ]; then \
+	                       echo "MISS tb_top $$name: known miss, $${result#FAIL tb_top }"; \
+	                   else echo "$$result (known miss with other errors)"; failed=1; fi;; \
 	            esac; \
 	        else \
 	            echo "$$result"; case "$$result" in PASS*) ;; *) failed=1;; esac; \
@@ -181,6 +189,28 @@ harness:
 	        echo "harness: fault $$fault caught: $$(grep -m1 "error: .*$$text" $$log | sed 's/^ *//')"; \
 	    else echo "FAIL harness: fault $$fault not caught"; exit 1; fi; \
 	done; echo "PASS harness"
+
+# Page-side mutants: one simulator with every mutant behind +mutant=<n>, each run must fail
+MUTANT_DIR := $(BUILD)/mutants
+MUTANT_SIM := $(MUTANT_DIR)/Vtb_top
+MUTANT_SRC := $(MUTANT_DIR)/src/rme_line_sequencer.v $(MUTANT_DIR)/src/rme_trace_capture.v
+MUTANT_FILES := $(filter-out %/rme_line_sequencer.v %/rme_trace_capture.v,$(FPGA) $(RTL)) $(MUTANT_SRC)
+
+$(MUTANT_SRC): $(ROOT)/tb/top/page_mutants.py $(ROOT)/rtl/bandstore/rme_line_sequencer.v $(ROOT)/fpga/trace/rme_trace_capture.v
+	python3 $(ROOT)/tb/top/page_mutants.py write --root $(ROOT) --out $(MUTANT_DIR)/src
+
+$(MUTANT_SIM): $(TB_SV) $(TB_CPP) $(MUTANT_FILES) $(ROOT)/tb/top/registers.svh $(NETWORK) $(MODEL_LIB) \
+               $(ROOT)/tb/top/scenarios_page.svh $(ROOT)/tb/top/harness_page.cpp
+	@echo "build: Verilator, page mutants"
+	mkdir -p $(MUTANT_DIR)
+	verilator $(VERILATOR_FLAGS) -Mdir $(MUTANT_DIR) -o Vtb_top $(TB_SV) $(MUTANT_FILES) $(TB_CPP) $(MODEL_LIB) \
+	    > $(MUTANT_DIR)/build.log 2>&1 || (grep -E "%Error|error:" $(MUTANT_DIR)/build.log | head -40; false)
+
+page_mutants: cases
+	@test "$(DUT)" = real || (echo "FAIL page_mutants: needs the real subsystem"; false)
+	@$(MAKE) --no-print-directory $(MUTANT_SIM)
+	@python3 $(ROOT)/tb/top/page_mutants.py run --sim $(MUTANT_SIM) --cases $(BUILD)/cases --logs $(BUILD)/logs \
+	    --seed $(SEED) --jobs $(CI_JOBS)
 
 clean_build:
 	rm -rf $(BUILD)/real $(BUILD)/stub $(BUILD)/logs

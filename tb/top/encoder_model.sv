@@ -13,6 +13,11 @@ module encoder_model #(
     bit      enable        = 1'b0;
     bit      form_request  = 1'b0;
     bit      extra_request = 1'b0;
+    bit      form_on_trigger = 1'b0;
+    bit      glitch_request = 1'b0;
+    bit      glitch_high    = 1'b0;
+    real     glitch_ns      = 5.0;
+    longint  glitches       = 0;
     longint  extra_triggers = 0;
     longint  triggers      = 0;
     longint  forms         = 0;
@@ -28,7 +33,7 @@ module encoder_model #(
         forever begin
             // Place a requested top-of-form halfway between two triggers
             #(next_time - LINE_NS / 2.0 - $realtime);
-            if (form_request) begin
+            if (form_request && !form_on_trigger) begin
                 form_request = 1'b0;
                 top_of_form  = 1'b1;
                 form_times.push_back($realtime);
@@ -37,14 +42,22 @@ module encoder_model #(
                 top_of_form = 1'b0;
             end
 
-            // Raise the trigger on the line grid
+            // Raise the trigger on the line grid, with the top-of-form if it is asked for there
             #(next_time - $realtime);
+            if (form_request && form_on_trigger) begin
+                form_request    = 1'b0;
+                form_on_trigger = 1'b0;
+                top_of_form     = 1'b1;
+                form_times.push_back($realtime);
+                forms++;
+            end
             trigger = 1'b1;
             trigger_times.push_back($realtime);
             triggers++;
             next_time = next_time + LINE_NS;
             #(PULSE_NS);
-            trigger = 1'b0;
+            trigger     = 1'b0;
+            top_of_form = 1'b0;
         end
     end
 
@@ -56,6 +69,17 @@ module encoder_model #(
         #(PULSE_NS);
         trigger = 1'b0;
         extra_request = 1'b0;
+    end
+
+    // Raise a pulse of glitch_ns on request, timed by the caller against the core clock
+    always @(posedge glitch_request) begin
+        glitch_high = 1'b1;
+        trigger     = 1'b1;
+        glitches++;
+        #(glitch_ns);
+        trigger        = 1'b0;
+        glitch_high    = 1'b0;
+        glitch_request = 1'b0;
     end
 
 endmodule

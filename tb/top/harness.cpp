@@ -90,6 +90,7 @@ struct Instance {
     bool spoil_required = false;
     int spoil_reason = 0;
     bool abandoned = false;
+    int missing_line = -1;
     int next_line[2] = {0, 0};
     int done_events = 0;
     std::vector<LineTiming> timing[2];
@@ -400,6 +401,9 @@ void measure_line(Harness& h, Instance& instance, int line)
     }
     double start = h.trigger_ns[trigger];
     double prototype = std::max(left.end_ns, right.end_ns) - start;
+    if ((left.descriptor_ns >= 0 && left.descriptor_ns < start) ||
+        (right.descriptor_ns >= 0 && right.descriptor_ns < start))
+        fail("page %u line %d started before its trigger", h.pages[instance.page].number, line);
     bool late_allowed = page_late_allowed(instance, line);
     if (prototype > kLinePeriodNs && !late_allowed)
         fail("page %u line %d left %.2f us after its trigger, above the line period of %.2f us",
@@ -511,6 +515,14 @@ void take_line(Harness& h, int side, const ::LinkFrame& frame, double now)
     const QueuedPage& page = h.pages[instance->page];
     int lines = page.bands * 8;
     int& next = instance->next_line[side];
+    // A line whose trigger the device drops is never sent
+    if (next == instance->missing_line && frame.page == page.number && frame.line == next + 1) {
+        note("  %s side: line %u.%d not sent, its trigger was dropped", side_name(side), page.number, next);
+        instance->timing[side][next].end_ns = -2;
+        next++;
+    } else if (next == instance->missing_line && frame.page == page.number && frame.line == next) {
+        fail("%s side: line %u.%d sent, its trigger must be dropped", side_name(side), page.number, next);
+    }
     if (frame.page != page.number || frame.line != next) {
         bool cut = window.open && window.allow_missing_line && frame.page == page.number && frame.line == next + 1;
         if (cut) {

@@ -28,6 +28,14 @@ void tb_page_allow_spoil(int low, int high, int reason)
     note("  next page may be spoiled from line %d to %d, reason %d", low, high, reason);
 }
 
+// The next top-of-form's page loses this line to a dropped trigger
+void tb_page_allow_missing(int line)
+{
+    tb->pending.missing_line = line;
+    tb->pending_allow = true;
+    note("  next page must not send line %d", line);
+}
+
 void tb_page_allow_late(int allowed) { late_lines = allowed != 0; }
 
 // The device ignores this top-of-form, so forget the printing it announced

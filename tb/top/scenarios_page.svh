@@ -3,6 +3,7 @@
     import "DPI-C" function void tb_page_allow_spoil(input int low, input int high, input int reason);
     import "DPI-C" function void tb_page_allow_late(input int allowed);
     import "DPI-C" function void tb_page_form_ignored();
+    import "DPI-C" function void tb_page_allow_missing(input int line);
 
     localparam logic [15:0] LOCAL_TRACE_CONTROL = 16'h0010;
     localparam logic [15:0] LOCAL_TRACE_POST    = 16'h0014;
@@ -22,7 +23,7 @@
     function automatic bit is_page_scenario(input string name);
         return name == "trace_capture" || name == "trace_edges" || name == "late_line" ||
                name == "back_to_back" || name == "form_rules" || name == "early_trigger" ||
-               name == "trigger_burst";
+               name == "trigger_burst" || name == "trigger_rules" || name == "trigger_drop";
     endfunction
 
     // ------------------------------------------------------------------
@@ -496,6 +497,95 @@
         tb_page_allow_late(0);
     endtask
 
+    // A top-of-form in the clock of a trigger, first with no page active, then during
+    // the page, and a trigger pulse that falls between two core clock edges
+    task automatic scenario_trigger_rules();
+        longint forms_before = encoder.forms;
+        longint encoder_base = 0, register_base = -1;
+        int glitch_width = 5;
+        void'($value$plusargs("glitch_ns=%d", glitch_width));
+
+        // Line 0 must go on the trigger after the one that shares the top-of-form's clock
+        check_triggers("", encoder_base, register_base);
+        encoder.form_on_trigger = 1'b1;
+        fork
+            print_all("trigger_rules");
+            begin
+                wait (encoder.forms > forms_before);
+                $display("top-of-form with a trigger, no page active, at %.1f us", encoder.form_times[$] / 1000.0);
+
+                // Share line 2's trigger with a top-of-form, which the page must ignore
+                wait_line(2);
+                encoder.form_on_trigger = 1'b1;
+                encoder.form_request = 1'b1;
+                wait (!encoder.form_request);
+                #(100.0);
+                $display("top-of-form with line 2's trigger at %.1f us", $realtime / 1000.0);
+                tb_page_form_ignored();
+
+                // Raise a pulse shorter than a core clock just after an edge, so no edge samples it high
+                wait_line(2);
+                check_triggers("from line 4's trigger", encoder_base, register_base);
+                #(50000.0);
+                @(posedge core_clk);
+                #(2.0);
+                encoder.glitch_ns = real'(glitch_width);
+                encoder.glitch_request = 1'b1;
+                wait (!encoder.glitch_request);
+                $display("trigger pulse of %0d ns at %.3f us, between two core clock edges", glitch_width,
+                         $realtime / 1000.0);
+                check_triggers("across the short pulse", encoder_base, register_base);
+            end
+        join
+        check_triggers("across the page", encoder_base, register_base);
+        if (encoder.form_on_trigger)
+            fail_now("a top-of-form with a trigger was asked for and never given");
+    endtask
+
+    // Four extra triggers 2.5 us apart after line 8's, while line 8 is sent: lines 9 to 11
+    // wait, the page spoils from line 9, and the fifth trigger is dropped with its line 12
+    task automatic scenario_trigger_drop();
+        logic [31:0] lines_before, lines_after;
+        longint forms_before = encoder.forms;
+        longint encoder_base = 0, register_base = -1;
+        int dropped_before = 0, dropped_after = 0;
+        tb_page_allow_spoil(9, 9, 6);
+        tb_page_allow_missing(12);
+        tb_page_allow_late(1);
+        reg_read(REG_LINES_SENT, lines_before);
+        fork
+            print_all("trigger_drop");
+            begin
+                wait (encoder.forms > forms_before);
+                wait_line(8);
+                check_triggers("to line 7's trigger", encoder_base, register_base);
+`ifndef STUB_SUBSYSTEM
+                dropped_before = int'(dut.subsystem.sequencer.status_triggers_dropped);
+`endif
+                wait_line(1);
+                for (int extra = 0; extra < 4; extra++) begin
+                    #(1500.0);
+                    encoder.extra_request = 1'b1;
+                    wait (!encoder.extra_request);
+                end
+                $display("four extra triggers after line 8's, the last at %.1f us", $realtime / 1000.0);
+                check_triggers("across line 8's trigger, four extra and the next", encoder_base, register_base);
+`ifndef STUB_SUBSYSTEM
+                dropped_after = int'(dut.subsystem.sequencer.status_triggers_dropped);
+                $display("sequencer's dropped trigger count rose by %0d", dropped_after - dropped_before);
+                if (dropped_after - dropped_before != 1)
+                    fail_now($sformatf("sequencer dropped %0d triggers, expected 1", dropped_after - dropped_before));
+`endif
+            end
+        join
+        tb_page_allow_late(0);
+        reg_read(REG_LINES_SENT, lines_after);
+        $display("LINES_SENT rose by %0d", lines_after - lines_before);
+        if (lines_after - lines_before != 15)
+            fail_now($sformatf("LINES_SENT rose by %0d, expected the page's 16 less the dropped line",
+                               lines_after - lines_before));
+    endtask
+
     task automatic run_page_scenario(input string name);
         case (name)
             "trace_capture": scenario_trace_capture();
@@ -505,6 +595,8 @@
             "form_rules":    scenario_form_rules();
             "early_trigger": scenario_early_trigger();
             "trigger_burst": scenario_trigger_burst();
+            "trigger_rules": scenario_trigger_rules();
+            "trigger_drop":  scenario_trigger_drop();
             default: fail_now({"unknown page scenario ", name});
         endcase
     endtask

@@ -318,8 +318,10 @@ module tb_top;
         end
 `endif
 
+    // A glitch is left out of the harness's trigger list, because the device must not see it
     always @(posedge encoder_trigger)
-        tb_trigger($realtime, core_cycles, hram_busy);
+        if (!encoder.glitch_high)
+            tb_trigger($realtime, core_cycles, hram_busy);
 
     always @(posedge top_of_form)
         tb_form($realtime, form_page);
