@@ -969,6 +969,19 @@ Every line from the spoiled line to the page's last line is sent blank (level 0)
 the spoiled flag. The page's pins are released at its end, and the host is told by a
 status frame and a register.
 
+The line sequencer holds four lines at most, the line being sent and three waiting.
+A trigger that comes while four lines are held is counted in TRIGGERS and dropped,
+and its line is never sent on either side (RTL). The next trigger takes the line after
+it, so every later line stays on its own trigger. Such a page is always spoiled
+already, because the second waiting trigger spoiled it with reason 6, so the lost line
+would have been blank. If the dropped trigger is the one for the page's last line, the
+page ends without a frame that carries the last-line flag (RTL).
+
+A trigger pulse that no core clock edge samples high is missed, which can happen to a
+pulse shorter than one core clock. A missed trigger is not counted in TRIGGERS, sends
+no line and spoils nothing, and the page's next line goes on the next trigger that is
+seen (RTL). An encoder pulse that never comes looks the same to the device.
+
 Derived sizes and resets
 ------------------------
 

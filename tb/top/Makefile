@@ -210,7 +210,7 @@ page_mutants: cases
 	@test "$(DUT)" = real || (echo "FAIL page_mutants: needs the real subsystem"; false)
 	@$(MAKE) --no-print-directory $(MUTANT_SIM)
 	@python3 $(ROOT)/tb/top/page_mutants.py run --sim $(MUTANT_SIM) --cases $(BUILD)/cases --logs $(BUILD)/logs \
-	    --seed $(SEED) --jobs $(CI_JOBS)
+	    --seed $(SEED) --jobs $(CI_JOBS) $(if $(MUTANTS),--only $(MUTANTS))
 
 clean_build:
 	rm -rf $(BUILD)/real $(BUILD)/stub $(BUILD)/logs

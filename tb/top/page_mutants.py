@@ -84,7 +84,7 @@ RUNS = [
     ("triggers_count", "form_rules", "short", 4, [], r"TRIGGERS rose by 0 with no page"),
     ("early_kept", "early_trigger", "masked256_worst", 5, ["+form_lead_lines=8"], r"LAST_PAGE .*expected spoiled with reason 8"),
     ("form_with_trigger", "trigger_rules", "short", 6, [], r"time-out printing page"),
-    ("trigger_with_form", "trigger_rules", "short", 7, [], r"line \d+\.2 left .* above the line period"),
+    ("trigger_with_form", "trigger_rules", "short", 7, [], r"page \d+ line 2 left .* above the line period"),
     ("drop_keeps_line", "trigger_drop", "short", 8, [], r"line \d+\.12 sent, its trigger must be dropped"),
     ("glitch_seen", "trigger_rules", "short", 0, ["+glitch_ns=60"], r"TRIGGERS rose by 2 across the short pulse"),
 ]
@@ -110,19 +110,23 @@ def run_one(args, run):
 
 def run(args):
     pathlib.Path(args.logs).mkdir(parents=True, exist_ok=True)
+    runs = [item for item in RUNS if not args.only or item[0] in args.only]
+    if not runs:
+        print(f"FAIL page_mutants: no mutant named {' '.join(args.only)}")
+        return 1
     missed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_one, args, item) for item in RUNS]
-        for item in RUNS:
+        futures = [pool.submit(run_one, args, item) for item in runs]
+        for item in runs:
             print(f"page_mutants: {item[0]}: mutant {item[3]} on {item[1]}", flush=True)
         for future in futures:
             name, caught, text = future.result()
             print(f"page_mutants: {name} {'caught' if caught else 'NOT caught'}: {text}", flush=True)
             missed += not caught
     if missed:
-        print(f"FAIL page_mutants: {missed} of {len(RUNS)} not caught")
+        print(f"FAIL page_mutants: {missed} of {len(runs)} not caught")
         return 1
-    print(f"PASS page_mutants: {len(RUNS)} of {len(RUNS)} caught")
+    print(f"PASS page_mutants: {len(runs)} of {len(runs)} caught")
     return 0
 
 
@@ -141,7 +145,10 @@ def write(args):
             return 1
         texts[path] = text.replace(anchor, replacement)
     for path, text in texts.items():
+        # Leave an unchanged copy alone, so that the simulator is not built again
         target = out / pathlib.Path(path).name
+        if target.exists() and target.read_text() == text:
+            continue
         target.write_text(text)
         print(f"page_mutants: wrote {target}")
     return 0
@@ -160,6 +167,7 @@ def main():
     step.add_argument("--seed", default="1")
     step.add_argument("--jobs", type=int, default=3)
     step.add_argument("--timeout", type=int, default=900)
+    step.add_argument("--only", nargs="*", default=[])
     args = parser.parse_args()
     return write(args) if args.step == "write" else run(args)
 

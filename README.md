@@ -145,7 +145,11 @@ clock.
 - MAX_LATENCY leaves out the line of a third waiting trigger, because the line
   sequencer times only the head line and one held line. After a burst of triggers it
   read 25.12 us where the receivers measured 36.28 us. The page is spoiled with
-  reason 6 as specified. The top-level scenario trigger_burst is kept as a known miss.
+  reason 6 as specified. The top-level scenarios trigger_burst and trigger_drop are
+  kept as known misses for this cause alone.
+- A trigger dropped with four lines held loses its line, as the specification now
+  states. When that line is a page's last, the page ends without a last-line frame;
+  this is read from the RTL and not simulated.
 - The subsystem's integration file waives the unused-signal lint for unit status
   outputs that no register maps.
 - The SRAM wrappers scramble idle read data in simulation only (`RME_SRAM_SCRAMBLE_IDLE`),
