@@ -68,6 +68,22 @@ EDITS = [
      "            if (trigger_take && trigger_line == 16'd0 && queue_handed[trigger_slot] == 13'd0) begin\n",
      "            if (trigger_take && trigger_line == 16'd0 && queue_handed[trigger_slot] == 13'd0 && mutant != 5) begin\n"),
 
+    # 9: the top-of-form starts line 0 at once, as if it were the page's first trigger
+    ("rtl/bandstore/rme_line_sequencer.v",
+     "                trigger_line              <= 16'd0;\n",
+     "                trigger_line              <= (mutant == 9) ? 16'd1 : 16'd0;\n"),
+    ("rtl/bandstore/rme_line_sequencer.v",
+     "            // Queue a trigger's line\n",
+     "            if (mutant == 9 && page_start && job_count == 3'd0 && !job_push) begin\n"
+     "                job_valid[0]  <= 1'b1;\n"
+     "                job_slot[0]   <= start_slot;\n"
+     "                job_line[0]   <= 16'd0;\n"
+     "                job_last[0]   <= 1'b0;\n"
+     "                job_time0     <= 16'd1;\n"
+     "                job_timed0    <= 1'b1;\n"
+     "            end\n\n"
+     "            // Queue a trigger's line\n"),
+
     # 8: a dropped trigger keeps its line for the next trigger
     ("rtl/bandstore/rme_line_sequencer.v",
      "            // Assign a trigger to the next line\n            if (trigger_take) begin\n",
@@ -85,6 +101,7 @@ RUNS = [
     ("early_kept", "early_trigger", "masked256_worst", 5, ["+form_lead_lines=8"], r"LAST_PAGE .*expected spoiled with reason 8"),
     ("form_with_trigger", "trigger_rules", "short", 6, [], r"time-out printing page"),
     ("trigger_with_form", "trigger_rules", "short", 7, [], r"page \d+ line 2 left .* above the line period"),
+    ("form_starts_line", "trigger_rules", "short", 9, [], r"page \d+ line 0 started before its trigger"),
     ("drop_keeps_line", "trigger_drop", "short", 8, [], r"line \d+\.12 sent, its trigger must be dropped"),
     ("glitch_seen", "trigger_rules", "short", 0, ["+glitch_ns=60"], r"TRIGGERS rose by 2 across the short pulse"),
 ]
