@@ -401,9 +401,6 @@ void measure_line(Harness& h, Instance& instance, int line)
     }
     double start = h.trigger_ns[trigger];
     double prototype = std::max(left.end_ns, right.end_ns) - start;
-    if ((left.descriptor_ns >= 0 && left.descriptor_ns < start) ||
-        (right.descriptor_ns >= 0 && right.descriptor_ns < start))
-        fail("page %u line %d started before its trigger", h.pages[instance.page].number, line);
     bool late_allowed = page_late_allowed(instance, line);
     if (prototype > kLinePeriodNs && !late_allowed)
         fail("page %u line %d left %.2f us after its trigger, above the line period of %.2f us",

@@ -101,7 +101,7 @@ RUNS = [
     ("early_kept", "early_trigger", "masked256_worst", 5, ["+form_lead_lines=8"], r"LAST_PAGE .*expected spoiled with reason 8"),
     ("form_with_trigger", "trigger_rules", "short", 6, [], r"time-out printing page"),
     ("trigger_with_form", "trigger_rules", "short", 7, [], r"page \d+ line 2 left .* above the line period"),
-    ("form_starts_line", "trigger_rules", "short", 9, [], r"page \d+ line 0 started before its trigger"),
+    ("form_starts_line", "trigger_rules", "short", 9, [], r"page \d+ line 0 sent before its trigger"),
     ("drop_keeps_line", "trigger_drop", "short", 8, [], r"line \d+\.12 sent, its trigger must be dropped"),
     ("glitch_seen", "trigger_rules", "short", 0, ["+glitch_ns=60"], r"TRIGGERS rose by 2 across the short pulse"),
 ]

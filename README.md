@@ -66,7 +66,7 @@ clock.
 | Link side regions | loaded and placed, routing open | both regions applied on seeds 1 and 2 (link_left 2,386 cells, link_right 2,353, at most 39.7% of a region's sites); placement estimates link_left 117.81, link_right 118.89 and 132.94 MHz (100); routed figures not yet in | 5618863, `runs/full_run_regions.rst` |
 | Hold timing | met | no hold violation on any seed (nextpnr-ecp5 checks hold within each clock) | `runs/full_run_62492cc.rst` |
 | Top-level testbench, short scenarios | met | 16 scenarios pass: clean, stall, Ethernet errors, corrupt tile, a reset of each domain alone, RXC lost for 30 us and for 2 ms, PHY link lost, pause frames under an object stream, a hyperram reset during an object download | 2dc94c3, seeds 1 and 2, `runs/toptb_network.rst` |
-| Top-level testbench, page-side scenarios | 7 of 8 pass, 1 known miss | trace capture and read-out with a usb reset, late line, back-to-back pages (AR-4), masked256 worst band (RR-7), top-of-form rules and an early trigger pass; trigger_burst misses (MAX_LATENCY) | f3eb9bf, `make -C tb/top ci` |
+| Top-level testbench, page-side scenarios | 8 of 10 pass, 2 known misses | trace capture and read-out with a usb reset, late line, back-to-back pages (AR-4), masked256 worst band (RR-7), top-of-form rules, an early trigger, a top-of-form in a trigger's clock and a sub-clock trigger pulse pass; trigger_burst and trigger_drop miss (MAX_LATENCY only); the 16 other short scenarios pass in the same run; each page-side check fails on a planted fault (`make -C tb/top page_mutants`) | 3d07933, `make -C tb/top ci`, seed 1 |
 | Downloads beside a printing page (`pause_stream`, short case) | measured, dense run below its floor | 62.4 MB/s of object data with HyperRAM 32.4% busy in the short case, 45.1 MB/s with 50.6% busy under the first 64 lines of dense (floor 46.5 MB/s), no band over its finish figure, pause frames on the wire, nothing dropped; the whole dense page not run | 1ffbd64, Specification, Download rate |
 | Top-level testbench with idle SRAM read data scrambled | met | 23 of the 24 short and page-side scenarios pass, trigger_burst misses as before; every corrupt report before its band end marker (least margin 2 clocks), no spoil after its band was taken | 440075e, `make -C tb/top ci` |
 | Top-level testbench, full cases | partly | masked256 (HyperRAM at most 41.6% of a band) and mask_edges pass on f263297, masked256 (41.5%) again on 5573163 with the serial fetcher; dense and paint_order matched every line on a pre-commit build | `runs/toptb_full.rst`, `runs/scheduler_serial_ooc.rst` |
