@@ -90,6 +90,7 @@ struct Instance {
     bool spoil_required = false;
     int spoil_reason = 0;
     bool abandoned = false;
+    int missing_line = -1;
     int next_line[2] = {0, 0};
     int done_events = 0;
     std::vector<LineTiming> timing[2];
@@ -511,6 +512,14 @@ void take_line(Harness& h, int side, const ::LinkFrame& frame, double now)
     const QueuedPage& page = h.pages[instance->page];
     int lines = page.bands * 8;
     int& next = instance->next_line[side];
+    // A line whose trigger the device drops is never sent
+    if (next == instance->missing_line && frame.page == page.number && frame.line == next + 1) {
+        note("  %s side: line %u.%d not sent, its trigger was dropped", side_name(side), page.number, next);
+        instance->timing[side][next].end_ns = -2;
+        next++;
+    } else if (next == instance->missing_line && frame.page == page.number && frame.line == next) {
+        fail("%s side: line %u.%d sent, its trigger must be dropped", side_name(side), page.number, next);
+    }
     if (frame.page != page.number || frame.line != next) {
         bool cut = window.open && window.allow_missing_line && frame.page == page.number && frame.line == next + 1;
         if (cut) {

@@ -67,7 +67,7 @@ clock.
 | Link side regions | seed 1 routed, region check failed | seed 1: link_left 118.53 MHz, link_right 104.19 (100), core 55.01 (50), every clock met, 0 hold violations, 29 crossings within bounds; one link_left LUT placed two rows outside its region; seed 2 still routing | 5618863, `runs/full_run_regions.rst` |
 | Hold timing | met | no hold violation on any seed (nextpnr-ecp5 checks hold within each clock) | `runs/full_run_62492cc.rst` |
 | Top-level testbench, short scenarios | met | 16 scenarios pass: clean, stall, Ethernet errors, corrupt tile, a reset of each domain alone, RXC lost for 30 us and for 2 ms, PHY link lost, pause frames under an object stream, a hyperram reset during an object download | 2dc94c3, seeds 1 and 2, `runs/toptb_network.rst` |
-| Top-level testbench, page-side scenarios | met | all 9 pass: trace capture and read-out with a usb reset, late line, back-to-back pages (AR-4), masked256 worst band (RR-7), top-of-form rules, an early trigger, the budget_all band (256 placements at 48,000 lane cycles, on c5f84a6), and trigger_burst with MAX_LATENCY 36.40 us against 36.28 us at the receivers | 5d112cc, `make -C tb/top ci` |
+| Top-level testbench, page-side scenarios | met | all 11 pass: trace capture and read-out with a usb reset, late line, back-to-back pages (AR-4), masked256 worst band (RR-7), top-of-form rules, an early trigger, a top-of-form in a trigger's clock and a sub-clock trigger pulse (trigger_rules), a dropped fifth trigger (trigger_drop), the budget_all band (256 placements at 48,000 lane cycles, on c5f84a6), and trigger_burst with MAX_LATENCY 36.40 us against 36.28 us at the receivers | 5d112cc, `make -C tb/top ci` |
 | Downloads beside a printing page (`pause_stream`, short case) | measured, dense run below its floor | 62.4 MB/s of object data with HyperRAM 32.4% busy in the short case, 45.1 MB/s with 50.6% busy under the first 64 lines of dense (floor 46.5 MB/s), no band over its finish figure, pause frames on the wire, nothing dropped; the whole dense page not run | 1ffbd64, Specification, Download rate |
 | Top-level testbench with idle SRAM read data scrambled | met | all 24 short and page-side scenarios pass; every corrupt report before its band end marker (least margin 2 clocks), no spoil after its band was taken | 5d112cc, `make -C tb/top ci` |
 | Top-level testbench, full cases | partly | masked256 (HyperRAM at most 41.6% of a band) and mask_edges pass on f263297, masked256 (41.5%) again on 5573163 with the serial fetcher; dense and paint_order matched every line on a pre-commit build | `runs/toptb_full.rst`, `runs/scheduler_serial_ooc.rst` |
@@ -155,6 +155,9 @@ clock.
   The whole-design crossing check has not been run on the two new crossings
   (closing request into the core, acknowledge into ref), and the side alone out of
   context is recorded in `runs/link_ooc.md` for seeds 1 and 2 only.
+- A trigger dropped with four lines held loses its line, as the specification now
+  states. When that line is a page's last, the page ends without a last-line frame;
+  this is read from the RTL and not simulated.
 - The subsystem's integration file waives the unused-signal lint for unit status
   outputs that no register maps.
 - The SRAM wrappers scramble idle read data in simulation only (`RME_SRAM_SCRAMBLE_IDLE`),
