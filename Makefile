@@ -7,7 +7,7 @@ RTL_SOURCES  := $(sort $(shell find rtl -name '*.v'))
 FPGA_SOURCES := $(sort $(shell find fpga -name '*.v'))
 UNIT_BENCHES := lib host link ethernet hyperram decoder merge bandstore scheduler directory download registers
 
-.PHONY: ci lint model-test unit-tests top-tb pins synth pack regions planted-bugs model full cases
+.PHONY: ci lint model-test unit-tests top-tb pins synth pack regions planted-bugs model full cases place
 
 # Test command of CI
 ci: lint pins model-test unit-tests top-tb synth pack regions planted-bugs
@@ -74,6 +74,24 @@ model:
 cases:
 	cmake -S model -B $(OUT)/model -DCMAKE_BUILD_TYPE=Release > /dev/null
 	cmake --build $(OUT)/model -j 8 --target cases
+
+# Seed 1 placed with the link side regions and checked against them, not routed
+place: synth
+	@mkdir -p $(OUT)/flow/place
+	@echo "place: nextpnr-ecp5 --placer static --seed 1 --run fpga/flow/place_regions.py, log in $(OUT)/flow/place"
+	@if ! nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(OUT)/flow/rme_top.json \
+	    --lpf fpga/rme_top.lpf --placer static --seed 1 --threads 1 --run fpga/flow/place_regions.py \
+	    --write $(OUT)/flow/place/placed.json --log $(OUT)/flow/place/nextpnr.log \
+	    > $(OUT)/flow/place/nextpnr.out 2>&1; then \
+	    grep -E "^regions|Error|ERROR" $(OUT)/flow/place/nextpnr.out; \
+	    echo "FAIL place: nextpnr or the region script stopped"; exit 1; \
+	fi
+	@if [ "$$(grep -c '^regions: link_[a-z]*: [0-9]* cells moved back' $(OUT)/flow/place/nextpnr.out)" -ne 2 ]; then \
+	    echo "FAIL place: the region restore did not report both link sides"; exit 1; \
+	fi
+	@grep "^regions: link_[a-z]*: " $(OUT)/flow/place/nextpnr.out
+	python3 scripts/placement_png.py $(OUT)/flow/place/placed.json $(OUT)/flow/place/placement.png \
+	    --netlist $(OUT)/flow/rme_top.json --title "rme_top placed seed 1" --regions fpga/flow/regions.py
 
 full: synth
 	$(MAKE) --no-print-directory -C tb/top full

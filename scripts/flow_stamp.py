@@ -12,7 +12,7 @@ TOOLS = {
 }
 
 SYNTH_FILES = ["fpga/flow/synth.tcl", "fpga/flow/synth.sh"]
-ROUTE_FILES = ["fpga/rme_top.lpf", "fpga/flow/full_run.sh", "fpga/flow/regions.py"]
+ROUTE_FILES = ["fpga/rme_top.lpf", "fpga/flow/full_run.sh", "fpga/flow/regions.py", "fpga/flow/regions_restore.py"]
 
 
 class StampError(Exception):

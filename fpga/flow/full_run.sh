@@ -60,7 +60,7 @@ place_route() {
     /usr/bin/time -v -o "$folder/time.txt" timeout "$limit" \
         nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
             --json "$netlist" --lpf fpga/rme_top.lpf \
-            --pre-place fpga/flow/regions.py \
+            --pre-place fpga/flow/regions.py --pre-route fpga/flow/regions_restore.py \
             --placer static --seed "$1" --threads 1 \
             --report "$folder/report.json" --detailed-timing-report \
             --write "$folder/routed.json" --textcfg "$folder/rme_top.config" \
@@ -162,6 +162,11 @@ for seed in $seeds; do
     held=$(grep -c "^regions: link_[a-z]*: [0-9]* cells held" "$folder/nextpnr.out" 2> /dev/null)
     if [ "${held:-0}" -ne 2 ]; then
         echo "full_run: seed $seed: the link side regions were not both applied"
+        failed=1
+    fi
+    restored=$(grep -c "^regions: link_[a-z]*: [0-9]* cells moved back" "$folder/nextpnr.out" 2> /dev/null)
+    if [ "${restored:-0}" -ne 2 ]; then
+        echo "full_run: seed $seed: the region restore after placement did not report both link sides"
         failed=1
     fi
     grep "^regions: link_[a-z]*: " "$folder/nextpnr.out" 2> /dev/null | sed "s/^/full_run: seed $seed: /"

@@ -101,6 +101,64 @@ def apply(context):
               (side, len(cells), columns[0], columns[1], rows[0], rows[1]), flush=True)
 
 
-# nextpnr defines ctx, and scripts/placement_png.py imports REGIONS alone
+def restore(context, strength):
+    # Collect the free bels of each region once
+    free = {region[0]: [] for region in REGIONS}
+    for bel in context.getBels():
+        location = context.getBelLocation(bel)
+        for region in REGIONS:
+            if inside(region, location.x, location.y) and context.checkBelAvail(bel):
+                free[region[0]].append((bel, location.x, location.y))
+
+    for region in REGIONS:
+        side, _, columns, rows = region
+        moved = 0
+        for name, cell in context.cells:
+            if not name.startswith(region[1]):
+                continue
+            if not cell.bel:
+                raise RegionError("%s: %s has no bel after placement" % (side, name))
+            old = cell.bel
+            x, y = bel_xy(old)
+            if inside(region, x, y):
+                continue
+
+            # Try the free bels nearest the old one until the slice stays legal
+            candidates = [entry for entry in free[side] if context.isValidBelForCellType(cell.type, entry[0])]
+            candidates.sort(key=lambda entry: (abs(entry[1] - x) + abs(entry[2] - y), entry[0]))
+            context.unbindBel(old)
+            target = None
+            for bel, _, _ in candidates:
+                if not context.checkBelAvail(bel):
+                    continue
+                context.bindBel(bel, cell, strength)
+                if context.isBelLocationValid(bel, False) and context.isBelLocationValid(old, False):
+                    target = bel
+                    break
+                context.unbindBel(bel)
+            if target is None:
+                context.bindBel(old, cell, strength)
+                raise RegionError("%s: no legal free bel in the region for %s at %s" % (side, name, old))
+
+            # Update the attribute too, because nextpnr writes it from the bel only at the end of a stage
+            cell.setAttr("NEXTPNR_BEL", target)
+            print("regions: %s: moved %s from %s back to %s" % (side, name, old, target), flush=True)
+            moved += 1
+
+        # Confirm that every cell of the side is now inside
+        for name, cell in context.cells:
+            if name.startswith(region[1]):
+                x, y = bel_xy(cell.bel)
+                if not inside(region, x, y):
+                    raise RegionError("%s: %s is still at %s, outside the region" % (side, name, cell.bel))
+        print("regions: %s: %d cells moved back into columns %d to %d, rows %d to %d" %
+              (side, moved, columns[0], columns[1], rows[0], rows[1]), flush=True)
+
+
+# nextpnr defines ctx, and scripts/placement_png.py imports REGIONS alone.
+# fpga/flow/regions_restore.py sets REGIONS_STAGE to run restore() after placement.
 if "ctx" in globals():
-    apply(ctx)  # noqa: F821
+    if globals().get("REGIONS_STAGE") == "restore":
+        restore(ctx, STRENGTH_WEAK)  # noqa: F821
+    else:
+        apply(ctx)  # noqa: F821
