@@ -121,9 +121,19 @@ moves out of the region. At commit 5618863 the sides need the sites below.
      - 7 and 7
 
 Note that the static placer spreads cells without regard to regions and applies
-them only when it legalises and refines the placement. A region therefore costs
-some wirelength where the spread placement put a side elsewhere, and the
-legaliser needs more time to find the region's sites.
+them only when it legalises the placement. A region therefore costs some
+wirelength where the spread placement put a side elsewhere, and the legaliser
+needs more time to find the region's sites.
+
+The refinement that follows the legaliser does not keep every cell in its region.
+It moves one cell at a time to a bel inside that cell's own region and swaps it with
+the cell already there, without testing the region of the cell it swaps out. A cell
+of another unit near the edge of a rectangle can therefore push a link cell out by
+up to three rows or columns at each swap. ``fpga/flow/regions_restore.py`` runs after placement
+(``--pre-route``) and moves every such cell to the nearest free bel in its rectangle
+where the slice stays legal. It stops the run if no such bel exists or if a cell of
+a side is still outside afterwards, and it prints the number of cells moved for each
+side.
 
 After routing, ``scripts/placement_png.py --regions fpga/flow/regions.py`` reads
 the routed design and fails if a side has no cell in its rectangle or any cell
@@ -201,5 +211,6 @@ Open points
   because the core clock met on every seed so far.
 - The HyperRAM controller and the MAC stay near banks 7 and 2 without a region.
 - On seed 1 of the trial in "Link side regions, trial on seeds 1 and 2", one LUT of
-  link_left's packer was placed at row 84, outside its region, although it was
-  constrained. The cause is not known, and the region check fails on that run.
+  link_left's packer was swapped out of its region by the refinement and the region
+  check failed. The restore script now moves such cells back, but no whole-design
+  run has been routed with it yet.

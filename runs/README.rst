@@ -18,9 +18,11 @@ You start the full-size run with ``make full``, or without the system testbench 
 
 The script synthesizes ``rme_top`` once through ``fpga/flow/synth.sh``, then places
 and routes it with ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf
-fpga/rme_top.lpf --pre-place fpga/flow/regions.py --placer static`` on the committed
-seed 1 and on seeds 2, 3 and 4. The region script holds each head link side next to
-its bank (see the floorplan). The seeds run side by side, one core each, and the
+fpga/rme_top.lpf --pre-place fpga/flow/regions.py --pre-route
+fpga/flow/regions_restore.py --placer static`` on the committed seed 1 and on seeds
+2, 3 and 4. The region script holds each head link side next to its bank (see the
+floorplan), and the restore script moves back into its region any cell of a side
+that the refinement placer swapped out. The seeds run side by side, one core each, and the
 script prints the stage of each running seed every five minutes. Set ``FLOW_JOBS`` to
 run fewer at a time on a shared machine, and ``FLOW_SEEDS`` to run fewer seeds (the
 list must start with seed 1). A seed that has not finished after ``FLOW_TIMEOUT``
@@ -37,7 +39,8 @@ Whether a result is rebuilt is decided from content, never from file dates.
 ``synth.tcl`` and ``synth.sh`` and the Yosys version, and writes the list of hashes
 to ``synth.stamp`` beside the netlist, together with the hashes of the netlist, the
 synthesis log and the cell counts. A seed's ``route.stamp`` adds the LPF,
-``full_run.sh``, ``regions.py``, the netlist, the nextpnr version and the seed.
+``full_run.sh``, ``regions.py``, ``regions_restore.py``, the netlist, the nextpnr
+version and the seed.
 The inputs are hashed when the stage starts, so a file edited while it runs makes
 the next run redo it. A stage is skipped only if every input and every stamped
 result still has its stamped hash, so a restored build folder or a fresh checkout
@@ -134,8 +137,13 @@ The hold count is taken as zero only when the routed timing report ends with its
 slack histogram, so a log cut short fails.
 
 Each seed's ``nextpnr.out`` must carry the region script's summary of both link
-sides, and ``scripts/placement_png.py --regions`` fails if a link side has no cell in
-its region or any cell outside it.
+sides, before placement and after the restore, and ``scripts/placement_png.py
+--regions`` fails if a link side has no cell in its region or any cell outside it.
+
+``make place`` checks the regions of seed 1 without routing, in about half an hour.
+It runs ``fpga/flow/place_regions.py`` in nextpnr, which packs, applies the regions,
+places and restores, writes the placed design to ``place/placed.json`` in the build
+folder and runs the same region check on it.
 
 ``scripts/placement_png.py`` draws the placement from the routed JSON on the tile
 grid of the device (logic, block RAM rows, DSP rows and I/O), colored by the unit

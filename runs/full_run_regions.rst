@@ -183,15 +183,103 @@ link_right's worst path now runs inside its FIFO read logic
 
 .. image:: full_run_regions_seed1.png
 
+Cell outside its region
+-----------------------
+
+The LUT left outside was constrained like every other cell of link_left. The region
+script held 2,386 cells, and the check found 2,385 inside and this one outside. It is
+a plain LUT4 (``INITVAL`` 0x0001) of the synthesized netlist and belongs to no carry
+chain or wide-function group, so the packer did not create it after the script ran.
+It shared its slice at X10/Y84 with LUTs and flip-flops of the line sequencer's side
+port and with a LUT of a decoder lane.
+
+The cause lies in the refinement that follows the static placer's legaliser. The
+legaliser tests the region of every cell it places, also of a cell it rips up and
+places again. The refinement is nextpnr's simulated annealing placer with a search
+diameter of three tiles. Each move picks a bel for one cell within that cell's own
+region and, if the bel is taken, swaps the two cells. The region of the cell swapped
+out is never tested. A cell of another unit at row 84 could therefore take a link_left
+bel on row 81 or 82 and move the LUT to row 84. Moves of carry chains and other
+clusters test every cell they move, so only single cells can leave a region. This
+was read from the nextpnr 0.11 placer sources and matches the run. It was not traced
+inside the placer.
+
+``fpga/flow/regions_restore.py`` now runs after placement (``--pre-route`` in
+``full_run.sh``). For each side it moves every cell outside the rectangle to the
+nearest free bel inside it where the slice stays legal, and it stops the run if there
+is no such bel or if a cell of the side is still outside. It prints the number of cells
+moved for each side, and ``full_run.sh`` fails a seed without both lines. The
+rectangles, the fill limit and the check after routing are unchanged. The timing
+estimate that nextpnr prints after placement is made before the restore, so a moved
+cell is seen only by the router and the routed timing report.
+
+``make place`` runs the same steps without routing, through
+``fpga/flow/place_regions.py`` with ``--run``, and checks the placed design with
+``scripts/placement_png.py --regions``. nextpnr skips the ``--pre-route`` hook when
+``--no-route`` is given, hence the script.
+
+Both netlists were placed on seed 1 with these steps at commit e3a6e29, one core
+each. The 5618863 netlist placed as in the trial by every figure compared (the
+wirelength after legalising, the refinement's cost at iteration 15 and the clock
+estimates) and left the same LUT at X10/Y84. The netlist
+of the current RTL no longer has that LUT, because the side reset is now the flop
+``closed``, but the refinement pushed a LUT of link_right out in the same way::
+
+   regions: link_left: moved prototype.subsystem.link_left.packer.side_reset_LUT4_C_Z_LUT4_Z_D_LUT4_Z_D_LUT4_Z_1 from X10/Y84/SLICED.K1 back to X10/Y81/SLICED.K0
+   regions: link_right: moved prototype.subsystem.link_right.closed_LUT4_C from X115/Y83/SLICED.K1 back to X115/Y75/SLICED.K1
+
+.. list-table:: Seed 1 placed with the restore, not routed
+   :header-rows: 1
+
+   * - Netlist
+     - Cells outside after the placer
+     - Moved by
+     - Region check (inside, outside)
+   * - 5618863, 53,216 LUT4
+     - 1 (link_left)
+     - 3 rows
+     - link_left 2,386, 0; link_right 2,353, 0; PASS
+   * - e3a6e29, 50,795 LUT4
+     - 1 (link_right)
+     - 8 rows
+     - link_left 2,403, 0; link_right 2,348, 0; PASS
+
+The 5618863 run took 25 min 39 s and 2.3 GB. On the current netlist the refinement
+took 811 s, and the placement estimates were link_left 123.53 MHz, link_right
+129.48 MHz, core 48.51 MHz and eth_tx 119.56 MHz, both of the last two below target
+as placement estimates often are. They were made before the restore.
+
+The check still fails on a bad placement. Run on the trial's routed seed 1, it gives
+the failure recorded above::
+
+   placement_png: region link_left: 2385 cells inside columns 0 to 21, rows 57 to 82, 1 outside
+   FAIL placement_png: 1 of 2 regions of fpga/flow/regions.py are empty or not kept
+
+The restore alone, applied to that routed design and written out, brings the check
+to 2,386 inside and 0 outside. With the restore's move step disabled on purpose, its
+own final test stopped nextpnr (exit 125) on the same design::
+
+   RegionError: link_left: prototype.subsystem.link_left.packer.side_reset_LUT4_C_Z_LUT4_Z_D_LUT4_Z_D_LUT4_Z_1 is still at X10/Y84/SLICED.K1, outside the region
+
+The summary test of ``full_run.sh``, run on the trial's ``nextpnr.out``, which has
+no restore lines, reports the seed as failed.
+
 What failed and what is open
 ----------------------------
 
-- The region check after routing fails on seed 1. One LUT of link_left's packer
-  (its side reset logic) was placed at row 84, two rows below the region, although
-  the region script had constrained it. The cause is not known. One suspect is a
-  move of a cell group whose root is outside the side, which the refinement placer
-  may not test against the child's region. The check stays as it is, so the run
-  counts as failed.
+- The region check after routing fails on seed 1 of the trial. One LUT of
+  link_left's packer (its side reset logic) was swapped to row 84, two rows below the
+  region, by the refinement placer (section Cell outside its region). The check stays
+  as it is, so the trial counts as failed.
+- The restore has been run on placed designs only. No whole-design run has been
+  routed with it, so its effect on routed timing is not known. On the current
+  netlist it moved a link_right LUT by 8 rows, because the nearer bels of the region
+  were taken or left the slice illegal.
+- A cell that the restore moves keeps the placer's position for every other cell,
+  so the move is a repair, not a placement. The restore moves single cells only,
+  which the refinement's swaps are. A cell of a carry chain or another cluster
+  outside its region could be moved alone and break its cluster. Such a cell cannot
+  leave by the mechanism described, but the restore does not test for it.
 - link_right met 100 MHz with 0.40 ns of slack, less than the 1.22 ns of 62492cc
   seed 4. The core clock lost 3.8 MHz against 62492cc seed 1 and kept 1.82 ns.
 - Seed 2 was still routing when this record was written (at 247,000 router

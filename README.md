@@ -37,6 +37,7 @@ Other targets:
 |---|---|
 | `make model` | Runs both Murphi models with rumur (about 5 minutes), outside CI |
 | `make cases` | Expands the full-size test cases from their manifests |
+| `make place` | Places seed 1 of the whole design with the link side regions, without routing, and checks the regions on the placed design (about half an hour), outside CI |
 | `make full` | The full-size runs: full cases in the top-level testbench, and place and route of the whole design on seeds 1 to 4 with reports, outside CI |
 
 ## Status
@@ -63,7 +64,7 @@ clock.
 | Whole design, synthesis | done | 53,812 LUT4, 6,135 CCU2C, 37,310 FF, 138 DP16KD | trial at c2ee36b, `runs/full_pnr_first.rst` |
 | Whole design, place and route, seed 1 | routed, one clock missed | core 55.83 MHz (target 50), hyperram 121.80 (100), eth_tx 176.52 (125), eth_rx 164.15 (125), usb 126.44 (60), link_right 102.24 (100), link_left 94.19 (100) missed; 29 crossings within bounds | trial at c2ee36b, `runs/full_pnr_first.rst` |
 | Whole design on seeds 1 to 4 (`make full`) | every clock met on all four seeds of this netlist; seeds 1 and 3 from a byte-identical netlist of a working-tree copy | seed 1: core 58.82 MHz (50); seed 3: core 62.45; seed 2: core 61.05 MHz (50); seed 4: core 56.69 MHz (50), hyperram 118.01 (100), eth_tx 177.78 (125), eth_rx 171.09 (125), link_left 114.63 (100), link_right 113.96 (100), usb 141.78 (60); 29 crossings within bounds | 62492cc, `runs/full_run_62492cc.rst` |
-| Link side regions | seed 1 routed, region check failed | seed 1: link_left 118.53 MHz, link_right 104.19 (100), core 55.01 (50), every clock met, 0 hold violations, 29 crossings within bounds; one link_left LUT placed two rows outside its region; seed 2 still routing | 5618863, `runs/full_run_regions.rst` |
+| Link side regions | seed 1 routed, region check failed | seed 1: link_left 118.53 MHz, link_right 104.19 (100), core 55.01 (50), every clock met, 0 hold violations, 29 crossings within bounds; one link_left LUT placed two rows outside its region; seed 2 still routing. After the fix (cells swapped out by the refinement are moved back), seed 1 placed without routing keeps every cell in its region on the 5618863 netlist and the current one | 5618863 and e3a6e29, `runs/full_run_regions.rst` |
 | Hold timing | met | no hold violation on any seed (nextpnr-ecp5 checks hold within each clock) | `runs/full_run_62492cc.rst` |
 | Top-level testbench, short scenarios | met | 16 scenarios pass: clean, stall, Ethernet errors, corrupt tile, a reset of each domain alone, RXC lost for 30 us and for 2 ms, PHY link lost, pause frames under an object stream, a hyperram reset during an object download | 2dc94c3, seeds 1 and 2, `runs/toptb_network.rst` |
 | Top-level testbench, page-side scenarios | 7 of 8 pass, 1 known miss | trace capture and read-out with a usb reset, late line, back-to-back pages (AR-4), masked256 worst band (RR-7), top-of-form rules and an early trigger pass; trigger_burst misses (MAX_LATENCY) | f3eb9bf, `make -C tb/top ci` |
@@ -126,8 +127,12 @@ clock.
   now holds each link side next to its bank (see `doc/floorplan.rst`). A trial on
   seeds 1 and 2 loaded both regions. Seed 1 met every clock (link_left 118.53 MHz,
   link_right 104.19 MHz with 0.40 ns of slack), but one LUT of link_left was placed
-  two rows outside its region for a reason not yet known, so the region check after
-  routing fails. Seed 2 had not finished routing.
+  two rows outside its region, so the region check after routing failed. Seed 2 had
+  not finished routing. The refinement placer had swapped the LUT out, because it
+  tests the region of the cell it moves but not of the cell it displaces.
+  `fpga/flow/regions_restore.py` now moves such cells back after placement
+  (`runs/full_run_regions.rst`, section Cell outside its region). It is checked on
+  placed designs only, and no whole-design run has been routed with it.
 - The core clock's worst path ran from each lane's free-space output into the
   fetcher. The free-space output is now registered in the code buffer (Sizes and
   margins, section Lane code buffer), but no whole-design run has measured it yet.
