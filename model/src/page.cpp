@@ -31,7 +31,8 @@ uint32_t finish_cycles(uint32_t starting, const std::vector<FinishPlacement>& pl
     auto exposed = [&](bool gap) { return gap ? delay : 0; };
 
     // walker: budget entry, then the records of the placements that start here
-    uint64_t device = exposed(true) + read_clocks(budget_entry_bytes) + turnaround;
+    // The phase tracking's holds are counted ahead of it.
+    uint64_t device = interference.tracking_clocks + exposed(true) + read_clocks(budget_entry_bytes) + turnaround;
     if (starting)
         device += std::max<uint64_t>(exposed(every_gap) + read_clocks(starting * placement_record_bytes),
                                      2 * uint64_t(finish_record_cycles) * starting);

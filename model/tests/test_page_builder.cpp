@@ -268,18 +268,37 @@ TEST(finish_figure_counts_other_ports_bursts)
     placement.cost[0] = 3000;
     std::vector<rme::FinishPlacement> band = {placement, placement};
 
-    uint32_t quiet = rme::finish_cycles(0, band, {rme::FinishGaps::none, 0});
-    uint32_t long_waits = rme::finish_cycles(0, band, {rme::FinishGaps::long_waits, 200});
-    uint32_t every_gap = rme::finish_cycles(0, band, {rme::FinishGaps::every_gap, 200});
+    uint32_t quiet = rme::finish_cycles(0, band, {rme::FinishGaps::none, 0, 0});
+    uint32_t long_waits = rme::finish_cycles(0, band, {rme::FinishGaps::long_waits, 200, 0});
+    uint32_t every_gap = rme::finish_cycles(0, band, {rme::FinishGaps::every_gap, 200, 0});
     CHECK_EQ(long_waits, quiet + 300);
     CHECK_EQ(every_gap, quiet + 500);
-    CHECK_EQ(rme::finish_cycles(0, band, {rme::FinishGaps::none, 200}), quiet);
+    CHECK_EQ(rme::finish_cycles(0, band, {rme::FinishGaps::none, 200, 0}), quiet);
 
     // the default counts one write of the other ports at each long wait
     CHECK_EQ(rme::finish_other_burst_clocks, 531u);
     CHECK_EQ(rme::finish_cycles(0, band),
              rme::finish_cycles(0, band, {rme::FinishGaps::long_waits, rme::finish_other_burst_clocks}));
     CHECK(rme::finish_cycles(0, band) > quiet);
+}
+
+// The phase tracking's holds delay the whole band: one hop and one keep-alive of
+// settling reads, and 28 spaced tap moves
+TEST(finish_figure_counts_phase_tracking)
+{
+    rme::FinishPlacement placement;
+    placement.rows.push_back({64, {{0, 2000}}});
+    placement.words[0] = 600;
+    placement.cost[0] = 3000;
+    std::vector<rme::FinishPlacement> band = {placement, placement};
+
+    CHECK_EQ(rme::finish_tracking_clocks, 50u * 43u + 28u * 8u);
+    uint32_t quiet = rme::finish_cycles(0, band, {rme::FinishGaps::none, 0, 0});
+    CHECK_EQ(rme::finish_cycles(0, band, {rme::FinishGaps::none, 0, rme::finish_tracking_clocks}),
+             quiet + rme::finish_tracking_clocks / 2);
+    CHECK_EQ(rme::finish_cycles(0, band),
+             rme::finish_cycles(0, band, {rme::FinishGaps::long_waits, rme::finish_other_burst_clocks, 0}) +
+                 rme::finish_tracking_clocks / 2);
 }
 
 TEST(budget_figures_two_placements_by_hand)

@@ -4,7 +4,10 @@
 module rme_hyperram #(
     parameter        LATENCY   = 6,
     parameter [15:0] CR0_VALUE = 16'h8F17,
-    parameter        TRACKING  = 1
+    parameter        TRACKING  = 1,
+    parameter        KEEPALIVE_CLOCKS = 262144,
+    parameter        MOVE_SPACING = 4096,
+    parameter        HOP_MOVES = 8
 ) (
     input  wire        core_clk,
     input  wire        core_rst,
@@ -224,13 +227,26 @@ module rme_hyperram #(
         .rsp_flush        (rsp_rd_flush)
     );
 
+    // Let the tracking's own reads and hops start only while ports 1 and 2 may
+    wire other_open_sync;
+
+    rme_sync_bit #(.STAGES(2), .WIDTH(1)) window_cross (
+        .clk (hyperram_clk),
+        .rst (hyperram_rst),
+        .d   (other_open),
+        .q   (other_open_sync)
+    );
+
     // Hyperram domain
     rme_hyperram_sequencer #(
         .LATENCY     (LATENCY),
         .CR0_VALUE   (CR0_VALUE),
         .FIFO_DEPTH  (512),
         .LEVEL_WIDTH (10),
-        .TRACKING    (TRACKING)
+        .TRACKING    (TRACKING),
+        .KEEPALIVE_CLOCKS (KEEPALIVE_CLOCKS),
+        .MOVE_SPACING (MOVE_SPACING),
+        .HOP_MOVES   (HOP_MOVES)
     ) sequencer (
         .clk               (hyperram_clk),
         .rst               (hyperram_rst),
@@ -258,6 +274,7 @@ module rme_hyperram #(
         .phy_capture_phase (phy_capture_phase),
         .phy_phase_ready   (phy_phase_ready),
         .phy_device_ready  (phy_device_ready),
+        .track_window      (other_open_sync),
         .ready             (sequencer_ready),
         .device_reset      (sequencer_device_reset),
         .init_failed       (sequencer_init_failed),

@@ -12,7 +12,11 @@ module rme_hyperram_sequencer #(
     parameter        TRACK_VOTES  = 64,
     parameter        SETTLE_VOTES = 8,
     parameter [6:0]  HALF_BEAT_TAPS = 7'd100,
-    parameter        SETTLE_READS = 48
+    parameter        SETTLE_READS = 48,
+    parameter        MOVE_SPACING = 4096,
+    parameter        HOP_MOVES    = 8,
+    parameter        KEEPALIVE_CLOCKS = 262144,
+    parameter        KEEPALIVE_READS  = 2
 ) (
     input  wire                   clk,
     input  wire                   rst,
@@ -46,6 +50,9 @@ module rme_hyperram_sequencer #(
     output reg  [7:0]             phy_capture_phase,
     input  wire                   phy_phase_ready,
     input  wire                   phy_device_ready,
+
+    // Ports 1 and 2 may start a burst, synchronized from the core domain
+    input  wire                   track_window,
 
     // Status
     output reg                    ready,
@@ -592,32 +599,108 @@ module rme_hyperram_sequencer #(
     wire track_quiet = idle & ~bus_active & ~capture_busy;
     wire track_move  = track_due & track_quiet;
 
+    // Space the moves while requests are served
+    // The finish figure counts one hold for every MOVE_SPACING clocks of a
+    // band, so no more moves than that may be made. The settling reads are
+    // not spaced.
+    localparam [12:0] SPACING_LAST = MOVE_SPACING - 1;
+
+    reg  [12:0] spacing;
+    reg         spaced;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            spacing <= 13'd0;
+            spaced  <= 1'b1;
+        end else begin
+            if (track_move)
+                spacing <= SPACING_LAST;
+            else if (spacing != 13'd0)
+                spacing <= spacing - 13'd1;
+            spaced <= (spacing == 13'd0) & ~track_move;
+        end
+    end
+
+    // Hop only in the window, and only after a spell past the end of the taps
+    // Moves asked for past tap 0 or 127 are counted in beyond, and the phase
+    // hops once they reach HOP_MOVES while ports 1 and 2 may start a burst,
+    // so a hop falls at a band start or in a long wait. Because the moves are
+    // spaced, the phase must have been past the end for HOP_MOVES x
+    // MOVE_SPACING clocks, so a short drift back after a hop does not hop
+    // again.
+    localparam signed [4:0] BEYOND_LAST = HOP_MOVES;
+
+    reg  signed [4:0] beyond;
+    reg         hop_due;
+    reg  [6:0]  half_taps;
+
+    wire [6:0] hop_tap_top    = 7'd127 - half_taps;
+
+    wire beyond_top    = (beyond == BEYOND_LAST);
+    wire beyond_bottom = (beyond == -BEYOND_LAST);
+    wire hop_go        = hop_due & track_quiet & ~track_due;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             votes      <= 10'sd0;
             track_up   <= 1'b0;
             track_down <= 1'b0;
             track_open <= 1'b0;
+            hop_due    <= 1'b0;
         end else begin
-            if (!track_active || track_move)
+            if (!track_active || track_move || hop_go)
                 votes <= 10'sd0;
             else if (votes > -10'sd250 && votes < 10'sd250)
                 votes <= votes_next;
-            track_up   <= track_active & ~track_move & votes_high;
-            track_down <= track_active & ~track_move & votes_low;
-            track_open <= ~track_move & ~track_due & (settle == 3'd7) & phy_phase_ready;
+            track_up   <= track_active & ~track_move & ~hop_go & votes_high & (settling | spaced);
+            track_down <= track_active & ~track_move & ~hop_go & votes_low & (settling | spaced);
+            hop_due    <= track_active & ~track_move & ~hop_go & track_window &
+                          (beyond_top | beyond_bottom);
+            track_open <= ~track_move & ~track_due & ~hop_due & ~hop_go &
+                          (settle == 3'd7) & phy_phase_ready;
         end
     end
 
-    wire serving = serve_ok & can_start & head_checked & ~cmd_flush & track_open;
+    // Keep the tracking fed while no read is made
+    // Downloads only write, so after KEEPALIVE_CLOCKS without a read the
+    // sequencer runs KEEPALIVE_READS settling reads of CR0. They start only
+    // while ports 1 and 2 may start a burst, and the finish figure counts
+    // them as one more burst at the band start.
+    localparam KEEPALIVE_ON = (TRACKING != 0) && (KEEPALIVE_CLOCKS != 0);
+    localparam [19:0] KEEPALIVE_LAST = KEEPALIVE_CLOCKS - 1;
+
+    reg  [19:0] read_quiet;
+    reg         keepalive_due;
+
+    wire keepalive_go = keepalive_due & serve_ok & track_quiet & ~track_due & ~hop_due;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            read_quiet    <= 20'd0;
+            keepalive_due <= 1'b0;
+        end else begin
+            if (read_start || state != ST_READY)
+                read_quiet <= 20'd0;
+            else if (read_quiet != KEEPALIVE_LAST)
+                read_quiet <= read_quiet + 20'd1;
+            keepalive_due <= KEEPALIVE_ON & ~init_failed & ~keepalive_go & ~read_start &
+                             (state == ST_READY) & track_window &
+                             (read_quiet == KEEPALIVE_LAST);
+        end
+    end
+
+    wire serving = serve_ok & can_start & head_checked & ~cmd_flush & track_open & ~keepalive_due;
 
     // Training results
     wire       pick_valid;
     wire [7:0] pick_phase;
     wire [7:0] sweep_eye_width;
+    wire [6:0] sweep_half_beat;
     reg        sweep_clear;
 
-    rme_hyperram_training training (
+    rme_hyperram_training #(
+        .HALF_BEAT_TAPS ({1'b0, HALF_BEAT_TAPS})
+    ) training (
         .clk          (clk),
         .rst          (rst),
         .clear        (sweep_clear),
@@ -626,7 +709,8 @@ module rme_hyperram_sequencer #(
         .sweep_pass   (capture_pass),
         .pick_valid   (pick_valid),
         .pick_phase   (pick_phase),
-        .eye_width    (sweep_eye_width)
+        .eye_width    (sweep_eye_width),
+        .half_beat    (sweep_half_beat)
     );
     wire [6:0] over_single = capture_first - BEAT_SINGLE;
     wire [6:0] over_double = capture_first - BEAT_DOUBLE;
@@ -708,6 +792,8 @@ module rme_hyperram_sequencer #(
             read_latency      <= 4'd0;
             settle_reads      <= 6'd0;
             settle_pending    <= 1'b0;
+            beyond            <= 5'sd0;
+            half_taps         <= HALF_BEAT_TAPS;
             eye_width         <= 8'd0;
             double_latency    <= 1'b0;
         end else begin
@@ -762,6 +848,8 @@ module rme_hyperram_sequencer #(
                         phy_capture_phase <= pick_phase;
                         capture_phase     <= pick_phase;
                         eye_width         <= sweep_eye_width;
+                        half_taps         <= sweep_half_beat;
+                        beyond            <= 5'sd0;
                         settle            <= 3'd0;
                         state             <= ST_FINAL_WAIT;
                     end
@@ -840,36 +928,54 @@ module rme_hyperram_sequencer #(
 
                 ST_READY: begin
                     ready <= 1'b1;
+                    if (keepalive_go) begin
+                        settle_reads   <= KEEPALIVE_READS;
+                        settle_pending <= 1'b1;
+                        state          <= ST_SETTLE;
+                    end
                 end
 
                 default: state <= ST_POWER;
             endcase
 
-            // Move the tap one step, or hop to the other slot at either end
-            // A hop moves by the nominal half beat, so the tracking settles
-            // on reads of its own before requests are served again. The
-            // sample instant can move by a whole beat, and the read latency
-            // follows it.
+            // Move the tap one step, or count a move past either end
             if (track_move) begin
                 settle <= 3'd0;
-                if (track_up && phy_capture_phase[6:0] == 7'd127) begin
-                    phy_capture_phase <= {~phy_capture_phase[7], 7'd127 - HALF_BEAT_TAPS};
+                if (track_up) begin
+                    if (beyond < 0 || phy_capture_phase[6:0] == 7'd127) begin
+                        if (beyond != BEYOND_LAST)
+                            beyond <= beyond + 5'sd1;
+                    end else begin
+                        phy_capture_phase[6:0] <= phy_capture_phase[6:0] + 7'd1;
+                    end
+                end else begin
+                    if (beyond > 0 || phy_capture_phase[6:0] == 7'd0) begin
+                        if (beyond != -BEYOND_LAST)
+                            beyond <= beyond - 5'sd1;
+                    end else begin
+                        phy_capture_phase[6:0] <= phy_capture_phase[6:0] - 7'd1;
+                    end
+                end
+            end
+
+            // Hop to the other slot, by the half beat of the start-up sweep
+            // The sample instant can move by a whole beat, and the read latency
+            // follows it. The tracking settles on reads of its own before
+            // requests are served again.
+            if (hop_go) begin
+                settle         <= 3'd0;
+                beyond         <= 5'sd0;
+                settle_reads   <= SETTLE_READS;
+                settle_pending <= 1'b1;
+                state          <= ST_SETTLE;
+                if (beyond_top) begin
+                    phy_capture_phase <= {~phy_capture_phase[7], hop_tap_top};
                     if (!phy_capture_phase[7])
                         read_latency <= read_latency - 4'd1;
-                    settle_reads   <= SETTLE_READS;
-                    settle_pending <= 1'b1;
-                    state          <= ST_SETTLE;
-                end else if (track_up) begin
-                    phy_capture_phase[6:0] <= phy_capture_phase[6:0] + 7'd1;
-                end else if (phy_capture_phase[6:0] == 7'd0) begin
-                    phy_capture_phase <= {~phy_capture_phase[7], HALF_BEAT_TAPS};
+                end else begin
+                    phy_capture_phase <= {~phy_capture_phase[7], half_taps};
                     if (phy_capture_phase[7])
                         read_latency <= read_latency + 4'd1;
-                    settle_reads   <= SETTLE_READS;
-                    settle_pending <= 1'b1;
-                    state          <= ST_SETTLE;
-                end else begin
-                    phy_capture_phase[6:0] <= phy_capture_phase[6:0] - 7'd1;
                 end
             end
         end

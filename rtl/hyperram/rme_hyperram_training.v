@@ -15,7 +15,8 @@ module rme_hyperram_training #(
 
     output reg        pick_valid,
     output reg  [7:0] pick_phase,
-    output wire [7:0] eye_width
+    output wire [7:0] eye_width,
+    output reg  [6:0] half_beat
 );
 
     // The two capture slots of a beat are half a beat apart, so the tap in
@@ -151,6 +152,21 @@ module rme_hyperram_training #(
     wire [6:0] join_low_back  = join_low[7:1]  - HALF_BEAT_TAPS[6:0];
     wire [6:0] join_high_back = join_high[7:1] - HALF_BEAT_TAPS[6:0];
     wire [6:0] run_tap = best_end - best_length[7:1] + {6'd0, ~best_length[0]};
+
+    // Measure the half beat where both slots show the same transition
+    // Transitions are a beat apart, so the two gap centres are half a beat
+    // apart whichever slot sees the earlier one.
+    wire [6:0] centre_apart = (gap_center[0] >= gap_center[1]) ? gap_center[0] - gap_center[1] :
+                                                                 gap_center[1] - gap_center[0];
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            half_beat <= HALF_BEAT_TAPS[6:0];
+        else if (gap_valid[0] && gap_valid[1] && centre_apart >= 7'd64)
+            half_beat <= centre_apart;
+        else
+            half_beat <= HALF_BEAT_TAPS[6:0];
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin

@@ -29,6 +29,14 @@ DRIFT_CASES ?= 30000:25:400 32800:20:-400 30300:20:-400 27400:30:400
 DRIFT_ARGS  ?= +drift +drift_cycles=300000 +aperture_ps=300 +dq_aperture_ps=4000 \
                +dcd_ps=100 +jitter_ps=100
 
+# Writes only while the delay drifts, then reads, with and without the keep-alive
+QUIET_CASE ?= 30000:25:400
+
+# Drift one way through a hop and 100 ps back, with the window closed three
+# quarters of the time, which must hop once and only inside the window
+TWO_WAY_CASE ?= 32800:20:-400
+TWO_WAY_ARGS ?= +drift_back_ps=100 +one_hop +window_period=5000
+
 # ECP5 cell models, read where Yosys installed them
 ECP5_CELLS := $(shell yosys-config --datdir)/ecp5
 
@@ -53,6 +61,11 @@ $(BUILD)/obj_tb/tb_hyperram: $(RTL) $(LIB) $(TB)
 	mkdir -p $(BUILD)
 	verilator --binary --timing -j 3 -O2 +define+RME_SRAM_SCRAMBLE_IDLE --top-module tb_hyperram \
 	    -Mdir $(BUILD)/obj_tb $(TB_WARNINGS) $(TB) $(RTL) $(LIB) -o tb_hyperram
+
+$(BUILD)/obj_nokeep/tb_hyperram_nokeep: $(RTL) $(LIB) $(TB)
+	mkdir -p $(BUILD)
+	verilator --binary --timing -j 3 -O2 +define+RME_SRAM_SCRAMBLE_IDLE --top-module tb_hyperram -GKEEPALIVE_CLOCKS=0 \
+	    -Mdir $(BUILD)/obj_nokeep $(TB_WARNINGS) $(TB) $(RTL) $(LIB) -o tb_hyperram_nokeep
 
 $(BUILD)/obj_fixed/tb_hyperram_fixed: $(RTL) $(LIB) $(TB)
 	mkdir -p $(BUILD)
@@ -100,7 +113,7 @@ clean:
 
 # Drift the output delay with the tracking on, which must read every word,
 # and with it off, which must lose words to the drift
-drift: $(BUILD)/obj_tb/tb_hyperram $(BUILD)/obj_fixed/tb_hyperram_fixed
+drift: $(BUILD)/obj_tb/tb_hyperram $(BUILD)/obj_fixed/tb_hyperram_fixed $(BUILD)/obj_nokeep/tb_hyperram_nokeep
 	@for case in $(DRIFT_CASES); do \
 	    delay=$${case%%:*}; rest=$${case#*:}; tap=$${rest%%:*}; drift=$${rest#*:}; \
 	    log=$(BUILD)/drift_$${delay}_$${tap}.log; \
@@ -120,4 +133,27 @@ drift: $(BUILD)/obj_tb/tb_hyperram $(BUILD)/obj_fixed/tb_hyperram_fixed
 	        echo "FAIL drift: run without tracking did not lose words at $$delay ps"; exit 1; fi; \
 	    echo "drift: run without tracking lost words, as expected"; \
 	done
+	@case=$(QUIET_CASE); delay=$${case%%:*}; rest=$${case#*:}; tap=$${rest%%:*}; drift=$${rest#*:}; \
+	    log=$(BUILD)/quiet_$${delay}_$${tap}.log; \
+	    echo "drift: writes only, capture delay $$delay ps, tap $$tap ps, drift $$drift ps, keep-alive on"; \
+	    timeout 300 $(BUILD)/obj_tb/tb_hyperram +delay_ps=$$delay +tap_ps=$$tap +quiet_drift \
+	        +drift_ps=$$drift +seed=$$delay $(DRIFT_ARGS) > $$log 2>&1; status=$$?; \
+	    grep -E "ready after|drift: (worst|longest|[0-9]+ words)|PASS|FAIL|check failed" $$log | head -n 12; \
+	    if [ $$status -ne 0 ] || ! grep -q "^PASS tb_hyperram" $$log; then echo "FAIL drift: writes only at $$delay ps"; exit 1; fi; \
+	    log=$(BUILD)/quiet_nokeep_$${delay}_$${tap}.log; \
+	    echo "drift: writes only, capture delay $$delay ps, tap $$tap ps, drift $$drift ps, keep-alive off (must fail)"; \
+	    timeout 300 $(BUILD)/obj_nokeep/tb_hyperram_nokeep +delay_ps=$$delay +tap_ps=$$tap +quiet_drift \
+	        +drift_ps=$$drift +seed=$$delay $(DRIFT_ARGS) > $$log 2>&1; status=$$?; \
+	    grep -E "drift: (worst|[0-9]+ words)|PASS|FAIL" $$log | head -n 6 | sed 's/^/  no keep-alive: /'; \
+	    if [ $$status -eq 124 ] || [ $$status -gt 128 ]; then echo "FAIL drift: run without keep-alive did not finish (exit $$status)"; exit 1; fi; \
+	    if ! grep -q "^FAIL tb_hyperram" $$log || ! grep -Eq "^drift: ([1-9][0-9]* words wrong|[0-9]+ words wrong and [1-9][0-9]* with an error)" $$log; then \
+	        echo "FAIL drift: run without keep-alive did not lose words"; exit 1; fi; \
+	    echo "drift: run without keep-alive lost words, as expected"
+	@case=$(TWO_WAY_CASE); delay=$${case%%:*}; rest=$${case#*:}; tap=$${rest%%:*}; drift=$${rest#*:}; \
+	    log=$(BUILD)/two_way_$${delay}_$${tap}.log; \
+	    echo "drift: two ways, capture delay $$delay ps, tap $$tap ps, drift $$drift ps, $(TWO_WAY_ARGS)"; \
+	    timeout 300 $(BUILD)/obj_tb/tb_hyperram +delay_ps=$$delay +tap_ps=$$tap $(TWO_WAY_ARGS) \
+	        +drift_ps=$$drift +seed=$$delay $(DRIFT_ARGS) > $$log 2>&1; status=$$?; \
+	    grep -E "ready after|drift: (worst|longest|[0-9]+ words)|PASS|FAIL|check failed" $$log | head -n 12; \
+	    if [ $$status -ne 0 ] || ! grep -q "^PASS tb_hyperram" $$log; then echo "FAIL drift: two ways at $$delay ps"; exit 1; fi
 	@echo "PASS drift"

@@ -39,6 +39,8 @@ module hyperram_model (
     int   drift_ps          = 0;
     int   drift_cycles      = 100000;
     int   drift_start       = -1;
+    bit   drift_back        = 0;
+    int   drift_back_ps     = 0;
     int   delay_now_ps      = 30000;
     int   collision_percent = 20;
     int   power_up_cycles   = 1000;
@@ -100,6 +102,8 @@ module hyperram_model (
         void'($value$plusargs("dcd_ps=%d", dcd_ps));
         void'($value$plusargs("drift_ps=%d", drift_ps));
         void'($value$plusargs("drift_cycles=%d", drift_cycles));
+        drift_back = $test$plusargs("drift_back_ps");
+        void'($value$plusargs("drift_back_ps=%d", drift_back_ps));
         delay_now_ps = delay_ps;
         void'($value$plusargs("collision_percent=%d", collision_percent));
         void'($value$plusargs("seed=%d", seed));
@@ -314,12 +318,19 @@ module hyperram_model (
         return value;
     endfunction
 
-    // Ramp the output delay by drift_ps over drift_cycles from drift_start
+    // Ramp the output delay by drift_ps over drift_cycles from drift_start,
+    // and with +drift_back_ps back by that much over as many clocks
     function automatic int drifted_delay();
         longint run;
         if (drift_start < 0 || drift_ps == 0)
             return delay_ps;
         run = longint'(cycle - drift_start);
+        if (drift_back && run > drift_cycles) begin
+            if (run > 2 * drift_cycles)
+                run = 2 * drift_cycles;
+            return delay_ps + drift_ps -
+                   int'(longint'(drift_ps < 0 ? -drift_back_ps : drift_back_ps) * (run - drift_cycles) / drift_cycles);
+        end
         if (run > drift_cycles)
             run = drift_cycles;
         return delay_ps + int'(longint'(drift_ps) * run / drift_cycles);

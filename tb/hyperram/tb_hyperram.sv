@@ -2,7 +2,9 @@
 `timescale 1ns/1ps
 
 module tb_hyperram #(
-    parameter int TRACKING = 1
+    parameter int TRACKING = 1,
+    parameter int KEEPALIVE_CLOCKS = 8192,
+    parameter int HOP_MOVES = 8
 );
 
     // ------------------------------------------------------------------
@@ -59,8 +61,14 @@ module tb_hyperram #(
     logic        phy_phase_ready;
     logic        phy_device_ready;
 
+    logic        other_open = 1'b1;
+
+    // The keep-alive interval is scaled to the drift runs, which drift about a
+    // thousand times faster than the assumed rate
     rme_hyperram #(
-        .TRACKING (TRACKING)
+        .TRACKING         (TRACKING),
+        .KEEPALIVE_CLOCKS (KEEPALIVE_CLOCKS),
+        .HOP_MOVES        (HOP_MOVES)
     ) dut (
         .core_clk                (core_clk),
         .core_rst                (core_rst),
@@ -81,7 +89,7 @@ module tb_hyperram #(
         .rd_error                (rd_error),
         .done_valid              (done_valid),
         .done_error              (done_error),
-        .other_open              (1'b1),
+        .other_open              (other_open),
         .port1_own               (1'b1),
         .other_hold              (other_hold),
         .status_ready            (status_ready),
@@ -660,9 +668,17 @@ module tb_hyperram #(
     // Follow the capture phase while the controller is ready
     int tap_moves  = 0;
     int slot_hops  = 0;
+    int keepalives = 0;
     int worst_margin = 5000;
     bit watch_phase = 0;
     logic [7:0] watched_phase = 8'd0;
+    int closed_clocks = 0;
+    int settle_clocks = 0;
+    bit settle_hop = 0;
+    int longest_hop = 0;
+    int longest_keepalive = 0;
+    int longest_move = 0;
+    int move_clocks = -1;
 
     always @(posedge hyperram_clk) begin
         if (watch_phase && dut.sequencer.state == 4'd13 && phy_phase_ready &&
@@ -670,38 +686,101 @@ module tb_hyperram #(
             if (model.phase_margin(phy_capture_phase) < worst_margin)
                 worst_margin = model.phase_margin(phy_capture_phase);
         end
+
+        // Check that a hop starts only within a few clocks of an open window
+        closed_clocks = other_open ? 0 : closed_clocks + 1;
         if (watch_phase && phy_capture_phase != watched_phase) begin
-            if (phy_capture_phase[7] != watched_phase[7])
+            if (phy_capture_phase[7] != watched_phase[7]) begin
                 slot_hops++;
-            else
+                settle_hop = 1;
+                check(closed_clocks <= 4,
+                      $sformatf("hop at clock %0d, %0d clocks after other_open fell",
+                                model.cycle, closed_clocks));
+            end else begin
                 tap_moves++;
+            end
         end
         watched_phase <= phy_capture_phase;
+
+        // Measure how long the tracking holds requests
+        if (watch_phase && dut.sequencer.state == 4'd14) begin
+            settle_clocks++;
+        end else if (settle_clocks != 0) begin
+            if (settle_hop && settle_clocks > longest_hop)
+                longest_hop = settle_clocks;
+            if (!settle_hop) begin
+                keepalives++;
+                if (settle_clocks > longest_keepalive)
+                    longest_keepalive = settle_clocks;
+            end
+            settle_clocks = 0;
+            settle_hop = 0;
+        end
+        if (watch_phase && dut.sequencer.track_move && dut.sequencer.state == 4'd13)
+            move_clocks = 0;
+        else if (move_clocks >= 0 && (dut.sequencer.track_open || dut.sequencer.state != 4'd13))
+            move_clocks = -1;
+        else if (move_clocks >= 0) begin
+            move_clocks++;
+            if (move_clocks > longest_move)
+                longest_move = move_clocks;
+        end
+    end
+
+    // Close the window for long spells with +window_period=N (core cycles)
+    int window_period = 0;
+
+    initial begin
+        void'($value$plusargs("window_period=%d", window_period));
+        if (window_period > 0)
+            forever begin
+                repeat (window_period) @(posedge core_clk);
+                other_open <= 1'b0;
+                repeat (3 * window_period) @(posedge core_clk);
+                other_open <= 1'b1;
+            end
     end
 
     // Read and write through a delay that drifts by drift_ps, then check
     // every word
     task automatic drift_run();
         int drift_end;
+        bit quiet;
+        quiet = $test$plusargs("quiet_drift");
         model.drift_start = model.cycle;
-        drift_end = model.cycle + model.drift_cycles + 20000;
+        drift_end = model.cycle + model.drift_cycles * (model.drift_back ? 2 : 1) + 20000;
         worst_margin = 5000;
         watch_phase = 1;
-        $display("drift: %0d ps over %0d clocks from clock %0d, tracking %0s", model.drift_ps,
-                 model.drift_cycles, model.drift_start, TRACKING != 0 ? "on" : "off");
+        $display("drift: %0d ps over %0d clocks from clock %0d%0s, tracking %0s, keep-alive every %0d clocks%0s",
+                 model.drift_ps, model.drift_cycles, model.drift_start,
+                 model.drift_back ? $sformatf(" and %0d ps back", model.drift_back_ps) : "", TRACKING != 0 ? "on" : "off",
+                 KEEPALIVE_CLOCKS, quiet ? ", writes only until the drift has ended" : "");
+
+        // Write only while the delay drifts, with +quiet_drift
+        if (quiet)
+            read_percent = 0;
         while (model.cycle < drift_end) begin
             run_traffic(200, "drift");
-            $display("drift: clock %0d, delay %0d ps, phase %h, %0d tap moves, %0d slot hops, %0d words wrong, %0d with an error",
+            $display("drift: clock %0d, delay %0d ps, phase %h, %0d tap moves, %0d slot hops, %0d keep-alives, %0d words wrong, %0d with an error",
                      model.cycle, model.delay_now_ps, phy_capture_phase, tap_moves, slot_hops,
-                     wrong_words, error_words);
+                     keepalives, wrong_words, error_words);
+        end
+        if (quiet) begin
+            read_percent = 100;
+            run_traffic(600, "drift reads");
+            read_percent = 50;
         end
         watch_phase = 0;
         $display("drift: worst distance from a ready capture phase to the RWDS transition %0d ps",
                  worst_margin);
+        $display("drift: longest hold %0d clocks for a tap move, %0d for %0d keep-alives, %0d for a hop",
+                 longest_move, longest_keepalive, keepalives, longest_hop);
         $display("drift: %0d words wrong and %0d with an error, %0d tap moves, %0d slot hops",
                  wrong_words, error_words, tap_moves, slot_hops);
         check(wrong_words == 0 && error_words == 0 && error_writes == 0,
               "drift: read words lost to the drift");
+        if ($test$plusargs("one_hop"))
+            check(slot_hops <= 1, $sformatf("drift: %0d slot hops, at most one allowed", slot_hops));
     endtask
 
     initial begin

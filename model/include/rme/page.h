@@ -174,9 +174,25 @@ enum class FinishGaps : uint8_t { none = 0, every_gap, long_waits };
 // burst on the device at doubled latency (19 + 256 clocks)
 constexpr uint32_t finish_other_burst_clocks = 2 * 128 + clocks_per_burst_doubled + burst_bytes_max / 2;
 
+// Holds of the HyperRAM controller's phase tracking in one band. A settling read of
+// CR0 is 8 words at doubled latency (15 + 8 + 4 clocks) and may be followed by two tap
+// moves of 8 clocks. A band can hold one slot hop (48 settling reads), one keep-alive
+// (2 settling reads) and one tap move for every 4,096 clocks of the 108,474-clock band
+// period, plus one at its start. All of them are counted at the band start.
+constexpr uint32_t tracking_settle_read_clocks = 15 + 8 + 4 + 2 * 8;
+constexpr uint32_t tracking_hop_reads = 48;
+constexpr uint32_t tracking_keepalive_reads = 2;
+constexpr uint32_t tracking_move_clocks = 8;
+constexpr uint32_t tracking_move_spacing = 4096;
+constexpr uint32_t tracking_band_clocks = 108474;
+constexpr uint32_t finish_tracking_clocks =
+    (tracking_hop_reads + tracking_keepalive_reads) * tracking_settle_read_clocks +
+    ((tracking_band_clocks + tracking_move_spacing - 1) / tracking_move_spacing + 1) * tracking_move_clocks;
+
 struct FinishInterference {
     FinishGaps gaps = FinishGaps::long_waits;
     uint32_t delay_clocks = finish_other_burst_clocks;
+    uint32_t tracking_clocks = finish_tracking_clocks;
 };
 
 // Finish figure of a band with `starting` placements that start in it, the placements
