@@ -444,11 +444,14 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        CRC-32 and a good page is refused as bad, or the waiting page's next band is
        spoiled as corrupt.
      - major
-     - Open. Proposed: read CR0 as in the settling reads whenever no read has been
-       made for a fixed time (for example 50 us), only while the fetcher is idle or in
-       a long wait, and count that short read in the figure's band-start allowance.
-     - Not covered. The drift runs (``make -C tb/hyperram drift``) keep random reads
-       going through the whole drift.
+     - Fixed. After 262,144 clocks (2.6 ms) without a read the sequencer makes a
+       keep-alive of 2 settling reads of CR0, only while ``other_open`` is high, so
+       it falls between bands, in a long wait or while the engine is idle. The
+       assumed drift moves the eye far less than one tap in that time. The finish
+       figure counts one keep-alive a band (86 clocks).
+     - The writes-only drift run of ``make -C tb/hyperram drift``: only writes while
+       the delay drifts 400 ps, then reads, every word right. The same run with
+       ``KEEPALIVE_CLOCKS`` = 0 lost 807 words and is checked to fail.
    * - RR2-2
      - The finish figure counts no time of the phase tracking. A hop holds every
        request for its 48 settling reads, about 12 us or 600 core cycles by the
@@ -461,10 +464,18 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        finish within the limit no longer meets the band's deadline as the
        specification states.
      - major
-     - Open. Proposed: start a hop only at a band start or in a long wait, and add one
-       hop and the tap moves of the band's own reads to the figure's allowances.
-     - Not covered. No scheduler or top-level scenario drifts the capture phase, so
-       no band meets a tap move or a hop.
+     - Fixed. A hop starts only while ``other_open`` is high, tap moves while
+       requests are served are at least 4,096 clocks apart, and the finish figure
+       adds 2,374 clocks at every band start: one hop of 48 settling reads (2,064
+       clocks), one keep-alive (86) and 28 tap moves (224). The limit stays at
+       54,000. Every committed case whose table changed was regenerated, and dense,
+       masked256 and the budget pages stay admitted (53,994 and 53,966 cycles for the
+       bytes and clock budget pages).
+     - The two-way drift run of ``make -C tb/hyperram drift`` closes ``other_open``
+       three quarters of the time and checks that every hop starts within 4 clocks
+       of it being high. The model unit test ``finish_figure_counts_phase_tracking``
+       checks the allowance. No scheduler or top-level scenario drifts the capture
+       phase.
    * - RR2-3
      - While a page prints, downloads reach 45.1 MB/s under the first 64 lines of
        dense with HyperRAM 50.6% busy. The requirements leave about 80 MB/s (140 MB/s
@@ -486,11 +497,16 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        each swing, against the HyperRAM document's "at most once for every 2.5 ns of
        drift".
      - minor
-     - Open. Proposed: hop only after the votes have asked for several moves past the
-       tap end, which the 305 ps margin allows, and land at the half beat measured at
-       start-up. The HyperRAM document now gives the drift back that causes the next
-       hop for each tap size (80 ps, 725 ps and 1.37 ns).
-     - Not covered. The drift runs drift in one direction only.
+     - Mitigated. A hop needs 8 spaced moves past the tap end (at least 32,768
+       clocks with the eye past it) and an open window, and it lands by the half beat
+       of the start-up sweep where both slots saw the transition. The phase detector
+       gives only the sign of the error, so this delays a hop back but adds little
+       distance at the assumed drift rate: a slow swing of about 80 ps across the
+       overlap at 20 ps taps can still hop once each way. Each hop is counted in the
+       finish figure (see RR2-2).
+     - Partly. The two-way drift run at 20 ps taps drifts -400 ps and 100 ps back
+       and must hop once. A drift back of 120 ps hopped twice, and so did the rule
+       without the delay, so the run does not separate the two at 100 ps.
    * - RR2-5
      - The line sequencer counts a page's first band as merged only when it takes the
        band, 16 clocks after the last merge unit hands it over. A first trigger in

@@ -62,7 +62,8 @@ scheduler and walker, port 2 downloads. Ports are packed into vectors, so port p
    * - ``other_open``
      - in
      - Ports 1 and 2 may start a burst. The scheduler raises it while the band
-       fetcher and walker are in a long wait.
+       fetcher and walker are in a long wait. The phase tracking's keep-alive reads
+       and slot hops start only while it is high.
    * - ``port1_own``
      - in
      - Port 1's request is the walker's, which is never held back.
@@ -350,20 +351,59 @@ cancels.
 
 The sequencer sums the votes. When the sum reaches 64 either way, it holds the next
 burst, moves the tap by one at the next point where no burst or capture is running,
-clears the sum and waits for ``phy_phase_ready``. A move costs about 7 clocks, and the
-drift runs of the testbench moved a tap once every 2,100 to 2,700 clocks.
+clears the sum and waits for ``phy_phase_ready``. A move holds the next burst for at
+most 8 clocks. While requests are served, moves are at least 4,096 clocks apart
+(``MOVE_SPACING``), so a band period of 108,474 clocks holds at most 28 of them, which
+the finish figure counts. The votes keep adding up between moves, so the spacing
+limits only the rate. At 20 ps taps it still follows 560 ps of drift in a band
+period. The drift runs of the testbench moved a tap once every 4,000 to 4,900 clocks.
 
-When the tap would move past 0 or 127, the phase hops to the other slot instead, with
-the tap set 100 taps (the nominal half beat) the other way. A hop can move the sample
-instant by a whole beat, so the read latency is corrected by one beat where needed
-(a hop from slot 1 at tap 0 adds a beat, a hop from slot 0 at tap 127 takes one off).
-Because the real half beat is 83 to 125 taps for taps of 30 to 20 ps, the sequencer
-then serves no request until it has run 48 reads of CR0, on which the tap moves every
-8 votes. The same settling reads end the start-up, which they make about 12 us
-longer. A drift in one direction causes at most one hop for about every 2.5 ns. A drift
-back after a hop causes the next hop sooner, because the phase settles where the tap
-range overlaps the other slot: after 80 ps with 20 ps taps, 725 ps with 25 ps taps and
-1.37 ns with 30 ps taps (design review table, RR2-4).
+Reads that keep the tracking fed
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The votes come from reads only, and downloads only write. When no read has been
+made for 262,144 clocks (2.6 ms, ``KEEPALIVE_CLOCKS``), the sequencer makes a
+keep-alive of 2 settling reads of CR0 (``KEEPALIVE_READS``, see below) and holds
+requests while they run, at most 86 clocks. It starts them only while ``other_open``
+is high in the core domain, which the sequencer sees through a two-stage synchronizer,
+so they fall where the arbiter would let a download write start: between bands, in a
+long wait of the band's fetcher and walker, or while the engine is idle. A keep-alive
+that is due while ``other_open`` is low waits for it. While a page prints, the
+walker reads each band's budget entry, so the interval is reached only while the
+engine is idle or a page waits for its top-of-form. The interval is set so that the
+assumed drift (400 ps over a page, well below 1 ps in 2.6 ms) moves the eye far less
+than one tap between keep-alives. The finish figure counts one keep-alive a band.
+
+Slot hops
+^^^^^^^^^
+
+When the tap would move past 0 or 127, the tap stays and the sequencer counts the
+move as one past the end. A move the other way takes one such count back first. The
+phase hops to the other slot only when the count reaches 8 (``HOP_MOVES``) and
+``other_open`` is high, so a hop, like a keep-alive, falls between bands or in a long
+wait, and the eye must have stayed past the end for at least 8 spaced moves (32,768
+clocks). At a hop the tap is set half a beat the other way. The half beat is the
+distance between the two slots' gap centres where the start-up sweep saw a whole
+gap in both slots, and otherwise the nominal 100 taps (``HALF_BEAT_TAPS``). A hop can
+move the sample instant by a whole beat, so the read latency is corrected by one beat
+where needed (a hop from slot 1 at tap 0 adds a beat, a hop from slot 0 at tap 127
+takes one off). Because the real half beat is 83 to 125 taps for taps of 30 to 20 ps
+and is measured only where both slots see the gap, the sequencer then serves no
+request until it has run 48 reads of CR0, on which the tap moves every 8 votes. A hop
+holds requests for at most 2,064 clocks (48 reads of 43 clocks), and the finish
+figure counts one hop a band. The same settling reads end the start-up, which they
+make about 12 us longer.
+
+A drift in one direction causes at most one hop for about every 2.5 ns. After a hop
+the phase settles where the tap range overlaps the other slot, so a drift back can
+hop again. The phase detector gives only the sign of the error, so the count of
+moves past the end is a delay, not a distance: the eye must stay past the end for
+32,768 clocks before the phase hops back. The drift back that causes the next hop is
+therefore the overlap plus the drift in those clocks, about 80 ps with 20 ps taps,
+725 ps with 25 ps taps and 1.37 ns with 30 ps taps at the assumed drift rate, where
+the delay adds almost nothing (design review table, RR2-4). In the drift runs, which
+drift a thousand times faster, a drift back of 100 ps at 20 ps taps did not hop
+again, and one of 120 ps did.
 
 .. list-table:: Tracking parameters of ``rme_hyperram_sequencer``
    :header-rows: 1
@@ -386,6 +426,21 @@ range overlaps the other slot: after 80 ps with 20 ps taps, 725 ps with 25 ps ta
    * - ``SETTLE_READS``
      - 48
      - Reads of CR0 after the start-up and after every hop.
+   * - ``MOVE_SPACING``
+     - 4096
+     - Least clocks between two tap moves while requests are served.
+   * - ``HOP_MOVES``
+     - 8
+     - Moves past the tap end before a hop.
+   * - ``KEEPALIVE_CLOCKS``
+     - 262144
+     - Clocks without a read before a keep-alive. 0 turns the keep-alive off.
+   * - ``KEEPALIVE_READS``
+     - 2
+     - Settling reads of CR0 in a keep-alive.
+
+``rme_hyperram`` passes ``TRACKING``, ``MOVE_SPACING``, ``HOP_MOVES`` and
+``KEEPALIVE_CLOCKS`` on to the sequencer.
 
 Input and output gearing on one pin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -516,8 +571,8 @@ Verification
 ------------
 
 ``make -C tb/hyperram`` lints the sources, runs the controller testbench, the budget
-script, the drift runs and the PHY testbench. It takes about 50 seconds, the
-two builds included.
+script, the drift runs and the PHY testbench. It takes about 2 minutes, the
+three builds included.
 
 The controller testbench ``tb_hyperram`` runs the controller through a model of the
 PHY and device at the parallel interface (``hyperram_model.sv``). The model decodes
@@ -582,30 +637,53 @@ Each drift run (``+drift``) runs random traffic until 20,000 clocks after the dr
 has ended and fails if any word is wrong or has an error. The same run is repeated
 with a second build at ``TRACKING`` = 0 (``-GTRACKING=0``), which must fail with lost
 words. ``make`` fails if the tracked run fails or the untracked one passes, crashes or
-times out.
+times out. The testbench sets ``KEEPALIVE_CLOCKS`` to 8,192, scaled to the faster
+drift (11 ps between keep-alives), and leaves ``MOVE_SPACING`` and ``HOP_MOVES`` at
+their defaults.
+
+Two more runs check the tracking's own reads and hops:
+
+- The writes-only run (``+quiet_drift``) makes only writes while the delay drifts
+  and then 600 requests of reads. It must read every word right, and with a third
+  build at ``KEEPALIVE_CLOCKS`` = 0 it must lose words.
+- The two-way run at 20 ps taps drifts -400 ps and then 100 ps back
+  (``+drift_back_ps=100``), with ``other_open`` low for 15,000 of every 20,000 core
+  cycles (``+window_period=5000``). It must read every word right and hop at most
+  once (``+one_hop``).
+
+In every drift run the testbench checks that each hop starts at most 4 clocks after
+``other_open`` was last high, which allows for the synchronizer, and it prints the
+longest hold of a tap move, a keep-alive and a hop.
 
 .. list-table:: Drift runs of ``make -C tb/hyperram drift``
    :header-rows: 1
 
    * - Round trip, tap, drift
      - Tracked
-     - Untracked
+     - Check build
    * - 30.0 ns, 25 ps, +400 ps
-     - every word right, 165 tap moves
-     - 6,725 words wrong
+     - every word right, 71 tap moves
+     - ``TRACKING`` = 0, 8,363 words wrong
    * - 32.8 ns, 20 ps, -400 ps
-     - every word right, 131 tap moves, 1 hop
-     - 8,719 words wrong
+     - every word right, 77 tap moves, 1 hop
+     - ``TRACKING`` = 0, 10,369 words wrong
    * - 30.3 ns, 20 ps, -400 ps
-     - every word right, 141 tap moves, 1 hop
-     - 12,421 words wrong
+     - every word right, 85 tap moves, 1 hop
+     - ``TRACKING`` = 0, 10,137 words wrong
    * - 27.4 ns, 30 ps, +400 ps
-     - every word right, 167 tap moves
-     - 7,081 words wrong
+     - every word right, 73 tap moves
+     - ``TRACKING`` = 0, 5,270 words wrong
+   * - 30.0 ns, 25 ps, +400 ps, writes only
+     - every word right, 33 tap moves, 40 keep-alives of at most 62 clocks
+     - ``KEEPALIVE_CLOCKS`` = 0, 807 words wrong
+   * - 32.8 ns, 20 ps, -400 ps and 100 ps back, window closed 3/4 of the time
+     - every word right, 137 tap moves, 1 hop of 1,272 clocks
+     - none
 
-The figures are from commit 56661dc, recorded in the run record HyperRAM read capture
+The figures are from commit c0c8f0e, recorded in the run record HyperRAM read capture
 with phase tracking. The worst distance of a ready capture phase from the RWDS
-transition was 2,445 ps tracked and 2,080 ps untracked. Note that an untracked run whose training error lies
+transition was 2,431 ps tracked and 2,080 ps untracked. Tap moves held the next burst
+for at most 8 clocks. Note that an untracked run whose training error lies
 against the drift can pass (34.9 ns and 32.4 ns at 20 ps, +400 ps), so the runs were
 chosen where the drift closes the eye.
 

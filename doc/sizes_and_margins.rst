@@ -237,10 +237,12 @@ only what it leaves out:
      - 54,000
 
 Because the busiest lane may take 48,000 cycles, a band at the lane budget leaves 6,000
-cycles for the reads that come before its first placement's lines and for waits on
-lane room. The cases below were expanded by the model at commit f329810 with the
+cycles, of which the phase tracking allowance takes 1,187, for the reads that come
+before its first placement's lines and for waits on lane room. The two budget pages
+at the bytes and clock budgets now come within 6 and 34 cycles of the limit. The cases below were expanded by the model at commit c0c8f0e with the
 seed of their manifest, with one other-port burst of 531 clocks at each long wait
-(see below).
+(see below) and the phase tracking allowance of 2,374 clocks (1,187 cycles) at each
+band start, which the specification's finish figure derives.
 
 .. list-table:: Finish figure, measured by the model
    :header-rows: 1
@@ -253,32 +255,32 @@ seed of their manifest, with one other-port burst of 531 clocks at each long wai
    * - dense (four full-width layers, 1,024 bands)
      - 19,520
      - at most 42,851
-     - 41,827 to 42,597
+     - 43,014 to 43,784
      - admitted
    * - masked256 (256 bands)
      - at most 24,064
      - at most 45,637
-     - 26,200 to 28,130
+     - 27,387 to 29,317
      - admitted
    * - budget_limit, page at the bytes budget, band 2
      - 11,147
      - 81,116
-     - 52,807
+     - 53,994
      - admitted
    * - budget_limit, page at the clock budget, band 2
      - 11,320
      - 81,355
-     - 52,779
+     - 53,966
      - admitted
    * - starved_lane, page 1 (a literal layer, one flat layer)
      - 9,872
      - at most 40,025
-     - at most 25,850
+     - at most 27,037
      - admitted
    * - starved_lane, page 2 (a literal layer, eight flat layers)
      - 44,032
      - at most 56,118
-     - 60,080 in band 0
+     - 61,267 in band 0
      - refused, finish
    * - late_band (40 masked literal objects, eight flat layers)
      - 46,560
@@ -357,8 +359,9 @@ default since commit f329810, and it matches the figures above.
      - 33,353
      - 25,850
 
-The case generator solves each budget page anew, so the pages behind the last
-column are not the same placements as the committed ones. With every gap exposed,
+The table leaves out the phase tracking allowance, which adds 1,187 cycles to every
+figure since commit c0c8f0e. The case generator solves each budget page anew, so the
+pages behind the last column are not the same placements as the committed ones. With every gap exposed,
 the generator stops at the placement page, so the later budget pages were not built.
 The last column counts one burst in flight (256 clocks of write data and one
 275-clock burst) at the band start, ahead of the first placement and at every wait for

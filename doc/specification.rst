@@ -480,7 +480,34 @@ placements in fetch order, which is paint order with list order on ties:
 
 The figure is the latest lane finish (or the end of the last read, if later), rounded
 up to whole core cycles, plus 64 cycles for the last token to reach the band end. T
-is 24 core cycles. A lane that is fed slowly is therefore counted by its arrival
+is 24 core cycles. Ahead of step 1 the figure adds 2,374 clocks (1,187 core cycles)
+for the HyperRAM controller's phase tracking, which holds the band's reads while it
+runs (see the HyperRAM controller and PHY document, section Phase tracking):
+
+.. list-table:: Phase tracking allowance of a band
+   :header-rows: 1
+
+   * - Hold
+     - Clocks
+   * - One slot hop, 48 settling reads of 43 clocks (an 8-word CR0 read at doubled
+       latency, 15 + 8 + 4 clocks, and up to two tap moves of 8 clocks)
+     - 2,064
+   * - One keep-alive, 2 settling reads of 43 clocks
+     - 86
+   * - Tap moves, one for every 4,096 clocks of the 108,474-clock band period and one
+       more, 28 moves of 8 clocks
+     - 224
+   * - Allowance
+     - 2,374
+
+A hold delays every later read and lane by at most its own length, so counting all
+of them at the band start bounds them wherever they fall. One hop is counted because
+a hop can start in a long wait for lane room inside a band. A second hop in the same
+band needs the eye to drift across the other slot's overlap with the first (at least
+40 ps at 20 ps taps) and to stay past the tap end for 8 spaced moves (32,768 clocks),
+At the assumed drift (400 ps over a page, about 0.15 ps in a band period) that does
+not happen, and even the drift runs of the controller testbench, which drift about a
+thousand times faster, move the eye only 145 ps in a band period. A lane that is fed slowly is therefore counted by its arrival
 times, and a page whose reads come before heavy lane work is counted by the sum.
 
 The page builder writes the figure into the budget table and the scheduler checks it

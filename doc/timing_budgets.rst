@@ -162,7 +162,11 @@ The script outputs are from commit 56661dc. The tracking is described in the Hyp
 controller and PHY document, section Phase tracking. Its error is the distance at which the phase detector's votes balance, and
 it does not grow with the drift as long as the drift is slow against the reads (the
 controller moves one tap for every 64 net votes, and a read of 64 words gives up to
-128).
+128). Moves are at least 4,096 clocks apart, which follows up to 560 ps of drift in a
+band period at 20 ps taps. When no read is made for 262,144 clocks, the controller
+reads CR0 twice to keep the votes coming, and at the tap end it hops only after 8
+spaced moves past it, at the assumed drift far less than one tap later. The script
+models neither the spacing nor the delay before a hop.
 The budget holds for the bank 7 pads of the committed LPF, which are also those of
 the PHY's timing harness. Note that it assumes the input gearing works on pins that
 also carry output gearing. nextpnr packs that combination only as an unofficial mode,

@@ -586,6 +586,7 @@ module rme_hyperram_sequencer #(
     reg         track_up;
     reg         track_down;
     reg         track_open;
+    reg         keepalive_due;
 
     assign track_active = (TRACKING != 0) & ~init_failed &
                           ((state == ST_READY) | (state == ST_SETTLE));
@@ -638,7 +639,7 @@ module rme_hyperram_sequencer #(
 
     wire beyond_top    = (beyond == BEYOND_LAST);
     wire beyond_bottom = (beyond == -BEYOND_LAST);
-    wire hop_go        = hop_due & track_quiet & ~track_due;
+    wire hop_go        = hop_due & ~track_open & track_quiet & ~track_due;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -656,7 +657,7 @@ module rme_hyperram_sequencer #(
             track_down <= track_active & ~track_move & ~hop_go & votes_low & (settling | spaced);
             hop_due    <= track_active & ~track_move & ~hop_go & track_window &
                           (beyond_top | beyond_bottom);
-            track_open <= ~track_move & ~track_due & ~hop_due & ~hop_go &
+            track_open <= ~track_move & ~track_due & ~hop_due & ~hop_go & ~keepalive_due &
                           (settle == 3'd7) & phy_phase_ready;
         end
     end
@@ -670,26 +671,28 @@ module rme_hyperram_sequencer #(
     localparam [19:0] KEEPALIVE_LAST = KEEPALIVE_CLOCKS - 1;
 
     reg  [19:0] read_quiet;
-    reg         keepalive_due;
+    reg         read_seen;
 
-    wire keepalive_go = keepalive_due & serve_ok & track_quiet & ~track_due & ~hop_due;
+    wire keepalive_go = keepalive_due & ~track_open & serve_ok & track_quiet & ~track_due & ~hop_due;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             read_quiet    <= 20'd0;
+            read_seen     <= 1'b0;
             keepalive_due <= 1'b0;
         end else begin
-            if (read_start || state != ST_READY)
+            read_seen <= read_start;
+            if (read_seen || state != ST_READY)
                 read_quiet <= 20'd0;
             else if (read_quiet != KEEPALIVE_LAST)
                 read_quiet <= read_quiet + 20'd1;
-            keepalive_due <= KEEPALIVE_ON & ~init_failed & ~keepalive_go & ~read_start &
+            keepalive_due <= KEEPALIVE_ON & ~init_failed & ~keepalive_go & ~read_seen &
                              (state == ST_READY) & track_window &
                              (read_quiet == KEEPALIVE_LAST);
         end
     end
 
-    wire serving = serve_ok & can_start & head_checked & ~cmd_flush & track_open & ~keepalive_due;
+    wire serving = serve_ok & can_start & head_checked & ~cmd_flush & track_open;
 
     // Training results
     wire       pick_valid;
