@@ -674,15 +674,15 @@ longest hold of a tap move, a keep-alive and a hop.
      - every word right, 73 tap moves
      - ``TRACKING`` = 0, 5,270 words wrong
    * - 30.0 ns, 25 ps, +400 ps, writes only
-     - every word right, 33 tap moves, 40 keep-alives of at most 62 clocks
+     - every word right, 31 tap moves, 38 keep-alives of at most 59 clocks
      - ``KEEPALIVE_CLOCKS`` = 0, 807 words wrong
    * - 32.8 ns, 20 ps, -400 ps and 100 ps back, window closed 3/4 of the time
      - every word right, 137 tap moves, 1 hop of 1,272 clocks
      - none
 
-The figures are from commit c0c8f0e, recorded in the run record HyperRAM read capture
+The figures are from commit 2cd673f, recorded in the run record HyperRAM read capture
 with phase tracking. The worst distance of a ready capture phase from the RWDS
-transition was 2,431 ps tracked and 2,080 ps untracked. Tap moves held the next burst
+transition was 2,424 ps tracked and 2,080 ps untracked. Tap moves held the next burst
 for at most 8 clocks. Note that an untracked run whose training error lies
 against the drift can pass (34.9 ns and 32.4 ns at 20 ps, +400 ps), so the runs were
 chosen where the drift closes the eye.

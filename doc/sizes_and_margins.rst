@@ -239,8 +239,9 @@ only what it leaves out:
 Because the busiest lane may take 48,000 cycles, a band at the lane budget leaves 6,000
 cycles, of which the phase tracking allowance takes 1,187, for the reads that come
 before its first placement's lines and for waits on lane room. The two budget pages
-at the bytes and clock budgets now come within 6 and 34 cycles of the limit. The cases below were expanded by the model at commit c0c8f0e with the
-seed of their manifest, with one other-port burst of 531 clocks at each long wait
+at the bytes and clock budgets now come within 6 and 34 cycles of the limit. The
+cases below were expanded by the model at commit c0c8f0e with the seed of their
+manifest, with one other-port burst of 531 clocks at each long wait
 (see below) and the phase tracking allowance of 2,374 clocks (1,187 cycles) at each
 band start, which the specification's finish figure derives.
 

@@ -671,22 +671,19 @@ module rme_hyperram_sequencer #(
     localparam [19:0] KEEPALIVE_LAST = KEEPALIVE_CLOCKS - 1;
 
     reg  [19:0] read_quiet;
-    reg         read_seen;
 
     wire keepalive_go = keepalive_due & ~track_open & serve_ok & track_quiet & ~track_due & ~hop_due;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             read_quiet    <= 20'd0;
-            read_seen     <= 1'b0;
             keepalive_due <= 1'b0;
         end else begin
-            read_seen <= read_start;
-            if (read_seen || state != ST_READY)
+            if (read_start || state != ST_READY)
                 read_quiet <= 20'd0;
             else if (read_quiet != KEEPALIVE_LAST)
                 read_quiet <= read_quiet + 20'd1;
-            keepalive_due <= KEEPALIVE_ON & ~init_failed & ~keepalive_go & ~read_seen &
+            keepalive_due <= KEEPALIVE_ON & ~init_failed & ~keepalive_go & ~read_start &
                              (state == ST_READY) & track_window &
                              (read_quiet == KEEPALIVE_LAST);
         end
