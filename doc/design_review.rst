@@ -451,7 +451,9 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        figure counts one keep-alive a band (86 clocks).
      - The writes-only drift run of ``make -C tb/hyperram drift``: only writes while
        the delay drifts 400 ps, then reads, every word right. The same run with
-       ``KEEPALIVE_CLOCKS`` = 0 lost 807 words and is checked to fail.
+       ``KEEPALIVE_CLOCKS`` = 0 lost 815 words and is checked to fail. The run
+       closes ``other_open`` three quarters of the time and checks that every
+       keep-alive starts within 4 clocks of it being high.
    * - RR2-2
      - The finish figure counts no time of the phase tracking. A hop holds every
        request for its 48 settling reads, about 12 us or 600 core cycles by the

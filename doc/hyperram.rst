@@ -644,16 +644,17 @@ their defaults.
 Two more runs check the tracking's own reads and hops:
 
 - The writes-only run (``+quiet_drift``) makes only writes while the delay drifts
-  and then 600 requests of reads. It must read every word right, and with a third
-  build at ``KEEPALIVE_CLOCKS`` = 0 it must lose words.
+  and then 600 requests of reads, with ``other_open`` low for 15,000 of every
+  20,000 core cycles (``+window_period=5000``). It must read every word right, and
+  with a third build at ``KEEPALIVE_CLOCKS`` = 0 it must lose words.
 - The two-way run at 20 ps taps drifts -400 ps and then 100 ps back
   (``+drift_back_ps=100``), with ``other_open`` low for 15,000 of every 20,000 core
   cycles (``+window_period=5000``). It must read every word right and hop at most
   once (``+one_hop``).
 
-In every drift run the testbench checks that each hop starts at most 4 clocks after
-``other_open`` was last high, which allows for the synchronizer, and it prints the
-longest hold of a tap move, a keep-alive and a hop.
+In every drift run the testbench checks that each hop and each keep-alive starts at
+most 4 clocks after ``other_open`` was last high, which allows for the synchronizer,
+and it prints the longest hold of a tap move, a keep-alive and a hop.
 
 .. list-table:: Drift runs of ``make -C tb/hyperram drift``
    :header-rows: 1
@@ -673,17 +674,18 @@ longest hold of a tap move, a keep-alive and a hop.
    * - 27.4 ns, 30 ps, +400 ps
      - every word right, 73 tap moves
      - ``TRACKING`` = 0, 5,270 words wrong
-   * - 30.0 ns, 25 ps, +400 ps, writes only
-     - every word right, 31 tap moves, 38 keep-alives of at most 59 clocks
-     - ``KEEPALIVE_CLOCKS`` = 0, 807 words wrong
+   * - 30.0 ns, 25 ps, +400 ps, writes only, window closed 3/4 of the time
+     - every word right, 28 tap moves, 16 keep-alives of at most 59 clocks
+     - ``KEEPALIVE_CLOCKS`` = 0, 815 words wrong
    * - 32.8 ns, 20 ps, -400 ps and 100 ps back, window closed 3/4 of the time
      - every word right, 137 tap moves, 1 hop of 1,272 clocks
      - none
 
-The figures are from commit 2cd673f, recorded in the run record HyperRAM read capture
-with phase tracking. The worst distance of a ready capture phase from the RWDS
-transition was 2,424 ps tracked and 2,080 ps untracked. Tap moves held the next burst
-for at most 8 clocks. Note that an untracked run whose training error lies
+The figures are from the commit that follows c8aa351 on its branch, which adds the
+window to the writes-only run, and are recorded in the run record HyperRAM read
+capture with phase tracking. The worst distance of a ready capture phase from the
+RWDS transition was 2,348 ps tracked and 2,080 ps untracked. Tap moves held the next burst
+for at most 8 clocks, and hops held requests for at most 1,357 clocks. Note that an untracked run whose training error lies
 against the drift can pass (34.9 ns and 32.4 ns at 20 ps, +400 ps), so the runs were
 chosen where the drift closes the eye.
 

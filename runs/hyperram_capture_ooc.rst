@@ -208,3 +208,132 @@ Not checked
   place and route was run.
 - A hop in the middle of heavy traffic holds requests for about 48 reads. Its effect
   on a full band was not measured. It happens at most once for every 2.5 ns of drift.
+
+Keep-alive reads, hop window and tracking allowance
+---------------------------------------------------
+
+Cause
+~~~~~
+
+The tracking learned from reads only, and downloads only write. While the engine was
+idle or a page waited for its top-of-form, the assumed drift could build up unseen,
+and the first reads after it had -95 ps of DQ margin with RWDS still correct. The
+finish figure counted no tracking time, although a hop holds every request for 48
+settling reads and each tap move holds the next burst. At 20 ps taps a hop could
+repeat after a short drift back.
+
+Fix
+~~~
+
+- After 262,144 clocks without a read, the sequencer makes a keep-alive of two
+  settling reads of CR0. It starts only while ``other_open`` is high, seen through a
+  two-stage synchronizer.
+- Tap moves while requests are served are at least 4,096 clocks apart.
+- Moves past tap 0 or 127 are counted, and the phase hops only after 8 of them and
+  only while ``other_open`` is high. It lands by the half beat that the start-up sweep
+  measured where both slots showed the transition, and by the nominal 100 taps
+  otherwise.
+- A keep-alive or hop starts only after the registered ``track_open`` has fallen, so
+  no request burst starts in the same clock.
+- The model's finish figure adds 2,374 clocks at every band start (one hop, one
+  keep-alive, 28 tap moves), derived in the specification. The limit stays at 54,000.
+
+Runs
+~~~~
+
+``make -C tb/hyperram test`` passed on the commit after c8aa351, which closes the
+window in the writes-only run as well and checks every keep-alive against it (19
+``PASS tb_hyperram``, and ``PASS drift``). The new drift runs:
+
+.. code-block:: text
+
+   drift: writes only, capture delay 30000 ps, tap 25 ps, drift 400 ps, keep-alive on
+   drift: longest hold 8 clocks for a tap move, 59 for 16 keep-alives, 0 for a hop
+   drift: 0 words wrong and 0 with an error, 28 tap moves, 0 slot hops
+   no keep-alive: drift: 815 words wrong and 0 with an error, 14 tap moves, 0 slot hops
+   drift: two ways, capture delay 32800 ps, tap 20 ps, drift -400 ps, +drift_back_ps=100 +one_hop +window_period=5000
+   drift: longest hold 8 clocks for a tap move, 0 for 0 keep-alives, 1272 for a hop
+   drift: 0 words wrong and 0 with an error, 137 tap moves, 1 slot hops
+
+``make -C tb/scheduler test`` passed (``PASS tb_rme_scheduler``), and the top-level
+testbench's CI set (``make -C tb/top ci`` with ``JOBS=3 CI_JOBS=3``) passed 23
+scenarios with ``trigger_burst`` as its listed known miss, on commit c8aa351.
+
+The committed cases whose tables changed were regenerated with ``rme_casegen``. The
+full dense and masked256 cases, expanded into a build folder, stay admitted with
+finish figures of 43,014 to 43,784 and 27,387 to 29,317 cycles. The budget pages at
+the bytes and clock budgets reach 53,994 and 53,966 cycles and stay admitted.
+
+``tb/hyperram/ooc.sh`` ran on seeds 1 and 2 side by side on commit c8aa351. The
+controller-only step was also run on an export of commit 4102ea6, the branch's base.
+
+.. list-table:: Maximum frequency in MHz, seeds 1 and 2
+   :header-rows: 1
+
+   * - Run, clock
+     - Target
+     - Base 4102ea6
+     - c8aa351
+   * - sequencer ``clk``
+     - 133
+     - not run
+     - 145.52, 147.75
+   * - arbiter ``clk``
+     - 66.7
+     - not run
+     - 125.55, 128.52
+   * - controller ``hyperram_clk``
+     - 133
+     - 124.47, 123.49
+     - 123.55, 128.82
+   * - controller ``core_clk``
+     - 66.7
+     - 109.97, 112.64
+     - 119.42, 115.23
+   * - PHY harness at 100 MHz
+     - 100
+     - not run
+     - 142.41, 142.80
+   * - PHY harness at 133 MHz
+     - 133
+     - not run
+     - 142.41, 142.80
+
+The controller misses 133 MHz on ``hyperram_clk`` on both seeds, and so does the
+base, so the miss was there before this change. The worst path of seed 1 runs
+inside ``rme_hyperram_capture`` from its training compare to the training result
+through 12 LUT levels. The script ends with ``FAIL ooc: a clock missed its target``.
+An intermediate version that registered the keep-alive timer's restart placed the
+sequencer at 132.70 MHz on seed 1 and was taken back.
+
+What failed on purpose
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The writes-only run with ``KEEPALIVE_CLOCKS`` = 0 lost 815 words, and the Makefile
+  checks that it does.
+- With the window term taken out of the keep-alive decision, the writes-only run
+  failed 29 checks, the first ``keep-alive at clock 23814, 13813 clocks after
+  other_open fell``. The change was reverted.
+- With the window term taken out of the hop decision, the two-way run failed with
+  ``hop at clock 305088, 15003 clocks after other_open fell``. The change was
+  reverted.
+- With a drift back of 120 ps, the two-way run hopped twice and failed
+  ``drift: 2 slot hops, at most one allowed``. A build with the former hop rule (no
+  window, no spacing, a hop at the first move past the end) failed the same way at
+  120 ps and the window check as well, but hopped only once at 80 and 100 ps.
+
+Not checked
+~~~~~~~~~~~
+
+- The hysteresis before a hop is a delay of 8 spaced moves, not a distance, because
+  the phase detector gives only the sign of the error. At the assumed drift a slow
+  swing of about 80 ps across the slot overlap at 20 ps taps can still hop once each
+  way. The two-way run at 100 ps does not separate the new rule from the former one.
+- The keep-alive interval and the allowance rest on the assumed drift of 400 ps over
+  a page. A faster drift was not simulated at the real interval, only at the
+  testbench's scaled one (8,192 clocks).
+- No scheduler or top-level scenario drifts the capture phase, so the allowance was
+  not measured on a band. The allowance counts the hold lengths from the burst
+  timing (43 clocks a settling read). The drift runs measured at most 1,357 clocks
+  for a hop, 59 for a keep-alive and 8 for a tap move.
+- The budget script models neither the move spacing nor the delay before a hop.

@@ -29,8 +29,10 @@ DRIFT_CASES ?= 30000:25:400 32800:20:-400 30300:20:-400 27400:30:400
 DRIFT_ARGS  ?= +drift +drift_cycles=300000 +aperture_ps=300 +dq_aperture_ps=4000 \
                +dcd_ps=100 +jitter_ps=100
 
-# Writes only while the delay drifts, then reads, with and without the keep-alive
+# Writes only while the delay drifts, then reads, with and without the keep-alive,
+# with the window closed three quarters of the time
 QUIET_CASE ?= 30000:25:400
+QUIET_ARGS ?= +quiet_drift +window_period=5000
 
 # Drift one way through a hop and 100 ps back, with the window closed three
 # quarters of the time, which must hop once and only inside the window
@@ -136,13 +138,13 @@ drift: $(BUILD)/obj_tb/tb_hyperram $(BUILD)/obj_fixed/tb_hyperram_fixed $(BUILD)
 	@case=$(QUIET_CASE); delay=$${case%%:*}; rest=$${case#*:}; tap=$${rest%%:*}; drift=$${rest#*:}; \
 	    log=$(BUILD)/quiet_$${delay}_$${tap}.log; \
 	    echo "drift: writes only, capture delay $$delay ps, tap $$tap ps, drift $$drift ps, keep-alive on"; \
-	    timeout 300 $(BUILD)/obj_tb/tb_hyperram +delay_ps=$$delay +tap_ps=$$tap +quiet_drift \
+	    timeout 300 $(BUILD)/obj_tb/tb_hyperram +delay_ps=$$delay +tap_ps=$$tap $(QUIET_ARGS) \
 	        +drift_ps=$$drift +seed=$$delay $(DRIFT_ARGS) > $$log 2>&1; status=$$?; \
 	    grep -E "ready after|drift: (worst|longest|[0-9]+ words)|PASS|FAIL|check failed" $$log | head -n 12; \
 	    if [ $$status -ne 0 ] || ! grep -q "^PASS tb_hyperram" $$log; then echo "FAIL drift: writes only at $$delay ps"; exit 1; fi; \
 	    log=$(BUILD)/quiet_nokeep_$${delay}_$${tap}.log; \
 	    echo "drift: writes only, capture delay $$delay ps, tap $$tap ps, drift $$drift ps, keep-alive off (must fail)"; \
-	    timeout 300 $(BUILD)/obj_nokeep/tb_hyperram_nokeep +delay_ps=$$delay +tap_ps=$$tap +quiet_drift \
+	    timeout 300 $(BUILD)/obj_nokeep/tb_hyperram_nokeep +delay_ps=$$delay +tap_ps=$$tap $(QUIET_ARGS) \
 	        +drift_ps=$$drift +seed=$$delay $(DRIFT_ARGS) > $$log 2>&1; status=$$?; \
 	    grep -E "drift: (worst|[0-9]+ words)|PASS|FAIL" $$log | head -n 6 | sed 's/^/  no keep-alive: /'; \
 	    if [ $$status -eq 124 ] || [ $$status -gt 128 ]; then echo "FAIL drift: run without keep-alive did not finish (exit $$status)"; exit 1; fi; \

@@ -702,6 +702,12 @@ module tb_hyperram #(
         end
         watched_phase <= phy_capture_phase;
 
+        // Check that a keep-alive starts only within a few clocks of an open window
+        if (watch_phase && dut.sequencer.state == 4'd14 && settle_clocks == 0 && !settle_hop)
+            check(closed_clocks <= 4,
+                  $sformatf("keep-alive at clock %0d, %0d clocks after other_open fell",
+                            model.cycle, closed_clocks));
+
         // Measure how long the tracking holds requests
         if (watch_phase && dut.sequencer.state == 4'd14) begin
             settle_clocks++;

@@ -52,8 +52,8 @@ clock.
 | Murphi models | met | download 9.2 million states, pipeline 215,000 states, 9 runs in 4 min 38 s, the RR-3 variant failing as expected | 440075e, `doc/protocol_models.rst` |
 | CDC library and host port | met | FIFO 171.2 MHz OOC against 167 MHz, host port 160.5 MHz against 80 MHz | e3799d5, `runs/top_ooc.md` |
 | RGMII MAC | met | eth_rx 179.7, eth_tx 173.8, core 166.9 MHz OOC against 167/167/66.7 | b952433, `runs/ethernet_ooc.md` |
-| HyperRAM controller and PHY | met OOC | 133.55 MHz hyperram (worst of 3 seeds), 121.92 MHz core OOC against 133/66.7; 13 and 19 clocks a read | 56661dc, `runs/hyperram_capture_ooc.rst` |
-| HyperRAM read capture | tracked in simulation, read path unchecked in the device | DQ margin 305 ps to the eye edge through 400 ps of drift (assumed figures); drift runs read every word, and fail without tracking | 56661dc, `runs/hyperram_capture_ooc.rst` |
+| HyperRAM controller and PHY | missed OOC | controller hyperram_clk 123.55 and 128.82 MHz against 133 (seeds 1 and 2; the base 4102ea6 gives 124.47 and 123.49), core 119.42 and 115.23 MHz against 66.7; sequencer alone 145.52 and 147.75 MHz; 13 and 19 clocks a read | c8aa351, `runs/hyperram_capture_ooc.rst` |
+| HyperRAM read capture | tracked in simulation, read path unchecked in the device | DQ margin 305 ps to the eye edge through 400 ps of drift (assumed figures); drift runs read every word, and fail without tracking; a writes-only drift run reads every word with the keep-alive and fails without it | 56661dc and c8aa351, `runs/hyperram_capture_ooc.rst` |
 | Tile decoder lane | met | 73.19 MHz OOC against 66.7 MHz; 2,797 logic cells a lane | 97d0b77, `runs/decoder_ooc.md` |
 | Place, clip and merge unit | met | 106.2 MHz OOC against 66.7 MHz | c2ee36b, `runs/merge_ooc.md` |
 | Band store and line sequencer | met | 79.4 MHz OOC against 66.7 MHz (seed 2: 77.8) | 99ee4e2, `runs/merge_ooc.md` |
@@ -111,8 +111,12 @@ clock.
   its output mode. The arrangement is kept because the alternatives lose the tracked
   capture, and the read path stays unchecked until it is measured on the board (RR-5).
 - The HyperRAM capture tracking holds 305 ps of DQ margin only on assumed device,
-  board and FPGA figures, and the controller's `hyperram_clk` clears its 133 MHz OOC
-  target by only 0.4% to 1.8%.
+  board and FPGA figures. The controller's `hyperram_clk` misses its 133 MHz OOC
+  target on seeds 1 and 2 (123.55 and 128.82 MHz), as it already did on 4102ea6.
+- The delay before a capture phase hop is counted in spaced tap moves, not in drift,
+  so at 20 ps taps a slow swing of about 80 ps across the slot overlap can still hop
+  once each way (RR2-4). Each hop falls in a long wait and the finish figure counts
+  one hop a band.
 - The lane cost formula does not count input starvation; a lane fed at 30% of its
   input rate exceeds the formula by up to 383 cycles in its testbench.
 - The line sequencer waits 16 clocks after a band's hand-over so that a late corrupt
