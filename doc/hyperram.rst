@@ -17,9 +17,9 @@ The HyperRAM controller gives three requesters in the core domain access to the
 write data. A response entry is {epoch[1:0], error, data[31:0]}, one for each read
 word and one for each write, the first of each request marked. The prototype's PHY,
 ``rme_hyperram_phy`` in ``fpga/hyperram``, turns the PHY-parallel interface into the
-twelve pins of bank 7. The controller uses 2,087 LUT4, 1,113 flip-flops and two
-block RAMs on the LFE5U-85F, of which the sequencer takes 1,322 LUT4 and the arbiter
-419 (seed 1 of the run record HyperRAM read capture with phase tracking).
+twelve pins of bank 7. The controller uses 2,271 LUT4, 1,175 flip-flops and two
+block RAMs on the LFE5U-85F, of which the sequencer takes 1,468 LUT4 and the arbiter
+445 (seed 1 on commit c8aa351, run record HyperRAM read capture with phase tracking).
 
 Request ports
 -------------
@@ -681,8 +681,7 @@ and it prints the longest hold of a tap move, a keep-alive and a hop.
      - every word right, 137 tap moves, 1 hop of 1,272 clocks
      - none
 
-The figures are from the commit that follows c8aa351 on its branch, which adds the
-window to the writes-only run, and are recorded in the run record HyperRAM read
+The figures are from commit 58b0d0b, recorded in the run record HyperRAM read
 capture with phase tracking. The worst distance of a ready capture phase from the
 RWDS transition was 2,348 ps tracked and 2,080 ps untracked. Tap moves held the next burst
 for at most 8 clocks, and hops held requests for at most 1,357 clocks. Note that an untracked run whose training error lies

@@ -241,8 +241,8 @@ Fix
 Runs
 ~~~~
 
-``make -C tb/hyperram test`` passed on the commit after c8aa351, which closes the
-window in the writes-only run as well and checks every keep-alive against it (19
+``make -C tb/hyperram test`` passed on commit 58b0d0b, which closes the window in the
+writes-only run as well and checks every keep-alive against it (19
 ``PASS tb_hyperram``, and ``PASS drift``). The new drift runs:
 
 .. code-block:: text
