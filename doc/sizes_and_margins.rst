@@ -587,9 +587,13 @@ lane receives a wrong descriptor word, and without the cost-walk half lane 7's c
 read with the next placement's first lane, so the band is spoiled for a budget
 difference.
 
+Since the finish figure counts the phase tracking's holds (1,187 cycles at the band
+start), the generator builds this band with 597 bursts and 97,132 bytes (finish figure
+53,563 cycles). The fetch times below are from the earlier band.
+
 The band at the placement and lane budgets together (case ``budget_all``: 256
 eight-line placements, 48,000 lane cycles, 617 bursts and 107,756 bytes, finish figure
-53,302 cycles) takes 37,115 cycles to fetch in the scheduler testbench's timed
+53,302 cycles, as generated on commit c5f84a6) takes 37,115 cycles to fetch in the scheduler testbench's timed
 scenario and 43,511 cycles with its random memory and lanes (``make -C tb/scheduler
 test`` on commit c5f84a6, where the random state depends on the cases run before).
 Its finish is within the figure by 16,154 cycles, but the testbench's lanes

@@ -110,7 +110,7 @@ clock.
   placements that enable no color. No decoder lane or top-level scenario has been run
   with an empty line block.
 - The case `budget_all` reaches the placement and lane cycle budgets in one band but
-  not the byte or clock budgets (107,756 bytes and 65,601 clocks), because in every
+  not the byte or clock budgets (97,132 bytes and 59,909 clocks since the finish figure counts the phase tracking's holds), because in every
   mix its generator tries the finish figure passes 54,000 cycles first. That is a
   result of the search, not a proof that no band reaches three budgets.
 - The specification gives no bound for a fetch stop. The scheduler testbench holds a
