@@ -227,13 +227,21 @@ module rme_hyperram #(
         .rsp_flush        (rsp_rd_flush)
     );
 
-    // Let the tracking's own reads and hops start only while ports 1 and 2 may
+    // Let the tracking's own reads and hops start only while ports 1 and 2 may.
+    // Register the window first, because it comes from a compare that can glitch.
+    reg  other_open_reg;
     wire other_open_sync;
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst)
+            other_open_reg <= 1'b0;
+        else
+            other_open_reg <= other_open;
 
     rme_sync_bit #(.STAGES(2), .WIDTH(1)) window_cross (
         .clk (hyperram_clk),
         .rst (hyperram_rst),
-        .d   (other_open),
+        .d   (other_open_reg),
         .q   (other_open_sync)
     );
 
