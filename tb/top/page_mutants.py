@@ -79,8 +79,7 @@ EDITS = [
      "                job_slot[0]   <= start_slot;\n"
      "                job_line[0]   <= 16'd0;\n"
      "                job_last[0]   <= 1'b0;\n"
-     "                job_time0     <= 16'd1;\n"
-     "                job_timed0    <= 1'b1;\n"
+     "                job_time[0]   <= 16'd1;\n"
      "            end\n\n"
      "            // Queue a trigger's line\n"),
 
