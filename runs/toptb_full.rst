@@ -67,8 +67,82 @@ link side at most 6 core cycles after the trigger.
 
 The abort flag errors led to the rule that an abort frame always carries the spoiled
 flag (commit 4ba50ec), after which the sequencer's own abort descriptors were fixed
-(commit cf29a46). Dense and paint_order have not been run again on a commit, because
-each takes about 3.5 hours.
+(commit cf29a46).
 
 HyperRAM busy time is counted from CS# low clocks between band triggers. It reads 0
 for the first bands, which are fetched before line 0.
+
+All four cases on one commit
+----------------------------
+
+The four cases were run again from a clean checkout of commit 6aa5dd5 into a build
+folder of its own, side by side on one machine that was also running other work
+(load average up to 30 on 15 cores), with ``make -C tb/top full_<case>``, seed 1.
+Every line of both sides matched the model in every case, and both power-up abort
+frames now carry the flags that the model gives.
+
+.. list-table:: Full cases on commit 6aa5dd5
+   :header-rows: 1
+
+   * - Case
+     - Lines
+     - Result
+     - HyperRAM busy, worst band (model at 19 clocks a burst)
+     - Wall time
+   * - dense
+     - 8,192
+     - PASS, 8,194 frames a side (2 power-up aborts), no error
+     - 38.7% (41,973 clocks, model 42,054)
+     - 3 h 40 min
+   * - paint_order
+     - 8,192
+     - PASS
+     - 6.1%
+     - 3 h 39 min
+   * - masked256
+     - 2,048
+     - PASS
+     - 41.6%
+     - 64 min
+   * - mask_edges
+     - 1,024
+     - PASS
+     - 9.5%
+     - 36 min
+
+.. code-block:: text
+
+   full_dense: lines: 8192 measured, trigger to line at most 14.19 us (limit 135.59 us),
+       silicon at most 14.064 us, mean 14.045 us (limit 16.95 us)
+   full_dense: link: left 8194 frames (2 abort), right 8194 frames (2 abort), receiver locks 1 and 1
+   full_dense: PASS tb_top clean
+
+Commit 6aa5dd5 is the design before the serial fetcher, the finish figure, the
+arbiter hold, the phase tracking and the link close sequence. On the later design
+the cases were run as follows:
+
+.. list-table:: Full cases on later commits
+   :header-rows: 1
+
+   * - Commit
+     - Case
+     - Result
+   * - 5573163 (serial fetcher, registered free space)
+     - masked256
+     - PASS, HyperRAM at most 41.5% of a band, 43 min
+   * - bb7e38e (every change of the whole-design run below, before the line
+       sequencer's per-line timers and the tracking keep-alive)
+     - mask_edges
+     - PASS
+   * - e1ed0d9
+     - masked256, mask_edges
+     - see the section below when recorded
+   * - e1ed0d9
+     - ``medium_pause_dense`` (pause_stream under the first 64 lines of dense)
+     - FAIL on its download floor only: 45.1 MB/s against 46.5 MB/s, every line
+       matched, nothing dropped
+
+Dense, paint_order and ``full_pause_dense`` (the object stream under the whole dense
+page) were started on bb7e38e but stopped after 383 lines, because at the machine's
+load they would have taken about ten hours. They have not been run on the design as
+it now stands.
