@@ -42,7 +42,7 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        lines of all colors in one contiguous read, and reads each mask chunk once.
      - The top-level full run of masked256 (``make -C tb/top full_masked256``, 2,048
        lines at 7,375 lines a second, outside CI), which fails on a late line and on a
-       band over its finish figure. It passed on commits f263297 and 5573163
+       band over its finish figure. It passed on commits f263297, 6aa5dd5 and 5573163
        (runs/toptb_full.rst, runs/scheduler_serial_ooc.rst) with HyperRAM busy at most
        41.6% of the band period. The busy figure is printed, not checked. In CI the
        scheduler testbench's case masked256_timed checks every band's finish against
@@ -73,9 +73,9 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        in paint order, and the model unit tests review_overlap_headline_stays_visible,
        paint_order_beats_list_position, paint_order_tie_in_list_order and
        placement_list_sorted_by_band_then_paint_order. The top-level full run of
-       paint_order (8,192 lines) matched every line of both sides on a build made
-       before commit b964bc5, with two power-up abort flag errors since fixed, and has
-       not been run again on a commit (runs/toptb_full.rst).
+       paint_order (8,192 lines) matched every line of both sides on a clean
+       checkout of commit 6aa5dd5 (runs/toptb_full.rst), outside CI. It has not been
+       run on the later design.
    * - AR-4
      - A one-line last band leaves the next page's first band a merge window shorter
        than its decode time.
@@ -343,11 +343,15 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        phase on every read with a phase detector on the RWDS slot half a beat from
        the captured one, moves the delay tap at idle points and hops to the other
        slot at either end of the taps. The tracked DQ margin is 305 ps through the
-       drift (250 ps at least over 0 to 250 ps of duty-cycle distortion).
+       drift (250 ps at least over 0 to 250 ps of duty-cycle distortion), by the
+       budget script on commit 56661dc. A keep-alive read after a stretch without
+       reads and the hop rules of rows RR2-1 and RR2-4 followed on commit 58b0d0b.
      - The drift runs of ``make -C tb/hyperram drift`` (part of ``test``): the device
        model's output delay drifts by 400 ps, and four runs read every word with
        tracking, two of them through a slot hop. The same runs with ``TRACKING`` = 0
-       lose words and are checked to fail. The budget script
+       lose words and are checked to fail (5,270 to 10,369 words on 58b0d0b). The
+       writes-only drift run reads every word and fails without the keep-alive. The
+       budget script
        (tb/hyperram/capture_budget.py, run by ``make -C tb/hyperram sim``) fails on a
        tracked margin of zero or less.
    * - RR-5
@@ -363,7 +367,7 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        listed in the HyperRAM controller and PHY document.
      - Not covered, because no board is at hand. The read path in the device needs a
        board check (a phase sweep and a warm-up read), which has not been done. The
-       pack of the whole design shows the warning once.
+       pack of the whole design shows the warning once (CI pack on commit e3a6e94).
    * - RR-6
      - A register reset of a link side ran the edge clock start-up again, which
        stopped the forwarded clock lane while the side was held and for 0.64 us
