@@ -134,9 +134,15 @@ the cases were run as follows:
        sequencer's per-line timers and the tracking keep-alive)
      - mask_edges
      - PASS
+   * - e1ed0d9 (all RTL changes up to the registered tracking window; the same
+       RTL as 39de595)
+     - masked256
+     - PASS, HyperRAM at most 41.6% of a band, 256 bands each within its finish
+       figure (smallest margin 4,755 cycles), 62 min
    * - e1ed0d9
-     - masked256, mask_edges
-     - see the section below when recorded
+     - mask_edges
+     - PASS, 128 bands within their finish figures (smallest margin 2,816 cycles),
+       34 min
    * - e1ed0d9
      - ``medium_pause_dense`` (pause_stream under the first 64 lines of dense)
      - FAIL on its download floor only: 45.1 MB/s against 46.5 MB/s, every line
