@@ -79,7 +79,21 @@ commit e3a6e29 repairs (``runs/full_run_regions.rst``). That step is not in this
 commit, so the seed counts as a miss of the flow's checks even though every clock is
 met.
 
-Seeds 2, 3 and 4 were still routing when this record was written (SEEDS_STATE).
+Seeds 2, 3 and 4 had not finished routing when this record was written, about 3
+hours after the run started (seed 2 at router iteration 613,000 with 17,693 overused
+wires; seed 3 at router iteration 197,000 with 170,069 overused wires; seed 4 at
+router iteration 514,000 with 38,252 overused wires). Seed 3's router stayed near
+170,000 overused wires for over an hour, where seed 1 came down to zero from about
+18,500 in a quarter of an hour. Their timing, hold and region results are therefore
+not known, and the release rule (the committed seed and at least one other) is not
+shown on this commit.
+
+A second run of the flow was started at 00:42 UTC from a clean checkout of commit
+39de595, whose RTL and flow are the present ones (region restore included). At 01:58
+UTC every seed was still routing (seed 1 at iteration 379,000 with 65,763 overused
+wires; seed 2 at iteration 210,000 with 179,425 overused wires; seed 3 at iteration
+430,000 with 45,590 overused wires; seed 4 at iteration 243,000 with 151,014
+overused wires), so it has no result yet.
 
 Critical paths
 --------------

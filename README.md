@@ -65,6 +65,7 @@ third above the unit's clock.
 | Whole design, synthesis and pack | done | 50,795 LUT4, 6,225 CCU2C, 36,652 FF, 638 DPR16X4, 138 DP16KD; 70,762 slice logic cells (84%) | 5d03086, CI |
 | Whole design on seeds 1 to 4 (`make full`) | seed 1 met every clock, region check failed; seeds 2 to 4 unfinished at the time of writing | seed 1: core 61.30 MHz (50), hyperram 119.27 (100), eth_tx 172.03 (125), eth_rx 168.52 (125), link_left 100.67 (100), link_right 104.59 (100), usb 132.87 (60); 0 hold violations; 30 crossings within bounds; one link_right LUT one row outside its region | bb7e38e, `runs/full_run_bb7e38e.rst` |
 | Whole design before the serial fetcher | every clock met on seeds 1 to 4 | core 58.82, 61.05, 62.45 and 56.69 MHz; 29 crossings within bounds | 62492cc, `runs/full_run_62492cc.rst` |
+| Whole design on the present RTL and flow (`make full` flow) | started, not finished | every seed still routing at 02:00 UTC, no figure yet | 39de595, `runs/full_run_bb7e38e.rst` |
 | Link side regions with the restore after placement | placed, not routed | seed 1 placed keeps every link cell in its region on the current netlist | e3a6e29, `runs/full_run_regions.rst` |
 | Top-level testbench, short scenarios | met | 27 scenarios pass: clean, stall, Ethernet errors, corrupt tile, a reset of each domain alone, RXC lost for 30 us and 2 ms, PHY link lost, an object stream with pause frames, a hyperram reset during an object download, trace capture and read-out, a late line, back-to-back pages (AR-4), the masked worst band (RR-7), the every-budget band, the top-of-form and trigger rules, an early trigger, a trigger burst and a dropped trigger; every band within its finish figure but the late line's | 5921317, `make -C tb/top ci` |
 | Top-level testbench, full cases | met on 6aa5dd5, partly since | dense, paint_order, masked256 and mask_edges match every line on one commit; on the present RTL masked256 (HyperRAM at most 41.6%, every band within its finish figure) and mask_edges pass, dense and paint_order not rerun | 6aa5dd5 and e1ed0d9, `runs/toptb_full.rst` |
@@ -96,7 +97,11 @@ third above the unit's clock.
   not made.
 - The commits after bb7e38e (per-line MAX_LATENCY counters, the tracking keep-alive
   and hop rules, the registered tracking window, the region restore) have not been
-  placed and routed as a whole design.
+  placed and routed as a whole design: a run of 39de595 was still routing on every
+  seed when this was written. On bb7e38e only seed 1 finished; seeds 2 to 4 were
+  still routing more than three hours after the run started (seed 3 near 170,000 overused wires), so
+  the release rule of the committed seed and one other is not shown on a commit with
+  these changes.
 - DQ and RWDS use IDDRX2F and ODDRX2F on one pin, which nextpnr 0.11 packs with a
   warning that the mode is unofficial and with the I/O logic in its output mode. The
   arrangement is kept because the DQS group cells and single-rate gearing both lose
