@@ -310,6 +310,10 @@ module rme_download #(
 
     wire       request_take = ram_req_valid && ram_req_ready;
     wire [1:0] done_next    = done_pending + {1'b0, request_take} - {1'b0, ram_done_valid};
+    // The count in ST_WRITE_WAIT, where no request is offered. It leaves the
+    // arbiter's combinational accept out of the reply and state logic of that
+    // state, which was the core clock's longest path across the die.
+    wire [1:0] done_left    = done_pending - {1'b0, ram_done_valid};
     wire       write_error  = write_failed || (ram_done_valid && ram_done_error);
 
     // Replies
@@ -347,7 +351,7 @@ module rme_download #(
                 end
             end
             ST_WRITE_WAIT: begin
-                if (done_next == 2'd0 && write_error) begin
+                if (done_left == 2'd0 && write_error) begin
                     reply_valid    = 1'b1;
                     reply_kind     = KIND_REPLAY;
                     reply_argument = 32'd0;
@@ -560,7 +564,7 @@ module rme_download #(
 
                 // A failed write leaves the expected number and asks for the frame again
                 ST_WRITE_WAIT: begin
-                    if (done_next == 2'd0) begin
+                    if (done_left == 2'd0) begin
                         if (write_error) begin
                             replay_sent        <= 1'b1;
                             count_replays      <= count_replays + 32'd1;

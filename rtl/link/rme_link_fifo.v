@@ -148,12 +148,19 @@ module rme_link_fifo (
     end
 
     // Read pointer and row available
+    // read_bin_plus holds read_bin + 1, so a step only selects between two
+    // registered pointers and two registered comparisons; no carry chain lies
+    // between the framer's read enable and rd_valid.
     reg  [9:0] read_bin;
+    reg  [9:0] read_bin_plus;
     reg  [9:0] write_bin_seen;
     wire [9:0] write_gray_sync;
     wire       read_keep = read_running && !rd_flush;
     wire       read_step = rd_en && read_keep && rd_valid;
-    wire [9:0] read_bin_next = read_keep ? read_bin + {9'd0, read_step} : 10'd0;
+    wire [9:0] read_bin_next = !read_keep ? 10'd0 : read_step ? read_bin_plus : read_bin;
+    wire [9:0] read_plus_next = !read_keep ? 10'd1 : read_step ? read_bin_plus + 10'd1 : read_bin_plus;
+    wire       row_same = write_bin_seen != read_bin;
+    wire       row_step = write_bin_seen != read_bin_plus;
 
     rme_sync_bit #(.STAGES(2), .WIDTH(10)) write_pointer_cross (
         .clk (rd_clk),
@@ -165,14 +172,16 @@ module rme_link_fifo (
     always @(posedge rd_clk or posedge rd_rst) begin
         if (rd_rst) begin
             read_bin       <= 10'd0;
+            read_bin_plus  <= 10'd1;
             read_gray      <= 10'd0;
             write_bin_seen <= 10'd0;
             rd_valid       <= 1'b0;
         end else begin
             read_bin       <= read_bin_next;
+            read_bin_plus  <= read_plus_next;
             read_gray      <= bin_to_gray(read_bin_next);
             write_bin_seen <= gray_to_bin(write_gray_sync);
-            rd_valid       <= read_keep && (write_bin_seen != read_bin_next);
+            rd_valid       <= read_keep && (read_step ? row_step : row_same);
         end
     end
 
