@@ -7,10 +7,10 @@ RTL_SOURCES  := $(sort $(shell find rtl -name '*.v'))
 FPGA_SOURCES := $(sort $(shell find fpga -name '*.v'))
 UNIT_BENCHES := lib host link ethernet hyperram decoder merge bandstore scheduler directory download registers
 
-.PHONY: ci lint model-test unit-tests top-tb pins synth pack regions planted-bugs model full cases place
+.PHONY: ci lint model-test unit-tests top-tb xprop pins synth pack regions planted-bugs model full cases place
 
 # Test command of CI
-ci: lint pins model-test unit-tests top-tb synth pack regions planted-bugs
+ci: lint pins model-test unit-tests top-tb xprop synth pack regions planted-bugs
 	@echo "PASS ci"
 
 lint:
@@ -38,6 +38,10 @@ unit-tests:
 
 top-tb:
 	$(MAKE) --no-print-directory -j1 -C tb/top CI_JOBS=6 ci
+
+# Four-state run of rme_top in Icarus, about three minutes on one core
+xprop:
+	$(MAKE) --no-print-directory -C tb/xprop BUILD=$(abspath $(OUT))/xprop test
 
 # Whole design for the LFE5U-85F, packed for the CABGA756 package
 synth:

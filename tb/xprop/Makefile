@@ -1,0 +1,46 @@
+# Whole-design four-state run in Icarus
+
+SHELL := /bin/bash
+
+ROOT  ?= ../..
+BUILD ?= $(ROOT)/build/xprop
+
+TB     = $(addprefix $(ROOT)/tb/xprop/,tb_rme_top_x.v hyperram_pins.v ecp5_clock_models.v) \
+         $(ROOT)/tb/hyperram/ecp5_io_models.v
+DESIGN = $(sort $(shell find $(ROOT)/fpga $(ROOT)/rtl -name '*.v'))
+
+# Time limit of one run in seconds, about twice the run on one core
+LIMIT ?= 600
+
+.PHONY: all test xprop mutant
+
+all test xprop: $(BUILD)/tb_rme_top_x.vvp
+	@echo "xprop: vvp tb_rme_top_x, limit $(LIMIT) s"
+	@set -o pipefail; timeout $(LIMIT) vvp -n $< 2>&1 | tee $(BUILD)/tb_rme_top_x.log; status=$$?; \
+	    if [ $$status -eq 124 ]; then echo "FAIL tb_rme_top_x: wall-clock time-out"; exit 1; fi; \
+	    [ $$status -eq 0 ] && grep -qE "^(PASS|MISS) tb_rme_top_x" $(BUILD)/tb_rme_top_x.log || \
+	        { grep -q "^FAIL" $(BUILD)/tb_rme_top_x.log || echo "FAIL tb_rme_top_x: no result line"; false; }
+
+$(BUILD)/tb_rme_top_x.vvp: $(TB) $(DESIGN)
+	@echo "xprop: iverilog -g2012 rme_top with the cell and device models"
+	@mkdir -p $(BUILD)
+	@iverilog -g2012 -o $@ -s tb_rme_top_x $(TB) $(DESIGN) > $(BUILD)/build.log 2>&1 || { cat $(BUILD)/build.log; false; }
+
+# The same run with the reset of print_enable taken out of a copy of the register
+# block, which must fail and name print_enable
+MUTANT = $(BUILD)/mutant
+
+mutant:
+	@echo "xprop mutant: rme_registers.v without the reset of print_enable, in $(MUTANT)"
+	@mkdir -p $(MUTANT)
+	@sed '/if (rst) begin/,/end else begin/{/print_enable *<= 1.b1;/d}' $(ROOT)/rtl/rme_registers.v > $(MUTANT)/rme_registers.v
+	@if [ "$$(diff $(ROOT)/rtl/rme_registers.v $(MUTANT)/rme_registers.v | grep -c '^[<>]')" -ne 1 ]; then \
+	    echo "FAIL xprop mutant: not exactly the reset line of print_enable removed"; exit 1; fi
+	@iverilog -g2012 -o $(MUTANT)/tb_rme_top_x.vvp -s tb_rme_top_x $(TB) \
+	    $(filter-out %/rtl/rme_registers.v,$(DESIGN)) $(MUTANT)/rme_registers.v > $(MUTANT)/build.log 2>&1 || \
+	    { cat $(MUTANT)/build.log; false; }
+	@timeout $(LIMIT) vvp -n $(MUTANT)/tb_rme_top_x.vvp 2>&1 | tee $(MUTANT)/tb_rme_top_x.log; \
+	    if grep -q "^FAIL tb_rme_top_x: [0-9]* signals unknown" $(MUTANT)/tb_rme_top_x.log && \
+	       grep -q "error: .*print_enable unknown" $(MUTANT)/tb_rme_top_x.log; then \
+	        echo "PASS xprop mutant: print_enable without its reset is caught"; \
+	    else echo "FAIL xprop mutant: print_enable without its reset is not caught"; exit 1; fi

@@ -1,0 +1,527 @@
+// Whole-design four-state check after reset
+`timescale 1ns/1ps
+`default_nettype none
+
+`define PROTO tb_rme_top_x.dut.prototype
+`define SUB   tb_rme_top_x.dut.prototype.subsystem
+`define HR    tb_rme_top_x.dut.prototype.subsystem.hyperram
+`define RESET tb_rme_top_x.dut.prototype.reset_controller
+
+// Check a signal, or a field only while its qualifier is high
+`define CHECK(sig) check(`"sig`", ^(sig));
+`define CHECK_IF(qualifier, sig) if ((qualifier) !== 1'b0) check(`"sig`", ^{qualifier, sig});
+
+module tb_rme_top_x;
+
+    // Board clocks: 25 MHz reference, RXC from the PHY, CLKOUT from the FT232H
+    reg ref_clk = 1'b0;
+    reg rxc     = 1'b0;
+    reg usb_clk = 1'b0;
+
+    always #20     ref_clk = ~ref_clk;
+    always #4.0004 rxc     = ~rxc;
+    always #8.3335 usb_clk = ~usb_clk;
+
+    // Quiet board inputs
+    reg       board_rst_n = 1'b0;
+    reg       encoder_trigger = 1'b0;
+    reg       top_of_form = 1'b0;
+    reg [3:0] rgmii_rxd = 4'd0;
+    reg       rgmii_rx_ctl = 1'b0;
+    reg       usb_rxf_n = 1'b1;
+    reg       usb_txe_n = 1'b0;
+
+    wire [2:0] status_led;
+    wire [7:0] hyperram_dq;
+    wire       hyperram_rwds;
+    wire       hyperram_cs_n;
+    wire       hyperram_ck;
+    wire       hyperram_reset_n;
+    wire       rgmii_txc;
+    wire [3:0] rgmii_txd;
+    wire       rgmii_tx_ctl;
+    wire       mdc;
+    wire       mdio;
+    wire [7:0] usb_data;
+    wire       usb_rd_n;
+    wire       usb_wr_n;
+    wire       usb_oe_n;
+    wire [6:0] link_left;
+    wire [6:0] link_right;
+
+    // Pulls of the pin constraints on the inouts; DQ has none
+    pulldown (hyperram_rwds);
+    pullup   (mdio);
+    pullup   (usb_data[0]);
+    pullup   (usb_data[1]);
+    pullup   (usb_data[2]);
+    pullup   (usb_data[3]);
+    pullup   (usb_data[4]);
+    pullup   (usb_data[5]);
+    pullup   (usb_data[6]);
+    pullup   (usb_data[7]);
+
+    // FT232H drives its data while OE# is low, with nothing to send
+    assign usb_data = (usb_oe_n === 1'b0) ? 8'h00 : 8'bz;
+
+    rme_top dut (
+        .ref_clk_ul       (ref_clk),
+        .ref_clk_ur       (ref_clk),
+        .ref_clk_ll       (ref_clk),
+        .ref_clk_lr       (ref_clk),
+        .board_rst_n      (board_rst_n),
+        .encoder_trigger  (encoder_trigger),
+        .top_of_form      (top_of_form),
+        .status_led       (status_led),
+        .hyperram_dq      (hyperram_dq),
+        .hyperram_rwds    (hyperram_rwds),
+        .hyperram_cs_n    (hyperram_cs_n),
+        .hyperram_ck      (hyperram_ck),
+        .hyperram_reset_n (hyperram_reset_n),
+        .rgmii_rxc        (rxc),
+        .rgmii_rxd        (rgmii_rxd),
+        .rgmii_rx_ctl     (rgmii_rx_ctl),
+        .rgmii_txc        (rgmii_txc),
+        .rgmii_txd        (rgmii_txd),
+        .rgmii_tx_ctl     (rgmii_tx_ctl),
+        .mdc              (mdc),
+        .mdio             (mdio),
+        .usb_clkout       (usb_clk),
+        .usb_data         (usb_data),
+        .usb_rxf_n        (usb_rxf_n),
+        .usb_txe_n        (usb_txe_n),
+        .usb_rd_n         (usb_rd_n),
+        .usb_wr_n         (usb_wr_n),
+        .usb_oe_n         (usb_oe_n),
+        .link_left        (link_left),
+        .link_right       (link_right)
+    );
+
+    hyperram_pins device (
+        .ck      (hyperram_ck),
+        .cs_n    (hyperram_cs_n),
+        .reset_n (hyperram_reset_n),
+        .dq      (hyperram_dq),
+        .rwds    (hyperram_rwds)
+    );
+
+    // ------------------------------------------------------------------
+    // Unknown-value bookkeeping
+    // ------------------------------------------------------------------
+
+    localparam NAMES = 64;
+
+    reg [8*56-1:0] unknown_name [0:NAMES-1];
+    integer        unknown_count = 0;
+    integer        miss_count = 0;
+    integer        checks = 0;
+    integer        n;
+    reg            listed;
+
+    // Signals that carry a reported design fault: still checked, reported as MISS
+    localparam KNOWN = 1;
+
+    reg [8*56-1:0] known_name [0:KNOWN-1];
+    reg            known_seen [0:KNOWN-1];
+    integer        k;
+
+    initial begin
+        known_name[0] = "";
+        for (k = 0; k < KNOWN; k = k + 1)
+            known_seen[k] = 1'b0;
+    end
+
+    function known_miss(input [8*56-1:0] name);
+        integer i;
+        begin
+            known_miss = 1'b0;
+            for (i = 0; i < KNOWN; i = i + 1)
+                if (known_name[i] != "" && known_name[i] == name) begin
+                    known_miss    = 1'b1;
+                    known_seen[i] = 1'b1;
+                end
+        end
+    endfunction
+
+    task check(input [8*56-1:0] name, input parity);
+        begin
+            checks = checks + 1;
+            if (parity === 1'bx) begin
+                listed = 1'b0;
+                for (n = 0; n < unknown_count + miss_count && n < NAMES; n = n + 1)
+                    if (unknown_name[n] == name)
+                        listed = 1'b1;
+                if (!listed) begin
+                    if (unknown_count + miss_count < NAMES)
+                        unknown_name[unknown_count + miss_count] = name;
+                    if (known_miss(name)) begin
+                        miss_count = miss_count + 1;
+                        $display("  MISS %0s unknown at %0.3f us (known miss)", name, $realtime / 1000.0);
+                    end else begin
+                        unknown_count = unknown_count + 1;
+                        $display("  error: %0s unknown at %0.3f us", name, $realtime / 1000.0);
+                    end
+                end
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Domain releases
+    // ------------------------------------------------------------------
+
+    wire ref_live      = (`RESET.ref_rst === 1'b0);
+    wire core_live     = (`PROTO.core_rst === 1'b0);
+    wire hyperram_live = (`PROTO.hyperram_rst === 1'b0);
+    wire eth_tx_live   = (`PROTO.eth_tx_rst === 1'b0);
+    wire eth_rx_live   = (`PROTO.eth_rx_rst === 1'b0);
+    wire left_live     = (`PROTO.link_left_rst === 1'b0);
+    wire right_live    = (`PROTO.link_right_rst === 1'b0);
+    wire usb_live      = (`PROTO.usb_rst === 1'b0);
+    wire all_live      = ref_live && core_live && hyperram_live && eth_tx_live && eth_rx_live &&
+                         left_live && right_live && usb_live;
+
+    // Time from which the pins are checked
+    reg pins_live = 1'b0;
+
+    // ------------------------------------------------------------------
+    // Resets and the reference domain, from time zero
+    // ------------------------------------------------------------------
+
+    // The hold register takes its reset value at the first reference edge, so the
+    // domain resets are checked from the second edge on
+    integer ref_edges = 0;
+
+    always @(posedge ref_clk) begin
+        ref_edges = ref_edges + 1;
+        `CHECK(`RESET.ref_rst)
+    end
+
+    always @(posedge ref_clk) if (ref_edges > 1) begin
+        `CHECK(`PROTO.core_rst)
+        `CHECK(`PROTO.hyperram_rst)
+        `CHECK(`PROTO.eth_tx_rst)
+        `CHECK(`PROTO.eth_rx_rst)
+        `CHECK(`PROTO.link_left_rst)
+        `CHECK(`PROTO.link_right_rst)
+        `CHECK(`PROTO.usb_rst)
+    end
+
+    always @(posedge ref_clk) if (ref_live) begin
+        `CHECK(`RESET.hold)
+        `CHECK(`RESET.closing)
+        `CHECK(`RESET.link_hold)
+        `CHECK(`RESET.locked_stable)
+        `CHECK(`RESET.soft_active)
+        `CHECK(`PROTO.rxc_present)
+        `CHECK(`PROTO.rxc_running)
+        `CHECK(`PROTO.usb_clk_present)
+        `CHECK(`PROTO.usb_clk_running)
+        `CHECK(`PROTO.hyperram_eclk_stop)
+        `CHECK(`PROTO.hyperram_divider_rst)
+        `CHECK(`PROTO.link_left_eclk_stop)
+        `CHECK(`PROTO.link_left_ddr_rst)
+        `CHECK(`PROTO.link_right_eclk_stop)
+        `CHECK(`PROTO.link_right_ddr_rst)
+    end
+
+    // ------------------------------------------------------------------
+    // Core domain: the unit boundaries inside the subsystem
+    // ------------------------------------------------------------------
+
+    always @(posedge `PROTO.core_clk) if (core_live) begin
+        // HyperRAM ports and status
+        `CHECK(`SUB.hr_req_valid)
+        `CHECK(`SUB.hr_req_ready)
+        `CHECK(`SUB.hr_wr_valid)
+        `CHECK(`SUB.hr_wr_ready)
+        `CHECK(`SUB.hr_rd_valid)
+        `CHECK(`SUB.hr_rd_ready)
+        `CHECK(`SUB.hr_done_valid)
+        `CHECK(`SUB.hr_other_open)
+        `CHECK(`SUB.hr1_req_own)
+        `CHECK(`SUB.hr_other_hold)
+        `CHECK(`SUB.hr_status_ready)
+        `CHECK(`SUB.hr_array_lost)
+        `CHECK(`SUB.hr_init_failed)
+        `CHECK_IF(`SUB.hr_req_valid[0], `SUB.hr_req_write[0])
+        `CHECK_IF(`SUB.hr_req_valid[1], `SUB.hr_req_write[1])
+        `CHECK_IF(`SUB.hr_req_valid[2], `SUB.hr_req_write[2])
+        `CHECK_IF(`SUB.hr_rd_valid[0], `SUB.hr_rd_last[0])
+        `CHECK_IF(`SUB.hr_rd_valid[1], `SUB.hr_rd_last[1])
+        `CHECK_IF(`SUB.hr_done_valid[2], `SUB.hr_done_error[2])
+        `CHECK(`HR.cmd_wr_valid)
+        `CHECK(`HR.cmd_wr_ready)
+        `CHECK(`HR.rsp_rd_valid)
+        `CHECK(`HR.rsp_rd_ready)
+
+        // MAC streams
+        `CHECK(`SUB.rx_valid)
+        `CHECK(`SUB.rx_ready)
+        `CHECK(`SUB.rx_flush)
+        `CHECK(`SUB.tx_valid)
+        `CHECK(`SUB.tx_ready)
+        `CHECK(`SUB.mac_link_up)
+        `CHECK_IF(`SUB.rx_valid, `SUB.rx_first)
+        `CHECK_IF(`SUB.rx_valid, `SUB.rx_last)
+        `CHECK_IF(`SUB.tx_valid, `SUB.tx_first)
+        `CHECK_IF(`SUB.tx_valid, `SUB.tx_last)
+
+        // Directory ports
+        `CHECK(`SUB.dir_busy)
+        `CHECK(`SUB.d_req_valid)
+        `CHECK(`SUB.d_req_ready)
+        `CHECK(`SUB.d_rsp_valid)
+        `CHECK(`SUB.s_req_valid)
+        `CHECK(`SUB.s_req_ready)
+        `CHECK(`SUB.s_rsp_valid)
+        `CHECK(`SUB.f_req_valid)
+        `CHECK(`SUB.f_req_ready)
+        `CHECK(`SUB.f_rsp_valid)
+        `CHECK_IF(`SUB.d_req_valid, `SUB.d_req_op)
+        `CHECK_IF(`SUB.s_req_valid, `SUB.s_req_op)
+        `CHECK_IF(`SUB.f_req_valid, `SUB.f_req_op)
+        `CHECK_IF(`SUB.d_rsp_valid, `SUB.d_rsp_ok)
+        `CHECK_IF(`SUB.s_rsp_valid, `SUB.s_rsp_ok)
+        `CHECK_IF(`SUB.f_rsp_valid, `SUB.f_rsp_ok)
+
+        // Download engine
+        `CHECK(`SUB.event_valid)
+        `CHECK(`SUB.event_ready)
+        `CHECK(`SUB.object_end_seen)
+        `CHECK(`SUB.session_active)
+        `CHECK(`SUB.need_session)
+        `CHECK(`SUB.busy_valid)
+
+        // Scheduler, lanes and merge units
+        `CHECK(`SUB.queue_valid)
+        `CHECK(`SUB.print_enable)
+        `CHECK(`SUB.lane_in_valid)
+        `CHECK(`SUB.lane_in_ready)
+        `CHECK(`SUB.lane_end_taken)
+        `CHECK(`SUB.merge_handed)
+        `CHECK(`SUB.merge_release)
+        `CHECK(`SUB.finish_valid)
+        `CHECK(`SUB.corrupt_valid)
+        `CHECK(`SUB.page_valid)
+        `CHECK(`SUB.page_ready)
+        `CHECK(`SUB.spoil_valid)
+        `CHECK(`SUB.page_done_valid)
+        `CHECK(`SUB.refuse_valid)
+        `CHECK(`SUB.band_status_valid)
+        `CHECK(`SUB.report_valid)
+        `CHECK(`SUB.lane_merge_valid)
+        `CHECK(`SUB.lane_merge_ready)
+        `CHECK(`SUB.status_pages_queued)
+        `CHECK(`SUB.status_queue_count)
+
+        // Band store enables
+        `CHECK(`SUB.store_merge_rd_en)
+        `CHECK(`SUB.store_merge_wr_en)
+        `CHECK(`SUB.seq_rd_en)
+        `CHECK(`SUB.seq_wr_en)
+
+        // Line sequencer to the link sides
+        `CHECK(`SUB.left_line_valid)
+        `CHECK(`SUB.left_line_ready)
+        `CHECK(`SUB.left_data_valid)
+        `CHECK(`SUB.left_data_ready)
+        `CHECK(`SUB.left_line_sent)
+        `CHECK(`SUB.left_side_reset)
+        `CHECK(`SUB.right_line_valid)
+        `CHECK(`SUB.right_line_ready)
+        `CHECK(`SUB.right_data_valid)
+        `CHECK(`SUB.right_data_ready)
+        `CHECK(`SUB.right_line_sent)
+        `CHECK(`SUB.right_side_reset)
+        `CHECK(`SUB.link_left_closed)
+        `CHECK(`SUB.link_right_closed)
+
+        // Register bus, trace probes and status pins
+        `CHECK(`PROTO.reg_valid)
+        `CHECK(`PROTO.reg_ready)
+        `CHECK(`PROTO.reg_rvalid)
+        `CHECK_IF(`PROTO.reg_valid, `PROTO.reg_write)
+        `CHECK(`PROTO.trace_probe)
+        `CHECK(`PROTO.mdio_oe)
+        `CHECK_IF(`PROTO.mdio_oe, `PROTO.mdio_out)
+        `CHECK(`PROTO.mdc)
+        `CHECK(`PROTO.status_led)
+    end
+
+    // ------------------------------------------------------------------
+    // HyperRAM domain: controller to PHY
+    // ------------------------------------------------------------------
+
+    always @(posedge `PROTO.hyperram_clk) if (hyperram_live) begin
+        `CHECK(`HR.cmd_rd_valid)
+        `CHECK(`HR.cmd_rd_ready)
+        `CHECK(`HR.cmd_rd_flush)
+        `CHECK(`HR.rsp_wr_valid)
+        `CHECK(`HR.rsp_wr_ready)
+        `CHECK(`HR.rsp_wr_flush)
+        `CHECK(`HR.sequencer_ready)
+        `CHECK(`HR.sequencer_init_failed)
+        `CHECK(`HR.sequencer_device_reset)
+        `CHECK(`PROTO.hyperram_phy_cs_n)
+        `CHECK(`PROTO.hyperram_phy_ck_enable)
+        `CHECK(`PROTO.hyperram_phy_dq_oe)
+        `CHECK(`PROTO.hyperram_phy_rwds_oe)
+        `CHECK(`PROTO.hyperram_phy_capture_phase)
+        `CHECK(`PROTO.hyperram_phy_phase_ready)
+        `CHECK(`PROTO.hyperram_phy_device_ready)
+        `CHECK_IF(`PROTO.hyperram_phy_dq_oe, `PROTO.hyperram_phy_dq_out)
+        `CHECK_IF(`PROTO.hyperram_phy_rwds_oe, `PROTO.hyperram_phy_rwds_out)
+    end
+
+    // ------------------------------------------------------------------
+    // Ethernet, USB and link domains
+    // ------------------------------------------------------------------
+
+    always @(posedge `PROTO.eth_tx_clk) if (eth_tx_live) begin
+        `CHECK(`PROTO.eth_tx_en)
+        `CHECK(`PROTO.eth_tx_er)
+        `CHECK_IF(`PROTO.eth_tx_en, `PROTO.eth_tx_data)
+    end
+
+    always @(posedge `PROTO.eth_rx_clk) if (eth_rx_live) begin
+        `CHECK(`PROTO.eth_rx_dv)
+        `CHECK(`PROTO.eth_rx_er)
+    end
+
+    always @(posedge usb_clk) if (usb_live) begin
+        `CHECK(`PROTO.soft_reset)
+        `CHECK(`PROTO.trace_arm)
+        `CHECK(`PROTO.trace_force)
+        `CHECK(`PROTO.trace_state)
+        `CHECK(`PROTO.trace_read_en)
+        `CHECK(`PROTO.status_sync)
+    end
+
+    always @(posedge `PROTO.link_left_clk) if (left_live)
+        `CHECK(`PROTO.link_left_lane_bits)
+
+    always @(posedge `PROTO.link_right_clk) if (right_live)
+        `CHECK(`PROTO.link_right_lane_bits)
+
+    // ------------------------------------------------------------------
+    // Pins, in the middle of every output slot once every reset has ended
+    // ------------------------------------------------------------------
+
+    // HyperRAM and link pads change on edge-clock edges, 2.5 ns apart
+    always @(dut.hyperram_phy.eclk) if (pins_live) begin
+        #1.25;
+        `CHECK(hyperram_cs_n)
+        `CHECK(hyperram_ck)
+        `CHECK(hyperram_reset_n)
+        `CHECK(dut.hyperram_phy.pad_drive_n)
+        `CHECK_IF(!dut.hyperram_phy.pad_drive_n[0], hyperram_dq)
+        `CHECK_IF(!dut.hyperram_phy.pad_drive_n[8], hyperram_rwds)
+    end
+
+    always @(dut.link_left_eclk) if (pins_live) begin
+        #1.25;
+        `CHECK(link_left)
+    end
+
+    always @(dut.link_right_eclk) if (pins_live) begin
+        #1.25;
+        `CHECK(link_right)
+    end
+
+    // RGMII transmit, a quarter period after each eth_tx edge
+    always @(dut.eth_tx_clk) if (pins_live) begin
+        #2.0;
+        `CHECK(rgmii_txc)
+        `CHECK(rgmii_tx_ctl)
+        `CHECK_IF(rgmii_tx_ctl, rgmii_txd)
+    end
+
+    always @(posedge usb_clk) if (pins_live) begin
+        `CHECK(usb_rd_n)
+        `CHECK(usb_wr_n)
+        `CHECK(usb_oe_n)
+        `CHECK(dut.usb_data_oe)
+        `CHECK_IF(dut.usb_data_oe, usb_data)
+    end
+
+    always @(posedge ref_clk) if (pins_live) begin
+        `CHECK(status_led)
+        `CHECK(mdc)
+        `CHECK(dut.mdio_oe)
+        `CHECK_IF(dut.mdio_oe, mdio)
+    end
+
+    // ------------------------------------------------------------------
+    // Run
+    // ------------------------------------------------------------------
+
+    real    window_us = 20.0;
+    real    limit_us = 2000.0;
+    realtime released_at;
+    realtime started_at;
+    integer  hyperram_bursts_at_start;
+
+    initial begin
+        if ($value$plusargs("window_us=%f", window_us))
+            ;
+        if ($value$plusargs("limit_us=%f", limit_us))
+            ;
+        $display("tb_rme_top_x: rme_top in four states, quiet inputs, SRAM contents unknown");
+
+        // Hold the board reset for 2 us
+        #2000 board_rst_n = 1'b1;
+
+        // Wait for every domain and the HyperRAM start-up
+        wait (all_live);
+        released_at = $realtime;
+        pins_live = 1'b1;
+        $display("  every reset released at %0.3f us", released_at / 1000.0);
+        wait (`SUB.hr_status_ready === 1'b1);
+        started_at = $realtime;
+        $display("  HyperRAM start-up ended at %0.3f us: init_failed %b, capture phase %h, latency %0d, eye %0d",
+                 started_at / 1000.0, `SUB.hr_init_failed, `SUB.hr_capture_phase,
+                 `SUB.hr_capture_latency, `SUB.hr_eye_width);
+        $fflush;
+
+        // Check through the window after start-up
+        #(window_us * 1000.0);
+        $display("  window of %0.1f us ended at %0.3f us, %0d HyperRAM bursts, %0d signal checks",
+                 window_us, $realtime / 1000.0, device.bursts, checks);
+        for (n = 0; n < unknown_count + miss_count && n < NAMES; n = n + 1)
+            $display("  unknown: %0s", unknown_name[n]);
+        for (k = 0; k < KNOWN; k = k + 1)
+            if (known_name[k] != "" && !known_seen[k]) begin
+                $display("  error: %0s is listed as a known miss but stayed known", known_name[k]);
+                unknown_count = unknown_count + 1;
+            end
+        if (unknown_count != 0) begin
+            $display("FAIL tb_rme_top_x: %0d signals unknown after reset", unknown_count);
+            $finish(1);
+        end
+        if (miss_count != 0)
+            $display("MISS tb_rme_top_x: %0d known misses, no other signal unknown", miss_count);
+        else
+            $display("PASS tb_rme_top_x");
+        $finish(0);
+    end
+
+    // Simulated-time limit
+    initial begin
+        #1;
+        #(limit_us * 1000.0 - 1.0);
+        $display("FAIL tb_rme_top_x: start-up not ended after %0.0f us (resets released %b, HyperRAM ready %b)",
+                 limit_us, all_live, `SUB.hr_status_ready);
+        $finish(1);
+    end
+
+    // Progress
+    initial forever begin
+        #50000;
+        $display("  %0d us simulated", $time / 1000);
+        $fflush;
+    end
+
+endmodule
+
+`default_nettype wire
