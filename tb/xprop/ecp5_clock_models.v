@@ -139,8 +139,8 @@ module DELAYG #(parameter DEL_MODE = "USER_DEFINED", parameter DEL_VALUE = 0) (i
     assign Z = delayed;
 endmodule
 
-// Single-rate input gearing: Q0 is the rising-edge sample and Q1 the falling-edge
-// sample after it, both presented at the next rising edge
+// Single-rate input gearing, with the rising-edge sample in Q0 and the falling-edge
+// sample after it in Q1, both presented at the next rising edge
 module IDDRX1F #(parameter GSR = "ENABLED") (input D, input SCLK, input RST, output reg Q0, output reg Q1);
     reg rise_sample;
     reg fall_sample;
@@ -154,7 +154,7 @@ module IDDRX1F #(parameter GSR = "ENABLED") (input D, input SCLK, input RST, out
     end
 endmodule
 
-// Single-rate output gearing: D0 leaves while SCLK is high and D1 while it is low,
+// Single-rate output gearing, sending D0 while SCLK is high and D1 while it is low,
 // one clock after they are taken
 module ODDRX1F #(parameter GSR = "ENABLED") (input D0, input D1, input SCLK, input RST, output Q);
     reg [1:0] taken;

@@ -13,7 +13,7 @@
 
 module tb_rme_top_x;
 
-    // Board clocks: 25 MHz reference, RXC from the PHY, CLKOUT from the FT232H
+    // Run the 25 MHz reference, RXC from the PHY and CLKOUT from the FT232H
     reg ref_clk = 1'b0;
     reg rxc     = 1'b0;
     reg usb_clk = 1'b0;
@@ -49,7 +49,7 @@ module tb_rme_top_x;
     wire [6:0] link_left;
     wire [6:0] link_right;
 
-    // Pulls of the pin constraints on the inouts; DQ has none
+    // Apply the pulls of the pin constraints, which give DQ none
     pulldown (hyperram_rwds);
     pullup   (mdio);
     pullup   (usb_data[0]);
@@ -118,7 +118,7 @@ module tb_rme_top_x;
     integer        n;
     reg            listed;
 
-    // Signals that carry a reported design fault: still checked, reported as MISS
+    // Signals with a reported design fault, still checked and reported as MISS
     localparam KNOWN = 1;
 
     reg [8*56-1:0] known_name [0:KNOWN-1];
@@ -185,7 +185,7 @@ module tb_rme_top_x;
     reg pins_live = 1'b0;
 
     // ------------------------------------------------------------------
-    // Resets and the reference domain, from time zero
+    // Resets and the reference domain
     // ------------------------------------------------------------------
 
     // The hold register takes its reset value at the first reference edge, so the
@@ -226,7 +226,7 @@ module tb_rme_top_x;
     end
 
     // ------------------------------------------------------------------
-    // Core domain: the unit boundaries inside the subsystem
+    // Core domain, at the unit boundaries inside the subsystem
     // ------------------------------------------------------------------
 
     always @(posedge `PROTO.core_clk) if (core_live) begin
@@ -350,7 +350,7 @@ module tb_rme_top_x;
     end
 
     // ------------------------------------------------------------------
-    // HyperRAM domain: controller to PHY
+    // HyperRAM domain, controller to PHY
     // ------------------------------------------------------------------
 
     always @(posedge `PROTO.hyperram_clk) if (hyperram_live) begin
@@ -429,7 +429,13 @@ module tb_rme_top_x;
         `CHECK(link_right)
     end
 
-    // RGMII transmit, a quarter period after each eth_tx edge
+    // Count the frames sent on RGMII
+    integer frames_sent = 0;
+
+    always @(posedge `PROTO.eth_tx_en)
+        frames_sent = frames_sent + 1;
+
+    // Sample RGMII transmit a quarter period after each eth_tx edge
     always @(dut.eth_tx_clk) if (pins_live) begin
         #2.0;
         `CHECK(rgmii_txc)
@@ -486,8 +492,8 @@ module tb_rme_top_x;
 
         // Check through the window after start-up
         #(window_us * 1000.0);
-        $display("  window of %0.1f us ended at %0.3f us, %0d HyperRAM bursts, %0d signal checks",
-                 window_us, $realtime / 1000.0, device.bursts, checks);
+        $display("  window of %0.1f us ended at %0.3f us, %0d HyperRAM bursts, %0d Ethernet frames sent, %0d signal checks",
+                 window_us, $realtime / 1000.0, device.bursts, frames_sent, checks);
         for (n = 0; n < unknown_count + miss_count && n < NAMES; n = n + 1)
             $display("  unknown: %0s", unknown_name[n]);
         for (k = 0; k < KNOWN; k = k + 1)
@@ -506,7 +512,7 @@ module tb_rme_top_x;
         $finish(0);
     end
 
-    // Simulated-time limit
+    // Stop at the simulated-time limit
     initial begin
         #1;
         #(limit_us * 1000.0 - 1.0);
@@ -515,7 +521,7 @@ module tb_rme_top_x;
         $finish(1);
     end
 
-    // Progress
+    // Report progress
     initial forever begin
         #50000;
         $display("  %0d us simulated", $time / 1000);
