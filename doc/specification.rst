@@ -1027,6 +1027,10 @@ FIFO depth, the band store, the lane code buffer and the trigger-to-line latency
 the prototype and in silicon. Resets of one domain and spoiled pages states what a
 reset of each clock domain alone does and what each spoil condition does.
 
+The power-up reset of the whole design is also run in Icarus with four-state values
+(``make xprop``), which fails if a control pin or a handshake between units is
+unknown after its domain's release.
+
 Every domain's reset is tested alone in mid-traffic, and a transfer is presented in
 exactly the first clock after its release. The table below names the testbench
 (``tb/<unit>``) and scenario of each. Resets of one domain and spoiled pages (Tests

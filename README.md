@@ -23,11 +23,11 @@ The test command, which CI runs through `.ci/run` on a clean checkout:
     make -j4 ci
 
 It lints every RTL and wrapper file, checks the pin plan against the device database,
-builds the model and runs its unit tests and case checks, runs every unit testbench
-and the top-level testbench, synthesizes the whole design for the LFE5U-85F and packs
-it for the CABGA756 package, applies the placement regions of the two head link sides
-to the packed netlist, and checks that each planted bug in `tests/planted_bugs.csv`
-is caught. Synthesis runs again only when the content of a source, `synth.tcl`,
+builds the model and runs its unit tests and case checks, runs every unit testbench,
+the top-level testbench and a four-state run of `rme_top` in Icarus, synthesizes the
+whole design for the LFE5U-85F and packs it for the CABGA756 package, applies the
+placement regions of the two head link sides to the packed netlist, and checks that
+each planted bug in `tests/planted_bugs.csv` is caught. Synthesis runs again only when the content of a source, `synth.tcl`,
 `synth.sh` or the Yosys version changes (see `runs/README.rst`), never because of
 file dates.
 
@@ -73,7 +73,8 @@ third above the unit's clock.
 | Downloads beside a printing page | not met under dense | 62.4 MB/s in the short case, 45.1 MB/s under the first 64 lines of dense against the 46.5 MB/s floor (`medium_pause_dense` fails); the whole dense page not run | 1ffbd64 and e1ed0d9, `runs/toptb_full.rst`, Specification, Download rate |
 | Idle download rate | below the wire rate | 75.1 MB/s of object data against 118.7 MB/s at 1 Gb/s; the HyperRAM side alone takes 180.2 MB/s | 1ffbd64, Specification, Download rate |
 | LUT estimate of about 50,000 | not met | 70,762 slice logic cells (84% of the device) | 5d03086, CI |
-| 90% line coverage, netlist smoke test, four-state run of the whole design | not yet done | | |
+| 90% line coverage, netlist smoke test | not yet done | | |
+| Four-state run of the whole design (`make xprop`, in CI) | met after power-up with quiet inputs | no control pin or unit handshake unknown from each domain's release to 20 us after the HyperRAM start-up (491.24 us simulated, 2 min 43 s); the run fails with the reset of `print_enable` taken out | fb81826, `runs/four_state.rst` |
 | Spot-color knockout groups | not yet built | after release | |
 | CI on a clean checkout with an empty HOME | met | `.ci/run` passes in 12 min 15 s, every planted bug caught | e3a6e94 |
 
@@ -163,5 +164,8 @@ third above the unit's clock.
   a clock without a read.
 - Pad timing is not checked by nextpnr; the interface budgets in
   doc/timing_budgets.rst rest on assumed figures.
-- No 90% line coverage, netlist smoke test or four-state run of the whole design has
-  been made.
+- No 90% line coverage or netlist smoke test has been made. The four-state run of
+  the whole design covers the power-up reset with quiet inputs only, with no
+  download, page, register access or reset of one domain. Icarus turns an unknown
+  `if` or `case` condition into a known branch, so the run shows that the checked
+  pins and handshakes stay known, not that every register does.
