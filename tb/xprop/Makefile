@@ -14,12 +14,17 @@ LIMIT ?= 600
 
 .PHONY: all test xprop mutant
 
+# The run, then a census of the values still unknown at its end, which reports and
+# does not judge
 all test xprop: $(BUILD)/tb_rme_top_x.vvp
 	@echo "xprop: vvp tb_rme_top_x, limit $(LIMIT) s"
-	@set -o pipefail; timeout $(LIMIT) vvp -n $< 2>&1 | tee $(BUILD)/tb_rme_top_x.log; status=$$?; \
+	@rm -f $(BUILD)/snapshot.vcd
+	@set -o pipefail; timeout $(LIMIT) vvp -n $< +snapshot=$(BUILD)/snapshot.vcd 2>&1 | \
+	    tee $(BUILD)/tb_rme_top_x.log; status=$$?; \
 	    if [ $$status -eq 124 ]; then echo "FAIL tb_rme_top_x: wall-clock time-out"; exit 1; fi; \
 	    [ $$status -eq 0 ] && grep -qE "^(PASS|MISS) tb_rme_top_x" $(BUILD)/tb_rme_top_x.log || \
 	        { grep -q "^FAIL" $(BUILD)/tb_rme_top_x.log || echo "FAIL tb_rme_top_x: no result line"; false; }
+	@python3 $(ROOT)/tb/xprop/unknown_census.py $(BUILD)/snapshot.vcd
 
 $(BUILD)/tb_rme_top_x.vvp: $(TB) $(DESIGN)
 	@echo "xprop: iverilog -g2012 rme_top with the cell and device models"

@@ -466,7 +466,7 @@ module tb_rme_top_x;
     real    limit_us = 2000.0;
     realtime released_at;
     realtime started_at;
-    integer  hyperram_bursts_at_start;
+    reg [8*256-1:0] snapshot_file;
 
     initial begin
         if ($value$plusargs("window_us=%f", window_us))
@@ -492,6 +492,14 @@ module tb_rme_top_x;
 
         // Check through the window after start-up
         #(window_us * 1000.0);
+
+        // Write every value of the design once, for the census of unknown registers
+        if ($value$plusargs("snapshot=%s", snapshot_file)) begin
+            $dumpfile(snapshot_file);
+            $dumpvars(0, tb_rme_top_x.dut);
+            #0.001;
+            $dumpflush;
+        end
         $display("  window of %0.1f us ended at %0.3f us, %0d HyperRAM bursts, %0d Ethernet frames sent, %0d signal checks",
                  window_us, $realtime / 1000.0, device.bursts, frames_sent, checks);
         for (n = 0; n < unknown_count + miss_count && n < NAMES; n = n + 1)
