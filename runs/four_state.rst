@@ -5,14 +5,15 @@ The requirements' release checks ask for a short four-state run in Icarus that
 shows no unknown control output after reset. ``tb/xprop`` runs ``rme_top`` with
 behavioural clock and I/O cell models and a HyperRAM at the pins, from power-up with
 quiet inputs to 20 us after the HyperRAM start-up. It checks every control pin and
-the handshakes at the unit boundaries of the subsystem (see the testbench README for
-the lists and the models).
+the handshakes at the unit boundaries of the subsystem, 176 signals or buses in all.
+Twenty are at the pins, and 156 are inside, 102 of them in the core domain (see the
+testbench's README in ``tb/xprop`` for the lists and the models).
 
 Run
 ---
 
-Both runs used commit fb81826, Icarus 13, one core each, side by side on a machine
-shared with other jobs (load average about 10 on 15 cores):
+Both runs used commit ea78e0b, Icarus 13, one core each, side by side on a machine
+shared with other jobs (load average about 15 on 15 cores):
 
 .. code-block:: sh
 
@@ -23,7 +24,7 @@ The clean run printed::
 
    every reset released at 164.920 us
    HyperRAM start-up ended at 471.240 us: init_failed 0, capture phase 40, latency 10, eye 128
-   window of 20.0 us ended at 491.240 us, 308 HyperRAM bursts, 2 Ethernet frames sent, 3595536 signal checks
+   window of 20.0 us ended at 491.240 us, 308 HyperRAM bursts, 2 Ethernet frames sent, 3595638 signal checks
    PASS tb_rme_top_x
 
 The last domain reset ends at 164.9 us, because the power-on count of 4,096
@@ -34,7 +35,7 @@ check, and 48 settle reads. The 308 bursts are exactly those of one sweep, so
 training passed on its first try. The engine sent two frames, so ``rgmii_txd`` was
 checked while ``rgmii_tx_ctl`` was high.
 
-.. list-table:: Results of commit fb81826
+.. list-table:: Results of commit ea78e0b
    :header-rows: 1
 
    * - Run
@@ -44,14 +45,44 @@ checked while ``rgmii_tx_ctl`` was high.
    * - ``make xprop``
      - PASS, no signal unknown, no known miss listed
      - 491.24 us
-     - 2 min 43 s
+     - 2 min 9 s
    * - ``make -C tb/xprop mutant``
      - the run fails and names ``print_enable`` at 163.980 us, so the target passes
      - 491.24 us
-     - 2 min 34 s
+     - 2 min 7 s
 
-The run is under three minutes on one core, so ``make ci`` runs it (``make
-xprop``), beside the other checks under ``make -j4 ci``.
+The same runs of commit fb81826, before the census was added, printed the same
+lines and took 2 min 43 s and 2 min 34 s. The run is under three minutes on one
+core, so ``make ci`` runs it (``make xprop``), beside the other checks under ``make
+-j4 ci``.
+
+Census of unknown values
+------------------------
+
+At the end of the run, 3,215 of the 11,090 signals in the snapshot still held an
+unknown bit (memories are not in the snapshot). Nearly all of them are data
+registers without a reset in the merge pipelines (1,564) and the decoder lanes
+(1,056). Of the 23 with control-like names, 9 kinds::
+
+   census:      1  tb_rme_top_x.dut.prototype.subsystem.directory.entry_state
+   census:      1  tb_rme_top_x.dut.prototype.subsystem.directory.swept_state
+   census:      1  tb_rme_top_x.dut.prototype.subsystem.download.check_page_busy
+   census:      1  tb_rme_top_x.dut.prototype.subsystem.download.entry_state
+   census:      1  tb_rme_top_x.dut.prototype.subsystem.download.type_known
+   census:      8  tb_rme_top_x.dut.prototype.subsystem.lanes[*].decoder.token.crc_state
+   census:      8  tb_rme_top_x.dut.prototype.subsystem.lanes[*].decoder.token.crc_step.crc_byte.state
+   census:      1  tb_rme_top_x.dut.prototype.subsystem.scheduler.admission.crc_step.feedback
+   census:      1  tb_rme_top_x.dut.prototype.subsystem.scheduler.fetcher.crc_step.feedback
+
+Read from the RTL, none of them is a control register. The directory's
+``entry_state`` and ``swept_state`` are fields of the entry read from the directory
+RAM, the download engine's ``entry_state`` is loaded with a directory response, and
+``check_page_busy`` and ``type_known`` come from the fields of a received frame in
+the engine's check state. The rest belong to CRC calculations over data that has
+not arrived. No known miss is listed.
+
+The census script was also run on a missing file and on a dump without values, and
+printed ``FAIL census`` and exited non-zero in both cases.
 
 Checks seen to fail
 -------------------
