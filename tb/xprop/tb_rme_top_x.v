@@ -109,9 +109,9 @@ module tb_rme_top_x;
     // Unknown-value bookkeeping
     // ------------------------------------------------------------------
 
-    localparam NAMES = 64;
+    localparam NAMES = 256;
 
-    reg [8*56-1:0] unknown_name [0:NAMES-1];
+    reg [8*96-1:0] unknown_name [0:NAMES-1];
     integer        unknown_count = 0;
     integer        miss_count = 0;
     integer        checks = 0;
@@ -121,7 +121,7 @@ module tb_rme_top_x;
     // Signals with a reported design fault, still checked and reported as MISS
     localparam KNOWN = 1;
 
-    reg [8*56-1:0] known_name [0:KNOWN-1];
+    reg [8*96-1:0] known_name [0:KNOWN-1];
     reg            known_seen [0:KNOWN-1];
     integer        k;
 
@@ -131,7 +131,7 @@ module tb_rme_top_x;
             known_seen[k] = 1'b0;
     end
 
-    function known_miss(input [8*56-1:0] name);
+    function known_miss(input [8*96-1:0] name);
         integer i;
         begin
             known_miss = 1'b0;
@@ -143,7 +143,7 @@ module tb_rme_top_x;
         end
     endfunction
 
-    task check(input [8*56-1:0] name, input parity);
+    task check(input [8*96-1:0] name, input parity);
         begin
             checks = checks + 1;
             if (parity === 1'bx) begin
