@@ -12,8 +12,8 @@ testbench's README in ``tb/xprop`` for the lists and the models).
 Run
 ---
 
-Both runs used commit ea78e0b, Icarus 13, one core each, side by side on a machine
-shared with other jobs (load average about 15 on 15 cores):
+Both runs used commit 9d3666c, Icarus 13, one core each, side by side on a machine
+shared with other jobs (load average about 17 on 15 cores):
 
 .. code-block:: sh
 
@@ -35,7 +35,7 @@ check, and 48 settle reads. The 308 bursts are exactly those of one sweep, so
 training passed on its first try. The engine sent two frames, so ``rgmii_txd`` was
 checked while ``rgmii_tx_ctl`` was high.
 
-.. list-table:: Results of commit ea78e0b
+.. list-table:: Results of commit 9d3666c
    :header-rows: 1
 
    * - Run
@@ -45,14 +45,15 @@ checked while ``rgmii_tx_ctl`` was high.
    * - ``make xprop``
      - PASS, no signal unknown, no known miss listed
      - 491.24 us
-     - 2 min 9 s
+     - 2 min 27 s
    * - ``make -C tb/xprop mutant``
      - the run fails and names ``print_enable`` at 163.980 us, so the target passes
      - 491.24 us
-     - 2 min 7 s
+     - 2 min 21 s
 
-The same runs of commit fb81826, before the census was added, printed the same
-lines and took 2 min 43 s and 2 min 34 s. The run is under three minutes on one
+The same runs of commits fb81826 (before the census) and ea78e0b (before the
+longer names) printed the same lines and took between 2 min 7 s and 2 min 43 s
+each, with the load of the machine. The run is under three minutes on one
 core, so ``make ci`` runs it (``make xprop``), beside the other checks under ``make
 -j4 ci``.
 

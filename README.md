@@ -74,7 +74,7 @@ third above the unit's clock.
 | Idle download rate | below the wire rate | 75.1 MB/s of object data against 118.7 MB/s at 1 Gb/s; the HyperRAM side alone takes 180.2 MB/s | 1ffbd64, Specification, Download rate |
 | LUT estimate of about 50,000 | not met | 70,762 slice logic cells (84% of the device) | 5d03086, CI |
 | 90% line coverage, netlist smoke test | not yet done | | |
-| Four-state run of the whole design (`make xprop`, in CI) | met after power-up with quiet inputs | no control pin or unit handshake unknown from each domain's release to 20 us after the HyperRAM start-up (491.24 us simulated, 2 min 9 s); the run fails with the reset of `print_enable` taken out | ea78e0b, `runs/four_state.rst` |
+| Four-state run of the whole design (`make xprop`, in CI) | met after power-up with quiet inputs | no control pin or unit handshake unknown from each domain's release to 20 us after the HyperRAM start-up (491.24 us simulated, 2 min 27 s); the run fails with the reset of `print_enable` taken out | 9d3666c, `runs/four_state.rst` |
 | Spot-color knockout groups | not yet built | after release | |
 | CI on a clean checkout with an empty HOME | met | `.ci/run` passes in 12 min 15 s, every planted bug caught | e3a6e94 |
 
