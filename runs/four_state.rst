@@ -99,9 +99,10 @@ The pin checks were tried once with a copy of the testbench of commit 7d1b128 in
 build folder, which forced X or Z at 480 us on 15 signals (HyperRAM CS#, the RWDS
 output enable, one lane of each link side, TXC, TX_CTL, OE#, the USB data enable,
 MDC, one status LED, one lane bit, ``eth_tx_en``, ``eth_rx_dv``, the PHY's CK
-enable and ``trace_arm``). The run failed with 22 signals unknown, every forced
-signal among them and the others driven from them (``hyperram_ck``, ``rgmii_txd``,
-``usb_data``, ``eth_tx_data``).
+enable and ``trace_arm``). The run failed with 22 signals unknown. They were every
+forced signal, the signals whose check depends on one of them (``hyperram_ck``,
+``hyperram_rwds``, ``rgmii_txd``, ``usb_data``, ``eth_tx_data``), and the
+prototype's own names for MDC and the status LEDs.
 
 What the run does not cover
 ---------------------------
