@@ -40,39 +40,56 @@ module rme_hyperram_capture #(
     // Scan state: found, mismatch, quiet[3:0], left[4:0], expected
     localparam SCAN_WIDTH = 12;
 
-    // Advance the RWDS scan by one beat
+    // Advance the RWDS scan by both beats of a sample cycle
     // The first data beat is the first high beat after at least ten low beats,
     // and the beats after it must alternate for the rest of the training words.
-    function [SCAN_WIDTH-1:0] scan_step;
+    // Both beats are decided side by side from the registered state, as the
+    // chained one-beat steps put two quiet count compares in series.
+    function [SCAN_WIDTH-1:0] scan_pair;
         input [SCAN_WIDTH-1:0] state;
-        input                  beat;
+        input                  first;
+        input                  second;
         input                  open;
         reg       found;
         reg       mismatch;
         reg [3:0] quiet;
         reg [4:0] left;
         reg       expected;
+        reg [3:0] quiet_one;
+        reg [3:0] quiet_two;
         begin
             {found, mismatch, quiet, left, expected} = state;
+            quiet_one = (quiet == 4'd15) ? 4'd15 : quiet + 4'd1;
+            quiet_two = (quiet >= 4'd14) ? 4'd15 : quiet + 4'd2;
             if (!found) begin
                 if (!open) begin
                     quiet = 4'd0;
-                end else if (beat && quiet >= QUIET_BEATS) begin
-                    found  = 1'b1;
-                    left   = CHECK_BEATS;
+                end else if (first && quiet >= QUIET_BEATS) begin
+                    found    = 1'b1;
+                    mismatch = mismatch | second;
+                    left     = CHECK_BEATS - 5'd1;
+                    expected = 1'b1;
+                end else if (first) begin
+                    quiet = second ? 4'd0 : 4'd1;
+                end else if (second && quiet >= QUIET_BEATS - 4'd1) begin
+                    found    = 1'b1;
+                    quiet    = quiet_one;
+                    left     = CHECK_BEATS;
                     expected = 1'b0;
-                end else if (beat) begin
+                end else if (second) begin
                     quiet = 4'd0;
-                end else if (quiet != 4'd15) begin
-                    quiet = quiet + 4'd1;
+                end else begin
+                    quiet = quiet_two;
                 end
-            end else if (left != 5'd0) begin
-                if (beat != expected)
-                    mismatch = 1'b1;
+            end else if (left == 5'd1) begin
+                mismatch = mismatch | (first != expected);
                 expected = ~expected;
-                left   = left - 5'd1;
+                left     = 5'd0;
+            end else if (left != 5'd0) begin
+                mismatch = mismatch | (first != expected) | (second == expected);
+                left     = left - 5'd2;
             end
-            scan_step = {found, mismatch, quiet, left, expected};
+            scan_pair = {found, mismatch, quiet, left, expected};
         end
     endfunction
 
@@ -150,11 +167,11 @@ module rme_hyperram_capture #(
     // Scan both beats of the sample cycle
     reg  [SCAN_WIDTH-1:0] scan;
     reg                   scan_open;
-    wire [SCAN_WIDTH-1:0] scan_mid  = scan_step(scan, rwds_first, scan_open);
-    wire [SCAN_WIDTH-1:0] scan_next = scan_step(scan_mid, rwds_second, scan_open);
+    wire [SCAN_WIDTH-1:0] scan_next = scan_pair(scan, rwds_first, rwds_second, scan_open);
 
     wire found_now   = ~scan[SCAN_WIDTH-1] & scan_next[SCAN_WIDTH-1];
-    wire found_first = ~scan[SCAN_WIDTH-1] & scan_mid[SCAN_WIDTH-1];
+    wire found_first = ~scan[SCAN_WIDTH-1] & scan_open & rwds_first &
+                       (scan[9:6] >= QUIET_BEATS);
     wire scan_pass   = scan_next[SCAN_WIDTH-1] & ~scan_next[SCAN_WIDTH-2] &
                        (scan_next[5:1] == 5'd0);
 

@@ -166,6 +166,7 @@ module rme_hyperram_sequencer #(
     reg         latency_double;
     reg  [1:0]  epoch;
     reg         data_low_half;
+    reg         pop_due;
     reg         discard;
 
     wire kind_write = (kind == KIND_WRITE) | (kind == KIND_REG_WRITE);
@@ -217,8 +218,11 @@ module rme_hyperram_sequencer #(
 
     assign write_done = bus_active & at_end & (kind == KIND_WRITE);
 
-    assign queue_pop = bus_active & in_data & (kind == KIND_WRITE) & data_low_half &
-                       (queue_count != 2'd0);
+    // Pop a word on the low half of each pair
+    // The pop is registered from the high half, which a low half always
+    // follows because a write moves an even number of 16-bit words. This
+    // keeps the cycle compare off the queue multiplexers.
+    assign queue_pop = pop_due & (queue_count != 2'd0);
 
     // Start a read capture once the latency is known
     assign train_start     = start & (start_kind == KIND_TRAIN);
@@ -246,6 +250,7 @@ module rme_hyperram_sequencer #(
             latency_double <= 1'b0;
             epoch          <= 2'd0;
             data_low_half  <= 1'b0;
+            pop_due        <= 1'b0;
             discard        <= 1'b0;
             write_short    <= 1'b0;
             phy_cs_n       <= 2'b11;
@@ -255,6 +260,7 @@ module rme_hyperram_sequencer #(
             phy_rwds_out   <= 2'b00;
             phy_rwds_oe    <= 1'b0;
         end else begin
+            pop_due <= 1'b0;
             if (gap_active && gap_count != GAP_LAST)
                 gap_count <= gap_count + 2'd1;
             if (gap_active && gap_count == GAP_LAST - 2'd1)
@@ -329,6 +335,7 @@ module rme_hyperram_sequencer #(
                         data_left <= data_left - 9'd1;
                     if (in_data)
                         data_low_half <= ~data_low_half;
+                    pop_due <= in_data & (kind == KIND_WRITE) & ~data_low_half;
                 end
             end else if (gap_active) begin
                 phy_dq_oe   <= 1'b0;

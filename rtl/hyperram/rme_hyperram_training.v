@@ -135,8 +135,10 @@ module rme_hyperram_training #(
             end
 
             // Track the longest passing run
+            // The run is compared before its increment, to keep the adder off
+            // the enables. A run is at most 127 taps long, so it cannot wrap.
             run_length <= (tap == 7'd127) ? 8'd0 : run_next;
-            if (run_next > best_length) begin
+            if (result_pass && run_length >= best_length) begin
                 best_length <= run_next;
                 best_end    <= tap;
                 best_select <= select;
