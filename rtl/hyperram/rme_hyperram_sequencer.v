@@ -181,12 +181,12 @@ module rme_hyperram_sequencer #(
     reg  [31:0] queue_tail;
     reg  [1:0]  queue_count;
     reg  [7:0]  fetch_left;
+    reg         fetch_open;
 
     wire queue_pop;
     wire write_done;
     reg  write_ended;
-    wire queue_fill = (fetch_left != 8'd0) & cmd_valid & ~cmd_first &
-                      (queue_count != 2'd2);
+    wire queue_fill = fetch_open & cmd_valid & ~cmd_first & (queue_count != 2'd2);
 
     // Start requests from the controller
     reg         start;
@@ -355,15 +355,22 @@ module rme_hyperram_sequencer #(
             queue_tail  <= 32'd0;
             queue_count <= 2'd0;
             fetch_left  <= 8'd0;
+            fetch_open  <= 1'b0;
         end else if (cmd_flush || write_ended) begin
             // Drop what is left of the frame, the rest is dropped at the head
             queue_count <= 2'd0;
             fetch_left  <= 8'd0;
+            fetch_open  <= 1'b0;
         end else begin
-            if (start && start_kind == KIND_WRITE)
+            // Keep fetch_open equal to a non-zero fetch_left, to take the
+            // count compare off the FIFO's read enable
+            if (start && start_kind == KIND_WRITE) begin
                 fetch_left <= start_words16[8:1];
-            else if (queue_fill)
+                fetch_open <= (start_words16[8:1] != 8'd0);
+            end else if (queue_fill) begin
                 fetch_left <= fetch_left - 8'd1;
+                fetch_open <= (fetch_left != 8'd1);
+            end
 
             case ({queue_fill, queue_pop})
                 2'b10: begin
