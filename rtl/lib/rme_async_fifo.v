@@ -105,8 +105,9 @@ module rme_async_fifo #(
 
     assign wr_ready = wr_open & ~wr_full;
 
+    // Add before selecting, so the push only drives multiplexers
     wire wr_push = wr_valid & wr_ready;
-    wire [PTR_WIDTH-1:0] wr_bin_next = wr_bin + {{ADDR_WIDTH{1'b0}}, wr_push};
+    wire [PTR_WIDTH-1:0] wr_bin_step = wr_bin + {{ADDR_WIDTH{1'b0}}, 1'b1};
 
     rme_sync_bit #(.STAGES(2), .WIDTH(PTR_WIDTH)) taken_cross (
         .clk (wr_clk),
@@ -122,8 +123,8 @@ module rme_async_fifo #(
             wr_taken_bin <= {PTR_WIDTH{1'b0}};
             wr_level     <= {PTR_WIDTH{1'b0}};
         end else begin
-            wr_bin       <= wr_bin_next;
-            wr_gray      <= bin_to_gray(wr_bin_next);
+            wr_bin       <= wr_push ? wr_bin_step : wr_bin;
+            wr_gray      <= wr_push ? bin_to_gray(wr_bin_step) : bin_to_gray(wr_bin);
             wr_taken_bin <= gray_to_bin(wr_taken_gray);
             wr_level     <= wr_bin - wr_taken_bin;
         end
@@ -208,7 +209,9 @@ module rme_async_fifo #(
 
     assign rd_fetch = rd_open & rd_available & queue_room;
 
-    wire [PTR_WIDTH-1:0] rd_taken_next = rd_taken_bin + {{ADDR_WIDTH{1'b0}}, rd_take};
+    // Add before selecting, so the take and fetch only drive multiplexers
+    wire [PTR_WIDTH-1:0] rd_taken_step = rd_taken_bin + {{ADDR_WIDTH{1'b0}}, 1'b1};
+    wire [PTR_WIDTH-1:0] rd_fetch_step = rd_fetch_bin + {{ADDR_WIDTH{1'b0}}, 1'b1};
 
     always @(posedge rd_clk or posedge rd_side_rst) begin
         if (rd_side_rst) begin
@@ -221,9 +224,9 @@ module rme_async_fifo #(
             queue_count   <= 2'd0;
         end else begin
             rd_wr_bin     <= gray_to_bin(rd_wr_gray);
-            rd_fetch_bin  <= rd_fetch_bin + {{ADDR_WIDTH{1'b0}}, rd_fetch};
-            rd_taken_bin  <= rd_taken_next;
-            rd_taken_gray <= bin_to_gray(rd_taken_next);
+            rd_fetch_bin  <= rd_fetch ? rd_fetch_step : rd_fetch_bin;
+            rd_taken_bin  <= rd_take ? rd_taken_step : rd_taken_bin;
+            rd_taken_gray <= rd_take ? bin_to_gray(rd_taken_step) : bin_to_gray(rd_taken_bin);
             rd_level      <= rd_wr_bin - rd_taken_bin;
             fetch_pending <= rd_fetch;
             queue_count   <= queue_count + {1'b0, fetch_pending} - {1'b0, rd_take};
