@@ -155,6 +155,25 @@ module rme_hyperram_training #(
     wire [6:0] join_high_back = join_high[7:1] - HALF_BEAT_TAPS[6:0];
     wire [6:0] run_tap = best_end - best_length[7:1] + {6'd0, ~best_length[0]};
 
+    // Register the candidate phases
+    // This keeps the sums off the choice. A choice then settles four clocks
+    // after the sweep's last capture, and the sequencer takes it after eight.
+    reg [7:0] join_low_phase;
+    reg [7:0] join_high_phase;
+    reg [7:0] run_phase;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            join_low_phase  <= 8'd0;
+            join_high_phase <= 8'd0;
+            run_phase       <= 8'd0;
+        end else begin
+            join_low_phase  <= join_low_over ? {1'b0, join_low_back} : {1'b1, join_low[7:1]};
+            join_high_phase <= join_high_over ? {1'b1, join_high_back} : {1'b0, join_high[7:1]};
+            run_phase       <= {best_select, run_tap};
+        end
+    end
+
     // Measure the half beat where both slots show the same transition
     // Transitions are a beat apart, so the two gap centres are half a beat
     // apart whichever slot sees the earlier one.
@@ -181,11 +200,11 @@ module rme_hyperram_training #(
             else if (gap_valid[1])
                 pick_phase <= {1'b0, gap_center[1]};
             else if (high_valid[0] && low_valid[1])
-                pick_phase <= join_low_over ? {1'b0, join_low_back} : {1'b1, join_low[7:1]};
+                pick_phase <= join_low_phase;
             else if (high_valid[1] && low_valid[0])
-                pick_phase <= join_high_over ? {1'b1, join_high_back} : {1'b0, join_high[7:1]};
+                pick_phase <= join_high_phase;
             else begin
-                pick_phase <= {best_select, run_tap};
+                pick_phase <= run_phase;
                 pick_valid <= (best_length != 8'd0);
             end
         end
