@@ -53,7 +53,7 @@ third above the unit's clock.
 | Murphi models | met | download 9.2 million states, pipeline 215,000 states, 9 runs in 4 min 38 s, the variant without the RR-3 rule failing as it must | 440075e, `doc/protocol_models.rst` |
 | CDC library and host port | met | FIFO 171.2 MHz OOC against 167 MHz, host port 160.5 MHz against 80 MHz | e3799d5, `runs/top_ooc.md` |
 | RGMII MAC | met | eth_rx 179.7, eth_tx 173.8, core 166.9 MHz OOC against 167/167/66.7 | b952433, `runs/ethernet_ooc.md` |
-| HyperRAM controller | OOC target missed | hyperram_clk 123.55 and 128.82 MHz against 133 (seeds 1 and 2; 124.47 and 123.49 already on 4102ea6), core 119.42 and 115.23 against 66.7; sequencer 145.52 and 147.75 | c8aa351, `runs/hyperram_capture_ooc.rst` |
+| HyperRAM controller | met on seeds 1 to 3 | hyperram_clk 137.57, 139.74 and 142.80 MHz against 133 (122.55, 118.04 and 123.85 on bc92983), core 126.82, 122.22 and 130.46 against 66.7; sequencer 154.44, 164.58 and 160.05; PHY harness 164.93 to 171.56 | 044bb57, `runs/hyperram_ooc_133.rst` |
 | HyperRAM read capture (RR-4) | tracked in simulation | continuous phase tracking with a keep-alive read after 2.6 ms without reads; DQ margin 305 ps to the eye edge through 400 ps of drift (assumed figures); the drift runs read every word and fail without tracking, the writes-only run fails without the keep-alive | 58b0d0b, `runs/hyperram_capture_ooc.rst` |
 | HyperRAM gearing (RR-5) | kept, unchecked in the device | IDDRX2F and ODDRX2F on one pin, packed with nextpnr's unofficial-mode warning | 56661dc, `doc/hyperram.rst` |
 | Tile decoder lane | met | 74.04 MHz OOC against 66.7 MHz with the registered free space, 2,921 logic cells a lane | fdb7556, `runs/scheduler_serial_ooc.rst` |
@@ -108,9 +108,10 @@ third above the unit's clock.
   the tracked capture, and the read path stays unchecked until it is measured on the
   board (RR-5).
 - The capture tracking's 305 ps of DQ margin rests on assumed device, board and FPGA
-  figures. The HyperRAM controller misses its 133 MHz OOC target on hyperram_clk
-  (123.55 and 128.82 MHz, c8aa351, worst path in the training compare), against
-  100 MHz in the device.
+  figures. The HyperRAM controller meets its 133 MHz OOC target on hyperram_clk by
+  3.4% at worst (137.57 to 142.80 MHz on seeds 1 to 3, 044bb57), against 100 MHz in
+  the device. The fix, which also changes the CDC FIFO, has not been placed and routed
+  in the whole design.
 - At 20 ps taps a slow swing of about 80 ps can still cause one slot hop each way,
   because the phase detector gives only the sign of the error (RR2-4, mitigated by the
   hop delay, not removed). The tracking allowance of the finish figure (1,187 cycles)
