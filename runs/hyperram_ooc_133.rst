@@ -44,12 +44,18 @@ time on the shared machine, with at most two seeds side by side.
      - 126.82, 122.22, 130.46
    * - PHY harness at 100 MHz
      - 100
-     - 142.41, 142.80, 145.35
+     - 142.41, 142.80, 146.33
      - 164.93, 171.56, 169.38
    * - PHY harness at 133 MHz
      - 133
      - 142.41, 142.80, 145.35
      - 164.93, 171.56, 169.38
+
+The PHY steps of the first seed 3 run before the fix overlapped the first RTL
+edits in the worktree, so seed 3 before was run again on an export of bc92983. The
+figures above are from that run. It repeated the first run's sequencer, arbiter,
+controller and 133 MHz harness figures exactly, and the 100 MHz harness gave 146.33
+against 145.35 MHz.
 
 Before, the script ended with ``FAIL ooc: a clock missed its target`` on every seed.
 After, it ends with ``PASS ooc`` on every seed. The controller's ``hyperram_clk``
