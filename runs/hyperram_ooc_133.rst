@@ -51,7 +51,7 @@ time on the shared machine, with at most two seeds side by side.
      - 142.41, 142.80, 145.35
      - 164.93, 171.56, 169.38
 
-The PHY steps of the first seed 3 run before the fix overlapped the first RTL
+The PHY steps of the first seed 3 run before the fix may have overlapped the first RTL
 edits in the worktree, so seed 3 before was run again on an export of bc92983. The
 figures above are from that run. It repeated the first run's sequencer, arbiter,
 controller and 133 MHz harness figures exactly, and the 100 MHz harness gave 146.33
