@@ -103,9 +103,10 @@ pointer carry chains.
 A count of logic levels over the synthesized netlist, made with a script kept in
 the build folder, found three more groups of paths within a level or two of this
 one. They are the training scan of ``rme_hyperram_capture`` (11 levels to ``scan``
-and ``train_pass``, the worst path of c8aa351 seed 1), the
-longest-run compare of ``rme_hyperram_training`` and its phase choice, and the
-pointer carry chains behind a push or take in ``rme_async_fifo``.
+and ``train_pass``, the worst path of c8aa351 seed 1), the phase choice of
+``rme_hyperram_training`` (10 levels to ``pick_phase``) and the pointer carry chains
+behind a push or take in ``rme_async_fifo``. After the first changes the same count
+put the training's longest-run compare at 14 levels.
 
 Fix
 ---
