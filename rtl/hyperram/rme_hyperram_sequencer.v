@@ -219,9 +219,8 @@ module rme_hyperram_sequencer #(
     assign write_done = bus_active & at_end & (kind == KIND_WRITE);
 
     // Pop a word on the low half of each pair
-    // The pop is registered from the high half, which a low half always
-    // follows because a write moves an even number of 16-bit words. This
-    // keeps the cycle compare off the queue multiplexers.
+    // The pop is registered from the high half, to keep the cycle compare off
+    // the queue multiplexers. A low half always follows, as writes move pairs.
     assign queue_pop = pop_due & (queue_count != 2'd0);
 
     // Start a read capture once the latency is known
