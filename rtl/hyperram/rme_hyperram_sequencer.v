@@ -166,6 +166,7 @@ module rme_hyperram_sequencer #(
     reg         latency_double;
     reg  [1:0]  epoch;
     reg         data_low_half;
+    reg         pop_due;
     reg         discard;
 
     wire kind_write = (kind == KIND_WRITE) | (kind == KIND_REG_WRITE);
@@ -180,12 +181,12 @@ module rme_hyperram_sequencer #(
     reg  [31:0] queue_tail;
     reg  [1:0]  queue_count;
     reg  [7:0]  fetch_left;
+    reg         fetch_open;
 
     wire queue_pop;
     wire write_done;
     reg  write_ended;
-    wire queue_fill = (fetch_left != 8'd0) & cmd_valid & ~cmd_first &
-                      (queue_count != 2'd2);
+    wire queue_fill = fetch_open & cmd_valid & ~cmd_first & (queue_count != 2'd2);
 
     // Start requests from the controller
     reg         start;
@@ -217,8 +218,10 @@ module rme_hyperram_sequencer #(
 
     assign write_done = bus_active & at_end & (kind == KIND_WRITE);
 
-    assign queue_pop = bus_active & in_data & (kind == KIND_WRITE) & data_low_half &
-                       (queue_count != 2'd0);
+    // Pop a word on the low half of each pair
+    // The pop is registered from the high half, to keep the cycle compare off
+    // the queue multiplexers. A low half always follows, as writes move pairs.
+    assign queue_pop = pop_due & (queue_count != 2'd0);
 
     // Start a read capture once the latency is known
     assign train_start     = start & (start_kind == KIND_TRAIN);
@@ -246,6 +249,7 @@ module rme_hyperram_sequencer #(
             latency_double <= 1'b0;
             epoch          <= 2'd0;
             data_low_half  <= 1'b0;
+            pop_due        <= 1'b0;
             discard        <= 1'b0;
             write_short    <= 1'b0;
             phy_cs_n       <= 2'b11;
@@ -255,6 +259,7 @@ module rme_hyperram_sequencer #(
             phy_rwds_out   <= 2'b00;
             phy_rwds_oe    <= 1'b0;
         end else begin
+            pop_due <= 1'b0;
             if (gap_active && gap_count != GAP_LAST)
                 gap_count <= gap_count + 2'd1;
             if (gap_active && gap_count == GAP_LAST - 2'd1)
@@ -329,6 +334,7 @@ module rme_hyperram_sequencer #(
                         data_left <= data_left - 9'd1;
                     if (in_data)
                         data_low_half <= ~data_low_half;
+                    pop_due <= in_data & (kind == KIND_WRITE) & ~data_low_half;
                 end
             end else if (gap_active) begin
                 phy_dq_oe   <= 1'b0;
@@ -348,15 +354,22 @@ module rme_hyperram_sequencer #(
             queue_tail  <= 32'd0;
             queue_count <= 2'd0;
             fetch_left  <= 8'd0;
+            fetch_open  <= 1'b0;
         end else if (cmd_flush || write_ended) begin
             // Drop what is left of the frame, the rest is dropped at the head
             queue_count <= 2'd0;
             fetch_left  <= 8'd0;
+            fetch_open  <= 1'b0;
         end else begin
-            if (start && start_kind == KIND_WRITE)
+            // Keep fetch_open equal to a non-zero fetch_left, to take the
+            // count compare off the FIFO's read enable
+            if (start && start_kind == KIND_WRITE) begin
                 fetch_left <= start_words16[8:1];
-            else if (queue_fill)
+                fetch_open <= (start_words16[8:1] != 8'd0);
+            end else if (queue_fill) begin
                 fetch_left <= fetch_left - 8'd1;
+                fetch_open <= (fetch_left != 8'd1);
+            end
 
             case ({queue_fill, queue_pop})
                 2'b10: begin
