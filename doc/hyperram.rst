@@ -706,5 +706,5 @@ CS# set-up, the bus release, and that both slots and several taps capture
 consecutive beats. At a tap of 100, which puts the bytes' change between the two
 slots of a beat, it checks that each RWDS edge slot shows the later beat.
 
-``make -C tb/hyperram ooc`` runs place and route, which takes about two minutes. The
-results are kept in the run record.
+``make -C tb/hyperram ooc`` runs place and route, which takes about three and a half
+minutes on a loaded machine. The results are kept in the run record.

@@ -106,7 +106,7 @@ phy:
 	timeout 60 vvp -n $(BUILD)/tb_hyperram_phy.vvp > $(BUILD)/phy.log 2>&1; status=$$?; \
 	    cat $(BUILD)/phy.log; [ $$status -eq 0 ] && grep -q "^PASS tb_hyperram_phy" $(BUILD)/phy.log
 
-# Place and route, outside CI, about two minutes
+# Place and route, outside CI, about three and a half minutes
 ooc:
 	sh $(ROOT)/tb/hyperram/ooc.sh $(BUILD)
 

@@ -112,7 +112,13 @@ third above the unit's clock.
   figures. The HyperRAM controller meets its 133 MHz OOC target on hyperram_clk by
   3.4% at worst (137.57 to 142.80 MHz on seeds 1 to 3, 044bb57), against 100 MHz in
   the device. The fix, which also changes the CDC FIFO, has not been placed and routed
-  in the whole design.
+  in the whole design. The host port, which uses the same FIFO, was not timed again
+  out of context.
+- Read from the RTL and not simulated: with a measured read round trip of 10 or 11
+  beats, the CA clock that samples RWDS for the latency is cycle 7, the cycle in which
+  a write with single latency starts driving RWDS. Such a write then decides from the
+  previous transaction's latency flag. The assumed round trip (28.6 ns plus 1 to 7 ns
+  of clock-to-data time) is 6 to 8 beats, so the case lies outside the budget.
 - At 20 ps taps a slow swing of about 80 ps can still cause one slot hop each way,
   because the phase detector gives only the sign of the error (RR2-4, mitigated by the
   hop delay, not removed). The tracking allowance of the finish figure (1,187 cycles)
