@@ -116,8 +116,9 @@ third above the unit's clock.
   out of context.
 - Read from the RTL and not simulated: with a measured read round trip of 10 or 11
   beats, the CA clock that samples RWDS for the latency is cycle 7, the cycle in which
-  a write with single latency starts driving RWDS. Such a write then decides from the
-  previous transaction's latency flag. The assumed round trip (28.6 ns plus 1 to 7 ns
+  a write with single latency starts driving RWDS. A write for which the device asks
+  for doubled latency then starts driving RWDS six clocks early, during the latency
+  count. The assumed round trip (28.6 ns plus 1 to 7 ns
   of clock-to-data time) is 6 to 8 beats, so the case lies outside the budget.
 - At 20 ps taps a slow swing of about 80 ps can still cause one slot hop each way,
   because the phase detector gives only the sign of the error (RR2-4, mitigated by the
