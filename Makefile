@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 
 RTL_SOURCES  := $(sort $(shell find rtl -name '*.v'))
 FPGA_SOURCES := $(sort $(shell find fpga -name '*.v'))
-UNIT_BENCHES := lib host link ethernet hyperram decoder merge bandstore scheduler directory download registers
+UNIT_BENCHES := lib host link ethernet hyperram decoder merge bandstore scheduler spoil directory download registers
 
 .PHONY: ci lint model-test unit-tests top-tb pins synth pack regions planted-bugs model full cases place
 

@@ -1,0 +1,31 @@
+# Spoil unit of the scheduler: testbench, planted faults and lint
+ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BUILD ?= $(ROOT)/build/spoil
+
+RTL := $(ROOT)/rtl/scheduler/rme_scheduler_spoil.v
+TB  := $(ROOT)/tb/spoil/tb_spoil.cpp
+SIM := $(BUILD)/obj/Vrme_scheduler_spoil
+
+# Scenarios that fail on a known design fault: run by test, reported as MISS, never as a pass.
+# A known miss may fail only by a lost spoil or a lost status report.
+KNOWN_MISS := last_band_two last_band_ten last_band_ten_alone two_slots reports_two_pages
+
+empty :=
+comma := ,
+
+.PHONY: test lint mutants
+
+test: $(SIM)
+	timeout 60 $(SIM) +known_miss=$(subst $(empty) $(empty),$(comma),$(strip $(KNOWN_MISS)))
+
+$(SIM): $(RTL) $(TB)
+	mkdir -p $(BUILD)
+	verilator --cc --exe --build -j 2 -O2 --top-module rme_scheduler_spoil -Mdir $(BUILD)/obj \
+		-CFLAGS "-O2 -std=c++17" $(RTL) $(TB) > $(BUILD)/build.log 2>&1 || (cat $(BUILD)/build.log; false)
+
+# Planted faults, each of which the testbench must catch, outside CI
+mutants:
+	python3 $(ROOT)/tb/spoil/mutants.py --build $(BUILD)/mutants --known-miss "$(KNOWN_MISS)"
+
+lint:
+	verilator --lint-only -Wall --default-language 1364-2005 --top-module rme_scheduler_spoil $(RTL)
