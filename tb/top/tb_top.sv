@@ -803,6 +803,16 @@ module tb_top;
     longint   handover_latency = -1;
     longint   margin_least = -1;
 
+    // Every band's last end marker against its hand-over, which must come at
+    // least 6 clocks of the merge path and the sequencer's 16-clock wait later
+    localparam int HANDOVER_LEAST = 22;
+    int       ends_taken [32];
+    int       bands_ended = 0;
+    longint   band_end_cycle [$];
+    int       handovers_timed = 0;
+    longint   handover_least = -1;
+    longint   handover_most = -1;
+
     // Each lane's state is kept with blocking assignments, so a report and the
     // last end marker in the same clock give a margin of 0.
     always @(posedge core_clk) begin
@@ -835,6 +845,39 @@ module tb_top;
                                            lane, margin, REPORT_MARGIN));
                     report_open[lane] = 1'b0;
                 end
+            end
+        end
+
+        // time each band from its last end marker to its hand-over
+        if (dut.core_rst) begin
+            for (int stream = 0; stream < 32; stream++)
+                ends_taken[stream] = 0;
+            bands_ended = 0;
+            band_end_cycle.delete();
+        end else begin
+            int least_ends;
+            least_ends = 1 << 30;
+            for (int stream = 0; stream < 32; stream++) begin
+                ends_taken[stream] += int'(dut.subsystem.lane_end_taken[stream]);
+                if (ends_taken[stream] < least_ends)
+                    least_ends = ends_taken[stream];
+            end
+            if (least_ends > bands_ended) begin
+                bands_ended = least_ends;
+                band_end_cycle.push_back(margin_cycle);
+            end
+            if (dut.subsystem.sequencer.hand_over && dut.subsystem.sequencer.merge_found &&
+                band_end_cycle.size() != 0) begin
+                longint latency;
+                latency = margin_cycle - band_end_cycle.pop_front();
+                handovers_timed++;
+                if (handover_least < 0 || latency < handover_least)
+                    handover_least = latency;
+                if (latency > handover_most)
+                    handover_most = latency;
+                if (latency < HANDOVER_LEAST)
+                    fail_now($sformatf("band handed over %0d core cycles after its last end marker, at least %0d needed",
+                                       latency, HANDOVER_LEAST));
             end
         end
 
@@ -911,6 +954,9 @@ module tb_top;
         if (spoil_latency >= 0 || handover_latency >= 0)
             $display("corrupt reports: first report to sequencer spoil %0d core cycles, its band end to hand-over %0d",
                      spoil_latency, handover_latency);
+        if (handovers_timed != 0)
+            $display("band hand-over: %0d bands from the last end marker to the hand-over, least %0d core cycles, most %0d (at least %0d)",
+                     handovers_timed, handover_least, handover_most, HANDOVER_LEAST);
 `endif
         failures = tb_failures();
         $display("simulated %.3f ms", $realtime / 1.0e6);
