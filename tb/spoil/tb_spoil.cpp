@@ -3,8 +3,6 @@
 #include <array>
 #include <cstdint>
 #include <cstdio>
-#include <cstring>
-#include <map>
 #include <memory>
 #include <set>
 #include <sstream>
@@ -21,10 +19,10 @@ constexpr int colors = 4;
 constexpr int source_fetcher = 8;
 constexpr int source_lost = 9;
 
-// Spoil deadline: the end marker reaches the sequencer's hand-over at least
-// 6 clocks after it is taken, the sequencer waits 16 more, and the spoil must
-// be at the sequencer's input one clock before the hand-over, because a line
-// of the band can start in the clock after the hand-over.
+// The end marker reaches the sequencer's hand-over at least 6 clocks after it
+// is taken, and the sequencer waits 16 more. A line of the band can start in the
+// clock after the hand-over, so the spoil must be at the sequencer's input one
+// clock before it.
 constexpr int end_to_handover = 6;
 constexpr int settle = 16;
 constexpr int deadline_after_end = end_to_handover + settle - 1;
@@ -723,6 +721,18 @@ Scenario last_band(const std::string& name, int count, bool next_page)
     return scenario;
 }
 
+// One lane on the last band and the fetcher's spoil of the next page in one clock
+Scenario last_band_fetch_next()
+{
+    Scenario scenario;
+    scenario.name = "last_band_fetch_next";
+    pages_in_order(scenario, {2, 2});
+    long cycle = end_of(scenario, 1) - 1;
+    scenario.lane_report(cycle, 2, 6, 0x611, 0x22, 3, 1, 8);
+    scenario.fetch(cycle, 1, 0, reason_tile, true, 7, 0x0AA, 0x0BB, 0);
+    return scenario;
+}
+
 // Two pages at once: lanes 4 to 7 already on page 2 while lanes 0 to 3 finish page 1
 Scenario two_slots()
 {
@@ -798,6 +808,7 @@ std::vector<Scenario> scenarios()
             last_band("last_band_two", 2, true),
             last_band("last_band_ten", 10, true),
             last_band("last_band_ten_alone", 10, false),
+            last_band_fetch_next(),
             two_slots(),
             reports_two_pages(),
             back_to_back()};
