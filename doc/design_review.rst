@@ -13,8 +13,8 @@ stood. Rows RR-1 to RR-8 come from a review of the changed plan (HyperRAM captur
 clocking, download confirmation and refusals, mask chunk links, line block limit, cost
 formula and budgets, directory bypasses, link clocking). Rows IR-1 and IR-2 come from
 a reading of the RTL against the SRAM macro interface and against the timing of the
-spoil path, and rows IR-3 and IR-4 from a reading of the line sequencer against the
-trigger and top-of-form rules. Rows RR2-1 to RR2-6 come from a review of the plan as changed after commit
+spoil path, rows IR-3 and IR-4 from a reading of the line sequencer against the
+trigger and top-of-form rules, and row IR-5 from the spoil unit testbench. Rows RR2-1 to RR2-6 come from a review of the plan as changed after commit
 6aa5dd5 (finish figure, arbiter hold, serial band fetcher, capture phase tracking, link
 reset sequence, line sequencer wait and link side regions). No fault was found in the
 link side regions.
@@ -432,12 +432,17 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
      - major
      - The line sequencer takes a band 16 clocks after the last merge unit hands it
        over, which covers the longest spoil path with up to ten reports waiting.
-     - The decoder testbench (``make -C tb/decoder test``, case corrupt_last) and
-       the top-level testbench (every scenario with the real subsystem) check that
+     - The spoil unit testbench (``make -C tb/spoil test``, scenarios
+       ten_in_one_clock and sweep) raises eight lane reports, the fetcher's spoil and
+       a HyperRAM error in one clock, one clock before the band end, and measures the
+       spoil at the sequencer's input 12 clocks later against a bound of 22. The
+       top-level testbench measures every band's hand-over 22 clocks after its last
+       end marker and fails an earlier one. The decoder testbench (``make -C
+       tb/decoder test``, case corrupt_last) and the top-level testbench check that
        every report comes before its band end marker, and the top-level testbench
        checks that no spoil reaches the sequencer after its band was taken. Not
-       covered: no scenario puts ten reports in one clock, so the longest spoil path
-       is argued from the RTL only.
+       covered: a page's last band (row IR-5), and ten reports in one clock in a
+       top-level scenario.
    * - IR-3
      - After a burst of triggers, the line sequencer timed only the line in flight
        and one held line. The lines of a third and fourth waiting trigger had no
@@ -460,6 +465,20 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        which must be ignored, and the next page's top-of-form 200 clocks after the
        last trigger, while the last line is still being sent, which must start that
        page.
+   * - IR-5
+     - The scheduler sends a spoil only for the page it is merging, and a page stops
+       being merged 2 clocks after its last end marker. A spoil that is still behind
+       other waiting reports then is never sent, and the last band is printed without
+       the flag. Two lane reports raised one clock before the page's last end marker,
+       or one behind the fetcher's spoil of the next page, are enough. A lane's
+       first report and the fetcher's report for the other page in one clock write the
+       same status registers, so one of them is lost.
+     - major
+     - Not fixed.
+     - The spoil unit testbench (``make -C tb/spoil test``) lists last_band_two,
+       last_band_ten, last_band_ten_alone, last_band_fetch_next, two_slots and
+       reports_two_pages as known misses, printed MISS. No top-level scenario reaches
+       the case.
    * - RR2-1
      - The phase tracking takes its votes from reads only, and downloads only write.
        While the engine is idle, or an admitted page waits for its top-of-form with

@@ -989,16 +989,37 @@ clocks after the last merge unit has handed it over. A band counts as merged onl
 when the sequencer takes it, so a page's first trigger within those 16 clocks of the
 first band's hand-over also spoils the whole page with reason 8.
 
-A single report reaches the sequencer 4 clocks after the lane raises it, which the
-top-level corrupt scenario measures and prints. With ten reports waiting the last one
-takes about 9 clocks more, because the scheduler holds the spoil until it has applied
-them all. A band end marker reaches the sequencer's hand-over at least 6 clocks after
-it is taken, and the wait adds 16, so even then the spoil arrives at least 9 clocks
-ahead. These two figures are read from the RTL and not measured. The wait adds 16
-clocks (0.32 us in the prototype) to the time from a band's last merge to its first
-line, which no band on time comes near. The decoder and top-level testbenches check
-that every report comes before its band end marker, and the top-level testbench checks
-that no spoil reaches the sequencer after its band was taken.
+A band is handed over at the earliest 22 clocks after its last end marker is taken,
+6 clocks through the merge units and the sequencer's input stage and 16 clocks of the
+wait. A line of the band can start in the clock after the hand-over, so the spoil must
+be at the sequencer's input no later than 21 clocks after the end marker, which is 22
+clocks after a report raised one clock ahead of it. A single report reaches the
+sequencer's input register 4 clocks after the lane raises it. The scheduler applies
+one report a clock and holds the spoil until it has applied every report waiting for
+the page being merged, so n reports raised in one clock reach that register n + 3
+clocks later. Ten reports therefore take 13 clocks and the spoil arrives 10 clocks
+ahead of the bound. The spoil unit testbench (``make -C tb/spoil test``) measures the
+spoil figures for one to ten reports, and the top-level testbench measures every
+band's hand-over and fails one that comes less than 22 clocks after the band's last end
+marker (22 clocks for every band of the clean, corrupt, back_to_back and
+masked256_worst scenarios on the RTL of commit bc92983).
+
+The wait does not cover a page's last band. The scheduler sends a spoil only for the
+page it is merging, and a page stops being merged 2 clocks after its last end marker.
+When two or more reports for the last band are waiting, or one waits behind the
+fetcher's spoil of the next page, the page is never spoiled and its last band is sent
+without the flag. This is not fixed, and it is shown at the spoil unit only, not in a
+top-level run. A status report is lost when a lane's first report
+on the merging page and the fetcher's report on the next page leave in the same clock.
+The spoil unit testbench keeps these cases as known misses.
+
+The wait adds 16 clocks (0.32 us in the prototype) to the time from a band's last
+merge to its first line, which no band on time comes near. The decoder and top-level
+testbenches check that every report comes before its band end marker, and the
+top-level testbench checks that no spoil reaches the sequencer after its band was
+taken. That check accepts a spoil in the hand-over clock itself, one clock later than
+the bound above (RTL), and no top-level scenario is made to raise several reports in
+one clock.
 
 Every line from the spoiled line to the page's last line is sent blank (level 0) with
 the spoiled flag. The page's pins are released at its end, and the host is told by a
