@@ -83,6 +83,12 @@ EDITS = [
      "            end\n\n"
      "            // Queue a trigger's line\n"),
 
+    # 10: the sequencer takes a band one clock sooner after the hand-over
+    ("rtl/bandstore/rme_line_sequencer.v",
+     "            handed_all   <= handed_delay[2*SPOIL_SETTLE-1 -: 2];\n",
+     "            handed_all   <= (mutant == 10) ? handed_delay[2*SPOIL_SETTLE-3 -: 2] :\n"
+     "                                           handed_delay[2*SPOIL_SETTLE-1 -: 2];\n"),
+
     # 8: a dropped trigger keeps its line for the next trigger
     ("rtl/bandstore/rme_line_sequencer.v",
      "            // Assign a trigger to the next line\n            if (trigger_take) begin\n",
@@ -103,6 +109,7 @@ RUNS = [
     ("form_starts_line", "trigger_rules", "short", 9, [], r"page \d+ line 0 sent before its trigger"),
     ("drop_keeps_line", "trigger_drop", "short", 8, [], r"line \d+\.12 sent, its trigger must be dropped"),
     ("glitch_seen", "trigger_rules", "short", 0, ["+glitch_ns=60"], r"TRIGGERS rose by 2 across the short pulse"),
+    ("settle_short", "clean", "short", 10, [], r"band handed over 21 core cycles after its last end marker"),
 ]
 
 
