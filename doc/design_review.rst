@@ -472,13 +472,13 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        the flag. Two lane reports raised one clock before the page's last end marker,
        or one behind the fetcher's spoil of the next page, are enough. A lane's
        first report and the fetcher's report for the other page in one clock write the
-       same status registers, so one of them is lost.
+       same status registers, and the fetcher's report is lost.
      - major
      - Not fixed.
      - The spoil unit testbench (``make -C tb/spoil test``) lists last_band_two,
        last_band_ten, last_band_ten_alone, last_band_fetch_next, two_slots and
-       reports_two_pages as known misses, printed MISS. No top-level scenario reaches
-       the case.
+       reports_two_pages as known misses, printed MISS. No top-level scenario is made
+       to reach the case.
    * - RR2-1
      - The phase tracking takes its votes from reads only, and downloads only write.
        While the engine is idle, or an admitted page waits for its top-of-form with
