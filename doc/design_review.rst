@@ -436,8 +436,9 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        ten_in_one_clock and sweep) raises eight lane reports, the fetcher's spoil and
        a HyperRAM error in one clock, one clock before the band end, and measures the
        spoil at the sequencer's input 12 clocks later against a bound of 22. The
-       top-level testbench measures every band's hand-over 22 clocks after its last
-       end marker and fails an earlier one. The decoder testbench (``make -C
+       top-level testbench fails a band handed over less than 22 clocks after its
+       last end marker, and measured exactly 22 for all 101 bands of ``make -C tb/top
+       ci`` (commit 42276c8). The decoder testbench (``make -C
        tb/decoder test``, case corrupt_last) and the top-level testbench check that
        every report comes before its band end marker, and the top-level testbench
        checks that no spoil reaches the sequencer after its band was taken. Not

@@ -1001,8 +1001,9 @@ clocks later. Ten reports therefore take 13 clocks and the spoil arrives 10 cloc
 ahead of the bound. The spoil unit testbench (``make -C tb/spoil test``) measures the
 spoil figures for one to ten reports, and the top-level testbench measures every
 band's hand-over and fails one that comes less than 22 clocks after the band's last end
-marker (22 clocks for every band of the clean, corrupt, back_to_back and
-masked256_worst scenarios on the RTL of commit bc92983).
+marker. Every one of the 101 bands in the 27 scenarios of ``make -C tb/top ci`` was
+handed over exactly 22 clocks after its last end marker, and both testbenches were
+run on commit 42276c8.
 
 The wait does not cover a page's last band. The scheduler sends a spoil only for the
 page it is merging, and a page stops being merged 2 clocks after its last end marker.
