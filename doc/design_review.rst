@@ -442,8 +442,8 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        tb/decoder test``, case corrupt_last) and the top-level testbench check that
        every report comes before its band end marker, and the top-level testbench
        checks that no spoil reaches the sequencer after its band was taken. Not
-       covered: a page's last band (row IR-5), and ten reports in one clock in a
-       top-level scenario.
+       covered: ten reports in one clock in a top-level scenario. A page's last band
+       is row IR-5.
    * - IR-3
      - After a burst of triggers, the line sequencer timed only the line in flight
        and one held line. The lines of a third and fourth waiting trigger had no
@@ -475,11 +475,13 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        first report and the fetcher's report for the other page in one clock write the
        same status registers, and the fetcher's report is lost.
      - major
-     - Not fixed.
-     - The spoil unit testbench (``make -C tb/spoil test``) lists last_band_two,
+     - The merging page stays in the spoil unit until no spoil of it is queued or
+       unsent, and a lane's first report waits a clock behind the fetcher's report of
+       the other page.
+     - The spoil unit testbench (``make -C tb/spoil test``), scenarios last_band_two,
        last_band_ten, last_band_ten_alone, last_band_fetch_next, two_slots and
-       reports_two_pages as known misses, printed MISS. No top-level scenario is made
-       to reach the case.
+       reports_two_pages, which failed before the fix and pass after it. No top-level
+       scenario is made to reach the case.
    * - RR2-1
      - The phase tracking takes its votes from reads only, and downloads only write.
        While the engine is idle, or an admitted page waits for its top-of-form with

@@ -1005,14 +1005,15 @@ marker. Every one of the 101 bands in the 27 scenarios of ``make -C tb/top ci`` 
 handed over exactly 22 clocks after its last end marker, and both testbenches were
 run on commit 42276c8.
 
-The wait does not cover a page's last band. The scheduler sends a spoil only for the
-page it is merging, and a page stops being merged 2 clocks after its last end marker.
-When two or more reports for the last band are waiting, or one waits behind the
-fetcher's spoil of the next page, the page is never spoiled and its last band is sent
-without the flag. This is not fixed, and it is shown at the spoil unit only, not in a
-top-level run. A status report is lost when a lane's first report
-on the merging page and the fetcher's report on the next page leave in the same clock.
-The spoil unit testbench keeps these cases as known misses.
+A page's last band needs one more rule, because the scheduler sends a spoil only for
+the page it is merging. The page stays the merging page until every lane has passed
+its last band and no spoil of it is waiting: no lane report, fetcher spoil or
+HyperRAM error for it is queued, and a spoil already applied has been sent. Reports
+raised just before the last end marker are therefore applied and sent within the same
+n + 3 clocks. A lane's first report of a page is held for a clock when the fetcher's
+report of the other page leaves in the same clock, so that neither status report is
+lost. The spoil unit testbench checks both with two and ten reports on a last band,
+with the fetcher's spoil of the next page behind them, and with reports on two pages.
 
 The wait adds 16 clocks (0.32 us in the prototype) to the time from a band's last
 merge to its first line, which no band on time comes near. The decoder and top-level

@@ -222,7 +222,21 @@ module rme_scheduler_spoil (
     end
     wire        first_slot = lane_slot_r[first_lane];
 
-    wire merge_complete = active[merge_slot] && past_fresh && (&past_r);
+    // Hold the merge page while a spoil of it waits
+    // Reports raised just before the page's last end marker can still be queued
+    // when every lane has passed it, and a spoil is only sent for the merge page.
+    reg     merge_waiting;
+    integer w;
+    always @* begin
+        merge_waiting = (fpend_valid && fpend_slot == merge_slot) ||
+                        (lost_pending && lost_slot == merge_slot) ||
+                        (spoiled[merge_slot] && !sent[merge_slot]);
+        for (w = 0; w < 8; w = w + 1)
+            if (pend_valid[w] && pend_slot[w] == merge_slot)
+                merge_waiting = 1'b1;
+    end
+
+    wire merge_complete = active[merge_slot] && past_fresh && (&past_r) && !merge_waiting;
 
     integer s;
     always @(posedge clk or posedge rst) begin
@@ -363,10 +377,10 @@ module rme_scheduler_spoil (
                 end
             end
 
-            // a lane's first report of a page, when the fetcher has none this cycle
+            // a lane's first report of a page, when the fetcher sends none this cycle
             // A page already spoiled by a HyperRAM error gets no lane report, because
             // the fetcher padded the lanes' blocks after the failed read.
-            if (lane_report && !(cand_report && cand_slot == lane_report_slot)) begin
+            if (lane_report && !(cand_report && (cand_slot == lane_report_slot || !reported[cand_slot]))) begin
                 lane_report <= 1'b0;
                 if (!reported[lane_report_slot] &&
                     !(spoiled[lane_report_slot] && reason[lane_report_slot] == 4'd3)) begin

@@ -8,7 +8,7 @@ SIM := $(BUILD)/obj/Vrme_scheduler_spoil
 
 # Scenarios that fail on a known design fault: run by test, reported as MISS, never as a pass.
 # A known miss may fail only by a lost spoil or a lost status report.
-KNOWN_MISS := last_band_two last_band_ten last_band_ten_alone last_band_fetch_next two_slots reports_two_pages
+KNOWN_MISS :=
 
 empty :=
 comma := ,

@@ -61,7 +61,7 @@ third above the unit's clock.
 | Band store and line sequencer | met | 78.05 MHz OOC against 66.7 MHz on seed 1 with a counter for every held line | f897bbf, `runs/merge_ooc.md` |
 | Head link side | met on the seeds run | side alone link 144.1 and 148.8 MHz, core 131.2 and 141.0 MHz against 133.3/66.7 (seeds 1 and 2) | 66cab93, `runs/link_ooc.md` |
 | Download engine and directory | met | 129.1 and 149.3 MHz OOC against 66.7 MHz | 60b2e0b, `runs/download_ooc.md` |
-| Spoil path (IR-2, IR-5) | met for a band that is not a page's last, not met for a last band | ten reports in one clock reach the sequencer's input 12 clocks after they are raised, against a bound of 22; all 101 bands of the 27 top-level scenarios handed over exactly 22 clocks after their last end marker; six known misses on a page's last band and on status reports | 42276c8, `make -C tb/spoil test`, `make -C tb/top ci` |
+| Spoil path (IR-2, IR-5) | met at the spoil unit | ten reports in one clock reach the sequencer's input 12 clocks after they are raised, against a bound of 22, also on a page's last band; all 101 bands of the 27 top-level scenarios handed over exactly 22 clocks after their last end marker | spoil unit after the IR-5 fix: `make -C tb/spoil test`, 16 scenarios pass; hand-over: 42276c8, `make -C tb/top ci` |
 | Scheduler with the serial fetcher | met | 77.39, 79.08 and 71.79 MHz OOC on seeds 1 to 3 against 66.7 MHz; 14,980 logic cells (17,753 before) | fdb7556, `runs/scheduler_serial_ooc.rst` |
 | Whole design, synthesis and pack | done | 50,795 LUT4, 6,225 CCU2C, 36,652 FF, 638 DPR16X4, 138 DP16KD; 70,762 slice logic cells (84%) | 5d03086, CI |
 | Whole design on seeds 1 to 4 (`make full`) | seed 1 met every clock, region check failed; seeds 2 to 4 unfinished at the time of writing | seed 1: core 61.30 MHz (50), hyperram 119.27 (100), eth_tx 172.03 (125), eth_rx 168.52 (125), link_left 100.67 (100), link_right 104.59 (100), usb 132.87 (60); 0 hold violations; 30 crossings within bounds; one link_right LUT one row outside its region | bb7e38e, `runs/full_run_bb7e38e.rst` |
@@ -153,13 +153,12 @@ third above the unit's clock.
   report still spoils it (IR-2). The spoil unit testbench measures ten reports in one
   clock at the sequencer's input 12 clocks after they are raised, 10 clocks inside the
   bound of 22,
-  but no top-level scenario raises several reports in one clock. The wait does not
-  help on a page's last band (IR-5). The scheduler drops a spoil that is still behind
-  other reports when the page stops being merged, 2 clocks after its last end marker,
-  so two lane reports one clock before that marker leave the last band unflagged. A
-  lane's first report and the fetcher's report for the next page in one clock lose one
-  status report. Both are kept as known misses in `make -C tb/spoil test` and are not
-  fixed.
+  but no top-level scenario raises several reports in one clock. A spoil that was
+  still queued when a page's last band left the lanes used to be dropped, and one of
+  two status reports leaving in one clock was lost (IR-5). Both are fixed and checked
+  at the spoil unit only. The top-level check that no spoil reaches the sequencer
+  after its band was taken accepts a spoil in the hand-over clock, one clock later
+  than the bound (read from the RTL).
 - A link reset is announced to the link side, which closes its ports on a core edge
   and acknowledges before the link reset asserts. Between the close and the reset the
   framer can still finish a frame whose rows are already in its FIFO; that line is then
