@@ -7,7 +7,7 @@ RTL_SOURCES  := $(sort $(shell find rtl -name '*.v'))
 FPGA_SOURCES := $(sort $(shell find fpga -name '*.v'))
 UNIT_BENCHES := lib host link ethernet hyperram decoder merge bandstore scheduler directory download registers
 
-.PHONY: ci lint model-test unit-tests top-tb pins synth pack regions planted-bugs model full cases place
+.PHONY: ci lint model-test unit-tests top-tb pins synth pack regions planted-bugs model full cases place coverage
 
 # Test command of CI
 ci: lint pins model-test unit-tests top-tb synth pack regions planted-bugs
@@ -65,6 +65,32 @@ regions: synth
 
 planted-bugs:
 	python3 scripts/plant_bugs.py check --work $(OUT)/planted
+
+# Line coverage of every unit testbench and the top-level short scenarios, outside CI.
+# A testbench that fails is reported after the coverage table and fails the target.
+COVERAGE_OUT  = $(abspath $(OUT))/coverage
+COVERAGE_JOBS ?= 2
+
+coverage:
+	@rm -rf $(COVERAGE_OUT)/data $(COVERAGE_OUT)/report
+	@mkdir -p $(COVERAGE_OUT)/data
+	@failed=""; \
+	for bench in $(UNIT_BENCHES); do \
+	    echo "coverage: tb/$$bench"; \
+	    $(MAKE) --no-print-directory -C tb/$$bench ROOT=$(CURDIR) BUILD=$(COVERAGE_OUT)/build/$$bench \
+	        COVERAGE=1 COVERAGE_DIR=$(COVERAGE_OUT)/data JOBS=$(COVERAGE_JOBS) test \
+	        > $(COVERAGE_OUT)/$$bench.log 2>&1 || failed="$$failed $$bench"; \
+	    grep -E "^(PASS|FAIL)" $(COVERAGE_OUT)/$$bench.log | sed "s|^|coverage: tb/$$bench: |"; \
+	done; \
+	echo "coverage: tb/top short scenarios"; \
+	$(MAKE) --no-print-directory -C tb/top ROOT=$(CURDIR) BUILD=$(COVERAGE_OUT)/build/top \
+	    COVERAGE=1 COVERAGE_DIR=$(COVERAGE_OUT)/data JOBS=$(COVERAGE_JOBS) CI_JOBS=$(COVERAGE_JOBS) ci \
+	    > $(COVERAGE_OUT)/top.log 2>&1 || failed="$$failed top"; \
+	grep -E "^(PASS|FAIL|MISS) tb_top" $(COVERAGE_OUT)/top.log | sed "s|^|coverage: tb/top: |"; \
+	python3 scripts/coverage_report.py --root $(CURDIR) --data $(COVERAGE_OUT)/data \
+	    --units "$(UNIT_BENCHES) top" --report $(COVERAGE_OUT)/report; status=$$?; \
+	if [ -n "$$failed" ]; then echo "FAIL coverage: testbenches failed:$$failed, logs in $(COVERAGE_OUT)"; exit 1; fi; \
+	exit $$status
 
 # Murphi models, outside CI
 model:

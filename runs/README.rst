@@ -151,6 +151,71 @@ that each cell belongs to. The unit is found from the module of the cell's scope
 the synthesized netlist. The picture is at most 800 by 800 pixels and under 100 KB,
 and it carries a comment that names its generator.
 
+Line coverage
+-------------
+
+You measure the line coverage of the RTL with:
+
+.. code-block:: sh
+
+   make coverage OUT=/path/to/build
+
+The target builds every unit testbench of ``UNIT_BENCHES`` and the top-level
+testbench with Verilator's ``--coverage-line`` in ``$(OUT)/coverage/build``, runs
+each one's ``test`` target (``ci`` for ``tb/top``) two jobs at a time, and keeps each
+run's log in ``$(OUT)/coverage``. It takes about an hour and is not part of CI. Any
+testbench can be built the same way by hand, for example ``make -C tb/decoder
+COVERAGE=1 COVERAGE_DIR=/tmp/data BUILD=/tmp/decoder test``. The coverage build goes
+to ``$(BUILD)/coverage``, so the normal build is never replaced.
+
+Every Verilator run first leaves ``<run>.expected`` in ``COVERAGE_DIR/<testbench>``
+and then writes ``<run>.dat`` beside it. A ``--binary`` testbench writes its file at
+``$finish``, named by ``+verilator+coverage+file+``. A C++ testbench calls
+``write_coverage()`` from ``tb/coverage.h`` before it deletes a model, because
+Verilator's coverage table points at the model's own counters. A testbench that
+builds one model per case writes ``<run>.2.dat``, ``<run>.3.dat`` and so on after the
+first.
+
+``scripts/coverage_report.py`` then merges the files with ``verilator_coverage`` and
+prints the covered lines of every RTL file, folder and testbench, the total and the
+largest uncovered regions. The merged data, the lcov files and the annotated sources
+are in ``$(OUT)/coverage/report``. A line here is a line that carries a Verilator line
+or branch point, which means a statement of an ``always`` or ``initial`` block, a
+branch of an ``if`` or ``case``, or a function body. Declarations, continuous
+assignments and instances have no point and are not counted, and neither is the code
+of a generate branch that no build elaborates.
+
+The files are counted by these rules:
+
+.. list-table:: Counting rules
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Files
+     - Rule
+   * - Every ``.v`` file under ``rtl/`` and ``fpga/``
+     - Counted. A file without a point fails the check.
+   * - A file under ``fpga/`` that instantiates a device primitive (``rme_top.v``,
+       ``rme_rgmii_phy.v``, ``rme_hyperram_phy.v``, ``rme_link_phy.v``)
+     - Listed as excluded. Verilator has no model of the primitives, and the
+       top-level testbench replaces these files with its device models. The HyperRAM
+       and link PHYs run only under Icarus with behavioural cells. The check fails if
+       such a file has data, because the rule would then hide measured lines.
+   * - A file of instances and continuous assignments only (no ``always``,
+       ``initial``, ``function`` or ``task``)
+     - Listed as structural with no lines. The check fails unless a point lies under
+       one of its instance names, which shows that it was elaborated.
+   * - Files under ``tb/``
+     - Not counted (testbenches and device models).
+
+The check fails when the total is under 90%, when a run left a marker without its
+data file, when a testbench of the list has no marker at all, when a data file was
+not announced by a marker, when a line of a data or lcov file cannot be parsed,
+when a tool is missing or fails, and when any testbench fails. The runs left out are
+the Icarus runs (``tb/hyperram`` phy, ``tb/link`` phy, xcheck and clock_lane) and the
+two ``tb/hyperram`` variants that must fail (without tracking and without the
+keep-alive), which end in ``$fatal`` before a coverage file is written.
+
 Writing a record
 ----------------
 

@@ -1,5 +1,6 @@
 // Band store and line sequencer testbench
 #include "Vtb_sequencer_harness.h"
+#include "../coverage.h"
 #include "verilated.h"
 
 #include <cstdint>
@@ -726,6 +727,7 @@ int main(int argc, char **argv) {
 
     printf("tb_line_sequencer: %ld cycles, %ld bands filled\n", cycle, merge.bands_filled);
     top->final();
+    write_coverage();
     delete top;
     if (errors) {
         printf("FAIL tb_line_sequencer: %d errors\n", errors);

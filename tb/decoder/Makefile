@@ -14,18 +14,21 @@ SIM   := $(BUILD)/obj/Vrme_decoder_lane
 
 FREQ ?= 66.7
 SEED ?= 1
+JOBS ?= 3
+
+include $(ROOT)/tb/coverage.mk
 
 .PHONY: test lint known-issues ooc trace mutants
 
 test: $(SIM)
-	$(SIM)
+	$(call coverage_mark,test) $(SIM) $(call coverage_file,test)
 
 known-issues: $(SIM)
 	$(SIM) +case=input_bound
 
 $(SIM): $(RTL) $(LIB) $(TB) $(PROBE) $(MODEL)
 	mkdir -p $(BUILD)
-	verilator --cc --exe --build -j 3 +define+RME_SRAM_SCRAMBLE_IDLE --top-module rme_decoder_lane -Mdir $(BUILD)/obj \
+	verilator --cc --exe --build -j $(JOBS) $(COVERAGE_FLAGS) +define+RME_SRAM_SCRAMBLE_IDLE --top-module rme_decoder_lane -Mdir $(BUILD)/obj \
 		-CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include" $(PROBE) $(RTL) $(LIB) $(TB) $(MODEL)
 
 lint:

@@ -14,6 +14,7 @@
 
 #include "Vrme_decoder_lane.h"
 #include "Vrme_decoder_lane___024root.h"
+#include "../coverage.h"
 #if VM_TRACE
 #include <verilated_vcd_c.h>
 #endif
@@ -476,6 +477,7 @@ public:
 
     ~Harness()
     {
+        write_coverage(context_.get());
 #if VM_TRACE
         if (trace_)
             trace_->close();

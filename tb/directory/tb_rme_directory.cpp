@@ -12,6 +12,7 @@
 #include <verilated.h>
 
 #include "Vrme_directory.h"
+#include "../coverage.h"
 
 namespace {
 
@@ -144,6 +145,7 @@ public:
     ~Bench()
     {
         top->final();
+        write_coverage();
         delete top;
     }
 

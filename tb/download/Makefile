@@ -12,15 +12,18 @@ SIM   := $(BUILD)/obj/Vtb_rme_download_top
 
 SEED ?= 1
 FREQ ?= 66.7
+JOBS ?= 3
+
+include $(ROOT)/tb/coverage.mk
 
 .PHONY: test lint ooc mutants
 
 test: $(SIM)
-	$(SIM) +seed=$(SEED)
+	$(call coverage_mark,test) $(SIM) +seed=$(SEED) $(call coverage_file,test)
 
 $(SIM): $(RTL) $(DIR) $(LIB) $(TOP) $(TB) $(MODEL)
 	mkdir -p $(BUILD)
-	verilator --cc --exe --build -j 3 +define+RME_SRAM_SCRAMBLE_IDLE --top-module tb_rme_download_top -Mdir $(BUILD)/obj \
+	verilator --cc --exe --build -j $(JOBS) $(COVERAGE_FLAGS) +define+RME_SRAM_SCRAMBLE_IDLE --top-module tb_rme_download_top -Mdir $(BUILD)/obj \
 		-CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include" $(RTL) $(DIR) $(LIB) $(TOP) $(TB) $(MODEL)
 
 lint:

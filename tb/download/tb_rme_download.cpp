@@ -14,6 +14,7 @@
 #include <verilated.h>
 
 #include "Vtb_rme_download_top.h"
+#include "../coverage.h"
 #include "rme/directory.h"
 #include "rme/download.h"
 #include "rme/memory.h"
@@ -157,6 +158,7 @@ public:
     ~Bench()
     {
         top->final();
+        write_coverage();
         delete top;
     }
 

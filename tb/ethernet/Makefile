@@ -2,6 +2,9 @@
 
 ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD ?= $(ROOT)/build/ethernet
+JOBS  ?= 3
+
+include $(ROOT)/tb/coverage.mk
 
 LIB_RTL := $(ROOT)/rtl/lib/rme_sync_bit.v $(ROOT)/rtl/lib/rme_reset_sync.v $(ROOT)/fpga/lib/rme_sram_2c.v
 MAC_RTL := $(sort $(wildcard $(ROOT)/rtl/ethernet/*.v))
@@ -19,12 +22,12 @@ SEEDS ?= 1 2
 test: $(BUILD)/tb/Vrme_eth_mac_tb
 	@for seed in $(SEEDS); do \
 	    echo "rme_eth_mac_tb: seed $$seed"; \
-	    $(BUILD)/tb/Vrme_eth_mac_tb +verilator+seed+$$seed +verilator+quiet || exit 1; \
+	    $(call coverage_mark,seed_$$seed) $(BUILD)/tb/Vrme_eth_mac_tb +verilator+seed+$$seed +verilator+quiet $(call coverage_file,seed_$$seed) || exit 1; \
 	done
 
 $(BUILD)/tb/Vrme_eth_mac_tb: $(LIB_RTL) $(MAC_RTL) $(TB_SRC)
 	mkdir -p $(BUILD)/tb
-	verilator --binary --timing -O2 -j 3 +define+RME_SRAM_SCRAMBLE_IDLE -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -O2 -j $(JOBS) $(COVERAGE_FLAGS) +define+RME_SRAM_SCRAMBLE_IDLE -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module rme_eth_mac_tb -Mdir $(BUILD)/tb $(TB_SRC) $(LIB_RTL) $(MAC_RTL)
 
 mutants:

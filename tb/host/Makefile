@@ -3,6 +3,8 @@
 ROOT  ?= ../..
 BUILD ?= $(ROOT)/build/top/tb_host
 
+include $(ROOT)/tb/coverage.mk
+
 SOURCES = $(ROOT)/tb/host/tb_rme_host_port.sv \
           $(ROOT)/tb/host/ft232h_model.sv \
           $(ROOT)/fpga/host/rme_host_port.v \
@@ -15,12 +17,12 @@ SOURCES = $(ROOT)/tb/host/tb_rme_host_port.sv \
           $(ROOT)/rtl/lib/rme_reset_sync.v \
           $(ROOT)/fpga/lib/rme_sram_2c.v
 
-VERILATOR_FLAGS = --binary --timing -O2 +define+RME_SRAM_SCRAMBLE_IDLE -Wno-fatal -Wno-lint -Wno-style --top-module tb_rme_host_port
+VERILATOR_FLAGS = --binary --timing -O2 $(COVERAGE_FLAGS) +define+RME_SRAM_SCRAMBLE_IDLE -Wno-fatal -Wno-lint -Wno-style --top-module tb_rme_host_port
 
 .PHONY: all test
 
 all test: $(BUILD)/tb
-	$(BUILD)/tb +verilator+seed+3
+	$(call coverage_mark,host_port) $(BUILD)/tb +verilator+seed+3 $(call coverage_file,host_port)
 
 $(BUILD)/tb: $(SOURCES)
 	mkdir -p $(BUILD)
@@ -38,7 +40,7 @@ all test: trace
 
 $(BUILD)/trace/tb: $(TRACE_SOURCES)
 	mkdir -p $(dir $@)
-	verilator --binary --timing -O2 +define+RME_SRAM_SCRAMBLE_IDLE -Wno-fatal -Wno-lint -Wno-style --top-module tb_rme_trace_capture -Mdir $(dir $@) -o tb $(TRACE_SOURCES) > $(dir $@)/build.log 2>&1 || (cat $(dir $@)/build.log; exit 1)
+	verilator --binary --timing -O2 $(COVERAGE_FLAGS) +define+RME_SRAM_SCRAMBLE_IDLE -Wno-fatal -Wno-lint -Wno-style --top-module tb_rme_trace_capture -Mdir $(dir $@) -o tb $(TRACE_SOURCES) > $(dir $@)/build.log 2>&1 || (cat $(dir $@)/build.log; exit 1)
 
 trace: $(BUILD)/trace/tb
-	$(BUILD)/trace/tb
+	$(call coverage_mark,trace_capture) $(BUILD)/trace/tb $(call coverage_file,trace_capture)

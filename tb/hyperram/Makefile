@@ -2,6 +2,9 @@
 
 ROOT  := $(abspath ../..)
 BUILD := $(ROOT)/build/hyperram
+JOBS  ?= 3
+
+include $(ROOT)/tb/coverage.mk
 
 RTL := $(ROOT)/rtl/hyperram/rme_hyperram.v \
        $(ROOT)/rtl/hyperram/rme_hyperram_training.v \
@@ -61,17 +64,17 @@ lint:
 
 $(BUILD)/obj_tb/tb_hyperram: $(RTL) $(LIB) $(TB)
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 3 -O2 +define+RME_SRAM_SCRAMBLE_IDLE --top-module tb_hyperram \
+	verilator --binary --timing -j $(JOBS) -O2 $(COVERAGE_FLAGS) +define+RME_SRAM_SCRAMBLE_IDLE --top-module tb_hyperram \
 	    -Mdir $(BUILD)/obj_tb $(TB_WARNINGS) $(TB) $(RTL) $(LIB) -o tb_hyperram
 
 $(BUILD)/obj_nokeep/tb_hyperram_nokeep: $(RTL) $(LIB) $(TB)
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 3 -O2 +define+RME_SRAM_SCRAMBLE_IDLE --top-module tb_hyperram -GKEEPALIVE_CLOCKS=0 \
+	verilator --binary --timing -j $(JOBS) -O2 +define+RME_SRAM_SCRAMBLE_IDLE --top-module tb_hyperram -GKEEPALIVE_CLOCKS=0 \
 	    -Mdir $(BUILD)/obj_nokeep $(TB_WARNINGS) $(TB) $(RTL) $(LIB) -o tb_hyperram_nokeep
 
 $(BUILD)/obj_fixed/tb_hyperram_fixed: $(RTL) $(LIB) $(TB)
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 3 -O2 +define+RME_SRAM_SCRAMBLE_IDLE --top-module tb_hyperram -GTRACKING=0 \
+	verilator --binary --timing -j $(JOBS) -O2 +define+RME_SRAM_SCRAMBLE_IDLE --top-module tb_hyperram -GTRACKING=0 \
 	    -Mdir $(BUILD)/obj_fixed $(TB_WARNINGS) $(TB) $(RTL) $(LIB) -o tb_hyperram_fixed
 
 # Run the controller testbench at every case, then the capture budget
@@ -79,8 +82,8 @@ sim: $(BUILD)/obj_tb/tb_hyperram
 	@for case in $(CASES); do \
 	    delay=$${case%:*}; tap=$${case#*:}; log=$(BUILD)/sim_$${delay}_$${tap}.log; \
 	    echo "sim: capture delay $$delay ps, tap $$tap ps"; \
-	    timeout 120 $(BUILD)/obj_tb/tb_hyperram +delay_ps=$$delay +tap_ps=$$tap \
-	        +seed=$$delay > $$log 2>&1; status=$$?; \
+	    $(call coverage_mark,sim_$${delay}_$${tap}) timeout 120 $(BUILD)/obj_tb/tb_hyperram +delay_ps=$$delay +tap_ps=$$tap \
+	        +seed=$$delay $(call coverage_file,sim_$${delay}_$${tap}) > $$log 2>&1; status=$$?; \
 	    grep -E "ready after|overhead:|PASS|FAIL|check failed" $$log; \
 	    if [ $$status -ne 0 ]; then echo "FAIL tb_hyperram at $$delay ps (exit $$status)"; exit 1; fi; \
 	    grep -q "^PASS tb_hyperram" $$log || exit 1; \
@@ -90,12 +93,12 @@ sim: $(BUILD)/obj_tb/tb_hyperram
 # Check the arbiter's hold rule for ports 1 and 2
 $(BUILD)/obj_arbiter/tb_arbiter: $(ROOT)/rtl/hyperram/rme_hyperram_arbiter.v $(ROOT)/tb/hyperram/tb_arbiter.sv
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 3 --top-module tb_arbiter -Mdir $(BUILD)/obj_arbiter \
+	verilator --binary --timing -j $(JOBS) $(COVERAGE_FLAGS) --top-module tb_arbiter -Mdir $(BUILD)/obj_arbiter \
 	    $(TB_WARNINGS) $(ROOT)/tb/hyperram/tb_arbiter.sv $(ROOT)/rtl/hyperram/rme_hyperram_arbiter.v -o tb_arbiter
 
 arbiter: $(BUILD)/obj_arbiter/tb_arbiter
 	@echo "arbiter: hold rule for ports 1 and 2"
-	timeout 60 $(BUILD)/obj_arbiter/tb_arbiter > $(BUILD)/arbiter.log 2>&1; status=$$?; \
+	$(call coverage_mark,arbiter) timeout 60 $(BUILD)/obj_arbiter/tb_arbiter $(call coverage_file,arbiter) > $(BUILD)/arbiter.log 2>&1; status=$$?; \
 	    cat $(BUILD)/arbiter.log; [ $$status -eq 0 ] && grep -q "^PASS tb_arbiter" $(BUILD)/arbiter.log
 
 # Run the PHY testbench on behavioural I/O cells
@@ -120,8 +123,8 @@ drift: $(BUILD)/obj_tb/tb_hyperram $(BUILD)/obj_fixed/tb_hyperram_fixed $(BUILD)
 	    delay=$${case%%:*}; rest=$${case#*:}; tap=$${rest%%:*}; drift=$${rest#*:}; \
 	    log=$(BUILD)/drift_$${delay}_$${tap}.log; \
 	    echo "drift: capture delay $$delay ps, tap $$tap ps, drift $$drift ps, tracking on"; \
-	    timeout 300 $(BUILD)/obj_tb/tb_hyperram +delay_ps=$$delay +tap_ps=$$tap \
-	        +drift_ps=$$drift +seed=$$delay $(DRIFT_ARGS) > $$log 2>&1; status=$$?; \
+	    $(call coverage_mark,drift_$${delay}_$${tap}) timeout 300 $(BUILD)/obj_tb/tb_hyperram +delay_ps=$$delay +tap_ps=$$tap \
+	        +drift_ps=$$drift +seed=$$delay $(DRIFT_ARGS) $(call coverage_file,drift_$${delay}_$${tap}) > $$log 2>&1; status=$$?; \
 	    grep -E "ready after|drift: (worst|[0-9]+ words)|PASS|FAIL|check failed" $$log | head -n 12; \
 	    if [ $$status -ne 0 ]; then echo "FAIL drift at $$delay ps (exit $$status)"; exit 1; fi; \
 	    grep -q "^PASS tb_hyperram" $$log || { echo "FAIL drift at $$delay ps"; exit 1; }; \
@@ -138,8 +141,8 @@ drift: $(BUILD)/obj_tb/tb_hyperram $(BUILD)/obj_fixed/tb_hyperram_fixed $(BUILD)
 	@case=$(QUIET_CASE); delay=$${case%%:*}; rest=$${case#*:}; tap=$${rest%%:*}; drift=$${rest#*:}; \
 	    log=$(BUILD)/quiet_$${delay}_$${tap}.log; \
 	    echo "drift: writes only, capture delay $$delay ps, tap $$tap ps, drift $$drift ps, keep-alive on"; \
-	    timeout 300 $(BUILD)/obj_tb/tb_hyperram +delay_ps=$$delay +tap_ps=$$tap $(QUIET_ARGS) \
-	        +drift_ps=$$drift +seed=$$delay $(DRIFT_ARGS) > $$log 2>&1; status=$$?; \
+	    $(call coverage_mark,quiet_$${delay}_$${tap}) timeout 300 $(BUILD)/obj_tb/tb_hyperram +delay_ps=$$delay +tap_ps=$$tap $(QUIET_ARGS) \
+	        +drift_ps=$$drift +seed=$$delay $(DRIFT_ARGS) $(call coverage_file,quiet_$${delay}_$${tap}) > $$log 2>&1; status=$$?; \
 	    grep -E "ready after|drift: (worst|longest|[0-9]+ words)|PASS|FAIL|check failed" $$log | head -n 12; \
 	    if [ $$status -ne 0 ] || ! grep -q "^PASS tb_hyperram" $$log; then echo "FAIL drift: writes only at $$delay ps"; exit 1; fi; \
 	    log=$(BUILD)/quiet_nokeep_$${delay}_$${tap}.log; \
@@ -154,8 +157,8 @@ drift: $(BUILD)/obj_tb/tb_hyperram $(BUILD)/obj_fixed/tb_hyperram_fixed $(BUILD)
 	@case=$(TWO_WAY_CASE); delay=$${case%%:*}; rest=$${case#*:}; tap=$${rest%%:*}; drift=$${rest#*:}; \
 	    log=$(BUILD)/two_way_$${delay}_$${tap}.log; \
 	    echo "drift: two ways, capture delay $$delay ps, tap $$tap ps, drift $$drift ps, $(TWO_WAY_ARGS)"; \
-	    timeout 300 $(BUILD)/obj_tb/tb_hyperram +delay_ps=$$delay +tap_ps=$$tap $(TWO_WAY_ARGS) \
-	        +drift_ps=$$drift +seed=$$delay $(DRIFT_ARGS) > $$log 2>&1; status=$$?; \
+	    $(call coverage_mark,two_way_$${delay}_$${tap}) timeout 300 $(BUILD)/obj_tb/tb_hyperram +delay_ps=$$delay +tap_ps=$$tap $(TWO_WAY_ARGS) \
+	        +drift_ps=$$drift +seed=$$delay $(DRIFT_ARGS) $(call coverage_file,two_way_$${delay}_$${tap}) > $$log 2>&1; status=$$?; \
 	    grep -E "ready after|drift: (worst|longest|[0-9]+ words)|PASS|FAIL|check failed" $$log | head -n 12; \
 	    if [ $$status -ne 0 ] || ! grep -q "^PASS tb_hyperram" $$log; then echo "FAIL drift: two ways at $$delay ps"; exit 1; fi
 	@echo "PASS drift"

@@ -3,13 +3,15 @@
 ROOT  ?= ../..
 BUILD ?= $(ROOT)/build/top/tb_lib
 
+include $(ROOT)/tb/coverage.mk
+
 FIFO_SOURCES = $(ROOT)/tb/lib/tb_rme_async_fifo.sv \
                $(ROOT)/rtl/lib/rme_async_fifo.v \
                $(ROOT)/rtl/lib/rme_sync_bit.v \
                $(ROOT)/rtl/lib/rme_reset_sync.v \
                $(ROOT)/fpga/lib/rme_sram_2c.v
 
-VERILATOR_FLAGS = --binary --timing -O2 +define+RME_SRAM_SCRAMBLE_IDLE -Wno-fatal -Wno-lint -Wno-style --top-module tb_rme_async_fifo
+VERILATOR_FLAGS = --binary --timing -O2 $(COVERAGE_FLAGS) +define+RME_SRAM_SCRAMBLE_IDLE -Wno-fatal -Wno-lint -Wno-style --top-module tb_rme_async_fifo
 
 .PHONY: all test fifo_small fifo_large
 
@@ -20,10 +22,10 @@ $(BUILD)/fifo_a%/tb: $(FIFO_SOURCES)
 	verilator $(VERILATOR_FLAGS) -GADDR_WIDTH=$* -Mdir $(dir $@) -o tb $(FIFO_SOURCES) > $(dir $@)/build.log 2>&1
 
 fifo_small: $(BUILD)/fifo_a4/tb
-	$(BUILD)/fifo_a4/tb +verilator+seed+1
+	$(call coverage_mark,fifo_small) $(BUILD)/fifo_a4/tb +verilator+seed+1 $(call coverage_file,fifo_small)
 
 fifo_large: $(BUILD)/fifo_a9/tb
-	$(BUILD)/fifo_a9/tb +verilator+seed+7
+	$(call coverage_mark,fifo_large) $(BUILD)/fifo_a9/tb +verilator+seed+7 $(call coverage_file,fifo_large)
 
 RESET_SOURCES = $(ROOT)/tb/lib/tb_rme_reset_controller.sv \
                 $(ROOT)/fpga/reset/rme_reset_controller.v \
@@ -38,10 +40,10 @@ all test: reset_controller
 
 $(BUILD)/reset/tb: $(RESET_SOURCES)
 	mkdir -p $(dir $@)
-	verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_rme_reset_controller -Mdir $(dir $@) -o tb $(RESET_SOURCES) > $(dir $@)/build.log 2>&1 || (cat $(dir $@)/build.log; exit 1)
+	verilator --binary --timing -O2 $(COVERAGE_FLAGS) -Wno-fatal -Wno-lint -Wno-style --top-module tb_rme_reset_controller -Mdir $(dir $@) -o tb $(RESET_SOURCES) > $(dir $@)/build.log 2>&1 || (cat $(dir $@)/build.log; exit 1)
 
 reset_controller: $(BUILD)/reset/tb
-	$(BUILD)/reset/tb
+	$(call coverage_mark,reset_controller) $(BUILD)/reset/tb $(call coverage_file,reset_controller)
 
 PULSE_SOURCES = $(ROOT)/tb/lib/tb_rme_pulse_sync.sv \
                 $(ROOT)/rtl/lib/rme_pulse_sync.v \
@@ -53,7 +55,7 @@ all test: pulse_sync
 
 $(BUILD)/pulse/tb: $(PULSE_SOURCES)
 	mkdir -p $(dir $@)
-	verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_rme_pulse_sync -Mdir $(dir $@) -o tb $(PULSE_SOURCES) > $(dir $@)/build.log 2>&1 || (cat $(dir $@)/build.log; exit 1)
+	verilator --binary --timing -O2 $(COVERAGE_FLAGS) -Wno-fatal -Wno-lint -Wno-style --top-module tb_rme_pulse_sync -Mdir $(dir $@) -o tb $(PULSE_SOURCES) > $(dir $@)/build.log 2>&1 || (cat $(dir $@)/build.log; exit 1)
 
 pulse_sync: $(BUILD)/pulse/tb
-	$(BUILD)/pulse/tb
+	$(call coverage_mark,pulse_sync) $(BUILD)/pulse/tb $(call coverage_file,pulse_sync)

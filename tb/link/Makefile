@@ -4,6 +4,8 @@ ROOT  ?= ../..
 BUILD ?= $(ROOT)/build/link
 SEED  ?= 1
 
+include $(ROOT)/tb/coverage.mk
+
 RTL = $(ROOT)/rtl/link/rme_link_side.v \
       $(ROOT)/rtl/link/rme_link_packer.v \
       $(ROOT)/rtl/link/rme_link_fifo.v \
@@ -13,7 +15,7 @@ LIB = $(ROOT)/fpga/lib/rme_sram_2c.v
 
 TB_CPP = $(ROOT)/tb/link/tb_link_side.cpp $(ROOT)/tb/link/link_receiver.cpp
 
-VERILATOR_FLAGS = --cc --exe --build -O2 +define+RME_SRAM_SCRAMBLE_IDLE -Wno-fatal --top-module rme_link_side -GSIDE=1 \
+VERILATOR_FLAGS = --cc --exe --build -O2 $(COVERAGE_FLAGS) +define+RME_SRAM_SCRAMBLE_IDLE -Wno-fatal --top-module rme_link_side -GSIDE=1 \
                   -CFLAGS "-O2 -I$(abspath $(ROOT)/tb/link)"
 
 .PHONY: all test lint sim sim_lib phy xcheck clock_lane ooc seeds mutants
@@ -39,10 +41,10 @@ $(BUILD)/lib/Vrme_link_side: $(RTL) $(LIB) $(ROOT)/rtl/lib/rme_sync_bit.v $(TB_C
 	verilator $(VERILATOR_FLAGS) -Mdir $(dir $@) $(RTL) $(LIB) $(ROOT)/rtl/lib/rme_sync_bit.v $(abspath $(TB_CPP)) > $(dir $@)build.log 2>&1 || (cat $(dir $@)build.log; false)
 
 sim: $(BUILD)/jitter/Vrme_link_side
-	timeout 120 $< +seed=$(SEED) +verilator+seed+$(SEED)
+	$(call coverage_mark,sim) timeout 120 $< +seed=$(SEED) +verilator+seed+$(SEED) $(call coverage_file,sim)
 
 sim_lib: $(BUILD)/lib/Vrme_link_side
-	timeout 120 $< +seed=$(SEED)
+	$(call coverage_mark,sim_lib) timeout 120 $< +seed=$(SEED) $(call coverage_file,sim_lib)
 
 seeds: $(BUILD)/jitter/Vrme_link_side
 	for s in 2 3 4 5 6 7 8 9; do timeout 120 $< +seed=$$s +verilator+seed+$$s > $(BUILD)/seed_$$s.log 2>&1; tail -1 $(BUILD)/seed_$$s.log; done

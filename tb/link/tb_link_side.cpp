@@ -14,6 +14,7 @@
 
 #include "Vrme_link_side.h"
 #include "link_receiver.h"
+#include "../coverage.h"
 #include "verilated.h"
 
 namespace {
@@ -87,7 +88,11 @@ public:
         dut_->eval();
     }
 
-    ~Bench() { dut_->final(); }
+    ~Bench()
+    {
+        dut_->final();
+        write_coverage();
+    }
 
     // Clocks
     void step() {

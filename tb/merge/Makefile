@@ -10,18 +10,21 @@ SIM   := $(BUILD)/obj/Vtb_merge_harness
 
 SEED ?= 1
 FREQ ?= 66.7
+JOBS ?= 3
+
+include $(ROOT)/tb/coverage.mk
 
 .PHONY: test seeds lint mutants ooc
 
 test: $(SIM)
-	timeout 120 $(SIM) +seed=$(SEED) +verilator+rand+reset+2 +verilator+seed+$(SEED)
+	$(call coverage_mark,test) timeout 120 $(SIM) +seed=$(SEED) +verilator+rand+reset+2 +verilator+seed+$(SEED) $(call coverage_file,test)
 
 seeds: $(SIM)
 	for s in 2 3 4 5; do timeout 120 $(SIM) +seed=$$s +verilator+rand+reset+2 +verilator+seed+$$s | tail -1 || exit 1; done
 
 $(SIM): $(RTL) $(STORE) $(LIB) $(TB)
 	mkdir -p $(BUILD)
-	verilator --cc --exe --build -j 3 +define+RME_SRAM_SCRAMBLE_IDLE -O2 --x-initial unique --top-module tb_merge_harness -Mdir $(BUILD)/obj \
+	verilator --cc --exe --build -j $(JOBS) $(COVERAGE_FLAGS) +define+RME_SRAM_SCRAMBLE_IDLE -O2 --x-initial unique --top-module tb_merge_harness -Mdir $(BUILD)/obj \
 		-CFLAGS "-O2 -std=c++17" $(RTL) $(STORE) $(LIB) $(TB) > $(BUILD)/build.log 2>&1 || (cat $(BUILD)/build.log; false)
 
 lint:

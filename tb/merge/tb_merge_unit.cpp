@@ -1,5 +1,6 @@
 // Merge unit testbench
 #include "Vtb_merge_harness.h"
+#include "../coverage.h"
 #include "verilated.h"
 
 #include <cstdint>
@@ -388,6 +389,7 @@ int main(int argc, char **argv) {
             must_not_stall += unexpected_stalls[k];
     }
     top->final();
+    write_coverage();
     delete top;
 
     if (errors)

@@ -12,16 +12,19 @@ SIM   := $(BUILD)/obj/Vrme_scheduler
 
 FREQ ?= 66.7
 SEED ?= 1
+JOBS ?= 3
+
+include $(ROOT)/tb/coverage.mk
 
 .PHONY: test lint ooc trace mutants
 
 test: $(SIM)
-	$(SIM)
+	$(call coverage_mark,test) $(SIM) $(call coverage_file,test)
 
 # The retry interval is cut to 3,000 cycles so the timed retry runs in the test.
 $(SIM): $(RTL) $(LIB) $(TB) $(MODEL)
 	mkdir -p $(BUILD)
-	verilator --cc --exe --build -j 3 +define+RME_SRAM_SCRAMBLE_IDLE --top-module rme_scheduler -GRETRY_CYCLES="17'd3000" -Mdir $(BUILD)/obj \
+	verilator --cc --exe --build -j $(JOBS) $(COVERAGE_FLAGS) +define+RME_SRAM_SCRAMBLE_IDLE --top-module rme_scheduler -GRETRY_CYCLES="17'd3000" -Mdir $(BUILD)/obj \
 		-CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/model/tools" $(RTL) $(LIB) $(TB) $(MODEL)
 
 # Each half of the fetcher's header wait removed in turn, outside CI

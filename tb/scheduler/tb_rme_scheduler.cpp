@@ -13,6 +13,7 @@
 #include <vector>
 
 #include "Vrme_scheduler.h"
+#include "../coverage.h"
 #include "cases.h"
 #include "rme.h"
 #include "verilated.h"
@@ -453,6 +454,8 @@ public:
             directory_[scenario.missing_object].state = EntryState::loading;
         build_expectations();
     }
+
+    ~Bench() { write_coverage(); }
 
     bool run(uint64_t limit)
     {

@@ -13,6 +13,8 @@ DUT   ?= $(if $(wildcard $(ROOT)/rtl/rme_subsystem.v),real,stub)
 JOBS  ?= 3
 CI_JOBS ?= 3
 
+include $(ROOT)/tb/coverage.mk
+
 MODEL_LIB := $(BUILD)/model/librme_model.a
 CASEGEN   := $(BUILD)/model/rme_casegen
 SIM       := $(BUILD)/$(DUT)/Vtb_top
@@ -49,7 +51,7 @@ endif
 # Scramble SRAM read data on every clock without a read
 DEFINES += +define+RME_SRAM_SCRAMBLE_IDLE
 
-VERILATOR_FLAGS := --binary --timing -O2 -j $(JOBS) --top-module tb_top -Wno-fatal -Wno-lint -Wno-style $(EXTRA_FLAGS) \
+VERILATOR_FLAGS := --binary --timing -O2 -j $(JOBS) $(COVERAGE_FLAGS) --top-module tb_top -Wno-fatal -Wno-lint -Wno-style $(EXTRA_FLAGS) \
                    -Wno-TIMESCALEMOD -I$(ROOT)/tb/top $(DEFINES) \
                    -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/tb/link"
 
@@ -102,7 +104,7 @@ $(SIM): $(TB_SV) $(TB_CPP) $(FPGA) $(RTL) $(ROOT)/tb/top/registers.svh $(NETWORK
 define run
 	@echo "$(1): scenario $(2) on $(3), seed $(SEED)"
 	@mkdir -p $(BUILD)/logs
-	@timeout $(5) $(SIM) +scenario=$(2) +case=$(BUILD)/cases/$(3) +seed=$(SEED) +verilator+seed+$(SEED) $(4) \
+	@$(call coverage_mark,$(1)) timeout $(5) $(SIM) +scenario=$(2) +case=$(BUILD)/cases/$(3) +seed=$(SEED) +verilator+seed+$(SEED) $(4) $(call coverage_file,$(1)) \
 	    > $(BUILD)/logs/$(1).log 2>&1; status=$$?; \
 	    grep -E "^(PASS|FAIL|  error|reset |download |page admitted|top-of-form|image|lines:|host:|link:|  page|  LAST|  MAX|simulated|corrupt reports|\[)" \
 	        $(BUILD)/logs/$(1).log | sed "s/^/$(1): /"; \
