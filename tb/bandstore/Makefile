@@ -1,6 +1,7 @@
 # Band store and line sequencer: testbench, lint and out-of-context timing
 ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD ?= $(ROOT)/build/merge/bandstore
+include $(ROOT)/tb/coverage.mk
 
 RTL := $(ROOT)/rtl/bandstore/rme_band_store.v $(ROOT)/rtl/bandstore/rme_line_sequencer.v \
        $(ROOT)/rtl/bandstore/rme_line_side_port.v $(ROOT)/rtl/lib/rme_sync_bit.v
@@ -11,8 +12,6 @@ SIM := $(BUILD)/obj/Vtb_sequencer_harness
 SEED ?= 1
 FREQ ?= 66.7
 JOBS ?= 3
-
-include $(ROOT)/tb/coverage.mk
 
 .PHONY: test seeds lint mutants ooc
 

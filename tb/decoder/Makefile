@@ -1,6 +1,7 @@
 # Tile decoder lane: testbench, lint and out-of-context timing
 ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD := $(ROOT)/build/decoder
+include $(ROOT)/tb/coverage.mk
 
 RTL := $(addprefix $(ROOT)/rtl/decoder/, \
 	rme_decoder_code_buffer.v rme_decoder_byte_window.v rme_decoder_crc8.v \
@@ -15,8 +16,6 @@ SIM   := $(BUILD)/obj/Vrme_decoder_lane
 FREQ ?= 66.7
 SEED ?= 1
 JOBS ?= 3
-
-include $(ROOT)/tb/coverage.mk
 
 .PHONY: test lint known-issues ooc trace mutants
 

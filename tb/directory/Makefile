@@ -1,6 +1,7 @@
 # Object directory: testbench, lint and out-of-context timing
 ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD := $(ROOT)/build/download/directory
+include $(ROOT)/tb/coverage.mk
 
 RTL := $(ROOT)/rtl/directory/rme_directory.v
 LIB := $(ROOT)/fpga/lib/rme_sram_1r1w.v
@@ -10,8 +11,6 @@ SIM := $(BUILD)/obj/Vrme_directory
 SEED ?= 1
 FREQ ?= 66.7
 JOBS ?= 3
-
-include $(ROOT)/tb/coverage.mk
 
 .PHONY: test lint ooc mutants
 

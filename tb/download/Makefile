@@ -1,6 +1,7 @@
 # Download engine: testbench, lint and out-of-context timing
 ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD := $(ROOT)/build/download
+include $(ROOT)/tb/coverage.mk
 
 RTL   := $(ROOT)/rtl/download/rme_download_transmit.v $(ROOT)/rtl/download/rme_download.v
 DIR   := $(ROOT)/rtl/directory/rme_directory.v
@@ -13,8 +14,6 @@ SIM   := $(BUILD)/obj/Vtb_rme_download_top
 SEED ?= 1
 FREQ ?= 66.7
 JOBS ?= 3
-
-include $(ROOT)/tb/coverage.mk
 
 .PHONY: test lint ooc mutants
 

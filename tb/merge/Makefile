@@ -1,6 +1,7 @@
 # Place, clip and merge unit: testbench, lint and out-of-context timing
 ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD ?= $(ROOT)/build/merge
+include $(ROOT)/tb/coverage.mk
 
 RTL   := $(ROOT)/rtl/merge/rme_merge_pipeline.v $(ROOT)/rtl/merge/rme_merge_unit.v
 STORE := $(ROOT)/rtl/bandstore/rme_band_store.v
@@ -11,8 +12,6 @@ SIM   := $(BUILD)/obj/Vtb_merge_harness
 SEED ?= 1
 FREQ ?= 66.7
 JOBS ?= 3
-
-include $(ROOT)/tb/coverage.mk
 
 .PHONY: test seeds lint mutants ooc
 

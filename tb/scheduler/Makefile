@@ -1,6 +1,7 @@
 # Page scheduler, walker and band fetcher: testbench, lint and out-of-context timing
 ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD := $(ROOT)/build/scheduler
+include $(ROOT)/tb/coverage.mk
 
 RTL := $(addprefix $(ROOT)/rtl/scheduler/, \
 	rme_scheduler_crc32.v rme_scheduler_port_mux.v rme_scheduler_admission.v \
@@ -13,8 +14,6 @@ SIM   := $(BUILD)/obj/Vrme_scheduler
 FREQ ?= 66.7
 SEED ?= 1
 JOBS ?= 3
-
-include $(ROOT)/tb/coverage.mk
 
 .PHONY: test lint ooc trace mutants
 
