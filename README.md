@@ -37,6 +37,7 @@ Other targets:
 |---|---|
 | `make model` | Runs both Murphi models with rumur (about 5 minutes), outside CI |
 | `make cases` | Expands the full-size test cases from their manifests |
+| `make coverage` | Runs every unit testbench and the short top-level scenarios with Verilator line coverage and reports it per file against 90% (about 45 minutes on two cores), outside CI |
 | `make place` | Places seed 1 of the whole design with the link side regions, without routing, and checks the regions on the placed design (about half an hour), outside CI |
 | `make full` | The full-size runs: full cases in the top-level testbench, and place and route of the whole design on seeds 1 to 4 with reports, outside CI |
 
@@ -73,7 +74,8 @@ third above the unit's clock.
 | Downloads beside a printing page | not met under dense | 62.4 MB/s in the short case, 45.1 MB/s under the first 64 lines of dense against the 46.5 MB/s floor (`medium_pause_dense` fails); the whole dense page not run | 1ffbd64 and e1ed0d9, `runs/toptb_full.rst`, Specification, Download rate |
 | Idle download rate | below the wire rate | 75.1 MB/s of object data against 118.7 MB/s at 1 Gb/s; the HyperRAM side alone takes 180.2 MB/s | 1ffbd64, Specification, Download rate |
 | LUT estimate of about 50,000 | not met | 70,762 slice logic cells (84% of the device) | 5d03086, CI |
-| 90% line coverage, netlist smoke test, four-state run of the whole design | not yet done | | |
+| RTL line coverage (`make coverage`) | met | 97.1% of 5,923 counted lines over every unit testbench and the 27 short top-level scenarios, against 90%; four PHY and top files with device primitives excluded | 5a18058, `runs/coverage.rst` |
+| Netlist smoke test, four-state run of the whole design | not yet done | | |
 | Spot-color knockout groups | not yet built | after release | |
 | CI on a clean checkout with an empty HOME | met | `.ci/run` passes in 12 min 15 s, every planted bug caught | e3a6e94 |
 
@@ -163,5 +165,8 @@ third above the unit's clock.
   a clock without a read.
 - Pad timing is not checked by nextpnr; the interface budgets in
   doc/timing_budgets.rst rest on assumed figures.
-- No 90% line coverage, netlist smoke test or four-state run of the whole design has
-  been made.
+- No netlist smoke test or four-state run of the whole design has been made. Line
+  coverage is 97.1% (5a18058, `runs/coverage.rst`), counted by Verilator's line
+  points, which leave continuous assignments unmeasured. `fpga/rme_top.v` and the
+  three PHY wrappers are excluded because they instantiate device primitives, and the
+  Icarus runs add no data.
