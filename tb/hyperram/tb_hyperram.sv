@@ -208,6 +208,9 @@ module tb_hyperram #(
     logic [20:0] pend_addr [$];
     logic [32:0] expect_words [$];
     int          got_words;
+    int          read_words      = 0;
+    int          reads_done      = 0;
+    int          reads_clean     = 0;
     bit          got_error;
 
     // First-cycle access after a reset
@@ -380,6 +383,7 @@ module tb_hyperram #(
                         logic [32:0] want;
                         want = expect_words.pop_front();
                         got_words++;
+                        read_words++;
                         if (rd_error[p]) begin
                             got_error = 1;
                             error_words++;
@@ -396,6 +400,9 @@ module tb_hyperram #(
                               $sformatf("port %0d rd_last wrong at word %0d of %0d",
                                         p, got_words, pend_words[0]));
                         if (got_words == pend_words[0]) begin
+                            reads_done++;
+                            if (!got_error)
+                                reads_clean++;
                             check(!got_error || pend_allow[0],
                                   $sformatf("port %0d read failed outside a reset", p));
                             if (pend_seq[0] == first_cycle_seq) begin
@@ -789,6 +796,40 @@ module tb_hyperram #(
             check(slot_hops <= 1, $sformatf("drift: %0d slot hops, at most one allowed", slot_hops));
     endtask
 
+    // Start up with the eye closed in the model, so that every sweep fails. After
+    // the third the controller must be ready with init_failed set and fail every read.
+    task automatic closed_eye_run();
+        int limit;
+        int words_before;
+        int errors_before;
+        int reads_before;
+        int clean_before;
+        limit = 0;
+        while (!status_ready && limit < 2000000) begin
+            @(posedge core_clk);
+            limit++;
+        end
+        $display("closed eye: ready %0b after %0d core cycles, init_failed %0b, %0d bursts in the start-up",
+                 status_ready, limit, status_init_failed, model.bursts);
+        check(status_ready, "closed eye: controller not ready");
+        check(status_init_failed, "closed eye: start-up not reported as failed");
+        check(model.bursts >= 3 * 256 && model.bursts < 4 * 256,
+              $sformatf("closed eye: %0d bursts, expected three sweeps of 256 reads", model.bursts));
+
+        // Reads and writes after the failed start-up
+        words_before  = read_words;
+        errors_before = error_words;
+        reads_before  = reads_done;
+        clean_before  = reads_clean;
+        tolerate_errors = 1;
+        run_traffic(200, "closed eye");
+        $display("closed eye: %0d reads, %0d of them without an error; %0d of %0d read words with an error; %0d writes with an error",
+                 reads_done - reads_before, reads_clean - clean_before, error_words - errors_before,
+                 read_words - words_before, error_writes);
+        check(reads_done > reads_before, "closed eye: no read completed");
+        check(reads_clean == clean_before, "closed eye: a read completed without an error");
+    endtask
+
     initial begin
         int resets_before;
         void'($value$plusargs("seed=%d", seed));
@@ -804,6 +845,18 @@ module tb_hyperram #(
         #100;
         @(posedge hyperram_clk) hyperram_rst <= 1'b0;
         @(posedge core_clk) core_rst <= 1'b0;
+        // End a failed closed-eye run with $finish, not $fatal, so that a coverage
+        // build still writes its data while the run stays a listed known miss
+        if ($test$plusargs("closed_eye")) begin
+            closed_eye_run();
+            if (failures == 0)
+                $display("PASS tb_hyperram");
+            else
+                $display("FAIL tb_hyperram: %0d checks failed", failures);
+            $finish;
+            // wait here, because $finish ends the run only after this time step
+            @(posedge core_clk);
+        end
         wait_ready("power-up");
         wait_core(10);
         check(device_resets == 1, $sformatf("power-up: %0d device resets reported, expected 1", device_resets));
