@@ -186,7 +186,7 @@ Largest uncovered regions
    * - ``rme_hyperram_sequencer.v`` 917-925
      - 9
      - Error path no test drives: a start-up sweep that finds no eye, its retries and
-       ``init_failed``.
+       ``init_failed``. Reached since by the closed-eye run below.
    * - ``rme_scheduler_fetcher.v`` 790-797 and 740-745
      - 14
      - Error path no test drives: a tile-row header or tile row that runs past the end
@@ -233,6 +233,39 @@ Largest uncovered regions
      - Unreached timing: a register read answered in the cycle it is accepted, which
        the register file never does.
 
+Closed-eye start-up
+-------------------
+
+The second largest gap, the start-up retries of the HyperRAM sequencer, was then
+given a directed run in ``tb/hyperram`` (``closed_eye``, commit 2e33d9e, described in
+the HyperRAM document, section Verification). It reaches the retries and
+``init_failed`` and checks that the controller is ready with ``status_init_failed``
+after three sweeps (768 training reads). Its second check, that every read after a
+failed start-up completes with an error as the status table of that document states,
+fails on seed 1: 2 of 91 reads complete without ``rd_error``, because a read is still
+judged only by its RWDS strobe and a random strobe passes a word one time in four.
+The RTL was not changed. The run is a known miss of the testbench.
+
+Only ``tb/hyperram`` was run again, with ``make -C tb/hyperram COVERAGE=1 test``, and
+its data replaced the earlier ``tb/hyperram`` data in a copy of this run's data. No
+other testbench source and no RTL changed between 5a18058 and 2e33d9e.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 5a18058
+     - 2e33d9e
+   * - ``rme_hyperram_sequencer.v``
+     - 422 of 447, 94.4%
+     - 432 of 447, 96.6%
+   * - ``tb/hyperram`` alone
+     - 810 of 841, 96.3%
+     - 820 of 841, 97.5%
+   * - Total
+     - 5,750 of 5,923, 97.1%
+     - 5,760 of 5,923, 97.2%
+
 Not measured
 ------------
 
@@ -251,7 +284,7 @@ Not measured
   not taken.
 - The Icarus runs (``tb/hyperram`` phy, ``tb/link`` phy, xcheck and clock_lane) and
   the two ``tb/hyperram`` runs that must fail (without tracking, without the
-  keep-alive) wrote no data. The full-size top-level cases were not run.
+  keep-alive) wrote no data. The other gaps in the table above have no directed run. The full-size top-level cases were not run.
 - A covered line was executed at least once. It was not necessarily checked by the
   testbench that executed it.
 

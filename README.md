@@ -74,7 +74,7 @@ third above the unit's clock.
 | Downloads beside a printing page | not met under dense | 62.4 MB/s in the short case, 45.1 MB/s under the first 64 lines of dense against the 46.5 MB/s floor (`medium_pause_dense` fails); the whole dense page not run | 1ffbd64 and e1ed0d9, `runs/toptb_full.rst`, Specification, Download rate |
 | Idle download rate | below the wire rate | 75.1 MB/s of object data against 118.7 MB/s at 1 Gb/s; the HyperRAM side alone takes 180.2 MB/s | 1ffbd64, Specification, Download rate |
 | LUT estimate of about 50,000 | not met | 70,762 slice logic cells (84% of the device) | 5d03086, CI |
-| RTL line coverage (`make coverage`) | met | 97.1% of 5,923 counted lines over every unit testbench and the 27 short top-level scenarios, against 90%; four PHY and top files with device primitives excluded | 5a18058, `runs/coverage.rst` |
+| RTL line coverage (`make coverage`) | met | 97.1% of 5,923 counted lines over every unit testbench and the 27 short top-level scenarios, against 90%; 97.2% with the HyperRAM closed-eye run; four PHY and top files with device primitives excluded | 5a18058 and 2e33d9e, `runs/coverage.rst` |
 | Netlist smoke test, four-state run of the whole design | not yet done | | |
 | Spot-color knockout groups | not yet built | after release | |
 | CI on a clean checkout with an empty HOME | met | `.ci/run` passes in 12 min 15 s, every planted bug caught | e3a6e94 |
@@ -165,8 +165,14 @@ third above the unit's clock.
   a clock without a read.
 - Pad timing is not checked by nextpnr; the interface budgets in
   doc/timing_budgets.rst rest on assumed figures.
+- After a failed HyperRAM start-up (`status_init_failed`) a read is still judged only
+  by its RWDS strobe, so a read whose random strobe looks right completes without
+  `rd_error`, although the status is documented to mean that reads report errors.
+  `make -C tb/hyperram closed_eye` shows it on seed 1 (2 of 91 reads) and is kept as
+  a known miss (2e33d9e). The RTL is unchanged.
 - No netlist smoke test or four-state run of the whole design has been made. Line
-  coverage is 97.1% (5a18058, `runs/coverage.rst`), counted by Verilator's line
-  points, which leave continuous assignments unmeasured. `fpga/rme_top.v` and the
+  coverage is 97.1% (5a18058, `runs/coverage.rst`) and 97.2% with the closed-eye run
+  (2e33d9e), counted by Verilator's line points, which leave continuous assignments
+  unmeasured. `fpga/rme_top.v` and the
   three PHY wrappers are excluded because they instantiate device primitives, and the
   Icarus runs add no data.
