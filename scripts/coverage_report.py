@@ -363,6 +363,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (Failure, OSError, UnicodeDecodeError) as error:
+    except (Failure, OSError, UnicodeDecodeError, ValueError) as error:
         print(f"FAIL coverage: {error}")
         sys.exit(1)
