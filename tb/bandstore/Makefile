@@ -1,6 +1,8 @@
 # Band store and line sequencer: testbench, lint and out-of-context timing
 ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD ?= $(ROOT)/build/merge/bandstore
+# fix ROOT before the include changes MAKEFILE_LIST
+ROOT  := $(ROOT)
 include $(ROOT)/tb/coverage.mk
 
 RTL := $(ROOT)/rtl/bandstore/rme_band_store.v $(ROOT)/rtl/bandstore/rme_line_sequencer.v \

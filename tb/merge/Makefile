@@ -1,6 +1,8 @@
 # Place, clip and merge unit: testbench, lint and out-of-context timing
 ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD ?= $(ROOT)/build/merge
+# fix ROOT before the include changes MAKEFILE_LIST
+ROOT  := $(ROOT)
 include $(ROOT)/tb/coverage.mk
 
 RTL   := $(ROOT)/rtl/merge/rme_merge_pipeline.v $(ROOT)/rtl/merge/rme_merge_unit.v
