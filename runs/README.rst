@@ -163,9 +163,10 @@ You measure the line coverage of the RTL with:
 The target builds every unit testbench of ``UNIT_BENCHES`` and the top-level
 testbench with Verilator's ``--coverage-line`` in ``$(OUT)/coverage/build``, runs
 each one's ``test`` target (``ci`` for ``tb/top``) two jobs at a time, and keeps each
-run's log in ``$(OUT)/coverage``. It takes about an hour and is not part of CI. Any
-testbench can be built the same way by hand, for example ``make -C tb/decoder
-COVERAGE=1 COVERAGE_DIR=/tmp/data BUILD=/tmp/decoder test``. The coverage build goes
+run's log in ``$(OUT)/coverage``. It takes about 45 minutes from an empty build
+folder and is not part of CI. Any testbench can be built the same way by hand, for
+example ``make -C tb/decoder COVERAGE=1 COVERAGE_DIR=/tmp/data BUILD=/tmp/decoder
+test``. The coverage build goes
 to ``$(BUILD)/coverage``, so the normal build is never replaced.
 
 Every Verilator run first leaves ``<run>.expected`` in ``COVERAGE_DIR/<testbench>``
