@@ -1,6 +1,9 @@
 # Band store and line sequencer: testbench, lint and out-of-context timing
 ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD ?= $(ROOT)/build/merge/bandstore
+# fix ROOT before the include changes MAKEFILE_LIST
+ROOT  := $(ROOT)
+include $(ROOT)/tb/coverage.mk
 
 RTL := $(ROOT)/rtl/bandstore/rme_band_store.v $(ROOT)/rtl/bandstore/rme_line_sequencer.v \
        $(ROOT)/rtl/bandstore/rme_line_side_port.v $(ROOT)/rtl/lib/rme_sync_bit.v
@@ -10,18 +13,19 @@ SIM := $(BUILD)/obj/Vtb_sequencer_harness
 
 SEED ?= 1
 FREQ ?= 66.7
+JOBS ?= 3
 
 .PHONY: test seeds lint mutants ooc
 
 test: $(SIM)
-	timeout 120 $(SIM) +seed=$(SEED) +verilator+rand+reset+2 +verilator+seed+$(SEED)
+	$(call coverage_mark,test) timeout 120 $(SIM) +seed=$(SEED) +verilator+rand+reset+2 +verilator+seed+$(SEED) $(call coverage_file,test)
 
 seeds: $(SIM)
 	for s in 2 3 4; do timeout 120 $(SIM) +seed=$$s +verilator+rand+reset+2 +verilator+seed+$$s | tail -1 || exit 1; done
 
 $(SIM): $(RTL) $(LIB) $(TB)
 	mkdir -p $(BUILD)
-	verilator --cc --exe --build -j 3 +define+RME_SRAM_SCRAMBLE_IDLE -O2 --x-initial unique --top-module tb_sequencer_harness -Mdir $(BUILD)/obj \
+	verilator --cc --exe --build -j $(JOBS) $(COVERAGE_FLAGS) +define+RME_SRAM_SCRAMBLE_IDLE -O2 --x-initial unique --top-module tb_sequencer_harness -Mdir $(BUILD)/obj \
 		-CFLAGS "-O2 -std=c++17" $(RTL) $(LIB) $(TB) > $(BUILD)/build.log 2>&1 || (cat $(BUILD)/build.log; false)
 
 lint:

@@ -1,6 +1,7 @@
 # Tile decoder lane: testbench, lint and out-of-context timing
 ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD := $(ROOT)/build/decoder
+include $(ROOT)/tb/coverage.mk
 
 RTL := $(addprefix $(ROOT)/rtl/decoder/, \
 	rme_decoder_code_buffer.v rme_decoder_byte_window.v rme_decoder_crc8.v \
@@ -14,18 +15,19 @@ SIM   := $(BUILD)/obj/Vrme_decoder_lane
 
 FREQ ?= 66.7
 SEED ?= 1
+JOBS ?= 3
 
 .PHONY: test lint known-issues ooc trace mutants
 
 test: $(SIM)
-	$(SIM)
+	$(call coverage_mark,test) $(SIM) $(call coverage_file,test)
 
 known-issues: $(SIM)
 	$(SIM) +case=input_bound
 
 $(SIM): $(RTL) $(LIB) $(TB) $(PROBE) $(MODEL)
 	mkdir -p $(BUILD)
-	verilator --cc --exe --build -j 3 +define+RME_SRAM_SCRAMBLE_IDLE --top-module rme_decoder_lane -Mdir $(BUILD)/obj \
+	verilator --cc --exe --build -j $(JOBS) $(COVERAGE_FLAGS) +define+RME_SRAM_SCRAMBLE_IDLE --top-module rme_decoder_lane -Mdir $(BUILD)/obj \
 		-CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include" $(PROBE) $(RTL) $(LIB) $(TB) $(MODEL)
 
 lint:

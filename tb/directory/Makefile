@@ -1,6 +1,7 @@
 # Object directory: testbench, lint and out-of-context timing
 ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD := $(ROOT)/build/download/directory
+include $(ROOT)/tb/coverage.mk
 
 RTL := $(ROOT)/rtl/directory/rme_directory.v
 LIB := $(ROOT)/fpga/lib/rme_sram_1r1w.v
@@ -9,15 +10,16 @@ SIM := $(BUILD)/obj/Vrme_directory
 
 SEED ?= 1
 FREQ ?= 66.7
+JOBS ?= 3
 
 .PHONY: test lint ooc mutants
 
 test: $(SIM)
-	$(SIM) +seed=$(SEED)
+	$(call coverage_mark,test) $(SIM) +seed=$(SEED) $(call coverage_file,test)
 
 $(SIM): $(RTL) $(LIB) $(TB)
 	mkdir -p $(BUILD)
-	verilator --cc --exe --build -j 3 +define+RME_SRAM_SCRAMBLE_IDLE --top-module rme_directory -Mdir $(BUILD)/obj \
+	verilator --cc --exe --build -j $(JOBS) $(COVERAGE_FLAGS) +define+RME_SRAM_SCRAMBLE_IDLE --top-module rme_directory -Mdir $(BUILD)/obj \
 		-CFLAGS "-O2 -std=c++17" $(RTL) $(LIB) $(TB)
 
 lint:

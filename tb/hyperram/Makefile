@@ -2,6 +2,9 @@
 
 ROOT  := $(abspath ../..)
 BUILD := $(ROOT)/build/hyperram
+JOBS  ?= 3
+
+include $(ROOT)/tb/coverage.mk
 
 RTL := $(ROOT)/rtl/hyperram/rme_hyperram.v \
        $(ROOT)/rtl/hyperram/rme_hyperram_training.v \
@@ -44,9 +47,9 @@ ECP5_CELLS := $(shell yosys-config --datdir)/ecp5
 
 TB_WARNINGS := -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-INITIALDLY -Wno-ZERODLY
 
-.PHONY: all test lint sim drift arbiter phy ooc clean
+.PHONY: all test lint sim drift arbiter closed_eye phy ooc clean
 
-all test: lint arbiter sim drift phy
+all test: lint arbiter sim drift closed_eye phy
 
 # Lint the silicon source and the PHY
 lint:
@@ -61,17 +64,17 @@ lint:
 
 $(BUILD)/obj_tb/tb_hyperram: $(RTL) $(LIB) $(TB)
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 3 -O2 +define+RME_SRAM_SCRAMBLE_IDLE --top-module tb_hyperram \
+	verilator --binary --timing -j $(JOBS) -O2 $(COVERAGE_FLAGS) +define+RME_SRAM_SCRAMBLE_IDLE --top-module tb_hyperram \
 	    -Mdir $(BUILD)/obj_tb $(TB_WARNINGS) $(TB) $(RTL) $(LIB) -o tb_hyperram
 
 $(BUILD)/obj_nokeep/tb_hyperram_nokeep: $(RTL) $(LIB) $(TB)
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 3 -O2 +define+RME_SRAM_SCRAMBLE_IDLE --top-module tb_hyperram -GKEEPALIVE_CLOCKS=0 \
+	verilator --binary --timing -j $(JOBS) -O2 +define+RME_SRAM_SCRAMBLE_IDLE --top-module tb_hyperram -GKEEPALIVE_CLOCKS=0 \
 	    -Mdir $(BUILD)/obj_nokeep $(TB_WARNINGS) $(TB) $(RTL) $(LIB) -o tb_hyperram_nokeep
 
 $(BUILD)/obj_fixed/tb_hyperram_fixed: $(RTL) $(LIB) $(TB)
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 3 -O2 +define+RME_SRAM_SCRAMBLE_IDLE --top-module tb_hyperram -GTRACKING=0 \
+	verilator --binary --timing -j $(JOBS) -O2 +define+RME_SRAM_SCRAMBLE_IDLE --top-module tb_hyperram -GTRACKING=0 \
 	    -Mdir $(BUILD)/obj_fixed $(TB_WARNINGS) $(TB) $(RTL) $(LIB) -o tb_hyperram_fixed
 
 # Run the controller testbench at every case, then the capture budget
@@ -79,8 +82,8 @@ sim: $(BUILD)/obj_tb/tb_hyperram
 	@for case in $(CASES); do \
 	    delay=$${case%:*}; tap=$${case#*:}; log=$(BUILD)/sim_$${delay}_$${tap}.log; \
 	    echo "sim: capture delay $$delay ps, tap $$tap ps"; \
-	    timeout 120 $(BUILD)/obj_tb/tb_hyperram +delay_ps=$$delay +tap_ps=$$tap \
-	        +seed=$$delay > $$log 2>&1; status=$$?; \
+	    $(call coverage_mark,sim_$${delay}_$${tap}) timeout 120 $(BUILD)/obj_tb/tb_hyperram +delay_ps=$$delay +tap_ps=$$tap \
+	        +seed=$$delay $(call coverage_file,sim_$${delay}_$${tap}) > $$log 2>&1; status=$$?; \
 	    grep -E "ready after|overhead:|PASS|FAIL|check failed" $$log; \
 	    if [ $$status -ne 0 ]; then echo "FAIL tb_hyperram at $$delay ps (exit $$status)"; exit 1; fi; \
 	    grep -q "^PASS tb_hyperram" $$log || exit 1; \
@@ -90,13 +93,36 @@ sim: $(BUILD)/obj_tb/tb_hyperram
 # Check the arbiter's hold rule for ports 1 and 2
 $(BUILD)/obj_arbiter/tb_arbiter: $(ROOT)/rtl/hyperram/rme_hyperram_arbiter.v $(ROOT)/tb/hyperram/tb_arbiter.sv
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 3 --top-module tb_arbiter -Mdir $(BUILD)/obj_arbiter \
+	verilator --binary --timing -j $(JOBS) $(COVERAGE_FLAGS) --top-module tb_arbiter -Mdir $(BUILD)/obj_arbiter \
 	    $(TB_WARNINGS) $(ROOT)/tb/hyperram/tb_arbiter.sv $(ROOT)/rtl/hyperram/rme_hyperram_arbiter.v -o tb_arbiter
 
 arbiter: $(BUILD)/obj_arbiter/tb_arbiter
 	@echo "arbiter: hold rule for ports 1 and 2"
-	timeout 60 $(BUILD)/obj_arbiter/tb_arbiter > $(BUILD)/arbiter.log 2>&1; status=$$?; \
+	$(call coverage_mark,arbiter) timeout 60 $(BUILD)/obj_arbiter/tb_arbiter $(call coverage_file,arbiter) > $(BUILD)/arbiter.log 2>&1; status=$$?; \
 	    cat $(BUILD)/arbiter.log; [ $$status -eq 0 ] && grep -q "^PASS tb_arbiter" $(BUILD)/arbiter.log
+
+# Start up with no eye in the model, which must fail three sweeps and then fail every read
+CLOSED_EYE_ARGS ?= +closed_eye +aperture_ps=6000 +dq_aperture_ps=6000
+
+# Known miss, reported as MISS and never as a pass: after a failed start-up a read
+# whose random RWDS looks right at every word completes without rd_error, although
+# status_init_failed is documented to mean that reads report errors. Any other
+# failure, or a pass, fails the target.
+CLOSED_EYE_MISS := closed eye: a read completed without an error
+
+closed_eye: $(BUILD)/obj_tb/tb_hyperram
+	@echo "closed_eye: start-up with the eye closed"
+	@$(call coverage_mark,closed_eye) timeout 120 $(BUILD)/obj_tb/tb_hyperram $(CLOSED_EYE_ARGS) +seed=1 \
+	    $(call coverage_file,closed_eye) > $(BUILD)/closed_eye.log 2>&1; status=$$?; \
+	    log=$(BUILD)/closed_eye.log; \
+	    grep -E "closed eye|PASS|FAIL|check failed" $$log | sed 's/^/  closed_eye: /'; \
+	    if [ $$status -ne 0 ]; then echo "FAIL closed_eye: exit $$status"; exit 1; fi; \
+	    if grep -q "^PASS tb_hyperram" $$log; then echo "FAIL closed_eye: listed as a known miss but passed"; exit 1; fi; \
+	    failed=$$(grep -c "^check failed" $$log); \
+	    known=$$(grep -cE "^check failed at [0-9]+: $(CLOSED_EYE_MISS)$$" $$log); \
+	    if [ $$failed -eq 0 ] || [ $$failed -ne $$known ] || ! grep -q "^FAIL tb_hyperram" $$log; then \
+	        echo "FAIL closed_eye: failed other than by its known miss"; exit 1; fi; \
+	    echo "MISS closed_eye: known miss, $(CLOSED_EYE_MISS)"
 
 # Run the PHY testbench on behavioural I/O cells
 phy:
@@ -120,8 +146,8 @@ drift: $(BUILD)/obj_tb/tb_hyperram $(BUILD)/obj_fixed/tb_hyperram_fixed $(BUILD)
 	    delay=$${case%%:*}; rest=$${case#*:}; tap=$${rest%%:*}; drift=$${rest#*:}; \
 	    log=$(BUILD)/drift_$${delay}_$${tap}.log; \
 	    echo "drift: capture delay $$delay ps, tap $$tap ps, drift $$drift ps, tracking on"; \
-	    timeout 300 $(BUILD)/obj_tb/tb_hyperram +delay_ps=$$delay +tap_ps=$$tap \
-	        +drift_ps=$$drift +seed=$$delay $(DRIFT_ARGS) > $$log 2>&1; status=$$?; \
+	    $(call coverage_mark,drift_$${delay}_$${tap}) timeout 300 $(BUILD)/obj_tb/tb_hyperram +delay_ps=$$delay +tap_ps=$$tap \
+	        +drift_ps=$$drift +seed=$$delay $(DRIFT_ARGS) $(call coverage_file,drift_$${delay}_$${tap}) > $$log 2>&1; status=$$?; \
 	    grep -E "ready after|drift: (worst|[0-9]+ words)|PASS|FAIL|check failed" $$log | head -n 12; \
 	    if [ $$status -ne 0 ]; then echo "FAIL drift at $$delay ps (exit $$status)"; exit 1; fi; \
 	    grep -q "^PASS tb_hyperram" $$log || { echo "FAIL drift at $$delay ps"; exit 1; }; \
@@ -138,8 +164,8 @@ drift: $(BUILD)/obj_tb/tb_hyperram $(BUILD)/obj_fixed/tb_hyperram_fixed $(BUILD)
 	@case=$(QUIET_CASE); delay=$${case%%:*}; rest=$${case#*:}; tap=$${rest%%:*}; drift=$${rest#*:}; \
 	    log=$(BUILD)/quiet_$${delay}_$${tap}.log; \
 	    echo "drift: writes only, capture delay $$delay ps, tap $$tap ps, drift $$drift ps, keep-alive on"; \
-	    timeout 300 $(BUILD)/obj_tb/tb_hyperram +delay_ps=$$delay +tap_ps=$$tap $(QUIET_ARGS) \
-	        +drift_ps=$$drift +seed=$$delay $(DRIFT_ARGS) > $$log 2>&1; status=$$?; \
+	    $(call coverage_mark,quiet_$${delay}_$${tap}) timeout 300 $(BUILD)/obj_tb/tb_hyperram +delay_ps=$$delay +tap_ps=$$tap $(QUIET_ARGS) \
+	        +drift_ps=$$drift +seed=$$delay $(DRIFT_ARGS) $(call coverage_file,quiet_$${delay}_$${tap}) > $$log 2>&1; status=$$?; \
 	    grep -E "ready after|drift: (worst|longest|[0-9]+ words)|PASS|FAIL|check failed" $$log | head -n 12; \
 	    if [ $$status -ne 0 ] || ! grep -q "^PASS tb_hyperram" $$log; then echo "FAIL drift: writes only at $$delay ps"; exit 1; fi; \
 	    log=$(BUILD)/quiet_nokeep_$${delay}_$${tap}.log; \
@@ -154,8 +180,8 @@ drift: $(BUILD)/obj_tb/tb_hyperram $(BUILD)/obj_fixed/tb_hyperram_fixed $(BUILD)
 	@case=$(TWO_WAY_CASE); delay=$${case%%:*}; rest=$${case#*:}; tap=$${rest%%:*}; drift=$${rest#*:}; \
 	    log=$(BUILD)/two_way_$${delay}_$${tap}.log; \
 	    echo "drift: two ways, capture delay $$delay ps, tap $$tap ps, drift $$drift ps, $(TWO_WAY_ARGS)"; \
-	    timeout 300 $(BUILD)/obj_tb/tb_hyperram +delay_ps=$$delay +tap_ps=$$tap $(TWO_WAY_ARGS) \
-	        +drift_ps=$$drift +seed=$$delay $(DRIFT_ARGS) > $$log 2>&1; status=$$?; \
+	    $(call coverage_mark,two_way_$${delay}_$${tap}) timeout 300 $(BUILD)/obj_tb/tb_hyperram +delay_ps=$$delay +tap_ps=$$tap $(TWO_WAY_ARGS) \
+	        +drift_ps=$$drift +seed=$$delay $(DRIFT_ARGS) $(call coverage_file,two_way_$${delay}_$${tap}) > $$log 2>&1; status=$$?; \
 	    grep -E "ready after|drift: (worst|longest|[0-9]+ words)|PASS|FAIL|check failed" $$log | head -n 12; \
 	    if [ $$status -ne 0 ] || ! grep -q "^PASS tb_hyperram" $$log; then echo "FAIL drift: two ways at $$delay ps"; exit 1; fi
 	@echo "PASS drift"

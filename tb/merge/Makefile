@@ -1,6 +1,9 @@
 # Place, clip and merge unit: testbench, lint and out-of-context timing
 ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD ?= $(ROOT)/build/merge
+# fix ROOT before the include changes MAKEFILE_LIST
+ROOT  := $(ROOT)
+include $(ROOT)/tb/coverage.mk
 
 RTL   := $(ROOT)/rtl/merge/rme_merge_pipeline.v $(ROOT)/rtl/merge/rme_merge_unit.v
 STORE := $(ROOT)/rtl/bandstore/rme_band_store.v
@@ -10,18 +13,19 @@ SIM   := $(BUILD)/obj/Vtb_merge_harness
 
 SEED ?= 1
 FREQ ?= 66.7
+JOBS ?= 3
 
 .PHONY: test seeds lint mutants ooc
 
 test: $(SIM)
-	timeout 120 $(SIM) +seed=$(SEED) +verilator+rand+reset+2 +verilator+seed+$(SEED)
+	$(call coverage_mark,test) timeout 120 $(SIM) +seed=$(SEED) +verilator+rand+reset+2 +verilator+seed+$(SEED) $(call coverage_file,test)
 
 seeds: $(SIM)
 	for s in 2 3 4 5; do timeout 120 $(SIM) +seed=$$s +verilator+rand+reset+2 +verilator+seed+$$s | tail -1 || exit 1; done
 
 $(SIM): $(RTL) $(STORE) $(LIB) $(TB)
 	mkdir -p $(BUILD)
-	verilator --cc --exe --build -j 3 +define+RME_SRAM_SCRAMBLE_IDLE -O2 --x-initial unique --top-module tb_merge_harness -Mdir $(BUILD)/obj \
+	verilator --cc --exe --build -j $(JOBS) $(COVERAGE_FLAGS) +define+RME_SRAM_SCRAMBLE_IDLE -O2 --x-initial unique --top-module tb_merge_harness -Mdir $(BUILD)/obj \
 		-CFLAGS "-O2 -std=c++17" $(RTL) $(STORE) $(LIB) $(TB) > $(BUILD)/build.log 2>&1 || (cat $(BUILD)/build.log; false)
 
 lint:

@@ -1,6 +1,7 @@
 # Page scheduler, walker and band fetcher: testbench, lint and out-of-context timing
 ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD := $(ROOT)/build/scheduler
+include $(ROOT)/tb/coverage.mk
 
 RTL := $(addprefix $(ROOT)/rtl/scheduler/, \
 	rme_scheduler_crc32.v rme_scheduler_port_mux.v rme_scheduler_admission.v \
@@ -12,16 +13,17 @@ SIM   := $(BUILD)/obj/Vrme_scheduler
 
 FREQ ?= 66.7
 SEED ?= 1
+JOBS ?= 3
 
 .PHONY: test lint ooc trace mutants
 
 test: $(SIM)
-	$(SIM)
+	$(call coverage_mark,test) $(SIM) $(call coverage_file,test)
 
 # The retry interval is cut to 3,000 cycles so the timed retry runs in the test.
 $(SIM): $(RTL) $(LIB) $(TB) $(MODEL)
 	mkdir -p $(BUILD)
-	verilator --cc --exe --build -j 3 +define+RME_SRAM_SCRAMBLE_IDLE --top-module rme_scheduler -GRETRY_CYCLES="17'd3000" -Mdir $(BUILD)/obj \
+	verilator --cc --exe --build -j $(JOBS) $(COVERAGE_FLAGS) +define+RME_SRAM_SCRAMBLE_IDLE --top-module rme_scheduler -GRETRY_CYCLES="17'd3000" -Mdir $(BUILD)/obj \
 		-CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/model/tools" $(RTL) $(LIB) $(TB) $(MODEL)
 
 # Each half of the fetcher's header wait removed in turn, outside CI
