@@ -14,10 +14,11 @@ clocking, download confirmation and refusals, mask chunk links, line block limit
 formula and budgets, directory bypasses, link clocking). Rows IR-1 and IR-2 come from
 a reading of the RTL against the SRAM macro interface and against the timing of the
 spoil path, rows IR-3 and IR-4 from a reading of the line sequencer against the
-trigger and top-of-form rules, and row IR-5 from the spoil unit testbench. Rows RR2-1 to RR2-6 come from a review of the plan as changed after commit
-6aa5dd5 (finish figure, arbiter hold, serial band fetcher, capture phase tracking, link
-reset sequence, line sequencer wait and link side regions). No fault was found in the
-link side regions.
+trigger and top-of-form rules, row IR-5 from the spoil unit testbench and row IR-6
+from the HyperRAM closed-eye run. Rows RR2-1 to RR2-6 come from a review of the plan
+as changed after commit 6aa5dd5 (finish figure, arbiter hold, serial band fetcher,
+capture phase tracking, link reset sequence, line sequencer wait and link side
+regions). No fault was found in the link side regions.
 
 The model unit tests are run by ctest (``make model-test``), and the Murphi models
 and their variants by ``make model`` (outside CI). Every unit testbench named below
@@ -482,6 +483,16 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        last_band_ten, last_band_ten_alone, last_band_fetch_next, two_slots and
        reports_two_pages, which failed before the fix and pass after it. No top-level
        scenario is made to reach the case.
+   * - IR-6
+     - With the eye closed, the start-up fails three sweeps and sets
+       ``status_init_failed``, but a read is then still judged by its RWDS strobe.
+       A random strobe passes a word's check one time in four, so 2 of 91 reads on
+       seed 1 completed without ``rd_error``, against the status table's rule that
+       reads report errors.
+     - minor
+     - Every read word is marked with an error while ``init_failed`` is set.
+     - The closed-eye run (``make -C tb/hyperram closed_eye``), which failed before
+       the fix and passes after it.
    * - RR2-1
      - The phase tracking takes its votes from reads only, and downloads only write.
        While the engine is idle, or an admitted page waits for its top-of-form with

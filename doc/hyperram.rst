@@ -703,12 +703,10 @@ The closed-eye run (``make -C tb/hyperram closed_eye``) widens the model's sampl
 aperture past a whole beat (``+aperture_ps=6000 +dq_aperture_ps=6000``), so that
 every sample is random and no sweep can pass. It checks that the controller becomes
 ready with ``status_init_failed`` set after three sweeps of 256 training reads, and
-that every read after that completes with ``rd_error``. The second check fails on
-seed 1 (2 of 91 reads complete without an error, 8 of 2,990 words unflagged), because
-after a failed start-up a read is still judged only by its RWDS strobe, and a random
-strobe passes the high-then-low check of a word one time in four. The run is kept as
-a known miss: ``make`` reports it as ``MISS`` and fails if it passes or fails with any
-other check. Seeds 2, 6 and 7 happen to fail every read and would pass.
+that every read after that completes with ``rd_error``. After a failed start-up the
+sequencer marks every read word with an error, because a random RWDS strobe passes the
+high-then-low check of a word one time in four and cannot be trusted. Without that
+rule the run fails on seed 1, with 2 of 91 reads complete without an error.
 
 The PHY testbench ``tb_hyperram_phy`` uses behavioural models of the ECP5 I/O cells,
 written to the behaviour assumed above, because Yosys ships only black boxes. It

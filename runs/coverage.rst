@@ -244,7 +244,10 @@ after three sweeps (768 training reads). Its second check, that every read after
 failed start-up completes with an error as the status table of that document states,
 fails on seed 1: 2 of 91 reads complete without ``rd_error``, because a read is still
 judged only by its RWDS strobe and a random strobe passes a word one time in four.
-The RTL was not changed. The run is a known miss of the testbench.
+The RTL was not changed then, and the run was kept as a known miss. The sequencer
+now marks every read word with an error once the start-up has failed, and the run
+passes (``PASS closed_eye``); the coverage figures below are from the run before that
+change.
 
 Only ``tb/hyperram`` was run again, with ``make -C tb/hyperram COVERAGE=1 test``, and
 its data replaced the earlier ``tb/hyperram`` data in a copy of this run's data. No

@@ -420,7 +420,7 @@ module rme_hyperram_sequencer #(
     reg        reg_word_error;
 
     wire read_pair  = capture_word_valid & deliver_memory & deliver_high_valid;
-    wire pair_error = deliver_sticky | deliver_high_error | capture_word_error;
+    wire pair_error = deliver_sticky | deliver_high_error | capture_word_error | init_failed;
     wire done_push  = done_pending & ~capture_busy & ~read_pair;
     wire push       = read_pair | done_push;
     wire push_drop  = read_pair ? deliver_discard : done_discard;

@@ -104,25 +104,15 @@ arbiter: $(BUILD)/obj_arbiter/tb_arbiter
 # Start up with no eye in the model, which must fail three sweeps and then fail every read
 CLOSED_EYE_ARGS ?= +closed_eye +aperture_ps=6000 +dq_aperture_ps=6000
 
-# Known miss, reported as MISS and never as a pass: after a failed start-up a read
-# whose random RWDS looks right at every word completes without rd_error, although
-# status_init_failed is documented to mean that reads report errors. Any other
-# failure, or a pass, fails the target.
-CLOSED_EYE_MISS := closed eye: a read completed without an error
-
 closed_eye: $(BUILD)/obj_tb/tb_hyperram
 	@echo "closed_eye: start-up with the eye closed"
 	@$(call coverage_mark,closed_eye) timeout 120 $(BUILD)/obj_tb/tb_hyperram $(CLOSED_EYE_ARGS) +seed=1 \
 	    $(call coverage_file,closed_eye) > $(BUILD)/closed_eye.log 2>&1; status=$$?; \
 	    log=$(BUILD)/closed_eye.log; \
 	    grep -E "closed eye|PASS|FAIL|check failed" $$log | sed 's/^/  closed_eye: /'; \
-	    if [ $$status -ne 0 ]; then echo "FAIL closed_eye: exit $$status"; exit 1; fi; \
-	    if grep -q "^PASS tb_hyperram" $$log; then echo "FAIL closed_eye: listed as a known miss but passed"; exit 1; fi; \
-	    failed=$$(grep -c "^check failed" $$log); \
-	    known=$$(grep -cE "^check failed at [0-9]+: $(CLOSED_EYE_MISS)$$" $$log); \
-	    if [ $$failed -eq 0 ] || [ $$failed -ne $$known ] || ! grep -q "^FAIL tb_hyperram" $$log; then \
-	        echo "FAIL closed_eye: failed other than by its known miss"; exit 1; fi; \
-	    echo "MISS closed_eye: known miss, $(CLOSED_EYE_MISS)"
+	    if [ $$status -ne 0 ] || ! grep -q "^PASS tb_hyperram" $$log; then \
+	        echo "FAIL closed_eye: exit $$status"; exit 1; fi; \
+	    echo "PASS closed_eye"
 
 # Run the PHY testbench on behavioural I/O cells
 phy:

@@ -1,6 +1,8 @@
 # Spoil unit of the scheduler: testbench, planted faults and lint
 ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD ?= $(ROOT)/build/spoil
+ROOT  := $(ROOT)
+include $(ROOT)/tb/coverage.mk
 
 RTL := $(ROOT)/rtl/scheduler/rme_scheduler_spoil.v
 TB  := $(ROOT)/tb/spoil/tb_spoil.cpp
@@ -16,11 +18,11 @@ comma := ,
 .PHONY: test lint mutants
 
 test: $(SIM)
-	timeout 60 $(SIM) +known_miss=$(subst $(empty) $(empty),$(comma),$(strip $(KNOWN_MISS)))
+	$(call coverage_mark,test) timeout 60 $(SIM) +known_miss=$(subst $(empty) $(empty),$(comma),$(strip $(KNOWN_MISS))) $(call coverage_file,test)
 
 $(SIM): $(RTL) $(TB)
 	mkdir -p $(BUILD)
-	verilator --cc --exe --build -j 2 -O2 --top-module rme_scheduler_spoil -Mdir $(BUILD)/obj \
+	verilator --cc --exe --build -j 2 -O2 $(COVERAGE_FLAGS) --top-module rme_scheduler_spoil -Mdir $(BUILD)/obj \
 		-CFLAGS "-O2 -std=c++17" $(RTL) $(TB) > $(BUILD)/build.log 2>&1 || (cat $(BUILD)/build.log; false)
 
 # Planted faults, each of which the testbench must catch, outside CI

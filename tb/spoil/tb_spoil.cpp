@@ -9,6 +9,7 @@
 #include <string>
 #include <vector>
 
+#include "../coverage.h"
 #include "Vrme_scheduler_spoil.h"
 #include "verilated.h"
 
@@ -567,6 +568,7 @@ bool Bench::run()
     for (const auto& note : notes_)
         std::printf("  note: %s\n", note.c_str());
     dut_->final();
+    write_coverage();
     return errors_ == 0;
 }
 

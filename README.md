@@ -49,7 +49,7 @@ third above the unit's clock.
 
 | Unit or target | Status | Figure | Commit, record |
 |---|---|---|---|
-| Specification, interface, review table | written | review rows AR-1 to AR-9, PR-1 to PR-4, MR-1 to MR-6, RR-1 to RR-8, IR-1 to IR-5 and RR2-1 to RR2-6, each naming the test that covers it or saying that none does | `doc/design_review.rst` |
+| Specification, interface, review table | written | review rows AR-1 to AR-9, PR-1 to PR-4, MR-1 to MR-6, RR-1 to RR-8, IR-1 to IR-6 and RR2-1 to RR2-6, each naming the test that covers it or saying that none does | `doc/design_review.rst` |
 | Bit-exact model and unit tests | met | 41 ctest entries pass (unit cases, Host protocol tests, case checks) | 14de381, `make model-test` |
 | Murphi models | met | download 9.2 million states, pipeline 215,000 states, 9 runs in 4 min 38 s, the variant without the RR-3 rule failing as it must | 440075e, `doc/protocol_models.rst` |
 | CDC library and host port | met | FIFO 171.2 MHz OOC against 167 MHz, host port 160.5 MHz against 80 MHz | e3799d5, `runs/top_ooc.md` |
@@ -182,11 +182,6 @@ third above the unit's clock.
   a clock without a read.
 - Pad timing is not checked by nextpnr; the interface budgets in
   doc/timing_budgets.rst rest on assumed figures.
-- After a failed HyperRAM start-up (`status_init_failed`) a read is still judged only
-  by its RWDS strobe, so a read whose random strobe looks right completes without
-  `rd_error`, although the status is documented to mean that reads report errors.
-  `make -C tb/hyperram closed_eye` shows it on seed 1 (2 of 91 reads) and is kept as
-  a known miss (2e33d9e). The RTL is unchanged.
 - No netlist smoke test has been made. Line coverage is 97.1% (5a18058,
   `runs/coverage.rst`) and 97.2% with the closed-eye run (2e33d9e), counted by
   Verilator's line points, which leave continuous assignments unmeasured.
