@@ -7,7 +7,7 @@ RTL_SOURCES  := $(sort $(shell find rtl -name '*.v'))
 FPGA_SOURCES := $(sort $(shell find fpga -name '*.v'))
 UNIT_BENCHES := lib host link ethernet hyperram decoder merge bandstore scheduler directory download registers
 
-.PHONY: ci lint model-test unit-tests top-tb pins synth pack regions planted-bugs model full cases place
+.PHONY: ci lint model-test unit-tests top-tb pins synth pack regions planted-bugs model full cases place netlist-smoke
 
 # Test command of CI
 ci: lint pins model-test unit-tests top-tb synth pack regions planted-bugs
@@ -96,3 +96,9 @@ place: synth
 full: synth
 	$(MAKE) --no-print-directory -C tb/top full
 	bash fpga/flow/full_run.sh $(OUT)/flow
+
+# Clean scenario of the top-level testbench on the synthesized prototype core, outside CI
+netlist-smoke:
+	bash fpga/flow/netlist.sh $(OUT)/netlist
+	$(MAKE) --no-print-directory -C tb/top DUT=netlist NETLIST=$(abspath $(OUT))/netlist/rme_prototype_netlist.v \
+	    BUILD=$(abspath $(OUT))/toptb JOBS=2 clean
