@@ -4,6 +4,7 @@
 #   make -C tb/top full        full-size cases, hours
 #   make -C tb/top <scenario>  one scenario (see SHORT below)
 #   make -C tb/top DUT=stub ci the same against the subsystem stand-in
+#   make -C tb/top DUT=netlist NETLIST=<file> clean  the clean scenario on the synthesized core
 #   make -C tb/top page_mutants page-side checks against planted faults, outside ci
 
 ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
@@ -33,7 +34,23 @@ FPGA := $(ROOT)/fpga/rme_prototype.v \
         $(wildcard $(ROOT)/fpga/trace/*.v) \
         $(wildcard $(ROOT)/fpga/lib/*.v)
 
-ifeq ($(DUT),stub)
+ifeq ($(DUT),netlist)
+# The synthesized prototype core in place of rme_prototype and everything below it
+ifeq ($(NETLIST),)
+$(error DUT=netlist needs NETLIST=<netlist of rme_prototype>)
+endif
+ECP5_MODELS := $(shell yosys-config --datdir 2>/dev/null)/ecp5
+ifeq ($(wildcard $(ECP5_MODELS)/common_sim.vh),)
+$(error DUT=netlist needs the ECP5 simulation models of Yosys, not found in $(ECP5_MODELS))
+endif
+FPGA :=
+RTL := $(NETLIST) $(ROOT)/tb/netlist/ecp5_cells.v $(ROOT)/tb/netlist/dp16kd.v
+DEFINES := +define+NETLIST -I$(ECP5_MODELS)
+# Split the generated C++ into small files and compile them with less optimization,
+# because the netlist gives several hundred megabytes of it
+EXTRA_FLAGS += --output-groups 16
+CXX_OPT := -O1
+else ifeq ($(DUT),stub)
 RTL := $(ROOT)/tb/top/stub/rme_subsystem.sv \
        $(wildcard $(ROOT)/rtl/lib/*.v) \
        $(wildcard $(ROOT)/rtl/ethernet/*.v) \
@@ -49,9 +66,10 @@ endif
 # Scramble SRAM read data on every clock without a read
 DEFINES += +define+RME_SRAM_SCRAMBLE_IDLE
 
+CXX_OPT ?= -O2
 VERILATOR_FLAGS := --binary --timing -O2 -j $(JOBS) --top-module tb_top -Wno-fatal -Wno-lint -Wno-style $(EXTRA_FLAGS) \
                    -Wno-TIMESCALEMOD -I$(ROOT)/tb/top $(DEFINES) \
-                   -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/tb/link"
+                   -CFLAGS "$(CXX_OPT) -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/tb/link"
 
 SHORT := clean stall ethernet_errors reset_core reset_hyperram reset_eth_rx reset_eth_tx \
          reset_link_left reset_link_right reset_usb corrupt

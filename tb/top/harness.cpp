@@ -117,6 +117,7 @@ struct Statistics {
     double silicon_sum_ns = 0;
     long long cycles_max = 0;
     int lines_measured = 0;
+    bool silicon_unmeasured = false;
 };
 
 struct Harness {
@@ -408,6 +409,8 @@ void measure_line(Harness& h, Instance& instance, int line)
     double silicon = 0;
     long long cycles_max = 0;
     for (const LineTiming* timing : {&left, &right}) {
+        if (h.stats.silicon_unmeasured)
+            break;
         if (timing->descriptor_cycle < 0) {
             fail("page %u line %d: no descriptor seen at a side", h.pages[instance.page].number, line);
             return;
@@ -425,7 +428,9 @@ void measure_line(Harness& h, Instance& instance, int line)
     h.stats.silicon_sum_ns += silicon;
     h.stats.cycles_max = std::max(h.stats.cycles_max, cycles_max);
     h.stats.lines_measured++;
-    if (line < 2 || line % 64 == 0)
+    if ((line < 2 || line % 64 == 0) && h.stats.silicon_unmeasured)
+        note("  line %u.%d: trigger to line %.2f us", h.pages[instance.page].number, line, prototype / 1000.0);
+    else if (line < 2 || line % 64 == 0)
         note("  line %u.%d: trigger to line %.2f us, %lld core cycles to the first row, silicon %.3f us",
              h.pages[instance.page].number, line, prototype / 1000.0, cycles_max, silicon / 1000.0);
 }
@@ -1168,6 +1173,9 @@ int tb_refused_events() { return int(tb->refused_events.size()); }
 int tb_host_resends() { return int(tb->host->resends()); }
 
 void tb_fail(const char* text) { fail("%s", text); }
+
+// No descriptor is seen in a gate-level netlist, so the silicon time is left out
+void tb_silicon_unmeasured() { tb->stats.silicon_unmeasured = true; }
 int tb_failures() { return failures; }
 
 // Final checks and figures
@@ -1196,7 +1204,10 @@ int tb_finish(int stuck)
     for (const Instance& instance : tb->instances)
         if (!instance.abandoned)
             band_report(*tb, instance);
-    if (tb->stats.lines_measured)
+    if (tb->stats.lines_measured && tb->stats.silicon_unmeasured)
+        note("lines: %d measured, trigger to line at most %.2f us (limit %.2f us), silicon time not measured",
+             tb->stats.lines_measured, tb->stats.prototype_max_ns / 1000.0, kLinePeriodNs / 1000.0);
+    else if (tb->stats.lines_measured)
         note("lines: %d measured, trigger to line at most %.2f us (limit %.2f us), silicon at most %.3f us, mean %.3f "
              "us (limit %.2f us), at most %lld core cycles from trigger to first row",
              tb->stats.lines_measured, tb->stats.prototype_max_ns / 1000.0, kLinePeriodNs / 1000.0,

@@ -31,6 +31,13 @@
     // ------------------------------------------------------------------
 
     // The 36 core signals of the trace probe, taken straight from the subsystem
+`ifdef NETLIST
+    wire [35:0] own_probe = 36'd0;
+    wire        own_arm = 1'b0;
+    wire        own_left_line_sent = 1'b0;
+`else
+    wire        own_arm = dut.trace_capture.core_arm;
+    wire        own_left_line_sent = dut.subsystem.left_line_sent;
     wire [35:0] own_probe = {dut.subsystem.lane_in_valid, dut.subsystem.lane_in_ready, dut.subsystem.page_valid,
                              dut.subsystem.spoil_valid, dut.subsystem.page_done_valid,
                              dut.subsystem.left_line_valid, dut.subsystem.right_line_valid,
@@ -38,6 +45,7 @@
                              dut.subsystem.tx_valid, dut.subsystem.hr_req_valid, dut.subsystem.hr_rd_valid,
                              dut.subsystem.dir_busy, dut.subsystem.session_active, dut.subsystem.report_valid,
                              dut.subsystem.refuse_valid, dut.subsystem.band_status_valid};
+`endif
 
     // Samples from the clock before the capture's arm pulse reaches the core
     logic [35:0] probe_log [$];
@@ -46,7 +54,7 @@
     int          probe_log_limit = 0;
 
     always @(posedge core_clk) begin
-        if (dut.trace_capture.core_arm) begin
+        if (own_arm) begin
             probe_log.delete();
             probe_log.push_back(probe_before);
             probe_logging = 1'b1;
@@ -226,7 +234,7 @@
                 wait (encoder.forms > forms_before);
                 wait_line(2);
                 trace_setup(mask, mask, 3000);
-                @(posedge dut.subsystem.left_line_sent);
+                @(posedge own_left_line_sent);
                 trace_arm(mask, mask, 3000, 1'b0);
                 trace_wait_done(1000.0, control, where);
                 trace_read_all(control, where, 1024, samples);
@@ -559,7 +567,7 @@
                 wait (encoder.forms > forms_before);
                 wait_line(8);
                 check_triggers("to line 7's trigger", encoder_base, register_base);
-`ifndef STUB_SUBSYSTEM
+`ifdef RTL_HIERARCHY
                 dropped_before = int'(dut.subsystem.sequencer.status_triggers_dropped);
 `endif
                 wait_line(1);
@@ -570,7 +578,7 @@
                 end
                 $display("four extra triggers after line 8's, the last at %.1f us", $realtime / 1000.0);
                 check_triggers("across line 8's trigger, four extra and the next", encoder_base, register_base);
-`ifndef STUB_SUBSYSTEM
+`ifdef RTL_HIERARCHY
                 dropped_after = int'(dut.subsystem.sequencer.status_triggers_dropped);
                 $display("sequencer's dropped trigger count rose by %0d", dropped_after - dropped_before);
                 if (dropped_after - dropped_before != 1)

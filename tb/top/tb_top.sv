@@ -8,6 +8,14 @@
 `define RIGHT_SIDE dut.subsystem.link_right
 `endif
 
+// Checks that read the real subsystem's RTL hierarchy, which neither the stand-in
+// nor the flattened netlist has
+`ifndef STUB_SUBSYSTEM
+`ifndef NETLIST
+`define RTL_HIERARCHY
+`endif
+`endif
+
 module tb_top;
 
     import rme_eth_tb_pkg::*;
@@ -45,6 +53,7 @@ module tb_top;
     import "DPI-C" function int  tb_refused_events();
     import "DPI-C" function void tb_fail(input string text);
     import "DPI-C" function int  tb_failures();
+    import "DPI-C" function void tb_silicon_unmeasured();
     import "DPI-C" function int  tb_finish(input int stuck);
     import "DPI-C" function void tb_check_last_page(input int last_page, input int spoil_line);
     import "DPI-C" function void tb_check_latency(input int cycles);
@@ -277,7 +286,7 @@ module tb_top;
     int     finish_overruns_expected = 0;
     int     finish_overrun_band_expected = -1;
 
-`ifndef STUB_SUBSYSTEM
+`ifdef RTL_HIERARCHY
     always @(posedge core_clk)
         if (dut.subsystem.finish_valid) begin
             int margin;
@@ -302,7 +311,7 @@ module tb_top;
     int walk_starts = 0;
     int walk_other_most = 0;
 
-`ifndef STUB_SUBSYSTEM
+`ifdef RTL_HIERARCHY
     always @(posedge core_clk)
         if (dut.subsystem.scheduler.walk_start) begin
             int in_flight;
@@ -333,6 +342,7 @@ module tb_top;
         tb_link_clock(1, int'(link_right_lane_bits), $realtime);
 
     // First row of each line: the descriptor taken by the side
+`ifndef NETLIST
     always @(posedge core_clk) begin
         if (`LEFT_SIDE.line_valid && `LEFT_SIDE.line_ready)
             tb_descriptor(0, int'(`LEFT_SIDE.line_page), int'(`LEFT_SIDE.line_number), int'(`LEFT_SIDE.line_abort),
@@ -341,10 +351,18 @@ module tb_top;
             tb_descriptor(1, int'(`RIGHT_SIDE.line_page), int'(`RIGHT_SIDE.line_number),
                           int'(`RIGHT_SIDE.line_abort), core_cycles, $realtime);
     end
+`endif
 
     // Resets of one domain after power-up
+`ifdef NETLIST
+    // Take the link sides' holds, which assert with their resets, because synthesis
+    // keeps no net of either link reset's name
+    wire [6:0] domain_rst = {dut.usb_rst, dut.domain_hold[5:4], eth_rx_rst, eth_tx_rst, hyperram_rst,
+                             dut.core_rst};
+`else
     wire [6:0] domain_rst = {dut.usb_rst, dut.link_right_rst, dut.link_left_rst, eth_rx_rst, eth_tx_rst,
                              hyperram_rst, dut.core_rst};
+`endif
     realtime release_time [7];
     bit      eth_tx_cut = 1'b0;
     int      resends_before = 0;
@@ -781,7 +799,7 @@ module tb_top;
         #(50000.0);
     endtask
 
-`ifndef STUB_SUBSYSTEM
+`ifdef RTL_HIERARCHY
     // ------------------------------------------------------------------
     // Corrupt report margin
     // ------------------------------------------------------------------
@@ -888,7 +906,7 @@ module tb_top;
                     link_right_meter.longest, 10.0);
         $display("HyperRAM model: %0d bursts, %0d refresh collisions, %0d errors", hram.bursts, hram.collisions,
                  hram.errors);
-`ifndef STUB_SUBSYSTEM
+`ifdef RTL_HIERARCHY
         $display("band finish: %0d bands measured, smallest margin %0d cycles in band %0d, overrun count %0d",
                  finish_bands, finish_margin, finish_margin_band, dut.subsystem.status_finish_overruns);
         if (finish_overruns != finish_overruns_expected ||
@@ -904,7 +922,7 @@ module tb_top;
             tb_fail("PHY model reported errors on the transmit side or MDIO");
         if (usb.errors != 0)
             tb_fail("FT232H model reported bus errors");
-`ifndef STUB_SUBSYSTEM
+`ifdef RTL_HIERARCHY
         if (reports_timed != 0 || spoils_checked != 0)
             $display("corrupt reports: %0d timed against their band end, least margin %0d core cycles (at least %0d), %0d spoils checked against the bands taken",
                      reports_timed, margin_least, REPORT_MARGIN, spoils_checked);
@@ -966,6 +984,16 @@ module tb_top;
             $display("FAIL tb_top %s: case not readable", scenario);
             $finish;
         end
+`ifdef NETLIST
+        // Refuse the scenarios whose own checks read the RTL hierarchy
+        if (scenario == "trace_capture" || scenario == "trace_edges" || scenario == "trigger_drop") begin
+            $display("FAIL tb_top %s: the scenario reads the RTL hierarchy, which the netlist does not have",
+                     scenario);
+            $finish;
+        end
+        tb_silicon_unmeasured();
+        $display("netlist: not checked are the silicon time of each line, the band finish figures, the port hold at each walk start and the corrupt report margins");
+`endif
 
         // Drift every clock from the seed
         drift_state = drift_state ^ seed;
