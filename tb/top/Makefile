@@ -47,7 +47,7 @@ FPGA :=
 RTL := $(NETLIST) $(ROOT)/tb/netlist/ecp5_cells.v $(ROOT)/tb/netlist/dp16kd.v
 DEFINES := +define+NETLIST -I$(ECP5_MODELS)
 # Split the generated C++ into small files and compile them with less optimization,
-# because the netlist gives several hundred megabytes of it
+# because the netlist gives more than 150 MB of it
 EXTRA_FLAGS += --output-groups 16
 CXX_OPT := -O1
 else ifeq ($(DUT),stub)

@@ -39,6 +39,7 @@ Other targets:
 | `make cases` | Expands the full-size test cases from their manifests |
 | `make place` | Places seed 1 of the whole design with the link side regions, without routing, and checks the regions on the placed design (about half an hour), outside CI |
 | `make full` | The full-size runs: full cases in the top-level testbench, and place and route of the whole design on seeds 1 to 4 with reports, outside CI |
+| `make netlist-smoke` | Synthesizes `rme_prototype` alone and runs the top-level `clean` scenario on its netlist (about 31 minutes), outside CI |
 
 ## Status
 
@@ -73,7 +74,8 @@ third above the unit's clock.
 | Downloads beside a printing page | not met under dense | 62.4 MB/s in the short case, 45.1 MB/s under the first 64 lines of dense against the 46.5 MB/s floor (`medium_pause_dense` fails); the whole dense page not run | 1ffbd64 and e1ed0d9, `runs/toptb_full.rst`, Specification, Download rate |
 | Idle download rate | below the wire rate | 75.1 MB/s of object data against 118.7 MB/s at 1 Gb/s; the HyperRAM side alone takes 180.2 MB/s | 1ffbd64, Specification, Download rate |
 | LUT estimate of about 50,000 | not met | 70,762 slice logic cells (84% of the device) | 5d03086, CI |
-| 90% line coverage, netlist smoke test, four-state run of the whole design | not yet done | | |
+| Netlist smoke test (`make netlist-smoke`) | met, outside CI | `clean` on `short` passes on the synthesized `rme_prototype`, every line matched, without the checks that read the RTL hierarchy; a planted LUT fault fails it; 31 min in all, 12 min of it synthesis | 20745f3, `runs/netlist_smoke.rst` |
+| 90% line coverage, four-state run of the whole design | not yet done | | |
 | Spot-color knockout groups | not yet built | after release | |
 | CI on a clean checkout with an empty HOME | met | `.ci/run` passes in 12 min 15 s, every planted bug caught | e3a6e94 |
 
@@ -163,5 +165,8 @@ third above the unit's clock.
   a clock without a read.
 - Pad timing is not checked by nextpnr; the interface budgets in
   doc/timing_budgets.rst rest on assumed figures.
-- No 90% line coverage, netlist smoke test or four-state run of the whole design has
-  been made.
+- No 90% line coverage or four-state run of the whole design has been made. The
+  netlist smoke test runs only `clean` on `short`, without the silicon time, the band
+  finish, walk start and corrupt margin checks, which read the RTL hierarchy, and
+  with LUT4 and DP16KD models of the testbench's own (`runs/netlist_smoke.rst`). It
+  takes about 31 minutes, so it is not part of `make ci`.
