@@ -40,6 +40,7 @@ Other targets:
 | `make coverage` | Runs every unit testbench and the short top-level scenarios with Verilator line coverage and reports it per file against 90% (about 45 minutes on two cores), outside CI |
 | `make place` | Places seed 1 of the whole design with the link side regions, without routing, and checks the regions on the placed design (about half an hour), outside CI |
 | `make full` | The full-size runs: full cases in the top-level testbench, and place and route of the whole design on seeds 1 to 4 with reports, outside CI |
+| `make netlist-smoke` | Synthesizes `rme_prototype` alone and runs the top-level `clean` scenario on its netlist (about 31 minutes), outside CI |
 
 ## Status
 
@@ -76,7 +77,7 @@ third above the unit's clock.
 | Idle download rate | below the wire rate | 75.1 MB/s of object data against 118.7 MB/s at 1 Gb/s; the HyperRAM side alone takes 180.2 MB/s | 1ffbd64, Specification, Download rate |
 | LUT estimate of about 50,000 | not met | 70,762 slice logic cells (84% of the device) | 5d03086, CI |
 | RTL line coverage (`make coverage`) | met | 97.1% of 5,923 counted lines over every unit testbench and the 27 short top-level scenarios, against 90%; 97.2% with the HyperRAM closed-eye run; four PHY and top files with device primitives excluded | 5a18058 and 2e33d9e, `runs/coverage.rst` |
-| Netlist smoke test | not yet done | | |
+| Netlist smoke test (`make netlist-smoke`) | met, outside CI | `clean` on `short` passes on the synthesized `rme_prototype`, every line matched, without the checks that read the RTL hierarchy; a planted LUT fault fails it; 31 min in all, 12 min of it synthesis | 20745f3, `runs/netlist_smoke.rst` |
 | Four-state run of the whole design (`make xprop`, in CI) | met after power-up with quiet inputs | no control pin or unit handshake unknown from each domain's release to 20 us after the HyperRAM start-up (491.24 us simulated, 2 min 27 s); the run fails with the reset of `print_enable` taken out | 9d3666c, `runs/four_state.rst` |
 | Spot-color knockout groups | not yet built | after release | |
 | CI on a clean checkout with an empty HOME | met | `.ci/run` passes in 12 min 15 s, every planted bug caught | e3a6e94 |
@@ -182,12 +183,15 @@ third above the unit's clock.
   a clock without a read.
 - Pad timing is not checked by nextpnr; the interface budgets in
   doc/timing_budgets.rst rest on assumed figures.
-- No netlist smoke test has been made. Line coverage is 97.1% (5a18058,
-  `runs/coverage.rst`) and 97.2% with the closed-eye run (2e33d9e), counted by
-  Verilator's line points, which leave continuous assignments unmeasured.
-  `fpga/rme_top.v` and the three PHY wrappers are excluded because they instantiate
-  device primitives, and the Icarus runs add no data. The four-state run of the whole
-  design covers the power-up reset with quiet inputs only, with no download, page,
-  register access or reset of one domain. Icarus turns an unknown `if` or `case`
-  condition into a known branch, so the run shows that the checked pins and
-  handshakes stay known, not that every register does.
+- Line coverage is 97.1% (5a18058, `runs/coverage.rst`) and 97.2% with the
+  closed-eye run (2e33d9e), counted by Verilator's line points, which leave
+  continuous assignments unmeasured. `fpga/rme_top.v` and the three PHY wrappers are
+  excluded because they instantiate device primitives, and the Icarus runs add no
+  data. The four-state run of the whole design covers the power-up reset with quiet
+  inputs only, with no download, page, register access or reset of one domain. Icarus
+  turns an unknown `if` or `case` condition into a known branch, so the run shows
+  that the checked pins and handshakes stay known, not that every register does.
+- The netlist smoke test runs only `clean` on `short`, without the silicon time, the
+  band finish, walk start and corrupt margin checks, which read the RTL hierarchy,
+  and with LUT4 and DP16KD models of the testbench's own (`runs/netlist_smoke.rst`).
+  It takes about 31 minutes, so it is not part of `make ci`.
