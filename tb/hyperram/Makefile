@@ -42,14 +42,20 @@ QUIET_ARGS ?= +quiet_drift +window_period=5000
 TWO_WAY_CASE ?= 32800:20:-400
 TWO_WAY_ARGS ?= +drift_back_ps=100 +one_hop +window_period=5000
 
+# Read round trips of 10 and 11 beats: delay, tap, expected latency. The latency
+# flag is then sampled in the clock where a write at single latency would start
+# driving RWDS, so writes must meet doubled latency there.
+ROUND_TRIP_CASES ?= 47000:25:10 52000:20:11
+ROUND_TRIP_ARGS  ?= +collision_percent=50
+
 # ECP5 cell models, read where Yosys installed them
 ECP5_CELLS := $(shell yosys-config --datdir)/ecp5
 
 TB_WARNINGS := -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-INITIALDLY -Wno-ZERODLY
 
-.PHONY: all test lint sim drift arbiter closed_eye phy ooc clean
+.PHONY: all test lint sim round_trip drift arbiter closed_eye phy ooc clean
 
-all test: lint arbiter sim drift closed_eye phy
+all test: lint arbiter sim round_trip drift closed_eye phy
 
 # Lint the silicon source and the PHY
 lint:
@@ -89,6 +95,20 @@ sim: $(BUILD)/obj_tb/tb_hyperram
 	    grep -q "^PASS tb_hyperram" $$log || exit 1; \
 	done
 	python3 $(ROOT)/tb/hyperram/capture_budget.py
+
+# Run the controller testbench at the longest read round trips
+round_trip: $(BUILD)/obj_tb/tb_hyperram
+	@for case in $(ROUND_TRIP_CASES); do \
+	    delay=$${case%%:*}; rest=$${case#*:}; tap=$${rest%%:*}; latency=$${rest#*:}; \
+	    log=$(BUILD)/round_trip_$${delay}_$${tap}.log; \
+	    echo "round_trip: capture delay $$delay ps, tap $$tap ps, latency $$latency beats expected"; \
+	    $(call coverage_mark,round_trip_$${delay}_$${tap}) timeout 120 $(BUILD)/obj_tb/tb_hyperram +delay_ps=$$delay +tap_ps=$$tap \
+	        +expect_latency=$$latency +seed=$$delay $(ROUND_TRIP_ARGS) $(call coverage_file,round_trip_$${delay}_$${tap}) > $$log 2>&1; status=$$?; \
+	    grep -E "ready after|round trip:|model error|PASS|FAIL|check failed" $$log | head -n 12; \
+	    if [ $$status -ne 0 ] || ! grep -q "^PASS tb_hyperram" $$log; then \
+	        echo "FAIL round_trip: capture delay $$delay ps (exit $$status)"; exit 1; fi; \
+	done
+	@echo "PASS round_trip"
 
 # Check the arbiter's hold rule for ports 1 and 2
 $(BUILD)/obj_arbiter/tb_arbiter: $(ROOT)/rtl/hyperram/rme_hyperram_arbiter.v $(ROOT)/tb/hyperram/tb_arbiter.sv

@@ -50,6 +50,7 @@ module hyperram_model (
     int   errors            = 0;
     int   bursts            = 0;
     int   collisions        = 0;
+    int   write_collisions  = 0;
     int   last_fall_cycle   = 0;
     int   fall_gap          = 0;
     int   last_burst_words  = 0;
@@ -136,6 +137,8 @@ module hyperram_model (
     bit          read_flag   = 0;
     bit          is_register = 0;
     bit          doubled     = 0;
+    bit          ca_done     = 0;
+    bit          rwds_flagged = 0;
     int          first_pulse = 0;
     logic [21:0] address     = 22'd0;
     logic [15:0] write_word  = 16'd0;
@@ -153,6 +156,7 @@ module hyperram_model (
         bit rwds_on = 0;
         bit rwds    = 0;
         bit dq_on   = 0;
+        bit rwds_early;
         logic [7:0] dq = 8'h00;
 
         // CS# edges
@@ -164,6 +168,8 @@ module hyperram_model (
             pulses    = 0;
             words     = 0;
             read_flag = 0;
+            ca_done   = 0;
+            rwds_flagged = 0;
             doubled   = cr0[3] || ((next_random() % 100) < collision_percent);
             fall_gap  = cycle - last_fall_cycle;
             last_fall_cycle = cycle;
@@ -188,6 +194,7 @@ module hyperram_model (
                 if (pulses == 3 && edge_fall) begin
                     is_read     = ca[47];
                     is_register = ca[46];
+                    ca_done     = 1;
                     address     = {ca[37:16], ca[2:0]};
                     if (!ca[45])
                         fail("wrapped burst");
@@ -198,6 +205,8 @@ module hyperram_model (
                     bursts++;
                     if (doubled && !is_register)
                         collisions++;
+                    if (doubled && !is_register && !is_read)
+                        write_collisions++;
                 end
             end
 
@@ -269,6 +278,24 @@ module hyperram_model (
 
             if (rwds_on && rwds_oe)
                 fail("RWDS driven by both sides");
+
+            // Let the host drive RWDS only from the clock before the write data
+            // The device takes RWDS as the write mask from the first data beat, and
+            // one clock of preamble is allowed ahead of it. An earlier drive falls in
+            // CA, where the device drives the latency flag, or in the latency count.
+            // Each burst is reported once.
+            rwds_early = rwds_oe &&
+                         (!ca_done || (!is_read && (is_register || pulses < first_pulse - 1)));
+            if (rwds_early && !rwds_flagged) begin
+                rwds_flagged = 1;
+                if (!ca_done)
+                    fail("RWDS driven by the host during CA");
+                else if (is_register)
+                    fail("RWDS driven by the host during a register write");
+                else
+                    fail($sformatf("RWDS driven by the host from clock %0d of a write, data from clock %0d (%0s latency)",
+                                   pulses, first_pulse, doubled ? "doubled" : "single"));
+            end
         end
 
         drive(beat, dq_on, dq, rwds_on, rwds);

@@ -513,6 +513,9 @@ module tb_hyperram #(
         repeat (cycles) @(posedge core_clk);
     endtask
 
+    // Hold a run to the read round trip it was set up for, with +expect_latency=N
+    int expect_latency = 0;
+
     task automatic wait_ready(string label);
         int limit;
         limit = 0;
@@ -527,6 +530,9 @@ module tb_hyperram #(
                  status_capture_phase[6:0], status_capture_latency, status_eye_width,
                  model.phase_margin(status_capture_phase));
         check(model.phase_margin(status_capture_phase) >= 1500, {label, ": capture margin below 1500 ps"});
+        if (expect_latency != 0)
+            check(status_capture_latency == 4'(expect_latency),
+                  $sformatf("%s: latency %0d beats, expected %0d", label, status_capture_latency, expect_latency));
         check(model.cr0 == 16'h8F17, {label, ": CR0 not rewritten"});
     endtask
 
@@ -833,6 +839,7 @@ module tb_hyperram #(
     initial begin
         int resets_before;
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("expect_latency=%d", expect_latency));
         verbose = $test$plusargs("verbose");
         if (seed == 0)
             seed = 1;
@@ -962,6 +969,13 @@ module tb_hyperram #(
 
         check(model.errors == 0, $sformatf("%0d protocol errors in the model", model.errors));
         check(!status_response_dropped, "response entries dropped");
+
+        // Make sure that writes met doubled latency at the round trip asked for
+        if (expect_latency != 0) begin
+            $display("round trip: latency %0d beats, %0d writes with doubled latency, %0d model errors",
+                     status_capture_latency, model.write_collisions, model.errors);
+            check(model.write_collisions != 0, "round trip: no write met doubled latency");
+        end
         $display("overhead: read %0d clocks at single latency, %0d at doubled latency, write %0d",
                  gap_single_read, gap_double_read, gap_single_write);
 
