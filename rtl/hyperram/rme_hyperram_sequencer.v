@@ -206,8 +206,6 @@ module rme_hyperram_sequencer #(
     wire       data_begins = (kind != KIND_REG_WRITE) & ~in_data_now &
                              (latency_double ? (cycle == FIRST_DOUBLE - 9'd1) :
                                                (cycle == FIRST_SINGLE - 9'd1));
-    wire       rwds_begins = latency_double ? (cycle == FIRST_DOUBLE - 9'd2) :
-                                              (cycle == FIRST_SINGLE - 9'd2);
     wire       in_data    = data_begins | (in_data_now & (data_left != 9'd0));
     wire       at_end     = (kind == KIND_REG_WRITE) ? (cycle == REG_WRITE_END - 9'd1) :
                             (in_data_now & (data_left == 9'd0));
@@ -233,6 +231,15 @@ module rme_hyperram_sequencer #(
     // Pick the RWDS sample taken in the second CA clock
     wire [8:0] ca_sample_cycle = CA_SAMPLE + {6'd0, read_latency[3:1]};
     wire       ca_rwds = read_latency[0] ? phy_rwds_in[0] : phy_rwds_in[1];
+    wire       ca_sampling = (cycle == ca_sample_cycle) & (kind != KIND_TRAIN);
+
+    // Start a write's RWDS drive one clock before its data
+    // At a round trip of 10 or 11 beats the latency flag is sampled in the
+    // clock that starts the drive at single latency, so the sample is used
+    // directly there, to avoid driving RWDS in a doubled latency count.
+    wire       double_now  = ca_sampling ? ca_rwds : latency_double;
+    wire       rwds_begins = double_now ? (cycle == FIRST_DOUBLE - 9'd2) :
+                                          (cycle == FIRST_SINGLE - 9'd2);
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -289,7 +296,7 @@ module rme_hyperram_sequencer #(
                 cycle <= next_cycle;
 
                 // Latch the refresh collision flag from the CA clocks
-                if (cycle == ca_sample_cycle && kind != KIND_TRAIN)
+                if (ca_sampling)
                     latency_double <= ca_rwds;
 
                 if (at_end) begin
