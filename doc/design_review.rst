@@ -14,11 +14,12 @@ clocking, download confirmation and refusals, mask chunk links, line block limit
 formula and budgets, directory bypasses, link clocking). Rows IR-1 and IR-2 come from
 a reading of the RTL against the SRAM macro interface and against the timing of the
 spoil path, rows IR-3 and IR-4 from a reading of the line sequencer against the
-trigger and top-of-form rules, row IR-5 from the spoil unit testbench and row IR-6
-from the HyperRAM closed-eye run. Rows RR2-1 to RR2-6 come from a review of the plan
-as changed after commit 6aa5dd5 (finish figure, arbiter hold, serial band fetcher,
-capture phase tracking, link reset sequence, line sequencer wait and link side
-regions). No fault was found in the link side regions.
+trigger and top-of-form rules, row IR-5 from the spoil unit testbench, row IR-6
+from the HyperRAM closed-eye run and row IR-7 from a reading of the HyperRAM
+sequencer's write timing at the longest read round trips. Rows RR2-1 to RR2-6 come
+from a review of the plan as changed after commit 6aa5dd5 (finish figure, arbiter
+hold, serial band fetcher, capture phase tracking, link reset sequence, line
+sequencer wait and link side regions). No fault was found in the link side regions.
 
 The model unit tests are run by ctest (``make model-test``), and the Murphi models
 and their variants by ``make model`` (outside CI). Every unit testbench named below
@@ -493,6 +494,23 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
      - Every read word is marked with an error while ``init_failed`` is set.
      - The closed-eye run (``make -C tb/hyperram closed_eye``), which failed before
        the fix and passes after it.
+   * - IR-7
+     - At a measured read round trip of 10 or 11 beats the latency flag is sampled in
+       clock 7, the clock in which a write at single latency starts driving RWDS. A
+       write that the device answers with doubled latency then drives RWDS from clock
+       8, six clocks before its preamble clock, inside the latency count. The design
+       accepts round trips of 4 to 11 beats, although the budget gives 6 to 8.
+     - minor
+     - The sequencer starts the RWDS drive from the flag sampled in that same clock,
+       so a write at doubled latency drives RWDS from clock 14, one clock before its
+       data.
+     - The HyperRAM model's check of the host's RWDS drive, in the round-trip runs of
+       ``make -C tb/hyperram round_trip`` at 47.0 ns (10 beats) and 52.0 ns (11
+       beats). Both failed before the fix, on every write at doubled latency (413 and
+       408 writes), and pass after it. Not covered: a slot hop that takes the read
+       latency to 12 beats still fails bursts at doubled latency, because the flag
+       then arrives in clock 8. ``make -C tb/hyperram hop_past_range`` shows it and
+       is kept as a known miss outside ``test``.
    * - RR2-1
      - The phase tracking takes its votes from reads only, and downloads only write.
        While the engine is idle, or an admitted page waits for its top-of-form with

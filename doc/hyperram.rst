@@ -186,9 +186,18 @@ starts in clock L + 3 = 9, or 2L + 3 = 15 when the latency is doubled.
      - low
      - released
 
-D is 9, or 15 with doubled latency. The next burst's clock 0 follows clock D + W + 3,
-which keeps CS# high for 45 ns. The overhead of a burst beyond its data is therefore
-D + 4 clocks. The testbench measured it with back-to-back 8-word bursts:
+D is 9, or 15 with doubled latency. During a memory write the sequencer drives RWDS
+from clock D - 1, one clock of preamble ahead of the data, and releases it one clock
+after CS# rises. It must not drive RWDS in CA, where the device shows the latency
+flag, nor in the latency count. The flag is sampled in clock 2 + R / 2 (rounded
+down) for a measured read round trip of R beats, so in clock 7 for R of 10 or 11,
+which is the clock where the drive starts at single latency. The start of the drive
+is therefore decided from the sample taken in that clock, and a write at doubled
+latency drives RWDS from clock 14 at every round trip (design review table, IR-7).
+
+The next burst's clock 0 follows clock D + W + 3, which keeps CS# high for 45 ns.
+The overhead of a burst beyond its data is therefore D + 4 clocks. The testbench
+measured it with back-to-back 8-word bursts:
 
 .. list-table:: Burst overhead, measured in the testbench
    :header-rows: 1
@@ -288,7 +297,10 @@ the clock, bit 0 and bits [7:0] to the second half.
 
 The sequencer drives the enables one clock wider than the data at each end, so the
 PHY may take up to one clock more for its output registers than for its enables.
-The read round trip from ``phy_ck_enable`` to the captured beat must be 4 to 11 beats.
+The read round trip from ``phy_ck_enable`` to the captured beat must be 4 to 11 beats,
+also after a slot hop has changed the read latency by a beat. At 12 beats the
+latency flag arrives in clock 8, too late for a write's RWDS start and in the clock
+that starts the data and the read capture, so every burst at doubled latency fails.
 
 PHY
 ---
@@ -571,8 +583,8 @@ Verification
 ------------
 
 ``make -C tb/hyperram`` lints the sources, runs the controller testbench, the budget
-script, the drift runs and the PHY testbench. It takes about 2 minutes, the
-three builds included.
+script, the round-trip runs, the drift runs and the PHY testbench. It takes about 2
+minutes, the three builds included.
 
 The controller testbench ``tb_hyperram`` runs the controller through a model of the
 PHY and device at the parallel interface (``hyperram_model.sv``). The model decodes
@@ -580,18 +592,26 @@ CA, applies the latency from CR0, doubles it at random for refresh collisions, k
 CR0, and can be reset so that its array and CR0 are lost. It samples each capture
 beat, and the RWDS edge slot half a beat later, at the instant set by the capture
 phase, and returns random bits near a transition and on undriven beats. It flags any
-breach of the CS# rules, CA not driven, and both sides driving DQ or RWDS. The
-testbench drives random reads and writes of 1 to 128 words on all three ports with
-stalls, and checks every word against a copy of the memory. It checks global order
-and port priority, resets the hyperram domain alone in the middle of a burst, resets
-the core domain alone in the middle of a burst, presents a request in the first
-cycle after each reset, and resets the device. It is run at 13 round-trip delays from
-21 ns to 39 ns with taps of 20, 25 and 30 ps. Every run trains to within 260 ps of the
-middle of the eye. The testbench holds ``other_open`` and ``port1_own`` high, and ``other_hold`` high
-until its last measurement. That measurement writes 128-word bursts on port 2 back to
-back at doubled latency, first with ``other_hold`` high, printing the download rate
-that one write in flight allows, and then with it low, where the run fails below
-140 MB/s.
+breach of the CS# rules, CA not driven, both sides driving DQ or RWDS, and a host
+drive of RWDS in CA, in a register write or before the clock ahead of a write's data
+at the latency the device asked for. The testbench drives random reads and writes of
+1 to 128 words on all three ports with stalls, and checks every word against a copy
+of the memory. It checks global order and port priority, resets the hyperram domain
+alone in the middle of a burst, resets the core domain alone in the middle of a
+burst, presents a request in the first cycle after each reset, and resets the
+device. It is run at 13 round-trip delays from 21 ns to 39 ns with taps of 20, 25
+and 30 ps, which measure round trips of 5 to 8 beats. Four more runs
+(``make -C tb/hyperram round_trip``) take the rest of the range that the start-up
+accepts: 18.0 ns for 4 beats, 42.0 ns for 9 beats, 47.0 ns for 10 beats, all at
+25 ps taps, and 52.0 ns at 20 ps taps for 11 beats. They run with refresh
+collisions on half the bursts of the random traffic (``+collision_percent=50``), and
+each fails unless the start-up measures its round trip (``+expect_latency``) and
+some write meets doubled latency. Every run trains to
+within 260 ps of the middle of the eye. The testbench holds ``other_open`` and
+``port1_own`` high, and ``other_hold`` high until its last measurement. That
+measurement writes 128-word bursts on port 2 back to back at doubled latency, first
+with ``other_hold`` high, printing the download rate that one write in flight
+allows, and then with it low, where the run fails below 140 MB/s.
 
 The model's settings below are plusargs. The drift runs narrow the eye to the budget
 and drift the output delay by 400 ps over 300,000 clocks, about a thousand times
@@ -632,6 +652,10 @@ faster than over a page, after the start-up.
      - 0, 100000
      - plus or minus 400, 300000
      - Total drift of the output delay and the clocks it ramps over
+   * - ``+collision_percent``
+     - 20
+     - 20
+     - Share of bursts in percent that meet doubled latency
 
 Each drift run (``+drift``) runs random traffic until 20,000 clocks after the drift
 has ended and fails if any word is wrong or has an error. The same run is repeated
@@ -651,6 +675,13 @@ Two more runs check the tracking's own reads and hops:
   (``+drift_back_ps=100``), with ``other_open`` low for 15,000 of every 20,000 core
   cycles (``+window_period=5000``). It must read every word right and hop at most
   once (``+one_hop``).
+
+A further drift run is kept outside ``make test`` as a known miss.
+``make -C tb/hyperram hop_past_range`` starts at 54.5 ns, which measures 11 beats in
+slot 1 at tap 20, and drifts 800 ps with the model's default eye. The tracking hops
+once, the read latency becomes 12 beats, and the run fails with 294 words wrong and
+2,074 with an error on the RTL and testbench of commit b4e4782. The RTL before the
+IR-7 fix fails the same way.
 
 In every drift run the testbench checks that each hop and each keep-alive starts at
 most 4 clocks after ``other_open`` was last high, which allows for the synchronizer,

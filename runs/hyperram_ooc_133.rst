@@ -244,3 +244,60 @@ Not checked
 - The margins on ``hyperram_clk`` rest on three seeds. The leading paths after the
   fix are the training sweep's gap logic, which is used only at start-up, and the
   request start decode.
+
+RWDS start at long round trips
+------------------------------
+
+Design review row IR-7 adds the latency flag sampled in the current clock to the
+decision that starts a write's RWDS drive in ``rme_hyperram_sequencer``. The change
+sits on the path to ``phy_rwds_oe``, so the controller was placed again.
+``tb/hyperram/ooc.sh`` ran on seeds 1, 2 and 3 on exports of commit b48c5b6 (before)
+and b4e4782 (after), at most two seeds side by side. Each seed took 3 min 31 s to
+3 min 55 s of wall time.
+
+.. code-block:: sh
+
+   sh tb/hyperram/ooc.sh /var/cache/zelkova-wt/rwdslate/ooc_b4e4782/s3 3
+
+.. list-table:: Maximum frequency in MHz, seeds 1, 2, 3
+   :header-rows: 1
+
+   * - Run, clock
+     - Target
+     - Before (b48c5b6)
+     - After (b4e4782)
+   * - sequencer ``clk``
+     - 133
+     - 166.22, 155.30, 162.55
+     - 164.34, 166.09, 154.25
+   * - arbiter ``clk``
+     - 66.7
+     - 125.55, 128.52, 125.85
+     - 125.55, 128.52, 125.85
+   * - controller ``hyperram_clk``
+     - 133
+     - 146.93, 143.76, 141.34
+     - 148.28, 148.94, 142.45
+   * - controller ``core_clk``
+     - 66.7
+     - 125.06, 125.57, 129.25
+     - 123.56, 123.46, 117.91
+   * - PHY harness at 100 and 133 MHz
+     - 100, 133
+     - 163.00, 165.15, 160.08
+     - 158.03, 148.50, 157.23
+
+.. code-block:: text
+
+   Info: Max frequency for clock 'hyperram_clk': 142.45 MHz (PASS at 133.01 MHz)
+   PASS ooc
+
+Every seed ends with ``PASS ooc`` before and after. The controller's
+``hyperram_clk`` clears 133 MHz by 7.1% at worst after the change (seed 3), against
+6.3% before on the same base. The paths between the two clocks stay within 1.20 ns.
+Synthesis gives the controller 1,651 LUT4 against 1,644, the sequencer alone 998
+against 957 and the PHY harness 957 against 963, with the same flip-flop counts.
+
+The spread between seeds (141.34 to 148.94 MHz on ``hyperram_clk``) is larger than
+the difference between the two commits. The whole design was not placed again, and
+the figures rest on three seeds.

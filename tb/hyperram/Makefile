@@ -42,18 +42,22 @@ QUIET_ARGS ?= +quiet_drift +window_period=5000
 TWO_WAY_CASE ?= 32800:20:-400
 TWO_WAY_ARGS ?= +drift_back_ps=100 +one_hop +window_period=5000
 
-# Read round trips of 10 and 11 beats: delay, tap, expected latency. The latency
-# flag is then sampled in the clock where a write at single latency would start
-# driving RWDS, so writes must meet doubled latency there.
-ROUND_TRIP_CASES ?= 47000:25:10 52000:20:11
+# Read round trips outside the 13 cases: delay, tap, expected latency. At 10 and
+# 11 beats the latency flag is sampled in the clock where a write at single latency
+# starts driving RWDS, so writes must meet doubled latency there.
+ROUND_TRIP_CASES ?= 18000:25:4 42000:25:9 47000:25:10 52000:20:11
 ROUND_TRIP_ARGS  ?= +collision_percent=50
+
+# Drift from the top of the 11-beat range until a slot hop adds a beat: delay,
+# tap, drift in ps. Outside the test target, a known miss that loses words.
+HOP_RANGE_CASE ?= 54500:25:800
 
 # ECP5 cell models, read where Yosys installed them
 ECP5_CELLS := $(shell yosys-config --datdir)/ecp5
 
 TB_WARNINGS := -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-INITIALDLY -Wno-ZERODLY
 
-.PHONY: all test lint sim round_trip drift arbiter closed_eye phy ooc clean
+.PHONY: all test lint sim round_trip hop_past_range drift arbiter closed_eye phy ooc clean
 
 all test: lint arbiter sim round_trip drift closed_eye phy
 
@@ -96,7 +100,7 @@ sim: $(BUILD)/obj_tb/tb_hyperram
 	done
 	python3 $(ROOT)/tb/hyperram/capture_budget.py
 
-# Run the controller testbench at the longest read round trips
+# Run the controller testbench at the ends of the round-trip range
 round_trip: $(BUILD)/obj_tb/tb_hyperram
 	@for case in $(ROUND_TRIP_CASES); do \
 	    delay=$${case%%:*}; rest=$${case#*:}; tap=$${rest%%:*}; latency=$${rest#*:}; \
@@ -109,6 +113,19 @@ round_trip: $(BUILD)/obj_tb/tb_hyperram
 	        echo "FAIL round_trip: capture delay $$delay ps (exit $$status)"; exit 1; fi; \
 	done
 	@echo "PASS round_trip"
+
+# Run the drift through a hop past the 11-beat round trip
+hop_past_range: $(BUILD)/obj_tb/tb_hyperram
+	@case=$(HOP_RANGE_CASE); delay=$${case%%:*}; rest=$${case#*:}; tap=$${rest%%:*}; drift=$${rest#*:}; \
+	    log=$(BUILD)/hop_past_range_$${delay}_$${tap}.log; \
+	    echo "hop_past_range: capture delay $$delay ps, tap $$tap ps, drift $$drift ps"; \
+	    timeout 300 $(BUILD)/obj_tb/tb_hyperram +delay_ps=$$delay +tap_ps=$$tap +drift +drift_ps=$$drift \
+	        +drift_cycles=300000 +seed=$$delay > $$log 2>&1; status=$$?; \
+	    grep -E "model error|check failed" $$log | head -n 4; \
+	    grep -E "ready after|drift: (worst|[0-9]+ words)|PASS|FAIL" $$log; \
+	    if [ $$status -ne 0 ] || ! grep -q "^PASS tb_hyperram" $$log; then \
+	        echo "FAIL hop_past_range: exit $$status"; exit 1; fi
+	@echo "PASS hop_past_range"
 
 # Check the arbiter's hold rule for ports 1 and 2
 $(BUILD)/obj_arbiter/tb_arbiter: $(ROOT)/rtl/hyperram/rme_hyperram_arbiter.v $(ROOT)/tb/hyperram/tb_arbiter.sv

@@ -50,12 +50,12 @@ third above the unit's clock.
 
 | Unit or target | Status | Figure | Commit, record |
 |---|---|---|---|
-| Specification, interface, review table | written | review rows AR-1 to AR-9, PR-1 to PR-4, MR-1 to MR-6, RR-1 to RR-8, IR-1 to IR-6 and RR2-1 to RR2-6, each naming the test that covers it or saying that none does | `doc/design_review.rst` |
+| Specification, interface, review table | written | review rows AR-1 to AR-9, PR-1 to PR-4, MR-1 to MR-6, RR-1 to RR-8, IR-1 to IR-7 and RR2-1 to RR2-6, each naming the test that covers it or saying that none does | `doc/design_review.rst` |
 | Bit-exact model and unit tests | met | 41 ctest entries pass (unit cases, Host protocol tests, case checks) | 14de381, `make model-test` |
 | Murphi models | met | download 9.2 million states, pipeline 215,000 states, 9 runs in 4 min 38 s, the variant without the RR-3 rule failing as it must | 440075e, `doc/protocol_models.rst` |
 | CDC library and host port | met | FIFO 171.2 MHz OOC against 167 MHz, host port 160.5 MHz against 80 MHz | e3799d5, `runs/top_ooc.md` |
 | RGMII MAC | met | eth_rx 179.7, eth_tx 173.8, core 166.9 MHz OOC against 167/167/66.7 | b952433, `runs/ethernet_ooc.md` |
-| HyperRAM controller | met on seeds 1 to 3 | hyperram_clk 137.57, 139.74 and 142.80 MHz against 133 (122.55, 118.04 and 123.85 on bc92983), core 126.82, 122.22 and 130.46 against 66.7; sequencer 154.44, 164.58 and 160.05; PHY harness 164.93 to 171.56 | 044bb57, `runs/hyperram_ooc_133.rst` |
+| HyperRAM controller | met on seeds 1 to 3 | hyperram_clk 148.28, 148.94 and 142.45 MHz against 133 (146.93, 143.76 and 141.34 on b48c5b6), core 123.56, 123.46 and 117.91 against 66.7; sequencer 164.34, 166.09 and 154.25; PHY harness 148.50 to 158.03 | b4e4782, `runs/hyperram_ooc_133.rst` |
 | HyperRAM read capture (RR-4) | tracked in simulation | continuous phase tracking with a keep-alive read after 2.6 ms without reads; DQ margin 305 ps to the eye edge through 400 ps of drift (assumed figures); the drift runs read every word and fail without tracking, the writes-only run fails without the keep-alive | 58b0d0b, `runs/hyperram_capture_ooc.rst` |
 | HyperRAM gearing (RR-5) | kept, unchecked in the device | IDDRX2F and ODDRX2F on one pin, packed with nextpnr's unofficial-mode warning | 56661dc, `doc/hyperram.rst` |
 | Tile decoder lane | met | 74.04 MHz OOC against 66.7 MHz with the registered free space, 2,921 logic cells a lane | fdb7556, `runs/scheduler_serial_ooc.rst` |
@@ -114,16 +114,26 @@ third above the unit's clock.
   board (RR-5).
 - The capture tracking's 305 ps of DQ margin rests on assumed device, board and FPGA
   figures. The HyperRAM controller meets its 133 MHz OOC target on hyperram_clk by
-  3.4% at worst (137.57 to 142.80 MHz on seeds 1 to 3, 044bb57), against 100 MHz in
+  7.1% at worst (142.45 to 148.94 MHz on seeds 1 to 3, b4e4782), against 100 MHz in
   the device. The fix, which also changes the CDC FIFO, has not been placed and routed
   in the whole design. The host port, which uses the same FIFO, was not timed again
   out of context.
-- Read from the RTL and not simulated: with a measured read round trip of 10 or 11
-  beats, the CA clock that samples RWDS for the latency is cycle 7, the cycle in which
-  a write with single latency starts driving RWDS. A write for which the device asks
-  for doubled latency then starts driving RWDS six clocks early, during the latency
-  count. The assumed round trip (28.6 ns plus 1 to 7 ns
-  of clock-to-data time) is 6 to 8 beats, so the case lies outside the budget.
+- At a measured read round trip of 10 or 11 beats a write at doubled latency drove
+  RWDS from clock 8, six clocks before its preamble clock, because the latency flag is
+  sampled in clock 7, where the drive starts at single latency (IR-7). The sequencer
+  now decides the start from that same sample. The round-trip runs at 47.0 and
+  52.0 ns (`make -C tb/hyperram round_trip`, in `test`) failed on every write at
+  doubled latency before the fix and pass after it. Runs at 4 and 9 beats were added
+  beside them and pass.
+- A slot hop can still take the read latency past the 11 beats that the start-up
+  accepts. At 12 beats the flag is sampled in clock 8, after a single-latency write
+  starts RWDS and in the clock that starts the data and the read capture, so bursts
+  at doubled latency fail. `make -C tb/hyperram hop_past_range` (outside `test`)
+  starts at 54.5 ns (11 beats, slot 1, tap 20) and drifts 800 ps, twice the assumed
+  drift. It hops once and fails with 294 words wrong and 2,074 with an error, on the
+  fixed RTL as before it, and is kept as a known miss. With 600 ps from the same
+  start, or 400 ps from 54.6 and 54.65 ns, the tracking did not hop. The assumed round trip (28.6 ns plus 1 to 7 ns of
+  clock-to-data time) is 6 to 8 beats, so both cases lie outside the budget.
 - At 20 ps taps a slow swing of about 80 ps can still cause one slot hop each way,
   because the phase detector gives only the sign of the error (RR2-4, mitigated by the
   hop delay, not removed). The tracking allowance of the finish figure (1,187 cycles)
