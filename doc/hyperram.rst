@@ -300,7 +300,7 @@ PHY may take up to one clock more for its output registers than for its enables.
 The read round trip from ``phy_ck_enable`` to the captured beat must be 4 to 11 beats,
 also after a slot hop has changed the read latency by a beat. At 12 beats the
 latency flag arrives in clock 8, too late for a write's RWDS start and in the clock
-that starts the data and the read capture, so every burst at doubled latency fails.
+that starts the data and the read capture, so bursts at doubled latency fail.
 
 PHY
 ---
@@ -606,12 +606,12 @@ accepts: 18.0 ns for 4 beats, 42.0 ns for 9 beats, 47.0 ns for 10 beats, all at
 25 ps taps, and 52.0 ns at 20 ps taps for 11 beats. They run with refresh
 collisions on half the bursts of the random traffic (``+collision_percent=50``), and
 each fails unless the start-up measures its round trip (``+expect_latency``) and
-some write meets doubled latency. Every run trains to
-within 260 ps of the middle of the eye. The testbench holds ``other_open`` and
-``port1_own`` high, and ``other_hold`` high until its last measurement. That
-measurement writes 128-word bursts on port 2 back to back at doubled latency, first
-with ``other_hold`` high, printing the download rate that one write in flight
-allows, and then with it low, where the run fails below 140 MB/s.
+some write meets doubled latency. Every run trains to within 260 ps of the middle of
+the eye. The testbench holds ``other_open`` and ``port1_own`` high, and
+``other_hold`` high until its last measurement. That measurement writes 128-word
+bursts on port 2 back to back at doubled latency, first with ``other_hold`` high,
+printing the download rate that one write in flight allows, and then with it low,
+where the run fails below 140 MB/s.
 
 The model's settings below are plusargs. The drift runs narrow the eye to the budget
 and drift the output delay by 400 ps over 300,000 clocks, about a thousand times
