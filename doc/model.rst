@@ -120,6 +120,9 @@ lanes work in parallel.
 For a tile-row header fault (code 7) the report gives the tile row and the first line
 of that row in the band, with color and column 0. For a mask fault (code 8) it gives
 the object line of the faulty chunk line as tile row and line, with color and column 0.
+Each report also names its source as the device would: the fetcher (8) for a
+tile-row header fault, and for a tile line or mask fault the lane of the page line,
+which is the page line modulo 8.
 
 ``RenderOptions::inject_spoil_line`` spoils the page from a given line, for the spoils
 that depend on timing (missed deadline, link reset, early trigger), which the
@@ -262,6 +265,13 @@ exits non-zero with a ``FAIL`` line when any check fails.
        eight lines, 48,000 lane cycles), with the most bytes that the finish limit
        admits beside them. Full-width flat layers, noise objects and one width-tuned
        layer are spread among 16-pixel placements.
+   * - ``last_band``
+     - 24, then 16
+     - A flat background over bands 0 and 1, and in band 2 a 512-pixel object whose
+       eight lines are identical. On every line the CRC-8 byte that ends the color 3
+       block (tile column 1, the last tile line each lane retires) is flipped. The page
+       is spoiled from line 16 with eight code 6 reports, one from each lane. A clean
+       16-line page follows it in the queue.
 
 .. list-table:: Corrupt cases (object line 20, tile row 1 line 4, color 0, column 1)
    :header-rows: 1
@@ -340,7 +350,8 @@ Output files
      - The download frames that produce the image, in send order.
    * - ``queue.txt``
      - One line per queued page: address, page number, bands, admission and detail,
-       spoil line (-1 for none) and cause, then one indented line per corrupt report.
+       spoil line (-1 for none) and cause, then one indented line per corrupt report,
+       ending with its band and source.
    * - ``directory.txt``
      - Object number, base address, size in bytes and state after the download.
    * - ``lines.bin``

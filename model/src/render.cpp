@@ -233,6 +233,7 @@ PageResult render_page(const HyperRam& ram, const Directory& directory, uint32_t
                         report.code = CorruptCode::mask;
                         report.tile_row = line / tile_height;
                         report.line = line % tile_height;
+                        report.source = (record.y + line) % band_lines;
                         reports.push_back(report);
                     }
                 }
@@ -268,6 +269,7 @@ PageResult render_page(const HyperRam& ram, const Directory& directory, uint32_t
                         report.code = CorruptCode::header;
                         report.tile_row = row;
                         report.line = first;
+                        report.source = report_source_fetcher;
                         reports.push_back(report);
                         break;
                     }
@@ -287,6 +289,7 @@ PageResult render_page(const HyperRam& ram, const Directory& directory, uint32_t
                             report.code = CorruptCode::header;
                             report.tile_row = row;
                             report.line = line;
+                            report.source = report_source_fetcher;
                             reports.push_back(report);
                             segment_fault = true;
                         }
@@ -338,6 +341,7 @@ PageResult render_page(const HyperRam& ram, const Directory& directory, uint32_t
                                     report.line = line;
                                     report.color = color;
                                     report.column = decoded.column;
+                                    report.source = page_line % band_lines;
                                     reports.push_back(report);
                                 } else if (!record.mask_present || mask_bits) {
                                     for (int x = 0; x < record.width; x++) {

@@ -12,6 +12,7 @@ set(model_test_areas
     spoil
     download
     host
+    last_band
 )
 
 foreach(area ${model_test_areas})
@@ -23,3 +24,6 @@ foreach(area ${model_test_areas})
     add_test(NAME model_${area} COMMAND model_test_${area})
     set_tests_properties(model_${area} PROPERTIES TIMEOUT 60)
 endforeach()
+
+# The case generator's last_band kind is tested with the generator's own sources
+target_sources(model_test_last_band PRIVATE ${CMAKE_CURRENT_SOURCE_DIR}/../tools/cases.cpp)

@@ -205,7 +205,7 @@ int generate(const casegen::Spec& request, const std::string& folder)
         for (const CorruptReport& report : result.reports)
             queue << "  corrupt " << int(report.code) << " object " << report.object << " tile_row " << report.tile_row
                   << " line " << report.line << " color " << report.color << " column " << report.column << " band "
-                  << report.band << "\n";
+                  << report.band << " source " << report.source << "\n";
 
         summary << "\npage " << result.page_number << " at " << hex(page.address) << " (" << page.note << "): "
                 << admission_name(result.admission);
@@ -232,6 +232,8 @@ int generate(const casegen::Spec& request, const std::string& folder)
                 problem = "page over a budget was admitted";
             else if (late && result.budget.budget != Budget::finish)
                 problem = "late page refused for another budget";
+        } else if (spec.kind == "last_band" && page.note.rfind("corrupt", 0) == 0) {
+            problem = casegen::last_band_problem(result);
         } else if (spec.kind.rfind("corrupt_", 0) == 0) {
             int code = std::atoi(spec.kind.c_str() + 8);
             if (result.reports.empty() || int(result.reports.front().code) != code || result.spoil_line != 16)

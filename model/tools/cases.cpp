@@ -592,6 +592,49 @@ void make_corrupt(Builder& builder, Case& out, const Spec& spec, const std::stri
     }
 }
 
+// A page whose last band has a corrupt tile in every lane, then a clean page. The
+// band 2 object has eight identical lines, so every lane holds the same code. The
+// lanes wait for the band store half of band 0, start band 2 in the same clock and
+// reach the corrupt tile line, which is the last one each of them retires, together.
+void make_last_band(Builder& builder, Case& out, const Spec& spec)
+{
+    const int corrupt_y = last_band_band * band_lines;
+    uint16_t background = builder.add_object(make_raster(page_width, corrupt_y, Content::flat, spec.seed));
+
+    ObjectRaster line = make_raster(2 * tile_width_max, 1, Content::structured, spec.seed + 1);
+    ObjectRaster raster(line.width, band_lines);
+    for (int color = 0; color < colors; color++)
+        for (int y = 0; y < band_lines; y++)
+            for (int x = 0; x < line.width; x++)
+                raster.set(color, x, y, line.at(color, x, 0));
+    uint16_t target = builder.add_object(raster);
+
+    builder.add_page(last_band_lines,
+                     {placement(background, 0, 0, MergeMode::knockout, 0xF, 0),
+                      placement(target, 4096 - tile_width_max, corrupt_y, MergeMode::knockout, 0xF, 1)},
+                     "corrupt tile in every lane of the last band");
+
+    // flip the CRC-8 byte that ends color 3's block on every line
+    std::vector<uint8_t>& bytes = builder.object(target).encoded.bytes;
+    const TileRowLayout& row = builder.layout(target).rows[0];
+    for (int y = 0; y < band_lines; y++) {
+        const LineBlockBytes& blocks = row.blocks[y];
+        uint32_t start = row.line_offsets[y] + blocks[0] + blocks[1] + blocks[2];
+        TileLineResult first = decode_tile_line(&bytes[start], blocks[last_band_color], tile_width_max);
+        TileLineResult second = decode_tile_line(&bytes[start + first.bytes_used],
+                                                 blocks[last_band_color] - first.bytes_used, tile_width_max);
+        if (first.code != CorruptCode::none || second.code != CorruptCode::none ||
+            size_t(first.bytes_used + second.bytes_used) != blocks[last_band_color])
+            throw std::logic_error("last band object: color 3 block is not two whole tile lines");
+        bytes[start + blocks[last_band_color] - 1] ^= 0x01;
+    }
+    out.corruption = "CRC-8 byte of color 3, tile column 1 flipped on every line of the band 2 object";
+
+    uint16_t next = builder.add_object(make_raster(1024, 2 * band_lines, Content::structured, spec.seed + 2));
+    builder.add_page(2 * band_lines, {placement(next, 2048, 0, MergeMode::knockout, 0xF, 0)},
+                     "clean page behind it");
+}
+
 // Items of the budget pages. Each starts in band 0 or 2 and ends with band 2. Those
 // starting in band 0 add to the figures of band 2 linearly, and those starting in
 // band 2 do too except for their records, which share one read.
@@ -1098,13 +1141,35 @@ void make_random(Builder& builder, const Spec& spec)
 
 }  // namespace
 
+std::string last_band_problem(const PageResult& result)
+{
+    const int first_line = last_band_band * band_lines;
+    if (result.admission != Admission::admitted)
+        return "page not admitted";
+    if (!result.spoiled || result.spoil_line != first_line || result.cause != SpoilCause::corrupt)
+        return "expected a corrupt spoil from line " + std::to_string(first_line);
+    if (result.reports.size() != size_t(band_lines))
+        return std::to_string(result.reports.size()) + " corrupt reports, expected one a lane";
+    unsigned sources = 0;
+    for (const CorruptReport& report : result.reports) {
+        if (report.code != CorruptCode::crc || report.band != last_band_band || report.color != last_band_color ||
+            report.column != last_band_column || report.tile_row != 0 ||
+            report.source != (first_line + report.line) % band_lines)
+            return "corrupt report of line " + std::to_string(report.line) + " differs from the planted fault";
+        sources |= 1u << report.source;
+    }
+    if (sources != 0xFFu)
+        return "corrupt reports do not name every lane";
+    return "";
+}
+
 std::vector<std::string> kinds()
 {
     return {"dense", "mask_edges", "paint_order", "masked256", "corrupt_1", "corrupt_1_value", "corrupt_2",
             "corrupt_3", "corrupt_4", "corrupt_5", "corrupt_5_end", "corrupt_6", "corrupt_7", "corrupt_7_count",
             "corrupt_7_length", "corrupt_7_segment", "corrupt_8", "corrupt_8_crc", "corrupt_8_bits", "corrupt_8_count",
             "budget_limit", "budget_over", "short", "random", "late_band", "starved_lane", "masked256_worst",
-            "back_to_back", "budget_all"};
+            "back_to_back", "budget_all", "last_band"};
 }
 
 int default_lines(const std::string& kind)
@@ -1123,6 +1188,8 @@ int default_lines(const std::string& kind)
         return 17;
     if (kind == "budget_all")
         return 8;
+    if (kind == "last_band")
+        return last_band_lines;
     return 24;
 }
 
@@ -1164,6 +1231,8 @@ Case make_case(const Spec& spec_in)
         make_back_to_back(builder, spec);
     else if (kind == "budget_all")
         make_budget_all(builder, spec);
+    else if (kind == "last_band")
+        make_last_band(builder, out, spec);
     else
         throw std::invalid_argument("unknown case kind " + kind);
 

@@ -44,4 +44,15 @@ struct Case {
 // Build every object and page of a case, with any corruption applied to the bytes
 Case make_case(const Spec& spec);
 
+// The last_band case: page 1 has three bands, and the CRC-8 byte of the last tile line
+// of every band 2 line (color 3, tile column 1 of one object) is flipped
+constexpr int last_band_lines = 24;
+constexpr int last_band_band = 2;
+constexpr int last_band_color = 3;
+constexpr int last_band_column = 1;
+
+// What differs from the outcome the specification gives for page 1 of last_band,
+// empty when it matches
+std::string last_band_problem(const rme::PageResult& result);
+
 }  // namespace casegen

@@ -24,7 +24,11 @@ struct CorruptReport {
     int column = 0;  // tile column
     int band = 0;    // page band in which the fetcher met it
     int list_index = 0;  // placement's position in the page's list
+    int source = 0;  // reporting lane (page line modulo 8), or report_source_fetcher
 };
+
+// A tile-row header fault is found by the fetcher, a tile line or mask fault by its lane
+constexpr int report_source_fetcher = 8;
 
 enum class Admission : uint8_t {
     admitted = 0,
