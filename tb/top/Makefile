@@ -76,13 +76,16 @@ VERILATOR_FLAGS := --binary --timing -O2 -j $(JOBS) $(COVERAGE_FLAGS) --top-modu
 SHORT := clean stall ethernet_errors reset_core reset_hyperram reset_eth_rx reset_eth_tx \
          reset_link_left reset_link_right reset_usb corrupt
 SHORT += trace_capture trace_edges late_line back_to_back masked256_worst budget_all form_rules early_trigger trigger_burst
-SHORT += trigger_rules trigger_drop
+SHORT += trigger_rules trigger_drop last_band
 SHORT += rxc_short rxc_long link_lost pause_stream reset_hyperram_download
 
 # Scenarios that fail on a known design fault: run by ci, reported as MISS, never as a pass.
 # A known miss with any error other than KNOWN_MISS_ERROR still fails.
-KNOWN_MISS :=
-KNOWN_MISS_ERROR := MAX_LATENCY [0-9.]+ us differs from the [0-9.]+ us measured
+# last_band: the subsystem packs a report's color at bit 6 of the where word of the
+# corrupt status frame and CORRUPT_WHERE, one bit above the status event table, so
+# color 3, tile column 1 reads 0xC1 where the model gives 0x61.
+KNOWN_MISS := last_band
+KNOWN_MISS_ERROR := (corrupt report code 6 object [0-9]+ at 0xC1 is not among the model's reports|CORRUPT_CODE 0x[0-9A-F]+, CORRUPT_WHERE 0x000000C1 are not among the model's reports of page 1)
 FULL  := dense mask_edges paint_order masked256
 FULL_RUNS := pause_dense
 
@@ -105,7 +108,7 @@ $(BUILD)/cases/%/lines.bin: $(ROOT)/tests/cases/%/case.txt $(CASEGEN)
 
 cases: $(BUILD)/cases/short/lines.bin $(BUILD)/cases/corrupt_6/lines.bin
 cases: $(BUILD)/cases/back_to_back/lines.bin $(BUILD)/cases/masked256_worst/lines.bin
-cases: $(BUILD)/cases/budget_all/lines.bin
+cases: $(BUILD)/cases/budget_all/lines.bin $(BUILD)/cases/last_band/lines.bin
 
 build: $(SIM)
 
@@ -152,6 +155,9 @@ masked256_worst early_trigger: $(SIM) $(BUILD)/cases/masked256_worst/lines.bin
 
 budget_all: $(SIM) $(BUILD)/cases/budget_all/lines.bin
 	$(call run,$@,$@,budget_all,+form_lead_lines=8,900)
+
+last_band: $(SIM) $(BUILD)/cases/last_band/lines.bin
+	$(call run,$@,$@,last_band,,900)
 
 # Short scenarios three at a time
 ci: $(SIM) cases

@@ -54,7 +54,18 @@ void note(const char* format, ...)
 
 // Queue file entries
 struct CorruptLine {
-    int code = 0, object = 0, tile_row = 0, line = 0, color = 0, column = 0, band = 0;
+    int code = 0, object = 0, tile_row = 0, line = 0, color = 0, column = 0, band = 0, source = -1;
+
+    uint32_t where() const
+    {
+        return uint32_t(tile_row) << 16 | uint32_t(line) << 8 | uint32_t(color) << 5 | uint32_t(column);
+    }
+};
+
+// A status report as the spoil unit sent it, read from the RTL hierarchy
+struct SentReport {
+    int page = 0, source = 0, band = 0, code = 0, object = 0;
+    uint32_t where = 0;
 };
 
 struct QueuedPage {
@@ -153,6 +164,8 @@ struct Harness {
     std::vector<std::array<uint32_t, 4>> page_done_events;
     std::vector<std::array<uint32_t, 3>> corrupt_events;
     std::vector<std::array<uint32_t, 3>> refused_events;
+    std::vector<SentReport> sent_reports;
+    bool sent_reports_seen = false;
 
     // Link sides
     LinkReceiver receiver[2];
@@ -225,6 +238,7 @@ std::vector<QueuedPage> read_queue(const std::string& path)
                 else if (key == "color") report.color = value;
                 else if (key == "column") report.column = value;
                 else if (key == "band") report.band = value;
+                else if (key == "source") report.source = value;
             }
             pages.back().reports.push_back(report);
         } else {
@@ -724,21 +738,49 @@ void check_events(Harness& h)
     for (const auto& event : h.corrupt_events) {
         bool found = false;
         for (const QueuedPage& page : h.pages)
-            for (const CorruptLine& report : page.reports) {
-                uint32_t where = uint32_t(report.tile_row) << 16 | uint32_t(report.line) << 8 |
-                                 uint32_t(report.color) << 5 | uint32_t(report.column);
+            for (const CorruptLine& report : page.reports)
                 found = found || (event[0] == uint32_t(report.code) && event[1] == uint32_t(report.object) &&
-                                  event[2] == where);
-            }
+                                  event[2] == report.where());
         if (!found)
             fail("corrupt report code %u object %u at 0x%X is not among the model's reports", event[0], event[1],
                  event[2]);
     }
-    bool corrupt_expected = false;
+
+    // One corrupt status frame for each printing of a page with faults
+    size_t corrupt_least = 0, corrupt_most = 0;
     for (const Instance& instance : h.instances)
-        corrupt_expected = corrupt_expected || (!instance.abandoned && !h.pages[instance.page].reports.empty());
-    if (corrupt_expected && h.corrupt_events.empty())
+        if (!h.pages[instance.page].reports.empty()) {
+            corrupt_most++;
+            corrupt_least += !instance.abandoned;
+        }
+    if (corrupt_least && h.corrupt_events.empty())
         fail("no corrupt tile status frame");
+    else if (h.corrupt_events.size() < corrupt_least || h.corrupt_events.size() > corrupt_most)
+        fail("%zu corrupt tile status frames, expected %zu", h.corrupt_events.size(), corrupt_least);
+
+    // Each report the spoil unit sent names its page, band and source as the model does
+    if (h.sent_reports_seen) {
+        if (h.sent_reports.size() != h.corrupt_events.size())
+            fail("%zu corrupt reports left the spoil unit, %zu status frames arrived", h.sent_reports.size(),
+                 h.corrupt_events.size());
+        for (const SentReport& sent : h.sent_reports) {
+            const CorruptLine* match = nullptr;
+            for (const QueuedPage& page : h.pages)
+                if (page.number == sent.page)
+                    for (const CorruptLine& report : page.reports)
+                        if (report.code == sent.code && report.object == sent.object && report.where() == sent.where)
+                            match = &report;
+            if (!match)
+                fail("page %d: corrupt report code %d object %d at 0x%X is not among the model's reports", sent.page,
+                     sent.code, sent.object, sent.where);
+            else if (match->source != sent.source || match->band != sent.band)
+                fail("page %d: corrupt report from source %d in band %d, the model has source %d in band %d",
+                     sent.page, sent.source, sent.band, match->source, match->band);
+            else
+                note("  page %d corrupt report: code %d, source %d, band %d, as the model's", sent.page, sent.code,
+                     sent.source, sent.band);
+        }
+    }
     for (const QueuedPage& page : h.pages) {
         if (page.admitted)
             continue;
@@ -1157,6 +1199,50 @@ void tb_check_mac(int on_wire, int delivered, int fcs, int length, int filtered,
          delivered, fcs, length, filtered, dropped, on_wire, bad);
     if (fcs + length != bad || delivered != on_wire - bad || filtered != 0 || dropped != 0)
         fail("MAC receive counters do not match the frames on the wire");
+}
+
+// A corrupt report leaving the spoil unit
+void tb_report_sent(int page, int source, int band, int code, int object, int where)
+{
+    tb->sent_reports_seen = true;
+    tb->sent_reports.push_back({page, source, band, code, object, uint32_t(where)});
+}
+
+// LAST_PAGE, SPOIL_LINE, CORRUPT_CODE and CORRUPT_WHERE right after one page's done
+// frame, against the latest printing of that page in the queue
+void tb_check_page_registers(int index, int last_page, int spoil_line, int corrupt_code, int corrupt_where)
+{
+    const Instance* instance = nullptr;
+    for (const Instance& candidate : tb->instances)
+        if (!candidate.abandoned && candidate.page == index)
+            instance = &candidate;
+    if (!instance) {
+        fail("registers of queue entry %d read, but it was not printed", index);
+        return;
+    }
+    const QueuedPage& page = tb->pages[instance->page];
+    int spoil = page.spoil_line;
+    if (instance->spoil_from >= 0 && (spoil < 0 || instance->spoil_from < spoil))
+        spoil = instance->spoil_from;
+    int reason = (last_page >> 20) & 15;
+    int want_reason = page.cause == "corrupt" ? (page.reports.empty() || page.reports[0].code != 8 ? 1 : 2) : 0;
+    note("  page %u: LAST_PAGE 0x%08X, SPOIL_LINE %d, CORRUPT_CODE 0x%08X, CORRUPT_WHERE 0x%08X", page.number,
+         uint32_t(last_page), spoil_line, uint32_t(corrupt_code), uint32_t(corrupt_where));
+    if ((last_page & 0xFFFF) != page.number || ((last_page >> 16) & 1) != (spoil >= 0))
+        fail("LAST_PAGE 0x%08X, expected page %u spoiled %d", uint32_t(last_page), page.number, spoil >= 0);
+    if (spoil >= 0 && spoil_line != spoil)
+        fail("SPOIL_LINE %d, expected %d", spoil_line, spoil);
+    if (want_reason && reason != want_reason)
+        fail("LAST_PAGE spoil reason %d, expected %d", reason, want_reason);
+    if (page.reports.empty())
+        return;
+    bool found = false;
+    for (const CorruptLine& report : page.reports)
+        found = found || (uint32_t(corrupt_code) == (uint32_t(report.code) | uint32_t(report.object) << 16) &&
+                          uint32_t(corrupt_where) == report.where());
+    if (!found)
+        fail("CORRUPT_CODE 0x%08X, CORRUPT_WHERE 0x%08X are not among the model's reports of page %u",
+             uint32_t(corrupt_code), uint32_t(corrupt_where), page.number);
 }
 
 int tb_instance_abandoned() { return !tb->instances.empty() && tb->instances.back().abandoned; }

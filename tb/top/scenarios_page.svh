@@ -23,7 +23,8 @@
     function automatic bit is_page_scenario(input string name);
         return name == "trace_capture" || name == "trace_edges" || name == "late_line" ||
                name == "back_to_back" || name == "form_rules" || name == "early_trigger" ||
-               name == "trigger_burst" || name == "trigger_rules" || name == "trigger_drop";
+               name == "trigger_burst" || name == "trigger_rules" || name == "trigger_drop" ||
+               name == "last_band";
     endfunction
 
     // ------------------------------------------------------------------
@@ -403,6 +404,56 @@
     endtask
 
     // ------------------------------------------------------------------
+    // Last band: every lane reports a corrupt tile at the end of page 1
+    // ------------------------------------------------------------------
+
+    // Both pages are queued at once, so the fetcher has page 2 while page 1's last band
+    // is merged. Page 1's registers are read between its done frame and page 2's end.
+    task automatic scenario_last_band();
+        int address, bytes, number, admitted, lines;
+        longint form_triggers;
+        logic [31:0] last_page, spoil_line, corrupt_code, corrupt_where;
+        realtime deadline;
+        tb_page_info(0, address, bytes, number, admitted, lines);
+        queue_page(0);
+        queue_page(1);
+        wait_admitted($realtime + 2.0e6);
+        while ($realtime < admitted_time + form_lead_lines * LINE_NS)
+            #1000;
+        form_page = 0;
+        encoder.form_request = 1'b1;
+        wait (!encoder.form_request);
+        form_triggers = encoder.triggers;
+
+        // Start page 2 on the trigger after page 1's last
+        wait (encoder.triggers >= form_triggers + lines);
+        form_page = 1;
+        encoder.form_request = 1'b1;
+        wait (!encoder.form_request);
+
+        // Read page 1's registers once its done frame is in
+        deadline = $realtime + 4 * LINE_NS + 2.0e6;
+        while (tb_page_done_events() < 1 && $realtime < deadline)
+            #1000;
+        if (tb_page_done_events() < 1)
+            fail_now("no page-done frame for page 1");
+        reg_read(REG_LAST_PAGE, last_page);
+        reg_read(REG_SPOIL_LINE, spoil_line);
+        reg_read(REG_CORRUPT_CODE, corrupt_code);
+        reg_read(REG_CORRUPT_WHERE, corrupt_where);
+        tb_check_page_registers(0, int'(last_page), int'(spoil_line), int'(corrupt_code), int'(corrupt_where));
+
+        deadline = $realtime + 20 * LINE_NS + 2.0e6;
+        while ((tb_instances_done() == 0 || tb_page_done_events() < 2) && $realtime < deadline)
+            #1000;
+        if (tb_instances_done() == 0 || tb_page_done_events() < 2)
+            fail_now("time-out printing the two pages");
+        reg_read(REG_LAST_PAGE, last_page);
+        reg_read(REG_SPOIL_LINE, spoil_line);
+        tb_check_last_page(int'(last_page), int'(spoil_line));
+    endtask
+
+    // ------------------------------------------------------------------
     // Top-of-form and trigger rules
     // ------------------------------------------------------------------
 
@@ -605,6 +656,7 @@
             "trigger_burst": scenario_trigger_burst();
             "trigger_rules": scenario_trigger_rules();
             "trigger_drop":  scenario_trigger_drop();
+            "last_band":     scenario_last_band();
             default: fail_now({"unknown page scenario ", name});
         endcase
     endtask

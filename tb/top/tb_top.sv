@@ -56,6 +56,10 @@ module tb_top;
     import "DPI-C" function void tb_silicon_unmeasured();
     import "DPI-C" function int  tb_finish(input int stuck);
     import "DPI-C" function void tb_check_last_page(input int last_page, input int spoil_line);
+    import "DPI-C" function void tb_check_page_registers(input int index, input int last_page, input int spoil_line,
+                                                         input int corrupt_code, input int corrupt_where);
+    import "DPI-C" function void tb_report_sent(input int page, input int source, input int band, input int code,
+                                                input int object, input int where);
     import "DPI-C" function void tb_check_latency(input int cycles);
     import "DPI-C" function void tb_check_mac(input int on_wire, input int delivered, input int fcs, input int length,
                                               input int filtered, input int dropped);
@@ -820,6 +824,8 @@ module tb_top;
     longint   spoil_latency = -1;
     longint   handover_latency = -1;
     longint   margin_least = -1;
+    int       reports_together_most = 0;
+    longint   reports_together_cycle = -1;
 
     // Every band's last end marker against its hand-over, which must come at
     // least 6 clocks of the merge path and the sequencer's 16-clock wait later
@@ -835,6 +841,17 @@ module tb_top;
     // last end marker in the same clock give a margin of 0.
     always @(posedge core_clk) begin
         margin_cycle++;
+        if (!dut.core_rst && $countones(dut.subsystem.corrupt_valid) > reports_together_most) begin
+            reports_together_most = $countones(dut.subsystem.corrupt_valid);
+            reports_together_cycle = margin_cycle;
+        end
+        // pack the fields as the status event table gives them
+        if (!dut.core_rst && dut.subsystem.report_valid)
+            tb_report_sent(int'(dut.subsystem.report_page), int'(dut.subsystem.report_source),
+                           int'(dut.subsystem.report_band), int'(dut.subsystem.report_code),
+                           int'(dut.subsystem.report_object),
+                           (int'(dut.subsystem.report_tile_row) << 16) | (int'(dut.subsystem.report_line) << 8) |
+                           (int'(dut.subsystem.report_color) << 5) | int'(dut.subsystem.report_column));
         for (int lane = 0; lane < 8; lane++) begin
             longint margin;
             if (dut.core_rst) begin
@@ -972,6 +989,9 @@ module tb_top;
         if (spoil_latency >= 0 || handover_latency >= 0)
             $display("corrupt reports: first report to sequencer spoil %0d core cycles, its band end to hand-over %0d",
                      spoil_latency, handover_latency);
+        if (reports_together_most != 0)
+            $display("corrupt reports: at most %0d lanes reported in one clock, first at core cycle %0d",
+                     reports_together_most, reports_together_cycle);
         if (handovers_timed != 0)
             $display("band hand-over: %0d bands from the last end marker to the hand-over, least %0d core cycles, most %0d (at least %0d)",
                      handovers_timed, handover_least, handover_most, HANDOVER_LEAST);
