@@ -442,9 +442,12 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        ci`` (commit 42276c8). The decoder testbench (``make -C
        tb/decoder test``, case corrupt_last) and the top-level testbench check that
        every report comes before its band end marker, and the top-level testbench
-       checks that no spoil reaches the sequencer after its band was taken. Not
-       covered: ten reports in one clock in a top-level scenario. A page's last band
-       is row IR-5.
+       checks that no spoil reaches the sequencer after its band was taken. The
+       top-level scenario ``last_band`` raises eight lane reports in one clock, 3
+       clocks before the band's last end marker, and its spoil reaches the sequencer
+       11 clocks after them (commit 3899a1d). Not covered: ten reports in one clock,
+       with the fetcher's spoil and a HyperRAM error, in a top-level scenario. A
+       page's last band is row IR-5.
    * - IR-3
      - After a burst of triggers, the line sequencer timed only the line in flight
        and one held line. The lines of a third and fourth waiting trigger had no
@@ -481,8 +484,17 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        the other page.
      - The spoil unit testbench (``make -C tb/spoil test``), scenarios last_band_two,
        last_band_ten, last_band_ten_alone, last_band_fetch_next, two_slots and
-       reports_two_pages, which failed before the fix and pass after it. No top-level
-       scenario is made to reach the case.
+       reports_two_pages, which failed before the fix and pass after it. The
+       top-level scenario ``last_band`` (``make -C tb/top ci``) reaches the first
+       part: eight lanes report in one clock, 3 clocks before page 1's last end
+       marker, with page 2 queued. With the spoil unit before the fix, and the rest
+       of the design of commit 3899a1d, lines 16 to 23 left without the spoiled flag
+       on both printings and the page-done frame and LAST_PAGE said unspoiled (43
+       errors). With the fix the lines, registers and report source match the model
+       (the run is a known miss on an unrelated field, see the top-level testbench
+       README). No top-level scenario gives the fetcher a report of the next page in
+       the clock of a lane's first report, so the second part is covered at the unit
+       only.
    * - IR-6
      - With the eye closed, the start-up fails three sweeps and sets
        ``status_init_failed``, but a read is then still judged by its RWDS strobe.

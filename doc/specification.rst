@@ -1014,14 +1014,19 @@ n + 3 clocks. A lane's first report of a page is held for a clock when the fetch
 report of the other page leaves in the same clock, so that neither status report is
 lost. The spoil unit testbench checks both with two and ten reports on a last band,
 with the fetcher's spoil of the next page behind them, and with reports on two pages.
+The top-level scenario ``last_band`` checks the first rule on the whole design: all
+eight lanes report in one clock, 3 clocks before the last end marker of a page's last
+band, and the spoil reaches the sequencer 11 clocks after the reports (commit
+3899a1d). With the spoil unit as it was before that rule, the same scenario sends
+the band without the spoiled flag.
 
 The wait adds 16 clocks (0.32 us in the prototype) to the time from a band's last
 merge to its first line, which no band on time comes near. The decoder and top-level
 testbenches check that every report comes before its band end marker, and the
 top-level testbench checks that no spoil reaches the sequencer after its band was
 taken. That check accepts a spoil in the hand-over clock itself, one clock later than
-the bound above (RTL), and no top-level scenario is made to raise several reports in
-one clock.
+the bound above (RTL). No top-level scenario raises more than the eight lane reports
+of ``last_band`` in one clock.
 
 Every line from the spoiled line to the page's last line is sent blank (level 0) with
 the spoiled flag. The page's pins are released at its end, and the host is told by a
