@@ -1015,8 +1015,8 @@ report of the other page leaves in the same clock, so that neither status report
 lost. The spoil unit testbench checks both with two and ten reports on a last band,
 with the fetcher's spoil of the next page behind them, and with reports on two pages.
 The top-level scenario ``last_band`` checks the first rule on the whole design: all
-eight lanes report in one clock, 3 clocks before the last end marker of a page's last
-band, and the spoil reaches the sequencer 11 clocks after the reports (commit
+eight lanes report in one clock on a page's last band, the nearest 3 clocks before its
+lane's end marker, and the spoil reaches the sequencer 11 clocks after the reports (commit
 3899a1d). With the spoil unit as it was before that rule, the same scenario sends
 the band without the spoiled flag.
 

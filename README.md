@@ -63,7 +63,7 @@ third above the unit's clock.
 | Band store and line sequencer | met | 78.05 MHz OOC against 66.7 MHz on seed 1 with a counter for every held line | f897bbf, `runs/merge_ooc.md` |
 | Head link side | met on the seeds run | side alone link 144.1 and 148.8 MHz, core 131.2 and 141.0 MHz against 133.3/66.7 (seeds 1 and 2) | 66cab93, `runs/link_ooc.md` |
 | Download engine and directory | met | 129.1 and 149.3 MHz OOC against 66.7 MHz | 60b2e0b, `runs/download_ooc.md` |
-| Spoil path (IR-2, IR-5) | met at the spoil unit, last band met at the top level | ten reports in one clock reach the sequencer's input 12 clocks after they are raised, against a bound of 22, also on a page's last band; all 101 bands of the 27 top-level scenarios handed over exactly 22 clocks after their last end marker; in `last_band` eight lane reports in one clock, 3 clocks before a page's last end marker, reach the sequencer 11 clocks later, and the scenario fails on the spoil unit before 35f04e1 | 35f04e1, `make -C tb/spoil test` (16 scenarios pass) and `make -C tb/top ci`; 3899a1d, `make -C tb/top last_band` |
+| Spoil path (IR-2, IR-5) | met at the spoil unit, last band met at the top level | ten reports in one clock reach the sequencer's input 12 clocks after they are raised, against a bound of 22, also on a page's last band; all 101 bands of the 27 top-level scenarios handed over exactly 22 clocks after their last end marker; in `last_band` eight lane reports in one clock on a page's last band, the nearest 3 clocks before its lane's end marker, reach the sequencer 11 clocks later, and the scenario fails on the spoil unit before 35f04e1 | 35f04e1, `make -C tb/spoil test` (16 scenarios pass) and `make -C tb/top ci`; 3899a1d, `make -C tb/top last_band` |
 | Scheduler with the serial fetcher | met | 77.39, 79.08 and 71.79 MHz OOC on seeds 1 to 3 against 66.7 MHz; 14,980 logic cells (17,753 before) | fdb7556, `runs/scheduler_serial_ooc.rst` |
 | Whole design, synthesis and pack | done | 50,795 LUT4, 6,225 CCU2C, 36,652 FF, 638 DPR16X4, 138 DP16KD; 70,762 slice logic cells (84%) | 5d03086, CI |
 | Whole design on seeds 1 to 4 (`make full`) | seed 1 met every clock, region check failed; seeds 2 to 4 unfinished at the time of writing | seed 1: core 61.30 MHz (50), hyperram 119.27 (100), eth_tx 172.03 (125), eth_rx 168.52 (125), link_left 100.67 (100), link_right 104.59 (100), usb 132.87 (60); 0 hold violations; 30 crossings within bounds; one link_right LUT one row outside its region | bb7e38e, `runs/full_run_bb7e38e.rst` |
@@ -155,8 +155,8 @@ third above the unit's clock.
 - The line sequencer waits 16 clocks after a band's hand-over so that a late corrupt
   report still spoils it (IR-2). The spoil unit testbench measures ten reports in one
   clock at the sequencer's input 12 clocks after they are raised, 10 clocks inside the
-  bound of 22. At the top level, `last_band` raises eight lane reports in one clock,
-  3 clocks before a page's last end marker, and the spoil reaches the sequencer 11
+  bound of 22. At the top level, `last_band` raises eight lane reports in one clock
+  on a page's last band, the nearest 3 clocks before its lane's end marker, and the spoil reaches the sequencer 11
   clocks after them (3899a1d). Ten reports in one clock, with the fetcher's spoil and
   a HyperRAM error, are raised at the spoil unit only. A spoil that was still queued
   when a page's last band left the lanes used to be dropped, and one of two status
