@@ -444,8 +444,8 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        every report comes before its band end marker, and the top-level testbench
        checks that no spoil reaches the sequencer after its band was taken. The
        top-level scenario ``last_band`` raises eight lane reports in one clock, the
-       nearest 3 clocks before its lane's end marker, and its spoil reaches the sequencer
-       11 clocks after them (commit 3899a1d). Not covered: ten reports in one clock,
+       nearest 3 clocks before its lane's end marker, and its spoil reaches the
+       sequencer 11 clocks after them (commit 3899a1d). Not covered: ten reports in one clock,
        with the fetcher's spoil and a HyperRAM error, in a top-level scenario. A
        page's last band is row IR-5.
    * - IR-3
@@ -487,12 +487,12 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        reports_two_pages, which failed before the fix and pass after it. The
        top-level scenario ``last_band`` (``make -C tb/top ci``) reaches the first
        part: eight lanes report in one clock on page 1's last band, the nearest
-       3 clocks before its lane's end marker, with page 2 queued. With the spoil unit before the fix, and the rest
-       of the design of commit 3899a1d, lines 16 to 23 left without the spoiled flag
-       on both printings and the page-done frame and LAST_PAGE said unspoiled (43
-       errors). With the fix the lines, registers and report source match the model
-       (the run is a known miss on an unrelated field, see the top-level testbench
-       README). No top-level scenario gives the fetcher a report of the next page in
+       3 clocks before its lane's end marker, with page 2 queued. With the spoil
+       unit before the fix, and the rest of the design of commit 3899a1d, lines 16
+       to 23 left without the spoiled flag on both printings and the page-done frame
+       and LAST_PAGE said unspoiled (43 errors). With the fix the lines, registers
+       and report source match the model (the run is a known miss on an unrelated
+       field, see Top-level testbench, Known misses). No top-level scenario gives the fetcher a report of the next page in
        the clock of a lane's first report, so the second part is covered at the unit
        only.
    * - IR-6

@@ -1016,8 +1016,8 @@ lost. The spoil unit testbench checks both with two and ten reports on a last ba
 with the fetcher's spoil of the next page behind them, and with reports on two pages.
 The top-level scenario ``last_band`` checks the first rule on the whole design: all
 eight lanes report in one clock on a page's last band, the nearest 3 clocks before its
-lane's end marker, and the spoil reaches the sequencer 11 clocks after the reports (commit
-3899a1d). With the spoil unit as it was before that rule, the same scenario sends
+lane's end marker, and the spoil reaches the sequencer 11 clocks after the reports
+(commit 3899a1d). With the spoil unit as it was before that rule, the same scenario sends
 the band without the spoiled flag.
 
 The wait adds 16 clocks (0.32 us in the prototype) to the time from a band's last

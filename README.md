@@ -156,8 +156,8 @@ third above the unit's clock.
   report still spoils it (IR-2). The spoil unit testbench measures ten reports in one
   clock at the sequencer's input 12 clocks after they are raised, 10 clocks inside the
   bound of 22. At the top level, `last_band` raises eight lane reports in one clock
-  on a page's last band, the nearest 3 clocks before its lane's end marker, and the spoil reaches the sequencer 11
-  clocks after them (3899a1d). Ten reports in one clock, with the fetcher's spoil and
+  on a page's last band, the nearest 3 clocks before its lane's end marker, and the
+  spoil reaches the sequencer 11 clocks after them (3899a1d). Ten reports in one clock, with the fetcher's spoil and
   a HyperRAM error, are raised at the spoil unit only. A spoil that was still queued
   when a page's last band left the lanes used to be dropped, and one of two status
   reports leaving in one clock was lost (IR-5). Both are fixed. `last_band` fails on
