@@ -51,7 +51,7 @@ third above the unit's clock.
 | Unit or target | Status | Figure | Commit, record |
 |---|---|---|---|
 | Specification, interface, review table | written | review rows AR-1 to AR-9, PR-1 to PR-4, MR-1 to MR-6, RR-1 to RR-8, IR-1 to IR-6 and RR2-1 to RR2-6, each naming the test that covers it or saying that none does | `doc/design_review.rst` |
-| Bit-exact model and unit tests | met | 41 ctest entries pass (unit cases, Host protocol tests, case checks) | 14de381, `make model-test` |
+| Bit-exact model and unit tests | met | 43 ctest entries pass (unit cases, Host protocol tests, case checks) | 0c94152, `ctest` of the model build |
 | Murphi models | met | download 9.2 million states, pipeline 215,000 states, 9 runs in 4 min 38 s, the variant without the RR-3 rule failing as it must | 440075e, `doc/protocol_models.rst` |
 | CDC library and host port | met | FIFO 171.2 MHz OOC against 167 MHz, host port 160.5 MHz against 80 MHz | e3799d5, `runs/top_ooc.md` |
 | RGMII MAC | met | eth_rx 179.7, eth_tx 173.8, core 166.9 MHz OOC against 167/167/66.7 | b952433, `runs/ethernet_ooc.md` |
