@@ -438,8 +438,8 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        a HyperRAM error in one clock, one clock before the band end, and measures the
        spoil at the sequencer's input 12 clocks later against a bound of 22. The
        top-level testbench fails a band handed over less than 22 clocks after its
-       last end marker, and measured exactly 22 for all 101 bands of ``make -C tb/top
-       ci`` (commit 42276c8). The decoder testbench (``make -C
+       last end marker, and measured exactly 22 for all 111 bands of ``make -C tb/top
+       ci`` (commit e7b37ae). The decoder testbench (``make -C
        tb/decoder test``, case corrupt_last) and the top-level testbench check that
        every report comes before its band end marker, and the top-level testbench
        checks that no spoil reaches the sequencer after its band was taken. The

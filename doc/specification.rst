@@ -1001,9 +1001,9 @@ clocks later. Ten reports therefore take 13 clocks and the spoil arrives 10 cloc
 ahead of the bound. The spoil unit testbench (``make -C tb/spoil test``) measures the
 spoil figures for one to ten reports, and the top-level testbench measures every
 band's hand-over and fails one that comes less than 22 clocks after the band's last end
-marker. Every one of the 101 bands in the 27 scenarios of ``make -C tb/top ci`` was
-handed over exactly 22 clocks after its last end marker, and both testbenches were
-run on commit 42276c8.
+marker. Every one of the 111 bands in the 28 scenarios of ``make -C tb/top ci`` was
+handed over exactly 22 clocks after its last end marker (commit e7b37ae), and the
+spoil unit testbench was run on commit 42276c8.
 
 A page's last band needs one more rule, because the scheduler sends a spoil only for
 the page it is merging. The page stays the merging page until every lane has passed

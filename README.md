@@ -63,14 +63,14 @@ third above the unit's clock.
 | Band store and line sequencer | met | 78.05 MHz OOC against 66.7 MHz on seed 1 with a counter for every held line | f897bbf, `runs/merge_ooc.md` |
 | Head link side | met on the seeds run | side alone link 144.1 and 148.8 MHz, core 131.2 and 141.0 MHz against 133.3/66.7 (seeds 1 and 2) | 66cab93, `runs/link_ooc.md` |
 | Download engine and directory | met | 129.1 and 149.3 MHz OOC against 66.7 MHz | 60b2e0b, `runs/download_ooc.md` |
-| Spoil path (IR-2, IR-5) | met at the spoil unit, last band met at the top level | ten reports in one clock reach the sequencer's input 12 clocks after they are raised, against a bound of 22, also on a page's last band; all 101 bands of the 27 top-level scenarios handed over exactly 22 clocks after their last end marker; in `last_band` eight lane reports in one clock on a page's last band, the nearest 3 clocks before its lane's end marker, reach the sequencer 11 clocks later, and the scenario fails on the spoil unit before 35f04e1 | 35f04e1, `make -C tb/spoil test` (16 scenarios pass) and `make -C tb/top ci`; 3899a1d, `make -C tb/top last_band` |
+| Spoil path (IR-2, IR-5) | met at the spoil unit, last band met at the top level | ten reports in one clock reach the sequencer's input 12 clocks after they are raised, against a bound of 22, also on a page's last band; all 111 bands of the 28 top-level scenarios handed over exactly 22 clocks after their last end marker (e7b37ae); in `last_band` eight lane reports in one clock on a page's last band, the nearest 3 clocks before its lane's end marker, reach the sequencer 11 clocks later, and the scenario fails on the spoil unit before 35f04e1 | 35f04e1, `make -C tb/spoil test` (16 scenarios pass) and `make -C tb/top ci`; 3899a1d, `make -C tb/top last_band` |
 | Scheduler with the serial fetcher | met | 77.39, 79.08 and 71.79 MHz OOC on seeds 1 to 3 against 66.7 MHz; 14,980 logic cells (17,753 before) | fdb7556, `runs/scheduler_serial_ooc.rst` |
 | Whole design, synthesis and pack | done | 50,795 LUT4, 6,225 CCU2C, 36,652 FF, 638 DPR16X4, 138 DP16KD; 70,762 slice logic cells (84%) | 5d03086, CI |
 | Whole design on seeds 1 to 4 (`make full`) | seed 1 met every clock, region check failed; seeds 2 to 4 unfinished at the time of writing | seed 1: core 61.30 MHz (50), hyperram 119.27 (100), eth_tx 172.03 (125), eth_rx 168.52 (125), link_left 100.67 (100), link_right 104.59 (100), usb 132.87 (60); 0 hold violations; 30 crossings within bounds; one link_right LUT one row outside its region | bb7e38e, `runs/full_run_bb7e38e.rst` |
 | Whole design before the serial fetcher | every clock met on seeds 1 to 4 | core 58.82, 61.05, 62.45 and 56.69 MHz; 29 crossings within bounds | 62492cc, `runs/full_run_62492cc.rst` |
 | Whole design on the present RTL and flow (`make full` flow) | started, not finished | every seed still routing at 02:00 UTC, no figure yet | 39de595, `runs/full_run_bb7e38e.rst` |
 | Link side regions with the restore after placement | placed, not routed | seed 1 placed keeps every link cell in its region on the current netlist | e3a6e29, `runs/full_run_regions.rst` |
-| Top-level testbench, short scenarios | met but one known miss | 28 scenarios, 27 pass: clean, stall, Ethernet errors, corrupt tile, a reset of each domain alone, RXC lost for 30 us and 2 ms, PHY link lost, an object stream with pause frames, a hyperram reset during an object download, trace capture and read-out, a late line, back-to-back pages (AR-4), the masked worst band (RR-7), the every-budget band, the top-of-form and trigger rules, an early trigger, a trigger burst and a dropped trigger; every band within its finish figure but the late line's. `last_band` (a corrupt tile in every lane of a page's last band) is a known miss on the color bit of the corrupt report's where word, with every line and spoil register as the model gives | 35f04e1 and 3899a1d, `make -C tb/top ci` |
+| Top-level testbench, short scenarios | met but one known miss | 28 scenarios, 27 pass: clean, stall, Ethernet errors, corrupt tile, a reset of each domain alone, RXC lost for 30 us and 2 ms, PHY link lost, an object stream with pause frames, a hyperram reset during an object download, trace capture and read-out, a late line, back-to-back pages (AR-4), the masked worst band (RR-7), the every-budget band, the top-of-form and trigger rules, an early trigger, a trigger burst and a dropped trigger; every band within its finish figure but the late line's. `last_band` (a corrupt tile in every lane of a page's last band) is a known miss on the color bit of the corrupt report's where word, with every line and spoil register as the model gives | e7b37ae, `make -C tb/top ci` |
 | Top-level testbench, full cases | met on 6aa5dd5, partly since | dense, paint_order, masked256 and mask_edges match every line on one commit; on the present RTL masked256 (HyperRAM at most 41.6%, every band within its finish figure) and mask_edges pass, dense and paint_order not rerun | 6aa5dd5 and e1ed0d9, `runs/toptb_full.rst` |
 | Line latency | met | at most 14.19 us prototype (limit 135.59), 14.064 us silicon (limit 16.95) in dense | 6aa5dd5, `runs/toptb_full.rst` |
 | Downloads beside a printing page | not met under dense | 62.4 MB/s in the short case, 45.1 MB/s under the first 64 lines of dense against the 46.5 MB/s floor (`medium_pause_dense` fails); the whole dense page not run | 1ffbd64 and e1ed0d9, `runs/toptb_full.rst`, Specification, Download rate |
