@@ -16,7 +16,8 @@ a reading of the RTL against the SRAM macro interface and against the timing of 
 spoil path, rows IR-3 and IR-4 from a reading of the line sequencer against the
 trigger and top-of-form rules, row IR-5 from the spoil unit testbench, row IR-6
 from the HyperRAM closed-eye run and row IR-7 from a reading of the HyperRAM
-sequencer's write timing at the longest read round trips. Rows RR2-1 to RR2-6 come
+sequencer's write timing at the longest read round trips, and row IR-8 from the
+top-level scenario ``last_band``. Rows RR2-1 to RR2-6 come
 from a review of the plan as changed after commit 6aa5dd5 (finish figure, arbiter
 hold, serial band fetcher, capture phase tracking, link reset sequence, line
 sequencer wait and link side regions). No fault was found in the link side regions.
@@ -523,6 +524,16 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        latency to 12 beats still fails bursts at doubled latency, because the flag
        then arrives in clock 8. ``make -C tb/hyperram hop_past_range`` shows it and
        is kept as a known miss outside ``test``.
+   * - IR-8
+     - A corrupt report of color 3 in tile column 1 reads 0xC1 in CORRUPT_WHERE and in
+       the corrupt status frame, where the status event table and the register table
+       give 0x61. The subsystem packed the color at bit 6 instead of bit 5.
+     - minor
+     - The where word is packed as tile row << 16, line << 8, color << 5 and column,
+       in both places.
+     - The top-level scenario ``last_band`` (``make -C tb/top ci``), the first with a
+       report of a color other than 0, which failed on exactly these three values
+       before the fix and passes after it.
    * - RR2-1
      - The phase tracking takes its votes from reads only, and downloads only write.
        While the engine is idle, or an admitted page waits for its top-of-form with

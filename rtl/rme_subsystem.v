@@ -913,7 +913,7 @@ module rme_subsystem (
                 corrupt_report_code   <= report_code;
                 corrupt_report_object <= report_object;
                 corrupt_report_where  <= {4'd0, report_tile_row, 4'd0, report_line,
-                                          report_color, 1'b0, report_column};
+                                          1'b0, report_color, report_column};
             end
             if (band_status_valid) begin
                 band_reads         <= band_status_reads;
@@ -984,8 +984,8 @@ module rme_subsystem (
         if (report_valid) begin
             corrupt_argument0 <= {28'd0, report_code};
             corrupt_argument1 <= {21'd0, report_object};
-            corrupt_argument2 <= {4'd0, report_tile_row, 4'd0, report_line, report_color,
-                                  1'b0, report_column};
+            corrupt_argument2 <= {4'd0, report_tile_row, 4'd0, report_line, 1'b0, report_color,
+                                  report_column};
         end
         if (refuse_valid) begin
             refused_argument0 <= {16'd0, refuse_number};

@@ -81,11 +81,8 @@ SHORT += rxc_short rxc_long link_lost pause_stream reset_hyperram_download
 
 # Scenarios that fail on a known design fault: run by ci, reported as MISS, never as a pass.
 # A known miss with any error other than KNOWN_MISS_ERROR still fails.
-# last_band: the subsystem packs a report's color at bit 6 of the where word of the
-# corrupt status frame and CORRUPT_WHERE, one bit above the status event table, so
-# color 3, tile column 1 reads 0xC1 where the model gives 0x61.
-KNOWN_MISS := last_band
-KNOWN_MISS_ERROR := (corrupt report code 6 object [0-9]+ at 0xC1 is not among the model's reports|CORRUPT_CODE 0x[0-9A-F]+, CORRUPT_WHERE 0x000000C1 are not among the model's reports of page 1)
+KNOWN_MISS :=
+KNOWN_MISS_ERROR := MAX_LATENCY [0-9.]+ us differs from the [0-9.]+ us measured
 FULL  := dense mask_edges paint_order masked256
 FULL_RUNS := pause_dense
 

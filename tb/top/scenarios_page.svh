@@ -32,7 +32,7 @@
     // ------------------------------------------------------------------
 
     // The 36 core signals of the trace probe, taken straight from the subsystem
-`ifdef NETLIST
+`ifndef RTL_HIERARCHY
     wire [35:0] own_probe = 36'd0;
     wire        own_arm = 1'b0;
     wire        own_left_line_sent = 1'b0;

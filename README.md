@@ -70,7 +70,7 @@ third above the unit's clock.
 | Whole design before the serial fetcher | every clock met on seeds 1 to 4 | core 58.82, 61.05, 62.45 and 56.69 MHz; 29 crossings within bounds | 62492cc, `runs/full_run_62492cc.rst` |
 | Whole design on the present RTL and flow (`make full` flow) | started, not finished | every seed still routing at 02:00 UTC, no figure yet | 39de595, `runs/full_run_bb7e38e.rst` |
 | Link side regions with the restore after placement | placed, not routed | seed 1 placed keeps every link cell in its region on the current netlist | e3a6e29, `runs/full_run_regions.rst` |
-| Top-level testbench, short scenarios | met but one known miss | 28 scenarios, 27 pass: clean, stall, Ethernet errors, corrupt tile, a reset of each domain alone, RXC lost for 30 us and 2 ms, PHY link lost, an object stream with pause frames, a hyperram reset during an object download, trace capture and read-out, a late line, back-to-back pages (AR-4), the masked worst band (RR-7), the every-budget band, the top-of-form and trigger rules, an early trigger, a trigger burst and a dropped trigger; every band within its finish figure but the late line's. `last_band` (a corrupt tile in every lane of a page's last band) is a known miss on the color bit of the corrupt report's where word, with every line and spoil register as the model gives | e7b37ae, `make -C tb/top ci` |
+| Top-level testbench, short scenarios | met | 28 scenarios pass: clean, stall, Ethernet errors, corrupt tile, a reset of each domain alone, RXC lost for 30 us and 2 ms, PHY link lost, an object stream with pause frames, a hyperram reset during an object download, trace capture and read-out, a late line, back-to-back pages (AR-4), the masked worst band (RR-7), the every-budget band, the top-of-form and trigger rules, an early trigger, a trigger burst and a dropped trigger; every band within its finish figure but the late line's. `last_band` puts a corrupt tile in every lane of a page's last band and checks every line, the spoil registers and the where word | COMMIT_FIX, `make -C tb/top ci` |
 | Top-level testbench, full cases | met on 6aa5dd5, partly since | dense, paint_order, masked256 and mask_edges match every line on one commit; on the present RTL masked256 (HyperRAM at most 41.6%, every band within its finish figure) and mask_edges pass, dense and paint_order not rerun | 6aa5dd5 and e1ed0d9, `runs/toptb_full.rst` |
 | Line latency | met | at most 14.19 us prototype (limit 135.59), 14.064 us silicon (limit 16.95) in dense | 6aa5dd5, `runs/toptb_full.rst` |
 | Downloads beside a printing page | not met under dense | 62.4 MB/s in the short case, 45.1 MB/s under the first 64 lines of dense against the 46.5 MB/s floor (`medium_pause_dense` fails); the whole dense page not run | 1ffbd64 and e1ed0d9, `runs/toptb_full.rst`, Specification, Download rate |
@@ -177,12 +177,6 @@ third above the unit's clock.
   spoil unit only. The top-level check that no spoil reaches the sequencer after its
   band was taken accepts a spoil in the hand-over clock, one clock later than the
   bound (read from the RTL).
-- The subsystem packs a corrupt report's color at bit 6 of the where word, in the
-  corrupt status frame and in CORRUPT_WHERE, where the status event table puts it at
-  bit 5 (`{report_color, 1'b0, report_column}` in `rtl/rme_subsystem.v`). A report
-  of color 3, tile column 1 reads 0xC1 against the model's 0x61. The fault is not
-  fixed, and `last_band`, the first top-level scenario with a report of a color other
-  than 0, is a known miss on exactly these three errors (3899a1d).
 - A link reset is announced to the link side, which closes its ports on a core edge
   and acknowledges before the link reset asserts. Between the close and the reset the
   framer can still finish a frame whose rows are already in its FIFO; that line is then
