@@ -70,7 +70,7 @@ third above the unit's clock.
 | Whole design before the serial fetcher | every clock met on seeds 1 to 4 | core 58.82, 61.05, 62.45 and 56.69 MHz; 29 crossings within bounds | 62492cc, `runs/full_run_62492cc.rst` |
 | Whole design on the present RTL and flow (`make full` flow) | started, not finished | every seed still routing at 02:00 UTC, no figure yet | 39de595, `runs/full_run_bb7e38e.rst` |
 | Link side regions with the restore after placement | placed, not routed | seed 1 placed keeps every link cell in its region on the current netlist | e3a6e29, `runs/full_run_regions.rst` |
-| Top-level testbench, short scenarios | met | 28 scenarios pass: clean, stall, Ethernet errors, corrupt tile, a reset of each domain alone, RXC lost for 30 us and 2 ms, PHY link lost, an object stream with pause frames, a hyperram reset during an object download, trace capture and read-out, a late line, back-to-back pages (AR-4), the masked worst band (RR-7), the every-budget band, the top-of-form and trigger rules, an early trigger, a trigger burst and a dropped trigger; every band within its finish figure but the late line's. `last_band` puts a corrupt tile in every lane of a page's last band and checks every line, the spoil registers and the where word | COMMIT_FIX, `make -C tb/top ci` |
+| Top-level testbench, short scenarios | met | 28 scenarios pass: clean, stall, Ethernet errors, corrupt tile, a reset of each domain alone, RXC lost for 30 us and 2 ms, PHY link lost, an object stream with pause frames, a hyperram reset during an object download, trace capture and read-out, a late line, back-to-back pages (AR-4), the masked worst band (RR-7), the every-budget band, the top-of-form and trigger rules, an early trigger, a trigger burst and a dropped trigger; every band within its finish figure but the late line's. `last_band` puts a corrupt tile in every lane of a page's last band and checks every line, the spoil registers and the where word | 99ae092, `make -C tb/top ci` through `.ci/run` |
 | Top-level testbench, full cases | met on 6aa5dd5, partly since | dense, paint_order, masked256 and mask_edges match every line on one commit; on the present RTL masked256 (HyperRAM at most 41.6%, every band within its finish figure) and mask_edges pass, dense and paint_order not rerun | 6aa5dd5 and e1ed0d9, `runs/toptb_full.rst` |
 | Line latency | met | at most 14.19 us prototype (limit 135.59), 14.064 us silicon (limit 16.95) in dense | 6aa5dd5, `runs/toptb_full.rst` |
 | Downloads beside a printing page | not met under dense | 62.4 MB/s in the short case, 45.1 MB/s under the first 64 lines of dense against the 46.5 MB/s floor (`medium_pause_dense` fails); the whole dense page not run | 1ffbd64 and e1ed0d9, `runs/toptb_full.rst`, Specification, Download rate |
