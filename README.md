@@ -65,17 +65,17 @@ third above the unit's clock.
 | Download engine and directory | met | 129.1 and 149.3 MHz OOC against 66.7 MHz | 60b2e0b, `runs/download_ooc.md` |
 | Spoil path (IR-2, IR-5) | met at the spoil unit, last band met at the top level | ten reports in one clock reach the sequencer's input 12 clocks after they are raised, against a bound of 22, also on a page's last band; all 111 bands of the 28 top-level scenarios handed over exactly 22 clocks after their last end marker (e7b37ae); in `last_band` eight lane reports in one clock on a page's last band, the nearest 3 clocks before its lane's end marker, reach the sequencer 11 clocks later, and the scenario fails on the spoil unit before 35f04e1 | 35f04e1, `make -C tb/spoil test` (16 scenarios pass) and `make -C tb/top ci`; 3899a1d, `make -C tb/top last_band` |
 | Scheduler with the serial fetcher | met | 77.39, 79.08 and 71.79 MHz OOC on seeds 1 to 3 against 66.7 MHz; 14,980 logic cells (17,753 before) | fdb7556, `runs/scheduler_serial_ooc.rst` |
-| Whole design, synthesis and pack | done | 50,795 LUT4, 6,225 CCU2C, 36,652 FF, 638 DPR16X4, 138 DP16KD; 70,762 slice logic cells (84%) | 5d03086, CI |
-| Whole design on seeds 1 to 4 (`make full`) | seed 1 met every clock, region check failed; seeds 2 to 4 unfinished at the time of writing | seed 1: core 61.30 MHz (50), hyperram 119.27 (100), eth_tx 172.03 (125), eth_rx 168.52 (125), link_left 100.67 (100), link_right 104.59 (100), usb 132.87 (60); 0 hold violations; 30 crossings within bounds; one link_right LUT one row outside its region | bb7e38e, `runs/full_run_bb7e38e.rst` |
+| Whole design, synthesis and pack | done | 51,053 LUT4, 6,279 CCU2C, 36,760 FF, 638 DPR16X4, 138 DP16KD; 71,166 slice logic cells (85.1%) | bc92983, `runs/full_run_bc92983.rst` |
+| Whole design on seeds 1 to 4 (`make full` flow) | met on seeds 1 to 3, seed 4 did not finish routing | core 57.18, 58.76 and 60.54 MHz (50); hyperram 124.15, 110.55 and 117.23 (100); link_left 133.74, 140.88 and 145.24 and link_right 133.96, 133.17 and 144.93 (100); eth_tx 172.59 to 185.22 and eth_rx 167.50 to 173.64 (125); usb 123.40 to 137.70 (60); 0 hold violations; 30 crossings within bounds; every link cell in its region; 71,166 slice logic cells (85.1%); seed 1 packed | bc92983, `runs/full_run_bc92983.rst` |
 | Whole design before the serial fetcher | every clock met on seeds 1 to 4 | core 58.82, 61.05, 62.45 and 56.69 MHz; 29 crossings within bounds | 62492cc, `runs/full_run_62492cc.rst` |
-| Whole design on the present RTL and flow (`make full` flow) | started, not finished | every seed still routing at 02:00 UTC, no figure yet | 39de595, `runs/full_run_bb7e38e.rst` |
+| Whole design on the present RTL and flow | running at the time of writing | see the run record | 35f04e1, `runs/full_run_35f04e1.rst` |
 | Link side regions with the restore after placement | placed, not routed | seed 1 placed keeps every link cell in its region on the current netlist | e3a6e29, `runs/full_run_regions.rst` |
 | Top-level testbench, short scenarios | met | 28 scenarios pass: clean, stall, Ethernet errors, corrupt tile, a reset of each domain alone, RXC lost for 30 us and 2 ms, PHY link lost, an object stream with pause frames, a hyperram reset during an object download, trace capture and read-out, a late line, back-to-back pages (AR-4), the masked worst band (RR-7), the every-budget band, the top-of-form and trigger rules, an early trigger, a trigger burst and a dropped trigger; every band within its finish figure but the late line's. `last_band` puts a corrupt tile in every lane of a page's last band and checks every line, the spoil registers and the where word | 99ae092, `make -C tb/top ci` through `.ci/run` |
 | Top-level testbench, full cases | met on 6aa5dd5, partly since | dense, paint_order, masked256 and mask_edges match every line on one commit; on the present RTL masked256 (HyperRAM at most 41.6%, every band within its finish figure) and mask_edges pass, dense and paint_order not rerun | 6aa5dd5 and e1ed0d9, `runs/toptb_full.rst` |
 | Line latency | met | at most 14.19 us prototype (limit 135.59), 14.064 us silicon (limit 16.95) in dense | 6aa5dd5, `runs/toptb_full.rst` |
 | Downloads beside a printing page | not met under dense | 62.4 MB/s in the short case, 45.1 MB/s under the first 64 lines of dense against the 46.5 MB/s floor (`medium_pause_dense` fails); the whole dense page not run | 1ffbd64 and e1ed0d9, `runs/toptb_full.rst`, Specification, Download rate |
 | Idle download rate | below the wire rate | 75.1 MB/s of object data against 118.7 MB/s at 1 Gb/s; the HyperRAM side alone takes 180.2 MB/s | 1ffbd64, Specification, Download rate |
-| LUT estimate of about 50,000 | not met | 70,762 slice logic cells (84% of the device) | 5d03086, CI |
+| LUT estimate of about 50,000 | not met | 71,166 slice logic cells (85.1% of the device) | bc92983, `runs/full_run_bc92983.rst` |
 | RTL line coverage (`make coverage`) | met | 97.1% of 5,923 counted lines over every unit testbench and the 27 short top-level scenarios, against 90%; 97.2% with the HyperRAM closed-eye run; four PHY and top files with device primitives excluded | 5a18058 and 2e33d9e, `runs/coverage.rst` |
 | Netlist smoke test (`make netlist-smoke`) | met, outside CI | `clean` on `short` passes on the synthesized `rme_prototype`, every line matched, without the checks that read the RTL hierarchy; a planted LUT fault fails it; 31 min in all, 12 min of it synthesis | 20745f3, `runs/netlist_smoke.rst` |
 | Four-state run of the whole design (`make xprop`, in CI) | met after power-up with quiet inputs | no control pin or unit handshake unknown from each domain's release to 20 us after the HyperRAM start-up (491.24 us simulated, 2 min 27 s); the run fails with the reset of `print_enable` taken out | 9d3666c, `runs/four_state.rst` |
@@ -84,29 +84,29 @@ third above the unit's clock.
 
 ## Known issues
 
-- The design needs 70,762 slice logic cells (84% of the device, commit 5d03086)
+- The design needs 71,166 slice logic cells (85.1% of the device, commit bc92983)
   against the requirements' estimate of about 50,000 LUTs. The scheduler takes 14,980
   logic cells against 3,000 even with the serial fetcher (17,753 before), because the
   burst decision still compares all eight lanes' reservations, free space and owed
   words in one cycle; the merge units and band store take about 10,700 more than
   estimated, and the decoder lanes about 12% more. The estimates are kept as they are.
-- On commit bb7e38e, seed 1 met every clock, but the refinement placer swapped one
-  link_right LUT one row out of its region, so the flow's region check fails on that
-  seed. The restore step after placement (commit e3a6e29) repairs this and has been
-  checked on a placed design only. link_left met 100 MHz by 0.07 ns on that seed
-  (108.45 MHz on 62492cc without a region); its worst path runs from the FIFO's
-  flushing state to the framer's plan start inside the region.
-- The core clock's worst path on bb7e38e seed 1 runs from the fetcher's `tag_last`
-  register to the download transmitter's reply queue across the die (16.31 ns, 13.04 ns
-  of it routing). A register stage in front of the reply queue is the next fix and is
-  not made.
-- The commits after bb7e38e (per-line MAX_LATENCY counters, the tracking keep-alive
-  and hop rules, the registered tracking window, the region restore) have not been
-  placed and routed as a whole design: a run of 39de595 was still routing on every
-  seed when this was written. On bb7e38e only seed 1 finished; seeds 2 to 4 were
-  still routing more than three hours after the run started (seed 3 near 170,000 overused wires), so
-  the release rule of the committed seed and one other is not shown on a commit with
-  these changes.
+- On commit bc92983, seeds 1, 2 and 3 met every clock with no hold violation, every
+  link cell in its region and 30 crossings within bounds, but seed 4 did not finish
+  routing: router1 stalled near 67,000 unrouted arcs for over an hour and the seed
+  was stopped after 2 h 56 min (`runs/full_run_bc92983.rst`). Routing takes 1.5 to
+  3.3 hours a seed at 85% of the slice logic, and the cause of a stalled seed is not
+  known.
+- The core clock's worst path on bc92983 runs from the scheduler (the fetcher's
+  `tag_last` or port 1's read state) across the die to the HyperRAM arbiter's
+  `other_open` long-wait register (16.52 to 17.49 ns on seeds 1 to 3, about 80% of it
+  routing), 14% to 21% inside the 20 ns period. Registering the quiet count's inputs
+  would cut it, but `other_open` would then fall a clock later after a new fetcher
+  request, which the finish figure's interference bound does not allow for, so it is
+  not done.
+- The RTL commits after bc92983 (the HyperRAM controller's timing fixes, the spoil
+  unit fix, the read error after a failed start-up, the RWDS start at long round
+  trips and the corrupt report's where word) have not been placed and routed with
+  all four seeds finished; see the run of 35f04e1 below.
 - DQ and RWDS use IDDRX2F and ODDRX2F on one pin, which nextpnr 0.11 packs with a
   warning that the mode is unofficial and with the I/O logic in its output mode. The
   arrangement is kept because the DQS group cells and single-rate gearing both lose
