@@ -93,7 +93,9 @@ A second run of the flow was started at 00:42 UTC from a clean checkout of commi
 UTC every seed was still routing (seed 1 at iteration 379,000 with 65,763 overused
 wires; seed 2 at iteration 210,000 with 179,425 overused wires; seed 3 at iteration
 430,000 with 45,590 overused wires; seed 4 at iteration 243,000 with 151,014
-overused wires), so it has no result yet.
+overused wires). That run was ended with the session's other work before any seed
+finished, so it has no result. The next complete run is of commit bc92983
+(``runs/full_run_bc92983.rst``).
 
 Critical paths
 --------------
