@@ -325,7 +325,11 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        figure (smallest margins 2,078 cycles in the short case and 17,753 under dense),
        and they check at every band start that at most one burst of ports 1 and 2 is in
        flight. Downloads while a page prints still run one write at a time (45.1 MB/s
-       under dense, below the testbench's 46.5 MB/s).
+       under dense, below the testbench's 46.5 MB/s). The full cases on commit
+       bc92983 keep every band of dense, masked256 and mask_edges within its figure,
+       but in paint_order the first four empty bands after the headline (500 to 503)
+       finish in 2,086 cycles against a figure of 1,578, so the figure is not yet an
+       upper bound for an empty band behind a busy one (runs/toptb_full.rst).
    * - RR-3
      - A host that lost a refused frame repeats every frame that each later
        acknowledge covers, for ever, because its refused count never catches up.

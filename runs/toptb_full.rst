@@ -150,5 +150,65 @@ the cases were run as follows:
 
 Dense, paint_order and ``full_pause_dense`` (the object stream under the whole dense
 page) were started on bb7e38e but stopped after 383 lines, because at the machine's
-load they would have taken about ten hours. They have not been run on the design as
-it now stands.
+load they would have taken about ten hours. Dense and paint_order ran on bc92983
+(below); ``full_pause_dense`` has not been run.
+
+All four cases on commit bc92983
+--------------------------------
+
+The four cases ran again from a clean checkout of commit bc92983, the commit of the
+whole-design run in ``runs/full_run_bc92983.rst``, side by side with that run and
+other work on one machine (load average 12 to 21 on 15 cores), with
+``make -C tb/top full_<case>``, seed 1. The commit has every RTL change up to the
+registered tracking window, the per-line MAX_LATENCY counters and the two path fixes
+of that run, but not the later HyperRAM, spoil unit and where word fixes. Every line of
+both sides matched the model in every case, and every line left within 14.19 us of its
+trigger (limit 135.59 us), 14.064 us in silicon time (limit 16.95 us).
+
+.. list-table:: Full cases on commit bc92983
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - HyperRAM busy, peak band
+     - Bands within their finish figure
+     - Wall time
+   * - dense
+     - PASS, 8,194 frames a side (2 power-up aborts)
+     - 38.8% (42,034 clocks)
+     - 1,024 of 1,024, smallest margin 18,981 cycles
+     - 4 h 0 min
+   * - paint_order
+     - FAIL on the finish monitor only (5 errors)
+     - 6.1% (6,654 clocks)
+     - 137 of 141 measured; bands 500 to 503 finished in 2,086 cycles against a
+       figure of 1,578
+     - 4 h 0 min
+   * - masked256
+     - PASS
+     - 41.6% (45,089 clocks)
+     - 256 of 256, smallest margin 4,755 cycles
+     - 68 min
+   * - mask_edges
+     - PASS
+     - 9.5% (10,272 clocks)
+     - 128 of 128, smallest margin 2,816 cycles
+     - 33 min
+
+.. code-block:: text
+
+   band 500 finished in 2086 cycles, over its figure of 1578
+   band finish: 141 bands measured, smallest margin -508 cycles in band 500, overrun count 4
+     error: 4 bands finished later than their finish figure, 0 expected
+   FAIL tb_top clean: 5 errors
+
+paint_order is the first full run with the finish monitor, which came after 6aa5dd5.
+Bands 500 to 503 are the first four empty bands after the headline's last band (499,
+one placement, 2,448 lane cycles). An empty band's figure is its one 16-byte read,
+1,578 cycles, and each of the four finished 508 cycles later than that. No other
+measured band overran. Four bands match the depth to which a lane's colors
+can run ahead of the merge, so the likely cause is that the figure of an empty band
+does not count the lanes still busy with the band before it. That is read from the
+case's summary and not confirmed in the RTL or the model. No line was late and no page
+was spoiled, but the figure is not an upper bound here, so the case stays a failing
+full run until the cause is found.
