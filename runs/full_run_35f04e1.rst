@@ -1,0 +1,78 @@
+Whole design on commit 35f04e1, and two routing attempts
+========================================================
+
+``fpga/flow/full_run.sh`` ran from a clean checkout of commit 35f04e1 with
+``FLOW_JOBS=4``, started at 03:46 UTC beside the run of bc92983 and other work. The
+commit adds the HyperRAM controller's timing fixes (``runs/hyperram_ooc_133.rst``) and
+the spoil unit fix of review row IR-5 to bc92983. Synthesis gave 51,031 LUT4, 6,277
+CCU2C, 36,794 flip-flops, 638 TRELLIS_DPR16X4 and 138 DP16KD.
+
+Result at the time of writing
+-----------------------------
+
+Seed 2 finished in 1 h 50 min and met every clock with no hold violation, every link
+cell in its region (none had to be moved back) and 30 crossings within their bounds.
+Seeds 1, 3 and 4 were still routing about 2 h 45 min into the run (seed 1 near
+126,000 unrouted arcs, seeds 3 and 4 near 17,000 and 36,000), so this commit has one
+routed seed and the release rule is not shown on it.
+
+.. code-block:: text
+
+   route: clock                     seed2
+   route: core_clk                  63.28
+   route: eth_tx_clk               152.53
+   route: hyperram_clk             144.61
+   route: link_left_clk            140.47
+   route: link_right_clk           143.16
+   route: ref_clk_ul               171.09
+   route: rgmii_rxc                161.58
+   route: usb_clkout               138.64
+   route: hold violations               0
+   route: verdict                     met
+   PASS crossing_check: 30 pairs, every one within its bound (margin 1.0 ns)
+
+The HyperRAM fixes show in the device: hyperram_clk reached 144.61 MHz against 110.55
+to 124.15 MHz on the seeds of bc92983. The core clock's worst path (15.80 ns, 12.15 ns
+of routing) again runs from the fetcher's ``tag_last`` across the die into the HyperRAM
+arbiter, now ending at its ``head_last`` register.
+
+Routing attempts
+----------------
+
+The runs of bb7e38e, bc92983 and this commit route some seeds in 1.5 to 2 hours and
+stall on others, with router1 spending minutes on each batch of 1,000 arcs while tens
+of thousands remain. Two changes were tried on this commit's netlist, each on seeds 1
+and 4 beside the main run, with everything else as in ``full_run.sh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Why
+     - Result
+   * - ``--router router2``
+     - router2 negotiates congestion across all nets at once and is the newer router
+     - Same placement as the main run (the same pre-route estimates). Overused wires
+       fell from about 88,000 to 16,031 (seed 4) and 24,866 (seed 1) in 7 to 8
+       iterations and then rose again on both for several iterations. Stopped after
+       about 25 minutes of routing with no sign of converging.
+   * - No link side regions (no ``--pre-place`` or ``--pre-route`` script)
+     - The regions crowd each link side into a 22-column corner of the die, and of the
+       netlists placed with regions only some seeds converge, while all four seeds of
+       62492cc, without regions, routed
+     - Seed 1 came down to about 36,000 unrouted arcs after 42 minutes of routing,
+       where the main run's seed 1 with regions was still near 126,000 after over
+       2 hours, and seed 4 to about 80,000. Neither had finished at the time of
+       writing.
+
+Neither attempt has shown a cure. The placement is the same for router1 and router2,
+so the stall on seed 1 is in the placement, not the router. Without regions the
+placements differ from those with them, so the two cannot be compared seed for seed.
+
+Not checked
+-----------
+
+Seeds 1, 3 and 4 of the main run and both seeds without regions had not finished
+when this was written. The later RTL commits (the read error after a failed start-up,
+the RWDS start at long round trips and the corrupt report's where word) are not in
+this run.
