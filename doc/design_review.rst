@@ -327,9 +327,17 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        flight. Downloads while a page prints still run one write at a time (45.1 MB/s
        under dense, below the testbench's 46.5 MB/s). The full cases on commit
        bc92983 keep every band of dense, masked256 and mask_edges within its figure,
-       but in paint_order the first four empty bands after the headline (500 to 503)
-       finish in 2,086 cycles against a figure of 1,578, so the figure is not yet an
-       upper bound for an empty band behind a busy one (runs/toptb_full.rst).
+       but paint_order fails on the finish monitor itself. Its 8-entry queue of walk
+       starts drops a start when full, so once the walker is more than eight bands
+       ahead a band's finish is reported with a later band's number and figure. The
+       busy bands 496 to 499 (2,086 cycles, own figures 5,454 and 5,470) were
+       reported as the empty bands 500 to 503 (figure 1,578), and only 141 of 1,024
+       bands were measured. The offset of four is inferred in the full run and the
+       pairing is traced in two listed known misses, ``paint_order_paced`` in the
+       scheduler testbench (each finish checked against the band that every lane
+       ended) and the top-level run ``paint_order_216``. The figure is not shown to
+       miss a term, but on such pages the monitor does not check it
+       (runs/toptb_full.rst).
    * - RR-3
      - A host that lost a refused frame repeats every frame that each later
        acknowledge covers, for ever, because its refused count never catches up.

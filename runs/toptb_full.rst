@@ -203,12 +203,89 @@ trigger (limit 135.59 us), 14.064 us in silicon time (limit 16.95 us).
    FAIL tb_top clean: 5 errors
 
 paint_order is the first full run with the finish monitor, which came after 6aa5dd5.
-Bands 500 to 503 are the first four empty bands after the headline's last band (499,
-one placement, 2,448 lane cycles). An empty band's figure is its one 16-byte read,
-1,578 cycles, and each of the four finished 508 cycles later than that. No other
-measured band overran. Four bands match the depth to which a lane's colors
-can run ahead of the merge, so the likely cause is that the figure of an empty band
-does not count the lanes still busy with the band before it. That is read from the
-case's summary and not confirmed in the RTL or the model. No line was late and no page
-was spoiled, but the figure is not an upper bound here, so the case stays a failing
-full run until the cause is found.
+Band 499 is the last band of the panel (lines 3,000 to 3,999), not of the headline,
+which ends in band 387. Bands 500 to 503 are the four empty bands after it.
+
+Cause of the four overruns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The overruns come from the finish monitor, not from the figure. The monitor keeps the
+walker's band starts in an 8-entry queue, with each start's band number, time stamp
+and figure, and retires the head entry each time every lane has ended a band. Three
+things go wrong once the walker is more than eight bands ahead of the lanes:
+
+- A walk start that finds the queue full is dropped. Each later entry is then
+  retired by the end of an earlier band, so that band's finish is reported with the
+  number and figure of a band walked later.
+- The walk done of a dropped start still writes its figure into the last entry
+  taken, so that entry carries the figure of a later band.
+- A band that ends while the queue is empty is not measured.
+
+In paint_order the walker runs far ahead over the 373 empty bands before the
+headline, so the queue fills and drops starts. Only 141 of the 1,024 bands were
+measured, where a correctly paired run measures every band. An offset of four bands
+accounts for the four overruns: the finishes of bands 496 to 499 (one placement, 2,448
+lane cycles, figures 5,470 and 5,454) were reported as bands 500 to 503 against the
+empty band figure of 1,578 cycles, and 2,086 - 1,578 = 508. Against their own figures
+those bands had 3,384 and 3,368 cycles of margin. The empty bands 500 to 503 were then
+reported as 504 to 507 within 1,578. At the other edge of the busy region the empty
+bands 369 to 372 were reported against the figures of bands 373 to 376, which passes
+without checking anything. The model's figure has no missing term that this run
+shows.
+
+Two short runs on the RTL of this commit show the same pairing, with a band number
+printed for every measured band (the scheduler testbench's ``+finish_log`` and the
+top-level testbench's ``+finish_trace``):
+
+.. list-table:: Short runs of the finish monitor
+   :header-rows: 1
+
+   * - Run
+     - Bands measured
+     - Pairing seen
+     - Wall time
+   * - Scheduler testbench, ``paint_order_paced`` (the paint_order page at 4,096
+       lines, each band held to a 12,000-cycle band period as the band store holds it)
+     - 137 of 512
+     - bands 497, 498 and 499 reported as 500, 501 and 502 (offset 3), 129 pairing
+       errors, no overrun because the testbench's lanes end a band in about 167 cycles
+     - 30 s
+   * - Top-level testbench, clean scenario, paint_order at 216 lines, seed 1
+     - 10 of 27
+     - the walker walks every band before top-of-form, so the queue keeps bands 2 to
+       9 and band 9's entry carries the figure of band 26. Band 9 (two placements,
+       4,288 lane cycles, own figure 7,051) finished in 3,686 cycles and was reported
+       over 1,578
+     - about 12 min
+   * - Top-level testbench, clean scenario, paint_order at 256 lines, seed 1
+     - 10 of 32
+     - as at 216 lines, band 9 (1,840 lane cycles, own figure 4,135) finished in
+       1,558 cycles against 1,578, a margin of 20 cycles, so the run passes
+     - 8 min
+
+.. code-block:: text
+
+   finish trace 522533: start band 9
+   finish trace 526220: band 9 finished in 3686 cycles, figure 1578
+
+Band 9 of the 256-line run took 1,558 cycles for 1,840 lane cycles, and the full run's
+2,086 cycles for 2,448 lane cycles is the same ratio, which fits a busy band's finish
+and not an empty one's.
+
+Still unconfirmed: the offset of four in the full run is inferred from the four
+overruns and their 2,086 cycles, because the full run logs only the overruns and was
+not run again. Which of paint_order's bands meet their own figure is not known, since
+about 880 of them were not measured and the rest were paired with other bands'
+figures. dense, masked256 and mask_edges measured every band, which is only possible
+when no start was dropped, so their pairing and margins stand.
+
+The figure near the 54,000-cycle limit is not put in doubt by this run, but the
+monitor cannot confirm it on a page where the walker gets more than eight bands
+ahead. There a heavy band's finish is compared with another band's figure, so it can
+be reported over a smaller figure (as here), pass against a larger one or against
+65,535 (the value an entry holds until its walk is done), or not be measured at all,
+and a true overrun can go unseen. No RTL was changed. The monitor has to pair each
+finish with the band that ended and with that band's own figure, which an 8-entry
+queue of walk starts cannot do while the walker can be a whole page ahead. Until then paint_order stays a
+failing full run, and ``paint_order_paced`` and ``paint_order_216`` are listed known
+misses.

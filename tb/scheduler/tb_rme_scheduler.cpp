@@ -47,8 +47,13 @@ bool chance(int percent) { return int(random32() % 100) < percent; }
 int uniform(int low, int high) { return low + int(random32() % uint32_t(high - low + 1)); }
 
 std::string failure;
+int failure_count = 0;
+int known_count = 0;
+std::string known_pattern;  // the failure of a listed known miss
+bool run_on = false;        // a known miss runs to the end so that every other error is seen
 
 bool keep_going = false;
+bool finish_log = false;
 std::string trace_path;
 
 void fail(const std::string& reason)
@@ -57,6 +62,9 @@ void fail(const std::string& reason)
         std::printf("  check failed: %s\n", reason.c_str());
     if (failure.empty())
         failure = reason;
+    failure_count++;
+    if (!known_pattern.empty() && reason.find(known_pattern) != std::string::npos)
+        known_count++;
 }
 
 uint32_t word_at(const HyperRam& ram, uint32_t word_address) { return ram.read32(word_address * 4u); }
@@ -232,6 +240,7 @@ struct Scenario {
     int lane_rate = 70;              // percent of cycles a lane takes a word
     int ready_rate = 90;             // percent of cycles a lane with room is ready
     uint64_t lanes_hold_until = 0;   // lanes take nothing before this cycle
+    uint64_t band_period = 0;        // lanes start band n at n periods, its band store half held until then
     int array_lost_band = -1;        // the HyperRAM array is lost while this band is fetched
     bool device_timing = false;      // memory at the finish figure's burst timing, lanes never hold back
 };
@@ -461,7 +470,8 @@ public:
     {
         reset();
         size_t queued = 0;
-        while (cycle_ < limit && (failure.empty() || keep_going)) {
+        bool done = false;
+        while (cycle_ < limit && (failure.empty() || keep_going || run_on)) {
             // queue the next page while there is room
             bool queue_now = queued < s_.pages.size() && !dut_->status_queue_full && chance(20);
             dut_->queue_valid = queue_now;
@@ -472,14 +482,16 @@ public:
                 queued++;
             }
             step();
-            if (finished(queued))
+            if (finished(queued)) {
+                done = true;
                 break;
+            }
         }
-        if (failure.empty() && cycle_ >= limit) {
+        if ((failure.empty() || run_on) && !done && cycle_ >= limit) {
             fail("time-out after " + std::to_string(cycle_) + " cycles");
             dump();
         }
-        if (failure.empty())
+        if (failure.empty() || run_on)
             final_checks();
         // read data held back for long means a lane was fed beyond its free space
         if (max_stall_ > 64)
@@ -535,6 +547,7 @@ private:
     bool missing_resolved_ = false;
     uint64_t band_status_count_ = 0;
     uint64_t finish_count_ = 0;
+    std::vector<uint64_t> completed_at_;
     int64_t finish_margin_ = INT64_MAX;
     int finish_margin_band_ = -1;
     int reports_seen_ = 0;
@@ -731,6 +744,20 @@ private:
                                        uint64_t(r.column) << (5 * l);
             }
         }
+        // band store halves held until the band that merges into them is due
+        uint8_t handed = 0;
+        if (s_.band_period) {
+            uint64_t next = min_completed();
+            for (int half = 0; half < 2; half++)
+                if (cycle_ < half_release(next % 2 == uint64_t(half) ? next : next + 1))
+                    handed |= uint8_t(0x55 << half);
+        }
+        dut_->merge_handed = handed;
+
+        // cycle at which every lane has ended each band
+        while (completed_at_.size() < min_completed())
+            completed_at_.push_back(cycle_);
+
         dut_->lane_in_ready = uint8_t(ready);
         dut_->lane_end_taken = end_taken;
         dut_->corrupt_valid = uint8_t(corrupt);
@@ -1047,6 +1074,18 @@ private:
                 finish_margin_ = margin;
                 finish_margin_band_ = int(dut_->finish_band);
             }
+            if (finish_log)
+                std::printf("  band %u measured %u cycles, figure %u, bands ended by every lane %llu\n",
+                            unsigned(dut_->finish_band), unsigned(dut_->finish_cycles), unsigned(dut_->finish_figure),
+                            (unsigned long long)min_completed());
+            // the band measured must be the one that every lane has just ended
+            if (pairing_checked()) {
+                uint32_t band = dut_->finish_band;
+                if (band >= completed_at_.size() || cycle_ - completed_at_[band] > 8)
+                    fail("finish pairing: band " + std::to_string(band) + " measured at cycle " +
+                         std::to_string(cycle_) + ", " + std::to_string(completed_at_.size()) +
+                         " bands ended by every lane");
+            }
             if (margin < 0 && s_.device_timing)
                 fail("band " + std::to_string(dut_->finish_band) + " finished in " +
                      std::to_string(dut_->finish_cycles) + " cycles, over its figure of " +
@@ -1113,6 +1152,18 @@ private:
             if (uint64_t(page.start + page.bands) > slowest)
                 return &page;
         return nullptr;
+    }
+
+    // Pair each finish with the band that every lane ended, on one-page timed scenarios.
+    // A page whose fetch is aborted is left out, because its bands are not measured reliably.
+    bool pairing_checked() const
+    {
+        return s_.device_timing && s_.pages.size() == 1 && s_.memory_error_band < 0 && s_.array_lost_band < 0;
+    }
+
+    uint64_t half_release(uint64_t band) const
+    {
+        return s_.band_period ? s_.lanes_hold_until + band * s_.band_period : 0;
     }
 
     uint64_t min_completed() const
@@ -1282,6 +1333,8 @@ private:
             lane.stall_end = cycle_ + uint64_t(uniform(50, 600));
         if (cycle_ < lane.stall_end || cycle_ < s_.lanes_hold_until || lane.fifo.empty() || !chance(s_.lane_rate))
             return;
+        if (cycle_ < half_release(lane.bands_popped))
+            return;
         LaneWord word = lane.fifo.front();
         lane.fifo.pop_front();
         if (word.kind == 3) {
@@ -1334,6 +1387,9 @@ private:
                         (unsigned long long)finish_count_, (long long)finish_margin_, finish_margin_band_);
         if (s_.device_timing && !admitted_.empty() && finish_count_ == 0)
             fail("no band finish measured");
+        if (pairing_checked() && finish_count_ != completed_at_.size())
+            fail("finish pairing: " + std::to_string(finish_count_) + " bands measured, " +
+                 std::to_string(completed_at_.size()) + " ended by every lane");
         if (s_.device_timing && dut_->status_finish_overruns != 0)
             fail("overrun count " + std::to_string(dut_->status_finish_overruns) + ", largest " +
                  std::to_string(dut_->status_finish_worst) + " cycles in band " +
@@ -1486,6 +1542,15 @@ Scenario timed(Scenario scenario)
     scenario.device_timing = true;
     scenario.stall_lanes = false;
     scenario.lane_rate = 100;
+    return scenario;
+}
+
+// Busy bands between long runs of empty ones, with every band held to its own band
+// period as the band store holds it. The walker runs far ahead over the empty bands.
+Scenario scenario_paint_order_paced()
+{
+    Scenario scenario = timed(from_case("paint_order", 4096, 1));
+    scenario.band_period = 12000;
     return scenario;
 }
 
@@ -2017,6 +2082,7 @@ struct Entry {
     std::string name;
     std::function<Scenario()> make;
     uint64_t limit;
+    std::string known_miss = "";  // a design fault that fails the case with this message
 };
 
 }  // namespace
@@ -2031,6 +2097,8 @@ int main(int argc, char** argv)
             only = argv[i] + 6;
         else if (std::strcmp(argv[i], "+keep") == 0)
             keep_going = true;
+        else if (std::strcmp(argv[i], "+finish_log") == 0)
+            finish_log = true;
         else if (std::strncmp(argv[i], "+vcd=", 5) == 0)
             trace_path = argv[i] + 5;
         else if (std::strncmp(argv[i], "+seed=", 6) == 0)
@@ -2064,6 +2132,7 @@ int main(int argc, char** argv)
         {"masked256_timed", [] { return timed(from_case("masked256", 16, 1)); }, 2000000},
         {"random_11_timed", [] { return timed(from_case("random", 64, 11)); }, 2000000},
         {"paint_order_timed", [] { return timed(from_case("paint_order", 256, 1)); }, 2000000},
+        {"paint_order_paced", scenario_paint_order_paced, 40000000, "finish pairing: "},
         {"budget_limit_timed", [] { return timed(scenario_budget_limit()); }, 6000000},
         {"budget_all", [] { return from_case("budget_all", 8, 1); }, 6000000},
         {"budget_all_timed", [] { return timed(from_case("budget_all", 8, 1)); }, 6000000},
@@ -2087,12 +2156,17 @@ int main(int argc, char** argv)
     };
 
     int failed = 0;
+    int misses = 0;
     int ran = 0;
     for (Entry& entry : entries) {
         if (!only.empty() && entry.name != only)
             continue;
         ran++;
         failure.clear();
+        failure_count = 0;
+        known_count = 0;
+        known_pattern = entry.known_miss;
+        run_on = !entry.known_miss.empty();
         std::printf("case %s\n", entry.name.c_str());
         std::fflush(stdout);
         Scenario scenario;
@@ -2109,8 +2183,22 @@ int main(int argc, char** argv)
                     ok ? "pass" : "FAIL", (unsigned long long)bench.cycles(), (unsigned long long)bench.max_stall(),
                     ok ? "" : ": ", ok ? "" : failure.c_str());
         std::fflush(stdout);
-        if (!ok)
+        if (!entry.known_miss.empty()) {
+            if (ok) {
+                std::printf("case %s: FAIL: listed as a known miss but passed\n", entry.name.c_str());
+                failed++;
+            } else if (failure_count == known_count) {
+                std::printf("case %s: MISS (known design fault): %d errors, every one \"%s\"\n", entry.name.c_str(),
+                            failure_count, entry.known_miss.c_str());
+                misses++;
+            } else {
+                std::printf("case %s: FAIL: known miss with %d other errors\n", entry.name.c_str(),
+                            failure_count - known_count);
+                failed++;
+            }
+        } else if (!ok) {
             failed++;
+        }
     }
     if (ran == 0) {
         std::printf("FAIL tb_rme_scheduler: no case named %s\n", only.c_str());
@@ -2120,6 +2208,9 @@ int main(int argc, char** argv)
         std::printf("FAIL tb_rme_scheduler: %d of %d cases failed\n", failed, ran);
         return 1;
     }
-    std::printf("PASS tb_rme_scheduler\n");
+    if (misses)
+        std::printf("PASS tb_rme_scheduler, %d known miss\n", misses);
+    else
+        std::printf("PASS tb_rme_scheduler\n");
     return 0;
 }

@@ -310,6 +310,40 @@ module tb_top;
         end
 `endif
 
+    // Print the finish monitor's events with +finish_trace
+`ifdef RTL_HIERARCHY
+    bit finish_trace = 1'b0;
+    longint finish_clock = 0;
+    initial finish_trace = $test$plusargs("finish_trace");
+
+    always @(posedge core_clk) begin
+        finish_clock <= finish_clock + 1;
+        if (finish_trace) begin
+            if (dut.subsystem.scheduler.finish.walk_start)
+                $display("finish trace %0d: walk start band %0d, queue %0d", finish_clock,
+                         dut.subsystem.scheduler.finish.walk_band, dut.subsystem.scheduler.finish.queue_count);
+            if (dut.subsystem.scheduler.finish.walk_done)
+                $display("finish trace %0d: walk done, figure %0d", finish_clock,
+                         dut.subsystem.scheduler.finish.walk_figure);
+            if (dut.subsystem.scheduler.finish.start_now)
+                $display("finish trace %0d: start band %0d", finish_clock,
+                         dut.subsystem.scheduler.finish.queue_band[dut.subsystem.scheduler.finish.queue_head]);
+            if (|dut.subsystem.lane_end_taken)
+                $display("finish trace %0d: end markers taken %08h", finish_clock, dut.subsystem.lane_end_taken);
+            if (|dut.subsystem.merge_release)
+                $display("finish trace %0d: release %b", finish_clock, dut.subsystem.merge_release);
+            if (dut.subsystem.scheduler.finish.band_ended)
+                $display("finish trace %0d: band ended, head %0d, started %0d, parity %0d, half free %0d",
+                         finish_clock, dut.subsystem.scheduler.finish.queue_band[dut.subsystem.scheduler.finish.queue_head],
+                         dut.subsystem.scheduler.finish.started, dut.subsystem.scheduler.finish.parity,
+                         dut.subsystem.scheduler.finish.half_free);
+            if (dut.subsystem.finish_valid)
+                $display("finish trace %0d: band %0d finished in %0d cycles, figure %0d", finish_clock,
+                         dut.subsystem.finish_band, dut.subsystem.finish_cycles, dut.subsystem.finish_figure);
+        end
+    end
+`endif
+
     // Bursts of HyperRAM ports 1 and 2 in flight as a band's walk starts, at most
     // the one that the finish figure counts
     int walk_starts = 0;

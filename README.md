@@ -71,7 +71,7 @@ third above the unit's clock.
 | Whole design on the present RTL and flow | running at the time of writing | see the run record | 35f04e1, `runs/full_run_35f04e1.rst` |
 | Link side regions with the restore after placement | placed, not routed | seed 1 placed keeps every link cell in its region on the current netlist | e3a6e29, `runs/full_run_regions.rst` |
 | Top-level testbench, short scenarios | met | 28 scenarios pass: clean, stall, Ethernet errors, corrupt tile, a reset of each domain alone, RXC lost for 30 us and 2 ms, PHY link lost, an object stream with pause frames, a hyperram reset during an object download, trace capture and read-out, a late line, back-to-back pages (AR-4), the masked worst band (RR-7), the every-budget band, the top-of-form and trigger rules, an early trigger, a trigger burst and a dropped trigger; every band within its finish figure but the late line's. `last_band` puts a corrupt tile in every lane of a page's last band and checks every line, the spoil registers and the where word | 99ae092, `make -C tb/top ci` through `.ci/run` |
-| Top-level testbench, full cases | three of four met on bc92983 | dense, masked256 and mask_edges match every line with every band within its finish figure (HyperRAM peak 38.8%, 41.6% and 9.5%); paint_order matches every line but fails the finish monitor on four empty bands after the headline (2,086 cycles against 1,578) | bc92983, `runs/toptb_full.rst` |
+| Top-level testbench, full cases | three of four met on bc92983 | dense, masked256 and mask_edges match every line with every band within its finish figure (HyperRAM peak 38.8%, 41.6% and 9.5%); paint_order matches every line but fails the finish monitor, which reports the finishes of bands 496 to 499 (2,086 cycles) against the empty figure of bands 500 to 503 (1,578) because its walk queue overflowed | bc92983, `runs/toptb_full.rst` |
 | Line latency | met | at most 14.19 us prototype (limit 135.59), 14.064 us silicon (limit 16.95) in dense | 6aa5dd5, `runs/toptb_full.rst` |
 | Downloads beside a printing page | not met under dense | 62.4 MB/s in the short case, 45.1 MB/s under the first 64 lines of dense against the 46.5 MB/s floor (`medium_pause_dense` fails); the whole dense page not run | 1ffbd64 and e1ed0d9, `runs/toptb_full.rst`, Specification, Download rate |
 | Idle download rate | below the wire rate | 75.1 MB/s of object data against 118.7 MB/s at 1 Gb/s; the HyperRAM side alone takes 180.2 MB/s | 1ffbd64, Specification, Download rate |
@@ -188,13 +188,21 @@ third above the unit's clock.
   simulated.
 - The late_line scenario makes a line late by holding the HyperRAM clock for 1.25 ms,
   which stands in for a slow band fetch and is not a device behaviour.
-- In paint_order on bc92983, bands 500 to 503, the first four empty bands after the
-  headline's last band, finished in 2,086 cycles against their finish figure of 1,578,
-  so the full case fails on the finish monitor although every line matched and none
-  was late. The likely cause, read from the case summary only, is that an empty
-  band's figure does not count lanes still busy with the band before it. The object
-  stream under the whole dense page (`full_pause_dense`) has not been run, and the
-  full cases have not been run on the RTL after bc92983.
+- In paint_order on bc92983 the finish monitor reported bands 500 to 503, the first
+  four empty bands after the panel, at 2,086 cycles against their figure of 1,578, so
+  the full case fails although every line matched and none was late. The monitor
+  keeps walk starts in an 8-entry queue and drops a start when it is full, so once the
+  walker is more than eight bands ahead, a band's finish is reported with the number
+  and figure of a later band, and some bands are not measured (141 of 1,024 in
+  paint_order). The four overruns are the finishes of the busy bands 496 to 499,
+  within their own figures of 5,454 and 5,470. That offset of four is inferred, not
+  traced, in the full run. The same pairing is traced in the scheduler testbench
+  (``paint_order_paced``) and in the top-level run ``paint_order_216`` (band 9, 3,686
+  cycles against the last band's 1,578), both listed known misses. On such pages the
+  monitor can neither confirm nor refute a band's figure, near the 54,000-cycle limit
+  included. The RTL is not yet changed. The object stream under the whole dense page
+  (`full_pause_dense`) has not been run, and the full cases have not been run on the
+  RTL after bc92983.
 - The subsystem's integration file waives the unused-signal lint for unit status
   outputs that no register maps.
 - The SRAM wrappers scramble idle read data in simulation only
