@@ -228,14 +228,16 @@ accounts for the four overruns: the finishes of bands 496 to 499 (one placement,
 lane cycles, figures 5,470 and 5,454) were reported as bands 500 to 503 against the
 empty band figure of 1,578 cycles, and 2,086 - 1,578 = 508. Against their own figures
 those bands had 3,384 and 3,368 cycles of margin. The empty bands 500 to 503 were then
-reported as 504 to 507 within 1,578. At the other edge of the busy region the empty
-bands 369 to 372 were reported against the figures of bands 373 to 376, which passes
-without checking anything. The model's figure has no missing term that this run
-shows.
+reported as 504 to 507 within 1,578. If the offset was the same at the other edge of
+the busy region, the empty bands 369 to 372 were reported against the figures of
+bands 373 to 376, which passes without checking anything. Nothing in this run shows
+a term missing from the model's figure.
 
-Two short runs on the RTL of this commit show the same pairing, with a band number
-printed for every measured band (the scheduler testbench's ``+finish_log`` and the
-top-level testbench's ``+finish_trace``):
+Short runs on the RTL of d50a6fa show the same pairing. Of the scheduler, decoder,
+merge and band store files only the spoil unit differs from bc92983, so the finish
+monitor and the walker are as in the full run. The runs print a band number for every
+measured band (``+finish_log`` in the scheduler testbench, ``+finish_trace`` in the
+top-level testbench):
 
 .. list-table:: Short runs of the finish monitor
    :header-rows: 1
@@ -256,21 +258,22 @@ top-level testbench's ``+finish_trace``):
        9 and band 9's entry carries the figure of band 26. Band 9 (two placements,
        4,288 lane cycles, own figure 7,051) finished in 3,686 cycles and was reported
        over 1,578
-     - about 12 min
+     - 6 min 47 s
    * - Top-level testbench, clean scenario, paint_order at 256 lines, seed 1
      - 10 of 32
      - as at 216 lines, band 9 (1,840 lane cycles, own figure 4,135) finished in
        1,558 cycles against 1,578, a margin of 20 cycles, so the run passes
-     - 8 min
+     - 7 min 42 s
 
 .. code-block:: text
 
    finish trace 522533: start band 9
    finish trace 526220: band 9 finished in 3686 cycles, figure 1578
 
-Band 9 of the 256-line run took 1,558 cycles for 1,840 lane cycles, and the full run's
-2,086 cycles for 2,448 lane cycles is the same ratio, which fits a busy band's finish
-and not an empty one's.
+A busy band finishes in about 0.85 of its lane cycles in these runs: band 9 took
+1,558 cycles for 1,840 lane cycles at 256 lines and 3,686 for 4,288 at 216 lines. The
+full run's 2,086 cycles for 2,448 lane cycles is the same ratio, which fits the finish
+of a busy band and not that of an empty one.
 
 Still unconfirmed: the offset of four in the full run is inferred from the four
 overruns and their 2,086 cycles, because the full run logs only the overruns and was
@@ -286,6 +289,6 @@ be reported over a smaller figure (as here), pass against a larger one or agains
 65,535 (the value an entry holds until its walk is done), or not be measured at all,
 and a true overrun can go unseen. No RTL was changed. The monitor has to pair each
 finish with the band that ended and with that band's own figure, which an 8-entry
-queue of walk starts cannot do while the walker can be a whole page ahead. Until then paint_order stays a
-failing full run, and ``paint_order_paced`` and ``paint_order_216`` are listed known
-misses.
+queue of walk starts cannot do while the walker can be a whole page ahead. Until
+then paint_order stays a failing full run, and ``paint_order_paced`` and
+``paint_order_216`` are listed known misses.
