@@ -153,9 +153,9 @@ third above the unit's clock.
 - The scheduler testbench checks the finish figure only in its timed scenarios, whose
   memory follows the figure's burst timing and whose lanes take a word every cycle.
   Its other scenarios use a slower random memory and print their margins without a
-  check, and several overrun (by up to 7,578 cycles). The one-page timed scenarios, aborted
-  fetches aside, also check that every band is measured and that each finish is
-  reported for the band that every lane has just ended.
+  check, and several overrun (by up to 7,578 cycles). The one-page timed scenarios,
+  aborted fetches aside, also check that every band is measured and that each finish
+  is reported for the band that every lane has just ended.
 - The fetcher's wait for the previous placement's descriptors matters only after a
   placement with an empty line block, so the scheduler testbench reaches it with
   hollow placements. No decoder lane or top-level scenario has run an empty line block.
