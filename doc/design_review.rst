@@ -15,9 +15,9 @@ formula and budgets, directory bypasses, link clocking). Rows IR-1 and IR-2 come
 a reading of the RTL against the SRAM macro interface and against the timing of the
 spoil path, rows IR-3 and IR-4 from a reading of the line sequencer against the
 trigger and top-of-form rules, row IR-5 from the spoil unit testbench, row IR-6
-from the HyperRAM closed-eye run and row IR-7 from a reading of the HyperRAM
-sequencer's write timing at the longest read round trips, and row IR-8 from the
-top-level scenario ``last_band``. Rows RR2-1 to RR2-6 come
+from the HyperRAM closed-eye run, row IR-7 from a reading of the HyperRAM sequencer's
+write timing at the longest read round trips, row IR-8 from the top-level scenario
+``last_band`` and row IR-9 from the full run of paint_order. Rows RR2-1 to RR2-6 come
 from a review of the plan as changed after commit 6aa5dd5 (finish figure, arbiter
 hold, serial band fetcher, capture phase tracking, link reset sequence, line
 sequencer wait and link side regions). No fault was found in the link side regions.
@@ -546,6 +546,18 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
      - The top-level scenario ``last_band`` (``make -C tb/top ci``), the first with a
        report of a color other than 0, which failed on exactly these three values
        before the fix and passes after it.
+   * - IR-9
+     - The finish monitor keeps the walker's band starts in an 8-entry queue and drops
+       a start when the queue is full. Once the walker is more than eight bands ahead
+       of the lanes, as over the 373 empty bands before paint_order's panel, each
+       finish is reported with a later band's number and figure and some bands are
+       not measured, so an overrun can be reported falsely or missed.
+     - major
+     - Open. The monitor must pair each finish with the band every lane has just
+       ended and that band's own figure.
+     - The scheduler testbench's pairing check, scenario ``paint_order_paced``, and
+       the top-level case ``make -C tb/top paint_order_216`` (outside CI), both listed
+       known misses; the full run of paint_order on bc92983 (runs/toptb_full.rst).
    * - RR2-1
      - The phase tracking takes its votes from reads only, and downloads only write.
        While the engine is idle, or an admitted page waits for its top-of-form with

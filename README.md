@@ -50,7 +50,7 @@ third above the unit's clock.
 
 | Unit or target | Status | Figure | Commit, record |
 |---|---|---|---|
-| Specification, interface, review table | written | review rows AR-1 to AR-9, PR-1 to PR-4, MR-1 to MR-6, RR-1 to RR-8, IR-1 to IR-8 and RR2-1 to RR2-6, each naming the test that covers it or saying that none does | `doc/design_review.rst` |
+| Specification, interface, review table | written | review rows AR-1 to AR-9, PR-1 to PR-4, MR-1 to MR-6, RR-1 to RR-8, IR-1 to IR-9 and RR2-1 to RR2-6, each naming the test that covers it or saying that none does | `doc/design_review.rst` |
 | Bit-exact model and unit tests | met | 43 ctest entries pass (unit cases, Host protocol tests, case checks) | 0c94152, `ctest` of the model build |
 | Murphi models | met | download 9.2 million states, pipeline 215,000 states, 9 runs in 4 min 38 s, the variant without the RR-3 rule failing as it must | 440075e, `doc/protocol_models.rst` |
 | CDC library and host port | met | FIFO 171.2 MHz OOC against 167 MHz, host port 160.5 MHz against 80 MHz | e3799d5, `runs/top_ooc.md` |
@@ -201,7 +201,7 @@ third above the unit's clock.
   paint_order). The four overruns are the finishes of the busy bands 496 to 499,
   within their own figures of 5,454 and 5,470. That offset of four is inferred, not
   traced, in the full run. The same pairing is traced in the scheduler testbench
-  (``paint_order_paced``) and in the top-level run ``paint_order_216`` (band 9, 3,686
+  (`paint_order_paced`) and in the top-level run `paint_order_216` (band 9, 3,686
   cycles against the last band's 1,578), both listed known misses. On such pages the
   monitor can neither confirm nor refute a band's figure, near the 54,000-cycle limit
   included. The RTL is not yet changed. The object stream under the whole dense page
