@@ -10,30 +10,34 @@ CCU2C, 36,794 flip-flops, 638 TRELLIS_DPR16X4 and 138 DP16KD.
 Result at the time of writing
 -----------------------------
 
-Seed 2 finished in 1 h 50 min and met every clock with no hold violation, every link
-cell in its region (none had to be moved back) and 30 crossings within their bounds.
-Seeds 1, 3 and 4 were still routing about 2 h 45 min into the run (seed 1 near
-126,000 unrouted arcs, seeds 3 and 4 near 17,000 and 36,000), so this commit has one
-routed seed and the release rule is not shown on it.
+Seeds 2 and 3 finished in 1 h 50 min and 2 h 42 min and met every clock with no hold
+violation, every link cell in its region (none had to be moved back) and 30 crossings
+within their bounds on each. Seeds 1 and 4 were still routing about 3 h 10 min into
+the run (seed 1 near 124,000 unrouted arcs, seed 4 near 30,000). The committed seed 1
+has not routed, so the release rule is not shown on this commit. The report script
+prints the rule as met below only because it takes the first seed given to it as the
+committed one.
 
 .. code-block:: text
 
-   route: clock                     seed2
-   route: core_clk                  63.28
-   route: eth_tx_clk               152.53
-   route: hyperram_clk             144.61
-   route: link_left_clk            140.47
-   route: link_right_clk           143.16
-   route: ref_clk_ul               171.09
-   route: rgmii_rxc                161.58
-   route: usb_clkout               138.64
-   route: hold violations               0
-   route: verdict                     met
+   route: clock                     seed2      seed3
+   route: core_clk                  63.28      59.94
+   route: eth_tx_clk               152.53     171.29
+   route: hyperram_clk             144.61     147.36
+   route: link_left_clk            140.47     128.68
+   route: link_right_clk           143.16     145.69
+   route: ref_clk_ul               171.09     157.75
+   route: rgmii_rxc                161.58     149.50
+   route: usb_clkout               138.64     135.91
+   route: hold violations               0          0
+   route: wall time (s)              6571       9735
+   route: verdict                     met        met
+   route: release rule (committed seed and at least one other): met
    PASS crossing_check: 30 pairs, every one within its bound (margin 1.0 ns)
 
-The HyperRAM fixes show in the device: hyperram_clk reached 144.61 MHz against 110.55
-to 124.15 MHz on the seeds of bc92983. The core clock's worst path (15.80 ns, 12.15 ns
-of routing) again runs from the fetcher's ``tag_last`` across the die into the HyperRAM
+The HyperRAM fixes show in the device: hyperram_clk reached 144.61 and 147.36 MHz
+against 110.55 to 124.15 MHz on the seeds of bc92983. The core clock's worst path on seed 2 (15.80 ns,
+12.15 ns of routing) again runs from the fetcher's ``tag_last`` across the die into the HyperRAM
 arbiter, now ending at its ``head_last`` register.
 
 Routing attempts
@@ -72,7 +76,8 @@ placements differ from those with them, so the two cannot be compared seed for s
 Not checked
 -----------
 
-Seeds 1, 3 and 4 of the main run and both seeds without regions had not finished
-when this was written. The later RTL commits (the read error after a failed start-up,
+Seeds 1 and 4 of the main run and both seeds without regions had not finished when
+this was written. The report script's release rule line takes the first folder given
+as the committed seed, which misleads when seed 1 is missing; it is not changed. The later RTL commits (the read error after a failed start-up,
 the RWDS start at long round trips and the corrupt report's where word) are not in
 this run.
