@@ -80,7 +80,7 @@ third above the unit's clock.
 | Netlist smoke test (`make netlist-smoke`) | met, outside CI | `clean` on `short` passes on the synthesized `rme_prototype`, every line matched, without the checks that read the RTL hierarchy; a planted LUT fault fails it; 31 min in all, 12 min of it synthesis | 20745f3, `runs/netlist_smoke.rst` |
 | Four-state run of the whole design (`make xprop`, in CI) | met after power-up with quiet inputs | no control pin or unit handshake unknown from each domain's release to 20 us after the HyperRAM start-up (491.24 us simulated, 2 min 27 s); the run fails with the reset of `print_enable` taken out | 9d3666c, `runs/four_state.rst` |
 | Spot-color knockout groups | not yet built | after release | |
-| CI on a clean checkout with an empty HOME | met | `.ci/run` passes in 14 min 0 s (20 min 47 s on 483ce2b beside four place-and-route seeds and two full cases), every planted bug caught | aff7110 |
+| CI on a clean checkout with an empty HOME | met | `.ci/run` passes in 13 min 4 s (20 min 47 s on 483ce2b beside four place-and-route seeds and two full cases), every planted bug caught | 636a381 |
 
 ## Known issues
 
