@@ -64,20 +64,39 @@ and 4 beside the main run, with everything else as in ``full_run.sh``.
      - The regions crowd each link side into a 22-column corner of the die, and of the
        netlists placed with regions only some seeds converge, while all four seeds of
        62492cc, without regions, routed
-     - Seed 1 came down to about 36,000 unrouted arcs after 42 minutes of routing,
-       where the main run's seed 1 with regions was still near 126,000 after over
-       2 hours, and seed 4 to about 80,000. Neither had finished at the time of
+     - Seed 1 routed and met every clock with no hold violation in 1 h 46 min in
+       all (core 61.56 MHz, hyperram 123.76, link_left 135.34, link_right 129.50,
+       eth_tx 161.86, eth_rx 178.25, usb 136.07; 30 crossings within bounds), where
+       the main run's seed 1 with regions was still near 120,000 unrouted arcs after
+       almost 3 hours. Seed 4 was still routing near 64,000 arcs at the time of
        writing.
 
-Neither attempt has shown a cure. The placement is the same for router1 and router2,
-so the stall on seed 1 is in the placement, not the router. Without regions the
-placements differ from those with them, so the two cannot be compared seed for seed.
+router2 is no cure. The placement is the same for router1 and router2, so the stall
+on seed 1 is in the placement, not the router. Without regions the placements differ
+from those with them, so the two cannot be compared seed for seed, and one routed seed
+does not show that the regions cause the stalls. It does show that the link clocks no
+longer need them: without regions the placer put most of link_left's 2,412 cells at
+the right of the die (2,398 outside the region), far from its bank 6 pads, and
+link_left still met 100 MHz with 2.61 ns of slack, because the FIFO fix of bc92983
+removed the deep path that had missed 100 MHz in the first run. Dropping the regions
+is the next change to try on all four seeds; the flow keeps them for now.
+
+.. code-block:: text
+
+   route: seed1: core_clk                61.56 MHz against   50.00 MHz, slack   3.76 ns  met
+   route: seed1: link_left_clk          135.34 MHz against  100.00 MHz, slack   2.61 ns  met
+   route: seed1: link_right_clk         129.50 MHz against  100.00 MHz, slack   2.28 ns  met
+   route: seed1: 0 hold violations
+   PASS crossing_check: 30 pairs, every one within its bound (margin 1.0 ns)
+   placement_png: region link_left: 14 cells inside columns 0 to 21, rows 57 to 82, 2398 outside
 
 Not checked
 -----------
 
-Seeds 1 and 4 of the main run and both seeds without regions had not finished when
-this was written. The report script's release rule line takes the first folder given
+Seeds 1 and 4 of the main run and seed 4 without regions had not finished when this
+was written. The seed without regions was run by hand with the flow's nextpnr command
+less the two region scripts, so the flow's own checks (exit status file, region
+summary) do not apply to it. The report script's release rule line takes the first folder given
 as the committed seed, which misleads when seed 1 is missing; it is not changed. The later RTL commits (the read error after a failed start-up,
 the RWDS start at long round trips and the corrupt report's where word) are not in
 this run.

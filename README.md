@@ -68,7 +68,7 @@ third above the unit's clock.
 | Whole design, synthesis and pack | done | 51,053 LUT4, 6,279 CCU2C, 36,760 FF, 638 DPR16X4, 138 DP16KD; 71,166 slice logic cells (85.1%) | bc92983, `runs/full_run_bc92983.rst` |
 | Whole design on seeds 1 to 4 (`make full` flow) | met on seeds 1 to 3, seed 4 did not finish routing | core 57.18, 58.76 and 60.54 MHz (50); hyperram 124.15, 110.55 and 117.23 (100); link_left 133.74, 140.88 and 145.24 and link_right 133.96, 133.17 and 144.93 (100); eth_tx 172.59 to 185.22 and eth_rx 167.50 to 173.64 (125); usb 123.40 to 137.70 (60); 0 hold violations; 30 crossings within bounds; every link cell in its region; 71,166 slice logic cells (85.1%); seed 1 packed | bc92983, `runs/full_run_bc92983.rst` |
 | Whole design before the serial fetcher | every clock met on seeds 1 to 4 | core 58.82, 61.05, 62.45 and 56.69 MHz; 29 crossings within bounds | 62492cc, `runs/full_run_62492cc.rst` |
-| Whole design after the HyperRAM and spoil fixes | seeds 2 and 3 met, seeds 1 and 4 still routing at the time of writing | core 63.28 and 59.94 MHz, hyperram 144.61 and 147.36, link_left 140.47 and 128.68, link_right 143.16 and 145.69, eth_tx 152.53 and 171.29, eth_rx 161.58 and 149.50, usb 138.64 and 135.91; 0 hold violations; 30 crossings within bounds; router2 and a run without link regions tried on seeds 1 and 4, neither converged faster | 35f04e1, `runs/full_run_35f04e1.rst` |
+| Whole design after the HyperRAM and spoil fixes | seeds 2 and 3 met, seeds 1 and 4 still routing at the time of writing | core 63.28 and 59.94 MHz, hyperram 144.61 and 147.36, link_left 140.47 and 128.68, link_right 143.16 and 145.69, eth_tx 152.53 and 171.29, eth_rx 161.58 and 149.50, usb 138.64 and 135.91; 0 hold violations; 30 crossings within bounds; router2 did not converge on seeds 1 and 4; without the link regions seed 1 routed in 1 h 46 min and met every clock (link_left 135.34 MHz with its cells across the die) | 35f04e1, `runs/full_run_35f04e1.rst` |
 | Link side regions with the restore after placement | placed, not routed | seed 1 placed keeps every link cell in its region on the current netlist | e3a6e29, `runs/full_run_regions.rst` |
 | Top-level testbench, short scenarios | met | 28 scenarios pass: clean, stall, Ethernet errors, corrupt tile, a reset of each domain alone, RXC lost for 30 us and 2 ms, PHY link lost, an object stream with pause frames, a hyperram reset during an object download, trace capture and read-out, a late line, back-to-back pages (AR-4), the masked worst band (RR-7), the every-budget band, the top-of-form and trigger rules, an early trigger, a trigger burst and a dropped trigger; every band within its finish figure but the late line's. `last_band` puts a corrupt tile in every lane of a page's last band and checks every line, the spoil registers and the where word | 99ae092, `make -C tb/top ci` through `.ci/run` |
 | Top-level testbench, full cases | three of four met on bc92983 | dense, masked256 and mask_edges match every line with every band within its finish figure (HyperRAM peak 38.8%, 41.6% and 9.5%); paint_order matches every line but fails the finish monitor, which reports the finishes of bands 496 to 499 (2,086 cycles) against the empty figure of bands 500 to 503 (1,578) because its walk queue overflowed | bc92983, `runs/toptb_full.rst` |
@@ -95,7 +95,10 @@ third above the unit's clock.
   routing: router1 stalled near 67,000 unrouted arcs for over an hour and the seed
   was stopped after 2 h 56 min (`runs/full_run_bc92983.rst`). Routing takes 1.5 to
   3.3 hours a seed at 85% of the slice logic, and the cause of a stalled seed is not
-  known.
+  known. On 35f04e1, router2 did not converge either, and seed 1 without the link
+  regions routed in 1 h 46 min and met every clock, where with them it stalled;
+  dropping the regions on all four seeds is the next attempt
+  (`runs/full_run_35f04e1.rst`).
 - The core clock's worst path on bc92983 runs from the scheduler (the fetcher's
   `tag_last` or port 1's read state) across the die to the HyperRAM arbiter's
   `other_open` long-wait register (16.52 to 17.49 ns on seeds 1 to 3, about 80% of it
