@@ -5,7 +5,11 @@ The prototype fills 87% of the logic cells of the LFE5U-85F, so the placer decid
 where most units go. Only the two head link sides are held to a region, next to
 the banks of their pads. Their link clock runs at 100 MHz from the edge clock of
 their own bank, and a side placed across the die from its bank has missed that
-target. Every other unit is placed freely by ``nextpnr-ecp5 --placer static``,
+target. Since the link FIFO's read path was shortened (commit bc92983) that no longer
+holds: seed 1 of commit 35f04e1, placed without the regions, put most of link_left
+across the die and still met 100 MHz with 2.61 ns of slack, and it routed where the
+same seed with the regions stalled (runs/full_run_35f04e1.rst). The regions are kept
+until all four seeds have been run without them. Every other unit is placed freely by ``nextpnr-ecp5 --placer static``,
 drawn to its pads, its clock buffers and the units it talks to.
 
 Die grid
