@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The prototype fills 87% of the logic cells of the LFE5U-85F, so the placer decides
+The prototype fills 85% of the logic cells of the LFE5U-85F, so the placer decides
 where most units go. Only the two head link sides are held to a region, next to
 the banks of their pads. Their link clock runs at 100 MHz from the edge clock of
 their own bank, and a side placed across the die from its bank has missed that
