@@ -68,7 +68,7 @@ struct Job {
 
 // What the receiver must show for one step of a scenario
 struct Expect {
-    enum Kind { Line, Cut, CutAny, OwnAbort };
+    enum Kind { Line, Cut, CutAny, WholeOrCut, OwnAbort };
     Kind kind;
     Job *job = nullptr;
     uint16_t page = 0;
@@ -119,6 +119,10 @@ public:
             dut_->core_clk = core_level_;
             next_core_ += kCorePeriod / 2;
         }
+        // Take the lane bits that the serializers capture at this edge, which
+        // are those from before it. A link reset between two edges replaces the
+        // nibble that the serializers were about to take.
+        uint32_t pins = dut_->lane_bits;
         if (link_edge) {
             link_level_ = !link_level_;
             link_rise = link_level_;
@@ -129,7 +133,10 @@ public:
         watch_ports(core_rise);
         if (core_rise) {
             core_cycles_++;
-            if (dut_->line_sent) sent_times_.push_back(now_);
+            if (dut_->line_sent) {
+                sent_times_.push_back(now_);
+                sent_cycles_.push_back(rx.cycle());
+            }
             if (core_release_) {
                 core_release_ = false;
                 dut_->core_rst = 0;
@@ -143,8 +150,8 @@ public:
         if (link_rise) {
             link_cycles_++;
             link_times_.push_back(now_);
-            rx.clock(dut_->lane_bits);
-            watch_starts(dut_->lane_bits);
+            rx.clock(pins);
+            watch_starts(pins);
             if (link_release_) {
                 link_release_ = false;
                 dut_->link_rst = 0;
@@ -209,7 +216,9 @@ public:
         dut_->link_closing = 1;
         dut_->eval();
         watch_ports(false);
+        closing_cycle_ = rx.cycle();
         if (!run_until([&] { return dut_->link_closed; }, 100, "link_closed")) return;
+        closed_cycle_ = rx.cycle();
         if (hold) {
             hold();
         } else {
@@ -221,6 +230,7 @@ public:
         dut_->link_rst = 1;
         dut_->eval();
         watch_ports(false);
+        reset_cycle_ = rx.cycle();
         link_reset_start_ = core_cycles_;
         link_in_reset_ = true;
     }
@@ -266,6 +276,13 @@ public:
     double link_period() const { return link_period_; }
     std::mt19937 &rng() { return rng_; }
     const std::vector<double> &sent_times() const { return sent_times_; }
+    const std::vector<uint64_t> &sent_cycles() const { return sent_cycles_; }
+
+    // Receiver clocks of the last closing request, acknowledge and link reset.
+    // The reset asserts after the edge it names.
+    uint64_t closing_cycle() const { return closing_cycle_; }
+    uint64_t closed_cycle() const { return closed_cycle_; }
+    uint64_t reset_cycle() const { return reset_cycle_; }
     Job *current_job() const { return job_; }
     bool core_in_reset() const { return dut_->core_rst; }
     unsigned start_checks() const { return start_checks_; }
@@ -469,6 +486,10 @@ private:
     uint64_t link_cycles_ = 0;
     std::vector<double> link_times_;
     std::vector<double> sent_times_;
+    std::vector<uint64_t> sent_cycles_;
+    uint64_t closing_cycle_ = 0;
+    uint64_t closed_cycle_ = 0;
+    uint64_t reset_cycle_ = 0;
 
     bool core_release_ = false;
     bool link_release_ = false;
@@ -599,6 +620,22 @@ public:
                     index++;
                 } else {
                     printf("  cut frame not seen by the receiver\n");
+                }
+                break;
+            case Expect::WholeOrCut:
+                // A frame that left whole before the link reset is counted, and a
+                // cut frame is not
+                if (frame && frame->good && !frame->abort() && frame->line == e.job->line) {
+                    printf("  line %u left whole before the link reset, so it must be counted\n", e.job->line);
+                    lines++;
+                    index++;
+                    check_line(*frame, *e.job, frame_count, false);
+                } else if (frame && !frame->good) {
+                    printf("  cut frame received as '%s', so it must not be counted\n", frame->error.c_str());
+                    figures_.frames_bad++;
+                    index++;
+                } else {
+                    printf("  cut frame not seen by the receiver, so it must not be counted\n");
                 }
                 break;
             case Expect::OwnAbort: {
@@ -736,6 +773,16 @@ private:
 
 uint16_t Scenario::line_next_ = 0;
 
+// Print the closing sequence in link clocks from the start word, whose last
+// nibble the serializers take in clock 0. Slot k takes clocks 4k - 3 to 4k,
+// so the last CRC nibble goes in clock 1,380 (slot 345).
+void print_reset_timeline(Bench &bench, uint64_t frame_start) {
+    auto at = [&](uint64_t cycle) { return (long long)cycle - (long long)frame_start; };
+    printf("  close at link clock %lld (slot %lld), link_closed at %lld, link reset after %lld (first lost nibble in slot %lld)\n",
+           at(bench.closing_cycle()), (at(bench.closing_cycle()) + 3) / 4, at(bench.closed_cycle()),
+           at(bench.reset_cycle()), (at(bench.reset_cycle()) + 4) / 4);
+}
+
 }  // namespace
 
 int main(int argc, char **argv) {
@@ -837,6 +884,8 @@ int main(int argc, char **argv) {
                                       "link reset between frames", "link reset, line offered in the first cycle after"};
         Scenario s(bench, figures, names[variant]);
         Job *held = nullptr;
+        uint64_t frame_start = 0;
+        size_t sent_before = bench.sent_cycles().size();
         if (variant == 4) {
             Job *job = s.make_job(Job::Sequencer);
             job->gap = 100;
@@ -860,11 +909,15 @@ int main(int argc, char **argv) {
             bench.queue_job(job);
             Job *next = s.make_job(Job::Random);
             bench.run_until([&] { return bench.rx.in_frame(); }, 100000, "frame start");
+            frame_start = bench.rx.cycle();
             int wait = variant == 0 ? uniform(100, 900) : variant == 1 ? uniform(1300, 1370) : uniform(1, 12);
             bench.run_link(wait);
-            s.expect({Expect::CutAny, job});
+            // Late in the frame the reset can land after the serializers have
+            // taken the last nibble
+            s.expect({variant == 1 ? Expect::WholeOrCut : Expect::CutAny, job});
             // Offer the next line while the link domain is still in reset
             bench.assert_link_reset();
+            print_reset_timeline(bench, frame_start);
             bench.run_core(5);
             bench.queue_job(next);
             bench.run_link(uniform(3, 40));
@@ -881,6 +934,10 @@ int main(int argc, char **argv) {
         uint64_t release = bench.link_release_cycle();
         size_t before = bench.rx.frames.size();
         s.drain();
+        if (variant == 1)
+            for (size_t i = sent_before; i < bench.sent_cycles().size(); i++)
+                if (bench.sent_cycles()[i] < release + 40)
+                    printf("  line_sent at link clock %lld\n", (long long)bench.sent_cycles()[i] - (long long)frame_start);
         for (size_t i = before; i < bench.rx.frames.size(); i++) {
             const LinkFrame &frame = bench.rx.frames[i];
             if (frame.good && frame.abort() && frame.start_cycle > release) {
@@ -900,17 +957,22 @@ int main(int argc, char **argv) {
         s.check(frame_count);
     }
 
-    // Link reset 20 to 60 ns after the receiver has a frame that the close
-    // caught whole in the FIFO. The framer ends the frame within two link
-    // clocks of its last CRC slot, so line_sent must come for it in the close.
-    for (int round = 0; round < 4; round++) {
+    // Link reset 0 to 5 link clocks after the serializers have taken the last
+    // nibble of a frame that the close caught on the wire, so line_sent must
+    // come for it in the close. Rounds 0 and 1 reset in the first and second
+    // clock after that edge. The close is raised so that link_closed comes 80
+    // to 160 ns before the reset, and the reset lasts 0.52 to 0.9 us, as the
+    // reset controller sequences a register reset.
+    for (int round = 0; round < 6; round++) {
         Scenario s(bench, figures, "link reset just after a frame caught whole by the close");
         Job *job = s.make_job(Job::Sequencer);
         job->gap = 100;
         bench.queue_job(job);
         s.expect({Expect::Line, job});
         bench.run_until([&] { return bench.rx.in_frame(); }, 100000, "frame start");
-        uint64_t close_at = bench.rx.cycle() + 1360 + uniform(0, 15);
+        uint64_t frame_start = bench.rx.cycle();
+        int after = round < 2 ? round : uniform(1, 5);
+        uint64_t close_at = frame_start + 1362 + after;
         bench.run_until([&] { return job->done; }, 100000, "last transfer");
         bench.run_link(close_at - bench.rx.cycle());
         size_t frames = bench.rx.frames.size();
@@ -918,10 +980,15 @@ int main(int argc, char **argv) {
         bool caught = bench.rx.in_frame();
         bench.assert_link_reset([&] {
             bench.run_until([&] { return bench.rx.frames.size() > frames; }, 1000, "frame end");
-            bench.run_link(uniform(2, 6));
+            bench.run_link(after);
         });
+        print_reset_timeline(bench, frame_start);
+        uint64_t hold = bench.reset_cycle() - bench.closed_cycle();
+        if (hold < 8 || hold > 17)
+            fail("link reset %llu link clocks after link_closed, outside the reset controller's 80 to 160 ns",
+                 (unsigned long long)hold);
         if (!caught) fail("the frame had ended before the close");
-        bench.run_link(uniform(3, 40));
+        bench.run_link(uniform(52, 90));
         bench.release_link_reset();
         s.expect({Expect::OwnAbort, nullptr, 0, 0, true});
         s.drain();
