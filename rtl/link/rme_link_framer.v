@@ -15,7 +15,7 @@ module rme_link_framer #(
     input  wire        row_flush,
     output reg         row_abandon,
 
-    output reg         sent,
+    output wire        sent,
     output wire [27:0] lane_bits
 );
 
@@ -247,6 +247,11 @@ module rme_link_framer #(
     // Forwarded clock, first bit high
     assign lane_bits[27:24] = 4'b1010;
 
+    // Count a sent frame at the edge that hands its last nibble to the
+    // serializers. A registered pulse would still be in the framer one clock
+    // later, where a link reset clears it although the frame leaves whole.
+    assign sent = slot_end && plan_done && !frame_own && !flushed && !row_flush && !poison_now;
+
     // Frame control
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -274,10 +279,8 @@ module rme_link_framer #(
             abort_page    <= 16'd0;
             abort_line    <= 16'd0;
             row_abandon   <= 1'b0;
-            sent          <= 1'b0;
         end else begin
             row_abandon <= underrun && row_open;
-            sent        <= 1'b0;
             poisoned    <= poison_now;
 
             if (row_flush && framing)
@@ -321,7 +324,6 @@ module rme_link_framer #(
                     framing    <= 1'b0;
                     in_last    <= 1'b0;
                     crc_window <= 1'b0;
-                    sent       <= !frame_own && !flushed && !row_flush && !poison_now;
                 end else if (framing) begin
                     slot <= slot + 9'd1;
                     if (plan_header)

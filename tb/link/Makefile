@@ -21,7 +21,7 @@ side_flags = -GSIDE=$(1) -CFLAGS "-O2 -DLINK_SIDE=$(1) -I$(abspath $(ROOT)/tb/li
 
 .PHONY: all test lint sim sim_lib sim_left sim_lib_left phy xcheck clock_lane ooc seeds mutants
 
-all test: lint sim sim_lib sim_left sim_lib_left phy xcheck clock_lane
+all test: lint sim sim_lib sim_left sim_lib_left seeds phy xcheck clock_lane
 
 lint:
 	@echo "lint: verilator -Wall and iverilog -g2005"
@@ -61,8 +61,19 @@ sim_left: $(BUILD)/jitter_left/Vrme_link_side
 sim_lib_left: $(BUILD)/lib_left/Vrme_link_side
 	$(call coverage_mark,sim_lib_left) timeout 120 $< +seed=$(SEED) $(call coverage_file,sim_lib_left)
 
-seeds: $(BUILD)/jitter/Vrme_link_side
-	for s in 2 3 4 5 6 7 8 9; do timeout 120 $< +seed=$$s +verilator+seed+$$s > $(BUILD)/seed_$$s.log 2>&1; tail -1 $(BUILD)/seed_$$s.log; done
+# Both sides on eight more seeds; every run is made, and any that fails or
+# times out fails the target
+SIDE_SEEDS = 2 3 4 5 6 7 8 9
+
+seeds: $(BUILD)/jitter/Vrme_link_side $(BUILD)/jitter_left/Vrme_link_side
+	@failed=0; for side in jitter jitter_left; do for s in $(SIDE_SEEDS); do \
+	    log=$(BUILD)/$${side}_seed_$$s.log; \
+	    $(call coverage_mark,$${side}_seed_$$s) timeout 120 $(BUILD)/$$side/Vrme_link_side +seed=$$s +verilator+seed+$$s \
+	        $(call coverage_file,$${side}_seed_$$s) > $$log 2>&1 || failed=1; \
+	    echo "seeds: $$side seed $$s: $$(tail -1 $$log)"; \
+	done; done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL seeds: see $(BUILD)/*_seed_*.log"; exit 1; fi; \
+	echo "PASS seeds: $(words $(SIDE_SEEDS)) seeds on each side"
 
 # Out-of-context timing on the LFE5U-85F-8, CABGA756
 OOC      = $(BUILD)/ooc
