@@ -30,12 +30,20 @@ MUTANTS = [
      "bin_to_gray = bin ^ (bin >> 1);", "bin_to_gray = bin;",
      "gray_to_bin[i] = gray_to_bin[i+1] ^ gray[i];", "gray_to_bin[i] = gray[i];"),
     ("reader_keeps_pointer", "rme_link_fifo.v",
-     "read_keep ? read_bin + {9'd0, read_step} : 10'd0;", "read_keep ? read_bin + {9'd0, read_step} : read_bin;"),
+     "!read_keep ? 10'd0 : read_step ? read_bin_plus : read_bin;",
+     "!read_keep ? read_bin : read_step ? read_bin_plus : read_bin;",
+     "!read_keep ? 10'd1 : read_step ? read_bin_plus + 10'd1 : read_bin_plus;",
+     "!read_keep ? read_bin_plus : read_step ? read_bin_plus + 10'd1 : read_bin_plus;"),
     ("ports_close_on_request", "rme_link_side.v",
      "assign line_ready = packer_line_ready & ~closed;", "assign line_ready = packer_line_ready & ~closed & ~link_closing;",
      "assign data_ready = packer_data_ready & ~closed;", "assign data_ready = packer_data_ready & ~closed & ~link_closing;"),
     ("acknowledge_before_close", "rme_link_side.v",
      "assign link_closed = closed;", "assign link_closed = closing_core;"),
+    ("sent_pulse_registered", "rme_link_framer.v",
+     "assign sent = slot_end && plan_done && !frame_own && !flushed && !row_flush && !poison_now;",
+     "reg sent_late;\n    always @(posedge clk or posedge rst)\n        if (rst) sent_late <= 1'b0;\n"
+     "        else sent_late <= slot_end && plan_done && !frame_own && !flushed && !row_flush && !poison_now;\n"
+     "    assign sent = sent_late;"),
 ]
 
 SOURCES = ["rme_link_side.v", "rme_link_packer.v", "rme_link_fifo.v", "rme_link_framer.v"]
