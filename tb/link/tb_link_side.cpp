@@ -778,9 +778,15 @@ uint16_t Scenario::line_next_ = 0;
 // so the last CRC nibble goes in clock 1,380 (slot 345).
 void print_reset_timeline(Bench &bench, uint64_t frame_start) {
     auto at = [&](uint64_t cycle) { return (long long)cycle - (long long)frame_start; };
-    printf("  close at link clock %lld (slot %lld), link_closed at %lld, link reset after %lld (first lost nibble in slot %lld)\n",
+    long long lost = (at(bench.reset_cycle()) + 4) / 4;
+    char where[48];
+    if (lost < kFrameSlots)
+        snprintf(where, sizeof where, "first lost nibble in slot %lld", lost);
+    else
+        snprintf(where, sizeof where, "after the last CRC nibble");
+    printf("  close at link clock %lld (slot %lld), link_closed at %lld, link reset after %lld (%s)\n",
            at(bench.closing_cycle()), (at(bench.closing_cycle()) + 3) / 4, at(bench.closed_cycle()),
-           at(bench.reset_cycle()), (at(bench.reset_cycle()) + 4) / 4);
+           at(bench.reset_cycle()), where);
 }
 
 }  // namespace
