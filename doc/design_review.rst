@@ -132,13 +132,19 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        bb8856b). Before that commit the close masked the side's ``line_sent`` and a
        link reset cleared the side's count of frames sent, so the whole frame was
        not counted and LINES_SENT rose by 15 (a known miss, commit 8d264ea). The
-       link side testbench (``make -C tb/link sim``) resets the link domain 20 to
-       60 ns after a frame that the close caught whole and requires its
+       link side testbench (``make -C tb/link test``, seeds 1 to 9 of both sides)
+       resets the link domain 0 to 5 link clocks after the serializers take the
+       last nibble of a frame that the close caught, and requires its
        ``line_sent`` during the close. With the mask or the old FIFO put back it
        fails with ``0 line_sent pulses in the close for a frame that left whole,
-       expected 1`` (8 errors). A link reset within about two link clocks of the
-       frame's last CRC slot comes before the framer ends the frame, and the line
-       is then counted as cut although the receiver may have it whole.
+       expected 1``. Its reset late in a frame must give either the whole frame
+       with one ``line_sent`` or a cut frame without one. Until commit 32320b7 the
+       framer registered its count one link clock after the serializers took the
+       last nibble, so a reset in that clock left a whole frame uncounted, and the
+       reset in the first clock failed as above on every seed. The framer now
+       counts at that edge (run record Link reset late in a frame). A reset just
+       before the edge still sends a whole frame uncounted if the last nibble is
+       1111 on all six lanes.
    * - AR-7
      - Pulsing RESET# with the hyperram domain reset stops self-refresh while the
        directory still shows every object resident.

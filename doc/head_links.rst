@@ -114,9 +114,10 @@ Silicon line period
 Silicon sends a line every 16.95 us (59,000 lines a second) and reads a line from
 the band store in 1.28 us (512 cycles at 400 MHz). Because the framer starts on the
 first payload row, the line read overlaps the frame. The line has left about
-14.0 us after its first row (at most 135 ns to the start word, then 13.84 us). The
-side testbench converts every line to silicon time and measures at most 14.09 us,
-2.86 us inside the line period (commit 9a284f3, seeds 1 to 9). A side that waited
+14.0 us after its first row (at most 150 ns until the serializers take the start
+word, then 13.84 us). The side testbench converts every line to silicon time and
+measures at most 14.11 us, 2.84 us inside the line period (commit 26acb9c, seeds 1
+to 9 of both sides). A side that waited
 for the whole line would need 15.3 us and keep only 1.7 us. The link is busy
 14.0 us of each 16.95 us period (83%), so one frame ends before the next line
 starts and every frame starts on its own first row. In silicon the core writes a
@@ -133,9 +134,9 @@ link domain, and it reads row r in the first clock of slot r + 1, 40(r + 1) ns
 after the start word. Both rows cross through the same synchronizer, whose delay
 varies by at most one link clock (10 ns). The core's lead at row r is therefore at
 least 10r + 10 ns and grows along the line. The side testbench measures at least
-130 ns from a row's write to the start of its slot, over sixteen lines at the
+140 ns from a row's write to the start of its slot, over sixteen lines at the
 sequencer rate with random start delays and clock offsets of up to 100 ppm (commit
-9a284f3, seeds 1 to 9).
+26acb9c, seeds 1 to 9 of both sides).
 
 Core stall mid-line
 ~~~~~~~~~~~~~~~~~~~
@@ -197,8 +198,11 @@ Only a core reset clears the count, on both sides at once (in the link domain
 through its own release synchronizer), so every change that reaches the core side
 is a frame sent. A link reset leaves the count, and a frame that ended before the
 link reset gives its ``line_sent`` even when the closing request came while the
-frame was still in the FIFO or on the wire. The frame has ended when the framer
-leaves its last CRC slot, within two link clocks of the last bit. The count crosses
+frame was still in the FIFO or on the wire. The count goes up at the fabric clock
+edge at which the serializers take the frame's last nibble. A link reset after that
+edge leaves the frame whole on the pins and counted. A link reset before it holds
+the lanes high in place of the last nibble. The frame then fails its CRC, unless
+that nibble was 1111 on all six lanes, and it is not counted. The count crosses
 through three synchronizer stages against two for the flush request, which is why
 ``sent_window`` stays high for four core clocks after the flush has reached the
 write side. The line sequencer holds a line whose 256 transfers were all taken when
@@ -227,7 +231,8 @@ Verification
 ------------
 
 ``make -C tb/link test`` lints the RTL and runs the testbenches below. The side
-testbench runs in well under a second.
+testbench runs in well under a second, and the target repeats it on seeds 2 to 9 of
+both sides (``make -C tb/link seeds``, about 3 s), failing if any run fails.
 
 .. list-table:: Link testbenches
    :header-rows: 1
@@ -240,12 +245,20 @@ testbench runs in well under a second.
        ``tb/link/link_receiver.cpp``. The model finds each lane's word boundary
        from idle, requires all six lanes on one boundary and the start word on
        all six in the same slot, and checks the header, each lane's CRC-32 and
-       the pixels of every line. The testbench covers random lines with data
+       the pixels of every line. It takes the lane bits that the serializers
+       capture at each fabric clock edge, which are those from before the edge.
+       The testbench covers random lines with data
        stalls, the sequencer rate, back-to-back lines (exactly 4 idle slots),
        core stalls longer than the lead, link resets mid-frame, near the end of a
        frame, at its start and between frames, core resets mid-frame, after the
        last payload row and before the frame starts, and ports used in the first
-       clock after a reset. Each bit of every synchronizer resolves a random
+       clock after a reset. A link reset near the end of a frame can land after
+       the last nibble, and the frame must then arrive whole with its
+       ``line_sent``, or else be cut without one. Six more link resets come 0 to 5
+       link clocks after the last nibble of a frame that the close caught, with
+       ``link_closed`` 80 to 160 ns before the reset and the reset held 0.52 to
+       0.9 us as the reset controller does, and each needs the frame's
+       ``line_sent`` during the close. Each bit of every synchronizer resolves a random
        clock late (``tb/link/jitter``), and the link clock runs up to 100 ppm off
        with a random phase. ``make sim_lib`` runs the same test with the library
        synchronizer.
@@ -263,18 +276,12 @@ testbench runs in well under a second.
        a link side, or of any other domain, never stops either clock lane, and that
        only a loss of PLL lock runs the edge clock start-up again.
 
-Outside CI, ``make -C tb/link seeds`` repeats the side testbench on eight more
-seeds, ``make -C tb/link mutants`` checks that it fails on each of nine planted
-faults, and ``make -C tb/link ooc`` runs synthesis and place and route on four
-seeds.
+Outside CI, ``make -C tb/link mutants`` checks that the side testbench fails on
+each of twelve planted faults, and ``make -C tb/link ooc`` runs synthesis and place
+and route on four seeds.
 
-On commit 9a284f3 ``make -C tb/link test`` passed, and ``make -C tb/link seeds``
-passed on seeds 2, 3, 4, 6, 7 and 8 but failed on seeds 5 and 9. Both fail the
-scenario "link reset late in frame" with 8 errors. The frame that the reset should
-cut arrives whole (page 1, line 68) where the receiver model expects the abort
-frame, and the abort frame (page 0, line 0) then arrives where line 69 is expected.
-The reset probably lands after the frame's last CRC slot on these seeds, but the
-cause has not been traced, so it is not known whether the side or the scenario's
-timing is at fault.
-This is a known miss. The mutant and out-of-context runs were not repeated on that
-commit.
+On commit 26acb9c ``make -C tb/link test`` passed with every seed, and
+``make -C tb/link mutants`` caught all twelve faults. The failures of seeds 5 and 9
+that earlier commits showed, and their cause, are recorded in Link reset late in a
+frame (runs). The out-of-context runs were not repeated after the framer change of
+32320b7.
