@@ -280,8 +280,9 @@ Outside CI, ``make -C tb/link mutants`` checks that the side testbench fails on
 each of twelve planted faults, and ``make -C tb/link ooc`` runs synthesis and place
 and route on four seeds.
 
-On commit 26acb9c ``make -C tb/link test`` passed with every seed, and
-``make -C tb/link mutants`` caught all twelve faults. The failures of seeds 5 and 9
-that earlier commits showed, and their cause, are recorded in Link reset late in a
-frame (runs). The out-of-context runs were not repeated after the framer change of
+On commit 7184c40 ``make -C tb/link test`` passed with every seed, ``make -C
+tb/link mutants`` caught all twelve faults, and the side alone met both clocks out
+of context on seeds 1 to 4. The failures of seeds 5 and 9 that earlier commits
+showed, and their cause, are in the run record Link reset late in a frame. The
+out-of-context runs with the PHY were not repeated after the framer change of
 32320b7.

@@ -5,9 +5,9 @@ Link reset late in a frame
 commit 9a284f3 it failed on seeds 5 and 9, both in the scenario "link reset late in
 frame", and on commit 77c7327 it failed on seeds 2, 5, 6 and 9. Seeds 2 and 6 failed
 in the scenario that commit 6544d95 added, "link reset just after a frame caught
-whole by the close", which had been run on seed 1 only. The runs below used
-Verilator 5.046 on one core each, with the jittered synchronizers and the right
-side unless stated.
+whole by the close", and no record names a run of it on other seeds. The runs
+below used Verilator 5.046 on one core each, with the jittered synchronizers and
+the right side unless stated.
 
 The rule being checked is the one of the specification (Resets of one domain and
 spoiled pages, link_left or link_right, Other side): "A line whose frame leaves whole
@@ -63,8 +63,9 @@ of 77c7327 with the framer's state printed at every link edge.
 
 Seed 5 is the case the specification describes: the frame left whole before the
 reset and was counted. The scenario waits 1,300 to 1,370 link clocks from the start
-word, then closes and resets 80 to 160 ns later, so its reset falls anywhere from
-slot 328 to about 14 clocks past the frame's end. It expected a cut frame every time.
+word, then closes and resets 80 to 160 ns after ``link_closed``, so its reset falls
+anywhere from slot 328 to about 14 clocks past the frame's end. It expected a cut
+frame every time.
 
 On seed 9 the frame did not leave whole. The framer showed the last nibble after edge
 1,379 and the reset came before edge 1,380, so the serializers would have sent 1111
@@ -75,8 +76,9 @@ before the serializers take them, and so reported a whole frame that never left.
 Seed 5 also shows a fault of the RTL. The framer registered ``sent`` at edge 1,380,
 the edge at which the serializers take the last nibble, and the count took it one
 clock later. A link reset between those two edges clears ``sent`` while the frame
-leaves whole, so the line is cut in the count although the head has it. Seed 5 missed
-that clock by one edge. This was the case left open in the Design review table (row AR-6).
+leaves whole, so the line is cut in the count although the head has it. Seed 5
+missed that clock by one edge. This was the case left open in the Design review
+table (row AR-6).
 
 On 77c7327 seed 6 failed with ``ports fell only 10.3 ns before the link reset
 asserts``. The scenario raised the close 1,360 to 1,375 clocks into the frame and
@@ -146,8 +148,29 @@ the testbench's largest time from the first row to the start word rose from 135 
 (9a284f3, seeds 1 to 9) to 150 ns (limit 160 ns) over all 218 runs, and the largest
 silicon line time from 14.09 to 14.11 us (limit 15.67 us).
 
-``make -C tb/link test`` takes about 40 s with the builds, of which the seeds take
-3 s.
+.. list-table:: Other runs on the RTL of 32320b7
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make -C tb/link test`` (commit 7184c40, empty build folder)
+     - passed, 1 min 13 s, of which the seeds take 3 s
+   * - ``make -C tb/link mutants`` (7184c40)
+     - 12 of 12 faults caught
+   * - ``make -C tb/top ci CI_JOBS=2`` (32320b7 RTL)
+     - 38 of 38 scenarios passed, 20 min with the build on a loaded machine.
+       ``link_reset_rows``: LINES_SENT rose by 15 with the frame cut and by 16
+       with the frame whole, as before
+   * - ``make lint``
+     - passed
+   * - Synthesis of one side (``synth_ecp5 -nowidelut``)
+     - 1,405 LUT4 and 895 flip-flops, against 1,400 and 896 with the framer of
+       77c7327
+   * - ``make -C tb/link ooc_side_1`` to ``ooc_side_4``
+     - link_clk 135.98, 137.70, 147.21 and 145.12 MHz (target 133.3), core_clk
+       129.74, 134.88, 127.65 and 131.42 MHz (target 66.7). The framer of 77c7327
+       gave 134.48 to 146.46 MHz for link_clk. The critical path is the flush into
+       the CRC words, as before.
 
 Not checked
 -----------
@@ -160,4 +183,6 @@ Not checked
   nibble is 1111 on all six lanes, in which case the frame leaves whole without a
   count. The reset also reaches ``sent`` asynchronously, so within the flops'
   recovery window the count and the serializers can disagree by one edge.
-- The out-of-context runs of the side were not repeated after 32320b7.
+- The out-of-context runs with the PHY (``ooc_phy_1`` to ``ooc_phy_4``), the
+  synthesis of the whole design and the full-size runs were not repeated after
+  32320b7.
