@@ -1,17 +1,38 @@
 Utilisation
 ===========
 
-The prototype fills 70,946 of the 83,640 slice logic cells of the LFE5U-85F (84.8%)
-and 138 of its 208 block RAMs on commit cd359d7. The table below splits these
-figures by the units of the specification's estimate table, in the same build order,
-with the estimate of each unit beside its count.
+The prototype fills 71,695 of the 83,640 slice logic cells of the LFE5U-85F (85.7%)
+and 140 of its 208 block RAMs on the release commit 77c7327. The table below splits
+these figures by the units of the specification's estimate table, in the same build
+order, with the estimate of each unit beside its count.
 
-You can regenerate the table with ``make utilisation`` after ``make place``. On
-commit cd359d7 the placement took 15 minutes on one core after synthesis, and
-``make utilisation`` took 2 minutes 48 seconds more. The target runs the flow's own synthesis script with the hierarchy kept, sums the cells
-of every instance into its unit and counts the slice logic cells of the placed
-netlist by instance name. ``scripts/utilisation.py`` writes the table in
-``build/utilisation/table.rst``, and the table below was copied from that file.
+You can regenerate the table with ``make utilisation``. The target runs the flow's
+own synthesis script with the hierarchy kept, sums the cells of every instance into
+its unit and counts the slice logic cells of a placed netlist by instance name.
+``scripts/utilisation.py`` writes the table in ``build/utilisation/table.rst``, and
+the table below was copied from that file.
+
+By default the placed netlist is the one of ``make place``, which places seed 1 with
+the link side regions. On commit cd359d7 that placement took 15 minutes on one core.
+On commit 77c7327 it did not finish. nextpnr reached "Strict legalising 68962 cells"
+7 minutes after it started and wrote no further line in the next 73 minutes, when it
+was stopped. The table of commit 77c7327 therefore counts the placement of seed 1
+without the regions, which is the placement that the full run routes. It was made on
+a clean checkout of 77c7327 into an empty build folder with the commands below (18 minutes for the placement and
+2 minutes 7 seconds for ``make utilisation``):
+
+.. code-block:: sh
+
+   make pack
+   mkdir -p build/placed1
+   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json build/flow/rme_top.json \
+       --lpf fpga/rme_top.lpf --placer static --seed 1 --threads 1 --no-route \
+       --write build/placed1/placed.json --log build/placed1/nextpnr.log
+   make utilisation PLACED=build/placed1/placed.json
+
+Its log gives the same 606 wirelength lines as seed 1 of the full run of the release
+(run record Release 1.0 run on commit 77c7327), from the first spreading iteration
+to the last refinement iteration (445,510), so it is that seed's placement.
 
 Utilisation by unit
 -------------------
@@ -24,7 +45,7 @@ of the placed netlist of the flat synthesis, which is the netlist that is routed
 counted by instance name. By source file counts the same cells by the RTL file that
 their ``src`` attribute names first, as a cross-check.
 
-.. list-table:: Utilisation by unit on commit cd359d7
+.. list-table:: Utilisation by unit on commit 77c7327
    :header-rows: 1
 
    * - Unit
@@ -49,44 +70,44 @@ their ``src`` attribute names first, as a cross-check.
      - 28
      - 0
      - 2,610
-     - 2,018
-     - 1,990
+     - 1,702
+     - 1,702
    * - RGMII MAC with pause-frame bridge
      - 1
      - 3,000
      - 4
-     - 2,593
-     - 767
      - 3,006
+     - 808
+     - 3,268
      - 68
      - 6
-     - 4,535
-     - 4,416
-     - 4,604
+     - 5,030
+     - 4,512
+     - 4,734
    * - HyperRAM controller and object cache
      - 1
      - 2,400
      - 4
-     - 2,313
-     - 320
-     - 1,595
+     - 2,326
+     - 323
+     - 1,601
      - 6
      - 10
-     - 2,989
-     - 3,765
-     - 3,509
+     - 3,008
+     - 3,615
+     - 3,391
    * - Page scheduler and variable-data walker
      - 1
      - 3,000
      - 8
-     - 9,869
-     - 2,154
-     - 6,860
-     - 81
-     - 6
-     - 14,663
-     - 13,968
-     - 14,100
+     - 9,592
+     - 2,173
+     - 6,686
+     - 71
+     - 8
+     - 14,364
+     - 13,583
+     - 13,809
    * - Tile decoder lanes
      - 8
      - 20,800
@@ -97,8 +118,8 @@ their ``src`` attribute names first, as a cross-check.
      - 392
      - 24
      - 21,912
-     - 23,004
-     - 22,972
+     - 23,392
+     - 23,360
    * - Place, clip and merge, one per color
      - 4
      - 11,200
@@ -109,32 +130,32 @@ their ``src`` attribute names first, as a cross-check.
      - 0
      - 0
      - 19,096
-     - 13,980
-     - 13,980
+     - 13,899
+     - 13,899
    * - Band store and line sequencer
      - 1
      - 1,800
      - 64
-     - 6,280
-     - 329
-     - 1,996
+     - 6,219
+     - 335
+     - 1,969
      - 64
      - 64
-     - 7,322
-     - 6,525
-     - 6,527
+     - 7,273
+     - 7,703
+     - 7,517
    * - Head link transmitters
      - 12
      - 4,200
      - 12
-     - 2,954
+     - 2,958
      - 90
-     - 1,776
+     - 1,792
      - 0
      - 12
-     - 3,134
-     - 3,014
-     - 3,008
+     - 3,138
+     - 3,035
+     - 3,029
    * - Trace capture
      - 1
      - 2,000
@@ -145,47 +166,51 @@ their ``src`` attribute names first, as a cross-check.
      - 0
      - 16
      - 247
-     - 256
-     - 256
+     - 254
+     - 254
    * - Total
      -
      - 50,400
      - 150
-     - 59,400
-     - 6,637
-     - 37,505
-     - 639
-     - 138
-     - 76,508
-     - 70,946
-     - 70,946
+     - 59,492
+     - 6,706
+     - 37,588
+     - 629
+     - 140
+     - 76,678
+     - 71,695
+     - 71,695
    * - Flat synthesis
      -
      -
      -
-     - 50,985
-     - 6,227
-     - 36,506
-     - 638
-     - 138
-     - 67,267
-     - 70,946
+     - 51,536
+     - 6,330
+     - 36,589
+     - 628
+     - 140
+     - 67,964
+     - 71,695
      -
 
 The placed figures are the ones to compare with the device. Against the estimates,
-the scheduler (13,968 placed cells against 3,000 LUTs), the band store and
-sequencer (6,525 against 1,800) and the merge units (13,980 against 11,200) take
-most of the excess, followed by the decoder lanes (23,004 against 20,800). The head
-links and trace capture come in below their estimates. Note that the placed figures
-also count carry cells and distributed RAM, which an estimate in LUTs leaves out.
+the scheduler (13,583 placed cells against 3,000 LUTs), the band store and sequencer
+(7,703 against 1,800) and the merge units (13,899 against 11,200) take most of the
+excess, followed by the decoder lanes (23,392 against 20,800). The MAC (4,512
+against 3,000) and the HyperRAM controller (3,615 against 2,400) are over by less.
+The head links and trace capture come in below their estimates. Note that the placed
+figures also count carry cells and distributed RAM, which an estimate in LUTs leaves
+out.
 
 A placed figure is good to a few hundred cells. Logic on a unit boundary takes the
 name of a net on either side, and the flat synthesis shares and places such logic
 differently from one netlist to the next. Between commits 6150407 and cd359d7, which
 changed only the merge pipeline, the placed figures of unchanged units moved by up
 to 618 cells (the HyperRAM controller, 3,147 to 3,765), while the design total moved
-by 135. The count by source file differs from the count by name by at most 256
-cells a unit on commit cd359d7.
+by 135. Between commits cd359d7 and 77c7327, whose placements also differ in the
+link side regions, the units whose synthesis is unchanged moved by up to 388 cells
+(the decoder lanes, 23,004 to 23,392). The count by source file differs from the
+count by name by at most 226 cells a unit on commit 77c7327 (the scheduler).
 
 Units and instances
 -------------------
@@ -241,8 +266,8 @@ kinds of cell carry none: the carry cells that nextpnr adds where it splits or
 starts a carry chain (``$nextpnr_CCU2C_...``) and cells named after a net of
 ``rme_top``. Each such cell goes to the unit that most of its named neighbours
 belong to, counting only nets of at most 16 cells so that clocks and resets do not
-decide, and this is repeated until no more cells can be decided. On commit cd359d7,
-3,708 cells were placed this way and 2 cells, which had no named neighbour, were
+decide, and this is repeated until no more cells can be decided. On commit 77c7327,
+3,786 cells were placed this way and 2 cells, which had no named neighbour, were
 counted in the first row. For the count by source file, a cell whose ``src`` names
 only the shared libraries (``rtl/lib``, ``fpga/lib``) or no file keeps the unit of
 its name.
@@ -262,7 +287,7 @@ whose outputs the parent leaves unused, so the hierarchical synthesis is larger
 than the flat one. Its per-unit LUT4 counts are therefore an upper bound, and the
 placed column is the figure for the design as built.
 
-.. list-table:: Hierarchical against flat synthesis on commit cd359d7
+.. list-table:: Hierarchical against flat synthesis on commit 77c7327
    :header-rows: 1
 
    * - Cell
@@ -271,52 +296,66 @@ placed column is the figure for the design as built.
      - Difference
      - Limit in the script
    * - LUT4
-     - 59,400
-     - 50,985
-     - +8,415 (+16.5%)
+     - 59,492
+     - 51,536
+     - +7,956 (+15.4%)
      - 20%
    * - CCU2C
-     - 6,637
-     - 6,227
-     - +410 (+6.6%)
+     - 6,706
+     - 6,330
+     - +376 (+5.9%)
      - 15%
    * - TRELLIS_FF
-     - 37,505
-     - 36,506
+     - 37,588
+     - 36,589
      - +999 (+2.7%)
      - 5%
    * - TRELLIS_DPR16X4
-     - 639
-     - 638
+     - 629
+     - 628
      - +1 (+0.2%)
      - 1%
    * - DP16KD
-     - 138
-     - 138
+     - 140
+     - 140
      - 0
      - 0
 
-The flat synthesis has 67,267 logic cells before packing (the Logic cells column
-of the flat row), and the packer adds 3,679 to reach the 70,946 placed cells,
-nearly all of them carry cells at the ends of split chains.
+The flat synthesis has 67,964 logic cells before packing (the Logic cells column
+of the flat row), and the packer adds 3,731 to reach the 71,695 placed cells.
+Of these, 3,720 are carry cells at the ends of split chains (``$nextpnr_CCU2C``).
 
 The largest difference is in the merge units, 19,096 logic cells kept apart against
-13,980 placed. All four units take the same lane buses (pixels, mask, x position,
+13,899 placed. All four units take the same lane buses (pixels, mask, x position,
 mode and band end) and differ only in their valid and ready signals. The aligner's
 shifters and the x adder of each band line depend on the lane inputs alone, so the
 flat synthesis builds them once for the four colors. ``make -C tb/merge colors``
-synthesizes the four units on shared buses alone and gives 13,816 LUT4 and
-200 CCU2C, against 17,504 LUT4 and 320 CCU2C for four units synthesized apart.
-An out-of-context run of one unit therefore overstates the share of the shifters.
-The decoder lanes are the one large unit that grows when placed (23,004 against
-21,912), because 1,480 of their placed cells are carry cells that the packer adds.
+synthesizes the four units on shared buses alone and gave 13,816 LUT4 and
+200 CCU2C, against 17,504 LUT4 and 320 CCU2C for four units synthesized apart, on
+commit f6abc42 (run record Merge unit area). The merge RTL of 77c7327 is that of
+f6abc42. An out-of-context run of one unit therefore overstates the share of the
+shifters.
+
+The decoder lanes grow when placed (23,392 against 21,912), because 1,480 of their
+placed cells are carry cells that the packer adds. The band store and sequencer
+(7,703 against 7,273) and the HyperRAM controller (3,615 against 3,008) also grow,
+partly by added carry cells (208 and 352) and partly by logic on their boundaries
+that takes their names.
 
 What was not done
 -----------------
 
-The placed figures come from ``make place`` (seed 1, placed and not routed) of the
-flat synthesis of commit cd359d7, whose RTL is that of f6abc42. That netlist was not
-routed. On commit 6150407, before the merge unit change in ``runs/merge_area.rst``,
-the same count gave 71,081 placed logic cells with the merge units at 14,031, and
-the routed netlist of seed 2 of the full run of that commit (without the link side
-regions) gave the same figure for every unit in both columns.
+The placed figures of commit 77c7327 come from the placement of seed 1 without the
+link side regions, placed and not routed by the command above. The routed netlist of
+that seed was not counted. On commit 6150407, before the merge unit change in
+``runs/merge_area.rst``, the placed netlist of ``make place`` gave 71,081 placed
+logic cells with the merge units at 14,031, and the routed netlist of seed 2 of the
+full run of that commit (without the link side regions) gave the same figure for
+every unit in both columns.
+
+``make place`` with the regions did not finish on commit 77c7327, as described
+above, so the regions were not checked on the release netlist. The count of each
+link side against its region, which ``make regions`` gives from the packed netlist,
+passed in the CI run of the release commit. The carry cells that the packer adds
+are not printed by ``make utilisation``. They were counted once from the same placed
+netlist with the script's neighbour rule, outside the target.
