@@ -1,17 +1,18 @@
 Floorplan
 =========
 
-The prototype fills 85% of the logic cells of the LFE5U-85F, so the placer decides
-where every unit goes. The full run places the whole design with ``nextpnr-ecp5
---placer static`` and no region, each unit drawn to its pads, its clock buffers and
-the units it talks to. The two head link sides can still be held to a region next to
-the banks of their pads (``FLOW_REGIONS=on``), as the flow did up to commit 35f04e1.
-Their link clock runs at 100 MHz from the edge clock of their own bank, and before
-the link FIFO's read path was shortened (commit bc92983) a side placed across the die
-from its bank missed that target. Seed 1 of commit 35f04e1, placed without the
-regions, put most of link_left across the die and still met 100 MHz with 2.61 ns of
-slack, and it routed where the same seed with the regions stalled
-(runs/full_run_35f04e1.rst).
+The prototype fills 85.7% of the logic cells of the LFE5U-85F on the release commit
+77c7327, so the placer decides where every unit goes. The full run places the whole
+design with ``nextpnr-ecp5 --placer static`` and no region, each unit drawn to its
+pads, its clock buffers and the units it talks to. The two head link sides can still
+be held to a region next to the banks of their pads (``FLOW_REGIONS=on``), as the
+flow did up to commit 35f04e1. Their link clock runs at 100 MHz from the edge clock
+of their own bank, and before the link FIFO's read path was shortened (commit
+bc92983) a side placed across the die from its bank missed that target. Seed 1 of
+commit 35f04e1, placed without the regions, put most of link_left across the die and
+still met 100 MHz with 2.61 ns of slack, and it routed where the same seed with the
+regions stalled (run record Whole design on commit 35f04e1, and two routing
+attempts).
 
 The routing congestion sits where the 64 band RAMs and the four merge units are
 placed, in rows 64 to 93 around the block RAM rows 70 and 82. More than 90% of the
@@ -113,20 +114,21 @@ The script fails the run (nextpnr exits with 125) in three cases:
 - a pad of the side, placed by the LPF, lies outside the region.
 
 The half-full limit leaves room for the cells of other units that the legaliser
-moves out of the region. At commit 5618863 the sides need the sites below.
+moves out of the region. On commit 77c7327 the sides need the sites below, as ``make
+regions`` reported them in the CI run of that commit.
 
-.. list-table:: Cells of each side at commit 5618863
+.. list-table:: Cells of each side at commit 77c7327
    :header-rows: 1
 
    * - Type
      - link_left
      - link_right
    * - TRELLIS_COMB
-     - 1,460 (39.7%)
-     - 1,428 (38.8%)
+     - 1,481 (40.2%)
+     - 1,470 (39.9%)
    * - TRELLIS_FF
-     - 906 (24.6%)
-     - 905 (24.6%)
+     - 937 (25.5%)
+     - 939 (25.5%)
    * - DP16KD
      - 6 (37.5%)
      - 6 (37.5%)
@@ -153,18 +155,24 @@ After routing, ``scripts/placement_png.py --regions fpga/flow/regions.py`` reads
 the routed design and fails if a side has no cell in its rectangle or any cell
 outside it.
 
-Placement of the other units
-----------------------------
+Placement of the units
+----------------------
 
 The architecture puts the link transmitters and their FIFO RAMs at the left and
 right edges, each color's band RAMs beside its merge unit and two lanes, the
 HyperRAM controller by bank 7 and the MAC by bank 2. Without regions the placer
-keeps the interface units near their pads but mixes the core units. The boxes
-below hold the middle 80% of each unit's cells in seed 4 of the run recorded in
-"Full run of commit 62492cc, seeds 1 to 4", which had no regions. They were read
-from its routed design by ``scripts/placement_png.py`` at commit 0bb689e.
+keeps the HyperRAM controller, the MAC, the download engine and the host port near
+their pads in the top rows, but it mixes the core units and puts both link sides in
+the lower right corner. The boxes below hold the middle 80% of each unit's cells in
+seed 1 of the release commit 77c7327, the committed seed. They were read by
+``scripts/placement_png.py`` from that seed's placement before routing, the one that
+the Utilisation document counts (section Utilisation by unit), and the two link
+sides were split by the instance names that the regions use. The picture of that
+placement is ``runs/release_1_0_seed1.png``. The scheduler row holds the modules of
+the scheduler, walker and fetcher. Cells of no listed unit, among them the top-level
+glue, the reset controller and the clock-activity monitors, are counted as other.
 
-.. list-table:: Unit placement, 62492cc seed 4
+.. list-table:: Unit placement, 77c7327 seed 1
    :header-rows: 1
 
    * - Unit
@@ -172,59 +180,76 @@ from its routed design by ``scripts/placement_png.py`` at commit 0bb689e.
      - Columns
      - Rows
    * - Decoder lanes
-     - 28,654
-     - 11 to 98
-     - 17 to 90
+     - 31,362
+     - 6 to 115
+     - 29 to 74
    * - Merge units
-     - 25,547
-     - 5 to 43
-     - 40 to 88
+     - 25,096
+     - 15 to 77
+     - 63 to 91
    * - Scheduler, walker and fetcher
-     - 25,432
-     - 50 to 115
-     - 19 to 64
+     - 19,421
+     - 34 to 96
+     - 14 to 44
    * - Band store and line sequencer
-     - 7,549
-     - 16 to 121
-     - 16 to 81
-   * - MAC
-     - 5,396
-     - 72 to 119
-     - 2 to 14
-   * - Both link sides
-     - 4,827
-     - 45 to 122
-     - 73 to 91
+     - 10,325
+     - 40 to 120
+     - 11 to 85
    * - HyperRAM controller and directory
-     - 4,319
-     - 14 to 76
-     - 3 to 24
+     - 5,311
+     - 7 to 74
+     - 4 to 20
+   * - Both link sides
+     - 4,909
+     - 82 to 121
+     - 83 to 93
+   * - link_left alone
+     - 2,438
+     - 78 to 100
+     - 83 to 93
+   * - link_right alone
+     - 2,429
+     - 108 to 123
+     - 83 to 92
    * - Download engine
-     - 3,064
-     - 64 to 112
-     - 5 to 17
+     - 3,842
+     - 65 to 117
+     - 3 to 14
+   * - MAC
+     - 3,218
+     - 95 to 123
+     - 5 to 21
    * - Host port
-     - 2,161
-     - 48 to 70
+     - 2,214
+     - 49 to 82
      - 2 to 11
    * - Trace capture
-     - 608
-     - 37 to 58
-     - 7 to 22
+     - 601
+     - 42 to 59
+     - 4 to 22
+   * - Other
+     - 2,876
+     - 16 to 113
+     - 2 to 60
 
-In that run the middle 80% of link_left's cells sat at columns 43 to 58, rows 81
-to 92, far from bank 6, and link_left_clk still met 100 MHz. The first whole-design run (run record "First
-place and route of the whole design") put it at columns 99 to 106 and missed. The regions
-remove that dependence on the seed.
+The middle 80% of link_left's cells sit at columns 78 to 100, more than 75 columns
+from its pads in bank 6. The achieved
+link_left_clk of this seed is given in the run record Release 1.0 run on commit
+77c7327. Without the regions, both sides met 100 MHz on every routed seed of commits
+35f04e1, 6150407 and 038033c, for example both at the lower right on seed 1 of
+commit 6150407 with 1.90 to 4.20 ns of slack (run record Whole design on commit
+6150407, without the link regions). The first whole-design run (run record First
+place and route of the whole design) put link_left at columns 99 to 106 and missed.
+The regions remove that dependence on the seed, at the cost described above.
 
 Open points
 -----------
 
-- The merge units and band store spread over most of the left half, and the band
-  RAM groups of the architecture are not held together. No region is set for them,
-  because the core clock met on every seed so far.
+- The merge units and band store spread over the lower half, and the band RAM
+  groups of the architecture are not held together. No region is set for them,
+  because the core clock met on every routed seed of the earlier run records.
 - The HyperRAM controller and the MAC stay near banks 7 and 2 without a region.
-- On seed 1 of the trial in "Link side regions, trial on seeds 1 and 2", one LUT of
-  link_left's packer was swapped out of its region by the refinement and the region
-  check failed. The restore script now moves such cells back, but no whole-design
-  run has been routed with it yet.
+- ``make place`` holds the link sides to their regions and did not finish on commit
+  77c7327. It stayed in the static placer's strict legalisation for 73 minutes
+  before it was stopped, where it took 15 minutes on commit cd359d7. The regions
+  were therefore not placed on the release netlist.
