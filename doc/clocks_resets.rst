@@ -82,10 +82,31 @@ Clock domains
 
 Each of these nets carries a FREQUENCY constraint in ``fpga/rme_top.lpf``. The
 90 degree and edge clocks belong to the domain above them and have no reset of
-their own. Every clock met its constraint with no hold violation on seeds 1 to 3 of
-commit bc92983 and on seeds 2 and 3 of commit 35f04e1, and the achieved frequencies
-are in those run records (Whole design on commit bc92983, Whole design on commit
-35f04e1, and two routing attempts).
+their own.
+
+The achieved frequency of every clock on the release commit 77c7327, and its hold
+result, are given for each seed in the run record Release 1.0 run on commit 77c7327.
+Before that commit, every clock met its constraint with no hold violation on the
+seeds below.
+
+.. list-table:: Earlier seeds that met every clock
+   :header-rows: 1
+
+   * - Commit
+     - Seeds
+     - Run record
+   * - bc92983
+     - 1, 2 and 3, with the link regions
+     - Whole design on commit bc92983
+   * - 35f04e1
+     - 2 and 3 with the link regions, 1 without
+     - Whole design on commit 35f04e1, and two routing attempts
+   * - 6150407
+     - 1, 2 and 4, without the link regions
+     - Whole design on commit 6150407, without the link regions
+   * - 038033c
+     - 4, without the link regions
+     - Whole design on commit 038033c
 
 PLL settings
 ------------
@@ -135,15 +156,17 @@ no 90 degree clock, because the PHY makes it from the slot pattern 0110 of its 4
 output gearing, which puts its edges in the middle of the data beats. The PLLs are
 placed by nextpnr from their input pins (EHXPLL_UL, UR, LL and LR).
 
-The 200 MHz output of each lower PLL goes through the ECLKSYNCB of its bank to
-the bank's edge clock, and a CLKDIVF with DIV "2.0" on that edge clock gives the
-100 MHz fabric clock. The left side enters its ECLKSYNCB through an ECLKBRIDGECS,
-because bank 7 takes the left ECLK0 and CLKDIV0 for the HyperRAM PHY and a CLKDIVF must
-sit at the index of its edge clock. In the whole design nextpnr then placed bank 7 on
-ECLK0, bank 6 on ECLK1 and bank 3 on ECLK0 (run record First place and route of the
-whole design, a trial of the working tree at commit c2ee36b). Because the divider and the serializers must start in phase with the edge
-clock, ``rme_ddr_clock_sync`` restarts them at power-up and after a loss of lock: it
-holds CLKDIVF RST and the ODDRX2F resets, stops the edge clock with STOP, releases the
+The 200 MHz output of each lower PLL goes through the ECLKSYNCB of its bank to the
+bank's edge clock, and a CLKDIVF with DIV "2.0" on that edge clock gives the 100 MHz
+fabric clock. The left side enters its ECLKSYNCB through an ECLKBRIDGECS, because
+bank 7 takes the left ECLK0 and CLKDIV0 for the HyperRAM PHY and a CLKDIVF must sit
+at the index of its edge clock. In the whole design nextpnr then places bank 7 on
+ECLK0, bank 6 on ECLK1 and bank 3 on ECLK0, as its packer reported for the release
+commit 77c7327 (``Promoted 'link_left_eclk' to bank 6 ECLK1``) and as the first
+whole-design run showed (run record First place and route of the whole design).
+Because the divider and the serializers must start in phase with the edge clock,
+``rme_ddr_clock_sync`` restarts them at power-up and after a loss of lock: it holds
+CLKDIVF RST and the ODDRX2F resets, stops the edge clock with STOP, releases the
 resets, restarts the edge clock and only then releases the link domain. A register
 reset of a link domain resets its logic only, so the forwarded clock keeps running.
 
