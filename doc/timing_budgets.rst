@@ -152,8 +152,9 @@ device figures are assumed, typical of the AC characteristics section of a 3.0 V
      - ``capture_budget.py``
 
 The script figures are from commit 56661dc (run record HyperRAM read capture with
-phase tracking), and ``tb/hyperram/capture_budget.py`` gives the same figures on
-commit 9a284f3. The budget holds for the bank 7 pads of the committed LPF. It assumes
+phase tracking). ``tb/hyperram/capture_budget.py`` gives the same figures on the
+release commit 77c7327, and neither the script nor the PHY has changed since commit
+9a284f3. The budget holds for the bank 7 pads of the committed LPF. It assumes
 that the input gearing works on pins that also carry output gearing, which nextpnr
 packs only as an unofficial mode, so the whole read path is unchecked until it is
 measured on the board (HyperRAM controller and PHY document, Input and output gearing
@@ -279,7 +280,11 @@ Every crossing goes through one of the library cells, and each cell's source flo
 drives the first synchronizer stage with no logic between. Inside every FIFO and
 pulse synchronizer, each side's reset and open flag cross through ``rme_reset_sync``
 and ``rme_sync_bit`` of the cell itself, and the dual-clock RAM is read at least two
-destination clocks after the pointer that makes a word visible has crossed.
+destination clocks after the pointer that makes a word visible has crossed. One
+exception is the frames-sent count of ``rme_link_fifo``. Only the core reset clears
+it, so that a frame sent just before a link reset is still counted. The core reset
+is asserted asynchronously on three flops of the link clock and released through
+them, as ``rme_reset_sync`` would do, but without that cell.
 
 ``scripts/crossing_check.py`` reads the worst routed path of every pair of clocks
 from the nextpnr log and holds it to a bound. The rule of each pair is listed in
@@ -403,7 +408,8 @@ folder.
    * - core
      - link_left, link_right
      - line rows (``rme_link_fifo``, six 512 x 17 slices a side, 10-bit Gray write
-       pointer), flush request and acknowledge (``rme_sync_bit``, four-phase)
+       pointer), flush request and acknowledge (``rme_sync_bit``, four-phase), core
+       reset of the frames-sent count (released by three link flops)
      - gray
      - 9.00
    * - link_left, link_right
@@ -438,7 +444,21 @@ ref without a bound.
        not finish)
      - 30 pairs within their bounds on each
      - Whole design on commit 35f04e1, and two routing attempts
+   * - 6150407
+     - 1, 2 and 4 without the link regions (seed 3 did not finish)
+     - 30 pairs within their bounds on each
+     - Whole design on commit 6150407, without the link regions
+   * - 038033c
+     - 4 without the link regions (seeds 1 to 3 did not finish)
+     - 30 pairs within their bounds
+     - Whole design on commit 038033c
+   * - 77c7327 (release)
+     - 1 to 4 without the link regions
+     - see the run record
+     - Release 1.0 run on commit 77c7327
 
 The run records keep the result of each check but not the worst delay of each pair,
 so no per-pair delay is given here. The crossing list has changed only in its
-comments since those commits.
+comments since commit bc92983. The reset of the frames-sent count came with commit
+bb8856b, after the run of 038033c, so no earlier run covers it. It falls in the core
+to link pairs of the release run.
