@@ -885,8 +885,14 @@ HyperRAM requesters
    * - Case
      - Outcome
    * - Two or three ports request in one clock
-     - The lowest-numbered port is taken: 0 band fetcher, 1 scheduler and walker,
-       2 downloads.
+     - The lowest-numbered port that may be served is taken: 0 band fetcher,
+       1 scheduler and walker, 2 downloads.
+   * - Ports 1 and 2 while a band is fetched or a page is admitted
+     - Held back until the fetcher and walker are in a long wait, except the
+       walker's own reads. While the scheduler holds them (``other_hold``), a second
+       burst of theirs is taken behind one in flight only 16 core cycles after that
+       one's last command word and the last completion of ports 1 and 2 (HyperRAM
+       controller and PHY document, Request ports).
    * - A request while a write is sending its data
      - Not taken until the write's last data word has been sent, so a started burst
        is never preempted.
@@ -1022,5 +1028,10 @@ Other meeting points
    * - One link side slower than the other
      - The next line starts only when both sides are free, and the deadline counts
        until both have sent.
+   * - A link reset of one side while that side's frame is whole in its FIFO
+     - A frame that leaves whole between the closing request and the link reset
+       counts as sent on that side and in LINES_SENT. Otherwise the line is cut. The
+       page is spoiled with reason 7 from the next line in both cases (Resets of
+       one domain and spoiled pages, section link_left and link_right).
    * - A register read of a counter in another domain while that domain is in reset
      - The value can be mixed for a few clocks.
