@@ -347,15 +347,15 @@ What was not done
 
 The placed figures of commit 77c7327 come from the placement of seed 1 without the
 link side regions, placed and not routed by the command above. The routed netlist of
-that seed was not counted. On commit 6150407, before the merge unit change in
-``runs/merge_area.rst``, the placed netlist of ``make place`` gave 71,081 placed
+that seed was not counted. On commit 6150407, before the merge unit change (run
+record Merge unit area), the placed netlist of ``make place`` gave 71,081 placed
 logic cells with the merge units at 14,031, and the routed netlist of seed 2 of the
 full run of that commit (without the link side regions) gave the same figure for
 every unit in both columns.
 
 ``make place`` with the regions did not finish on commit 77c7327, as described
-above, so the regions were not checked on the release netlist. The count of each
-link side against its region, which ``make regions`` gives from the packed netlist,
-passed in the CI run of the release commit. The carry cells that the packer adds
-are not printed by ``make utilisation``. They were counted once from the same placed
-netlist with the script's neighbour rule, outside the target.
+above, so placement with the regions was not checked on the release netlist. The
+count of each link side against its region, which ``make regions`` gives from the
+packed netlist, passed in the CI run of the release commit. The carry cells that the
+packer adds are not printed by ``make utilisation``. They were counted once from the
+same placed netlist with the script's neighbour rule, outside the target.
