@@ -153,7 +153,9 @@ side.
 
 After routing, ``scripts/placement_png.py --regions fpga/flow/regions.py`` reads
 the routed design and fails if a side has no cell in its rectangle or any cell
-outside it.
+outside it. ``make place`` runs the same steps without routing, through
+``fpga/flow/place_regions.py`` (nextpnr ``--run``), and checks the placed design the
+same way.
 
 Placement of the units
 ----------------------
