@@ -163,15 +163,16 @@ Placement of the units
 The architecture puts the link transmitters and their FIFO RAMs at the left and
 right edges, each color's band RAMs beside its merge unit and two lanes, the
 HyperRAM controller by bank 7 and the MAC by bank 2. Without regions the placer
-keeps the HyperRAM controller, the MAC, the download engine and the host port near
-their pads in the top rows, but it mixes the core units and puts both link sides in
-the lower right corner. The boxes below hold the middle 80% of each unit's cells in
-seed 1 of the release commit 77c7327, the committed seed. They were read by
-``scripts/placement_png.py`` from that seed's placement before routing, the one that
-the Utilisation document counts (section Utilisation by unit), and the two link
-sides were split by the instance names that the regions use. The picture of that
-placement is ``runs/release_1_0_seed1.png``. The scheduler row holds the modules of
-the scheduler, walker and fetcher. Cells of no listed unit, among them the top-level
+keeps the HyperRAM controller, the MAC and the host port in the upper part of the
+die near their banks, with the download engine beside the MAC, but it mixes the core
+units, and on the seed below it puts both link sides in the lower right corner. The
+boxes below hold the middle 80% of each unit's cells in seed 1 of the release commit
+77c7327, the committed seed. They were read by ``scripts/placement_png.py`` from
+that seed's placement before routing, the one that the Utilisation document counts
+(section Utilisation by unit), and the two link sides were split once, outside the
+script, by the instance names that the regions use. The picture of that placement is
+``runs/release_1_0_seed1.png``. The scheduler row holds the modules of the
+scheduler, walker and fetcher. Cells of no listed unit, among them the top-level
 glue, the reset controller and the clock-activity monitors, are counted as other.
 
 .. list-table:: Unit placement, 77c7327 seed 1
