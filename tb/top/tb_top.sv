@@ -408,6 +408,7 @@ module tb_top;
     int walk_other_most = 0;
     int wait_ends = 0;
     int wait_other_busy = 0;
+    int other_start_changes = 0;
     int other_left = 0;
     int other_cycles = 0;
     int other_longest = 0;
@@ -432,7 +433,15 @@ module tb_top;
 
     always @(posedge core_clk) begin
         int in_flight;
-        in_flight = int'(dut.subsystem.hyperram.arbiter.other_count);
+        bit other_push;
+        bit other_pop;
+
+        // Count the bursts as they stand after this clock. A burst that completes in
+        // it is done, and one that the arbiter takes in it is in flight, but neither
+        // shows in other_count until the next clock.
+        other_push = dut.subsystem.hyperram.arbiter.order_push && dut.subsystem.hyperram.arbiter.pick_other;
+        other_pop  = dut.subsystem.hyperram.arbiter.order_pop && dut.subsystem.hyperram.arbiter.head_other;
+        in_flight  = int'(dut.subsystem.hyperram.arbiter.other_count) + int'(other_push) - int'(other_pop);
 
         if (other_left != 0) begin
             other_cycles++;
@@ -458,6 +467,8 @@ module tb_top;
             if (in_flight > 2)
                 tb_fail($sformatf("%0d bursts of ports 1 and 2 in flight as band %0d starts", in_flight,
                                   dut.subsystem.scheduler.walk_band));
+            if (other_left == 0 && (other_push || other_pop))
+                other_start_changes++;
             if (other_left == 0 && in_flight != 0) begin
                 other_left     = in_flight;
                 other_label    = $sformatf("band %0d starts", dut.subsystem.scheduler.walk_band);
@@ -475,6 +486,8 @@ module tb_top;
                 tb_fail($sformatf("%0d bursts of ports 1 and 2 in flight as a long wait ends", in_flight));
             if (in_flight != 0)
                 wait_other_busy++;
+            if (other_left == 0 && (other_push || other_pop))
+                other_start_changes++;
             if (other_left == 0 && in_flight != 0) begin
                 other_left     = in_flight;
                 other_label    = $sformatf("a long wait ends at core cycle %0d", core_cycles);
@@ -1143,6 +1156,8 @@ module tb_top;
                  walk_starts, walk_other_most);
         $display("long waits: %0d ended under the hold, %0d with bursts of ports 1 and 2 in flight, done within %0d cycles (limit %0d), %0d lengthened by the phase tracking",
                  wait_ends, wait_other_busy, other_longest, other_limit, other_tracked);
+        $display("  ports 1 and 2 at those starts: %0d with a burst taken or completed in the starting clock",
+                 other_start_changes);
 `endif
         if (hram.errors != 0)
             tb_fail("HyperRAM model reported protocol errors");
