@@ -646,16 +646,24 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
      - ``make -C tb/top drift_sparse`` (outside CI), a listed known miss that fails on
        exactly that refusal (runs/toptb_drift.rst).
    * - IR-12
-     - Under the whole dense page with the object stream, the two bursts of ports 1
-       and 2 in flight at the end of a long wait under the hold took 281 core cycles
-       to complete at 10 of 1,974 wait ends, one more than the 280 that the finish
-       figure's one burst and its data (531 HyperRAM clocks) and 14 cycles of FIFO
-       crossings allow.
+     - Under the whole dense page with the object stream, the top-level check of the
+       bursts of ports 1 and 2 in flight at the end of a long wait under the hold
+       reported 281 core cycles at 10 of 1,974 wait ends, one more than its limit of
+       280 (the finish figure's one burst and its data, 531 HyperRAM clocks, and
+       14 cycles of FIFO crossings).
      - minor
-     - Open. The cause of the extra cycle is not traced. The smallest finish margin
-       in the run was 18,757 cycles.
-     - ``make -C tb/top full_pause_dense`` (outside CI), which fails on exactly these
-       10 errors on commit eb30576 with every line matched (runs/toptb_full.rst).
+     - Fixed in the testbench in commit 82899dd, with no change to the RTL. The check
+       read the arbiter's count of those bursts in the clock of the wait end. A burst
+       that completed in exactly that clock was still in the count (traced at the
+       first of the ten), so the check waited for a completion of a later long wait
+       and stopped at its limit plus one. It now counts the bursts as they stand
+       after that clock. Read from the RTL, a second write taken in the last clock
+       of the wait completes at most 272 cycles after the wait end.
+     - ``make -C tb/top full_pause_dense`` (outside CI), which failed on exactly these
+       10 errors on commit eb30576 and passes on 82899dd with every line matched,
+       72.9 MB/s of downloads and the longest completion at 270 cycles.
+       ``medium_pause_dense`` with ``+other_limit_cycles=200`` fails the new check
+       (runs/long_wait_bound.rst).
    * - RR2-1
      - The phase tracking takes its votes from reads only, and downloads only write.
        While the engine is idle, or an admitted page waits for its top-of-form with
