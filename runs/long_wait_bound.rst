@@ -141,10 +141,10 @@ Results
    PASS tb_top pause_stream
 
 The longest completion, 270 cycles, is within the 272 derived above. The 13 starts
-with a burst taken or completed in the starting clock equal the 10 failures and the 3 waits
-counted apart before. Those 3 most likely were waits of the same kind whose count ran
-on until a hold of the phase tracking, which ended them without an error, but they
-were not traced.
+with a burst taken or completed in the starting clock equal the 10 failures and the
+3 waits counted apart before. Those 3 most likely were waits of the same kind whose
+count ran on until a hold of the phase tracking, which ended them without an error,
+but they were not traced.
 
 With the old count, the run on 77c7327 reported the same error at the first of the ten
 ends as eb30576 did. With the new count, the same run passed that end and went on
