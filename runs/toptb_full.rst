@@ -358,10 +358,10 @@ dropped and no replay. The run fails because at 10 of the 1,974 ends of a long w
 under the hold the two bursts of ports 1 and 2 in flight took 281 core cycles to
 complete, one more than the 280 that the check allows (the 531 HyperRAM clocks of one
 burst and its data that the finish figure counts, and 14 cycles of FIFO crossings).
-The cause of the extra cycle is not traced. It can matter only where a band ends
-within one cycle of its figure, and the smallest margin in this run was 18,757
-cycles, but the run is kept as a failing full run until the bound or the arbiter is
-settled.
+The cause was traced later to the check itself, which counted a burst that completed
+in the very clock of the wait end (record Long-wait bound of ports 1 and 2). With the
+count corrected in commit 82899dd and the RTL unchanged, the run passes with the
+longest completion at 270 of 280 cycles.
 
 .. code-block:: text
 
