@@ -11,6 +11,8 @@ documents after it are binding, and the unit documents give each unit's own desi
 
    * - Document
      - Content
+   * - :doc:`release_notes`
+     - Release 1.0: commit, bitstream, results and known issues
    * - :doc:`specification`
      - Formats, budgets, protocols and rules of the subsystem
    * - :doc:`sizes_and_margins`
@@ -48,6 +50,7 @@ documents after it are binding, and the unit documents give each unit's own desi
    :hidden:
    :maxdepth: 1
 
+   release_notes
    specification
    sizes_and_margins
    resets
