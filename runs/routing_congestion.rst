@@ -108,3 +108,11 @@ Attempts
      - Worse: after 249,000 router1 iterations 195,562 arcs left, against 99,985 to
        118,691 for the four static seeds at the same point. Stopped there
 
+
+Release 1.0
+-----------
+
+Seeds 2 and 4 of the release commit 77c7327, routed with router2 for 90 minutes each,
+give the same shares: merge units 43 to 45%, band store 32 to 33% and the wiring
+between them 15%, with ``seq_rd_select_q`` again the most overused nets (run record
+Release 1.0 run on commit 77c7327).

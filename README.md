@@ -65,7 +65,7 @@ The out-of-context figures of each unit are in the records under `runs/`.
 | 7,375 lines a second with four layers over every pixel, line for line | met | dense, paint_order, masked256 and mask_edges match every line, every band measured against its own figure and within it (smallest margins 18,968, 1,530, 4,709 and 2,819 cycles) | 77c7327, `runs/release_run_77c7327.rst` |
 | Each line within one line period | met | at most 14.19 us prototype (limit 135.59), 14.064 us silicon (limit 16.95) over all 8,192 lines of dense | 77c7327 |
 | Downloads at the wire rate when idle | met | 115.8 MB/s of object data, 98.5% of the wire's 117.52 MB/s for the stream, no pause frame (`idle_stream`, in CI) | 77c7327 |
-| Downloads beside a printing page | met | 85.0 MB/s under dense's first 64 lines (`medium_pause_dense`, in CI) and 72.9 MB/s under the whole page (`full_pause_dense`) against the derived 66.5 MB/s floor. In the release run the whole-page run failed ten times by one cycle on the long-wait check, a miscount of the check (IR-12); with the count corrected and the RTL unchanged it passes, the bursts completing within 270 of 280 cycles | 77c7327; 82899dd, `runs/long_wait_bound.rst` |
+| Downloads beside a printing page | floor met | 85.0 MB/s under dense's first 64 lines (`medium_pause_dense`, in CI) and 72.9 MB/s under the whole page (`full_pause_dense`) against the derived 66.5 MB/s floor. In the release run the whole-page run failed ten times by one cycle on the long-wait check, a miscount of the check (IR-12); with the count corrected and the RTL unchanged it passes, the bursts completing within 270 of 280 cycles | 77c7327; 82899dd, `runs/long_wait_bound.rst` |
 | Corrupt tiles flagged, memory stalls, dropped frames, resets mid-page, dropped triggers | met | 38 top-level scenarios pass in CI with no known miss | 77c7327 |
 | Lost PHY clock or link mid-page | met | RXC lost for 30 us and 2 ms and the PHY link lost mid-page, the page finished from the cache | 77c7327 |
 | HyperRAM capture over drift | met in simulation | drift_hop, drift_swing and drift_lane in CI (at most 1,362 clocks held in a band against 2,374); 400 ps across the budget pages with one slot hop each (1,246 to 1,327 clocks held) on 2ea6ae7, before the arbiter's second write | 77c7327; 2ea6ae7, `runs/toptb_drift.rst` |
@@ -91,12 +91,14 @@ The out-of-context figures of each unit are in the records under `runs/`.
   one RAM per color line. One merge pipeline per band line for all four colors would
   cut the merge units but changes their ports, so it needs an architecture review
   first.
-- **Routing.** Seeds take 2 to 3.3 hours and not every one finishes: seed 4 of the
-  release run stopped at the 4-hour limit with 32,949 arcs left (seed 3 of 6150407 stopped there too,
-  and seeds 1 to 3 of 038033c were unfinished after 3 h 20 min). More than 90% of the overused wires belong to the
-  merge units, the band store and the wiring between them in the lower third of the
-  die. Dropping the link regions let more seeds route; holding the band RAMs or each
-  color to a region and the heap placer made it worse (`runs/routing_congestion.rst`).
+- **Routing.** On the release the seeds took 2 to 3.3 hours and seed 4 stopped at
+  the 4-hour limit with 32,949 arcs left. Seed 3 of 6150407 stopped there too, and
+  seeds 1 to 3 of 038033c were unfinished after 3 h 20 min. More than 90% of the
+  overused wires belong to the merge units, the band store and the wiring between
+  them in the lower third of the die, on the release's seeds 2 and 4 as before.
+  Dropping the link regions let more seeds route; holding the band RAMs or each color
+  to a region and the heap placer made it worse (`runs/routing_congestion.rst`). The
+  routing time roughly follows the placed wirelength (`runs/full_run_bb0afde.rst`).
 - **Known misses outside CI.** `make -C tb/hyperram hop_past_range`: a slot hop that
   takes the read latency past 11 beats breaks bursts at doubled latency, outside the
   assumed round trip. `make -C tb/top drift_sparse`: on a page with few reads the
