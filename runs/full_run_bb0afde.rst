@@ -64,8 +64,8 @@ margins are those of the release (18,968, 1,530, 4,709, 2,819 and 18,757 cycles)
    PASS crossing_check: 30 pairs, every one within its bound (margin 1.0 ns)
 
 Seed 1 routed in 40 minutes, the fastest of any seed so far, and seed 2 in 1 h 29 min.
-Seeds 3 and 4 had 35,630 and 35,658 arcs left after 92 minutes in the router, when
-this record was written, and count as unfinished, not as met or missed. The figures
+Seeds 3 and 4 had 35,630 and 35,658 arcs left after 92 minutes in the router and
+16,868 and 26,676 after 153 minutes, at 01:52 UTC, when this record was last updated, and count as unfinished, not as met or missed. The figures
 above were read from the seeds' logs with ``scripts/route_report.py`` and
 ``scripts/crossing_check.py``, because the flow's own report comes only when every
 seed has finished.
@@ -95,10 +95,10 @@ placement.
      - 2 h 6 min
    * - bb0afde, 3
      - 446,739
-     - unfinished, 35,630 arcs after 92 min
+     - unfinished, 16,868 arcs after 153 min
    * - bb0afde, 4
      - 447,133
-     - unfinished, 35,658 arcs after 92 min
+     - unfinished, 26,676 arcs after 153 min
    * - 77c7327, 2
      - 451,674
      - 3 h 17 min
