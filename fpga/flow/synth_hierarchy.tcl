@@ -6,4 +6,5 @@ rename synth_ecp5 flow_synth_ecp5
 proc synth_ecp5 {args} {
     flow_synth_ecp5 -noflatten {*}$args
 }
+set flow_keep_hierarchy 1
 source fpga/flow/synth.tcl

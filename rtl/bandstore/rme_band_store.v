@@ -21,7 +21,7 @@ module rme_band_store #(
     input  wire                   seq_rd_buffer,
     input  wire [2:0]             seq_rd_line,
     input  wire [8:0]             seq_rd_addr,
-    output reg  [32*COLORS-1:0]   seq_rd_data,
+    output wire [32*COLORS-1:0]   seq_rd_data,
 
     input  wire                   seq_wr_en,
     input  wire                   seq_wr_buffer,
@@ -30,12 +30,9 @@ module rme_band_store #(
     input  wire [8:0]             seq_wr_addr
 );
 
-    localparam LINES = 8 * COLORS;
-
-    // Sequencer line select, one bit per buffer and line
+    // Sequencer line select, one bit per buffer and line, the same for every color
     wire [15:0] seq_rd_select;
     wire [15:0] seq_wr_select;
-    reg  [15:0] seq_rd_select_q;
 
     genvar n;
     generate
@@ -47,55 +44,30 @@ module rme_band_store #(
         end
     endgenerate
 
-    always @(posedge clk)
-        seq_rd_select_q <= seq_rd_select;
-
-    // RAMs, index 2p + b for color line p = 8c + l and buffer b
-    wire [32*2*LINES-1:0] ram_data;
-    reg  [LINES-1:0]      merge_buffer_q;
-
-    genvar p, b;
+    // One store per color, each with the 16 RAMs of its eight lines and its own
+    // copy of the registered read select
+    genvar c;
     generate
-        for (p = 0; p < LINES; p = p + 1) begin : color_line
-            for (b = 0; b < 2; b = b + 1) begin : buffer
-                wire merge_wr = merge_wr_en[p] && (merge_wr_buffer[p] == b);
-                wire merge_rd = merge_rd_en[p] && (merge_rd_buffer[p] == b);
-                wire seq_wr   = seq_wr_select[8*b + (p % 8)];
-                wire seq_rd   = seq_rd_select[8*b + (p % 8)];
-
-                rme_sram_1r1w #(.ADDR_WIDTH(9), .DATA_WIDTH(32)) ram (
-                    .clk     (clk),
-                    .wr_en   (merge_wr || seq_wr),
-                    .wr_addr (merge_wr ? merge_wr_addr[9*p +: 9] : seq_wr_addr),
-                    .wr_data (b ? merge_wr_data1[32*p +: 32] : merge_wr_data0[32*p +: 32]),
-                    .rd_en   (merge_rd || seq_rd),
-                    .rd_addr (merge_rd ? merge_rd_addr[9*p +: 9] : seq_rd_addr),
-                    .rd_data (ram_data[32*(2*p+b) +: 32])
-                );
-            end
-
-            always @(posedge clk)
-                merge_buffer_q[p] <= merge_rd_buffer[p];
-
-            assign merge_rd_data[32*p +: 32] = merge_buffer_q[p] ? ram_data[32*(2*p+1) +: 32] :
-                                                                   ram_data[32*(2*p) +: 32];
+        for (c = 0; c < COLORS; c = c + 1) begin : color
+            rme_band_store_color store (
+                .clk             (clk),
+                .merge_rd_en     (merge_rd_en[8*c +: 8]),
+                .merge_rd_buffer (merge_rd_buffer[8*c +: 8]),
+                .merge_rd_addr   (merge_rd_addr[72*c +: 72]),
+                .merge_rd_data   (merge_rd_data[256*c +: 256]),
+                .merge_wr_en     (merge_wr_en[8*c +: 8]),
+                .merge_wr_buffer (merge_wr_buffer[8*c +: 8]),
+                .merge_wr_addr   (merge_wr_addr[72*c +: 72]),
+                .merge_wr_data0  (merge_wr_data0[256*c +: 256]),
+                .merge_wr_data1  (merge_wr_data1[256*c +: 256]),
+                .seq_rd_select   (seq_rd_select),
+                .seq_rd_addr     (seq_rd_addr),
+                .seq_rd_data     (seq_rd_data[32*c +: 32]),
+                .seq_wr_select   (seq_wr_select),
+                .seq_wr_addr     (seq_wr_addr)
+            );
         end
     endgenerate
-
-    // Select the sequencer's line of every color, zero when nothing was read
-    reg [32*COLORS-1:0] seq_word;
-    integer c, s;
-    always @(*) begin
-        seq_word = {32*COLORS{1'b0}};
-        for (c = 0; c < COLORS; c = c + 1)
-            for (s = 0; s < 16; s = s + 1)
-                if (seq_rd_select_q[s])
-                    seq_word[32*c +: 32] = seq_word[32*c +: 32] |
-                                           ram_data[32*(2*(8*c + s % 8) + s / 8) +: 32];
-    end
-
-    always @(posedge clk)
-        seq_rd_data <= seq_word;
 
 endmodule
 

@@ -5,7 +5,8 @@ BUILD ?= $(ROOT)/build/merge/bandstore
 ROOT  := $(ROOT)
 include $(ROOT)/tb/coverage.mk
 
-RTL := $(ROOT)/rtl/bandstore/rme_band_store.v $(ROOT)/rtl/bandstore/rme_line_sequencer.v \
+RTL := $(ROOT)/rtl/bandstore/rme_band_store.v $(ROOT)/rtl/bandstore/rme_band_store_color.v \
+       $(ROOT)/rtl/bandstore/rme_line_sequencer.v \
        $(ROOT)/rtl/bandstore/rme_line_side_port.v $(ROOT)/rtl/lib/rme_sync_bit.v
 LIB := $(ROOT)/fpga/lib/rme_sram_1r1w.v
 TB  := $(ROOT)/tb/bandstore/tb_sequencer_harness.v $(ROOT)/tb/bandstore/tb_line_sequencer.cpp
@@ -15,7 +16,7 @@ SEED ?= 1
 FREQ ?= 66.7
 JOBS ?= 3
 
-.PHONY: test seeds lint mutants ooc
+.PHONY: test seeds lint mutants ooc compare
 
 test: $(SIM)
 	$(call coverage_mark,test) timeout 120 $(SIM) +seed=$(SEED) +verilator+rand+reset+2 +verilator+seed+$(SEED) $(call coverage_file,test)
@@ -47,3 +48,18 @@ ooc:
 		--out-of-context --freq $(FREQ) --placer static --seed $(SEED) --report report_seed$(SEED).json \
 		> pnr_seed$(SEED).log 2>&1
 	grep -E "Max frequency|TRELLIS_(COMB|FF)|DP16KD|TRELLIS_RAMW" $(BUILD)/ooc/pnr_seed$(SEED).log | tail -8
+
+# Cycle-for-cycle comparison with the band store of an earlier commit, taken from
+# git, on random requests; outside CI. DUT can name changed copies of the band store files.
+REF    ?= 8940e82
+DUT    ?= $(ROOT)/rtl/bandstore/rme_band_store.v $(ROOT)/rtl/bandstore/rme_band_store_color.v
+CYCLES ?= 50000
+compare:
+	mkdir -p $(BUILD)/compare
+	git -C $(ROOT) show $(REF):rtl/bandstore/rme_band_store.v > $(BUILD)/compare/reference.v
+	sed -i 's/^module rme_band_store /module rme_band_store_ref /' $(BUILD)/compare/reference.v
+	grep -q "^module rme_band_store_ref " $(BUILD)/compare/reference.v
+	iverilog -g2005 -o $(BUILD)/compare/compare.vvp -s tb_band_store_compare \
+		$(ROOT)/tb/bandstore/equiv/tb_band_store_compare.v $(DUT) $(BUILD)/compare/reference.v $(LIB)
+	for s in 1 2 3; do vvp -n $(BUILD)/compare/compare.vvp +seed=$$s +cycles=$(CYCLES) | tee $(BUILD)/compare/seed$$s.log; \
+		grep -q "^PASS band store compare" $(BUILD)/compare/seed$$s.log || exit 1; done

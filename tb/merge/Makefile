@@ -6,7 +6,7 @@ ROOT  := $(ROOT)
 include $(ROOT)/tb/coverage.mk
 
 RTL   := $(ROOT)/rtl/merge/rme_merge_pipeline.v $(ROOT)/rtl/merge/rme_merge_unit.v
-STORE := $(ROOT)/rtl/bandstore/rme_band_store.v
+STORE := $(ROOT)/rtl/bandstore/rme_band_store.v $(ROOT)/rtl/bandstore/rme_band_store_color.v
 LIB   := $(ROOT)/fpga/lib/rme_sram_1r1w.v
 TB    := $(ROOT)/tb/merge/tb_merge_harness.v $(ROOT)/tb/merge/tb_merge_unit.cpp
 SIM   := $(BUILD)/obj/Vtb_merge_harness
