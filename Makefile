@@ -7,10 +7,10 @@ RTL_SOURCES  := $(sort $(shell find rtl -name '*.v'))
 FPGA_SOURCES := $(sort $(shell find fpga -name '*.v'))
 UNIT_BENCHES := lib host link ethernet hyperram decoder merge bandstore scheduler spoil directory download registers
 
-.PHONY: ci lint model-test unit-tests top-tb xprop pins synth pack regions planted-bugs model full cases place coverage netlist-smoke congestion utilisation
+.PHONY: ramlock ci lint model-test unit-tests top-tb xprop pins synth pack regions planted-bugs model full cases place coverage netlist-smoke congestion utilisation
 
 # Test command of CI
-ci: lint pins model-test unit-tests top-tb xprop synth pack regions planted-bugs
+ci: lint pins model-test unit-tests top-tb xprop synth pack regions ramlock planted-bugs
 	@echo "PASS ci"
 
 lint:
@@ -66,6 +66,20 @@ regions: synth
 	fi
 	@grep "^regions:" $(OUT)/flow/regions.out
 	@echo "PASS regions: both link sides fit their regions"
+
+# Block RAM locations of fpga/flow/ram_bels.txt applied to the packed netlist, without
+# placement; fails when a block RAM of the netlist is not in the table or the reverse
+ramlock: synth
+	@echo "ramlock: nextpnr-ecp5 --run fpga/flow/ram_lock_check.py"
+	@if ! nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(OUT)/flow/rme_top.json \
+	    --lpf fpga/rme_top.lpf --run fpga/flow/ram_lock_check.py --log $(OUT)/flow/ramlock.log \
+	    > $(OUT)/flow/ramlock.out 2>&1; then \
+	    grep -E "^ram_lock|Error|ERROR" $(OUT)/flow/ramlock.out; \
+	    echo "FAIL ramlock: the block RAM table does not match the netlist"; exit 1; \
+	fi
+	@grep "^ram_lock: [0-9]* block RAMs held" $(OUT)/flow/ramlock.out || \
+	    { echo "FAIL ramlock: the summary is missing"; exit 1; }
+	@echo "PASS ramlock: every block RAM has its held location"
 
 planted-bugs:
 	python3 scripts/plant_bugs.py check --work $(OUT)/planted

@@ -56,6 +56,21 @@ case $regions in
     *) echo "FAIL full_run: FLOW_REGIONS must be on or off, not $regions"; exit 1 ;;
 esac
 echo "full_run: link side regions $regions"
+
+# Block RAMs held at the locations of fpga/flow/ram_bels.txt on every seed: the
+# static placer's first strict legalisation places them, and on d3d464e the seed
+# whose legalisation added the most wirelength placed the longest and routed last
+ramlock=${FLOW_RAMLOCK:-on}
+case $ramlock in
+    on) region_options+=(--pre-place fpga/flow/ram_lock.py) ;;
+    off) ;;
+    *) echo "FAIL full_run: FLOW_RAMLOCK must be on or off, not $ramlock"; exit 1 ;;
+esac
+if [ "$ramlock" = on ] && [ "$regions" = on ]; then
+    echo "FAIL full_run: FLOW_RAMLOCK=on and FLOW_REGIONS=on both need --pre-place; set one off"
+    exit 1
+fi
+echo "full_run: block RAM locations held $ramlock"
 if [ "${seeds%% *}" != "$committed_seed" ]; then
     echo "FAIL full_run: FLOW_SEEDS must start with the committed seed $committed_seed"
     exit 1
@@ -66,7 +81,7 @@ place_route() {
     rm -rf "$folder"
     mkdir -p "$folder"
     python3 scripts/flow_stamp.py show route "$folder/route.stamp" --netlist "$netlist" \
-        --setting "seed $1" --setting "regions $regions" > "$folder/route.inputs" || return
+        --setting "seed $1" --setting "regions $regions" --setting "ramlock $ramlock" > "$folder/route.inputs" || return
     /usr/bin/time -v -o "$folder/time.txt" timeout "$limit" \
         nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
             --json "$netlist" --lpf fpga/rme_top.lpf \
@@ -112,7 +127,7 @@ stage() {
 pending=()
 for seed in $seeds; do
     python3 scripts/flow_stamp.py check route "$build/seed$seed/route.stamp" --netlist "$netlist" \
-        --setting "seed $seed" --setting "regions $regions" | sed "s/^/full_run: seed $seed: /"
+        --setting "seed $seed" --setting "regions $regions" --setting "ramlock $ramlock" | sed "s/^/full_run: seed $seed: /"
     case ${PIPESTATUS[0]} in
         0) ;;
         1) pending+=("$seed") ;;
@@ -181,6 +196,18 @@ for seed in $seeds; do
             failed=1
         fi
         grep "^regions: link_[a-z]*: " "$folder/nextpnr.out" 2> /dev/null | sed "s/^/full_run: seed $seed: /"
+    fi
+
+    # Require every block RAM at its held location
+    if [ "$ramlock" = on ]; then
+        if [ -f "$folder/routed.json" ]; then
+            python3 scripts/ram_bels.py "$folder/routed.json" fpga/flow/ram_bels.txt --check |
+                sed "s/^/full_run: seed $seed: /"
+            [ "${PIPESTATUS[0]}" -eq 0 ] || failed=1
+        elif ! grep -q "^ram_lock: [0-9]* block RAMs held" "$folder/nextpnr.out" 2> /dev/null; then
+            echo "full_run: seed $seed: the block RAM locations were not applied"
+            failed=1
+        fi
     fi
 
     echo "full_run: clock crossings of seed $seed"

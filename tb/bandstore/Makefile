@@ -39,11 +39,12 @@ lint:
 mutants:
 	bash $(ROOT)/tb/bandstore/run_mutants.sh $(BUILD)/mutants
 
-# Out of context on the LFE5U-85F-8 (CABGA756): the sequencer with the band store
+# Out of context on the LFE5U-85F-8 (CABGA756): the sequencer with the band store,
+# each color's band store kept apart through synthesis as in the whole-design flow
 ooc:
 	mkdir -p $(BUILD)/ooc
 	cd $(BUILD)/ooc && TMPDIR=/tmp yosys -q -l synth.log \
-		-p "read_verilog $(RTL) $(LIB) $(ROOT)/tb/bandstore/ooc/rme_sequencer_ooc.v; synth_ecp5 -nowidelut -top rme_sequencer_ooc -json sequencer.json; tee -o stat.txt stat"
+		-p "read_verilog $(RTL) $(LIB) $(ROOT)/tb/bandstore/ooc/rme_sequencer_ooc.v; setattr -mod -set keep_hierarchy 1 rme_band_store_color; synth_ecp5 -nowidelut -top rme_sequencer_ooc; setattr -mod -unset keep_hierarchy rme_band_store_color; flatten; write_json sequencer.json; tee -o stat.txt stat"
 	cd $(BUILD)/ooc && nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json sequencer.json \
 		--out-of-context --freq $(FREQ) --placer static --seed $(SEED) --report report_seed$(SEED).json \
 		> pnr_seed$(SEED).log 2>&1
