@@ -67,7 +67,7 @@ regions: synth
 	@grep "^regions:" $(OUT)/flow/regions.out
 	@echo "PASS regions: both link sides fit their regions"
 
-# Block RAM locations of fpga/flow/ram_bels.txt applied to the packed netlist, without
+# Band store block RAM locations of fpga/flow/ram_bels.txt applied to the packed netlist, without
 # placement; fails when a block RAM of the netlist is not in the table or the reverse
 ramlock: synth
 	@echo "ramlock: nextpnr-ecp5 --run fpga/flow/ram_lock_check.py"
@@ -77,7 +77,7 @@ ramlock: synth
 	    grep -E "^ram_lock|Error|ERROR" $(OUT)/flow/ramlock.out; \
 	    echo "FAIL ramlock: the block RAM table does not match the netlist"; exit 1; \
 	fi
-	@grep "^ram_lock: [0-9]* block RAMs held" $(OUT)/flow/ramlock.out || \
+	@grep "^ram_lock: [0-9]* block RAMs under .* held" $(OUT)/flow/ramlock.out || \
 	    { echo "FAIL ramlock: the summary is missing"; exit 1; }
 	@echo "PASS ramlock: every block RAM has its held location"
 

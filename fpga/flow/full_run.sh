@@ -57,9 +57,11 @@ case $regions in
 esac
 echo "full_run: link side regions $regions"
 
-# Block RAMs held at the locations of fpga/flow/ram_bels.txt on every seed: the
-# static placer's first strict legalisation places them, and on d3d464e the seed
-# whose legalisation added the most wirelength placed the longest and routed last
+# The band store's 64 block RAMs held at the locations of fpga/flow/ram_bels.txt on
+# every seed: the static placer's first strict legalisation places them, and on
+# d3d464e the seed whose legalisation added the most wirelength placed the longest
+# and routed last. Holding all 140 block RAMs (a7d111b) routed every seed but cost
+# the RGMII receive clock its margin, so the other block RAMs stay free.
 ramlock=${FLOW_RAMLOCK:-on}
 case $ramlock in
     on) region_options+=(--pre-place fpga/flow/ram_lock.py) ;;
@@ -204,7 +206,7 @@ for seed in $seeds; do
             python3 scripts/ram_bels.py "$folder/routed.json" fpga/flow/ram_bels.txt --check |
                 sed "s/^/full_run: seed $seed: /"
             [ "${PIPESTATUS[0]}" -eq 0 ] || failed=1
-        elif ! grep -q "^ram_lock: [0-9]* block RAMs held" "$folder/nextpnr.out" 2> /dev/null; then
+        elif ! grep -q "^ram_lock: [0-9]* block RAMs under .* held" "$folder/nextpnr.out" 2> /dev/null; then
             echo "full_run: seed $seed: the block RAM locations were not applied"
             failed=1
         fi
