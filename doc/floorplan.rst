@@ -1,10 +1,11 @@
 Floorplan
 =========
 
-The prototype fills 85.7% of the logic cells of the LFE5U-85F on the release commit
-77c7327, so the placer decides where every unit goes. The full run places the whole
-design with ``nextpnr-ecp5 --placer static`` and no region, each unit drawn to its
-pads, its clock buffers and the units it talks to. The two head link sides can still
+The prototype fills 86.2% of the logic cells of the LFE5U-85F on the release commit
+929aae4, so the placer decides where almost every unit goes. The full run places the
+whole design with ``nextpnr-ecp5 --placer static`` and no region, each unit drawn to
+its pads, its clock buffers and the units it talks to. Only the band store's 64 block
+RAMs are given fixed locations (section Band RAM locations). The two head link sides can still
 be held to a region next to the banks of their pads (``FLOW_REGIONS=on``), as the
 flow did up to commit 35f04e1. Their link clock runs at 100 MHz from the edge clock
 of their own bank, and before the link FIFO's read path was shortened (commit
@@ -21,7 +22,9 @@ and the wiring between them, and the link regions in the lower corners push thos
 cells closer together (Routing congestion of the whole design, in runs/). Holding
 each color's merge unit and RAMs to a slab of its own stopped the static placer's
 legalisation, and holding the band RAMs to rows 46 and 70 placed with 20% more wire,
-so neither is used.
+so neither is used. Since commit a7d111b the band RAMs are held instead where one
+short placement put them, in rows 70 and 82, so every seed places the logic around
+the same RAMs.
 
 Die grid
 --------
@@ -77,6 +80,78 @@ Banks 0 and 1 are on the top edge.
      - corners
      - (1, 4), (125, 4), (2, 94), (124, 94)
 
+Band RAM locations
+------------------
+
+The full run gives each of the band store's 64 block RAMs a fixed location before
+placement, as the LPF does for a pad. ``fpga/flow/ram_lock.py`` runs inside nextpnr
+before placement (``--pre-place``) and sets the bel of every DP16KD whose name starts
+with ``prototype.subsystem.band_store.`` to the one that ``fpga/flow/ram_bels.txt``
+lists for it. The other 76 block RAMs (the link, MAC, HyperRAM, scheduler, decoder
+and trace RAMs) are placed by the seed. ``FLOW_RAMLOCK=off`` leaves the band RAMs free
+as well. It is needed with ``FLOW_REGIONS=on``, because nextpnr takes only one
+pre-place script.
+
+The table holds the name and bel of each band RAM. Its locations are those of seed 3
+of commit d3d464e, the shortest placement of that netlist (wirelength 428,244),
+placed again alone without routing. The band RAMs fill 32 of the 52 sites of block RAM
+row 70 and 32 of row 82, all in columns 4 to 75, which is the left and middle of the
+lower die. The colors are not kept to groups of their own, as the table below shows.
+
+.. list-table:: Held band RAMs of each color
+   :header-rows: 1
+
+   * - Color
+     - Row 70
+     - Row 82
+   * - 0
+     - 12, columns 10 to 75
+     - 4, columns 58 to 73
+   * - 1
+     - 8, columns 8 to 73
+     - 8, columns 13 to 53
+   * - 2
+     - none
+     - 16, columns 4 to 71
+   * - 3
+     - 12, columns 4 to 55
+     - 4, columns 55 to 75
+
+``make ramlock`` in CI applies the table to the packed netlist without placing
+(``fpga/flow/ram_lock_check.py``). It fails when a band RAM of the netlist is missing
+from the table, when the table names a RAM that the netlist lacks and when two RAMs
+are given one bel. The full run applies the table with the same script and stops on
+the same errors. After each seed it compares the routed netlist with the table and
+fails if any band RAM sits elsewhere:
+
+.. code-block:: sh
+
+   python3 scripts/ram_bels.py build/flow/seed1/routed.json fpga/flow/ram_bels.txt --check
+
+A change that renames the band RAMs makes ``make ramlock`` fail. You then write the
+table again from a placed or routed netlist of the new design, naming in ``--source``
+the run that it comes from, and commit it:
+
+.. code-block:: sh
+
+   python3 scripts/ram_bels.py build/flow/seed3/routed.json fpga/flow/ram_bels.txt \
+       --source "seed 3 of commit <commit> placed by fpga/flow/full_run.sh"
+
+Only the band RAMs are held, because they are where the congestion and the spread
+between seeds come from (Routing congestion of the whole design, sections Block RAMs
+held at one placement and Only the band RAMs held). The static placer legalises its
+block RAMs part way through and then places the logic around them. On commit d3d464e
+that step added 116,223 to 130,064 to the wirelength of seeds 1 to 3 and 163,176 to
+seed 4, whose final placement was 11% longer and routed much more slowly. With all
+140 block RAMs held at the locations of seed 3 (commit a7d111b), every seed routed in
+30 to 38 minutes, but the RGMII receive clock fell to 120.05 to 131.27 MHz against
+its 125 MHz target and seeds 2 and 4 missed it. The worst path ran from the receiver
+by the bank 2 pads (column 115) to write-side registers of the receive FIFO at
+column 64. The RAMs of the link FIFOs, the MAC and the HyperRAM controller belong to
+units that the placer draws to their pads, so commit 929aae4 leaves them to the seed.
+In the release run of 929aae4 every seed held the 64 band RAMs (run record Release
+1.1 run on commit 929aae4).
+
 Regions
 -------
 
@@ -114,21 +189,22 @@ The script fails the run (nextpnr exits with 125) in three cases:
 - a pad of the side, placed by the LPF, lies outside the region.
 
 The half-full limit leaves room for the cells of other units that the legaliser
-moves out of the region. On commit 77c7327 the sides need the sites below, as ``make
-regions`` reported them in the CI run of that commit.
+moves out of the region. On commit 929aae4 the sides need the sites below, as ``make
+regions`` printed them in the CI part of the release run (run record Release 1.1 run
+on commit 929aae4).
 
-.. list-table:: Cells of each side at commit 77c7327
+.. list-table:: Cells of each side at commit 929aae4
    :header-rows: 1
 
    * - Type
      - link_left
      - link_right
    * - TRELLIS_COMB
-     - 1,481 (40.2%)
-     - 1,470 (39.9%)
+     - 1,499 (40.7%)
+     - 1,537 (41.8%)
    * - TRELLIS_FF
      - 937 (25.5%)
-     - 939 (25.5%)
+     - 952 (25.9%)
    * - DP16KD
      - 6 (37.5%)
      - 6 (37.5%)
