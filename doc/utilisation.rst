@@ -1,8 +1,8 @@
 Utilisation
 ===========
 
-The prototype fills 71,695 of the 83,640 slice logic cells of the LFE5U-85F (85.7%)
-and 140 of its 208 block RAMs on the release commit 77c7327. The table below splits
+The prototype fills 72,082 of the 83,640 slice logic cells of the LFE5U-85F (86.2%)
+and 140 of its 208 block RAMs on the release commit 929aae4. The table below splits
 these figures by the units of the specification's estimate table, in the same build
 order, with the estimate of each unit beside its count.
 
@@ -13,26 +13,22 @@ its unit and counts the slice logic cells of a placed netlist by instance name.
 the table below was copied from that file.
 
 By default the placed netlist is the one of ``make place``, which places seed 1 with
-the link side regions. On commit cd359d7 that placement took 15 minutes on one core.
-On commit 77c7327 it did not finish. nextpnr reached "Strict legalising 68962 cells"
-7 minutes after it started and wrote no further line in the next 73 minutes, when it
-was stopped. The table of commit 77c7327 therefore counts the placement of seed 1
-without the regions, which is the placement that the full run routes. It was made on
-a clean checkout of 77c7327 into an empty build folder with the commands below (18 minutes for the placement and
-2 minutes 7 seconds for ``make utilisation``):
+the link side regions. The table of commit 929aae4 counts instead the routed netlist
+of seed 1 of the release run (run record Release 1.1 run on commit 929aae4), the
+committed seed, which was placed without the regions and with the band RAMs held. It
+was made on a clean checkout of 929aae4 into an empty build folder, whose synthesized
+netlist is identical to that of the release run, with the commands below (7 minutes
+55 seconds for ``make pack`` and 3 minutes 19 seconds for ``make utilisation``):
 
 .. code-block:: sh
 
    make pack
-   mkdir -p build/placed1
-   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json build/flow/rme_top.json \
-       --lpf fpga/rme_top.lpf --placer static --seed 1 --threads 1 --no-route \
-       --write build/placed1/placed.json --log build/placed1/nextpnr.log
-   make utilisation PLACED=build/placed1/placed.json
+   make utilisation PLACED=<release build>/flow/seed1/routed.json \
+       PLACED_LOG=<release build>/flow/seed1/nextpnr.log
 
-Its log gives the same 606 wirelength lines as seed 1 of the full run of the release
-(run record Release 1.0 run on commit 77c7327), from the first spreading iteration
-to the last refinement iteration (445,510), so it is that seed's placement.
+Seed 3 of the same run, counted the same way, gave the same figure for every unit in
+both placed columns. The counts come from the packed cells and their names, which
+placement does not change.
 
 Utilisation by unit
 -------------------
@@ -45,7 +41,7 @@ of the placed netlist of the flat synthesis, which is the netlist that is routed
 counted by instance name. By source file counts the same cells by the RTL file that
 their ``src`` attribute names first, as a cross-check.
 
-.. list-table:: Utilisation by unit on commit 77c7327
+.. list-table:: Utilisation by unit on commit 929aae4
    :header-rows: 1
 
    * - Unit
@@ -70,8 +66,8 @@ their ``src`` attribute names first, as a cross-check.
      - 28
      - 0
      - 2,610
-     - 1,702
-     - 1,702
+     - 2,045
+     - 2,003
    * - RGMII MAC with pause-frame bridge
      - 1
      - 3,000
@@ -82,8 +78,8 @@ their ``src`` attribute names first, as a cross-check.
      - 68
      - 6
      - 5,030
-     - 4,512
-     - 4,734
+     - 5,011
+     - 5,137
    * - HyperRAM controller and object cache
      - 1
      - 2,400
@@ -94,8 +90,8 @@ their ``src`` attribute names first, as a cross-check.
      - 6
      - 10
      - 3,008
-     - 3,615
-     - 3,391
+     - 3,130
+     - 3,060
    * - Page scheduler and variable-data walker
      - 1
      - 3,000
@@ -106,8 +102,8 @@ their ``src`` attribute names first, as a cross-check.
      - 71
      - 8
      - 14,364
-     - 13,583
-     - 13,809
+     - 14,857
+     - 14,721
    * - Tile decoder lanes
      - 8
      - 20,800
@@ -118,8 +114,8 @@ their ``src`` attribute names first, as a cross-check.
      - 392
      - 24
      - 21,912
-     - 23,392
-     - 23,360
+     - 22,911
+     - 22,911
    * - Place, clip and merge, one per color
      - 4
      - 11,200
@@ -130,32 +126,32 @@ their ``src`` attribute names first, as a cross-check.
      - 0
      - 0
      - 19,096
-     - 13,899
-     - 13,899
+     - 13,498
+     - 13,498
    * - Band store and line sequencer
      - 1
      - 1,800
      - 64
-     - 6,219
+     - 6,214
      - 335
-     - 1,969
+     - 2,017
      - 64
      - 64
-     - 7,273
-     - 7,703
-     - 7,517
+     - 7,268
+     - 7,248
+     - 7,392
    * - Head link transmitters
      - 12
      - 4,200
      - 12
-     - 2,958
+     - 2,934
      - 90
-     - 1,792
+     - 1,790
      - 0
      - 12
-     - 3,138
-     - 3,035
-     - 3,029
+     - 3,114
+     - 3,128
+     - 3,106
    * - Trace capture
      - 1
      - 2,000
@@ -172,45 +168,44 @@ their ``src`` attribute names first, as a cross-check.
      -
      - 50,400
      - 150
-     - 59,492
+     - 59,463
      - 6,706
-     - 37,588
+     - 37,634
      - 629
      - 140
-     - 76,678
-     - 71,695
-     - 71,695
+     - 76,649
+     - 72,082
+     - 72,082
    * - Flat synthesis
      -
      -
      -
-     - 51,536
-     - 6,330
-     - 36,589
+     - 51,903
+     - 6,338
+     - 36,635
      - 628
      - 140
-     - 67,964
-     - 71,695
+     - 68,347
+     - 72,082
      -
 
 The placed figures are the ones to compare with the device. Against the estimates,
-the scheduler (13,583 placed cells against 3,000 LUTs), the band store and sequencer
-(7,703 against 1,800) and the merge units (13,899 against 11,200) take most of the
-excess, followed by the decoder lanes (23,392 against 20,800). The MAC (4,512
-against 3,000) and the HyperRAM controller (3,615 against 2,400) are over by less.
-The head links and trace capture come in below their estimates. Note that the placed
-figures also count carry cells and distributed RAM, which an estimate in LUTs leaves
-out.
+the scheduler (14,857 placed cells against 3,000 LUTs), the band store and sequencer
+(7,248 against 1,800) and the merge units (13,498 against 11,200) take most of the
+excess, followed by the decoder lanes (22,911 against 20,800). The MAC (5,011
+against 3,000), the HyperRAM controller (3,130 against 2,400) and the host port with
+the integration logic (2,045 against 2,000) are over by less. The head links and
+trace capture come in below their estimates. Note that the placed figures also count
+carry cells and distributed RAM, which an estimate in LUTs leaves out.
 
-A placed figure is good to a few hundred cells. Logic on a unit boundary takes the
-name of a net on either side, and the flat synthesis shares and places such logic
-differently from one netlist to the next. Between commits 6150407 and cd359d7, which
-changed only the merge pipeline, the placed figures of unchanged units moved by up
-to 618 cells (the HyperRAM controller, 3,147 to 3,765), while the design total moved
-by 135. Between commits cd359d7 and 77c7327, whose placements also differ in the
-link side regions, the units whose synthesis is unchanged moved by up to 388 cells
-(the decoder lanes, 23,004 to 23,392). The count by source file differs from the
-count by name by at most 226 cells a unit on commit 77c7327 (the scheduler).
+A placed figure is good to a few hundred cells, and more for the scheduler. Logic on
+a unit boundary takes the name of a net on either side, and the flat synthesis shares
+such logic differently from one netlist to the next. Between commits 77c7327 and
+929aae4, which changed only the band store, its synthesis and the link framer, the
+placed figures of units whose synthesis is unchanged moved by up to 1,274 cells (the
+scheduler, 13,583 to 14,857), while the design total moved by 387. The count by
+source file differs from the count by name by at most 144 cells a unit on commit
+929aae4 (the band store).
 
 Units and instances
 -------------------
@@ -243,7 +238,9 @@ Every SRAM wrapper counts with the unit that instantiates it.
    * - Place, clip and merge, one per color
      - ``prototype.subsystem.colors[0].merge`` to ``colors[3].merge``
    * - Band store and line sequencer
-     - ``prototype.subsystem.band_store``, ``prototype.subsystem.sequencer``
+     - ``prototype.subsystem.band_store`` with its four color stores
+       (``band_store.color[0].store`` to ``color[3].store``),
+       ``prototype.subsystem.sequencer``
    * - Head link transmitters
      - ``link_left_phy``, ``link_right_phy``, ``prototype.subsystem.link_left``,
        ``prototype.subsystem.link_right``
@@ -266,8 +263,8 @@ kinds of cell carry none: the carry cells that nextpnr adds where it splits or
 starts a carry chain (``$nextpnr_CCU2C_...``) and cells named after a net of
 ``rme_top``. Each such cell goes to the unit that most of its named neighbours
 belong to, counting only nets of at most 16 cells so that clocks and resets do not
-decide, and this is repeated until no more cells can be decided. On commit 77c7327,
-3,786 cells were placed this way and 2 cells, which had no named neighbour, were
+decide, and this is repeated until no more cells can be decided. On commit 929aae4,
+3,797 cells were placed this way and 2 cells, which had no named neighbour, were
 counted in the first row. For the count by source file, a cell whose ``src`` names
 only the shared libraries (``rtl/lib``, ``fpga/lib``) or no file keeps the unit of
 its name.
@@ -287,7 +284,7 @@ whose outputs the parent leaves unused, so the hierarchical synthesis is larger
 than the flat one. Its per-unit LUT4 counts are therefore an upper bound, and the
 placed column is the figure for the design as built.
 
-.. list-table:: Hierarchical against flat synthesis on commit 77c7327
+.. list-table:: Hierarchical against flat synthesis on commit 929aae4
    :header-rows: 1
 
    * - Cell
@@ -296,18 +293,18 @@ placed column is the figure for the design as built.
      - Difference
      - Limit in the script
    * - LUT4
-     - 59,492
-     - 51,536
-     - +7,956 (+15.4%)
+     - 59,463
+     - 51,903
+     - +7,560 (+14.6%)
      - 20%
    * - CCU2C
      - 6,706
-     - 6,330
-     - +376 (+5.9%)
+     - 6,338
+     - +368 (+5.8%)
      - 15%
    * - TRELLIS_FF
-     - 37,588
-     - 36,589
+     - 37,634
+     - 36,635
      - +999 (+2.7%)
      - 5%
    * - TRELLIS_DPR16X4
@@ -321,41 +318,37 @@ placed column is the figure for the design as built.
      - 0
      - 0
 
-The flat synthesis has 67,964 logic cells before packing (the Logic cells column
-of the flat row), and the packer adds 3,731 to reach the 71,695 placed cells.
-Of these, 3,720 are carry cells at the ends of split chains (``$nextpnr_CCU2C``).
+The flat synthesis has 68,347 logic cells before packing (the Logic cells column
+of the flat row), and the packer adds 3,735 to reach the 72,082 placed cells.
+Of these, 3,724 are carry cells at the ends of split chains (``$nextpnr_CCU2C``).
 
 The largest difference is in the merge units, 19,096 logic cells kept apart against
-13,899 placed. All four units take the same lane buses (pixels, mask, x position,
+13,498 placed. All four units take the same lane buses (pixels, mask, x position,
 mode and band end) and differ only in their valid and ready signals. The aligner's
 shifters and the x adder of each band line depend on the lane inputs alone, so the
 flat synthesis builds them once for the four colors. ``make -C tb/merge colors``
 synthesizes the four units on shared buses alone and gave 13,816 LUT4 and
 200 CCU2C, against 17,504 LUT4 and 320 CCU2C for four units synthesized apart, on
-commit f6abc42 (run record Merge unit area). The merge RTL of 77c7327 is that of
+commit f6abc42 (run record Merge unit area). The merge RTL of 929aae4 is that of
 f6abc42. An out-of-context run of one unit therefore overstates the share of the
 shifters.
 
-The decoder lanes grow when placed (23,392 against 21,912), because 1,480 of their
-placed cells are carry cells that the packer adds. The band store and sequencer
-(7,703 against 7,273) and the HyperRAM controller (3,615 against 3,008) also grow,
-partly by added carry cells (208 and 352) and partly by logic on their boundaries
-that takes their names.
+The decoder lanes grow when placed (22,911 against 21,912), because 1,472 of their
+placed cells are carry cells that the packer adds. The scheduler (14,857 against
+14,364) and the HyperRAM controller (3,130 against 3,008) also grow. They gain 1,114
+and 322 added carry cells and lose part of that to logic that the flat synthesis
+shares or drops at their boundaries. The band store and sequencer stay level (7,248
+against 7,268) although 148 carry cells are added to them.
 
 What was not done
 -----------------
 
-The placed figures of commit 77c7327 come from the placement of seed 1 without the
-link side regions, placed and not routed by the command above. The routed netlist of
-that seed was not counted. On commit 6150407, before the merge unit change (run
-record Merge unit area), the placed netlist of ``make place`` gave 71,081 placed
-logic cells with the merge units at 14,031, and the routed netlist of seed 2 of the
-full run of that commit (without the link side regions) gave the same figure for
-every unit in both columns.
-
-``make place`` with the regions did not finish on commit 77c7327, as described
-above, so placement with the regions was not checked on the release netlist. The
-count of each link side against its region, which ``make regions`` gives from the
-packed netlist, passed in the CI run of the release commit. The carry cells that the
-packer adds are not printed by ``make utilisation``. They were counted once from the
-same placed netlist with the script's neighbour rule, outside the target.
+Only seed 1 and, as a check, seed 3 of the release run were counted. ``make place``
+with the regions was not run on commit 929aae4. On commit 77c7327 it had not left the
+static placer's strict legalisation after 80 minutes, where it took 15 minutes on
+commit cd359d7, so placement with the regions has not been checked on a release
+netlist. The count of each link side against its region, which ``make regions`` gives
+from the packed netlist, passed in the CI part of the release run. The carry cells
+that the packer adds are not printed by ``make utilisation``. They were counted once
+from the routed netlist of seed 1 with the script's neighbour rule, outside the
+target.
