@@ -5,15 +5,14 @@ The prototype fills 86.2% of the logic cells of the LFE5U-85F on the release com
 929aae4, so the placer decides where almost every unit goes. The full run places the
 whole design with ``nextpnr-ecp5 --placer static`` and no region, each unit drawn to
 its pads, its clock buffers and the units it talks to. Only the band store's 64 block
-RAMs are given fixed locations (section Band RAM locations). The two head link sides can still
-be held to a region next to the banks of their pads (``FLOW_REGIONS=on``), as the
-flow did up to commit 35f04e1. Their link clock runs at 100 MHz from the edge clock
-of their own bank, and before the link FIFO's read path was shortened (commit
+RAMs are given fixed locations (section Band RAM locations). The two head link sides
+can still be held to a region next to the banks of their pads (``FLOW_REGIONS=on``),
+as the flow did up to commit 35f04e1. Their link clock runs at 100 MHz from the edge
+clock of their own bank, and before the link FIFO's read path was shortened (commit
 bc92983) a side placed across the die from its bank missed that target. Seed 1 of
 commit 35f04e1, placed without the regions, put most of link_left across the die and
 still met 100 MHz with 2.61 ns of slack, and it routed where the same seed with the
-regions stalled (run record Whole design on commit 35f04e1, and two routing
-attempts).
+regions stalled (run record Whole design on commit 35f04e1, and two routing attempts).
 
 The routing congestion sits where the 64 band RAMs and the four merge units are
 placed, in rows 64 to 93 around the block RAM rows 70 and 82. More than 90% of the
@@ -126,7 +125,8 @@ fails if any band RAM sits elsewhere:
 
 .. code-block:: sh
 
-   python3 scripts/ram_bels.py build/flow/seed1/routed.json fpga/flow/ram_bels.txt --check
+   python3 scripts/ram_bels.py build/flow/seed1/routed.json fpga/flow/ram_bels.txt \
+       --check
 
 A change that renames the band RAMs makes ``make ramlock`` fail. You then write the
 table again from a placed or routed netlist of the new design, naming in ``--source``
@@ -149,8 +149,9 @@ its 125 MHz target and seeds 2 and 4 missed it. The worst path ran from the rece
 by the bank 2 pads (column 115) to write-side registers of the receive FIFO at
 column 64. The RAMs of the link FIFOs, the MAC and the HyperRAM controller belong to
 units that the placer draws to their pads, so commit 929aae4 leaves them to the seed.
-In the release run of 929aae4 every seed held the 64 band RAMs (run record Release
-1.1 run on commit 929aae4).
+In the release run of 929aae4 every seed started with the 64 band RAMs held, and
+the routed netlists of seeds 1, 3 and 4 have each of them at its table location (run
+record Release 1.1 run on commit 929aae4).
 
 Regions
 -------
@@ -241,17 +242,19 @@ right edges, each color's band RAMs beside its merge unit and two lanes, the
 HyperRAM controller by bank 7 and the MAC by bank 2. Without regions the placer
 keeps the HyperRAM controller, the MAC and the host port in the upper part of the
 die near their banks, with the download engine beside the MAC, but it mixes the core
-units, and on the seed below it puts both link sides in the lower right corner. The
-boxes below hold the middle 80% of each unit's cells in seed 1 of the release commit
-77c7327, the committed seed. They were read by ``scripts/placement_png.py`` from
-that seed's placement before routing, the one that the Utilisation document counts
-(section Utilisation by unit), and the two link sides were split once, outside the
-script, by the instance names that the regions use. The picture of that placement is
-``runs/release_1_0_seed1.png``. The scheduler row holds the modules of the
-scheduler, walker and fetcher. Cells of no listed unit, among them the top-level
-glue, the reset controller and the clock-activity monitors, are counted as other.
+units, and on the seed below it puts link_left in the middle of the die and
+link_right in the lower right corner. The boxes below hold the middle 80% of each
+unit's cells in seed 1 of the release commit 929aae4, the committed seed. They were
+read by ``scripts/placement_png.py`` from that seed's routed netlist, the one that
+the Utilisation document counts (section Utilisation by unit), with the command of
+the full run, and the two link sides were split once, outside the script, by the
+instance names that the regions use. The full run draws the picture of the placement
+beside the routed netlist (``placement.png``). The scheduler row holds the modules
+of the scheduler, walker and fetcher, and the band store row includes the four color
+stores. Cells of no listed unit, among them the top-level glue, the reset controller
+and the clock-activity monitors, are counted as other.
 
-.. list-table:: Unit placement, 77c7327 seed 1
+.. list-table:: Unit placement, 929aae4 seed 1
    :header-rows: 1
 
    * - Unit
@@ -259,62 +262,62 @@ glue, the reset controller and the clock-activity monitors, are counted as other
      - Columns
      - Rows
    * - Decoder lanes
-     - 31,362
-     - 6 to 115
-     - 29 to 74
+     - 30,797
+     - 7 to 115
+     - 19 to 81
    * - Merge units
-     - 25,096
-     - 15 to 77
+     - 24,734
+     - 8 to 76
      - 63 to 91
    * - Scheduler, walker and fetcher
-     - 19,421
-     - 34 to 96
-     - 14 to 44
+     - 21,092
+     - 43 to 103
+     - 12 to 43
    * - Band store and line sequencer
-     - 10,325
-     - 40 to 120
-     - 11 to 85
+     - 9,159
+     - 21 to 119
+     - 32 to 83
    * - HyperRAM controller and directory
-     - 5,311
-     - 7 to 74
-     - 4 to 20
+     - 4,712
+     - 23 to 87
+     - 4 to 21
    * - Both link sides
-     - 4,909
-     - 82 to 121
-     - 83 to 93
+     - 5,011
+     - 49 to 112
+     - 54 to 91
    * - link_left alone
-     - 2,438
-     - 78 to 100
-     - 83 to 93
+     - 2,456
+     - 46 to 61
+     - 52 to 74
    * - link_right alone
-     - 2,429
-     - 108 to 123
-     - 83 to 92
+     - 2,509
+     - 102 to 114
+     - 78 to 92
    * - Download engine
-     - 3,842
-     - 65 to 117
-     - 3 to 14
+     - 4,413
+     - 82 to 118
+     - 4 to 18
    * - MAC
-     - 3,218
-     - 95 to 123
-     - 5 to 21
+     - 3,530
+     - 103 to 123
+     - 6 to 29
    * - Host port
-     - 2,214
-     - 49 to 82
-     - 2 to 11
+     - 2,239
+     - 66 to 97
+     - 3 to 16
    * - Trace capture
      - 601
-     - 42 to 59
-     - 4 to 22
+     - 60 to 79
+     - 2 to 21
    * - Other
-     - 2,876
-     - 16 to 113
+     - 3,320
+     - 26 to 122
      - 2 to 60
 
-The middle 80% of link_left's cells sit at columns 78 to 100, more than 75 columns
-from its pads in bank 6. The achieved
-link_left_clk of this seed is given in the run record Release 1.0 run on commit
-77c7327. Without the regions, both sides met 100 MHz on every routed seed of commits
+The middle 80% of link_left's cells sit at columns 46 to 61, more than 45 columns
+from its pads in bank 6. On this seed link_left_clk reached 133.76 MHz and
+link_right_clk 133.17 MHz against 100 MHz (run record Release 1.1 run on commit
+929aae4). Without the regions, both sides met 100 MHz on every routed seed of commits
 35f04e1, 6150407 and 038033c, for example both at the lower right on seed 1 of
 commit 6150407 with 1.90 to 4.20 ns of slack (run record Whole design on commit
 6150407, without the link regions). The first whole-design run (run record First
@@ -324,11 +327,13 @@ The regions remove that dependence on the seed, at the cost described above.
 Open points
 -----------
 
-- The merge units and band store spread over the lower half, and the band RAM
-  groups of the architecture are not held together. No region is set for them,
-  because the core clock met on every routed seed of the earlier run records.
+- The merge units spread over the lower half around the held band RAMs, and the band
+  store's logic spreads further (rows 32 to 83 on seed 1 of 929aae4). The band RAMs
+  are held, but not in the groups of one color each that the architecture gives
+  (section Band RAM locations). No region is set for the logic, because the slabs
+  tried for it stopped the static placer's legalisation.
 - The HyperRAM controller and the MAC stay near banks 7 and 2 without a region.
-- ``make place`` holds the link sides to their regions and did not finish on commit
-  77c7327. It stayed in the static placer's strict legalisation for 73 minutes
-  before it was stopped, where it took 15 minutes on commit cd359d7. The regions
-  were therefore not placed on the release netlist.
+- ``make place`` holds the link sides to their regions and was not run on commit
+  929aae4. On commit 77c7327 it stayed in the static placer's strict legalisation for
+  73 minutes before it was stopped, where it took 15 minutes on commit cd359d7. The
+  regions have therefore not been placed on a release netlist.
