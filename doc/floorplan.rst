@@ -88,12 +88,12 @@ before placement (``--pre-place``) and sets the bel of every DP16KD whose name s
 with ``prototype.subsystem.band_store.`` to the one that ``fpga/flow/ram_bels.txt``
 lists for it. The other 76 block RAMs (the link, MAC, HyperRAM, scheduler, decoder
 and trace RAMs) are placed by the seed. ``FLOW_RAMLOCK=off`` leaves the band RAMs free
-as well. It is needed with ``FLOW_REGIONS=on``, because nextpnr takes only one
-pre-place script.
+as well. The full run needs it with ``FLOW_REGIONS=on``, because the two pre-place
+scripts cannot be combined.
 
 The table holds the name and bel of each band RAM. Its locations are those of seed 3
 of commit d3d464e, the shortest placement of that netlist (wirelength 428,244),
-placed again alone without routing. The band RAMs fill 32 of the 52 sites of block RAM
+placed again on its own without routing. The band RAMs fill 32 of the 52 sites of block RAM
 row 70 and 32 of row 82, all in columns 4 to 75, which is the left and middle of the
 lower die. The colors are not kept to groups of their own, as the table below shows.
 
