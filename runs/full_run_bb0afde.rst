@@ -65,7 +65,12 @@ margins are those of the release (18,968, 1,530, 4,709, 2,819 and 18,757 cycles)
 
 Seed 1 routed in 40 minutes, the fastest of any seed so far, and seed 2 in 1 h 29 min.
 Seeds 3 and 4 had 35,630 and 35,658 arcs left after 92 minutes in the router and
-16,868 and 26,676 after 153 minutes, at 01:52 UTC, when this record was last updated, and count as unfinished, not as met or missed. The figures
+16,868 and 26,676 after 153 minutes, at 01:52 UTC, when that run was stopped with the
+session, and count as unfinished, not as met or missed. Both seeds were placed and
+routed again from 02:30 UTC in the same build folder, beside the release run of
+d3d464e (load 10 to 16), and were stopped at 03:40 to free their cores, with 46,188
+and 44,313 arcs left after 58 minutes in the router. Neither run settles whether
+these two seeds would finish within the 4-hour limit. The figures
 above were read from the seeds' logs with ``scripts/route_report.py`` and
 ``scripts/crossing_check.py``, because the flow's own report comes only when every
 seed has finished.
