@@ -94,8 +94,10 @@ Attempts
    * - The sequencer read select registered once for every color
      - Cuts the fanout of the most overused nets from 128 to 32 terms next to one
        color's RAMs
-     - Not kept: Yosys merges the four identical registers back into one, with or
-       without a ``keep`` attribute on the register, so the netlist did not change
+     - Not kept at first: Yosys merges the four identical registers back into one,
+       with or without a ``keep`` attribute on the register, so the netlist did not
+       change. Kept on d3d464e with each color's band store a module of its own that
+       synthesis keeps apart until it flattens the netlist (below)
    * - The 64 band RAMs held to the block RAM rows 46 and 70 (rows 40 to 75), the
        logic left free
      - Moves the merge units and band store off the bottom edge, where the routing
@@ -116,3 +118,206 @@ Seeds 2 and 4 of the release commit 77c7327, routed with router2 for 90 minutes 
 give the same shares: merge units 43 to 45%, band store 32 to 33% and the wiring
 between them 15%, with ``seq_rd_select_q`` again the most overused nets (run record
 Release 1.0 run on commit 77c7327).
+
+
+One read select register for each color (d3d464e)
+--------------------------------------------------
+
+The band store is now four ``rme_band_store_color`` modules, each with the 16 RAMs
+of one color, its merge read multiplexers, its own registered copy of the
+sequencer's 16-bit read select and its own AND-OR of the sequencer's read. The
+select is decoded once for all colors, as before. ``fpga/flow/synth.tcl`` marks
+``rme_band_store_color`` with ``keep_hierarchy`` before ``synth_ecp5``, so that
+``opt_merge`` sees the four registers in four modules, then removes the attribute and
+flattens the netlist with no pass between that merges cells. ``netlist.tcl`` and the
+band store's out-of-context synthesis do the same. In the netlist of d3d464e each
+color's ``seq_rd_select_q`` is 16 flip-flops of its own, 64 in all, each reaching 32
+LUT inputs, where the single register of bb0afde reached 128.
+
+The ports and their timing are unchanged. ``make -C tb/bandstore compare`` drives the
+band store and the band store of 8940e82 (taken from git) with the same random
+requests on seeds 1 to 3 for 50,000 clocks each and compares both read ports at
+every clock: no difference, with 24,960 to 25,124 sequencer reads a seed. With the
+sequencer's buffer select swapped in a copy of the new module it failed at 975 of
+2,000 clocks. The unit testbenches of the band store and merge unit and the
+top-level scenarios of ``.ci/run`` pass on d3d464e.
+
+.. list-table:: Line sequencer and band store out of context, 66.7 MHz, seeds 1 to 3
+   :header-rows: 1
+
+   * - Commit
+     - LUT4
+     - CCU2C
+     - FF
+     - DPR16X4
+     - DP16KD
+     - Logic cells
+     - Fmax (MHz)
+   * - 8940e82
+     - 6,208
+     - 335
+     - 1,969
+     - 64
+     - 64
+     - 7,448
+     - 80.50, 78.86, 81.27
+   * - d3d464e
+     - 6,232
+     - 335
+     - 2,017
+     - 64
+     - 64
+     - 7,472
+     - 78.39, 81.25, 79.92
+
+The whole design synthesizes to 51,903 LUT4 and 36,635 flip-flops, against 51,587
+and 36,587 on bb0afde: the 48 added registers, and 316 LUT4 that ABC no longer shares
+across the band store's color boundary.
+
+In the full run of d3d464e (run record Whole design on commit d3d464e) seeds 1, 2
+and 3 placed at 432,967, 437,438 and 428,244 and routed in 46, 36 and 36 minutes in
+all, router1 taking 1,795, 1,066 and 1,195 seconds, where the fastest seed of any
+earlier commit took 40 minutes. Seed 4 placed at 481,872, the longest placement of
+any seed so far, and routed much more slowly.
+
+Block RAMs held at one placement (a7d111b)
+------------------------------------------
+
+The static placer spreads all cells, legalises the 263 cells of its RAM group
+(the 140 block RAMs among them) part way through, and from then on places the logic
+around them. On d3d464e that first legalisation added 116,223 to 130,064 to the
+wirelength of seeds 1 to 3 and 163,176 to seed 4, whose final placement was 11%
+longer than the others. Holding the block RAMs where one good placement put them
+takes that step's variation out of every seed.
+
+``scripts/ram_bels.py`` wrote ``fpga/flow/ram_bels.txt`` from seed 3 of d3d464e,
+the shortest placement of that netlist (428,244), placed again alone with
+``--no-route`` to the same wirelength. ``fpga/flow/ram_lock.py`` gives every block
+RAM its location from the table before placement, as the LPF does for a pad, and the
+full run checks each routed seed against the table (with ``--check`` on a routed seed
+of d3d464e it failed, 134 of the 140 block RAMs elsewhere). ``make ramlock`` in CI
+applies the table to the packed netlist and fails when a block RAM of the netlist is
+not in it or the reverse (seen to fail with one name changed). The RTL is that of
+d3d464e.
+
+.. list-table:: Placed wirelength of the four seeds
+   :header-rows: 1
+
+   * - Seed
+     - d3d464e, block RAMs placed by the seed
+     - a7d111b, block RAMs held
+   * - 1
+     - 432,967
+     - 420,265
+   * - 2
+     - 437,438
+     - 419,431
+   * - 3
+     - 428,244
+     - 421,241
+   * - 4
+     - 481,872
+     - 421,110
+
+All four seeds routed, in 34, 31, 30 and 38 minutes in all (router1 1,108, 970, 927
+and 1,342 seconds), the first run of this design in which every seed finished. The
+RGMII receive clock lost its margin, though: 126.17, 120.05, 131.27 and 120.96 MHz
+against 125, where every earlier run gave 159 to 196 MHz, so seeds 2 and 4 missed
+timing. nextpnr's estimate after placement already showed it (82 to 92 MHz, against
+127 to 159 MHz for the seeds of d3d464e). On every seed the worst path runs from the
+receiver near the bank-2 pads (column 115) to write-side registers of the receive
+FIFO placed at column 64, although the FIFO's block RAMs sit at columns 105 to 111.
+Seed 1 also failed the crossing check: the core reset release reached the link_right
+FIFO's ``sent_release`` reset in 9.10 ns against its gray bound of 9.00 ns. With every
+block RAM fixed, the static placer legalised the rest of its RAM group at the start
+instead of part way through, and the refinement ended at a timing cost of 2,715 to
+3,356 against 2,108 to 2,526 on d3d464e.
+
+.. list-table:: Achieved MHz on a7d111b, all 140 block RAMs held
+   :header-rows: 1
+
+   * - Clock (target)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - core_clk (50)
+     - 57.85
+     - 58.70
+     - 59.43
+     - 61.98
+   * - rgmii_rxc (125)
+     - 126.17
+     - 120.05
+     - 131.27
+     - 120.96
+   * - eth_tx_clk (125)
+     - 158.58
+     - 163.37
+     - 155.11
+     - 151.56
+   * - hyperram_clk (100)
+     - 131.93
+     - 138.33
+     - 134.26
+     - 131.63
+   * - link_left_clk, link_right_clk (100)
+     - 129.07, 141.36
+     - 127.06, 127.28
+     - 130.38, 135.50
+     - 128.37, 125.74
+   * - Verdict
+     - met, one crossing 0.10 ns over
+     - missed
+     - met
+     - missed
+
+Only the band RAMs held (929aae4)
+---------------------------------
+
+The congestion and the longest placements come from the 64 band RAMs and the logic
+around them, while the receive FIFO, the link FIFOs and the other block RAMs belong
+to units drawn to their pads. ``fpga/flow/ram_bels.txt`` now holds only the block RAMs
+under ``prototype.subsystem.band_store.``, at the same locations as before, and the
+other 76 are placed by the seed as on d3d464e.
+
+The four seeds placed at 418,847, 420,407, 421,321 and 422,829, as short as with
+every block RAM held, and nextpnr's estimate after placement gave the RGMII receive
+clock 123 to 142 MHz again. Seeds 3 and 4 routed in 34 and 33 minutes in all (router1
+1,269 and 1,049 seconds) and met every clock (core 62.03 and 63.47 MHz, RGMII receive
+157.51 and 159.06 MHz). Seeds 1 and 2 slowed down: after 30 minutes in the router
+they had 78,877 and 54,130 arcs left, and each further 1,000 router1 iterations took
+100 to 145 seconds instead of 1 to 4, the pattern of every stalled seed so far. Seed 1
+came out of it after about 45 minutes and routed after 3,326 seconds in the router
+(1 h 11 min in all), meeting every clock (core 60.93 MHz, RGMII receive 160.57 MHz)
+with its 30 crossings within their bounds. Seed 2 still had 53,527 arcs left after
+4,181 seconds in the router. With these two seeds the held band RAMs are no better
+than the free placement of d3d464e, where one seed of four stalled, so the flow keeps
+``FLOW_RAMLOCK`` off and release 1.1 is d3d464e (run record Release 1.1 run on commit
+d3d464e).
+
+.. list-table:: Full runs since the per-color read select
+   :header-rows: 1
+
+   * - Commit, block RAMs held
+     - Placed wirelength, seeds 1 to 4
+     - Seeds routed within 40 min
+     - Seeds that met every clock
+   * - d3d464e, none
+     - 432,967, 437,438, 428,244, 481,872
+     - 1, 2, 3
+     - 1, 2, 3 (seed 4 unfinished)
+   * - a7d111b, all 140
+     - 420,265, 419,431, 421,241, 421,110
+     - 1, 2, 3, 4
+     - 3 (seeds 2 and 4 missed rgmii_rxc, seed 1 one crossing bound)
+   * - 929aae4, the 64 band RAMs
+     - 418,847, 420,407, 421,321, 422,829
+     - 3, 4 (seed 1 in 71 min)
+     - 1, 3, 4 (seed 2 unfinished when written)
+
+The placed wirelength no longer tells which seed will stall: seeds 1 and 2 of 929aae4
+placed shorter than any seed of d3d464e and still went through the slow phase. What the stalled seeds share is the router's
+slow mode, in which each rip-up pass reroutes large nets at length. Which nets they
+are was not measured for these seeds, and router1 writes no congestion map. The
+router2 congestion run of seed 4 of d3d464e is recorded with the release run.
