@@ -1,6 +1,123 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of the band merge subsystem and its prototype on the LFE5U-85F-8BG756C is
+commit d3d464e. It holds the fixes that followed release 1.0 and a band store whose
+colors each register their own read select, which shortened the routing of three of
+the four seeds from two to three hours to under 50 minutes. Every result below comes
+from the release run, made from clean checkouts of that commit into empty build
+folders (run record Release 1.1 run on commit d3d464e).
+
+.. list-table:: Release 1.1
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Release commit
+     - d3d464e392412f62f306787b2b2fc3757a029f5d
+   * - Device
+     - LFE5U-85F-8BG756C (nextpnr ``--85k --package CABGA756 --speed 8``)
+   * - Committed seed
+     - 1 (``--placer static --seed 1 --threads 1``)
+   * - Bitstream
+     - ``build/flow/rme_top.bit`` of seed 1, 2,252,245 bytes, SHA-256
+       e3ed1a345809d188cfd0370e4ea54ac6b2ef8003e7d0c1413fdeaf82f7477b53
+   * - Tools
+     - Yosys 0.69 with read_slang, nextpnr-0.11.1, Project Trellis ecppack 1.4-12-ge821bcb,
+       Verilator 5.046, Icarus Verilog 13.0, rumur v2025.02.02
+   * - Slice logic cells
+     - 72,082 of 83,640 (86.2%), 140 of 208 block RAMs
+
+You rebuild the bitstream with ``bash fpga/flow/full_run.sh build/flow`` (or ``make
+full``) on a checkout of the release commit, and check it with ``sha256sum
+build/flow/rme_top.bit``. With the same tools and seed the placer and router give the
+same result, so the file must match the checksum above.
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Commit
+     - Change
+   * - 82899dd
+     - The top-level check of bursts in flight at a long wait's end counts them as
+       they stand after the starting clock, with the RTL unchanged, so
+       ``full_pause_dense`` passes with the longest completion at 270 of 280 cycles
+       (run record Long-wait bound of ports 1 and 2).
+   * - 3d7af56
+     - A head link side counts a frame at the fabric clock edge at which the
+       serializers take its last nibble, so a link reset in the clock after that edge
+       no longer drops the count of a frame that left whole, and LINES_SENT stays
+       exact (run record Link reset late in a frame).
+   * - d3d464e
+     - Each color's band store registers the sequencer's read select for itself, so
+       each select bit reaches 32 terms beside one color's RAMs instead of 128 across
+       all 64. Ports and timing are unchanged, as a cycle-for-cycle comparison with
+       the previous band store on random requests showed (``make -C tb/bandstore
+       compare``). It costs 48 flip-flops and 324 slice logic cells against bb0afde (run record
+       Routing congestion of the whole design).
+
+Results of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Result
+   * - ``.ci/run`` with an empty HOME
+     - PASS in 8 min 14 s
+   * - ``make full``, full-size cases
+     - dense, paint_order, masked256, mask_edges and ``full_pause_dense`` PASS, every
+       line equal to the model and every band within its finish figure;
+       ``full_pause_dense`` at 72.9 MB/s against the 66.5 MB/s floor
+   * - ``make full``, place and route
+     - Seeds 1, 2 and 3 routed in 46, 36 and 36 minutes and met every clock with no
+       hold violation (core 57.81 to 61.72 MHz against 50) and 30 crossings within
+       their bounds. Seed 4 was stopped at the 4-hour limit with 21,403 arcs left, so
+       ``make full`` fails
+   * - ``make coverage``
+     - PASS, 97.3% of 6,068 RTL lines
+   * - ``make netlist-smoke``
+     - PASS, ``clean`` on the synthesized prototype core
+   * - ``make model``
+     - PASS, 11 of 11 runs
+
+Known issues
+~~~~~~~~~~~~
+
+The README lists the known issues in three groups: targets not met, outcomes not
+simulated, and what stays unchecked until a board is at hand. The ones that matter
+most for this release are the following.
+
+- The design fills 86.2% of the slice logic cells, above the estimate of about
+  50,000 LUTs and above the 78% aimed at for the spot-color change (Utilisation).
+- Routing does not converge on every seed within the flow's 4-hour limit. Seed 4 of
+  the release run, placed 11% longer than the other three, stopped with 21,403 arcs
+  left. The overuse sits in the merge units, the band store and the wiring between
+  them, and the sequencer's address nets to all 64 band RAMs now lead the overused
+  nets (Routing congestion of the whole design).
+- The pad timing of RGMII, the FT232H port and the LVDS pairs, and the HyperRAM
+  capture margin, rest on assumed figures until a board is at hand (Interface timing
+  budgets).
+
+Changes after the release
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commits after d3d464e on the main line are not part of release 1.1. Commits a7d111b
+and 929aae4 add ``FLOW_RAMLOCK``, which holds block RAMs at the locations of a
+generated table on every seed, and its check in CI. Neither variant made every seed
+meet every clock, so the option is off, and the netlist and the default flow are
+those of the release (run record Routing congestion of the whole design).
+
 Release 1.0
 -----------
 
@@ -38,7 +155,7 @@ and router give the same result, so the file must match the checksum above. Chec
 it with ``sha256sum build/flow/rme_top.bit``.
 
 What the release does
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 The prototype decodes compressed objects from the HyperRAM cache into tile lines,
 places them under 1-bit clip masks, merges four colors into eight-line bands of 8,192
@@ -49,7 +166,7 @@ model line for line in the release run. The specification, the interface and the
 clock and reset plan describe how you drive it.
 
 Results of the release run
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +195,7 @@ Results of the release run
      - PASS, 11 of 11 runs
 
 Known issues
-------------
+~~~~~~~~~~~~
 
 The README lists the known issues in three groups: targets not met, outcomes not
 simulated, and what stays unchecked until a board is at hand. The ones that matter
@@ -102,7 +219,7 @@ most for this release are the following.
   budgets).
 
 Changes after the release
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Commits after 77c7327 on the main line are not part of release 1.0. Both changes
 below were run on commit bb0afde, where every full-size case passes (run record

@@ -14,12 +14,13 @@ testbenches and device models under `tb/`, the test cases under `tests/cases/`, 
 documents under `doc/` (start with `doc/index.rst`) and the record of every run that
 decided something under `runs/` (start with `runs/README.rst`).
 
-Release 1.0 is commit 77c7327. Its release run was made from clean checkouts of
+Release 1.1 is commit d3d464e. Its release run was made from clean checkouts of
 that commit into empty build folders (`.ci/run`, `make full`, `make coverage`,
-`make netlist-smoke` and `make model`, record `runs/release_run_77c7327.rst`), and
+`make netlist-smoke` and `make model`, record `runs/release_run_d3d464e.rst`), and
 the figures below come from it unless the row names another commit. The release
-notes are in `doc/release_notes.rst`. Commits after 77c7327 on this line are not
-part of the release; they are listed at the end of this file.
+notes are in `doc/release_notes.rst`, with those of release 1.0 (77c7327). Commits
+after d3d464e on this line are not part of the release; they are listed at the end
+of this file.
 
 ## Building and testing
 
@@ -32,73 +33,80 @@ models. `.ci/run` installs the Debian packages it uses and runs the test command
 It lints every RTL and wrapper file, checks the pin plan against the LPF and the
 device database, builds the model and runs its tests, runs every unit testbench, the
 top-level short scenarios and a four-state run of `rme_top` in Icarus, synthesizes
-and packs the whole design, and checks that every planted bug in
+and packs the whole design, applies the link regions and the table of held band RAM
+locations to the packed netlist, and checks that every planted bug in
 `tests/planted_bugs.csv` is caught.
 
 To build the bitstream, run the full place and route (`fpga/flow/full_run.sh
 build/flow`, part of `make full`). It synthesizes once, places and routes seeds 1 to
 4 side by side and packs the committed seed 1 into `build/flow/rme_top.bit`. On a
-checkout of 77c7327 with the tools named above the file must match the checksum in
+checkout of d3d464e with the tools named above the file must match the checksum in
 the release notes.
 
 | Target | What it does | Time |
 |---|---|---|
-| `make full` | The full-size cases and the object stream under the whole dense page in the top-level testbench (five runs at a time on a profile-guided simulator), beside place and route on seeds 1 to 4 with timing, crossing and placement reports, outside CI | 1 h 49 min for the cases; 2 h 5 min to the 4-hour limit a seed (release run, 9 cores) |
+| `make full` | The full-size cases and the object stream under the whole dense page in the top-level testbench (five runs at a time on a profile-guided simulator), beside place and route on seeds 1 to 4 with timing, crossing and placement reports, outside CI | 1 h 47 min for the cases; 36 to 46 min a seed that routes, up to the 4-hour limit (release run, 9 cores) |
 | `make model` | Both Murphi models and their variants with rumur, outside CI | 5 min |
-| `make coverage` | Every unit testbench and the short top-level scenarios with Verilator line coverage, against 90%, outside CI | 32 min on 2 cores |
-| `make netlist-smoke` | The top-level `clean` scenario on the synthesized `rme_prototype`, outside CI | 24 min |
-| `make utilisation` | Cells of every unit from a synthesis with the hierarchy kept, beside the estimates, from a placed netlist (`PLACED=`, `doc/utilisation.rst`) | 2 min |
+| `make coverage` | Every unit testbench and the short top-level scenarios with Verilator line coverage, against 90%, outside CI | 33 min on 2 cores |
+| `make netlist-smoke` | The top-level `clean` scenario on the synthesized `rme_prototype`, outside CI | 19 min |
+| `make utilisation` | Cells of every unit from a synthesis with the hierarchy kept, beside the estimates, from a placed netlist (`PLACED=`, `doc/utilisation.rst`) | 10 min, most of it the hierarchical synthesis |
 | `make congestion SEED=n` | Router2 heatmaps of one seed and the overuse by unit, outside CI | 90 min |
-| `make place` | Seed 1 placed with the link side regions, not routed; did not finish on 77c7327 | 15 min on cd359d7 |
+| `make place` | Seed 1 placed with the link side regions, not routed; did not finish on 77c7327, not run on d3d464e | 15 min on cd359d7 |
+| `make -C tb/bandstore compare` | The band store against the band store of an earlier commit taken from git, cycle for cycle on random requests, outside CI | 2 min |
 | `make cases` | Expands the full-size test cases from their manifests | 1 min |
 
 ## Status
 
-Figures are those of the release run of 77c7327 unless the row names another commit.
+Figures are those of the release run of d3d464e unless the row names another commit.
 The out-of-context figures of each unit are in the records under `runs/`.
 
 | Target of the requirements | Status | Figure | Commit, record |
 |---|---|---|---|
-| About 50,000 LUTs | not met | 71,695 slice logic cells (85.7%), 51,536 LUT4, 6,330 CCU2C, 36,589 FF, 628 DPR16X4, 140 DP16KD; placed cells by unit: scheduler 13,583 against 3,000, band store and sequencer 7,703 against 1,800, merge units 13,899 against 11,200, decoder lanes 23,392 against 20,800 | 77c7327, `doc/utilisation.rst` |
-| Core at 50 MHz, every interface at full rate | met on seeds 1, 2 and 3 | core 61.34, 61.20 and 61.85 MHz (50); hyperram 145.82 to 149.10 (100); link_left 128.44 to 138.89 and link_right 126.41 to 137.61 (100); eth_tx 159.97 to 180.96 and eth_rx 163.88 to 195.81 (125); usb 129.63 to 131.65 (60); 0 hold violations; 30 crossings within bounds | 77c7327, `runs/release_run_77c7327.rst` |
-| Routing on every seed within the flow's 4-hour limit | not met | seeds 1, 2 and 3 routed in 2 h 6 min, 3 h 17 min and 2 h 12 min; seed 4 stopped at the limit with 32,949 arcs left; the committed seed 1 routed and was packed | 77c7327, `runs/release_run_77c7327.rst`, `runs/routing_congestion.rst` |
-| 7,375 lines a second with four layers over every pixel, line for line | met | dense, paint_order, masked256 and mask_edges match every line, every band measured against its own figure and within it (smallest margins 18,968, 1,530, 4,709 and 2,819 cycles) | 77c7327, `runs/release_run_77c7327.rst` |
-| Each line within one line period | met | at most 14.19 us prototype (limit 135.59), 14.064 us silicon (limit 16.95) over all 8,192 lines of dense | 77c7327 |
-| Downloads at the wire rate when idle | met | 115.8 MB/s of object data, 98.5% of the wire's 117.52 MB/s for the stream, no pause frame (`idle_stream`, in CI) | 77c7327 |
-| Downloads beside a printing page | floor met | 85.0 MB/s under dense's first 64 lines (`medium_pause_dense`, in CI) and 72.9 MB/s under the whole page (`full_pause_dense`) against the derived 66.5 MB/s floor. In the release run the whole-page run failed ten times by one cycle on the long-wait check, a miscount of the check (IR-12); with the count corrected and the RTL unchanged it passes, the bursts completing within 270 of 280 cycles | 77c7327; 82899dd, `runs/long_wait_bound.rst` |
-| Corrupt tiles flagged, memory stalls, dropped frames, resets mid-page, dropped triggers | met | 38 top-level scenarios pass in CI with no known miss | 77c7327 |
-| Lost PHY clock or link mid-page | met | RXC lost for 30 us and 2 ms and the PHY link lost mid-page, the page finished from the cache | 77c7327 |
-| HyperRAM capture over drift | met in simulation | drift_hop, drift_swing and drift_lane in CI (at most 1,362 clocks held in a band against 2,374); 400 ps across the budget pages with one slot hop each (1,246 to 1,327 clocks held) on 2ea6ae7, before the arbiter's second write | 77c7327; 2ea6ae7, `runs/toptb_drift.rst` |
-| Protocol models | met | 11 runs in 5 min 3 s, the variants without the RR-3 rule and with an object end in the window failing as they must | 77c7327, `doc/protocol_models.rst` |
-| Every port with its pin and I/O standard | met | the pin plan generated from the LPF and compared in `make pins` | 77c7327, `doc/pin_plan.rst` |
-| 90% line coverage | met | 97.3% of 6,072 RTL lines over every unit testbench and the 38 short top-level scenarios | 77c7327 |
-| Smoke test on the netlist | met | `clean` on the synthesized `rme_prototype`, every line matched | 77c7327 |
-| No unknown control output after reset (Icarus) | met | power-up, nine register accesses, a 64-byte download and a link_left reset with no control pin or handshake unknown (in CI) | 77c7327, `runs/four_state.rst` |
-| CI near twenty minutes | met | `.ci/run` passed on a clean checkout with an empty HOME in 6 min 30 s, starting on an idle machine | 77c7327 |
-| Spot-color knockout groups | not built | after release 1.0 | |
+| About 50,000 LUTs | not met | 72,082 slice logic cells (86.2%), 51,903 LUT4, 6,338 CCU2C, 36,635 FF, 628 DPR16X4, 140 DP16KD; placed cells by unit on seed 1: scheduler 14,857 against 3,000, band store and sequencer 7,248 against 1,800, merge units 13,498 against 11,200, decoder lanes 22,911 against 20,800 | d3d464e, `doc/utilisation.rst` |
+| Core at 50 MHz, every interface at full rate | met on seeds 1, 2 and 3 | core 61.72, 60.29 and 57.81 MHz (50); hyperram 128.29 to 143.78 (100); link_left 127.47 to 141.98 and link_right 131.20 to 135.91 (100); eth_tx 150.26 to 169.03 and eth_rx 162.55 to 185.70 (125); usb 129.27 to 133.49 (60); 0 hold violations; 30 crossings within bounds | d3d464e, `runs/release_run_d3d464e.rst` |
+| Routing on every seed within the flow's 4-hour limit | not met | seeds 1, 2 and 3 routed in 46, 36 and 36 min (2 h 6 min to 3 h 17 min on release 1.0); seed 4, placed at 481,872 against 428,244 to 437,438, stopped at the limit with 21,403 arcs left; the committed seed 1 routed and was packed | d3d464e, `runs/release_run_d3d464e.rst`, `runs/routing_congestion.rst` |
+| 7,375 lines a second with four layers over every pixel, line for line | met | dense, paint_order, masked256 and mask_edges match every line, every band measured against its own figure and within it (smallest margins 18,968, 1,530, 4,709 and 2,819 cycles) | d3d464e, `runs/release_run_d3d464e.rst` |
+| Each line within one line period | met | at most 14.19 us prototype (limit 135.59), 14.064 us silicon (limit 16.95) over all 8,192 lines of dense | d3d464e |
+| Downloads at the wire rate when idle | met | 115.8 MB/s of object data, 98.5% of the wire's 117.52 MB/s for the stream, no pause frame (`idle_stream`, in CI) | d3d464e |
+| Downloads beside a printing page | floor met | 85.0 MB/s under dense's first 64 lines (`medium_pause_dense`, in CI) and 72.9 MB/s under the whole page (`full_pause_dense`) against the derived 66.5 MB/s floor, the bursts at a long wait's end completing within 270 of 280 cycles | d3d464e, `runs/long_wait_bound.rst` |
+| Corrupt tiles flagged, memory stalls, dropped frames, resets mid-page, dropped triggers | met | 38 top-level scenarios pass in CI with no known miss | d3d464e |
+| Lost PHY clock or link mid-page | met | RXC lost for 30 us and 2 ms and the PHY link lost mid-page, the page finished from the cache | d3d464e |
+| HyperRAM capture over drift | met in simulation | drift_hop, drift_swing and drift_lane in CI (at most 1,362 clocks held in a band against 2,374); 400 ps across the budget pages with one slot hop each (1,246 to 1,327 clocks held) on 2ea6ae7, before the arbiter's second write | d3d464e; 2ea6ae7, `runs/toptb_drift.rst` |
+| Protocol models | met | 11 runs in 4 min 48 s, the variants without the RR-3 rule and with an object end in the window failing as they must | d3d464e, `doc/protocol_models.rst` |
+| Every port with its pin and I/O standard | met | the pin plan generated from the LPF and compared in `make pins` | d3d464e, `doc/pin_plan.rst` |
+| 90% line coverage | met | 97.3% of 6,068 RTL lines over every unit testbench and the 38 short top-level scenarios | d3d464e |
+| Smoke test on the netlist | met | `clean` on the synthesized `rme_prototype`, every line matched | d3d464e |
+| No unknown control output after reset (Icarus) | met | power-up, nine register accesses, a 64-byte download and a link_left reset with no control pin or handshake unknown (in CI) | d3d464e, `runs/four_state.rst` |
+| CI near twenty minutes | met | `.ci/run` passed on a clean checkout with an empty HOME in 8 min 14 s, starting at a load of 4 | d3d464e |
+| Spot-color knockout groups | not built | after release 1.1 | |
 
 ## Known issues
 
 ### Targets not met
 
-- **Area.** The design fills 85.7% of the slice logic cells against the estimate of
+- **Area.** The design fills 86.2% of the slice logic cells against the estimate of
   about 50,000 LUTs, and the aim of 78% (about 65,200 cells) for the spot-color
   change was not reached. Three reductions were made and recorded, each worth under
   500 cells: the merge pipeline's join test (`runs/merge_area.rst`), the finish
   monitor (`runs/scheduler_area.rst`) and the line sequencer
-  (`runs/bandstore_area.rst`). The largest overruns are the scheduler's fetcher and
-  the band store's selection around its 64 RAMs, which is already near its floor with
-  one RAM per color line. One merge pipeline per band line for all four colors would
-  cut the merge units but changes their ports, so it needs an architecture review
-  first.
-- **Routing.** On the release the seeds took 2 to 3.3 hours and seed 4 stopped at
-  the 4-hour limit with 32,949 arcs left. Seed 3 of 6150407 stopped there too, and
-  seeds 1 to 3 of 038033c were unfinished after 3 h 20 min. More than 90% of the
-  overused wires belong to the merge units, the band store and the wiring between
-  them in the lower third of the die, on the release's seeds 2 and 4 as before.
-  Dropping the link regions let more seeds route; holding the band RAMs or each color
-  to a region and the heap placer made it worse (`runs/routing_congestion.rst`). The
-  routing time roughly follows the placed wirelength (`runs/full_run_bb0afde.rst`).
+  (`runs/bandstore_area.rst`). The band store's per-color read select added 324 cells
+  for the routing. The largest overruns are the scheduler's fetcher and the band
+  store's selection around its 64 RAMs, which is already near its floor with one RAM
+  per color line. One merge pipeline per band line for all four colors would cut the
+  merge units but changes their ports, so it needs an architecture review first.
+- **Routing.** On the release seeds 1 to 3 routed in 36 to 46 minutes, where release
+  1.0 took 2 to 3.3 hours, after each color of the band store got its own read select
+  register. Seed 4 placed 11% longer than the others and stopped at the 4-hour limit
+  with 21,403 arcs left. Holding the block RAMs at one placement on every seed
+  (`FLOW_RAMLOCK`, off) routed all four seeds with all 140 held but cost the RGMII
+  receive clock its margin, and with the 64 band RAMs held one seed of four still
+  stalled. Dropping the link regions let more seeds route; holding the band RAMs or
+  each color to a region and the heap placer made it worse, and router2 does not
+  converge. The overuse sits in the merge units, the band store and the wiring
+  between them in the lower third of the die. The most overused nets are now the
+  core reset and the sequencer's write and read addresses, which feed all 64 band
+  RAMs, so a per-color copy of those registers is the next step
+  (`runs/routing_congestion.rst`, `runs/release_run_d3d464e.rst`).
 - **Known misses outside CI.** `make -C tb/hyperram hop_past_range`: a slot hop that
   takes the read latency past 11 beats breaks bursts at doubled latency, outside the
   assumed round trip. `make -C tb/top drift_sparse`: on a page with few reads the
@@ -108,13 +116,9 @@ The out-of-context figures of each unit are in the records under `runs/`.
 ### Outcomes not simulated or checks not run on the release
 
 - `make place`, which places seed 1 with the link side regions, did not finish on
-  77c7327: it stayed in strict legalisation for 73 minutes and was stopped, where it
-  took 15 minutes on cd359d7. The regions are off in the full run and `make regions`
+  77c7327 (73 minutes in strict legalisation, where it took 15 minutes on cd359d7)
+  and was not run on d3d464e. The regions are off in the full run and `make regions`
   passes in CI, but placement with the regions is not checked on the release netlist.
-- In release 1.0 a link reset in the one link clock after the serializers take a
-  frame's last nibble drops that frame's count although the frame left whole, and
-  the link bench failed seeds 2, 5, 6 and 9 (`make -C tb/link seeds`, outside CI then).
-  Fixed after the release (see below).
 - The netlist smoke test runs only `clean`, without the checks that read the RTL
   hierarchy.
 - With the tracking allowance taken out of every finish figure the budget pages still
@@ -144,11 +148,13 @@ The out-of-context figures of each unit are in the records under `runs/`.
 - The SRAM wrappers scramble idle read data in simulation only, so nothing checks
   the silicon macros' own behaviour after a clock without a read.
 
-## After release 1.0
+## After release 1.1
 
-These commits on the main line are not part of release 1.0.
+These commits on the main line are not part of release 1.1. The RTL is that of the
+release; only the flow gained an option that is off unless set.
 
 | Commit | Change | Checked by |
 |---|---|---|
-| 32320b7 (merged in 3d7af56) | A head link side counts a frame at the fabric clock edge at which the serializers take its last nibble, so a reset after that edge keeps the count of a frame that left whole; the link bench reads the lanes at the serializer edge and runs seeds 2 to 9 of both sides in `make test` | `make -C tb/link test` and `make -C tb/top ci` (38 of 38), link side out of context at 135.98 to 147.21 MHz against 133.3; `runs/link_reset_seeds.rst`. On bb0afde the full cases, `.ci/run`, coverage, netlist smoke and models pass and seeds 1 and 2 routed and met every clock; seeds 3 and 4 were unfinished when recorded (`runs/full_run_bb0afde.rst`) |
-| 82899dd (merged in 455f89b) | The top-level check of bursts in flight at a long wait's end counts them as they stand after the starting clock (IR-12); RTL unchanged | `full_pause_dense` PASS on 82899dd and on bb0afde, 270 of 280 cycles; `runs/long_wait_bound.rst` |
+| a7d111b | `FLOW_RAMLOCK=on` holds all 140 block RAMs at the locations of a table generated from seed 3 of d3d464e (`fpga/flow/ram_bels.txt`, `scripts/ram_bels.py`), checked against the netlist by `make ramlock` in CI and against each routed seed | Every seed routed in 30 to 38 minutes, but rgmii_rxc fell to 120.05 and 120.96 MHz on seeds 2 and 4 and one crossing of seed 1 was 0.10 ns over its bound; `runs/routing_congestion.rst` |
+| 929aae4 | The table holds only the band store's 64 block RAMs | Seeds 3 and 4 routed in 34 and 33 minutes and seed 1 in 1 h 11 min, each meeting every clock; seed 2 was still routing when recorded; `runs/routing_congestion.rst` |
+| 0bd7dcc | `FLOW_RAMLOCK` off unless set, so the full run is that of the release | `.ci/run` |
