@@ -101,8 +101,8 @@ The out-of-context figures of each unit are in the records under `runs/`.
   (`FLOW_RAMLOCK`, off) routed all four seeds with all 140 held but cost the RGMII
   receive clock its margin, and with the 64 band RAMs held one seed of four still
   stalled. Dropping the link regions let more seeds route; holding the band RAMs or
-  each color to a region and the heap placer made it worse, and router2 does not
-  converge. The overuse sits in the merge units, the band store and the wiring
+  each color to a region and the heap placer made it worse, and router2 has not
+  converged on any netlist tried. The overuse sits in the merge units, the band store and the wiring
   between them in the lower third of the die. The most overused nets are now the
   core reset and the sequencer's write and read addresses, which feed all 64 band
   RAMs, so a per-color copy of those registers is the next step
@@ -121,6 +121,9 @@ The out-of-context figures of each unit are in the records under `runs/`.
   passes in CI, but placement with the regions is not checked on the release netlist.
 - The netlist smoke test runs only `clean`, without the checks that read the RTL
   hierarchy.
+- The per-color band store was compared with the previous band store by random
+  simulation (three seeds of 50,000 clocks, `make -C tb/bandstore compare`), not by a
+  formal equivalence proof; the unit, top-level and full-size runs pass on it.
 - With the tracking allowance taken out of every finish figure the budget pages still
   finish 3,736 cycles inside them, so the finish check cannot confirm the allowance;
   the per-band hold check stands in (`runs/toptb_drift.rst`).
