@@ -57,11 +57,12 @@ case $regions in
 esac
 echo "full_run: link side regions $regions"
 
-# FLOW_RAMLOCK=on holds the band store's 64 block RAMs at the locations of
-# fpga/flow/ram_bels.txt on every seed. It stays off: on 929aae4 it left seeds 1 and
-# 2 routing slower than any seed without it, and holding all 140 block RAMs
-# (a7d111b) routed every seed but took the RGMII receive clock below 125 MHz.
-ramlock=${FLOW_RAMLOCK:-off}
+# The band store's 64 block RAMs held at the locations of fpga/flow/ram_bels.txt on
+# every seed: the static placer's first strict legalisation places them, and on
+# d3d464e the seed whose legalisation added the most wirelength placed the longest
+# and routed last. Holding all 140 block RAMs (a7d111b) routed every seed but cost
+# the RGMII receive clock its margin, so the other block RAMs stay free.
+ramlock=${FLOW_RAMLOCK:-on}
 case $ramlock in
     on) region_options+=(--pre-place fpga/flow/ram_lock.py) ;;
     off) ;;
