@@ -47,14 +47,14 @@ LVDS_PORTS = {"link_left", "link_right"}
 # LPF of the release commit, and what its runs showed of it
 ROUTED_LPF_SHA256 = "669dc97ab146bac4b60b2ce2509a63d36965dac5dbe1c86289701d4eb43a8750"
 ROUTED_TEXT = """This LPF has not changed since commit 97d0b77 and is the one of the release commit
-d3d464e. In the release run of that commit nextpnr placed every port on the same site
+929aae4. In the release run of that commit nextpnr placed every port on the same site
 and with the same I/O settings as in the release run of 77c7327 (run record Release
-1.1 run on commit d3d464e). The whole-design runs of commits bc92983, 35f04e1,
+1.1 run on commit 929aae4). The whole-design runs of commits bc92983, 35f04e1,
 6150407, 038033c and 77c7327 used the same LPF, and ecppack packed seed 1 of
 bc92983, 6150407 and 77c7327 (run records Whole design on commit bc92983, Whole
 design on commit 6150407, without the link regions, and Release 1.0 run on commit
 77c7327)."""
-CHANGED_TEXT = """This LPF differs from the one of the release commit d3d464e, so it has not yet
+CHANGED_TEXT = """This LPF differs from the one of the release commit 929aae4, so it has not yet
 been placed and routed."""
 
 # Every clock and its frequency in MHz
