@@ -84,10 +84,10 @@ Each of these nets carries a FREQUENCY constraint in ``fpga/rme_top.lpf``. The
 90 degree and edge clocks belong to the domain above them and have no reset of
 their own.
 
-The achieved frequency of every clock on the release commit d3d464e, and its hold
-result, are given for each seed in the run record Release 1.1 run on commit d3d464e.
-On release 1.0 (77c7327) seeds 1, 2 and 3 met every clock with no hold violation
-(run record Release 1.0 run on commit 77c7327). Before that commit, every clock met
+The achieved frequency of every clock on the release commit 929aae4, and its hold
+result, are given for each seed in the run record Release 1.1 run on commit 929aae4,
+where all four seeds met every clock with no hold violation. On release 1.0
+(77c7327) seeds 1, 2 and 3 did (run record Release 1.0 run on commit 77c7327). Before that commit, every clock met
 its constraint with no hold violation on the seeds below.
 
 .. list-table:: Earlier seeds that met every clock
@@ -163,7 +163,7 @@ fabric clock. The left side enters its ECLKSYNCB through an ECLKBRIDGECS, becaus
 bank 7 takes the left ECLK0 and CLKDIV0 for the HyperRAM PHY and a CLKDIVF must sit
 at the index of its edge clock. In the whole design nextpnr then places bank 7 on
 ECLK0, bank 6 on ECLK1 and bank 3 on ECLK0, as its packer reported for the release
-commit d3d464e (``Promoted 'link_left_eclk' to bank 6 ECLK1``) and as the first
+commit 929aae4 (``Promoted 'link_left_eclk' to bank 6 ECLK1``) and as the first
 whole-design run showed (run record First place and route of the whole design).
 Because the divider and the serializers must start in phase with the edge clock,
 ``rme_ddr_clock_sync`` restarts them at power-up and after a loss of lock: it holds

@@ -2,11 +2,10 @@ Floorplan
 =========
 
 The prototype fills 86.2% of the logic cells of the LFE5U-85F on the release commit
-d3d464e, so the placer decides where every unit goes. The full run places the whole
-design with ``nextpnr-ecp5 --placer static`` and no region, each unit drawn to its
-pads, its clock buffers and the units it talks to. The band store's 64 block RAMs can
-be given fixed locations (``FLOW_RAMLOCK=on``, section Band RAM locations), but the
-release is placed without them. The two head link sides
+929aae4, so the placer decides where almost every unit goes. The full run places the
+whole design with ``nextpnr-ecp5 --placer static`` and no region, each unit drawn to
+its pads, its clock buffers and the units it talks to. Only the band store's 64 block
+RAMs are given fixed locations (section Band RAM locations). The two head link sides
 can still be held to a region next to the banks of their pads (``FLOW_REGIONS=on``),
 as the flow did up to commit 35f04e1. Their link clock runs at 100 MHz from the edge
 clock of their own bank, and before the link FIFO's read path was shortened (commit
@@ -22,9 +21,9 @@ and the wiring between them, and the link regions in the lower corners push thos
 cells closer together (Routing congestion of the whole design, in runs/). Holding
 each color's merge unit and RAMs to a slab of its own stopped the static placer's
 legalisation, and holding the band RAMs to rows 46 and 70 placed with 20% more wire,
-so neither is used. Commits a7d111b and 929aae4 held the block RAMs where one short
-placement put them, in rows 70 and 82. Neither made every seed route and meet every
-clock, so the option is off.
+so neither is used. Since commit a7d111b the band RAMs are held instead where one
+short placement put them, in rows 70 and 82, so every seed places the logic around
+the same RAMs.
 
 Die grid
 --------
@@ -83,13 +82,14 @@ Banks 0 and 1 are on the top edge.
 Band RAM locations
 ------------------
 
-With ``FLOW_RAMLOCK=on`` the full run gives each of the band store's 64 block RAMs a
-fixed location before placement, as the LPF does for a pad. ``fpga/flow/ram_lock.py`` runs inside nextpnr
+The full run gives each of the band store's 64 block RAMs a fixed location before
+placement, as the LPF does for a pad. ``fpga/flow/ram_lock.py`` runs inside nextpnr
 before placement (``--pre-place``) and sets the bel of every DP16KD whose name starts
 with ``prototype.subsystem.band_store.`` to the one that ``fpga/flow/ram_bels.txt``
 lists for it. The other 76 block RAMs (the link, MAC, HyperRAM, scheduler, decoder
-and trace RAMs) are placed by the seed. The option is off unless set, and it cannot
-be combined with ``FLOW_REGIONS=on``, because the two pre-place scripts cannot.
+and trace RAMs) are placed by the seed. ``FLOW_RAMLOCK=off`` leaves the band RAMs free
+as well. The full run needs it with ``FLOW_REGIONS=on``, because the two pre-place
+scripts cannot be combined.
 
 The table holds the name and bel of each band RAM. Its locations are those of seed 3
 of commit d3d464e, the shortest placement of that netlist (wirelength 428,244),
@@ -149,11 +149,11 @@ its 125 MHz target and seeds 2 and 4 missed it. The worst path ran from the rece
 by the bank 2 pads (column 115) to write-side registers of the receive FIFO at
 column 64. The RAMs of the link FIFOs, the MAC and the HyperRAM controller belong to
 units that the placer draws to their pads, so commit 929aae4 leaves them to the seed.
-In the full run of 929aae4 every seed started with the 64 band RAMs held, and the
-routed netlists of seeds 1, 3 and 4 have each of them at its table location. Seeds 3
-and 4 routed in 34 and 33 minutes and met every clock, seed 1 routed after 55 minutes
-in the router, and seed 2 stalled, so holding the band RAMs did no better than the
-free placement of d3d464e and the option stays off.
+In the release run of 929aae4 every seed started with the 64 band RAMs held, the
+routed netlist of every seed has each of them at its table location, and all four
+seeds routed within 1 h 44 min and met every clock, where seed 4 of d3d464e, placed
+without them, had not routed after 4 hours (run record Release 1.1 run on commit
+929aae4).
 
 Regions
 -------
@@ -192,11 +192,11 @@ The script fails the run (nextpnr exits with 125) in three cases:
 - a pad of the side, placed by the LPF, lies outside the region.
 
 The half-full limit leaves room for the cells of other units that the legaliser
-moves out of the region. On commit d3d464e the sides need the sites below, as ``make
+moves out of the region. On commit 929aae4 the sides need the sites below, as ``make
 regions`` printed them in the CI part of the release run (run record Release 1.1 run
-on commit d3d464e).
+on commit 929aae4).
 
-.. list-table:: Cells of each side at commit d3d464e
+.. list-table:: Cells of each side at commit 929aae4
    :header-rows: 1
 
    * - Type
@@ -246,7 +246,7 @@ keeps the HyperRAM controller, the MAC and the host port in the upper part of th
 die near their banks, with the download engine beside the MAC, but it mixes the core
 units, and on the seed below it puts link_left in the middle of the die and
 link_right in the lower right corner. The boxes below hold the middle 80% of each
-unit's cells in seed 1 of the release commit d3d464e, the committed seed. They were
+unit's cells in seed 1 of the release commit 929aae4, the committed seed. They were
 read by ``scripts/placement_png.py`` from that seed's routed netlist, the one that
 the Utilisation document counts (section Utilisation by unit), with the command of
 the full run, and the two link sides were split once, outside the script, by the
@@ -256,7 +256,7 @@ of the scheduler, walker and fetcher, and the band store row includes the four c
 stores. Cells of no listed unit, among them the top-level glue, the reset controller
 and the clock-activity monitors, are counted as other.
 
-.. list-table:: Unit placement, d3d464e seed 1
+.. list-table:: Unit placement, 929aae4 seed 1
    :header-rows: 1
 
    * - Unit
@@ -266,77 +266,76 @@ and the clock-activity monitors, are counted as other.
    * - Decoder lanes
      - 30,797
      - 7 to 115
-     - 27 to 78
+     - 19 to 81
    * - Merge units
      - 24,734
-     - 9 to 66
-     - 59 to 91
+     - 8 to 76
+     - 63 to 91
    * - Scheduler, walker and fetcher
      - 21,092
-     - 41 to 106
-     - 15 to 47
+     - 43 to 103
+     - 12 to 43
    * - Band store and line sequencer
      - 9,159
-     - 25 to 119
-     - 18 to 83
+     - 21 to 119
+     - 32 to 83
    * - HyperRAM controller and directory
      - 4,712
-     - 13 to 75
+     - 23 to 87
      - 4 to 21
    * - Both link sides
      - 5,011
-     - 77 to 121
-     - 79 to 91
+     - 49 to 112
+     - 54 to 91
    * - link_left alone
      - 2,456
-     - 75 to 90
-     - 79 to 92
+     - 46 to 61
+     - 52 to 74
    * - link_right alone
      - 2,509
-     - 106 to 123
-     - 80 to 91
+     - 102 to 114
+     - 78 to 92
    * - Download engine
      - 4,413
-     - 62 to 114
-     - 4 to 16
+     - 82 to 118
+     - 4 to 18
    * - MAC
      - 3,530
-     - 74 to 122
-     - 2 to 18
+     - 103 to 123
+     - 6 to 29
    * - Host port
      - 2,239
-     - 42 to 79
-     - 3 to 9
+     - 66 to 97
+     - 3 to 16
    * - Trace capture
      - 601
-     - 32 to 54
-     - 4 to 21
+     - 60 to 79
+     - 2 to 21
    * - Other
      - 3,320
-     - 22 to 115
-     - 2 to 61
+     - 26 to 122
+     - 2 to 60
 
-The middle 80% of link_left's cells sit at columns 75 to 90 in the lower right, more
-than 70 columns from its pads in bank 6. On this seed link_left_clk reached
-141.98 MHz and link_right_clk 131.20 MHz against 100 MHz (run record Release 1.1 run
-on commit d3d464e). Without the regions, both sides met 100 MHz on every routed seed
-of commits 35f04e1, 6150407, 038033c, 77c7327 and d3d464e, for example both at the
-lower right on seed 1 of commit 6150407 with 1.90 to 4.20 ns of slack (run record
-Whole design on commit 6150407, without the link regions). The first whole-design
-run (run record First place and route of the whole design) put link_left at columns
-99 to 106 and missed. The regions remove that dependence on the seed, at the cost
-described above.
+The middle 80% of link_left's cells sit at columns 46 to 61, more than 45 columns
+from its pads in bank 6. On this seed link_left_clk reached 133.76 MHz and
+link_right_clk 133.17 MHz against 100 MHz (run record Release 1.1 run on commit
+929aae4). Without the regions, both sides met 100 MHz on every routed seed of commits
+35f04e1, 6150407 and 038033c, for example both at the lower right on seed 1 of
+commit 6150407 with 1.90 to 4.20 ns of slack (run record Whole design on commit
+6150407, without the link regions). The first whole-design run (run record First
+place and route of the whole design) put link_left at columns 99 to 106 and missed.
+The regions remove that dependence on the seed, at the cost described above.
 
 Open points
 -----------
 
-- The merge units spread over the lower half around the band RAMs, and the band
-  store's logic spreads further (rows 18 to 83 on seed 1 of d3d464e). The band RAMs
-  are not kept in the groups of one color each that the architecture gives, and no
-  region is set for the logic, because the slabs tried for it stopped the static
-  placer's legalisation.
+- The merge units spread over the lower half around the held band RAMs, and the band
+  store's logic spreads further (rows 32 to 83 on seed 1 of 929aae4). The band RAMs
+  are held, but not in the groups of one color each that the architecture gives
+  (section Band RAM locations). No region is set for the logic, because the slabs
+  tried for it stopped the static placer's legalisation.
 - The HyperRAM controller and the MAC stay near banks 7 and 2 without a region.
 - ``make place`` holds the link sides to their regions and was not run on commit
-  d3d464e. On commit 77c7327 it stayed in the static placer's strict legalisation for
+  929aae4. On commit 77c7327 it stayed in the static placer's strict legalisation for
   73 minutes before it was stopped, where it took 15 minutes on commit cd359d7. The
   regions have therefore not been placed on a release netlist.

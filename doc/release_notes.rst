@@ -5,11 +5,12 @@ Release 1.1
 -----------
 
 Release 1.1 of the band merge subsystem and its prototype on the LFE5U-85F-8BG756C is
-commit d3d464e. It holds the fixes that followed release 1.0 and a band store whose
-colors each register their own read select, which shortened the routing of three of
-the four seeds from two to three hours to under 50 minutes. Every result below comes
-from the release run, made from clean checkouts of that commit into empty build
-folders (run record Release 1.1 run on commit d3d464e).
+commit 929aae4. It holds the fixes that followed release 1.0, a band store whose
+colors each register their own read select, and a flow that holds the band store's
+64 block RAMs at fixed locations on every seed. Together they make every seed route
+within 1 h 44 min, where release 1.0 took two to more than four hours a seed. Every
+result below comes from the release run, made from clean checkouts of that commit
+into empty build folders (run record Release 1.1 run on commit 929aae4).
 
 .. list-table:: Release 1.1
    :header-rows: 1
@@ -18,14 +19,14 @@ folders (run record Release 1.1 run on commit d3d464e).
    * - Item
      - Value
    * - Release commit
-     - d3d464e392412f62f306787b2b2fc3757a029f5d
+     - 929aae49d9cf4ec72a6b01a803ed89431a571e72
    * - Device
      - LFE5U-85F-8BG756C (nextpnr ``--85k --package CABGA756 --speed 8``)
    * - Committed seed
-     - 1 (``--placer static --seed 1 --threads 1``)
+     - 1 (``--placer static --seed 1 --threads 1 --pre-place fpga/flow/ram_lock.py``)
    * - Bitstream
      - ``build/flow/rme_top.bit`` of seed 1, 2,252,245 bytes, SHA-256
-       e3ed1a345809d188cfd0370e4ea54ac6b2ef8003e7d0c1413fdeaf82f7477b53
+       6a9ff249ae53e009196ffb9f82321f77a10ac16aebfca70298c1ab8a429261b6
    * - Tools
      - Yosys 0.69 with read_slang, nextpnr-0.11.1, Project Trellis ecppack 1.4-12-ge821bcb,
        Verilator 5.046, Icarus Verilog 13.0, rumur v2025.02.02
@@ -61,8 +62,13 @@ Changes from release 1.0
        each select bit reaches 32 terms beside one color's RAMs instead of 128 across
        all 64. Ports and timing are unchanged, as a cycle-for-cycle comparison with
        the previous band store on random requests showed (``make -C tb/bandstore
-       compare``). It costs 48 flip-flops and 324 slice logic cells against bb0afde (run record
-       Routing congestion of the whole design).
+       compare``). It costs 48 flip-flops and 324 slice logic cells against bb0afde.
+   * - a7d111b, 929aae4
+     - The full run holds the band store's 64 block RAMs at the locations of
+       ``fpga/flow/ram_bels.txt`` (``FLOW_RAMLOCK``, on unless set), a table generated
+       from a short placement of d3d464e. ``make ramlock`` in CI and the full run check
+       it against the netlist and every routed seed (Floorplan, section Band RAM
+       locations, and run record Routing congestion of the whole design).
 
 Results of the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -74,16 +80,15 @@ Results of the release run
    * - Run
      - Result
    * - ``.ci/run`` with an empty HOME
-     - PASS in 8 min 14 s
+     - PASS in 9 min 21 s
    * - ``make full``, full-size cases
      - dense, paint_order, masked256, mask_edges and ``full_pause_dense`` PASS, every
        line equal to the model and every band within its finish figure;
        ``full_pause_dense`` at 72.9 MB/s against the 66.5 MB/s floor
    * - ``make full``, place and route
-     - Seeds 1, 2 and 3 routed in 46, 36 and 36 minutes and met every clock with no
-       hold violation (core 57.81 to 61.72 MHz against 50) and 30 crossings within
-       their bounds. Seed 4 was stopped at the 4-hour limit with 21,403 arcs left, so
-       ``make full`` fails
+     - PASS. Seeds 1 to 4 routed in 1 h 11 min, 1 h 44 min, 34 min and 33 min and met
+       every clock with no hold violation (core 60.93 to 63.47 MHz against 50) and 30
+       crossings within their bounds
    * - ``make coverage``
      - PASS, 97.3% of 6,068 RTL lines
    * - ``make netlist-smoke``
@@ -100,11 +105,11 @@ most for this release are the following.
 
 - The design fills 86.2% of the slice logic cells, above the estimate of about
   50,000 LUTs and above the 78% aimed at for the spot-color change (Utilisation).
-- Routing does not converge on every seed within the flow's 4-hour limit. Seed 4 of
-  the release run, placed 11% longer than the other three, stopped with 21,403 arcs
-  left. The overuse sits in the merge units, the band store and the wiring between
-  them, and the sequencer's address nets to all 64 band RAMs now lead the overused
-  nets (Routing congestion of the whole design).
+- Two of the four seeds spend most of their first hour in the router's slow phase
+  before they finish. The overuse still sits in the merge units, the band store and
+  the wiring between them (Routing congestion of the whole design).
+- The held band RAM table must be written again whenever the band RAMs are renamed,
+  and ``make ramlock`` fails until it is. The link regions cannot be combined with it.
 - The pad timing of RGMII, the FT232H port and the LVDS pairs, and the HyperRAM
   capture margin, rest on assumed figures until a board is at hand (Interface timing
   budgets).
@@ -112,11 +117,10 @@ most for this release are the following.
 Changes after the release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Commits after d3d464e on the main line are not part of release 1.1. Commits a7d111b
-and 929aae4 add ``FLOW_RAMLOCK``, which holds block RAMs at the locations of a
-generated table on every seed, and its check in CI. Neither variant made every seed
-meet every clock, so the option is off, and the netlist and the default flow are
-those of the release (run record Routing congestion of the whole design).
+Commits after 929aae4 on the main line are not part of release 1.1. They change
+documents and records, and the text that ``scripts/check_pins.py`` writes into the pin
+plan. Commit 0bd7dcc turned ``FLOW_RAMLOCK`` off before the release run had finished,
+and c7cda41 restored the release's ``fpga/flow/full_run.sh``.
 
 Release 1.0
 -----------

@@ -153,7 +153,7 @@ device figures are assumed, typical of the AC characteristics section of a 3.0 V
 
 The script figures are from commit 56661dc (run record HyperRAM read capture with
 phase tracking). ``tb/hyperram/capture_budget.py`` gives the same figures on the
-release commit d3d464e, and neither the script nor the PHY has changed since commit
+release commit 929aae4, and neither the script nor the PHY has changed since commit
 9a284f3. The budget holds for the bank 7 pads of the committed LPF. It assumes
 that the input gearing works on pins that also carry output gearing, which nextpnr
 packs only as an unofficial mode, so the whole read path is unchecked until it is
@@ -456,15 +456,19 @@ ref without a bound.
      - 1, 2 and 3 without the link regions (seed 4 did not route)
      - 30 pairs within their bounds on each
      - Release 1.0 run on commit 77c7327
-   * - d3d464e (release 1.1)
+   * - d3d464e
      - 1, 2 and 3 without the link regions (seed 4 did not route)
      - 30 pairs within their bounds on each
-     - Release 1.1 run on commit d3d464e
+     - Whole design on commit d3d464e
    * - a7d111b
      - 1 to 4 with every block RAM held
      - 30 pairs within their bounds on seeds 2, 3 and 4; on seed 1 the core reset
        release to the link_right FIFO took 9.10 ns against its gray bound of 9.00 ns
      - Routing congestion of the whole design
+   * - 929aae4 (release 1.1)
+     - 1 to 4 without the link regions, the band RAMs held
+     - 30 pairs within their bounds on each
+     - Release 1.1 run on commit 929aae4
 
 The run records keep the result of each check but not the worst delay of each pair,
 so no per-pair delay is given here. The crossing list has changed only in its

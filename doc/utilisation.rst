@@ -2,7 +2,7 @@ Utilisation
 ===========
 
 The prototype fills 72,082 of the 83,640 slice logic cells of the LFE5U-85F (86.2%)
-and 140 of its 208 block RAMs on the release commit d3d464e. The table below splits
+and 140 of its 208 block RAMs on the release commit 929aae4. The table below splits
 these figures by the units of the specification's estimate table, in the same build
 order, with the estimate of each unit beside its count.
 
@@ -13,22 +13,22 @@ its unit and counts the slice logic cells of a placed netlist by instance name.
 the table below was copied from that file.
 
 By default the placed netlist is the one of ``make place``, which places seed 1 with
-the link side regions. The table of commit d3d464e counts instead the routed netlist
-of seed 1 of the release run (run record Release 1.1 run on commit d3d464e), the
-committed seed, which was placed without the regions. It was made in the release
-run's own checkout and build folder, after the run, with the commands below (about
-13 minutes for both):
+the link side regions. The table of commit 929aae4 counts instead the routed netlist
+of seed 1 of the release run (run record Release 1.1 run on commit 929aae4), the
+committed seed, which was placed without the regions and with the band RAMs held. It
+was made on a clean checkout of 929aae4 into an empty build folder, whose synthesized
+netlist is identical to that of the release run, with the commands below (7 minutes
+55 seconds for ``make pack`` and 3 minutes 19 seconds for ``make utilisation``):
 
 .. code-block:: sh
 
    make pack
-   make utilisation PLACED=build/flow/seed1/routed.json \
-       PLACED_LOG=build/flow/seed1/nextpnr.log
+   make utilisation PLACED=<release build>/flow/seed1/routed.json \
+       PLACED_LOG=<release build>/flow/seed1/nextpnr.log
 
-The counts come from the packed cells and their names, which placement does not
-change. On commit 929aae4, whose netlist is that of d3d464e, seeds 1 and 3 counted the
-same way gave the same figure for every unit in both placed columns, and the same
-figures as seed 1 of d3d464e.
+Seed 3 of the same run, counted the same way, gave the same figure for every unit in
+both placed columns. The counts come from the packed cells and their names, which
+placement does not change.
 
 Utilisation by unit
 -------------------
@@ -41,7 +41,7 @@ of the placed netlist of the flat synthesis, which is the netlist that is routed
 counted by instance name. By source file counts the same cells by the RTL file that
 their ``src`` attribute names first, as a cross-check.
 
-.. list-table:: Utilisation by unit on commit d3d464e
+.. list-table:: Utilisation by unit on commit 929aae4
    :header-rows: 1
 
    * - Unit
@@ -201,11 +201,11 @@ carry cells and distributed RAM, which an estimate in LUTs leaves out.
 A placed figure is good to a few hundred cells, and more for the scheduler. Logic on
 a unit boundary takes the name of a net on either side, and the flat synthesis shares
 such logic differently from one netlist to the next. Between commits 77c7327 and
-d3d464e, which changed only the band store, its synthesis and the link framer, the
+929aae4, which changed only the band store, its synthesis and the link framer, the
 placed figures of units whose synthesis is unchanged moved by up to 1,274 cells (the
 scheduler, 13,583 to 14,857), while the design total moved by 387. The count by
 source file differs from the count by name by at most 144 cells a unit on commit
-d3d464e (the band store).
+929aae4 (the band store).
 
 Units and instances
 -------------------
@@ -263,7 +263,7 @@ kinds of cell carry none: the carry cells that nextpnr adds where it splits or
 starts a carry chain (``$nextpnr_CCU2C_...``) and cells named after a net of
 ``rme_top``. Each such cell goes to the unit that most of its named neighbours
 belong to, counting only nets of at most 16 cells so that clocks and resets do not
-decide, and this is repeated until no more cells can be decided. On commit d3d464e,
+decide, and this is repeated until no more cells can be decided. On commit 929aae4,
 3,797 cells were placed this way and 2 cells, which had no named neighbour, were
 counted in the first row. For the count by source file, a cell whose ``src`` names
 only the shared libraries (``rtl/lib``, ``fpga/lib``) or no file keeps the unit of
@@ -284,7 +284,7 @@ whose outputs the parent leaves unused, so the hierarchical synthesis is larger
 than the flat one. Its per-unit LUT4 counts are therefore an upper bound, and the
 placed column is the figure for the design as built.
 
-.. list-table:: Hierarchical against flat synthesis on commit d3d464e
+.. list-table:: Hierarchical against flat synthesis on commit 929aae4
    :header-rows: 1
 
    * - Cell
@@ -329,7 +329,7 @@ shifters and the x adder of each band line depend on the lane inputs alone, so t
 flat synthesis builds them once for the four colors. ``make -C tb/merge colors``
 synthesizes the four units on shared buses alone and gave 13,816 LUT4 and
 200 CCU2C, against 17,504 LUT4 and 320 CCU2C for four units synthesized apart, on
-commit f6abc42 (run record Merge unit area). The merge RTL of d3d464e is that of
+commit f6abc42 (run record Merge unit area). The merge RTL of 929aae4 is that of
 f6abc42. An out-of-context run of one unit therefore overstates the share of the
 shifters.
 
@@ -343,13 +343,12 @@ against 7,268) although 148 carry cells are added to them.
 What was not done
 -----------------
 
-Only seed 1 of the release run of d3d464e, and seeds 1 and 3 of 929aae4, were
-counted. ``make place`` with the regions was not run on commit d3d464e. On commit
-77c7327 it had not left the
+Only seed 1 and, as a check, seed 3 of the release run were counted. ``make place``
+with the regions was not run on commit 929aae4. On commit 77c7327 it had not left the
 static placer's strict legalisation after 80 minutes, where it took 15 minutes on
 commit cd359d7, so placement with the regions has not been checked on a release
 netlist. The count of each link side against its region, which ``make regions`` gives
 from the packed netlist, passed in the CI part of the release run. The carry cells
 that the packer adds are not printed by ``make utilisation``. They were counted once
-from the routed netlist of seed 1 of 929aae4, whose packed netlist is that of
-d3d464e, with the script's neighbour rule, outside the target.
+from the routed netlist of seed 1 with the script's neighbour rule, outside the
+target.

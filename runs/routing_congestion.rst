@@ -290,11 +290,13 @@ they had 78,877 and 54,130 arcs left, and each further 1,000 router1 iterations 
 100 to 145 seconds instead of 1 to 4, the pattern of every stalled seed so far. Seed 1
 came out of it after about 45 minutes and routed after 3,326 seconds in the router
 (1 h 11 min in all), meeting every clock (core 60.93 MHz, RGMII receive 160.57 MHz)
-with its 30 crossings within their bounds. Seed 2 still had 53,527 arcs left after
-4,181 seconds in the router. With these two seeds the held band RAMs are no better
-than the free placement of d3d464e, where one seed of four stalled, so the flow keeps
-``FLOW_RAMLOCK`` off and release 1.1 is d3d464e (run record Release 1.1 run on commit
-d3d464e).
+with its 30 crossings within their bounds. Seed 2 left it after about 80 minutes and
+routed after 5,443 seconds in the router (1 h 44 min in all), meeting every clock
+(core 62.63 MHz, RGMII receive 159.85 MHz). Every seed of 929aae4 therefore routed
+within the 4-hour limit and met every clock with no hold violation, the first run of
+this design to do so, and 929aae4 is release 1.1 (run record Release 1.1 run on
+commit 929aae4). Commit 0bd7dcc, written while seed 2 was still routing, had turned
+``FLOW_RAMLOCK`` off, and c7cda41 turned it on again.
 
 .. list-table:: Full runs since the per-color read select
    :header-rows: 1
@@ -313,11 +315,14 @@ d3d464e).
      - 3 (seeds 2 and 4 missed rgmii_rxc, seed 1 one crossing bound)
    * - 929aae4, the 64 band RAMs
      - 418,847, 420,407, 421,321, 422,829
-     - 3, 4 (seed 1 in 71 min)
-     - 1, 3, 4 (seed 2 unfinished when written)
+     - 3, 4 (seeds 1 and 2 in 71 and 104 min)
+     - 1, 2, 3, 4
 
-The placed wirelength no longer tells which seed will stall: seeds 1 and 2 of 929aae4
-placed shorter than any seed of d3d464e and still went through the slow phase. What the stalled seeds share is the router's
+The placed wirelength no longer tells which seed will be slow: seeds 1 and 2 of
+929aae4 placed shorter than any seed of d3d464e and still went through the slow
+phase, but came out of it. What the stalled seeds share is the router's
 slow mode, in which each rip-up pass reroutes large nets at length. Which nets they
 are was not measured for these seeds, and router1 writes no congestion map. The
-router2 congestion run of seed 4 of d3d464e is recorded with the release run.
+router2 congestion run of seed 4 of d3d464e, whose most overused nets are now the
+core reset and the sequencer's address bits, is in the run record Whole design on
+commit d3d464e.

@@ -1,11 +1,13 @@
-Release 1.1 run on commit d3d464e
-=================================
+Whole design on commit d3d464e
+==============================
 
 Commit d3d464e is release 1.0 (77c7327) with the link framer's count at the
 serializer edge (3d7af56), the corrected long-wait check (82899dd) and one registered
 read select for each color of the band store (run record Routing congestion of the
-whole design, section One read select register for each color). The release run was
-made from three clean checkouts of d3d464e, each with an empty build folder, started
+whole design, section One read select register for each color). It was run as the
+release run of release 1.1, and release 1.1 became 929aae4 when that commit's run,
+started later, routed every seed (run record Release 1.1 run on commit 929aae4). The
+run was made from three clean checkouts of d3d464e, each with an empty build folder, started
 together at 02:44:36 UTC (15 cores, 48 GB). ``.ci/run`` ran in the first with an empty
 HOME, ``make full`` in the second, and ``make coverage``, ``make netlist-smoke`` and
 ``make model`` one after the other in the third once ``.ci/run`` had passed. From
@@ -105,9 +107,7 @@ Seeds 1, 2 and 3 routed in 46, 36 and 36 minutes in all, router1 taking 1,795, 1
 and 1,195 seconds, and met every clock with no hold violation. On release 1.0 the
 same seeds took 2 h 6 min to 3 h 17 min. The committed seed 1 met, so the release
 rule is met. Its bitstream is 2,252,245 bytes with SHA-256
-e3ed1a345809d188cfd0370e4ea54ac6b2ef8003e7d0c1413fdeaf82f7477b53, the same as
-``ecppack`` gave for that seed's configuration when it was packed by hand before the
-run ended. Seed 4, placed at 481,872, the longest placement of any seed so far, was
+e3ed1a345809d188cfd0370e4ea54ac6b2ef8003e7d0c1413fdeaf82f7477b53. Seed 4, placed at 481,872, the longest placement of any seed so far, was
 stopped at the 4-hour limit after 3 h 41 min in the router with 21,403 arcs left, so
 ``make full`` fails and seed 4 is reported as a miss. Every seed took 2.4 GB at most.
 
@@ -197,7 +197,7 @@ units and the band store.
    congestion: tiles X56-63 Y80-87  2383 ( 3.4%): merge units 360, band store 284, line sequencer 30, link_left 6
    congestion: tiles X48-55 Y80-87  2281 ( 3.3%): merge units 340, band store 322, line sequencer 8, link_left 1
 
-.. figure:: release_1_1_seed1.png
+.. figure:: full_run_d3d464e_seed1.png
 
    Placement of the committed seed 1, one color per unit.
 
@@ -205,8 +205,8 @@ Utilisation by unit
 -------------------
 
 ``make utilisation`` ran in the second checkout with ``PLACED`` set to the routed
-netlist of seed 1 and ``PLACED_LOG`` to its log. The table is in the Utilisation
-document.
+netlist of seed 1 and ``PLACED_LOG`` to its log, and gave for every unit the figures
+that the Utilisation document gives for 929aae4, whose netlist is the same.
 
 What was not run
 ----------------

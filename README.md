@@ -14,12 +14,12 @@ testbenches and device models under `tb/`, the test cases under `tests/cases/`, 
 documents under `doc/` (start with `doc/index.rst`) and the record of every run that
 decided something under `runs/` (start with `runs/README.rst`).
 
-Release 1.1 is commit d3d464e. Its release run was made from clean checkouts of
+Release 1.1 is commit 929aae4. Its release run was made from clean checkouts of
 that commit into empty build folders (`.ci/run`, `make full`, `make coverage`,
-`make netlist-smoke` and `make model`, record `runs/release_run_d3d464e.rst`), and
+`make netlist-smoke` and `make model`, record `runs/release_run_929aae4.rst`), and
 the figures below come from it unless the row names another commit. The release
 notes are in `doc/release_notes.rst`, with those of release 1.0 (77c7327). Commits
-after d3d464e on this line are not part of the release; they are listed at the end
+after 929aae4 on this line are not part of the release; they are listed at the end
 of this file.
 
 ## Building and testing
@@ -40,44 +40,45 @@ locations to the packed netlist, and checks that every planted bug in
 To build the bitstream, run the full place and route (`fpga/flow/full_run.sh
 build/flow`, part of `make full`). It synthesizes once, places and routes seeds 1 to
 4 side by side and packs the committed seed 1 into `build/flow/rme_top.bit`. On a
-checkout of d3d464e with the tools named above the file must match the checksum in
-the release notes.
+checkout of 929aae4 with the tools named above the file must match the checksum in
+the release notes. The run holds the band store's 64 block RAMs at the locations of
+`fpga/flow/ram_bels.txt` on every seed (`FLOW_RAMLOCK=off` leaves them free).
 
 | Target | What it does | Time |
 |---|---|---|
-| `make full` | The full-size cases and the object stream under the whole dense page in the top-level testbench (five runs at a time on a profile-guided simulator), beside place and route on seeds 1 to 4 with timing, crossing and placement reports, outside CI | 1 h 47 min for the cases; 36 to 46 min a seed that routes, up to the 4-hour limit (release run, 9 cores) |
+| `make full` | The full-size cases and the object stream under the whole dense page in the top-level testbench (five runs at a time on a profile-guided simulator), beside place and route on seeds 1 to 4 with timing, crossing and placement reports, outside CI | 1 h 53 min for the cases; 33 min to 1 h 44 min a seed, against a 4-hour limit (release run, 9 cores) |
 | `make model` | Both Murphi models and their variants with rumur, outside CI | 5 min |
-| `make coverage` | Every unit testbench and the short top-level scenarios with Verilator line coverage, against 90%, outside CI | 33 min on 2 cores |
-| `make netlist-smoke` | The top-level `clean` scenario on the synthesized `rme_prototype`, outside CI | 19 min |
+| `make coverage` | Every unit testbench and the short top-level scenarios with Verilator line coverage, against 90%, outside CI | 36 min on 2 cores |
+| `make netlist-smoke` | The top-level `clean` scenario on the synthesized `rme_prototype`, outside CI | 22 min |
 | `make utilisation` | Cells of every unit from a synthesis with the hierarchy kept, beside the estimates, from a placed netlist (`PLACED=`, `doc/utilisation.rst`) | 10 min, most of it the hierarchical synthesis |
 | `make congestion SEED=n` | Router2 heatmaps of one seed and the overuse by unit, outside CI | 90 min |
-| `make place` | Seed 1 placed with the link side regions, not routed; did not finish on 77c7327, not run on d3d464e | 15 min on cd359d7 |
+| `make place` | Seed 1 placed with the link side regions, not routed; did not finish on 77c7327, not run on 929aae4 | 15 min on cd359d7 |
 | `make -C tb/bandstore compare` | The band store against the band store of an earlier commit taken from git, cycle for cycle on random requests, outside CI | 2 min |
 | `make cases` | Expands the full-size test cases from their manifests | 1 min |
 
 ## Status
 
-Figures are those of the release run of d3d464e unless the row names another commit.
+Figures are those of the release run of 929aae4 unless the row names another commit.
 The out-of-context figures of each unit are in the records under `runs/`.
 
 | Target of the requirements | Status | Figure | Commit, record |
 |---|---|---|---|
-| About 50,000 LUTs | not met | 72,082 slice logic cells (86.2%), 51,903 LUT4, 6,338 CCU2C, 36,635 FF, 628 DPR16X4, 140 DP16KD; placed cells by unit on seed 1: scheduler 14,857 against 3,000, band store and sequencer 7,248 against 1,800, merge units 13,498 against 11,200, decoder lanes 22,911 against 20,800 | d3d464e, `doc/utilisation.rst` |
-| Core at 50 MHz, every interface at full rate | met on seeds 1, 2 and 3 | core 61.72, 60.29 and 57.81 MHz (50); hyperram 128.29 to 143.78 (100); link_left 127.47 to 141.98 and link_right 131.20 to 135.91 (100); eth_tx 150.26 to 169.03 and eth_rx 162.55 to 185.70 (125); usb 129.27 to 133.49 (60); 0 hold violations; 30 crossings within bounds | d3d464e, `runs/release_run_d3d464e.rst` |
-| Routing on every seed within the flow's 4-hour limit | not met | seeds 1, 2 and 3 routed in 46, 36 and 36 min (2 h 6 min to 3 h 17 min on release 1.0); seed 4, placed at 481,872 against 428,244 to 437,438, stopped at the limit with 21,403 arcs left; the committed seed 1 routed and was packed | d3d464e, `runs/release_run_d3d464e.rst`, `runs/routing_congestion.rst` |
-| 7,375 lines a second with four layers over every pixel, line for line | met | dense, paint_order, masked256 and mask_edges match every line, every band measured against its own figure and within it (smallest margins 18,968, 1,530, 4,709 and 2,819 cycles) | d3d464e, `runs/release_run_d3d464e.rst` |
-| Each line within one line period | met | at most 14.19 us prototype (limit 135.59), 14.064 us silicon (limit 16.95) over all 8,192 lines of dense | d3d464e |
-| Downloads at the wire rate when idle | met | 115.8 MB/s of object data, 98.5% of the wire's 117.52 MB/s for the stream, no pause frame (`idle_stream`, in CI) | d3d464e |
-| Downloads beside a printing page | floor met | 85.0 MB/s under dense's first 64 lines (`medium_pause_dense`, in CI) and 72.9 MB/s under the whole page (`full_pause_dense`) against the derived 66.5 MB/s floor, the bursts at a long wait's end completing within 270 of 280 cycles | d3d464e, `runs/long_wait_bound.rst` |
-| Corrupt tiles flagged, memory stalls, dropped frames, resets mid-page, dropped triggers | met | 38 top-level scenarios pass in CI with no known miss | d3d464e |
-| Lost PHY clock or link mid-page | met | RXC lost for 30 us and 2 ms and the PHY link lost mid-page, the page finished from the cache | d3d464e |
-| HyperRAM capture over drift | met in simulation | drift_hop, drift_swing and drift_lane in CI (at most 1,362 clocks held in a band against 2,374); 400 ps across the budget pages with one slot hop each (1,246 to 1,327 clocks held) on 2ea6ae7, before the arbiter's second write | d3d464e; 2ea6ae7, `runs/toptb_drift.rst` |
-| Protocol models | met | 11 runs in 4 min 48 s, the variants without the RR-3 rule and with an object end in the window failing as they must | d3d464e, `doc/protocol_models.rst` |
-| Every port with its pin and I/O standard | met | the pin plan generated from the LPF and compared in `make pins` | d3d464e, `doc/pin_plan.rst` |
-| 90% line coverage | met | 97.3% of 6,068 RTL lines over every unit testbench and the 38 short top-level scenarios | d3d464e |
-| Smoke test on the netlist | met | `clean` on the synthesized `rme_prototype`, every line matched | d3d464e |
-| No unknown control output after reset (Icarus) | met | power-up, nine register accesses, a 64-byte download and a link_left reset with no control pin or handshake unknown (in CI) | d3d464e, `runs/four_state.rst` |
-| CI near twenty minutes | met | `.ci/run` passed on a clean checkout with an empty HOME in 8 min 14 s, starting at a load of 4 | d3d464e |
+| About 50,000 LUTs | not met | 72,082 slice logic cells (86.2%), 51,903 LUT4, 6,338 CCU2C, 36,635 FF, 628 DPR16X4, 140 DP16KD; placed cells by unit on seed 1: scheduler 14,857 against 3,000, band store and sequencer 7,248 against 1,800, merge units 13,498 against 11,200, decoder lanes 22,911 against 20,800 | 929aae4, `doc/utilisation.rst` |
+| Core at 50 MHz, every interface at full rate | met on all four seeds | core 60.93, 62.63, 62.03 and 63.47 MHz (50); hyperram 138.77 to 148.02 (100); link_left 133.76 to 142.86 and link_right 133.17 to 143.72 (100); eth_tx 156.35 to 168.35 and eth_rx 157.51 to 160.57 (125); usb 128.93 to 138.01 (60); 0 hold violations; 30 crossings within bounds on each seed | 929aae4, `runs/release_run_929aae4.rst` |
+| Routing on every seed within the flow's 4-hour limit | met | seeds 1 to 4 routed in 1 h 11 min, 1 h 44 min, 34 min and 33 min with the band RAMs held (on d3d464e, without them, seed 4 stopped at the limit with 21,403 arcs left); the committed seed 1 was packed | 929aae4, `runs/release_run_929aae4.rst`, `runs/routing_congestion.rst` |
+| 7,375 lines a second with four layers over every pixel, line for line | met | dense, paint_order, masked256 and mask_edges match every line, every band measured against its own figure and within it (smallest margins 18,968, 1,530, 4,709 and 2,819 cycles) | 929aae4, `runs/release_run_929aae4.rst` |
+| Each line within one line period | met | at most 14.19 us prototype (limit 135.59), 14.064 us silicon (limit 16.95) over all 8,192 lines of dense | 929aae4 |
+| Downloads at the wire rate when idle | met | 115.8 MB/s of object data, 98.5% of the wire's 117.52 MB/s for the stream, no pause frame (`idle_stream`, in CI) | 929aae4 |
+| Downloads beside a printing page | floor met | 85.0 MB/s under dense's first 64 lines (`medium_pause_dense`, in CI) and 72.9 MB/s under the whole page (`full_pause_dense`) against the derived 66.5 MB/s floor, the bursts at a long wait's end completing within 270 of 280 cycles | 929aae4, `runs/long_wait_bound.rst` |
+| Corrupt tiles flagged, memory stalls, dropped frames, resets mid-page, dropped triggers | met | 38 top-level scenarios pass in CI with no known miss | 929aae4 |
+| Lost PHY clock or link mid-page | met | RXC lost for 30 us and 2 ms and the PHY link lost mid-page, the page finished from the cache | 929aae4 |
+| HyperRAM capture over drift | met in simulation | drift_hop, drift_swing and drift_lane in CI (at most 1,362 clocks held in a band against 2,374); 400 ps across the budget pages with one slot hop each (1,246 to 1,327 clocks held) on 2ea6ae7, before the arbiter's second write | 929aae4; 2ea6ae7, `runs/toptb_drift.rst` |
+| Protocol models | met | 11 runs in 5 min 0 s, the variants without the RR-3 rule and with an object end in the window failing as they must | 929aae4, `doc/protocol_models.rst` |
+| Every port with its pin and I/O standard | met | the pin plan generated from the LPF and compared in `make pins` | 929aae4, `doc/pin_plan.rst` |
+| 90% line coverage | met | 97.3% of 6,068 RTL lines over every unit testbench and the 38 short top-level scenarios | 929aae4 |
+| Smoke test on the netlist | met | `clean` on the synthesized `rme_prototype`, every line matched | 929aae4 |
+| No unknown control output after reset (Icarus) | met | power-up, nine register accesses, a 64-byte download and a link_left reset with no control pin or handshake unknown (in CI) | 929aae4, `runs/four_state.rst` |
+| CI near twenty minutes | met | `.ci/run` passed on a clean checkout with an empty HOME in 9 min 21 s, starting at a load of 6.5 | 929aae4 |
 | Spot-color knockout groups | not built | after release 1.1 | |
 
 ## Known issues
@@ -94,19 +95,6 @@ The out-of-context figures of each unit are in the records under `runs/`.
   store's selection around its 64 RAMs, which is already near its floor with one RAM
   per color line. One merge pipeline per band line for all four colors would cut the
   merge units but changes their ports, so it needs an architecture review first.
-- **Routing.** On the release seeds 1 to 3 routed in 36 to 46 minutes, where release
-  1.0 took 2 to 3.3 hours, after each color of the band store got its own read select
-  register. Seed 4 placed 11% longer than the others and stopped at the 4-hour limit
-  with 21,403 arcs left. Holding the block RAMs at one placement on every seed
-  (`FLOW_RAMLOCK`, off) routed all four seeds with all 140 held but cost the RGMII
-  receive clock its margin, and with the 64 band RAMs held one seed of four still
-  stalled. Dropping the link regions let more seeds route; holding the band RAMs or
-  each color to a region and the heap placer made it worse, and router2 has not
-  converged on any netlist tried. The overuse sits in the merge units, the band store and the wiring
-  between them in the lower third of the die. The most overused nets are now the
-  core reset and the sequencer's write and read addresses, which feed all 64 band
-  RAMs, so a per-color copy of those registers is the next step
-  (`runs/routing_congestion.rst`, `runs/release_run_d3d464e.rst`).
 - **Known misses outside CI.** `make -C tb/hyperram hop_past_range`: a slot hop that
   takes the read latency past 11 beats breaks bursts at doubled latency, outside the
   assumed round trip. `make -C tb/top drift_sparse`: on a page with few reads the
@@ -115,10 +103,20 @@ The out-of-context figures of each unit are in the records under `runs/`.
 
 ### Outcomes not simulated or checks not run on the release
 
+- Routing converged on every seed of the release, but seeds 1 and 2 spent most of
+  their first hour in the router's slow phase, where 1,000 router1 iterations take
+  100 to 200 seconds. Without the held band RAMs (d3d464e) seed 4 did not route in 4
+  hours; holding all 140 block RAMs routed every seed but cost the RGMII receive clock
+  its margin. The overuse sits in the merge units, the band store and the wiring
+  between them. On seed 4 of d3d464e the most overused nets are the core reset and the
+  sequencer's write and read addresses, which feed all 64 band RAMs, so per-color
+  copies of those registers are the next lever (`runs/routing_congestion.rst`,
+  `runs/full_run_d3d464e.rst`). Router2 has not converged on any netlist tried.
 - `make place`, which places seed 1 with the link side regions, did not finish on
   77c7327 (73 minutes in strict legalisation, where it took 15 minutes on cd359d7)
-  and was not run on d3d464e. The regions are off in the full run and `make regions`
-  passes in CI, but placement with the regions is not checked on the release netlist.
+  and was not run on 929aae4. The regions are off in the full run and cannot be
+  combined with the held band RAMs; `make regions` passes in CI, but placement with
+  the regions is not checked on the release netlist.
 - The netlist smoke test runs only `clean`, without the checks that read the RTL
   hierarchy.
 - The per-color band store was compared with the previous band store by random
@@ -153,11 +151,11 @@ The out-of-context figures of each unit are in the records under `runs/`.
 
 ## After release 1.1
 
-These commits on the main line are not part of release 1.1. The RTL is that of the
-release; only the flow gained an option that is off unless set.
+These commits on the main line are not part of release 1.1. The RTL and the flow are
+those of the release; only documents, records and the pin plan's generated text
+changed.
 
 | Commit | Change | Checked by |
 |---|---|---|
-| a7d111b | `FLOW_RAMLOCK=on` holds all 140 block RAMs at the locations of a table generated from seed 3 of d3d464e (`fpga/flow/ram_bels.txt`, `scripts/ram_bels.py`), checked against the netlist by `make ramlock` in CI and against each routed seed | Every seed routed in 30 to 38 minutes, but rgmii_rxc fell to 120.05 and 120.96 MHz on seeds 2 and 4 and one crossing of seed 1 was 0.10 ns over its bound; `runs/routing_congestion.rst` |
-| 929aae4 | The table holds only the band store's 64 block RAMs | Seeds 3 and 4 routed in 34 and 33 minutes and seed 1 in 1 h 11 min, each meeting every clock; seed 2 was still routing when recorded; `runs/routing_congestion.rst` |
-| 0bd7dcc | `FLOW_RAMLOCK` off unless set, so the full run is that of the release | `.ci/run` |
+| 0bd7dcc, c7cda41 | `FLOW_RAMLOCK` turned off while seed 2 of the release run was still routing, then on again, restoring the release's `fpga/flow/full_run.sh` | `git diff 929aae4 -- fpga/flow/full_run.sh` is empty |
+| later commits | Utilisation, floorplan, pin plan, clock plan, timing budgets, release notes and run records brought to the release | `.ci/run` (`make pins` compares the pin plan) |
