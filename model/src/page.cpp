@@ -16,6 +16,29 @@ bool BandFigures::operator==(const BandFigures& other) const
            placements == other.placements;
 }
 
+uint32_t group_table_word(const GroupTable& groups)
+{
+    uint32_t word = 0;
+    for (int group = 1; group <= knockout_groups; group++)
+        word |= uint32_t(groups[group] & 0xF) << (4 * group);
+    return word;
+}
+
+GroupTable group_table_of_word(uint32_t word6)
+{
+    GroupTable groups{};
+    for (int group = 1; group <= knockout_groups; group++)
+        groups[group] = uint8_t((word6 >> (4 * group)) & 0xF);
+    return groups;
+}
+
+uint8_t clear_colors(MergeMode mode, uint8_t group, uint8_t color_enables, const GroupTable& groups)
+{
+    if (mode != MergeMode::knockout || group == 0 || group > knockout_groups)
+        return 0;
+    return uint8_t(groups[group] & ~color_enables & 0xF);
+}
+
 uint32_t read_bursts(uint32_t bytes) { return (bytes + burst_bytes_max - 1) / burst_bytes_max; }
 
 uint32_t read_clocks(uint32_t bytes) { return clocks_per_burst_doubled * read_bursts(bytes) + bytes / 2; }
@@ -154,7 +177,7 @@ std::array<uint8_t, placement_record_bytes> PlacementRecord::encode() const
 {
     std::array<uint8_t, placement_record_bytes> bytes{};
     uint32_t word0 = uint32_t(object & 0x7FF) | uint32_t(mode == MergeMode::overprint) << 16 |
-                     uint32_t(mask_present) << 17 | uint32_t(color_enables & 0xF) << 18;
+                     uint32_t(mask_present) << 17 | uint32_t(color_enables & 0xF) << 18 | uint32_t(group & 3) << 22;
     store32(&bytes[0], word0);
     store32(&bytes[4], uint32_t(x & 0x1FFF) | uint32_t(y & 0xFFFF) << 16);
     store32(&bytes[8], uint32_t(width & 0x3FFF) | uint32_t(height & 0xFFFF) << 16);
@@ -175,6 +198,7 @@ PlacementRecord PlacementRecord::decode(const uint8_t* bytes)
     record.mode = (word0 >> 16) & 1 ? MergeMode::overprint : MergeMode::knockout;
     record.mask_present = (word0 >> 17) & 1;
     record.color_enables = uint8_t((word0 >> 18) & 0xF);
+    record.group = uint8_t((word0 >> 22) & 3);
     record.x = int(word1 & 0x1FFF);
     record.y = int(word1 >> 16);
     record.width = int(word2 & 0x3FFF);
@@ -184,9 +208,15 @@ PlacementRecord PlacementRecord::decode(const uint8_t* bytes)
     record.mask_offset = load32(bytes + 16);
     record.stored_crc = load32(bytes + 20);
     record.computed_crc = crc32(bytes, 20);
-    record.reserved_bits_zero = (word0 & 0xFFC0F800u) == 0 && (word1 & 0xE000u) == 0 &&
+    record.reserved_bits_zero = (word0 & 0xFF00F800u) == 0 && (word1 & 0xE000u) == 0 &&
                                 (word2 & 0xC000u) == 0;
     return record;
+}
+
+uint32_t PlacementRecord::lane_descriptor_word0(const GroupTable& groups) const
+{
+    return uint32_t(object & 0x7FF) | uint32_t(mode == MergeMode::overprint) << 16 | uint32_t(mask_present) << 17 |
+           uint32_t(color_enables & 0xF) << 18 | uint32_t(clear_colors(groups)) << 22;
 }
 
 bool PageHeader::valid() const
@@ -207,19 +237,21 @@ PageHeader PageHeader::decode(const uint8_t* bytes)
     header.budget_offset = load32(bytes + 12);
     header.list_offset = load32(bytes + 16);
     header.length = load32(bytes + 20);
-    header.reserved = (word2 >> 16) | load32(bytes + 24);
+    uint32_t word6 = load32(bytes + 24);
+    header.reserved = (word2 >> 16) | (word6 & 0xFFFF000Fu);
+    header.groups = group_table_of_word(word6);
     header.stored_crc = load32(bytes + 28);
     header.computed_crc = crc32(bytes, 28);
     return header;
 }
 
-uint32_t placement_line_cost(int width, uint8_t color_enables, int mask_bytes)
+uint32_t placement_line_cost(int width, uint8_t color_enables, int mask_bytes, uint8_t cleared)
 {
     uint32_t cost = 16;
     if (mask_bytes >= 0)
         cost += uint32_t(mask_line_cycles(mask_bytes / 2, width));
     for (int color = 0; color < colors; color++) {
-        if (!((color_enables >> color) & 1))
+        if (!(((color_enables | cleared) >> color) & 1))
             continue;
         for (int column = 0; column < tile_columns(width); column++)
             cost += uint32_t(tile_line_cycles(tile_column_width(width, column)));
@@ -238,7 +270,8 @@ uint32_t disabled_color_cycles(const LineBlockBytes& blocks, uint8_t color_enabl
 
 std::vector<BandFigures> compute_band_figures(int bands, const std::vector<PlacementRecord>& records,
                                               const std::map<uint16_t, ObjectLayout>& objects,
-                                              const std::vector<std::optional<EncodedMask>>& masks)
+                                              const std::vector<std::optional<EncodedMask>>& masks,
+                                              const GroupTable& groups)
 {
     std::vector<BandFigures> figures(bands);
     std::vector<std::array<uint32_t, band_lines>> lanes(bands);
@@ -316,7 +349,8 @@ std::vector<BandFigures> compute_band_figures(int bands, const std::vector<Place
 
             for (int line = top; line < bottom; line++) {
                 int mask_bytes = chunk ? chunk->line_bytes[line - chunk->first_line] : -1;
-                uint32_t cost = placement_line_cost(record.width, record.color_enables, mask_bytes);
+                uint32_t cost = placement_line_cost(record.width, record.color_enables, mask_bytes,
+                                                    record.clear_colors(groups));
                 lanes[band][(record.y + line) % band_lines] += cost;
                 item.cost[(record.y + line) % band_lines] += cost;
             }
@@ -338,13 +372,18 @@ std::vector<BandFigures> compute_band_figures(int bands, const std::vector<Place
 }
 
 PageBuild build_page(uint16_t page_number, int lines, const std::vector<Placement>& placements,
-                     const std::map<uint16_t, ObjectLayout>& objects)
+                     const std::map<uint16_t, ObjectLayout>& objects, const GroupTable& groups)
 {
     if (lines < 1 || lines > page_bands_max * band_lines)
         throw std::invalid_argument("page must have 1 to 65528 lines");
     if (placements.size() > 0xFFFF)
         throw std::invalid_argument("more than 65535 placements");
     int bands = (lines + band_lines - 1) / band_lines;
+    if (groups[0] != 0)
+        throw std::invalid_argument("group table entry 0 must be zero");
+    for (uint8_t entry : groups)
+        if (entry > 0xF)
+            throw std::invalid_argument("group table entry above 4 bits");
 
     // check every placement
     for (const Placement& placement : placements) {
@@ -359,6 +398,12 @@ PageBuild build_page(uint16_t page_number, int lines, const std::vector<Placemen
             throw std::invalid_argument("color enables above 4 bits");
         if (placement.mask && (placement.mask->width != layout.width || placement.mask->height != layout.height))
             throw std::invalid_argument("mask size differs from the object");
+        if (placement.group > knockout_groups)
+            throw std::invalid_argument("group above 3");
+        if (placement.group && placement.mode == MergeMode::overprint)
+            throw std::invalid_argument("overprint placement with a group");
+        if (placement.group && !groups[placement.group])
+            throw std::invalid_argument("group with a zero table entry");
     }
 
     // sort by first band, then paint order, keeping input order on ties
@@ -392,6 +437,7 @@ PageBuild build_page(uint16_t page_number, int lines, const std::vector<Placemen
         record.width = layout.width;
         record.height = layout.height;
         record.paint_order = placement.paint_order;
+        record.group = placement.group;
         if (placement.mask) {
             EncodedMask mask = build_mask(*placement.mask, placement.y);
             record.mask_present = true;
@@ -407,7 +453,7 @@ PageBuild build_page(uint16_t page_number, int lines, const std::vector<Placemen
         build.records.push_back(record);
     }
 
-    build.figures = compute_band_figures(bands, build.records, objects, masks);
+    build.figures = compute_band_figures(bands, build.records, objects, masks, groups);
 
     // assemble the page
     std::vector<uint8_t>& out = build.bytes;
@@ -418,7 +464,7 @@ PageBuild build_page(uint16_t page_number, int lines, const std::vector<Placemen
     append32(out, budget_offset);
     append32(out, list_offset);
     append32(out, length);
-    append32(out, 0);
+    append32(out, group_table_word(groups));
     append32(out, crc32(out));
 
     for (const BandFigures& figure : build.figures) {

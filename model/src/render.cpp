@@ -52,7 +52,7 @@ bool load_page(const HyperRam& ram, uint32_t page_address, PageData& page, PageR
         PlacementRecord record = PlacementRecord::decode(&list[size_t(placement_record_bytes) * index]);
         if (record.stored_crc != record.computed_crc)
             return refuse("placement record CRC");
-        if (!record.reserved_bits_zero)
+        if (!record.reserved_bits_zero || record.group_refused(page.header.groups))
             return refuse("placement record reserved bits");
         if (record.width < 16 || record.width > object_width_max || record.width % 16 || record.height < 1 ||
             record.x + record.width > page_width || record.y + record.height > bands * band_lines)
@@ -209,6 +209,7 @@ PageResult render_page(const HyperRam& ram, const Directory& directory, uint32_t
                 report.object = record.object;
                 report.band = band;
                 report.list_index = index;
+                uint8_t cleared = record.clear_colors(page.header.groups);
                 finish_order.emplace_back();
                 FinishPlacement& item = finish_order.back();
 
@@ -243,7 +244,7 @@ PageResult render_page(const HyperRam& ram, const Directory& directory, uint32_t
                     int mask_bytes = -1;
                     if (record.mask_present)
                         mask_bytes = chunk.code == CorruptCode::none ? chunk.line_bytes[line - top] : 0;
-                    uint32_t cost = placement_line_cost(record.width, record.color_enables, mask_bytes);
+                    uint32_t cost = placement_line_cost(record.width, record.color_enables, mask_bytes, cleared);
                     lane[(record.y + line) % band_lines] += cost;
                     item.cost[(record.y + line) % band_lines] += cost;
                 }

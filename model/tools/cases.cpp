@@ -150,15 +150,17 @@ public:
         throw std::logic_error("unknown object");
     }
 
-    PageBuild try_page(uint16_t number, int lines, const std::vector<Placement>& placements) const
+    PageBuild try_page(uint16_t number, int lines, const std::vector<Placement>& placements,
+                       const GroupTable& groups = {}) const
     {
-        return build_page(number, lines, placements, layouts_);
+        return build_page(number, lines, placements, layouts_, groups);
     }
 
-    CasePage& add_page(int lines, const std::vector<Placement>& placements, const std::string& note = "")
+    CasePage& add_page(int lines, const std::vector<Placement>& placements, const std::string& note = "",
+                       const GroupTable& groups = {})
     {
         CasePage page;
-        page.build = try_page(uint16_t(out_.pages.size() + 1), lines, placements);
+        page.build = try_page(uint16_t(out_.pages.size() + 1), lines, placements, groups);
         page.placements = placements;
         page.note = note;
         out_.pages.push_back(std::move(page));

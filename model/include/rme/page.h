@@ -46,6 +46,19 @@ constexpr uint32_t lane_buffer_words = 1018;
 
 enum class MergeMode : uint8_t { knockout = 0, overprint = 1 };
 
+// Knockout group color sets of page header word 6: entry g (1 to 3) holds group g's
+// colors (bit c for color c) and entry 0 stays zero. All zero on a release 1.1 page.
+constexpr int knockout_groups = 3;
+using GroupTable = std::array<uint8_t, knockout_groups + 1>;
+
+// Word 6 of the page header from a table and back
+uint32_t group_table_word(const GroupTable& groups);
+GroupTable group_table_of_word(uint32_t word6);
+
+// Colors a placement sets to level 0 under its shape: the colors of its group that it
+// does not enable, for a knockout placement with a group, otherwise none
+uint8_t clear_colors(MergeMode mode, uint8_t group, uint8_t color_enables, const GroupTable& groups);
+
 struct Placement {
     uint16_t object = 0;
     int x = 0;
@@ -54,6 +67,7 @@ struct Placement {
     uint8_t color_enables = 0xF;  // bit c for color c
     uint16_t paint_order = 0;
     std::optional<MaskRaster> mask;  // the placement's size (W x H) when present
+    uint8_t group = 0;  // knockout group 1 to 3 of the page's table, 0 for none
 };
 
 // Placement record as stored (six words)
@@ -71,7 +85,15 @@ struct PlacementRecord {
     uint32_t mask_first_length = 0;  // bytes of the first mask chunk (word 3 [31:16] in words)
     uint32_t stored_crc = 0;
     uint32_t computed_crc = 0;
-    bool reserved_bits_zero = true;
+    bool reserved_bits_zero = true;  // word 0 [15:11], [31:24] and the zero fields of words 1 and 2
+    uint8_t group = 0;               // word 0 [23:22]
+
+    // Word 0 of the lane descriptor: word 0 of the record with the clear set in [25:22]
+    uint32_t lane_descriptor_word0(const GroupTable& groups) const;
+    uint8_t clear_colors(const GroupTable& groups) const { return rme::clear_colors(mode, group, color_enables, groups); }
+    // A group the record may not name: any group of an overprint placement, or one whose
+    // table entry is zero. Refused as a record with non-zero zero bits.
+    bool group_refused(const GroupTable& groups) const { return group && (mode == MergeMode::overprint || !groups[group]); }
 
     int first_band() const { return y / band_lines; }
     int last_band() const { return (y + height - 1) / band_lines; }
@@ -118,7 +140,8 @@ struct PageHeader {
     uint32_t budget_offset = 0;
     uint32_t list_offset = 0;
     uint32_t length = 0;
-    uint32_t reserved = 0;  // word 2 [31:16] and word 6
+    uint32_t reserved = 0;  // word 2 [31:16] and word 6 [3:0], [31:16]
+    GroupTable groups{};    // word 6 [15:4]
     uint32_t stored_crc = 0;
     uint32_t computed_crc = 0;
 
@@ -135,18 +158,20 @@ struct PageBuild {
 };
 
 // Build a page of `lines` page lines (padded to whole bands) from placements in
-// any order. objects gives the layout of every object placed. The list is sorted
-// by first band and then paint order, stably. Throws std::invalid_argument on a
-// placement outside the page, an unknown object, a mask of the wrong size, or
-// more than 65,535 placements.
+// any order. objects gives the layout of every object placed, and groups the
+// page's knockout groups (word 6). The list is sorted by first band and then paint
+// order, stably. Throws std::invalid_argument on a placement outside the page, an
+// unknown object, a mask of the wrong size, more than 65,535 placements, a table
+// entry above 4 bits or in entry 0, or a group that admission refuses.
 PageBuild build_page(uint16_t page_number, int lines, const std::vector<Placement>& placements,
-                     const std::map<uint16_t, ObjectLayout>& objects);
+                     const std::map<uint16_t, ObjectLayout>& objects, const GroupTable& groups = {});
 
 // Budget figures of a page from its records, object layouts and masks. Used by
 // build_page and by tests that change a layout.
 std::vector<BandFigures> compute_band_figures(int bands, const std::vector<PlacementRecord>& records,
                                               const std::map<uint16_t, ObjectLayout>& objects,
-                                              const std::vector<std::optional<EncodedMask>>& masks);
+                                              const std::vector<std::optional<EncodedMask>>& masks,
+                                              const GroupTable& groups = {});
 
 // What the finish figure needs of one placement in one band, in fetch order
 struct FinishRow {
@@ -203,12 +228,13 @@ uint32_t finish_cycles(uint32_t starting, const std::vector<FinishPlacement>& pl
 // HyperRAM clocks of one read of B bytes at doubled latency: 19 a burst and one per 2 bytes
 uint32_t read_clocks(uint32_t bytes);
 
-// Lane cost of a placement on one of its lines: 16 + mask + sum over enabled colors
-// and tile columns of (tile width / 8 + 6). mask_bytes is the mask line's byte
-// length, or a negative value without a mask.
-uint32_t placement_line_cost(int width, uint8_t color_enables, int mask_bytes);
+// Lane cost of a placement on one of its lines: 16 + mask + sum over the enabled and
+// cleared colors and tile columns of (tile width / 8 + 6). mask_bytes is the mask
+// line's byte length, or a negative value without a mask.
+uint32_t placement_line_cost(int width, uint8_t color_enables, int mask_bytes, uint8_t cleared = 0);
 
-// Lane cycles to pass over the disabled colors' blocks of one line: ceil(bytes / 4)
+// Lane cycles to pass over the disabled colors' blocks of one line: ceil(bytes / 4).
+// A cleared color is not enabled, so its block counts here as well.
 uint32_t disabled_color_cycles(const LineBlockBytes& blocks, uint8_t color_enables);
 
 }  // namespace rme
