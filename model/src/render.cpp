@@ -355,6 +355,11 @@ PageResult render_page(const HyperRam& ram, const Directory& directory, uint32_t
                                         target.set_level(color, band_x, level);
                                     }
                                 }
+                            } else if (((cleared >> color) & 1) && (!record.mask_present || mask_bits)) {
+                                // knock out the cleared color to level 0 under the shape
+                                for (int x = 0; x < record.width; x++)
+                                    if (!mask_bits || (*mask_bits)[x])
+                                        target.set_level(color, record.x + x, 0);
                             }
                             color_start += color_bytes;
                         }

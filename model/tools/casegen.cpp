@@ -99,13 +99,16 @@ BandLine reference_line(const casegen::Case& test, const casegen::CasePage& page
         int y = line - placement.y;
         if (y < 0 || y >= raster->height)
             continue;
+        uint8_t cleared = clear_colors(placement.mode, placement.group, placement.color_enables,
+                                       page.build.header.groups);
         for (int color = 0; color < 4; color++) {
-            if (!((placement.color_enables >> color) & 1))
+            bool clear = (cleared >> color) & 1;
+            if (!((placement.color_enables >> color) & 1) && !clear)
                 continue;
             for (int x = 0; x < raster->width; x++) {
                 if (placement.mask && !placement.mask->at(x, y))
                     continue;
-                uint8_t level = raster->at(color, x, y);
+                uint8_t level = clear ? 0 : raster->at(color, x, y);
                 if (placement.mode == MergeMode::overprint)
                     level = std::max(level, out.level(color, placement.x + x));
                 out.set_level(color, placement.x + x, level);
