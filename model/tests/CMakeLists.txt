@@ -13,6 +13,7 @@ set(model_test_areas
     download
     host
     last_band
+    knockout_groups
 )
 
 foreach(area ${model_test_areas})

@@ -479,6 +479,7 @@ struct Placement {
     int order = 0;
     bool overprint = false;
     int enables = 0xF;
+    int clear = 0;  // colors knocked out to level 0 under the shape
     const Raster* raster = nullptr;
     std::vector<std::vector<uint8_t>> mask;  // mask[line][pixel], empty without mask
 };
@@ -508,12 +509,17 @@ inline PageImage render(const std::vector<Placement>& placements, int bands)
         const Placement& p = placements[index];
         for (int line = 0; line < p.raster->height; line++)
             for (int c = 0; c < 4; c++) {
-                if (!(p.enables & (1 << c)))
+                const bool clear = (p.clear & (1 << c)) && !(p.enables & (1 << c));
+                if (!(p.enables & (1 << c)) && !clear)
                     continue;
                 for (int x = 0; x < p.raster->width; x++) {
                     if (!p.mask.empty() && !p.mask[line][x])
                         continue;
                     uint8_t& band = image.at(c, p.x + x, p.y + line);
+                    if (clear) {
+                        band = 0;
+                        continue;
+                    }
                     const uint8_t value = p.raster->at(c, x, line);
                     band = p.overprint ? std::max(band, value) : value;
                 }

@@ -1,6 +1,7 @@
 // Page scenes for the model tests
 #pragma once
 
+#include <array>
 #include <map>
 #include <optional>
 #include <string>
@@ -112,6 +113,7 @@ struct Spot {
     int order = 0;
     bool overprint = false;
     int enables = 0xF;
+    int group = 0;  // knockout group of the page's table, 0 for none
     std::vector<std::vector<uint8_t>> mask;  // [line][pixel], empty without mask
 };
 
@@ -125,6 +127,7 @@ struct Scene {
     uint32_t next_address = 0x00010000;
     uint32_t page_address = 0x00600000;
     int bands = 0;
+    std::array<uint8_t, 4> groups{};  // word 6 color sets, entry g for group g
     rme::PageBuild page;
 
     uint32_t place_bytes(const ref::Bytes& bytes)
@@ -176,6 +179,7 @@ struct Scene {
             placement.mode = spot.overprint ? rme::MergeMode::overprint : rme::MergeMode::knockout;
             placement.color_enables = static_cast<uint8_t>(spot.enables);
             placement.paint_order = static_cast<uint16_t>(spot.order);
+            placement.group = static_cast<uint8_t>(spot.group);
             if (!spot.mask.empty()) {
                 const ref::Raster& raster = rasters.at(spot.object);
                 rme::MaskRaster mask(raster.width, raster.height, 0);
@@ -186,7 +190,7 @@ struct Scene {
             }
             placements.push_back(placement);
         }
-        page = rme::build_page(page_number, lines, placements, layouts);
+        page = rme::build_page(page_number, lines, placements, layouts, groups);
         bands = (lines + 7) / 8;
         ram.write(page_address, page.bytes);
     }
@@ -209,6 +213,9 @@ struct Scene {
             placement.order = spot.order;
             placement.overprint = spot.overprint;
             placement.enables = spot.enables;
+            // the group's colors that a knockout placement does not enable
+            if (spot.group && !spot.overprint)
+                placement.clear = groups[spot.group] & ~spot.enables & 0xF;
             placement.raster = &rasters.at(spot.object);
             placement.mask = spot.mask;
             placements.push_back(placement);
