@@ -61,6 +61,14 @@ endforeach()
 add_custom_target(cases ${full_case_commands} DEPENDS rme_casegen
                   COMMENT "Expanding the full-size test cases")
 
+# Release 1.1 identity: the release commit's model and this one expand every case of
+# the release into the same files, byte for byte
+set(release_commit 929aae4)
+add_test(NAME release_identity
+         COMMAND bash ${CMAKE_CURRENT_SOURCE_DIR}/tools/release_identity.sh ${release_commit}
+                 $<TARGET_FILE:rme_casegen> ${CMAKE_CURRENT_BINARY_DIR}/release_identity 3)
+set_tests_properties(release_identity PROPERTIES TIMEOUT 900)
+
 # unit tests
 if(EXISTS ${CMAKE_CURRENT_SOURCE_DIR}/tests)
   if(EXISTS ${CMAKE_CURRENT_SOURCE_DIR}/tests/CMakeLists.txt)
