@@ -118,6 +118,57 @@ BandLine reference_line(const casegen::Case& test, const casegen::CasePage& page
     return out;
 }
 
+// Group table and the figures a spot case is sized by: the band with the busiest lane
+// and the band with the largest finish figure
+void spot_summary(std::ostream& summary, const casegen::CasePage& page, const PageResult& result)
+{
+    char word[16];
+    const std::vector<uint8_t>& bytes = page.build.bytes;
+    std::snprintf(word, sizeof word, "0x%08X",
+                  uint32_t(bytes[24]) << 24 | uint32_t(bytes[25]) << 16 | uint32_t(bytes[26]) << 8 | bytes[27]);
+    summary << "  word 6 (knockout groups): " << word << "\n";
+    if (result.budgeted.empty())
+        return;
+    size_t busiest = 0, latest = 0;
+    for (size_t band = 0; band < result.budgeted.size(); band++) {
+        if (result.budgeted[band].lane_cycles > result.budgeted[busiest].lane_cycles)
+            busiest = band;
+        if (result.budgeted[band].finish > result.budgeted[latest].finish)
+            latest = band;
+    }
+    const BandFigures& lane = result.budgeted[busiest];
+    const BandFigures& finish = result.budgeted[latest];
+    char text[320];
+    std::snprintf(text, sizeof text,
+                  "  busiest lane: band %zu, %u of %u cycles, %u reads, %u bytes, %u clocks@19 of %u, finish %u\n"
+                  "  latest finish: band %zu, %u of %u cycles, lane %u\n",
+                  busiest, lane.lane_cycles, budget_lane_cycles, lane.reads, lane.bytes,
+                  lane.clocks(clocks_per_burst_doubled), budget_clocks, lane.finish, latest, finish.finish,
+                  budget_finish_cycles, finish.lane_cycles);
+    summary << text;
+}
+
+// What differs from the outcome a spot page was built for, empty when it matches
+std::string spot_problem(const casegen::Spec& spec, const casegen::CasePage& page, const PageResult& result)
+{
+    const std::string refused = "refused as ";
+    if (page.note.rfind(refused, 0) == 0) {
+        std::string reason = page.note.substr(refused.size());
+        if (result.admission != Admission::bad_page || result.admission_detail != reason)
+            return "expected a bad page for " + reason;
+        return "";
+    }
+    if (spec.kind == "spot_corrupt") {
+        if (result.reports.empty() || result.reports.front().code != CorruptCode::crc || result.spoil_line != 16 ||
+            result.cause != SpoilCause::corrupt)
+            return "expected corrupt code 6 from line 16";
+        return "";
+    }
+    if (result.admission != Admission::admitted || result.spoiled)
+        return "page not printed clean";
+    return "";
+}
+
 int generate(const casegen::Spec& request, const std::string& folder)
 {
     casegen::Case test = casegen::make_case(request);
@@ -201,7 +252,9 @@ int generate(const casegen::Spec& request, const std::string& folder)
         options.frame_count_left = result.frame_count_left;
         options.frame_count_right = result.frame_count_right;
 
+        // one word, so that the fields after it stay in place
         std::string detail = result.admission_detail.empty() ? "-" : result.admission_detail;
+        std::replace(detail.begin(), detail.end(), ' ', '_');
         queue << "page " << hex(page.address) << " " << result.page_number << " " << result.bands << " "
               << admission_name(result.admission) << " " << detail << " " << result.spoil_line << " "
               << cause_name(result.cause) << "\n";
@@ -226,6 +279,9 @@ int generate(const casegen::Spec& request, const std::string& folder)
             summary << text;
         }
 
+        if (spec.kind.rfind("spot_", 0) == 0)
+            spot_summary(summary, page, result);
+
         // check the outcome the kind was built for
         std::string problem;
         bool late = page.note.find("without the figure") != std::string::npos ||
@@ -237,6 +293,8 @@ int generate(const casegen::Spec& request, const std::string& folder)
                 problem = "late page refused for another budget";
         } else if (spec.kind == "last_band" && page.note.rfind("corrupt", 0) == 0) {
             problem = casegen::last_band_problem(result);
+        } else if (spec.kind.rfind("spot_", 0) == 0) {
+            problem = spot_problem(spec, page, result);
         } else if (spec.kind.rfind("corrupt_", 0) == 0) {
             int code = std::atoi(spec.kind.c_str() + 8);
             if (result.reports.empty() || int(result.reports.front().code) != code || result.spoil_line != 16)

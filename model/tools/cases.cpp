@@ -1141,6 +1141,288 @@ void make_random(Builder& builder, const Spec& spec)
     builder.add_page(lines, placements, "random");
 }
 
+// Spot-color knockout group cases
+
+uint32_t page_word(const std::vector<uint8_t>& bytes, uint32_t at)
+{
+    return uint32_t(bytes[at]) << 24 | uint32_t(bytes[at + 1]) << 16 | uint32_t(bytes[at + 2]) << 8 | bytes[at + 3];
+}
+
+void set_page_word(std::vector<uint8_t>& bytes, uint32_t at, uint32_t value)
+{
+    for (int i = 0; i < 4; i++)
+        bytes[at + i] = uint8_t(value >> (24 - 8 * i));
+}
+
+// Set bits in word 0 of list entry `index` and rewrite its CRC-32
+void set_record_bits(std::vector<uint8_t>& bytes, int index, uint32_t bits)
+{
+    uint32_t at = page_word(bytes, 16) + uint32_t(placement_record_bytes) * uint32_t(index);
+    set_page_word(bytes, at, page_word(bytes, at) | bits);
+    set_page_word(bytes, at + 20, crc32(&bytes[at], 20));
+}
+
+// Rewrite page header word 6 and the header CRC-32
+void set_header_word6(std::vector<uint8_t>& bytes, uint32_t word6)
+{
+    set_page_word(bytes, 24, word6);
+    set_page_word(bytes, 28, crc32(bytes.data(), 28));
+}
+
+Placement spot_placement(uint16_t object, int x, int y, uint8_t enables, uint8_t group, uint16_t order)
+{
+    Placement p = placement(object, x, y, MergeMode::knockout, enables, order);
+    p.group = group;
+    return p;
+}
+
+void require_within_budgets(const CasePage& page)
+{
+    BudgetCheck check = check_page_budget(page.build.figures);
+    if (check.budget != Budget::none)
+        throw std::logic_error(page.note + ": band " + std::to_string(check.band) + " is over its " +
+                               budget_name(check.budget) + " budget");
+}
+
+// Four full-width spot layers over every pixel, layer c enabling color c and clearing
+// the other three (group 1 holds every color). The objects are those of dense, with
+// every color block stored, so the fetcher reads what it reads for dense.
+void make_spot_dense(Builder& builder, const Spec& spec)
+{
+    int lines = round_up_lines(spec.lines);
+    int height = std::min(64, lines);
+    std::vector<Placement> placements;
+    for (int layer = 0; layer < 4; layer++) {
+        uint16_t tall = builder.add_object(make_raster(page_width, height, Content::structured, spec.seed * 16 + layer));
+        int rest = lines % height;
+        uint16_t tail = tall;
+        if (rest)
+            tail = builder.add_object(make_raster(page_width, rest, Content::structured, spec.seed * 16 + 8 + layer));
+        for (int y = 0; y < lines; y += height)
+            placements.push_back(spot_placement(y + height <= lines ? tall : tail, 0, y, uint8_t(1 << layer), 1,
+                                                uint16_t(layer)));
+    }
+    require_within_budgets(builder.add_page(lines, placements, "four full-width spot layers", {0, 0xF, 0, 0}));
+}
+
+// Spot placements with masks whose edges fall on and next to tile edges, tile rows and
+// bands, in three groups, with overprint placements between them
+void make_spot_edges(Builder& builder, const Spec& spec)
+{
+    int lines = round_up_lines(spec.lines);
+    Random random(spec.seed);
+    std::vector<Placement> placements;
+    uint16_t background = builder.add_object(make_raster(page_width, lines, Content::flat, spec.seed));
+    placements.push_back(placement(background, 0, 0, MergeMode::knockout, 0xF, 0));
+
+    // knockout group and enables of each column, 0 for an overprint placement
+    const int widths[] = {512, 784, 272, 1024, 272};
+    const uint8_t groups[] = {1, 0, 3, 0, 2};
+    const uint8_t enables[] = {0x8, 0xF, 0x5, 0xA, 0x0};
+    std::vector<uint16_t> objects;
+    for (int i = 0; i < 5; i++)
+        objects.push_back(builder.add_object(make_raster(widths[i], 40, Content::structured, spec.seed * 8 + i)));
+
+    int order = 1;
+    for (int top = 3; top + 40 <= lines; top += 53) {
+        for (int i = 0; i < 5; i++) {
+            int width = widths[i];
+            int x = (i * 1700 + top * 7) % (page_width - width);
+            if (i == 3)
+                x = 4096 - 500;  // across the side boundary
+            Placement p = groups[i] ? spot_placement(objects[i], x, top + i, enables[i], groups[i], uint16_t(order++))
+                                    : placement(objects[i], x, top + i, MergeMode::overprint, enables[i],
+                                                uint16_t(order++));
+            MaskRaster mask(width, 40, 0);
+            for (int y = 0; y < 40; y++) {
+                int variant = (y + i + top) % 6;
+                for (int x0 = 0; x0 < width; x0++) {
+                    int within = x0 % 256;
+                    bool bit = false;
+                    switch (variant) {
+                    case 0: bit = within >= 255 || within == 0; break;
+                    case 1: bit = within <= 256 - 1 - (y % 3) && within > 128; break;
+                    case 2: bit = x0 < 257; break;
+                    case 3: bit = (x0 / 16 + y) % 3 == 0; break;
+                    case 4: bit = y % 16 == 15 || y % 16 == 0; break;
+                    default: bit = random.chance(50); break;
+                    }
+                    mask.set(x0, y, bit);
+                }
+            }
+            p.mask = mask;
+            placements.push_back(p);
+        }
+    }
+    require_within_budgets(builder.add_page(lines, placements, "spot groups on mask edges", {0, 0xF, 0x3, 0xC}));
+}
+
+// The placements of spot_short: a masked group 1 layer across the side boundary and a
+// band edge, a group 2 layer, a group 3 layer at the right page edge, an eraser and an
+// overprint layer over them
+std::vector<Placement> spot_short_placements(Builder& builder, const Spec& spec, int lines)
+{
+    uint16_t background = builder.add_object(make_raster(page_width, lines, Content::structured, spec.seed));
+    uint16_t middle = builder.add_object(make_raster(1024, std::min(lines, 12), Content::structured, spec.seed + 1));
+    uint16_t edge = builder.add_object(make_raster(272, std::min(lines, 9), Content::noise, spec.seed + 2));
+    uint16_t text = builder.add_object(make_raster(512, std::min(lines, 7), Content::text, spec.seed + 3));
+    std::vector<Placement> placements;
+    placements.push_back(placement(background, 0, 0, MergeMode::knockout, 0xF, 0));
+    Placement wide = spot_placement(middle, 4096 - 504, std::max(0, lines - 12) / 2, 0x8, 1, 2);
+    MaskRaster mask(1024, std::min(lines, 12), 1);
+    for (int y = 0; y < mask.height; y++)
+        for (int x = 0; x < 1024; x++)
+            mask.set(x, y, (x / 37 + y) % 3 != 0);
+    wide.mask = mask;
+    placements.push_back(wide);
+    placements.push_back(spot_placement(edge, page_width - 272, std::max(0, lines - 9), 0x2, 2, 3));
+    placements.push_back(spot_placement(text, 4000, 0, 0x1, 3, 1));
+    placements.push_back(spot_placement(edge, 1000, 0, 0x0, 2, 4));
+    placements.push_back(placement(text, 4100, std::max(0, lines - 7), MergeMode::overprint, 0xF, 5));
+    return placements;
+}
+
+// A spot page with every group in use, then the same placements as a release 1.1 page
+void make_spot_short(Builder& builder, const Spec& spec)
+{
+    int lines = round_up_lines(spec.lines);
+    std::vector<Placement> placements = spot_short_placements(builder, spec, lines);
+    builder.add_page(lines, placements, "spot page, three groups", {0, 0xF, 0x6, 0x9});
+    for (Placement& p : placements)
+        p.group = 0;
+    builder.add_page(lines, placements, "the same placements without groups");
+}
+
+// A full-width spot placement that is the last placement of every line of band 0, and
+// another that is the last of the page's last band
+void make_spot_last(Builder& builder, const Spec& spec)
+{
+    int lines = std::max(24, round_up_lines(spec.lines));
+    uint16_t background = builder.add_object(make_raster(page_width, lines, Content::structured, spec.seed));
+    uint16_t band = builder.add_object(make_raster(page_width, band_lines, Content::structured, spec.seed + 1));
+    std::vector<Placement> placements = {
+        placement(background, 0, 0, MergeMode::knockout, 0xF, 0),
+        spot_placement(band, 0, 0, 0x8, 1, 1),
+        spot_placement(band, 0, lines - band_lines, 0x8, 1, 1),
+    };
+    builder.add_page(lines, placements, "full-width spot placement last in band 0 and in the last band",
+                     {0, 0xF, 0, 0});
+}
+
+// Three masked placements in a row on the same lines. The first is a full-width spot
+// placement whose last slots are the clears of colors 1 to 3, and the second is short,
+// so the third asks for the first's mask bank while those clears can still be open.
+// Where the first and third overlap, their masks are complements.
+void make_spot_bank_reuse(Builder& builder, const Spec& spec)
+{
+    int lines = std::max(16, round_up_lines(spec.lines));
+    uint16_t background = builder.add_object(make_raster(page_width, lines, Content::structured, spec.seed));
+    uint16_t wide = builder.add_object(make_raster(page_width, 16, Content::structured, spec.seed + 1));
+    uint16_t small = builder.add_object(make_raster(32, 16, Content::noise, spec.seed + 2));
+    uint16_t medium = builder.add_object(make_raster(1024, 16, Content::structured, spec.seed + 3));
+
+    Placement first = spot_placement(wide, 0, 0, 0x1, 1, 1);
+    MaskRaster first_mask(page_width, 16, 0);
+    for (int y = 0; y < 16; y++)
+        for (int x = 0; x < page_width; x++)
+            first_mask.set(x, y, (x / 24 + y) % 2 == 0);
+    first.mask = first_mask;
+    Placement second = placement(small, 2000, 0, MergeMode::knockout, 0x2, 2);
+    MaskRaster second_mask(32, 16, 0);
+    for (int y = 0; y < 16; y++)
+        for (int x = 0; x < 32; x++)
+            second_mask.set(x, y, x >= y && x < 32 - y);
+    second.mask = second_mask;
+    Placement third = placement(medium, 3000, 0, MergeMode::knockout, 0x4, 3);
+    MaskRaster third_mask(1024, 16, 0);
+    for (int y = 0; y < 16; y++)
+        for (int x = 0; x < 1024; x++)
+            third_mask.set(x, y, ((3000 + x) / 24 + y) % 2 == 1);
+    third.mask = third_mask;
+    builder.add_page(lines, {placement(background, 0, 0, MergeMode::knockout, 0xF, 0), first, second, third},
+                     "three masked placements, the first with clears", {0, 0xF, 0, 0});
+}
+
+// The layout of corrupt_6 with the target as a spot placement: color 0 enabled and
+// colors 1 to 3 cleared, its CRC-8 byte of tile row 1, line 4, color 0, column 1 flipped
+void make_spot_corrupt(Builder& builder, Case& out, const Spec& spec)
+{
+    int lines = std::max(48, round_up_lines(spec.lines));
+    uint16_t background = builder.add_object(make_raster(page_width, lines, Content::smooth, spec.seed));
+    uint16_t target = builder.add_object(make_raster(1024, 48, Content::structured, spec.seed + 1));
+    Placement p = spot_placement(target, 3000, 0, 0x1, 1, 1);
+    MaskRaster mask(1024, 48, 1);
+    for (int y = 0; y < 48; y++)
+        for (int x = 0; x < 1024; x++)
+            mask.set(x, y, (x + y) % 200 < 150);
+    p.mask = mask;
+    builder.add_page(lines, {placement(background, 0, 0, MergeMode::knockout, 0xF, 0), p},
+                     "corrupt tile line in a spot placement", {0, 0xF, 0, 0});
+
+    std::vector<uint8_t>& bytes = builder.object(target).encoded.bytes;
+    const TileRowLayout& row = builder.layout(target).rows[1];
+    uint32_t line_start = row.line_offsets[4];
+    TileLineResult column0 = decode_tile_line(&bytes[line_start], row.blocks[4][0], 256);
+    TileLineResult column1 =
+        decode_tile_line(&bytes[line_start + column0.bytes_used], row.blocks[4][0] - column0.bytes_used, 256);
+    if (column0.code != CorruptCode::none || column1.code != CorruptCode::none)
+        throw std::logic_error("spot corrupt target does not decode");
+    bytes[line_start + column0.bytes_used + column1.bytes_used - 1] ^= 0x01;
+    out.corruption = "CRC-8 byte of tile row 1, line 4, color 0, column 1 of the spot placement flipped";
+}
+
+// A spot page made bad after it was built, then a clean spot page
+void make_spot_refuse(Builder& builder, Case& out, const Spec& spec, const std::string& variant)
+{
+    int lines = round_up_lines(spec.lines);
+    uint16_t background = builder.add_object(make_raster(page_width, lines, Content::structured, spec.seed));
+    uint16_t layer = builder.add_object(make_raster(2048, lines, Content::structured, spec.seed + 1));
+    std::vector<Placement> placements = {placement(background, 0, 0, MergeMode::knockout, 0xF, 0),
+                                         spot_placement(layer, 1024, 0, 0x2, 1, 1),
+                                         spot_placement(layer, 5000, 0, 0x4, 2, 2)};
+    const GroupTable groups = {0, 0xF, 0x6, 0};
+    std::string reason = variant == "word6" ? "page header" : "placement record reserved bits";
+    CasePage& bad = builder.add_page(lines, placements, "refused as " + reason, groups);
+
+    std::vector<uint8_t>& bytes = bad.build.bytes;
+    const PlacementRecord& record = bad.build.records[2];
+    if (variant == "overprint") {
+        set_record_bits(bytes, 2, 1u << 16);
+        out.corruption = "list entry 2 (object " + std::to_string(record.object) +
+                         ", group 2) made overprint, record CRC-32 updated";
+    } else if (variant == "zero_group") {
+        set_header_word6(bytes, group_table_word({0, 0xF, 0, 0}));
+        out.corruption = "group 2 entry of word 6 cleared while list entry 2 names group 2, header CRC-32 updated";
+    } else if (variant == "word6") {
+        set_header_word6(bytes, group_table_word(groups) | 1u << 3);
+        out.corruption = "word 6 bit 3 set beside the group table, header CRC-32 updated";
+    } else {
+        throw std::invalid_argument("unknown spot refusal variant " + variant);
+    }
+    builder.add_page(lines, placements, "clean spot page after the refusal", groups);
+}
+
+void make_spot(Builder& builder, Case& out, const Spec& spec)
+{
+    const std::string& kind = spec.kind;
+    if (kind == "spot_dense")
+        make_spot_dense(builder, spec);
+    else if (kind == "spot_edges")
+        make_spot_edges(builder, spec);
+    else if (kind == "spot_short")
+        make_spot_short(builder, spec);
+    else if (kind == "spot_last")
+        make_spot_last(builder, spec);
+    else if (kind == "spot_bank_reuse")
+        make_spot_bank_reuse(builder, spec);
+    else if (kind == "spot_corrupt")
+        make_spot_corrupt(builder, out, spec);
+    else if (kind.rfind("spot_refuse_", 0) == 0)
+        make_spot_refuse(builder, out, spec, kind.substr(12));
+    else
+        throw std::invalid_argument("unknown case kind " + kind);
+}
+
 }  // namespace
 
 std::string last_band_problem(const PageResult& result)
@@ -1171,11 +1453,20 @@ std::vector<std::string> kinds()
             "corrupt_3", "corrupt_4", "corrupt_5", "corrupt_5_end", "corrupt_6", "corrupt_7", "corrupt_7_count",
             "corrupt_7_length", "corrupt_7_segment", "corrupt_8", "corrupt_8_crc", "corrupt_8_bits", "corrupt_8_count",
             "budget_limit", "budget_over", "short", "random", "late_band", "starved_lane", "masked256_worst",
-            "back_to_back", "budget_all", "last_band"};
+            "back_to_back", "budget_all", "last_band", "spot_dense", "spot_edges", "spot_short", "spot_last",
+            "spot_bank_reuse", "spot_corrupt", "spot_refuse_overprint", "spot_refuse_zero_group", "spot_refuse_word6"};
 }
 
 int default_lines(const std::string& kind)
 {
+    if (kind == "spot_dense")
+        return 8192;
+    if (kind == "spot_edges")
+        return 1024;
+    if (kind == "spot_corrupt")
+        return 64;
+    if (kind == "spot_bank_reuse" || kind.rfind("spot_refuse_", 0) == 0)
+        return 16;
     if (kind == "dense" || kind == "paint_order")
         return 8192;
     if (kind == "masked256")
@@ -1235,6 +1526,8 @@ Case make_case(const Spec& spec_in)
         make_budget_all(builder, spec);
     else if (kind == "last_band")
         make_last_band(builder, out, spec);
+    else if (kind.rfind("spot_", 0) == 0)
+        make_spot(builder, out, spec);
     else
         throw std::invalid_argument("unknown case kind " + kind);
 
