@@ -54,7 +54,9 @@ API overview
    * - ``rme/page.h``
      - ``Placement``, ``build_page``, ``PlacementRecord``, ``PageHeader``,
        ``BandFigures``, ``compute_band_figures``, ``placement_line_cost``,
-       ``check_band_budget`` and ``check_page_budget``.
+       ``check_band_budget`` and ``check_page_budget``, and for knockout groups
+       ``GroupTable``, ``clear_colors``, ``group_table_word`` and
+       ``group_table_of_word``.
    * - ``rme/memory.h``
      - ``HyperRam``, a sparse 8 MB image that reads zero where nothing was written.
    * - ``rme/directory.h``
@@ -128,6 +130,46 @@ which is the page line modulo 8.
 that depend on timing (missed deadline, link reset, early trigger), which the
 testbench learns from the device. The frame counts of the first line frame of each
 side are options too, and ``PageResult`` returns the counts for the next page.
+
+Knockout groups
+~~~~~~~~~~~~~~~
+
+You give a page its knockout groups as the last argument of ``build_page``, a
+``GroupTable`` whose entry g (1 to 3) is the color set of group g and whose entry 0
+stays zero. The builder writes the table into header word 6, and each
+``Placement::group`` into word 0 [23:22] of its record. With every entry and every
+group zero, which is the default, the page is byte for byte the page that release 1.1
+builds. The builder throws on an entry above 4 bits or in entry 0, a group above 3, an
+overprint placement with a group, and a group whose entry is zero, so a refused page is
+made by changing the bytes of a built one.
+
+``clear_colors`` gives the colors that a placement knocks out to level 0: the colors
+of its group that it does not enable, when it is a knockout placement with a group,
+and none otherwise. ``PlacementRecord::lane_descriptor_word0`` gives word 0 of the
+fetcher's lane descriptor: the object, mode, mask flag and enables where record word 0
+has them, and the clear set in [25:22] in place of the group. The renderer merges a placement color by color in color order. An
+enabled color is decoded and merged as before, and a cleared color is set to level 0
+wherever the placement's mask bit is set (everywhere in its rectangle without a mask).
+Every other color is left unchanged. Because clears take their place in paint order,
+an overprint placement painted later sees level 0, and a clear never depends on
+another color's pixels. A clear is held like the placement's decoded lines when its
+mask chunk is corrupt, and a corrupt tile line spoils the band as before, so nothing
+of the placement is printed in that band.
+
+``placement_line_cost`` takes the clear set as its last argument. A cleared color
+costs what a decoded color costs, tile width / 8 + 6 cycles for each tile column, and
+its block still counts in the disabled colors' term, because the lane passes over it.
+A spot layer over a whole line that enables one color and clears three therefore costs
+16 + 4 x 32 x 38 = 4,880 cycles plus a quarter of its three other blocks' bytes, while
+the reads and bytes stay those of the same object without groups.
+
+Admission refuses, with ``bad_page`` and the detail ``placement record reserved bits``
+(refusal reason 9), a record whose zero bits ([15:11], [31:24] of word 0 and the
+fields of words 1 and 2) are not zero, an overprint record with a group, and a record
+whose group has a zero entry in word 6. These checks come after the record CRC and
+before the geometry, as before. A non-zero bit in word 6 [3:0] or [31:16] refuses the
+page as a bad page header (``page header``, reason 1). A release 1.1 page with bit 23
+of a record set names group 2 of an all-zero table, so it keeps its reason.
 
 The callback gets one ``LineOutput`` per page line with the merged band line as sent
 (blank when spoiled) and the frames of both sides. Each ``LinkFrame`` holds the
@@ -265,6 +307,19 @@ exits non-zero with a ``FAIL`` line when any check fails.
        eight lines, 48,000 lane cycles), with the most bytes that the finish limit
        admits beside them. Full-width flat layers, noise objects and one width-tuned
        layer are spread among 16-pixel placements.
+   * - ``spot_dense``
+     - 8,192
+     - Four full-width spot layers over every pixel in paint order 0 to 3, layer c
+       enabling color c and clearing the other three (group 1 holds every color). The
+       layers place the objects of ``dense`` with every color block stored, so the
+       reads and bytes of every band are those of ``dense``. The generator checks that
+       every band is within every budget and its finish figure.
+   * - ``spot_edges``
+     - 1,024
+     - The mask edges of ``mask_edges`` under five placements a row: a group 1 spot
+       layer, an overprint layer, a group 3 layer clearing color 3, an overprint layer
+       across the side boundary and an eraser of group 2 (no color enabled). The groups
+       are {0, 1, 2, 3}, {0, 1} and {2, 3}.
    * - ``last_band``
      - 24, then 16
      - A flat background over bands 0 and 1, and in band 2 a 512-pixel object whose
@@ -272,6 +327,53 @@ exits non-zero with a ``FAIL`` line when any check fails.
        block (tile column 1, the last tile line each lane retires) is flipped. The page
        is spoiled from line 16 with eight code 6 reports, one from each lane. A clean
        16-line page follows it in the queue.
+
+.. list-table:: Short spot cases for the top-level testbench
+   :header-rows: 1
+
+   * - Kind
+     - Page lines
+     - Contents
+   * - ``spot_short``
+     - 24, then 24
+     - A page with groups {0, 1, 2, 3}, {1, 2} and {0, 3}: a masked group 1 layer across
+       the side boundary and both band edges, a group 2 layer at the right page edge, a
+       group 3 layer painted under them, a group 2 eraser and an overprint layer on
+       top. The same placements follow without groups as a release 1.1 page.
+   * - ``spot_last``
+     - 24
+     - A full-width spot layer (color 3 enabled, colors 0 to 2 cleared) that is the
+       last placement of every line of band 0, and another in the last band, over a
+       full-width background. Its clears must land in its own band.
+   * - ``spot_bank_reuse``
+     - 16
+     - Three masked placements in a row on lines 0 to 15: a full-width spot layer whose
+       clears of colors 1 to 3 are its last tile-line slots, a 32-pixel placement, and
+       a 1,024-pixel placement that takes the first one's mask bank. Where the first
+       and third overlap their masks are complements, so a clear under the wrong mask
+       shows in colors 1 to 3.
+   * - ``spot_corrupt``
+     - 64
+     - The layout of ``corrupt_6`` with the target as a spot layer (color 0 enabled,
+       colors 1 to 3 cleared). The CRC-8 byte of tile row 1, line 4, color 0, column 1
+       is flipped, so the page is spoiled from line 16 with one code 6 report.
+   * - ``spot_refuse_overprint``
+     - 16, then 16
+     - A spot page whose group 2 record is made overprint (record CRC updated),
+       refused as ``placement record reserved bits``, then a clean spot page.
+   * - ``spot_refuse_zero_group``
+     - 16, then 16
+     - The same page with group 2's entry of word 6 cleared (header CRC updated),
+       refused as ``placement record reserved bits``, then a clean spot page.
+   * - ``spot_refuse_word6``
+     - 16, then 16
+     - The same page with word 6 bit 3 set (header CRC updated), refused as
+       ``page header``, then a clean spot page.
+
+The generator checks that a refused page gives ``bad_page`` with the detail its note
+names, that ``spot_corrupt`` is spoiled from line 16 with code 6, and that every other
+spot page prints clean and matches the merge computed from the rasters, clears
+included.
 
 .. list-table:: Corrupt cases (object line 20, tile row 1 line 4, color 0, column 1)
    :header-rows: 1
@@ -351,7 +453,9 @@ Output files
    * - ``queue.txt``
      - One line per queued page: address, page number, bands, admission and detail,
        spoil line (-1 for none) and cause, then one indented line per corrupt report,
-       ending with its band and source.
+       ending with its band and source. The detail is one word, with underscores for
+       the spaces of the model's text (``placement_record_reserved_bits``), so the
+       fields after it stay in place.
    * - ``directory.txt``
      - Object number, base address, size in bytes and state after the download.
    * - ``lines.bin``
@@ -359,7 +463,9 @@ Output files
    * - ``summary.txt``
      - Per page and band the reads (bursts), bytes, busiest lane cycles, placements,
        and HyperRAM busy clocks at 13 clocks a burst (single latency) and 19 (doubled
-       latency), each plus one clock per 2 bytes.
+       latency), each plus one clock per 2 bytes. For the ``spot_`` kinds each page
+       also gives word 6, the band with the busiest lane with its figures, and the band
+       with the largest finish figure.
 
 Every integer in the binary files is big-endian.
 
@@ -389,3 +495,23 @@ files are under 2 MB are committed with every file, and CTest regenerates them a
 compares each file (``case_<name>``). The larger cases are committed as the manifest
 only. CTest expands each of them at 48 lines (``case_<name>_ci``), and the ``cases``
 target expands them at full size into the build folder.
+
+Release 1.1 identity
+~~~~~~~~~~~~~~~~~~~~
+
+The CTest ``release_identity`` (``model/tools/release_identity.sh``) checks that the
+model still gives release 1.1's output for every release 1.1 case. It builds
+``rme_casegen`` of commit 929aae4 from ``git archive`` into
+``build/model/release_identity``, takes the case list and manifests from that commit's
+``tests/cases``, expands each case at its manifest size with both generators, three at
+a time, and compares the file lists and every file byte for byte. It also flips one
+byte of a copy and requires the comparison to see it. The check fails when the commit
+is missing, as in a shallow or exported checkout, or when either generator fails.
+Cases added after the release are listed as not compared.
+
+The spot additions to ``summary.txt`` are written only for the ``spot_`` kinds, and
+the one-word detail of ``queue.txt`` changes only the line of a page refused as a bad
+page, which no release 1.1 case has, so every release 1.1 file stays exact. On commit
+45bbe30 the check compared 31 cases, 217 files and 202,737,290 bytes in about 20 s on
+three cores, and it failed as it should on a line added to every summary and on a
+non-zero word 6 written into every page.
