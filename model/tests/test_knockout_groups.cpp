@@ -478,4 +478,26 @@ TEST(corrupt_tile_in_spot_placement)
     CHECK_EQ(lines[2].merged.level(0, 200), 0);
 }
 
+// A cleared color's block is passed over like a disabled one, so a fault in it is never
+// decoded or reported, and the color is still cleared
+TEST(fault_in_cleared_color_not_decoded)
+{
+    Scene page;
+    add_background(page, 1024, 8);
+    page.add_object(2, pattern_raster(512, 8, 2));
+    page.groups = {0, 0xF, 0, 0};
+    page.build(1, 8, {spot(1, 0, 0, 0, 0xF, 0), spot(2, 300, 0, 1, 0x1, 1)});
+
+    const rme::TileRowLayout& row = page.layouts.at(2).rows[0];
+    const rme::LineBlockBytes& blocks = row.blocks[3];
+    const uint32_t last = page.bases.at(2) + row.line_offsets[3] + blocks[0] + blocks[1] - 1;
+    std::vector<uint8_t> byte = page.ram.read(last, 1);
+    byte[0] ^= 0x01;
+    page.ram.write(last, byte);
+
+    std::vector<rme::LineOutput> lines = render_and_compare(page);
+    REQUIRE(lines.size() == 8);
+    CHECK_EQ(lines[3].merged.level(1, 300 + 511), 0);
+}
+
 CHECK_MAIN()
