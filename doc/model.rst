@@ -108,7 +108,10 @@ budget table or placement records fail their checks (magic, CRC, zero bits, geom
 list order) gives ``Admission::bad_page``, a band over a budget gives
 ``over_budget`` with the first failing band and budget in table order, and a
 placement of an object that is not resident, or whose pin count would reach 8,191,
-gives ``not_resident``. No line is produced for a page that is not admitted.
+gives ``not_resident``. No line is produced for a page that is not admitted. Note
+that the model checks the placement records before the budgets, while the
+specification and the scheduler check the budgets first, so a page that fails both is
+a bad page to the model and over budget to the scheduler. No case has such a page.
 
 An admitted page is fetched band by band. For every band the model recounts the reads,
 bytes, busiest lane cycles and placements from what it reads, exactly as the budget
