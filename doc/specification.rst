@@ -53,6 +53,11 @@ the color. That unit shifts the pixels to the placement's x position and merges 
 into the band line by read-modify-write. Every band line is written by one lane only,
 so painter's order holds without ordering between lanes.
 
+A placement of a knockout group also clears the colors of its group that it does not
+enable. The lane sends each cleared color through its ordinary tile-line slots as
+knockout tile lines of level 0, so the merge units treat a clear like any other tile
+line (see Knockout groups).
+
 The band store holds two bands. While one is merged, the line sequencer sends the other
 to the head link transmitters, one line per encoder trigger. Pixels 0 to 4,095 of each
 color go to the left side and pixels 4,096 to 8,191 to the right side.
@@ -306,7 +311,10 @@ list and the masks.
      - [31:0]
      - Byte length of the page.
    * - 6
-     - [31:0]
+     - [7:4], [11:8], [15:12]
+     - Color sets of knockout groups 1, 2 and 3. Bit c of a set stands for color c.
+   * - 6
+     - [3:0], [31:16]
      - Zero.
    * - 7
      - [31:0]
@@ -352,7 +360,10 @@ within a first band, by paint order.
      - [21:18]
      - Color enables, bit 18 + c for color c.
    * - 0
-     - [15:11], [31:22]
+     - [23:22]
+     - Knockout group: 0 for none, 1 to 3 for that group of page header word 6.
+   * - 0
+     - [15:11], [31:24]
      - Zero.
    * - 1
      - [12:0], [31:16]
@@ -385,6 +396,16 @@ the header's magic number, CRC-32 and fields, the budget table's CRC-32, every b
 figures against the budgets below, and every placement record's CRC-32, zero bits,
 ranges and sort order. Then it pins the objects as described under Object directory.
 
+A non-zero bit in word 6 [3:0] or [31:16] fails the header's field check. Two uses of
+a knockout group fail the record's zero-bit check, with the same reason as a non-zero
+reserved bit (the interface's Admission refusals):
+
+- an overprint placement with a non-zero group,
+- a placement whose group has a zero color set in word 6.
+
+A page that was refused before knockout groups were added is therefore refused for the
+same reason, and the record checks keep their order.
+
 .. list-table:: Admission outcomes
    :header-rows: 1
 
@@ -413,9 +434,73 @@ Merge rules
 A placement paints the pixels where its mask bit is set, for each color it enables.
 With knockout the band pixel becomes the object pixel, level 0 included. With
 overprint the band pixel becomes the larger of the two levels. A color the placement
-does not enable is left unchanged, and its codes are not decoded. Placements merge in
-paint order (paint order, then list position), so the last one painted wins under
-knockout. The band starts every band period at level 0 in every pixel.
+neither enables nor clears (see Knockout groups) is left unchanged, and its codes are
+not decoded. Placements merge in paint order (paint order, then list position), so the
+last one painted wins under knockout. The band starts every band period at level 0 in
+every pixel.
+
+Knockout groups
+---------------
+
+A spot ink printed on one of the four color channels must not land on the process
+inks beneath it. To print one, you place it as a knockout placement whose group holds
+the spot's color and the colors it must clear. Page header word 6 gives the color sets
+of up to three groups, and a placement names one of them in word 0 [23:22]. With
+table[g] the color set of group g and enables the placement's color enables, the
+placement clears the colors
+
+    clear(p) = table[group] & ~enables   for a knockout placement with a group (1 to 3)
+
+    clear(p) = 0                         for any other placement
+
+The placement paints its enabled colors exactly as the merge rules above say. Under
+its shape it sets every color of clear(p) to level 0 and leaves every other color
+unchanged. The shape is the rectangle of pixels x to x + W - 1 on lines y to y + H - 1
+and, with a mask, only the pixels whose mask bit is set. A clear is a knockout of
+level 0 at the placement's own place in paint order, so a placement painted later
+paints over it, and a clear covers what was painted before it. A placement that
+continues from the band above clears in every band it crosses, with the same clear set.
+
+A placement with no color enabled and a non-empty clear set is allowed and only
+erases. A placement whose group lies inside its enables has an empty clear set and
+merges as if it had no group. A page whose word 6 and group fields are all zero has no
+clears. It gives exactly the same lines and the same budget table, byte for byte, as it
+did before knockout groups were added (release 1.1).
+
+The fetcher works out clear(p) once for each placement from its record and the page's
+word 6, and the walker keeps it with each placement that continues into the next band.
+The fetcher passes it to the lanes in bits [25:22] of word 0 of the lane descriptor,
+beside the object, mode, mask and enable bits copied from word 0 of the record. The
+other bits of that word are zero.
+
+A lane takes the placement's colors in order 0 to 3. It decodes an enabled color as
+before, clears a color of clear(p), and passes over the block of any other color. To
+clear a color, the lane opens an ordinary tile-line slot of its output unit for each
+tile column from 0 to the last, flagged as a clear. Such a slot is complete at once,
+with no fault. When it retires it sends the column's groups to that color's merge unit
+as a knockout tile line of level 0 pixels at the column's position (x + 256t for
+column t), with the placement's mask bits (all set without a mask). The merge units are unchanged.
+
+Because a clear is an ordinary slot, every rule of the lane's slots covers it: slots
+retire in order, a mask bank is not reused while a slot that holds it is open, the
+band end marker follows the band's last slot, and the finish monitor measures the band
+up to that marker. A clear therefore never runs under a later placement's mask and
+never lands in the next band.
+
+Faults and spoils treat clears as follows:
+
+- A corrupt tile line of a placement with clears is never merged and is reported as
+  before. The page is spoiled from that band, so the band goes out blank with the
+  spoiled flag and no part of the placement is printed. The placement's clears may
+  still run, but they only write a band that goes out blank.
+- A placement held for a corrupt mask (code 8) holds its clears as it holds its tile
+  lines.
+- A clear reads no tile code and is never reported as corrupt.
+
+Clears add no HyperRAM read. The fetcher reads every tile row's line blocks whole, all
+four colors' blocks included, so a spot layer that places an ordinary four-color object
+reads as much as a process layer, and its lanes pass over the blocks of the cleared
+colors. The lane cost below counts both.
 
 Lane cycle and HyperRAM figures
 -------------------------------
@@ -427,16 +512,19 @@ page.
 
 For a placement p that crosses band line l, the lane cost is
 
-    cost(p, l) = 16 + mask(p, l) + sum over enabled colors and tile columns of
-                 (tile width / 8 + 6) + ceil(disabled(p, l) / 4)
+    cost(p, l) = 16 + mask(p, l) + sum over the colors of enables | clear(p) and
+                 tile columns t of (width(t) / 8 + 6) + ceil(disabled(p, l) / 4)
 
 where mask(p, l) is zero without a mask, and otherwise the number of runs in the mask
 line (its byte length divided by 2, padding included) plus ceil(W / 32) plus 8, and
-disabled(p, l) is the sum of the byte lengths of the line's color blocks whose colors
-the placement does not enable. The lane receives its line block at one word a cycle and
-must pass over the disabled colors' blocks too, which is what the last term counts. The
-busiest lane figure of a band is the largest sum of cost over the placements of one
-band line.
+width(t) is the width of tile column t. disabled(p, l) is the sum of the byte lengths
+of the line's color blocks whose colors the placement does not enable, cleared colors
+included. The lane receives its line block at one word a cycle and must pass over the
+blocks of every color it does not decode, a cleared color's block too, which is what
+the last term counts. A cleared color costs exactly what a decoded color costs for each
+tile column: the set-up of a clear slot is fixed at 6 cycles, the same as a tile
+line's. The busiest lane figure of a band is the largest sum of cost over the
+placements of one band line.
 
 For every placement that crosses band b, the fetcher makes these reads, in order:
 
@@ -476,7 +564,7 @@ placements in fetch order, which is paint order with list order on ties:
    its last byte ends.
 4. A lane starts the placement when it has finished the one before and its line has
    arrived, and it finishes cost(p, l) core cycles later, the disabled colors'
-   blocks included.
+   blocks and the clears included.
 
 The figure is the latest lane finish (or the end of the last read, if later), rounded
 up to whole core cycles, plus 64 cycles for the last token to reach the band end. T
