@@ -718,8 +718,8 @@ carries it, with the failing band (over budget) or record (bad record).
      - Check that failed
      - Outcome
    * - 1
-     - Page header: magic, CRC, zero fields, band count, offsets inside the page,
-       page inside the device and within PAGE_BYTES
+     - Page header: magic, CRC, zero fields (word 6 [3:0] and [31:16] included), band
+       count, offsets inside the page, page inside the device and within PAGE_BYTES
      - 1
    * - 2
      - Budget table CRC
@@ -730,7 +730,8 @@ carries it, with the failing band (over budget) or record (bad record).
      - 2
    * - 8, 9, 10, 11, 12
      - Placement record: CRC, zero bits, geometry, mask fields, sort order (first
-       failing record)
+       failing record). The zero-bit check (9) also fails an overprint placement with
+       a knockout group and a group whose color set in header word 6 is zero.
      - 1
    * - 13
      - An object would pass its pin limit (failing record)
@@ -1023,6 +1024,12 @@ Other meeting points
        and CORRUPT_WHERE show first is free, because the lanes run in parallel.
    * - Two spoil conditions on one page
      - The earliest first spoiled line and its reason are kept.
+   * - A clear and a tile line of another placement on one pixel of one color
+     - Applied in paint order (paint order, then list position), because the lane
+       retires its clear slots and tile-line slots in order.
+   * - A placement's clears and the end of its band
+     - Every clear lands in the placement's own band, ahead of the band end marker,
+       even when the placement is the last of its band line.
    * - A release pass and an admission both waiting
      - The release pass runs first, and admission after it (RTL).
    * - One link side slower than the other
