@@ -371,6 +371,182 @@ lane room, which is what the arbiter's rule lets in. Plain fixed priority, the f
 two columns, would put the masked design case and the placement budget page over the
 limit.
 
+Spot layers
+-----------
+
+A spot layer is a knockout placement that enables one color and clears the other three
+through its knockout group. The specification's lane cost counts a cleared color
+exactly as a decoded one, 256 / 8 + 6 = 38 cycles a tile column, and still counts its
+block in the disabled term, because the lane passes over it in the line block. A
+full-width four-color layer costs 16 + 4 x 32 x 38 = 4,880 cycles. A full-width spot
+layer of an ordinary four-color object at 4:1 does not decode three blocks of 512 bytes
+on each line, so it costs
+
+    16 + 4 x 32 x 38 + ceil(3 x 512 / 4) = 4,880 + 384 = 5,264 cycles.
+
+A 256-pixel masked spot layer costs 188 + ceil(3 x 16 / 4) = 200 cycles, against 188
+for a process layer. An object that is only ever placed as a spot can be stored with
+empty blocks in its other colors, because a block that is not decoded is never
+checked. Its spot layer then costs 4,880 cycles, like a process layer, and its line
+blocks are a quarter of the size.
+
+.. list-table:: Busiest lane a band, spot design cases at 4:1
+   :header-rows: 1
+
+   * - Case
+     - Placements a band line
+     - Lane cycles
+     - Share of the band
+     - Margin to 48,000
+   * - Four full-width process layers
+     - 4
+     - 19,520
+     - 36.0%
+     - 28,480
+   * - Four full-width spot layers
+     - 4
+     - 21,056
+     - 38.8%
+     - 26,944
+   * - Four full-width spot layers, empty blocks in the cleared colors
+     - 4
+     - 19,520
+     - 36.0%
+     - 28,480
+   * - Four layers of 256-pixel masked process objects
+     - 128
+     - 24,064
+     - 44.4%
+     - 23,936
+   * - Four layers of 256-pixel masked spot objects
+     - 128
+     - 25,600
+     - 47.2%
+     - 22,400
+
+Clears read nothing, and the fetcher reads every color's block of a line block, so a
+spot layer of an ordinary object reads exactly what a process layer reads. The rows of
+HyperRAM time per band hold unchanged for the spot versions of both design cases. Four
+full-width spot layers of objects with empty blocks read 136 + 4,096 bytes a band each
+in 9 bursts, which with the walker's reads makes 38 bursts, 17,040 bytes and 9,242
+clocks at doubled latency (8.5% of the band).
+
+The finish figure of four full-width layers follows from the specification's steps.
+A lane's segment of 517 words does not fit beside the one before it in the 1,018-word
+code buffer, so each placement waits until lane 7, whose line comes last in the
+contiguous read, has finished the placement before. In a band in which all four layers
+start, with y a multiple of 8, the figure counts these HyperRAM clocks:
+
+- 3,790 clocks up to the first placement's line blocks: the phase tracking allowance
+  (2,374), the other ports' burst at the band start and again ahead of the first
+  placement (2 x 531), the budget entry (27), four records at 10 cycles each (80), two
+  turnarounds (96), the set-up (16) and the tile-row header with its turnaround
+  (87 + 48),
+- 8,800 clocks of line blocks for each placement (32 bursts of 19 clocks and 16,384
+  bytes at 2 a clock),
+- 730 clocks from a lane 7 finish to the next placement's line blocks (turnaround 48,
+  set-up 16, the other ports' burst 531 and the header 135),
+- twice the lane cost of each placement on lane 7.
+
+That is 3,790 + 3 x 730 + 4 x 8,800 + 8 x cost = 41,180 + 8 x cost clocks, so the
+figure is 20,590 + 4 x cost + 64 = 20,654 + 4 x cost core cycles. It comes to 40,174
+cycles for process layers and 41,710 for spot layers, 12,290 below the 54,000 limit.
+A straddling band reads one more header for each placement and adds 270 cycles.
+
+The masked design case is set by its reads. Each placement takes 491 clocks of set-up
+(16), header (135), mask chunk (19 + 46) and line blocks (19 + 256), against 2 x 200
+= 400 clocks of spot lane work, so every lane keeps up with the reads. A segment is 23
+words, and the lane's room never runs out. After 6,119 clocks of start (the allowance,
+two other ports' bursts, the budget entry, 128 records at 10 cycles each, which is
+longer than their 1,650-clock read, and two turnarounds), the figure is the end of the
+reads plus the last placement's work, rounded up to whole cycles, and the band end:
+(6,119 + 128 x 491 + 400) / 2 + 64 = 34,748 cycles. Process layers give 34,736. A straddling band takes 645 clocks
+for each placement (two headers and two line block reads) and gives 44,604 cycles.
+
+The worst band of the masked case is the one where one row of stacked 12-line objects
+ends after the band's fourth line and the next row starts on its fifth, so that 128
+placements feed lanes 0 to 3 and 128 feed lanes 4 to 7, each with a 104-byte header,
+a 92-byte mask chunk and four 64-byte lines. When the ending row comes first in paint
+order, lanes 4 to 7 receive their first line only after the ending row's reads, and
+their 128 placements of lane work then take longer than the reads that are left. The
+spot layers' 12 extra cycles a placement therefore show in full, 1,536 cycles, and
+this band leaves the smallest margin of the spot design cases. The two figures of this
+band were computed with the model's finish figure (``finish_cycles`` in the page
+builder at commit 8acb932) on the band given directly as these placements, because no
+generated case has this band with spot layers. The same function gives every other
+figure in the table below from the same placement sizes, and it matches the sums
+above. As in HyperRAM time per band, every placement starts in the band, except in the
+worst band, where the 128 placements of the next row start.
+
+.. list-table:: Finish figure, spot design cases at 4:1
+   :header-rows: 1
+
+   * - Case
+     - Process layers
+     - Spot layers
+     - Spot margin to 54,000
+   * - Four full-width layers, y a multiple of 8
+     - 40,174
+     - 41,710
+     - 12,290
+   * - Four full-width layers, straddling band
+     - 40,444
+     - 41,980
+     - 12,020
+   * - Four full-width spot layers, empty blocks in the cleared colors
+     -
+     - 22,579
+     - 31,421
+   * - 128 masked 256-pixel placements, y a multiple of 8
+     - 34,736
+     - 34,748
+     - 19,252
+   * - 128 masked 256-pixel placements, straddling band
+     - 44,592
+     - 44,604
+     - 9,396
+   * - Worst band, the ending row first in paint order
+     - 49,953
+     - 51,489
+     - 2,511
+   * - Worst band, the two rows alternating in paint order
+     - 48,112
+     - 48,124
+     - 5,876
+
+Both spot design cases fit the lane budget with more than 22,000 cycles to spare and
+the finish limit with at least 2,511 cycles. The derivation assumes 4:1 compression,
+and the model's cases are sized from their real bytes. The figures below are those of
+the generated spot cases.
+
+.. list-table:: Spot cases, measured by the model
+   :header-rows: 1
+
+   * - Case
+     - Bands
+     - Busiest lane
+     - Bursts
+     - Bytes
+     - Busiest band at 19
+     - Finish figure
+     - Outcome
+   * - spot_dense (four spot layers over every pixel)
+     - not generated yet
+     -
+     -
+     -
+     -
+     -
+     -
+   * - spot_edges (groups across tile edges under masks, overprint between)
+     - not generated yet
+     -
+     -
+     -
+     -
+     -
+     -
+
 Downloads
 ---------
 
