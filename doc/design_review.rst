@@ -25,6 +25,9 @@ RR2-1 to RR2-6 come
 from a review of the plan as changed after commit 6aa5dd5 (finish figure, arbiter
 hold, serial band fetcher, capture phase tracking, link reset sequence, line
 sequencer wait and link side regions). No fault was found in the link side regions.
+Rows SR-1 to SR-5 come from a review of the plan for spot-color knockout groups
+against the specification and RTL of release 1.1. The scenarios and cases that cover
+them had not been run when the rows were written.
 
 The model unit tests are run by ctest (``make model-test``), and the Murphi models
 and their variants by ``make model`` (outside CI). Every unit testbench named below
@@ -816,3 +819,79 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
      - Not covered as to the release. The reset controller testbench
        (``make -C tb/lib reset_controller``) fails a link reset without its closing
        handshake and a request raised while the last acknowledge is high.
+   * - SR-1
+     - A full-width spot placement (a group of all four colors, color 3 enabled) is
+       the last of its band line. If its clears bypassed the lane's slots, its color 3
+       slot would retire, the band end marker would go out and its 3,072 clear groups
+       would land in the next band. The band would then print the process inks under
+       the spot ink, and the next band would lose them, both without the spoiled flag.
+       Likewise a third masked placement reuses the first one's mask bank while the
+       first still has clears to send, and the first is cleared under the wrong mask.
+     - major
+     - A cleared color goes through the lane as ordinary tile-line slots flagged as
+       clears, one for each tile column, complete at once. The mask bank hold, the
+       in-order retire, the band end marker and the finish monitor therefore cover
+       every clear (specification, Knockout groups).
+     - Top-level scenarios in ``make -C tb/top ci``: ``spot_last`` (a spot placement
+       last in its band line, whose clears must land in its own band),
+       ``spot_bank_reuse`` (three masked placements in a row, the third reusing the
+       first one's mask bank while the first has clears pending), ``spot_corrupt`` (a
+       corrupt tile line in a placement with clears), ``spot_reset_core`` and
+       ``spot_reset_hyperram`` (each reset with clears in flight). The full case
+       ``spot_edges`` (outside CI). Not run yet.
+   * - SR-2
+     - The plan gave a full-width four-color layer 4,864 lane cycles, where the cost
+       formula gives 16 + 4 x 32 x 38 = 4,880. It left the set-up s of a clear slot
+       open, so a spot layer that enables one color and clears three, at 4,304 + 96s
+       + ceil(disabled / 4) cycles, could not be checked against the budgets. The
+       fetcher computes the busiest-lane figure and compares it for equality with the
+       budget entry, so a clear term counted by the walker alone would spoil every
+       band with a clear.
+     - minor
+     - The specification fixes s at 6, so a cleared color costs exactly what a decoded
+       one costs for each tile column, and its block stays in the disabled term
+       (Lane cycle and HyperRAM figures). The page builder and the fetcher count the
+       same term. Sizes and margins (Spot layers) derives both design cases at 4:1:
+       four full-width spot layers take 21,056 lane cycles with a finish figure of at
+       most 41,980, and four layers of 256-pixel masked spot objects take 25,600 with
+       at most 51,489 in their worst band.
+     - The full case ``spot_dense`` at 7,375 lines a second (outside CI), whose
+       fetcher recounts every band's busiest lane against its entry and whose finish
+       monitor checks every band against its figure. Not covered: no generated case
+       has the masked spot design case, which is derived only. Not run yet.
+   * - SR-3
+     - The plan expected a spot layer to read a quarter of a process layer's tile
+       bytes. The fetcher reads all four color blocks of each line in one contiguous read, so
+       a spot layer that places an ordinary four-color object reads as much as a
+       process layer.
+     - minor
+     - The specification says so (Knockout groups), and ``spot_dense`` is sized from
+       its real bytes. Only an object stored with empty blocks in its cleared colors
+       reads less.
+     - The HyperRAM figures of the full case ``spot_dense`` against its budget
+       entries, which the walker and fetcher recount in every band. Not run yet.
+   * - SR-4
+     - The change takes the design to about 73,600 slice logic cells (88.0% of the
+       device), while the plan no longer mentions the 78% headroom aim that was
+       already missed.
+     - minor
+     - The 78% aim stays listed as missed. The requirement of under a tenth more
+       logic, at most 7,208 cells over the 72,082 of release 1.1, is measured from the
+       utilisation table before and after.
+     - Open until the release run: the utilisation table of the release commit beside
+       that of release 1.1 (Utilisation).
+   * - SR-5
+     - The scheduler testbench's page with a reserved placement bit sets word 0 bit 23,
+       which now names group 2. With a zero color set for that group the page could be
+       refused under a new reason.
+     - minor
+     - An overprint placement with a group and a group with a zero color set are
+       refused by the zero-bit check with the existing reason 9, and the record checks
+       keep their order (specification, Admission).
+     - The scheduler testbench's scenario ``invalid_pages`` unchanged, whose page
+       "record zero bit" must still be refused with reason 9. Top-level scenarios
+       ``spot_refuse_overprint``, ``spot_refuse_zero_group`` and ``spot_refuse_word6``
+       (one for each new refusal) and ``spot_mixed`` (a spot page and a release 1.1
+       page in both orders) in ``make -C tb/top ci``. The model's release 1.1 identity
+       check, which requires every release 1.1 case to give the same lines and budget
+       table, byte for byte. Not run yet.
