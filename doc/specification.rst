@@ -1302,9 +1302,9 @@ Derived sizes and resets
 
 Two documents belong to this specification. Sizes and margins derives the line and
 band periods, the lane rate, the link lane rate and framing, the HyperRAM time per
-band at single and doubled latency, the download and pause budget with the receive
-FIFO depth, the band store, the lane code buffer and the trigger-to-line latency in
-the prototype and in silicon. Resets of one domain and spoiled pages states what a
+band at single and doubled latency, the lane cycles and finish figures of spot layers,
+the download and pause budget with the receive FIFO depth, the band store, the lane
+code buffer and the trigger-to-line latency in the prototype and in silicon. Resets of one domain and spoiled pages states what a
 reset of each clock domain alone does and what each spoil condition does.
 
 The power-up reset of the whole design is also run in Icarus with four-state values
