@@ -453,7 +453,7 @@ placement clears the colors
 
     clear(p) = 0                         for any other placement
 
-The placement paints its enabled colors exactly as the merge rules above say. Under
+The placement paints its enabled colors as the merge rules above say. Under
 its shape it sets every color of clear(p) to level 0 and leaves every other color
 unchanged. The shape is the rectangle of pixels x to x + W - 1 on lines y to y + H - 1
 and, with a mask, only the pixels whose mask bit is set. A clear is a knockout of
@@ -467,9 +467,9 @@ merges as if it had no group. A page whose word 6 and group fields are all zero 
 clears. It gives exactly the same lines and the same budget table, byte for byte, as it
 did before knockout groups were added (release 1.1).
 
-The fetcher works out clear(p) once for each placement from its record and the page's
-word 6, and the walker keeps it with each placement that continues into the next band.
-The fetcher passes it to the lanes in bits [25:22] of word 0 of the lane descriptor,
+The walker and fetcher work out clear(p) once for each placement from its record and
+the page's word 6, and the walker keeps it in the entry of each placement that
+continues into the next band. The fetcher passes it to the lanes in bits [25:22] of word 0 of the lane descriptor,
 beside the object, mode, mask and enable bits copied from word 0 of the record. The
 other bits of that word are zero.
 
@@ -479,7 +479,8 @@ clear a color, the lane opens an ordinary tile-line slot of its output unit for 
 tile column from 0 to the last, flagged as a clear. Such a slot is complete at once,
 with no fault. When it retires it sends the column's groups to that color's merge unit
 as a knockout tile line of level 0 pixels at the column's position (x + 256t for
-column t), with the placement's mask bits (all set without a mask). The merge units are unchanged.
+column t), with the placement's mask bits (all set without a mask). The merge units
+are unchanged.
 
 Because a clear is an ordinary slot, every rule of the lane's slots covers it: slots
 retire in order, a mask bank is not reused while a slot that holds it is open, the
