@@ -26,8 +26,8 @@ from a review of the plan as changed after commit 6aa5dd5 (finish figure, arbite
 hold, serial band fetcher, capture phase tracking, link reset sequence, line
 sequencer wait and link side regions). No fault was found in the link side regions.
 Rows SR-1 to SR-5 come from a review of the plan for spot-color knockout groups
-against the specification and RTL of release 1.1. The scenarios and cases that cover
-them had not been run when the rows were written.
+against the specification and RTL of release 1.1. Their top-level scenarios and full
+runs had not been run when the rows were written, and each row says what was.
 
 The model unit tests are run by ctest (``make model-test``), and the Murphi models
 and their variants by ``make model`` (outside CI). Every unit testbench named below
@@ -857,8 +857,11 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        at most 51,489 in their worst band.
      - The full case ``spot_dense`` at 7,375 lines a second (outside CI), whose
        fetcher recounts every band's busiest lane against its entry and whose finish
-       monitor checks every band against its figure. Not covered: no generated case
-       has the masked spot design case, which is derived only. Not run yet.
+       monitor checks every band against its figure. Not run yet. The model's
+       ``spot_dense`` (commit bc17004) is admitted with a busiest lane of at most
+       21,492 cycles and finish figures of at most 45,559 (Sizes and margins, Spot
+       layers). Not covered: no generated case has the masked spot design case, which
+       is derived only.
    * - SR-3
      - The plan expected a spot layer to read a quarter of a process layer's tile
        bytes. The fetcher reads all four color blocks of each line in one contiguous read, so
@@ -869,7 +872,9 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        its real bytes. Only an object stored with empty blocks in its cleared colors
        reads less.
      - The HyperRAM figures of the full case ``spot_dense`` against its budget
-       entries, which the walker and fetcher recount in every band. Not run yet.
+       entries, which the walker and fetcher recount in every band. Not run yet. The
+       model's ``spot_dense`` (commit bc17004) has the bursts and bytes of ``dense`` in
+       every band, 157 to 161 bursts and at most 79,584 bytes.
    * - SR-4
      - The change takes the design to about 73,600 slice logic cells (88.0% of the
        device), while the plan no longer mentions the 78% headroom aim that was
@@ -892,6 +897,8 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        "record zero bit" must still be refused with reason 9. Top-level scenarios
        ``spot_refuse_overprint``, ``spot_refuse_zero_group`` and ``spot_refuse_word6``
        (one for each new refusal) and ``spot_mixed`` (a spot page and a release 1.1
-       page in both orders) in ``make -C tb/top ci``. The model's release 1.1 identity
-       check, which requires every release 1.1 case to give the same lines and budget
-       table, byte for byte. Not run yet.
+       page in both orders) in ``make -C tb/top ci``, not run yet. The model's CTest
+       ``release_identity``, which expands every case of release 1.1 with the
+       generators of that release and of the change and compares every file byte for
+       byte. On the model of commit bc17004 it passed with 31 cases, 217 files and
+       202,737,290 bytes identical.
