@@ -52,6 +52,7 @@ module rme_decoder_lane (
     reg        mode;
     reg        masked;
     reg [3:0]  enables;
+    reg [3:0]  clears;
     reg [12:0] place_x;
     reg [13:0] width;
     reg [15:0] block_bytes [0:3];
@@ -204,7 +205,7 @@ module rme_decoder_lane (
                 end
 
                 PHASE_SUMS: begin
-                    colors_left <= enables;
+                    colors_left <= enables | clears;
                     hold        <= 1'b0;
                     phase       <= PHASE_STARTS;
                 end
@@ -268,6 +269,7 @@ module rme_decoder_lane (
             mode    <= word_data[16];
             masked  <= word_data[17];
             enables <= word_data[21:18];
+            clears  <= word_data[25:22];
         end
         if ((phase == PHASE_DESCRIPTOR) && word_valid) begin
             case (descriptor_index)
@@ -310,7 +312,8 @@ module rme_decoder_lane (
         color_word   <= start_byte[19:2];
         color_offset <= start_byte[1:0];
         color_raw    <= start_raw;
-        color_words  <= (block_bytes[next_color] == 16'd0) ? 17'd0 : ((start_raw + 17'd3) >> 2);
+        color_words  <= ((block_bytes[next_color] == 16'd0) || !enables[next_color]) ? 17'd0 :
+                        ((start_raw + 17'd3) >> 2);
     end
 
     // code bytes
@@ -341,6 +344,7 @@ module rme_decoder_lane (
     wire [1:0]  line_slot;
     wire [4:0]  line_column;
     wire [5:0]  line_groups;
+    wire        line_clear;
     wire        line_close;
     wire [1:0]  close_slot;
     wire        close_leftover;
@@ -362,6 +366,7 @@ module rme_decoder_lane (
         .clk           (clk),
         .rst           (rst),
         .color_start   (color_begin),
+        .color_clear   (!enables[next_color]),
         .color_bytes   (block_bytes[next_color]),
         .last_column   (last_column),
         .last_groups   (last_groups),
@@ -377,6 +382,7 @@ module rme_decoder_lane (
         .line_slot     (line_slot),
         .line_column   (line_column),
         .line_groups   (line_groups),
+        .line_clear    (line_clear),
         .line_close    (line_close),
         .close_slot    (close_slot),
         .close_leftover(close_leftover),
@@ -464,6 +470,7 @@ module rme_decoder_lane (
         .line_slot       (line_slot),
         .line_column     (line_column),
         .line_groups     (line_groups),
+        .line_clear      (line_clear),
         .line_color      (color),
         .line_x          (place_x),
         .line_masked     (masked),

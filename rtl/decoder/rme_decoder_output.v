@@ -9,6 +9,7 @@ module rme_decoder_output (
     input  wire [1:0]  line_slot,
     input  wire [4:0]  line_column,
     input  wire [5:0]  line_groups,
+    input  wire        line_clear,
     input  wire [1:0]  line_color,
     input  wire [12:0] line_x,
     input  wire        line_masked,
@@ -77,6 +78,7 @@ module rme_decoder_output (
     reg [1:0]  color    [0:2];
     reg [4:0]  column   [0:2];
     reg [5:0]  groups   [0:2];
+    reg        clear    [0:2];
     reg [12:0] base_x   [0:2];
     reg        masked   [0:2];
     reg        bank     [0:2];
@@ -93,6 +95,7 @@ module rme_decoder_output (
 
     reg        issued;
     reg [1:0]  issued_color;
+    reg        issued_clear;
     reg        issued_masked;
     reg [1:0]  issued_byte;
     reg [12:0] issued_x;
@@ -119,7 +122,7 @@ module rme_decoder_output (
     wire       issue_last = index_now == (groups[out_slot] - 6'd1);
     wire       retire    = report || (head_ready && head_quiet) || (issue && issue_last);
 
-    assign tile_rd_en   = issue;
+    assign tile_rd_en   = issue && !clear[out_slot];
     assign tile_rd_slot = out_slot;
     assign tile_rd_addr = index_now[4:0];
     assign mask_rd_en   = issue && masked[out_slot];
@@ -163,7 +166,8 @@ module rme_decoder_output (
         end else begin
             for (s = 0; s < 3; s = s + 1) begin
                 if (line_open && (line_slot == s[1:0])) begin
-                    state[s]   <= SLOT_DECODING;
+                    // a clear has nothing to decode or check
+                    state[s]   <= line_clear ? SLOT_DONE : SLOT_DECODING;
                     code[s]    <= 4'd0;
                     dropped[s] <= 1'b0;
                     masked[s] <= line_masked;
@@ -198,8 +202,9 @@ module rme_decoder_output (
             color[line_slot]    <= line_color;
             column[line_slot]   <= line_column;
             groups[line_slot]   <= line_groups;
+            clear[line_slot]    <= line_clear;
             base_x[line_slot]   <= line_x + {line_column, 8'd0};
-            mode[line_slot]     <= line_mode;
+            mode[line_slot]     <= line_mode && !line_clear;
             hold[line_slot]     <= line_hold;
             object[line_slot]   <= line_object;
             tile_row[line_slot] <= line_tile_row;
@@ -227,6 +232,7 @@ module rme_decoder_output (
 
     always @(posedge clk) begin
         issued_color  <= color[out_slot];
+        issued_clear  <= clear[out_slot];
         issued_masked <= masked[out_slot];
         issued_byte   <= index_now[1:0];
         issued_x      <= base_x[out_slot] + {4'd0, index_now, 3'd0};
@@ -244,7 +250,8 @@ module rme_decoder_output (
         endcase
     end
 
-    wire [39:0] entry = {issued_mode, issued_x, issued_masked ? mask_byte : 8'hFF, tile_rd_data, issued_color};
+    wire [15:0] pixels = issued_clear ? 16'd0 : tile_rd_data;
+    wire [39:0] entry  = {issued_mode, issued_x, issued_masked ? mask_byte : 8'hFF, pixels, issued_color};
     wire [39:0] head  = fifo[fifo_read];
     wire [1:0]  head_color = head[1:0];
     wire        ending = end_pending != 4'd0;

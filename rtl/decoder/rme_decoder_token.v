@@ -6,6 +6,7 @@ module rme_decoder_token (
     input  wire        rst,
 
     input  wire        color_start,
+    input  wire        color_clear,
     input  wire [15:0] color_bytes,
     input  wire [4:0]  last_column,
     input  wire [5:0]  last_groups,
@@ -23,6 +24,7 @@ module rme_decoder_token (
     output reg  [1:0]  line_slot,
     output reg  [4:0]  line_column,
     output reg  [5:0]  line_groups,
+    output reg         line_clear,
     output reg         line_close,
     output reg  [1:0]  close_slot,
     output reg         close_leftover,
@@ -47,6 +49,7 @@ module rme_decoder_token (
     localparam [1:0] KIND_COPY    = 2'd2;
 
     reg        color_busy;
+    reg        clear_open;
     reg        line_active;
     reg        line_fresh;
     reg        last_line;
@@ -146,7 +149,7 @@ module rme_decoder_token (
     // A failed CRC ends the rest of its color. The next line of that color has
     // already started by then, so it is dropped without a report.
     wire crc_fail   = crc_valid && !crc_match;
-    wire cancel     = crc_fail && color_busy && (line_column != 5'd0);
+    wire cancel     = crc_fail && color_busy && !line_clear && (line_column != 5'd0);
     wire [1:0] next_slot = (line_slot == 2'd2) ? 2'd0 : line_slot + 2'd1;
     wire last_wait  = line_column == last_column;
     wire last_after = (line_column + 5'd1) == last_column;
@@ -155,6 +158,8 @@ module rme_decoder_token (
         if (rst) begin
             color_busy     <= 1'b0;
             color_done     <= 1'b0;
+            clear_open     <= 1'b0;
+            line_clear     <= 1'b0;
             line_active    <= 1'b0;
             line_fresh     <= 1'b0;
             last_line      <= 1'b0;
@@ -183,6 +188,8 @@ module rme_decoder_token (
 
             if (color_start) begin
                 color_busy   <= 1'b1;
+                line_clear   <= color_clear;
+                clear_open   <= 1'b0;
                 line_active  <= 1'b0;
                 line_column  <= 5'd0;
                 block_left   <= color_bytes;
@@ -205,6 +212,25 @@ module rme_decoder_token (
                 line_active  <= 1'b0;
                 color_busy   <= 1'b0;
                 color_done   <= 1'b1;
+            end else if (color_busy && line_clear) begin
+                // A cleared color opens each column's slot with nothing to decode. The
+                // column moves on a cycle after the open, because the output unit takes
+                // it with the open.
+                if (clear_open) begin
+                    clear_open <= 1'b0;
+                    if (last_line) begin
+                        color_busy <= 1'b0;
+                        color_done <= 1'b1;
+                    end else begin
+                        line_column <= line_column + 5'd1;
+                    end
+                end else if (slot_free[next_slot]) begin
+                    clear_open  <= 1'b1;
+                    line_slot   <= next_slot;
+                    line_open   <= 1'b1;
+                    line_groups <= last_wait ? last_groups : 6'd32;
+                    last_line   <= last_wait;
+                end
             end else if (color_busy && !line_active) begin
                 // open the next line once its slot is free
                 if (slot_free[next_slot]) begin
