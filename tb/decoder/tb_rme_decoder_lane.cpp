@@ -41,6 +41,7 @@ struct Placement {
     bool overprint = false;
     bool masked = false;
     uint8_t enables = 0xF;
+    uint8_t clears = 0;          // clear set of the descriptor, knockout only
     int line_in_row = 0;
     int tile_row = 0;
     std::array<Bytes, 4> block;
@@ -334,7 +335,8 @@ bool build_expected(const std::vector<Band>& bands, Expected& expected, std::str
 
             // descriptor, mask words and line block
             expected.stream.push_back({uint32_t(p.object) | uint32_t(p.overprint) << 16 |
-                                           uint32_t(p.masked) << 17 | uint32_t(p.enables) << 18,
+                                           uint32_t(p.masked) << 17 | uint32_t(p.enables) << 18 |
+                                           uint32_t(p.clears) << 22,
                                        0});
             expected.stream.push_back({uint32_t(p.x) | uint32_t(p.width) << 16, 0});
             expected.stream.push_back({uint32_t(length[0]) << 16 | length[1], 0});
@@ -357,7 +359,8 @@ bool build_expected(const std::vector<Band>& bands, Expected& expected, std::str
                                                uint32_t(line[i + 2]) << 8 | line[i + 3],
                                            2});
 
-            cost += rme::placement_line_cost(p.width, p.enables, p.masked ? mask_bytes : -1);
+            // a cleared color costs what a decoded one does
+            cost += rme::placement_line_cost(p.width, p.enables | p.clears, p.masked ? mask_bytes : -1);
 
             // mask check and report
             Bytes bits;
@@ -368,10 +371,24 @@ bool build_expected(const std::vector<Band>& bands, Expected& expected, std::str
                     expected.reports.push_back({8, p.object, p.tile_row, p.line_in_row, 0, 0});
             }
 
-            // decode each enabled color and release the columns before a fault
+            // decode each enabled color and release the columns before a fault, and
+            // knock out each cleared color to level 0 under the shape
             for (int color = 0; color < 4; color++) {
-                if (!((p.enables >> color) & 1))
+                if (!((p.enables >> color) & 1)) {
+                    if (!((p.clears >> color) & 1) || !mask_ok)
+                        continue;
+                    for (int x = 0; x < p.width; x += 8) {
+                        Group group;
+                        for (int i = 0; i < 8; i++)
+                            group.mask |= uint8_t((!p.masked || bits[x + i]) << i);
+                        group.x = uint16_t(p.x + x);
+                        group.placement = expected.placements - 1;
+                        group.column = x / 256;
+                        expected.groups[color].push_back(group);
+                        expected.group_count++;
+                    }
                     continue;
+                }
                 expected.census.add(p.block[color], p.width);
                 rme::ColorBlockResult result =
                     rme::decode_color_block(p.block[color].data(), p.block[color].size(), p.width);
@@ -437,6 +454,7 @@ struct RunOptions {
     double input_rate = 1.0;  // chance that the fetcher offers a word in a cycle
     double ready_rate = 1.0;  // chance that a color unit is ready in a cycle
     bool check_cost = false;  // lane_busy_cycles must stay within the cost formula
+    bool print_bands = false; // print each band's busy cycles beside its cost
     long interrupt = 0;       // cycles of unchecked traffic cut off by a reset first
     unsigned seed = 1;
 };
@@ -594,6 +612,8 @@ public:
                         result.min_slack = std::min(result.min_slack, cost - busy);
                     result.max_busy = std::max(result.max_busy, busy);
                     result.max_cost = std::max(result.max_cost, cost);
+                    if (options.print_bands)
+                        printf("  band %zu busy %ld cost %ld\n", band, busy, cost);
                     if (options.check_cost && busy > cost)
                         result.over.push_back("band " + std::to_string(band) + " took " + std::to_string(busy) +
                                               " busy cycles, cost formula gives " + std::to_string(cost));
@@ -1063,6 +1083,41 @@ const std::vector<Case>& cases()
                  odd.placements.push_back(random_placement(rng, 272, enables, i % 2 == 0));
              }
              bands.push_back(odd);
+             return true;
+         }},
+        {"clear_smoke", true,
+         [](Rng& rng, std::vector<Band>& bands, RunOptions& options) {
+             // spot layers that enable one color and clear the other three
+             options.check_cost = true;
+             options.print_bands = true;
+             auto spot = [&](int width, int color, bool masked) {
+                 Placement p = random_placement(rng, width, uint8_t(1 << color), masked);
+                 p.overprint = false;
+                 p.clears = uint8_t(0xF & ~(1 << color));
+                 p.block[color] = encode_block(rng, width, Style::short_tokens);
+                 return p;
+             };
+             for (int color : {0, 3}) {
+                 Band wide;
+                 wide.placements.push_back(spot(8192, color, color == 3));
+                 wide.placements.back().x = 0;
+                 bands.push_back(wide);
+             }
+             Band small;
+             for (int i = 0; i < 60; i++)
+                 small.placements.push_back(spot(16, i % 4, i % 3 == 0));
+             bands.push_back(small);
+             // erasers and partial groups between overprint placements
+             Band mixed;
+             for (int i = 0; i < 12; i++) {
+                 int width = random_width(rng);
+                 uint8_t enables = uint8_t(i % 4 == 0 ? 0 : pick(rng, 0, 15));
+                 Placement p = random_placement(rng, width, enables, chance(rng, 0.5));
+                 if (!p.overprint)
+                     p.clears = uint8_t(pick(rng, 1, 15) & ~enables);
+                 mixed.placements.push_back(p);
+             }
+             bands.push_back(mixed);
              return true;
          }},
         {"input_bound", false,
