@@ -132,11 +132,13 @@ module rme_decoder_output (
 
     reg [2:0] holds_bank0;
     reg [2:0] holds_bank1;
+    reg [2:0] holds_clear;
     integer k;
     always @* begin
         for (k = 0; k < 3; k = k + 1) begin
             holds_bank0[k] = (state[k] != SLOT_FREE) && masked[k] && !bank[k];
             holds_bank1[k] = (state[k] != SLOT_FREE) && masked[k] && bank[k];
+            holds_clear[k] = (state[k] != SLOT_FREE) && clear[k];
         end
     end
 
@@ -148,7 +150,10 @@ module rme_decoder_output (
     // the band end comes with its last line already retired, or retiring now
     wire end_now = (state[newest_slot] == SLOT_FREE) || (retire && (out_slot == newest_slot));
 
-    assign end_busy     = end_hold || end_after[0] || end_after[1] || end_after[2];
+    // The band end word also waits for open clears. A cleared color is done as soon
+    // as its slots are open, so up to three lines of clears would otherwise drain
+    // into the next band's lane time.
+    assign end_busy     = end_hold || end_after[0] || end_after[1] || end_after[2] || (holds_clear != 3'd0);
 
     // track each slot through decode, check and retire
     integer s;

@@ -1103,6 +1103,22 @@ const std::vector<Case>& cases()
                  wide.placements.back().x = 0;
                  bands.push_back(wide);
              }
+             // a band of one small placement behind a band that ends in clears
+             {
+                 Band wide;
+                 wide.placements.push_back(spot(8192, 0, false));
+                 wide.placements.back().x = 0;
+                 bands.push_back(wide);
+                 Band single;
+                 single.placements.push_back(spot(16, 0, false));
+                 bands.push_back(single);
+             }
+             for (int color = 0; color < 4; color++)
+                 for (bool masked : {false, true}) {
+                     Band single;
+                     single.placements.push_back(spot(16, color, masked));
+                     bands.push_back(single);
+                 }
              Band small;
              for (int i = 0; i < 60; i++)
                  small.placements.push_back(spot(16, i % 4, i % 3 == 0));
