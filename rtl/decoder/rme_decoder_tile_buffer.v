@@ -21,7 +21,8 @@ module rme_decoder_tile_buffer (
 );
 
     // The decoder only reads the slot it is filling and the output only reads a
-    // checked slot, so each buffer has one reader at a time.
+    // checked slot, so each buffer has one reader at a time. The output's read picks
+    // the address, because the decoder's read enable is late in the cycle.
     wire [15:0] read_data [0:2];
     reg  [1:0]  decode_slot_read;
     reg  [1:0]  output_slot_read;
@@ -41,7 +42,7 @@ module rme_decoder_tile_buffer (
                 .wr_addr(write_addr),
                 .wr_data(write_data),
                 .rd_en  (decode_here || output_here),
-                .rd_addr(decode_here ? decode_rd_addr : output_rd_addr),
+                .rd_addr(output_here ? output_rd_addr : decode_rd_addr),
                 .rd_data(read_data[slot])
             );
         end
