@@ -1123,6 +1123,15 @@ const std::vector<Case>& cases()
              for (int i = 0; i < 60; i++)
                  small.placements.push_back(spot(16, i % 4, i % 3 == 0));
              bands.push_back(small);
+             // a placement held for its corrupt mask holds its clears
+             Band held;
+             held.placements.push_back(spot(272, 2, true));
+             Placement bad = mask_fault_placement(rng, 0);
+             bad.overprint = false;
+             bad.clears = uint8_t(0xF & ~bad.enables);
+             held.placements.push_back(bad);
+             held.placements.push_back(spot(272, 1, true));
+             bands.push_back(held);
              // erasers and partial groups between overprint placements
              Band mixed;
              for (int i = 0; i < 12; i++) {
