@@ -88,3 +88,48 @@ spread between seeds.
 Run 1 and run 2 were not kept beyond the lines above. Hold time is not reported
 out of context, and no routed-delay check was run across clock domains, because the
 lane has only the core clock.
+
+## Spot-color clear slots
+
+The clear slots of the spot-color change were measured against the lane of release
+1.1 (929aae4) with the same target and tools, seeds 1 to 3. The release lane gives
+other figures than the table above, which came from an earlier lane.
+
+| Commit | Fmax seed 1 | Seed 2 | Seed 3 | LUT4 | CCU2C | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|---|---|
+| 929aae4, release 1.1 | 74.04 MHz | 77.18 MHz | 72.18 MHz | 1,819 | 309 | 2,921 | 1,113 |
+| bd9dd9c, clear slots | 73.52 MHz | 74.18 MHz | 71.55 MHz | 1,865 | 309 | 2,967 | 1,124 |
+
+The slack at 66.7 MHz went from 1.49, 2.04 and 1.14 ns to 1.39, 1.51 and 1.02 ns.
+The block RAMs (3 DP16KD) and LUT RAM (49 TRELLIS_RAMW) did not change. The clear
+slots add 46 LUT4 and 11 flip-flops a lane, 368 LUT4 and 88 flip-flops for the eight
+lanes.
+
+In 929aae4 the worst path ends at the tile line buffer's read data on seeds 1 and 3
+and at the code buffer RAM's read enable on seed 2. In bd9dd9c it ends at the tile
+line buffer's read enable on seeds 1 and 3 (seed 3: 13.98 ns, 3.65 ns logic and
+10.32 ns routing) and again at the code buffer RAM's read enable on seed 2. No path
+through the clear logic is among them.
+
+| Commit | Change | Fmax seed 1 | Seeds 2, 3 | TRELLIS_COMB |
+|---|---|---|---|---|
+| a8c0fb4 | clear slots | 75.75 MHz | 73.98, 75.65 MHz | 2,938 |
+| a8c0fb4, not kept | tile line buffer address picked by the output's read | 74.68 MHz | 73.75, 74.73 MHz | 2,950 |
+| acb83ca | band end word waits for open clears | 70.73 MHz | 66.59 MHz fail, 69.74 MHz | 2,969 |
+| bd9dd9c | tile line buffer address picked by the output's read | 73.52 MHz | 74.18, 71.55 MHz | 2,967 |
+
+The band end wait added no logic to the failing path. Seed 2 of acb83ca failed on the
+path from the byte window through the token step and the tile line buffer's address
+mux to its LUT RAM read, with 11.36 ns of its 15.02 ns in routing:
+
+```
+ERROR: Max frequency for clock 'clk': 66.59 MHz (FAIL at 66.70 MHz)
+Info: 3.65 ns logic, 11.36 ns routing
+```
+
+The decoder only reads the slot that it fills and the output only reads a checked
+slot, so the output's read can select the address, and the decoder's read enable then
+reaches only the read data register's enable. That is what bd9dd9c does. On a8c0fb4
+the same change lowered seeds 1 and 3, so it was first left out. The first line of
+each seed log is the placer's estimate. The figures here are the routed ones, which
+are the last line.
