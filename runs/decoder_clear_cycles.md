@@ -17,6 +17,7 @@ enables one color, clears the other three and has flat code in the cleared color
 | 3 | one 16-pixel spot placement, behind a band like band 0 | 23 | 48 |
 | 4 to 11 | one 16-pixel spot placement, each color enabled in turn, with and without mask | 23 to 31 | 48 to 61 |
 | 12 | sixty 16-pixel spot placements, every third with mask | 1,457 | 3,108 |
+| 13 | 272-pixel spot placements with masks around one held for a corrupt mask | 438 | 622 |
 | 14 | twelve placements of random width, overprint ones between erasers and partial groups | 14,134 | 16,560 |
 
 ## Band end
