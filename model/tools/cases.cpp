@@ -1402,6 +1402,52 @@ void make_spot_refuse(Builder& builder, Case& out, const Spec& spec, const std::
     builder.add_page(lines, placements, "clean spot page after the refusal", groups);
 }
 
+// Group table of the masked spot cases. A placement enables one color, and each group
+// it may name clears the other three: group 1 holds every color, group 2 every color
+// but 3 and group 3 every color but 0.
+const GroupTable masked_spot_groups = {0, 0xF, 0x7, 0xE};
+
+// Turn every placement of the page into a spot placement and rebuild the page
+void make_masked_spot_page(Builder& builder, Case& out, const Spec& spec, const std::string& note,
+                           const std::function<uint16_t(const Placement&)>& paint_order)
+{
+    CasePage& page = out.pages.back();
+    Random random(spec.seed * 977 + 13);
+    for (Placement& p : page.placements) {
+        int color = random.uniform(0, 3);
+        std::vector<uint8_t> groups;
+        for (uint8_t group = 1; group <= knockout_groups; group++)
+            if (clear_colors(MergeMode::knockout, group, uint8_t(1 << color), masked_spot_groups) ==
+                uint8_t(0xF & ~(1 << color)))
+                groups.push_back(group);
+        p.mode = MergeMode::knockout;
+        p.color_enables = uint8_t(1 << color);
+        p.group = groups[random.uniform(0, int(groups.size()) - 1)];
+        p.paint_order = paint_order(p);
+    }
+    page.build = builder.try_page(page.build.header.page_number, page.build.header.bands * band_lines, page.placements,
+                                  masked_spot_groups);
+    page.note = note;
+    require_within_budgets(page);
+}
+
+// The masked256 page with every placement a spot placement
+void make_spot_masked256(Builder& builder, Case& out, const Spec& spec)
+{
+    make_masked256(builder, spec);
+    make_masked_spot_page(builder, out, spec, "four layers of masked 256-pixel spot objects",
+                          [](const Placement& p) { return p.paint_order; });
+}
+
+// The masked256_worst page with every placement a spot placement, the ending row
+// painted before the starting one
+void make_spot_masked256_worst(Builder& builder, Case& out, const Spec& spec)
+{
+    make_masked256_worst(builder, spec);
+    make_masked_spot_page(builder, out, spec, "masked256 worst band of spot objects, the ending row painted first",
+                          [](const Placement& p) { return uint16_t(p.paint_order + (p.y ? 4 : 0)); });
+}
+
 void make_spot(Builder& builder, Case& out, const Spec& spec)
 {
     const std::string& kind = spec.kind;
@@ -1409,6 +1455,10 @@ void make_spot(Builder& builder, Case& out, const Spec& spec)
         make_spot_dense(builder, spec);
     else if (kind == "spot_edges")
         make_spot_edges(builder, spec);
+    else if (kind == "spot_masked256")
+        make_spot_masked256(builder, out, spec);
+    else if (kind == "spot_masked256_worst")
+        make_spot_masked256_worst(builder, out, spec);
     else if (kind == "spot_short")
         make_spot_short(builder, spec);
     else if (kind == "spot_last")
@@ -1454,7 +1504,8 @@ std::vector<std::string> kinds()
             "corrupt_7_length", "corrupt_7_segment", "corrupt_8", "corrupt_8_crc", "corrupt_8_bits", "corrupt_8_count",
             "budget_limit", "budget_over", "short", "random", "late_band", "starved_lane", "masked256_worst",
             "back_to_back", "budget_all", "last_band", "spot_dense", "spot_edges", "spot_short", "spot_last",
-            "spot_bank_reuse", "spot_corrupt", "spot_refuse_overprint", "spot_refuse_zero_group", "spot_refuse_word6"};
+            "spot_bank_reuse", "spot_corrupt", "spot_masked256", "spot_masked256_worst", "spot_refuse_overprint",
+            "spot_refuse_zero_group", "spot_refuse_word6"};
 }
 
 int default_lines(const std::string& kind)
@@ -1463,6 +1514,10 @@ int default_lines(const std::string& kind)
         return 8192;
     if (kind == "spot_edges")
         return 1024;
+    if (kind == "spot_masked256")
+        return 2048;
+    if (kind == "spot_masked256_worst")
+        return 16;
     if (kind == "spot_corrupt")
         return 64;
     if (kind == "spot_bank_reuse" || kind.rfind("spot_refuse_", 0) == 0)
