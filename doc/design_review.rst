@@ -860,8 +860,14 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        monitor checks every band against its figure. Not run yet. The model's
        ``spot_dense`` (commit bc17004) is admitted with a busiest lane of at most
        21,492 cycles and finish figures of at most 45,559 (Sizes and margins, Spot
-       layers). Not covered: no generated case has the masked spot design case, which
-       is derived only.
+       layers). The masked spot design case is generated as ``spot_masked256`` and its
+       worst band, the ending row first, as ``spot_masked256_worst`` (commit
+       85ed63c). Both are expanded at full size by ctest (``make model-test``), which
+       fails on a band over a budget or its finish figure. They are admitted with a
+       busiest lane of at most 25,550 cycles and a finish figure of at most 47,398,
+       6,602 cycles below the limit. The model compresses the objects beyond 4:1, so
+       the derived margin of 2,511 cycles is not reached by a generated case. Not
+       covered: no top-level run of either masked spot case has been made.
    * - SR-3
      - The plan expected a spot layer to read a quarter of a process layer's tile
        bytes. The fetcher reads all four color blocks of each line in one contiguous read, so
