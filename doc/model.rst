@@ -317,6 +317,18 @@ exits non-zero with a ``FAIL`` line when any check fails.
        layers place the objects of ``dense`` with every color block stored, so the
        reads and bytes of every band are those of ``dense``. The generator checks that
        every band is within every budget and its finish figure.
+   * - ``spot_masked256``
+     - 2,048
+     - The placements and masks of ``masked256``, every one a knockout spot placement
+       that enables one color at random and names a group clearing the other three.
+       The groups are {0, 1, 2, 3}, {0, 1, 2} and {1, 2, 3}, and the reads and bytes
+       of every band are those of ``masked256``. The generator checks that every band
+       is within every budget and its finish figure.
+   * - ``spot_masked256_worst``
+     - 16
+     - The placements of ``masked256_worst`` made spot placements in the same way,
+       with the ending row painted first (paint orders 0 to 3) and the starting row
+       after it (4 to 7), the derived worst order of the band.
    * - ``spot_edges``
      - 1,024
      - The mask edges of ``mask_edges`` under five placements a row: a group 1 spot
