@@ -993,7 +993,7 @@ module rme_subsystem (
         end
         if (refuse_valid) begin
             refused_argument0 <= {16'd0, refuse_number};
-            refused_argument1 <= {30'd0, refuse_outcome};
+            refused_argument1 <= {28'd0, refuse_reason};
             refused_argument2 <= {16'd0, refuse_detail};
         end
     end
