@@ -245,6 +245,7 @@ module rme_scheduler_admission #(
     reg [31:0] hdr_table_off;
     reg [31:0] hdr_list_off;
     reg [31:0] hdr_length;
+    reg [11:0] hdr_groups;
     reg        hdr_bad;
     reg [32:0] table_limit;
     reg [32:0] list_limit;
@@ -290,8 +291,15 @@ module rme_scheduler_admission #(
     reg [15:0] prev_paint;
 
     wire [12:0] rec_band      = rec_word1[31:19];
-    wire        rec_zero_bad  = ((rec_word0 & 32'hFFC0F800) != 32'd0) || (rec_word1[15:13] != 3'd0) ||
-                                (rec_word2[15:14] != 2'd0);
+
+    // An overprint group and a group without colors count as reserved bits, so a page
+    // refused before groups existed keeps its reason.
+    wire [1:0]  rec_group     = rec_word0[23:22];
+    wire [3:0]  rec_group_set = (rec_group == 2'd1) ? hdr_groups[3:0] :
+                                (rec_group == 2'd2) ? hdr_groups[7:4] : hdr_groups[11:8];
+    wire        rec_group_bad = (rec_group != 2'd0) && (rec_word0[16] || rec_group_set == 4'd0);
+    wire        rec_zero_bad  = ((rec_word0 & 32'hFF00F800) != 32'd0) || (rec_word1[15:13] != 3'd0) ||
+                                (rec_word2[15:14] != 2'd0) || rec_group_bad;
     wire        rec_order_bad = (record_index != 16'd0) &&
                                 ((rec_band < prev_band) ||
                                  ((rec_band == prev_band) && (rec_word3[15:0] < prev_paint)));
@@ -372,6 +380,7 @@ module rme_scheduler_admission #(
             hdr_table_off          <= 32'd0;
             hdr_list_off           <= 32'd0;
             hdr_length             <= 32'd0;
+            hdr_groups             <= 12'd0;
             hdr_bad                <= 1'b0;
             table_band             <= 13'd0;
             table_word             <= 2'd0;
@@ -516,7 +525,8 @@ module rme_scheduler_admission #(
                             3'd4: hdr_list_off  <= rd_data;
                             3'd5: hdr_length    <= rd_data;
                             3'd6: begin
-                                if (rd_data != 32'd0)
+                                hdr_groups <= rd_data[15:4];
+                                if (rd_data[31:16] != 16'd0 || rd_data[3:0] != 4'd0)
                                     hdr_bad <= 1'b1;
                             end
                             default: begin
