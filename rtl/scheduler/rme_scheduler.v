@@ -232,6 +232,7 @@ module rme_scheduler #(
     wire [21:0] fetch_end_word;
     wire [20:0] fetch_table_word;
     wire [20:0] fetch_list_word;
+    wire [11:0] fetch_groups;
     wire        fetch_lost;
     wire        fetch_take;
 
@@ -278,6 +279,7 @@ module rme_scheduler #(
         .fetch_end_word        (fetch_end_word),
         .fetch_table_word      (fetch_table_word),
         .fetch_list_word       (fetch_list_word),
+        .fetch_groups          (fetch_groups),
         .fetch_lost            (fetch_lost),
         .fetch_take            (fetch_take),
         .page_active           (page_active),
@@ -307,6 +309,7 @@ module rme_scheduler #(
     wire [20:0]  walk_table_word;
     wire [20:0]  walk_list_word;
     wire [15:0]  walk_list_count;
+    wire [11:0]  walk_groups;
     wire         walk_done;
     wire [8:0]   walk_entries;
     wire         walk_fault_error;
@@ -322,10 +325,10 @@ module rme_scheduler #(
     wire         walk_waiting;
     wire         list_rd_en;
     wire [7:0]   list_rd_index;
-    wire [183:0] list_rd_data;
+    wire [187:0] list_rd_data;
     wire         list_wr_en;
     wire [7:0]   list_wr_index;
-    wire [183:0] list_wr_data;
+    wire [187:0] list_wr_data;
 
     rme_scheduler_walker walker (
         .clk           (clk),
@@ -338,6 +341,7 @@ module rme_scheduler #(
         .table_word    (walk_table_word),
         .list_word     (walk_list_word),
         .list_count    (walk_list_count),
+        .groups        (walk_groups),
         .done          (walk_done),
         .entries       (walk_entries),
         .fault_error   (walk_fault_error),
@@ -402,6 +406,7 @@ module rme_scheduler #(
         .page_end_word       (fetch_end_word),
         .page_table_word     (fetch_table_word),
         .page_list_word      (fetch_list_word),
+        .page_groups         (fetch_groups),
         .page_lost           (fetch_lost),
         .page_take           (fetch_take),
         .walk_start          (walk_start),
@@ -412,6 +417,7 @@ module rme_scheduler #(
         .walk_table_word     (walk_table_word),
         .walk_list_word      (walk_list_word),
         .walk_list_count     (walk_list_count),
+        .walk_groups         (walk_groups),
         .walk_done           (walk_done),
         .walk_entries        (walk_entries),
         .walk_fault_error    (walk_fault_error),

@@ -59,6 +59,7 @@ module rme_scheduler_admission #(
     output wire [21:0] fetch_end_word,
     output wire [20:0] fetch_table_word,
     output wire [20:0] fetch_list_word,
+    output wire [11:0] fetch_groups,
     output wire        fetch_lost,
     input  wire        fetch_take,
 
@@ -184,6 +185,7 @@ module rme_scheduler_admission #(
     reg [20:0] ring_table     [0:1];
     reg [20:0] ring_list      [0:1];
     reg [21:0] ring_end       [0:1];
+    reg [11:0] ring_groups    [0:1];
     reg        ring_head;
 
     wire ring_full = ring_valid[0] && ring_valid[1];
@@ -207,6 +209,7 @@ module rme_scheduler_admission #(
     assign fetch_end_word   = ring_end[take_slot];
     assign fetch_table_word = ring_table[take_slot];
     assign fetch_list_word  = ring_list[take_slot];
+    assign fetch_groups     = ring_groups[take_slot];
     assign fetch_lost       = ring_lost[take_slot];
 
     // busy ranges: queue entries, then admitted pages
@@ -798,6 +801,7 @@ module rme_scheduler_admission #(
                     ring_table[ring_tail]     <= page_addr[22:2] + hdr_table_off[22:2];
                     ring_list[ring_tail]      <= page_addr[22:2] + hdr_list_off[22:2];
                     ring_end[ring_tail]       <= {1'b0, page_addr[22:2]} + {1'b0, hdr_length[22:2]};
+                    ring_groups[ring_tail]    <= hdr_groups;
                     status_admitted_number    <= hdr_number;
                     status_waiting            <= 1'b0;
                     state                     <= S_IDLE;

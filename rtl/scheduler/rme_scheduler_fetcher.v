@@ -15,6 +15,7 @@ module rme_scheduler_fetcher (
     input  wire [21:0]  page_end_word,
     input  wire [20:0]  page_table_word,
     input  wire [20:0]  page_list_word,
+    input  wire [11:0]  page_groups,
     input  wire         page_lost,
     output reg          page_take,
 
@@ -27,6 +28,7 @@ module rme_scheduler_fetcher (
     output reg  [20:0]  walk_table_word,
     output reg  [20:0]  walk_list_word,
     output reg  [15:0]  walk_list_count,
+    output reg  [11:0]  walk_groups,
     input  wire         walk_done,
     input  wire [8:0]   walk_entries,
     input  wire         walk_fault_error,
@@ -43,10 +45,10 @@ module rme_scheduler_fetcher (
     // active list
     output reg          list_rd_en,
     output reg  [7:0]   list_rd_index,
-    input  wire [183:0] list_rd_data,
+    input  wire [187:0] list_rd_data,
     output reg          list_wr_en,
     output reg  [7:0]   list_wr_index,
-    output wire [183:0] list_wr_data,
+    output wire [187:0] list_wr_data,
 
     // HyperRAM port 0
     output reg          req_valid,
@@ -214,6 +216,7 @@ module rme_scheduler_fetcher (
             walk_table_word      <= 21'd0;
             walk_list_word       <= 21'd0;
             walk_list_count      <= 16'd0;
+            walk_groups          <= 12'd0;
             plan_start           <= 1'b0;
             band_go              <= 1'b0;
             band_go_spoiled      <= 1'b0;
@@ -303,6 +306,7 @@ module rme_scheduler_fetcher (
                         walk_table_word  <= page_table_word;
                         walk_list_word   <= page_list_word;
                         walk_list_count  <= page_placements;
+                        walk_groups      <= page_groups;
                         walk_first       <= 1'b1;
                         walk_continuing  <= 9'd0;
                         band             <= 13'd0;
@@ -497,7 +501,7 @@ module rme_scheduler_fetcher (
 
     reg [4:0]   plan_state;
     reg [8:0]   entry_index;
-    reg [183:0] entry;
+    reg [187:0] entry;
 
     // placement in this band
     reg [15:0]  top_line;
@@ -1150,7 +1154,7 @@ module rme_scheduler_fetcher (
     );
 
     // placement context
-    reg [183:0] ctx_entry;
+    reg [187:0] ctx_entry;
     reg [7:0]   ctx_covered;
     reg [2:0]   ctx_first_lane;
     reg [3:0]   ctx_count;
@@ -1163,7 +1167,7 @@ module rme_scheduler_fetcher (
 
     // The write-back entry is taken from the context in the cycle after the end tag,
     // before a new placement's header can replace the context.
-    assign list_wr_data = {ctx_entry[12] ? ctx_next_mask : ctx_entry[183:168], ctx_entry[167:0]};
+    assign list_wr_data = {ctx_entry[187:184], ctx_entry[12] ? ctx_next_mask : ctx_entry[183:168], ctx_entry[167:0]};
     assign fault_object = ctx_entry[10:0];
 
     // per lane: the line's block lengths, its tile row and line, its mask bytes
@@ -1471,7 +1475,8 @@ module rme_scheduler_fetcher (
 
     always @* begin
         case (visit_left)
-            3'd5:    visit_word = {10'd0, ctx_entry[16:13], ctx_entry[12], ctx_entry[11], 5'd0, ctx_entry[10:0]};
+            3'd5:    visit_word = {6'd0, ctx_entry[187:184], ctx_entry[16:13], ctx_entry[12], ctx_entry[11], 5'd0,
+                                   ctx_entry[10:0]};
             3'd4:    visit_word = {2'd0, ctx_entry[59:46], 3'd0, ctx_entry[29:17]};
             3'd3:    visit_word = visit_header[79:48];
             3'd2:    visit_word = visit_header[47:16];

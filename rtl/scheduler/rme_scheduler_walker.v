@@ -14,6 +14,7 @@ module rme_scheduler_walker (
     input  wire [20:0]  table_word,
     input  wire [20:0]  list_word,
     input  wire [15:0]  list_count,
+    input  wire [11:0]  groups,
     output reg          done,
     output reg  [8:0]   entries,
     output reg          fault_error,
@@ -52,16 +53,16 @@ module rme_scheduler_walker (
     // active list, bank 0 read and bank 1 written by the fetcher
     input  wire         list_rd_en,
     input  wire [7:0]   list_rd_index,
-    output wire [183:0] list_rd_data,
+    output wire [187:0] list_rd_data,
     input  wire         list_wr_en,
     input  wire [7:0]   list_wr_index,
-    input  wire [183:0] list_wr_data
+    input  wire [187:0] list_wr_data
 );
 
     // Entry layout: [16:0] enables, mask, mode and object as in d0, [29:17] x,
     // [45:30] y, [59:46] W, [75:60] H, [91:76] paint order, [113:92] object end
     // word, [125:114] next tile row, [146:126] its word address, [167:147] next
-    // mask chunk word address, [183:168] its length in words.
+    // mask chunk word address, [183:168] its length in words, [187:184] the clear set.
 
     localparam [2:0] S_IDLE    = 3'd0;
     localparam [2:0] S_BUDGET  = 3'd1;
@@ -98,7 +99,7 @@ module rme_scheduler_walker (
     reg         staged_valid;
     reg         staged_ready;
     reg         staged_lookup;
-    reg [183:0] staged_entry;
+    reg [187:0] staged_entry;
 
     wire word_take = rd_valid && rd_ready;
     wire job_idle  = !burst_active && !rd_req_valid;
@@ -110,8 +111,8 @@ module rme_scheduler_walker (
     reg  [8:0]   ram_rd_addr;
     reg          ram_wr_en;
     reg  [8:0]   ram_wr_addr;
-    reg  [183:0] ram_wr_data;
-    wire [183:0] ram_rd_data;
+    reg  [187:0] ram_wr_data;
+    wire [187:0] ram_rd_data;
 
     wire merging = (state == S_MERGE);
 
@@ -129,7 +130,7 @@ module rme_scheduler_walker (
 
     rme_sram_1r1w #(
         .ADDR_WIDTH(9),
-        .DATA_WIDTH(184)
+        .DATA_WIDTH(188)
     ) list_ram (
         .clk    (clk),
         .wr_en  (ram_wr_en),
@@ -142,7 +143,7 @@ module rme_scheduler_walker (
 
     // Capture each continuing placement the clock after its read, because the
     // macro holds its read data for one clock only.
-    reg [183:0] cont_entry;
+    reg [187:0] cont_entry;
 
     always @(posedge clk)
         if (cont_pending)
@@ -180,6 +181,13 @@ module rme_scheduler_walker (
     wire [18:0] record_bytes  = {7'd0, new_count, 3'b000} + {6'd0, new_count, 4'b0000} + 19'd511;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [7:0]  record_bursts = {3'd0, record_bytes[13:9]};
+
+    // clear set: the group's colors that a knockout placement does not enable
+    wire [1:0]  rec_group     = rec_word0[23:22];
+    wire [3:0]  rec_group_set = (rec_group == 2'd1) ? groups[3:0] :
+                                (rec_group == 2'd2) ? groups[7:4] :
+                                (rec_group == 2'd3) ? groups[11:8] : 4'd0;
+    wire [3:0]  rec_clear     = rec_word0[16] ? 4'd0 : rec_group_set & ~rec_word0[21:18];
 
     // word 3 carries the finish figure in [31:16], which admission has checked
     wire [15:0] places_low = (rd_data[15:9] != 7'd0) ? 16'hFFFF : {7'd0, rd_data[8:0]};
@@ -325,6 +333,7 @@ module rme_scheduler_walker (
                                 staged_entry[125:114] <= 12'd0;
                                 staged_entry[167:147] <= page_word + rec_word4[22:2];
                                 staged_entry[183:168] <= rec_word3[31:16];
+                                staged_entry[187:184] <= rec_clear;
                                 if (rec_word1[31:19] != band)
                                     fault_band <= 1'b1;
                                 staged_valid   <= 1'b1;

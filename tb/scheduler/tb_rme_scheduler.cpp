@@ -187,9 +187,7 @@ std::vector<std::array<std::vector<LaneWord>, lanes>> expected_bands(const Hyper
 
                 uint32_t mask_bytes = r.mask_present ? chunk.line_bytes.at(line - top) : 0;
                 std::vector<LaneWord>& words = out[band][lane];
-                uint32_t d0 = uint32_t(r.object) | uint32_t(r.mode == MergeMode::overprint) << 16 |
-                              uint32_t(r.mask_present) << 17 | uint32_t(r.color_enables) << 18;
-                words.push_back({0, d0});
+                words.push_back({0, r.lane_descriptor_word0(header.groups)});
                 words.push_back({0, uint32_t(r.x) | uint32_t(r.width) << 16});
                 words.push_back({0, uint32_t(blocks[0]) << 16 | blocks[1]});
                 words.push_back({0, uint32_t(blocks[2]) << 16 | blocks[3]});
