@@ -583,6 +583,7 @@ module rme_scheduler_fetcher (
     wire [20:0] e_row_addr  = entry[146:126];
     wire [20:0] e_mask_addr = entry[167:147];
     wire [15:0] e_mask_len  = entry[183:168];
+    wire [3:0]  e_clear     = entry[187:184];
     wire        e_masked    = e_attr[0];
 
     wire [15:0] bottom_line_minus_one = bottom_line - 16'd1;
@@ -595,14 +596,17 @@ module rme_scheduler_fetcher (
     wire [16:0] object_bottom = {1'b0, e_y} + {1'b0, e_height};
     wire [16:0] band_bottom   = {1'b0, band_line} + 17'd8;
 
-    // lane cost: 16, 6 per tile line and 1 per group, plus the mask terms
+    // lane cost: 16, 6 per tile line and 1 per group of each decoded or cleared color,
+    // plus the mask terms
     /* verilator lint_off UNUSEDSIGNAL */
     wire [14:0] width_up     = {1'b0, e_width} + 15'd255;
     wire [14:0] width_words  = {1'b0, e_width} + 15'd31;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [6:0]  tile_columns = width_up[14:8];
     wire [12:0] color_cost   = {2'd0, e_width[13:3]} + {4'd0, tile_columns, 2'b00} + {5'd0, tile_columns, 1'b0};
-    wire [2:0]  color_count  = {2'd0, e_attr[1]} + {2'd0, e_attr[2]} + {2'd0, e_attr[3]} + {2'd0, e_attr[4]};
+    wire [3:0]  cost_colors  = e_attr[4:1] | e_clear;
+    wire [2:0]  color_count  = {2'd0, cost_colors[0]} + {2'd0, cost_colors[1]} + {2'd0, cost_colors[2]} +
+                               {2'd0, cost_colors[3]};
     wire [9:0]  mask_words   = width_words[14:5];
 
     reg  [21:0] header_end;

@@ -2090,6 +2090,39 @@ Scenario scenario_array_lost()
     return scenario;
 }
 
+// Smoke check of knockout groups: the spot page of spot_short and the same placements
+// without groups, both printed clean, then the spot page again with the budget table of
+// the page without groups. That table leaves out the clears' lane cycles, so the third
+// page must be spoiled from band 0 for a budget difference (reason 4).
+Scenario scenario_spot_smoke()
+{
+    Scenario scenario = from_case("spot_short", 24, 1);
+    scenario.name = "spot_smoke";
+    const PageSpec spot = scenario.pages[0];
+    std::vector<uint8_t> bytes = scenario.ram.read(spot.address, spot.size);
+    std::vector<uint8_t> plain = scenario.ram.read(scenario.pages[1].address, scenario.pages[1].size);
+    uint32_t table = load_u32(bytes, 12);
+    uint32_t plain_table = load_u32(plain, 12);
+    uint32_t bands = load_u32(bytes, 4) >> 16;
+    if (load_u32(bytes, 24) == 0 || load_u32(plain, 24) != 0 || (load_u32(plain, 4) >> 16) != bands)
+        throw std::logic_error("spot_short no longer gives a spot page and a page without groups");
+    std::copy(plain.begin() + plain_table, plain.begin() + plain_table + 16 * bands, bytes.begin() + table);
+    fix_table_crc(bytes);
+    store_u32(bytes, 4, (load_u32(bytes, 4) & 0xFFFF0000u) | 3u);
+    store_u32(bytes, 28, crc32(bytes.data(), 28));
+
+    PageSpec stale;
+    stale.address = (scenario.pages[1].address + scenario.pages[1].size + 4095u) & ~4095u;
+    stale.size = uint32_t(bytes.size());
+    stale.name = "spot page with a budget table without clears";
+    scenario.ram.write(stale.address, bytes);
+    scenario.pages.push_back(stale);
+    expect_pages(scenario);
+    if (scenario.pages[2].spoil_band != 0 || scenario.pages[2].spoil_reason != 4)
+        throw std::logic_error("the model does not spoil the spot page with the stale table from band 0");
+    return scenario;
+}
+
 struct Entry {
     std::string name;
     std::function<Scenario()> make;
@@ -2166,6 +2199,7 @@ int main(int argc, char** argv)
         {"page_over_size", scenario_page_over_size, 1000000},
         {"pin_limit", scenario_pin_limit, 1000000},
         {"missing_and_bad", scenario_missing_and_bad, 1000000},
+        {"spot_smoke", scenario_spot_smoke, 3000000},
     };
 
     int failed = 0;
