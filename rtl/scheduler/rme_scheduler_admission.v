@@ -59,6 +59,7 @@ module rme_scheduler_admission #(
     output wire [21:0] fetch_end_word,
     output wire [20:0] fetch_table_word,
     output wire [20:0] fetch_list_word,
+    output wire [11:0] fetch_groups,
     output wire        fetch_lost,
     input  wire        fetch_take,
 
@@ -184,6 +185,7 @@ module rme_scheduler_admission #(
     reg [20:0] ring_table     [0:1];
     reg [20:0] ring_list      [0:1];
     reg [21:0] ring_end       [0:1];
+    reg [11:0] ring_groups    [0:1];
     reg        ring_head;
 
     wire ring_full = ring_valid[0] && ring_valid[1];
@@ -207,6 +209,7 @@ module rme_scheduler_admission #(
     assign fetch_end_word   = ring_end[take_slot];
     assign fetch_table_word = ring_table[take_slot];
     assign fetch_list_word  = ring_list[take_slot];
+    assign fetch_groups     = ring_groups[take_slot];
     assign fetch_lost       = ring_lost[take_slot];
 
     // busy ranges: queue entries, then admitted pages
@@ -245,6 +248,7 @@ module rme_scheduler_admission #(
     reg [31:0] hdr_table_off;
     reg [31:0] hdr_list_off;
     reg [31:0] hdr_length;
+    reg [11:0] hdr_groups;
     reg        hdr_bad;
     reg [32:0] table_limit;
     reg [32:0] list_limit;
@@ -290,8 +294,15 @@ module rme_scheduler_admission #(
     reg [15:0] prev_paint;
 
     wire [12:0] rec_band      = rec_word1[31:19];
-    wire        rec_zero_bad  = ((rec_word0 & 32'hFFC0F800) != 32'd0) || (rec_word1[15:13] != 3'd0) ||
-                                (rec_word2[15:14] != 2'd0);
+
+    // An overprint group and a group without colors count as reserved bits, so a page
+    // refused before groups existed keeps its reason.
+    wire [1:0]  rec_group     = rec_word0[23:22];
+    wire [3:0]  rec_group_set = (rec_group == 2'd1) ? hdr_groups[3:0] :
+                                (rec_group == 2'd2) ? hdr_groups[7:4] : hdr_groups[11:8];
+    wire        rec_group_bad = (rec_group != 2'd0) && (rec_word0[16] || rec_group_set == 4'd0);
+    wire        rec_zero_bad  = ((rec_word0 & 32'hFF00F800) != 32'd0) || (rec_word1[15:13] != 3'd0) ||
+                                (rec_word2[15:14] != 2'd0) || rec_group_bad;
     wire        rec_order_bad = (record_index != 16'd0) &&
                                 ((rec_band < prev_band) ||
                                  ((rec_band == prev_band) && (rec_word3[15:0] < prev_paint)));
@@ -372,6 +383,7 @@ module rme_scheduler_admission #(
             hdr_table_off          <= 32'd0;
             hdr_list_off           <= 32'd0;
             hdr_length             <= 32'd0;
+            hdr_groups             <= 12'd0;
             hdr_bad                <= 1'b0;
             table_band             <= 13'd0;
             table_word             <= 2'd0;
@@ -516,7 +528,8 @@ module rme_scheduler_admission #(
                             3'd4: hdr_list_off  <= rd_data;
                             3'd5: hdr_length    <= rd_data;
                             3'd6: begin
-                                if (rd_data != 32'd0)
+                                hdr_groups <= rd_data[15:4];
+                                if (rd_data[31:16] != 16'd0 || rd_data[3:0] != 4'd0)
                                     hdr_bad <= 1'b1;
                             end
                             default: begin
@@ -788,6 +801,7 @@ module rme_scheduler_admission #(
                     ring_table[ring_tail]     <= page_addr[22:2] + hdr_table_off[22:2];
                     ring_list[ring_tail]      <= page_addr[22:2] + hdr_list_off[22:2];
                     ring_end[ring_tail]       <= {1'b0, page_addr[22:2]} + {1'b0, hdr_length[22:2]};
+                    ring_groups[ring_tail]    <= hdr_groups;
                     status_admitted_number    <= hdr_number;
                     status_waiting            <= 1'b0;
                     state                     <= S_IDLE;
