@@ -343,6 +343,13 @@ exits non-zero with a ``FAIL`` line when any check fails.
        the side boundary and both band edges, a group 2 layer at the right page edge, a
        group 3 layer painted under them, a group 2 eraser and an overprint layer on
        top. The same placements follow without groups as a release 1.1 page.
+   * - ``spot_mixed``
+     - 16, 16, 16
+     - The placements of ``spot_short`` on three pages printed back to back: a spot
+       page with groups {0, 1, 2, 3}, {1, 2} and {0, 3}, the same placements without
+       groups as a release 1.1 page, and a spot page with groups {0, 3}, {0, 1, 2, 3}
+       and {1, 2}. Every group table differs from the one before it, so a table taken
+       for the wrong page changes the clears.
    * - ``spot_last``
      - 24
      - A full-width spot layer (color 3 enabled, colors 0 to 2 cleared) that is the

@@ -1293,6 +1293,21 @@ void make_spot_short(Builder& builder, const Spec& spec)
     builder.add_page(lines, placements, "the same placements without groups");
 }
 
+// The placements of spot_short on a spot page, a release 1.1 page and a spot page with
+// another group table, printed back to back, so that each group table differs from the
+// one before it
+void make_spot_mixed(Builder& builder, const Spec& spec)
+{
+    int lines = round_up_lines(spec.lines);
+    std::vector<Placement> placements = spot_short_placements(builder, spec, lines);
+    builder.add_page(lines, placements, "spot page, three groups", {0, 0xF, 0x6, 0x9});
+    std::vector<Placement> plain = placements;
+    for (Placement& p : plain)
+        p.group = 0;
+    builder.add_page(lines, plain, "the same placements without groups");
+    builder.add_page(lines, placements, "spot page, three other groups", {0, 0x9, 0xF, 0x6});
+}
+
 // A full-width spot placement that is the last placement of every line of band 0, and
 // another that is the last of the page's last band
 void make_spot_last(Builder& builder, const Spec& spec)
@@ -1411,6 +1426,8 @@ void make_spot(Builder& builder, Case& out, const Spec& spec)
         make_spot_edges(builder, spec);
     else if (kind == "spot_short")
         make_spot_short(builder, spec);
+    else if (kind == "spot_mixed")
+        make_spot_mixed(builder, spec);
     else if (kind == "spot_last")
         make_spot_last(builder, spec);
     else if (kind == "spot_bank_reuse")
@@ -1453,8 +1470,8 @@ std::vector<std::string> kinds()
             "corrupt_3", "corrupt_4", "corrupt_5", "corrupt_5_end", "corrupt_6", "corrupt_7", "corrupt_7_count",
             "corrupt_7_length", "corrupt_7_segment", "corrupt_8", "corrupt_8_crc", "corrupt_8_bits", "corrupt_8_count",
             "budget_limit", "budget_over", "short", "random", "late_band", "starved_lane", "masked256_worst",
-            "back_to_back", "budget_all", "last_band", "spot_dense", "spot_edges", "spot_short", "spot_last",
-            "spot_bank_reuse", "spot_corrupt", "spot_refuse_overprint", "spot_refuse_zero_group", "spot_refuse_word6"};
+            "back_to_back", "budget_all", "last_band", "spot_dense", "spot_edges", "spot_short", "spot_mixed",
+            "spot_last", "spot_bank_reuse", "spot_corrupt", "spot_refuse_overprint", "spot_refuse_zero_group", "spot_refuse_word6"};
 }
 
 int default_lines(const std::string& kind)
@@ -1465,7 +1482,7 @@ int default_lines(const std::string& kind)
         return 1024;
     if (kind == "spot_corrupt")
         return 64;
-    if (kind == "spot_bank_reuse" || kind.rfind("spot_refuse_", 0) == 0)
+    if (kind == "spot_bank_reuse" || kind == "spot_mixed" || kind.rfind("spot_refuse_", 0) == 0)
         return 16;
     if (kind == "dense" || kind == "paint_order")
         return 8192;
