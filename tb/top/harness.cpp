@@ -75,6 +75,8 @@ struct QueuedPage {
     int bands = 0;
     bool admitted = false;
     std::string admission;
+    std::string detail;
+    int refusal_reason = 0;  // status event 5 reason of a refused page
     int spoil_line = -1;
     std::string cause;
     std::vector<CorruptLine> reports;
@@ -202,6 +204,30 @@ Harness* tb = nullptr;
 
 const char* side_name(int side) { return side ? "right" : "left"; }
 
+// Refusal reason of status event 5 for the model's admission and its one-word detail
+int refusal_reason(const std::string& admission, const std::string& detail)
+{
+    static const std::map<std::string, int> bad_page = {
+        {"page_header", 1},
+        {"budget_table_CRC", 2},
+        {"placement_record_CRC", 8},
+        {"placement_record_reserved_bits", 9},
+        {"placement_outside_the_page", 10},
+        {"placement_mask_offset", 11},
+        {"placement_list_order", 12},
+    };
+    static const std::map<std::string, int> over_budget = {
+        {"lane_cycles", 3}, {"placements", 4}, {"bursts", 5}, {"bytes", 6}, {"clocks", 7}, {"finish", 14},
+    };
+    const auto& table = admission == "bad_page" ? bad_page : over_budget;
+    auto entry = table.find(detail);
+    if (entry != table.end())
+        return entry->second;
+    if (admission == "bad_page" && detail.rfind("pin_limit", 0) == 0)
+        return 13;
+    return 0;
+}
+
 // Case files
 std::vector<QueuedPage> read_queue(const std::string& path)
 {
@@ -220,11 +246,15 @@ std::vector<QueuedPage> read_queue(const std::string& path)
             std::string address;
             int number = 0;
             line >> address >> number >> page.bands >> page.admission;
-            std::string detail;
-            line >> detail >> page.spoil_line >> page.cause;
+            line >> page.detail >> page.spoil_line >> page.cause;
             page.address = uint32_t(std::stoul(address, nullptr, 0));
             page.number = uint16_t(number);
             page.admitted = page.admission == "admitted";
+            if (page.admission == "bad_page" || page.admission == "over_budget") {
+                page.refusal_reason = refusal_reason(page.admission, page.detail);
+                if (!page.refusal_reason)
+                    throw std::runtime_error(path + ": no refusal reason for " + page.admission + " " + page.detail);
+            }
             pages.push_back(page);
         } else if (word == "corrupt" && !pages.empty()) {
             CorruptLine report;
@@ -788,8 +818,17 @@ void check_events(Harness& h)
         if (page.admitted)
             continue;
         bool found = false;
-        for (const auto& event : h.refused_events)
-            found = found || event[0] == page.number;
+        for (const auto& event : h.refused_events) {
+            if (event[0] != page.number)
+                continue;
+            found = true;
+            if (int(event[1]) != page.refusal_reason)
+                fail("page %u refused with reason %u, expected %d (%s %s)", page.number, event[1],
+                     page.refusal_reason, page.admission.c_str(), page.detail.c_str());
+            else
+                note("  page %u refused: reason %u (%s %s), band or record %u", page.number, event[1],
+                     page.admission.c_str(), page.detail.c_str(), event[2]);
+        }
         if (!found)
             fail("page %u: no refusal status frame (%s expected)", page.number, page.admission.c_str());
     }
@@ -1263,6 +1302,16 @@ void tb_check_page_registers(int index, int last_page, int spoil_line, int corru
     if (!found)
         fail("CORRUPT_CODE 0x%08X, CORRUPT_WHERE 0x%08X are not among the model's reports of page %u",
              uint32_t(corrupt_code), uint32_t(corrupt_where), page.number);
+}
+
+// REFUSAL right after a page's refusal status frame: its page number and outcome
+void tb_check_refusal(int index, int refusal)
+{
+    const QueuedPage& page = tb->pages.at(size_t(index));
+    int outcome = page.admission == "bad_page" ? 1 : page.admission == "over_budget" ? 2 : 0;
+    note("  page %u: REFUSAL 0x%08X, expected outcome %d", page.number, uint32_t(refusal), outcome);
+    if ((refusal & 0xFFFF) != page.number || ((refusal >> 16) & 15) != outcome)
+        fail("REFUSAL 0x%08X, expected page %u with outcome %d", uint32_t(refusal), page.number, outcome);
 }
 
 int tb_instance_abandoned() { return !tb->instances.empty() && tb->instances.back().abandoned; }

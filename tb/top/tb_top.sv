@@ -57,6 +57,7 @@ module tb_top;
     import "DPI-C" function int  tb_finish(input int stuck);
     import "DPI-C" function void tb_check_last_page(input int last_page, input int spoil_line);
     import "DPI-C" function void tb_page_given_reason(input int index, input int reason);
+    import "DPI-C" function void tb_check_refusal(input int index, input int refusal);
     import "DPI-C" function void tb_check_page_registers(input int index, input int last_page, input int spoil_line,
                                                          input int corrupt_code, input int corrupt_where);
     import "DPI-C" function void tb_report_sent(input int page, input int source, input int band, input int code,
@@ -941,8 +942,13 @@ module tb_top;
             queued = $realtime;
             if (!admitted) begin
                 int refused = tb_refused_events();
+                logic [31:0] refusal;
                 while (tb_refused_events() == refused && $realtime < queued + 2.0e6)
                     #1000;
+                if (tb_refused_events() != refused) begin
+                    reg_read(REG_REFUSAL, refusal);
+                    tb_check_refusal(index, int'(refusal));
+                end
                 continue;
             end
             forms_before = encoder.forms;
