@@ -81,11 +81,15 @@ VERILATOR_FLAGS = --binary --timing -O2 -j $(JOBS) $(COVERAGE_FLAGS) --top-modul
                   -Wno-TIMESCALEMOD -I$(ROOT)/tb/top $(DEFINES) \
                   -CFLAGS "$(CXX_OPT) -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/tb/link"
 
+# Spot-color knockout group cases that print as the clean scenario, each on its own case
+SPOT_CASES := spot_refuse_overprint spot_refuse_zero_group spot_refuse_word6 spot_last spot_bank_reuse spot_corrupt
+
 SHORT := clean stall ethernet_errors reset_core reset_hyperram reset_eth_rx reset_eth_tx \
          reset_link_left reset_link_right reset_usb corrupt
 SHORT += trace_capture trace_edges late_line back_to_back masked256_worst budget_all form_rules early_trigger trigger_burst
 SHORT += trigger_rules trigger_drop last_band
 SHORT += rxc_short rxc_long link_lost pause_stream reset_hyperram_download idle_stream
+SHORT += $(SPOT_CASES) spot_mixed spot_reset_core spot_reset_hyperram
 # The drift and outcome scenarios read the RTL hierarchy, which the stand-in lacks, and
 # the stand-in does not merge the dense page
 ifeq ($(DUT),real)
@@ -121,6 +125,7 @@ $(BUILD)/cases/%/lines.bin: $(ROOT)/tests/cases/%/case.txt $(CASEGEN)
 cases: $(BUILD)/cases/short/lines.bin $(BUILD)/cases/corrupt_6/lines.bin
 cases: $(BUILD)/cases/back_to_back/lines.bin $(BUILD)/cases/masked256_worst/lines.bin
 cases: $(BUILD)/cases/budget_all/lines.bin $(BUILD)/cases/last_band/lines.bin
+cases: $(addprefix $(BUILD)/cases/,$(addsuffix /lines.bin,$(SPOT_CASES) spot_mixed))
 
 build: $(SIM)
 
@@ -234,6 +239,17 @@ link_reset_rows trigger_drop_middle trigger_drop_last: $(SIM) $(BUILD)/cases/sho
 
 reports_with_fetch_spoil: $(SIM) $(BUILD)/cases/last_band/lines.bin
 	$(call run,$@,$@,last_band,,900)
+
+# Spot-color knockout groups: refusals, clears at band ends and mask banks, a corrupt
+# spot placement, spot pages back to back with a release 1.1 page, and resets
+$(SPOT_CASES): %: $(SIM) $(BUILD)/cases/%/lines.bin
+	$(call run,$@,$@,$@,,900)
+
+spot_mixed: $(SIM) $(BUILD)/cases/spot_mixed/lines.bin
+	$(call run,$@,$@,spot_mixed,+form_lead_lines=8,900)
+
+spot_reset_core spot_reset_hyperram: $(SIM) $(BUILD)/cases/spot_last/lines.bin
+	$(call run,$@,$@,spot_last,,900)
 
 # Short scenarios three at a time
 ci: $(SIM) cases edge_clock_check

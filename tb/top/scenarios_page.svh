@@ -24,7 +24,7 @@
         return name == "trace_capture" || name == "trace_edges" || name == "late_line" ||
                name == "back_to_back" || name == "form_rules" || name == "early_trigger" ||
                name == "trigger_burst" || name == "trigger_rules" || name == "trigger_drop" ||
-               name == "last_band";
+               name == "last_band" || name == "spot_mixed";
     endfunction
 
     // ------------------------------------------------------------------
@@ -404,6 +404,59 @@
     endtask
 
     // ------------------------------------------------------------------
+    // Spot and release 1.1 pages back to back
+    // ------------------------------------------------------------------
+
+    // Every page starts on the trigger after the last line of the page before it, and
+    // each is admitted while that page prints, so a page's group table is taken while
+    // the bands of the page before it are still in the lanes
+    task automatic scenario_spot_mixed();
+        int pages = tb_page_count();
+        int address, bytes, number, admitted, lines;
+        longint form_triggers;
+        logic [31:0] status, last_page, spoil_line;
+        realtime deadline;
+        queue_page(0);
+        queue_page(1);
+        wait_admitted($realtime + 2.0e6);
+        while ($realtime < admitted_time + form_lead_lines * LINE_NS)
+            #1000;
+        form_page = 0;
+        encoder.form_request = 1'b1;
+        wait (!encoder.form_request);
+        form_triggers = encoder.triggers;
+
+        for (int index = 1; index < pages; index++) begin
+            tb_page_info(index - 1, address, bytes, number, admitted, lines);
+            if (index + 1 < pages)
+                queue_page(index + 1);
+
+            // Give the next top-of-form between this page's last trigger and the next
+            wait (encoder.triggers >= form_triggers + lines);
+            form_page = index;
+            encoder.form_request = 1'b1;
+            reg_read(REG_STATUS, status);
+            $display("page %0d's last trigger at %.1f us: STATUS %08x", number, $realtime / 1000.0, status);
+            if (!status[STATUS_ADMITTED])
+                fail_now($sformatf("page %0d not admitted by page %0d's last trigger", number + 1, number));
+            wait (!encoder.form_request);
+            if (encoder.triggers != form_triggers + lines)
+                fail_now($sformatf("top-of-form of queue entry %0d after the trigger that follows the last line before it",
+                                   index));
+            form_triggers = encoder.triggers;
+        end
+
+        deadline = $realtime + 40 * LINE_NS + 2.0e6;
+        while ((tb_instances_done() == 0 || tb_page_done_events() < pages) && $realtime < deadline)
+            #1000;
+        if (tb_instances_done() == 0 || tb_page_done_events() < pages)
+            fail_now($sformatf("time-out printing the %0d pages", pages));
+        reg_read(REG_LAST_PAGE, last_page);
+        reg_read(REG_SPOIL_LINE, spoil_line);
+        tb_check_last_page(int'(last_page), int'(spoil_line));
+    endtask
+
+    // ------------------------------------------------------------------
     // Last band: every lane reports a corrupt tile at the end of page 1
     // ------------------------------------------------------------------
 
@@ -657,6 +710,7 @@
             "trigger_rules": scenario_trigger_rules();
             "trigger_drop":  scenario_trigger_drop();
             "last_band":     scenario_last_band();
+            "spot_mixed":    scenario_spot_mixed();
             default: fail_now({"unknown page scenario ", name});
         endcase
     endtask

@@ -71,6 +71,7 @@ module tb_top;
     // Run settings
     string   case_dir = "build/toptb/cases/short";
     string   scenario = "clean";
+    string   action = "clean";
     int      seed = 1;
     int      timeout_ms = 40;
     int      form_lead_lines = 2;
@@ -1235,6 +1236,11 @@ module tb_top;
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("form_lead_lines=%d", form_lead_lines));
         $display("tb_top: scenario %s, case %s, seed %0d", scenario, case_dir, seed);
+
+        // Take the reset of the plain scenario on a spot page
+        action = scenario;
+        if (scenario == "spot_reset_core" || scenario == "spot_reset_hyperram")
+            action = scenario.substr(5, scenario.len() - 1);
         if (tb_open(case_dir, seed, scenario) != 0) begin
             $display("FAIL tb_top %s: case not readable", scenario);
             $finish;
@@ -1349,7 +1355,7 @@ module tb_top;
                     wait (frames_on_wire >= 10 && phy.sending && phy.send_index > 40 && phy.send_index < 200);
                     request_reset(3);
                     $display("eth_rx reset: frame on the wire %0d at byte %0d", phy.sending, phy.send_index);
-                end else if (scenario == "reset_core") begin
+                end else if (action == "reset_core") begin
                     phy.allow_bad_tx = 1'b1;
                 end else if (scenario == "reset_eth_tx") begin
                     // Repeat the reset until one cuts an engine frame on the wire
@@ -1412,14 +1418,14 @@ module tb_top;
         else if (drift_scenario(scenario))
             drift_print();
         else
-            print_all(scenario);
-        if (scenario == "reset_core") begin
+            print_all(action);
+        if (action == "reset_core") begin
             while (!tb_host_restarted() && $realtime < 30.0e6)
                 #1000;
             wait_download(20000.0);
             $display("session restarted, printing the page again");
             print_all("");
-        end else if (scenario == "reset_hyperram") begin
+        end else if (action == "reset_hyperram") begin
             $display("printing the page again from the retained objects");
             print_all("");
         end
@@ -1428,7 +1434,7 @@ module tb_top;
             tb_page_info(index, address, bytes, number, admitted, lines);
             expected_done += admitted;
         end
-        if (scenario == "reset_hyperram")
+        if (action == "reset_hyperram")
             expected_done *= 2;
         expected_done *= network_page_prints;
         expected_done += page_extra_done;
