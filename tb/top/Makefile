@@ -9,6 +9,7 @@
 #   make -C tb/top DUT=netlist NETLIST=<file> clean  the clean scenario on the synthesized core
 #   make -C tb/top page_mutants page-side checks against planted faults, outside ci
 #   make -C tb/top paint_order_216 paint_order at 216 lines, every band's finish measured, outside ci
+#   make -C tb/top medium_spot_dense  the first 64 lines of a full-size spot case, outside ci
 #   make -C tb/top drift           every capture phase drift run and the known miss drift_sparse
 
 ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
@@ -101,11 +102,11 @@ endif
 # A known miss with any error other than KNOWN_MISS_ERROR still fails. None is listed.
 KNOWN_MISS :=
 KNOWN_MISS_ERROR :=
-FULL  := dense mask_edges paint_order masked256
+FULL  := dense mask_edges paint_order masked256 spot_dense spot_edges
 FULL_RUNS := pause_dense
 
 .PHONY: all ci full build model cases $(SHORT) $(FULL) clean page_mutants paint_order_216 \
-        edge_clock_check full_build
+        edge_clock_check full_build medium_spot_dense medium_spot_edges
 
 all: ci
 
@@ -308,6 +309,15 @@ $(BUILD)/cases/dense_64/lines.bin: $(ROOT)/tests/cases/dense/case.txt $(CASEGEN)
 
 medium_pause_dense: $(SIM) $(BUILD)/cases/dense_64/lines.bin
 	$(call run,medium_pause_dense,pause_stream,dense_64,+timeout_ms=200 +form_lead_lines=8 +least_mb_s=$(DENSE_LEAST_MB_S),7200)
+
+# The full-size spot cases' first 64 lines, outside ci, on the plain simulator
+$(BUILD)/cases/spot_dense_64/lines.bin $(BUILD)/cases/spot_edges_64/lines.bin: $(BUILD)/cases/%_64/lines.bin: \
+        $(ROOT)/tests/cases/%/case.txt $(CASEGEN)
+	@echo "cases: expanding $* at 64 lines"
+	$(CASEGEN) --manifest $< --lines 64 --out $(BUILD)/cases/$*_64 > $(BUILD)/cases_$*_64.log 2>&1 || (cat $(BUILD)/cases_$*_64.log; false)
+
+medium_spot_dense medium_spot_edges: medium_%: $(SIM) $(BUILD)/cases/%_64/lines.bin
+	$(call run,$@,clean,$*_64,+timeout_ms=200 +form_lead_lines=8,7200)
 
 full_%: $(FULL_SIM) $(BUILD)/cases/%/lines.bin
 	$(call run,full_$*,clean,$*,+timeout_ms=1400 +form_lead_lines=8,86400)
