@@ -90,7 +90,7 @@ SHORT := clean stall ethernet_errors reset_core reset_hyperram reset_eth_rx rese
 SHORT += trace_capture trace_edges late_line back_to_back masked256_worst budget_all form_rules early_trigger trigger_burst
 SHORT += trigger_rules trigger_drop last_band
 SHORT += rxc_short rxc_long link_lost pause_stream reset_hyperram_download idle_stream
-SHORT += $(SPOT_CASES) spot_mixed spot_reset_core spot_reset_hyperram
+SHORT += $(SPOT_CASES) spot_masked256_worst spot_mixed spot_reset_core spot_reset_hyperram
 # The drift and outcome scenarios read the RTL hierarchy, which the stand-in lacks, and
 # the stand-in does not merge the dense page
 ifeq ($(DUT),real)
@@ -126,7 +126,7 @@ $(BUILD)/cases/%/lines.bin: $(ROOT)/tests/cases/%/case.txt $(CASEGEN)
 cases: $(BUILD)/cases/short/lines.bin $(BUILD)/cases/corrupt_6/lines.bin
 cases: $(BUILD)/cases/back_to_back/lines.bin $(BUILD)/cases/masked256_worst/lines.bin
 cases: $(BUILD)/cases/budget_all/lines.bin $(BUILD)/cases/last_band/lines.bin
-cases: $(addprefix $(BUILD)/cases/,$(addsuffix /lines.bin,$(SPOT_CASES) spot_mixed))
+cases: $(addprefix $(BUILD)/cases/,$(addsuffix /lines.bin,$(SPOT_CASES) spot_masked256_worst spot_mixed))
 
 build: $(SIM)
 
@@ -242,12 +242,16 @@ reports_with_fetch_spoil: $(SIM) $(BUILD)/cases/last_band/lines.bin
 	$(call run,$@,$@,last_band,,900)
 
 # Spot-color knockout groups: refusals, clears at band ends and mask banks, a corrupt
-# spot placement, spot pages back to back with a release 1.1 page, and resets
+# spot placement, the masked spot design case's worst band, spot pages back to back
+# with a release 1.1 page, and resets
 $(SPOT_CASES): %: $(SIM) $(BUILD)/cases/%/lines.bin
 	$(call run,$@,$@,$@,,900)
 
 spot_mixed: $(SIM) $(BUILD)/cases/spot_mixed/lines.bin
 	$(call run,$@,$@,spot_mixed,+form_lead_lines=8,900)
+
+spot_masked256_worst: $(SIM) $(BUILD)/cases/spot_masked256_worst/lines.bin
+	$(call run,$@,$@,spot_masked256_worst,+form_lead_lines=8,900)
 
 spot_reset_core spot_reset_hyperram: $(SIM) $(BUILD)/cases/spot_last/lines.bin
 	$(call run,$@,$@,spot_last,,900)
