@@ -9,6 +9,7 @@
 #   make -C tb/top DUT=netlist NETLIST=<file> clean  the clean scenario on the synthesized core
 #   make -C tb/top page_mutants page-side checks against planted faults, outside ci
 #   make -C tb/top paint_order_216 paint_order at 216 lines, every band's finish measured, outside ci
+#   make -C tb/top medium_spot_dense  the first 64 lines of a full-size spot case, outside ci
 #   make -C tb/top drift           every capture phase drift run and the known miss drift_sparse
 
 ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
@@ -81,11 +82,15 @@ VERILATOR_FLAGS = --binary --timing -O2 -j $(JOBS) $(COVERAGE_FLAGS) --top-modul
                   -Wno-TIMESCALEMOD -I$(ROOT)/tb/top $(DEFINES) \
                   -CFLAGS "$(CXX_OPT) -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/tb/link"
 
+# Spot-color knockout group cases that print as the clean scenario, each on its own case
+SPOT_CASES := spot_refuse_overprint spot_refuse_zero_group spot_refuse_word6 spot_last spot_bank_reuse spot_corrupt
+
 SHORT := clean stall ethernet_errors reset_core reset_hyperram reset_eth_rx reset_eth_tx \
          reset_link_left reset_link_right reset_usb corrupt
 SHORT += trace_capture trace_edges late_line back_to_back masked256_worst budget_all form_rules early_trigger trigger_burst
 SHORT += trigger_rules trigger_drop last_band
 SHORT += rxc_short rxc_long link_lost pause_stream reset_hyperram_download idle_stream
+SHORT += $(SPOT_CASES) spot_masked256_worst spot_mixed spot_reset_core spot_reset_hyperram
 # The drift and outcome scenarios read the RTL hierarchy, which the stand-in lacks, and
 # the stand-in does not merge the dense page
 ifeq ($(DUT),real)
@@ -97,11 +102,11 @@ endif
 # A known miss with any error other than KNOWN_MISS_ERROR still fails. None is listed.
 KNOWN_MISS :=
 KNOWN_MISS_ERROR :=
-FULL  := dense mask_edges paint_order masked256
+FULL  := dense mask_edges paint_order masked256 spot_dense spot_edges
 FULL_RUNS := pause_dense
 
 .PHONY: all ci full build model cases $(SHORT) $(FULL) clean page_mutants paint_order_216 \
-        edge_clock_check full_build
+        edge_clock_check full_build medium_spot_dense medium_spot_edges
 
 all: ci
 
@@ -121,6 +126,7 @@ $(BUILD)/cases/%/lines.bin: $(ROOT)/tests/cases/%/case.txt $(CASEGEN)
 cases: $(BUILD)/cases/short/lines.bin $(BUILD)/cases/corrupt_6/lines.bin
 cases: $(BUILD)/cases/back_to_back/lines.bin $(BUILD)/cases/masked256_worst/lines.bin
 cases: $(BUILD)/cases/budget_all/lines.bin $(BUILD)/cases/last_band/lines.bin
+cases: $(addprefix $(BUILD)/cases/,$(addsuffix /lines.bin,$(SPOT_CASES) spot_masked256_worst spot_mixed))
 
 build: $(SIM)
 
@@ -235,6 +241,21 @@ link_reset_rows trigger_drop_middle trigger_drop_last: $(SIM) $(BUILD)/cases/sho
 reports_with_fetch_spoil: $(SIM) $(BUILD)/cases/last_band/lines.bin
 	$(call run,$@,$@,last_band,,900)
 
+# Spot-color knockout groups: refusals, clears at band ends and mask banks, a corrupt
+# spot placement, the masked spot design case's worst band, spot pages back to back
+# with a release 1.1 page, and resets
+$(SPOT_CASES): %: $(SIM) $(BUILD)/cases/%/lines.bin
+	$(call run,$@,$@,$@,,900)
+
+spot_mixed: $(SIM) $(BUILD)/cases/spot_mixed/lines.bin
+	$(call run,$@,$@,spot_mixed,+form_lead_lines=8,900)
+
+spot_masked256_worst: $(SIM) $(BUILD)/cases/spot_masked256_worst/lines.bin
+	$(call run,$@,$@,spot_masked256_worst,+form_lead_lines=8,900)
+
+spot_reset_core spot_reset_hyperram: $(SIM) $(BUILD)/cases/spot_last/lines.bin
+	$(call run,$@,$@,spot_last,,900)
+
 # Short scenarios three at a time
 ci: $(SIM) cases edge_clock_check
 	@$(MAKE) --no-print-directory -k -j$(CI_JOBS) $(SHORT) > $(BUILD)/ci.log 2>&1; \
@@ -292,6 +313,15 @@ $(BUILD)/cases/dense_64/lines.bin: $(ROOT)/tests/cases/dense/case.txt $(CASEGEN)
 
 medium_pause_dense: $(SIM) $(BUILD)/cases/dense_64/lines.bin
 	$(call run,medium_pause_dense,pause_stream,dense_64,+timeout_ms=200 +form_lead_lines=8 +least_mb_s=$(DENSE_LEAST_MB_S),7200)
+
+# The full-size spot cases' first 64 lines, outside ci, on the plain simulator
+$(BUILD)/cases/spot_dense_64/lines.bin $(BUILD)/cases/spot_edges_64/lines.bin: $(BUILD)/cases/%_64/lines.bin: \
+        $(ROOT)/tests/cases/%/case.txt $(CASEGEN)
+	@echo "cases: expanding $* at 64 lines"
+	$(CASEGEN) --manifest $< --lines 64 --out $(BUILD)/cases/$*_64 > $(BUILD)/cases_$*_64.log 2>&1 || (cat $(BUILD)/cases_$*_64.log; false)
+
+medium_spot_dense medium_spot_edges: medium_%: $(SIM) $(BUILD)/cases/%_64/lines.bin
+	$(call run,$@,clean,$*_64,+timeout_ms=200 +form_lead_lines=8,7200)
 
 full_%: $(FULL_SIM) $(BUILD)/cases/%/lines.bin
 	$(call run,full_$*,clean,$*,+timeout_ms=1400 +form_lead_lines=8,86400)
