@@ -112,7 +112,7 @@ all: ci
 
 model: $(MODEL_LIB)
 
-$(MODEL_LIB) $(CASEGEN): $(wildcard $(ROOT)/model/src/*.cpp $(ROOT)/model/include/rme/*.h $(ROOT)/model/tools/*.cpp)
+$(MODEL_LIB) $(CASEGEN) &: $(wildcard $(ROOT)/model/src/*.cpp $(ROOT)/model/include/rme/*.h $(ROOT)/model/tools/*.cpp)
 	@echo "model: building the bit-exact model"
 	cmake -S $(ROOT)/model -B $(BUILD)/model -DCMAKE_BUILD_TYPE=Release > /dev/null
 	cmake --build $(BUILD)/model -j $(JOBS) --target rme_model rme_casegen > /dev/null
