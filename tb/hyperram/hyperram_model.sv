@@ -58,6 +58,26 @@ module hyperram_model (
     bit   in_write_data     = 0;
     logic [15:0] cr0        = CR0_DEFAULT;
 
+    // Read errors armed by the bench: the read that starts at inject_address for the
+    // (inject_skip + 1)th time carries the fault, then the model disarms
+    localparam int INJECT_NONE    = 0;
+    localparam int INJECT_MISSING = 1;  // RWDS held low through the data
+    localparam int INJECT_LATE    = 2;  // data and RWDS inject_clocks clocks late
+    localparam int INJECT_SHORT   = 3;  // DQ and RWDS undriven from word inject_word on
+    localparam int INJECT_GLITCH  = 4;  // RWDS inverted on both beats of word inject_word
+
+    int   inject_kind       = INJECT_NONE;
+    int   inject_address    = 0;
+    int   inject_skip       = 0;
+    int   inject_word       = 0;
+    int   inject_clocks     = 1;
+    int   injected          = 0;
+    int   injected_cycle    = -1;
+    int   injected_address  = -1;
+    int   injected_kind     = INJECT_NONE;
+    int   memory_reads      = 0;
+    bit   faulty            = 0;
+
     logic [15:0] memory [0:(1<<22)-1];
 
     // Random numbers
@@ -84,6 +104,25 @@ module hyperram_model (
         errors++;
         if (errors <= 20)
             $display("model error at cycle %0d: %s", cycle, text);
+    endtask
+
+    function automatic string inject_name(int kind);
+        case (kind)
+            INJECT_MISSING: return "missing RWDS";
+            INJECT_LATE:    return "late RWDS";
+            INJECT_SHORT:   return "short burst";
+            INJECT_GLITCH:  return "RWDS glitch";
+            default:        return "none";
+        endcase
+    endfunction
+
+    // Arm one read error; word counts 16-bit device words from the burst's first
+    task automatic arm_error(int kind, int address, int skip = 0, int word = 0, int clocks = 1);
+        inject_kind    = kind;
+        inject_address = address;
+        inject_skip    = skip;
+        inject_word    = word;
+        inject_clocks  = clocks;
     endtask
 
     // Lose the array and the configuration, as a pulse on RESET# would
@@ -170,6 +209,7 @@ module hyperram_model (
             read_flag = 0;
             ca_done   = 0;
             rwds_flagged = 0;
+            faulty    = 0;
             doubled   = cr0[3] || ((next_random() % 100) < collision_percent);
             fall_gap  = cycle - last_fall_cycle;
             last_fall_cycle = cycle;
@@ -205,6 +245,27 @@ module hyperram_model (
                     bursts++;
                     if (doubled && !is_register)
                         collisions++;
+
+                    // Pick the armed read
+                    if (is_read && !is_register) begin
+                        memory_reads++;
+                        if (inject_kind != INJECT_NONE && int'(address) == inject_address) begin
+                            if (inject_skip == 0) begin
+                                faulty           = 1;
+                                injected++;
+                                injected_cycle   = cycle;
+                                injected_address = int'(address);
+                                injected_kind    = inject_kind;
+                                inject_kind      = INJECT_NONE;
+                                if (injected_kind == INJECT_LATE)
+                                    first_pulse = first_pulse + inject_clocks;
+                                $display("model: %0s injected into the read at word %06h, clock %0d", inject_name(injected_kind),
+                                         address, cycle);
+                            end else begin
+                                inject_skip--;
+                            end
+                        end
+                    end
                     if (doubled && !is_register && !is_read)
                         write_collisions++;
                 end
@@ -236,6 +297,18 @@ module hyperram_model (
                     rwds_on = 1;
                     rwds    = edge_rise;
                     in_data = 1;
+
+                    // Spoil the strobe of an armed read
+                    if (faulty) begin
+                        if (injected_kind == INJECT_MISSING)
+                            rwds = 0;
+                        else if (injected_kind == INJECT_GLITCH && words == inject_word)
+                            rwds = !edge_rise;
+                        else if (injected_kind == INJECT_SHORT && words >= inject_word) begin
+                            dq_on   = 0;
+                            rwds_on = 0;
+                        end
+                    end
                     if (dq_oe)
                         fail("DQ driven during read data");
                     if (edge_fall) begin

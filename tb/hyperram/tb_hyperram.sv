@@ -215,6 +215,15 @@ module tb_hyperram #(
     int          reads_clean     = 0;
     bit          got_error;
 
+    // Where the errors of the last completed read began, and the words of a read
+    // from unflagged_from on that came wrong without an error
+    int          first_error      = -1;
+    int          last_read_words  = 0;
+    int          last_first_error = -1;
+    bit          last_error_last  = 0;
+    int          unflagged_from   = 1 << 30;
+    int          unflagged_wrong  = 0;
+
     // First-cycle access after a reset
     bit          first_cycle_request = 0;
     int          first_cycle_port    = 0;
@@ -303,6 +312,7 @@ module tb_hyperram #(
         void'(pend_addr.pop_front());
         got_words = 0;
         got_error = 0;
+        first_error = -1;
         completed++;
     endtask
 
@@ -387,13 +397,17 @@ module tb_hyperram #(
                         got_words++;
                         read_words++;
                         if (rd_error[p]) begin
+                            if (!got_error)
+                                first_error = got_words - 1;
                             got_error = 1;
                             error_words++;
                         end else begin
                             check(!got_error, "good word after an error in one read");
-                            if (want[32] && rd_data[32*p +: 32] != want[31:0])
+                            if (want[32] && rd_data[32*p +: 32] != want[31:0] && got_words > unflagged_from)
+                                unflagged_wrong++;
+                            else if (want[32] && rd_data[32*p +: 32] != want[31:0])
                                 wrong_words++;
-                            if (want[32])
+                            if (want[32] && got_words <= unflagged_from)
                                 check(rd_data[32*p +: 32] == want[31:0],
                                       $sformatf("port %0d read data %h, expected %h",
                                                 p, rd_data[32*p +: 32], want[31:0]));
@@ -402,6 +416,9 @@ module tb_hyperram #(
                               $sformatf("port %0d rd_last wrong at word %0d of %0d",
                                         p, got_words, pend_words[0]));
                         if (got_words == pend_words[0]) begin
+                            last_read_words  = got_words;
+                            last_first_error = first_error;
+                            last_error_last  = rd_error[p];
                             reads_done++;
                             if (!got_error)
                                 reads_clean++;
@@ -937,6 +954,79 @@ module tb_hyperram #(
             check(slot_hops <= 1, $sformatf("drift: %0d slot hops, at most one allowed", slot_hops));
     endtask
 
+    // One request presented on a port at once and waited out to its completion
+    task automatic directed(int port, bit write, logic [20:0] address, int words, string label);
+        int limit;
+        present_write[port] = write;
+        present_addr[port]  = address;
+        present_words[port] = words;
+        for (int i = 0; i < words; i++)
+            present_data[port][i] = {random_below(65536)[15:0], random_below(65536)[15:0]};
+        presenting[port]    = 1;
+        force_present[port] = 1;
+        limit = 0;
+        while ((presenting[port] || sending[port] || total_in_flight() != 0) && limit < 20000) begin
+            @(posedge core_clk);
+            limit++;
+        end
+        check(limit < 20000, {label, ": request not completed"});
+    endtask
+
+    // Each read error the controller detects, injected by the model into one read of
+    // known data. The read must be right up to the faulty word and carry rd_error
+    // from there to its last word, and the next read of the same words must be clean.
+    localparam int INJECT_WORDS = 64;
+
+    task automatic inject_one(int kind, int port, int word, int clocks, int expect_first);
+        logic [20:0] address;
+        string name;
+        int injected_before;
+        int unflagged_before;
+        name = model.inject_name(kind);
+        address = 21'h0E0000 + 21'(kind * 256);
+        directed(0, 1'b1, address, INJECT_WORDS, {name, " write"});
+
+        injected_before  = model.injected;
+        unflagged_before = unflagged_wrong;
+        model.arm_error(kind, 2 * int'(address), 0, word, clocks);
+        tolerate_errors = 1;
+        if (kind == model.INJECT_SHORT)
+            unflagged_from = expect_first;
+        directed(port, 1'b0, address, INJECT_WORDS, name);
+        tolerate_errors = 0;
+        unflagged_from  = 1 << 30;
+        $display("read error: %0s on port %0d at 16-bit word %0d, rd_error from word %0d of %0d, on the last word %0b, %0d unflagged words wrong",
+                 name, port, word, last_first_error, last_read_words, last_error_last,
+                 unflagged_wrong - unflagged_before);
+        check(model.injected == injected_before + 1 && model.injected_address == 2 * int'(address),
+              {name, ": the model did not inject into the read"});
+        check(last_read_words == INJECT_WORDS, {name, ": read not completed with all its words"});
+        check(last_error_last, {name, ": no rd_error on the read's last word"});
+        if (kind == model.INJECT_SHORT)
+            check(last_first_error >= expect_first && last_first_error < expect_first + 4,
+                  $sformatf("%0s: rd_error from word %0d, expected from word %0d to %0d", name, last_first_error,
+                            expect_first, expect_first + 3));
+        else
+            check(last_first_error == expect_first,
+                  $sformatf("%0s: rd_error from word %0d, expected from word %0d", name, last_first_error,
+                            expect_first));
+
+        // Read the same words again with nothing armed
+        directed(port, 1'b0, address, INJECT_WORDS, {name, " again"});
+        check(last_first_error < 0, {name, ": the read after the injected one failed"});
+        check(status_ready && !status_init_failed, {name, ": controller left its ready state"});
+    endtask
+
+    task automatic inject_run();
+        int errors_before;
+        errors_before = error_words;
+        inject_one(model.INJECT_MISSING, 0, 0, 1, 0);
+        inject_one(model.INJECT_LATE, 1, 0, 1, 0);
+        inject_one(model.INJECT_GLITCH, 0, 21, 1, 10);
+        inject_one(model.INJECT_SHORT, 2, 40, 1, 20);
+        $display("read error: 4 injected errors detected, %0d read words with an error", error_words - errors_before);
+    endtask
+
     // Start up with the eye closed in the model, so that every sweep fails. After
     // the third the controller must be ready with init_failed set and fail every read.
     task automatic closed_eye_run();
@@ -1082,6 +1172,9 @@ module tb_hyperram #(
         wait_core(10);
         check(device_resets == resets_before + 1, "device reset: not reported");
         run_traffic(300, "after device reset");
+
+        // Read errors the controller detects
+        inject_run();
 
         // Burst overhead at single and doubled latency
         measure(0, 0, 8, gap_single_read);
