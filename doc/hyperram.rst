@@ -626,6 +626,57 @@ which is taken while the first has just begun. It fails if a read waits more tha
 531 + 8 clocks beyond the same read's wait alone, leaving out a read that a tracking
 move, keep-alive or hop lengthened.
 
+Read errors
+~~~~~~~~~~~
+
+The controller judges a read only by its RWDS strobe, so the model can spoil the
+strobe of one chosen read. You arm it with ``arm_error(kind, address, skip, word,
+clocks)``. The read that starts at the device word ``address`` for the
+(``skip`` + 1)th time carries the fault, and the model then disarms. It counts
+memory reads only, so the start-up's and the tracking's register reads never take
+the fault. The controller testbench writes 64 words, reads them back with one fault
+of each kind and reads them again with nothing armed, at every round trip of
+``make -C tb/hyperram sim`` and ``round_trip``.
+
+.. list-table:: Injected read errors
+   :header-rows: 1
+
+   * - Kind
+     - What the device does
+     - What the testbench requires
+   * - missing RWDS
+     - Drives the data but holds RWDS low
+     - ``rd_error`` from word 0
+   * - late RWDS
+     - Starts the data and the strobe ``clocks`` clocks late (1 in the run)
+     - ``rd_error`` from word 0
+   * - RWDS glitch
+     - Inverts RWDS on both beats of 16-bit word ``word`` (21 in the run)
+     - Words 0 to 9 right and clean, ``rd_error`` from word 10
+   * - short burst
+     - Stops driving DQ and RWDS at 16-bit word ``word`` (40 in the run)
+     - Words 0 to 19 right and clean, ``rd_error`` from word 20 to 23
+
+Every kind must also leave ``rd_error`` on the word with ``rd_last``, deliver all 64
+words, keep the controller ready, and be followed by a clean read of the same words.
+A late start by one beat or more is caught, but a device that starts early by a whole
+clock is not, because its strobe still alternates at the fixed beats.
+
+The short burst shows a weakness of the strobe check. An undriven beat reads random
+bits, and a random 16-bit word passes the high-then-low check one time in four, a
+32-bit word one time in sixteen. The words after the cut can therefore arrive wrong
+without ``rd_error`` until the first one fails, and a burst cut in its last word is
+missed one time in sixteen. Of the 17 runs of ``make -C tb/hyperram test`` on commit
+7291df5, 16 flagged the first word after the cut, and the run at 30.0 ns delivered
+one wrong word without an error before the flag. The lane's CRC-8 of each tile line
+and the CRC-32 of a header or mask chunk are then the only check on those words. The
+testbench counts them and requires the error within four words of the cut.
+
+With the capture's word check removed (``word_error`` held at 0, in a copy outside
+the repository) the missing-RWDS read fails with ``no rd_error on the read's last
+word`` and ``rd_error from word -1, expected from word 0``, and the late read with
+wrong data words.
+
 The model's settings below are plusargs. The drift runs narrow the eye to the budget
 and drift the output delay by 400 ps over 300,000 clocks, about a thousand times
 faster than over a page, after the start-up.
