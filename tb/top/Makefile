@@ -178,7 +178,7 @@ define run
 	@mkdir -p $(BUILD)/logs
 	@$(call coverage_mark,$(1)) timeout $(5) $(RUN_SIM) +scenario=$(2) +case=$(BUILD)/cases/$(3) +seed=$(SEED) +verilator+seed+$(SEED) $(4) $(call coverage_file,$(1)) \
 	    > $(BUILD)/logs/$(1).log 2>&1; status=$$?; \
-	    grep -E "^(PASS|FAIL|  error|reset |download |idle stream|page admitted|top-of-form|image|lines:|host:|link:|  page|  LAST|  MAX|simulated|corrupt reports|band hand-over|band finish|finish monitor|band starts|long waits|job of|  specification|  ports 1 and 2|\[)" \
+	    grep -E "^(PASS|FAIL|  error|reset |download |idle stream|read error|ten reports|page admitted|top-of-form|image|lines:|host:|link:|  page|  LAST|  MAX|simulated|corrupt reports|band hand-over|band finish|finish monitor|band starts|long waits|job of|  specification|  ports 1 and 2|\[)" \
 	        $(BUILD)/logs/$(1).log | sed "s/^/$(1): /"; \
 	    if [ $$status -eq 124 ]; then echo "FAIL tb_top $(2): wall-clock time-out"; exit 1; fi; \
 	    grep -q "^PASS tb_top $(2)" $(BUILD)/logs/$(1).log || \
@@ -234,6 +234,10 @@ link_reset_rows trigger_drop_middle trigger_drop_last: $(SIM) $(BUILD)/cases/sho
 
 reports_with_fetch_spoil: $(SIM) $(BUILD)/cases/last_band/lines.bin
 	$(call run,$@,$@,last_band,,900)
+
+# HyperRAM errors
+hyperram_read_error: $(SIM) $(BUILD)/cases/short/lines.bin
+	$(call run,$@,$@,short,,900)
 
 # Short scenarios three at a time
 ci: $(SIM) cases edge_clock_check
@@ -353,7 +357,7 @@ DRIFT_RUNS  := drift_hop drift_swing drift_lane drift_two_hops
 
 .PHONY: drift drift_sparse $(DRIFT_RUNS) $(addsuffix _run,$(DRIFT_RUNS) drift_sparse)
 
-$(SIM) $(MUTANT_SIM): $(ROOT)/tb/top/scenarios_drift.svh
+$(SIM) $(MUTANT_SIM): $(ROOT)/tb/top/scenarios_drift.svh $(ROOT)/tb/top/scenarios_memory.svh
 
 drift:
 	@failed=""; for name in $(DRIFT_RUNS) drift_sparse; do \

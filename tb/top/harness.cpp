@@ -77,6 +77,8 @@ struct QueuedPage {
     std::string admission;
     int spoil_line = -1;
     std::string cause;
+    std::string detail;
+    int refused_band = -1;
     std::vector<CorruptLine> reports;
     int first_frame = -1;  // index of line 0 left in lines.bin
 };
@@ -147,6 +149,7 @@ struct Harness {
     std::unique_ptr<rme::Host> host;
     uint16_t session = 0;
     uint32_t first_sequence = 0;
+    std::vector<uint32_t> object_bases;
     std::vector<uint8_t> outgoing;
     int fault_kind = 0;
     int fault_at = 0;
@@ -220,8 +223,7 @@ std::vector<QueuedPage> read_queue(const std::string& path)
             std::string address;
             int number = 0;
             line >> address >> number >> page.bands >> page.admission;
-            std::string detail;
-            line >> detail >> page.spoil_line >> page.cause;
+            line >> page.detail >> page.spoil_line >> page.cause;
             page.address = uint32_t(std::stoul(address, nullptr, 0));
             page.number = uint16_t(number);
             page.admitted = page.admission == "admitted";
@@ -275,6 +277,7 @@ void build_host(Harness& h)
             uint32_t size = uint32_t(data[0]) << 24 | uint32_t(data[1]) << 16 | uint32_t(data[2]) << 8 | data[3];
             object.bytes.assign(size, 0);
             objects.push_back(object);
+            h.object_bases.push_back(object.base);
             page_open = false;
             break;
         }
@@ -700,6 +703,18 @@ void take_status(Harness& h, const rme::Frame& payload, double now)
     }
 }
 
+// Refusal reason of status event 5 for an over-budget page, -1 where the case gives none
+int refusal_reason(const QueuedPage& page)
+{
+    static const char* budgets[] = {"lane_cycles", "placements", "bursts", "bytes", "clocks"};
+    if (page.admission != "over_budget")
+        return -1;
+    for (int index = 0; index < 5; index++)
+        if (page.detail == budgets[index])
+            return 3 + index;
+    return page.detail == "finish" ? 14 : -1;
+}
+
 // Page done, corrupt and refusal events against the case
 void check_events(Harness& h)
 {
@@ -787,11 +802,21 @@ void check_events(Harness& h)
     for (const QueuedPage& page : h.pages) {
         if (page.admitted)
             continue;
-        bool found = false;
+        const std::array<uint32_t, 3>* refusal = nullptr;
         for (const auto& event : h.refused_events)
-            found = found || event[0] == page.number;
-        if (!found)
+            if (event[0] == page.number)
+                refusal = &event;
+        if (!refusal) {
             fail("page %u: no refusal status frame (%s expected)", page.number, page.admission.c_str());
+            continue;
+        }
+        int reason = refusal_reason(page);
+        note("  page %u refused: reason %u, band %u", page.number, (*refusal)[1], (*refusal)[2]);
+        if (reason >= 0 && int((*refusal)[1]) != reason)
+            fail("page %u refused with reason %u, expected %d (%s)", page.number, (*refusal)[1], reason,
+                 page.detail.c_str());
+        if (page.admission == "over_budget" && int((*refusal)[2]) != page.refused_band)
+            fail("page %u refused for band %u, expected band %d", page.number, (*refusal)[2], page.refused_band);
     }
 }
 
@@ -807,6 +832,13 @@ void read_summary(Harness& h, const std::string& path)
             continue;
         if (word == "page") {
             line >> page;
+
+            // the band a refused page names: "... over_budget <budget> in band <n>"
+            size_t at = text.rfind(" in band ");
+            if (at != std::string::npos)
+                for (QueuedPage& queued : h.pages)
+                    if (queued.number == page && !queued.admitted)
+                        queued.refused_band = std::stoi(text.substr(at + 9));
             continue;
         }
         if (page < 0 || !std::isdigit(static_cast<unsigned char>(word[0])))
@@ -1263,6 +1295,26 @@ void tb_check_page_registers(int index, int last_page, int spoil_line, int corru
     if (!found)
         fail("CORRUPT_CODE 0x%08X, CORRUPT_WHERE 0x%08X are not among the model's reports of page %u",
              uint32_t(corrupt_code), uint32_t(corrupt_where), page.number);
+}
+
+// Byte address of the case's object in download order
+int tb_object_base(int index)
+{
+    if (index < 0 || size_t(index) >= tb->object_bases.size()) {
+        fail("object %d asked for, the case has %zu", index, tb->object_bases.size());
+        return 0;
+    }
+    return int(tb->object_bases[size_t(index)]);
+}
+
+// REFUSAL after a refused page: its number and outcome (1 bad page, 2 over budget)
+void tb_check_refusal(int index, int refusal)
+{
+    const QueuedPage& page = tb->pages[size_t(index)];
+    int outcome = page.admission == "over_budget" ? 2 : page.admission == "bad_page" ? 1 : -1;
+    note("  page %u: REFUSAL 0x%08X", page.number, uint32_t(refusal));
+    if ((refusal & 0xFFFF) != page.number || (outcome >= 0 && ((refusal >> 16) & 15) != outcome))
+        fail("REFUSAL 0x%08X, expected page %u with outcome %d", uint32_t(refusal), page.number, outcome);
 }
 
 int tb_instance_abandoned() { return !tb->instances.empty() && tb->instances.back().abandoned; }

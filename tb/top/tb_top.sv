@@ -56,6 +56,8 @@ module tb_top;
     import "DPI-C" function void tb_silicon_unmeasured();
     import "DPI-C" function int  tb_finish(input int stuck);
     import "DPI-C" function void tb_check_last_page(input int last_page, input int spoil_line);
+    import "DPI-C" function int  tb_object_base(input int index);
+    import "DPI-C" function void tb_check_refusal(input int index, input int refusal);
     import "DPI-C" function void tb_page_given_reason(input int index, input int reason);
     import "DPI-C" function void tb_check_page_registers(input int index, input int last_page, input int spoil_line,
                                                          input int corrupt_code, input int corrupt_where);
@@ -941,8 +943,13 @@ module tb_top;
             queued = $realtime;
             if (!admitted) begin
                 int refused = tb_refused_events();
+                logic [31:0] refusal;
                 while (tb_refused_events() == refused && $realtime < queued + 2.0e6)
                     #1000;
+                if (tb_refused_events() != refused) begin
+                    reg_read(REG_REFUSAL, refusal);
+                    tb_check_refusal(index, int'(refusal));
+                end
                 continue;
             end
             forms_before = encoder.forms;
@@ -1401,6 +1408,8 @@ module tb_top;
             network_idle_stream();
         if (is_outcome_scenario(scenario))
             run_outcome_scenario(scenario);
+        if (is_memory_scenario(scenario))
+            run_memory_scenario(scenario);
         if (network_scenario(scenario))
             network_print();
         else if (drift_scenario(scenario))
@@ -1439,5 +1448,6 @@ module tb_top;
     `include "scenarios_page.svh"
     `include "scenarios_drift.svh"
     `include "scenarios_outcomes.svh"
+    `include "scenarios_memory.svh"
 
 endmodule
