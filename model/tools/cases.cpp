@@ -141,6 +141,18 @@ public:
         return out_.objects.back().number;
     }
 
+    // An object built outside build_object, with the raster the reference paints from
+    uint16_t add_encoded(const EncodedObject& encoded, const ObjectRaster& raster)
+    {
+        CaseObject object;
+        object.number = uint16_t((out_.objects.size() * 397 + 5) % directory_entries);
+        object.encoded = encoded;
+        object.raster = raster;
+        layouts_[object.number] = object.encoded.layout;
+        out_.objects.push_back(std::move(object));
+        return out_.objects.back().number;
+    }
+
     const ObjectLayout& layout(uint16_t object) const { return layouts_.at(object); }
     CaseObject& object(uint16_t number)
     {
@@ -1060,6 +1072,184 @@ void make_starved_lane(Builder& builder, const Spec& spec)
     }
 }
 
+// Band 1 at a chosen finish figure: a literal layer across the width feeds the lanes
+// late, flat layers behind it load them, and a last masked flat layer (the tuner)
+// moves the figure in steps of one or two cycles with its width, colors and mask runs
+struct FinishMix {
+    int flats = 0;
+    int width = 0;   // tuner width, 0 for no tuner
+    uint8_t enables = 0xF;
+    int runs = 0;    // mask runs on every tuner line
+};
+
+const int finish_page_lines = 16;
+const int finish_tuner_widths[] = {256, 272, 1024, 1040, 2048, 2064, 4096, 4112};
+
+class FinishPages {
+public:
+    FinishPages(Builder& builder, uint64_t seed) : builder_(builder), seed_(seed)
+    {
+        literal_ = builder.add_object(make_raster(1024, band_lines, Content::noise, seed));
+        flat_ = builder.add_object(make_raster(page_width, band_lines, Content::flat, seed + 1));
+    }
+
+    std::vector<Placement> placements(const FinishMix& mix)
+    {
+        std::vector<Placement> out;
+        for (int column = 0; column < page_width / 1024; column++)
+            out.push_back(placement(literal_, column * 1024, band_lines, MergeMode::knockout, 0xF, 0));
+        for (int layer = 0; layer < mix.flats; layer++)
+            out.push_back(placement(flat_, 0, band_lines, MergeMode::overprint, 0xF, uint16_t(1 + layer)));
+        if (mix.width) {
+            Placement p = placement(tuner(mix.width), page_width - mix.width, band_lines, MergeMode::knockout,
+                                    mix.enables, uint16_t(1 + mix.flats));
+            if (mix.runs) {
+                MaskRaster mask(mix.width, band_lines, 1);
+                for (int y = 0; y < band_lines; y++)
+                    set_mask_runs(mask, y, mix.runs);
+                p.mask = mask;
+            }
+            out.push_back(p);
+        }
+        return out;
+    }
+
+    std::vector<BandFigures> figures(const FinishMix& mix)
+    {
+        return builder_.try_page(0, finish_page_lines, placements(mix)).figures;
+    }
+
+    // A mix whose band 1 finish figure is exactly the target, found by a binary search
+    // over the tuner's mask runs for each flat count, width and color set
+    FinishMix solve(uint32_t target, Budget wanted)
+    {
+        for (int flats = 0; flats <= 9; flats++) {
+            if (figures(FinishMix{flats, 0, 0xF, 0})[1].finish > target)
+                break;
+            for (int width : finish_tuner_widths)
+                for (uint8_t enables : {uint8_t(1), uint8_t(3), uint8_t(7), uint8_t(0xF)}) {
+                    // keep the tuner's mask line and line block within a lane's segment
+                    int low = 1, high = std::min(width / 2, 800);
+                    while (low <= high) {
+                        int middle = (low + high) / 2;
+                        FinishMix mix{flats, width, enables, 2 * middle};
+                        std::vector<BandFigures> bands = figures(mix);
+                        if (bands[1].finish == target) {
+                            if (check_page_budget(bands).budget == wanted)
+                                return mix;
+                            break;
+                        }
+                        if (bands[1].finish < target)
+                            low = middle + 1;
+                        else
+                            high = middle - 1;
+                    }
+                }
+        }
+        throw std::logic_error("no page reaches a finish figure of " + std::to_string(target) + " in band 1");
+    }
+
+private:
+    uint16_t tuner(int width)
+    {
+        auto found = tuners_.find(width);
+        if (found != tuners_.end())
+            return found->second;
+        uint16_t object = builder_.add_object(make_raster(width, band_lines, Content::flat, seed_ + 2));
+        tuners_[width] = object;
+        return object;
+    }
+
+    Builder& builder_;
+    uint64_t seed_;
+    uint16_t literal_ = 0, flat_ = 0;
+    std::map<int, uint16_t> tuners_;
+};
+
+// One page at the finish limit, printed, and one a cycle over it, refused
+void make_finish_limit(Builder& builder, const Spec& spec)
+{
+    Case scratch;
+    Builder trial(scratch);
+    FinishPages search(trial, spec.seed);
+    FinishMix at = search.solve(budget_finish_cycles, Budget::none);
+    FinishMix over = search.solve(budget_finish_cycles + 1, Budget::finish);
+
+    FinishPages pages(builder, spec.seed);
+    uint32_t first = builder.add_page(finish_page_lines, pages.placements(at), "at the finish limit")
+                         .build.figures[1].finish;
+    uint32_t second = builder.add_page(finish_page_lines, pages.placements(over), "a cycle over the finish limit")
+                          .build.figures[1].finish;
+    if (first != budget_finish_cycles || second != budget_finish_cycles + 1)
+        throw std::logic_error("finish pages missed their figures");
+}
+
+// Placements whose line blocks are empty. A hollow object has line blocks of length 0
+// in every color, which is valid only under a placement that enables no color,
+// because the lanes then decode none of its blocks. The page paints around eight-lane
+// and masked hollow placements, a placement of a normal object that enables no
+// color, and one-line placements right behind them on other lanes.
+EncodedObject hollow_object(int width, int height)
+{
+    EncodedObject encoded;
+    encoded.layout.width = width;
+    encoded.layout.height = height;
+    for (int top = 0; top < height; top += tile_height) {
+        TileRowLayout row;
+        row.offset = uint32_t(encoded.bytes.size());
+        row.lines = std::min(tile_height, height - top);
+        row.length = row.header_bytes();
+        row.blocks.assign(size_t(row.lines), LineBlockBytes{});
+        row.line_offsets.assign(size_t(row.lines), row.offset + row.length);
+        std::vector<uint8_t> header = encode_tile_row_header(row.length, row.blocks);
+        encoded.bytes.insert(encoded.bytes.end(), header.begin(), header.end());
+        encoded.layout.rows.push_back(row);
+    }
+    encoded.layout.size = uint32_t(encoded.bytes.size());
+    return encoded;
+}
+
+void make_empty_blocks(Builder& builder, const Spec& spec)
+{
+    int lines = round_up_lines(spec.lines);
+    uint16_t background = builder.add_object(make_raster(page_width, lines, Content::structured, spec.seed));
+    uint16_t tall = builder.add_encoded(hollow_object(256, band_lines), ObjectRaster(256, band_lines));
+    uint16_t one = builder.add_encoded(hollow_object(16, 1), ObjectRaster(16, 1));
+    uint16_t small = builder.add_object(make_raster(16, 1, Content::noise, spec.seed + 1));
+    uint16_t unused = builder.add_object(make_raster(512, band_lines, Content::noise, spec.seed + 2));
+    uint16_t text = builder.add_object(make_raster(512, 7, Content::text, spec.seed + 3));
+
+    std::vector<Placement> placements;
+    auto add = [&](Placement p) {
+        p.paint_order = uint16_t(placements.size());
+        placements.push_back(p);
+    };
+    add(placement(background, 0, 0, MergeMode::knockout, 0xF));
+    for (int band = 0; band * band_lines < lines; band++) {
+        int top = band * band_lines;
+
+        // eight lanes with an empty block, then one line on another lane
+        add(placement(tall, 1024, top, MergeMode::knockout, 0));
+        add(placement(small, 1040, top + 3, MergeMode::knockout, 0xF));
+
+        // a masked hollow line on lane 7, then a line on lane 2
+        Placement masked = placement(one, 2048, top + 7, MergeMode::knockout, 0);
+        MaskRaster mask(16, 1, 1);
+        set_mask_runs(mask, 0, 4);
+        masked.mask = mask;
+        add(masked);
+        add(placement(small, 2064, top + 2, MergeMode::overprint, 0xF));
+
+        // a normal object with no color enabled: its blocks are passed over, not painted
+        add(placement(unused, 3072, top, MergeMode::knockout, 0));
+    }
+    add(placement(text, 4000, std::min(9, lines - 7), MergeMode::knockout, 0xF));
+    BudgetCheck check = check_page_budget(builder.try_page(1, lines, placements).figures);
+    if (check.budget != Budget::none)
+        throw std::logic_error(std::string("empty block page refused for ") + budget_name(check.budget));
+    builder.add_page(lines, placements, "empty line blocks");
+}
+
 // Two bands with every feature once
 void make_short(Builder& builder, const Spec& spec)
 {
@@ -1169,7 +1359,7 @@ std::vector<std::string> kinds()
             "corrupt_3", "corrupt_4", "corrupt_5", "corrupt_5_end", "corrupt_6", "corrupt_7", "corrupt_7_count",
             "corrupt_7_length", "corrupt_7_segment", "corrupt_8", "corrupt_8_crc", "corrupt_8_bits", "corrupt_8_count",
             "budget_limit", "budget_over", "short", "random", "late_band", "starved_lane", "masked256_worst",
-            "back_to_back", "budget_all", "last_band"};
+            "back_to_back", "budget_all", "last_band", "finish_limit", "empty_blocks"};
 }
 
 int default_lines(const std::string& kind)
@@ -1190,6 +1380,8 @@ int default_lines(const std::string& kind)
         return 8;
     if (kind == "last_band")
         return last_band_lines;
+    if (kind == "finish_limit" || kind == "empty_blocks")
+        return 16;
     return 24;
 }
 
@@ -1233,6 +1425,10 @@ Case make_case(const Spec& spec_in)
         make_budget_all(builder, spec);
     else if (kind == "last_band")
         make_last_band(builder, out, spec);
+    else if (kind == "finish_limit")
+        make_finish_limit(builder, spec);
+    else if (kind == "empty_blocks")
+        make_empty_blocks(builder, spec);
     else
         throw std::invalid_argument("unknown case kind " + kind);
 

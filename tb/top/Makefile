@@ -86,17 +86,20 @@ SHORT := clean stall ethernet_errors reset_core reset_hyperram reset_eth_rx rese
 SHORT += trace_capture trace_edges late_line back_to_back masked256_worst budget_all form_rules early_trigger trigger_burst
 SHORT += trigger_rules trigger_drop last_band
 SHORT += rxc_short rxc_long link_lost pause_stream reset_hyperram_download idle_stream
-# The drift and outcome scenarios read the RTL hierarchy, which the stand-in lacks, and
-# the stand-in does not merge the dense page
+# The drift and outcome scenarios read the RTL hierarchy, which the stand-in lacks, the
+# stand-in does not merge the dense page and has no HyperRAM controller to fail a read,
+# and the budget and empty block cases have not been run on it
 ifeq ($(DUT),real)
 SHORT += drift_hop drift_swing drift_lane medium_pause_dense
 SHORT += first_trigger_window link_reset_rows trigger_drop_middle trigger_drop_last reports_with_fetch_spoil
+SHORT += hyperram_read_error budget_limit budget_over finish_limit empty_blocks
 endif
 
 # Scenarios that fail on a known design fault: run by ci, reported as MISS, never as a pass.
-# A known miss with any error other than KNOWN_MISS_ERROR still fails. None is listed.
-KNOWN_MISS :=
-KNOWN_MISS_ERROR :=
+# A known miss with any error other than KNOWN_MISS_ERROR still fails. Status event 5
+# carries the outcome (2) where the interface gives the refusal reason (3 to 7, 14).
+KNOWN_MISS := budget_over finish_limit
+KNOWN_MISS_ERROR := page [0-9]+ refused with reason 2, expected [0-9]+ [(][a-z_]+[)]
 FULL  := dense mask_edges paint_order masked256
 FULL_RUNS := pause_dense
 
@@ -121,6 +124,8 @@ $(BUILD)/cases/%/lines.bin: $(ROOT)/tests/cases/%/case.txt $(CASEGEN)
 cases: $(BUILD)/cases/short/lines.bin $(BUILD)/cases/corrupt_6/lines.bin
 cases: $(BUILD)/cases/back_to_back/lines.bin $(BUILD)/cases/masked256_worst/lines.bin
 cases: $(BUILD)/cases/budget_all/lines.bin $(BUILD)/cases/last_band/lines.bin
+cases: $(BUILD)/cases/budget_limit/lines.bin $(BUILD)/cases/budget_over/lines.bin
+cases: $(BUILD)/cases/finish_limit/lines.bin $(BUILD)/cases/empty_blocks/lines.bin
 
 build: $(SIM)
 
@@ -209,6 +214,14 @@ budget_all: $(SIM) $(BUILD)/cases/budget_all/lines.bin
 
 last_band: $(SIM) $(BUILD)/cases/last_band/lines.bin
 	$(call run,$@,$@,last_band,,900)
+
+# Every per-band budget met exactly in a band that prints, and passed in a page refused
+budget_limit budget_over finish_limit: %: $(SIM) $(BUILD)/cases/%/lines.bin
+	$(call run,$@,$@,$@,+form_lead_lines=8,900)
+
+# Placements with empty line blocks
+empty_blocks: $(SIM) $(BUILD)/cases/empty_blocks/lines.bin
+	$(call run,$@,$@,empty_blocks,,900)
 
 # Edge clock source against the edge clock, gate and divider it stands for
 EDGE_CHECK := $(BUILD)/edge_clock_check/Vedge_clock_check

@@ -286,6 +286,11 @@ module tb_top;
             int margin;
             margin = int'(dut.subsystem.finish_figure) - int'(dut.subsystem.finish_cycles);
             finish_bands++;
+
+            // Show the bands near the finish limit
+            if (int'(dut.subsystem.finish_figure) >= 50000)
+                $display("band finish: band %0d in %0d cycles against its figure of %0d", dut.subsystem.finish_band,
+                         dut.subsystem.finish_cycles, dut.subsystem.finish_figure);
             if (margin < finish_margin) begin
                 finish_margin = margin;
                 finish_margin_band = int'(dut.subsystem.finish_band);
