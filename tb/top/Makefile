@@ -92,14 +92,16 @@ SHORT += rxc_short rxc_long link_lost pause_stream reset_hyperram_download idle_
 ifeq ($(DUT),real)
 SHORT += drift_hop drift_swing drift_lane medium_pause_dense
 SHORT += first_trigger_window link_reset_rows trigger_drop_middle trigger_drop_last reports_with_fetch_spoil
-SHORT += hyperram_read_error budget_limit budget_over finish_limit empty_blocks
+SHORT += hyperram_read_error ten_reports budget_limit budget_over finish_limit empty_blocks
 endif
 
 # Scenarios that fail on a known design fault: run by ci, reported as MISS, never as a pass.
 # A known miss with any error other than KNOWN_MISS_ERROR still fails. Status event 5
-# carries the outcome (2) where the interface gives the refusal reason (3 to 7, 14).
-KNOWN_MISS := budget_over finish_limit
-KNOWN_MISS_ERROR := page [0-9]+ refused with reason 2, expected [0-9]+ [(][a-z_]+[)]
+# carries the outcome (2) where the interface gives the refusal reason (3 to 7, 14)
+# (budget_over, finish_limit), and the top level raises at most eight of the spoil
+# unit's ten sources in one clock (ten_reports).
+KNOWN_MISS := budget_over finish_limit ten_reports
+KNOWN_MISS_ERROR := (page [0-9]+ refused with reason 2, expected [0-9]+ [(][a-z_]+[)]|ten reports: at most [0-9] of the ten sources raised in one clock)
 FULL  := dense mask_edges paint_order masked256
 FULL_RUNS := pause_dense
 
@@ -251,6 +253,9 @@ reports_with_fetch_spoil: $(SIM) $(BUILD)/cases/last_band/lines.bin
 # HyperRAM errors
 hyperram_read_error: $(SIM) $(BUILD)/cases/short/lines.bin
 	$(call run,$@,$@,short,,900)
+
+ten_reports: $(SIM) $(BUILD)/cases/last_band/lines.bin
+	$(call run,$@,$@,last_band,,900)
 
 # Short scenarios three at a time
 ci: $(SIM) cases edge_clock_check

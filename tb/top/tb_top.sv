@@ -999,6 +999,8 @@ module tb_top;
     bit [3:0] end_seen [8];
     int       reports_timed = 0;
     int       spoils_checked = 0;
+    int       spoils_next_page = 0;
+    logic [15:0] spoil_page_q = 16'd0;
     longint   spoil_from = -1;
     longint   handover_from = -1;
     longint   spoil_latency = -1;
@@ -1106,13 +1108,31 @@ module tb_top;
             handover_from = -1;
         end
 
-        // a spoil for the page being merged must name a band not yet taken
+        // a spoil must name a band of its page not yet taken. The spoil unit moves to the
+        // next page once every lane has passed the last band, while the sequencer still
+        // merges until that band is handed over, so the spoil can name the page after
+        // the sequencer's merging page.
         if (!dut.core_rst && dut.subsystem.sequencer.spoil_valid_q && dut.subsystem.sequencer.window_found) begin
+            logic [1:0] next_slot;
+            next_slot = dut.subsystem.sequencer.window_slot + 2'd1;
             spoils_checked++;
-            if (dut.subsystem.sequencer.spoil_band_q < dut.subsystem.sequencer.window_handed)
-                fail_now($sformatf("spoil of band %0d reached the line sequencer after %0d bands were taken",
-                                   dut.subsystem.sequencer.spoil_band_q, dut.subsystem.sequencer.window_handed));
+            if (spoil_page_q == dut.subsystem.sequencer.queue_number[dut.subsystem.sequencer.window_slot]) begin
+                if (dut.subsystem.sequencer.spoil_band_q < dut.subsystem.sequencer.window_handed)
+                    fail_now($sformatf("spoil of band %0d reached the line sequencer after %0d bands were taken",
+                                       dut.subsystem.sequencer.spoil_band_q, dut.subsystem.sequencer.window_handed));
+            end else if (spoil_page_q != dut.subsystem.sequencer.queue_number[next_slot]) begin
+                fail_now($sformatf("spoil of page %0d reached the line sequencer while it merges page %0d",
+                                   spoil_page_q,
+                                   dut.subsystem.sequencer.queue_number[dut.subsystem.sequencer.window_slot]));
+            end else if (dut.subsystem.sequencer.spoil_band_q < dut.subsystem.sequencer.queue_handed[next_slot]) begin
+                fail_now($sformatf("spoil of band %0d of the next page reached the line sequencer after %0d of its bands were taken",
+                                   dut.subsystem.sequencer.spoil_band_q,
+                                   dut.subsystem.sequencer.queue_handed[next_slot]));
+            end else begin
+                spoils_next_page++;
+            end
         end
+        spoil_page_q = dut.subsystem.status_merge_page;
     end
 `endif
 
@@ -1179,8 +1199,8 @@ module tb_top;
             tb_fail("FT232H model reported bus errors");
 `ifdef RTL_HIERARCHY
         if (reports_timed != 0 || spoils_checked != 0)
-            $display("corrupt reports: %0d timed against their band end, least margin %0d core cycles (at least %0d), %0d spoils checked against the bands taken",
-                     reports_timed, margin_least, REPORT_MARGIN, spoils_checked);
+            $display("corrupt reports: %0d timed against their band end, least margin %0d core cycles (at least %0d), %0d spoils checked against the bands taken, %0d of them for the sequencer's next page",
+                     reports_timed, margin_least, REPORT_MARGIN, spoils_checked, spoils_next_page);
         if (spoil_latency >= 0 || handover_latency >= 0)
             $display("corrupt reports: first report to sequencer spoil %0d core cycles, its band end to hand-over %0d",
                      spoil_latency, handover_latency);
@@ -1415,7 +1435,9 @@ module tb_top;
             run_outcome_scenario(scenario);
         if (is_memory_scenario(scenario))
             run_memory_scenario(scenario);
-        if (network_scenario(scenario))
+        if (scenario == "ten_reports")
+            ;
+        else if (network_scenario(scenario))
             network_print();
         else if (drift_scenario(scenario))
             drift_print();
