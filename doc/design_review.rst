@@ -20,7 +20,9 @@ write timing at the longest read round trips, row IR-8 from the top-level scenar
 ``last_band``, row IR-9 from the full run of paint_order and row IR-10 from a
 reading of the line sequencer's dropped triggers against the rule that a spoiled page
 is never partly printed without its flag, row IR-11 from the top-level capture phase
-drift runs, and row IR-12 from the object stream under the whole dense page. Rows
+drift runs, row IR-12 from the object stream under the whole dense page, and rows
+IR-13 to IR-16 from the HyperRAM error injection and the top-level budget and
+ten-report scenarios. Rows
 RR2-1 to RR2-6 come
 from a review of the plan as changed after commit 6aa5dd5 (finish figure, arbiter
 hold, serial band fetcher, capture phase tracking, link reset sequence, line
@@ -508,7 +510,9 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        in a copy of the scenario it fails on the page-done frame and LAST_PAGE. Not covered at
        the top level: the tenth source, the HyperRAM array-lost spoil, which only a
        device reset raises and which frees the directory, and a fetcher spoil from a
-       HyperRAM read that fails in that clock. A page's last band is row IR-5.
+       HyperRAM read that fails in that clock. ``ten_reports`` tries with the HyperRAM
+       model's error injection and is a listed known miss (row IR-15). A page's last
+       band is row IR-5.
    * - IR-3
      - After a burst of triggers, the line sequencer timed only the line in flight
        and one held line. The lines of a third and fourth waiting trigger had no
@@ -816,3 +820,52 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
      - Not covered as to the release. The reset controller testbench
        (``make -C tb/lib reset_controller``) fails a link reset without its closing
        handshake and a request raised while the last acknowledge is high.
+   * - IR-13
+     - A page over a budget is refused with status event 5, whose second argument
+       must be the refusal reason (3 to 7 for the five budgets, 14 for the finish
+       figure). The subsystem packs the outcome there instead, so every over-budget
+       refusal reads reason 2 and the host cannot tell which budget failed. REFUSAL,
+       the band in the event and the scheduler's own reason are right.
+     - minor
+     - Open. The RTL is unchanged, and the scheduler testbench checks the reason
+       at the scheduler's port, where it is right.
+     - ``make -C tb/top ci``: ``budget_over`` (five pages, each a figure over one
+       budget in band 2) and ``finish_limit`` (page 2, band 1 at 54,001 cycles), both
+       listed known misses that fail on exactly these errors (commit c79d232).
+   * - IR-14
+     - The top-level check that a spoil names a band the line sequencer has not yet
+       taken compared every spoil with the sequencer's merging page. The spoil unit
+       moves to the next page once every lane has passed the last band, while the
+       sequencer still waits 22 clocks to take that band, so a waiting fetcher spoil
+       of the next page's band 0 failed the check, although the sequencer applies it
+       to the next page as it must.
+     - minor
+     - Fixed in the testbench in commit 67d3e15, with no change to the RTL. The check
+       now takes the page from the spoil unit and compares a spoil of the next page
+       with that page's bands taken.
+     - ``make -C tb/top ten_reports``, which raised the error on page 2's band 0
+       before the fix and counts one spoil of the next page after it.
+   * - IR-15
+     - The spoil unit takes up to ten sources in one clock, but the top level cannot
+       raise more than eight. A HyperRAM read error reaches the spoil unit only
+       through the fetcher, which has finished a band's reads before the lanes report
+       on it (page 2's fetch ended at core cycle 27,585, the reports came at 95,652),
+       and the array-lost spoil needs a start-up, during which no read is served.
+     - minor
+     - None. The bound for ten sources rests on the spoil unit testbench
+       (``ten_in_one_clock``, ``sweep``) and the hand-over wait, which the top level
+       measures at 22 clocks for every band.
+     - ``make -C tb/top ten_reports``, a listed known miss that fails on ``at most 8
+       of the ten sources raised in one clock`` (commit 67d3e15).
+   * - IR-16
+     - The controller judges a read only by its RWDS strobe. In a burst that the
+       device cuts short, the undriven beats read random bits, and a 32-bit word
+       passes the strobe check one time in sixteen, so wrong words can arrive
+       without ``rd_error`` until the first one fails, and a cut in the last word is
+       missed one time in sixteen.
+     - minor
+     - None in the RTL. The words then meet the lane's CRC-8 of each tile line or the
+       CRC-32 of a header or mask chunk.
+     - ``make -C tb/hyperram sim`` and ``round_trip``, which inject a short burst at
+       every round trip and require the error within four words of the cut (one of
+       17 runs delivered one wrong word first, commit 7291df5).

@@ -272,6 +272,18 @@ exits non-zero with a ``FAIL`` line when any check fails.
        block (tile column 1, the last tile line each lane retires) is flipped. The page
        is spoiled from line 16 with eight code 6 reports, one from each lane. A clean
        16-line page follows it in the queue.
+   * - ``finish_limit``
+     - 16 each
+     - Eight 1,024-pixel literal objects across band 1, flat layers behind them and
+       one flat layer whose width, colors and mask runs are searched, so that band 1's
+       finish figure is exactly 54,000 cycles (admitted), then 54,001 (refused for its
+       finish figure).
+   * - ``empty_blocks``
+     - 16
+     - A structured background with, in each band, a hollow object (every line block
+       empty) over all eight lines and a masked one-line hollow object, both with no
+       color enabled, each followed by a one-line placement on another lane, and a
+       noise object with no color enabled.
 
 .. list-table:: Corrupt cases (object line 20, tile row 1 line 4, color 0, column 1)
    :header-rows: 1

@@ -1166,7 +1166,10 @@ testbenches check that every report comes before its band end marker, and the
 top-level testbench checks that no spoil reaches the sequencer after its band was
 taken. That check accepts a spoil in the hand-over clock itself, one clock later than
 the bound above (RTL). No top-level scenario raises more than the eight lane reports
-of ``last_band`` in one clock.
+of ``last_band`` in one clock. A HyperRAM read error reaches the spoil unit only
+through the fetcher, which has finished a band's reads before the lanes report on it,
+and the array-lost spoil comes only from a start-up, during which no read is served,
+so ``ten_reports`` cannot raise all ten at the top level and is a listed known miss.
 
 Every line from the spoiled line to the page's last line is sent blank (level 0) with
 the spoiled flag. The page's pins are released at its end, and the host is told by a

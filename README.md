@@ -95,6 +95,13 @@ The out-of-context figures of each unit are in the records under `runs/`.
   store's selection around its 64 RAMs, which is already near its floor with one RAM
   per color line. One merge pipeline per band line for all four colors would cut the
   merge units but changes their ports, so it needs an architecture review first.
+- **Known misses in CI.** `budget_over` and `finish_limit` in `make -C tb/top ci`:
+  status event 5 of an over-budget refusal carries the outcome (2) where the
+  interface gives the refusal reason (3 to 7, 14), so the host cannot tell which
+  budget failed (review row IR-13, RTL unchanged). `ten_reports`: the top level raises
+  at most eight of the spoil unit's ten sources in one clock, because a HyperRAM read
+  error reaches the spoil unit only through the fetcher, which has finished the band's
+  reads by then, and the array-lost spoil needs a start-up (review row IR-15).
 - **Known misses outside CI.** `make -C tb/hyperram hop_past_range`: a slot hop that
   takes the read latency past 11 beats breaks bursts at doubled latency, outside the
   assumed round trip. `make -C tb/top drift_sparse`: on a page with few reads the
@@ -125,14 +132,22 @@ The out-of-context figures of each unit are in the records under `runs/`.
 - With the tracking allowance taken out of every finish figure the budget pages still
   finish 3,736 cycles inside them, so the finish check cannot confirm the allowance;
   the per-band hold check stands in (`runs/toptb_drift.rst`).
-- Ten simultaneous corrupt reports with a HyperRAM read error are raised at the spoil
-  unit only; the top level reaches eight lane reports and the fetcher's spoil,
-  because the HyperRAM model has no error injection.
+- Ten simultaneous spoil sources are raised at the spoil unit only. The HyperRAM
+  model now fails chosen reads, but the top level still reaches eight sources in one
+  clock naturally (`ten_reports`, a known miss) and nine with the fetcher's spoil
+  written into its registers (`reports_with_fetch_spoil`).
+- A HyperRAM burst that the device cuts short can deliver undriven words without
+  `rd_error`, each 32-bit word passing the strobe check one time in sixteen, so the
+  lanes' CRC-8 and the header and mask CRC-32 are the only check on them (review row
+  IR-16, `doc/hyperram.rst`).
 - A trigger in the very clock that an owed last line is queued, and a first trigger
   in the clock the sequencer takes the first band, are not run.
 - The case `budget_all` reaches the placement and lane budgets but not the byte and
-  clock budgets in one band, and no decoder lane or top-level scenario runs an empty
-  line block.
+  clock budgets in one band. Each budget is met exactly in a band of its own that
+  prints (`budget_limit`, `finish_limit`), and the byte budget can only be passed by
+  4 bytes, so `budget_over` refuses 131,076 (`tests/cases/README.rst`). Empty line
+  blocks run at the top level (`empty_blocks`) and in the scheduler testbench, not
+  in the decoder lane testbench.
 - The download model's checked run allows one core reset before the host finishes;
   the one-frame run keeps any number (`doc/protocol_models.rst`).
 - The four-state run covers power-up, register accesses, a download and a link_left
@@ -152,10 +167,11 @@ The out-of-context figures of each unit are in the records under `runs/`.
 ## After release 1.1
 
 These commits on the main line are not part of release 1.1. The RTL and the flow are
-those of the release; only documents, records and the pin plan's generated text
-changed.
+those of the release; only testbenches, test cases, documents, records and the pin
+plan's generated text changed.
 
 | Commit | Change | Checked by |
 |---|---|---|
 | 0bd7dcc, c7cda41 | `FLOW_RAMLOCK` turned off while seed 2 of the release run was still routing, then on again, restoring the release's `fpga/flow/full_run.sh` | `git diff 929aae4 -- fpga/flow/full_run.sh` is empty |
 | later commits | Utilisation, floorplan, pin plan, clock plan, timing budgets, release notes and run records brought to the release | `.ci/run` (`make pins` compares the pin plan) |
+| 7291df5 to 67d3e15 | HyperRAM read error injection in the device model; top-level scenarios `hyperram_read_error`, `budget_limit`, `budget_over`, `finish_limit`, `empty_blocks` and `ten_reports`, three of them known misses; cases `finish_limit` and `empty_blocks` | `make -C tb/hyperram test`, `make -C tb/top ci` (44 scenarios, 3 listed known misses) |
