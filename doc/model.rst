@@ -280,10 +280,10 @@ exits non-zero with a ``FAIL`` line when any check fails.
        finish figure).
    * - ``empty_blocks``
      - 16
-     - A structured background with, in each band, a hollow object (every line block
-       empty) over all eight lines and a masked one-line hollow object, both with no
-       color enabled, each followed by a one-line placement on another lane, and a
-       noise object with no color enabled.
+     - A structured background with, in each band, 40 groups of hollow placements
+       (every line block empty, no color enabled) over all eight lines or masked on
+       lane 7, each followed by a one-line placement on another lane, and a noise
+       object with no color enabled.
 
 .. list-table:: Corrupt cases (object line 20, tile row 1 line 4, color 0, column 1)
    :header-rows: 1

@@ -1213,7 +1213,7 @@ void make_empty_blocks(Builder& builder, const Spec& spec)
 {
     int lines = round_up_lines(spec.lines);
     uint16_t background = builder.add_object(make_raster(page_width, lines, Content::structured, spec.seed));
-    uint16_t tall = builder.add_encoded(hollow_object(256, band_lines), ObjectRaster(256, band_lines));
+    uint16_t tall = builder.add_encoded(hollow_object(16, band_lines), ObjectRaster(16, band_lines));
     uint16_t one = builder.add_encoded(hollow_object(16, 1), ObjectRaster(16, 1));
     uint16_t small = builder.add_object(make_raster(16, 1, Content::noise, spec.seed + 1));
     uint16_t unused = builder.add_object(make_raster(512, band_lines, Content::noise, spec.seed + 2));
@@ -1224,21 +1224,33 @@ void make_empty_blocks(Builder& builder, const Spec& spec)
         p.paint_order = uint16_t(placements.size());
         placements.push_back(p);
     };
+    auto masked = [](Placement p, int height, int runs) {
+        MaskRaster mask(16, height, 1);
+        for (int y = 0; y < mask.height; y++)
+            set_mask_runs(mask, y, runs + 2 * (y % 3));
+        p.mask = mask;
+        return p;
+    };
     add(placement(background, 0, 0, MergeMode::knockout, 0xF));
     for (int band = 0; band * band_lines < lines; band++) {
         int top = band * band_lines;
+        for (int k = 0; k < 40; k++) {
+            // an eight-lane hollow placement under a mask now and then
+            if (k % 5 == 0) {
+                Placement spread = placement(tall, 16 * k, top, MergeMode::knockout, 0);
+                add(masked(spread, band_lines, 2 + 2 * (k % 6)));
+            }
 
-        // eight lanes with an empty block, then one line on another lane
-        add(placement(tall, 1024, top, MergeMode::knockout, 0));
-        add(placement(small, 1040, top + 3, MergeMode::knockout, 0xF));
+            // a masked hollow line on lane 7, then a line on another lane
+            add(masked(placement(one, 16 * k, top + 7, MergeMode::knockout, 0), 1, 2 + 2 * (k % 6)));
+            Placement next = placement(small, 16 * k + 640, top + k % 7, MergeMode::overprint, uint8_t(1 + k % 15));
+            add(k % 2 ? masked(next, 1, 4 + 2 * (k % 4)) : next);
 
-        // a masked hollow line on lane 7, then a line on lane 2
-        Placement masked = placement(one, 2048, top + 7, MergeMode::knockout, 0);
-        MaskRaster mask(16, 1, 1);
-        set_mask_runs(mask, 0, 4);
-        masked.mask = mask;
-        add(masked);
-        add(placement(small, 2064, top + 2, MergeMode::overprint, 0xF));
+            // every lane's empty block, then a line on a late lane
+            add(placement(tall, 16 * k + 1280, top, MergeMode::knockout, 0));
+            Placement late = placement(small, 16 * k + 1920, top + 6 + k % 2, MergeMode::knockout, 0xF);
+            add(k % 3 == 0 ? masked(late, 1, 6) : late);
+        }
 
         // a normal object with no color enabled: its blocks are passed over, not painted
         add(placement(unused, 3072, top, MergeMode::knockout, 0));
