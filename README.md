@@ -147,7 +147,9 @@ The out-of-context figures of each unit are in the records under `runs/`.
   prints (`budget_limit`, `finish_limit`), and the byte budget can only be passed by
   4 bytes, so `budget_over` refuses 131,076 (`tests/cases/README.rst`). Empty line
   blocks run at the top level (`empty_blocks`) and in the scheduler testbench, not
-  in the decoder lane testbench.
+  in the decoder lane testbench. `empty_blocks` catches a fetcher without the
+  cost-walk half of its wait before a header but not one without the descriptor
+  half, which only the scheduler testbench's slow lanes reach.
 - The download model's checked run allows one core reset before the host finishes;
   the one-frame run keeps any number (`doc/protocol_models.rst`).
 - The four-state run covers power-up, register accesses, a download and a link_left
@@ -174,4 +176,4 @@ plan's generated text changed.
 |---|---|---|
 | 0bd7dcc, c7cda41 | `FLOW_RAMLOCK` turned off while seed 2 of the release run was still routing, then on again, restoring the release's `fpga/flow/full_run.sh` | `git diff 929aae4 -- fpga/flow/full_run.sh` is empty |
 | later commits | Utilisation, floorplan, pin plan, clock plan, timing budgets, release notes and run records brought to the release | `.ci/run` (`make pins` compares the pin plan) |
-| 7291df5 to 67d3e15 | HyperRAM read error injection in the device model; top-level scenarios `hyperram_read_error`, `budget_limit`, `budget_over`, `finish_limit`, `empty_blocks` and `ten_reports`, three of them known misses; cases `finish_limit` and `empty_blocks` | `make -C tb/hyperram test`, `make -C tb/top ci` (44 scenarios, 3 listed known misses) |
+| 7291df5 to 9980520 | HyperRAM read error injection in the device model; top-level scenarios `hyperram_read_error`, `budget_limit`, `budget_over`, `finish_limit`, `empty_blocks` and `ten_reports`, three of them known misses; cases `finish_limit` and `empty_blocks` | `make ci` on 9980520 passed in 25 min on 4 cores beside other runs, with 41 of 44 top-level scenarios passing and 3 listed known misses |
