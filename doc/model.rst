@@ -342,6 +342,18 @@ exits non-zero with a ``FAIL`` line when any check fails.
        block (tile column 1, the last tile line each lane retires) is flipped. The page
        is spoiled from line 16 with eight code 6 reports, one from each lane. A clean
        16-line page follows it in the queue.
+   * - ``finish_limit``
+     - 16 each
+     - Eight 1,024-pixel literal objects across band 1, flat layers behind them and
+       one flat layer whose width, colors and mask runs are searched, so that band 1's
+       finish figure is exactly 54,000 cycles (admitted), then 54,001 (refused for its
+       finish figure).
+   * - ``empty_blocks``
+     - 16
+     - A structured background with, in each band, 40 groups of hollow placements
+       (every line block empty, no color enabled) over all eight lines or masked on
+       lane 7, each followed by a one-line placement on another lane, and a noise
+       object with no color enabled.
 
 .. list-table:: Short spot cases for the top-level testbench
    :header-rows: 1

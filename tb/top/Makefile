@@ -91,17 +91,20 @@ SHORT += trace_capture trace_edges late_line back_to_back masked256_worst budget
 SHORT += trigger_rules trigger_drop last_band
 SHORT += rxc_short rxc_long link_lost pause_stream reset_hyperram_download idle_stream
 SHORT += $(SPOT_CASES) spot_masked256_worst spot_mixed spot_reset_core spot_reset_hyperram
-# The drift and outcome scenarios read the RTL hierarchy, which the stand-in lacks, and
-# the stand-in does not merge the dense page
+# The drift and outcome scenarios read the RTL hierarchy, which the stand-in lacks, the
+# stand-in does not merge the dense page and has no HyperRAM controller to fail a read,
+# and the budget and empty block cases have not been run on it
 ifeq ($(DUT),real)
 SHORT += drift_hop drift_swing drift_lane medium_pause_dense
 SHORT += first_trigger_window link_reset_rows trigger_drop_middle trigger_drop_last reports_with_fetch_spoil
+SHORT += hyperram_read_error ten_reports budget_limit budget_over finish_limit empty_blocks
 endif
 
 # Scenarios that fail on a known design fault: run by ci, reported as MISS, never as a pass.
-# A known miss with any error other than KNOWN_MISS_ERROR still fails. None is listed.
-KNOWN_MISS :=
-KNOWN_MISS_ERROR :=
+# A known miss with any error other than KNOWN_MISS_ERROR still fails. The top level
+# raises at most eight of the spoil unit's ten sources in one clock (ten_reports).
+KNOWN_MISS := ten_reports
+KNOWN_MISS_ERROR := ten reports: at most [0-9] of the ten sources raised in one clock
 FULL  := dense mask_edges paint_order masked256 spot_dense spot_edges
 FULL_RUNS := pause_dense
 
@@ -127,6 +130,8 @@ cases: $(BUILD)/cases/short/lines.bin $(BUILD)/cases/corrupt_6/lines.bin
 cases: $(BUILD)/cases/back_to_back/lines.bin $(BUILD)/cases/masked256_worst/lines.bin
 cases: $(BUILD)/cases/budget_all/lines.bin $(BUILD)/cases/last_band/lines.bin
 cases: $(addprefix $(BUILD)/cases/,$(addsuffix /lines.bin,$(SPOT_CASES) spot_masked256_worst spot_mixed))
+cases: $(BUILD)/cases/budget_limit/lines.bin $(BUILD)/cases/budget_over/lines.bin
+cases: $(BUILD)/cases/finish_limit/lines.bin $(BUILD)/cases/empty_blocks/lines.bin
 
 build: $(SIM)
 
@@ -184,7 +189,7 @@ define run
 	@mkdir -p $(BUILD)/logs
 	@$(call coverage_mark,$(1)) timeout $(5) $(RUN_SIM) +scenario=$(2) +case=$(BUILD)/cases/$(3) +seed=$(SEED) +verilator+seed+$(SEED) $(4) $(call coverage_file,$(1)) \
 	    > $(BUILD)/logs/$(1).log 2>&1; status=$$?; \
-	    grep -E "^(PASS|FAIL|  error|reset |download |idle stream|page admitted|top-of-form|image|lines:|host:|link:|  page|  LAST|  MAX|simulated|corrupt reports|band hand-over|band finish|finish monitor|band starts|long waits|job of|  specification|  ports 1 and 2|\[)" \
+	    grep -E "^(PASS|FAIL|  error|reset |download |idle stream|read error|ten reports|page admitted|top-of-form|image|lines:|host:|link:|  page|  LAST|  MAX|simulated|corrupt reports|band hand-over|band finish|finish monitor|band starts|long waits|job of|  specification|  ports 1 and 2|\[)" \
 	        $(BUILD)/logs/$(1).log | sed "s/^/$(1): /"; \
 	    if [ $$status -eq 124 ]; then echo "FAIL tb_top $(2): wall-clock time-out"; exit 1; fi; \
 	    grep -q "^PASS tb_top $(2)" $(BUILD)/logs/$(1).log || \
@@ -215,6 +220,14 @@ budget_all: $(SIM) $(BUILD)/cases/budget_all/lines.bin
 
 last_band: $(SIM) $(BUILD)/cases/last_band/lines.bin
 	$(call run,$@,$@,last_band,,900)
+
+# Every per-band budget met exactly in a band that prints, and passed in a page refused
+budget_limit budget_over finish_limit: %: $(SIM) $(BUILD)/cases/%/lines.bin
+	$(call run,$@,$@,$@,+form_lead_lines=8,900)
+
+# Placements with empty line blocks
+empty_blocks: $(SIM) $(BUILD)/cases/empty_blocks/lines.bin
+	$(call run,$@,$@,empty_blocks,,900)
 
 # Edge clock source against the edge clock, gate and divider it stands for
 EDGE_CHECK := $(BUILD)/edge_clock_check/Vedge_clock_check
@@ -255,6 +268,13 @@ spot_masked256_worst: $(SIM) $(BUILD)/cases/spot_masked256_worst/lines.bin
 
 spot_reset_core spot_reset_hyperram: $(SIM) $(BUILD)/cases/spot_last/lines.bin
 	$(call run,$@,$@,spot_last,,900)
+
+# HyperRAM errors
+hyperram_read_error: $(SIM) $(BUILD)/cases/short/lines.bin
+	$(call run,$@,$@,short,,900)
+
+ten_reports: $(SIM) $(BUILD)/cases/last_band/lines.bin
+	$(call run,$@,$@,last_band,,900)
 
 # Short scenarios three at a time
 ci: $(SIM) cases edge_clock_check
@@ -383,7 +403,7 @@ DRIFT_RUNS  := drift_hop drift_swing drift_lane drift_two_hops
 
 .PHONY: drift drift_sparse $(DRIFT_RUNS) $(addsuffix _run,$(DRIFT_RUNS) drift_sparse)
 
-$(SIM) $(MUTANT_SIM): $(ROOT)/tb/top/scenarios_drift.svh
+$(SIM) $(MUTANT_SIM): $(ROOT)/tb/top/scenarios_drift.svh $(ROOT)/tb/top/scenarios_memory.svh
 
 drift:
 	@failed=""; for name in $(DRIFT_RUNS) drift_sparse; do \

@@ -79,6 +79,7 @@ struct QueuedPage {
     int refusal_reason = 0;  // status event 5 reason of a refused page
     int spoil_line = -1;
     std::string cause;
+    int refused_band = -1;
     std::vector<CorruptLine> reports;
     int first_frame = -1;  // index of line 0 left in lines.bin
 };
@@ -149,6 +150,7 @@ struct Harness {
     std::unique_ptr<rme::Host> host;
     uint16_t session = 0;
     uint32_t first_sequence = 0;
+    std::vector<uint32_t> object_bases;
     std::vector<uint8_t> outgoing;
     int fault_kind = 0;
     int fault_at = 0;
@@ -305,6 +307,7 @@ void build_host(Harness& h)
             uint32_t size = uint32_t(data[0]) << 24 | uint32_t(data[1]) << 16 | uint32_t(data[2]) << 8 | data[3];
             object.bytes.assign(size, 0);
             objects.push_back(object);
+            h.object_bases.push_back(object.base);
             page_open = false;
             break;
         }
@@ -817,20 +820,21 @@ void check_events(Harness& h)
     for (const QueuedPage& page : h.pages) {
         if (page.admitted)
             continue;
-        bool found = false;
-        for (const auto& event : h.refused_events) {
-            if (event[0] != page.number)
-                continue;
-            found = true;
-            if (int(event[1]) != page.refusal_reason)
-                fail("page %u refused with reason %u, expected %d (%s %s)", page.number, event[1],
-                     page.refusal_reason, page.admission.c_str(), page.detail.c_str());
-            else
-                note("  page %u refused: reason %u (%s %s), band or record %u", page.number, event[1],
-                     page.admission.c_str(), page.detail.c_str(), event[2]);
-        }
-        if (!found)
+        const std::array<uint32_t, 3>* refusal = nullptr;
+        for (const auto& event : h.refused_events)
+            if (event[0] == page.number)
+                refusal = &event;
+        if (!refusal) {
             fail("page %u: no refusal status frame (%s expected)", page.number, page.admission.c_str());
+            continue;
+        }
+        note("  page %u refused: reason %u (%s %s), band or record %u", page.number, (*refusal)[1],
+             page.admission.c_str(), page.detail.c_str(), (*refusal)[2]);
+        if (int((*refusal)[1]) != page.refusal_reason)
+            fail("page %u refused with reason %u, expected %d (%s %s)", page.number, (*refusal)[1],
+                 page.refusal_reason, page.admission.c_str(), page.detail.c_str());
+        if (page.admission == "over_budget" && int((*refusal)[2]) != page.refused_band)
+            fail("page %u refused for band %u, expected band %d", page.number, (*refusal)[2], page.refused_band);
     }
 }
 
@@ -846,6 +850,13 @@ void read_summary(Harness& h, const std::string& path)
             continue;
         if (word == "page") {
             line >> page;
+
+            // the band a refused page names: "... over_budget <budget> in band <n>"
+            size_t at = text.rfind(" in band ");
+            if (at != std::string::npos)
+                for (QueuedPage& queued : h.pages)
+                    if (queued.number == page && !queued.admitted)
+                        queued.refused_band = std::stoi(text.substr(at + 9));
             continue;
         }
         if (page < 0 || !std::isdigit(static_cast<unsigned char>(word[0])))
@@ -1304,13 +1315,23 @@ void tb_check_page_registers(int index, int last_page, int spoil_line, int corru
              uint32_t(corrupt_code), uint32_t(corrupt_where), page.number);
 }
 
-// REFUSAL right after a page's refusal status frame: its page number and outcome
+// Byte address of the case's object in download order
+int tb_object_base(int index)
+{
+    if (index < 0 || size_t(index) >= tb->object_bases.size()) {
+        fail("object %d asked for, the case has %zu", index, tb->object_bases.size());
+        return 0;
+    }
+    return int(tb->object_bases[size_t(index)]);
+}
+
+// REFUSAL after a refused page: its number and outcome (1 bad page, 2 over budget)
 void tb_check_refusal(int index, int refusal)
 {
-    const QueuedPage& page = tb->pages.at(size_t(index));
-    int outcome = page.admission == "bad_page" ? 1 : page.admission == "over_budget" ? 2 : 0;
-    note("  page %u: REFUSAL 0x%08X, expected outcome %d", page.number, uint32_t(refusal), outcome);
-    if ((refusal & 0xFFFF) != page.number || ((refusal >> 16) & 15) != outcome)
+    const QueuedPage& page = tb->pages[size_t(index)];
+    int outcome = page.admission == "over_budget" ? 2 : page.admission == "bad_page" ? 1 : -1;
+    note("  page %u: REFUSAL 0x%08X", page.number, uint32_t(refusal));
+    if ((refusal & 0xFFFF) != page.number || (outcome >= 0 && ((refusal >> 16) & 15) != outcome))
         fail("REFUSAL 0x%08X, expected page %u with outcome %d", uint32_t(refusal), page.number, outcome);
 }
 
