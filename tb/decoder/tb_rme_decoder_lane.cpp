@@ -65,6 +65,9 @@ struct Group {
     bool band_last = false;
     int placement = -1;  // for messages only
     int column = -1;
+    bool clear = false;       // level-0 group of a cleared color
+    bool optional = false;    // a clear of a placement with a corrupt tile line
+    bool slot_first = false;  // first group of its tile-line slot
 };
 
 struct Report {
@@ -117,6 +120,7 @@ struct Expected {
     std::array<std::vector<Group>, 4> groups;
     std::vector<Report> reports;
     std::vector<uint32_t> cost;  // per band
+    std::vector<uint32_t> cost_spec;  // per band, the specification's cost with the disabled blocks' term
     std::vector<size_t> reports_through;  // reports of this band and the ones before
     std::vector<int> intended;   // corrupt codes the case planted
     int placements = 0;
@@ -322,10 +326,32 @@ bool mask_line_check(const Placement& placement, int mask_bytes, Bytes& bits)
     return bits.size() == size_t(placement.width);
 }
 
+// Lane cost of one placement line as the specification gives it: 16, the mask line,
+// tile width / 8 + 6 for each tile column of each enabled or cleared color, and a
+// cycle for every 4 bytes of the colors that are not enabled
+uint32_t line_cost(const Placement& p, int mask_bytes)
+{
+    uint32_t cost = 16;
+    if (p.masked)
+        cost += uint32_t(mask_bytes / 2 + (p.width + 31) / 32 + 8);
+    for (int color = 0; color < 4; color++) {
+        if (!(((p.enables | p.clears) >> color) & 1))
+            continue;
+        for (int column = 0; column < rme::tile_columns(p.width); column++)
+            cost += uint32_t(rme::tile_column_width(p.width, column) / 8 + 6);
+    }
+    uint32_t disabled = 0;
+    for (int color = 0; color < 4; color++)
+        if (!((p.enables >> color) & 1))
+            disabled += uint32_t(p.block[color].size());
+    return cost + (disabled + 3) / 4;
+}
+
 bool build_expected(const std::vector<Band>& bands, Expected& expected, std::string& error)
 {
     for (const Band& band : bands) {
         uint32_t cost = 0;
+        uint32_t spec_cost = 0;
         for (const Placement& p : band.placements) {
             expected.placements++;
             int mask_bytes = p.mask_bytes >= 0 ? p.mask_bytes : int(2 * p.runs.size());
@@ -361,6 +387,7 @@ bool build_expected(const std::vector<Band>& bands, Expected& expected, std::str
 
             // a cleared color costs what a decoded one does
             cost += rme::placement_line_cost(p.width, p.enables | p.clears, p.masked ? mask_bytes : -1);
+            spec_cost += line_cost(p, mask_bytes);
 
             // mask check and report
             Bytes bits;
@@ -370,6 +397,14 @@ bool build_expected(const std::vector<Band>& bands, Expected& expected, std::str
                 if (!mask_ok)
                     expected.reports.push_back({8, p.object, p.tile_row, p.line_in_row, 0, 0});
             }
+
+            // A corrupt tile line spoils the band, so the placement's clears may or may
+            // not be sent. Each clear slot is then optional, but whole and in order.
+            bool faulty = false;
+            for (int color = 0; color < 4; color++)
+                if ((p.enables >> color) & 1)
+                    faulty = faulty || rme::decode_color_block(p.block[color].data(), p.block[color].size(),
+                                                               p.width).code != rme::CorruptCode::none;
 
             // decode each enabled color and release the columns before a fault, and
             // knock out each cleared color to level 0 under the shape
@@ -384,6 +419,9 @@ bool build_expected(const std::vector<Band>& bands, Expected& expected, std::str
                         group.x = uint16_t(p.x + x);
                         group.placement = expected.placements - 1;
                         group.column = x / 256;
+                        group.clear = true;
+                        group.optional = faulty;
+                        group.slot_first = x % 256 == 0;
                         expected.groups[color].push_back(group);
                         expected.group_count++;
                     }
@@ -411,6 +449,7 @@ bool build_expected(const std::vector<Band>& bands, Expected& expected, std::str
                     group.mode = p.overprint;
                     group.placement = expected.placements - 1;
                     group.column = x / 256;
+                    group.slot_first = x % 256 == 0;
                     expected.groups[color].push_back(group);
                     expected.group_count++;
                 }
@@ -426,6 +465,7 @@ bool build_expected(const std::vector<Band>& bands, Expected& expected, std::str
             expected.groups[color].push_back(end);
         }
         expected.cost.push_back(cost);
+        expected.cost_spec.push_back(spec_cost);
         expected.reports_through.push_back(expected.reports.size());
     }
 
@@ -455,6 +495,8 @@ struct RunOptions {
     double ready_rate = 1.0;  // chance that a color unit is ready in a cycle
     bool check_cost = false;  // lane_busy_cycles must stay within the cost formula
     bool print_bands = false; // print each band's busy cycles beside its cost
+    bool spec_cost = false;   // check against the specification's cost, disabled blocks included
+    long min_bank_waits = 0;  // cycles a placement must have waited for its mask bank
     long interrupt = 0;       // cycles of unchecked traffic cut off by a reset first
     unsigned seed = 1;
 };
@@ -473,6 +515,10 @@ struct RunResult {
     long max_busy = 0;
     long max_cost = 0;
     int max_space_lag = 0;  // words by which lane_in_space under-stated the buffer
+    long bank_waits = 0;    // cycles a placement waited for its mask bank
+    long clears_sent = 0;   // clear groups taken
+    long optional_sent = 0;     // clear slots of placements with a corrupt line that were sent
+    long optional_skipped = 0;  // and that were not
     std::vector<std::string> over;  // bands above the cost formula
 };
 
@@ -560,6 +606,7 @@ public:
         long idle = 0;
         uint8_t last_valid = 0;
         Group last_group[4];
+        std::array<int, 4> last_key = {-1, -1, -1, -1};
 
         while (result.pass) {
             // fetcher side
@@ -607,14 +654,14 @@ public:
                 band_sampled = true;
                 if (band < expected.cost.size()) {
                     long busy = dut_->lane_busy_cycles;
-                    long cost = expected.cost[band];
+                    long cost = options.spec_cost ? expected.cost_spec[band] : expected.cost[band];
                     if (cost > 0)
                         result.min_slack = std::min(result.min_slack, cost - busy);
                     result.max_busy = std::max(result.max_busy, busy);
                     result.max_cost = std::max(result.max_cost, cost);
                     if (options.print_bands)
                         printf("  band %zu busy %ld cost %ld\n", band, busy, cost);
-                    if (options.check_cost && busy > cost)
+                    if ((options.check_cost || options.spec_cost) && busy > cost)
                         result.over.push_back("band " + std::to_string(band) + " took " + std::to_string(busy) +
                                               " busy cycles, cost formula gives " + std::to_string(cost));
                 }
@@ -625,6 +672,7 @@ public:
                     continue;
                 progress = true;
                 const std::vector<Group>& list = expected.groups[color];
+                skip_optional(list, position[color], now, result);
                 if (position[color] >= list.size()) {
                     fail("extra output on color " + std::to_string(color));
                     break;
@@ -639,6 +687,22 @@ public:
                              want.pixels, want.mask, want.x, want.mode, want.placement, want.column);
                     fail(text);
                     break;
+                }
+                if (!want.end) {
+                    // slots retire in order: placement, color, tile column, group
+                    std::array<int, 4> key = {want.placement, color, want.column, want.x};
+                    if (key <= last_key) {
+                        char text[200];
+                        snprintf(text, sizeof text,
+                                 "order: placement %d color %d column %d x %d sent after placement %d color %d "
+                                 "column %d x %d",
+                                 key[0], key[1], key[2], key[3], last_key[0], last_key[1], last_key[2], last_key[3]);
+                        fail(text);
+                    }
+                    last_key = key;
+                    result.clears_sent += want.clear;
+                    if (want.optional && want.slot_first)
+                        result.optional_sent++;
                 }
                 position[color]++;
             }
@@ -703,6 +767,9 @@ public:
                      std::to_string(true_space));
             result.max_space_lag = std::max(result.max_space_lag, true_space - int(dut_->lane_in_space));
 
+            if (dut_->rootp->rme_decoder_lane__DOT__phase == 6)
+                result.bank_waits++;
+
             bool finished = input == expected.stream.size() && report == expected.reports.size();
             for (int color = 0; color < 4; color++)
                 finished = finished && position[color] == expected.groups[color].size();
@@ -713,6 +780,8 @@ public:
                 fail("no progress for 20000 cycles (input " + std::to_string(input) + " of " +
                      std::to_string(expected.stream.size()) + ")");
         }
+        if (result.pass && result.bank_waits < options.min_bank_waits)
+            fail("no placement waited for its mask bank, so the case did not exercise the bank hold");
         if (!result.over.empty() && result.pass) {
             result.pass = false;
             result.error = result.over[0];
@@ -723,6 +792,23 @@ public:
     }
 
 private:
+    // Pass over optional clear slots that were not sent. A slot is skipped whole, and
+    // only at its first group, so a clear slot is either sent whole or not at all.
+    static void skip_optional(const std::vector<Group>& list, size_t& position, const Group& now, RunResult& result)
+    {
+        while (position < list.size()) {
+            const Group& want = list[position];
+            if (!want.optional || !want.slot_first || (!now.end && same(want, now)))
+                return;
+            result.optional_skipped++;
+            size_t next = position + 1;
+            while (next < list.size() && list[next].optional && !list[next].slot_first &&
+                   list[next].placement == want.placement && list[next].column == want.column)
+                next++;
+            position = next;
+        }
+    }
+
     static bool same(const Group& a, const Group& b)
     {
         if (a.end || b.end)
@@ -897,6 +983,72 @@ Placement mask_fault_placement(Rng& rng, int variant)
         p.runs.clear();  // no runs at all
     }
     return p;
+}
+
+// Knockout placement with a clear set, its enabled colors coded in one style and the
+// other colors' blocks in another
+Placement spot_placement(Rng& rng, int width, uint8_t enables, uint8_t clears, bool masked,
+                         Style enabled_style = Style::short_tokens, Style other_style = Style::flat)
+{
+    Placement p = random_placement(rng, width, enables, masked);
+    p.overprint = false;
+    p.clears = clears;
+    for (int color = 0; color < 4; color++)
+        p.block[color] = encode_block(rng, width, ((enables >> color) & 1) ? enabled_style : other_style);
+    if (masked)
+        p.runs = random_mask(rng, width, true);
+    return p;
+}
+
+// Recode the largest block of a color the placement does not decode as flat until its
+// segment fits the code buffer, as a page within the specification's limits does
+void fit_segment(Rng& rng, Placement& p)
+{
+    auto words = [&]() {
+        size_t bytes = 0;
+        for (const Bytes& block : p.block)
+            bytes += block.size();
+        return 5 + (p.masked ? (2 * p.runs.size() + 3) / 4 : 0) + (bytes + 3) / 4;
+    };
+    for (int round = 0; round < 4 && words() > 1018; round++) {
+        int largest = -1;
+        for (int color = 0; color < 4; color++)
+            if (!((p.enables >> color) & 1) && (largest < 0 || p.block[color].size() > p.block[largest].size()))
+                largest = color;
+        if (largest < 0)
+            break;
+        p.block[largest] = encode_block(rng, p.width, Style::flat);
+    }
+}
+
+// A clear set of colors outside the enables, never empty unless every color is enabled
+uint8_t random_clears(Rng& rng, uint8_t enables)
+{
+    uint8_t outside = uint8_t(~enables & 0xF);
+    uint8_t clears = uint8_t(pick(rng, 1, 15) & outside);
+    return clears ? clears : outside;
+}
+
+// Bands that end in clears: a spot placement last in its band, then a band that must
+// hold none of its clears
+void band_last_bands(Rng& rng, std::vector<Band>& bands)
+{
+    auto single = [&](std::vector<Placement> placements) {
+        Band band;
+        band.placements = placements;
+        bands.push_back(band);
+    };
+    Placement wide = spot_placement(rng, 8192, 0x1, 0xE, false);
+    wide.x = 0;
+    single({random_placement(rng, 512, 0xF, true), wide});
+    single({spot_placement(rng, 16, 0x8, 0x7, false)});
+    single({spot_placement(rng, 272, 0x0, 0xF, true)});
+    single({});
+    single({spot_placement(rng, 528, 0x2, 0xD, true)});
+    single({random_placement(rng, 16, 0x1, false)});
+    Placement last = spot_placement(rng, 8192, 0x4, 0xB, true);
+    last.x = 0;
+    single({last});
 }
 
 const std::vector<Case>& cases()
@@ -1145,6 +1297,211 @@ const std::vector<Case>& cases()
              bands.push_back(mixed);
              return true;
          }},
+        {"clear_order", true,
+         [](Rng& rng, std::vector<Band>& bands, RunOptions& options) {
+             // spot placements of every enable and clear pattern between process and
+             // overprint placements, checked group by group and in retire order
+             options.ready_rate = 0.7;
+             for (int b = 0; b < 6; b++) {
+                 Band band;
+                 for (int i = pick(rng, 3, 6); i > 0; i--) {
+                     int width = random_width(rng);
+                     bool masked = chance(rng, 0.5);
+                     if (chance(rng, 0.25)) {
+                         band.placements.push_back(random_placement(rng, width, uint8_t(pick(rng, 1, 15)), masked));
+                         continue;
+                     }
+                     uint8_t enables = uint8_t(pick(rng, 0, 14));
+                     Style other = chance(rng, 0.5) ? Style::flat : Style::model_mix;
+                     Placement p = spot_placement(rng, width, enables, random_clears(rng, enables), masked,
+                                                  random_style(rng), other);
+                     fit_segment(rng, p);
+                     band.placements.push_back(p);
+                 }
+                 bands.push_back(band);
+             }
+             return true;
+         }},
+        {"clear_band_last", true,
+         [](Rng& rng, std::vector<Band>& bands, RunOptions& options) {
+             options.spec_cost = true;
+             options.print_bands = true;
+             band_last_bands(rng, bands);
+             return true;
+         }},
+        {"clear_band_last_stalled", true,
+         [](Rng& rng, std::vector<Band>& bands, RunOptions& options) {
+             // slow color units keep the last placement's clear slots open at the band end
+             options.ready_rate = 0.35;
+             band_last_bands(rng, bands);
+             return true;
+         }},
+        {"clear_bank_reuse", true,
+         [](Rng& rng, std::vector<Band>& bands, RunOptions& options) {
+             // The third of three masked placements takes the first one's mask bank
+             // while the first's clear slots are still open behind slow color units.
+             options.ready_rate = 0.3;
+             options.min_bank_waits = 1;
+             static const int widths[] = {512, 528, 1024};
+             for (int b = 0; b < 3; b++) {
+                 Band band;
+                 for (int triple = 0; triple < 4; triple++) {
+                     int width = widths[pick(rng, 0, 2)];
+                     Placement first = spot_placement(rng, width, 0x1, 0xE, true);
+                     Placement second;
+                     if (triple % 3 == 0) {
+                         second = random_placement(rng, 16 * pick(rng, 1, 4), 0x0, true);
+                     } else if (triple % 3 == 1) {
+                         second = spot_placement(rng, 32, 0x0, 0xF, true);
+                     } else {
+                         second = spot_placement(rng, 48, 0x8, 0x0, true);
+                     }
+                     Placement third = spot_placement(rng, width, 0x2, 0xD, true);
+                     third.x = first.x;
+                     band.placements.push_back(first);
+                     band.placements.push_back(second);
+                     band.placements.push_back(third);
+                 }
+                 bands.push_back(band);
+             }
+             return true;
+         }},
+        {"clear_corrupt", true,
+         [](Rng& rng, std::vector<Band>& bands, RunOptions& options) {
+             // a corrupt tile line in a placement with clears: the line is reported and
+             // never merged, and the clears that are sent keep their place in order
+             options.ready_rate = 0.6;
+             const int plan[][2] = {{1, 0}, {1, 2}, {2, 0}, {3, 0}, {3, 1}, {4, 0}, {5, 0}, {5, 1}, {5, 3}, {6, 0}};
+             for (int round = 0; round < 2; round++)
+                 for (const auto& item : plan) {
+                     Placement bad = corrupt_placement(rng, item[0], item[1]);
+                     int faulty = -1;
+                     for (int color = 0; color < 4 && faulty < 0; color++)
+                         if (rme::decode_color_block(bad.block[color].data(), bad.block[color].size(), bad.width)
+                                 .code != rme::CorruptCode::none)
+                             faulty = color;
+                     bad.overprint = false;
+                     bad.enables = uint8_t(1 << faulty);
+                     if (chance(rng, 0.5))
+                         bad.enables |= uint8_t(pick(rng, 0, 15));
+                     bad.clears = random_clears(rng, bad.enables);
+                     Band band;
+                     band.placements.push_back(spot_placement(rng, 512, 0x1, 0xE, chance(rng, 0.5)));
+                     band.placements.push_back(bad);
+                     band.placements.push_back(spot_placement(rng, random_width(rng), 0x4, 0x3, chance(rng, 0.5)));
+                     bands.push_back(band);
+                 }
+             // A failed CRC in the last tile column of a color ends that color while the
+             // next color, a cleared one, has already started.
+             for (int color = 0; color < 3; color++)
+                 for (int width : {256, 768}) {
+                     Placement bad = spot_placement(rng, width, uint8_t(1 << color), uint8_t(0xF & ~(1 << color)),
+                                                    chance(rng, 0.5));
+                     bad.block[color].back() ^= uint8_t(1 << pick(rng, 0, 7));
+                     bad.intended = 6;
+                     Band band;
+                     band.placements.push_back(bad);
+                     band.placements.push_back(spot_placement(rng, 272, 0x8, 0x7, true));
+                     bands.push_back(band);
+                 }
+             return true;
+         }},
+        {"clear_held", true,
+         [](Rng& rng, std::vector<Band>& bands, RunOptions& options) {
+             // a placement held for a corrupt mask sends none of its lines or clears
+             options.ready_rate = 0.8;
+             const uint8_t patterns[][2] = {{0x0, 0xF}, {0x1, 0xE}, {0x8, 0x7}, {0x5, 0xA}, {0x2, 0x1}};
+             for (int variant = 0; variant < 5; variant++)
+                 for (const auto& pattern : patterns) {
+                     Placement held = mask_fault_placement(rng, variant);
+                     held.overprint = false;
+                     held.enables = pattern[0];
+                     held.clears = pattern[1];
+                     Band band;
+                     band.placements.push_back(spot_placement(rng, 272, 0x2, 0xD, true));
+                     band.placements.push_back(held);
+                     if (variant % 2 == 0)
+                         band.placements.push_back(spot_placement(rng, 528, 0x4, 0xB, true));
+                     bands.push_back(band);
+                 }
+             return true;
+         }},
+        {"clear_cost", true,
+         [](Rng& rng, std::vector<Band>& bands, RunOptions& options) {
+             // lane busy cycles against the specification's cost of spot layers
+             options.spec_cost = true;
+             options.print_bands = true;
+             for (int color = 0; color < 4; color++) {
+                 Band band;
+                 Placement p = spot_placement(rng, 8192, uint8_t(1 << color), uint8_t(0xF & ~(1 << color)),
+                                              color % 2 == 1, Style::short_tokens, Style::flat);
+                 p.x = 0;
+                 band.placements.push_back(p);
+                 bands.push_back(band);
+             }
+             // cleared colors with real code, passed over at one word a cycle
+             for (int color = 0; color < 4; color++) {
+                 Band band;
+                 Placement p = spot_placement(rng, 8192, uint8_t(1 << color), uint8_t(0xF & ~(1 << color)),
+                                              color % 2 == 0, Style::model_mix, Style::model_mix);
+                 p.x = 0;
+                 fit_segment(rng, p);
+                 band.placements.push_back(p);
+                 bands.push_back(band);
+             }
+             Band small;
+             for (int i = 0; i < 60; i++)
+                 small.placements.push_back(spot_placement(rng, 16, uint8_t(1 << (i % 4)),
+                                                           uint8_t(0xF & ~(1 << (i % 4))), i % 3 == 0,
+                                                           Style::short_tokens, Style::short_tokens));
+             bands.push_back(small);
+             Band erasers;
+             for (int i = 0; i < 40; i++)
+                 erasers.placements.push_back(spot_placement(rng, 16, 0x0, 0xF, i % 3 == 0, Style::flat,
+                                                             Style::short_tokens));
+             bands.push_back(erasers);
+             Band tiles;
+             for (int i = 0; i < 16; i++) {
+                 int color = i % 4;
+                 Placement p = spot_placement(rng, 256, uint8_t(1 << color), uint8_t(0xF & ~(1 << color)), true,
+                                              Style::short_tokens, Style::model_mix);
+                 p.x = 256 * i + pick(rng, 0, 7);
+                 tiles.placements.push_back(p);
+             }
+             bands.push_back(tiles);
+             return true;
+         }},
+        {"empty_block", true,
+         [](Rng& rng, std::vector<Band>& bands, RunOptions& options) {
+             // Line blocks whose four color blocks are all empty. A color that is not
+             // enabled is never decoded, so the lane takes such a placement without
+             // sending anything; an enabled color with an empty block is corrupt with
+             // code 5 (the color block ends before the end token).
+             options.spec_cost = true;
+             auto empty = [&](int width, uint8_t enables, uint8_t clears, bool masked) {
+                 Placement p = random_placement(rng, width, enables, masked);
+                 p.overprint = false;
+                 p.clears = clears;
+                 for (Bytes& block : p.block)
+                     block.clear();
+                 return p;
+             };
+             auto single = [&](std::vector<Placement> placements) {
+                 Band band;
+                 band.placements = placements;
+                 bands.push_back(band);
+             };
+             single({empty(512, 0x0, 0x0, false)});
+             single({empty(272, 0x0, 0x0, true)});
+             single({empty(16, 0x0, 0x0, false), empty(8192, 0x0, 0x0, false), empty(528, 0x0, 0x0, true),
+                     empty(48, 0x0, 0x0, true), empty(256, 0x0, 0x0, false)});
+             single({empty(528, 0x0, 0xF, true)});
+             single({spot_placement(rng, 512, 0x1, 0xE, true), empty(1024, 0x0, 0x0, false)});
+             Placement bad = empty(512, 0x4, 0x1, false);
+             bad.intended = 5;
+             single({bad, spot_placement(rng, 256, 0x8, 0x0, false)});
+             return true;
+         }},
         {"input_bound", false,
          [](Rng& rng, std::vector<Band>& bands, RunOptions& options) {
              // one enabled color and three disabled colors of dense code, then a
@@ -1219,6 +1576,13 @@ int main(int argc, char** argv)
             printf(" busy max %6ld cost max %6ld least slack %5ld", result.max_busy, result.max_cost, result.min_slack);
         if (result.min_margin < (1L << 30))
             printf(" least report margin %ld", result.min_margin);
+        if (result.clears_sent)
+            printf(" clears %ld", result.clears_sent);
+        if (result.optional_sent + result.optional_skipped)
+            printf(" clear slots of corrupt placements sent %ld skipped %ld", result.optional_sent,
+                   result.optional_skipped);
+        if (options.min_bank_waits)
+            printf(" mask bank waits %ld", result.bank_waits);
         printf(" space lag %d %s\n", result.max_space_lag, result.pass ? "ok" : "FAILED");
         const Census& census = expected.census;
         printf("  tokens: run %ld literal %ld copy %ld (overlapping %ld, distance 31 %ld), one group %ld\n",
