@@ -9,6 +9,7 @@ RTL   := $(ROOT)/rtl/merge/rme_merge_pipeline.v $(ROOT)/rtl/merge/rme_merge_unit
 STORE := $(ROOT)/rtl/bandstore/rme_band_store.v $(ROOT)/rtl/bandstore/rme_band_store_color.v
 LIB   := $(ROOT)/fpga/lib/rme_sram_1r1w.v
 TB    := $(ROOT)/tb/merge/tb_merge_harness.v $(ROOT)/tb/merge/tb_merge_unit.cpp
+MODEL := $(wildcard $(ROOT)/model/src/*.cpp)
 SIM   := $(BUILD)/obj/Vtb_merge_harness
 
 SEED ?= 1
@@ -23,10 +24,10 @@ test: $(SIM)
 seeds: $(SIM)
 	for s in 2 3 4 5; do timeout 120 $(SIM) +seed=$$s +verilator+rand+reset+2 +verilator+seed+$$s | tail -1 || exit 1; done
 
-$(SIM): $(RTL) $(STORE) $(LIB) $(TB)
+$(SIM): $(RTL) $(STORE) $(LIB) $(TB) $(MODEL)
 	mkdir -p $(BUILD)
 	verilator --cc --exe --build -j $(JOBS) $(COVERAGE_FLAGS) +define+RME_SRAM_SCRAMBLE_IDLE -O2 --x-initial unique --top-module tb_merge_harness -Mdir $(BUILD)/obj \
-		-CFLAGS "-O2 -std=c++17" $(RTL) $(STORE) $(LIB) $(TB) > $(BUILD)/build.log 2>&1 || (cat $(BUILD)/build.log; false)
+		-CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include" $(RTL) $(STORE) $(LIB) $(TB) $(MODEL) > $(BUILD)/build.log 2>&1 || (cat $(BUILD)/build.log; false)
 
 lint:
 	mkdir -p $(BUILD)

@@ -16,6 +16,7 @@ mutants=(
   "hand-over before last write@$PIPE@if (s2_end) begin@if (s1_end) begin"
   "buffers owned by the merge unit after reset@$PIPE@handed   <= 2'b11;@handed   <= 2'b00;"
   "overflow word dropped@$PIPE@next_overflow_valid = spans;@next_overflow_valid = 1'b0;"
+  "group of level 0 pixels dropped, as a clear@$PIPE@= {15'd0, merge_mask} << offset;@= {15'd0, merge_mask \& {8{|merge_pixels}}} << offset;"
   "sequencer reads other buffer@$STORE@seq_rd_select\[n\] = seq_rd_en \&\& (seq_rd_buffer == n\[3\])@seq_rd_select[n] = seq_rd_en \&\& (seq_rd_buffer != n[3])"
 )
 
@@ -27,7 +28,7 @@ for entry in "${mutants[@]}"; do
   dir=$WORK/$index
   rm -rf "$dir"
   mkdir -p "$dir"
-  cp -r "$ROOT/rtl" "$ROOT/fpga" "$ROOT/tb" "$dir/"
+  cp -r "$ROOT/rtl" "$ROOT/fpga" "$ROOT/tb" "$ROOT/model" "$dir/"
   sed -i "s#$from#$to#" "$dir/$file"
   if cmp -s "$ROOT/$file" "$dir/$file"; then
     echo "mutant $index ($name): pattern not found, FAIL"

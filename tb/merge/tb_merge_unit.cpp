@@ -1,9 +1,14 @@
 // Merge unit testbench
 #include "Vtb_merge_harness.h"
 #include "../coverage.h"
+#include "rme.h"
 #include "verilated.h"
 
+#include <algorithm>
+#include <array>
 #include <cstdint>
+#include <map>
+#include <numeric>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -26,14 +31,16 @@ struct Item {
     int      gap;
 };
 
-// Revisit bands come after the randomly chosen ones, so RANDOM_KINDS excludes them
-enum Kind { PLACEMENTS, RANDOM_GROUPS, HOT_WINDOW, EMPTY, DENSE, REVISIT, KIND_COUNT };
+// Revisit and spot bands come after the randomly chosen ones, so RANDOM_KINDS excludes them
+enum Kind { PLACEMENTS, RANDOM_GROUPS, HOT_WINDOW, EMPTY, DENSE, REVISIT, SPOT, KIND_COUNT };
 const int RANDOM_KINDS = REVISIT;
-const char *kind_name[KIND_COUNT] = {"placements", "random groups", "hot window", "empty", "dense", "revisit"};
+const char *kind_name[KIND_COUNT] = {"placements", "random groups", "hot window", "empty", "dense", "revisit", "spot"};
 
 struct Band {
     Kind kind;
     std::vector<Item> lane[LANES];
+    int color = -1;  // spot bands: the color whose lines the model gives
+    std::vector<std::array<uint32_t, WORDS>> model;  // spot bands: each line as the model merges it
 };
 
 std::mt19937 rng;
@@ -127,6 +134,183 @@ Band make_band(Kind kind) {
     return band;
 }
 
+// ---------------------------------------------------------------------------
+// Spot bands: a page of knockout groups built and merged by the bit-exact model, and
+// the groups that a lane sends for it, clears included, for one color a band
+
+const rme::GroupTable spot_groups = {0, 0xF, 0x6, 0x9};
+
+// Colors a placement sets to level 0: its group's colors that it does not enable,
+// for a knockout placement with a group
+uint8_t clear_set(const rme::PlacementRecord &record) {
+    if (record.mode != rme::MergeMode::knockout || record.group == 0)
+        return 0;
+    return uint8_t(spot_groups[record.group] & ~record.color_enables & 0xF);
+}
+
+// Raster of runs of random levels, most of them not 0, so that a clear shows
+rme::ObjectRaster spot_raster(int width, int height) {
+    rme::ObjectRaster raster(width, height);
+    for (int c = 0; c < 4; c++)
+        for (int y = 0; y < height; y++)
+            for (int x = 0; x < width;) {
+                int length = uniform(4, 60);
+                int level = uniform(0, 7) == 0 ? 0 : uniform(1, 3);
+                bool noise = uniform(0, 9) == 0;
+                for (int i = 0; i < length && x < width; i++, x++)
+                    raster.set(c, x, y, uint8_t(noise ? uniform(0, 3) : level));
+            }
+    return raster;
+}
+
+// Mask whose edges fall on and next to the 32-bit word edges of the band line
+rme::MaskRaster spot_mask(int width, int height, int x) {
+    rme::MaskRaster mask(width, height, 0);
+    for (int y = 0; y < height; y++) {
+        bool set = uniform(0, 1);
+        for (int i = 0; i < width; i++) {
+            int pixel = x + i;
+            int phase = pixel % 16;
+            if ((phase == 0 || phase == 15 || phase == 1) && uniform(0, 2) == 0)
+                set = !set;
+            else if (uniform(0, 30) == 0)
+                set = !set;
+            mask.set(i, y, set);
+        }
+    }
+    return mask;
+}
+
+// x that is not a multiple of 8 in most placements
+int spot_x(int width) {
+    int x = uniform(0, WIDTH - width);
+    if (uniform(0, 4) != 0 && x % 8 == 0)
+        x = std::min(x + uniform(1, 7), WIDTH - width);
+    return x;
+}
+
+struct SpotObject {
+    rme::ObjectRaster raster;
+    rme::EncodedObject encoded;
+};
+
+// Build the page, let the model merge it, and add one band per page band
+void add_spot_bands(std::vector<Band> &bands, int page_bands) {
+    static const int widths[] = {16, 48, 240, 256, 272, 528, 1008};
+    std::map<uint16_t, SpotObject> objects;
+    std::map<uint16_t, rme::ObjectLayout> layouts;
+    rme::HyperRam ram;
+    rme::Directory directory;
+    uint32_t base = 0x1000;
+    for (uint16_t number = 0; number < 7; number++) {
+        SpotObject &object = objects[number];
+        object.raster = spot_raster(widths[number], 12);
+        object.encoded = rme::build_object(object.raster);
+        layouts[number] = object.encoded.layout;
+        ram.write(base, object.encoded.bytes);
+        directory[number].base_words = base / 4;
+        directory[number].size_words = uint32_t((object.encoded.bytes.size() + 3) / 4);
+        directory[number].state = rme::EntryState::resident;
+        base = (base + uint32_t(object.encoded.bytes.size()) + 0xFFF) & ~0xFFFu;
+    }
+
+    // a process layer to clear, then spot, overprint and eraser placements over it
+    int lines = page_bands * 8;
+    std::vector<rme::Placement> placements;
+    for (int band = 0; band < page_bands; band++) {
+        for (int i = 0; i < 2; i++) {
+            rme::Placement p;
+            p.object = 6;
+            p.x = spot_x(1008);
+            p.y = std::min(std::max(0, band * 8 - uniform(0, 4)), lines - 12);
+            p.paint_order = 0;
+            placements.push_back(p);
+        }
+        for (int i = 0; i < 8; i++) {
+            rme::Placement p;
+            p.object = uint16_t(uniform(0, 6));
+            int width = widths[p.object];
+            p.x = spot_x(width);
+            p.y = std::min(std::max(0, band * 8 + uniform(-6, 6)), lines - 12);
+            p.paint_order = uint16_t(uniform(1, 6));
+            int kind = uniform(0, 5);
+            if (kind == 0) {
+                p.mode = rme::MergeMode::overprint;
+                p.color_enables = uint8_t(uniform(1, 15));
+            } else {
+                p.group = uint8_t(uniform(1, 3));
+                p.color_enables = kind == 1 ? 0 : uint8_t(uniform(0, 15));
+            }
+            if (uniform(0, 3) != 0)
+                p.mask = spot_mask(width, 12, p.x);
+            placements.push_back(p);
+        }
+    }
+
+    rme::PageBuild build = rme::build_page(1, lines, placements, layouts, spot_groups);
+    const uint32_t address = 0x200000;
+    ram.write(address, build.bytes);
+    std::vector<rme::LineOutput> merged;
+    rme::PageResult result = rme::render_page(ram, directory, address, rme::RenderOptions{}, merged);
+    if (result.admission != rme::Admission::admitted || result.spoiled || int(merged.size()) != lines) {
+        printf("FAIL tb_merge_unit: the spot page was not admitted or spoiled in the model (%s)\n",
+               result.admission_detail.c_str());
+        exit(1);
+    }
+
+    std::vector<int> paint(build.records.size());
+    std::iota(paint.begin(), paint.end(), 0);
+    std::stable_sort(paint.begin(), paint.end(), [&](int a, int b) {
+        return build.records[a].paint_order < build.records[b].paint_order;
+    });
+
+    long clears = 0;
+    for (int band_index = 0; band_index < page_bands; band_index++) {
+        Band band;
+        band.kind = SPOT;
+        band.color = band_index % 4;
+        int color = band.color;
+        for (int l = 0; l < LANES; l++) {
+            int y = band_index * 8 + l;
+            band.model.push_back(merged[y].merged.words[color]);
+            std::vector<Item> &items = band.lane[l];
+            for (int index : paint) {
+                const rme::PlacementRecord &record = build.records[index];
+                if (y < record.y || y >= record.y + record.height)
+                    continue;
+                const rme::Placement &input = placements[build.list_to_input[index]];
+                const rme::ObjectRaster &raster = objects[record.object].raster;
+                bool decoded = (record.color_enables >> color) & 1;
+                bool cleared = (clear_set(record) >> color) & 1;
+                if (!decoded && !cleared)
+                    continue;
+                int line = y - record.y;
+                for (int offset = 0; offset < record.width; offset += 8) {
+                    Item item = {};
+                    for (int i = 0; i < 8; i++) {
+                        if (decoded)
+                            item.pixels |= uint16_t(raster.at(color, offset + i, line) << (2 * i));
+                        bool set = !input.mask || input.mask->at(offset + i, line);
+                        item.mask |= uint8_t(set << i);
+                    }
+                    item.x = uint16_t(record.x + offset);
+                    item.mode = decoded && record.mode == rme::MergeMode::overprint;
+                    item.gap = offset % 256 == 0 ? uniform(1, 6) : 0;
+                    items.push_back(item);
+                    clears += cleared;
+                }
+            }
+            Item end = {};
+            end.end = true;
+            end.gap = uniform(0, 20);
+            items.push_back(end);
+        }
+        bands.push_back(band);
+    }
+    printf("  spot page: %zu placements, group table %x, %ld clear groups over %d bands\n", placements.size(),
+           rme::group_table_word(spot_groups), clears, page_bands);
+}
+
 uint8_t reference[2][LANES][WIDTH];
 
 void apply(uint8_t *line, const Item &item) {
@@ -156,6 +340,7 @@ int main(int argc, char **argv) {
     int seed = 1;
     int bands_total = 60;
     int revisit_bands = 8;
+    int spot_bands = 8;
     for (int i = 1; i < argc; i++) {
         if (!strncmp(argv[i], "+seed=", 6))
             seed = atoi(argv[i] + 6);
@@ -163,9 +348,12 @@ int main(int argc, char **argv) {
             bands_total = atoi(argv[i] + 7);
         if (!strncmp(argv[i], "+revisit_bands=", 15))
             revisit_bands = atoi(argv[i] + 15);
+        if (!strncmp(argv[i], "+spot_bands=", 12))
+            spot_bands = atoi(argv[i] + 12);
     }
     rng.seed(seed);
-    printf("tb_merge_unit: seed %d, %d bands and %d revisit bands\n", seed, bands_total, revisit_bands);
+    printf("tb_merge_unit: seed %d, %d bands, %d revisit bands and %d spot bands\n", seed, bands_total,
+           revisit_bands, spot_bands);
 
     std::vector<Band> bands;
     for (int b = 0; b < bands_total; b++)
@@ -177,8 +365,11 @@ int main(int argc, char **argv) {
     rng.seed(seed + 7919);
     for (int b = 0; b < revisit_bands; b++)
         bands.push_back(make_band(REVISIT));
+    rng.seed(seed + 104729);
+    if (spot_bands > 0)
+        add_spot_bands(bands, spot_bands);
     rng = main_stream;
-    bands_total += revisit_bands;
+    bands_total += revisit_bands + spot_bands;
 
     Vtb_merge_harness *top = new Vtb_merge_harness;
     memset(reference, 0, sizeof reference);
@@ -376,10 +567,17 @@ int main(int argc, char **argv) {
         if (last_read.valid) {
             uint32_t got = top->seq_rd_data;
             uint32_t want = last_read.blank ? 0 : reference_word(seq_buffer, last_read.line, last_read.addr);
+            const Band &read_band = bands[seq_band];
+            bool from_model = !last_read.blank && !read_band.model.empty();
+            if (from_model)
+                want = read_band.model[last_read.line][last_read.addr];
             if (got != want) {
                 printf("FAIL tb_merge_unit: band %d (%s) buffer %d line %d word %d: read %08x, expected %08x%s\n",
-                       seq_band, kind_name[bands[seq_band].kind], seq_buffer, last_read.line, last_read.addr,
-                       got, want, last_read.blank ? " after clear" : "");
+                       seq_band, kind_name[read_band.kind], seq_buffer, last_read.line, last_read.addr,
+                       got, want, last_read.blank ? " after clear" : from_model ? " by the model" : "");
+                if (from_model)
+                    printf("  color %d, the testbench's own merge of the groups sent gives %08x\n", read_band.color,
+                           reference_word(seq_buffer, last_read.line, last_read.addr));
                 errors++;
             }
         }
