@@ -117,6 +117,7 @@ struct PageSpec {
     std::vector<CorruptReport> reports;
     std::vector<BandFigures> measured;
     std::vector<BandFigures> budgeted;
+    std::vector<uint32_t> format_lane;  // busiest lane figures by the specification's cost, where checked
 };
 
 // Tile-row addresses of an object, walked from its base
@@ -130,12 +131,51 @@ uint32_t tile_row_address(const HyperRam& ram, uint32_t base, int row, int heigh
     return address;
 }
 
-// Streams of every lane for bands [0, limit) of a page
+// Descriptor word 0 as the spot format gives it, from the record's word 0 and the
+// page header's word 6: object, mode, mask and enables copied, and the clear set in
+// [25:22], the group's colors that a knockout placement does not enable
+uint32_t format_descriptor_word0(uint32_t record_word0, uint32_t word6)
+{
+    uint32_t enables = record_word0 >> 18 & 0xF;
+    uint32_t group = record_word0 >> 22 & 3;
+    bool knockout = !(record_word0 >> 16 & 1);
+    uint32_t table = group ? word6 >> (4 * group) & 0xF : 0;
+    uint32_t clears = knockout ? table & ~enables & 0xF : 0;
+    return (record_word0 & 0x3F07FFu) | clears << 22;
+}
+
+// Lane cost of one placement line as the specification gives it
+uint32_t format_line_cost(uint32_t descriptor_word0, int width, uint32_t mask_bytes, bool masked,
+                          const LineBlockBytes& blocks)
+{
+    uint32_t enables = descriptor_word0 >> 18 & 0xF;
+    uint32_t clears = descriptor_word0 >> 22 & 0xF;
+    uint32_t cost = 16;
+    if (masked)
+        cost += mask_bytes / 2 + uint32_t(width + 31) / 32 + 8;
+    for (int color = 0; color < colors; color++) {
+        if (((enables | clears) >> color & 1) == 0)
+            continue;
+        for (int column = 0; column < tile_columns(width); column++)
+            cost += uint32_t(tile_column_width(width, column)) / 8 + 6;
+    }
+    uint32_t disabled = 0;
+    for (int color = 0; color < colors; color++)
+        if ((enables >> color & 1) == 0)
+            disabled += blocks[color];
+    return cost + (disabled + 3) / 4;
+}
+
+// Streams of every lane for bands [0, limit) of a page, and with lane_figures the
+// busiest lane figure of each of those bands by the specification's cost
 std::vector<std::array<std::vector<LaneWord>, lanes>> expected_bands(const HyperRam& ram, const Directory& directory,
-                                                                      uint32_t page_address, int limit)
+                                                                      uint32_t page_address, int limit,
+                                                                      std::vector<uint32_t>* lane_figures = nullptr,
+                                                                      bool without_clears = false)
 {
     std::vector<uint8_t> header_bytes = ram.read(page_address, page_header_bytes);
     PageHeader header = PageHeader::decode(header_bytes.data());
+    uint32_t word6 = load32(&header_bytes[24]);
     int count = header.placements;
     std::vector<PlacementRecord> records;
     for (int i = 0; i < count; i++) {
@@ -149,6 +189,7 @@ std::vector<std::array<std::vector<LaneWord>, lanes>> expected_bands(const Hyper
 
     std::vector<std::array<std::vector<LaneWord>, lanes>> out(limit);
     for (int band = 0; band < limit; band++) {
+        std::array<uint32_t, lanes> lane_cost{};
         for (int index : order) {
             const PlacementRecord& r = records[index];
             if (band < r.first_band() || band > r.last_band())
@@ -187,7 +228,11 @@ std::vector<std::array<std::vector<LaneWord>, lanes>> expected_bands(const Hyper
 
                 uint32_t mask_bytes = r.mask_present ? chunk.line_bytes.at(line - top) : 0;
                 std::vector<LaneWord>& words = out[band][lane];
-                words.push_back({0, r.lane_descriptor_word0(header.groups)});
+                uint32_t record_word0 = ram.read32(page_address + header.list_offset + 24u * uint32_t(index));
+                uint32_t d0 = format_descriptor_word0(record_word0, word6);
+                words.push_back({0, d0});
+                uint32_t cost_word0 = without_clears ? d0 & ~(0xFu << 22) : d0;
+                lane_cost[lane] += format_line_cost(cost_word0, r.width, mask_bytes, r.mask_present, blocks);
                 words.push_back({0, uint32_t(r.x) | uint32_t(r.width) << 16});
                 words.push_back({0, uint32_t(blocks[0]) << 16 | blocks[1]});
                 words.push_back({0, uint32_t(blocks[2]) << 16 | blocks[3]});
@@ -204,6 +249,8 @@ std::vector<std::array<std::vector<LaneWord>, lanes>> expected_bands(const Hyper
                     words.push_back({2, ram.read32(row_address + offset + 4 * w)});
             }
         }
+        if (lane_figures)
+            lane_figures->push_back(*std::max_element(lane_cost.begin(), lane_cost.end()));
     }
     return out;
 }
@@ -1232,6 +1279,10 @@ private:
                  std::to_string(dut_->band_status_lane) + "/" + std::to_string(dut_->band_status_places) +
                  ", model " + std::to_string(m.reads) + "/" + std::to_string(m.bytes) + "/" +
                  std::to_string(m.lane_cycles) + "/" + std::to_string(m.placements));
+        if (recounted && band < int(page.format_lane.size()) && dut_->band_status_lane != page.format_lane[band])
+            fail("page " + std::to_string(page.number) + " band " + std::to_string(band) + " busiest lane " +
+                 std::to_string(dut_->band_status_lane) + ", the specification's cost gives " +
+                 std::to_string(page.format_lane[band]));
         if (band == 0 || dut_->band_status_reads > 100 || band % 64 == 0)
             std::printf("  page %u band %d: %u bursts, %u bytes, lane %u, %u placements, %u wait, %u cycles\n",
                         unsigned(page.number), band, unsigned(dut_->band_status_reads),
@@ -1764,19 +1815,22 @@ public:
         return add_object(encoded);
     }
 
-    PageBuild build(uint16_t number, int lines, const std::vector<Placement>& placements) const
+    PageBuild build(uint16_t number, int lines, const std::vector<Placement>& placements,
+                    const GroupTable& groups = {}) const
     {
-        return build_page(number, lines, placements, layouts_);
+        return build_page(number, lines, placements, layouts_, groups);
     }
 
-    void add(const PageBuild& build, const std::string& name)
+    void add(const PageBuild& build, const std::string& name) { add_bytes(build.bytes, name); }
+
+    void add_bytes(const std::vector<uint8_t>& bytes, const std::string& name)
     {
         uint32_t address = page_address_;
-        s_.ram.write(address, build.bytes);
-        page_address_ = (page_address_ + uint32_t(build.bytes.size()) + 4095u) & ~4095u;
+        s_.ram.write(address, bytes);
+        page_address_ = (page_address_ + uint32_t(bytes.size()) + 4095u) & ~4095u;
         PageSpec page;
         page.address = address;
-        page.size = uint32_t(build.bytes.size());
+        page.size = uint32_t(bytes.size());
         page.name = name;
         s_.pages.push_back(page);
     }
@@ -2123,6 +2177,227 @@ Scenario scenario_spot_smoke()
     return scenario;
 }
 
+// ---------------------------------------------------------------------------
+// Knockout groups, checked against the spot format rather than the model
+// ---------------------------------------------------------------------------
+
+const GroupTable spot_table = {0, 0xF, 0x6, 0x9};
+
+// A page of three bands with every kind of descriptor word 0: a knockout placement
+// with a clear set continuing over the bands, an overprint placement, a group inside
+// its enables (empty clear set), an eraser of an object with empty line blocks, a
+// placement without a group and a masked spot placement
+PageBuild spot_page(PageMaker& maker, uint16_t number, bool with_groups)
+{
+    uint16_t tall = maker.object(512, 20, false);
+    uint16_t noisy = maker.object(272, 9, true);
+    uint16_t wide = maker.object(1024, 8, false);
+    uint16_t hollow = maker.hollow(528, 16);
+
+    std::vector<Placement> list;
+    auto add = [&](Placement p, MergeMode mode, uint8_t group) {
+        p.mode = mode;
+        p.group = with_groups ? group : 0;
+        p.paint_order = uint16_t(list.size());
+        list.push_back(p);
+    };
+    Placement continuing = place(tall, 100, 2, 0x1);
+    continuing.mask = MaskRaster(512, 20, 1);
+    for (int y = 0; y < 20; y++)
+        for (int x = 0; x < 512; x++)
+            continuing.mask->set(x, y, (x / 29 + y) % 3 != 0);
+    add(continuing, MergeMode::knockout, 1);
+    add(place(noisy, 300, 5, 0xF), MergeMode::overprint, 0);
+    add(place(wide, 2000, 8, 0x7), MergeMode::knockout, 2);
+    add(place(hollow, 4000, 4, 0x0), MergeMode::knockout, 3);
+    add(place(noisy, 7000, 12, 0xF), MergeMode::knockout, 0);
+    Placement masked = place(wide, 6000, 16, 0x8);
+    masked.mask = MaskRaster(1024, 8, 1);
+    for (int y = 0; y < 8; y++)
+        mask_runs(*masked.mask, y, 2 + 4 * y);
+    add(masked, MergeMode::knockout, 2);
+    return maker.build(number, 24, list, with_groups ? spot_table : GroupTable{});
+}
+
+int record_with(const PageBuild& build, const std::function<bool(const PlacementRecord&)>& test)
+{
+    for (size_t i = 0; i < build.records.size(); i++)
+        if (test(build.records[i]))
+            return int(i);
+    throw std::logic_error("the spot page has no record of the kind the scenario needs");
+}
+
+void set_page_number(std::vector<uint8_t>& bytes, uint16_t number)
+{
+    store_u32(bytes, 4, (load_u32(bytes, 4) & 0xFFFF0000u) | number);
+    store_u32(bytes, 28, crc32(bytes.data(), 28));
+}
+
+// The spot page printed clean, its descriptors and busiest lane figures checked against
+// the format, then a copy whose budget table gives the lane figures of the release 1.1
+// cost without the clears, which must spoil for a budget difference (reason 4) from
+// the first band whose figure differs
+Scenario scenario_spot_budget()
+{
+    Scenario scenario;
+    scenario.name = "spot_budget";
+    PageMaker maker(scenario);
+    PageBuild build = spot_page(maker, 41, true);
+    maker.add(build, "spot page");
+
+    std::vector<uint8_t> bytes = build.bytes;
+    uint32_t table = load_u32(bytes, 12);
+    set_page_number(bytes, 42);
+    std::vector<uint32_t> figures;
+    std::vector<uint32_t> release;
+    expected_bands(scenario.ram, scenario.directory, scenario.pages[0].address, 3, &figures);
+    expected_bands(scenario.ram, scenario.directory, scenario.pages[0].address, 3, &release, true);
+    int differs = -1;
+    for (int band = 0; band < 3; band++) {
+        if (load_u32(build.bytes, table + 16 * band + 8) != figures[band])
+            throw std::logic_error("the page builder's busiest lane figure of band " + std::to_string(band) + " is " +
+                                   std::to_string(load_u32(build.bytes, table + 16 * band + 8)) +
+                                   ", the specification's cost gives " + std::to_string(figures[band]));
+        store_u32(bytes, table + 16 * band + 8, release[band]);
+        if (differs < 0 && release[band] != figures[band])
+            differs = band;
+        std::printf("  band %d: busiest lane %u with the clears, %u by the release 1.1 cost\n", band, figures[band],
+                    release[band]);
+    }
+    if (differs < 0)
+        throw std::logic_error("the clears change no band's busiest lane figure");
+    fix_table_crc(bytes);
+    maker.add_bytes(bytes, "spot page with the release 1.1 lane figures");
+    expect_pages(scenario);
+
+    scenario.pages[0].format_lane = figures;
+    PageSpec& stale = scenario.pages[1];
+    if (stale.spoil_band != differs || stale.spoil_reason != 4)
+        std::printf("  note: the model spoils the stale page from band %d reason %d\n", stale.spoil_band,
+                    stale.spoil_reason);
+    stale.admitted = true;
+    stale.refuse_reason = 0;
+    stale.spoil_band = differs;
+    stale.spoil_reason = 4;
+    stale.fetch_spoil = true;
+    stale.format_lane = figures;
+    return scenario;
+}
+
+// The descriptor word 0 of every kind of placement; the segments compare each lane
+// word with the format's word 0, and the page must hold each kind
+Scenario scenario_spot_descriptor()
+{
+    Scenario scenario;
+    scenario.name = "spot_descriptor";
+    PageMaker maker(scenario);
+    PageBuild build = spot_page(maker, 43, true);
+    uint32_t word6 = load_u32(build.bytes, 24);
+    uint32_t list = load_u32(build.bytes, 16);
+    int with_clears = 0, overprint = 0, empty_clears = 0, continuing = 0;
+    for (size_t i = 0; i < build.records.size(); i++) {
+        uint32_t d0 = format_descriptor_word0(load_u32(build.bytes, list + 24 * uint32_t(i)), word6);
+        const PlacementRecord& r = build.records[i];
+        with_clears += (d0 >> 22) != 0;
+        overprint += r.mode == MergeMode::overprint && (d0 >> 22) == 0;
+        empty_clears += r.group != 0 && (d0 >> 22) == 0;
+        continuing += (d0 >> 22) != 0 && r.last_band() > r.first_band();
+    }
+    std::printf("  descriptor word 0 kinds: %d with a clear set (%d continuing), %d overprint, %d group inside "
+                "the enables\n",
+                with_clears, continuing, overprint, empty_clears);
+    if (!with_clears || !overprint || !empty_clears || !continuing)
+        throw std::logic_error("the spot page lacks a kind of descriptor word 0");
+    maker.add(build, "spot page");
+    maker.add(spot_page(maker, 44, false), "the same placements without groups");
+    expect_pages(scenario);
+    std::vector<uint32_t> figures;
+    expected_bands(scenario.ram, scenario.directory, scenario.pages[0].address, 3, &figures);
+    scenario.pages[0].format_lane = figures;
+    return scenario;
+}
+
+// Each refusal of the format, with its reason and record from the format
+Scenario scenario_spot_refusals()
+{
+    Scenario scenario;
+    scenario.name = "spot_refusals";
+    PageMaker maker(scenario);
+    PageBuild build = spot_page(maker, 50, true);
+    uint32_t list = load_u32(build.bytes, 16);
+    int grouped = record_with(build, [](const PlacementRecord& r) { return r.group != 0 && r.group != 3; });
+    int third = record_with(build, [](const PlacementRecord& r) { return r.group == 3; });
+    int later = record_with(build, [&](const PlacementRecord& r) { return r.group != 0 && &r != &build.records[0]; });
+
+    struct Refusal {
+        const char* name;
+        int reason;
+        int detail;
+        std::function<void(std::vector<uint8_t>&)> change;
+    };
+    auto word0 = [&](std::vector<uint8_t>& b, int record, uint32_t set) {
+        store_u32(b, list + 24 * uint32_t(record), load_u32(b, list + 24 * uint32_t(record)) | set);
+    };
+    auto outside = [&](std::vector<uint8_t>& b, int record) {
+        uint32_t at = list + 24 * uint32_t(record) + 4;
+        int width = build.records[record].width;
+        store_u32(b, at, (load_u32(b, at) & 0xFFFF0000u) | uint32_t(page_width - width + 16));
+    };
+    auto word6 = [&](std::vector<uint8_t>& b, uint32_t value) {
+        store_u32(b, 24, value);
+        store_u32(b, 28, crc32(b.data(), 28));
+    };
+    const std::vector<Refusal> refusals = {
+        {"overprint placement with a group", 9, grouped,
+         [&](std::vector<uint8_t>& b) { word0(b, grouped, 1u << 16); fix_record_crc(b, grouped); }},
+        {"group with a zero color set", 9, third,
+         [&](std::vector<uint8_t>& b) { word6(b, group_table_word(spot_table) & ~0xF000u); }},
+        {"word 6 bit 0", 1, 0, [&](std::vector<uint8_t>& b) { word6(b, group_table_word(spot_table) | 0x1u); }},
+        {"word 6 bit 3", 1, 0, [&](std::vector<uint8_t>& b) { word6(b, group_table_word(spot_table) | 0x8u); }},
+        {"word 6 bit 16", 1, 0, [&](std::vector<uint8_t>& b) { word6(b, group_table_word(spot_table) | 0x10000u); }},
+        {"word 6 bit 31", 1, 0,
+         [&](std::vector<uint8_t>& b) { word6(b, group_table_word(spot_table) | 0x80000000u); }},
+        {"record bit 24", 9, grouped,
+         [&](std::vector<uint8_t>& b) { word0(b, grouped, 1u << 24); fix_record_crc(b, grouped); }},
+        {"group fault and geometry fault in one record", 9, grouped,
+         [&](std::vector<uint8_t>& b) {
+             word0(b, grouped, 1u << 16);
+             outside(b, grouped);
+             fix_record_crc(b, grouped);
+         }},
+        {"group fault with a bad record CRC", 8, grouped,
+         [&](std::vector<uint8_t>& b) { word0(b, grouped, 1u << 16); }},
+        {"geometry fault before a later group fault", 10, 0,
+         [&](std::vector<uint8_t>& b) {
+             outside(b, 0);
+             fix_record_crc(b, 0);
+             word0(b, later, 1u << 16);
+             fix_record_crc(b, later);
+         }},
+    };
+    uint16_t number = 51;
+    for (const Refusal& refusal : refusals) {
+        std::vector<uint8_t> bytes = build.bytes;
+        refusal.change(bytes);
+        set_page_number(bytes, number++);
+        maker.add_bytes(bytes, refusal.name);
+    }
+    maker.add(build, "spot page");
+    maker.add(spot_page(maker, number++, false), "the same placements without groups");
+    expect_pages(scenario);
+    for (size_t i = 0; i < refusals.size(); i++) {
+        PageSpec& page = scenario.pages[i];
+        if (page.admitted || page.refuse_reason != refusals[i].reason)
+            std::printf("  note: the model gives page %u (%s) reason %d\n", unsigned(page.number), refusals[i].name,
+                        page.admitted ? 0 : page.refuse_reason);
+        page.admitted = false;
+        page.refuse_reason = refusals[i].reason;
+        page.refuse_detail = refusals[i].detail;
+        page.spoil_band = -1;
+    }
+    return scenario;
+}
+
 struct Entry {
     std::string name;
     std::function<Scenario()> make;
@@ -2200,6 +2475,9 @@ int main(int argc, char** argv)
         {"pin_limit", scenario_pin_limit, 1000000},
         {"missing_and_bad", scenario_missing_and_bad, 1000000},
         {"spot_smoke", scenario_spot_smoke, 3000000},
+        {"spot_descriptor", scenario_spot_descriptor, 3000000},
+        {"spot_budget", scenario_spot_budget, 3000000},
+        {"spot_refusals", scenario_spot_refusals, 3000000},
     };
 
     int failed = 0;
