@@ -100,6 +100,17 @@ def is_code_line(path, line):
     return not stripped.startswith(("//", "#", "`"))
 
 
+def changed_lines(path, since):
+    """Line indices of path that were added or changed after commit since"""
+    diff = subprocess.run(["git", "diff", "-U0", since, "--", path], cwd=ROOT, capture_output=True,
+                          text=True, check=True).stdout
+    lines = set()
+    for match in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", diff, re.M):
+        start, count = int(match.group(1)), int(match.group(2) or "1")
+        lines.update(range(start - 1, start - 1 + count))
+    return sorted(lines)
+
+
 def draw(args):
     rows = read_table()
     rng = random.Random(args.seed)
@@ -112,6 +123,12 @@ def draw(args):
             files.append(pattern)
     files = sorted(set(f for f in files if f.endswith((".v", ".lpf", ".tcl", ".mk"))
                        or f.endswith("Makefile")))
+    changed = {}
+    if args.since:
+        changed = {f: changed_lines(f, args.since) for f in files}
+        files = [f for f in files if changed[f]]
+        say("drawing from the lines changed since %s: %s" % (args.since, ", ".join(
+            "%s (%d)" % (f, len(changed[f])) for f in files)))
     if not files:
         sys.exit("plant_bugs: no files to draw from")
     next_id = 1 + max([int(r["id"]) for r in rows] or [0])
@@ -123,7 +140,7 @@ def draw(args):
             sys.exit("plant_bugs: could not draw enough lines")
         path = rng.choice(files)
         lines = open(os.path.join(ROOT, path)).read().split("\n")
-        index = rng.randrange(len(lines))
+        index = rng.choice(changed[path]) if args.since else rng.randrange(len(lines))
         line = lines[index]
         if not is_code_line(path, line) or lines.count(line) != 1:
             continue
@@ -140,7 +157,8 @@ def draw(args):
         rows.append({"id": str(next_id), "status": "active", "file": path,
                      "anchor": line.strip(), "operator": name, "original": original,
                      "replacement": mutated, "check": args.check,
-                     "note": "drawn with seed %d" % args.seed})
+                     "note": "drawn with seed %d%s" % (args.seed, " from the lines changed since %s"
+                                                       % args.since if args.since else "")})
         say("drew %d: %s: %s (%s)" % (next_id, path, line.strip(), name))
         next_id += 1
         added += 1
@@ -228,6 +246,7 @@ def main():
     drawing.add_argument("--seed", type=int, required=True)
     drawing.add_argument("--count", type=int, default=1)
     drawing.add_argument("--check", required=True)
+    drawing.add_argument("--since", help="draw only from lines added or changed after this commit")
     drawing.add_argument("files", nargs="+")
     checking = sub.add_parser("check")
     checking.add_argument("--work", required=True)
