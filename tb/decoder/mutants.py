@@ -61,6 +61,12 @@ MUTANTS = [
     ("rme_decoder_token.v", "end else if (slot_free[next_slot]) begin\n                    clear_open  <= 1'b1;",
      "end else if (1'b1) begin\n                    clear_open  <= 1'b1;",
      "a clear opens a slot still being checked", "clear_corrupt"),
+    ("rme_decoder_lane.v", ".color_clear   (!enables[next_color]),", ".color_clear   (1'b0),",
+     "a cleared color's block decoded and checked", "clear_corrupt"),
+    ("rme_decoder_lane.v",
+     "next_color       = colors_left[0] ? 2'd0 : colors_left[1] ? 2'd1 : colors_left[2] ? 2'd2 : 2'd3;",
+     "next_color       = colors_left[3] ? 2'd3 : colors_left[2] ? 2'd2 : colors_left[1] ? 2'd1 : 2'd0;",
+     "colors taken from 3 down to 0", "clear_order"),
 ]
 
 

@@ -1404,6 +1404,21 @@ const std::vector<Case>& cases()
                      band.placements.push_back(spot_placement(rng, 272, 0x8, 0x7, true));
                      bands.push_back(band);
                  }
+             // a cleared color's block is never decoded, so bytes that are no tile code
+             // there are never reported
+             for (int color = 0; color < 4; color++) {
+                 Placement p = spot_placement(rng, 528, uint8_t(1 << color), uint8_t(0xF & ~(1 << color)),
+                                              chance(rng, 0.5));
+                 for (int other = 0; other < 4; other++)
+                     if (other != color) {
+                         p.block[other].assign(size_t(pick(rng, 1, 120)), 0);
+                         for (auto& byte : p.block[other])
+                             byte = uint8_t(pick(rng, 0xC1, 0xFF));
+                     }
+                 Band band;
+                 band.placements.push_back(p);
+                 bands.push_back(band);
+             }
              return true;
          }},
         {"clear_held", true,
