@@ -838,7 +838,11 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        first one's mask bank while the first has clears pending), ``spot_corrupt`` (a
        corrupt tile line in a placement with clears), ``spot_reset_core`` and
        ``spot_reset_hyperram`` (each reset with clears in flight). The full case
-       ``spot_edges`` (outside CI). Not run yet.
+       ``spot_edges`` (outside CI). Not run yet. The decoder testbench
+       (``make -C tb/decoder test``) covers the same points in the lane alone, in cases
+       ``clear_band_last``, ``clear_band_last_stalled``, ``clear_bank_reuse`` and
+       ``clear_corrupt``. These passed on commit aaa2bb6, and each fails on its planted
+       lane fault (``make -C tb/decoder mutants``, record ``runs/spot_unit_tests.md``).
    * - SR-2
      - The plan gave a full-width four-color layer 4,864 lane cycles, where the cost
        formula gives 16 + 4 x 32 x 38 = 4,880. It left the set-up s of a clear slot
@@ -867,7 +871,11 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        busiest lane of at most 25,550 cycles and a finish figure of at most 47,398,
        6,602 cycles below the limit. The model compresses the objects beyond 4:1, so
        the derived margin of 2,511 cycles is not reached by a generated case. Not
-       covered: no top-level run of either masked spot case has been made.
+       covered: no top-level run of either masked spot case has been made. In CI the
+       decoder case ``clear_cost`` keeps the lane's busy cycles of full-width and
+       16-pixel spot placements within the cost, and the scheduler scenario
+       ``spot_budget`` checks the fetcher's busiest lane against the cost and spoils a
+       table built with the release 1.1 cost (reason 4). Both passed on commit aaa2bb6.
    * - SR-3
      - The plan expected a spot layer to read a quarter of a process layer's tile
        bytes. The fetcher reads all four color blocks of each line in one contiguous read, so
@@ -907,4 +915,6 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        ``release_identity``, which expands every case of release 1.1 with the
        generators of that release and of the change and compares every file byte for
        byte. On the model of commit bc17004 it passed with 31 cases, 217 files and
-       202,737,290 bytes identical.
+       202,737,290 bytes identical. The scheduler scenario ``spot_refusals`` checks the
+       reason and record of ten refused pages, the record check order included, and
+       passed on commit aaa2bb6.
