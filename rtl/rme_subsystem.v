@@ -691,13 +691,13 @@ module rme_subsystem (
     wire         seq_rd_en;
     wire         seq_rd_buffer;
     wire [2:0]   seq_rd_line;
-    wire [8:0]   seq_rd_addr;
+    wire [35:0]  seq_rd_addr;
     wire [127:0] seq_rd_data;
     wire         seq_wr_en;
     wire         seq_wr_buffer;
     wire         seq_wr_all;
     wire [2:0]   seq_wr_line;
-    wire [8:0]   seq_wr_addr;
+    wire [35:0]  seq_wr_addr;
 
     rme_band_store band_store (
         .clk             (core_clk),

@@ -20,14 +20,14 @@ module rme_band_store #(
     input  wire                   seq_rd_en,
     input  wire                   seq_rd_buffer,
     input  wire [2:0]             seq_rd_line,
-    input  wire [8:0]             seq_rd_addr,
+    input  wire [9*COLORS-1:0]    seq_rd_addr,
     output wire [32*COLORS-1:0]   seq_rd_data,
 
     input  wire                   seq_wr_en,
     input  wire                   seq_wr_buffer,
     input  wire                   seq_wr_all,
     input  wire [2:0]             seq_wr_line,
-    input  wire [8:0]             seq_wr_addr
+    input  wire [9*COLORS-1:0]    seq_wr_addr
 );
 
     // Sequencer line select, one bit per buffer and line, the same for every color
@@ -44,8 +44,8 @@ module rme_band_store #(
         end
     endgenerate
 
-    // One store per color, each with the 16 RAMs of its eight lines and its own
-    // copy of the registered read select
+    // One store per color, each with the 16 RAMs of its eight lines, its own copy
+    // of the registered read select and its own copy of the sequencer's addresses
     genvar c;
     generate
         for (c = 0; c < COLORS; c = c + 1) begin : color
@@ -61,10 +61,10 @@ module rme_band_store #(
                 .merge_wr_data0  (merge_wr_data0[256*c +: 256]),
                 .merge_wr_data1  (merge_wr_data1[256*c +: 256]),
                 .seq_rd_select   (seq_rd_select),
-                .seq_rd_addr     (seq_rd_addr),
+                .seq_rd_addr     (seq_rd_addr[9*c +: 9]),
                 .seq_rd_data     (seq_rd_data[32*c +: 32]),
                 .seq_wr_select   (seq_wr_select),
-                .seq_wr_addr     (seq_wr_addr)
+                .seq_wr_addr     (seq_wr_addr[9*c +: 9])
             );
         end
     endgenerate

@@ -2,7 +2,8 @@
 `default_nettype none
 
 module rme_line_sequencer #(
-    parameter DEADLINE = 6779
+    parameter DEADLINE = 6779,
+    parameter COLORS   = 4
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -31,13 +32,13 @@ module rme_line_sequencer #(
     output reg          store_rd_en,
     output reg          store_rd_buffer,
     output reg  [2:0]   store_rd_line,
-    output reg  [8:0]   store_rd_addr,
+    output wire [9*COLORS-1:0] store_rd_addr,
     input  wire [127:0] store_rd_data,
     output reg          store_wr_en,
     output reg          store_wr_buffer,
     output reg          store_wr_all,
     output reg  [2:0]   store_wr_line,
-    output reg  [8:0]   store_wr_addr,
+    output wire [9*COLORS-1:0] store_wr_addr,
 
     output wire         left_line_valid,
     input  wire         left_line_ready,
@@ -877,32 +878,53 @@ module rme_line_sequencer #(
             store_rd_en     <= 1'b0;
             store_rd_buffer <= 1'b0;
             store_rd_line   <= 3'd0;
-            store_rd_addr   <= 9'd0;
             store_wr_en     <= 1'b0;
             store_wr_buffer <= 1'b0;
             store_wr_all    <= 1'b0;
             store_wr_line   <= 3'd0;
-            store_wr_addr   <= 9'd0;
         end else begin
             store_rd_en     <= issue && !sending_spoiled;
             store_rd_buffer <= sending_buffer;
             store_rd_line   <= sending_band_line;
-            store_rd_addr   <= {issue_side, issue_word};
             if (clear_busy) begin
                 store_wr_en     <= 1'b1;
                 store_wr_buffer <= clear_buffer;
                 store_wr_all    <= 1'b1;
                 store_wr_line   <= 3'd0;
-                store_wr_addr   <= clear_addr;
             end else begin
                 store_wr_en     <= store_rd_en;
                 store_wr_buffer <= store_rd_buffer;
                 store_wr_all    <= 1'b0;
                 store_wr_line   <= store_rd_line;
-                store_wr_addr   <= store_rd_addr;
             end
         end
     end
+
+    // Band store addresses, one copy for every color
+    // Each color's RAMs get their own copy, so that an address bit reaches 16 RAMs
+    // instead of 64. The keep on the always block stops Yosys merging the copies,
+    // which a keep on the reg does not.
+    genvar color;
+    generate
+        for (color = 0; color < COLORS; color = color + 1) begin : address_copy
+            reg [8:0] rd_addr;
+            reg [8:0] wr_addr;
+
+            (* keep *)
+            always @(posedge clk or posedge rst) begin
+                if (rst) begin
+                    rd_addr <= 9'd0;
+                    wr_addr <= 9'd0;
+                end else begin
+                    rd_addr <= {issue_side, issue_word};
+                    wr_addr <= clear_busy ? clear_addr : rd_addr;
+                end
+            end
+
+            assign store_rd_addr[9*color +: 9] = rd_addr;
+            assign store_wr_addr[9*color +: 9] = wr_addr;
+        end
+    endgenerate
 
     // Word tags, matching the band store's two-cycle read
     reg [2:0] tag_valid;

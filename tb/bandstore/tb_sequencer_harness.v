@@ -81,7 +81,7 @@ module tb_sequencer_harness (
 
     wire         rd_en, rd_buffer, wr_en, wr_buffer, wr_all;
     wire [2:0]   rd_line, wr_line;
-    wire [8:0]   rd_addr, wr_addr;
+    wire [35:0]  rd_addr, wr_addr;
     wire [127:0] rd_data;
 
     rme_line_sequencer sequencer (

@@ -35,9 +35,9 @@ module tb_band_store_compare;
         .merge_wr_addr (merge_wr_addr), .merge_wr_data0 (merge_wr_data0),
         .merge_wr_data1 (merge_wr_data1),
         .seq_rd_en (seq_rd_en), .seq_rd_buffer (seq_rd_buffer), .seq_rd_line (seq_rd_line),
-        .seq_rd_addr (seq_rd_addr), .seq_rd_data (dut_seq_rd_data),
+        .seq_rd_addr ({COLORS{seq_rd_addr}}), .seq_rd_data (dut_seq_rd_data),
         .seq_wr_en (seq_wr_en), .seq_wr_buffer (seq_wr_buffer), .seq_wr_all (seq_wr_all),
-        .seq_wr_line (seq_wr_line), .seq_wr_addr (seq_wr_addr)
+        .seq_wr_line (seq_wr_line), .seq_wr_addr ({COLORS{seq_wr_addr}})
     );
 
     rme_band_store_ref #(.COLORS(COLORS)) reference (
