@@ -88,6 +88,8 @@ module rme_prototype (
 
     // Reset controllers
     wire       core_rst;
+    wire [3:0] core_rst_merge;
+    wire       core_rst_sequencer;
     wire       eth_rx_rst;
     wire       eth_tx_rst;
     wire       link_left_rst;
@@ -113,6 +115,8 @@ module rme_prototype (
         .soft_reset           (soft_reset),
         .core_clk             (core_clk),
         .core_rst             (core_rst),
+        .core_rst_merge       (core_rst_merge),
+        .core_rst_sequencer   (core_rst_sequencer),
         .hyperram_clk         (hyperram_clk),
         .hyperram_rst         (hyperram_rst),
         .eth_tx_clk           (eth_tx_clk),
@@ -235,6 +239,8 @@ module rme_prototype (
     rme_subsystem subsystem (
         .core_clk               (core_clk),
         .core_rst               (core_rst),
+        .core_rst_merge         (core_rst_merge),
+        .core_rst_sequencer     (core_rst_sequencer),
         .hyperram_clk           (hyperram_clk),
         .hyperram_rst           (hyperram_rst),
         .eth_tx_clk             (eth_tx_clk),

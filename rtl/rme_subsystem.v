@@ -4,6 +4,8 @@
 module rme_subsystem (
     input  wire        core_clk,
     input  wire        core_rst,
+    input  wire [3:0]  core_rst_merge,
+    input  wire        core_rst_sequencer,
     input  wire        hyperram_clk,
     input  wire        hyperram_rst,
     input  wire        eth_tx_clk,
@@ -665,7 +667,7 @@ module rme_subsystem (
 
             rme_merge_unit merge (
                 .clk             (core_clk),
-                .rst             (core_rst),
+                .rst             (core_rst_merge[color]),
                 .merge_valid     (unit_valid),
                 .merge_ready     (unit_ready),
                 .merge_pixels    (lane_merge_pixels),
@@ -755,7 +757,7 @@ module rme_subsystem (
 
     rme_line_sequencer sequencer (
         .clk                      (core_clk),
-        .rst                      (core_rst),
+        .rst                      (core_rst_sequencer),
         .encoder_trigger          (encoder_trigger),
         .top_of_form              (form_gated),
         .page_valid               (page_valid),

@@ -19,6 +19,8 @@ module rme_reset_controller #(
 
     input  wire       core_clk,
     output wire       core_rst,
+    output wire [3:0] core_rst_merge,
+    output wire       core_rst_sequencer,
     input  wire       hyperram_clk,
     output wire       hyperram_rst,
     input  wire       eth_tx_clk,
@@ -241,7 +243,17 @@ module rme_reset_controller #(
     assign domain_hold = {hold[USB], link_right_hold, link_left_hold, hold[ETH_RX:CORE]};
 
     // Release every domain in its own clock
-    rme_reset_sync core_release       (.clk(core_clk),       .rst_in(hold[CORE]),     .rst_out(core_rst));
+    // The core reset leaves in six copies of the last stage, one for each merge unit,
+    // one for the line sequencer and one for the rest, because a single net to every
+    // core flip-flop led the overused nets in routing around the band RAMs.
+    wire [5:0] core_copies;
+
+    rme_reset_sync #(.COPIES(6)) core_release (.clk(core_clk), .rst_in(hold[CORE]), .rst_out(core_copies));
+
+    assign core_rst           = core_copies[0];
+    assign core_rst_merge     = core_copies[4:1];
+    assign core_rst_sequencer = core_copies[5];
+
     rme_reset_sync hyperram_release   (.clk(hyperram_clk),   .rst_in(hold[HYPERRAM] | ~hyperram_sequence_done), .rst_out(hyperram_rst));
     rme_reset_sync eth_tx_release     (.clk(eth_tx_clk),     .rst_in(hold[ETH_TX]),   .rst_out(eth_tx_rst));
     rme_reset_sync eth_rx_release     (.clk(eth_rx_clk),     .rst_in(hold[ETH_RX]),   .rst_out(eth_rx_rst));

@@ -1,22 +1,42 @@
 // Reset synchronizer
 `default_nettype none
 
-module rme_reset_sync (
-    input  wire clk,
-    input  wire rst_in,
-    output wire rst_out
+module rme_reset_sync #(
+    parameter COPIES = 1
+) (
+    input  wire              clk,
+    input  wire              rst_in,
+    output wire [COPIES-1:0] rst_out
 );
 
-    reg [2:0] release_chain;
+    reg [1:0] release_chain;
 
     always @(posedge clk or posedge rst_in) begin
         if (rst_in)
-            release_chain <= 3'b000;
+            release_chain <= 2'b00;
         else
-            release_chain <= {release_chain[1:0], 1'b1};
+            release_chain <= {release_chain[0], 1'b1};
     end
 
-    assign rst_out = ~release_chain[2];
+    // Last stage, one flip-flop per copy
+    // Every copy is asserted with rst_in and released on the same edge. The keep on
+    // the always block stops Yosys merging the copies into one flip-flop.
+    genvar copy;
+    generate
+        for (copy = 0; copy < COPIES; copy = copy + 1) begin : last_stage
+            reg released;
+
+            (* keep *)
+            always @(posedge clk or posedge rst_in) begin
+                if (rst_in)
+                    released <= 1'b0;
+                else
+                    released <= release_chain[1];
+            end
+
+            assign rst_out[copy] = ~released;
+        end
+    endgenerate
 
 endmodule
 

@@ -48,6 +48,8 @@ module tb_rme_reset_controller;
     wire       rxc_present, rxc_running;
     wire       usb_present, usb_running;
     wire       core_rst, hyperram_rst, eth_tx_rst, eth_rx_rst;
+    wire [3:0] core_rst_merge;
+    wire       core_rst_sequencer;
     wire       link_left_rst, link_right_rst, usb_rst;
     wire       left_stop, left_ddr_rst, right_stop, right_ddr_rst;
     wire       hyperram_divider_rst;
@@ -84,6 +86,8 @@ module tb_rme_reset_controller;
         .soft_reset           (soft_reset),
         .core_clk             (core_clk),
         .core_rst             (core_rst),
+        .core_rst_merge       (core_rst_merge),
+        .core_rst_sequencer   (core_rst_sequencer),
         .hyperram_clk         (hyperram_clk),
         .hyperram_rst         (hyperram_rst),
         .eth_tx_clk           (eth_tx_clk),
@@ -114,6 +118,19 @@ module tb_rme_reset_controller;
         $display("FAIL tb_rme_reset_controller: %s (t=%0t)", reason, $time);
         $fatal(1);
     endtask
+
+    // Check every copy of the core reset against core_rst on both clock edges
+    // and on each change of any of them, so that a copy asserted or released
+    // in another cycle, or at another time within one, fails
+    integer core_copy_checks = 0;
+
+    always @(core_clk or core_rst or core_rst_merge or core_rst_sequencer) begin
+        #0;
+        if (core_rst_merge !== {4{core_rst}} || core_rst_sequencer !== core_rst)
+            fail($sformatf("core reset copies merge %b sequencer %b differ from core_rst %b",
+                           core_rst_merge, core_rst_sequencer, core_rst));
+        core_copy_checks = core_copy_checks + 1;
+    end
 
     // Record when each reset last rose and fell
     realtime rise_time [0:6];
@@ -410,6 +427,10 @@ module tb_rme_reset_controller;
             fail("domains not released after board reset");
         expect_links(0, 0, 1, 1);
 
+        if (rises[0] < 3)
+            fail($sformatf("core reset rose only %0d times, too few to check its copies", rises[0]));
+        $display("core reset copies equal core_rst at %0d checks over %0d core resets",
+                 core_copy_checks, rises[0]);
         $display("PASS tb_rme_reset_controller");
         $finish;
     end
