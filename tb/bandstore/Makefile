@@ -51,10 +51,15 @@ ooc:
 	grep -E "Max frequency|TRELLIS_(COMB|FF)|DP16KD|TRELLIS_RAMW" $(BUILD)/ooc/pnr_seed$(SEED).log | tail -8
 
 # Cycle-for-cycle comparison with the band store of an earlier commit, taken from
-# git, on random requests; outside CI. DUT can name changed copies of the band store files.
-REF    ?= 8940e82
+# git, on random requests, then a proof that the line sequencer equals that commit's
+# sequencer with each address register fanned out to every color; outside CI.
+# DUT and DUT_SEQUENCER can name changed copies of the files.
+REF    ?= 929aae4
 DUT    ?= $(ROOT)/rtl/bandstore/rme_band_store.v $(ROOT)/rtl/bandstore/rme_band_store_color.v
+DUT_SEQUENCER ?= $(ROOT)/rtl/bandstore/rme_line_sequencer.v
 CYCLES ?= 50000
+SEQUENCER_LIB := $(ROOT)/rtl/bandstore/rme_line_side_port.v $(ROOT)/rtl/lib/rme_sync_bit.v $(LIB)
+
 compare:
 	mkdir -p $(BUILD)/compare
 	git -C $(ROOT) show $(REF):rtl/bandstore/rme_band_store.v > $(BUILD)/compare/reference.v
@@ -64,3 +69,24 @@ compare:
 		$(ROOT)/tb/bandstore/equiv/tb_band_store_compare.v $(DUT) $(BUILD)/compare/reference.v $(LIB)
 	for s in 1 2 3; do vvp -n $(BUILD)/compare/compare.vvp +seed=$$s +cycles=$(CYCLES) | tee $(BUILD)/compare/seed$$s.log; \
 		grep -q "^PASS band store compare" $(BUILD)/compare/seed$$s.log || exit 1; done
+	@echo "compare: line sequencer against $(REF), yosys equiv_make, equiv_simple and equiv_induct"
+	git -C $(ROOT) show $(REF):rtl/bandstore/rme_line_sequencer.v > $(BUILD)/compare/sequencer_source.v
+	python3 $(ROOT)/tb/bandstore/equiv/sequencer_reference.py $(BUILD)/compare/sequencer_source.v \
+		$(BUILD)/compare/sequencer_reference.v
+	TMPDIR=/tmp timeout 1200 yosys -q -l $(BUILD)/compare/sequencer_equiv.log -p " \
+		read_verilog -DSYNTHESIS $(BUILD)/compare/sequencer_reference.v $(SEQUENCER_LIB); \
+		hierarchy -top rme_line_sequencer_ref; proc; flatten; memory; async2sync; opt_clean; \
+		rename rme_line_sequencer_ref gold; design -stash gold; \
+		read_verilog -DSYNTHESIS $(DUT_SEQUENCER) $(SEQUENCER_LIB); \
+		hierarchy -top rme_line_sequencer; proc; flatten; memory; async2sync; opt_clean; \
+		rename rme_line_sequencer gate; design -stash gate; \
+		design -copy-from gold -as gold gold; design -copy-from gate -as gate gate; \
+		equiv_make gold gate equiv; hierarchy -top equiv; \
+		equiv_simple -seq 5; equiv_induct; equiv_status -assert" > $(BUILD)/compare/sequencer_equiv.out 2>&1 || \
+		{ grep -E "ERROR|unproven" $(BUILD)/compare/sequencer_equiv.out $(BUILD)/compare/sequencer_equiv.log | head; \
+		  echo "FAIL compare: the line sequencer differs from $(REF), see $(BUILD)/compare/sequencer_equiv.log"; exit 1; }
+	@for port in store_rd_addr store_wr_addr; do \
+		grep -q "^Presumably equivalent wires: $${port}_gold .* -> $$port$$" $(BUILD)/compare/sequencer_equiv.log || \
+		{ echo "FAIL compare: the $$port ports were not paired"; exit 1; }; done
+	@grep -E "Found [0-9]+ .equiv cells|proven and" $(BUILD)/compare/sequencer_equiv.log | sed 's/^ */compare: /'
+	@echo "PASS compare: band store and line sequencer equal to $(REF)"

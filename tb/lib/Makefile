@@ -59,3 +59,31 @@ $(BUILD)/pulse/tb: $(PULSE_SOURCES)
 
 pulse_sync: $(BUILD)/pulse/tb
 	$(call coverage_mark,pulse_sync) $(BUILD)/pulse/tb $(call coverage_file,pulse_sync)
+
+# Proof that every copy of the reset synchronizer's last stage asserts and releases
+# in the same cycle as the single synchronizer of an earlier commit, taken from git;
+# outside CI. DUT can name a changed copy of rme_reset_sync.v.
+REF ?= 929aae4
+DUT ?= $(ROOT)/rtl/lib/rme_reset_sync.v
+EQUIV = $(abspath $(BUILD))/reset_equiv
+
+.PHONY: reset_equiv
+reset_equiv:
+	rm -rf $(EQUIV)
+	mkdir -p $(EQUIV)
+	git -C $(ROOT) show $(REF):rtl/lib/rme_reset_sync.v > $(EQUIV)/reference.v
+	sed -i 's/^module rme_reset_sync /module rme_reset_sync_ref /' $(EQUIV)/reference.v
+	grep -q "^module rme_reset_sync_ref " $(EQUIV)/reference.v
+	cp $(DUT) $(EQUIV)/rme_reset_sync.v
+	cp $(ROOT)/tb/lib/equiv/tb_reset_sync_equiv.sv $(EQUIV)/
+	printf '%s\n' "[options]" "mode prove" "depth 8" "" "[engines]" "smtbmc yices" "" \
+	    "[script]" "read -formal reference.v rme_reset_sync.v tb_reset_sync_equiv.sv" \
+	    "prep -top tb_reset_sync_equiv" "" \
+	    "[files]" "$(EQUIV)/reference.v" "$(EQUIV)/rme_reset_sync.v" "$(EQUIV)/tb_reset_sync_equiv.sv" \
+	    > $(EQUIV)/reset_sync.sby
+	@echo "reset_equiv: sby prove, six copies against rme_reset_sync of $(REF)"
+	cd $(EQUIV) && timeout 600 sby -f reset_sync.sby > sby.out 2>&1; status=$$?; \
+	    grep -E "summary|DONE|Assert failed|returned" sby.out | sed 's/^/reset_equiv: /'; \
+	    if [ $$status -ne 0 ] || ! grep -q "DONE (PASS" sby.out; then \
+	        echo "FAIL reset_equiv: the copies differ from $(REF) or the proof did not finish, see $(EQUIV)/sby.out"; exit 1; fi
+	@echo "PASS reset_equiv: every copy asserts and releases with the reset synchronizer of $(REF)"
