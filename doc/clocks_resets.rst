@@ -235,6 +235,15 @@ Each release takes three clocks of the domain. A domain whose clock has stopped
 stays in reset, because the assertion is asynchronous and the release needs the
 clock.
 
+The core reset leaves the synchronizer in six copies of its last flip-flop, so that
+no single net reaches every core flip-flop. ``core_rst`` resets the rest of the core,
+``core_rst_merge`` (one bit per color) resets each merge unit and
+``core_rst_sequencer`` the line sequencer. Every copy is asserted with the core hold
+and released on the same core edge as ``core_rst``, so the core domain still has one
+reset. ``make -C tb/lib reset_equiv`` proves that the copies equal the single
+synchronizer of release 1.1, and the reset controller testbench checks every copy
+against ``core_rst`` throughout its run.
+
 The link domains are not held directly. For each link side the controller first
 raises ``link_left_closing`` or ``link_right_closing``, waits for the side's
 acknowledge (``link_left_closed``, ``link_right_closed``) through two ref stages,

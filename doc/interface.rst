@@ -214,6 +214,17 @@ and ready high, and a port whose logic is in reset holds ready low.
      - 1 each
      - core
      - 50 MHz core clock and its reset
+   * - ``core_rst_merge``
+     - in
+     - 4
+     - core
+     - Copies of ``core_rst`` for the merge units, bit n for color n, asserted and
+       released with it
+   * - ``core_rst_sequencer``
+     - in
+     - 1
+     - core
+     - Copy of ``core_rst`` for the line sequencer, asserted and released with it
    * - ``hyperram_clk``, ``hyperram_rst``
      - in
      - 1 each
