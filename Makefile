@@ -7,10 +7,10 @@ RTL_SOURCES  := $(sort $(shell find rtl -name '*.v'))
 FPGA_SOURCES := $(sort $(shell find fpga -name '*.v'))
 UNIT_BENCHES := lib host link ethernet hyperram decoder merge bandstore scheduler spoil directory download registers
 
-.PHONY: ramlock ci lint model-test unit-tests top-tb xprop pins synth pack regions planted-bugs model full cases place coverage netlist-smoke congestion utilisation
+.PHONY: ramlock ci lint model-test unit-tests top-tb xprop pins synth pack planted-bugs model full cases coverage netlist-smoke congestion utilisation
 
 # Test command of CI
-ci: lint pins model-test unit-tests top-tb xprop synth pack regions ramlock planted-bugs
+ci: lint pins model-test unit-tests top-tb xprop synth pack ramlock planted-bugs
 	@echo "PASS ci"
 
 lint:
@@ -51,21 +51,6 @@ pack: synth
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(OUT)/flow/rme_top.json \
 	    --lpf fpga/rme_top.lpf --pack-only --log $(OUT)/flow/pack.log
 	python3 scripts/flow_report.py pack $(OUT)/flow/pack.log
-
-# Link side regions applied to the packed netlist, without placement
-regions: synth
-	@echo "regions: nextpnr-ecp5 --run fpga/flow/regions_check.py"
-	@if ! nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(OUT)/flow/rme_top.json \
-	    --lpf fpga/rme_top.lpf --run fpga/flow/regions_check.py --log $(OUT)/flow/regions.log \
-	    > $(OUT)/flow/regions.out 2>&1; then \
-	    grep -E "^regions|Error|ERROR" $(OUT)/flow/regions.out; \
-	    echo "FAIL regions: the region script stopped nextpnr"; exit 1; \
-	fi
-	@if [ "$$(grep -c '^regions: link_[a-z]*: [0-9]* cells held' $(OUT)/flow/regions.out)" -ne 2 ]; then \
-	    echo "FAIL regions: the summary of both link sides is missing"; exit 1; \
-	fi
-	@grep "^regions:" $(OUT)/flow/regions.out
-	@echo "PASS regions: both link sides fit their regions"
 
 # Band store block RAM locations of fpga/flow/ram_bels.txt applied to the packed netlist, without
 # placement; fails when a block RAM of the netlist is not in the table or the reverse
@@ -119,33 +104,15 @@ cases:
 	cmake -S model -B $(OUT)/model -DCMAKE_BUILD_TYPE=Release > /dev/null
 	cmake --build $(OUT)/model -j 8 --target cases
 
-# Seed 1 placed with the link side regions and checked against them, not routed
-place: synth
-	@mkdir -p $(OUT)/flow/place
-	@echo "place: nextpnr-ecp5 --placer static --seed 1 --run fpga/flow/place_regions.py, log in $(OUT)/flow/place"
-	@if ! nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(OUT)/flow/rme_top.json \
-	    --lpf fpga/rme_top.lpf --placer static --seed 1 --threads 1 --run fpga/flow/place_regions.py \
-	    --write $(OUT)/flow/place/placed.json --log $(OUT)/flow/place/nextpnr.log \
-	    > $(OUT)/flow/place/nextpnr.out 2>&1; then \
-	    grep -E "^regions|Error|ERROR" $(OUT)/flow/place/nextpnr.out; \
-	    echo "FAIL place: nextpnr or the region script stopped"; exit 1; \
-	fi
-	@if [ "$$(grep -c '^regions: link_[a-z]*: [0-9]* cells moved back' $(OUT)/flow/place/nextpnr.out)" -ne 2 ]; then \
-	    echo "FAIL place: the region restore did not report both link sides"; exit 1; \
-	fi
-	@grep "^regions: link_[a-z]*: " $(OUT)/flow/place/nextpnr.out
-	python3 scripts/placement_png.py $(OUT)/flow/place/placed.json $(OUT)/flow/place/placement.png \
-	    --netlist $(OUT)/flow/rme_top.json --title "rme_top placed seed 1" --regions fpga/flow/regions.py
-
 # Router2 congestion of one seed by unit, outside CI
 SEED ?= 1
 congestion: synth
 	bash fpga/flow/congestion_run.sh $(OUT)/flow $(SEED)
 
-# Utilisation by unit from the flow's synthesis with the hierarchy kept and a placed
-# netlist of the flat synthesis, outside CI. PLACED and PLACED_LOG can name a routed
-# seed of a full run instead of the netlist of make place.
-PLACED     ?= $(OUT)/flow/place/placed.json
+# Utilisation by unit from the flow's synthesis with the hierarchy kept and a routed
+# seed of a full run, outside CI. PLACED names that seed's routed.json and PLACED_LOG
+# its nextpnr.log.
+PLACED     ?=
 PLACED_LOG ?= $(OUT)/flow/pack.log
 
 utilisation: pack
@@ -156,7 +123,8 @@ utilisation: pack
 	    grep "ERROR" $(OUT)/utilisation/synth.out; \
 	    echo "FAIL utilisation: yosys failed, see $(OUT)/utilisation/synth.log"; exit 1; \
 	fi
-	@if [ ! -f $(PLACED) ]; then echo "FAIL utilisation: no placed netlist $(PLACED), run make place"; exit 1; fi
+	@if [ -z "$(PLACED)" ] || [ ! -f "$(PLACED)" ]; then \
+	    echo "FAIL utilisation: no placed netlist '$(PLACED)', set PLACED to the routed.json of a full run's seed"; exit 1; fi
 	python3 scripts/utilisation.py --hierarchy $(OUT)/utilisation --flat $(OUT)/flow/utilization.txt \
 	    --placed $(PLACED) --placed-log $(PLACED_LOG) --table $(OUT)/utilisation/table.rst \
 	    --commit "$$(git rev-parse --short HEAD)$$(git status --porcelain -- rtl fpga | grep -q . && echo ' with uncommitted RTL')"

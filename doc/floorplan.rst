@@ -6,19 +6,17 @@ The prototype fills 86.2% of the logic cells of the LFE5U-85F on the release com
 whole design with ``nextpnr-ecp5 --placer static`` and no region, each unit drawn to
 its pads, its clock buffers and the units it talks to. Only the band store's 64 block
 RAMs are given fixed locations (section Band RAM locations). The two head link sides
-can still be held to a region next to the banks of their pads (``FLOW_REGIONS=on``),
-as the flow did up to commit 35f04e1. Their link clock runs at 100 MHz from the edge
-clock of their own bank, and before the link FIFO's read path was shortened (commit
-bc92983) a side placed across the die from its bank missed that target. Seed 1 of
-commit 35f04e1, placed without the regions, put most of link_left across the die and
-still met 100 MHz with 2.61 ns of slack, and it routed where the same seed with the
-regions stalled (run record Whole design on commit 35f04e1, and two routing attempts).
+are placed by the seed like every other unit. Their link clock runs at 100 MHz from
+the edge clock of their own bank, and before the link FIFO's read path was shortened
+(commit bc92983) a side placed across the die from its bank missed that target. Seed
+1 of commit 35f04e1, placed without a region, put most of link_left across the die
+and still met 100 MHz with 2.61 ns of slack, and it routed where the same seed held
+to the link regions stalled (section Link side regions, withdrawn).
 
 The routing congestion sits where the 64 band RAMs and the four merge units are
 placed, in rows 64 to 93 around the block RAM rows 70 and 82. More than 90% of the
 overused wires of seed 1 of commit 6150407 belong to the merge units, the band store
-and the wiring between them, and the link regions in the lower corners push those
-cells closer together (Routing congestion of the whole design, in runs/). Holding
+and the wiring between them (Routing congestion of the whole design, in runs/). Holding
 each color's merge unit and RAMs to a slab of its own stopped the static placer's
 legalisation, and holding the band RAMs to rows 46 and 70 placed with 20% more wire,
 so neither is used. Since commit a7d111b the band RAMs are held instead where one
@@ -88,8 +86,7 @@ before placement (``--pre-place``) and sets the bel of every DP16KD whose name s
 with ``prototype.subsystem.band_store.`` to the one that ``fpga/flow/ram_bels.txt``
 lists for it. The other 76 block RAMs (the link, MAC, HyperRAM, scheduler, decoder
 and trace RAMs) are placed by the seed. ``FLOW_RAMLOCK=off`` leaves the band RAMs free
-as well. The full run needs it with ``FLOW_REGIONS=on``, because the two pre-place
-scripts cannot be combined.
+as well.
 
 The table holds the name and bel of each band RAM. Its locations are those of seed 3
 of commit d3d464e, the shortest placement of that netlist (wirelength 428,244),
@@ -155,86 +152,21 @@ seeds routed within 1 h 44 min and met every clock, where seed 4 of d3d464e, pla
 without them, had not routed after 4 hours (run record Release 1.1 run on commit
 929aae4).
 
-Regions
--------
+Link side regions, withdrawn
+---------------------------
 
-``fpga/flow/regions.py`` runs inside nextpnr before placement (``--pre-place``) and
-holds every cell of a link side to its rectangle. A cell belongs to a side when its
-hierarchical name starts with the side's instance in the subsystem
-(``prototype.subsystem.link_left``) or its PHY in the top level
-(``link_left_phy``). That takes the packer, the six FIFO RAM slices and the
-synchronizers, the framer and the serializers. The rectangles are given below.
-Both span the pad rows with a margin of two rows above and five below and take in
-block RAM rows 70 and 82.
-
-.. list-table:: Link side regions
-   :header-rows: 1
-
-   * - Side
-     - Columns
-     - Rows
-     - Sites (logic, flip-flop, DP16KD)
-   * - link_left
-     - 0 to 21
-     - 57 to 82
-     - 3,680, 3,680, 16
-   * - link_right
-     - 105 to 126
-     - 57 to 82
-     - 3,680, 3,680, 16
-
-The script fails the run (nextpnr exits with 125) in three cases:
-
-- no cell of a side has a logic, flip-flop, block RAM, I/O logic or pad type,
-  which means that the netlist's names have changed;
-- the side's cells of any type need more than half of that type's sites in the
-  region;
-- a pad of the side, placed by the LPF, lies outside the region.
-
-The half-full limit leaves room for the cells of other units that the legaliser
-moves out of the region. On commit 929aae4 the sides need the sites below, as ``make
-regions`` printed them in the CI part of the release run (run record Release 1.1 run
-on commit 929aae4).
-
-.. list-table:: Cells of each side at commit 929aae4
-   :header-rows: 1
-
-   * - Type
-     - link_left
-     - link_right
-   * - TRELLIS_COMB
-     - 1,499 (40.7%)
-     - 1,537 (41.8%)
-   * - TRELLIS_FF
-     - 937 (25.5%)
-     - 952 (25.9%)
-   * - DP16KD
-     - 6 (37.5%)
-     - 6 (37.5%)
-   * - IOLOGIC, TRELLIS_IO
-     - 7 and 7
-     - 7 and 7
-
-Note that the static placer spreads cells without regard to regions and applies
-them only when it legalises the placement. A region therefore costs some
-wirelength where the spread placement put a side elsewhere, and the legaliser
-needs more time to find the region's sites.
-
-The refinement that follows the legaliser does not keep every cell in its region.
-It moves one cell at a time to a bel inside that cell's own region and swaps it with
-the cell already there, without testing the region of the cell it swaps out. A cell
-of another unit near the edge of a rectangle can therefore push a link cell out by
-up to three rows or columns at each swap. ``fpga/flow/regions_restore.py`` runs after placement
-(``--pre-route``) and moves every such cell to the nearest free bel in its rectangle
-where the slice stays legal. It stops the run if no such bel exists or if a cell of
-a side is still outside afterwards, and it prints the number of cells moved for each
-side.
-
-After routing, ``scripts/placement_png.py --regions fpga/flow/regions.py`` reads
-the routed design and fails if a side has no cell in its rectangle or any cell
-outside it. ``make place`` runs the same steps without routing, through
-``fpga/flow/place_regions.py`` (nextpnr ``--run``), and checks the placed design the
-same way.
+The flow of release 1.1 (commit 929aae4) could still hold each head link side to a
+rectangle next to its bank (``FLOW_REGIONS=on``), with ``make regions`` in CI and
+``make place`` to place seed 1 with them. The regions have been taken out of the flow, CI and the
+documents, because they could not be combined with the held band RAMs (both need
+nextpnr's single ``--pre-place`` script) and they did not finish on the release
+netlist. Seeds 1 and 4 of commit 35f04e1 stalled in routing with the regions (run
+record Whole design on commit 35f04e1, and two routing attempts), and ``make place``
+on the release 1.0 commit 77c7327 was stopped after 73 minutes in the static placer's
+strict legalisation (run record Release 1.0 run on commit 77c7327). The release 1.1
+run of 929aae4 held the band RAMs and did not run them (run record Release 1.1 run on
+commit 929aae4). The trial of the regions is kept in the run record Link side
+regions, trial on seeds 1 and 2.
 
 Placement of the units
 ----------------------
@@ -249,8 +181,9 @@ link_right in the lower right corner. The boxes below hold the middle 80% of eac
 unit's cells in seed 1 of the release commit 929aae4, the committed seed. They were
 read by ``scripts/placement_png.py`` from that seed's routed netlist, the one that
 the Utilisation document counts (section Utilisation by unit), with the command of
-the full run, and the two link sides were split once, outside the script, by the
-instance names that the regions use. The full run draws the picture of the placement
+the full run, and the two link sides were split once, outside the script, by their
+instance names (``prototype.subsystem.link_left`` and ``link_left_phy``, and the same
+for the right side). The full run draws the picture of the placement
 beside the routed netlist (``placement.png``). The scheduler row holds the modules
 of the scheduler, walker and fetcher, and the band store row includes the four color
 stores. Cells of no listed unit, among them the top-level glue, the reset controller
@@ -323,8 +256,9 @@ link_right_clk 133.17 MHz against 100 MHz (run record Release 1.1 run on commit
 35f04e1, 6150407 and 038033c, for example both at the lower right on seed 1 of
 commit 6150407 with 1.90 to 4.20 ns of slack (run record Whole design on commit
 6150407, without the link regions). The first whole-design run (run record First
-place and route of the whole design) put link_left at columns 99 to 106 and missed.
-The regions remove that dependence on the seed, at the cost described above.
+place and route of the whole design) put link_left at columns 99 to 106 and missed,
+before the read path of the link FIFO was shortened. Every seed therefore still has
+to be checked for both link clocks, which the full run's timing report does.
 
 Open points
 -----------
@@ -335,7 +269,5 @@ Open points
   (section Band RAM locations). No region is set for the logic, because the slabs
   tried for it stopped the static placer's legalisation.
 - The HyperRAM controller and the MAC stay near banks 7 and 2 without a region.
-- ``make place`` holds the link sides to their regions and was not run on commit
-  929aae4. On commit 77c7327 it stayed in the static placer's strict legalisation for
-  73 minutes before it was stopped, where it took 15 minutes on commit cd359d7. The
-  regions have therefore not been placed on a release netlist.
+- No region keeps a link side next to its bank, so the link clocks depend on where
+  each seed puts the sides (section Placement of the units).

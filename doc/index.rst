@@ -26,7 +26,7 @@ documents after it are binding, and the unit documents give each unit's own desi
    * - :doc:`pin_plan`
      - Pins, banks and I/O standards (generated from the LPF)
    * - :doc:`floorplan`
-     - Die grid, pad positions, the link side regions and where each unit sits
+     - Die grid, pad positions, the held band RAMs and where each unit sits
    * - :doc:`utilisation`
      - Logic cells and RAMs of each unit beside the specification's estimates
    * - :doc:`timing_budgets`

@@ -12,11 +12,10 @@ its unit and counts the slice logic cells of a placed netlist by instance name.
 ``scripts/utilisation.py`` writes the table in ``build/utilisation/table.rst``, and
 the table below was copied from that file.
 
-By default the placed netlist is the one of ``make place``, which places seed 1 with
-the link side regions. The table of commit 929aae4 counts instead the routed netlist
-of seed 1 of the release run (run record Release 1.1 run on commit 929aae4), the
-committed seed, which was placed without the regions and with the band RAMs held. It
-was made on a clean checkout of 929aae4 into an empty build folder, whose synthesized
+The placed netlist is the routed netlist of a full run's seed, named with ``PLACED``.
+The table of commit 929aae4 counts that of seed 1 of the release run (run record
+Release 1.1 run on commit 929aae4), the committed seed, placed with the band RAMs
+held. It was made on a clean checkout of 929aae4 into an empty build folder, whose synthesized
 netlist is identical to that of the release run, with the commands below (7 minutes
 55 seconds for ``make pack`` and 3 minutes 19 seconds for ``make utilisation``):
 
@@ -343,12 +342,7 @@ against 7,268) although 148 carry cells are added to them.
 What was not done
 -----------------
 
-Only seed 1 and, as a check, seed 3 of the release run were counted. ``make place``
-with the regions was not run on commit 929aae4. On commit 77c7327 it had not left the
-static placer's strict legalisation after 80 minutes, where it took 15 minutes on
-commit cd359d7, so placement with the regions has not been checked on a release
-netlist. The count of each link side against its region, which ``make regions`` gives
-from the packed netlist, passed in the CI part of the release run. The carry cells
+Only seed 1 and, as a check, seed 3 of the release run were counted. The carry cells
 that the packer adds are not printed by ``make utilisation``. They were counted once
 from the routed netlist of seed 1 with the script's neighbour rule, outside the
 target.

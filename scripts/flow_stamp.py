@@ -12,8 +12,7 @@ TOOLS = {
 }
 
 SYNTH_FILES = ["fpga/flow/synth.tcl", "fpga/flow/synth.sh"]
-ROUTE_FILES = ["fpga/rme_top.lpf", "fpga/flow/full_run.sh", "fpga/flow/regions.py", "fpga/flow/regions_restore.py",
-               "fpga/flow/ram_lock.py", "fpga/flow/ram_bels.txt"]
+ROUTE_FILES = ["fpga/rme_top.lpf", "fpga/flow/full_run.sh", "fpga/flow/ram_lock.py", "fpga/flow/ram_bels.txt"]
 
 
 class StampError(Exception):

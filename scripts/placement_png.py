@@ -281,65 +281,18 @@ def write_png(path, width, height, pixels, palette, comment):
     return len(data)
 
 
-def read_regions(path):
-    # Run the region script without nextpnr, which leaves only its tables
-    scope = {}
-    try:
-        with open(path) as handle:
-            exec(compile(handle.read(), path, "exec"), scope)
-    except (OSError, SyntaxError) as error:
-        fail("cannot read the regions in %s: %s" % (path, error))
-    regions = scope.get("REGIONS")
-    if not regions:
-        fail("%s defines no REGIONS" % path)
-    return regions
-
-
-def check_regions(cells, regions, path):
-    failures = 0
-    for side, prefixes, columns, rows in regions:
-        held = 0
-        outside = []
-        for name, cell in cells.items():
-            if not name.startswith(tuple(prefixes)):
-                continue
-            bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
-            match = BEL.match(bel or "")
-            if not match:
-                outside.append("%s (no bel)" % name)
-                continue
-            x, y = int(match.group(1)), int(match.group(2))
-            if columns[0] <= x <= columns[1] and rows[0] <= y <= rows[1]:
-                held += 1
-            else:
-                outside.append("%s at %s" % (name, bel))
-        print("placement_png: region %s: %d cells inside columns %d to %d, rows %d to %d, %d outside" %
-              (side, held, columns[0], columns[1], rows[0], rows[1], len(outside)), flush=True)
-        for text in outside[:5]:
-            print("placement_png: region %s: outside: %s" % (side, text))
-        if not held or outside:
-            failures += 1
-    return failures
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("routed", help="JSON written by nextpnr --write")
     parser.add_argument("png")
     parser.add_argument("--netlist", help="synthesized JSON, for the module of every scope")
     parser.add_argument("--title", default="")
-    parser.add_argument("--regions", help="region script whose rectangles every placed cell must keep")
     parser.add_argument("--device", default="LFE5U-85F")
     parser.add_argument("--database", default=os.environ.get("TRELLIS_DB", "/usr/local/share/trellis/database"))
     args = parser.parse_args()
 
     print("placement_png: reading %s" % args.routed, flush=True)
     cells = top_module(load(args.routed), args.routed).get("cells", {})
-    # Check the regions first, but draw the picture even when they fail
-    region_failures = 0
-    if args.regions:
-        regions = read_regions(args.regions)
-        region_failures = check_regions(cells, regions, args.regions)
     scopes = scope_modules(cells)
     if not scopes and args.netlist:
         print("placement_png: reading scopes from %s" % args.netlist, flush=True)
@@ -440,8 +393,6 @@ def main():
               (name, counts[index], xs[low], xs[high], ys[low], ys[high]))
     if size > 100 * 1024:
         fail("%s is %d bytes, above 100 KB" % (args.png, size))
-    if region_failures:
-        fail("%d of %d regions of %s are empty or not kept" % (region_failures, len(regions), args.regions))
     print("PASS placement_png: %s" % args.png)
 
 

@@ -16,28 +16,16 @@ if [ ! -s "$netlist" ]; then
     exit 1
 fi
 
-# Regions as in the full run, off unless FLOW_REGIONS=on
-regions=${FLOW_REGIONS:-off}
-folder=$build/congestion_seed${seed}_regions_$regions
+folder=$build/congestion_seed$seed
 rm -rf "$folder"
 mkdir -p "$folder"
-case $regions in
-    on)
-        # Restore the link cells into their regions, then write the placement
-        printf 'REGIONS_STAGE = "restore"\nexec(open("fpga/flow/regions.py").read())\nexec(open("fpga/flow/dump_placement.py").read())\n' \
-            > "$folder/pre_route.py"
-        options=(--pre-place fpga/flow/regions.py --pre-route "$folder/pre_route.py") ;;
-    off)
-        options=(--pre-route fpga/flow/dump_placement.py) ;;
-    *) echo "FAIL congestion_run: FLOW_REGIONS must be on or off"; exit 1 ;;
-esac
 
 # Route with router2 for a limited time, keeping its heatmaps of every iteration
 limit=${FLOW_TIMEOUT:-5400}
-echo "congestion_run: seed $seed, regions $regions, router2 for at most $limit s, output in $folder"
+echo "congestion_run: seed $seed, router2 for at most $limit s, output in $folder"
 DUMP_PLACEMENT=$folder/placement.tsv timeout "$limit" \
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$netlist" --lpf fpga/rme_top.lpf \
-        "${options[@]}" --placer static --seed "$seed" --threads 1 \
+        --pre-route fpga/flow/dump_placement.py --placer static --seed "$seed" --threads 1 \
         --router router2 --router2-heatmap "$folder/heat" \
         --log "$folder/nextpnr.log" > "$folder/nextpnr.out" 2>&1
 echo "congestion_run: nextpnr exit $?"

@@ -47,16 +47,6 @@ seeds=${FLOW_SEEDS:-"$committed_seed 2 3 4"}
 jobs=${FLOW_JOBS:-4}
 limit=${FLOW_TIMEOUT:-14400}
 
-# Link side regions stay off: seed 1 of 35f04e1 stalled in routing with them and
-# routed in 1 h 46 min without them, meeting every clock
-regions=${FLOW_REGIONS:-off}
-case $regions in
-    on) region_options=(--pre-place fpga/flow/regions.py --pre-route fpga/flow/regions_restore.py) ;;
-    off) region_options=() ;;
-    *) echo "FAIL full_run: FLOW_REGIONS must be on or off, not $regions"; exit 1 ;;
-esac
-echo "full_run: link side regions $regions"
-
 # The band store's 64 block RAMs held at the locations of fpga/flow/ram_bels.txt on
 # every seed: the static placer's first strict legalisation places them, and on
 # d3d464e the seed whose legalisation added the most wirelength placed the longest
@@ -64,14 +54,10 @@ echo "full_run: link side regions $regions"
 # the RGMII receive clock its margin, so the other block RAMs stay free.
 ramlock=${FLOW_RAMLOCK:-on}
 case $ramlock in
-    on) region_options+=(--pre-place fpga/flow/ram_lock.py) ;;
-    off) ;;
+    on) ramlock_options=(--pre-place fpga/flow/ram_lock.py) ;;
+    off) ramlock_options=() ;;
     *) echo "FAIL full_run: FLOW_RAMLOCK must be on or off, not $ramlock"; exit 1 ;;
 esac
-if [ "$ramlock" = on ] && [ "$regions" = on ]; then
-    echo "FAIL full_run: FLOW_RAMLOCK=on and FLOW_REGIONS=on both need --pre-place; set one off"
-    exit 1
-fi
 echo "full_run: block RAM locations held $ramlock"
 if [ "${seeds%% *}" != "$committed_seed" ]; then
     echo "FAIL full_run: FLOW_SEEDS must start with the committed seed $committed_seed"
@@ -83,11 +69,11 @@ place_route() {
     rm -rf "$folder"
     mkdir -p "$folder"
     python3 scripts/flow_stamp.py show route "$folder/route.stamp" --netlist "$netlist" \
-        --setting "seed $1" --setting "regions $regions" --setting "ramlock $ramlock" > "$folder/route.inputs" || return
+        --setting "seed $1" --setting "ramlock $ramlock" > "$folder/route.inputs" || return
     /usr/bin/time -v -o "$folder/time.txt" timeout "$limit" \
         nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
             --json "$netlist" --lpf fpga/rme_top.lpf \
-            "${region_options[@]}" \
+            "${ramlock_options[@]}" \
             --placer static --seed "$1" --threads 1 \
             --report "$folder/report.json" --detailed-timing-report \
             --write "$folder/routed.json" --textcfg "$folder/rme_top.config" \
@@ -129,7 +115,7 @@ stage() {
 pending=()
 for seed in $seeds; do
     python3 scripts/flow_stamp.py check route "$build/seed$seed/route.stamp" --netlist "$netlist" \
-        --setting "seed $seed" --setting "regions $regions" --setting "ramlock $ramlock" | sed "s/^/full_run: seed $seed: /"
+        --setting "seed $seed" --setting "ramlock $ramlock" | sed "s/^/full_run: seed $seed: /"
     case ${PIPESTATUS[0]} in
         0) ;;
         1) pending+=("$seed") ;;
@@ -185,21 +171,6 @@ python3 scripts/route_report.py --lpf fpga/rme_top.lpf --committed-seed "$commit
 for seed in $seeds; do
     folder=$build/seed$seed
 
-    # Require the region script's summary, which nextpnr prints on its standard output
-    if [ "$regions" = on ]; then
-        held=$(grep -c "^regions: link_[a-z]*: [0-9]* cells held" "$folder/nextpnr.out" 2> /dev/null)
-        if [ "${held:-0}" -ne 2 ]; then
-            echo "full_run: seed $seed: the link side regions were not both applied"
-            failed=1
-        fi
-        restored=$(grep -c "^regions: link_[a-z]*: [0-9]* cells moved back" "$folder/nextpnr.out" 2> /dev/null)
-        if [ "${restored:-0}" -ne 2 ]; then
-            echo "full_run: seed $seed: the region restore after placement did not report both link sides"
-            failed=1
-        fi
-        grep "^regions: link_[a-z]*: " "$folder/nextpnr.out" 2> /dev/null | sed "s/^/full_run: seed $seed: /"
-    fi
-
     # Require every block RAM at its held location
     if [ "$ramlock" = on ]; then
         if [ -f "$folder/routed.json" ]; then
@@ -219,16 +190,9 @@ for seed in $seeds; do
     tail -n 1 "$folder/crossings.txt"
     [ "$status" -eq 0 ] || failed=1
     if [ -f "$folder/routed.json" ]; then
-        if [ "$regions" = on ]; then
-            region_check=(--regions fpga/flow/regions.py)
-        else
-            region_check=()
-        fi
         python3 scripts/placement_png.py "$folder/routed.json" "$folder/placement.png" \
-            --netlist "$netlist" --title "rme_top seed $seed" "${region_check[@]}" \
-            > "$folder/placement.txt"
+            --netlist "$netlist" --title "rme_top seed $seed" > "$folder/placement.txt"
         status=$?
-        grep "^placement_png: region " "$folder/placement.txt"
         tail -n 1 "$folder/placement.txt"
         [ "$status" -eq 0 ] || failed=1
     else

@@ -33,8 +33,8 @@ models. `.ci/run` installs the Debian packages it uses and runs the test command
 It lints every RTL and wrapper file, checks the pin plan against the LPF and the
 device database, builds the model and runs its tests, runs every unit testbench, the
 top-level short scenarios and a four-state run of `rme_top` in Icarus, synthesizes
-and packs the whole design, applies the link regions and the table of held band RAM
-locations to the packed netlist, and checks that every planted bug in
+and packs the whole design, applies the table of held band RAM locations to the
+packed netlist, and checks that every planted bug in
 `tests/planted_bugs.csv` is caught.
 
 To build the bitstream, run the full place and route (`fpga/flow/full_run.sh
@@ -50,10 +50,10 @@ the release notes. The run holds the band store's 64 block RAMs at the locations
 | `make model` | Both Murphi models and their variants with rumur, outside CI | 5 min |
 | `make coverage` | Every unit testbench and the short top-level scenarios with Verilator line coverage, against 90%, outside CI | 36 min on 2 cores |
 | `make netlist-smoke` | The top-level `clean` scenario on the synthesized `rme_prototype`, outside CI | 22 min |
-| `make utilisation` | Cells of every unit from a synthesis with the hierarchy kept, beside the estimates, from a placed netlist (`PLACED=`, `doc/utilisation.rst`) | 10 min, most of it the hierarchical synthesis |
+| `make utilisation` | Cells of every unit from a synthesis with the hierarchy kept, beside the estimates, from the routed netlist of a full run's seed (`PLACED=`, `doc/utilisation.rst`) | 10 min, most of it the hierarchical synthesis |
 | `make congestion SEED=n` | Router2 heatmaps of one seed and the overuse by unit, outside CI | 90 min |
-| `make place` | Seed 1 placed with the link side regions, not routed; did not finish on 77c7327, not run on 929aae4 | 15 min on cd359d7 |
-| `make -C tb/bandstore compare` | The band store against the band store of an earlier commit taken from git, cycle for cycle on random requests, outside CI | 2 min |
+| `make -C tb/bandstore compare` | The band store against that of release 1.1 (929aae4, taken from git), cycle for cycle on random requests, and a Yosys equivalence proof of the line sequencer against release 1.1's, outside CI | 4 min |
+| `make -C tb/lib reset_equiv` | sby proof that every copy of the core reset's last stage asserts and releases with release 1.1's synchronizer, outside CI | 10 s |
 | `make cases` | Expands the full-size test cases from their manifests | 1 min |
 
 ## Status
@@ -112,16 +112,18 @@ The out-of-context figures of each unit are in the records under `runs/`.
   sequencer's write and read addresses, which feed all 64 band RAMs, so per-color
   copies of those registers are the next lever (`runs/routing_congestion.rst`,
   `runs/full_run_d3d464e.rst`). Router2 has not converged on any netlist tried.
-- `make place`, which places seed 1 with the link side regions, did not finish on
-  77c7327 (73 minutes in strict legalisation, where it took 15 minutes on cd359d7)
-  and was not run on 929aae4. The regions are off in the full run and cannot be
-  combined with the held band RAMs; `make regions` passes in CI, but placement with
-  the regions is not checked on the release netlist.
+- No region holds a head link side next to its bank. The link side regions were
+  taken out of the flow after release 1.1, because they could not be combined with
+  the held band RAMs and `make place` with them did not finish on the release 1.0
+  netlist (`doc/floorplan.rst`, section Link side regions, withdrawn). Each seed's
+  link clocks therefore depend on where it places the sides.
 - The netlist smoke test runs only `clean`, without the checks that read the RTL
   hierarchy.
 - The per-color band store was compared with the previous band store by random
   simulation (three seeds of 50,000 clocks, `make -C tb/bandstore compare`), not by a
-  formal equivalence proof; the unit, top-level and full-size runs pass on it.
+  formal equivalence proof; the unit, top-level and full-size runs pass on it. The
+  line sequencer and the core reset copies are proved equal to release 1.1, with
+  the asynchronous resets modelled as synchronous to the clock (`async2sync`).
 - With the tracking allowance taken out of every finish figure the budget pages still
   finish 3,736 cycles inside them, so the finish check cannot confirm the allowance;
   the per-band hold check stands in (`runs/toptb_drift.rst`).
