@@ -116,6 +116,8 @@ PLACED     ?=
 PLACED_LOG ?= $(OUT)/flow/pack.log
 
 utilisation: pack
+	@if [ -z "$(PLACED)" ] || [ ! -f "$(PLACED)" ]; then \
+	    echo "FAIL utilisation: no placed netlist '$(PLACED)', set PLACED to the routed.json of a full run's seed"; exit 1; fi
 	@mkdir -p $(OUT)/utilisation
 	@echo "utilisation: yosys -c fpga/flow/synth_hierarchy.tcl, log in $(OUT)/utilisation"
 	@if ! FLOW_BUILD=$(OUT)/utilisation yosys -q -l $(OUT)/utilisation/synth.log \
@@ -123,8 +125,6 @@ utilisation: pack
 	    grep "ERROR" $(OUT)/utilisation/synth.out; \
 	    echo "FAIL utilisation: yosys failed, see $(OUT)/utilisation/synth.log"; exit 1; \
 	fi
-	@if [ -z "$(PLACED)" ] || [ ! -f "$(PLACED)" ]; then \
-	    echo "FAIL utilisation: no placed netlist '$(PLACED)', set PLACED to the routed.json of a full run's seed"; exit 1; fi
 	python3 scripts/utilisation.py --hierarchy $(OUT)/utilisation --flat $(OUT)/flow/utilization.txt \
 	    --placed $(PLACED) --placed-log $(PLACED_LOG) --table $(OUT)/utilisation/table.rst \
 	    --commit "$$(git rev-parse --short HEAD)$$(git status --porcelain -- rtl fpga | grep -q . && echo ' with uncommitted RTL')"
