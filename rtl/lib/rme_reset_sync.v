@@ -9,21 +9,24 @@ module rme_reset_sync #(
     output wire [COPIES-1:0] rst_out
 );
 
-    reg [1:0] release_chain;
+    reg [2:0] release_chain;
 
+    (* keep *)
     always @(posedge clk or posedge rst_in) begin
         if (rst_in)
-            release_chain <= 2'b00;
+            release_chain <= 3'b000;
         else
-            release_chain <= {release_chain[0], 1'b1};
+            release_chain <= {release_chain[1:0], 1'b1};
     end
 
-    // Last stage, one flip-flop per copy
-    // Every copy is asserted with rst_in and released on the same edge. The keep on
-    // the always block stops Yosys merging the copies into one flip-flop.
+    assign rst_out[0] = ~release_chain[2];
+
+    // Further copies of the last stage
+    // Each copy is asserted with rst_in and released on the same edge as the chain's
+    // last stage. The keep on both always blocks stops Yosys merging the copies.
     genvar copy;
     generate
-        for (copy = 0; copy < COPIES; copy = copy + 1) begin : last_stage
+        for (copy = 1; copy < COPIES; copy = copy + 1) begin : last_stage
             reg released;
 
             (* keep *)
