@@ -153,7 +153,7 @@ without them, had not routed after 4 hours (run record Release 1.1 run on commit
 929aae4).
 
 Link side regions, withdrawn
----------------------------
+----------------------------
 
 The flow of release 1.1 (commit 929aae4) could still hold each head link side to a
 rectangle next to its bank (``FLOW_REGIONS=on``), with ``make regions`` in CI and
