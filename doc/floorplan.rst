@@ -1,8 +1,10 @@
 Floorplan
 =========
 
-The prototype fills 86.2% of the logic cells of the LFE5U-85F on the release commit
-929aae4, so the placer decides where almost every unit goes. The full run places the
+The prototype fills @@RUN: share of the slice logic cells on 84d4040, from the
+release run@@ of the logic cells of the LFE5U-85F on the release commit 84d4040
+(release 2.0), against 86.2% on release 1.1 (929aae4), so the placer decides where
+almost every unit goes. The full run places the
 whole design with ``nextpnr-ecp5 --placer static`` and no region, each unit drawn to
 its pads, its clock buffers and the units it talks to. Only the band store's 64 block
 RAMs are given fixed locations (section Band RAM locations). The two head link sides
@@ -152,15 +154,23 @@ seeds routed within 1 h 44 min and met every clock, where seed 4 of d3d464e, pla
 without them, had not routed after 4 hours (run record Release 1.1 run on commit
 929aae4).
 
+The routing levers after release 1.1 gave the line sequencer one copy of its band RAM
+address registers for each color, but they renamed no band RAM, so the table of
+d3d464e still applies. Every seed of the levers' run on commit 93878f9 held the 64
+band RAMs and routed within 40 minutes (run record Routing levers on commit 93878f9).
+In the release run of 84d4040, @@RUN: whether every seed printed the 64 held band
+RAMs and passed the routed check, and the wall time of each seed@@ (run record
+Release 2.0 run on commit 84d4040).
+
 Link side regions, withdrawn
 ----------------------------
 
 The flow of release 1.1 (commit 929aae4) could still hold each head link side to a
 rectangle next to its bank (``FLOW_REGIONS=on``), with ``make regions`` in CI and
-``make place`` to place seed 1 with them. The regions have been taken out of the flow, CI and the
-documents, because they could not be combined with the held band RAMs (both need
-nextpnr's single ``--pre-place`` script) and they did not finish on the release
-netlist. Seeds 1 and 4 of commit 35f04e1 stalled in routing with the regions (run
+``make place`` to place seed 1 with them. The regions were taken out of the flow and
+CI after release 1.1 (commit efcb4be), because they could not be combined with the
+held band RAMs (both need nextpnr's single ``--pre-place`` script) and they did not
+finish on the release netlist. Seeds 1 and 4 of commit 35f04e1 stalled in routing with the regions (run
 record Whole design on commit 35f04e1, and two routing attempts), and ``make place``
 on the release 1.0 commit 77c7327 was stopped after 73 minutes in the static placer's
 strict legalisation (run record Release 1.0 run on commit 77c7327). The release 1.1
@@ -176,95 +186,143 @@ right edges, each color's band RAMs beside its merge unit and two lanes, the
 HyperRAM controller by bank 7 and the MAC by bank 2. Without regions the placer
 keeps the HyperRAM controller, the MAC and the host port in the upper part of the
 die near their banks, with the download engine beside the MAC, but it mixes the core
-units, and on the seed below it puts link_left in the middle of the die and
+units, and on seed 1 of 929aae4 it puts link_left in the middle of the die and
 link_right in the lower right corner. The boxes below hold the middle 80% of each
-unit's cells in seed 1 of the release commit 929aae4, the committed seed. They were
-read by ``scripts/placement_png.py`` from that seed's routed netlist, the one that
-the Utilisation document counts (section Utilisation by unit), with the command of
-the full run, and the two link sides were split once, outside the script, by their
-instance names (``prototype.subsystem.link_left`` and ``link_left_phy``, and the same
-for the right side). The full run draws the picture of the placement
-beside the routed netlist (``placement.png``). The scheduler row holds the modules
-of the scheduler, walker and fetcher, and the band store row includes the four color
-stores. Cells of no listed unit, among them the top-level glue, the reset controller
-and the clock-activity monitors, are counted as other.
+unit's cells in seed 1, the committed seed, of the release commits 929aae4 (release
+1.1) and 84d4040 (release 2.0). They are read by ``scripts/placement_png.py`` from
+that seed's routed netlist, the one that the Utilisation document counts (section
+Utilisation by unit), with the command of the full run, and the two link sides are
+split outside the script by their instance names (``prototype.subsystem.link_left``
+and ``link_left_phy``, and the same for the right side). The full run draws the
+picture of the placement beside the routed netlist (``placement.png``). The scheduler
+row holds the modules of the scheduler, walker and fetcher, and the band store row
+includes the four color stores. Cells of no listed unit, among them the top-level
+glue, the reset controller and the clock-activity monitors, are counted as other.
 
-.. list-table:: Unit placement, 929aae4 seed 1
+.. list-table:: Unit placement, seed 1 of 929aae4 and of 84d4040
    :header-rows: 1
 
    * - Unit
-     - Cells
+     - Cells, 929aae4
+     - Columns
+     - Rows
+     - Cells, 84d4040
      - Columns
      - Rows
    * - Decoder lanes
      - 30,797
      - 7 to 115
      - 19 to 81
+     - @@RUN: cells@@
+     - @@RUN: columns@@
+     - @@RUN: rows@@
    * - Merge units
      - 24,734
      - 8 to 76
      - 63 to 91
+     - @@RUN: cells@@
+     - @@RUN: columns@@
+     - @@RUN: rows@@
    * - Scheduler, walker and fetcher
      - 21,092
      - 43 to 103
      - 12 to 43
+     - @@RUN: cells@@
+     - @@RUN: columns@@
+     - @@RUN: rows@@
    * - Band store and line sequencer
      - 9,159
      - 21 to 119
      - 32 to 83
+     - @@RUN: cells@@
+     - @@RUN: columns@@
+     - @@RUN: rows@@
    * - HyperRAM controller and directory
      - 4,712
      - 23 to 87
      - 4 to 21
+     - @@RUN: cells@@
+     - @@RUN: columns@@
+     - @@RUN: rows@@
    * - Both link sides
      - 5,011
      - 49 to 112
      - 54 to 91
+     - @@RUN: cells@@
+     - @@RUN: columns@@
+     - @@RUN: rows@@
    * - link_left alone
      - 2,456
      - 46 to 61
      - 52 to 74
+     - @@RUN: cells@@
+     - @@RUN: columns@@
+     - @@RUN: rows@@
    * - link_right alone
      - 2,509
      - 102 to 114
      - 78 to 92
+     - @@RUN: cells@@
+     - @@RUN: columns@@
+     - @@RUN: rows@@
    * - Download engine
      - 4,413
      - 82 to 118
      - 4 to 18
+     - @@RUN: cells@@
+     - @@RUN: columns@@
+     - @@RUN: rows@@
    * - MAC
      - 3,530
      - 103 to 123
      - 6 to 29
+     - @@RUN: cells@@
+     - @@RUN: columns@@
+     - @@RUN: rows@@
    * - Host port
      - 2,239
      - 66 to 97
      - 3 to 16
+     - @@RUN: cells@@
+     - @@RUN: columns@@
+     - @@RUN: rows@@
    * - Trace capture
      - 601
      - 60 to 79
      - 2 to 21
+     - @@RUN: cells@@
+     - @@RUN: columns@@
+     - @@RUN: rows@@
    * - Other
      - 3,320
      - 26 to 122
      - 2 to 60
+     - @@RUN: cells@@
+     - @@RUN: columns@@
+     - @@RUN: rows@@
 
-The middle 80% of link_left's cells sit at columns 46 to 61, more than 45 columns
-from its pads in bank 6. On this seed link_left_clk reached 133.76 MHz and
-link_right_clk 133.17 MHz against 100 MHz (run record Release 1.1 run on commit
-929aae4). Without the regions, both sides met 100 MHz on every routed seed of commits
-35f04e1, 6150407 and 038033c, for example both at the lower right on seed 1 of
-commit 6150407 with 1.90 to 4.20 ns of slack (run record Whole design on commit
-6150407, without the link regions). The first whole-design run (run record First
-place and route of the whole design) put link_left at columns 99 to 106 and missed,
-before the read path of the link FIFO was shortened. Every seed therefore still has
-to be checked for both link clocks, which the full run's timing report does.
+On seed 1 of 929aae4 the middle 80% of link_left's cells sit at columns 46 to 61,
+more than 45 columns from its pads in bank 6. On that seed link_left_clk reached
+133.76 MHz and link_right_clk 133.17 MHz against 100 MHz (run record Release 1.1 run
+on commit 929aae4). On seed 1 of 84d4040 link_left_clk reached @@RUN: link_left_clk
+of seed 1 in MHz@@ and link_right_clk @@RUN: link_right_clk of seed 1 in MHz@@ (run
+record Release 2.0 run on commit 84d4040). Without the regions, both sides met
+100 MHz on every routed seed of commits 35f04e1, 6150407, 038033c, 929aae4 and
+93878f9, for example both at the lower right on seed 1 of commit 6150407 with 1.90
+to 4.20 ns of slack (run record Whole design on commit 6150407, without the link
+regions). The lowest link clock of the levers' run on 93878f9 was 121.11 MHz
+(link_right, seed 2, run record Routing levers on commit 93878f9). The first
+whole-design run (run record First place and route of the whole design) put
+link_left at columns 99 to 106 and missed, before the read path of the link FIFO
+was shortened. Every seed therefore still has to be checked for both link clocks,
+which the full run's timing report does.
 
 Open points
 -----------
 
 - The merge units spread over the lower half around the held band RAMs, and the band
-  store's logic spreads further (rows 32 to 83 on seed 1 of 929aae4). The band RAMs
+  store's logic spreads further (rows 32 to 83 on seed 1 of 929aae4, @@RUN: rows of
+  the band store row on seed 1 of 84d4040@@ on seed 1 of 84d4040). The band RAMs
   are held, but not in the groups of one color each that the architecture gives
   (section Band RAM locations). No region is set for the logic, because the slabs
   tried for it stopped the static placer's legalisation.
