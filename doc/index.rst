@@ -12,7 +12,7 @@ documents after it are binding, and the unit documents give each unit's own desi
    * - Document
      - Content
    * - :doc:`release_notes`
-     - Release 1.0: commit, bitstream, results and known issues
+     - Releases 2.0, 1.1 and 1.0: commits, bitstreams, results and known issues
    * - :doc:`specification`
      - Formats, budgets, protocols and rules of the subsystem
    * - :doc:`sizes_and_margins`

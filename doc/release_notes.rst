@@ -1,6 +1,200 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 of the band merge subsystem and its prototype on the LFE5U-85F-8BG756C is
+commit 84d4040. It adds spot-color knockout groups to release 1.1 (929aae4), so that
+a spot ink printed on one of the four color channels clears the process inks beneath
+it. It also holds two routing levers, the top-level tests that release 1.1 lacked and
+the fix of status event 5. The pins, I/O standards and clock constraints are those of
+release 1.1, because ``fpga/rme_top.lpf`` has not changed. Every result below comes
+from the release run, made from clean checkouts of that commit into empty build
+folders (run record Release 2.0 run on commit 84d4040).
+
+.. list-table:: Release 2.0
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Release commit
+     - 84d40400baa34de40e3c1f9aeced6134eb1d9b90
+   * - Device
+     - LFE5U-85F-8BG756C (nextpnr ``--85k --package CABGA756 --speed 8``)
+   * - Committed seed
+     - 1 (``--placer static --seed 1 --threads 1 --pre-place fpga/flow/ram_lock.py``)
+   * - Bitstream
+     - ``build/flow/rme_top.bit`` of seed 1, @@RUN: size of the bitstream in bytes@@
+       bytes, SHA-256 @@RUN: sha256sum of build/flow/rme_top.bit of seed 1@@
+   * - Tools
+     - Yosys 0.69 with read_slang, nextpnr-0.11.1, Project Trellis ecppack 1.4-12-ge821bcb,
+       Verilator 5.046, Icarus Verilog 13.0, rumur v2025.02.02
+   * - Slice logic cells
+     - @@RUN: slice logic cells after packing@@ of 83,640 (@@RUN: share@@), @@RUN:
+       DP16KD count@@ of 208 block RAMs
+
+You rebuild the bitstream with ``bash fpga/flow/full_run.sh build/flow`` (or ``make
+full``) on a checkout of the release commit, and check it with ``sha256sum
+build/flow/rme_top.bit``. With the same tools and seed the placer and router give the
+same result, so the file must match the checksum above.
+
+What the release adds
+~~~~~~~~~~~~~~~~~~~~~
+
+Page header word 6 carries the color sets of up to three knockout groups, and a
+placement names one of them in word 0 [23:22]. A knockout placement with a group
+paints its enabled colors as before and sets every other color of its group to level
+0 under its rectangle and mask, at its own place in paint order. A placement with no
+color enabled can therefore act as an eraser. Admission refuses an overprint
+placement with a group, or a group whose color set is zero, with outcome 1 and reason
+9, and a non-zero bit in word 6 [3:0] or [31:16] with reason 1. A page whose word 6
+and group fields are zero prints exactly as in release 1.1, line for line and with
+the same budget table. The specification gives the rules (Knockout groups) and the
+lane cost's new term (Lane cycle and HyperRAM figures). Sizes and margins derives
+both spot design cases (Spot layers).
+
+Inside the subsystem, the fetcher sends each placement's clear set to its lane in
+descriptor word 0 [25:22]. The lane clears a color through ordinary tile-line slots
+flagged as clears, one for each tile column, so the mask bank hold, the retire order,
+the band end marker and the finish monitor cover every clear. The merge units are
+unchanged. The fetcher and the page builder count a cleared color in the busiest-lane
+figure exactly as a decoded one, 256 / 8 + 6 cycles a tile column. HyperRAM reads do
+not change.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: RTL
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Commit
+     - Change
+   * - a8c0fb4, acb83ca, bd9dd9c
+     - The decoder lane takes the clear set from descriptor word 0 and clears each
+       cleared color through tile-line slots flagged as clears. Its band end word waits
+       until no clear slot is open, so a band's clears are counted in that band. The
+       output's read picks the tile line buffer address, which restores the lane's
+       timing margin. Out of context the lane gained 46 LUT4 and 11 flip-flops and met
+       66.7 MHz on three seeds (run record Decoder lane out-of-context timing).
+   * - a38456f
+     - Admission keeps the group table of word 6 with the admitted page and refuses
+       the new faults with reasons 9 and 1, keeping the order of the record checks.
+   * - e0997f2, a1c1d90
+     - The walker works out each placement's clear set once and keeps it in active-list
+       bits [187:184] (list RAM 512 x 188 bits, still six DP16KD). The fetcher sends it
+       in descriptor word 0 and counts the colors of enables | clear in the lane cost.
+       Out of context the scheduler gained 150 logic cells and 67 flip-flops (run
+       record Scheduler with knockout groups, out of context).
+   * - f532bed
+     - Status event 5 carries the admission refusal reason (1 to 14), as the
+       interface gives it, instead of the outcome (review row IR-13).
+   * - 394d6c3
+     - Each color's 16 band RAMs take their read and write addresses from a copy of
+       the line sequencer's address registers of their own, 72 flip-flops in all.
+   * - 93878f9, 006a6b3
+     - The core reset leaves its synchronizer in six copies of the last stage: one for
+       each merge unit, one for the line sequencer and ``core_rst`` for the rest.
+
+.. list-table:: Flow, model and tests
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Commit
+     - Change
+   * - efcb4be, ed8b9c6
+     - The link side regions are taken out of the flow and CI (``FLOW_REGIONS``,
+       ``make regions``, ``make place``), and ``make utilisation`` takes the routed
+       netlist of a full run's seed and checks it before it synthesizes.
+   * - ef82d3e
+     - ``make -C tb/bandstore compare`` compares the band store with that of 929aae4
+       and proves the line sequencer equal to 929aae4's with Yosys. ``make -C tb/lib
+       reset_equiv`` proves every reset copy equal to 929aae4's synchronizer with sby.
+   * - 1577769, c4f2d7e, 8422fc2, bc17004
+     - The bit-exact model and page builder take the groups, the clears and the new
+       cost term, with their unit tests.
+   * - bc3f5bf
+     - CTest ``release_identity`` expands every release 1.1 case with the generators
+       of 929aae4 and of the change and compares every file byte for byte.
+   * - 45bbe30, 85ed63c, aabb131
+     - Case kinds ``spot_dense``, ``spot_edges``, ``spot_short``, ``spot_last``,
+       ``spot_bank_reuse``, ``spot_corrupt``, the three refused spot pages,
+       ``spot_masked256``, ``spot_masked256_worst`` and ``spot_mixed``.
+   * - a32ba89, aaa2bb6, a483ba5, a941f46
+     - Unit tests written from the format: the decoder's clear cases, eight spot bands
+       in the merge testbench, and the scheduler's ``spot_descriptor``, ``spot_budget``
+       and ``spot_refusals`` (run record Unit tests of the knockout groups).
+   * - 5cdee73, 727b0e0, 633cd3f, ac8a54a
+     - The top-level testbench checks the reason of every refusal frame. Ten spot
+       scenarios join ``make -C tb/top ci``, and ``spot_dense`` and ``spot_edges`` join
+       the full-size runs of ``make full``.
+   * - e2e07ab, c2d60f9
+     - Planted bugs 6 to 11, drawn only from the lines that the knockout groups
+       changed in the decoder and scheduler RTL.
+   * - 7291df5, 28b4602, c79d232, 2d90212, 67d3e15
+     - The HyperRAM model fails chosen reads. Top-level scenarios
+       ``hyperram_read_error``, ``budget_limit``, ``budget_over``, ``finish_limit``,
+       ``empty_blocks`` and ``ten_reports`` (a listed known miss, review row IR-15).
+
+Faults fixed since release 1.1: status event 5 carried the outcome where the
+interface gives the refusal reason, so every over-budget refusal read reason 2 and
+every bad page reason 1 (f532bed, review row IR-13). The top-level check of a spoil
+against the sequencer's page compared a spoil of the next page with the page still
+printing (67d3e15, testbench only, review row IR-14).
+
+Results of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Result
+   * - ``.ci/run`` with an empty HOME
+     - @@RUN: result and wall time; the 54 short top-level scenarios with ten_reports
+       reported as MISS, the 11 planted bugs caught@@
+   * - ``make full``, full-size cases
+     - @@RUN: result of dense, paint_order, masked256, mask_edges, spot_dense,
+       spot_edges and full_pause_dense, every line against the model and every band
+       against its finish figure; the rate of full_pause_dense against 66.5 MB/s@@
+   * - ``make full``, place and route
+     - @@RUN: result, the wall time of each seed, core clock range against 50 MHz,
+       hold violations and the 30 crossings@@
+   * - ``make coverage``
+     - @@RUN: result, share of RTL lines covered and the line count@@
+   * - ``make netlist-smoke``
+     - @@RUN: result of clean on the synthesized prototype core@@
+   * - ``make model``
+     - @@RUN: result, runs passed of 11@@
+
+Known issues
+~~~~~~~~~~~~
+
+The README lists the known issues in three groups: targets not met, outcomes not
+simulated, and what stays unchecked until a board is at hand. The ones that matter
+most for this release are the following.
+
+- The design fills @@RUN: share of slice logic cells@@ of the slice logic cells, above
+  the estimate of about 50,000 LUTs and above the 78% aimed at for the spot-color
+  change, which stays missed. The change and the levers added @@RUN: placed logic
+  cells of 84d4040 less 72,082@@ cells against the limit of 7,208 (Utilisation).
+- ``ten_reports`` stays a known miss of ``make ci``. The top level raises at most
+  eight of the spoil unit's ten sources in one clock (review row IR-15).
+- No run made the lane skip a clear after a corrupt tile line, and the guard that
+  keeps a failed CRC from cancelling a cleared color is never reached (run record
+  Unit tests of the knockout groups). The specification allows such clears to run,
+  because they only write a band that goes out blank.
+- The masked spot design case's worst band is derived with 2,511 cycles of finish
+  margin at 4:1, but the generated case leaves 6,602, because the model compresses
+  its objects further (Sizes and margins, Spot layers). ``spot_masked256`` runs at
+  full size in the model only.
+- The pad timing of RGMII, the FT232H port and the LVDS pairs, and the HyperRAM
+  capture margin, rest on assumed figures until a board is at hand (Interface timing
+  budgets).
+
 Release 1.1
 -----------
 
@@ -117,10 +311,11 @@ most for this release are the following.
 Changes after the release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Commits after 929aae4 on the main line are not part of release 1.1. They change
-documents and records, and the text that ``scripts/check_pins.py`` writes into the pin
-plan. Commit 0bd7dcc turned ``FLOW_RAMLOCK`` off before the release run had finished,
-and c7cda41 restored the release's ``fpga/flow/full_run.sh``.
+Commits after 929aae4 on the main line are not part of release 1.1. Up to 8acb932
+they changed only documents, records and the text that ``scripts/check_pins.py``
+writes into the pin plan. Commit 0bd7dcc turned ``FLOW_RAMLOCK`` off before the
+release run had finished, and c7cda41 restored the release's
+``fpga/flow/full_run.sh``. The changes after them are part of release 2.0.
 
 Release 1.0
 -----------
