@@ -14,13 +14,16 @@ testbenches and device models under `tb/`, the test cases under `tests/cases/`, 
 documents under `doc/` (start with `doc/index.rst`) and the record of every run that
 decided something under `runs/` (start with `runs/README.rst`).
 
-Release 1.1 is commit 929aae4. Its release run was made from clean checkouts of
-that commit into empty build folders (`.ci/run`, `make full`, `make coverage`,
-`make netlist-smoke` and `make model`, record `runs/release_run_929aae4.rst`), and
-the figures below come from it unless the row names another commit. The release
-notes are in `doc/release_notes.rst`, with those of release 1.0 (77c7327). Commits
-after 929aae4 on this line are not part of the release; they are listed at the end
-of this file.
+Release 2.0 is commit 84d4040. It is release 1.1 (929aae4) with spot-color
+knockout groups, two routing levers, the top-level tests that release 1.1 lacked and
+the fix of status event 5, on the pins and clock constraints of release 1.1. Its
+release run was made from clean checkouts of that commit into empty build folders
+(`.ci/run`, `make full` with all four seeds and every full-size case, `make
+coverage`, `make netlist-smoke` and `make model`, record
+`runs/release_run_84d4040.rst`), and the figures below come from it unless the row
+names another commit. The release notes are in `doc/release_notes.rst`, with those
+of releases 1.1 and 1.0 (77c7327). Commits after 84d4040 on this line are not part of
+the release; they are listed at the end of this file.
 
 ## Building and testing
 
@@ -31,25 +34,29 @@ models. `.ci/run` installs the Debian packages it uses and runs the test command
     make -j4 ci
 
 It lints every RTL and wrapper file, checks the pin plan against the LPF and the
-device database, builds the model and runs its tests, runs every unit testbench, the
-top-level short scenarios and a four-state run of `rme_top` in Icarus, synthesizes
-and packs the whole design, applies the table of held band RAM locations to the
-packed netlist, and checks that every planted bug in
-`tests/planted_bugs.csv` is caught.
+device database, builds the model and runs its tests (among them the check that
+every release 1.1 case still expands byte for byte as in 929aae4), runs every unit
+testbench (with the clear cases of the decoder lane, the spot bands of the merge
+unit and the spot scenarios of the scheduler), the 54 top-level short scenarios (ten
+of them on spot pages, and `ten_reports` as a listed known miss) and a four-state run
+of `rme_top` in Icarus, synthesizes and packs the whole design, applies the table of
+held band RAM locations to the packed netlist, and checks that each of the 11 planted
+bugs in `tests/planted_bugs.csv` is caught. Rows 6 to 11 were drawn from the lines
+that the knockout groups changed in the decoder and scheduler.
 
 To build the bitstream, run the full place and route (`fpga/flow/full_run.sh
 build/flow`, part of `make full`). It synthesizes once, places and routes seeds 1 to
 4 side by side and packs the committed seed 1 into `build/flow/rme_top.bit`. On a
-checkout of 929aae4 with the tools named above the file must match the checksum in
+checkout of 84d4040 with the tools named above the file must match the checksum in
 the release notes. The run holds the band store's 64 block RAMs at the locations of
 `fpga/flow/ram_bels.txt` on every seed (`FLOW_RAMLOCK=off` leaves them free).
 
 | Target | What it does | Time |
 |---|---|---|
-| `make full` | The full-size cases and the object stream under the whole dense page in the top-level testbench (five runs at a time on a profile-guided simulator), beside place and route on seeds 1 to 4 with timing, crossing and placement reports, outside CI | 1 h 53 min for the cases; 33 min to 1 h 44 min a seed, against a 4-hour limit (release run, 9 cores) |
-| `make model` | Both Murphi models and their variants with rumur, outside CI | 5 min |
-| `make coverage` | Every unit testbench and the short top-level scenarios with Verilator line coverage, against 90%, outside CI | 36 min on 2 cores |
-| `make netlist-smoke` | The top-level `clean` scenario on the synthesized `rme_prototype`, outside CI | 22 min |
+| `make full` | The full-size cases (dense, paint_order, masked256, mask_edges, spot_dense and spot_edges) and the object stream under the whole dense page in the top-level testbench (seven runs, five at a time on a profile-guided simulator), beside place and route on seeds 1 to 4 with timing, crossing and placement reports, outside CI | @@RUN: wall time of the cases@@ for the cases; @@RUN: shortest and longest seed@@ a seed, against a 4-hour limit (release run, 9 cores) |
+| `make model` | Both Murphi models and their variants with rumur, outside CI | @@RUN: wall time of make model@@ |
+| `make coverage` | Every unit testbench and the short top-level scenarios with Verilator line coverage, against 90%, outside CI | @@RUN: wall time of make coverage@@ on 2 cores |
+| `make netlist-smoke` | The top-level `clean` scenario on the synthesized `rme_prototype`, outside CI | @@RUN: wall time of make netlist-smoke@@ |
 | `make utilisation` | Cells of every unit from a synthesis with the hierarchy kept, beside the estimates, from the routed netlist of a full run's seed (`PLACED=`, `doc/utilisation.rst`) | 10 min, most of it the hierarchical synthesis |
 | `make congestion SEED=n` | Router2 heatmaps of one seed and the overuse by unit, outside CI | 90 min |
 | `make -C tb/bandstore compare` | The band store against that of release 1.1 (929aae4, taken from git), cycle for cycle on random requests, and a Yosys equivalence proof of the line sequencer against release 1.1's, outside CI | 4 min |
@@ -58,43 +65,44 @@ the release notes. The run holds the band store's 64 block RAMs at the locations
 
 ## Status
 
-Figures are those of the release run of 929aae4 unless the row names another commit.
+Figures are those of the release run of 84d4040 unless the row names another commit.
 The out-of-context figures of each unit are in the records under `runs/`.
 
 | Target of the requirements | Status | Figure | Commit, record |
 |---|---|---|---|
-| About 50,000 LUTs | not met | 72,082 slice logic cells (86.2%), 51,903 LUT4, 6,338 CCU2C, 36,635 FF, 628 DPR16X4, 140 DP16KD; placed cells by unit on seed 1: scheduler 14,857 against 3,000, band store and sequencer 7,248 against 1,800, merge units 13,498 against 11,200, decoder lanes 22,911 against 20,800 | 929aae4, `doc/utilisation.rst` |
-| Core at 50 MHz, every interface at full rate | met on all four seeds | core 60.93, 62.63, 62.03 and 63.47 MHz (50); hyperram 138.77 to 148.02 (100); link_left 133.76 to 142.86 and link_right 133.17 to 143.72 (100); eth_tx 156.35 to 168.35 and eth_rx 157.51 to 160.57 (125); usb 128.93 to 138.01 (60); 0 hold violations; 30 crossings within bounds on each seed | 929aae4, `runs/release_run_929aae4.rst` |
-| Routing on every seed within the flow's 4-hour limit | met | seeds 1 to 4 routed in 1 h 11 min, 1 h 44 min, 34 min and 33 min with the band RAMs held (on d3d464e, without them, seed 4 stopped at the limit with 21,403 arcs left); the committed seed 1 was packed | 929aae4, `runs/release_run_929aae4.rst`, `runs/routing_congestion.rst` |
-| 7,375 lines a second with four layers over every pixel, line for line | met | dense, paint_order, masked256 and mask_edges match every line, every band measured against its own figure and within it (smallest margins 18,968, 1,530, 4,709 and 2,819 cycles) | 929aae4, `runs/release_run_929aae4.rst` |
-| Each line within one line period | met | at most 14.19 us prototype (limit 135.59), 14.064 us silicon (limit 16.95) over all 8,192 lines of dense | 929aae4 |
-| Downloads at the wire rate when idle | met | 115.8 MB/s of object data, 98.5% of the wire's 117.52 MB/s for the stream, no pause frame (`idle_stream`, in CI) | 929aae4 |
-| Downloads beside a printing page | floor met | 85.0 MB/s under dense's first 64 lines (`medium_pause_dense`, in CI) and 72.9 MB/s under the whole page (`full_pause_dense`) against the derived 66.5 MB/s floor, the bursts at a long wait's end completing within 270 of 280 cycles | 929aae4, `runs/long_wait_bound.rst` |
-| Corrupt tiles flagged, memory stalls, dropped frames, resets mid-page, dropped triggers | met | 38 top-level scenarios pass in CI with no known miss | 929aae4 |
-| Lost PHY clock or link mid-page | met | RXC lost for 30 us and 2 ms and the PHY link lost mid-page, the page finished from the cache | 929aae4 |
-| HyperRAM capture over drift | met in simulation | drift_hop, drift_swing and drift_lane in CI (at most 1,362 clocks held in a band against 2,374); 400 ps across the budget pages with one slot hop each (1,246 to 1,327 clocks held) on 2ea6ae7, before the arbiter's second write | 929aae4; 2ea6ae7, `runs/toptb_drift.rst` |
-| Protocol models | met | 11 runs in 5 min 0 s, the variants without the RR-3 rule and with an object end in the window failing as they must | 929aae4, `doc/protocol_models.rst` |
-| Every port with its pin and I/O standard | met | the pin plan generated from the LPF and compared in `make pins` | 929aae4, `doc/pin_plan.rst` |
-| 90% line coverage | met | 97.3% of 6,068 RTL lines over every unit testbench and the 38 short top-level scenarios | 929aae4 |
-| Smoke test on the netlist | met | `clean` on the synthesized `rme_prototype`, every line matched | 929aae4 |
-| No unknown control output after reset (Icarus) | met | power-up, nine register accesses, a 64-byte download and a link_left reset with no control pin or handshake unknown (in CI) | 929aae4, `runs/four_state.rst` |
-| CI near twenty minutes | met | `.ci/run` passed on a clean checkout with an empty HOME in 9 min 21 s, starting at a load of 6.5 | 929aae4 |
-| Spot-color knockout groups | not built | after release 1.1 | |
+| About 50,000 LUTs | not met | @@RUN: slice logic cells after packing and their share, LUT4, CCU2C, FF, DPR16X4 and DP16KD of the synthesis@@; placed cells by unit on seed 1: scheduler @@RUN@@ against 3,000, band store and sequencer @@RUN@@ against 1,800, merge units @@RUN@@ against 11,200, decoder lanes @@RUN@@ against 20,800 | 84d4040, `doc/utilisation.rst` |
+| Spot-color knockout groups, line for line | @@RUN: met or not met@@ | ten spot scenarios in CI (three refusals, `spot_last`, `spot_bank_reuse`, `spot_corrupt`, `spot_masked256_worst`, `spot_mixed` and two resets) @@RUN: result@@; full-size `spot_dense` at 7,375 lines a second @@RUN: result, bands measured and smallest finish margin@@ and `spot_edges` @@RUN: result, bands measured and smallest finish margin@@ (`spot_edges` also passed at full size on cf51b98); every release 1.1 case expands byte for byte as in 929aae4 (`release_identity`, in CI) | 84d4040, `runs/release_run_84d4040.rst`; cf51b98 |
+| Spot-color change under a tenth more logic (at most 7,208 cells over 72,082) | @@RUN: met or not met@@ | @@RUN: placed logic cells of 84d4040 less the 72,082 of 929aae4@@ cells, the routing levers included; out of context the change added 150 logic cells to the scheduler and 46 LUT4 a decoder lane, and the levers gave 72,160 cells on 93878f9 | 84d4040, `doc/utilisation.rst`; `runs/scheduler_groups_ooc.rst`, `runs/decoder_ooc.md`, `runs/routing_levers_93878f9.rst` |
+| Core at 50 MHz, every interface at full rate | @@RUN: met on which seeds@@ | @@RUN: core, hyperram, link_left, link_right, eth_tx, eth_rx and usb ranges over the four seeds against 50, 100, 100, 100, 125, 125 and 60 MHz; hold violations; crossings within bounds on each seed@@ | 84d4040, `runs/release_run_84d4040.rst` |
+| Routing on every seed within the flow's 4-hour limit | @@RUN: met or not met@@ | @@RUN: wall time of seeds 1 to 4@@ with the band RAMs held, and the committed seed 1 @@RUN: packed or not@@; the levers' run on 93878f9 routed seeds 1 to 4 in 27, 39, 26 and 40 min, where 929aae4 took 33 min to 1 h 44 min | 84d4040, `runs/release_run_84d4040.rst`; 93878f9, `runs/routing_levers_93878f9.rst` |
+| 7,375 lines a second with four layers over every pixel, line for line | @@RUN: met or not met@@ | dense, paint_order, masked256 and mask_edges @@RUN: result, and the smallest finish margin of each@@, every band measured against its own figure | 84d4040, `runs/release_run_84d4040.rst` |
+| Each line within one line period | @@RUN: met or not met@@ | @@RUN: longest prototype line time against 135.59 us and silicon time against 16.95 us over the full-size cases@@ | 84d4040 |
+| Downloads at the wire rate when idle | @@RUN: met or not met@@ | @@RUN: MB/s of object data and share of the wire's 117.52 MB/s in idle_stream@@ (`idle_stream`, in CI) | 84d4040 |
+| Downloads beside a printing page | @@RUN: floor met or not@@ | @@RUN: MB/s of medium_pause_dense@@ under dense's first 64 lines (`medium_pause_dense`, in CI) and @@RUN: MB/s of full_pause_dense@@ under the whole page (`full_pause_dense`) against the derived 66.5 MB/s floor, the bursts at a long wait's end completing within @@RUN: longest completion@@ of 280 cycles | 84d4040, `runs/long_wait_bound.rst` |
+| Corrupt tiles flagged, memory stalls, dropped frames, resets mid-page, dropped triggers | @@RUN: met or not met@@ | @@RUN: how many of the 54 top-level scenarios pass in CI@@, with `ten_reports` the one listed known miss | 84d4040 |
+| Lost PHY clock or link mid-page | @@RUN: met or not met@@ | RXC lost for 30 us and 2 ms and the PHY link lost mid-page, the page finished from the cache (`rxc_short`, `rxc_long`, `link_lost`, in CI) @@RUN: result@@ | 84d4040 |
+| HyperRAM capture over drift | @@RUN: met in simulation or not@@ | drift_hop, drift_swing and drift_lane in CI (@@RUN: most clocks held in a band@@ against 2,374); 400 ps across the budget pages with one slot hop each (1,246 to 1,327 clocks held) on 2ea6ae7, before the arbiter's second write | 84d4040; 2ea6ae7, `runs/toptb_drift.rst` |
+| Protocol models | @@RUN: met or not met@@ | @@RUN: runs passed of 11 and wall time@@, the variants without the RR-3 rule and with an object end in the window failing as they must | 84d4040, `doc/protocol_models.rst` |
+| Every port with its pin and I/O standard | met | the LPF of release 1.1, unchanged (`git diff 929aae4 84d4040 -- fpga/rme_top.lpf` is empty); the pin plan generated from it and compared in `make pins`, which passes on 84d4040 | 84d4040, `doc/pin_plan.rst` |
+| 90% line coverage | @@RUN: met or not met@@ | @@RUN: share of the RTL lines covered and the line count@@ over every unit testbench and the 54 short top-level scenarios | 84d4040 |
+| Smoke test on the netlist | @@RUN: met or not met@@ | `clean` on the synthesized `rme_prototype` @@RUN: result@@ | 84d4040 |
+| No unknown control output after reset (Icarus) | @@RUN: met or not met@@ | power-up, nine register accesses, a 64-byte download and a link_left reset with no control pin or handshake unknown (in CI) @@RUN: result@@ | 84d4040, `runs/four_state.rst` |
+| CI near twenty minutes | @@RUN: met or not met@@ | `.ci/run` on a clean checkout with an empty HOME @@RUN: result, wall time and load at start@@ | 84d4040 |
 
 ## Known issues
 
 ### Targets not met
 
-- **Area.** The design fills 86.2% of the slice logic cells against the estimate of
-  about 50,000 LUTs, and the aim of 78% (about 65,200 cells) for the spot-color
-  change was not reached. Three reductions were made and recorded, each worth under
-  500 cells: the merge pipeline's join test (`runs/merge_area.rst`), the finish
-  monitor (`runs/scheduler_area.rst`) and the line sequencer
-  (`runs/bandstore_area.rst`). The band store's per-color read select added 324 cells
-  for the routing. The largest overruns are the scheduler's fetcher and the band
-  store's selection around its 64 RAMs, which is already near its floor with one RAM
-  per color line. One merge pipeline per band line for all four colors would cut the
-  merge units but changes their ports, so it needs an architecture review first.
+- **Area.** The design fills @@RUN: share of the slice logic cells on 84d4040@@ of
+  the slice logic cells against the estimate of about 50,000 LUTs, and the aim of 78%
+  (about 65,200 cells) for the spot-color change stays missed. Three reductions were
+  made and recorded, each worth under 500 cells: the merge pipeline's join test
+  (`runs/merge_area.rst`), the finish monitor (`runs/scheduler_area.rst`) and the line
+  sequencer (`runs/bandstore_area.rst`). The band store's per-color read select added
+  324 cells for the routing. The largest overruns are the scheduler's fetcher and the
+  band store's selection around its 64 RAMs, which is already near its floor with one
+  RAM per color line. One merge pipeline per band line for all four colors would cut
+  the merge units but changes their ports, so it needs an architecture review first.
 - **Known misses in CI.** `ten_reports` in `make -C tb/top ci`: the top level raises
   at most eight of the spoil unit's ten sources in one clock, because a HyperRAM read
   error reaches the spoil unit only through the fetcher, which has finished the band's
@@ -107,15 +115,36 @@ The out-of-context figures of each unit are in the records under `runs/`.
 
 ### Outcomes not simulated or checks not run on the release
 
-- Routing converged on every seed of the release, but seeds 1 and 2 spent most of
-  their first hour in the router's slow phase, where 1,000 router1 iterations take
-  100 to 200 seconds. Without the held band RAMs (d3d464e) seed 4 did not route in 4
-  hours; holding all 140 block RAMs routed every seed but cost the RGMII receive clock
-  its margin. The overuse sits in the merge units, the band store and the wiring
-  between them. On seed 4 of d3d464e the most overused nets are the core reset and the
-  sequencer's write and read addresses, which feed all 64 band RAMs, so per-color
-  copies of those registers are the next lever (`runs/routing_congestion.rst`,
-  `runs/full_run_d3d464e.rst`). Router2 has not converged on any netlist tried.
+- The lane never had to skip a clear. In every run the lane sent every clear of a
+  placement with a corrupt tile line, which the specification allows, because such
+  clears only write a band that goes out blank. The token decoder's guard that keeps a
+  failed CRC from cancelling a cleared color (`!line_clear`) is never reached:
+  removing it changed no cycle of the decoder case `clear_corrupt`, because the next
+  color starts only after the CRC result (`runs/spot_unit_tests.md`).
+- The masked spot design case's worst band is derived with a finish figure of 51,489
+  cycles at 4:1, 2,511 under the limit, but the generated `spot_masked256_worst`
+  reaches 47,398 (6,602 under), because the model compresses its objects further than
+  4:1 (`doc/sizes_and_margins.rst`, section Spot layers). The derived margin is not
+  reached by any run. `spot_masked256` runs at full size only in the model (CTest),
+  and its worst band in CI.
+- The model names only the kind of a refused page's fault (a one-word detail in
+  `queue.txt`), not the failing record, so the top-level testbench prints the record
+  of a refusal and does not check it. The scheduler testbench's `spot_refusals`
+  checks the record against its own expectation. The model also checks the records
+  before the budgets, the reverse of the specification's order, and no case has a
+  page that fails both (`doc/model.rst`).
+- The lane's cycles on clears were measured with the lane alone and its input always
+  offered (`runs/decoder_clear_cycles.md`, `runs/spot_unit_tests.md`). Clears under
+  merge backpressure and a lane fed slower than a word a cycle were not measured
+  there. The scheduler testbench's lanes are stubs, so clears in a spoiled band are
+  left to the top-level scenarios.
+- The levers' run on 93878f9 routed every seed without a long stay in the router's
+  slow phase, but router2 was not run after the levers, so it is not measured whether
+  the core reset and the sequencer's addresses are still the most overused nets
+  (`runs/routing_levers_93878f9.rst`). The core clock came out 2 to 5 MHz lower there
+  than on 929aae4 (56.79 to 61.11 MHz), on a path from the fetcher through the
+  HyperRAM arbiter that neither lever touches. Router2 has not converged on any
+  netlist tried.
 - No region holds a head link side next to its bank. The link side regions were
   taken out of the flow after release 1.1, because they could not be combined with
   the held band RAMs and `make place` with them did not finish on the release 1.0
@@ -132,7 +161,7 @@ The out-of-context figures of each unit are in the records under `runs/`.
   finish 3,736 cycles inside them, so the finish check cannot confirm the allowance;
   the per-band hold check stands in (`runs/toptb_drift.rst`).
 - Ten simultaneous spoil sources are raised at the spoil unit only. The HyperRAM
-  model now fails chosen reads, but the top level still reaches eight sources in one
+  model fails chosen reads, but the top level still reaches eight sources in one
   clock naturally (`ten_reports`, a known miss) and nine with the fetcher's spoil
   written into its registers (`reports_with_fetch_spoil`).
 - A HyperRAM burst that the device cuts short can deliver undriven words without
@@ -151,8 +180,12 @@ The out-of-context figures of each unit are in the records under `runs/`.
   half, which only the scheduler testbench's slow lanes reach.
 - The download model's checked run allows one core reset before the host finishes;
   the one-frame run keeps any number (`doc/protocol_models.rst`).
-- The four-state run covers power-up, register accesses, a download and a link_left
-  reset, but no page, trigger or other domain's reset.
+- The four-state run covers power-up, nine register accesses, a 64-byte download and
+  a link_left reset. It queues no page, so no clear, trigger or top-of-form runs in
+  four states, and no other domain is reset alone. The HyperRAM model answers memory
+  reads with unknowns and no data path reads block RAM in the run, data buses are
+  checked only while their valid is high, the synthesized netlist is not run, and the
+  device's configuration of every flip-flop is not modelled (`tb/xprop/README.rst`).
 
 ### Unchecked until a board is at hand
 
@@ -165,14 +198,6 @@ The out-of-context figures of each unit are in the records under `runs/`.
 - The SRAM wrappers scramble idle read data in simulation only, so nothing checks
   the silicon macros' own behaviour after a clock without a read.
 
-## After release 1.1
+## After release 2.0
 
-These commits on the main line are not part of release 1.1. The RTL and the flow are
-those of the release; only testbenches, test cases, documents, records and the pin
-plan's generated text changed.
-
-| Commit | Change | Checked by |
-|---|---|---|
-| 0bd7dcc, c7cda41 | `FLOW_RAMLOCK` turned off while seed 2 of the release run was still routing, then on again, restoring the release's `fpga/flow/full_run.sh` | `git diff 929aae4 -- fpga/flow/full_run.sh` is empty |
-| later commits | Utilisation, floorplan, pin plan, clock plan, timing budgets, release notes and run records brought to the release | `.ci/run` (`make pins` compares the pin plan) |
-| 7291df5 to 9980520 | HyperRAM read error injection in the device model; top-level scenarios `hyperram_read_error`, `budget_limit`, `budget_over`, `finish_limit`, `empty_blocks` and `ten_reports`, three of them known misses; cases `finish_limit` and `empty_blocks` | `make ci` on 9980520 passed in 25 min on 4 cores beside other runs, with 41 of 44 top-level scenarios passing and 3 listed known misses |
+No commit follows 84d4040 on the main line yet.
