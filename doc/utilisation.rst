@@ -1,23 +1,29 @@
 Utilisation
 ===========
 
-The prototype fills 72,082 of the 83,640 slice logic cells of the LFE5U-85F (86.2%)
-and 140 of its 208 block RAMs on the release commit 929aae4. The table below splits
-these figures by the units of the specification's estimate table, in the same build
-order, with the estimate of each unit beside its count.
+The prototype fills @@RUN: placed slice logic cells of 84d4040@@ of the 83,640 slice
+logic cells of the LFE5U-85F (@@RUN: share@@) and @@RUN: DP16KD count@@ of its 208
+block RAMs on the release commit 84d4040 (release 2.0). Release 1.1 (929aae4) filled
+72,082 (86.2%) and 140. The tables below split these figures by the units of the
+specification's estimate table, in the same build order, with the estimate of each
+unit beside its count.
 
 You can regenerate the table with ``make utilisation``. The target runs the flow's
 own synthesis script with the hierarchy kept, sums the cells of every instance into
 its unit and counts the slice logic cells of a placed netlist by instance name.
 ``scripts/utilisation.py`` writes the table in ``build/utilisation/table.rst``, and
-the table below was copied from that file.
+each table by unit below was copied from that file.
 
 The placed netlist is the routed netlist of a full run's seed, named with ``PLACED``.
-The table of commit 929aae4 counts that of seed 1 of the release run (run record
-Release 1.1 run on commit 929aae4), the committed seed, placed with the band RAMs
-held. It was made on a clean checkout of 929aae4 into an empty build folder, whose synthesized
-netlist is identical to that of the release run, with the commands below (7 minutes
-55 seconds for ``make pack`` and 3 minutes 19 seconds for ``make utilisation``):
+The table of commit 84d4040 counts that of seed 1 of its release run, the committed
+seed, placed with the band RAMs held (run record Release 2.0 run on commit 84d4040).
+@@RUN: where make pack and make utilisation ran (a clean checkout of 84d4040 whose
+synthesized netlist has the SHA-256 of the release run's), and the wall time of
+each@@. The table of commit 929aae4 counts seed 1 of its release run (run record
+Release 1.1 run on commit 929aae4), also placed with the band RAMs held. It was made
+on a clean checkout of 929aae4 into an empty build folder, whose synthesized netlist
+is identical to that of the release run, with the commands below (7 minutes 55
+seconds for ``make pack`` and 3 minutes 19 seconds for ``make utilisation``):
 
 .. code-block:: sh
 
@@ -28,6 +34,239 @@ netlist is identical to that of the release run, with the commands below (7 minu
 Seed 3 of the same run, counted the same way, gave the same figure for every unit in
 both placed columns. The counts come from the packed cells and their names, which
 placement does not change.
+
+Release 2.0 beside release 1.1
+------------------------------
+
+The requirement for the spot-color change is under a tenth more logic than release
+1.1, at most 7,208 slice logic cells over its 72,082, so at most 79,290 placed cells
+on the release commit. The difference below includes the routing levers, which are
+part of the release commit. Both columns are placed logic cells counted the same
+way, on seed 1 of each release run.
+
+.. list-table:: Placed logic cells by unit, 929aae4 and 84d4040
+   :header-rows: 1
+
+   * - Unit
+     - 929aae4
+     - 84d4040
+     - Difference
+     - Changed since 929aae4
+   * - Host port, register bus, clock and SRAM wrappers
+     - 2,045
+     - @@RUN: placed logic cells@@
+     - @@RUN: difference@@
+     - five more copies of the core reset's last stage in the reset controller
+       (93878f9, 006a6b3), the refusal reason of status event 5 in the integration
+       cells (f532bed)
+   * - RGMII MAC with pause-frame bridge
+     - 5,011
+     - @@RUN: placed logic cells@@
+     - @@RUN: difference@@
+     - none
+   * - HyperRAM controller and object cache
+     - 3,130
+     - @@RUN: placed logic cells@@
+     - @@RUN: difference@@
+     - none
+   * - Page scheduler and variable-data walker
+     - 14,857
+     - @@RUN: placed logic cells@@
+     - @@RUN: difference@@
+     - word 6 groups in admission, the clear set in the walker and fetcher, the cost
+       term (a38456f, e0997f2, a1c1d90)
+   * - Tile decoder lanes
+     - 22,911
+     - @@RUN: placed logic cells@@
+     - @@RUN: difference@@
+     - clear slots (a8c0fb4, acb83ca, bd9dd9c)
+   * - Place, clip and merge, one per color
+     - 13,498
+     - @@RUN: placed logic cells@@
+     - @@RUN: difference@@
+     - none, each unit takes its own copy of the core reset (93878f9)
+   * - Band store and line sequencer
+     - 7,248
+     - @@RUN: placed logic cells@@
+     - @@RUN: difference@@
+     - per-color address register copies (394d6c3)
+   * - Head link transmitters
+     - 3,128
+     - @@RUN: placed logic cells@@
+     - @@RUN: difference@@
+     - none
+   * - Trace capture
+     - 254
+     - @@RUN: placed logic cells@@
+     - @@RUN: difference@@
+     - none
+   * - Total
+     - 72,082
+     - @@RUN: placed logic cells@@
+     - @@RUN: difference@@, against at most +7,208
+     -
+
+The change was sized out of context before the release run. The scheduler gained 150
+logic cells and 67 flip-flops (run record Scheduler with knockout groups, out of
+context), and each decoder lane 46 logic cells and 11 flip-flops, 368 and 88 for the
+eight lanes (run record Decoder lane out-of-context timing, section Spot-color clear
+slots). The levers alone gave 72,160 placed cells on commit 93878f9, 78 more than
+929aae4 (run record Routing levers on commit 93878f9). Those runs lead you to expect
+about 600 cells more in all, well inside the limit. A placed figure of one unit is
+good only to a few hundred cells (section Utilisation by unit), so the limit is
+judged on the total. @@RUN: one or two sentences on the measured total against the
+limit and any unit that moved by more than the expected amount@@
+
+.. list-table:: Utilisation by unit on commit 84d4040
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Estimate LUTs
+     - Estimate RAMs
+     - LUT4
+     - CCU2C
+     - FF
+     - DPR16X4
+     - DP16KD
+     - Logic cells
+     - Placed logic cells
+     - By source file
+   * - Host port, register bus, clock and SRAM wrappers
+     - 1
+     - 2,000
+     - 2
+     - @@RUN: LUT4@@
+     - @@RUN: CCU2C@@
+     - @@RUN: FF@@
+     - @@RUN: DPR16X4@@
+     - @@RUN: DP16KD@@
+     - @@RUN: logic cells@@
+     - @@RUN: placed logic cells@@
+     - @@RUN: by source file@@
+   * - RGMII MAC with pause-frame bridge
+     - 1
+     - 3,000
+     - 4
+     - @@RUN: LUT4@@
+     - @@RUN: CCU2C@@
+     - @@RUN: FF@@
+     - @@RUN: DPR16X4@@
+     - @@RUN: DP16KD@@
+     - @@RUN: logic cells@@
+     - @@RUN: placed logic cells@@
+     - @@RUN: by source file@@
+   * - HyperRAM controller and object cache
+     - 1
+     - 2,400
+     - 4
+     - @@RUN: LUT4@@
+     - @@RUN: CCU2C@@
+     - @@RUN: FF@@
+     - @@RUN: DPR16X4@@
+     - @@RUN: DP16KD@@
+     - @@RUN: logic cells@@
+     - @@RUN: placed logic cells@@
+     - @@RUN: by source file@@
+   * - Page scheduler and variable-data walker
+     - 1
+     - 3,000
+     - 8
+     - @@RUN: LUT4@@
+     - @@RUN: CCU2C@@
+     - @@RUN: FF@@
+     - @@RUN: DPR16X4@@
+     - @@RUN: DP16KD@@
+     - @@RUN: logic cells@@
+     - @@RUN: placed logic cells@@
+     - @@RUN: by source file@@
+   * - Tile decoder lanes
+     - 8
+     - 20,800
+     - 32
+     - @@RUN: LUT4@@
+     - @@RUN: CCU2C@@
+     - @@RUN: FF@@
+     - @@RUN: DPR16X4@@
+     - @@RUN: DP16KD@@
+     - @@RUN: logic cells@@
+     - @@RUN: placed logic cells@@
+     - @@RUN: by source file@@
+   * - Place, clip and merge, one per color
+     - 4
+     - 11,200
+     - 8
+     - @@RUN: LUT4@@
+     - @@RUN: CCU2C@@
+     - @@RUN: FF@@
+     - @@RUN: DPR16X4@@
+     - @@RUN: DP16KD@@
+     - @@RUN: logic cells@@
+     - @@RUN: placed logic cells@@
+     - @@RUN: by source file@@
+   * - Band store and line sequencer
+     - 1
+     - 1,800
+     - 64
+     - @@RUN: LUT4@@
+     - @@RUN: CCU2C@@
+     - @@RUN: FF@@
+     - @@RUN: DPR16X4@@
+     - @@RUN: DP16KD@@
+     - @@RUN: logic cells@@
+     - @@RUN: placed logic cells@@
+     - @@RUN: by source file@@
+   * - Head link transmitters
+     - 12
+     - 4,200
+     - 12
+     - @@RUN: LUT4@@
+     - @@RUN: CCU2C@@
+     - @@RUN: FF@@
+     - @@RUN: DPR16X4@@
+     - @@RUN: DP16KD@@
+     - @@RUN: logic cells@@
+     - @@RUN: placed logic cells@@
+     - @@RUN: by source file@@
+   * - Trace capture
+     - 1
+     - 2,000
+     - 16
+     - @@RUN: LUT4@@
+     - @@RUN: CCU2C@@
+     - @@RUN: FF@@
+     - @@RUN: DPR16X4@@
+     - @@RUN: DP16KD@@
+     - @@RUN: logic cells@@
+     - @@RUN: placed logic cells@@
+     - @@RUN: by source file@@
+   * - Total
+     -
+     - 50,400
+     - 150
+     - @@RUN: LUT4@@
+     - @@RUN: CCU2C@@
+     - @@RUN: FF@@
+     - @@RUN: DPR16X4@@
+     - @@RUN: DP16KD@@
+     - @@RUN: logic cells@@
+     - @@RUN: placed logic cells@@
+     - @@RUN: by source file@@
+   * - Flat synthesis
+     -
+     -
+     -
+     - @@RUN: LUT4@@
+     - @@RUN: CCU2C@@
+     - @@RUN: FF@@
+     - @@RUN: DPR16X4@@
+     - @@RUN: DP16KD@@
+     - @@RUN: logic cells@@
+     - @@RUN: placed logic cells@@
+     -
+
+The columns are those of the table of 929aae4 below, and the section Units and
+instances gives the instances of each row.
 
 Utilisation by unit
 -------------------
@@ -342,7 +581,8 @@ against 7,268) although 148 carry cells are added to them.
 What was not done
 -----------------
 
-Only seed 1 and, as a check, seed 3 of the release run were counted. The carry cells
+Only seed 1 of each release run was counted, and seed 3 of the release 1.1 run as a
+check. The carry cells
 that the packer adds are not printed by ``make utilisation``. They were counted once
 from the routed netlist of seed 1 with the script's neighbour rule, outside the
 target.
