@@ -84,11 +84,16 @@ Each of these nets carries a FREQUENCY constraint in ``fpga/rme_top.lpf``. The
 90 degree and edge clocks belong to the domain above them and have no reset of
 their own.
 
-The achieved frequency of every clock on the release commit 929aae4, and its hold
-result, are given for each seed in the run record Release 1.1 run on commit 929aae4,
-where all four seeds met every clock with no hold violation. On release 1.0
-(77c7327) seeds 1, 2 and 3 did (run record Release 1.0 run on commit 77c7327). Before that commit, every clock met
-its constraint with no hold violation on the seeds below.
+The achieved frequency of every clock on the release commit 84d4040 (release 2.0),
+and its hold result, are given for each seed in the run record Release 2.0 run on
+commit 84d4040, where @@RUN: which seeds met every clock with no hold violation@@.
+The clock constraints are those of release 1.1, because the LPF has not changed. On
+release 1.1 (929aae4) all four seeds met every clock with no hold violation (run
+record Release 1.1 run on commit 929aae4), and so did all four seeds of the routing
+levers on 93878f9 (run record Routing levers on commit 93878f9). On release 1.0
+(77c7327) seeds 1, 2 and 3 did (run record Release 1.0 run on commit 77c7327).
+Before that commit, every clock met its constraint with no hold violation on the
+seeds below.
 
 .. list-table:: Earlier seeds that met every clock
    :header-rows: 1
@@ -162,8 +167,9 @@ bank's edge clock, and a CLKDIVF with DIV "2.0" on that edge clock gives the 100
 fabric clock. The left side enters its ECLKSYNCB through an ECLKBRIDGECS, because
 bank 7 takes the left ECLK0 and CLKDIV0 for the HyperRAM PHY and a CLKDIVF must sit
 at the index of its edge clock. In the whole design nextpnr then places bank 7 on
-ECLK0, bank 6 on ECLK1 and bank 3 on ECLK0, as its packer reported for the release
-commit 929aae4 (``Promoted 'link_left_eclk' to bank 6 ECLK1``) and as the first
+ECLK0, bank 6 on ECLK1 and bank 3 on ECLK0, as its packer reported for release 1.1
+(929aae4) and @@RUN: whether the packer log of 84d4040 has the same promotion@@ for
+release 2.0 (84d4040) (``Promoted 'link_left_eclk' to bank 6 ECLK1``) and as the first
 whole-design run showed (run record First place and route of the whole design).
 Because the divider and the serializers must start in phase with the edge clock,
 ``rme_ddr_clock_sync`` restarts them at power-up and after a loss of lock: it holds
@@ -241,8 +247,11 @@ no single net reaches every core flip-flop. ``core_rst`` resets the rest of the 
 ``core_rst_sequencer`` the line sequencer. Every copy is asserted with the core hold
 and released on the same core edge as ``core_rst``, so the core domain still has one
 reset. ``make -C tb/lib reset_equiv`` proves that the copies equal the single
-synchronizer of release 1.1, and the reset controller testbench checks every copy
-against ``core_rst`` throughout its run.
+synchronizer of release 1.1, with the asynchronous assertion modelled as synchronous
+to the clock, and the reset controller testbench checks every copy against
+``core_rst`` throughout its run. Each copy is one more asynchronous load of the core
+hold, so the copies fall in the ref to core pair of the crossing list, which has not
+changed.
 
 The link domains are not held directly. For each link side the controller first
 raises ``link_left_closing`` or ``link_right_closing``, waits for the side's

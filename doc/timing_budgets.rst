@@ -153,8 +153,8 @@ device figures are assumed, typical of the AC characteristics section of a 3.0 V
 
 The script figures are from commit 56661dc (run record HyperRAM read capture with
 phase tracking). ``tb/hyperram/capture_budget.py`` gives the same figures on the
-release commit 929aae4, and neither the script nor the PHY has changed since commit
-9a284f3. The budget holds for the bank 7 pads of the committed LPF. It assumes
+release commits 929aae4 and 84d4040, and neither the script nor the PHY has changed
+since commit 9a284f3. The budget holds for the bank 7 pads of the committed LPF. It assumes
 that the input gearing works on pins that also carry output gearing, which nextpnr
 packs only as an unofficial mode, so the whole read path is unchecked until it is
 measured on the board (HyperRAM controller and PHY document, Input and output gearing
@@ -469,9 +469,18 @@ ref without a bound.
      - 1 to 4 without the link regions, the band RAMs held
      - 30 pairs within their bounds on each
      - Release 1.1 run on commit 929aae4
+   * - 93878f9
+     - 1 to 4, the band RAMs held
+     - 30 pairs within their bounds on each
+     - Routing levers on commit 93878f9
+   * - 84d4040 (release 2.0)
+     - 1 to 4, the band RAMs held
+     - @@RUN: pairs within their bounds on each seed, and any pair over@@
+     - Release 2.0 run on commit 84d4040
 
 The run records keep the result of each check but not the worst delay of each pair,
 so no per-pair delay is given here. The crossing list has changed only in its
 comments since commit bc92983. The reset of the frames-sent count came with commit
 bb8856b, after the run of 038033c, so no earlier run covers it. It falls in the core
-to link pairs of the release run.
+to link pairs of the release runs. The six copies of the core reset (commit 93878f9)
+add no pair, because each is another load of the core hold in the ref to core pair.
