@@ -28,8 +28,10 @@ from a review of the plan as changed after commit 6aa5dd5 (finish figure, arbite
 hold, serial band fetcher, capture phase tracking, link reset sequence, line
 sequencer wait and link side regions). No fault was found in the link side regions.
 Rows SR-1 to SR-5 come from a review of the plan for spot-color knockout groups
-against the specification and RTL of release 1.1. Their top-level scenarios and full
-runs had not been run when the rows were written, and each row says what was.
+against the specification and RTL of release 1.1. Each names the unit tests, the
+top-level scenarios and the full runs that cover it, with the results of the release
+run of 84d4040 (run record Release 2.0 run on commit 84d4040) and of earlier runs
+where they exist.
 
 The model unit tests are run by ctest (``make model-test``), and the Murphi models
 and their variants by ``make model`` (outside CI). Every unit testbench named below
@@ -841,12 +843,18 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        ``spot_bank_reuse`` (three masked placements in a row, the third reusing the
        first one's mask bank while the first has clears pending), ``spot_corrupt`` (a
        corrupt tile line in a placement with clears), ``spot_reset_core`` and
-       ``spot_reset_hyperram`` (each reset with clears in flight). The full case
-       ``spot_edges`` (outside CI). Not run yet. The decoder testbench
+       ``spot_reset_hyperram`` (each reset with clears in flight). In the release run
+       @@RUN: result of these five scenarios in .ci/run@@. The full case
+       ``spot_edges`` (``make -C tb/top full_spot_edges``, outside CI) passed on
+       commit cf51b98, and in the release run @@RUN: result, bands measured and
+       smallest finish margin of spot_edges in make full@@. The decoder testbench
        (``make -C tb/decoder test``) covers the same points in the lane alone, in cases
        ``clear_band_last``, ``clear_band_last_stalled``, ``clear_bank_reuse`` and
        ``clear_corrupt``. These passed on commit aaa2bb6, and each fails on its planted
        lane fault (``make -C tb/decoder mutants``, record ``runs/spot_unit_tests.md``).
+       Not covered: no run made the lane skip a clear after a corrupt tile line, and
+       the guard that keeps a failed CRC from cancelling a cleared color is never
+       reached (the same record).
    * - SR-2
      - The plan gave a full-width four-color layer 4,864 lane cycles, where the cost
        formula gives 16 + 4 x 32 x 38 = 4,880. It left the set-up s of a clear slot
@@ -863,9 +871,11 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        four full-width spot layers take 21,056 lane cycles with a finish figure of at
        most 41,980, and four layers of 256-pixel masked spot objects take 25,600 with
        at most 51,489 in their worst band.
-     - The full case ``spot_dense`` at 7,375 lines a second (outside CI), whose
-       fetcher recounts every band's busiest lane against its entry and whose finish
-       monitor checks every band against its figure. Not run yet. The model's
+     - The full case ``spot_dense`` at 7,375 lines a second (``make -C tb/top
+       full_spot_dense``, outside CI), whose fetcher recounts every band's busiest lane
+       against its entry and whose finish monitor checks every band against its
+       figure. In the release run @@RUN: result, bands measured and smallest finish
+       margin of spot_dense in make full@@. The model's
        ``spot_dense`` (commit bc17004) is admitted with a busiest lane of at most
        21,492 cycles and finish figures of at most 45,559 (Sizes and margins, Spot
        layers). The masked spot design case is generated as ``spot_masked256`` and its
@@ -874,8 +884,10 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        fails on a band over a budget or its finish figure. They are admitted with a
        busiest lane of at most 25,550 cycles and a finish figure of at most 47,398,
        6,602 cycles below the limit. The model compresses the objects beyond 4:1, so
-       the derived margin of 2,511 cycles is not reached by a generated case. Not
-       covered: no top-level run of either masked spot case has been made. In CI the
+       the derived margin of 2,511 cycles is not reached by a generated case. The
+       worst band's case ``spot_masked256_worst`` prints in ``make -C tb/top ci`` with
+       every band against its finish figure (@@RUN: result in .ci/run@@). Not
+       covered: ``spot_masked256`` has no top-level run at full size. In CI the
        decoder case ``clear_cost`` keeps the lane's busy cycles of full-width and
        16-pixel spot placements within the cost, and the scheduler scenario
        ``spot_budget`` checks the fetcher's busiest lane against the cost and spoils a
@@ -890,9 +902,12 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        its real bytes. Only an object stored with empty blocks in its cleared colors
        reads less.
      - The HyperRAM figures of the full case ``spot_dense`` against its budget
-       entries, which the walker and fetcher recount in every band. Not run yet. The
-       model's ``spot_dense`` (commit bc17004) has the bursts and bytes of ``dense`` in
-       every band, 157 to 161 bursts and at most 79,584 bytes.
+       entries, which the walker and fetcher recount in every band, so a band whose
+       reads or bytes differ spoils the page (@@RUN: result of spot_dense in make
+       full, and its largest HyperRAM busy share of a band period as printed@@). The
+       busy share is printed, not checked. The model's ``spot_dense`` (commit bc17004)
+       has the bursts and bytes of ``dense`` in every band, 157 to 161 bursts and at
+       most 79,584 bytes.
    * - SR-4
      - The change takes the design to about 73,600 slice logic cells (88.0% of the
        device), while the plan no longer mentions the 78% headroom aim that was
@@ -901,8 +916,11 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
      - The 78% aim stays listed as missed. The requirement of under a tenth more
        logic, at most 7,208 cells over the 72,082 of release 1.1, is measured from the
        utilisation table before and after.
-     - Open until the release run: the utilisation table of the release commit beside
-       that of release 1.1 (Utilisation).
+     - The utilisation table of the release commit 84d4040 beside that of release 1.1
+       (Utilisation, section Release 2.0 beside release 1.1), from ``make
+       utilisation`` on seed 1 of each release run: @@RUN: placed logic cells of
+       84d4040 and the difference from 72,082 against the limit of +7,208@@. The 78%
+       aim is listed as missed among the README's known issues.
    * - SR-5
      - The scheduler testbench's page with a reserved placement bit sets word 0 bit 23,
        which now names group 2. With a zero color set for that group the page could be
@@ -915,13 +933,19 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        "record zero bit" must still be refused with reason 9. Top-level scenarios
        ``spot_refuse_overprint``, ``spot_refuse_zero_group`` and ``spot_refuse_word6``
        (one for each new refusal) and ``spot_mixed`` (a spot page and a release 1.1
-       page in both orders) in ``make -C tb/top ci``, not run yet. The model's CTest
+       page in both orders) in ``make -C tb/top ci``. The model's CTest
        ``release_identity``, which expands every case of release 1.1 with the
        generators of that release and of the change and compares every file byte for
        byte. On the model of commit bc17004 it passed with 31 cases, 217 files and
        202,737,290 bytes identical. The scheduler scenario ``spot_refusals`` checks the
        reason and record of ten refused pages, the record check order included, and
-       passed on commit aaa2bb6.
+       passed on commit aaa2bb6. ``spot_refuse_overprint`` and
+       ``spot_refuse_zero_group`` failed on commit 2ca8c9d with reason 1 where 9 was
+       due, because status event 5 carried the outcome, and pass since its fix
+       (review row IR-13). In the release run @@RUN: result of invalid_pages in the
+       scheduler testbench, the four spot scenarios above and release_identity in
+       .ci/run@@. Not covered: the top-level testbench prints the failing record of a
+       refusal but does not check it, because the model gives no record.
    * - IR-13
      - A page over a budget is refused with status event 5, whose second argument
        must be the refusal reason (3 to 7 for the five budgets, 14 for the finish
