@@ -72,7 +72,7 @@ The out-of-context figures of each unit are in the records under `runs/`.
 |---|---|---|---|
 | About 50,000 LUTs | not met | @@RUN: slice logic cells after packing and their share, LUT4, CCU2C, FF, DPR16X4 and DP16KD of the synthesis@@; placed cells by unit on seed 1: scheduler @@RUN@@ against 3,000, band store and sequencer @@RUN@@ against 1,800, merge units @@RUN@@ against 11,200, decoder lanes @@RUN@@ against 20,800 | 84d4040, `doc/utilisation.rst` |
 | Spot-color knockout groups, line for line | @@RUN: met or not met@@ | ten spot scenarios in CI (three refusals, `spot_last`, `spot_bank_reuse`, `spot_corrupt`, `spot_masked256_worst`, `spot_mixed` and two resets) @@RUN: result@@; full-size `spot_dense` at 7,375 lines a second @@RUN: result, bands measured and smallest finish margin@@ and `spot_edges` @@RUN: result, bands measured and smallest finish margin@@ (`spot_edges` also passed at full size on cf51b98); every release 1.1 case expands byte for byte as in 929aae4 (`release_identity`, in CI) | 84d4040, `runs/release_run_84d4040.rst`; cf51b98 |
-| Spot-color change under a tenth more logic (at most 7,208 cells over 72,082) | @@RUN: met or not met@@ | @@RUN: placed logic cells of 84d4040 less the 72,082 of 929aae4@@ cells, the routing levers included; out of context the change added 150 logic cells to the scheduler and 46 LUT4 a decoder lane, and the levers gave 72,160 cells on 93878f9 | 84d4040, `doc/utilisation.rst`; `runs/scheduler_groups_ooc.rst`, `runs/decoder_ooc.md`, `runs/routing_levers_93878f9.rst` |
+| Spot-color change under a tenth more logic (at most 7,208 cells over 72,082) | @@RUN: met or not met@@ | @@RUN: placed logic cells of 84d4040 less the 72,082 of 929aae4@@ cells, the routing levers included; out of context the change added 150 logic cells to the scheduler and 46 to each decoder lane, and the levers gave 72,160 cells on 93878f9 | 84d4040, `doc/utilisation.rst`; `runs/scheduler_groups_ooc.rst`, `runs/decoder_ooc.md`, `runs/routing_levers_93878f9.rst` |
 | Core at 50 MHz, every interface at full rate | @@RUN: met on which seeds@@ | @@RUN: core, hyperram, link_left, link_right, eth_tx, eth_rx and usb ranges over the four seeds against 50, 100, 100, 100, 125, 125 and 60 MHz; hold violations; crossings within bounds on each seed@@ | 84d4040, `runs/release_run_84d4040.rst` |
 | Routing on every seed within the flow's 4-hour limit | @@RUN: met or not met@@ | @@RUN: wall time of seeds 1 to 4@@ with the band RAMs held, and the committed seed 1 @@RUN: packed or not@@; the levers' run on 93878f9 routed seeds 1 to 4 in 27, 39, 26 and 40 min, where 929aae4 took 33 min to 1 h 44 min | 84d4040, `runs/release_run_84d4040.rst`; 93878f9, `runs/routing_levers_93878f9.rst` |
 | 7,375 lines a second with four layers over every pixel, line for line | @@RUN: met or not met@@ | dense, paint_order, masked256 and mask_edges @@RUN: result, and the smallest finish margin of each@@, every band measured against its own figure | 84d4040, `runs/release_run_84d4040.rst` |
