@@ -597,7 +597,9 @@ CTest expands both cases at full size and compares them with their committed
 summaries (``case_spot_masked256`` and ``case_spot_masked256_worst`` in ``make
 model-test``). The generator refuses to write either case when a band is over a budget
 or its finish figure, and it checks every line against the merge computed from the
-rasters. The top-level testbench has not run either case.
+rasters. The top-level testbench prints ``spot_masked256_worst`` in ``make -C tb/top
+ci`` with every band against its finish figure, and has no run of
+``spot_masked256``.
 
 Downloads
 ---------
