@@ -4,9 +4,9 @@ Floorplan
 The prototype fills @@RUN: share of the slice logic cells on 84d4040, from the
 release run@@ of the logic cells of the LFE5U-85F on the release commit 84d4040
 (release 2.0), against 86.2% on release 1.1 (929aae4), so the placer decides where
-almost every unit goes. The full run places the
-whole design with ``nextpnr-ecp5 --placer static`` and no region, each unit drawn to
-its pads, its clock buffers and the units it talks to. Only the band store's 64 block
+almost every unit goes. The full run places the whole design with ``nextpnr-ecp5
+--placer static`` and no region, each unit drawn to its pads, its clock buffers and
+the units it talks to. Only the band store's 64 block
 RAMs are given fixed locations (section Band RAM locations). The two head link sides
 are placed by the seed like every other unit. Their link clock runs at 100 MHz from
 the edge clock of their own bank, and before the link FIFO's read path was shortened
@@ -169,11 +169,12 @@ The flow of release 1.1 (commit 929aae4) could still hold each head link side to
 rectangle next to its bank (``FLOW_REGIONS=on``), with ``make regions`` in CI and
 ``make place`` to place seed 1 with them. The regions were taken out of the flow and
 CI after release 1.1 (commit efcb4be), because they could not be combined with the
-held band RAMs (both need nextpnr's single ``--pre-place`` script) and they did not
-finish on the release netlist. Seeds 1 and 4 of commit 35f04e1 stalled in routing with the regions (run
-record Whole design on commit 35f04e1, and two routing attempts), and ``make place``
-on the release 1.0 commit 77c7327 was stopped after 73 minutes in the static placer's
-strict legalisation (run record Release 1.0 run on commit 77c7327). The release 1.1
+held band RAMs (both need nextpnr's single ``--pre-place`` script) and placement with
+them did not finish on the release 1.0 netlist. Seeds 1 and 4 of commit 35f04e1
+stalled in routing with the regions (run record Whole design on commit 35f04e1, and
+two routing attempts), and ``make place`` on the release 1.0 commit 77c7327 was
+stopped after 73 minutes in the static placer's strict legalisation (run record
+Release 1.0 run on commit 77c7327). The release 1.1
 run of 929aae4 held the band RAMs and did not run them (run record Release 1.1 run on
 commit 929aae4). The trial of the regions is kept in the run record Link side
 regions, trial on seeds 1 and 2.
