@@ -168,8 +168,8 @@ fabric clock. The left side enters its ECLKSYNCB through an ECLKBRIDGECS, becaus
 bank 7 takes the left ECLK0 and CLKDIV0 for the HyperRAM PHY and a CLKDIVF must sit
 at the index of its edge clock. In the whole design nextpnr then places bank 7 on
 ECLK0, bank 6 on ECLK1 and bank 3 on ECLK0, as its packer reported for release 1.1
-(929aae4) and @@RUN: whether the packer log of 84d4040 has the same promotion@@ for
-release 2.0 (84d4040) (``Promoted 'link_left_eclk' to bank 6 ECLK1``) and as the first
+(929aae4) and for release 2.0 (84d4040, ``make pack``) with ``Promoted
+'link_left_eclk' to bank 6 ECLK1``, and as the first
 whole-design run showed (run record First place and route of the whole design).
 Because the divider and the serializers must start in phase with the edge clock,
 ``rme_ddr_clock_sync`` restarts them at power-up and after a loss of lock: it holds
