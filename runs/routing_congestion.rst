@@ -317,6 +317,14 @@ commit 929aae4). Commit 0bd7dcc, written while seed 2 was still routing, had tur
      - 418,847, 420,407, 421,321, 422,829
      - 3, 4 (seeds 1 and 2 in 71 and 104 min)
      - 1, 2, 3, 4
+   * - 394d6c3, the 64 band RAMs, per-color sequencer addresses
+     - 430,350, 428,925, 431,686, 429,226
+     - 2, 3, 4 (seed 1 stalled, stopped by hand after 31 min in the router)
+     - 2, 3, 4
+   * - 93878f9, the 64 band RAMs, per-color sequencer addresses, core reset copies
+     - 422,192, 427,878, 425,245, 425,440
+     - 1, 2, 3, 4 (27, 39, 26 and 40 min)
+     - 1, 2, 3, 4
 
 The placed wirelength no longer tells which seed will be slow: seeds 1 and 2 of
 929aae4 placed shorter than any seed of d3d464e and still went through the slow
@@ -326,3 +334,15 @@ are was not measured for these seeds, and router1 writes no congestion map. The
 router2 congestion run of seed 4 of d3d464e, whose most overused nets are now the
 core reset and the sequencer's address bits, is in the run record Whole design on
 commit d3d464e.
+
+Sequencer address and core reset copies (93878f9)
+-------------------------------------------------
+
+The line sequencer now keeps one copy of its read and write address registers for
+each color, and the core reset leaves its synchronizer in six copies of the last
+stage, one for each merge unit, one for the line sequencer and one for the rest.
+Both are proved equal to 929aae4. Every seed of 93878f9 routed within 28 minutes of
+router1 and met every clock, where seeds 1 and 2 of 929aae4 spent most of their
+first hour in the slow phase. With the address copies alone (394d6c3) seed 1 still
+stalled, so both levers are kept. The run record is Routing levers on commit
+93878f9.

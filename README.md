@@ -109,9 +109,12 @@ The out-of-context figures of each unit are in the records under `runs/`.
   hours; holding all 140 block RAMs routed every seed but cost the RGMII receive clock
   its margin. The overuse sits in the merge units, the band store and the wiring
   between them. On seed 4 of d3d464e the most overused nets are the core reset and the
-  sequencer's write and read addresses, which feed all 64 band RAMs, so per-color
-  copies of those registers are the next lever (`runs/routing_congestion.rst`,
-  `runs/full_run_d3d464e.rst`). Router2 has not converged on any netlist tried.
+  sequencer's write and read addresses, which feed all 64 band RAMs. With per-color
+  copies of the address registers and six copies of the core reset's last stage
+  (93878f9) every seed routed within 28 minutes of router1 and met every clock; with
+  the address copies alone one seed in four still stalled
+  (`runs/routing_levers_93878f9.rst`, `runs/routing_congestion.rst`). Router2 has not
+  converged on any netlist tried.
 - No region holds a head link side next to its bank. The link side regions were
   taken out of the flow after release 1.1, because they could not be combined with
   the held band RAMs and `make place` with them did not finish on the release 1.0
