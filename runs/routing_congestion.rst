@@ -325,6 +325,10 @@ commit 929aae4). Commit 0bd7dcc, written while seed 2 was still routing, had tur
      - 422,192, 427,878, 425,245, 425,440
      - 1, 2, 3, 4 (27, 39, 26 and 40 min)
      - 1, 2, 3, 4
+   * - 006a6b3, as 93878f9 with the reset synchronizer reworked
+     - 425,653, 432,447, 432,391, 429,982
+     - 2, 4 (seed 1 in 52 min, seed 3 still routing after 70 min)
+     - 1, 2, 4 (seed 3 unfinished)
 
 The placed wirelength no longer tells which seed will be slow: seeds 1 and 2 of
 929aae4 placed shorter than any seed of d3d464e and still went through the slow
@@ -344,5 +348,7 @@ stage, one for each merge unit, one for the line sequencer and one for the rest.
 Both are proved equal to 929aae4. Every seed of 93878f9 routed within 28 minutes of
 router1 and met every clock, where seeds 1 and 2 of 929aae4 spent most of their
 first hour in the slow phase. With the address copies alone (394d6c3) seed 1 still
-stalled, so both levers are kept. The run record is Routing levers on commit
-93878f9.
+stalled. On 006a6b3, whose logic is that of 93878f9, seeds 1, 2 and 3 went through
+the slow phase again, so neither lever is shown to help; both are kept while every
+routed seed meets every clock. The run record is Routing levers on commits 93878f9
+and 006a6b3.

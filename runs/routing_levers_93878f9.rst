@@ -1,5 +1,5 @@
-Routing levers on commit 93878f9
-================================
+Routing levers on commits 93878f9 and 006a6b3
+=============================================
 
 Release 1.1 (929aae4) routed every seed with the 64 band RAMs held, but seeds 1 and 2
 spent most of their first hour in router1's slow phase, where 1,000 iterations took
@@ -189,11 +189,65 @@ run fails on seed 1.
      - 1,572
      - 37 min
 
-With the address copies alone one seed in four still stalled, as one or two in four
-did on 929aae4, while with the reset copies added every seed of 93878f9 routed in
-under 28 minutes of router1. Both levers are therefore kept. Four seeds a variant is
-a small sample, and the seeds of different netlists are not the same placements, so
-the reset lever's share is indicated, not measured.
+With the address copies alone one seed in four stalled, as one or two in four did on
+929aae4, while with the reset copies added every seed of 93878f9 routed in under 28
+minutes of router1. The run of 006a6b3 below tempers this.
+
+Commit 006a6b3
+--------------
+
+The four seeds of 006a6b3, the levers with the reworked reset synchronizer and the
+flow without the link regions, ran the same way from 13:42 UTC. Synthesis gave
+52,012 LUT4, 6,320 CCU2C and 36,791 flip-flops, 72,143 slice logic cells, with the
+same six reset copies and loads as 93878f9. Seeds 1, 2 and 4 routed and met every clock
+with no hold violation (core 59.96, 64.88 and 64.35 MHz, RGMII receive 163.72,
+171.26 and 163.16 MHz) in 52, 40 and 26 minutes. Seeds 1, 2 and 3 went through the
+slow phase (1,164 s, 739 s and more than 1,303 s in batches of 10 s or more):
+
+.. list-table:: Placement and routing, 006a6b3
+   :header-rows: 1
+
+   * - Seed
+     - Placed wirelength
+     - Arcs left after 10, 20 and 30 min in the router
+     - Router1 time (s)
+     - Wall time
+   * - 1
+     - 425,653
+     - 93,142, 50,162, 34,878
+     - 2,408
+     - 52 min
+   * - 2
+     - 432,447
+     - 62,967, 41,692, then done
+     - 1,627
+     - 40 min
+   * - 3
+     - 432,391
+     - 280,032, 105,778, 66,863 (67,151 after 40 min)
+     - still routing
+     - more than 70 min
+   * - 4
+     - 429,982
+     - 33,309, then done
+     - 886
+     - 26 min
+
+When this record was written (14:53 UTC) seed 3 had been in the router for 54 minutes
+with 52,900 arcs left and was still running under the flow's 4-hour limit, so the
+run's verdict, its crossing checks and the packing of seed 1 are not yet known. Its
+logs are in the build folder of that run.
+
+The levers have therefore not removed the slow phase. On 006a6b3 three of four
+seeds went through it for 12 minutes or more, against two of four for about 9
+minutes on 93878f9, whose logic is the same and whose netlist differs by synthesis
+noise (11 LUT4 and 44 flip-flops). The spread between seeds and netlists is as large
+as the differences between the variants, so neither lever is shown to help or to
+hurt. Both are kept for now, because every routed seed of every variant met every
+clock and the worst router1 time so far (2,408 s, seed 1 of 006a6b3) is below the
+3,326 s and 5,443 s of seeds 1 and 2 of 929aae4. That stands only if seed 3 of
+006a6b3 finishes, and more seeds a variant would be needed to say what each lever
+gains.
 
 What failed or went unchecked
 -----------------------------

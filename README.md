@@ -111,8 +111,9 @@ The out-of-context figures of each unit are in the records under `runs/`.
   between them. On seed 4 of d3d464e the most overused nets are the core reset and the
   sequencer's write and read addresses, which feed all 64 band RAMs. With per-color
   copies of the address registers and six copies of the core reset's last stage
-  (93878f9) every seed routed within 28 minutes of router1 and met every clock; with
-  the address copies alone one seed in four still stalled
+  (93878f9) every seed routed within 28 minutes of router1 and met every clock, but
+  on 006a6b3, with the same logic, three seeds went through the slow phase again and
+  seed 3 was still routing after 70 minutes, so neither lever is shown to help
   (`runs/routing_levers_93878f9.rst`, `runs/routing_congestion.rst`). Router2 has not
   converged on any netlist tried.
 - No region holds a head link side next to its bank. The link side regions were
