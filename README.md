@@ -138,13 +138,16 @@ The out-of-context figures of each unit are in the records under `runs/`.
   merge backpressure and a lane fed slower than a word a cycle were not measured
   there. The scheduler testbench's lanes are stubs, so clears in a spoiled band are
   left to the top-level scenarios.
-- The levers' run on 93878f9 routed every seed without a long stay in the router's
-  slow phase, but router2 was not run after the levers, so it is not measured whether
-  the core reset and the sequencer's addresses are still the most overused nets
-  (`runs/routing_levers_93878f9.rst`). The core clock came out 2 to 5 MHz lower there
-  than on 929aae4 (56.79 to 61.11 MHz), on a path from the fetcher through the
-  HyperRAM arbiter that neither lever touches. Router2 has not converged on any
-  netlist tried.
+- Neither routing lever is shown to help. With per-color copies of the sequencer's
+  address registers and six copies of the core reset's last stage, every seed of
+  93878f9 routed within 28 minutes of router1 and every seed of the release 84d4040
+  within 35 minutes, but on 006a6b3, with the same logic, three seeds went through the
+  router's slow phase again and seed 3 was still routing after 70 minutes. The spread
+  between seeds is as large as the difference between variants, and router2 was not
+  run after the levers, so it is not measured whether the core reset and the
+  sequencer's addresses are still the most overused nets
+  (`runs/routing_levers_93878f9.rst`, `runs/routing_congestion.rst`). Router2 has not
+  converged on any netlist tried.
 - No region holds a head link side next to its bank. The link side regions were
   taken out of the flow after release 1.1, because they could not be combined with
   the held band RAMs and `make place` with them did not finish on the release 1.0
