@@ -4,6 +4,10 @@
 module rme_subsystem (
     input  wire         core_clk,
     input  wire         core_rst,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [3:0]   core_rst_merge,
+    input  wire         core_rst_sequencer,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire         hyperram_clk,
     input  wire         hyperram_rst,
     input  wire         eth_tx_clk,
