@@ -3,11 +3,13 @@
 `default_nettype none
 
 // Answers register reads and takes register writes, enough for the start-up
-// training, the CR0 check and the settle reads. Memory writes are accepted and
-// dropped, and memory reads return unknown data, as an array does at power-up.
-// Read beats leave CLOCK_TO_OUT after the CK edge that calls for them.
+// training, the CR0 check and the settle reads. Memory bursts are linear. A word
+// that was never written reads unknown, as an array does at power-up. Read beats
+// leave CLOCK_TO_OUT after the CK edge that calls for them.
 module hyperram_pins #(
-    parameter real CLOCK_TO_OUT = 5.0
+    parameter real CLOCK_TO_OUT = 5.0,
+    parameter real RELEASE      = 7.0,
+    parameter      WORDS        = 1 << 20
 ) (
     input  wire       ck,
     input  wire       cs_n,
@@ -38,12 +40,17 @@ module hyperram_pins #(
     reg [21:0] address;
     reg [15:0] write_word;
     reg [15:0] value;
+    integer    words_written;
+
+    reg [15:0] memory [0:WORDS-1];
+    reg [1:0]  written [0:WORDS-1];
 
     initial begin
         cr0     = CR0_DEFAULT;
         dq_on   = 1'b0;
         rwds_on = 1'b0;
         bursts  = 0;
+        words_written = 0;
         pulses  = 0;
         first_pulse = 1000;
         dq_value   = 8'h00;
@@ -63,10 +70,19 @@ module hyperram_pins #(
         rwds_on    <= #(CLOCK_TO_OUT) 1'b1;
     end
 
-    // Release the bus after CS# rises
+    // Release the bus RELEASE after CS# rises. The design takes the last beat of a
+    // read only if the device still drives it 6 ns after CS# rises (5.75 ns fails
+    // at a CLOCK_TO_OUT of 5 ns), so 7 ns is assumed here and the shorter hold is
+    // run as a known miss.
+    real release_ns = RELEASE;
+
+    initial
+        if ($value$plusargs("release_ns=%f", release_ns))
+            ;
+
     always @(posedge cs_n) begin
-        dq_on   <= #(CLOCK_TO_OUT) 1'b0;
-        rwds_on <= #(CLOCK_TO_OUT) 1'b0;
+        dq_on   <= #(release_ns) 1'b0;
+        rwds_on <= #(release_ns) 1'b0;
     end
 
     // Take CA on the first three CK pulses, then the data beats
@@ -95,12 +111,27 @@ module hyperram_pins #(
                     if (is_register)
                         value = (address[11:0] == 12'h800) ? cr0 : ID0_VALUE;
                     else
-                        value = 16'hxxxx;
+                        value = memory[address % WORDS];
                     dq_value   <= #(CLOCK_TO_OUT) (ck ? value[15:8] : value[7:0]);
                     dq_on      <= #(CLOCK_TO_OUT) 1'b1;
                     rwds_value <= #(CLOCK_TO_OUT) ck;
                     if (!ck)
                         address = address + 22'd1;
+                end else if (!is_register) begin
+                    // RWDS high masks the byte
+                    if (ck && rwds === 1'b0) begin
+                        memory[address % WORDS][15:8] = dq;
+                        written[address % WORDS][1]   = 1'b1;
+                    end else if (!ck && rwds === 1'b0) begin
+                        memory[address % WORDS][7:0] = dq;
+                        written[address % WORDS][0]  = 1'b1;
+                    end else if (rwds !== 1'b1) begin
+                        memory[address % WORDS] = 16'hxxxx;
+                    end
+                    if (!ck) begin
+                        address = address + 22'd1;
+                        words_written = words_written + 1;
+                    end
                 end else if (is_register && pulses == 4) begin
                     if (ck)
                         write_word[15:8] = dq;

@@ -373,6 +373,7 @@ module tb_rme_top_x;
         `CHECK(`HR.sequencer_ready)
         `CHECK(`HR.sequencer_init_failed)
         `CHECK(`HR.sequencer_device_reset)
+        `CHECK_IF(`HR.sequencer.reg_word_valid, `HR.sequencer.reg_word)
         `CHECK(`PROTO.hyperram_phy_cs_n)
         `CHECK(`PROTO.hyperram_phy_ck_enable)
         `CHECK(`PROTO.hyperram_phy_dq_oe)
@@ -438,6 +439,22 @@ module tb_rme_top_x;
         #1.25;
         `CHECK(link_right)
     end
+
+    // Flag read data taken from a released HyperRAM bus, which only a capture after
+    // the device has let go of DQ can give
+    integer port;
+    integer data_bit;
+    reg     floating;
+
+    always @(posedge `PROTO.core_clk) if (core_live)
+        for (port = 0; port < 3; port = port + 1)
+            if (`SUB.hr_rd_valid[port] === 1'b1) begin
+                floating = 1'b0;
+                for (data_bit = 0; data_bit < 32; data_bit = data_bit + 1)
+                    if (`SUB.hr_rd_data[32 * port + data_bit] === 1'bz)
+                        floating = 1'b1;
+                check("hyperram read data from a released bus", floating ? 1'bx : 1'b0);
+            end
 
     // Count the frames sent on RGMII
     integer frames_sent = 0;
@@ -558,7 +575,7 @@ module tb_rme_top_x;
     // ------------------------------------------------------------------
 
     // Frame bytes from the destination address to the end of the data
-    reg [7:0] frame [0:127];
+    reg [7:0] frame [0:1599];
     integer   frame_length;
     reg       bad_rx_ctl = 1'b0;
 
@@ -593,6 +610,29 @@ module tb_rme_top_x;
             for (i = 0; i < length; i = i + 1)
                 frame[30 + i] = (i < 4) ? first_word[31 - 8 * i -: 8] : i[7:0];
             frame_length = 30 + length;
+            while (frame_length < 60) begin
+                frame[frame_length] = 8'h00;
+                frame_length = frame_length + 1;
+            end
+        end
+    endtask
+
+    // Download frames of the case, each a 32-bit length and its payload
+    reg [7:0] case_frames [0:(1 << 17) - 1];
+    integer   case_bytes = 0;
+
+    // Broadcast frame around one payload of the case
+    task frame_from_case(input integer offset, input integer length);
+        integer i;
+        begin
+            for (i = 0; i < 6; i = i + 1)
+                frame[i] = 8'hFF;
+            frame[6] = 8'h02; frame[7] = 8'h00; frame[8] = 8'h00; frame[9] = 8'h00; frame[10] = 8'h00;
+            frame[11] = 8'h10;
+            frame[12] = 8'h88; frame[13] = 8'hB5;
+            for (i = 0; i < length; i = i + 1)
+                frame[14 + i] = case_frames[offset + i];
+            frame_length = 14 + length;
             while (frame_length < 60) begin
                 frame[frame_length] = 8'h00;
                 frame_length = frame_length + 1;
@@ -638,10 +678,27 @@ module tb_rme_top_x;
     // Traffic after the start-up
     // ------------------------------------------------------------------
 
+    localparam [15:0] REG_ID                = 16'h0000;
     localparam [15:0] REG_STATUS            = 16'h0008;
+    localparam [15:0] REG_EVENTS            = 16'h000C;
+    localparam [15:0] REG_PAGE_ADDRESS      = 16'h0100;
+    localparam [15:0] REG_PAGE_BYTES        = 16'h0104;
+    localparam [15:0] REG_PAGE_QUEUE        = 16'h0108;
+    localparam [15:0] REG_LAST_PAGE         = 16'h0110;
+    localparam [15:0] REG_SPOIL_LINE        = 16'h0114;
+    localparam [15:0] REG_LINES_SENT        = 16'h0200;
+    localparam [15:0] REG_MAX_LATENCY       = 16'h0204;
+    localparam [15:0] REG_TRIGGERS          = 16'h0208;
+    localparam [15:0] REG_BAND_READS        = 16'h0210;
+    localparam [15:0] REG_BAND_BYTES        = 16'h0214;
+    localparam [15:0] REG_BAND_LANE_CYCLES  = 16'h0218;
+    localparam [15:0] REG_FINISH_OVERRUN    = 16'h0220;
     localparam [15:0] REG_EXPECTED_SEQUENCE = 16'h0300;
     localparam [15:0] REG_ACCEPTED          = 16'h0304;
+    localparam [15:0] REG_DROPPED           = 16'h030C;
     localparam [15:0] REG_STATUS_INTERVAL   = 16'h0314;
+    localparam [15:0] REG_PAUSE_SENT        = 16'h0418;
+    localparam [15:0] LOCAL_RESET           = 16'h0004;
     localparam [31:0] FIRST_SEQUENCE        = 32'h0000_0100;
 
     task expect_value(input [8*40-1:0] name, input [31:0] value, input [31:0] want);
@@ -654,7 +711,27 @@ module tb_rme_top_x;
         end
     endtask
 
-    task traffic;
+    task reg_read(input [15:0] address, output [31:0] data);
+        usb_access(8'h02, address, 32'd0, data);
+    endtask
+
+    task reg_write(input [15:0] address, input [31:0] value);
+        reg [31:0] data;
+        usb_access(8'h01, address, value, data);
+    endtask
+
+    // Skip the later phases once anything has failed, to keep a failing run short
+    reg stopped = 1'b0;
+
+    task checkpoint(input [8*40-1:0] phase);
+        if (!stopped && (unknown_count != 0 || traffic_errors != 0 || left_frames.errors != 0 ||
+                         right_frames.errors != 0)) begin
+            stopped = 1'b1;
+            $display("  stopped after the %0s at %0.3f us", phase, $realtime / 1000.0);
+        end
+    endtask
+
+    task setup;
         reg [31:0] data;
         realtime deadline;
         integer frames_before;
@@ -668,6 +745,12 @@ module tb_rme_top_x;
                 usb_access(8'h02, REG_STATUS, 32'd0, data);
             end
             expect_value("STATUS", data & 32'h16, 32'h12);
+
+            // The power-up start-up finds CR0 at its reset value, so it reports the
+            // array lost, and the core reset of power-up is flagged as well
+            usb_access(8'h02, REG_EVENTS, 32'd0, data);
+            expect_value("EVENTS", data, 32'h30);
+            usb_access(8'h01, REG_EVENTS, 32'h30, data);
             usb_access(8'h01, REG_STATUS_INTERVAL, 32'h0001_2345, data);
             usb_access(8'h02, REG_STATUS_INTERVAL, 32'd0, data);
             expect_value("STATUS_INTERVAL", data, 32'h0001_2345);
@@ -696,13 +779,300 @@ module tb_rme_top_x;
             usb_access(8'h02, REG_ACCEPTED, 32'd0, data);
             expect_value("ACCEPTED", data, 32'd4);
             $display("  %0d engine frames on RGMII during the download", frames_sent - frames_before);
+            checkpoint("first download");
 
             // Reset the left link side alone through the host port's reset register
-            usb_access(8'h03, 16'h0004, 32'h10, data);
-            wait (`PROTO.link_left_rst === 1'b1);
-            $display("  link_left reset at %0.3f us", $realtime / 1000.0);
-            wait (`PROTO.link_left_rst === 1'b0);
-            $display("  link_left released at %0.3f us", $realtime / 1000.0);
+            if (!stopped) begin
+                usb_access(8'h03, LOCAL_RESET, 32'h10, data);
+                wait (`PROTO.link_left_rst === 1'b1);
+                $display("  link_left reset at %0.3f us", $realtime / 1000.0);
+                wait (`PROTO.link_left_rst === 1'b0);
+                $display("  link_left released at %0.3f us", $realtime / 1000.0);
+            end
+        end
+    endtask
+
+    // Send every download frame of the case on RGMII, then wait until the engine
+    // has confirmed the last one
+    integer    page_address;
+    integer    page_bytes;
+    integer    poison;
+    integer    case_frames_sent = 0;
+
+    task download_case;
+        integer    offset;
+        integer    length;
+        reg [31:0] first;
+        reg [31:0] number;
+        reg [31:0] data;
+        reg [31:0] accepted_before;
+        reg [31:0] dropped_before;
+        realtime   deadline;
+        begin
+            reg_read(REG_ACCEPTED, accepted_before);
+            reg_read(REG_DROPPED, dropped_before);
+            page_address = -1;
+            page_bytes = 0;
+            offset = 0;
+            while (offset + 4 <= case_bytes) begin
+                length = {case_frames[offset], case_frames[offset + 1], case_frames[offset + 2],
+                          case_frames[offset + 3]};
+                offset = offset + 4;
+                number = {case_frames[offset + 4], case_frames[offset + 5], case_frames[offset + 6],
+                          case_frames[offset + 7]};
+                if (case_frames_sent == 0)
+                    first = number;
+
+                // Collect the page from its page data frames
+                if (case_frames[offset] == 8'h06) begin
+                    if (page_address < 0)
+                        page_address = {case_frames[offset + 12], case_frames[offset + 13],
+                                        case_frames[offset + 14], case_frames[offset + 15]};
+                    page_bytes = page_bytes + length - 16;
+                end
+
+                frame_from_case(offset, length);
+                frame_send;
+                offset = offset + length;
+                case_frames_sent = case_frames_sent + 1;
+            end
+            frames_received = frames_received + case_frames_sent;
+            $display("  %0d download frames of the case sent on RGMII by %0.3f us, page at %h, %0d bytes",
+                     case_frames_sent, $realtime / 1000.0, page_address, page_bytes);
+
+            deadline = $realtime + 200000.0;
+            data = 32'd0;
+            while (data !== first + case_frames_sent && $realtime < deadline)
+                reg_read(REG_EXPECTED_SEQUENCE, data);
+            expect_value("EXPECTED_SEQUENCE", data, first + case_frames_sent);
+            reg_read(REG_ACCEPTED, data);
+            expect_value("ACCEPTED", data, accepted_before + case_frames_sent);
+            reg_read(REG_DROPPED, data);
+            expect_value("DROPPED", data, dropped_before);
+            reg_read(REG_PAUSE_SENT, data);
+            $display("  %0d pause frames sent, %0d HyperRAM words written", data, device.words_written);
+            compare_image;
+
+            // Make one byte of the array unknown for the bad object check
+            if ($value$plusargs("poison=%h", poison)) begin
+                device.memory[poison / 2][(poison % 2) ? 7 : 15 -: 8] = 8'hxx;
+                $display("  HyperRAM byte %h made unknown", poison);
+            end
+        end
+    endtask
+
+    // Compare the HyperRAM array with the model's image after the download. The
+    // first byte of a word is in [15:8]. A byte of the image that the download
+    // never wrote must be zero, because the image fills the gaps between objects
+    // with zeros.
+    reg [7:0] image [0:(1 << 17) - 1];
+    integer   image_bytes = 0;
+
+    task compare_image;
+        integer segments;
+        integer segment;
+        integer offset;
+        integer address;
+        integer length;
+        integer i;
+        integer differ;
+        integer compared;
+        reg [7:0] value;
+        begin
+            differ = 0;
+            compared = 0;
+            segments = {image[4], image[5], image[6], image[7]};
+            offset = 8;
+            for (segment = 0; segment < segments && offset + 8 <= image_bytes; segment = segment + 1) begin
+                address = {image[offset], image[offset + 1], image[offset + 2], image[offset + 3]};
+                length = {image[offset + 4], image[offset + 5], image[offset + 6], image[offset + 7]};
+                offset = offset + 8;
+                for (i = 0; i < length; i = i + 1) begin
+                    value = device.memory[(address + i) / 2][((address + i) % 2) ? 7 : 15 -: 8];
+                    if (device.written[(address + i) / 2][((address + i) % 2) ? 0 : 1] !== 1'b1)
+                        value = 8'h00;
+                    else
+                        compared = compared + 1;
+                    if (value !== image[offset + i]) begin
+                        if (differ < 4)
+                            $display("  error: HyperRAM byte %h is %h, the model's image has %h", address + i, value,
+                                     image[offset + i]);
+                        differ = differ + 1;
+                    end
+                end
+                offset = offset + length;
+            end
+            if ({image[0], image[1], image[2], image[3]} !== "RMEH" || segment != segments || offset != image_bytes) begin
+                $display("  error: cannot parse the HyperRAM image (%0d of %0d segments, %0d of %0d bytes)", segment,
+                         segments, offset, image_bytes);
+                traffic_errors = traffic_errors + 1;
+            end
+            $display("  HyperRAM array against the model's image: %0d bytes in %0d segments, %0d of them written, %0d differ",
+                     offset - 8 - 8 * segments, segments, compared, differ);
+            if (differ != 0)
+                traffic_errors = traffic_errors + 1;
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Page
+    // ------------------------------------------------------------------
+
+    // Link frames of both sides against the model's lines
+    link_frames #(.SIDE(0)) left_frames (
+        .clk       (`PROTO.link_left_clk),
+        .rst       (`PROTO.link_left_rst),
+        .lane_bits (`PROTO.link_left_lane_bits)
+    );
+
+    link_frames #(.SIDE(1)) right_frames (
+        .clk       (`PROTO.link_right_clk),
+        .rst       (`PROTO.link_right_rst),
+        .lane_bits (`PROTO.link_right_lane_bits)
+    );
+
+    real    trigger_us = 20.0;
+
+    // Count the bands of a page that the line sequencer takes from the merge units
+    integer bands_handed = 0;
+
+    always @(posedge `PROTO.core_clk)
+        if (core_live && `SUB.sequencer.hand_over === 1'b1 && `SUB.sequencer.merge_found === 1'b1) begin
+            $display("  band %0d taken by the line sequencer at %0.3f us", bands_handed, $realtime / 1000.0);
+            bands_handed = bands_handed + 1;
+        end
+
+    // Lines equal to the model's and one or two abort frames since the last reset
+    task check_frames(input [8*40-1:0] phase, input integer lines);
+        begin
+            if (left_frames.matched != lines || left_frames.window_aborts < 1 || left_frames.window_aborts > 2 ||
+                right_frames.matched != lines || right_frames.window_aborts < 1 || right_frames.window_aborts > 2) begin
+                $display("  error: after the %0s the left side sent %0d lines equal to the model's and %0d abort frames, the right side %0d and %0d, expected %0d lines and 1 or 2 aborts",
+                         phase, left_frames.matched, left_frames.window_aborts, right_frames.matched,
+                         right_frames.window_aborts, lines);
+                traffic_errors = traffic_errors + 1;
+            end
+        end
+    endtask
+    integer page_lines;
+
+    task pulse_trigger;
+        begin
+            encoder_trigger = 1'b1;
+            #1000 encoder_trigger = 1'b0;
+        end
+    endtask
+
+    // Queue the page, start it once its first band is merged, and give one trigger a line
+    task print_page;
+        reg [31:0] data;
+        reg [31:0] last_page;
+        realtime   deadline;
+        realtime   admitted_at;
+        integer    line;
+        begin
+            page_lines = left_frames.expected_frames - 1;
+            reg_write(REG_PAGE_ADDRESS, page_address);
+            reg_write(REG_PAGE_BYTES, page_bytes);
+            reg_write(REG_PAGE_QUEUE, 32'd1);
+            $display("  page %0d queued at %0.3f us", left_frames.page_number, $realtime / 1000.0);
+
+            deadline = $realtime + 200000.0;
+            data = 32'd0;
+            while (data[6] !== 1'b1 && $realtime < deadline)
+                reg_read(REG_STATUS, data);
+            expect_value("STATUS, page admitted", data & 32'h40, 32'h40);
+            admitted_at = $realtime;
+
+            // The first trigger must not come before the line sequencer has taken the
+            // first band
+            deadline = $realtime + 600000.0;
+            while (bands_handed == 0 && $realtime < deadline)
+                #100;
+            if (bands_handed == 0) begin
+                $display("  error: no band handed to the line sequencer by %0.3f us", $realtime / 1000.0);
+                traffic_errors = traffic_errors + 1;
+            end
+            $display("  page admitted by %0.3f us, first band merged at %0.3f us", admitted_at / 1000.0,
+                     $realtime / 1000.0);
+            checkpoint("admission");
+
+            if (!stopped) begin
+                #1000 top_of_form = 1'b1;
+                #1000 top_of_form = 1'b0;
+                for (line = 0; line < page_lines; line = line + 1) begin
+                    #(trigger_us * 500.0);
+                    pulse_trigger;
+                    #(trigger_us * 500.0 - 1000.0);
+                end
+                $display("  %0d triggers given %0.1f us apart, the last at %0.3f us", page_lines, trigger_us,
+                         ($realtime - trigger_us * 500.0) / 1000.0);
+
+                // Both sides send the abort frame after their reset, then every line
+                deadline = $realtime + 200000.0;
+                while ((left_frames.next_line <= page_lines || right_frames.next_line <= page_lines) &&
+                       $realtime < deadline)
+                    #1000;
+                $display("  line frames: left %0d, right %0d, of %0d, at %0.3f us", left_frames.next_line - 1,
+                         right_frames.next_line - 1, page_lines, $realtime / 1000.0);
+
+                deadline = $realtime + 100000.0;
+                data = 32'd0;
+                while (data[0] !== 1'b1 && $realtime < deadline)
+                    reg_read(REG_EVENTS, data);
+                expect_value("EVENTS, page done", data & 32'h3, 32'h1);
+                reg_read(REG_LAST_PAGE, last_page);
+                expect_value("LAST_PAGE", last_page, {16'd0, left_frames.page_number});
+                reg_read(REG_SPOIL_LINE, data);
+                $display("  SPOIL_LINE %0d", data[15:0]);
+                reg_read(REG_BAND_READS, data);
+                $display("  last band fetched: %0d reads", data);
+                reg_read(REG_BAND_BYTES, data);
+                $display("  last band fetched: %0d bytes", data);
+                reg_read(REG_BAND_LANE_CYCLES, data);
+                $display("  last band fetched: busiest lane %0d cycles", data);
+                reg_read(REG_LINES_SENT, data);
+                expect_value("LINES_SENT", data, page_lines);
+                reg_read(REG_TRIGGERS, data);
+                expect_value("TRIGGERS", data, page_lines);
+                reg_read(REG_MAX_LATENCY, data);
+                $display("  MAX_LATENCY %0d core cycles", data);
+                reg_read(REG_FINISH_OVERRUN, data);
+                expect_value("FINISH_OVERRUN", data, 32'd0);
+                check_frames("page", page_lines);
+                checkpoint("page");
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Reset of the core domain after the page
+    // ------------------------------------------------------------------
+
+    task reset_core;
+        reg [31:0] data;
+        realtime   deadline;
+        begin
+            left_frames.open_window;
+            right_frames.open_window;
+            usb_access(8'h03, LOCAL_RESET, 32'h01, data);
+            wait (`PROTO.core_rst === 1'b1);
+            $display("  core reset at %0.3f us", $realtime / 1000.0);
+            wait (`PROTO.core_rst === 1'b0);
+            $display("  core released at %0.3f us", $realtime / 1000.0);
+
+            // The register block answers at once, the directory sweeps for 41 us
+            reg_read(REG_ID, data);
+            expect_value("ID after the core reset", data, 32'h524D_4501);
+            reg_read(REG_EVENTS, data);
+            expect_value("EVENTS after the core reset", data, 32'h20);
+            deadline = $realtime + 100000.0;
+            data = 32'h4;
+            while (data[2] !== 1'b0 && $realtime < deadline)
+                reg_read(REG_STATUS, data);
+            expect_value("STATUS after the sweep", data & 32'h17, 32'h12);
+            $display("  directory sweep ended by %0.3f us", $realtime / 1000.0);
+            checkpoint("core reset");
         end
     endtask
 
@@ -711,17 +1081,46 @@ module tb_rme_top_x;
     // ------------------------------------------------------------------
 
     real    window_us = 20.0;
-    real    limit_us = 2000.0;
+    real    limit_us = 4000.0;
     realtime released_at;
     realtime started_at;
     reg [8*256-1:0] snapshot_file;
+    reg [8*512-1:0] frames_file;
+    reg [8*512-1:0] image_file;
+    integer         file;
 
     initial begin
         if ($value$plusargs("window_us=%f", window_us))
             ;
         if ($value$plusargs("limit_us=%f", limit_us))
             ;
+        if ($value$plusargs("trigger_us=%f", trigger_us))
+            ;
         $display("tb_rme_top_x: rme_top in four states, quiet inputs until the HyperRAM start-up, SRAM contents unknown");
+
+        // Load the case's download frames
+        if ($value$plusargs("frames=%s", frames_file)) begin
+            file = $fopen(frames_file, "rb");
+            if (file != 0) begin
+                case_bytes = $fread(case_frames, file);
+                $fclose(file);
+            end
+        end
+        if ($value$plusargs("image=%s", image_file)) begin
+            file = $fopen(image_file, "rb");
+            if (file != 0) begin
+                image_bytes = $fread(image, file);
+                $fclose(file);
+            end
+        end
+        if (case_bytes <= 0 || image_bytes <= 0 || !left_frames.loaded || !right_frames.loaded || left_frames.expected_frames < 2 ||
+            left_frames.expected_frames != right_frames.expected_frames) begin
+            $display("FAIL tb_rme_top_x: case files missing or unreadable (+frames=%0s, %0d bytes, +image=%0s, %0d bytes, %0d and %0d link frames)",
+                     frames_file, case_bytes, image_file, image_bytes, left_frames.expected_frames, right_frames.expected_frames);
+            $finish(1);
+        end
+        $display("  case: %0d bytes of download frames, page %0d with %0d lines", case_bytes, left_frames.page_number,
+                 left_frames.expected_frames - 1);
 
         // Hold the board reset for 2 us
         #2000 board_rst_n = 1'b1;
@@ -738,9 +1137,22 @@ module tb_rme_top_x;
                  `SUB.hr_capture_latency, `SUB.hr_eye_width);
         $fflush;
 
-        // Register accesses, a download and a reset of one domain, then the window
-        traffic;
-        #(window_us * 1000.0);
+        // Register accesses, a download and a reset of one link side, then the
+        // case's download, its page, a reset of the core and the window
+        setup;
+        if (!stopped)
+            download_case;
+        checkpoint("case download");
+        if (!stopped)
+            print_page;
+        if (!stopped)
+            reset_core;
+        if (!stopped)
+            #(window_us * 1000.0);
+
+        // Expect the abort frames of the core reset and no further line
+        if (!stopped)
+            check_frames("core reset", page_lines);
 
         // Write every value of the design once, for the census of unknown registers
         if ($value$plusargs("snapshot=%s", snapshot_file)) begin
@@ -749,12 +1161,15 @@ module tb_rme_top_x;
             #0.001;
             $dumpflush;
         end
-        $display("  window of %0.1f us ended at %0.3f us, %0d HyperRAM bursts, %0d Ethernet frames received and %0d sent, %0d host port accesses, %0d signal checks",
-                 window_us, $realtime / 1000.0, device.bursts, frames_received, frames_sent, usb_accesses, checks);
+        $display("  ended at %0.3f us, %0d HyperRAM bursts, %0d Ethernet frames received and %0d sent, %0d host port accesses, %0d signal checks",
+                 $realtime / 1000.0, device.bursts, frames_received, frames_sent, usb_accesses, checks);
+        $display("  link frames since the last reset of each side: left %0d lines equal to the model and %0d aborts, right %0d and %0d, %0d lane CRCs checked, %0d frames cut by a reset",
+                 left_frames.matched, left_frames.aborts, right_frames.matched, right_frames.aborts,
+                 6 * (left_frames.crc_checked + right_frames.crc_checked), left_frames.cut + right_frames.cut);
         for (n = 0; n < unknown_count + miss_count && n < NAMES; n = n + 1)
             $display("  unknown: %0s", unknown_name[n]);
         for (k = 0; k < KNOWN; k = k + 1)
-            if (known_name[k] != "" && !known_seen[k]) begin
+            if (known_name[k] != "" && !known_seen[k] && !stopped) begin
                 $display("  error: %0s is listed as a known miss but stayed known", known_name[k]);
                 unknown_count = unknown_count + 1;
             end
@@ -762,8 +1177,9 @@ module tb_rme_top_x;
             $display("FAIL tb_rme_top_x: %0d signals unknown after reset", unknown_count);
             $finish(1);
         end
-        if (traffic_errors != 0) begin
-            $display("FAIL tb_rme_top_x: %0d traffic errors", traffic_errors);
+        if (traffic_errors + left_frames.errors + right_frames.errors != 0) begin
+            $display("FAIL tb_rme_top_x: %0d traffic errors, %0d link frame errors", traffic_errors,
+                     left_frames.errors + right_frames.errors);
             $finish(1);
         end
         if (miss_count != 0)
@@ -777,7 +1193,7 @@ module tb_rme_top_x;
     initial begin
         #1;
         #(limit_us * 1000.0 - 1.0);
-        $display("FAIL tb_rme_top_x: start-up not ended after %0.0f us (resets released %b, HyperRAM ready %b)",
+        $display("FAIL tb_rme_top_x: time limit of %0.0f us reached (resets released %b, HyperRAM ready %b)",
                  limit_us, all_live, `SUB.hr_status_ready);
         $finish(1);
     end
