@@ -501,6 +501,12 @@ phase while the board warms up.
   testbench uses behavioural models written to the assumed behaviour.
 - The pad, board and device timing of the budget below, which nextpnr does not
   model.
+- How long the device drives the last beat of a read after CS# rises. CS# rises
+  2.5 ns after the last CK fall, before that beat has been captured. With a
+  clock-to-data time of 5 ns, the four-state run of the whole design
+  (``tb/xprop``) captures the last beat only if the device holds DQ for at least
+  6 ns after CS# rises, and at 5.75 ns it reads the CR0 latency bit from the
+  released bus. The budget below has no figure for this hold.
 
 Interface timing budget
 -----------------------

@@ -1221,7 +1221,9 @@ reset of each clock domain alone does and what each spoil condition does.
 
 The power-up reset of the whole design is also run in Icarus with four-state values
 (``make xprop``), which fails if a control pin or a handshake between units is
-unknown after its domain's release.
+unknown after its domain's release. The run goes on through the download of a short
+case, its page and a core reset, and compares the page's link frames with the
+model's.
 
 Every domain's reset is tested alone in mid-traffic, and a transfer is presented in
 exactly the first clock after its release. The table below names the testbench

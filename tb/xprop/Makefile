@@ -13,8 +13,8 @@ DESIGN = $(sort $(shell find $(ROOT)/fpga $(ROOT)/rtl -name '*.v'))
 CASE  ?= $(ROOT)/tests/cases/short
 FILES  = +frames=$(CASE)/frames.bin +image=$(CASE)/hyperram.bin +lines=$(CASE)/lines.bin
 
-# Time limit of one run in seconds, about twice the run on one core
-LIMIT ?= 600
+# Time limit of one run in seconds, about three times the run on one core
+LIMIT ?= 900
 
 .PHONY: all test xprop mutant bad_input bad_object bad_lines early_release
 

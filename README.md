@@ -135,8 +135,14 @@ The out-of-context figures of each unit are in the records under `runs/`.
   line block.
 - The download model's checked run allows one core reset before the host finishes;
   the one-frame run keeps any number (`doc/protocol_models.rst`).
-- The four-state run covers power-up, register accesses, a download and a link_left
-  reset, but no page, trigger or other domain's reset.
+- The four-state run covers power-up, register accesses, the download of the short
+  case, its page printed to the last line on both link sides and compared with the
+  model's lines, and resets of link_left and of the core, but no other case, fault,
+  domain reset or the real line rate (`tb/xprop/README.rst`).
+- The four-state run captures the last beat of a HyperRAM read only if the device
+  holds DQ at least 6 ns after CS# rises, which the interface budget does not cover.
+  With a 5 ns hold it reads the CR0 latency bit from the released bus
+  (`make -C tb/xprop early_release`, a known miss).
 
 ### Unchecked until a board is at hand
 
