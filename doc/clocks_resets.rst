@@ -86,7 +86,7 @@ their own.
 
 The achieved frequency of every clock on the release commit 84d4040 (release 2.0),
 and its hold result, are given for each seed in the run record Release 2.0 run on
-commit 84d4040, where @@RUN: which seeds met every clock with no hold violation@@.
+commit 84d4040, where all four seeds met every clock with no hold violation.
 The clock constraints are those of release 1.1, because the LPF has not changed. On
 release 1.1 (929aae4) all four seeds met every clock with no hold violation (run
 record Release 1.1 run on commit 929aae4), and so did all four seeds of the routing

@@ -844,11 +844,11 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        first one's mask bank while the first has clears pending), ``spot_corrupt`` (a
        corrupt tile line in a placement with clears), ``spot_reset_core`` and
        ``spot_reset_hyperram`` (each reset with clears in flight). In the release run
-       @@RUN: result of these five scenarios in .ci/run@@. The full case
+       all five passed in ``.ci/run``. The full case
        ``spot_edges`` (``make -C tb/top full_spot_edges``, outside CI) passed on
-       commit cf51b98, and in the release run @@RUN: result, bands measured and
-       smallest finish margin of spot_edges in make full@@. The decoder testbench
-       (``make -C tb/decoder test``) covers the same points in the lane alone, in cases
+       commit cf51b98, and in the release run it passed with every line equal to the
+       model, 128 of 128 bands measured and a smallest finish margin of 2,945 cycles
+       (band 0). The decoder testbench (``make -C tb/decoder test``) covers the same points in the lane alone, in cases
        ``clear_band_last``, ``clear_band_last_stalled``, ``clear_bank_reuse`` and
        ``clear_corrupt``. These passed on commit aaa2bb6, and each fails on its planted
        lane fault (``make -C tb/decoder mutants``, record ``runs/spot_unit_tests.md``).
@@ -874,8 +874,9 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
      - The full case ``spot_dense`` at 7,375 lines a second (``make -C tb/top
        full_spot_dense``, outside CI), whose fetcher recounts every band's busiest lane
        against its entry and whose finish monitor checks every band against its
-       figure. In the release run @@RUN: result, bands measured and smallest finish
-       margin of spot_dense in make full@@. The model's
+       figure. In the release run ``spot_dense`` passed with every line equal to the
+       model, 1,024 of 1,024 bands measured and a smallest finish margin of 23,577
+       cycles (band 0). The model's
        ``spot_dense`` (commit bc17004) is admitted with a busiest lane of at most
        21,492 cycles and finish figures of at most 45,559 (Sizes and margins, Spot
        layers). The masked spot design case is generated as ``spot_masked256`` and its
@@ -886,10 +887,11 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        6,602 cycles below the limit. The model compresses the objects beyond 4:1, so
        the derived margin of 2,511 cycles is not reached by a generated case. The
        worst band's case ``spot_masked256_worst`` prints in ``make -C tb/top ci`` with
-       every band against its finish figure (@@RUN: result in .ci/run@@). Not
-       covered: ``spot_masked256`` has no top-level run at full size. In CI the
-       decoder case ``clear_cost`` keeps the lane's busy cycles of full-width and
-       16-pixel spot placements within the cost, and the scheduler scenario
+       every band against its finish figure (passed in ``.ci/run``, smallest finish
+       margin 6,153 cycles). Not covered: ``spot_masked256`` has no top-level run at
+       full size. In CI the decoder case ``clear_cost`` keeps the lane's busy cycles
+       of full-width and 16-pixel spot placements within the cost, and the scheduler
+       scenario
        ``spot_budget`` checks the fetcher's busiest lane against the cost and spoils a
        table built with the release 1.1 cost (reason 4). Both passed on commit aaa2bb6.
    * - SR-3
@@ -903,8 +905,9 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        reads less.
      - The HyperRAM figures of the full case ``spot_dense`` against its budget
        entries, which the walker and fetcher recount in every band, so a band whose
-       reads or bytes differ spoils the page (@@RUN: result of spot_dense in make
-       full, and its largest HyperRAM busy share of a band period as printed@@). The
+       reads or bytes differ spoils the page (``spot_dense`` passed in ``make
+       full`` with no band spoiled, and its largest HyperRAM busy share was 39.5% of a
+       band period, 42,874 clocks against 42,054 in the model). The
        busy share is printed, not checked. The model's ``spot_dense`` (commit bc17004)
        has the bursts and bytes of ``dense`` in every band, 157 to 161 bursts and at
        most 79,584 bytes.
@@ -918,8 +921,8 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        utilisation table before and after.
      - The utilisation table of the release commit 84d4040 beside that of release 1.1
        (Utilisation, section Release 2.0 beside release 1.1), from ``make
-       utilisation`` on seed 1 of each release run: @@RUN: placed logic cells of
-       84d4040 and the difference from 72,082 against the limit of +7,208@@. The 78%
+       utilisation`` on seed 1 of each release run: 72,457 placed logic cells on
+       84d4040, 375 more than 72,082 against the limit of +7,208. The 78%
        aim is listed as missed among the README's known issues.
    * - SR-5
      - The scheduler testbench's page with a reserved placement bit sets word 0 bit 23,
@@ -942,10 +945,10 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        passed on commit aaa2bb6. ``spot_refuse_overprint`` and
        ``spot_refuse_zero_group`` failed on commit 2ca8c9d with reason 1 where 9 was
        due, because status event 5 carried the outcome, and pass since its fix
-       (review row IR-13). In the release run @@RUN: result of invalid_pages in the
-       scheduler testbench, the four spot scenarios above and release_identity in
-       .ci/run@@. Not covered: the top-level testbench prints the failing record of a
-       refusal but does not check it, because the model gives no record.
+       (review row IR-13). In the release run ``invalid_pages`` passed in the
+       scheduler testbench, and the four spot scenarios above and ``release_identity``
+       passed in ``.ci/run``. Not covered: the top-level testbench prints the failing
+       record of a refusal but does not check it, because the model gives no record.
    * - IR-13
      - A page over a budget is refused with status event 5, whose second argument
        must be the refusal reason (3 to 7 for the five budgets, 14 for the finish

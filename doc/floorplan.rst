@@ -1,9 +1,8 @@
 Floorplan
 =========
 
-The prototype fills @@RUN: share of the slice logic cells on 84d4040, from the
-release run@@ of the logic cells of the LFE5U-85F on the release commit 84d4040
-(release 2.0), against 86.2% on release 1.1 (929aae4), so the placer decides where
+The prototype fills 86.6% of the logic cells of the LFE5U-85F on the release commit
+84d4040 (release 2.0), against 86.2% on release 1.1 (929aae4), so the placer decides where
 almost every unit goes. The full run places the whole design with ``nextpnr-ecp5
 --placer static`` and no region, each unit drawn to its pads, its clock buffers and
 the units it talks to. Only the band store's 64 block
@@ -158,9 +157,11 @@ The routing levers after release 1.1 gave the line sequencer one copy of its ban
 address registers for each color, but they renamed no band RAM, so the table of
 d3d464e still applies. Every seed of the levers' run on commit 93878f9 held the 64
 band RAMs and routed within 40 minutes (run record Routing levers on commit 93878f9).
-In the release run of 84d4040, @@RUN: whether every seed printed the 64 held band
-RAMs and passed the routed check, and the wall time of each seed@@ (run record
-Release 2.0 run on commit 84d4040).
+In the release run of 84d4040, every seed printed ``ram_lock: 64 block RAMs under
+prototype.subsystem.band_store. held``, the check of every routed netlist found each
+band RAM at its table location, and seeds 1 to 4 took 28 min 52 s, 28 min 32 s,
+30 min 34 s and 34 min 35 s in nextpnr (run record Release 2.0 run on commit
+84d4040).
 
 Link side regions, withdrawn
 ----------------------------
@@ -214,99 +215,105 @@ glue, the reset controller and the clock-activity monitors, are counted as other
      - 30,797
      - 7 to 115
      - 19 to 81
-     - @@RUN: cells@@
-     - @@RUN: columns@@
-     - @@RUN: rows@@
+     - 31,300
+     - 7 to 114
+     - 20 to 85
    * - Merge units
      - 24,734
      - 8 to 76
      - 63 to 91
-     - @@RUN: cells@@
-     - @@RUN: columns@@
-     - @@RUN: rows@@
+     - 24,606
+     - 8 to 75
+     - 63 to 91
    * - Scheduler, walker and fetcher
      - 21,092
      - 43 to 103
      - 12 to 43
-     - @@RUN: cells@@
-     - @@RUN: columns@@
-     - @@RUN: rows@@
+     - 19,461
+     - 46 to 109
+     - 15 to 47
    * - Band store and line sequencer
      - 9,159
      - 21 to 119
      - 32 to 83
-     - @@RUN: cells@@
-     - @@RUN: columns@@
-     - @@RUN: rows@@
+     - 9,099
+     - 21 to 110
+     - 37 to 83
    * - HyperRAM controller and directory
      - 4,712
      - 23 to 87
      - 4 to 21
-     - @@RUN: cells@@
-     - @@RUN: columns@@
-     - @@RUN: rows@@
+     - 7,859
+     - 20 to 102
+     - 3 to 20
    * - Both link sides
      - 5,011
      - 49 to 112
      - 54 to 91
-     - @@RUN: cells@@
-     - @@RUN: columns@@
-     - @@RUN: rows@@
+     - 5,053
+     - 45 to 122
+     - 50 to 89
    * - link_left alone
      - 2,456
      - 46 to 61
      - 52 to 74
-     - @@RUN: cells@@
-     - @@RUN: columns@@
-     - @@RUN: rows@@
+     - 2,501
+     - 43 to 55
+     - 47 to 63
    * - link_right alone
      - 2,509
      - 102 to 114
      - 78 to 92
-     - @@RUN: cells@@
-     - @@RUN: columns@@
-     - @@RUN: rows@@
+     - 2,506
+     - 109 to 123
+     - 78 to 91
    * - Download engine
      - 4,413
      - 82 to 118
      - 4 to 18
-     - @@RUN: cells@@
-     - @@RUN: columns@@
-     - @@RUN: rows@@
+     - 3,702
+     - 75 to 120
+     - 4 to 16
    * - MAC
      - 3,530
      - 103 to 123
      - 6 to 29
-     - @@RUN: cells@@
-     - @@RUN: columns@@
-     - @@RUN: rows@@
+     - 3,330
+     - 104 to 123
+     - 5 to 27
    * - Host port
      - 2,239
      - 66 to 97
      - 3 to 16
-     - @@RUN: cells@@
-     - @@RUN: columns@@
-     - @@RUN: rows@@
+     - 2,176
+     - 63 to 92
+     - 3 to 12
    * - Trace capture
      - 601
      - 60 to 79
      - 2 to 21
-     - @@RUN: cells@@
-     - @@RUN: columns@@
-     - @@RUN: rows@@
+     - 612
+     - 53 to 73
+     - 3 to 21
    * - Other
      - 3,320
      - 26 to 122
      - 2 to 60
-     - @@RUN: cells@@
-     - @@RUN: columns@@
-     - @@RUN: rows@@
+     - 3,098
+     - 24 to 116
+     - 2 to 61
+
+On 84d4040 the HyperRAM row grows from 4,712 to 7,859 cells and the scheduler row
+shrinks from 21,092 to 19,461. This is the shift of boundary cells from one name to
+the other that the Utilisation document shows (section Release 2.0 beside release
+1.1), and the HyperRAM controller's box stays by bank 7 (rows 3 to 20).
 
 On seed 1 of 929aae4 the middle 80% of link_left's cells sit at columns 46 to 61,
 more than 45 columns from its pads in bank 6. On that seed link_left_clk reached
 133.76 MHz and link_right_clk 133.17 MHz against 100 MHz (run record Release 1.1 run
-on commit 929aae4). On seed 1 of 84d4040 link_left_clk reached @@RUN: link_left_clk
-of seed 1 in MHz@@ and link_right_clk @@RUN: link_right_clk of seed 1 in MHz@@ (run
+on commit 929aae4). On seed 1 of 84d4040 link_left sits at columns 43 to 55, again
+more than 40 columns from its pads, and link_right in the lower right corner next to
+bank 3. There link_left_clk reached 152.11 MHz and link_right_clk 133.56 MHz (run
 record Release 2.0 run on commit 84d4040). Without the regions, both sides met
 100 MHz on every routed seed of commits 35f04e1, 6150407, 038033c, 929aae4 and
 93878f9, for example both at the lower right on seed 1 of commit 6150407 with 1.90
@@ -322,9 +329,8 @@ Open points
 -----------
 
 - The merge units spread over the lower half around the held band RAMs, and the band
-  store's logic spreads further (rows 32 to 83 on seed 1 of 929aae4, @@RUN: rows of
-  the band store row on seed 1 of 84d4040@@ on seed 1 of 84d4040). The band RAMs
-  are held, but not in the groups of one color each that the architecture gives
+  store's logic spreads further (rows 32 to 83 on seed 1 of 929aae4, rows 37 to 83
+  on seed 1 of 84d4040). The band RAMs are held, but not in the groups of one color each that the architecture gives
   (section Band RAM locations). No region is set for the logic, because the slabs
   tried for it stopped the static placer's legalisation.
 - The HyperRAM controller and the MAC stay near banks 7 and 2 without a region.

@@ -26,14 +26,13 @@ folders (run record Release 2.0 run on commit 84d4040).
    * - Committed seed
      - 1 (``--placer static --seed 1 --threads 1 --pre-place fpga/flow/ram_lock.py``)
    * - Bitstream
-     - ``build/flow/rme_top.bit`` of seed 1, @@RUN: size of the bitstream in bytes@@
-       bytes, SHA-256 @@RUN: sha256sum of build/flow/rme_top.bit of seed 1@@
+     - ``build/flow/rme_top.bit`` of seed 1, 2,252,245 bytes, SHA-256
+       cd98e03da154d10eee5373dff192f7d536b971ce7085edef51b954b523a277a9
    * - Tools
      - Yosys 0.69 with read_slang, nextpnr-0.11.1, Project Trellis ecppack 1.4-12-ge821bcb,
        Verilator 5.046, Icarus Verilog 13.0, rumur v2025.02.02
    * - Slice logic cells
-     - @@RUN: slice logic cells after packing@@ of 83,640 (@@RUN: share@@), @@RUN:
-       DP16KD count@@ of 208 block RAMs
+     - 72,457 of 83,640 (86.6%), 140 of 208 block RAMs
 
 You rebuild the bitstream with ``bash fpga/flow/full_run.sh build/flow`` (or ``make
 full``) on a checkout of the release commit, and check it with ``sha256sum
@@ -154,17 +153,22 @@ Results of the release run
    * - Run
      - Result
    * - ``.ci/run`` with an empty HOME
-     - @@RUN: result and wall time; the 54 short top-level scenarios with ten_reports
-       reported as MISS, the 11 planted bugs caught@@
+     - PASS in 12 min 22 s: lint, pins, the model's 60 tests with ``release_identity``,
+       every unit testbench, 53 of the 54 short top-level scenarios with
+       ``ten_reports`` reported as MISS (the listed known miss), the four-state run,
+       synthesis, pack, the held band RAM table, and each of the 11 planted bugs caught
    * - ``make full``, full-size cases
-     - @@RUN: result of dense, paint_order, masked256, mask_edges, spot_dense,
-       spot_edges and full_pause_dense, every line against the model and every band
-       against its finish figure; the rate of full_pause_dense against 66.5 MB/s@@
+     - PASS: dense, paint_order, masked256, mask_edges, spot_dense, spot_edges and
+       full_pause_dense each sent every line equal to the model, and every band was
+       measured against its finish figure and met it (smallest margins 18,968, 1,530,
+       4,709, 2,819, 23,577, 2,945 and 18,757 cycles). full_pause_dense downloaded
+       72.9 MB/s of object data against the 66.5 MB/s floor
    * - ``make full``, place and route
-     - @@RUN: result, the wall time of each seed, core clock range against 50 MHz,
-       hold violations and the 30 crossings@@
+     - PASS: seeds 1 to 4 routed in 29, 29, 31 and 35 min and met every clock, the core
+       clock at 63.33 to 66.48 MHz against 50 MHz, with no hold violation and the 30
+       crossings within their bounds on every seed
    * - ``make coverage``
-     - @@RUN: result, share of RTL lines covered and the line count@@
+     - PASS, 97.5% of 6,112 RTL lines covered
    * - ``make netlist-smoke``
      - @@RUN: result of clean on the synthesized prototype core@@
    * - ``make model``
@@ -177,10 +181,10 @@ The README lists the known issues in three groups: targets not met, outcomes not
 simulated, and what stays unchecked until a board is at hand. The ones that matter
 most for this release are the following.
 
-- The design fills @@RUN: share of slice logic cells@@ of the slice logic cells, above
-  the estimate of about 50,000 LUTs and above the 78% aimed at for the spot-color
-  change, which stays missed. The change and the levers added @@RUN: placed logic
-  cells of 84d4040 less 72,082@@ cells against the limit of 7,208 (Utilisation).
+- The design fills 86.6% of the slice logic cells, above the estimate of about
+  50,000 LUTs and above the 78% aimed at for the spot-color change, which stays
+  missed. The change and the levers added 375 cells against the limit of 7,208
+  (Utilisation).
 - ``ten_reports`` stays a known miss of ``make ci``. The top level raises at most
   eight of the spoil unit's ten sources in one clock (review row IR-15).
 - No run made the lane skip a clear after a corrupt tile line, and the guard that

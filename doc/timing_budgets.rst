@@ -475,7 +475,7 @@ ref without a bound.
      - Routing levers on commit 93878f9
    * - 84d4040 (release 2.0)
      - 1 to 4, the band RAMs held
-     - @@RUN: pairs within their bounds on each seed, and any pair over@@
+     - 30 pairs within their bounds on each, none over
      - Release 2.0 run on commit 84d4040
 
 The run records keep the result of each check but not the worst delay of each pair,

@@ -1,10 +1,9 @@
 Utilisation
 ===========
 
-The prototype fills @@RUN: placed slice logic cells of 84d4040@@ of the 83,640 slice
-logic cells of the LFE5U-85F (@@RUN: share@@) and @@RUN: DP16KD count@@ of its 208
-block RAMs on the release commit 84d4040 (release 2.0). Release 1.1 (929aae4) filled
-72,082 (86.2%) and 140. The tables below split these figures by the units of the
+The prototype fills 72,457 of the 83,640 slice logic cells of the LFE5U-85F (86.6%)
+and 140 of its 208 block RAMs on the release commit 84d4040 (release 2.0). Release
+1.1 (929aae4) filled 72,082 (86.2%) and 140. The tables below split these figures by the units of the
 specification's estimate table, in the same build order, with the estimate of each
 unit beside its count.
 
@@ -17,13 +16,17 @@ each table by unit below was copied from that file.
 The placed netlist is the routed netlist of a full run's seed, named with ``PLACED``.
 The table of commit 84d4040 counts that of seed 1 of its release run, the committed
 seed, placed with the band RAMs held (run record Release 2.0 run on commit 84d4040).
-@@RUN: where make pack and make utilisation ran (a clean checkout of 84d4040 whose
-synthesized netlist has the SHA-256 of the release run's), and the wall time of
-each@@. The table of commit 929aae4 counts seed 1 of its release run (run record
-Release 1.1 run on commit 929aae4), also placed with the band RAMs held. It was made
-on a clean checkout of 929aae4 into an empty build folder, whose synthesized netlist
-is identical to that of the release run, with the commands below (7 minutes 55
-seconds for ``make pack`` and 3 minutes 19 seconds for ``make utilisation``):
+``make pack`` and ``make utilisation PLACED=build/flow/seed1/routed.json`` ran in
+the release run's own checkout and build folder once its place and route had
+finished. They read the netlist of that run, whose synthesis stamp matched, so
+nothing was synthesized again. ``make pack`` wrote its log at 14:26:56 UTC and
+``make utilisation`` its table at 14:28:49, the hierarchical synthesis taking 106 s.
+The start of ``make pack`` was not recorded. The table of commit 929aae4 counts seed
+1 of its release run (run record Release 1.1 run on commit 929aae4), also placed with
+the band RAMs held. It was made on a clean checkout of 929aae4 into an empty build
+folder, whose synthesized netlist is identical to that of the release run, with the
+commands below (7 minutes 55 seconds for ``make pack`` and 3 minutes 19 seconds for
+``make utilisation``):
 
 .. code-block:: sh
 
@@ -54,56 +57,56 @@ way, on seed 1 of each release run.
      - Changed since 929aae4
    * - Host port, register bus, clock and SRAM wrappers
      - 2,045
-     - @@RUN: placed logic cells@@
-     - @@RUN: difference@@
+     - 1,767
+     - -278
      - five more copies of the core reset's last stage in the reset controller
        (93878f9, 006a6b3), the refusal reason of status event 5 in the integration
        cells (f532bed)
    * - RGMII MAC with pause-frame bridge
      - 5,011
-     - @@RUN: placed logic cells@@
-     - @@RUN: difference@@
+     - 4,439
+     - -572
      - none
    * - HyperRAM controller and object cache
      - 3,130
-     - @@RUN: placed logic cells@@
-     - @@RUN: difference@@
+     - 5,452
+     - +2,322
      - none
    * - Page scheduler and variable-data walker
      - 14,857
-     - @@RUN: placed logic cells@@
-     - @@RUN: difference@@
+     - 13,467
+     - -1,390
      - word 6 groups in admission, the clear set in the walker and fetcher, the cost
        term (a38456f, e0997f2, a1c1d90)
    * - Tile decoder lanes
      - 22,911
-     - @@RUN: placed logic cells@@
-     - @@RUN: difference@@
+     - 23,266
+     - +355
      - clear slots (a8c0fb4, acb83ca, bd9dd9c)
    * - Place, clip and merge, one per color
      - 13,498
-     - @@RUN: placed logic cells@@
-     - @@RUN: difference@@
+     - 13,399
+     - -99
      - none, each unit takes its own copy of the core reset (93878f9)
    * - Band store and line sequencer
      - 7,248
-     - @@RUN: placed logic cells@@
-     - @@RUN: difference@@
+     - 7,250
+     - +2
      - per-color address register copies (394d6c3)
    * - Head link transmitters
      - 3,128
-     - @@RUN: placed logic cells@@
-     - @@RUN: difference@@
+     - 3,159
+     - +31
      - none
    * - Trace capture
      - 254
-     - @@RUN: placed logic cells@@
-     - @@RUN: difference@@
+     - 258
+     - +4
      - none
    * - Total
      - 72,082
-     - @@RUN: placed logic cells@@
-     - @@RUN: difference@@, against at most +7,208
+     - 72,457
+     - +375, against at most +7,208
      -
 
 The change was sized out of context before the release run. The scheduler gained 150
@@ -114,8 +117,15 @@ slots). The levers alone gave 72,160 placed cells on commit 93878f9, 78 more tha
 929aae4 (run record Routing levers on commit 93878f9). Those runs lead you to expect
 about 600 cells more in all, well inside the limit. A placed figure of one unit is
 good only to a few hundred cells (section Utilisation by unit), so the limit is
-judged on the total. @@RUN: one or two sentences on the measured total against the
-limit and any unit that moved by more than the expected amount@@
+judged on the total.
+
+The release run measured 72,457 placed cells, 375 more than 929aae4 and 6,833 inside
+the limit. The units moved by far more than the change. The HyperRAM controller,
+whose RTL and hierarchical synthesis (3,008 logic cells) did not change, gained 2,322
+placed cells, while the scheduler lost 1,390, the MAC 572 and the host port 278. Counted
+by source file the HyperRAM controller gained 1,720 and the scheduler lost 932, so
+the flat synthesis has moved logic at the boundary between the fetcher and the
+HyperRAM arbiter from one name to the other. This was not traced further.
 
 .. list-table:: Utilisation by unit on commit 84d4040
    :header-rows: 1
@@ -136,133 +146,133 @@ limit and any unit that moved by more than the expected amount@@
      - 1
      - 2,000
      - 2
-     - @@RUN: LUT4@@
-     - @@RUN: CCU2C@@
-     - @@RUN: FF@@
-     - @@RUN: DPR16X4@@
-     - @@RUN: DP16KD@@
-     - @@RUN: logic cells@@
-     - @@RUN: placed logic cells@@
-     - @@RUN: by source file@@
+     - 2,121
+     - 163
+     - 1,699
+     - 28
+     - 0
+     - 2,615
+     - 1,767
+     - 1,767
    * - RGMII MAC with pause-frame bridge
      - 1
      - 3,000
      - 4
-     - @@RUN: LUT4@@
-     - @@RUN: CCU2C@@
-     - @@RUN: FF@@
-     - @@RUN: DPR16X4@@
-     - @@RUN: DP16KD@@
-     - @@RUN: logic cells@@
-     - @@RUN: placed logic cells@@
-     - @@RUN: by source file@@
+     - 3,006
+     - 808
+     - 3,268
+     - 68
+     - 6
+     - 5,030
+     - 4,439
+     - 4,709
    * - HyperRAM controller and object cache
      - 1
      - 2,400
      - 4
-     - @@RUN: LUT4@@
-     - @@RUN: CCU2C@@
-     - @@RUN: FF@@
-     - @@RUN: DPR16X4@@
-     - @@RUN: DP16KD@@
-     - @@RUN: logic cells@@
-     - @@RUN: placed logic cells@@
-     - @@RUN: by source file@@
+     - 2,326
+     - 323
+     - 1,601
+     - 6
+     - 10
+     - 3,008
+     - 5,452
+     - 4,780
    * - Page scheduler and variable-data walker
      - 1
      - 3,000
      - 8
-     - @@RUN: LUT4@@
-     - @@RUN: CCU2C@@
-     - @@RUN: FF@@
-     - @@RUN: DPR16X4@@
-     - @@RUN: DP16KD@@
-     - @@RUN: logic cells@@
-     - @@RUN: placed logic cells@@
-     - @@RUN: by source file@@
+     - 9,626
+     - 2,173
+     - 6,753
+     - 71
+     - 8
+     - 14,398
+     - 13,467
+     - 13,789
    * - Tile decoder lanes
      - 8
      - 20,800
      - 32
-     - @@RUN: LUT4@@
-     - @@RUN: CCU2C@@
-     - @@RUN: FF@@
-     - @@RUN: DPR16X4@@
-     - @@RUN: DP16KD@@
-     - @@RUN: logic cells@@
-     - @@RUN: placed logic cells@@
-     - @@RUN: by source file@@
+     - 15,040
+     - 2,480
+     - 9,016
+     - 392
+     - 24
+     - 22,352
+     - 23,266
+     - 23,266
    * - Place, clip and merge, one per color
      - 4
      - 11,200
      - 8
-     - @@RUN: LUT4@@
-     - @@RUN: CCU2C@@
-     - @@RUN: FF@@
-     - @@RUN: DPR16X4@@
-     - @@RUN: DP16KD@@
-     - @@RUN: logic cells@@
-     - @@RUN: placed logic cells@@
-     - @@RUN: by source file@@
+     - 18,456
+     - 320
+     - 11,280
+     - 0
+     - 0
+     - 19,096
+     - 13,399
+     - 13,399
    * - Band store and line sequencer
      - 1
      - 1,800
      - 64
-     - @@RUN: LUT4@@
-     - @@RUN: CCU2C@@
-     - @@RUN: FF@@
-     - @@RUN: DPR16X4@@
-     - @@RUN: DP16KD@@
-     - @@RUN: logic cells@@
-     - @@RUN: placed logic cells@@
-     - @@RUN: by source file@@
+     - 6,253
+     - 359
+     - 2,071
+     - 64
+     - 64
+     - 7,355
+     - 7,250
+     - 7,362
    * - Head link transmitters
      - 12
      - 4,200
      - 12
-     - @@RUN: LUT4@@
-     - @@RUN: CCU2C@@
-     - @@RUN: FF@@
-     - @@RUN: DPR16X4@@
-     - @@RUN: DP16KD@@
-     - @@RUN: logic cells@@
-     - @@RUN: placed logic cells@@
-     - @@RUN: by source file@@
+     - 2,934
+     - 90
+     - 1,790
+     - 0
+     - 12
+     - 3,114
+     - 3,159
+     - 3,127
    * - Trace capture
      - 1
      - 2,000
      - 16
-     - @@RUN: LUT4@@
-     - @@RUN: CCU2C@@
-     - @@RUN: FF@@
-     - @@RUN: DPR16X4@@
-     - @@RUN: DP16KD@@
-     - @@RUN: logic cells@@
-     - @@RUN: placed logic cells@@
-     - @@RUN: by source file@@
+     - 219
+     - 14
+     - 372
+     - 0
+     - 16
+     - 247
+     - 258
+     - 258
    * - Total
      -
      - 50,400
      - 150
-     - @@RUN: LUT4@@
-     - @@RUN: CCU2C@@
-     - @@RUN: FF@@
-     - @@RUN: DPR16X4@@
-     - @@RUN: DP16KD@@
-     - @@RUN: logic cells@@
-     - @@RUN: placed logic cells@@
-     - @@RUN: by source file@@
+     - 59,981
+     - 6,730
+     - 37,850
+     - 629
+     - 140
+     - 77,215
+     - 72,457
+     - 72,457
    * - Flat synthesis
      -
      -
      -
-     - @@RUN: LUT4@@
-     - @@RUN: CCU2C@@
-     - @@RUN: FF@@
-     - @@RUN: DPR16X4@@
-     - @@RUN: DP16KD@@
-     - @@RUN: logic cells@@
-     - @@RUN: placed logic cells@@
+     - 52,286
+     - 6,336
+     - 36,948
+     - 628
+     - 140
+     - 68,726
+     - 72,457
      -
 
 The columns are those of the table of 929aae4 below, and the section Units and

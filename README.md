@@ -53,9 +53,9 @@ the release notes. The run holds the band store's 64 block RAMs at the locations
 
 | Target | What it does | Time |
 |---|---|---|
-| `make full` | The full-size cases (dense, paint_order, masked256, mask_edges, spot_dense and spot_edges) and the object stream under the whole dense page in the top-level testbench (seven runs, five at a time on a profile-guided simulator), beside place and route on seeds 1 to 4 with timing, crossing and placement reports, outside CI | @@RUN: wall time of the cases@@ for the cases; @@RUN: shortest and longest seed@@ a seed, against a 4-hour limit (release run, 9 cores) |
+| `make full` | The full-size cases (dense, paint_order, masked256, mask_edges, spot_dense and spot_edges) and the object stream under the whole dense page in the top-level testbench (seven runs, five at a time on a profile-guided simulator), beside place and route on seeds 1 to 4 with timing, crossing and placement reports, outside CI | 1 h 25 min for the cases; 29 to 35 min a seed, against a 4-hour limit (release run with `FULL_JOBS=7`, 11 cores) |
 | `make model` | Both Murphi models and their variants with rumur, outside CI | @@RUN: wall time of make model@@ |
-| `make coverage` | Every unit testbench and the short top-level scenarios with Verilator line coverage, against 90%, outside CI | @@RUN: wall time of make coverage@@ on 2 cores |
+| `make coverage` | Every unit testbench and the short top-level scenarios with Verilator line coverage, against 90%, outside CI | 35 min on 2 cores |
 | `make netlist-smoke` | The top-level `clean` scenario on the synthesized `rme_prototype`, outside CI | @@RUN: wall time of make netlist-smoke@@ |
 | `make utilisation` | Cells of every unit from a synthesis with the hierarchy kept, beside the estimates, from the routed netlist of a full run's seed (`PLACED=`, `doc/utilisation.rst`) | 10 min, most of it the hierarchical synthesis |
 | `make congestion SEED=n` | Router2 heatmaps of one seed and the overuse by unit, outside CI | 90 min |
@@ -70,30 +70,30 @@ The out-of-context figures of each unit are in the records under `runs/`.
 
 | Target of the requirements | Status | Figure | Commit, record |
 |---|---|---|---|
-| About 50,000 LUTs | not met | @@RUN: slice logic cells after packing and their share, LUT4, CCU2C, FF, DPR16X4 and DP16KD of the synthesis@@; placed cells by unit on seed 1: scheduler @@RUN@@ against 3,000, band store and sequencer @@RUN@@ against 1,800, merge units @@RUN@@ against 11,200, decoder lanes @@RUN@@ against 20,800 | 84d4040, `doc/utilisation.rst` |
-| Spot-color knockout groups, line for line | @@RUN: met or not met@@ | ten spot scenarios in CI (three refusals, `spot_last`, `spot_bank_reuse`, `spot_corrupt`, `spot_masked256_worst`, `spot_mixed` and two resets) @@RUN: result@@; full-size `spot_dense` at 7,375 lines a second @@RUN: result, bands measured and smallest finish margin@@ and `spot_edges` @@RUN: result, bands measured and smallest finish margin@@ (`spot_edges` also passed at full size on cf51b98); every release 1.1 case expands byte for byte as in 929aae4 (`release_identity`, in CI) | 84d4040, `runs/release_run_84d4040.rst`; cf51b98 |
-| Spot-color change under a tenth more logic (at most 7,208 cells over 72,082) | @@RUN: met or not met@@ | @@RUN: placed logic cells of 84d4040 less the 72,082 of 929aae4@@ cells, the routing levers included; out of context the change added 150 logic cells to the scheduler and 46 to each decoder lane, and the levers gave 72,160 cells on 93878f9 | 84d4040, `doc/utilisation.rst`; `runs/scheduler_groups_ooc.rst`, `runs/decoder_ooc.md`, `runs/routing_levers_93878f9.rst` |
-| Core at 50 MHz, every interface at full rate | @@RUN: met on which seeds@@ | @@RUN: core, hyperram, link_left, link_right, eth_tx, eth_rx and usb ranges over the four seeds against 50, 100, 100, 100, 125, 125 and 60 MHz; hold violations; crossings within bounds on each seed@@ | 84d4040, `runs/release_run_84d4040.rst` |
-| Routing on every seed within the flow's 4-hour limit | @@RUN: met or not met@@ | @@RUN: wall time of seeds 1 to 4@@ with the band RAMs held, and the committed seed 1 @@RUN: packed or not@@; the levers' run on 93878f9 routed seeds 1 to 4 in 27, 39, 26 and 40 min, where 929aae4 took 33 min to 1 h 44 min | 84d4040, `runs/release_run_84d4040.rst`; 93878f9, `runs/routing_levers_93878f9.rst` |
-| 7,375 lines a second with four layers over every pixel, line for line | @@RUN: met or not met@@ | dense, paint_order, masked256 and mask_edges @@RUN: result, and the smallest finish margin of each@@, every band measured against its own figure | 84d4040, `runs/release_run_84d4040.rst` |
-| Each line within one line period | @@RUN: met or not met@@ | @@RUN: longest prototype line time against 135.59 us and silicon time against 16.95 us over the full-size cases@@ | 84d4040 |
-| Downloads at the wire rate when idle | @@RUN: met or not met@@ | @@RUN: MB/s of object data and share of the wire's 117.52 MB/s in idle_stream@@ (`idle_stream`, in CI) | 84d4040 |
-| Downloads beside a printing page | @@RUN: floor met or not@@ | @@RUN: MB/s of medium_pause_dense@@ under dense's first 64 lines (`medium_pause_dense`, in CI) and @@RUN: MB/s of full_pause_dense@@ under the whole page (`full_pause_dense`) against the derived 66.5 MB/s floor, the bursts at a long wait's end completing within @@RUN: longest completion@@ of 280 cycles | 84d4040, `runs/long_wait_bound.rst` |
-| Corrupt tiles flagged, memory stalls, dropped frames, resets mid-page, dropped triggers | @@RUN: met or not met@@ | @@RUN: how many of the 54 top-level scenarios pass in CI@@, with `ten_reports` the one listed known miss | 84d4040 |
-| Lost PHY clock or link mid-page | @@RUN: met or not met@@ | RXC lost for 30 us and 2 ms and the PHY link lost mid-page, the page finished from the cache (`rxc_short`, `rxc_long`, `link_lost`, in CI) @@RUN: result@@ | 84d4040 |
-| HyperRAM capture over drift | @@RUN: met in simulation or not@@ | drift_hop, drift_swing and drift_lane in CI (@@RUN: most clocks held in a band@@ against 2,374); 400 ps across the budget pages with one slot hop each (1,246 to 1,327 clocks held) on 2ea6ae7, before the arbiter's second write | 84d4040; 2ea6ae7, `runs/toptb_drift.rst` |
+| About 50,000 LUTs | not met | 72,457 slice logic cells (86.6%), 52,286 LUT4, 6,336 CCU2C, 36,948 FF, 628 DPR16X4, 140 DP16KD; placed cells by unit on seed 1: scheduler 13,467 against 3,000, band store and sequencer 7,250 against 1,800, merge units 13,399 against 11,200, decoder lanes 23,266 against 20,800 | 84d4040, `doc/utilisation.rst` |
+| Spot-color knockout groups, line for line | met | ten spot scenarios in CI (three refusals, `spot_last`, `spot_bank_reuse`, `spot_corrupt`, `spot_masked256_worst`, `spot_mixed` and two resets) all passed; full-size `spot_dense` at 7,375 lines a second passed with every line equal to the model and a smallest finish margin of 23,577 cycles over 1,024 of 1,024 bands, and `spot_edges` passed with 2,945 cycles over 128 of 128 bands (`spot_edges` also passed at full size on cf51b98); every release 1.1 case expands byte for byte as in 929aae4 (`release_identity`, in CI) | 84d4040, `runs/release_run_84d4040.rst`; cf51b98 |
+| Spot-color change under a tenth more logic (at most 7,208 cells over 72,082) | met | 72,457 placed logic cells, 375 more than the 72,082 of 929aae4, the routing levers included; out of context the change added 150 logic cells to the scheduler and 46 to each decoder lane, and the levers gave 72,160 cells on 93878f9 | 84d4040, `doc/utilisation.rst`; `runs/scheduler_groups_ooc.rst`, `runs/decoder_ooc.md`, `runs/routing_levers_93878f9.rst` |
+| Core at 50 MHz, every interface at full rate | met on all four seeds | core 65.11, 63.33, 63.80 and 66.48 MHz (50); hyperram 143.95 to 155.42 (100); link_left 137.65 to 152.11 and link_right 125.49 to 135.98 (100); eth_tx 162.05 to 182.48 and eth_rx 147.47 to 171.26 (125); usb 123.95 to 134.48 (60); 0 hold violations; 30 crossings within bounds on each seed | 84d4040, `runs/release_run_84d4040.rst` |
+| Routing on every seed within the flow's 4-hour limit | met | seeds 1 to 4 routed in 29, 29, 31 and 35 min with the band RAMs held, and the committed seed 1 was packed; the levers' run on 93878f9 routed seeds 1 to 4 in 27, 39, 26 and 40 min, where 929aae4 took 33 min to 1 h 44 min | 84d4040, `runs/release_run_84d4040.rst`; 93878f9, `runs/routing_levers_93878f9.rst` |
+| 7,375 lines a second with four layers over every pixel, line for line | met | dense, paint_order, masked256 and mask_edges match every line, every band measured against its own figure and within it (smallest margins 18,968, 1,530, 4,709 and 2,819 cycles) | 84d4040, `runs/release_run_84d4040.rst` |
+| Each line within one line period | met | at most 14.19 us prototype (limit 135.59), 14.064 us silicon (limit 16.95) over every line of the seven full-size runs | 84d4040 |
+| Downloads at the wire rate when idle | met | 115.8 MB/s of object data, 98.5% of the wire's 117.52 MB/s for the stream (`idle_stream`, in CI) | 84d4040 |
+| Downloads beside a printing page | floor met | 85.0 MB/s under dense's first 64 lines (`medium_pause_dense`, in CI) and 72.9 MB/s under the whole page (`full_pause_dense`) against the derived 66.5 MB/s floor, the bursts at a long wait's end completing within 270 of 280 cycles | 84d4040, `runs/long_wait_bound.rst` |
+| Corrupt tiles flagged, memory stalls, dropped frames, resets mid-page, dropped triggers | met except `ten_reports` | 53 of the 54 top-level scenarios pass in CI, with `ten_reports` the one listed known miss | 84d4040 |
+| Lost PHY clock or link mid-page | met | RXC lost for 30 us and 2 ms and the PHY link lost mid-page, the page finished from the cache (`rxc_short`, `rxc_long`, `link_lost`, in CI), all three passed | 84d4040 |
+| HyperRAM capture over drift | met in simulation | drift_hop, drift_swing and drift_lane in CI (at most 1,362 clocks held in a band against 2,374); 400 ps across the budget pages with one slot hop each (1,246 to 1,327 clocks held) on 2ea6ae7, before the arbiter's second write | 84d4040; 2ea6ae7, `runs/toptb_drift.rst` |
 | Protocol models | @@RUN: met or not met@@ | @@RUN: runs passed of 11 and wall time@@, the variants without the RR-3 rule and with an object end in the window failing as they must | 84d4040, `doc/protocol_models.rst` |
 | Every port with its pin and I/O standard | met | the LPF of release 1.1, unchanged (`git diff 929aae4 84d4040 -- fpga/rme_top.lpf` is empty); the pin plan generated from it and compared in `make pins`, which passes on 84d4040 | 84d4040, `doc/pin_plan.rst` |
-| 90% line coverage | @@RUN: met or not met@@ | @@RUN: share of the RTL lines covered and the line count@@ over every unit testbench and the 54 short top-level scenarios | 84d4040 |
+| 90% line coverage | met | 97.5% of 6,112 RTL lines over every unit testbench and the 54 short top-level scenarios | 84d4040 |
 | Smoke test on the netlist | @@RUN: met or not met@@ | `clean` on the synthesized `rme_prototype` @@RUN: result@@ | 84d4040 |
-| No unknown control output after reset (Icarus) | @@RUN: met or not met@@ | power-up, nine register accesses, a 64-byte download and a link_left reset with no control pin or handshake unknown (in CI) @@RUN: result@@ | 84d4040, `runs/four_state.rst` |
-| CI near twenty minutes | @@RUN: met or not met@@ | `.ci/run` on a clean checkout with an empty HOME @@RUN: result, wall time and load at start@@ | 84d4040 |
+| No unknown control output after reset (Icarus) | met | power-up, nine register accesses, a 64-byte download and a link_left reset with no control pin or handshake unknown (in CI), passed | 84d4040, `runs/four_state.rst` |
+| CI near twenty minutes | met | `.ci/run` on a clean checkout with an empty HOME passed in 12 min 22 s, starting at a load of 9.3 | 84d4040 |
 
 ## Known issues
 
 ### Targets not met
 
-- **Area.** The design fills @@RUN: share of the slice logic cells on 84d4040@@ of
+- **Area.** The design fills 86.6% of
   the slice logic cells against the estimate of about 50,000 LUTs, and the aim of 78%
   (about 65,200 cells) for the spot-color change stays missed. Three reductions were
   made and recorded, each worth under 500 cells: the merge pipeline's join test
