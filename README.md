@@ -54,9 +54,9 @@ the release notes. The run holds the band store's 64 block RAMs at the locations
 | Target | What it does | Time |
 |---|---|---|
 | `make full` | The full-size cases (dense, paint_order, masked256, mask_edges, spot_dense and spot_edges) and the object stream under the whole dense page in the top-level testbench (seven runs, five at a time on a profile-guided simulator), beside place and route on seeds 1 to 4 with timing, crossing and placement reports, outside CI | 1 h 25 min for the cases; 29 to 35 min a seed, against a 4-hour limit (release run with `FULL_JOBS=7`, 11 cores) |
-| `make model` | Both Murphi models and their variants with rumur, outside CI | @@RUN: wall time of make model@@ |
+| `make model` | Both Murphi models and their variants with rumur, outside CI | 4 min |
 | `make coverage` | Every unit testbench and the short top-level scenarios with Verilator line coverage, against 90%, outside CI | 35 min on 2 cores |
-| `make netlist-smoke` | The top-level `clean` scenario on the synthesized `rme_prototype`, outside CI | @@RUN: wall time of make netlist-smoke@@ |
+| `make netlist-smoke` | The top-level `clean` scenario on the synthesized `rme_prototype`, outside CI | 19 min |
 | `make utilisation` | Cells of every unit from a synthesis with the hierarchy kept, beside the estimates, from the routed netlist of a full run's seed (`PLACED=`, `doc/utilisation.rst`) | 10 min, most of it the hierarchical synthesis |
 | `make congestion SEED=n` | Router2 heatmaps of one seed and the overuse by unit, outside CI | 90 min |
 | `make -C tb/bandstore compare` | The band store against that of release 1.1 (929aae4, taken from git), cycle for cycle on random requests, and a Yosys equivalence proof of the line sequencer against release 1.1's, outside CI | 4 min |
@@ -82,10 +82,10 @@ The out-of-context figures of each unit are in the records under `runs/`.
 | Corrupt tiles flagged, memory stalls, dropped frames, resets mid-page, dropped triggers | met except `ten_reports` | 53 of the 54 top-level scenarios pass in CI, with `ten_reports` the one listed known miss | 84d4040 |
 | Lost PHY clock or link mid-page | met | RXC lost for 30 us and 2 ms and the PHY link lost mid-page, the page finished from the cache (`rxc_short`, `rxc_long`, `link_lost`, in CI), all three passed | 84d4040 |
 | HyperRAM capture over drift | met in simulation | drift_hop, drift_swing and drift_lane in CI (at most 1,362 clocks held in a band against 2,374); 400 ps across the budget pages with one slot hop each (1,246 to 1,327 clocks held) on 2ea6ae7, before the arbiter's second write | 84d4040; 2ea6ae7, `runs/toptb_drift.rst` |
-| Protocol models | @@RUN: met or not met@@ | @@RUN: runs passed of 11 and wall time@@, the variants without the RR-3 rule and with an object end in the window failing as they must | 84d4040, `doc/protocol_models.rst` |
+| Protocol models | met | 11 of 11 runs passed in 4 min 7 s, the variants without the RR-3 rule and with an object end in the window failing as they must | 84d4040, `doc/protocol_models.rst` |
 | Every port with its pin and I/O standard | met | the LPF of release 1.1, unchanged (`git diff 929aae4 84d4040 -- fpga/rme_top.lpf` is empty); the pin plan generated from it and compared in `make pins`, which passes on 84d4040 | 84d4040, `doc/pin_plan.rst` |
 | 90% line coverage | met | 97.5% of 6,112 RTL lines over every unit testbench and the 54 short top-level scenarios | 84d4040 |
-| Smoke test on the netlist | @@RUN: met or not met@@ | `clean` on the synthesized `rme_prototype` @@RUN: result@@ | 84d4040 |
+| Smoke test on the netlist | met | `clean` on the synthesized `rme_prototype` passed, every line matched | 84d4040 |
 | No unknown control output after reset (Icarus) | met | power-up, nine register accesses, a 64-byte download and a link_left reset with no control pin or handshake unknown (in CI), passed | 84d4040, `runs/four_state.rst` |
 | CI near twenty minutes | met | `.ci/run` on a clean checkout with an empty HOME passed in 12 min 22 s, starting at a load of 9.3 | 84d4040 |
 
