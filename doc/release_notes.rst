@@ -10,8 +10,8 @@ a spot ink printed on one of the four color channels clears the process inks ben
 it. It also holds two routing levers, the top-level tests that release 1.1 lacked and
 the fix of status event 5. The pins, I/O standards and clock constraints are those of
 release 1.1, because ``fpga/rme_top.lpf`` has not changed. Every result below comes
-from the release run, made from clean checkouts of that commit into empty build
-folders (run record Release 2.0 run on commit 84d4040).
+from the release run, made from a clean clone of that commit into an empty build
+folder (run record Release 2.0 run on commit 84d4040).
 
 .. list-table:: Release 2.0
    :header-rows: 1

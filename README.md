@@ -17,7 +17,7 @@ decided something under `runs/` (start with `runs/README.rst`).
 Release 2.0 is commit 84d4040. It is release 1.1 (929aae4) with spot-color
 knockout groups, two routing levers, the top-level tests that release 1.1 lacked and
 the fix of status event 5, on the pins and clock constraints of release 1.1. Its
-release run was made from clean checkouts of that commit into empty build folders
+release run was made from a clean clone of that commit into an empty build folder
 (`.ci/run`, `make full` with all four seeds and every full-size case, `make
 coverage`, `make netlist-smoke` and `make model`, record
 `runs/release_run_84d4040.rst`), and the figures below come from it unless the row
