@@ -86,7 +86,7 @@ The out-of-context figures of each unit are in the records under `runs/`.
 | Every port with its pin and I/O standard | met | the LPF of release 1.1, unchanged (`git diff 929aae4 84d4040 -- fpga/rme_top.lpf` is empty); the pin plan generated from it and compared in `make pins`, which passes on 84d4040 | 84d4040, `doc/pin_plan.rst` |
 | 90% line coverage | met | 97.5% of 6,112 RTL lines over every unit testbench and the 54 short top-level scenarios | 84d4040 |
 | Smoke test on the netlist | met | `clean` on the synthesized `rme_prototype` passed, every line matched | 84d4040 |
-| No unknown control output after reset (Icarus) | met | power-up, nine register accesses, a 64-byte download and a link_left reset with no control pin or handshake unknown (in CI), passed | 84d4040, `runs/four_state.rst` |
+| No unknown control output after reset (Icarus) | met | power-up, nine register accesses, a 64-byte download and a link_left reset with no control pin or handshake unknown (in CI), passed; after the release the run also prints the short case's page on both link sides against the model and resets the core (7e18da3, `tb/xprop/README.rst`) | 84d4040, `runs/four_state.rst` |
 | CI near twenty minutes | met | `.ci/run` on a clean checkout with an empty HOME passed in 12 min 22 s, starting at a load of 9.3 | 84d4040 |
 
 ## Known issues
@@ -205,4 +205,15 @@ The out-of-context figures of each unit are in the records under `runs/`.
 
 ## After release 2.0
 
-No commit follows 84d4040 on the main line yet.
+These commits on the main line are not part of release 2.0. The RTL and the flow are
+those of the release; only testbenches, documents, records and the pin plan's
+generated text changed.
+
+| Commit | Change | Checked by |
+|---|---|---|
+| 1ce8e55, c8de078, 02ef896, dbc1226 | Hand-off documents, the release run record and the routing levers' record brought to the release; the pin plan's text in `scripts/check_pins.py` | `.ci/run` (`make pins` compares the pin plan) |
+| 09a4b2b | The top-level stand-in takes the merge units' and line sequencer's reset copies, so `make -C tb/top DUT=stub` builds again | `make -C tb/top DUT=stub clean` passed |
+| 7e18da3 | The four-state run prints the short case's page on both link sides, compares its frames with the model's lines and resets the core; `make -C tb/xprop early_release` is a listed known miss | `make xprop` in `.ci/run` |
+
+The spot_dense and spot_edges full-size cases also passed alone on cf51b98, the spot
+RTL before the routing levers (spot_dense in 1 h 36 min).
