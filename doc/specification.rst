@@ -538,6 +538,49 @@ placements start in the band, one read of their records (24 bytes each). A read 
 bytes is split into ceil(B / 512) bursts, each of 512 bytes except the last, and the
 reads figure counts bursts. The bytes figure is the sum of every read's bytes.
 
+HyperRAM read cost
+~~~~~~~~~~~~~~~~~~
+
+Every figure of this specification that counts HyperRAM time takes the cost of a
+burst from the table below. A burst of W words occupies D + W + 4 clocks, D for the
+command and latency count and 4 from the last data clock to the next burst's command.
+After the last data clock of a read, CS# stays low with CK held low for a read end
+hold of ceil(R / 2) + 1 more clocks, so that the last beat is captured before the
+device may release DQ. R is the read round trip in beats (4 to 11) that start-up
+measures. A read therefore occupies D + W + 4 + ceil(R / 2) + 1 clocks. A write has no
+hold.
+
+.. list-table:: HyperRAM burst cost at R = 11
+   :header-rows: 1
+
+   * - Burst
+     - D
+     - Clocks for W words
+     - Overhead
+   * - Read, single latency
+     - 9
+     - W + 20
+     - 20
+   * - Read, doubled latency
+     - 15
+     - W + 26
+     - 26
+   * - Write, single latency
+     - 9
+     - W + 13
+     - 13
+   * - Write, doubled latency
+     - 15
+     - W + 19
+     - 19
+
+The figures are taken at R = 11, the longest round trip that start-up accepts, whose
+hold of 7 clocks the sequencer also uses until R has been measured. A shorter round
+trip only shortens the reads, so the figures then overstate them. The device can
+double the latency of any burst, so admission, the finish figure and its allowances
+count every read at doubled latency: 26 clocks a burst plus one clock for every 2
+bytes. This is the read cost wherever it is used below.
+
 Finish figure
 ~~~~~~~~~~~~~
 
@@ -561,15 +604,15 @@ placements in fetch order, which is paint order with list order on ties:
    room appears. Then 8 cycles of set-up follow.
 3. The placement's tile-row headers are read, each followed by T, then its mask
    chunk, then the line blocks of each tile row. A read of B bytes in n bursts takes
-   19n + B / 2 clocks, and the line of a lane has arrived when the burst that holds
-   its last byte ends.
+   26n + B / 2 clocks (the read cost), and the line of a lane has arrived when the
+   burst that holds its last byte ends.
 4. A lane starts the placement when it has finished the one before and its line has
    arrived, and it finishes cost(p, l) core cycles later, the disabled colors'
    blocks and the clears included.
 
 The figure is the latest lane finish (or the end of the last read, if later), rounded
 up to whole core cycles, plus 64 cycles for the last token to reach the band end. T
-is 24 core cycles. Ahead of step 1 the figure adds 2,374 clocks (1,187 core cycles)
+is 24 core cycles. Ahead of step 1 the figure adds 2,724 clocks (1,362 core cycles)
 for the HyperRAM controller's phase tracking, which holds the band's reads while it
 runs (see the HyperRAM controller and PHY document, section Phase tracking):
 
@@ -578,16 +621,16 @@ runs (see the HyperRAM controller and PHY document, section Phase tracking):
 
    * - Hold
      - Clocks
-   * - One slot hop, 48 settling reads of 43 clocks (an 8-word CR0 read at doubled
-       latency, 15 + 8 + 4 clocks, and up to two tap moves of 8 clocks)
-     - 2,064
-   * - One keep-alive, 2 settling reads of 43 clocks
-     - 86
+   * - One slot hop, 48 settling reads of 50 clocks (an 8-word CR0 read at the read
+       cost, 15 + 8 + 4 + 7 clocks, and up to two tap moves of 8 clocks)
+     - 2,400
+   * - One keep-alive, 2 settling reads of 50 clocks
+     - 100
    * - Tap moves, one for every 4,096 clocks of the 108,474-clock band period and one
        more, 28 moves of 8 clocks
      - 224
    * - Allowance
-     - 2,374
+     - 2,724
 
 A hold delays every later read and lane by at most its own length, so counting all
 of them at the band start bounds them wherever they fall. One hop is counted because
@@ -636,28 +679,32 @@ admission a page in which any band exceeds one of these budgets.
      - 1,280
    * - HyperRAM bytes
      - 131,072
-   * - HyperRAM clocks, 19 per burst plus one per 2 bytes
+   * - HyperRAM clocks, the read cost of every burst plus one per 2 bytes
      - 81,355 (75% of the band period)
    * - Finish figure
      - 54,000 core cycles
 
 The budgets cannot all be reached in one band: 1,280 bursts and 131,072 bytes would
-take 19 x 1,280 + 131,072 / 2 = 89,856 clocks, above the clock budget. The burst budget
+take 26 x 1,280 + 131,072 / 2 = 98,816 clocks, above the clock budget. The burst budget
 itself can be reached: a band has at most 256 placements of at most 5 reads each and
 2 reads of the walker, and every burst after a read's first carries 512 bytes, so
 1,280 bursts fit within the byte and clock budgets. A page at one
 limit therefore stays below the others.
 
+Every read is a whole number of words and the read cost is even, so the clock figure
+of a band is always even. A band can therefore reach 81,354 clocks but never the
+budget of 81,355 itself, and 81,356 is the least figure over it.
+
 The clock budget leaves a quarter of the band for the gaps between the fetcher's
 dependent reads (a tile-row header before its line blocks) and for downloads. It is
 set by the masked design case below: four layers of 256-pixel objects under masks,
 placed at a y that is not a multiple of 8, cross two tile rows in many bands, and
-the worst band of the generated case then needs 647 bursts, 115,216 bytes and 69,901
-clocks (64% of the band). At the first budgets of 1,024 bursts, 98,304 bytes and
+the worst band of the case at 4:1 then needs 647 bursts, 115,216 bytes and 74,430
+clocks (68.6% of the band). At the first budgets of 1,024 bursts, 98,304 bytes and
 65,084 clocks that page was refused, so the budgets were raised to admit the design
 case. Its worst band in theory is the one where one row of stacked objects ends and
-the next starts, with 256 placements, 775 bursts, 118,800 bytes and 74,125 clocks
-(68.3%). It fits, and it uses the whole placement budget.
+the next starts, with 256 placements, 775 bursts, 118,800 bytes and 79,550 clocks
+(73.3%). It fits with 1,805 clocks to spare, and it uses the whole placement budget.
 
 The fetcher's reads follow each other with short gaps: a turnaround after a tile-row
 header or the walker's entry, and a placement's set-up. Download writes (port 2) and
@@ -672,21 +719,22 @@ turnaround or set-up, so the wait is one for lane room, the walker's merge ahead
 the first placement, the time between bands, or an idle fetcher. The walker's own
 reads share port 1 with admission, and they are never held back.
 
-A burst let in this way can delay the next read by at most its write data (128
-cycles, 256 HyperRAM clocks, during which the arbiter takes no request) and the burst
-itself (19 + 256 clocks at doubled latency), 531 clocks in all. A second burst is let
-in behind one in flight only 16 cycles after that one's last command word and after
-the last completion of ports 1 and 2. The one in flight starts within 6 clocks of
-either (the command FIFO's crossing and the sequencer's decode), or later by a hold
-of the phase tracking, which the figure counts on its own. It has then run for at
-least 26 clocks and ends at most 249 clocks later, before the second burst's
-256 clocks of data are in. A read therefore still waits for at most one burst's data
-and one burst, and the bound stays at 531 clocks. The finish figure
-adds 531 clocks at the band start, ahead of the first placement and ahead of every
-placement that waits for lane room. A wait for lane room can also fall between two
-bursts of one placement's line blocks. The burst taken there ends no later than the
-figure allows, because each of those waits ends no later than the room for the
-placement's whole segment, which the figure waits for.
+A burst let in this way can delay the next read by at most its write data (128 cycles,
+256 HyperRAM clocks, during which the arbiter takes no request) and the burst itself.
+The bound counts the burst at the read cost, 26 + 256 clocks at doubled latency, which
+covers a write (19 + 256) as well, so it is 256 + 26 + 256 = 538 clocks in all. A
+second burst is let in behind one in flight only 16 cycles after that one's last
+command word and after the last completion of ports 1 and 2. The one in flight starts
+within 6 clocks of either (the command FIFO's crossing and the sequencer's decode), or
+later by a hold of the phase tracking, which the figure counts on its own. It has then
+run for at least 26 clocks and ends at most 256 clocks later (a read of 282 clocks),
+no later than the second burst's 256 clocks of data are in. A read therefore still
+waits for at most one burst's data and one burst, and the bound stays at 538 clocks.
+The finish figure adds 538 clocks at the band start, ahead of the first placement and
+ahead of every placement that waits for lane room. A wait for lane room can also fall
+between two bursts of one placement's line blocks. The burst taken there ends no later
+than the figure allows, because each of those waits ends no later than the room for
+the placement's whole segment, which the figure waits for.
 
 The band-start allowance counts one burst. The scheduler therefore holds ports 1 and
 2 to one burst on the device (``other_hold``) whenever a band can be fetched, and lets
@@ -722,23 +770,25 @@ takes at most two of them, the second only behind the first on the device. The
 arbiter testbench checks the drain, and fails on an arbiter that clears its hold
 after the first completion and on one that takes the second burst without the 16
 cycles. The controller testbench measures the wait of a port 0 read at every point of
-a stream of 128-word writes under the hold and fails one that waits more than
-531 + 8 clocks beyond the read's own path, which it does without the 16 cycles (545
+a stream of 128-word writes under the hold. Its stream holds writes only, whose own
+bound is 256 + 19 + 256 = 531 clocks, so it fails a read that waits more than
+531 + 8 clocks beyond its own path, which it does without the 16 cycles (545
 clocks). The scheduler testbench checks that every read of ports 0 and 1 starts with
 the hold on, and the top-level testbench checks at every band start that the hold is
 on. At every band start, and wherever the fetcher or walker ends a long wait under
 the hold, it checks that at most two bursts of ports 1 and 2 are in flight and that
-they complete within 280 core cycles (the 531 clocks and the FIFO crossings both
-ways).
+they complete within 283 core cycles (the 538 clocks, 269 cycles, and 14 cycles of
+FIFO crossings both ways).
 
 Two bursts of ports 1 and 2 (an admission read and a download write, or two writes)
 can still be in flight at the band start, but only with the first on the device, so
 together they take no longer than the burst and data that the figure counts. The
-finish limit is the 54,237-cycle band period less 237 cycles: a burst
-of another port on the device at the band start (275 clocks, 138 cycles), which the
-figure now counts as well and which is kept as margin, and 100 ppm between the core
-clock and the encoder (6 cycles). A lane finish within the limit therefore meets the
-band's deadline with downloads and admission running.
+finish limit of 54,000 cycles is the 54,237-cycle band period less a burst of another
+port on the device at the band start (26 + 256 = 282 clocks at the read cost, 141
+cycles), which the figure now counts as well and which is kept as margin, less 100 ppm
+between the core clock and the encoder (6 cycles), and less 90 cycles spare. A lane
+finish within the limit therefore meets the band's deadline with downloads and
+admission running.
 
 When idle, the engine keeps up with the wire. A 1,024-byte data frame takes 1,078
 byte times at 8 ns (preamble and SFD 8, MAC header 14, download header 16, data
@@ -786,14 +836,15 @@ which ``medium_pause_dense`` prints, the figures of its budget table give:
    * - Floor, 140 - 72.2 - 1.3
      - 66.5 MB/s
 
-The dense page compresses to 78,290 bytes a band, not the 65,536 of the design
-point at 4:1, so its tile reads exceed the requirements' 60 MB/s. Sizes and margins
-(Downloads) counts the same band at 19 clocks a burst and 1.86 bytes a clock and
-leaves 112.6 MB/s. The two figures contradict each other, and the floor keeps the
-requirements' efficiency. The 46.5 MB/s of a page at the clock budget stays the floor
-of the short case. Its own derivation (23,524 bytes a band, 21.7 MB/s of tile reads)
-would give about 117 MB/s of HyperRAM time, which is as much as the wire delivers, so
-the short case is bounded by the wire and the download engine, not by HyperRAM.
+The dense page compresses to 78,290 bytes a band, not the 65,536 of the design point
+at 4:1, so its tile reads exceed the requirements' 60 MB/s. Sizes and margins
+(Downloads) counts the busiest band of dense at the read cost of 26 clocks a burst and
+writes at 1.86 bytes a clock, and leaves 110.7 MB/s. The two figures contradict each
+other, and the floor keeps the requirements' efficiency. The 46.5 MB/s of a page at
+the clock budget stays the floor of the short case. Its own derivation (23,524 bytes a
+band, 21.7 MB/s of tile reads) would give about 117 MB/s of HyperRAM time, which is as
+much as the wire delivers, so the short case is bounded by the wire and the download
+engine, not by HyperRAM.
 
 The HyperRAM-side figures below are from the controller testbench (``tb_hyperram``,
 run at 30 ns and 25 ps taps). The host figures are from the top-level testbench, the
@@ -854,6 +905,29 @@ within these budgets, with objects at least 256 pixels wide, but while a page pr
 the engine reaches only the rates in the table above. The design case is four layers
 over every pixel, either four full-width objects or four layers of 256-pixel objects
 under masks at any position.
+
+Pages built with release 2.0's figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 counted a read at 19 clocks a burst, and a page carries no mark of the
+figures it was built with. Admission computes the clock figure of every band itself
+from the entry's reads and bytes at the read cost, so a release 2.0 page meets the
+clock budget exactly as a page built now does. A band that release 2.0 admitted, with
+19 x reads + bytes / 2 within 81,355 but 26 x reads + bytes / 2 above it, is refused
+with the clock reason (7).
+
+The finish figure is not recomputed. Admission checks the figure written in the budget
+entry against the 54,000-cycle limit, and the finish monitor measures the band against
+that same figure. A release 2.0 figure leaves out 7 clocks of every read burst on the
+band's path, 350 clocks of the phase tracking allowance and 7 clocks of every other
+port's burst that it counts, so it can be lower than the band's true figure by
+thousands of cycles. Such a page is admitted even when a page built now would be
+refused with the finish reason. A band that then takes longer than its written figure
+is counted in FINISH_OVERRUN, with the largest overrun in FINISH_OVERRUN_BAND, and
+nothing else happens. The walker's recount compares the reads, bytes, lane cycles and
+placements but not the finish figure, so the page is not spoiled for a budget
+difference. It is spoiled only if a line then leaves later than one line period after
+its trigger. You must therefore build every page again with the current page builder.
 
 Download protocol
 -----------------
