@@ -127,10 +127,11 @@ the link drains. The FIFO therefore never runs dry during a frame.
 HyperRAM time per band
 ----------------------
 
-A HyperRAM burst costs its overhead (13 clocks, or 19 at doubled latency, measured in
-the HyperRAM testbench) plus one clock for every 2 bytes. Reads and bytes follow the
-specification's fetch rules. The derivation assumes 4:1 compression, so a 256-pixel
-tile line of 64 bytes codes to 16 bytes, and it uses these sizes:
+A read burst costs the specification's read cost at R = 11 (20 clocks, or 26 at
+doubled latency) plus one clock for every 2 bytes. A write burst costs 13 or 19 clocks
+plus its data. Reads and bytes follow the specification's fetch rules. The derivation
+assumes 4:1 compression, so a 256-pixel tile line of 64 bytes codes to 16 bytes, and
+it uses these sizes:
 
 - a tile-row header of 16 lines: 8 x 16 + 8 = 136 bytes, one burst,
 - a line block of a full-width placement: 4 colors x 32 columns x 16 = 2,048 bytes,
@@ -152,28 +153,28 @@ which every placement also starts.
    * - Case
      - Bursts
      - Bytes
-     - Clocks at 13
-     - Clocks at 19
+     - Clocks at 20
+     - Clocks at 26
    * - Four full-width layers, y a multiple of 8
      - 134
      - 66,192
-     - 34,838 (32.1%)
-     - 35,642 (32.9%)
+     - 35,776 (33.0%)
+     - 36,580 (33.7%)
    * - Four full-width layers, straddling band
      - 138
      - 66,736
-     - 35,162 (32.4%)
-     - 35,990 (33.2%)
+     - 36,128 (33.3%)
+     - 36,956 (34.1%)
    * - 128 masked 256-pixel placements, y a multiple of 8
      - 391
      - 97,808
-     - 53,987 (49.8%)
-     - 56,333 (51.9%)
+     - 56,724 (52.3%)
+     - 59,070 (54.5%)
    * - 128 masked 256-pixel placements, straddling band
      - 647
      - 115,216
-     - 66,019 (60.9%)
-     - 69,901 (64.4%)
+     - 70,548 (65.0%)
+     - 74,430 (68.6%)
    * - Budget
      - 1,280
      - 131,072
@@ -184,8 +185,9 @@ Every row fits the budgets. The first budgets (1,024 bursts, 98,304 bytes and 65
 clocks) refused the masked design case with straddling bands, which is why they were
 raised. The worst band of that case in theory is the one where one row of stacked
 objects ends and the next starts, with 256 placements, 775 bursts, 118,800 bytes and
-74,125 clocks (68.3%), which uses the whole placement budget. The model's cases
-compress differently from 4:1:
+79,550 clocks (73.3%), which uses the whole placement budget and leaves 1,805 clocks
+of the clock budget. At release 2.0's 19 clocks a burst the same band took 74,125
+clocks. The model's cases compress differently from 4:1:
 
 .. list-table:: HyperRAM time per band, measured by the model
    :header-rows: 1
@@ -209,6 +211,54 @@ compress differently from 4:1:
      - 43,327 (39.9%)
      - 45,637 (42.1%)
 
+HyperRAM efficiency of the print reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements give HyperRAM 140 MB/s at 70% efficiency, that is 70% of its
+200 MB/s peak. The efficiency of the reads that printing issues is the share of their
+clocks that carry data, bytes / 2 over the band's clocks at 26 clocks a burst. The
+full-width layers read long line blocks in 512-byte bursts, and the masked layers
+read many short headers, mask chunks and line blocks.
+
+.. list-table:: Efficiency of the print reads at doubled latency, derived at 4:1
+   :header-rows: 1
+
+   * - Band
+     - Data clocks
+     - Clocks at 26
+     - Efficiency
+     - Rate while reading
+   * - Four full-width layers, y a multiple of 8
+     - 33,096
+     - 36,580
+     - 90.5%
+     - 181 MB/s
+   * - Four full-width layers, straddling band
+     - 33,368
+     - 36,956
+     - 90.3%
+     - 181 MB/s
+   * - 128 masked 256-pixel placements, y a multiple of 8
+     - 48,904
+     - 59,070
+     - 82.8%
+     - 166 MB/s
+   * - 128 masked 256-pixel placements, straddling band
+     - 57,608
+     - 74,430
+     - 77.4%
+     - 155 MB/s
+   * - The masked case's worst band in theory
+     - 59,400
+     - 79,550
+     - 74.7%
+     - 149 MB/s
+
+Every design band at 4:1 reads at more than 70% efficiency, so the requirements'
+140 MB/s holds for the reads that printing issues, with the least margin in the
+masked case's worst band. Its efficiency was 80.1% at 19 clocks a burst. Download
+writes of 512 bytes at doubled latency (19 + 256 clocks) run at 93.1%.
+
 Finish figure per band
 ----------------------
 
@@ -226,18 +276,18 @@ only what it leaves out:
      - Core cycles
    * - Band period
      - 54,237
-   * - A burst of another port already on the device (19 + 512 / 2 = 275 clocks),
-       counted by the figure as well and kept as margin
-     - 138
+   * - A burst of another port already on the device, at the read cost (26 + 512 / 2
+       = 282 clocks), counted by the figure as well and kept as margin
+     - 141
    * - 100 ppm between the core clock and the encoder over a band
      - 6
    * - Spare
-     - 93
+     - 90
    * - Limit
      - 54,000
 
 Because the busiest lane may take 48,000 cycles, a band at the lane budget leaves 6,000
-cycles, of which the phase tracking allowance takes 1,187, for the reads that come
+cycles, of which the phase tracking allowance takes 1,362, for the reads that come
 before its first placement's lines and for waits on lane room. The two budget pages
 at the bytes and clock budgets now come within 6 and 34 cycles of the limit. The
 cases below were expanded by the model at commit c0c8f0e with the seed of their
@@ -313,14 +363,16 @@ Other ports' bursts in the fetch
 The arbiter lets a download write or an admission read start only while the band's
 fetcher and walker are in a long wait, with one such burst on the device and at most
 one behind it while a page is admitted or fetched (the specification's finish figure
-gives the rule). A 128-word burst at doubled latency
-takes 19 + 256 = 275 clocks, and a write also holds the arbiter for its 128 data words
-first, so a burst of each kind taken in one gap can delay the next read by up to 2 x
-275 + 256 = 806 clocks. The table below gives the finish figure with each exposed read
-delayed by a whole burst. It was made with the model's ``FinishGaps`` accounting
-switched on in a copy of the page builder at commit 243bd1b, with each case's manifest
-seed, and the case generator's own budget check. The last column is the model's
-default since commit f329810, and it matches the figures above.
+gives the rule). A 128-word write at doubled latency takes 19 + 256 = 275 clocks and
+also holds the arbiter for its 128 data words first, and a 128-word read takes
+26 + 256 = 282 clocks, so a burst of each kind taken in one gap can delay the next read
+by up to 256 + 275 + 282 = 813 clocks. The table below gives the finish figure with
+each exposed read delayed by a whole burst. It was made at release 2.0's 19 clocks a
+burst, when a burst of each kind took 275 clocks, with the model's ``FinishGaps``
+accounting switched on in a copy of the page builder at commit 243bd1b, with each
+case's manifest seed, and the case generator's own budget check. It has not been made
+again at the read cost. The last column was the model's default from commit f329810
+on, and it matched the figures of that time.
 
 .. list-table:: Finish figure with other ports' bursts
    :header-rows: 1
@@ -361,15 +413,15 @@ default since commit f329810, and it matches the figures above.
      - 33,353
      - 25,850
 
-The table leaves out the phase tracking allowance, which adds 1,187 cycles to every
-figure since commit c0c8f0e. The case generator solves each budget page anew, so the
-pages behind the last column are not the same placements as the committed ones. With every gap exposed,
-the generator stops at the placement page, so the later budget pages were not built.
-The last column counts one burst in flight (256 clocks of write data and one
-275-clock burst) at the band start, ahead of the first placement and at every wait for
-lane room, which is what the arbiter's rule lets in. Plain fixed priority, the first
-two columns, would put the masked design case and the placement budget page over the
-limit.
+The table leaves out the phase tracking allowance, which added 1,187 cycles to every
+figure from commit c0c8f0e on (1,362 at the read cost). The case generator solves each
+budget page anew, so the pages behind the last column are not the same placements as
+the committed ones. With every gap exposed, the generator stops at the placement page,
+so the later budget pages were not built. The last column counts one burst in flight
+(256 clocks of write data and one 275-clock burst) at the band start, ahead of the
+first placement and at every wait for lane room, which is what the arbiter's rule lets
+in. Plain fixed priority, the first two columns, would put the masked design case and
+the placement budget page over the limit.
 
 Spot layers
 -----------
@@ -428,8 +480,8 @@ Clears read nothing, and the fetcher reads every color's block of a line block, 
 spot layer of an ordinary object reads exactly what a process layer reads. The rows of
 HyperRAM time per band hold unchanged for the spot versions of both design cases. Four
 full-width spot layers of objects with empty blocks read 136 + 4,096 bytes a band each
-in 9 bursts, which with the walker's reads makes 38 bursts, 17,040 bytes and 9,242
-clocks at doubled latency (8.5% of the band).
+in 9 bursts, which with the walker's reads makes 38 bursts, 17,040 bytes and 9,508
+clocks at doubled latency (8.8% of the band).
 
 The finish figure of four full-width layers follows from the specification's steps.
 A lane's segment of 517 words does not fit beside the one before it in the 1,018-word
@@ -437,47 +489,47 @@ code buffer, so each placement waits until lane 7, whose line comes last in the
 contiguous read, has finished the placement before. In a band in which all four layers
 start, with y a multiple of 8, the figure counts these HyperRAM clocks:
 
-- 3,790 clocks up to the first placement's line blocks: the phase tracking allowance
-  (2,374), the other ports' burst at the band start and again ahead of the first
-  placement (2 x 531), the budget entry (27), four records at 10 cycles each (80), two
+- 4,168 clocks up to the first placement's line blocks: the phase tracking allowance
+  (2,724), the other ports' burst at the band start and again ahead of the first
+  placement (2 x 538), the budget entry (34), four records at 10 cycles each (80), two
   turnarounds (96), the set-up (16) and the tile-row header with its turnaround
-  (87 + 48),
-- 8,800 clocks of line blocks for each placement (32 bursts of 19 clocks and 16,384
+  (94 + 48),
+- 9,024 clocks of line blocks for each placement (32 bursts of 26 clocks and 16,384
   bytes at 2 a clock),
-- 730 clocks from a lane 7 finish to the next placement's line blocks (turnaround 48,
-  set-up 16, the other ports' burst 531 and the header 135),
+- 744 clocks from a lane 7 finish to the next placement's line blocks (turnaround 48,
+  set-up 16, the other ports' burst 538 and the header 142),
 - twice the lane cost of each placement on lane 7.
 
-That is 3,790 + 3 x 730 + 4 x 8,800 + 8 x cost = 41,180 + 8 x cost clocks, so the
-figure is 20,590 + 4 x cost + 64 = 20,654 + 4 x cost core cycles. It comes to 40,174
-cycles for process layers and 41,710 for spot layers, 12,290 below the 54,000 limit.
-A straddling band reads one more header for each placement and adds 270 cycles.
+That is 4,168 + 3 x 744 + 4 x 9,024 + 8 x cost = 42,496 + 8 x cost clocks, so the
+figure is 21,248 + 4 x cost + 64 = 21,312 + 4 x cost core cycles. It comes to 40,832
+cycles for process layers and 42,368 for spot layers, 11,632 below the 54,000 limit.
+A straddling band reads one more header for each placement and adds 284 cycles.
 
-The masked design case is set by its reads. Each placement takes 491 clocks of set-up
-(16), header (135), mask chunk (19 + 46) and line blocks (19 + 256), against 2 x 200
+The masked design case is set by its reads. Each placement takes 512 clocks of set-up
+(16), header (142), mask chunk (26 + 46) and line blocks (26 + 256), against 2 x 200
 = 400 clocks of spot lane work, so every lane keeps up with the reads. A segment is 23
-words, and the lane's room never runs out. After 6,119 clocks of start (the allowance,
+words, and the lane's room never runs out. After 6,490 clocks of start (the allowance,
 two other ports' bursts, the budget entry, 128 records at 10 cycles each, which is
-longer than their 1,650-clock read, and two turnarounds), the figure is the end of the
+longer than their 1,692-clock read, and two turnarounds), the figure is the end of the
 reads plus the last placement's work, rounded up to whole cycles, and the band end:
-(6,119 + 128 x 491 + 400) / 2 + 64 = 34,748 cycles. Process layers give 34,736. A straddling band takes 645 clocks
-for each placement (two headers and two line block reads) and gives 44,604 cycles.
+(6,490 + 128 x 512 + 400) / 2 + 64 = 36,277 cycles. Process layers give 36,265. A
+straddling band takes 680 clocks for each placement (two headers and two line block
+reads) and gives 47,029 cycles.
 
 The worst band of the masked case is the one where one row of stacked 12-line objects
 ends after the band's fourth line and the next row starts on its fifth, so that 128
-placements feed lanes 0 to 3 and 128 feed lanes 4 to 7, each with a 104-byte header,
-a 92-byte mask chunk and four 64-byte lines. When the ending row comes first in paint
+placements feed lanes 0 to 3 and 128 feed lanes 4 to 7, each with a 104-byte header, a
+92-byte mask chunk and four 64-byte lines. When the ending row comes first in paint
 order, lanes 4 to 7 receive their first line only after the ending row's reads, and
 their 128 placements of lane work then take longer than the reads that are left. The
 spot layers' 12 extra cycles a placement therefore show in full, 1,536 cycles, and
 this band leaves the smallest margin of the spot design cases. The two figures of this
-band were computed with the model's finish figure (``finish_cycles`` in the page
-builder at commit 8acb932) on the band given directly as these placements, because
-the generated case of this band (``spot_masked256_worst``, below) has the model's own
-compression rather than 4:1. The same function gives every other
-figure in the table below from the same placement sizes, and it matches the sums
-above. As in HyperRAM time per band, every placement starts in the band, except in the
-worst band, where the 128 placements of the next row start.
+band were worked out with the specification's finish figure steps on the band given
+directly as these placements, because the generated case of this band
+(``spot_masked256_worst``, below) has the model's own compression rather than 4:1. The
+same steps give every other figure in the table below from the same placement sizes,
+and they match the sums above. As in HyperRAM time per band, every placement starts in
+the band, except in the worst band, where the 128 placements of the next row start.
 
 .. list-table:: Finish figure, spot design cases at 4:1
    :header-rows: 1
@@ -487,39 +539,41 @@ worst band, where the 128 placements of the next row start.
      - Spot layers
      - Spot margin to 54,000
    * - Four full-width layers, y a multiple of 8
-     - 40,174
-     - 41,710
-     - 12,290
+     - 40,832
+     - 42,368
+     - 11,632
    * - Four full-width layers, straddling band
-     - 40,444
-     - 41,980
-     - 12,020
+     - 41,116
+     - 42,652
+     - 11,348
    * - Four full-width spot layers, empty blocks in the cleared colors
      -
-     - 22,579
-     - 31,421
+     - 22,796
+     - 31,204
    * - 128 masked 256-pixel placements, y a multiple of 8
-     - 34,736
-     - 34,748
-     - 19,252
+     - 36,265
+     - 36,277
+     - 17,723
    * - 128 masked 256-pixel placements, straddling band
-     - 44,592
-     - 44,604
-     - 9,396
+     - 47,017
+     - 47,029
+     - 6,971
    * - Worst band, the ending row first in paint order
-     - 49,953
-     - 51,489
-     - 2,511
+     - 51,493
+     - 53,029
+     - 971
    * - Worst band, the two rows alternating in paint order
-     - 48,112
-     - 48,124
-     - 5,876
+     - 50,985
+     - 50,997
+     - 3,003
 
 Both spot design cases fit the lane budget with more than 22,000 cycles to spare and
-the finish limit with at least 2,511 cycles. The derivation assumes 4:1 compression,
-and the model's spot cases are sized from their real bytes. The table below gives
-them as generated by ``rme_casegen`` with the seed of their manifest, ``spot_dense``
-and ``spot_edges`` at commit bc17004 and the two masked cases at commit 85ed63c.
+the finish limit with at least 971 cycles. At release 2.0's 19 clocks a burst the
+worst band kept 2,511 cycles, and the longer reads take 1,540 of them. The derivation
+assumes 4:1 compression, and the model's spot cases are sized from their real bytes.
+The table below gives them as generated by ``rme_casegen`` with the seed of their
+manifest, ``spot_dense`` and ``spot_edges`` at commit bc17004 and the two masked cases
+at commit 85ed63c.
 
 .. list-table:: Spot cases, measured by the model
    :header-rows: 1
@@ -620,11 +674,17 @@ gap included), which is 118.7 MB/s.
      - 27,119 (25.0%)
      - 46.5 MB/s
    * - Four full-width layers at 4:1, worst band
-     - 72,484 (66.8%)
-     - 124.4 MB/s, so the wire limits
+     - 71,518 (65.9%)
+     - 122.7 MB/s, so the wire limits
    * - 128 masked placements at 4:1, y a multiple of 8
-     - 52,141 (48.1%)
-     - 89.5 MB/s
+     - 49,404 (45.5%)
+     - 84.8 MB/s
+   * - 128 masked placements at 4:1, straddling band
+     - 34,044 (31.4%)
+     - 58.4 MB/s
+   * - The masked case's worst band in theory
+     - 28,924 (26.7%)
+     - 49.6 MB/s
    * - dense, busiest band
      - 65,623 (60.5%)
      - 112.6 MB/s
@@ -633,9 +693,13 @@ gap included), which is 118.7 MB/s.
      - 107.9 MB/s
 
 Note that a page at the clock budget leaves 46.5 MB/s, well below the 80 MB/s that
-the Ethernet document assumes for the design point. At the design cases the rest is
-between 89.5 and 124.4 MB/s. The FIFO sizing below still holds, because a slower core
-needs a lower low mark, and pause frames hold the host to whatever rate is left.
+the Ethernet document assumes for the design point. The clock budget is unchanged, so
+this floor is the same as in release 2.0. The design cases at 4:1 leave between
+49.6 MB/s in the masked case's worst band and 122.7 MB/s, each above the 46.5 MB/s of
+the clock budget. Bands that straddle two tile rows and the worst band were not listed
+before, and at 19 clocks a burst they left 66.2 and 59.0 MB/s. The FIFO sizing below
+still holds, because a slower core needs a lower low mark, and pause frames hold the
+host to whatever rate is left.
 
 Ethernet receive FIFO and pause
 -------------------------------
