@@ -496,8 +496,9 @@ Output files
      - The expected link frames of both sides.
    * - ``summary.txt``
      - Per page and band the reads (bursts), bytes, busiest lane cycles, placements,
-       and HyperRAM busy clocks at 13 clocks a burst (single latency) and 19 (doubled
-       latency), each plus one clock per 2 bytes. For the ``spot_`` kinds each page
+       and HyperRAM busy clocks at the read cost, 20 clocks a burst at single latency
+       (``clocks@20``) and 26 at doubled latency (``clocks@26``), each plus one clock
+       per 2 bytes, and the finish figure. For the ``spot_`` kinds each page
        also gives word 6, the band with the busiest lane with its figures, and the band
        with the largest finish figure.
 

@@ -275,11 +275,29 @@ TEST(finish_figure_counts_other_ports_bursts)
     CHECK_EQ(every_gap, quiet + 500);
     CHECK_EQ(rme::finish_cycles(0, band, {rme::FinishGaps::none, 200, 0}), quiet);
 
-    // the default counts one write of the other ports at each long wait
-    CHECK_EQ(rme::finish_other_burst_clocks, 531u);
+    // the default counts one burst of the other ports and its write data at each long wait
+    CHECK_EQ(rme::finish_other_burst_clocks, 538u);
     CHECK_EQ(rme::finish_cycles(0, band),
              rme::finish_cycles(0, band, {rme::FinishGaps::long_waits, rme::finish_other_burst_clocks}));
     CHECK(rme::finish_cycles(0, band) > quiet);
+}
+
+// A read at R = 11 holds CS# for ceil(11 / 2) + 1 = 7 clocks after its last data clock,
+// so a burst costs 15 + 4 + 7 = 26 clocks beyond its data at doubled latency and 20 at
+// single. A read of 1,184 bytes is three bursts: 3 x 26 + 592 = 670 clocks.
+TEST(read_cost_at_longest_round_trip)
+{
+    CHECK_EQ(rme::read_end_hold_clocks, 7u);
+    CHECK_EQ(rme::clocks_per_burst_doubled, 26u);
+    CHECK_EQ(rme::clocks_per_burst_single, 20u);
+    CHECK_EQ(rme::read_clocks(1184), 670u);
+    CHECK_EQ(rme::read_clocks(16), 34u);
+
+    rme::BandFigures band;
+    band.reads = 1001;
+    band.bytes = 110708;
+    CHECK_EQ(band.clocks(), 81380u);
+    CHECK_EQ(band.clocks(rme::clocks_per_burst_single), 75374u);
 }
 
 // The phase tracking's holds delay the whole band: one hop and one keep-alive of
@@ -292,7 +310,7 @@ TEST(finish_figure_counts_phase_tracking)
     placement.cost[0] = 3000;
     std::vector<rme::FinishPlacement> band = {placement, placement};
 
-    CHECK_EQ(rme::finish_tracking_clocks, 50u * 43u + 28u * 8u);
+    CHECK_EQ(rme::finish_tracking_clocks, 50u * 50u + 28u * 8u);
     uint32_t quiet = rme::finish_cycles(0, band, {rme::FinishGaps::none, 0, 0});
     CHECK_EQ(rme::finish_cycles(0, band, {rme::FinishGaps::none, 0, rme::finish_tracking_clocks}),
              quiet + rme::finish_tracking_clocks / 2);
@@ -383,10 +401,10 @@ TEST(budget_figures_mask_padding_by_hand)
     EXPECT_LINES(lines, page.expected(), -1);
 }
 
-// Table entries rewritten to each limit and one past it. Clocks are 19 x bursts +
-// bytes / 2: 19 x 1,000 + 124,710 / 2 = 81,355 at the limit, and 124,712 bytes give
-// 81,356. The bursts and bytes limits take 19 x 1,280 + 2,000 = 26,320 and
-// 19 x 100 + 131,072 / 2 = 67,436 clocks.
+// Table entries rewritten to each limit and one past it. Clocks are 26 x bursts +
+// bytes / 2: 26 x 1,000 + 110,710 / 2 = 81,355 at the limit, and 110,712 bytes give
+// 81,356. The bursts and bytes limits take 26 x 1,280 + 2,000 = 35,280 and
+// 26 x 100 + 131,072 / 2 = 68,136 clocks.
 struct LimitCase {
     const char* name;
     uint32_t figures[4];  // reads, bytes, lane cycles, placements
@@ -396,14 +414,14 @@ struct LimitCase {
 TEST(admission_at_and_over_each_budget)
 {
     const LimitCase cases[] = {
-        {"lane cycles, placements and clocks at their limits", {1000, 124710, 48000, 256}, rme::Budget::none},
+        {"lane cycles, placements and clocks at their limits", {1000, 110710, 48000, 256}, rme::Budget::none},
         {"bursts at limit", {1280, 4000, 100, 1}, rme::Budget::none},
         {"bytes at limit", {100, 131072, 100, 1}, rme::Budget::none},
         {"lane cycles one over", {10, 4000, 48001, 1}, rme::Budget::lane_cycles},
         {"placements one over", {10, 4000, 100, 257}, rme::Budget::placements},
         {"bursts one over", {1281, 4000, 100, 1}, rme::Budget::bursts},
         {"bytes one over", {100, 131073, 100, 1}, rme::Budget::bytes},
-        {"clocks one over", {1000, 124712, 100, 1}, rme::Budget::clocks},
+        {"clocks one over", {1000, 110712, 100, 1}, rme::Budget::clocks},
         {"finish at limit", {10, 4000, 100, 1 | 54000u << 16}, rme::Budget::none},
         {"finish one over", {10, 4000, 100, 1 | 54001u << 16}, rme::Budget::finish},
         {"finish saturated", {10, 4000, 100, 1 | 0xFFFFu << 16}, rme::Budget::finish},

@@ -140,7 +140,7 @@ void spot_summary(std::ostream& summary, const casegen::CasePage& page, const Pa
     const BandFigures& finish = result.budgeted[latest];
     char text[320];
     std::snprintf(text, sizeof text,
-                  "  busiest lane: band %zu, %u of %u cycles, %u reads, %u bytes, %u clocks@19 of %u, finish %u\n"
+                  "  busiest lane: band %zu, %u of %u cycles, %u reads, %u bytes, %u clocks@26 of %u, finish %u\n"
                   "  latest finish: band %zu, %u of %u cycles, lane %u\n",
                   busiest, lane.lane_cycles, budget_lane_cycles, lane.reads, lane.bytes,
                   lane.clocks(clocks_per_burst_doubled), budget_clocks, lane.finish, latest, finish.finish,
@@ -269,7 +269,7 @@ int generate(const casegen::Spec& request, const std::string& folder)
             summary << " " << budget_name(result.budget.budget) << " in band " << result.budget.band;
         if (result.spoiled)
             summary << ", spoiled from line " << result.spoil_line << " (" << cause_name(result.cause) << ")";
-        summary << "\n  band   reads    bytes  lane  placements  clocks@13  clocks@19  finish\n";
+        summary << "\n  band   reads    bytes  lane  placements  clocks@20  clocks@26  finish\n";
         for (size_t band = 0; band < result.budgeted.size(); band++) {
             const BandFigures& figure = result.budgeted[band];
             char text[160];

@@ -1004,6 +1004,10 @@ void make_budget_all(Builder& builder, const Spec& spec)
     builder.add_page(band_lines, all_budgets_placements(builder, spec, best), "256 placements at 48,000 lane cycles");
 }
 
+// Leave the read end hold out of the lower bound below, because the figures' hold is
+// that of R = 11 and a device with a shorter round trip holds CS# for less.
+const uint32_t clocks_per_burst_least = clocks_per_burst_single - read_end_hold_clocks;
+
 // Lower bound on a band's lane finish with nothing fetched ahead: the reads of the
 // placements before the heavy ones at single latency, then the heavy ones' decoding at
 // one group a cycle on one lane
@@ -1011,7 +1015,7 @@ uint32_t late_lower_bound(const Builder& builder, int lines, const std::vector<P
                           uint32_t heavy_groups)
 {
     BandFigures reads = builder.try_page(0, lines, early).figures[band];
-    return (reads.clocks(clocks_per_burst_single) + 1) / 2 + heavy_groups;
+    return (reads.clocks(clocks_per_burst_least) + 1) / 2 + heavy_groups;
 }
 
 const uint32_t band_period_cycles = 54237;

@@ -31,8 +31,14 @@ constexpr uint32_t segment_descriptor_words = 5;
 constexpr uint32_t segment_words_max = 1018;
 constexpr uint32_t budget_bytes = 131072;
 constexpr uint32_t budget_clocks = 81355;
-constexpr uint32_t clocks_per_burst_single = 13;
-constexpr uint32_t clocks_per_burst_doubled = 19;  // the figure the budget uses
+
+// HyperRAM clocks of a read burst beyond its data, at the longest round trip R = 11.
+// After the last data clock CS# stays low for the read end hold, ceil(R / 2) + 1
+// clocks, then the 3-clock CS# high gap follows. Writes take no hold.
+constexpr uint32_t read_round_trip_beats = 11;
+constexpr uint32_t read_end_hold_clocks = (read_round_trip_beats + 1) / 2 + 1;
+constexpr uint32_t clocks_per_burst_single = 9 + 4 + read_end_hold_clocks;
+constexpr uint32_t clocks_per_burst_doubled = 15 + 4 + read_end_hold_clocks;  // the figure the budget uses
 
 // Finish figure: limit, allowances and the lane code buffer it assumes
 constexpr uint32_t budget_finish_cycles = 54000;
@@ -195,19 +201,20 @@ struct FinishPlacement {
 // `delay_clocks` HyperRAM clocks.
 enum class FinishGaps : uint8_t { none = 0, every_gap, long_waits };
 
-// One burst of another port: 128 words of write data through the arbiter, then the
-// burst on the device at doubled latency (19 + 256 clocks)
+// One burst of another port: 128 words of write data through the arbiter, then a
+// burst on the device at doubled latency, counted at the read's cost (26 + 256 clocks)
+// so that it covers a read as well as a write
 constexpr uint32_t finish_other_burst_clocks = 2 * 128 + clocks_per_burst_doubled + burst_bytes_max / 2;
 
 // Holds of the HyperRAM controller's phase tracking in one band. A settling read of
-// CR0 is 8 words at doubled latency (15 + 8 + 4 clocks) and may be followed by two tap
+// CR0 is 8 words at doubled latency (15 + 8 + 4 + 7 clocks) and may be followed by two tap
 // moves of 8 clocks. A band can hold one slot hop (48 settling reads), one keep-alive
 // (2 settling reads) and one tap move for every 4,096 clocks of the 108,474-clock band
 // period, plus one at its start. All of them are counted at the band start.
-constexpr uint32_t tracking_settle_read_clocks = 15 + 8 + 4 + 2 * 8;
+constexpr uint32_t tracking_move_clocks = 8;
+constexpr uint32_t tracking_settle_read_clocks = clocks_per_burst_doubled + 8 + 2 * tracking_move_clocks;
 constexpr uint32_t tracking_hop_reads = 48;
 constexpr uint32_t tracking_keepalive_reads = 2;
-constexpr uint32_t tracking_move_clocks = 8;
 constexpr uint32_t tracking_move_spacing = 4096;
 constexpr uint32_t tracking_band_clocks = 108474;
 constexpr uint32_t finish_tracking_clocks =
@@ -225,7 +232,7 @@ struct FinishInterference {
 uint32_t finish_cycles(uint32_t starting, const std::vector<FinishPlacement>& placements,
                        FinishInterference interference = {});
 
-// HyperRAM clocks of one read of B bytes at doubled latency: 19 a burst and one per 2 bytes
+// HyperRAM clocks of one read of B bytes at doubled latency: 26 a burst and one per 2 bytes
 uint32_t read_clocks(uint32_t bytes);
 
 // Lane cost of a placement on one of its lines: 16 + mask + sum over the enabled and
