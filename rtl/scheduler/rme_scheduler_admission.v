@@ -577,9 +577,10 @@ module rme_scheduler_admission #(
                         crc        <= crc_next;
                         case (table_word)
                             2'd0: begin
+                                // 26 clocks a burst, the read cost at R = 11
                                 over_bursts   <= rd_data > 32'd1280;
-                                clocks_bursts <= {1'b0, rd_data[10:0], 4'd0} + {4'd0, rd_data[10:0], 1'b0} +
-                                                 {5'd0, rd_data[10:0]};
+                                clocks_bursts <= {1'b0, rd_data[10:0], 4'd0} + {2'd0, rd_data[10:0], 3'd0} +
+                                                 {4'd0, rd_data[10:0], 1'b0};
                             end
                             2'd1: begin
                                 over_bytes  <= rd_data > 32'd131072;

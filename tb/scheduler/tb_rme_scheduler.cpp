@@ -936,9 +936,9 @@ private:
                 fail("request of " + std::to_string(b.words) + " words");
             uint64_t previous = bursts_.empty() ? 0 : bursts_.back().ready_at;
             if (s_.device_timing) {
-                // 19 HyperRAM clocks of overhead a burst, then a word a cycle
+                // the read cost's overhead a burst in core cycles, then a word a cycle
                 uint64_t end = bursts_.empty() ? 0 : bursts_.back().ready_at + bursts_.back().words;
-                b.ready_at = std::max(end, cycle_ + 1) + 10;
+                b.ready_at = std::max(end, cycle_ + 1) + (clocks_per_burst_doubled + 1) / 2;
             } else {
                 b.ready_at = std::max(previous, cycle_ + uint64_t(uniform(8, 40)));
             }
@@ -1989,7 +1989,7 @@ Scenario scenario_budget_table(bool over)
         {"placements", 3, budget_placements, -1, 0},
         {"bursts", 0, budget_bursts, -1, 0},
         {"bytes", 1, budget_bytes, -1, 0},
-        {"clocks", 0, 1200, 1, 2 * (budget_clocks - 19 * 1200)},
+        {"clocks", 0, 1200, 1, 2 * (budget_clocks - clocks_per_burst_doubled * 1200)},
         {"finish", 3, budget_finish_cycles << 16, -1, 0},
     };
     uint32_t address = original.address;
