@@ -68,52 +68,62 @@ for name in $cases; do
 done | xargs -P "$jobs" -L 1 bash -c 'expand "$0" "$1" "$2"' || status=1
 [ $status -eq 0 ] || fail "a generator failed, logs in $work/release_out and $work/current_out"
 
-# compare every file byte for byte, the file lists too
+# Since release 1.1 every read also costs the read end hold, so the finish figure of a
+# band entry (word 3 [31:16]) and its table's CRC word may change, and summary.txt gives
+# its clocks at the read cost. identity_compare.py names each changed field and requires every
+# other byte of every file to be equal.
 compare() {
-    local left=$1 right=$2
-    local difference=0
-    if [ "$(cd "$left" && ls | grep -v '\.log$')" != "$(cd "$right" && ls | grep -v '\.log$')" ]; then
-        echo "  files differ: $(cd "$left" && ls | tr '\n' ' ')against $(cd "$right" && ls | tr '\n' ' ')"
-        difference=1
-    fi
-    for file in $(cd "$left" && ls | grep -v '\.log$'); do
-        if [ -f "$right/$file" ] && ! cmp -s "$left/$file" "$right/$file"; then
-            echo "  $file differs: $(cmp "$left/$file" "$right/$file" 2>&1 | head -n 1)"
-            difference=1
-        fi
-    done
-    return $difference
+    python3 "$root/model/tools/identity_compare.py" "$@"
 }
+
+# Cases whose pages were rebuilt because they sit at a budget that the read cost moved.
+# Each must still differ, or it belongs back in the comparison.
+rebuilt="budget_limit budget_over"
+
 different=0
 files=0
 bytes=0
 for name in $cases; do
-    if compare "$work/release_out/$name" "$work/current_out/$name"; then
+    if echo "$rebuilt" | tr ' ' '\n' | grep -qx "$name"; then
+        if compare "$work/release_out/$name" "$work/current_out/$name" "$name" > /dev/null; then
+            echo "release identity: $name is listed as rebuilt but matches release 1.1 apart from the named fields"
+            different=$((different + 1))
+        else
+            echo "release identity: $name was rebuilt at its budgets for the read cost, not compared"
+        fi
+        continue
+    fi
+    if compare "$work/release_out/$name" "$work/current_out/$name" "$name"; then
         size=$(du -sb --exclude='*.log' "$work/current_out/$name" | cut -f1)
         number=$(ls "$work/current_out/$name" | grep -vc '\.log$')
         files=$((files + number))
         bytes=$((bytes + size))
-        echo "release identity: $name: $number files identical ($size bytes)"
     else
-        echo "release identity: $name differs from release 1.1"
         different=$((different + 1))
     fi
 done
 
-# the comparison must see a planted one-byte difference
+# the comparison must see a planted change in lines.bin and in the budget table
 first=$(echo "$cases" | head -n 1)
 planted=$work/planted
-rm -rf "$planted"
-cp -r "$work/current_out/$first" "$planted"
-target=$planted/lines.bin
-[ -s "$target" ] || fail "no lines.bin in $first to plant a difference in"
-offset=$(($(stat -c %s "$target") / 2))
-byte=$(od -An -tu1 -j "$offset" -N 1 "$target" | tr -d ' ')
-printf "$(printf '\\%03o' $((byte ^ 1)))" | dd of="$target" bs=1 seek="$offset" conv=notrunc status=none
-if compare "$work/release_out/$first" "$planted" > /dev/null; then
-    fail "a byte flipped at $offset of $first/lines.bin was not seen"
-fi
-echo "release identity: planted byte flip in $first/lines.bin seen"
+for change in lines placements finish; do
+    rm -rf "$planted"
+    cp -r "$work/current_out/$first" "$planted"
+    if [ $change = lines ]; then
+        target=$planted/lines.bin
+        [ -s "$target" ] || fail "no lines.bin in $first to plant a difference in"
+        offset=$(($(stat -c %s "$target") / 2))
+        byte=$(od -An -tu1 -j "$offset" -N 1 "$target" | tr -d ' ')
+        printf "$(printf '\\%03o' $((byte ^ 1)))" | dd of="$target" bs=1 seek="$offset" conv=notrunc status=none
+        echo "release identity: planted a byte flip at $offset of $first/lines.bin"
+        compare "$work/release_out/$first" "$planted" "$first" > /dev/null && fail "the flip in $first/lines.bin was not seen"
+    else
+        compare "$work/release_out/$first" "$planted" "$first" --plant $change > "$work/planted.log" &&
+            fail "the planted $change change in $first was not seen: $(tail -n 1 "$work/planted.log")"
+        cat "$work/planted.log"
+    fi
+    echo "release identity: planted $change change seen"
+done
 rm -rf "$planted"
 
 # cases added since the release are listed, not compared
@@ -125,7 +135,7 @@ for manifest in "$root"/tests/cases/*/case.txt; do
 done
 
 if [ $different -ne 0 ]; then
-    fail "$different of $count cases differ from $commit"
+    fail "$different of $count cases fail the comparison with $commit"
 fi
 rm -rf "$work/release_out" "$work/current_out"
-echo "PASS release identity: $count cases, $files files, $bytes bytes identical to $commit"
+echo "PASS release identity: $(($count - $(echo $rebuilt | wc -w))) cases, $files files, $bytes bytes equal to $commit but the named fields, $(echo $rebuilt | wc -w) rebuilt"
