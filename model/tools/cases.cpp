@@ -696,10 +696,14 @@ class BudgetPages {
 public:
     BudgetPages(Builder& builder, uint64_t seed) : builder_(builder), seed_(seed)
     {
-        split_masked_ = kind(flat(16, 20), 4, true);
-        split_plain_ = kind(flat(16, 20), 4, false);
+        split_masked_ = kind(first_color(16, 20), 4, true, 1);
+        split_plain_ = kind(first_color(16, 20), 4, false, 1);
         row_masked_ = kind(flat(16, 24), 0, true);
-        heavy_ = kind(builder.add_object(make_raster(2048, 8, Content::noise, seed)), 16, false);
+
+        // Keep heavy segments under half a lane buffer. Two 2,048-pixel noise segments
+        // do not fit in one, so every heavy item waited for lane room and no page at the
+        // clock budget stayed within the finish limit at 26 clocks a burst.
+        heavy_ = kind(builder.add_object(make_raster(1024, 8, Content::noise, seed)), 16, false);
     }
 
     std::vector<Placement> placements(const std::vector<Item>& items) const
@@ -770,13 +774,45 @@ private:
         return object;
     }
 
-    ItemKind kind(uint16_t object, int y, bool masked)
+    // A flat object stored with color 0 alone, its other blocks empty. The split items
+    // enable color 0 only, and their smaller line blocks let 1,280 bursts finish within
+    // the limit at the read cost of 26 clocks.
+    uint16_t first_color(int width, int height)
+    {
+        ObjectRaster raster = make_raster(width, height, Content::flat, seed_);
+        EncodedObject encoded;
+        encoded.layout.width = width;
+        encoded.layout.height = height;
+        for (int top = 0; top < height; top += tile_height) {
+            TileRowLayout row;
+            row.offset = uint32_t(encoded.bytes.size());
+            row.lines = std::min(tile_height, height - top);
+            std::vector<uint8_t> body;
+            for (int line = 0; line < row.lines; line++) {
+                std::vector<uint8_t> code = encode_color_block(raster.line(0, top + line), width);
+                LineBlockBytes blocks{uint16_t(code.size()), 0, 0, 0};
+                row.line_offsets.push_back(row.offset + row.header_bytes() + uint32_t(body.size()));
+                row.blocks.push_back(blocks);
+                body.insert(body.end(), code.begin(), code.end());
+                body.resize(row.line_offsets.back() - row.offset - row.header_bytes() + line_block_bytes(blocks), 0);
+            }
+            row.length = row.header_bytes() + uint32_t(body.size());
+            std::vector<uint8_t> header = encode_tile_row_header(row.length, row.blocks);
+            encoded.bytes.insert(encoded.bytes.end(), header.begin(), header.end());
+            encoded.bytes.insert(encoded.bytes.end(), body.begin(), body.end());
+            encoded.layout.rows.push_back(row);
+        }
+        encoded.layout.size = uint32_t(encoded.bytes.size());
+        return builder_.add_encoded(encoded, raster);
+    }
+
+    ItemKind kind(uint16_t object, int y, bool masked, uint8_t enables = 0xF)
     {
         ItemKind k;
         k.object = object;
         k.y = y;
         k.masked = masked;
-        k.delta = band2({Item{object, y, masked, 0xF, 2, 0}});
+        k.delta = band2({Item{object, y, masked, enables, 2, 0}});
         k.delta.reads -= 1;
         k.delta.bytes -= budget_entry_bytes;
         return k;
@@ -897,6 +933,12 @@ void make_budget(Builder& builder, const Spec& spec, bool over)
     BudgetPages pages(builder, spec.seed);
     for (Budget budget : budget_order) {
         uint32_t target = budget_limit(budget) + (over ? (budget == Budget::bytes ? 4 : 1) : 0);
+
+        // Every read is a multiple of 4 bytes and a burst costs an even number of clocks,
+        // so a band's clock figure is even and the odd clock budget cannot be met exactly.
+        // The page at the clock budget takes the largest even figure within it.
+        if (budget == Budget::clocks && !over && clocks_per_burst_doubled % 2 == 0)
+            target &= ~1u;
         std::vector<Item> items = pages.solve(budget, target, over);
         CasePage& page = builder.add_page(24, pages.placements(items),
                                           std::string(over ? "just over " : "at ") + budget_name(budget));
