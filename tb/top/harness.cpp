@@ -884,7 +884,7 @@ void band_report(Harness& h, const Instance& instance)
         long long busy = h.trigger_busy[to] - h.trigger_busy[from];
         peak = std::max(peak, busy);
         if (page.bands <= 16 || band % (page.bands / 16) == 0)
-            note("    band %4d sent, band %4d fetched: %7lld clocks (%5.1f%%), model %u at 19 a burst", band,
+            note("    band %4d sent, band %4d fetched: %7lld clocks (%5.1f%%), model %u at 26 a burst", band,
                  band + 1, busy, 100.0 * busy / 108474.0,
                  size_t(band + 1) < model.size() ? model[band + 1] : 0u);
     }

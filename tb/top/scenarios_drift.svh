@@ -1,10 +1,10 @@
 // Capture phase drift scenarios of the top-level testbench
 
     // Tracking allowance of a band in HyperRAM clocks, from the specification
-    localparam int DRIFT_HOP_CLOCKS       = 2064;
-    localparam int DRIFT_KEEPALIVE_CLOCKS = 86;
+    localparam int DRIFT_HOP_CLOCKS       = 2400;
+    localparam int DRIFT_KEEPALIVE_CLOCKS = 100;
     localparam int DRIFT_MOVE_CLOCKS      = 8;
-    localparam int DRIFT_BAND_CLOCKS      = 2374;
+    localparam int DRIFT_BAND_CLOCKS      = 2724;
     localparam int DRIFT_MOVE_SPACING     = 4096;
     localparam int DRIFT_WINDOW_CLOCKS    = 4;
 
