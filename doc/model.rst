@@ -535,18 +535,56 @@ Release 1.1 identity
 ~~~~~~~~~~~~~~~~~~~~
 
 The CTest ``release_identity`` (``model/tools/release_identity.sh``) checks that the
-model still gives release 1.1's output for every release 1.1 case. It builds
-``rme_casegen`` of commit 929aae4 from ``git archive`` into
-``build/model/release_identity``, takes the case list and manifests from that commit's
-``tests/cases``, expands each case at its manifest size with both generators, three at
-a time, and compares the file lists and every file byte for byte. It also flips one
-byte of a copy and requires the comparison to see it. The check fails when the commit
-is missing, as in a shallow or exported checkout, or when either generator fails.
-Cases added after the release are listed as not compared.
+model still gives release 1.1's output for every release 1.1 case, apart from the
+figures that the specification's read cost changes. It builds ``rme_casegen`` of
+commit 929aae4 from ``git archive`` into ``build/model/release_identity``, takes the
+case list and manifests from that commit's ``tests/cases``, expands each case at its
+manifest size with both generators, three at a time, and compares the file lists and
+every file with ``model/tools/identity_compare.py``.
+
+The finish figure counts every read at 26 clocks a burst, against 19 in release 1.1,
+so a band's figure can rise. The comparison lets exactly these words differ and names
+each one:
+
+.. list-table:: Words allowed to differ from release 1.1
+   :header-rows: 1
+
+   * - File
+     - Words
+     - Condition
+   * - ``hyperram.bin``
+     - Word 3 [31:16] (the finish figure) of every band entry of every queued page's
+       budget table
+     - Not lower than before
+   * - ``hyperram.bin``
+     - The CRC word after a budget table
+     - Only where a finish figure of that table changed, and equal to the CRC-32 of
+       the new entries
+   * - ``frames.bin``
+     - The same bytes in page data frames
+     - Equal to the new ``hyperram.bin`` at the frame's address
+   * - ``summary.txt``
+     - The clock column titles, the two clock columns and the finish column of every
+       band row
+     - Clocks equal to 20 and 26 clocks a burst (13 and 19 before) plus bytes / 2 from
+       the row's own reads and bytes, and the finish equal to the table's field
+
+Every other byte must be equal, ``lines.bin``, ``queue.txt`` and ``directory.txt``
+included. The page sizes, addresses, placements and lines of every release 1.1 case
+are therefore unchanged. ``budget_limit`` and ``budget_over`` are rebuilt at their
+budgets for the read cost and listed as not compared, and the check fails if either
+still matches. It also plants three changes in a copy of the first case (a byte of
+``lines.bin``, a bit of a placement count next to a finish field, and a bit of a
+finish field without its CRC) and requires the comparison to see each. The check
+fails when the commit is missing, as in a shallow or exported checkout, or when
+either generator fails. Cases added after the release are listed as not compared.
 
 The spot additions to ``summary.txt`` are written only for the ``spot_`` kinds, and
 the one-word detail of ``queue.txt`` changes only the line of a page refused as a bad
-page, which no release 1.1 case has, so every release 1.1 file stays exact. On commit
-45bbe30 the check compared 31 cases, 217 files and 202,737,290 bytes in about 20 s on
-three cores, and it failed as it should on a line added to every summary and on a
-non-zero word 6 written into every page.
+page, which no release 1.1 case has, so those additions change no release 1.1 file.
+On commit 45bbe30, before the read cost, the check compared 31 cases, 217 files and
+202,737,290 bytes in about 20 s on three cores, and it failed as it should on a line
+added to every summary and on a non-zero word 6 written into every page. On commit
+05a57d1 it compared 29 cases, 203 files and 200,862,093 bytes in 33 s on three cores,
+with every finish figure changed except the three saturated bands of ``late_band``,
+and saw each of its three planted changes.

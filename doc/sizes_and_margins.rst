@@ -196,20 +196,30 @@ clocks. The model's cases compress differently from 4:1:
      - Bands
      - Bursts
      - Bytes
-     - Busiest band at 13
-     - Busiest band at 19
+     - Busiest band at 20
+     - Busiest band at 26
    * - dense (four full-width layers)
      - 1,024
      - 157 to 161
      - 76,656 to 79,584
-     - 41,885 (38.6%)
-     - 42,851 (39.5%)
+     - 43,012 (39.7%)
+     - 43,978 (40.5%)
    * - masked256 (128 masked 256-pixel placements)
      - 256
      - 385 to 391
      - 68,924 to 76,644
-     - 43,327 (39.9%)
-     - 45,637 (42.1%)
+     - 46,022 (42.4%)
+     - 48,332 (44.6%)
+   * - masked256_worst, band 1 (the masked case's worst band)
+     - 2
+     - 775
+     - 80,212
+     - 55,606 (51.3%)
+     - 60,256 (55.5%)
+
+The model's figures are from ``rme_casegen`` at commit 05a57d1 with the seed of each
+manifest (the ``cases`` target of the model build for dense and masked256, the
+committed summary for masked256_worst).
 
 HyperRAM efficiency of the print reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -259,6 +269,39 @@ Every design band at 4:1 reads at more than 70% efficiency, so the requirements'
 masked case's worst band. Its efficiency was 80.1% at 19 clocks a burst. Download
 writes of 512 bytes at doubled latency (19 + 256 clocks) run at 93.1%.
 
+The model's objects compress less evenly than 4:1, and its masked bands read fewer
+bytes in as many bursts, so their efficiency is lower:
+
+.. list-table:: Efficiency of the print reads at doubled latency, measured by the model
+   :header-rows: 1
+
+   * - Band
+     - Data clocks
+     - Clocks at 26
+     - Efficiency
+     - Rate while reading
+   * - dense, busiest band (161 bursts, 79,584 bytes)
+     - 39,792
+     - 43,978
+     - 90.5%
+     - 181 MB/s
+   * - masked256, least efficient band (385 bursts, 68,924 bytes)
+     - 34,462
+     - 44,472
+     - 77.5%
+     - 155 MB/s
+   * - masked256_worst, band 1 (775 bursts, 80,212 bytes)
+     - 40,106
+     - 60,256
+     - 66.6%
+     - 133 MB/s
+
+Band 1 of ``masked256_worst`` and of ``spot_masked256_worst`` reads at 66.6%, below
+the requirements' 70%, so the 140 MB/s statement does not hold for that band's burst
+mix (it held at 19 clocks a burst, 73.1%). The band still needs only 55.5% of its
+period and stays within the clock budget, so nothing is refused or late because of
+it, but HyperRAM delivers 133 MB/s while it reads that band.
+
 Finish figure per band
 ----------------------
 
@@ -288,61 +331,72 @@ only what it leaves out:
 
 Because the busiest lane may take 48,000 cycles, a band at the lane budget leaves 6,000
 cycles, of which the phase tracking allowance takes 1,362, for the reads that come
-before its first placement's lines and for waits on lane room. The two budget pages
-at the bytes and clock budgets now come within 6 and 34 cycles of the limit. The
-cases below were expanded by the model at commit c0c8f0e with the seed of their
-manifest, with one other-port burst of 531 clocks at each long wait
-(see below) and the phase tracking allowance of 2,374 clocks (1,187 cycles) at each
-band start, which the specification's finish figure derives.
+before its first placement's lines and for waits on lane room. The budget pages at the
+bursts, bytes and clock budgets come within 3,068, 6,677 and 216 cycles of the limit.
+The cases below were expanded by the model at commit 05a57d1 with the seed of their
+manifest, with one other-port burst of 538 clocks at each long wait (see below) and
+the phase tracking allowance of 2,724 clocks (1,362 cycles) at each band start, which
+the specification's finish figure derives.
 
 .. list-table:: Finish figure, measured by the model
    :header-rows: 1
 
    * - Case
      - Busiest lane
-     - Clocks at 19
+     - Clocks at 26
      - Finish figure
      - Outcome
    * - dense (four full-width layers, 1,024 bands)
      - 19,520
-     - at most 42,851
-     - 43,014 to 43,784
+     - at most 43,978
+     - 43,756 to 44,540
      - admitted
    * - masked256 (256 bands)
      - at most 24,064
-     - at most 45,637
-     - 27,387 to 29,317
+     - at most 48,332
+     - 28,916 to 30,846
+     - admitted
+   * - budget_limit, page at the burst budget, band 2
+     - 8,949
+     - 67,562
+     - 50,932
      - admitted
    * - budget_limit, page at the bytes budget, band 2
-     - 11,147
-     - 81,116
-     - 53,994
+     - 10,681
+     - 80,720
+     - 47,323
      - admitted
    * - budget_limit, page at the clock budget, band 2
-     - 11,320
-     - 81,355
-     - 53,966
+     - 11,005
+     - 81,354
+     - 53,784
      - admitted
    * - starved_lane, page 1 (a literal layer, one flat layer)
      - 9,872
-     - at most 40,025
-     - at most 27,037
+     - at most 41,110
+     - at most 27,758
      - admitted
    * - starved_lane, page 2 (a literal layer, eight flat layers)
      - 44,032
-     - at most 56,118
-     - 61,267 in band 0
+     - at most 57,644
+     - 61,988 in band 0
      - refused, finish
    * - late_band (40 masked literal objects, eight flat layers)
      - 46,560
-     - at most 71,716
+     - at most 74,208
      - above 65,535 in band 0
      - refused, finish
 
-The case generator solves each budget page anew. The page at the clock budget that it
-built before, 219 placements with a figure of 53,715 cycles without other ports'
-bursts, would now be at least 54,246 cycles and refused, so the generator builds a
-195-placement page at the same clock budget instead.
+The case generator solves each budget page anew. Release 2.0's page at the burst
+budget had a figure of 52,417 cycles with 1,280 bursts in band 2, all of them on the
+band's path, so 3.5 more cycles for each burst put it over the limit, and no mix of
+the earlier items reached the clock budget within the limit either. The generator now
+builds its split items (16-pixel objects that straddle two tile rows) from objects
+stored with color 0 alone, which the items only enable, so their line blocks are a
+quarter of the size, and its heavy items 1,024 pixels wide, whose segments fit two
+at a time in a lane's code buffer and so never wait for lane room. The page at the
+clock budget has 81,354 clocks, the largest figure a band can have within the budget
+(Specification, Per-band admission budgets).
 
 The dense case waits on lane room more than on reads: a full-width segment takes
 about 680 words, so the next layer's line can be held only once the lane has finished
@@ -350,12 +404,13 @@ the layer before it. In the starved pages every lane waits for its own line of e
 literal object while the seven other lines are read, which is why page 1's figure is
 two and a half times its busiest lane.
 
-The late_band page is within every other budget but cannot be printed at rate. Its
-40 masked objects and the walker's reads take at least 25,804 cycles at single
-latency before the flat layers' line blocks arrive, and the 8 flat layers then need at least 8 x 4,096 cycles
-of decoding on each lane, so a band with nothing fetched ahead takes at least 58,572
-cycles against the 54,237 of the band period. The case generator checks this lower
-bound before it writes the case.
+The late_band page is within every other budget but cannot be printed at rate. Its 40
+masked objects and the walker's reads take at least 25,804 cycles at single latency,
+counted without the read end hold so that the bound holds at any round trip, before
+the flat layers' line blocks arrive, and the 8 flat layers then need at least 8 x
+4,096 cycles of decoding on each lane, so a band with nothing fetched ahead takes at
+least 58,572 cycles against the 54,237 of the band period. The case generator checks
+this lower bound before it writes the case.
 
 Other ports' bursts in the fetch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -571,9 +626,9 @@ Both spot design cases fit the lane budget with more than 22,000 cycles to spare
 the finish limit with at least 971 cycles. At release 2.0's 19 clocks a burst the
 worst band kept 2,511 cycles, and the longer reads take 1,540 of them. The derivation
 assumes 4:1 compression, and the model's spot cases are sized from their real bytes.
-The table below gives them as generated by ``rme_casegen`` with the seed of their
-manifest, ``spot_dense`` and ``spot_edges`` at commit bc17004 and the two masked cases
-at commit 85ed63c.
+The table below gives them as generated by ``rme_casegen`` at commit 05a57d1 with the
+seed of their manifest (the ``cases`` target of the model build for ``spot_dense``
+and ``spot_edges``, the committed summaries for the two masked cases).
 
 .. list-table:: Spot cases, measured by the model
    :header-rows: 1
@@ -583,7 +638,7 @@ at commit 85ed63c.
      - Busiest lane
      - Bursts
      - Bytes
-     - Busiest band at 19
+     - Busiest band at 26
      - Finish figure
      - Outcome
    * - spot_dense (four full-width spot layers over every pixel)
@@ -591,39 +646,39 @@ at commit 85ed63c.
      - 21,387 to 21,492
      - 157 to 161
      - 76,656 to 79,584
-     - 42,851 (39.5%)
-     - 44,728 to 45,559
+     - 43,978 (40.5%)
+     - 45,470 to 46,315
      - admitted
    * - spot_edges (groups across tile edges under masks, overprint between)
      - 128
      - 4,880 to 8,028
      - 10 to 55
      - 4,248 to 19,216
-     - 10,653 (9.8%)
-     - 7,902 to 11,079
+     - 11,038 (10.2%)
+     - 8,119 to 11,299
      - admitted
    * - spot_masked256 (the masked design case as spot layers)
      - 256
      - 25,059 to 25,526
      - 385 to 391
      - 68,924 to 76,644
-     - 45,637 (42.1%)
-     - 27,532 to 29,336
+     - 48,332 (44.6%)
+     - 28,939 to 30,865
      - admitted
    * - spot_masked256_worst, band 1 (the worst band, the ending row first)
      - 2
      - 25,405
      - 775
      - 80,212
-     - 54,831 (50.5%)
-     - 47,398
+     - 60,256 (55.5%)
+     - 48,938
      - admitted
 
 The spot_dense layers place the objects of dense with every color block stored, so
 its bursts and bytes are those of dense in every band. Its busiest lane is 1,972
 cycles above dense's 19,520, which is the lanes passing over the three cleared colors'
-blocks, and its largest finish figure is 1,775 cycles above dense's 43,784. It leaves
-26,508 cycles of the lane budget and 8,441 cycles of the finish limit.
+blocks, and its largest finish figure is 1,775 cycles above dense's 44,540. It leaves
+26,508 cycles of the lane budget and 7,685 cycles of the finish limit.
 
 The masked cases place the objects and masks of ``masked256`` and ``masked256_worst``
 with every placement a knockout spot placement. Each placement enables one color
@@ -633,19 +688,19 @@ has three clears. The table of word 6 is {0, 1, 2, 3} for group 1, {0, 1, 2} for
 bytes of every band are those of the process case. The busiest lane of
 ``spot_masked256`` is 1,462 cycles above the 24,064 of ``masked256`` and leaves
 22,474 cycles of the lane budget. Its largest finish figure is only 19 cycles above
-the 29,317 of ``masked256``, because the case is set by its reads, as derived, and it
-leaves 24,664 cycles of the finish limit.
+the 30,846 of ``masked256``, because the case is set by its reads, as derived, and it
+leaves 23,135 cycles of the finish limit.
 
 ``spot_masked256_worst`` differs from ``masked256_worst`` in its paint order as well.
 The ending row takes paint orders 0 to 3 and the starting row 4 to 7, which is the
 derived worst order, while ``masked256_worst`` paints the two rows layer by layer
-(40,365 cycles in band 1). Its band 1 figure of 47,398 cycles leaves 6,602 cycles of
-the finish limit. That is 4,091 cycles less than the derived 51,489, because the
+(42,913 cycles in band 1). Its band 1 figure of 48,938 cycles leaves 5,062 cycles of
+the finish limit. That is 4,091 cycles less than the derived 53,029, because the
 model's objects compress to 80,212 bytes in the band against 118,800 bytes at 4:1
-and the lane work is 25,405 cycles against 25,600. The derived margin of 2,511 cycles
+and the lane work is 25,405 cycles against 25,600. The derived margin of 971 cycles
 is therefore not reached by any generated case. Band 0, in which all 128 placements
 of the ending row start, has the busiest lane of the case, 25,550 cycles, with a
-finish figure of 28,858.
+finish figure of 29,277.
 
 CTest expands both cases at full size and compares them with their committed
 summaries (``case_spot_masked256`` and ``case_spot_masked256_worst`` in ``make
@@ -686,11 +741,14 @@ gap included), which is 118.7 MB/s.
      - 28,924 (26.7%)
      - 49.6 MB/s
    * - dense, busiest band
-     - 65,623 (60.5%)
-     - 112.6 MB/s
+     - 64,496 (59.5%)
+     - 110.7 MB/s
    * - masked256, busiest band
-     - 62,837 (57.9%)
-     - 107.9 MB/s
+     - 60,142 (55.4%)
+     - 103.2 MB/s
+   * - masked256_worst, band 1
+     - 48,218 (44.5%)
+     - 82.8 MB/s
 
 Note that a page at the clock budget leaves 46.5 MB/s, well below the 80 MB/s that
 the Ethernet document assumes for the design point. The clock budget is unchanged, so
@@ -882,9 +940,10 @@ lane receives a wrong descriptor word, and without the cost-walk half lane 7's c
 read with the next placement's first lane, so the band is spoiled for a budget
 difference.
 
-Since the finish figure counts the phase tracking's holds (1,187 cycles at the band
-start), the generator builds this band with 597 bursts and 97,132 bytes (finish figure
-53,563 cycles). The fetch times below are from the earlier band.
+Since the finish figure counts the phase tracking's holds (1,362 cycles at the band
+start), the generator builds this band with 597 bursts and 97,132 bytes. Its finish
+figure is 53,780 cycles at the read cost (53,563 at 19 clocks a burst), because its
+lanes rather than its reads set it. The fetch times below are from the earlier band.
 
 The band at the placement and lane budgets together (case ``budget_all``: 256
 eight-line placements, 48,000 lane cycles, 617 bursts and 107,756 bytes, finish figure
