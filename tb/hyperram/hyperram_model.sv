@@ -5,6 +5,13 @@
 // A read beat reaches the capture registers after delay_ps and is sampled at
 // the instant the capture phase sets. A sample within the aperture of a
 // transition, or on a beat nobody drives, returns random bits.
+//
+// The device releases DQ and RWDS when CS# rises, with no board delay on the
+// way to the capture registers, which is the worst case of a CS#-high-to-high-Z
+// time of 0. A sample taken at or after the instant CS# rose therefore returns
+// random bits, whatever the device drove for that beat. Instants are counted
+// from the CK rise of clock 0, so CS# changes 2.5 ns before each half-clock
+// boundary of the beats.
 module hyperram_model (
     input  logic        clk,
 
@@ -54,6 +61,8 @@ module hyperram_model (
     int   last_fall_cycle   = 0;
     int   fall_gap          = 0;
     int   last_burst_words  = 0;
+    int   last_hold_clocks  = 0;
+    bit   last_burst_read   = 0;
     bit   in_data           = 0;
     bit   in_write_data     = 0;
     logic [15:0] cr0        = CR0_DEFAULT;
@@ -163,6 +172,24 @@ module hyperram_model (
     logic       beat_rwds   [0:HISTORY-1];
     logic       beat_dq_on  [0:HISTORY-1];
     logic       beat_rwds_on[0:HISTORY-1];
+    int         beat_select [0:HISTORY-1];
+
+    // CS# rise of each of the last selections, in ps
+    localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+    localparam int     SELECT_RING = 16;
+
+    longint      rise_ps [0:SELECT_RING-1];
+    int          selection    = -1;
+    longint      open_rise_ps = NEVER;
+    bit          sample_released;
+    longint      sample_instant;
+    bit          sample_open;
+
+    // Capture samples taken at or after CS# rose, for the testbench to register
+    // beside the capture registers. A sample later than the last clock whose
+    // CS# is known is flagged a clock late, in late_released.
+    logic [1:0]  released_in   = 2'b11;
+    logic [1:0]  late_released = 2'b00;
 
     int cycle = 0;
 
@@ -171,6 +198,7 @@ module hyperram_model (
     int          fall_beat   = 0;
     int          rise_beat   = -1000;
     int          pulses      = 0;
+    int          last_pulse_cycle = 0;
     logic [47:0] ca          = 48'd0;
     bit          is_read     = 0;
     bit          read_flag   = 0;
@@ -188,6 +216,7 @@ module hyperram_model (
         beat_dq_on[beat % HISTORY]   = dq_on;
         beat_rwds[beat % HISTORY]    = rwds;
         beat_rwds_on[beat % HISTORY] = rwds_on;
+        beat_select[beat % HISTORY]  = selected ? selection : -1;
     endtask
 
     // Decode one half of the cycle that just ended
@@ -204,6 +233,8 @@ module hyperram_model (
             if (beat - rise_beat < TRWR_BEATS)
                 fail($sformatf("CS# high for %0d beats", beat - rise_beat));
             fall_beat = beat;
+            selection++;
+            rise_ps[selection % SELECT_RING] = NEVER;
             pulses    = 0;
             words     = 0;
             read_flag = 0;
@@ -214,19 +245,24 @@ module hyperram_model (
             fall_gap  = cycle - last_fall_cycle;
             last_fall_cycle = cycle;
         end else if (!cs_low && selected) begin
-            selected  = 0;
             rise_beat = beat;
+            rise_ps[selection % SELECT_RING] = longint'(beat) * 5000 - 2500;
             in_data   = 0;
             in_write_data = 0;
             if (beat - fall_beat > TCSM_BEATS)
                 fail($sformatf("CS# low for %0d beats", beat - fall_beat));
             last_burst_words = words;
+            last_burst_read  = ca_done && is_read;
+            last_hold_clocks = beat / 2 - last_pulse_cycle - 1;
+            selected  = 0;
         end
 
         if (selected) begin
             // Count CK pulses, CA on the first three
-            if (edge_rise)
+            if (edge_rise) begin
                 pulses++;
+                last_pulse_cycle = beat / 2;
+            end
             if ((edge_rise || edge_fall) && pulses >= 1 && pulses <= 3) begin
                 if (!dq_oe)
                     fail("CA not driven");
@@ -409,13 +445,27 @@ module hyperram_model (
         if (beat_start(source + 1) - offset < near)
             near = int'(beat_start(source + 1) - offset);
         value   = next_random()[8:0];
-        if (settle_left == 0 && source >= 0) begin
+        sample_released = (source < 0) || released_at(int'(source), instant);
+        sample_instant  = instant;
+        sample_open     = (source >= 0) && selected && beat_select[source % HISTORY] == selection;
+        if (settle_left == 0 && !sample_released) begin
             if (beat_rwds_on[source % HISTORY] && near * 2 >= aperture_ps)
                 value[8] = beat_rwds[source % HISTORY];
             if (beat_dq_on[source % HISTORY] && near * 2 >= dq_aperture_ps)
                 value[7:0] = beat_dq[source % HISTORY];
         end
         return value;
+    endfunction
+
+    // A beat is released from the instant its selection's CS# rose
+    function automatic bit released_at(int source, longint instant);
+        int owner;
+        owner = beat_select[source % HISTORY];
+        if (owner < 0)
+            return 1;
+        if (owner == selection && selected)
+            return instant >= open_rise_ps;
+        return instant >= rise_ps[owner % SELECT_RING];
     endfunction
 
     // Ramp the output delay by drift_ps over drift_cycles from drift_start,
@@ -453,6 +503,11 @@ module hyperram_model (
     logic [8:0] second_sample;
     logic [8:0] first_edge;
     logic [8:0] second_edge;
+    bit         first_released;
+    bit         second_released;
+    longint     horizon_ps       = NEVER;
+    longint     first_beyond_ps  = NEVER;
+    longint     second_beyond_ps = NEVER;
 
     initial begin
         phase_ready  = 1'b0;
@@ -463,7 +518,10 @@ module hyperram_model (
         for (int i = 0; i < HISTORY; i++) begin
             beat_dq_on[i]   = 0;
             beat_rwds_on[i] = 0;
+            beat_select[i]  = -1;
         end
+        for (int i = 0; i < SELECT_RING; i++)
+            rise_ps[i] = NEVER;
     end
 
     always @(posedge clk) begin
@@ -485,17 +543,40 @@ module hyperram_model (
         end
         phase_ready  <= (settle_left == 0) && (capture_phase == applied_phase);
         device_ready <= (cycle >= power_up_cycles);
-
-        // Present the two capture beats of the cycle that starts now, and
-        // RWDS in the slots half a beat later
         delay_now_ps  = drifted_delay();
-        first_sample  = sample(2 * cycle, 0);
-        second_sample = sample(2 * cycle + 1, 0);
-        first_edge    = sample(2 * cycle - (applied_phase[7] ? 1 : 0), 1);
-        second_edge   = sample(2 * cycle + (applied_phase[7] ? 0 : 1), 1);
-        dq_in     <= {first_sample[7:0], second_sample[7:0]};
-        rwds_in   <= {first_sample[8], second_sample[8]};
-        rwds_edge <= {first_edge[8], second_edge[8]};
+    end
+
+    // Sample in the middle of the clock, where the CS# halves of the clock
+    // that starts at the rising edge are already visible. The capture
+    // registers take the samples at the next rising edge, as before.
+    always @(negedge clk) begin
+        // Find where the open selection's CS# rises in this clock
+        open_rise_ps = NEVER;
+        if (selected && cs_n[1])
+            open_rise_ps = longint'(2 * cycle) * 5000 - 2500;
+        else if (selected && cs_n[0])
+            open_rise_ps = longint'(2 * cycle + 1) * 5000 - 2500;
+
+        // Flag last clock's samples that fell after a rise in this clock
+        // They went out as driven, because that CS# was not yet known.
+        late_released <= {first_beyond_ps != NEVER && first_beyond_ps >= open_rise_ps,
+                          second_beyond_ps != NEVER && second_beyond_ps >= open_rise_ps};
+        horizon_ps = (selected && open_rise_ps == NEVER) ? longint'(2 * cycle + 2) * 5000 - 2500 : NEVER;
+
+        // Present the two capture beats of this clock, and RWDS in the slots
+        // half a beat later
+        first_sample     = sample(2 * cycle, 0);
+        first_released   = sample_released;
+        first_beyond_ps  = (sample_open && sample_instant >= horizon_ps) ? sample_instant : NEVER;
+        second_sample    = sample(2 * cycle + 1, 0);
+        second_released  = sample_released;
+        second_beyond_ps = (sample_open && sample_instant >= horizon_ps) ? sample_instant : NEVER;
+        first_edge       = sample(2 * cycle - (applied_phase[7] ? 1 : 0), 1);
+        second_edge      = sample(2 * cycle + (applied_phase[7] ? 0 : 1), 1);
+        dq_in       <= {first_sample[7:0], second_sample[7:0]};
+        rwds_in     <= {first_sample[8], second_sample[8]};
+        rwds_edge   <= {first_edge[8], second_edge[8]};
+        released_in <= {first_released, second_released};
     end
 
 endmodule
