@@ -525,6 +525,157 @@ module tb_hyperram #(
                         hyperram_rst));
 
     // ------------------------------------------------------------------
+    // Read end: beats taken before CS# rises, and the hold after the data
+    // ------------------------------------------------------------------
+
+    // Register the model's release flags as the capture registers its samples
+    logic released_first       = 1'b1;
+    logic released_second      = 1'b1;
+    logic released_prev_second = 1'b1;
+    bit   train_late           = 0;
+    int   beats_taken          = 0;
+    int   beats_late           = 0;
+    int   trainings_passed     = 0;
+    int   trainings_late       = 0;
+
+    always @(posedge hyperram_clk) begin
+        bit         use_prev;
+        bit         use_first;
+        bit         use_second;
+        bit         late_first;
+        bit         late_second;
+        logic [11:0] scan;
+
+        // Take in the samples that the model flagged a clock late
+        late_first  = released_first || model.late_released[1];
+        late_second = released_second || model.late_released[0];
+
+        // Find the beats that a read word takes
+        use_prev   = 0;
+        use_first  = 0;
+        use_second = 0;
+        if (dut.sequencer.capture.word_due) begin
+            use_prev   = dut.sequencer.capture.odd_start;
+            use_first  = 1;
+            use_second = !dut.sequencer.capture.odd_start;
+        end
+        beats_taken += int'(use_prev) + int'(use_first) + int'(use_second);
+        if ((use_prev && released_prev_second) || (use_first && late_first) ||
+            (use_second && late_second)) begin
+            beats_late++;
+            if (beats_late <= 3)
+                $display("read end: read word taken from a beat sampled after CS# rose, clock %0d", model.cycle);
+        end
+
+        // Find the beats of the pattern that a training read passes on
+        // The scan is {found, mismatch, quiet[3:0], left[4:0], expected}.
+        scan = dut.sequencer.capture.scan;
+        if (dut.sequencer.capture.train_start) begin
+            train_late = 0;
+        end else if (dut.sequencer.capture.training) begin
+            if (!scan[11] && dut.sequencer.capture.found_now)
+                train_late |= (dut.sequencer.capture.found_first && late_first) || late_second;
+            else if (scan[11] && scan[5:1] == 5'd1)
+                train_late |= late_first;
+            else if (scan[11] && scan[5:1] != 5'd0)
+                train_late |= late_first || late_second;
+            if (dut.sequencer.capture.sample_cycle == 10'd40 && dut.sequencer.capture.scan_pass) begin
+                trainings_passed++;
+                if (train_late)
+                    trainings_late++;
+                if (train_late && trainings_late <= 3)
+                    $display("read end: training read passed on a beat sampled after CS# rose, clock %0d", model.cycle);
+            end
+        end
+
+        released_first       <= model.released_in[1];
+        released_second      <= model.released_in[0];
+        released_prev_second <= late_second;
+    end
+
+    // Check CS# held low after the last data clock of every read
+    // The hold is ceil(R / 2) + 1 clocks for the round trip R measured at
+    // start-up, and that of R = 11 (7 clocks) for the training reads and
+    // while R is unmeasured. Writes keep no hold. A burst that a hyperram
+    // reset cuts short is left out. After a slot hop has moved the read
+    // latency by a beat, the hold of the round trip in use is accepted as
+    // well and counted apart, because either hold takes the last beat before
+    // CS# rises (checked above) and neither is longer than that of R = 11.
+    localparam int HOLD_UNMEASURED = 7;
+
+    bit burst_training  = 0;
+    int burst_latency   = 0;
+    int burst_in_use    = 0;
+    int holds_in_use    = 0;
+    int holds_checked   = 0;
+    int holds_cut       = 0;
+    int reads_cut       = 0;
+    int holds_wrong     = 0;
+    int hold_counts [0:15];
+
+    initial
+        foreach (hold_counts[i])
+            hold_counts[i] = 0;
+
+    function automatic int hold_expected(bit read, bit training, int latency);
+        if (!read)
+            return 0;
+        if (training || latency == 0)
+            return HOLD_UNMEASURED;
+        return (latency + 1) / 2 + 1;
+    endfunction
+
+    always @(posedge model.selected) begin
+        burst_training = (dut.sequencer.kind == 3'd4);
+        burst_latency  = int'(dut.sequencer.capture_latency);
+        burst_in_use   = int'(dut.sequencer.read_latency);
+    end
+
+    always @(negedge model.selected) begin
+        int expected;
+        if (hyperram_rst) begin
+            holds_cut++;
+            if (model.last_burst_read && model.last_burst_words != 0) begin
+                reads_cut++;
+                $display("read end: read of %0d words cut by a hyperram reset %0d clocks after its last data clock",
+                         model.last_burst_words, model.last_hold_clocks);
+            end
+        end else begin
+            expected = hold_expected(model.last_burst_read, burst_training, burst_latency);
+            holds_checked++;
+            if (model.last_burst_read && model.last_hold_clocks >= 0 && model.last_hold_clocks < 16)
+                hold_counts[model.last_hold_clocks]++;
+            if (model.last_hold_clocks != expected && !burst_training && burst_latency != 0 &&
+                model.last_hold_clocks == hold_expected(model.last_burst_read, 0, burst_in_use))
+                holds_in_use++;
+            else if (model.last_hold_clocks != expected) begin
+                holds_wrong++;
+                if (holds_wrong <= 3)
+                    $display("read end: %0s%0s held CS# low %0d clocks after its last data clock, expected %0d (round trip %0d), clock %0d",
+                             burst_training ? "training " : "", model.last_burst_read ? "read" : "write",
+                             model.last_hold_clocks, expected, burst_latency, model.cycle);
+            end
+        end
+    end
+
+    task automatic read_end_report(bit training);
+        string holds;
+        holds = "";
+        foreach (hold_counts[i])
+            if (hold_counts[i] != 0)
+                holds = {holds, $sformatf(", %0d of %0d clocks", hold_counts[i], i)};
+        $display("read end: %0d beats taken by read words, %0d of them sampled after CS# rose; %0d passing training reads, %0d of them late",
+                 beats_taken, beats_late, trainings_passed, trainings_late);
+        $display("read end: %0d bursts checked for their hold, %0d wrong, %0d cut by a reset, %0d at the round trip in use after a hop; read holds%0s",
+                 holds_checked, holds_wrong, holds_cut, holds_in_use, holds);
+        check(beats_taken > 0 && holds_checked > 0 && (trainings_passed > 0 || !training),
+              "read end: nothing checked");
+        check(beats_late == 0, $sformatf("read end: %0d beats taken after CS# rose", beats_late));
+        check(trainings_late == 0, $sformatf("read end: %0d training reads passed on beats after CS# rose", trainings_late));
+        check(holds_wrong == 0, $sformatf("read end: %0d bursts with a wrong hold after the data", holds_wrong));
+    endtask
+
+    // ------------------------------------------------------------------
     // Test sequence
     // ------------------------------------------------------------------
 
@@ -588,6 +739,65 @@ module tb_hyperram #(
                 break;
         end
         check(tries < 50, "no burst found with requests in flight");
+    endtask
+
+    // Reset the hyperram domain alone in the middle of a burst, or in the hold
+    // after the last data clock of a memory read with +in_hold
+    task automatic hyperram_reset_run(string label, bit in_hold);
+        int resets_before;
+        if (in_hold) begin
+            wait_read_hold(label);
+            #1.3;
+        end else begin
+            wait_in_flight(4);
+            #(3.7 + random_below(40));
+        end
+        tolerate_errors = 1;
+        mark_in_flight();
+        hyperram_rst = 1'b1;
+        $display("%s: asserted with %0d requests in flight", label, total_in_flight());
+        traffic_on = 0;
+        repeat (6) @(posedge hyperram_clk);
+        for (int wait_cycles = 0; wait_cycles < 200 && sending[2]; wait_cycles++)
+            @(posedge core_clk);
+        check(!sending[2], {label, ": port 2 still sending write data in the reset"});
+        @(posedge core_clk);
+        #0.1;
+        held_access(2, label);
+        repeat (14) @(posedge hyperram_clk);
+        resets_before = device_resets;
+        @(posedge hyperram_clk) hyperram_rst <= 1'b0;
+        #0.1;
+        release_cycle = core_cycle;
+        first_cycle_access(0, label);
+        wait_core(20);
+        tolerate_errors = 0;
+        check_first_cycle(label);
+        check_held(label);
+        wait_ready(label);
+        check(error_words + error_writes != 0, {label, ": nothing failed"});
+        $display("%s: %0d read words and %0d writes completed with an error",
+                 label, error_words, error_writes);
+        run_traffic(300, {"after ", label});
+        check(device_resets == resets_before, {label, ": device reset reported"});
+    endtask
+
+    // Run traffic until a memory read is in its hold with more requests behind it
+    task automatic wait_read_hold(string label);
+        int clocks;
+        traffic_target = issued + 1000;
+        traffic_on = 1;
+        for (clocks = 0; clocks < 100000; clocks++) begin
+            @(posedge hyperram_clk);
+            if (model.selected && model.is_read && !model.is_register && model.ca_done &&
+                model.pulses >= model.first_pulse && model.last_pulse_cycle < model.cycle - 1 &&
+                total_in_flight() >= 3)
+                break;
+        end
+        check(clocks < 100000, {label, ": no memory read held CS# low after its last data clock"});
+        if (clocks < 100000)
+            $display("%s: memory read in its hold at clock %0d, %0d clocks after its last data clock",
+                     label, model.cycle, model.cycle - 1 - model.last_pulse_cycle);
     endtask
 
     // Present a request in the first core cycle after a reset ends
@@ -699,10 +909,11 @@ module tb_hyperram #(
 
     // Wait of a port 0 read behind downloads under the hold
     // The finish figure lets a read of the band wait for one burst of another port
-    // and that burst's write data (531 clocks) beyond its own path to the device.
+    // and that burst's write data (538 clocks, 2 x 128 + 26 + 256 with the read
+    // hold at R = 11) beyond its own path to the device.
     // A wait that a tracking move, hop or keep-alive lengthened is counted apart,
     // because the figure holds those separately.
-    localparam int PROBE_ALLOWANCE = 531;
+    localparam int PROBE_ALLOWANCE = 538;
     localparam int PROBE_SLACK     = 8;
 
     bit      probe_waiting = 0;
@@ -1081,6 +1292,7 @@ module tb_hyperram #(
         // build still writes its data while the run stays a listed known miss
         if ($test$plusargs("closed_eye")) begin
             closed_eye_run();
+            read_end_report(0);
             if (failures == 0)
                 $display("PASS tb_hyperram");
             else
@@ -1093,10 +1305,31 @@ module tb_hyperram #(
         wait_core(10);
         check(device_resets == 1, $sformatf("power-up: %0d device resets reported, expected 1", device_resets));
 
+        // Read end alone: reads at one round trip, and a hyperram reset in the
+        // hold of a memory read, after which the start-up must hold for R = 11
+        if ($test$plusargs("bus_release")) begin
+            read_percent = 80;
+            run_traffic(200, "bus release");
+            check(error_words == 0 && error_writes == 0, "bus release: errors in plain traffic");
+            hyperram_reset_run("hyperram reset in a read hold", 1);
+            read_percent = 50;
+            check(model.errors == 0, $sformatf("%0d protocol errors in the model", model.errors));
+            check(reads_cut != 0, "bus release: the reset cut no read");
+            read_end_report(1);
+            if (failures == 0) begin
+                $display("PASS tb_hyperram");
+                $finish;
+            end else begin
+                $display("FAIL tb_hyperram: %0d checks failed", failures);
+                $fatal(1);
+            end
+        end
+
         // Drift run alone
         if ($test$plusargs("drift")) begin
             drift_run();
             check(model.errors == 0, $sformatf("%0d protocol errors in the model", model.errors));
+            read_end_report(1);
             if (failures == 0) begin
                 $display("PASS tb_hyperram");
                 $finish;
@@ -1111,36 +1344,7 @@ module tb_hyperram #(
         check(error_words == 0 && error_writes == 0, "errors in plain traffic");
 
         // Hyperram-domain reset alone, in the middle of a burst
-        wait_in_flight(4);
-        #(3.7 + random_below(40));
-        tolerate_errors = 1;
-        mark_in_flight();
-        hyperram_rst = 1'b1;
-        $display("hyperram reset: asserted with %0d requests in flight", total_in_flight());
-        traffic_on = 0;
-        repeat (6) @(posedge hyperram_clk);
-        for (int wait_cycles = 0; wait_cycles < 200 && sending[2]; wait_cycles++)
-            @(posedge core_clk);
-        check(!sending[2], "hyperram reset: port 2 still sending write data in the reset");
-        @(posedge core_clk);
-        #0.1;
-        held_access(2, "hyperram reset");
-        repeat (14) @(posedge hyperram_clk);
-        resets_before = device_resets;
-        @(posedge hyperram_clk) hyperram_rst <= 1'b0;
-        #0.1;
-        release_cycle = core_cycle;
-        first_cycle_access(0, "hyperram reset");
-        wait_core(20);
-        tolerate_errors = 0;
-        check_first_cycle("hyperram reset");
-        check_held("hyperram reset");
-        wait_ready("hyperram reset");
-        check(error_words + error_writes != 0, "hyperram reset: nothing failed");
-        $display("hyperram reset: %0d read words and %0d writes completed with an error",
-                 error_words, error_writes);
-        run_traffic(300, "after hyperram reset");
-        check(device_resets == resets_before, "hyperram reset: device reset reported");
+        hyperram_reset_run("hyperram reset", 0);
 
         // Core reset alone, in the middle of a burst
         wait_in_flight(4);
@@ -1200,6 +1404,7 @@ module tb_hyperram #(
 
         check(model.errors == 0, $sformatf("%0d protocol errors in the model", model.errors));
         check(!status_response_dropped, "response entries dropped");
+        read_end_report(1);
 
         // Make sure that writes met doubled latency at the round trip asked for
         if (expect_latency != 0) begin
