@@ -5,10 +5,11 @@
 // Answers register reads and takes register writes, enough for the start-up
 // training, the CR0 check and the settle reads. Memory bursts are linear. A word
 // that was never written reads unknown, as an array does at power-up. Read beats
-// leave CLOCK_TO_OUT after the CK edge that calls for them.
+// leave CLOCK_TO_OUT after the CK edge that calls for them, and DQ and RWDS are
+// released RELEASE after CS# rises.
 module hyperram_pins #(
     parameter real CLOCK_TO_OUT = 5.0,
-    parameter real RELEASE      = 7.0,
+    parameter real RELEASE      = 0.0,
     parameter      WORDS        = 1 << 20
 ) (
     input  wire       ck,
@@ -26,9 +27,10 @@ module hyperram_pins #(
     reg  [7:0] dq_value;
     reg        rwds_on;
     reg        rwds_value;
+    reg        selected;
 
-    assign dq   = dq_on   ? dq_value   : 8'bz;
-    assign rwds = rwds_on ? rwds_value : 1'bz;
+    assign dq   = (dq_on && selected)   ? dq_value   : 8'bz;
+    assign rwds = (rwds_on && selected) ? rwds_value : 1'bz;
 
     integer    pulses;
     integer    first_pulse;
@@ -55,6 +57,7 @@ module hyperram_pins #(
         first_pulse = 1000;
         dq_value   = 8'h00;
         rwds_value = 1'b0;
+        selected   = 1'b0;
     end
 
     // Lose the configuration on a reset pulse
@@ -66,23 +69,30 @@ module hyperram_pins #(
         pulses      = 0;
         first_pulse = 1000;
         doubled     = cr0[3];
+        selected    = 1'b1;
+        dq_on       = 1'b0;
         rwds_value <= #(CLOCK_TO_OUT) doubled;
         rwds_on    <= #(CLOCK_TO_OUT) 1'b1;
     end
 
-    // Release the bus RELEASE after CS# rises. The design takes the last beat of a
-    // read only if the device still drives it 6 ns after CS# rises (5.75 ns fails
-    // at a CLOCK_TO_OUT of 5 ns), so 7 ns is assumed here and the shorter hold is
-    // run as a known miss.
-    real release_ns = RELEASE;
+    // Release the bus RELEASE after CS# rises, 0 ns unless +release_ns sets it,
+    // which is the shortest CS#-high-to-high-Z time that a device may have
+    // A beat due to leave after the release is never driven, because the device
+    // is deselected by then.
+    real release_ns;
 
-    initial
+    initial begin
+        release_ns = RELEASE;
         if ($value$plusargs("release_ns=%f", release_ns))
             ;
+        $display("  HyperRAM model: DQ and RWDS released %0.2f ns after CS# rises, read beats %0.2f ns after CK",
+                 release_ns, CLOCK_TO_OUT);
+    end
 
     always @(posedge cs_n) begin
-        dq_on   <= #(release_ns) 1'b0;
-        rwds_on <= #(release_ns) 1'b0;
+        selected <= #(release_ns) 1'b0;
+        dq_on    <= #(release_ns) 1'b0;
+        rwds_on  <= #(release_ns) 1'b0;
     end
 
     // Take CA on the first three CK pulses, then the data beats
