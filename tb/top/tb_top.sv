@@ -406,10 +406,11 @@ module tb_top;
     // Bursts of HyperRAM ports 1 and 2 in flight as a band's walk starts, and as the
     // fetcher or walker ends a long wait under the hold. At most two may be, one on the
     // device and one behind it, and together they must complete within the one burst
-    // and its write data that the finish figure counts (531 HyperRAM clocks) and the
-    // FIFO crossings both ways. A wait that a hold of the phase tracking lengthened is
-    // counted apart, because the figure holds those separately.
-    localparam int WALK_OTHER_CYCLES = 266 + 14;
+    // and its write data that the finish figure counts (538 HyperRAM clocks with the
+    // read hold at R = 11) and the FIFO crossings both ways. A wait that a hold of the
+    // phase tracking lengthened is counted apart, because the figure holds those
+    // separately.
+    localparam int WALK_OTHER_CYCLES = 269 + 14;
 
     int other_limit = WALK_OTHER_CYCLES;
     int walk_starts = 0;
