@@ -741,8 +741,8 @@ module tb_hyperram #(
         check(tries < 50, "no burst found with requests in flight");
     endtask
 
-    // Reset the hyperram domain alone in the middle of a burst, or in the hold
-    // after the last data clock of a memory read with +in_hold
+    // Reset the hyperram domain alone in the middle of a burst, or with in_hold
+    // in the hold after the last data clock of a memory read
     task automatic hyperram_reset_run(string label, bit in_hold);
         int resets_before;
         if (in_hold) begin
