@@ -147,9 +147,11 @@ module rme_decoder_token (
     assign tile_rd_addr = position[4:0] - distance - 5'd1;
 
     // A failed CRC ends the rest of its color. The next line of that color has
-    // already started by then, so it is dropped without a report.
+    // already started by then, so it is dropped without a report. The result of a
+    // color's last line arrives while the next color is still in its first column,
+    // so the column test keeps it from ending that color, cleared or decoded.
     wire crc_fail   = crc_valid && !crc_match;
-    wire cancel     = crc_fail && color_busy && !line_clear && (line_column != 5'd0);
+    wire cancel     = crc_fail && color_busy && (line_column != 5'd0);
     wire [1:0] next_slot = (line_slot == 2'd2) ? 2'd0 : line_slot + 2'd1;
     wire last_wait  = line_column == last_column;
     wire last_after = (line_column + 5'd1) == last_column;

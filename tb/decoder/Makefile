@@ -17,9 +17,9 @@ FREQ ?= 66.7
 SEED ?= 1
 JOBS ?= 3
 
-.PHONY: test lint known-issues ooc trace mutants
+.PHONY: test lint known-issues ooc trace mutants formal
 
-test: $(SIM)
+test: $(SIM) formal
 	$(call coverage_mark,test) $(SIM) $(call coverage_file,test)
 
 known-issues: $(SIM)
@@ -59,3 +59,24 @@ trace: $(RTL) $(LIB) $(TB) $(PROBE) $(MODEL)
 # Planted faults in copies of the RTL, each of which the testbench must catch (outside CI)
 mutants:
 	python3 $(ROOT)/tb/decoder/mutants.py
+
+# Proof that no failed CRC ends a cleared color, about 20 s, in test. TOKEN can name
+# a changed copy of the token decoder.
+TOKEN  ?= $(ROOT)/rtl/decoder/rme_decoder_token.v
+FORMAL := $(BUILD)/formal
+
+formal:
+	@for tool in sby yosys-abc yices-smt2; do command -v $$tool > /dev/null || \
+	    { echo "FAIL formal: $$tool is not installed"; exit 1; }; done
+	rm -rf $(FORMAL)
+	mkdir -p $(FORMAL)
+	cp $(ROOT)/rtl/decoder/rme_decoder_crc8.v $(ROOT)/tb/decoder/formal/tb_token_clear.sv \
+	    $(ROOT)/tb/decoder/formal/token_clear.sby $(FORMAL)/
+	cp $(TOKEN) $(FORMAL)/rme_decoder_token.v
+	@echo "formal: sby prove (abc pdr) and cover of the token decoder's cleared colors"
+	@cd $(FORMAL) && timeout 300 sby -f token_clear.sby > sby.out 2>&1; status=$$?; \
+	    grep -E "Assert failed|Unreached|summary: engine|DONE" sby.out | sed 's/^SBY [0-9:]* /formal: /'; \
+	    if [ $$status -ne 0 ] || ! grep -q "\[token_clear_prove\] DONE (PASS" sby.out || \
+	        ! grep -q "\[token_clear_cover\] DONE (PASS" sby.out; then \
+	        echo "FAIL formal: a cleared color can be cut short, or the proof did not finish, see $(FORMAL)/sby.out"; exit 1; fi
+	@echo "PASS formal: no failed CRC ends a cleared color"
