@@ -8,7 +8,7 @@ RTL := $(addprefix $(ROOT)/rtl/decoder/, \
 	rme_decoder_token.v rme_decoder_tile_buffer.v rme_decoder_mask_expander.v \
 	rme_decoder_output.v rme_decoder_lane.v)
 LIB   := $(ROOT)/fpga/lib/rme_sram_1r1w.v
-TB    := $(ROOT)/tb/decoder/tb_rme_decoder_lane.cpp
+TB    := $(ROOT)/tb/decoder/tb_rme_decoder_lane.cpp $(ROOT)/tb/decoder/merge_model.h
 PROBE := $(ROOT)/tb/decoder/buffer_probe.vlt
 MODEL := $(wildcard $(ROOT)/model/src/*.cpp)
 SIM   := $(BUILD)/obj/Vrme_decoder_lane
@@ -17,9 +17,9 @@ FREQ ?= 66.7
 SEED ?= 1
 JOBS ?= 3
 
-.PHONY: test lint known-issues ooc trace mutants formal
+.PHONY: test lint known-issues ooc trace mutants formal merge-ready
 
-test: $(SIM) formal
+test: $(SIM) formal merge-ready
 	$(call coverage_mark,test) $(SIM) $(call coverage_file,test)
 
 known-issues: $(SIM)
@@ -28,7 +28,7 @@ known-issues: $(SIM)
 $(SIM): $(RTL) $(LIB) $(TB) $(PROBE) $(MODEL)
 	mkdir -p $(BUILD)
 	verilator --cc --exe --build -j $(JOBS) $(COVERAGE_FLAGS) +define+RME_SRAM_SCRAMBLE_IDLE --top-module rme_decoder_lane -Mdir $(BUILD)/obj \
-		-CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include" $(PROBE) $(RTL) $(LIB) $(TB) $(MODEL)
+		-CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include" $(PROBE) $(RTL) $(LIB) $(filter %.cpp,$(TB)) $(MODEL)
 
 lint:
 	mkdir -p $(BUILD)
@@ -53,7 +53,7 @@ CASE ?= tokens
 trace: $(RTL) $(LIB) $(TB) $(PROBE) $(MODEL)
 	mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 3 +define+RME_SRAM_SCRAMBLE_IDLE --trace --top-module rme_decoder_lane -Mdir $(BUILD)/trace \
-		-CFLAGS "-O1 -std=c++17 -I$(ROOT)/model/include" $(PROBE) $(RTL) $(LIB) $(TB) $(MODEL)
+		-CFLAGS "-O1 -std=c++17 -I$(ROOT)/model/include" $(PROBE) $(RTL) $(LIB) $(filter %.cpp,$(TB)) $(MODEL)
 	$(TRACE_SIM) +case=$(CASE) +vcd=$(BUILD)/trace.vcd
 
 # Planted faults in copies of the RTL, each of which the testbench must catch (outside CI)
@@ -80,3 +80,17 @@ formal:
 	        ! grep -q "\[token_clear_cover\] DONE (PASS" sby.out; then \
 	        echo "FAIL formal: a cleared color can be cut short, or the proof did not finish, see $(FORMAL)/sby.out"; exit 1; fi
 	@echo "PASS formal: no failed CRC ends a cleared color"
+
+# The testbench's model of merge_ready against the merge pipeline itself, on random
+# runs and band ends, a few seconds, in test. PIPELINE can name a changed copy.
+PIPELINE  ?= $(ROOT)/rtl/merge/rme_merge_pipeline.v
+MERGE_SIM := $(BUILD)/merge_ready/Vrme_merge_pipeline
+
+$(MERGE_SIM): $(PIPELINE) $(ROOT)/tb/decoder/merge_ready_check.cpp $(ROOT)/tb/decoder/merge_model.h
+	mkdir -p $(BUILD)/merge_ready
+	verilator --cc --exe --build -j $(JOBS) --top-module rme_merge_pipeline -Mdir $(BUILD)/merge_ready \
+		-CFLAGS "-O2 -std=c++17" $(PIPELINE) $(ROOT)/tb/decoder/merge_ready_check.cpp > $(BUILD)/merge_ready/build.log 2>&1 || \
+		{ tail -20 $(BUILD)/merge_ready/build.log; exit 1; }
+
+merge-ready: $(MERGE_SIM)
+	$(MERGE_SIM) +cycles=200000

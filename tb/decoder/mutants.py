@@ -54,6 +54,8 @@ MUTANTS = [
     ("rme_decoder_token.v", "if (!have_token)\n                detect = 4'd5;",
      "if (!have_token)\n                detect = 4'd0;", "an exhausted color block is not reported", "empty_block"),
     ("rme_decoder_output.v", "< 4'd4;", "< 4'd2;", "output queue credit halves the clear rate", "clear_cost"),
+    ("rme_decoder_output.v", "< 4'd4;", "< 4'd2;", "the same behind merge pipelines", "clear_merge_unit"),
+    ("rme_decoder_output.v", "< 4'd4;", "< 4'd2;", "the same behind a fetcher in bursts", "clear_input_bursts"),
     ("rme_decoder_output.v",
      ("|| (holds_clear != 3'd0);", "wire end_now = (state[newest_slot] == SLOT_FREE) ||"),
      (";", "wire end_now = (state[newest_slot] == SLOT_FREE) || clear[newest_slot] ||"),

@@ -15,6 +15,7 @@
 #include "Vrme_decoder_lane.h"
 #include "Vrme_decoder_lane___024root.h"
 #include "../coverage.h"
+#include "merge_model.h"
 #if VM_TRACE
 #include <verilated_vcd_c.h>
 #endif
@@ -122,6 +123,10 @@ struct Expected {
     std::vector<uint32_t> cost;  // per band
     std::vector<uint32_t> cost_spec;  // per band, the specification's cost with the disabled blocks' term
     std::vector<size_t> reports_through;  // reports of this band and the ones before
+    std::vector<size_t> band_first;       // stream index of each band's first word
+    std::vector<size_t> band_end_word;    // stream index of each band's end word
+    std::vector<std::vector<size_t>> placement_last;   // per band, stream index of each placement's last word
+    std::vector<std::vector<uint32_t>> placement_cost; // per band, the specification's cost of each placement
     std::vector<int> intended;   // corrupt codes the case planted
     int placements = 0;
     long group_count = 0;
@@ -352,6 +357,9 @@ bool build_expected(const std::vector<Band>& bands, Expected& expected, std::str
     for (const Band& band : bands) {
         uint32_t cost = 0;
         uint32_t spec_cost = 0;
+        expected.band_first.push_back(expected.stream.size());
+        expected.placement_last.emplace_back();
+        expected.placement_cost.emplace_back();
         for (const Placement& p : band.placements) {
             expected.placements++;
             int mask_bytes = p.mask_bytes >= 0 ? p.mask_bytes : int(2 * p.runs.size());
@@ -388,6 +396,8 @@ bool build_expected(const std::vector<Band>& bands, Expected& expected, std::str
             // a cleared color costs what a decoded one does
             cost += rme::placement_line_cost(p.width, p.enables | p.clears, p.masked ? mask_bytes : -1);
             spec_cost += line_cost(p, mask_bytes);
+            expected.placement_last.back().push_back(expected.stream.size() - 1);
+            expected.placement_cost.back().push_back(line_cost(p, mask_bytes));
 
             // mask check and report
             Bytes bits;
@@ -457,6 +467,7 @@ bool build_expected(const std::vector<Band>& bands, Expected& expected, std::str
             if (p.intended)
                 expected.intended.push_back(p.intended);
         }
+        expected.band_end_word.push_back(expected.stream.size());
         expected.stream.push_back({uint32_t(band.number) | uint32_t(band.last) << 16, 3});
         for (int color = 0; color < 4; color++) {
             Group end;
@@ -490,9 +501,21 @@ bool build_expected(const std::vector<Band>& bands, Expected& expected, std::str
 // ---------------------------------------------------------------------------
 // Simulation
 
+// A fixed port pattern, active in the first `on` cycles of every `period`
+struct Pattern {
+    int period = 0;  // 0 for none
+    int on = 0;
+    bool active(long cycle) const { return cycle % period < on; }
+};
+
 struct RunOptions {
     double input_rate = 1.0;  // chance that the fetcher offers a word in a cycle
     double ready_rate = 1.0;  // chance that a color unit is ready in a cycle
+    Pattern input_pattern;    // replaces input_rate when set
+    Pattern ready_pattern;    // replaces ready_rate when set, the same on every color
+    bool merge_model = false; // color units ready as the merge pipeline would be
+    bool print_timing = false; // print each band's busy and elapsed cycles beside its figures
+    bool check_finish = false; // each band must end within its lane finish figure
     bool check_cost = false;  // lane_busy_cycles must stay within the cost formula
     bool print_bands = false; // print each band's busy cycles beside its cost
     bool spec_cost = false;   // check against the specification's cost, disabled blocks included
@@ -520,6 +543,11 @@ struct RunResult {
     long optional_sent = 0;     // clear slots of placements with a corrupt line that were sent
     long optional_skipped = 0;  // and that were not
     std::vector<std::string> over;  // bands above the cost formula
+    std::vector<long> band_busy;       // lane_busy_cycles of each band
+    std::vector<long> band_end_cycle;  // cycle in which every color took the band end marker
+    std::vector<long> accepted;        // cycle in which each stream word was taken
+    long min_finish_margin = 1L << 30; // least cycles between a band's end and its finish figure
+    long max_over_cost = -(1L << 30);  // largest busy cycles above the cost of a band
 };
 
 class Harness {
@@ -607,10 +635,14 @@ public:
         uint8_t last_valid = 0;
         Group last_group[4];
         std::array<int, 4> last_key = {-1, -1, -1, -1};
+        MergeModel merge[4];
+        result.accepted.assign(expected.stream.size(), -1);
 
         while (result.pass) {
             // fetcher side
-            if (!offering && input < expected.stream.size() && chance(rng, options.input_rate))
+            if (!offering && input < expected.stream.size() &&
+                (options.input_pattern.period ? options.input_pattern.active(result.cycles)
+                                              : chance(rng, options.input_rate)))
                 offering = true;
             dut_->lane_in_valid = offering;
             if (offering) {
@@ -620,9 +652,13 @@ public:
 
             // color unit side
             uint8_t ready = 0;
-            for (int color = 0; color < 4; color++)
-                if (chance(rng, options.ready_rate))
+            for (int color = 0; color < 4; color++) {
+                bool on = options.merge_model           ? merge[color].ready()
+                          : options.ready_pattern.period ? options.ready_pattern.active(result.cycles)
+                                                         : chance(rng, options.ready_rate);
+                if (on)
                     ready |= uint8_t(1 << color);
+            }
             dut_->merge_ready = ready;
             dut_->eval();
 
@@ -654,7 +690,9 @@ public:
                 band_sampled = true;
                 if (band < expected.cost.size()) {
                     long busy = dut_->lane_busy_cycles;
-                    long cost = options.spec_cost ? expected.cost_spec[band] : expected.cost[band];
+                    long cost = (options.spec_cost || options.print_timing) ? expected.cost_spec[band]
+                                                                            : expected.cost[band];
+                    result.band_busy.push_back(busy);
                     if (cost > 0)
                         result.min_slack = std::min(result.min_slack, cost - busy);
                     result.max_busy = std::max(result.max_busy, busy);
@@ -711,6 +749,7 @@ public:
                 for (int color = 0; color < 4; color++)
                     all = all && !(((valid & ~ready) >> color) & 1);
                 if (all) {
+                    result.band_end_cycle.push_back(result.cycles);
                     if (band < expected.reports_through.size() && report < expected.reports_through[band])
                         fail("band " + std::to_string(band) + ": band end marker taken before its corrupt report");
                     if (report_cycle >= 0) {
@@ -727,6 +766,8 @@ public:
                 }
             }
             last_valid = valid & ~ready;
+            for (int color = 0; color < 4; color++)
+                merge[color].step(((valid & ready) >> color) & 1, now.end, now.x, now.mode);
 
             if (dut_->corrupt_valid) {
                 progress = true;
@@ -753,6 +794,7 @@ public:
 
             if (offering && dut_->lane_in_ready) {
                 offering = false;
+                result.accepted[input] = result.cycles;
                 input++;
                 progress = true;
             }
@@ -782,6 +824,8 @@ public:
         }
         if (result.pass && result.bank_waits < options.min_bank_waits)
             fail("no placement waited for its mask bank, so the case did not exercise the bank hold");
+        if (result.pass && (options.print_timing || options.check_finish))
+            finish_figures(expected, options, result);
         if (!result.over.empty() && result.pass) {
             result.pass = false;
             result.error = result.over[0];
@@ -792,6 +836,44 @@ public:
     }
 
 private:
+    // Each band against its cost and a lane finish figure formed as the specification
+    // forms it from arrival times. The band starts when its first word arrives or the
+    // band before has ended, whichever is later. Each placement starts when the one
+    // before has finished and its last word has arrived, and takes its cost. The band
+    // end word must have arrived, and 64 cycles follow for the last groups to drain.
+    static void finish_figures(const Expected& expected, const RunOptions& options, RunResult& result)
+    {
+        long previous_end = 0;
+        for (size_t band = 0; band < expected.band_first.size(); band++) {
+            if (band >= result.band_end_cycle.size() || band >= result.band_busy.size()) {
+                result.pass = false;
+                result.error = "band " + std::to_string(band) + " has no band end or busy figure";
+                return;
+            }
+            long start = std::max(previous_end, result.accepted[expected.band_first[band]]);
+            long finish = start;
+            for (size_t i = 0; i < expected.placement_last[band].size(); i++)
+                finish = std::max(finish, result.accepted[expected.placement_last[band][i]]) +
+                         long(expected.placement_cost[band][i]);
+            finish = std::max(finish, result.accepted[expected.band_end_word[band]]) + 64;
+            long end = result.band_end_cycle[band];
+            long busy = result.band_busy[band];
+            long cost = long(expected.cost_spec[band]);
+            result.min_finish_margin = std::min(result.min_finish_margin, finish - end);
+            if (cost > 0)
+                result.max_over_cost = std::max(result.max_over_cost, busy - cost);
+            if (options.print_timing)
+                printf("  band %zu cost %ld busy %ld (%+ld) elapsed %ld figure %ld (%+ld)\n", band, cost, busy,
+                       busy - cost, end - start, finish - start, end - finish);
+            if (options.check_finish && end > finish && result.pass) {
+                result.pass = false;
+                result.error = "band " + std::to_string(band) + " ended " + std::to_string(end - start) +
+                               " cycles after its start, its finish figure gives " + std::to_string(finish - start);
+            }
+            previous_end = end;
+        }
+    }
+
     // Pass over optional clear slots that were not sent. A slot is skipped whole, and
     // only at its first group, so a clear slot is either sent whole or not at all.
     static void skip_optional(const std::vector<Group>& list, size_t& position, const Group& now, RunResult& result)
@@ -1049,6 +1131,64 @@ void band_last_bands(Rng& rng, std::vector<Band>& bands)
     Placement last = spot_placement(rng, 8192, 0x4, 0xB, true);
     last.x = 0;
     single({last});
+}
+
+// Spot layers against the lane cost: full-width placements with flat and with real
+// code in the cleared colors, small spot placements, erasers and masked tiles
+void spot_cost_bands(Rng& rng, std::vector<Band>& bands)
+{
+    for (int color = 0; color < 4; color++) {
+        Band band;
+        Placement p = spot_placement(rng, 8192, uint8_t(1 << color), uint8_t(0xF & ~(1 << color)),
+                                     color % 2 == 1, Style::short_tokens, Style::flat);
+        p.x = 0;
+        band.placements.push_back(p);
+        bands.push_back(band);
+    }
+    // cleared colors with real code, passed over at one word a cycle
+    for (int color = 0; color < 4; color++) {
+        Band band;
+        Placement p = spot_placement(rng, 8192, uint8_t(1 << color), uint8_t(0xF & ~(1 << color)),
+                                     color % 2 == 0, Style::model_mix, Style::model_mix);
+        p.x = 0;
+        fit_segment(rng, p);
+        band.placements.push_back(p);
+        bands.push_back(band);
+    }
+    Band small;
+    for (int i = 0; i < 60; i++)
+        small.placements.push_back(spot_placement(rng, 16, uint8_t(1 << (i % 4)),
+                                                  uint8_t(0xF & ~(1 << (i % 4))), i % 3 == 0,
+                                                  Style::short_tokens, Style::short_tokens));
+    bands.push_back(small);
+    Band erasers;
+    for (int i = 0; i < 40; i++)
+        erasers.placements.push_back(spot_placement(rng, 16, 0x0, 0xF, i % 3 == 0, Style::flat,
+                                                    Style::short_tokens));
+    bands.push_back(erasers);
+    Band tiles;
+    for (int i = 0; i < 16; i++) {
+        int color = i % 4;
+        Placement p = spot_placement(rng, 256, uint8_t(1 << color), uint8_t(0xF & ~(1 << color)), true,
+                                     Style::short_tokens, Style::model_mix);
+        p.x = 256 * i + pick(rng, 0, 7);
+        tiles.placements.push_back(p);
+    }
+    bands.push_back(tiles);
+    // Erasers of one color across 16-pixel word edges, each opened while the one
+    // before still streams, so that a merge pipeline's overflow word holds the lane
+    Band same_color;
+    for (int i = 0; i < 24; i++) {
+        Placement p = spot_placement(rng, 512, 0x0, 0x2, i % 2 == 0, Style::flat, Style::flat);
+        p.x = 16 * pick(rng, 0, 479) + pick(rng, 9, 15);
+        same_color.placements.push_back(p);
+    }
+    bands.push_back(same_color);
+}
+
+Rng case_rng(const std::string& name, unsigned seed)
+{
+    return Rng(seed * 7919u + unsigned(std::hash<std::string>{}(name) & 0xFFFF));
 }
 
 const std::vector<Case>& cases()
@@ -1445,45 +1585,78 @@ const std::vector<Case>& cases()
          [](Rng& rng, std::vector<Band>& bands, RunOptions& options) {
              // lane busy cycles against the specification's cost of spot layers
              options.spec_cost = true;
-             options.print_bands = true;
-             for (int color = 0; color < 4; color++) {
-                 Band band;
-                 Placement p = spot_placement(rng, 8192, uint8_t(1 << color), uint8_t(0xF & ~(1 << color)),
-                                              color % 2 == 1, Style::short_tokens, Style::flat);
-                 p.x = 0;
-                 band.placements.push_back(p);
-                 bands.push_back(band);
-             }
-             // cleared colors with real code, passed over at one word a cycle
-             for (int color = 0; color < 4; color++) {
-                 Band band;
-                 Placement p = spot_placement(rng, 8192, uint8_t(1 << color), uint8_t(0xF & ~(1 << color)),
-                                              color % 2 == 0, Style::model_mix, Style::model_mix);
-                 p.x = 0;
-                 fit_segment(rng, p);
-                 band.placements.push_back(p);
-                 bands.push_back(band);
-             }
-             Band small;
-             for (int i = 0; i < 60; i++)
-                 small.placements.push_back(spot_placement(rng, 16, uint8_t(1 << (i % 4)),
-                                                           uint8_t(0xF & ~(1 << (i % 4))), i % 3 == 0,
-                                                           Style::short_tokens, Style::short_tokens));
-             bands.push_back(small);
-             Band erasers;
-             for (int i = 0; i < 40; i++)
-                 erasers.placements.push_back(spot_placement(rng, 16, 0x0, 0xF, i % 3 == 0, Style::flat,
-                                                             Style::short_tokens));
-             bands.push_back(erasers);
-             Band tiles;
-             for (int i = 0; i < 16; i++) {
-                 int color = i % 4;
-                 Placement p = spot_placement(rng, 256, uint8_t(1 << color), uint8_t(0xF & ~(1 << color)), true,
-                                              Style::short_tokens, Style::model_mix);
-                 p.x = 256 * i + pick(rng, 0, 7);
-                 tiles.placements.push_back(p);
-             }
-             bands.push_back(tiles);
+             options.check_finish = true;
+             options.print_timing = true;
+             spot_cost_bands(rng, bands);
+             return true;
+         }},
+        // The bands of clear_cost, from that case's seed, behind slower color units and
+        // a slower fetcher. The merge pipeline's own pattern is held to the cost and the
+        // finish figure, and a slow fetcher to the finish figure, because the cost
+        // assumes an input always offered. The fixed ready patterns are slower than any
+        // merge pipeline and are measured only.
+        {"clear_merge_unit", true,
+         [](Rng&, std::vector<Band>& bands, RunOptions& options) {
+             options.merge_model = true;
+             options.spec_cost = true;
+             options.check_finish = true;
+             options.print_timing = true;
+             Rng same = case_rng("clear_cost", options.seed);
+             spot_cost_bands(same, bands);
+             return true;
+         }},
+        {"clear_ready_3of4", true,
+         [](Rng&, std::vector<Band>& bands, RunOptions& options) {
+             options.ready_pattern = {4, 3};
+             options.print_timing = true;
+             Rng same = case_rng("clear_cost", options.seed);
+             spot_cost_bands(same, bands);
+             return true;
+         }},
+        {"clear_ready_1of2", true,
+         [](Rng&, std::vector<Band>& bands, RunOptions& options) {
+             options.ready_pattern = {2, 1};
+             options.print_timing = true;
+             Rng same = case_rng("clear_cost", options.seed);
+             spot_cost_bands(same, bands);
+             return true;
+         }},
+        {"clear_input_1of2", true,
+         [](Rng&, std::vector<Band>& bands, RunOptions& options) {
+             options.input_pattern = {2, 1};
+             options.check_finish = true;
+             options.print_timing = true;
+             Rng same = case_rng("clear_cost", options.seed);
+             spot_cost_bands(same, bands);
+             return true;
+         }},
+        {"clear_input_1of4", true,
+         [](Rng&, std::vector<Band>& bands, RunOptions& options) {
+             options.input_pattern = {4, 1};
+             options.check_finish = true;
+             options.print_timing = true;
+             Rng same = case_rng("clear_cost", options.seed);
+             spot_cost_bands(same, bands);
+             return true;
+         }},
+        {"clear_input_bursts", true,
+         [](Rng&, std::vector<Band>& bands, RunOptions& options) {
+             // 16 words at one a cycle, then 48 idle cycles
+             options.input_pattern = {64, 16};
+             options.check_finish = true;
+             options.print_timing = true;
+             Rng same = case_rng("clear_cost", options.seed);
+             spot_cost_bands(same, bands);
+             return true;
+         }},
+        {"clear_input_merge", true,
+         [](Rng&, std::vector<Band>& bands, RunOptions& options) {
+             options.input_pattern = {2, 1};
+             options.merge_model = true;
+             options.check_finish = true;
+             options.print_timing = true;
+             Rng same = case_rng("clear_cost", options.seed);
+             spot_cost_bands(same, bands);
              return true;
          }},
         {"empty_block", true,
@@ -1567,7 +1740,7 @@ int main(int argc, char** argv)
     for (const Case& item : cases()) {
         if (only.empty() ? !item.in_default : only != item.name)
             continue;
-        Rng rng(seed * 7919u + unsigned(std::hash<std::string>{}(item.name) & 0xFFFF));
+        Rng rng = case_rng(item.name, seed);
         std::vector<Band> bands;
         RunOptions options;
         options.seed = seed;
@@ -1598,6 +1771,9 @@ int main(int argc, char** argv)
                    result.optional_skipped);
         if (options.min_bank_waits)
             printf(" mask bank waits %ld", result.bank_waits);
+        if (result.min_finish_margin < (1L << 30))
+            printf(" busy over cost at most %ld finish margin least %ld", result.max_over_cost,
+                   result.min_finish_margin);
         printf(" space lag %d %s\n", result.max_space_lag, result.pass ? "ok" : "FAILED");
         const Census& census = expected.census;
         printf("  tokens: run %ld literal %ld copy %ld (overlapping %ld, distance 31 %ld), one group %ld\n",
