@@ -7,10 +7,10 @@ RTL_SOURCES  := $(sort $(shell find rtl -name '*.v'))
 FPGA_SOURCES := $(sort $(shell find fpga -name '*.v'))
 UNIT_BENCHES := lib host link ethernet hyperram decoder merge bandstore scheduler spoil directory download registers
 
-.PHONY: ramlock ci lint model-test unit-tests top-tb xprop pins synth pack planted-bugs model full cases coverage netlist-smoke congestion utilisation
+.PHONY: ramlock ci lint model-test unit-tests formal top-tb xprop pins synth pack planted-bugs model full cases coverage netlist-smoke congestion utilisation
 
 # Test command of CI
-ci: lint pins model-test unit-tests top-tb xprop synth pack ramlock planted-bugs
+ci: lint pins model-test unit-tests formal top-tb xprop synth pack ramlock planted-bugs
 	@echo "PASS ci"
 
 lint:
@@ -35,6 +35,10 @@ unit-tests:
 	    echo "unit-tests: tb/$$bench"; \
 	    $(MAKE) --no-print-directory -C tb/$$bench test || exit 1; \
 	done
+
+# sby proof of the token decoder's cleared colors, under half a minute on one core
+formal:
+	$(MAKE) --no-print-directory -C tb/decoder formal
 
 top-tb:
 	$(MAKE) --no-print-directory -j1 -C tb/top CI_JOBS=6 ci

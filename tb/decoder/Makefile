@@ -19,7 +19,7 @@ JOBS ?= 3
 
 .PHONY: test lint known-issues ooc trace mutants formal merge-ready
 
-test: $(SIM) formal merge-ready
+test: $(SIM) merge-ready
 	$(call coverage_mark,test) $(SIM) $(call coverage_file,test)
 
 known-issues: $(SIM)
@@ -60,8 +60,8 @@ trace: $(RTL) $(LIB) $(TB) $(PROBE) $(MODEL)
 mutants:
 	python3 $(ROOT)/tb/decoder/mutants.py
 
-# Proof that no failed CRC ends a cleared color, about 20 s, in test. TOKEN can name
-# a changed copy of the token decoder.
+# Proof that no failed CRC ends a cleared color, 15 to 25 s, in make ci. TOKEN can
+# name a changed copy of the token decoder.
 TOKEN  ?= $(ROOT)/rtl/decoder/rme_decoder_token.v
 FORMAL := $(BUILD)/formal
 
