@@ -852,9 +852,11 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        ``clear_band_last``, ``clear_band_last_stalled``, ``clear_bank_reuse`` and
        ``clear_corrupt``. These passed on commit aaa2bb6, and each fails on its planted
        lane fault (``make -C tb/decoder mutants``, record ``runs/spot_unit_tests.md``).
-       Not covered: no run made the lane skip a clear after a corrupt tile line, and
-       the guard that keeps a failed CRC from cancelling a cleared color is never
-       reached (the same record).
+       Not covered: no run made the lane skip a clear after a corrupt tile line. The
+       token decoder's test that kept a failed CRC from cancelling a cleared color was
+       never reached and was removed after release 2.0, with an sby proof in ``make
+       formal`` that no failed CRC ends a cleared color (record
+       ``runs/decoder_clear_guard.md``).
    * - SR-2
      - The plan gave a full-width four-color layer 4,864 lane cycles, where the cost
        formula gives 16 + 4 x 32 x 38 = 4,880. It left the set-up s of a clear slot
@@ -894,6 +896,12 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        scenario
        ``spot_budget`` checks the fetcher's busiest lane against the cost and spoils a
        table built with the release 1.1 cost (reason 4). Both passed on commit aaa2bb6.
+       The decoder cases ``clear_merge_unit`` and ``clear_input_*`` run the bands of
+       ``clear_cost`` behind the merge pipeline's own backpressure and a fetcher slower
+       than a word a cycle. Every band stays within a finish figure formed from its
+       arrival times, and within the cost behind the merge pipeline. They passed on
+       commit 99298a9 (record
+       ``runs/decoder_clear_stalls.md``).
    * - SR-3
      - The plan expected a spot layer to read a quarter of a process layer's tile
        bytes. The fetcher reads all four color blocks of each line in one contiguous read, so

@@ -27,9 +27,10 @@ the release; they are listed at the end of this file.
 
 ## Building and testing
 
-You need Yosys 0.69 (with read_slang), nextpnr-ecp5 0.11 with ecppack, Verilator
-5.046, Icarus 13, g++ 12, cmake and python3, and rumur from Debian for the protocol
-models. `.ci/run` installs the Debian packages it uses and runs the test command:
+You need Yosys 0.69 (with read_slang), sby with yosys-abc and yices, nextpnr-ecp5
+0.11 with ecppack, Verilator 5.046, Icarus 13, g++ 12, cmake and python3, and rumur
+from Debian for the protocol models. `.ci/run` installs the Debian packages it uses
+and runs the test command:
 
     make -j4 ci
 
@@ -37,12 +38,14 @@ It lints every RTL and wrapper file, checks the pin plan against the LPF and the
 device database, builds the model and runs its tests (among them the check that
 every release 1.1 case still expands byte for byte as in 929aae4), runs every unit
 testbench (with the clear cases of the decoder lane, the spot bands of the merge
-unit and the spot scenarios of the scheduler), the 54 top-level short scenarios (ten
+unit and the spot scenarios of the scheduler), an sby proof that no failed CRC ends a
+cleared color in the token decoder, the 54 top-level short scenarios (ten
 of them on spot pages, and `ten_reports` as a listed known miss) and a four-state run
 of `rme_top` in Icarus, synthesizes and packs the whole design, applies the table of
-held band RAM locations to the packed netlist, and checks that each of the 11 planted
+held band RAM locations to the packed netlist, and checks that each of the 12 planted
 bugs in `tests/planted_bugs.csv` is caught. Rows 6 to 11 were drawn from the lines
-that the knockout groups changed in the decoder and scheduler.
+that the knockout groups changed in the decoder and scheduler, and row 12 from the
+token decoder line changed after release 2.0.
 
 To build the bitstream, run the full place and route (`fpga/flow/full_run.sh
 build/flow`, part of `make full`). It synthesizes once, places and routes seeds 1 to
@@ -117,10 +120,10 @@ The out-of-context figures of each unit are in the records under `runs/`.
 
 - The lane never had to skip a clear. In every run the lane sent every clear of a
   placement with a corrupt tile line, which the specification allows, because such
-  clears only write a band that goes out blank. The token decoder's guard that keeps a
-  failed CRC from cancelling a cleared color (`!line_clear`) is never reached:
-  removing it changed no cycle of the decoder case `clear_corrupt`, because the next
-  color starts only after the CRC result (`runs/spot_unit_tests.md`).
+  clears only write a band that goes out blank. The token decoder's test that kept a
+  failed CRC from cancelling a cleared color (`!line_clear`) was never reached and was
+  removed after release 2.0. `make formal` proves, for the token decoder alone, that no
+  failed CRC ends a cleared color (`runs/decoder_clear_guard.md`).
 - The masked spot design case's worst band is derived with a finish figure of 51,489
   cycles at 4:1, 2,511 under the limit, but the generated `spot_masked256_worst`
   reaches 47,398 (6,602 under), because the model compresses its objects further than
@@ -133,10 +136,16 @@ The out-of-context figures of each unit are in the records under `runs/`.
   checks the record against its own expectation. The model also checks the records
   before the budgets, the reverse of the specification's order, and no case has a
   page that fails both (`doc/model.rst`).
-- The lane's cycles on clears were measured with the lane alone and its input always
-  offered (`runs/decoder_clear_cycles.md`, `runs/spot_unit_tests.md`). Clears under
-  merge backpressure and a lane fed slower than a word a cycle were not measured
-  there. The scheduler testbench's lanes are stubs, so clears in a spoiled band are
+- The lane's cycles on clears behind merge backpressure and a slow fetcher are
+  measured in the lane alone, against a model of the merge pipeline's ready that is
+  compared with the pipeline itself (`runs/decoder_clear_stalls.md`). A merge pipeline
+  holds a lane for at most one cycle per tile-line slot and 3 cycles at a band start,
+  which the cost absorbs, and a slow fetcher stays within the finish figure. A merge
+  side slower than that would not be covered by the finish figure (up to 341 cycles
+  over it with ready in 3 of 4 cycles, seeds 1 to 3). With single words every
+  fourth cycle the lane's busy counter exceeds the cost by up to 535 cycles, because
+  it counts each word's read latency, so such runs are held to the finish figure
+  only. The scheduler testbench's lanes are stubs, so clears in a spoiled band are
   left to the top-level scenarios.
 - Neither routing lever is shown to help. With per-color copies of the sequencer's
   address registers and six copies of the core reset's last stage, every seed of
@@ -206,14 +215,17 @@ The out-of-context figures of each unit are in the records under `runs/`.
 ## After release 2.0
 
 These commits on the main line are not part of release 2.0. The RTL and the flow are
-those of the release; only testbenches, documents, records and the pin plan's
-generated text changed.
+those of the release except the token decoder's CRC cancel (84c2679), which lost a
+test that no input can reach. Otherwise only testbenches, documents, records, CI and
+the pin plan's generated text changed.
 
 | Commit | Change | Checked by |
 |---|---|---|
 | 1ce8e55, c8de078, 02ef896, dbc1226 | Hand-off documents, the release run record and the routing levers' record brought to the release; the pin plan's text in `scripts/check_pins.py` | `.ci/run` (`make pins` compares the pin plan) |
 | 09a4b2b | The top-level stand-in takes the merge units' and line sequencer's reset copies, so `make -C tb/top DUT=stub` builds again | `make -C tb/top DUT=stub clean` passed |
 | 7e18da3 | The four-state run prints the short case's page on both link sides, compares its frames with the model's lines and resets the core; `make -C tb/xprop early_release` is a listed known miss | `make xprop` in `.ci/run` |
+| 84c2679, 93d184c, e1194a9 | The token decoder's CRC cancel without its clear test, with the sby proof `make formal` in CI; planted bug 12 drawn from the changed line | `make formal` passed and failed on four planted faults; `plant_bugs.py check --only 6 7 8 12` passed (`runs/decoder_clear_guard.md`) |
+| 99298a9 | Decoder lane cases on clears behind merge backpressure and a slow fetcher, and the merge ready model checked against the merge pipeline (`make -C tb/decoder merge-ready`) | `make -C tb/decoder test` and `mutants` (24 of 24) passed (`runs/decoder_clear_stalls.md`) |
 
 The spot_dense and spot_edges full-size cases also passed alone on cf51b98, the spot
 RTL before the routing levers (spot_dense in 1 h 36 min).
