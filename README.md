@@ -224,7 +224,7 @@ the pin plan's generated text changed.
 | 1ce8e55, c8de078, 02ef896, dbc1226 | Hand-off documents, the release run record and the routing levers' record brought to the release; the pin plan's text in `scripts/check_pins.py` | `.ci/run` (`make pins` compares the pin plan) |
 | 09a4b2b | The top-level stand-in takes the merge units' and line sequencer's reset copies, so `make -C tb/top DUT=stub` builds again | `make -C tb/top DUT=stub clean` passed |
 | 7e18da3 | The four-state run prints the short case's page on both link sides, compares its frames with the model's lines and resets the core; `make -C tb/xprop early_release` is a listed known miss | `make xprop` in `.ci/run` |
-| 84c2679, 93d184c, e1194a9 | The token decoder's CRC cancel without its clear test, with the sby proof `make formal` in CI; planted bug 12 drawn from the changed line | `make formal` passed and failed on four planted faults; `plant_bugs.py check --only 6 7 8 12` passed (`runs/decoder_clear_guard.md`) |
+| 84c2679, 93d184c, e1194a9 | The token decoder's CRC cancel without its clear test, with the sby proof `make formal` in CI; planted bug 12 drawn from the changed line | `make formal` passed and failed on four planted faults; `plant_bugs.py check --only 6 7 8 12` passed (`runs/decoder_clear_guard.md`); `.ci/run` on e1194a9 passed in 22 min 8 s at a machine load of 13 to 16, with `ten_reports` the listed miss |
 | 99298a9 | Decoder lane cases on clears behind merge backpressure and a slow fetcher, and the merge ready model checked against the merge pipeline (`make -C tb/decoder merge-ready`) | `make -C tb/decoder test` and `mutants` (24 of 24) passed (`runs/decoder_clear_stalls.md`) |
 
 The spot_dense and spot_edges full-size cases also passed alone on cf51b98, the spot
