@@ -159,12 +159,8 @@ arbiter: $(BUILD)/obj_arbiter/tb_arbiter
 	$(call coverage_mark,arbiter) timeout 60 $(BUILD)/obj_arbiter/tb_arbiter $(call coverage_file,arbiter) > $(BUILD)/arbiter.log 2>&1; status=$$?; \
 	    cat $(BUILD)/arbiter.log; [ $$status -eq 0 ] && grep -q "^PASS tb_arbiter" $(BUILD)/arbiter.log
 
-# Build both testbenches with no settle time behind a burst in flight. The arbiter
-# testbench must fail on the early second burst. The controller testbench's half is
-# a known miss: only writes run ahead of its reads, and the early burst makes a read
-# wait 546 clocks beyond its own path, which the bound of 538 + 8 that a read burst
-# ahead sets no longer exceeds. It passes while the run passes and prints MISS, and
-# fails once the run catches the early burst again, so that the miss leaves the list.
+# Build both testbenches with no settle time behind a burst in flight, which must
+# fail: the arbiter on the early second burst, the controller on the read's wait
 $(BUILD)/obj_arbiter_nosettle/tb_arbiter: $(ROOT)/rtl/hyperram/rme_hyperram_arbiter.v $(ROOT)/tb/hyperram/tb_arbiter.sv
 	mkdir -p $(BUILD)
 	verilator --binary --timing -j $(JOBS) --top-module tb_arbiter -GOTHER_SETTLE=0 -Mdir $(BUILD)/obj_arbiter_nosettle \
@@ -182,18 +178,15 @@ settle: $(BUILD)/obj_arbiter_nosettle/tb_arbiter $(BUILD)/obj_nosettle/tb_hyperr
 	    grep -q "^FAIL tb_arbiter" $(BUILD)/settle_arbiter.log && \
 	    grep -q "taken too early behind the one in flight" $(BUILD)/settle_arbiter.log || \
 	    { echo "FAIL settle: the arbiter check missed the early burst"; exit 1; }
-	@echo "settle: controller without the settle time (known miss)"
+	@echo "settle: controller without the settle time (must fail)"
 	@timeout 120 $(BUILD)/obj_nosettle/tb_hyperram_nosettle +delay_ps=30000 +tap_ps=25 +seed=30000 \
 	    > $(BUILD)/settle_controller.log 2>&1; status=$$?; \
-	    log=$(BUILD)/settle_controller.log; \
-	    grep -E "hold wait: [0-9]+ reads|check failed|PASS|FAIL" $$log | sed 's/^/  /'; \
+	    grep -E "hold wait: [0-9]+ reads|check failed|PASS|FAIL" $(BUILD)/settle_controller.log | sed 's/^/  /'; \
 	    if [ $$status -eq 124 ] || [ $$status -gt 128 ]; then echo "FAIL settle: run did not finish (exit $$status)"; exit 1; fi; \
-	    if grep -q "^FAIL tb_hyperram" $$log && grep -q "hold wait: a read waited" $$log; then \
-	        echo "FAIL settle: the read wait check catches the early burst again, so this known miss must leave the list"; exit 1; \
-	    elif [ $$status -eq 0 ] && grep -q "^PASS tb_hyperram" $$log; then \
-	        echo "MISS settle: the controller testbench misses the early burst, the read waits within 538 + 8 clocks"; \
-	    else echo "FAIL settle: the controller run failed on another check"; exit 1; fi
-	@echo "PASS settle, the controller testbench's half a known miss"
+	    grep -q "^FAIL tb_hyperram" $(BUILD)/settle_controller.log && \
+	    grep -q "hold wait: a read waited" $(BUILD)/settle_controller.log || \
+	    { echo "FAIL settle: the read wait check missed the early burst"; exit 1; }
+	@echo "PASS settle"
 
 # Start up with no eye in the model, which must fail three sweeps and then fail every read
 CLOSED_EYE_ARGS ?= +closed_eye +aperture_ps=6000 +dq_aperture_ps=6000

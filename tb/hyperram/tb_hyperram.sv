@@ -909,11 +909,13 @@ module tb_hyperram #(
 
     // Wait of a port 0 read behind downloads under the hold
     // The finish figure lets a read of the band wait for one burst of another port
-    // and that burst's write data (538 clocks, 2 x 128 + 26 + 256 with the read
-    // hold at R = 11) beyond its own path to the device.
+    // and that burst's write data beyond its own path to the device. The stream here
+    // is 128-word writes only, whose burst is not lengthened by the read hold, so the
+    // bound is 2 x 128 + 19 + 256 = 531 clocks. The finish figure's 538 covers a read
+    // let in behind one in flight, which this stream does not make.
     // A wait that a tracking move, hop or keep-alive lengthened is counted apart,
     // because the figure holds those separately.
-    localparam int PROBE_ALLOWANCE = 538;
+    localparam int PROBE_ALLOWANCE = 531;
     localparam int PROBE_SLACK     = 8;
 
     bit      probe_waiting = 0;
