@@ -168,6 +168,9 @@ module rme_hyperram_sequencer #(
     reg         data_low_half;
     reg         pop_due;
     reg         discard;
+    reg         holding;
+    reg  [3:0]  hold_left;
+    reg  [3:0]  hold_last;
 
     wire kind_write = (kind == KIND_WRITE) | (kind == KIND_REG_WRITE);
     wire kind_read  = (kind == KIND_READ) | (kind == KIND_REG_READ);
@@ -241,6 +244,23 @@ module rme_hyperram_sequencer #(
     wire       rwds_begins = double_now ? (cycle == FIRST_DOUBLE - 9'd2) :
                                           (cycle == FIRST_SINGLE - 9'd2);
 
+    // Hold CS# low after a read's last data clock
+    // The device may release DQ and RWDS as soon as CS# rises, and the last beat
+    // is captured R beats after its CK enable, so CS# stays low with CK stopped
+    // for ceil(R / 2) + 1 clocks, or 7 until R is measured. The count is
+    // registered from read_latency, which changes only between bursts.
+    localparam [3:0] HOLD_LAST_UNMEASURED = (LATENCY_MAX + 4'd1) >> 1;
+
+    reg        latency_known;
+    wire [3:0] latency_half  = {1'b0, read_latency[3:1]} + {3'd0, read_latency[0]};
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            hold_last <= HOLD_LAST_UNMEASURED;
+        else
+            hold_last <= latency_known ? latency_half : HOLD_LAST_UNMEASURED;
+    end
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             bus_active     <= 1'b0;
@@ -259,6 +279,8 @@ module rme_hyperram_sequencer #(
             pop_due        <= 1'b0;
             discard        <= 1'b0;
             write_short    <= 1'b0;
+            holding        <= 1'b0;
+            hold_left      <= 4'd0;
             phy_cs_n       <= 2'b11;
             phy_ck_enable  <= 1'b0;
             phy_dq_out     <= 16'd0;
@@ -299,16 +321,31 @@ module rme_hyperram_sequencer #(
                 if (ca_sampling)
                     latency_double <= ca_rwds;
 
-                if (at_end) begin
-                    // End the burst, CS# rises at the start of the cycle
-                    bus_active    <= 1'b0;
-                    gap_active    <= 1'b1;
-                    gap_count     <= 2'd0;
+                if (holding) begin
+                    // Raise CS# once the read's last beat is in
+                    hold_left <= hold_left - 4'd1;
+                    if (hold_left == 4'd0) begin
+                        bus_active <= 1'b0;
+                        holding    <= 1'b0;
+                        gap_active <= 1'b1;
+                        gap_count  <= 2'd0;
+                        phy_cs_n   <= 2'b11;
+                    end
+                end else if (at_end) begin
+                    // End the data, a write raises CS# at once and a read holds it low
                     in_data_now   <= 1'b0;
-                    phy_cs_n      <= 2'b11;
                     phy_ck_enable <= 1'b0;
                     phy_dq_oe     <= kind_write;
                     phy_rwds_oe   <= (kind == KIND_WRITE);
+                    if (kind_write) begin
+                        bus_active <= 1'b0;
+                        gap_active <= 1'b1;
+                        gap_count  <= 2'd0;
+                        phy_cs_n   <= 2'b11;
+                    end else begin
+                        holding    <= 1'b1;
+                        hold_left  <= hold_last;
+                    end
                 end else begin
                     phy_cs_n      <= 2'b00;
                     phy_ck_enable <= 1'b1;
@@ -810,6 +847,7 @@ module rme_hyperram_sequencer #(
             capture_phase     <= 8'd0;
             capture_latency   <= 4'd0;
             read_latency      <= 4'd0;
+            latency_known     <= 1'b0;
             settle_reads      <= 6'd0;
             settle_pending    <= 1'b0;
             beyond            <= 5'sd0;
@@ -882,6 +920,7 @@ module rme_hyperram_sequencer #(
                     if (capture_done) begin
                         capture_latency <= measured[3:0];
                         read_latency    <= measured[3:0];
+                        latency_known   <= capture_pass & measured_ok;
                         state <= (capture_pass && measured_ok) ? ST_CR0_READ : ST_FAIL;
                     end
                 end
@@ -939,10 +978,11 @@ module rme_hyperram_sequencer #(
                         init_failed <= 1'b1;
                         state       <= ST_READY;
                     end else begin
-                        tries       <= tries + 2'd1;
-                        code        <= 8'd0;
-                        sweep_clear <= 1'b1;
-                        state       <= ST_SWEEP_SET;
+                        tries         <= tries + 2'd1;
+                        code          <= 8'd0;
+                        latency_known <= 1'b0;
+                        sweep_clear   <= 1'b1;
+                        state         <= ST_SWEEP_SET;
                     end
                 end
 
