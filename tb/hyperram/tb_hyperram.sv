@@ -1063,6 +1063,7 @@ module tb_hyperram #(
 
     initial begin
         int resets_before;
+        int hold_clocks;
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("expect_latency=%d", expect_latency));
         verbose = $test$plusargs("verbose");
@@ -1177,9 +1178,21 @@ module tb_hyperram #(
         inject_run();
 
         // Burst overhead at single and doubled latency
+        // The hold is off, because with it the arbiter's settle time behind a burst
+        // of port 2 sets the gap between short bursts.
+        other_hold = 1'b0;
         measure(0, 0, 8, gap_single_read);
         measure(0, 100, 8, gap_double_read);
         measure(100, 0, 8, gap_single_write);
+        other_hold = 1'b1;
+
+        // Check the read hold of ceil(R / 2) + 1 clocks at the round trip in use
+        hold_clocks = (int'(dut.sequencer.read_latency) + 1) / 2 + 1;
+        check(gap_single_read == 13 + hold_clocks && gap_double_read == 19 + hold_clocks &&
+              gap_single_write == 13,
+              $sformatf("overhead: read %0d and %0d clocks, write %0d, expected %0d, %0d and 13 at a round trip of %0d beats",
+                        gap_single_read, gap_double_read, gap_single_write, 13 + hold_clocks,
+                        19 + hold_clocks, dut.sequencer.read_latency));
 
         // Download rate with port 2 one burst on the device: 512 bytes a gap at 100 MHz
         measure(100, 100, 128, gap_full_write);
@@ -1207,8 +1220,8 @@ module tb_hyperram #(
                      status_capture_latency, model.write_collisions, model.errors);
             check(model.write_collisions != 0, "round trip: no write met doubled latency");
         end
-        $display("overhead: read %0d clocks at single latency, %0d at doubled latency, write %0d",
-                 gap_single_read, gap_double_read, gap_single_write);
+        $display("overhead: read %0d clocks at single latency, %0d at doubled latency, write %0d, round trip %0d beats",
+                 gap_single_read, gap_double_read, gap_single_write, dut.sequencer.read_latency);
 
         if (failures == 0) begin
             $display("PASS tb_hyperram");
