@@ -155,10 +155,10 @@ while it is high.
 Bursts
 ------
 
-A request is one burst, with CS# low for at most 2.71 us (128 words at doubled
-latency), which is within the device's 4 us limit. The sequencer starts a read only
-when the response FIFO has room for all its words, and a write only when all its
-data is in the command FIFO, so a burst never waits in the middle.
+A request is one burst, with CS# low for at most 2.78 us (a read of 128 words at
+doubled latency), which is within the device's 4 us limit. The sequencer starts a
+read only when the response FIFO has room for all its words, and a write only when
+all its data is in the command FIFO, so a burst never waits in the middle.
 
 Clock n below is the nth hyperram clock from the one in which CS# falls. Each clock
 carries two beats, the first on the CK rising edge and the second on the falling
@@ -189,42 +189,125 @@ starts in clock L + 3 = 9, or 2L + 3 = 15 when the latency is doubled.
      - low
      - pulse
      - one 16-bit word a clock, RWDS low during a write
-   * - D + W to D + W + 3
+   * - D + W to D + W + H - 1
+     - low
+     - low
+     - released (read hold)
+   * - D + W + H to D + W + H + 3
      - high
      - low
      - released
 
-D is 9, or 15 with doubled latency. During a memory write the sequencer drives RWDS
-from clock D - 1, one clock of preamble ahead of the data, and releases it one clock
-after CS# rises. It must not drive RWDS in CA, where the device shows the latency
-flag, nor in the latency count. The flag is sampled in clock 2 + R / 2 (rounded
-down) for a measured read round trip of R beats, so in clock 7 for R of 10 or 11,
-which is the clock where the drive starts at single latency. The start of the drive
-is therefore decided from the sample taken in that clock, and a write at doubled
-latency drives RWDS from clock 14 at every round trip (design review table, IR-7).
-
-The next burst's clock 0 follows clock D + W + 3, which keeps CS# high for 45 ns.
-The overhead of a burst beyond its data is therefore D + 4 clocks. The testbench
-measured it with back-to-back 8-word bursts:
-
-.. list-table:: Burst overhead, measured in the testbench
-   :header-rows: 1
-
-   * - Burst
-     - Clocks between bursts
-     - Overhead in clocks
-   * - Read, single latency
-     - 29
-     - 13
-   * - Read, doubled latency
-     - 35
-     - 19
-   * - Write, single latency
-     - 29
-     - 13
+D is 9, or 15 with doubled latency. H is the read hold below, and 0 for a write, so
+CS# rises in the clock after a write's last data clock. During a memory write the
+sequencer drives RWDS from clock D - 1, one clock of preamble ahead of the data, and
+releases it one clock after CS# rises. It must not drive RWDS in CA, where the device
+shows the latency flag, nor in the latency count. The flag is sampled in clock
+2 + R / 2 (rounded down) for a measured read round trip of R beats, so in clock 7 for
+R of 10 or 11, which is the clock where the drive starts at single latency. The start
+of the drive is therefore decided from the sample taken in that clock, and a write at
+doubled latency drives RWDS from clock 14 at every round trip (design review table,
+IR-7).
 
 The CA word for a memory access is {R/W#, 0, 1 (linear), 10 zero bits, word address
 [21:3], 13 zero bits, word address [2:0]}, and the word address bit 0 is always 0.
+
+Read hold
+~~~~~~~~~
+
+The device may release DQ and RWDS as soon as CS# rises, because its
+CS#-high-to-high-Z time has a minimum of 0, while the last beat of a read is captured
+R beats after the CK enable of its clock. The sequencer therefore keeps CS# low with
+CK stopped for H = ceil(R / 2) + 1 clocks after the last data clock of every read and
+raises CS# only then. Counted in the hyperram clock, the capture slot of the last
+beat then ends 10 ns (R even) or 15 ns (R odd) before CS# rises, whatever the board
+and device delays that make up R. At the pins the margin is larger (see Interface
+timing budget).
+
+R is the read latency in use, which is the round trip measured at start-up, moved by
+one beat at each slot hop. Until R has been measured, that is in the start-up sweep,
+in the read that measures it, after a failed start-up and after every hyperram-domain
+reset, H is 7, the hold of R = 11. The hold applies to memory reads, the CR0 reads
+and training reads of the start-up, and the settling reads of the tracking and the
+keep-alive. Writes, the CA clocks, the latency flag sample and the RWDS drive do not
+change. The four-state run of the whole design (``tb/xprop``) reads correctly with
+the device releasing DQ and RWDS at CS# rise (``+release_ns=0``) at its round trip of
+10 beats (run record HyperRAM read hold).
+
+.. list-table:: Read hold
+   :header-rows: 1
+
+   * - Read round trip R (beats)
+     - Hold H (clocks)
+   * - 4
+     - 3
+   * - 5, 6
+     - 4
+   * - 7, 8
+     - 5
+   * - 9, 10
+     - 6
+   * - 11, or not yet measured
+     - 7
+
+The next burst's clock 0 follows clock D + W + H + 3, which keeps CS# high for 45 ns.
+A burst of W 16-bit words therefore takes D + W + H + 4 clocks, and its overhead
+beyond its data is D + H + 4 clocks. At R = 11 that is 20 clocks for a read at
+single latency and 26 at doubled latency, and 13 for a write at either round trip.
+
+.. list-table:: Clocks of each read at R = 11
+   :header-rows: 1
+
+   * - Read
+     - Single latency
+     - Doubled latency
+   * - Memory read of W 16-bit words
+     - 20 + W
+     - 26 + W
+   * - CR0 read of one word (start-up)
+     - 21
+     - 27
+   * - Settling read of CR0, 8 words (tracking and keep-alive)
+     - 28
+     - 34
+   * - Training read, 8 words (sweep and round-trip measurement)
+     - none
+     - 34
+
+The sweep starts its next training read only when the capture's scan window has
+closed, so the hold does not lengthen the sweep.
+
+The testbench measures the overhead with back-to-back 8-word bursts of port 2 and
+fails unless each equals D + H + 4 for the round trip in use. It holds
+``other_hold`` low for this measurement, because with the hold on, the arbiter's
+settle time behind a burst sets the gap between short bursts (34 clocks at single
+latency). The figures below are from ``make -C tb/hyperram round_trip`` on commit
+109752c, at the shortest round trip (capture delay 18.0 ns) and the longest
+(52.0 ns).
+
+.. list-table:: Burst overhead of 8-word bursts, measured in the testbench
+   :header-rows: 1
+
+   * - Burst
+     - R = 4, clocks between bursts
+     - R = 4, overhead
+     - R = 11, clocks between bursts
+     - R = 11, overhead
+   * - Read, single latency
+     - 32
+     - 16
+     - 36
+     - 20
+   * - Read, doubled latency
+     - 38
+     - 22
+     - 42
+     - 26
+   * - Write, single latency
+     - 29
+     - 13
+     - 29
+     - 13
 
 Start-up
 ~~~~~~~~
@@ -243,8 +326,9 @@ After its own reset the sequencer waits for ``phy_device_ready`` and then:
 6. Lets the tracking settle on 48 reads of CR0, eight words each (see Read capture).
 
 A failed step starts the sequence again, up to three times. The sweep takes about
-12,800 clocks, and the whole start-up about 146 us after ``phy_device_ready``. At power-up
-the PHY adds 152 us for the RESET# pulse and the device's power-up time.
+12,800 clocks, and the whole start-up about 149 us after ``phy_device_ready``, of
+which the read hold takes about 3 us at R = 11. At power-up the PHY adds 152 us for
+the RESET# pulse and the device's power-up time.
 
 Resets
 ~~~~~~
@@ -384,7 +468,7 @@ Reads that keep the tracking fed
 The votes come from reads only, and downloads only write. When no read has been
 made for 262,144 clocks (2.6 ms, ``KEEPALIVE_CLOCKS``), the sequencer makes a
 keep-alive of 2 settling reads of CR0 (``KEEPALIVE_READS``, see below) and holds
-requests while they run, at most 86 clocks. It starts them only while ``other_open``
+requests while they run, at most 100 clocks. It starts them only while ``other_open``
 is high in the core domain, which the sequencer sees through a two-stage synchronizer,
 so they fall where the arbiter would let a download write start: between bands, in a
 long wait of the band's fetcher and walker, or while the engine is idle. A keep-alive
@@ -410,9 +494,10 @@ where needed (a hop from slot 1 at tap 0 adds a beat, a hop from slot 0 at tap 1
 takes one off). Because the real half beat is 83 to 125 taps for taps of 30 to 20 ps
 and is measured only where both slots see the gap, the sequencer then serves no
 request until it has run 48 reads of CR0, on which the tap moves every 8 votes. A hop
-holds requests for at most 2,064 clocks (48 reads of 43 clocks), and the finish
-figure counts one hop a band. The same settling reads end the start-up, which they
-make about 12 us longer.
+holds requests for at most 2,400 clocks (48 reads of 50 clocks, each an 8-word CR0
+read of 34 clocks at doubled latency and R = 11 and up to two tap moves), and the
+finish figure counts one hop a band. The same settling reads end the start-up, which
+they make about 12 us longer.
 
 A drift in one direction causes at most one hop for about every 2.5 ns. After a hop
 the phase settles where the tap range overlaps the other slot, so a drift back can
@@ -501,12 +586,6 @@ phase while the board warms up.
   testbench uses behavioural models written to the assumed behaviour.
 - The pad, board and device timing of the budget below, which nextpnr does not
   model.
-- How long the device drives the last beat of a read after CS# rises. CS# rises
-  2.5 ns after the last CK fall, before that beat has been captured. With a
-  clock-to-data time of 5 ns, the four-state run of the whole design
-  (``tb/xprop``) captures the last beat only if the device holds DQ for at least
-  6 ns after CS# rises, and at 5.75 ns it reads the CR0 latency bit from the
-  released bus. The budget below has no figure for this hold.
 
 Interface timing budget
 -----------------------
@@ -535,20 +614,34 @@ assumed. FPGA and board figures are assumed as well. nextpnr does not model the 
      - 4.5 ns
    * - CS# hold after the last CK fall (tCSH)
      - 0 ns
+     - 2.5 ns after a write, 10H + 2.5 ns after a read
      - 2.5 ns
-     - 2.5 ns
+   * - DQ and RWDS released after CS# rises (CS#-high-to-high-Z, minimum)
+     - 0 ns, so the last read beat must be sampled before CS# rises
+     - CS# rises 10H + 2.5 ns after the last CK fall, and the last beat has left
+       the device at most tCKD + 5 ns after it
+     - 20.5 ns at H = 3
    * - CS# high between bursts (tCSHI, tRWR)
      - 10 ns, 40 ns
      - 45 ns
      - 5 ns
    * - CS# low time (tCSM)
      - 4 us
-     - 2.71 us at most
-     - 1.29 us
+     - 2.78 us at most
+     - 1.22 us
    * - RWDS latency flag valid after CS# falls (tDSV)
      - 12 ns
      - sampled in beat 4, 15 ns to 20 ns after CS# falls
      - 3 ns
+
+The release row is taken at the device pins. CS# and CK leave through the same
+gearing on matched traces, and the released bus comes back on the same traces as the
+last beat, so the board delays cancel. The margin is 10H - 2.5 ns - tCKD, at least
+20.5 ns at the shortest hold and 60.5 ns at R = 11 with the tCKD of 7 ns assumed
+below. It does not rest on that figure, because the rule of Read hold keeps the
+capture ahead of CS# in the hyperram clock, where the PHY's output register and
+clock-to-pad time still lie ahead of CS# at the device and its input retiming lies
+behind the sample at the pad.
 
 For reads the round trip from the PHY's output register through CK, the device's
 clock-to-data time and back to the capture register is taken as 28.6 ns plus tCKD.
@@ -622,12 +715,14 @@ collisions on half the bursts of the random traffic (``+collision_percent=50``),
 each fails unless the start-up measures its round trip (``+expect_latency``) and
 some write meets doubled latency. Every run trains to within 260 ps of the middle of
 the eye. The testbench holds ``other_open`` and ``port1_own`` high, and
-``other_hold`` high until its last measurement. The measurements write 128-word
-bursts on port 2 back to back at doubled latency, first with ``other_hold`` high and
-then with it low, and the run fails below 140 MB/s in either. Between the two, with
-the hold on, it measures how long a port 0 read of 8 words waits for its burst to
-start: 180 reads at every point from 0 to 149 cycles after a write is taken in a
-steady stream, and 60 right after the second write of a stream started from idle,
+``other_hold`` high except in the burst overhead measurement (see Read hold) and its
+last measurement. The 13 runs and the four round-trip runs check the overhead of
+8-word bursts against D + H + 4 for their round trip. The last measurements write
+128-word bursts on port 2 back to back at doubled latency, first with ``other_hold``
+high and then with it low, and the run fails below 140 MB/s in either. Between the
+two, with the hold on, it measures how long a port 0 read of 8 words waits for its
+burst to start: 180 reads at every point from 0 to 149 cycles after a write is taken
+in a steady stream, and 60 right after the second write of a stream started from idle,
 which is taken while the first has just begun. It fails if a read waits more than
 531 + 8 clocks beyond the same read's wait alone, leaving out a read that a tracking
 move, keep-alive or hop lengthened.

@@ -144,6 +144,10 @@ device figures are assumed, typical of the AC characteristics section of a 3.0 V
        write, command and control timing
      - 3 ns
      - derived from assumed figures
+   * - Last read beat sampled before the device releases DQ and RWDS at CS# rise
+       (CS#-high-to-high-Z of 0), at the shortest read hold
+     - 20.5 ns
+     - derived from assumed figures
    * - Read DQ margin at start-up, trained only, after 400 ps of drift
      - -260 ps
      - ``capture_budget.py``
