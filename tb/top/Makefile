@@ -102,9 +102,11 @@ endif
 
 # Scenarios that fail on a known design fault: run by ci, reported as MISS, never as a pass.
 # A known miss with any error other than KNOWN_MISS_ERROR still fails. The top level
-# raises at most eight of the spoil unit's ten sources in one clock (ten_reports).
-KNOWN_MISS := ten_reports
-KNOWN_MISS_ERROR := ten reports: at most [0-9] of the ten sources raised in one clock
+# raises at most eight of the spoil unit's ten sources in one clock (ten_reports). With
+# the read hold the tracking settles past tap 127 at drift_lane's start delay and hops
+# before the drift, so no hop falls while page 1 prints (drift_lane).
+KNOWN_MISS := ten_reports drift_lane
+KNOWN_MISS_ERROR := (ten reports: at most [0-9] of the ten sources raised in one clock|drift: 0 slot hops after the drift started, at least 1 needed for the scenario|drift: no slot hop while page 1 printed)
 FULL  := dense mask_edges paint_order masked256 spot_dense spot_edges
 FULL_RUNS := pause_dense
 

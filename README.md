@@ -107,6 +107,10 @@ The out-of-context figures of each unit are in the records under `runs/`.
   at most eight of the spoil unit's ten sources in one clock, because a HyperRAM read
   error reaches the spoil unit only through the fetcher, which has finished the band's
   reads by then, and the array-lost spoil needs a start-up (review row IR-15).
+  `drift_lane` in `make -C tb/top ci`: with the HyperRAM read hold the capture phase
+  goes past the last tap and hops before the drift starts, so the scenario's hop in
+  band 2 of the lane cycle budget page no longer happens at its start delay of
+  32.44 ns (`tb/top/README.rst`, Known misses).
 - **Known misses outside CI.** `make -C tb/hyperram hop_past_range`: a slot hop that
   takes the read latency past 11 beats breaks bursts at doubled latency, outside the
   assumed round trip. `make -C tb/top drift_sparse`: on a page with few reads the
