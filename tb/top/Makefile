@@ -95,7 +95,7 @@ SHORT += $(SPOT_CASES) spot_masked256_worst spot_mixed spot_reset_core spot_rese
 # stand-in does not merge the dense page and has no HyperRAM controller to fail a read,
 # and the budget and empty block cases have not been run on it
 ifeq ($(DUT),real)
-SHORT += drift_hop drift_swing drift_lane medium_pause_dense
+SHORT += drift_hop drift_swing drift_lane drift_lane_late medium_pause_dense
 SHORT += first_trigger_window link_reset_rows trigger_drop_middle trigger_drop_last reports_with_fetch_spoil
 SHORT += hyperram_read_error ten_reports budget_limit budget_over finish_limit empty_blocks
 endif
@@ -393,15 +393,15 @@ clean_build:
 # drift_hop prints the bytes budget page alone and drifts 400 ps across it through one
 # slot hop. drift_swing starts further from the tap end, so that the hop comes at the
 # end of the drift, and drifts 120 ps back across the clock budget page. drift_lane
-# drifts across the lane cycle budget page, whose band 2 waits for lane room. These
-# three are in ci. drift_two_hops, outside ci, drifts 240 ps back and must hop back.
+# drifts across the lane cycle budget page, whose band 2 waits for lane room, and
+# drift_lane_late does the same from 20 ps further out. These four are in ci. drift_two_hops, outside ci, drifts 240 ps back and must hop back.
 DRIFT_EYE   := +tap_ps=20 +aperture_ps=300 +dq_aperture_ps=4000 +dcd_ps=100 +jitter_ps=100
 DRIFT_HOP   := +delay_ps=32600 +drift_ps=-400 +drift_page=4 +drift_first_page=4 +drift_last_page=4 \
                +drift_hop_printing $(DRIFT_EYE)
 DRIFT_SWING := +delay_ps=32760 +drift_ps=-400 +drift_page=4 +drift_first_page=4 +drift_last_page=5 \
                +drift_max_hops=2 $(DRIFT_EYE)
 DRIFT_LANE  := +drift_ps=-400 +drift_page=1 +drift_first_page=1 +drift_last_page=2 $(DRIFT_EYE)
-DRIFT_RUNS  := drift_hop drift_swing drift_lane drift_two_hops
+DRIFT_RUNS  := drift_hop drift_swing drift_lane drift_lane_late drift_two_hops
 
 .PHONY: drift drift_sparse $(DRIFT_RUNS) $(addsuffix _run,$(DRIFT_RUNS) drift_sparse)
 
@@ -430,6 +430,11 @@ drift_two_hops_run:
 
 drift_lane_run:
 	$(call run,drift_lane,drift_lane,budget_limit,$(DRIFT_LANE) +delay_ps=32440 +drift_hop_printing +form_lead_lines=8,900)
+
+# drift_lane started 20 ps further from the tap end, where the hop falls in band 2 of
+# page 1 again with the read hold; drift_lane itself stays as the listed miss
+drift_lane_late_run:
+	$(call run,drift_lane_late,drift_lane,budget_limit,$(DRIFT_LANE) +delay_ps=32460 +drift_hop_printing +form_lead_lines=8,900)
 
 # Known miss outside ci: started 40 ps nearer the tap end than drift_lane, the phase
 # reaches tap 127 on page 1, whose 94 reads cannot give the 8 spaced moves past the
