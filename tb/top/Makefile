@@ -98,6 +98,7 @@ ifeq ($(DUT),real)
 SHORT += drift_hop drift_swing drift_lane drift_lane_late medium_pause_dense
 SHORT += first_trigger_window link_reset_rows trigger_drop_middle trigger_drop_last reports_with_fetch_spoil
 SHORT += hyperram_read_error ten_reports budget_limit budget_over finish_limit empty_blocks
+SHORT += budget_limit_r11 finish_limit_r11
 endif
 
 # Scenarios that fail on a known design fault: run by ci, reported as MISS, never as a pass.
@@ -226,6 +227,11 @@ last_band: $(SIM) $(BUILD)/cases/last_band/lines.bin
 # Every per-band budget met exactly in a band that prints, and passed in a page refused
 budget_limit budget_over finish_limit: %: $(SIM) $(BUILD)/cases/%/lines.bin
 	$(call run,$@,$@,$@,+form_lead_lines=8,900)
+
+# The same two limit pages at the longest round trip, 11 beats (52 ns), so that every
+# read holds CS# for the 7 clocks that the read cost counts
+budget_limit_r11 finish_limit_r11: %_r11: $(SIM) $(BUILD)/cases/%/lines.bin
+	$(call run,$@,$*,$*,+form_lead_lines=8 +delay_ps=52000 +expect_latency=11,900)
 
 # Placements with empty line blocks
 empty_blocks: $(SIM) $(BUILD)/cases/empty_blocks/lines.bin

@@ -1004,6 +1004,7 @@ module tb_top;
     logic [15:0] spoil_page_q = 16'd0;
     longint   spoil_from = -1;
     longint   handover_from = -1;
+    int       expect_latency = 0;
     longint   spoil_latency = -1;
     longint   handover_latency = -1;
     longint   margin_least = -1;
@@ -1352,6 +1353,12 @@ module tb_top;
                 fail_now("HyperRAM not ready or directory busy 2 ms after power-up");
             reg_read(REG_HYPERRAM_STATUS, data);
             $display("HYPERRAM_STATUS %08x", data);
+
+            // Hold the run to the round trip it was set up for
+            if ($value$plusargs("expect_latency=%d", expect_latency) &&
+                int'(data[11:8]) != expect_latency)
+                fail_now($sformatf("read round trip %0d beats at start-up, the run expects %0d",
+                                   data[11:8], expect_latency));
         end
 
         // Usb reset with a core register read in flight
