@@ -19,12 +19,22 @@ struct PageData {
     std::vector<PlacementRecord> records;
 };
 
-// Read and check the page header, budget table and placement list
+RefusalReason budget_refusal(Budget budget)
+{
+    if (budget == Budget::finish)
+        return RefusalReason::finish;
+    return RefusalReason(uint8_t(RefusalReason::lane_cycles) + uint8_t(budget) - uint8_t(Budget::lane_cycles));
+}
+
+// Read and check the page in the order of the specification's admission: header,
+// budget table CRC, every band's budgets, then each placement record
 bool load_page(const HyperRam& ram, uint32_t page_address, PageData& page, PageResult& result)
 {
-    auto refuse = [&](const char* detail) {
+    auto refuse = [&](const char* detail, RefusalReason reason, int record = -1) {
         result.admission = Admission::bad_page;
         result.admission_detail = detail;
+        result.refusal = reason;
+        result.refused_record = record;
         return false;
     };
 
@@ -33,12 +43,22 @@ bool load_page(const HyperRam& ram, uint32_t page_address, PageData& page, PageR
     result.page_number = page.header.page_number;
     result.bands = page.header.bands;
     if (!page.header.valid())
-        return refuse("page header");
+        return refuse("page header", RefusalReason::page_header);
+
+    // Check the offsets as the scheduler does. The queued length (PAGE_BYTES) is not
+    // known here, so a page longer than its queued length is left to the testbenches.
+    const PageHeader& header = page.header;
+    uint64_t table_end = uint64_t(header.budget_offset) + uint64_t(budget_entry_bytes) * header.bands + 4;
+    uint64_t list_end = uint64_t(header.list_offset) + uint64_t(placement_record_bytes) * header.placements;
+    if (header.budget_offset % 4 || header.list_offset % 4 || header.budget_offset < page_header_bytes ||
+        header.list_offset < page_header_bytes || table_end > header.length || list_end > header.length ||
+        uint64_t(page_address) + header.length > hyperram_bytes)
+        return refuse("page header", RefusalReason::page_header);
 
     int bands = page.header.bands;
     std::vector<uint8_t> table = ram.read(page_address + page.header.budget_offset, size_t(16) * bands + 4);
     if (load32(&table[16 * bands]) != crc32(table.data(), size_t(16) * bands))
-        return refuse("budget table CRC");
+        return refuse("budget table CRC", RefusalReason::table_crc);
     for (int band = 0; band < bands; band++) {
         const uint8_t* entry = &table[16 * band];
         uint32_t word3 = load32(entry + 12);
@@ -46,25 +66,34 @@ bool load_page(const HyperRam& ram, uint32_t page_address, PageData& page, PageR
     }
     result.budgeted = page.budgeted;
 
+    result.budget = check_page_budget(page.budgeted);
+    if (result.budget.budget != Budget::none) {
+        result.admission = Admission::over_budget;
+        result.admission_detail = budget_name(result.budget.budget);
+        result.refusal = budget_refusal(result.budget.budget);
+        return false;
+    }
+
     std::vector<uint8_t> list =
         ram.read(page_address + page.header.list_offset, size_t(placement_record_bytes) * page.header.placements);
     for (int index = 0; index < page.header.placements; index++) {
         PlacementRecord record = PlacementRecord::decode(&list[size_t(placement_record_bytes) * index]);
         if (record.stored_crc != record.computed_crc)
-            return refuse("placement record CRC");
+            return refuse("placement record CRC", RefusalReason::record_crc, index);
         if (!record.reserved_bits_zero || record.group_refused(page.header.groups))
-            return refuse("placement record reserved bits");
+            return refuse("placement record reserved bits", RefusalReason::zero_bits, index);
         if (record.width < 16 || record.width > object_width_max || record.width % 16 || record.height < 1 ||
             record.x + record.width > page_width || record.y + record.height > bands * band_lines)
-            return refuse("placement outside the page");
+            return refuse("placement outside the page", RefusalReason::outside, index);
         if (record.mask_present != (record.mask_offset != 0) || record.mask_offset % 4 ||
-            record.mask_present != (record.mask_first_length != 0))
-            return refuse("placement mask offset");
+            record.mask_present != (record.mask_first_length != 0) ||
+            uint64_t(record.mask_offset) + record.mask_first_length > page.header.length)
+            return refuse("placement mask offset", RefusalReason::mask, index);
         if (!page.records.empty()) {
             const PlacementRecord& previous = page.records.back();
             if (record.first_band() < previous.first_band() ||
                 (record.first_band() == previous.first_band() && record.paint_order < previous.paint_order))
-                return refuse("placement list order");
+                return refuse("placement list order", RefusalReason::order, index);
         }
         page.records.push_back(record);
     }
@@ -90,16 +119,10 @@ PageResult admit_page(const HyperRam& ram, const Directory& directory, uint32_t 
     if (!load_page(ram, page_address, page, result))
         return result;
 
-    result.budget = check_page_budget(page.budgeted);
-    if (result.budget.budget != Budget::none) {
-        result.admission = Admission::over_budget;
-        result.admission_detail = budget_name(result.budget.budget);
-        return result;
-    }
-
     // one pin per placement, so count them as admission would take them
     std::vector<uint32_t> pins(directory_entries, 0);
-    for (const PlacementRecord& record : page.records) {
+    for (size_t index = 0; index < page.records.size(); index++) {
+        const PlacementRecord& record = page.records[index];
         const DirectoryEntry& entry = directory[record.object];
         if (entry.state != EntryState::resident) {
             result.admission = Admission::not_resident;
@@ -109,6 +132,8 @@ PageResult admit_page(const HyperRam& ram, const Directory& directory, uint32_t 
         if (entry.pins + pins[record.object] >= pin_count_max) {
             result.admission = Admission::bad_page;
             result.admission_detail = "pin limit of object " + std::to_string(record.object);
+            result.refusal = RefusalReason::pin_limit;
+            result.refused_record = int(index);
             return result;
         }
         pins[record.object]++;

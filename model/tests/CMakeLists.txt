@@ -14,6 +14,7 @@ set(model_test_areas
     host
     last_band
     knockout_groups
+    admission_order
 )
 
 foreach(area ${model_test_areas})

@@ -258,6 +258,14 @@ int generate(const casegen::Spec& request, const std::string& folder)
         queue << "page " << hex(page.address) << " " << result.page_number << " " << result.bands << " "
               << admission_name(result.admission) << " " << detail << " " << result.spoil_line << " "
               << cause_name(result.cause) << "\n";
+        if (result.refusal != RefusalReason::none) {
+            queue << "  refusal reason " << int(result.refusal);
+            if (result.admission == Admission::over_budget)
+                queue << " band " << result.budget.band;
+            else if (result.refused_record >= 0)
+                queue << " record " << result.refused_record;
+            queue << "\n";
+        }
         for (const CorruptReport& report : result.reports)
             queue << "  corrupt " << int(report.code) << " object " << report.object << " tile_row " << report.tile_row
                   << " line " << report.line << " color " << report.color << " column " << report.column << " band "
@@ -291,6 +299,8 @@ int generate(const casegen::Spec& request, const std::string& folder)
                 problem = "page over a budget was admitted";
             else if (late && result.budget.budget != Budget::finish)
                 problem = "late page refused for another budget";
+        } else if (spec.kind == "refuse_order") {
+            problem = casegen::refuse_order_problem(page, result);
         } else if (spec.kind == "last_band" && page.note.rfind("corrupt", 0) == 0) {
             problem = casegen::last_band_problem(result);
         } else if (spec.kind.rfind("spot_", 0) == 0) {

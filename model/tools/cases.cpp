@@ -1619,6 +1619,48 @@ void make_spot_refuse(Builder& builder, Case& out, const Spec& spec, const std::
     builder.add_page(lines, placements, "clean spot page after the refusal", groups);
 }
 
+// Pages whose outcome is set by the order of the admission checks
+void make_refuse_order(Builder& builder, Case& out, const Spec& spec)
+{
+    int lines = round_up_lines(spec.lines);
+    if (lines < 2 * band_lines)
+        throw std::invalid_argument("refuse_order needs two bands");
+    uint16_t small = builder.add_object(make_raster(16, band_lines, Content::flat, spec.seed));
+    uint16_t background = builder.add_object(make_raster(256, 2 * band_lines, Content::structured, spec.seed));
+
+    // one-color 16-pixel placements side by side in band 1
+    auto row = [&](int count) {
+        std::vector<Placement> placements;
+        for (int i = 0; i < count; i++)
+            placements.push_back(placement(small, 16 * i, band_lines, MergeMode::knockout, 0x1, uint16_t(i)));
+        return placements;
+    };
+
+    // page 1: over the placement budget, with a bad record
+    CasePage& over = builder.add_page(lines, row(int(budget_placements) + 1),
+                                      "over the placement budget, a record with a reserved bit");
+    set_record_bits(over.build.bytes, refuse_order_bits_record, 1u << 24);
+
+    // page 2: within the budgets, a CRC fault and a later record fault
+    CasePage& bad = builder.add_page(lines, row(int(budget_placements)), "a record CRC fault before a reserved bit");
+    require_within_budgets(bad);
+    uint32_t at = page_word(bad.build.bytes, 16) + uint32_t(placement_record_bytes) * refuse_order_crc_record + 4;
+    set_page_word(bad.build.bytes, at, page_word(bad.build.bytes, at) ^ 0x10u);
+    set_record_bits(bad.build.bytes, refuse_order_later_record, 1u << 24);
+
+    // page 3: clean
+    CasePage& clean = builder.add_page(lines,
+                                       {placement(background, 512, 0, MergeMode::knockout, 0xF, 0),
+                                        placement(small, 600, band_lines, MergeMode::overprint, 0xF, 1)},
+                                       "clean page after the refusals");
+    require_within_budgets(clean);
+
+    out.corruption = "page 1 list entry " + std::to_string(refuse_order_bits_record) +
+                     " bit 24 set (record CRC-32 updated); page 2 list entry " +
+                     std::to_string(refuse_order_crc_record) + " x changed without its CRC-32, entry " +
+                     std::to_string(refuse_order_later_record) + " bit 24 set (record CRC-32 updated)";
+}
+
 // Group table of the masked spot cases. A placement enables one color, and each group
 // it may name clears the other three: group 1 holds every color, group 2 every color
 // but 3 and group 3 every color but 0.
@@ -1716,6 +1758,26 @@ std::string last_band_problem(const PageResult& result)
     return "";
 }
 
+std::string refuse_order_problem(const CasePage& page, const PageResult& result)
+{
+    switch (result.page_number) {
+    case 1:
+        if (result.admission != Admission::over_budget || result.refusal != RefusalReason::placements ||
+            result.budget.band != 1 || result.refused_record != -1)
+            return "expected a refusal for the placement budget of band 1, ahead of the record fault";
+        return "";
+    case 2:
+        if (result.admission != Admission::bad_page || result.refusal != RefusalReason::record_crc ||
+            result.refused_record != refuse_order_crc_record)
+            return "expected a record CRC refusal naming record " + std::to_string(refuse_order_crc_record);
+        return "";
+    default:
+        if (result.admission != Admission::admitted || result.spoiled)
+            return "page not printed clean (" + page.note + ")";
+        return "";
+    }
+}
+
 std::vector<std::string> kinds()
 {
     return {"dense", "mask_edges", "paint_order", "masked256", "corrupt_1", "corrupt_1_value", "corrupt_2",
@@ -1724,7 +1786,8 @@ std::vector<std::string> kinds()
             "budget_limit", "budget_over", "short", "random", "late_band", "starved_lane", "masked256_worst",
             "back_to_back", "budget_all", "last_band", "finish_limit", "empty_blocks", "spot_dense", "spot_edges",
             "spot_short", "spot_mixed", "spot_last", "spot_bank_reuse", "spot_corrupt", "spot_masked256",
-            "spot_masked256_worst", "spot_refuse_overprint", "spot_refuse_zero_group", "spot_refuse_word6"};
+            "spot_masked256_worst", "spot_refuse_overprint", "spot_refuse_zero_group", "spot_refuse_word6",
+            "refuse_order"};
 }
 
 int default_lines(const std::string& kind)
@@ -1757,7 +1820,7 @@ int default_lines(const std::string& kind)
         return 8;
     if (kind == "last_band")
         return last_band_lines;
-    if (kind == "finish_limit" || kind == "empty_blocks")
+    if (kind == "finish_limit" || kind == "empty_blocks" || kind == "refuse_order")
         return 16;
     return 24;
 }
@@ -1808,6 +1871,8 @@ Case make_case(const Spec& spec_in)
         make_empty_blocks(builder, spec);
     else if (kind.rfind("spot_", 0) == 0)
         make_spot(builder, out, spec);
+    else if (kind == "refuse_order")
+        make_refuse_order(builder, out, spec);
     else
         throw std::invalid_argument("unknown case kind " + kind);
 

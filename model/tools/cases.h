@@ -55,4 +55,15 @@ constexpr int last_band_column = 1;
 // empty when it matches
 std::string last_band_problem(const rme::PageResult& result);
 
+// The refuse_order case: page 1 is over the placement budget in band 1 and has a
+// record with a reserved bit, page 2 is within every budget with a record CRC fault
+// and a later record with a reserved bit, and page 3 is clean
+constexpr int refuse_order_crc_record = 40;
+constexpr int refuse_order_later_record = 90;
+constexpr int refuse_order_bits_record = 5;
+
+// What differs from the outcome that the specification's check order gives a page of
+// refuse_order, empty when it matches
+std::string refuse_order_problem(const CasePage& page, const rme::PageResult& result);
+
 }  // namespace casegen

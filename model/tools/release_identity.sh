@@ -68,6 +68,18 @@ for name in $cases; do
 done | xargs -P "$jobs" -L 1 bash -c 'expand "$0" "$1" "$2"' || status=1
 [ $status -eq 0 ] || fail "a generator failed, logs in $work/release_out and $work/current_out"
 
+# Since release 1.1 queue.txt names the reason of every refused page, and its band or
+# record, on the line right after the page ("  refusal reason R", then " band B",
+# " record N" or nothing). This is the only change allowed: exactly one such line is
+# taken out after each bad_page or over_budget page, and one anywhere else stays in.
+strip_refusals() {
+    awk '
+        after_refused && /^  refusal reason [0-9]+( band [0-9]+| record [0-9]+)?$/ { removed++; after_refused = 0; next }
+        { after_refused = ($1 == "page" && ($5 == "bad_page" || $5 == "over_budget")); refused += after_refused; print }
+        END { if (removed != refused) { printf "%d refusal lines for %d refused pages\n", removed, refused > "/dev/stderr"; exit 1 } }
+    ' "$1"
+}
+
 # compare every file byte for byte, the file lists too
 compare() {
     local left=$1 right=$2
@@ -77,7 +89,17 @@ compare() {
         difference=1
     fi
     for file in $(cd "$left" && ls | grep -v '\.log$'); do
-        if [ -f "$right/$file" ] && ! cmp -s "$left/$file" "$right/$file"; then
+        [ -f "$right/$file" ] || continue
+        if [ "$file" = queue.txt ]; then
+            if ! strip_refusals "$right/queue.txt" > "$right/queue.stripped" 2> "$right/queue.error"; then
+                echo "  queue.txt: $(cat "$right/queue.error")"
+                difference=1
+            elif ! cmp -s "$left/queue.txt" "$right/queue.stripped"; then
+                echo "  queue.txt differs without its refusal lines: $(cmp "$left/queue.txt" "$right/queue.stripped" 2>&1 | head -n 1)"
+                difference=1
+            fi
+            rm -f "$right/queue.stripped" "$right/queue.error"
+        elif ! cmp -s "$left/$file" "$right/$file"; then
             echo "  $file differs: $(cmp "$left/$file" "$right/$file" 2>&1 | head -n 1)"
             difference=1
         fi
@@ -87,13 +109,17 @@ compare() {
 different=0
 files=0
 bytes=0
+refusals=0
 for name in $cases; do
     if compare "$work/release_out/$name" "$work/current_out/$name"; then
         size=$(du -sb --exclude='*.log' "$work/current_out/$name" | cut -f1)
         number=$(ls "$work/current_out/$name" | grep -vc '\.log$')
+        added=$(grep -c '^  refusal reason ' "$work/current_out/$name/queue.txt")
+        size=$((size - $(grep '^  refusal reason ' "$work/current_out/$name/queue.txt" | wc -c)))
         files=$((files + number))
         bytes=$((bytes + size))
-        echo "release identity: $name: $number files identical ($size bytes)"
+        refusals=$((refusals + added))
+        echo "release identity: $name: $number files identical ($size bytes, $added refusal lines taken out of queue.txt)"
     else
         echo "release identity: $name differs from release 1.1"
         different=$((different + 1))
@@ -114,6 +140,18 @@ if compare "$work/release_out/$first" "$planted" > /dev/null; then
     fail "a byte flipped at $offset of $first/lines.bin was not seen"
 fi
 echo "release identity: planted byte flip in $first/lines.bin seen"
+
+# and a refusal line after a page that was admitted
+rm -rf "$planted"
+cp -r "$work/current_out/$first" "$planted"
+grep -q ' admitted ' "$planted/queue.txt" || fail "no admitted page in $first/queue.txt to plant a refusal line after"
+sed -i '0,/ admitted /{/ admitted /a\
+  refusal reason 1
+}' "$planted/queue.txt"
+if compare "$work/release_out/$first" "$planted" > /dev/null; then
+    fail "a refusal line after an admitted page of $first/queue.txt was not seen"
+fi
+echo "release identity: planted refusal line after an admitted page of $first/queue.txt seen"
 rm -rf "$planted"
 
 # cases added since the release are listed, not compared
@@ -128,4 +166,4 @@ if [ $different -ne 0 ]; then
     fail "$different of $count cases differ from $commit"
 fi
 rm -rf "$work/release_out" "$work/current_out"
-echo "PASS release identity: $count cases, $files files, $bytes bytes identical to $commit"
+echo "PASS release identity: $count cases, $files files, $bytes bytes identical to $commit, queue.txt without its $refusals refusal lines"

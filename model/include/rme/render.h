@@ -37,6 +37,25 @@ enum class Admission : uint8_t {
     not_resident,    // an object is not resident
 };
 
+// Reason of a refusal as status event 5 and the scheduler give it
+enum class RefusalReason : uint8_t {
+    none = 0,
+    page_header = 1,
+    table_crc = 2,
+    lane_cycles = 3,
+    placements = 4,
+    bursts = 5,
+    bytes = 6,
+    clocks = 7,
+    record_crc = 8,
+    zero_bits = 9,
+    outside = 10,
+    mask = 11,
+    order = 12,
+    pin_limit = 13,
+    finish = 14,
+};
+
 enum class SpoilCause : uint8_t { none = 0, corrupt, budget_difference, injected };
 
 struct RenderOptions {
@@ -59,6 +78,16 @@ struct PageResult {
     Admission admission = Admission::admitted;
     std::string admission_detail;
     BudgetCheck budget;  // failing budget when over_budget
+    RefusalReason refusal = RefusalReason::none;
+    int refused_record = -1;  // list index of the failing record, for reasons 8 to 13
+
+    // Third argument of status event 5: the failing band or record, otherwise 0
+    uint32_t refusal_argument() const
+    {
+        if (refused_record >= 0)
+            return uint32_t(refused_record);
+        return admission == Admission::over_budget ? uint32_t(budget.band) : 0;
+    }
     uint16_t page_number = 0;
     int bands = 0;
 
