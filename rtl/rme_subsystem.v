@@ -750,6 +750,7 @@ module rme_subsystem (
     wire [15:0]  status_top_of_form_count;
     wire [15:0]  status_triggers_dropped;
     wire [2:0]   status_pages_queued;
+    wire         status_page_printing;
 
     // Gate top-of-form with print enable, so a disabled engine starts no new page
     // while the page that prints still gets its triggers
@@ -822,7 +823,8 @@ module rme_subsystem (
         .status_trigger_count     (status_trigger_count),
         .status_top_of_form_count (status_top_of_form_count),
         .status_triggers_dropped  (status_triggers_dropped),
-        .status_pages_queued      (status_pages_queued)
+        .status_pages_queued      (status_pages_queued),
+        .status_page_printing     (status_page_printing)
     );
 
     rme_link_side #(.SIDE(0)) link_left (
@@ -1021,7 +1023,7 @@ module rme_subsystem (
         .directory_busy     (dir_busy),
         .link_up            (mac_link_up),
         .hyperram_ready     (hr_status_ready),
-        .page_printing      (status_pages_queued != 3'd0),
+        .page_printing      (status_page_printing),
         .page_admitted      (status_pages_admitted != 2'd0),
         .pages_queued       (status_queue_count),
         .queue_full         (status_queue_full),

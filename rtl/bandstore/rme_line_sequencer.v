@@ -80,7 +80,8 @@ module rme_line_sequencer #(
     output reg  [31:0]  status_trigger_count,
     output reg  [15:0]  status_top_of_form_count,
     output reg  [15:0]  status_triggers_dropped,
-    output wire [2:0]   status_pages_queued
+    output wire [2:0]   status_pages_queued,
+    output wire         status_page_printing
 );
 
     localparam [15:0] NO_SPOIL = 16'hFFFF;
@@ -142,6 +143,9 @@ module rme_line_sequencer #(
 
     assign page_ready          = running && (queue_count != 3'd4);
     assign status_pages_queued = queue_count;
+
+    // A retired entry is always reported, so no valid mask is needed
+    assign status_page_printing = |(queue_started & ~queue_reported);
 
     wire page_take = page_valid && page_ready;
 

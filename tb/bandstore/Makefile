@@ -85,7 +85,7 @@ compare:
 		equiv_simple -seq 5; equiv_induct; equiv_status -assert" > $(BUILD)/compare/sequencer_equiv.out 2>&1 || \
 		{ grep -E "ERROR|unproven" $(BUILD)/compare/sequencer_equiv.out $(BUILD)/compare/sequencer_equiv.log | head; \
 		  echo "FAIL compare: the line sequencer differs from $(REF), see $(BUILD)/compare/sequencer_equiv.log"; exit 1; }
-	@for port in store_rd_addr store_wr_addr; do \
+	@for port in store_rd_addr store_wr_addr status_page_printing; do \
 		grep -q "^Presumably equivalent wires: $${port}_gold .* -> $$port$$" $(BUILD)/compare/sequencer_equiv.log || \
 		{ echo "FAIL compare: the $$port ports were not paired"; exit 1; }; done
 	@grep -E "Found [0-9]+ .equiv cells|proven and" $(BUILD)/compare/sequencer_equiv.log | sed 's/^ */compare: /'

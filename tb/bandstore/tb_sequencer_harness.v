@@ -76,7 +76,8 @@ module tb_sequencer_harness (
     output wire [31:0]   status_trigger_count,
     output wire [15:0]   status_top_of_form_count,
     output wire [15:0]   status_triggers_dropped,
-    output wire [2:0]    status_pages_queued
+    output wire [2:0]    status_pages_queued,
+    output wire          status_page_printing
 );
 
     wire         rd_en, rd_buffer, wr_en, wr_buffer, wr_all;
@@ -151,7 +152,8 @@ module tb_sequencer_harness (
         .status_trigger_count     (status_trigger_count),
         .status_top_of_form_count (status_top_of_form_count),
         .status_triggers_dropped  (status_triggers_dropped),
-        .status_pages_queued      (status_pages_queued)
+        .status_pages_queued      (status_pages_queued),
+        .status_page_printing     (status_page_printing)
     );
 
     rme_band_store #(.COLORS(4)) store (

@@ -26,6 +26,7 @@ localparam logic [15:0] REG_REPLAYS          = 16'h0310;
 localparam logic [15:0] REG_STATUS_INTERVAL  = 16'h0314;
 localparam logic [15:0] REG_HYPERRAM_STATUS  = 16'h0500;
 
+localparam int STATUS_PRINTING = 5;
 localparam int STATUS_ADMITTED = 6;
 
 `ifdef STUB_SUBSYSTEM

@@ -24,7 +24,7 @@
         return name == "trace_capture" || name == "trace_edges" || name == "late_line" ||
                name == "back_to_back" || name == "form_rules" || name == "early_trigger" ||
                name == "trigger_burst" || name == "trigger_rules" || name == "trigger_drop" ||
-               name == "last_band" || name == "spot_mixed";
+               name == "last_band" || name == "spot_mixed" || name == "status_printing";
     endfunction
 
     // ------------------------------------------------------------------
@@ -698,6 +698,43 @@
                                lines_after - lines_before));
     endtask
 
+    // STATUS bit 5 is set from the page's top-of-form until its page-done
+    task automatic check_printing(input string when, input bit expected);
+        logic [31:0] status;
+        reg_read(REG_STATUS, status);
+        $display("STATUS %08x %s: printing %0d, admitted %0d", status, when, status[STATUS_PRINTING],
+                 status[STATUS_ADMITTED]);
+        if (status[STATUS_PRINTING] != expected)
+            fail_now($sformatf("STATUS bit 5 is %0d %s, expected %0d", status[STATUS_PRINTING], when, expected));
+    endtask
+
+    task automatic scenario_status_printing();
+        realtime queued = $realtime;
+        longint forms_before = encoder.forms;
+        int done_before = tb_page_done_events();
+
+        check_printing("before the page is queued", 1'b0);
+        fork
+            print_all("status_printing");
+            begin
+                // Read between admission and top-of-form, which comes form_lead_lines later
+                wait (admitted_time > queued);
+                check_printing("after admission, before top-of-form", 1'b0);
+                if (encoder.forms != forms_before)
+                    fail_now("the STATUS read after admission ended after the top-of-form");
+
+                wait (encoder.forms > forms_before);
+                wait_line(4);
+                check_printing("at line 4 of the page", 1'b1);
+                if (tb_page_done_events() != done_before)
+                    fail_now("the STATUS read at line 4 ended after the page-done");
+
+                wait (tb_page_done_events() > done_before);
+                check_printing("after the page-done", 1'b0);
+            end
+        join
+    endtask
+
     task automatic run_page_scenario(input string name);
         case (name)
             "trace_capture": scenario_trace_capture();
@@ -711,6 +748,7 @@
             "trigger_drop":  scenario_trigger_drop();
             "last_band":     scenario_last_band();
             "spot_mixed":    scenario_spot_mixed();
+            "status_printing": scenario_status_printing();
             default: fail_now({"unknown page scenario ", name});
         endcase
     endtask

@@ -40,6 +40,18 @@ text = text.replace(body, body + """
     assign store_wr_addr = {%d{store_wr_addr_single}};
 """ % (args.colors, args.colors), 1)
 
+# Give the reference the printing flag of STATUS bit 5 from its own queue flags, so
+# the new port is compared and every other port stays as it was
+last_port = "    output wire [2:0]   status_pages_queued\n);"
+if last_port not in text or "status_page_printing" in text:
+    sys.exit("FAIL sequencer_reference: status_pages_queued is not the last port of %s" % args.source)
+text = text.replace(last_port, "    output wire [2:0]   status_pages_queued,\n"
+                               "    output wire         status_page_printing\n);")
+end = "\nendmodule"
+if text.count(end) != 1:
+    sys.exit("FAIL sequencer_reference: the end of the module was not found once")
+text = text.replace(end, "\n    assign status_page_printing = |(queue_started & ~queue_reported);\n" + end)
+
 open(args.output, "w").write(text)
-print("sequencer_reference: %s written, address registers fanned out to %d colors"
+print("sequencer_reference: %s written, address registers fanned out to %d colors, printing flag added"
       % (args.output, args.colors))
