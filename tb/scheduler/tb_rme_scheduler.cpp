@@ -326,15 +326,9 @@ void expect_pages(Scenario& scenario)
         page.budgeted = result.budgeted;
         page.reports = result.reports;
         page.admitted = result.admission == Admission::admitted || result.admission == Admission::not_resident;
-        if (result.admission == Admission::bad_page) {
-            const std::string& detail = result.admission_detail;
-            page.refuse_reason = detail == "page header" ? 1 : detail == "budget table CRC" ? 2 :
-                                 detail == "placement record CRC" ? 8 : detail == "placement record reserved bits" ? 9 :
-                                 detail == "placement outside the page" ? 10 : detail == "placement mask offset" ? 11 :
-                                 detail.rfind("pin limit", 0) == 0 ? 13 : 12;
-        } else if (result.admission == Admission::over_budget) {
-            page.refuse_reason = result.budget.budget == Budget::finish ? 14 : 2 + int(result.budget.budget);
-            page.refuse_detail = result.budget.band;
+        if (result.admission == Admission::bad_page || result.admission == Admission::over_budget) {
+            page.refuse_reason = int(result.refusal);
+            page.refuse_detail = int(result.refusal_argument());
         }
         if (result.spoiled) {
             page.spoil_band = result.spoil_line / band_lines;
@@ -361,6 +355,14 @@ Scenario from_case(const std::string& kind, int lines, uint64_t seed = 1)
     load_case(scenario, c);
     expect_pages(scenario);
     return scenario;
+}
+
+// A refusal's record as the scenario works it out, which the model must give too
+void require_detail(const PageSpec& page, int detail)
+{
+    if (page.refuse_detail != detail)
+        throw std::logic_error(page.name + ": the model names record or band " + std::to_string(page.refuse_detail) +
+                               ", the scenario " + std::to_string(detail));
 }
 
 // Reports of tile-line and run faults come from the lanes; the stubs raise them
@@ -1535,11 +1537,10 @@ Scenario scenario_invalid()
     add("good", [](std::vector<uint8_t>&) {});
     expect_pages(scenario);
 
-    // the model names the check, the scheduler also gives the failing record
-    scenario.pages[2].refuse_detail = 2;
-    scenario.pages[3].refuse_detail = 1;
-    scenario.pages[4].refuse_detail = 3;
-    scenario.pages[5].refuse_detail = 1;
+    require_detail(scenario.pages[2], 2);
+    require_detail(scenario.pages[3], 1);
+    require_detail(scenario.pages[4], 3);
+    require_detail(scenario.pages[5], 1);
     return scenario;
 }
 
@@ -1701,7 +1702,7 @@ Scenario scenario_pin_limit()
     PlacementRecord record = PlacementRecord::decode(&bytes[header.list_offset + 24u * 2]);
     scenario.directory[record.object].pins = pin_count_max;
     expect_pages(scenario);
-    scenario.pages[0].refuse_detail = 2;
+    require_detail(scenario.pages[0], 2);
     return scenario;
 }
 
@@ -1718,7 +1719,7 @@ Scenario scenario_missing_and_bad()
     PlacementRecord record = PlacementRecord::decode(&bytes[header.list_offset + 24u * 1]);
     scenario.directory[record.object].state = EntryState::loading;
     expect_pages(scenario);
-    scenario.pages[0].refuse_detail = 3;
+    require_detail(scenario.pages[0], 3);
     return scenario;
 }
 
@@ -2386,14 +2387,12 @@ Scenario scenario_spot_refusals()
     maker.add(spot_page(maker, number++, false), "the same placements without groups");
     expect_pages(scenario);
     for (size_t i = 0; i < refusals.size(); i++) {
-        PageSpec& page = scenario.pages[i];
+        const PageSpec& page = scenario.pages[i];
         if (page.admitted || page.refuse_reason != refusals[i].reason)
-            std::printf("  note: the model gives page %u (%s) reason %d\n", unsigned(page.number), refusals[i].name,
-                        page.admitted ? 0 : page.refuse_reason);
-        page.admitted = false;
-        page.refuse_reason = refusals[i].reason;
-        page.refuse_detail = refusals[i].detail;
-        page.spoil_band = -1;
+            throw std::logic_error(std::string(refusals[i].name) + ": the model gives reason " +
+                                   std::to_string(page.admitted ? 0 : page.refuse_reason) + ", the scenario " +
+                                   std::to_string(refusals[i].reason));
+        require_detail(page, refusals[i].detail);
     }
     return scenario;
 }
@@ -2474,6 +2473,7 @@ int main(int argc, char** argv)
         {"page_over_size", scenario_page_over_size, 1000000},
         {"pin_limit", scenario_pin_limit, 1000000},
         {"missing_and_bad", scenario_missing_and_bad, 1000000},
+        {"refuse_order", [] { return from_case("refuse_order", 16, 1); }, 2000000},
         {"spot_smoke", scenario_spot_smoke, 3000000},
         {"spot_descriptor", scenario_spot_descriptor, 3000000},
         {"spot_budget", scenario_spot_budget, 3000000},

@@ -88,7 +88,7 @@ SPOT_CASES := spot_refuse_overprint spot_refuse_zero_group spot_refuse_word6 spo
 SHORT := clean stall ethernet_errors reset_core reset_hyperram reset_eth_rx reset_eth_tx \
          reset_link_left reset_link_right reset_usb corrupt
 SHORT += trace_capture trace_edges late_line back_to_back masked256_worst budget_all form_rules early_trigger trigger_burst
-SHORT += trigger_rules trigger_drop last_band
+SHORT += trigger_rules trigger_drop last_band status_printing refuse_order
 SHORT += rxc_short rxc_long link_lost pause_stream reset_hyperram_download idle_stream
 SHORT += $(SPOT_CASES) spot_masked256_worst spot_mixed spot_reset_core spot_reset_hyperram
 # The drift and outcome scenarios read the RTL hierarchy, which the stand-in lacks, the
@@ -132,6 +132,7 @@ cases: $(BUILD)/cases/budget_all/lines.bin $(BUILD)/cases/last_band/lines.bin
 cases: $(addprefix $(BUILD)/cases/,$(addsuffix /lines.bin,$(SPOT_CASES) spot_masked256_worst spot_mixed))
 cases: $(BUILD)/cases/budget_limit/lines.bin $(BUILD)/cases/budget_over/lines.bin
 cases: $(BUILD)/cases/finish_limit/lines.bin $(BUILD)/cases/empty_blocks/lines.bin
+cases: $(BUILD)/cases/refuse_order/lines.bin
 
 build: $(SIM)
 
@@ -189,7 +190,7 @@ define run
 	@mkdir -p $(BUILD)/logs
 	@$(call coverage_mark,$(1)) timeout $(5) $(RUN_SIM) +scenario=$(2) +case=$(BUILD)/cases/$(3) +seed=$(SEED) +verilator+seed+$(SEED) $(4) $(call coverage_file,$(1)) \
 	    > $(BUILD)/logs/$(1).log 2>&1; status=$$?; \
-	    grep -E "^(PASS|FAIL|  error|reset |download |idle stream|read error|ten reports|page admitted|top-of-form|image|lines:|host:|link:|  page|  LAST|  MAX|simulated|corrupt reports|band hand-over|band finish|finish monitor|band starts|long waits|job of|  specification|  ports 1 and 2|\[)" \
+	    grep -E "^(PASS|FAIL|  error|reset |download |idle stream|read error|ten reports|page admitted|top-of-form|image|lines:|host:|link:|  page|  LAST|  MAX|simulated|corrupt reports|band hand-over|band finish|finish monitor|band starts|long waits|job of|  specification|  ports 1 and 2|STATUS [0-9a-f]{8} |\[)" \
 	        $(BUILD)/logs/$(1).log | sed "s/^/$(1): /"; \
 	    if [ $$status -eq 124 ]; then echo "FAIL tb_top $(2): wall-clock time-out"; exit 1; fi; \
 	    grep -q "^PASS tb_top $(2)" $(BUILD)/logs/$(1).log || \
@@ -206,8 +207,12 @@ corrupt: $(SIM) $(BUILD)/cases/corrupt_6/lines.bin
 	$(call run,$@,corrupt,corrupt_6,,900)
 
 # Page-side scenarios
-trace_capture trace_edges form_rules trigger_burst trigger_rules trigger_drop: $(SIM) $(BUILD)/cases/short/lines.bin
+trace_capture trace_edges form_rules trigger_burst trigger_rules trigger_drop status_printing: $(SIM) $(BUILD)/cases/short/lines.bin
 	$(call run,$@,$@,short,,900)
+
+# A page over a budget with a bad record, a bad record named by its index, then a clean page
+refuse_order: $(SIM) $(BUILD)/cases/refuse_order/lines.bin
+	$(call run,$@,$@,refuse_order,,900)
 
 late_line back_to_back: $(SIM) $(BUILD)/cases/back_to_back/lines.bin
 	$(call run,$@,$@,back_to_back,+form_lead_lines=8,900)

@@ -76,10 +76,11 @@ struct QueuedPage {
     bool admitted = false;
     std::string admission;
     std::string detail;
-    int refusal_reason = 0;  // status event 5 reason of a refused page
+    int refusal_reason = 0;  // status event 5 reason of a refused page, from the model
+    int refusal_argument = 0;  // and its band or record, 0 when it names neither
+    std::string refusal_names;  // "band", "record" or empty
     int spoil_line = -1;
     std::string cause;
-    int refused_band = -1;
     std::vector<CorruptLine> reports;
     int first_frame = -1;  // index of line 0 left in lines.bin
 };
@@ -206,30 +207,6 @@ Harness* tb = nullptr;
 
 const char* side_name(int side) { return side ? "right" : "left"; }
 
-// Refusal reason of status event 5 for the model's admission and its one-word detail
-int refusal_reason(const std::string& admission, const std::string& detail)
-{
-    static const std::map<std::string, int> bad_page = {
-        {"page_header", 1},
-        {"budget_table_CRC", 2},
-        {"placement_record_CRC", 8},
-        {"placement_record_reserved_bits", 9},
-        {"placement_outside_the_page", 10},
-        {"placement_mask_offset", 11},
-        {"placement_list_order", 12},
-    };
-    static const std::map<std::string, int> over_budget = {
-        {"lane_cycles", 3}, {"placements", 4}, {"bursts", 5}, {"bytes", 6}, {"clocks", 7}, {"finish", 14},
-    };
-    const auto& table = admission == "bad_page" ? bad_page : over_budget;
-    auto entry = table.find(detail);
-    if (entry != table.end())
-        return entry->second;
-    if (admission == "bad_page" && detail.rfind("pin_limit", 0) == 0)
-        return 13;
-    return 0;
-}
-
 // Case files
 std::vector<QueuedPage> read_queue(const std::string& path)
 {
@@ -252,12 +229,19 @@ std::vector<QueuedPage> read_queue(const std::string& path)
             page.address = uint32_t(std::stoul(address, nullptr, 0));
             page.number = uint16_t(number);
             page.admitted = page.admission == "admitted";
-            if (page.admission == "bad_page" || page.admission == "over_budget") {
-                page.refusal_reason = refusal_reason(page.admission, page.detail);
-                if (!page.refusal_reason)
-                    throw std::runtime_error(path + ": no refusal reason for " + page.admission + " " + page.detail);
-            }
             pages.push_back(page);
+        } else if (word == "refusal" && !pages.empty() && !pages.back().admitted && !pages.back().refusal_reason) {
+            QueuedPage& page = pages.back();
+            std::string key, rest;
+            line >> key >> page.refusal_reason;
+            if (key != "reason" || page.refusal_reason < 1 || page.refusal_reason > 14)
+                throw std::runtime_error(path + ": unparsed line: " + text);
+            if (line >> page.refusal_names) {
+                if ((page.refusal_names != "band" && page.refusal_names != "record") || !(line >> page.refusal_argument))
+                    throw std::runtime_error(path + ": unparsed line: " + text);
+            }
+            if (line >> rest)
+                throw std::runtime_error(path + ": unparsed line: " + text);
         } else if (word == "corrupt" && !pages.empty()) {
             CorruptLine report;
             std::string key;
@@ -278,6 +262,10 @@ std::vector<QueuedPage> read_queue(const std::string& path)
             throw std::runtime_error(path + ": unparsed line: " + text);
         }
     }
+    for (const QueuedPage& page : pages)
+        if ((page.admission == "bad_page" || page.admission == "over_budget") && !page.refusal_reason)
+            throw std::runtime_error(path + ": page " + std::to_string(page.number) + " is " + page.admission +
+                                     " without a refusal line");
     return pages;
 }
 
@@ -828,13 +816,16 @@ void check_events(Harness& h)
             fail("page %u: no refusal status frame (%s expected)", page.number, page.admission.c_str());
             continue;
         }
-        note("  page %u refused: reason %u (%s %s), band or record %u", page.number, (*refusal)[1],
-             page.admission.c_str(), page.detail.c_str(), (*refusal)[2]);
+        const char* names = page.refusal_names.empty() ? "argument" : page.refusal_names.c_str();
+        note("  page %u refused: reason %u, %s %u; the model gives reason %d, %s %d (%s %s)", page.number,
+             (*refusal)[1], names, (*refusal)[2], page.refusal_reason, names, page.refusal_argument,
+             page.admission.c_str(), page.detail.c_str());
         if (int((*refusal)[1]) != page.refusal_reason)
-            fail("page %u refused with reason %u, expected %d (%s %s)", page.number, (*refusal)[1],
+            fail("page %u refused with reason %u, the model gives %d (%s %s)", page.number, (*refusal)[1],
                  page.refusal_reason, page.admission.c_str(), page.detail.c_str());
-        if (page.admission == "over_budget" && int((*refusal)[2]) != page.refused_band)
-            fail("page %u refused for band %u, expected band %d", page.number, (*refusal)[2], page.refused_band);
+        if ((*refusal)[2] != uint32_t(page.refusal_argument))
+            fail("page %u refused naming %s %u, the model gives %d", page.number, names, (*refusal)[2],
+                 page.refusal_argument);
     }
 }
 
@@ -850,13 +841,6 @@ void read_summary(Harness& h, const std::string& path)
             continue;
         if (word == "page") {
             line >> page;
-
-            // the band a refused page names: "... over_budget <budget> in band <n>"
-            size_t at = text.rfind(" in band ");
-            if (at != std::string::npos)
-                for (QueuedPage& queued : h.pages)
-                    if (queued.number == page && !queued.admitted)
-                        queued.refused_band = std::stoi(text.substr(at + 9));
             continue;
         }
         if (page < 0 || !std::isdigit(static_cast<unsigned char>(word[0])))

@@ -44,7 +44,7 @@ enum class StatusEvent : uint32_t {
     page_done = 2,       // page number, spoiled (0 or 1), spoil line
     corrupt_tile = 3,    // code, object, (tile row << 16) | (line << 8) | (color << 5) | column
     device_reset = 4,    // HyperRAM array lost, every entry and page freed
-    page_refused = 5,    // page number, admission reason, failing band
+    page_refused = 5,    // page number, refusal reason, failing band or record
 };
 
 struct FrameHeader {

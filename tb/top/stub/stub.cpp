@@ -73,29 +73,6 @@ void send(const rme::Frame& payload)
     stub.tx.push_back(bytes);
 }
 
-// Refusal reason of status event 5 for the model's admission outcome
-uint32_t refusal_reason(const rme::PageResult& result)
-{
-    if (result.admission == rme::Admission::over_budget)
-        return result.budget.budget == rme::Budget::finish ? 14 : 2 + uint32_t(result.budget.budget);
-    const std::string& detail = result.admission_detail;
-    if (detail == "page header")
-        return 1;
-    if (detail == "budget table CRC")
-        return 2;
-    if (detail == "placement record CRC")
-        return 8;
-    if (detail == "placement record reserved bits")
-        return 9;
-    if (detail == "placement outside the page")
-        return 10;
-    if (detail == "placement mask offset")
-        return 11;
-    if (detail.rfind("pin limit", 0) == 0)
-        return 13;
-    return 12;
-}
-
 }  // namespace
 
 extern "C" {
@@ -232,8 +209,8 @@ int stub_register(int write, int address, int data)
         rme::PageResult result =
             rme::render_page(stub.engine.ram(), stub.engine.directory(), stub.page_address, options, page.output);
         if (result.admission != rme::Admission::admitted) {
-            send(stub.engine.status_frame(rme::StatusEvent::page_refused, result.page_number, refusal_reason(result),
-                                          uint32_t(result.budget.band)));
+            send(stub.engine.status_frame(rme::StatusEvent::page_refused, result.page_number,
+                                          uint32_t(result.refusal), result.refusal_argument()));
             stub.refusal = result.page_number | uint32_t(result.admission) << 16;
             return 0;
         }
