@@ -947,8 +947,11 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        due, because status event 5 carried the outcome, and pass since its fix
        (review row IR-13). In the release run ``invalid_pages`` passed in the
        scheduler testbench, and the four spot scenarios above and ``release_identity``
-       passed in ``.ci/run``. Not covered: the top-level testbench prints the failing
-       record of a refusal but does not check it, because the model gives no record.
+       passed in ``.ci/run``. Until commit d2fc191 the top-level testbench printed the
+       failing record of a refusal without checking it, because the model gave no
+       record. Since then it checks the reason and the band or record of every refused
+       page against the model's, and ``refuse_order`` has a page whose reason is set
+       by the order of the budget and record checks.
    * - IR-13
      - A page over a budget is refused with status event 5, whose second argument
        must be the refusal reason (3 to 7 for the five budgets, 14 for the finish

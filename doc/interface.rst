@@ -629,11 +629,20 @@ time. All core registers return to their reset values on a core reset.
    * - [4]
      - HyperRAM ready
    * - [5]
-     - A page is printing
+     - A page is printing: it has been started by a top-of-form and its page-done
+       has not been reported
    * - [6]
-     - A page is admitted
+     - A page is admitted and its pins have not yet been released
    * - [9:8]
      - Pages queued for admission, as QUEUE_STATUS [1:0]
+
+Bit 5 follows the press. It rises in the clock in which a top-of-form starts an
+admitted page and falls in the clock in which the page-done of the last started page
+is reported (EVENTS bit 0), spoiled or not. Between admission and the top-of-form only
+bit 6 is set, and a top-of-form that starts the next page while the previous page's
+last line is still leaving keeps bit 5 set across both. Bit 6 rises at admission and
+falls when the release pass after the page-done has given back the page's pins, a
+little after bit 5. A refused page sets neither bit, and a core reset clears both.
 
 .. list-table:: EVENTS (0x000C), write 1 to clear
    :header-rows: 1
@@ -720,7 +729,14 @@ Admission refusals
 ~~~~~~~~~~~~~~~~~~
 
 The scheduler gives a finer reason than the outcome in REFUSAL. Status event 5
-carries it, with the failing band (over budget) or record (bad record).
+carries it as its second argument, and its third argument names the first failing
+band for reasons 3 to 7 and 14, and the list index of the first failing record
+(counted from 0) for reasons 8 to 13. It is 0 for reasons 1 and 2. The checks run in
+the order of the specification (Admission): the header, the table CRC, the budgets
+band by band (reasons 3 to 7 and then 14 within a band), every record in list order
+(reasons 8 to 12 within a record), and last the pins (13), which are taken record by
+record but refuse the page only when every record has passed. A page that fails a
+budget and a record check is therefore refused for the budget.
 
 .. list-table:: Refusal reasons of status event 5
    :header-rows: 1
@@ -740,8 +756,8 @@ carries it, with the failing band (over budget) or record (bad record).
        band, first failing budget in this order)
      - 2
    * - 8, 9, 10, 11, 12
-     - Placement record: CRC, zero bits, geometry, mask fields, sort order (first
-       failing record). The zero-bit check (9) also fails an overprint placement with
+     - Placement record: CRC, zero bits, geometry, mask fields (the first mask chunk
+       must also end inside the page), sort order (first failing record). The zero-bit check (9) also fails an overprint placement with
        a knockout group and a group whose color set in header word 6 is zero.
      - 1
    * - 13

@@ -103,15 +103,25 @@ when bytes are left over.
 Rendering a page
 ~~~~~~~~~~~~~~~~
 
-``render_page`` first admits the page as the scheduler does. A page whose header,
-budget table or placement records fail their checks (magic, CRC, zero bits, geometry,
-list order) gives ``Admission::bad_page``, a band over a budget gives
-``over_budget`` with the first failing band and budget in table order, and a
-placement of an object that is not resident, or whose pin count would reach 8,191,
-gives ``not_resident``. No line is produced for a page that is not admitted. Note
-that the model checks the placement records before the budgets, while the
-specification and the scheduler check the budgets first, so a page that fails both is
-a bad page to the model and over budget to the scheduler. No case has such a page.
+``render_page`` first admits the page as the scheduler does, in the order of the
+specification: the header (magic, CRC, zero fields, band count, and the table and list
+inside the page length and the page inside the device), the budget table's CRC, every
+band's budgets, and then each placement record (CRC, zero bits, geometry, mask fields
+with the first mask chunk ending inside the page, list order). A failing header, table
+CRC or record gives ``Admission::bad_page``, and a band over a budget gives
+``over_budget`` with the first failing band and budget in table order. A page that
+fails a budget and a record is therefore over budget, as it is to the scheduler. A
+placement of an object that is not resident gives ``not_resident``, and one whose pin
+count would reach 8,191 gives ``bad_page``. No line is produced for a page that is not
+admitted. The model does not know the length the page was queued with, so a page
+longer than PAGE_BYTES is refused by the scheduler and not by the model.
+
+``PageResult::refusal`` gives the reason of status event 5 (1 to 14, numbered as in
+the interface's table of refusal reasons), ``refused_record`` the list index of the
+failing record for reasons 8 to 13, and ``refusal_argument()`` the event's third
+argument: the band for a budget, the record for a record or pin limit, and 0 for the
+header and the table CRC. ``admission_detail`` keeps the text that ``queue.txt``
+prints as its one-word detail.
 
 An admitted page is fetched band by band. For every band the model recounts the reads,
 bytes, busiest lane cycles and placements from what it reads, exactly as the budget
@@ -404,8 +414,24 @@ exits non-zero with a ``FAIL`` line when any check fails.
      - The same page with word 6 bit 3 set (header CRC updated), refused as
        ``page header``, then a clean spot page.
 
+.. list-table:: Refusal order case
+   :header-rows: 1
+
+   * - Kind
+     - Page lines
+     - Contents
+   * - ``refuse_order``
+     - 16, 16, 16
+     - Page 1 places 257 one-color 16-pixel placements across band 1, one over the
+       placement budget, and list entry 5 has word 0 bit 24 set (record CRC updated).
+       It must be refused for the placement budget of band 1 (reason 4), which the
+       specification checks before the records. Page 2 has 256 of them within every
+       budget, entry 40 with x changed and its CRC left, and entry 90 with bit 24 set.
+       It must be refused for the record CRC of entry 40 (reason 8). Page 3, a clean
+       page, prints.
+
 The generator checks that a refused page gives ``bad_page`` with the detail its note
-names, that ``spot_corrupt`` is spoiled from line 16 with code 6, and that every other
+names, that the pages of ``refuse_order`` get the reason and band or record above, that ``spot_corrupt`` is spoiled from line 16 with code 6, and that every other
 spot page prints clean and matches the merge computed from the rasters, clears
 included.
 
@@ -486,10 +512,13 @@ Output files
      - The download frames that produce the image, in send order.
    * - ``queue.txt``
      - One line per queued page: address, page number, bands, admission and detail,
-       spoil line (-1 for none) and cause, then one indented line per corrupt report,
-       ending with its band and source. The detail is one word, with underscores for
-       the spaces of the model's text (``placement_record_reserved_bits``), so the
-       fields after it stay in place.
+       spoil line (-1 for none) and cause. A refused page is followed by one indented
+       line with its refusal reason and, for a budget, ``band`` and the band or, for a
+       record or pin limit, ``record`` and the list index (``refusal reason 4 band 1``,
+       ``refusal reason 8 record 40``, ``refusal reason 1``). Every corrupt report
+       follows as an indented line, ending with its band and source. The detail is
+       one word, with underscores for the spaces of the model's text
+       (``placement_record_reserved_bits``), so the fields after it stay in place.
    * - ``directory.txt``
      - Object number, base address, size in bytes and state after the download.
    * - ``lines.bin``
@@ -549,3 +578,14 @@ page, which no release 1.1 case has, so every release 1.1 file stays exact. On c
 45bbe30 the check compared 31 cases, 217 files and 202,737,290 bytes in about 20 s on
 three cores, and it failed as it should on a line added to every summary and on a
 non-zero word 6 written into every page.
+
+The refusal line that ``queue.txt`` gives under every refused page is the one allowed
+change. Before comparing a ``queue.txt`` the check takes out exactly one line matching
+``refusal reason R``, optionally followed by ``band B`` or ``record N``, directly
+after each ``bad_page`` or ``over_budget`` page line. It fails when a refused page has
+no such line or when a line of that form stands anywhere else, and it requires the
+comparison to see one planted after an admitted page. On the model of commit f99dd92
+it passed with 31 cases, 217 files and 202,737,290 bytes identical once the seven
+refusal lines (five in ``budget_over``, one each in ``late_band`` and
+``starved_lane``) were taken out.
+

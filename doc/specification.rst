@@ -960,7 +960,8 @@ recorded in the event registers.
      - none
    * - 5
      - Page refused at admission.
-     - page number, reason, failing band
+     - page number, refusal reason, failing band or record (0 for a header or table
+       CRC refusal)
 
 Session and sequence
 ~~~~~~~~~~~~~~~~~~~~

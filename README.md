@@ -37,7 +37,7 @@ It lints every RTL and wrapper file, checks the pin plan against the LPF and the
 device database, builds the model and runs its tests (among them the check that
 every release 1.1 case still expands byte for byte as in 929aae4), runs every unit
 testbench (with the clear cases of the decoder lane, the spot bands of the merge
-unit and the spot scenarios of the scheduler), the 54 top-level short scenarios (ten
+unit and the spot scenarios of the scheduler), the 56 top-level short scenarios (ten
 of them on spot pages, and `ten_reports` as a listed known miss) and a four-state run
 of `rme_top` in Icarus, synthesizes and packs the whole design, applies the table of
 held band RAM locations to the packed netlist, and checks that each of the 11 planted
@@ -127,12 +127,9 @@ The out-of-context figures of each unit are in the records under `runs/`.
   4:1 (`doc/sizes_and_margins.rst`, section Spot layers). The derived margin is not
   reached by any run. `spot_masked256` runs at full size only in the model (CTest),
   and its worst band in CI.
-- The model names only the kind of a refused page's fault (a one-word detail in
-  `queue.txt`), not the failing record, so the top-level testbench prints the record
-  of a refusal and does not check it. The scheduler testbench's `spot_refusals`
-  checks the record against its own expectation. The model also checks the records
-  before the budgets, the reverse of the specification's order, and no case has a
-  page that fails both (`doc/model.rst`).
+- The model cannot know the length a page was queued with (PAGE_BYTES), so a page
+  longer than that is refused by the scheduler and not by the model. The scheduler
+  testbench's `page_over_size` covers it with its own expectation.
 - The lane's cycles on clears were measured with the lane alone and its input always
   offered (`runs/decoder_clear_cycles.md`, `runs/spot_unit_tests.md`). Clears under
   merge backpressure and a lane fed slower than a word a cycle were not measured
@@ -159,7 +156,9 @@ The out-of-context figures of each unit are in the records under `runs/`.
   simulation (three seeds of 50,000 clocks, `make -C tb/bandstore compare`), not by a
   formal equivalence proof; the unit, top-level and full-size runs pass on it. The
   line sequencer and the core reset copies are proved equal to release 1.1, with
-  the asynchronous resets modelled as synchronous to the clock (`async2sync`).
+  the asynchronous resets modelled as synchronous to the clock (`async2sync`). Since
+  38a0a40 the release 1.1 sequencer is given the STATUS bit 5 flag before the proof,
+  so the proof does not check that flag; `status_printing` does.
 - With the tracking allowance taken out of every finish figure the budget pages still
   finish 3,736 cycles inside them, so the finish check cannot confirm the allowance;
   the per-band hold check stands in (`runs/toptb_drift.rst`).
@@ -205,15 +204,17 @@ The out-of-context figures of each unit are in the records under `runs/`.
 
 ## After release 2.0
 
-These commits on the main line are not part of release 2.0. The RTL and the flow are
-those of the release; only testbenches, documents, records and the pin plan's
-generated text changed.
+These commits on the main line are not part of release 2.0. The flow is that of the
+release. The RTL changed only in 38a0a40 (STATUS bit 5), and otherwise testbenches,
+the model, documents, records and the pin plan's generated text changed.
 
 | Commit | Change | Checked by |
 |---|---|---|
 | 1ce8e55, c8de078, 02ef896, dbc1226 | Hand-off documents, the release run record and the routing levers' record brought to the release; the pin plan's text in `scripts/check_pins.py` | `.ci/run` (`make pins` compares the pin plan) |
 | 09a4b2b | The top-level stand-in takes the merge units' and line sequencer's reset copies, so `make -C tb/top DUT=stub` builds again | `make -C tb/top DUT=stub clean` passed |
 | 7e18da3 | The four-state run prints the short case's page on both link sides, compares its frames with the model's lines and resets the core; `make -C tb/xprop early_release` is a listed known miss | `make xprop` in `.ci/run` |
+| f99dd92, d2fc191 | The model admits in the specification's order (budgets before records) and gives every refusal its reason and band or record, which `queue.txt` carries on a line under each refused page and `release_identity` takes out by name; the top-level and scheduler testbenches check both event 5 arguments against the model's, and the case `refuse_order` has a page that fails a budget and a record (`runs/admission_refusal_order.rst`) | `make model-test`, `make -C tb/scheduler test` and `make -C tb/top ci` passed, `ten_reports` the listed miss |
+| 38a0a40 | STATUS bit 5 is set from a page's top-of-form until its page-done, where it rose at admission; scenario `status_printing` | `status_printing` in `make -C tb/top ci`, `make -C tb/bandstore compare`, `make xprop` and `make synth` passed |
 
 The spot_dense and spot_edges full-size cases also passed alone on cf51b98, the spot
 RTL before the routing levers (spot_dense in 1 h 36 min).
