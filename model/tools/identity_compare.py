@@ -66,6 +66,30 @@ def queued_pages(path):
     return pages
 
 
+REFUSAL_LINE = re.compile(r"^  refusal reason [0-9]+( band [0-9]+| record [0-9]+)?$")
+
+
+def strip_refusals(text):
+    # Since release 1.1 queue.txt names the reason of every refused page, and its band
+    # or record, on the line after the page. Exactly one such line is taken out after
+    # each bad_page or over_budget page, and one anywhere else stays in.
+    kept = []
+    refused = removed = 0
+    after_refused = False
+    for line in text.decode().splitlines(keepends=True):
+        if after_refused and REFUSAL_LINE.match(line.rstrip("\n")):
+            removed += 1
+            after_refused = False
+            continue
+        fields = line.split()
+        after_refused = len(fields) >= 5 and fields[0] == "page" and fields[4] in ("bad_page", "over_budget")
+        refused += after_refused
+        kept.append(line)
+    if removed != refused:
+        raise Difference(f"queue.txt has {removed} refusal lines for {refused} refused pages")
+    return "".join(kept).encode(), removed
+
+
 def budget_tables(image, pages):
     # (page number, table address, bands) of every queued page
     tables = []
@@ -207,8 +231,13 @@ def compare_case(release, current, name):
     if files != others:
         raise Difference(f"files differ: {' '.join(others)} against {' '.join(files)}")
     tables = budget_tables(Image(image_segments(f"{release}/hyperram.bin")), queued_pages(f"{release}/queue.txt"))
+    refusals = 0
     for file in files:
-        if file not in ("hyperram.bin", "frames.bin", "summary.txt") and read(f"{release}/{file}") != read(f"{current}/{file}"):
+        if file == "queue.txt":
+            stripped, refusals = strip_refusals(read(f"{current}/{file}"))
+            if read(f"{release}/{file}") != stripped:
+                raise Difference("queue.txt differs without its refusal lines")
+        elif file not in ("hyperram.bin", "frames.bin", "summary.txt") and read(f"{release}/{file}") != read(f"{current}/{file}"):
             raise Difference(f"{file} differs")
     old_image, new_image, masked, changed = compare_images(f"{release}/hyperram.bin", f"{current}/hyperram.bin", tables)
     touched = compare_frames(f"{release}/frames.bin", f"{current}/frames.bin", masked, new_image)
@@ -224,14 +253,27 @@ def compare_case(release, current, name):
         rise = max(new - old for _, _, old, new in changed)
         print(f"release identity: {name}: finish field (budget entry word 3 [31:16]) changed in {fields}, "
               f"at most {rise} cycles higher, with each of those tables' CRC word; the same bytes in {touched} "
-              f"page data frames; {rows} summary rows with clocks@20, clocks@26 and finish; every other byte equal")
+              f"page data frames; {rows} summary rows with clocks@20, clocks@26 and finish; {refusals} refusal lines "
+              f"in queue.txt; every other byte equal")
     else:
         print(f"release identity: {name}: no finish field changed, {rows} summary rows with clocks@20 and "
-              f"clocks@26; every other byte equal")
+              f"clocks@26, {refusals} refusal lines in queue.txt; every other byte equal")
 
 
 def plant(folder, kind):
     # one change the comparison must see
+    if kind == "refusal":
+        lines = read(f"{folder}/queue.txt").decode().splitlines(keepends=True)
+        for index, line in enumerate(lines):
+            if " admitted " in line:
+                lines.insert(index + 1, "  refusal reason 1\n")
+                break
+        else:
+            raise SystemExit("no admitted page in queue.txt to plant a refusal line after")
+        with open(f"{folder}/queue.txt", "w") as handle:
+            handle.write("".join(lines))
+        print("release identity: planted a refusal line after an admitted page")
+        return
     pages = queued_pages(f"{folder}/queue.txt")
     image = image_segments(f"{folder}/hyperram.bin")
     number, table, _ = budget_tables(Image(image), pages)[0]
@@ -259,7 +301,7 @@ def main():
     parser.add_argument("release")
     parser.add_argument("current")
     parser.add_argument("name")
-    parser.add_argument("--plant", choices=["placements", "finish"])
+    parser.add_argument("--plant", choices=["placements", "finish", "refusal"])
     arguments = parser.parse_args()
     if arguments.plant:
         plant(arguments.current, arguments.plant)

@@ -69,8 +69,9 @@ done | xargs -P "$jobs" -L 1 bash -c 'expand "$0" "$1" "$2"' || status=1
 [ $status -eq 0 ] || fail "a generator failed, logs in $work/release_out and $work/current_out"
 
 # Since release 1.1 every read also costs the read end hold, so the finish figure of a
-# band entry (word 3 [31:16]) and its table's CRC word may change, and summary.txt gives
-# its clocks at the read cost. identity_compare.py names each changed field and requires every
+# band entry (word 3 [31:16]) and its table's CRC word may change, summary.txt gives its
+# clocks at the read cost, and queue.txt names the reason of every refused page on a
+# line of its own. identity_compare.py names each changed field and requires every
 # other byte of every file to be equal.
 compare() {
     python3 "$root/model/tools/identity_compare.py" "$@"
@@ -106,7 +107,7 @@ done
 # the comparison must see a planted change in lines.bin and in the budget table
 first=$(echo "$cases" | head -n 1)
 planted=$work/planted
-for change in lines placements finish; do
+for change in lines placements finish refusal; do
     rm -rf "$planted"
     cp -r "$work/current_out/$first" "$planted"
     if [ $change = lines ]; then

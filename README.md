@@ -134,12 +134,9 @@ The out-of-context figures of each unit are in the records under `runs/`.
   4:1 (`doc/sizes_and_margins.rst`, section Spot layers). The derived margin is not
   reached by any run. `spot_masked256` runs at full size only in the model (CTest),
   and its worst band in CI.
-- The model names only the kind of a refused page's fault (a one-word detail in
-  `queue.txt`), not the failing record, so the top-level testbench prints the record
-  of a refusal and does not check it. The scheduler testbench's `spot_refusals`
-  checks the record against its own expectation. The model also checks the records
-  before the budgets, the reverse of the specification's order, and no case has a
-  page that fails both (`doc/model.rst`).
+- The model cannot know the length a page was queued with (PAGE_BYTES), so a page
+  longer than that is refused by the scheduler and not by the model. The scheduler
+  testbench's `page_over_size` covers it with its own expectation.
 - The lane's cycles on clears behind merge backpressure and a slow fetcher are
   measured in the lane alone, against a model of the merge pipeline's ready that is
   compared with the pipeline itself (`runs/decoder_clear_stalls.md`). A merge pipeline
@@ -172,7 +169,9 @@ The out-of-context figures of each unit are in the records under `runs/`.
   simulation (three seeds of 50,000 clocks, `make -C tb/bandstore compare`), not by a
   formal equivalence proof; the unit, top-level and full-size runs pass on it. The
   line sequencer and the core reset copies are proved equal to release 1.1, with
-  the asynchronous resets modelled as synchronous to the clock (`async2sync`).
+  the asynchronous resets modelled as synchronous to the clock (`async2sync`). Since
+  38a0a40 the release 1.1 sequencer is given the STATUS bit 5 flag before the proof,
+  so the proof does not check that flag; `status_printing` does.
 - With the tracking allowance taken out of every finish figure the budget pages still
   finish 3,736 cycles inside them, so the finish check cannot confirm the allowance;
   the per-band hold check stands in (`runs/toptb_drift.rst`).
@@ -218,10 +217,11 @@ The out-of-context figures of each unit are in the records under `runs/`.
 
 ## After release 2.0
 
-These commits on the main line are not part of release 2.0. The RTL and the flow are
-those of the release except the token decoder's CRC cancel (84c2679), which lost a
-test that no input can reach. Otherwise only testbenches, documents, records, CI and
-the pin plan's generated text changed.
+These commits on the main line are not part of release 2.0. The flow is that of the
+release. The RTL changed in the token decoder's CRC cancel (84c2679), which lost a
+test that no input can reach, in STATUS bit 5 (38a0a40) and in the HyperRAM read end
+and the admission clock budget (merged below); otherwise testbenches, the model,
+documents, records, CI and the pin plan's generated text changed.
 
 | Commit | Change | Checked by |
 |---|---|---|
@@ -230,6 +230,8 @@ the pin plan's generated text changed.
 | 7e18da3 | The four-state run prints the short case's page on both link sides, compares its frames with the model's lines and resets the core; `make -C tb/xprop early_release` is a listed known miss | `make xprop` in `.ci/run` |
 | 84c2679, 93d184c, e1194a9 | The token decoder's CRC cancel without its clear test, with the sby proof `make formal` in CI; planted bug 12 drawn from the changed line | `make formal` passed and failed on four planted faults; `plant_bugs.py check --only 6 7 8 12` passed (`runs/decoder_clear_guard.md`); `.ci/run` on e1194a9 passed in 22 min 8 s at a machine load of 13 to 16, with `ten_reports` the listed miss |
 | 99298a9 | Decoder lane cases on clears behind merge backpressure and a slow fetcher, and the merge ready model checked against the merge pipeline (`make -C tb/decoder merge-ready`) | `make -C tb/decoder test` and `mutants` (24 of 24) passed (`runs/decoder_clear_stalls.md`) |
+| f99dd92, d2fc191 | The model admits in the specification's order (budgets before records) and gives every refusal its reason and band or record, which `queue.txt` carries on a line under each refused page and `release_identity` takes out by name; the top-level and scheduler testbenches check both event 5 arguments against the model's, and the case `refuse_order` has a page that fails a budget and a record (`runs/admission_refusal_order.rst`) | `make model-test`, `make -C tb/scheduler test` and `make -C tb/top ci` passed, `ten_reports` the listed miss |
+| 38a0a40 | STATUS bit 5 is set from a page's top-of-form until its page-done, where it rose at admission; scenario `status_printing` | `status_printing` in `make -C tb/top ci`, `make -C tb/bandstore compare`, `make xprop` and `make synth` passed |
 
 The spot_dense and spot_edges full-size cases also passed alone on cf51b98, the spot
 RTL before the routing levers (spot_dense in 1 h 36 min).
