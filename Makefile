@@ -7,10 +7,10 @@ RTL_SOURCES  := $(sort $(shell find rtl -name '*.v'))
 FPGA_SOURCES := $(sort $(shell find fpga -name '*.v'))
 UNIT_BENCHES := lib host link ethernet hyperram decoder merge bandstore scheduler spoil directory download registers
 
-.PHONY: ramlock ci lint model-test unit-tests top-tb xprop pins synth pack planted-bugs model full cases coverage netlist-smoke congestion utilisation
+.PHONY: ramlock ci lint model-test unit-tests top-tb xprop pins synth pack planted-bugs model full cases coverage netlist-smoke congestion utilisation utilisation-test
 
 # Test command of CI
-ci: lint pins model-test unit-tests top-tb xprop synth pack ramlock planted-bugs
+ci: lint pins utilisation-test model-test unit-tests top-tb xprop synth pack ramlock planted-bugs
 	@echo "PASS ci"
 
 lint:
@@ -22,6 +22,10 @@ lint:
 
 pins:
 	python3 scripts/check_pins.py
+
+# Placed cell count of make utilisation on small netlists, under a second
+utilisation-test:
+	python3 scripts/test_utilisation.py
 
 model-test:
 	@mkdir -p $(OUT)/model

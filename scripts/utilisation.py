@@ -32,7 +32,7 @@ UNITS = [
      ["prototype.trace_capture"]),
 ]
 
-# Source folders and files of each unit, for the cross-check by source file. The
+# Source folders and files of each unit, for cells whose name is not trusted. The
 # shared libraries (rtl/lib, fpga/lib) belong to no unit and are left out.
 SOURCES = [
     ["fpga/host/", "fpga/reset/", "fpga/rme_prototype.v", "fpga/rme_top.v", "rtl/rme_registers.v",
@@ -53,8 +53,14 @@ TYPES = ["LUT4", "CCU2C", "TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD"]
 # DPR16X4 takes four RAM-mode cells and two of the write port
 LOGIC_CELLS = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 6}
 
-# Largest net that can place an unnamed cell with its neighbours
+# Largest net that can place a cell with its neighbours, first pass and second pass
 NEIGHBOUR_FANOUT = 16
+WIDE_FANOUT = 256
+
+# One step of a name made by Yosys' autoname pass: the type of the cell and the port
+# through which the name came, as in x_LUT4_Z_LUT4_A
+AUTONAME_STEP = re.compile(r"_(LUT4|TRELLIS_FF|CCU2C|TRELLIS_DPR16X4|DP16KD|PFUMX|L6MUX21)_([A-Z][A-Z0-9]*)")
+OUTPUT_PORTS = {"Z", "Q", "S0", "S1", "COUT", "F0", "F1", "OFX", "DO0", "DO1", "DO2", "DO3"}
 
 # Largest difference of the hierarchical synthesis from the flat one, as a fraction
 # of the flat count. Without flattening, ABC cannot merge logic across a module
@@ -195,14 +201,30 @@ def placed_report(path):
     return rows
 
 
-def placed(path):
-    """Count the slice logic cells of a placed or routed netlist per unit by name prefix.
+def trusted(name):
+    """Whether a cell name gives the instance that the cell was synthesized in.
 
-    Cells that nextpnr adds (split carry chains, named $nextpnr_...) and cells named
-    after a net of rme_top carry no instance path. Each of them goes to the unit that
-    most of its named neighbours belong to, counting only nets of at most NEIGHBOUR_FANOUT
-    cells, so that clocks and resets do not decide. A cell with no such neighbour is
-    integration logic.
+    Yosys' autoname pass names every mapped cell after a neighbouring wire or cell and
+    repeats this through the netlist, so a LUT several cells away from a synchronizer
+    can carry that synchronizer's path. A name is trusted only when it is the RTL name
+    itself or one step from a wire that the cell drives.
+    """
+    if name.startswith("$") or "." not in name:
+        return False
+    steps = AUTONAME_STEP.findall(name.split("$")[0])
+    return not steps or (len(steps) == 1 and steps[0][1] in OUTPUT_PORTS)
+
+
+def placed(path):
+    """Count the slice logic cells of a placed or routed netlist per unit.
+
+    A cell with a trusted name takes the unit of its instance path. Every other cell,
+    whether nextpnr added it ($nextpnr_...), autoname derived its name from a
+    neighbour, or it is named after a net of rme_top, goes to the unit that most of its
+    decided neighbours belong to. Neighbours count only on nets of at most
+    NEIGHBOUR_FANOUT cells, so that clocks and resets do not decide, and the cells left
+    after that are decided the same way on nets of at most WIDE_FANOUT cells. A cell
+    with no such neighbour is integration logic.
     """
     modules = load_json(path).get("modules", {})
     if len(modules) != 1:
@@ -219,15 +241,52 @@ def placed(path):
                 if isinstance(bit, int):
                     on_net.setdefault(bit, []).append(name)
 
-    def named(name):
-        return not name.startswith("$") and "." in name
+    # Take the unit of every trusted name, else of the project source file
+    unit = {}
+    derived = 0
+    for name, cell in cells.items():
+        source = source_unit(cell)
+        if trusted(name):
+            unit[name] = unit_of(name)
+        elif source is not None:
+            unit[name] = source
+        if AUTONAME_STEP.search(name) and not trusted(name):
+            derived += 1
+    if not derived:
+        fail("%s: no cell name carries an autoname step, so the names are not those this script reads" % path)
+
+    # Decide the other cells by their neighbours, repeating so that a decision spreads
+    # from the trusted cells one cell further each round
+    def decide(waiting, fanout):
+        while waiting:
+            decided = {}
+            for name in waiting:
+                votes = {}
+                for bits in cells[name].get("connections", {}).values():
+                    for bit in bits:
+                        neighbours = on_net.get(bit, []) if isinstance(bit, int) else []
+                        if len(neighbours) > fanout:
+                            continue
+                        for neighbour in neighbours:
+                            if neighbour != name and neighbour in unit:
+                                votes[unit[neighbour]] = votes.get(unit[neighbour], 0) + 1
+                if votes:
+                    decided[name] = max(sorted(votes), key=lambda index: votes[index])
+            if not decided:
+                break
+            unit.update(decided)
+            waiting = [name for name in waiting if name not in decided]
+        return waiting
+
+    waiting = [name for name in cells if name not in unit]
+    waiting = decide(waiting, NEIGHBOUR_FANOUT)
+    waiting = decide(waiting, WIDE_FANOUT)
 
     comb = [0] * len(UNITS)
-    by_source = [0] * len(UNITS)
+    by_neighbour = [0] * len(UNITS)
     flops = 0
     unplaced = 0
-    unnamed = []
-    assigned = {}
+    to_integration = 0
     for name, cell in cells.items():
         kind = cell.get("type")
         if kind == "TRELLIS_FF":
@@ -236,55 +295,15 @@ def placed(path):
             continue
         if not cell.get("attributes", {}).get("NEXTPNR_BEL"):
             unplaced += 1
-        if named(name):
-            comb[unit_of(name)] += 1
-        else:
-            unnamed.append(name)
-        source = source_unit(cell)
-        if source is not None:
-            by_source[source] += 1
-
-    # Place unnamed cells by their neighbours, repeating so that a carry chain's
-    # unnamed head takes the unit of the named cells further along the chain
-    def unit_of_cell(name):
-        return unit_of(name) if named(name) else assigned.get(name)
-
-    waiting = unnamed
-    while waiting:
-        decided = {}
-        for name in waiting:
-            votes = {}
-            for bits in cells[name].get("connections", {}).values():
-                for bit in bits:
-                    neighbours = on_net.get(bit, []) if isinstance(bit, int) else []
-                    if len(neighbours) > NEIGHBOUR_FANOUT:
-                        continue
-                    for neighbour in neighbours:
-                        index = unit_of_cell(neighbour) if neighbour != name else None
-                        if index is not None:
-                            votes[index] = votes.get(index, 0) + 1
-            if votes:
-                decided[name] = max(sorted(votes), key=lambda index: votes[index])
-        if not decided:
-            break
-        assigned.update(decided)
-        waiting = [name for name in waiting if name not in decided]
-    for name, index in assigned.items():
+        index = unit.get(name, 0)
         comb[index] += 1
-
-    # Cells with no project source take the unit found above
-    for name, cell in cells.items():
-        if cell.get("type") == "TRELLIS_COMB" and source_unit(cell) is None:
-            if named(name):
-                by_source[unit_of(name)] += 1
-            else:
-                by_source[assigned.get(name, 0)] += 1
-    comb[0] += len(waiting)
-    by_neighbour = len(assigned)
-    to_integration = len(waiting)
+        if name not in unit:
+            to_integration += 1
+        elif not trusted(name) and source_unit(cell) is None:
+            by_neighbour[index] += 1
     if unplaced:
         fail("%s: %d slice logic cells have no placement" % (path, unplaced))
-    return comb, by_source, flops, by_neighbour, to_integration
+    return comb, by_neighbour, flops, to_integration
 
 
 def source_unit(cell):
@@ -314,7 +333,7 @@ def main():
     units, totals = hierarchy(args.hierarchy)
     flat_counts = flat(args.flat)
     report = placed_report(args.placed_log)
-    comb, by_source, flops, by_neighbour, to_integration = placed(args.placed)
+    comb, by_neighbour, flops, to_integration = placed(args.placed)
 
     # Compare the hierarchical synthesis with the flat one
     for kind in TYPES:
@@ -331,27 +350,27 @@ def main():
     if flops != flat_counts["TRELLIS_FF"] or report["TRELLIS_FF"] != flops:
         fail("the placed netlist has %d flip-flops, its log %d and the flat synthesis %d, so they do not match" %
              (flops, report["TRELLIS_FF"], flat_counts["TRELLIS_FF"]))
-    if sum(comb) != report["TRELLIS_COMB"] or sum(by_source) != sum(comb):
+    if sum(comb) != report["TRELLIS_COMB"]:
         fail("%d slice logic cells counted by unit, the nextpnr report gives %d" % (sum(comb), report["TRELLIS_COMB"]))
-    print("utilisation: placed: %d slice logic cells, %d without an instance path placed by their neighbours, "
-          "%d with no named neighbour counted as integration" % (sum(comb), by_neighbour, to_integration))
+    print("utilisation: placed: %d slice logic cells, %d of them placed by their neighbours, "
+          "%d with no decided neighbour counted as integration" % (sum(comb), sum(by_neighbour), to_integration))
 
     # Print and write the table
     def logic_cells(counts):
         return sum(counts.get(kind, 0) * weight for kind, weight in LOGIC_CELLS.items())
 
     header = ["Unit", "Count", "Estimate LUTs", "Estimate RAMs", "LUT4", "CCU2C", "FF", "DPR16X4",
-              "DP16KD", "Logic cells", "Placed logic cells", "By source file"]
+              "DP16KD", "Logic cells", "Placed logic cells", "Placed by neighbours"]
     rows = []
     for index, (title, count, estimate, rams, _) in enumerate(UNITS):
         unit = units[index]
         rows.append([title, str(count), "{:,}".format(estimate), str(rams)] +
                     ["{:,}".format(unit[kind]) for kind in TYPES] +
                     ["{:,}".format(logic_cells(unit)), "{:,}".format(comb[index]),
-                     "{:,}".format(by_source[index])])
+                     "{:,}".format(by_neighbour[index])])
     rows.append(["Total", "", "{:,}".format(sum(u[2] for u in UNITS)), str(sum(u[3] for u in UNITS))] +
                 ["{:,}".format(totals.get(kind, 0)) for kind in TYPES] +
-                ["{:,}".format(logic_cells(totals)), "{:,}".format(sum(comb)), "{:,}".format(sum(by_source))])
+                ["{:,}".format(logic_cells(totals)), "{:,}".format(sum(comb)), "{:,}".format(sum(by_neighbour))])
     rows.append(["Flat synthesis", "", "", ""] + ["{:,}".format(flat_counts.get(kind, 0)) for kind in TYPES] +
                 ["{:,}".format(logic_cells(flat_counts)), "{:,}".format(report["TRELLIS_COMB"]), ""])
     for row in [header] + rows:
