@@ -30,7 +30,37 @@ private:
     uint64_t state_;
 };
 
-enum class Content { flat, structured, noise, text, panel, smooth };
+enum class Content { flat, structured, noise, text, panel, smooth, quarter };
+
+// Raw bytes of one color of a full tile line, and the code that 4:1 gives it
+constexpr int quarter_code_bytes = tile_width_max * 2 / 8 / 4;
+
+// Seven flat runs on every tile line of one color, drawn again until the line encodes
+// to exactly a quarter of its raw bytes: seven run tokens, the end token and the CRC-8
+void fill_quarter_line(uint8_t* line, int width, Random& random)
+{
+    if (width % tile_width_max != 0)
+        throw std::logic_error("4:1 content needs whole 256-pixel tile columns");
+    const int groups = tile_width_max / group_pixels;
+    for (uint8_t* tile = line; tile < line + width; tile += tile_width_max) {
+        for (;;) {
+            std::vector<int> cuts = {0, groups};
+            while (cuts.size() < 8) {
+                int cut = random.uniform(1, groups - 1);
+                if (std::find(cuts.begin(), cuts.end(), cut) == cuts.end())
+                    cuts.push_back(cut);
+            }
+            std::sort(cuts.begin(), cuts.end());
+            int level = random.uniform(0, 3);
+            for (size_t run = 0; run + 1 < cuts.size(); run++) {
+                std::fill(tile + cuts[run] * group_pixels, tile + cuts[run + 1] * group_pixels, uint8_t(level));
+                level = (level + random.uniform(1, 3)) % 4;
+            }
+            if (encode_tile_line(tile, tile_width_max).size() == size_t(quarter_code_bytes))
+                break;
+        }
+    }
+}
 
 // Fill one line of one plane
 void fill_line(uint8_t* line, int width, Content content, Random& random, int color, int y)
@@ -56,6 +86,9 @@ void fill_line(uint8_t* line, int width, Content content, Random& random, int co
         }
         break;
     }
+    case Content::quarter:
+        fill_quarter_line(line, width, random);
+        break;
     case Content::structured:
     case Content::smooth: {
         // segments of flat runs, short repeats and noise, in whole groups
@@ -1665,6 +1698,104 @@ void make_spot_masked256_worst(Builder& builder, Case& out, const Spec& spec)
                           [](const Placement& p) { return uint16_t(p.paint_order + (p.y ? 4 : 0)); });
 }
 
+// Ellipse mask of a 256-pixel object whose every line has one set span of 16 to 240
+// pixels between clear ends, so that each mask line is three runs in 8 bytes
+MaskRaster spanned_ellipse(int height, Random& random)
+{
+    MaskRaster mask(256, height, 0);
+    int radius_x = random.uniform(64, 120), radius_y = random.uniform(height / 4 + 1, height / 2 + 1);
+    for (int line = 0; line < height; line++) {
+        double dy = (line - height / 2) / double(radius_y);
+        int half = int(radius_x * std::sqrt(std::max(0.0, 1.0 - dy * dy)));
+        half = std::clamp(half, 8, 120);
+        for (int x = 128 - half; x < 128 + half; x++)
+            mask.set(x, line, true);
+    }
+    return mask;
+}
+
+// Finish figure of the masked design case's worst band at exactly 4:1, from the
+// placement sizes alone: 128 placements of the ending row feed lanes 0 to 3 and are
+// fetched first, then the 128 that start in the band feed lanes 4 to 7. Each has a
+// 104-byte tile-row header, a 60-byte mask chunk (four lines of three runs) and four
+// 64-byte line blocks, and costs 200 lane cycles a line as a spot placement.
+uint32_t quarter_worst_band_finish()
+{
+    const uint32_t header_bytes = 8 * 12 + 8;
+    const uint32_t mask_line_bytes = 8;
+    const uint32_t chunk_bytes = 24 + 4 * mask_line_bytes + 4;
+    const uint32_t block_bytes = colors * quarter_code_bytes;
+    const uint32_t cost = placement_line_cost(256, 0x1, int(mask_line_bytes), 0xE) + (3 * quarter_code_bytes + 3) / 4;
+    std::vector<FinishPlacement> placements;
+    for (int index = 0; index < 256; index++) {
+        FinishPlacement placement;
+        placement.mask_bytes = chunk_bytes;
+        placement.rows.push_back({header_bytes, {}});
+        for (int line = 0; line < 4; line++) {
+            int lane = index < 128 ? line : 4 + line;
+            placement.rows.back().lines.push_back({lane, block_bytes});
+            placement.words[lane] = segment_descriptor_words + mask_line_bytes / 4 + block_bytes / 4;
+            placement.cost[lane] = cost;
+        }
+        placements.push_back(placement);
+    }
+    return finish_cycles(128, placements);
+}
+
+// The masked spot design case with objects at exactly 4:1: rows of four masked layers
+// of 12-line objects one above the other, so that every third band holds the last four
+// lines of one row and the first four of the next, the ending row first in paint order
+void make_spot_masked256_4to1(Builder& builder, Case& out, const Spec& spec)
+{
+    int lines = round_up_lines(spec.lines);
+    const int row_height = 12;
+    if (lines < 2 * row_height)
+        throw std::invalid_argument("spot_masked256_4to1 needs at least 24 lines");
+    Random random(spec.seed);
+
+    // Build the objects, and shorter ones for a last row cut by the page end
+    std::vector<uint16_t> objects, tails;
+    for (int i = 0; i < 16; i++)
+        objects.push_back(builder.add_object(make_raster(256, row_height, Content::quarter, spec.seed * 32 + i)));
+    if (lines % row_height)
+        for (int i = 0; i < 4; i++)
+            tails.push_back(builder.add_object(
+                make_raster(256, lines % row_height, Content::quarter, spec.seed * 32 + 16 + i)));
+
+    // Place four layers a row, painted row by row
+    std::vector<Placement> placements;
+    for (int y = 0; y < lines; y += row_height) {
+        int height = std::min(row_height, lines - y);
+        for (int layer = 0; layer < 4; layer++)
+            for (int column = 0; column < page_width / 256; column++) {
+                uint16_t object = height == row_height ? objects[random.uniform(0, 15)] : tails[random.uniform(0, 3)];
+                Placement p = placement(object, column * 256, y, MergeMode::knockout, 0xF,
+                                        uint16_t(4 * (y / row_height) + layer));
+                p.mask = spanned_ellipse(height, random);
+                placements.push_back(p);
+            }
+    }
+    builder.add_page(lines, placements, "");
+    make_masked_spot_page(builder, out, spec, "masked 256-pixel spot objects at 4:1, rows ending mid-band",
+                          [](const Placement& p) { return p.paint_order; });
+
+    // Check every band that holds two rows against the figure from the sizes alone
+    const CasePage& page = out.pages.back();
+    const uint32_t design = quarter_worst_band_finish();
+    int checked = 0;
+    for (size_t band = 1; band < page.build.figures.size(); band += 3) {
+        if (page.build.figures[band].placements != 256)
+            continue;
+        if (page.build.figures[band].finish != design)
+            throw std::logic_error("spot_masked256_4to1 band " + std::to_string(band) + ": finish figure " +
+                                   std::to_string(page.build.figures[band].finish) + ", the design band gives " +
+                                   std::to_string(design));
+        checked++;
+    }
+    if (!checked)
+        throw std::logic_error("spot_masked256_4to1 has no band that holds two rows");
+}
+
 void make_spot(Builder& builder, Case& out, const Spec& spec)
 {
     const std::string& kind = spec.kind;
@@ -1676,6 +1807,8 @@ void make_spot(Builder& builder, Case& out, const Spec& spec)
         make_spot_masked256(builder, out, spec);
     else if (kind == "spot_masked256_worst")
         make_spot_masked256_worst(builder, out, spec);
+    else if (kind == "spot_masked256_4to1")
+        make_spot_masked256_4to1(builder, out, spec);
     else if (kind == "spot_short")
         make_spot_short(builder, spec);
     else if (kind == "spot_mixed")
@@ -1724,7 +1857,8 @@ std::vector<std::string> kinds()
             "budget_limit", "budget_over", "short", "random", "late_band", "starved_lane", "masked256_worst",
             "back_to_back", "budget_all", "last_band", "finish_limit", "empty_blocks", "spot_dense", "spot_edges",
             "spot_short", "spot_mixed", "spot_last", "spot_bank_reuse", "spot_corrupt", "spot_masked256",
-            "spot_masked256_worst", "spot_refuse_overprint", "spot_refuse_zero_group", "spot_refuse_word6"};
+            "spot_masked256_worst", "spot_masked256_4to1", "spot_refuse_overprint", "spot_refuse_zero_group",
+            "spot_refuse_word6"};
 }
 
 int default_lines(const std::string& kind)
@@ -1737,6 +1871,8 @@ int default_lines(const std::string& kind)
         return 2048;
     if (kind == "spot_masked256_worst")
         return 16;
+    if (kind == "spot_masked256_4to1")
+        return 2048;
     if (kind == "spot_corrupt")
         return 64;
     if (kind == "spot_bank_reuse" || kind == "spot_mixed" || kind.rfind("spot_refuse_", 0) == 0)

@@ -90,7 +90,7 @@ SHORT := clean stall ethernet_errors reset_core reset_hyperram reset_eth_rx rese
 SHORT += trace_capture trace_edges late_line back_to_back masked256_worst budget_all form_rules early_trigger trigger_burst
 SHORT += trigger_rules trigger_drop last_band
 SHORT += rxc_short rxc_long link_lost pause_stream reset_hyperram_download idle_stream
-SHORT += $(SPOT_CASES) spot_masked256_worst spot_mixed spot_reset_core spot_reset_hyperram
+SHORT += $(SPOT_CASES) spot_masked256_worst spot_masked256_4to1_worst spot_mixed spot_reset_core spot_reset_hyperram
 # The drift and outcome scenarios read the RTL hierarchy, which the stand-in lacks, the
 # stand-in does not merge the dense page and has no HyperRAM controller to fail a read,
 # and the budget and empty block cases have not been run on it
@@ -105,7 +105,7 @@ endif
 # raises at most eight of the spoil unit's ten sources in one clock (ten_reports).
 KNOWN_MISS := ten_reports
 KNOWN_MISS_ERROR := ten reports: at most [0-9] of the ten sources raised in one clock
-FULL  := dense mask_edges paint_order masked256 spot_dense spot_edges
+FULL  := dense mask_edges paint_order masked256 spot_dense spot_edges spot_masked256_4to1
 FULL_RUNS := pause_dense
 
 .PHONY: all ci full build model cases $(SHORT) $(FULL) clean page_mutants paint_order_216 \
@@ -130,6 +130,7 @@ cases: $(BUILD)/cases/short/lines.bin $(BUILD)/cases/corrupt_6/lines.bin
 cases: $(BUILD)/cases/back_to_back/lines.bin $(BUILD)/cases/masked256_worst/lines.bin
 cases: $(BUILD)/cases/budget_all/lines.bin $(BUILD)/cases/last_band/lines.bin
 cases: $(addprefix $(BUILD)/cases/,$(addsuffix /lines.bin,$(SPOT_CASES) spot_masked256_worst spot_mixed))
+cases: $(BUILD)/cases/spot_masked256_4to1_worst/lines.bin
 cases: $(BUILD)/cases/budget_limit/lines.bin $(BUILD)/cases/budget_over/lines.bin
 cases: $(BUILD)/cases/finish_limit/lines.bin $(BUILD)/cases/empty_blocks/lines.bin
 
@@ -265,6 +266,10 @@ spot_mixed: $(SIM) $(BUILD)/cases/spot_mixed/lines.bin
 
 spot_masked256_worst: $(SIM) $(BUILD)/cases/spot_masked256_worst/lines.bin
 	$(call run,$@,$@,spot_masked256_worst,+form_lead_lines=8,900)
+
+# The masked spot design case at exactly 4:1, its band 1 at the derived finish figure
+spot_masked256_4to1_worst: $(SIM) $(BUILD)/cases/spot_masked256_4to1_worst/lines.bin
+	$(call run,$@,$@,spot_masked256_4to1_worst,+form_lead_lines=8,900)
 
 spot_reset_core spot_reset_hyperram: $(SIM) $(BUILD)/cases/spot_last/lines.bin
 	$(call run,$@,$@,spot_last,,900)
