@@ -9,7 +9,8 @@ unit beside its count.
 
 You can regenerate the table with ``make utilisation``. The target runs the flow's
 own synthesis script with the hierarchy kept, sums the cells of every instance into
-its unit and counts the slice logic cells of a placed netlist by instance name.
+its unit and gives every slice logic cell of a placed netlist to a unit as section
+Placed cells by unit describes.
 ``scripts/utilisation.py`` writes the table in ``build/utilisation/table.rst``, and
 each table by unit below was copied from that file.
 
@@ -34,9 +35,16 @@ commands below (7 minutes 55 seconds for ``make pack`` and 3 minutes 19 seconds 
    make utilisation PLACED=<release build>/flow/seed1/routed.json \
        PLACED_LOG=<release build>/flow/seed1/nextpnr.log
 
-Seed 3 of the same run, counted the same way, gave the same figure for every unit in
-both placed columns. The counts come from the packed cells and their names, which
-placement does not change.
+The placed columns of both tables were counted again after those runs, because the
+first count took every cell name as the cell's origin, and the names of most cells
+are carried across unit boundaries by Yosys (section Placed cells by unit). The
+recount rebuilt each commit in a checkout of its own, synthesized it with exactly the
+cell counts of its release run (LUT4, CCU2C, flip-flops, and 72,082 and 72,457
+TRELLIS_COMB cells once packed), routed seed 1 with the band RAMs held and ran the
+corrected script of commit 69bf228 on it (run record Placed cells by unit recounted).
+The other columns are those of the release runs, which the recount repeated exactly.
+The counts come from the packed cells, their names, source files and nets, which
+placement does not change, and the packed netlists gave the same figures.
 
 Release 2.0 beside release 1.1
 ------------------------------
@@ -116,16 +124,21 @@ eight lanes (run record Decoder lane out-of-context timing, section Spot-color c
 slots). The levers alone gave 72,160 placed cells on commit 93878f9, 78 more than
 929aae4 (run record Routing levers on commit 93878f9). Those runs lead you to expect
 about 600 cells more in all, well inside the limit. A placed figure of one unit is
-good only to a few hundred cells (section Utilisation by unit), so the limit is
-judged on the total.
+good to some tens of cells (section Utilisation by unit), and the limit is judged on
+the total.
 
 The release run measured 72,457 placed cells, 375 more than 929aae4 and 6,833 inside
-the limit. The units moved by far more than the change. The HyperRAM controller,
-whose RTL and hierarchical synthesis (3,008 logic cells) did not change, gained 2,322
-placed cells, while the scheduler lost 1,390, the MAC 572 and the host port 278. Counted
-by source file the HyperRAM controller gained 1,720 and the scheduler lost 932, so
-the flat synthesis has moved logic at the boundary between the fetcher and the
-HyperRAM arbiter from one name to the other. This was not traced further.
+the limit. The scheduler gained 58 placed cells and the decoder lanes 268, against
+150 and 368 out of context, and the merge units lost 45 with their own copies of the
+core reset. No unit whose RTL is unchanged moved by more than 49 cells (the MAC).
+
+The table first published here, from the same two netlists, had the HyperRAM
+controller gain 2,322 cells while the scheduler lost 1,390, the MAC 572 and the host
+port 278. Those figures counted each cell by its name alone. On 84d4040, 2,474 slice
+logic cells that the corrected count gives to other units carry names that start in
+the HyperRAM controller (1,077 in the MAC and download engine, 1,039 in the
+scheduler), against 271 on 929aae4. Most of them take the name of the controller's
+ready synchronizer (``prototype.subsystem.hyperram.ready_cross``).
 
 .. list-table:: Utilisation by unit on commit 84d4040
    :header-rows: 1
@@ -141,7 +154,7 @@ HyperRAM arbiter from one name to the other. This was not traced further.
      - DP16KD
      - Logic cells
      - Placed logic cells
-     - By source file
+     - Placed by neighbours
    * - Host port, register bus, clock and SRAM wrappers
      - 1
      - 2,000
@@ -152,8 +165,8 @@ HyperRAM arbiter from one name to the other. This was not traced further.
      - 28
      - 0
      - 2,615
-     - 1,767
-     - 1,767
+     - 1,967
+     - 1,558
    * - RGMII MAC with pause-frame bridge
      - 1
      - 3,000
@@ -164,8 +177,8 @@ HyperRAM arbiter from one name to the other. This was not traced further.
      - 68
      - 6
      - 5,030
-     - 4,439
-     - 4,709
+     - 5,543
+     - 3,366
    * - HyperRAM controller and object cache
      - 1
      - 2,400
@@ -176,8 +189,8 @@ HyperRAM arbiter from one name to the other. This was not traced further.
      - 6
      - 10
      - 3,008
-     - 5,452
-     - 4,780
+     - 2,902
+     - 1,982
    * - Page scheduler and variable-data walker
      - 1
      - 3,000
@@ -188,8 +201,8 @@ HyperRAM arbiter from one name to the other. This was not traced further.
      - 71
      - 8
      - 14,398
-     - 13,467
-     - 13,789
+     - 14,456
+     - 9,563
    * - Tile decoder lanes
      - 8
      - 20,800
@@ -200,8 +213,8 @@ HyperRAM arbiter from one name to the other. This was not traced further.
      - 392
      - 24
      - 22,352
-     - 23,266
-     - 23,266
+     - 23,699
+     - 14,626
    * - Place, clip and merge, one per color
      - 4
      - 11,200
@@ -212,8 +225,8 @@ HyperRAM arbiter from one name to the other. This was not traced further.
      - 0
      - 0
      - 19,096
-     - 13,399
-     - 13,399
+     - 12,828
+     - 7,460
    * - Band store and line sequencer
      - 1
      - 1,800
@@ -224,8 +237,8 @@ HyperRAM arbiter from one name to the other. This was not traced further.
      - 64
      - 64
      - 7,355
-     - 7,250
-     - 7,362
+     - 8,049
+     - 4,466
    * - Head link transmitters
      - 12
      - 4,200
@@ -236,8 +249,8 @@ HyperRAM arbiter from one name to the other. This was not traced further.
      - 0
      - 12
      - 3,114
-     - 3,159
-     - 3,127
+     - 2,757
+     - 804
    * - Trace capture
      - 1
      - 2,000
@@ -248,8 +261,8 @@ HyperRAM arbiter from one name to the other. This was not traced further.
      - 0
      - 16
      - 247
-     - 258
-     - 258
+     - 256
+     - 188
    * - Total
      -
      - 50,400
@@ -261,7 +274,7 @@ HyperRAM arbiter from one name to the other. This was not traced further.
      - 140
      - 77,215
      - 72,457
-     - 72,457
+     - 44,013
    * - Flat synthesis
      -
      -
@@ -285,9 +298,9 @@ The estimate columns are the specification's estimates of LUTs and 18-kbit RAMs.
 LUT4, CCU2C, FF, DPR16X4 and DP16KD come from the synthesis with the hierarchy kept.
 Logic cells gives the slice logic cells that those cells fill once packed (one per
 LUT4, two per CCU2C, six per DPR16X4). Placed logic cells are the TRELLIS_COMB cells
-of the placed netlist of the flat synthesis, which is the netlist that is routed,
-counted by instance name. By source file counts the same cells by the RTL file that
-their ``src`` attribute names first, as a cross-check.
+of the routed netlist of the flat synthesis, each given to a unit as section Placed
+cells by unit describes. Placed by neighbours gives how many of them took the unit of
+their neighbours, because neither their name nor their source file names it.
 
 .. list-table:: Utilisation by unit on commit 929aae4
    :header-rows: 1
@@ -303,7 +316,7 @@ their ``src`` attribute names first, as a cross-check.
      - DP16KD
      - Logic cells
      - Placed logic cells
-     - By source file
+     - Placed by neighbours
    * - Host port, register bus, clock and SRAM wrappers
      - 1
      - 2,000
@@ -314,8 +327,8 @@ their ``src`` attribute names first, as a cross-check.
      - 28
      - 0
      - 2,610
-     - 2,045
-     - 2,003
+     - 1,959
+     - 1,556
    * - RGMII MAC with pause-frame bridge
      - 1
      - 3,000
@@ -326,8 +339,8 @@ their ``src`` attribute names first, as a cross-check.
      - 68
      - 6
      - 5,030
-     - 5,011
-     - 5,137
+     - 5,494
+     - 3,298
    * - HyperRAM controller and object cache
      - 1
      - 2,400
@@ -338,8 +351,8 @@ their ``src`` attribute names first, as a cross-check.
      - 6
      - 10
      - 3,008
-     - 3,130
-     - 3,060
+     - 2,892
+     - 1,974
    * - Page scheduler and variable-data walker
      - 1
      - 3,000
@@ -350,8 +363,8 @@ their ``src`` attribute names first, as a cross-check.
      - 71
      - 8
      - 14,364
-     - 14,857
-     - 14,721
+     - 14,398
+     - 9,541
    * - Tile decoder lanes
      - 8
      - 20,800
@@ -362,8 +375,8 @@ their ``src`` attribute names first, as a cross-check.
      - 392
      - 24
      - 21,912
-     - 22,911
-     - 22,911
+     - 23,431
+     - 14,376
    * - Place, clip and merge, one per color
      - 4
      - 11,200
@@ -374,8 +387,8 @@ their ``src`` attribute names first, as a cross-check.
      - 0
      - 0
      - 19,096
-     - 13,498
-     - 13,498
+     - 12,873
+     - 7,505
    * - Band store and line sequencer
      - 1
      - 1,800
@@ -386,8 +399,8 @@ their ``src`` attribute names first, as a cross-check.
      - 64
      - 64
      - 7,268
-     - 7,248
-     - 7,392
+     - 8,035
+     - 4,452
    * - Head link transmitters
      - 12
      - 4,200
@@ -398,8 +411,8 @@ their ``src`` attribute names first, as a cross-check.
      - 0
      - 12
      - 3,114
-     - 3,128
-     - 3,106
+     - 2,748
+     - 797
    * - Trace capture
      - 1
      - 2,000
@@ -410,8 +423,8 @@ their ``src`` attribute names first, as a cross-check.
      - 0
      - 16
      - 247
-     - 254
-     - 254
+     - 252
+     - 185
    * - Total
      -
      - 50,400
@@ -423,7 +436,7 @@ their ``src`` attribute names first, as a cross-check.
      - 140
      - 76,649
      - 72,082
-     - 72,082
+     - 43,684
    * - Flat synthesis
      -
      -
@@ -438,22 +451,30 @@ their ``src`` attribute names first, as a cross-check.
      -
 
 The placed figures are the ones to compare with the device. Against the estimates,
-the scheduler (14,857 placed cells against 3,000 LUTs), the band store and sequencer
-(7,248 against 1,800) and the merge units (13,498 against 11,200) take most of the
-excess, followed by the decoder lanes (22,911 against 20,800). The MAC (5,011
-against 3,000), the HyperRAM controller (3,130 against 2,400) and the host port with
-the integration logic (2,045 against 2,000) are over by less. The head links and
-trace capture come in below their estimates. Note that the placed figures also count
-carry cells and distributed RAM, which an estimate in LUTs leaves out.
+the scheduler (14,398 placed cells against 3,000 LUTs), the band store and sequencer
+(8,035 against 1,800) and the decoder lanes (23,431 against 20,800) take most of the
+excess, followed by the MAC with the download engine (5,494 against 3,000) and the
+merge units (12,873 against 11,200). The HyperRAM controller (2,892 against 2,400) is
+over by less. The host port with the integration logic (1,959 against 2,000), the
+head links and trace capture come in below their estimates. Note that the placed
+figures also count carry cells and distributed RAM, which an estimate in LUTs leaves
+out.
 
-A placed figure is good to a few hundred cells, and more for the scheduler. Logic on
-a unit boundary takes the name of a net on either side, and the flat synthesis shares
-such logic differently from one netlist to the next. Between commits 77c7327 and
-929aae4, which changed only the band store, its synthesis and the link framer, the
-placed figures of units whose synthesis is unchanged moved by up to 1,274 cells (the
-scheduler, 13,583 to 14,857), while the design total moved by 387. The count by
-source file differs from the count by name by at most 144 cells a unit on commit
-929aae4 (the band store).
+A placed figure is good to some tens of cells. About three fifths of the cells of
+each netlist are given to a unit by their neighbours, and a cell on a unit boundary
+can go to either side. With the neighbour rule limited to nets of 8 or 32 cells in
+place of 16, no unit figure of either release commit moves by more than 64 cells. With
+64, the decoder lanes lose up to 338 cells to the band store and merge units, because
+nets of that size, among them the lane buses that feed all four merge units, then
+vote as well.
+
+Between commits 77c7327 and 929aae4, which changed the band store, its synthesis and
+the link framer, the decoder lanes moved by 145 cells and no other unit whose RTL
+did not change by more than 70 (the MAC), counted the same way on the packed netlist
+of 77c7327 (71,695 cells, the figure of its release run). The first count by name
+had moved the scheduler by 1,274 cells between these commits. The merge units, whose
+outputs feed the four color stores that are mapped apart since 929aae4, gained 581
+cells against a design total that rose by 387. This was not traced further.
 
 Units and instances
 -------------------
@@ -506,16 +527,43 @@ script takes the local cell counts of every module from the ``stat`` report and
 walks the instance tree of the netlist. The walk must give the totals of the
 report's design hierarchy section exactly, or the script fails.
 
-Placed cells are counted by the instance path at the start of their names. Two
-kinds of cell carry none: the carry cells that nextpnr adds where it splits or
-starts a carry chain (``$nextpnr_CCU2C_...``) and cells named after a net of
-``rme_top``. Each such cell goes to the unit that most of its named neighbours
-belong to, counting only nets of at most 16 cells so that clocks and resets do not
-decide, and this is repeated until no more cells can be decided. On commit 929aae4,
-3,797 cells were placed this way and 2 cells, which had no named neighbour, were
-counted in the first row. For the count by source file, a cell whose ``src`` names
-only the shared libraries (``rtl/lib``, ``fpga/lib``) or no file keeps the unit of
-its name.
+Placed cells by unit
+--------------------
+
+A cell of the flat netlist does not keep the name of the instance it came from. ABC9
+returns its LUTs with private names, and the autoname pass at the end of
+``synth_ecp5`` then names every such cell after a neighbouring wire or an already
+named cell, with the cell type and port appended (``x_LUT4_Z``, or
+``x_TRELLIS_FF_DI_Q_LUT4_A`` two steps on). It repeats this until every cell has a
+name, preferring wires of small fanout and short names, so a name can travel far: on
+84d4040 the names of 1,339 slice logic cells start with the HyperRAM controller's
+ready synchronizer, up to 31 steps from it, and 908 of them lie in the download
+engine and the MAC. On 929aae4 that synchronizer named 6. A small change anywhere can
+let another neighbour win, which is how the HyperRAM controller's name count rose by
+2,322 between 929aae4 and 84d4040 with its RTL unchanged.
+
+The script therefore gives a slice logic cell its unit from the first of these that
+applies:
+
+- its name, when the name is an RTL name or one autoname step from a wire that the
+  cell drives (``x_LUT4_Z``, ``x_TRELLIS_FF_Q``, ``x_CCU2C_S0``), with the instance
+  path at its start,
+- its source file, the first project file in its ``src`` attribute (carry cells and
+  flip-flops have one, LUTs only name the Yosys cell library), unless that file is in
+  the shared libraries (``rtl/lib``, ``fpga/lib``),
+- its neighbours: the unit that most of its decided neighbours belong to, counting
+  only nets of at most 16 cells so that clocks and resets do not decide, repeated
+  until no more cells can be decided, then the same on nets of at most 256 cells.
+
+Flip-flops, RAM cells and I/O cells are decided the same way and vote as neighbours,
+but only slice logic cells are counted. Where a cell has both a trusted name and a
+project source file, the two agree on 25,310 of the 25,316 cells of 84d4040. On commit 929aae4, 43,684 of the 72,082 cells were placed by their
+neighbours, among them the 3,724 carry cells that nextpnr adds where it splits a
+carry chain (``$nextpnr_CCU2C_...``), and 2 cells (``$PACKER_GND`` and
+``$PACKER_VCC``), which have no decided neighbour, were counted in the first row. The
+script fails when no cell name carries an autoname step, because its rule would
+then read names of another form as trusted, and ``make utilisation-test`` (in CI)
+checks the rule on small netlists.
 
 The script fails on a missing or unreadable report section or netlist, on a line of
 the ``stat`` report that it does not understand, when an instance listed for a unit
@@ -571,7 +619,7 @@ of the flat row), and the packer adds 3,735 to reach the 72,082 placed cells.
 Of these, 3,724 are carry cells at the ends of split chains (``$nextpnr_CCU2C``).
 
 The largest difference is in the merge units, 19,096 logic cells kept apart against
-13,498 placed. All four units take the same lane buses (pixels, mask, x position,
+12,873 placed. All four units take the same lane buses (pixels, mask, x position,
 mode and band end) and differ only in their valid and ready signals. The aligner's
 shifters and the x adder of each band line depend on the lane inputs alone, so the
 flat synthesis builds them once for the four colors. ``make -C tb/merge colors``
@@ -581,18 +629,20 @@ commit f6abc42 (run record Merge unit area). The merge RTL of 929aae4 is that of
 f6abc42. An out-of-context run of one unit therefore overstates the share of the
 shifters.
 
-The decoder lanes grow when placed (22,911 against 21,912), because 1,472 of their
-placed cells are carry cells that the packer adds. The scheduler (14,857 against
-14,364) and the HyperRAM controller (3,130 against 3,008) also grow. They gain 1,114
-and 322 added carry cells and lose part of that to logic that the flat synthesis
-shares or drops at their boundaries. The band store and sequencer stay level (7,248
-against 7,268) although 148 carry cells are added to them.
+The decoder lanes grow when placed (23,431 against 21,912), and 1,472 of their
+placed cells are carry cells that the packer adds. The band store and sequencer also
+grow (8,035 against 7,268), with 192 added carry cells. The scheduler stays level
+(14,398 against 14,364), because its 1,102 added carry cells are offset by logic that
+the flat synthesis shares or drops at its boundaries, and the HyperRAM controller
+shrinks (2,892 against 3,008) although 298 carry cells are added to it.
 
 What was not done
 -----------------
 
-Only seed 1 of each release run was counted, and seed 3 of the release 1.1 run as a
-check. The carry cells
-that the packer adds are not printed by ``make utilisation``. They were counted once
-from the routed netlist of seed 1 with the script's neighbour rule, outside the
-target.
+Only seed 1 of each release commit was counted by the corrected script, on a run
+rebuilt from the commit, not the release run's own netlist. The carry cells that the
+packer adds and the agreement of names and source files are not printed by ``make
+utilisation``. They were counted once from the packed netlists of both commits,
+outside the target. No count of a unit is checked against a reference, because the
+flat netlist has none, so the rule is judged by the stability of unchanged units
+between the two commits and by its test on small netlists.

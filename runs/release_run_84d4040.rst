@@ -249,59 +249,74 @@ release run's own netlist (PASS, 72,457 slice logic cells placed). The table is 
 the Utilisation document. The total is 375 cells above 929aae4, against the limit of
 7,208 for the spot-color change.
 
-.. list-table:: Placed logic cells, seed 1 of each release run
+.. list-table:: Placed logic cells, seed 1 of each release commit, corrected count
    :header-rows: 1
 
    * - Unit
      - 929aae4
      - 84d4040
      - Difference
+     - Difference first counted
    * - Host port, register bus, clock and SRAM wrappers
-     - 2,045
-     - 1,767
+     - 1,959
+     - 1,967
+     - +8
      - -278
    * - RGMII MAC with pause-frame bridge
-     - 5,011
-     - 4,439
+     - 5,494
+     - 5,543
+     - +49
      - -572
    * - HyperRAM controller and object cache
-     - 3,130
-     - 5,452
+     - 2,892
+     - 2,902
+     - +10
      - +2,322
    * - Page scheduler and variable-data walker
-     - 14,857
-     - 13,467
+     - 14,398
+     - 14,456
+     - +58
      - -1,390
    * - Tile decoder lanes
-     - 22,911
-     - 23,266
+     - 23,431
+     - 23,699
+     - +268
      - +355
    * - Place, clip and merge, one per color
-     - 13,498
-     - 13,399
+     - 12,873
+     - 12,828
+     - -45
      - -99
    * - Band store and line sequencer
-     - 7,248
-     - 7,250
+     - 8,035
+     - 8,049
+     - +14
      - +2
    * - Head link transmitters
-     - 3,128
-     - 3,159
+     - 2,748
+     - 2,757
+     - +9
      - +31
    * - Trace capture
-     - 254
-     - 258
+     - 252
+     - 256
+     - +4
      - +4
    * - Total
      - 72,082
      - 72,457
      - +375
+     - +375
 
-The lanes grew by about what the 46 cells a lane measured out of context give (368).
-The HyperRAM controller, whose RTL did not change, gained 2,322 cells while the
-scheduler lost 1,390, which suggests that logic at the boundary between the fetcher
-and the HyperRAM arbiter now takes its name from the other side. The cause was not traced further,
-and the limit is judged on the total.
+The lanes grew by 268 cells and the scheduler by 58, against 368 and 150 out of
+context, and no unit whose RTL did not change moved by more than 49 cells. The count
+first made in this run took every cell's name as its origin and gave the last column,
+with the HyperRAM controller, whose RTL did not change, 2,322 cells up and the
+scheduler 1,390 down. Yosys' autoname pass had carried names of the HyperRAM
+controller into the download engine and the scheduler. The corrected count (commit
+69bf228) was made on seed 1 of each commit rebuilt from its own checkout, whose cell
+counts equal those of the release runs (run record Placed cells by unit recounted).
+The limit is judged on the total, which both counts give alike.
 
 What failed or was not run
 --------------------------

@@ -70,7 +70,7 @@ The out-of-context figures of each unit are in the records under `runs/`.
 
 | Target of the requirements | Status | Figure | Commit, record |
 |---|---|---|---|
-| About 50,000 LUTs | not met | 72,457 slice logic cells (86.6%), 52,286 LUT4, 6,336 CCU2C, 36,948 FF, 628 DPR16X4, 140 DP16KD; placed cells by unit on seed 1: scheduler 13,467 against 3,000, band store and sequencer 7,250 against 1,800, merge units 13,399 against 11,200, decoder lanes 23,266 against 20,800 | 84d4040, `doc/utilisation.rst` |
+| About 50,000 LUTs | not met | 72,457 slice logic cells (86.6%), 52,286 LUT4, 6,336 CCU2C, 36,948 FF, 628 DPR16X4, 140 DP16KD; placed cells by unit on seed 1: scheduler 14,456 against 3,000, band store and sequencer 8,049 against 1,800, decoder lanes 23,699 against 20,800, MAC with the download engine 5,543 against 3,000, merge units 12,828 against 11,200 | 84d4040, counted by the script of 69bf228, `doc/utilisation.rst` |
 | Spot-color knockout groups, line for line | met | ten spot scenarios in CI (three refusals, `spot_last`, `spot_bank_reuse`, `spot_corrupt`, `spot_masked256_worst`, `spot_mixed` and two resets) all passed; full-size `spot_dense` at 7,375 lines a second passed with every line equal to the model and a smallest finish margin of 23,577 cycles over 1,024 of 1,024 bands, and `spot_edges` passed with 2,945 cycles over 128 of 128 bands (`spot_edges` also passed at full size on cf51b98); every release 1.1 case expands byte for byte as in 929aae4 (`release_identity`, in CI) | 84d4040, `runs/release_run_84d4040.rst`; cf51b98 |
 | Spot-color change under a tenth more logic (at most 7,208 cells over 72,082) | met | 72,457 placed logic cells, 375 more than the 72,082 of 929aae4, the routing levers included; out of context the change added 150 logic cells to the scheduler and 46 to each decoder lane, and the levers gave 72,160 cells on 93878f9 | 84d4040, `doc/utilisation.rst`; `runs/scheduler_groups_ooc.rst`, `runs/decoder_ooc.md`, `runs/routing_levers_93878f9.rst` |
 | Core at 50 MHz, every interface at full rate | met on all four seeds | core 65.11, 63.33, 63.80 and 66.48 MHz (50); hyperram 143.95 to 155.42 (100); link_left 137.65 to 152.11 and link_right 125.49 to 135.98 (100); eth_tx 162.05 to 182.48 and eth_rx 147.47 to 171.26 (125); usb 123.95 to 134.48 (60); 0 hold violations; 30 crossings within bounds on each seed | 84d4040, `runs/release_run_84d4040.rst` |
