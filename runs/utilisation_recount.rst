@@ -24,7 +24,8 @@ The flat synthesis gave the cell counts of each release run (929aae4: 51,903 LUT
 72,082 and 72,457 TRELLIS_COMB cells. The script of the release, run on these packed
 netlists, gave every placed figure and every count by source file of the published
 tables, so the rebuilt netlists carry the same names. Seed 1 of 84d4040 routed in 43
-minutes and met every clock (core 65.11 MHz), seed 1 of 929aae4 in 76 minutes (core 60.93 MHz). Both counted the same on their routed and packed netlists.
+minutes and met every clock (core 65.11 MHz), seed 1 of 929aae4 in 76 minutes (core
+60.93 MHz). Both counted the same on their routed and packed netlists.
 
 On the netlist of 84d4040 the names of 1,339 slice logic cells start with the
 HyperRAM controller's ready synchronizer, against 6 on 929aae4, for example:
