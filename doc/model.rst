@@ -329,6 +329,14 @@ exits non-zero with a ``FAIL`` line when any check fails.
      - The placements of ``masked256_worst`` made spot placements in the same way,
        with the ending row painted first (paint orders 0 to 3) and the starting row
        after it (4 to 7), the derived worst order of the band.
+   * - ``spot_masked256_4to1``
+     - 2,048
+     - Rows of four masked layers of 256-pixel, 12-line spot objects, painted row by
+       row, so every third band holds the last four lines of one row and the first
+       four of the next. Every tile line encodes to exactly 16 bytes (seven runs) and
+       every mask line has three runs, the sizes of the derivation at 4:1. Colors and
+       groups are drawn as for ``spot_masked256``. The generator fails unless each
+       band that holds two rows has the finish figure computed from those sizes alone.
    * - ``spot_edges``
      - 1,024
      - The mask edges of ``mask_edges`` under five placements a row: a group 1 spot
