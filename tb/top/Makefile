@@ -351,6 +351,11 @@ medium_spot_dense medium_spot_edges: medium_%: $(SIM) $(BUILD)/cases/%_64/lines.
 full_%: $(FULL_SIM) $(BUILD)/cases/%/lines.bin
 	$(call run,full_$*,clean,$*,+timeout_ms=1400 +form_lead_lines=8,86400)
 
+# Admission checks and pins 21,888 placements, which takes longer than the 2 ms that
+# the other cases are given
+full_spot_masked256_4to1: $(FULL_SIM) $(BUILD)/cases/spot_masked256_4to1/lines.bin
+	$(call run,full_spot_masked256_4to1,clean,spot_masked256_4to1,+timeout_ms=1400 +form_lead_lines=8 +admit_ms=8,86400)
+
 # Planted faults of the subsystem stand-in: each run must fail with its own message
 HARNESS_FAULTS := pixel:payload\ word skip:expected\ page late:above\ the\ line\ period slow:silicon\ time \
                   spoil:spoiled,\ not\ expected extra:expected\ page

@@ -76,6 +76,7 @@ module tb_top;
     int      seed = 1;
     int      timeout_ms = 40;
     int      form_lead_lines = 2;
+    int      admit_ms = 2;
 
     // Clocks, each with its own drift
     wire  ref_clk, core_clk, eth_tx_clk, eth_rx_clk, usb_clk;
@@ -891,7 +892,7 @@ module tb_top;
         tb_page_info(index, address, bytes, number, admitted, lines);
         if (!admitted)
             return;
-        wait_admitted(queued + 2.0e6);
+        wait_admitted(queued + admit_ms * 1.0e6);
         while ($realtime < admitted_time + form_lead_lines * LINE_NS)
             #1000;
         begin
@@ -1261,6 +1262,7 @@ module tb_top;
         void'($value$plusargs("scenario=%s", scenario));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("form_lead_lines=%d", form_lead_lines));
+        void'($value$plusargs("admit_ms=%d", admit_ms));
         $display("tb_top: scenario %s, case %s, seed %0d", scenario, case_dir, seed);
 
         // Take the reset of the plain scenario on a spot page
