@@ -869,8 +869,10 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        (Lane cycle and HyperRAM figures). The page builder and the fetcher count the
        same term. Sizes and margins (Spot layers) derives both design cases at 4:1:
        four full-width spot layers take 21,056 lane cycles with a finish figure of at
-       most 41,980, and four layers of 256-pixel masked spot objects take 25,600 with
-       at most 51,489 in their worst band.
+       most 41,980 at release 2.0's 19 clocks a burst, and four layers of 256-pixel
+       masked spot objects take 25,600 with at most 51,997 in their worst band at the
+       read cost of 26 clocks (51,489 was first given, with the mask chunk of an
+       eight-line band).
      - The full case ``spot_dense`` at 7,375 lines a second (``make -C tb/top
        full_spot_dense``, outside CI), whose fetcher recounts every band's busiest lane
        against its entry and whose finish monitor checks every band against its
@@ -883,12 +885,17 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        worst band, the ending row first, as ``spot_masked256_worst`` (commit
        85ed63c). Both are expanded at full size by ctest (``make model-test``), which
        fails on a band over a budget or its finish figure. They are admitted with a
-       busiest lane of at most 25,550 cycles and a finish figure of at most 47,398,
-       6,602 cycles below the limit. The model compresses the objects beyond 4:1, so
-       the derived margin of 2,511 cycles is not reached by a generated case. The
+       busiest lane of at most 25,550 cycles and a finish figure of at most 47,398 at
+       19 clocks a burst, because the model compresses the objects beyond 4:1. The
        worst band's case ``spot_masked256_worst`` prints in ``make -C tb/top ci`` with
        every band against its finish figure (passed in ``.ci/run``, smallest finish
-       margin 6,153 cycles). Not covered: ``spot_masked256`` has no top-level run at
+       margin 6,153 cycles). ``spot_masked256_4to1`` (commit a95b73a) encodes its
+       objects at exactly 4:1 and has the derived worst band in every third band, at
+       51,997 cycles on commit cbc23f8. Its 24-line version
+       ``spot_masked256_4to1_worst`` prints in ``make -C tb/top ci`` (band 1 finished
+       in 38,184 cycles on commit 741f902) and the whole case in ``make full``
+       (passed on commit 741f902 with every line equal to
+       the model, its 85 worst bands finished in at most 38,191 cycles). Not covered: ``spot_masked256`` has no top-level run at
        full size. In CI the decoder case ``clear_cost`` keeps the lane's busy cycles
        of full-width and 16-pixel spot placements within the cost, and the scheduler
        scenario

@@ -53,7 +53,7 @@ the release notes. The run holds the band store's 64 block RAMs at the locations
 
 | Target | What it does | Time |
 |---|---|---|
-| `make full` | The full-size cases (dense, paint_order, masked256, mask_edges, spot_dense and spot_edges) and the object stream under the whole dense page in the top-level testbench (seven runs, five at a time on a profile-guided simulator), beside place and route on seeds 1 to 4 with timing, crossing and placement reports, outside CI | 1 h 25 min for the cases; 29 to 35 min a seed, against a 4-hour limit (release run with `FULL_JOBS=7`, 11 cores) |
+| `make full` | The full-size cases (dense, paint_order, masked256, mask_edges, spot_dense, spot_edges and spot_masked256_4to1) and the object stream under the whole dense page in the top-level testbench (eight runs, five at a time on a profile-guided simulator), beside place and route on seeds 1 to 4 with timing, crossing and placement reports, outside CI | 1 h 25 min for the cases of the release run, spot_masked256_4to1 added since (34 min alone on the plain simulator); 29 to 35 min a seed, against a 4-hour limit (release run with `FULL_JOBS=7`, 11 cores) |
 | `make model` | Both Murphi models and their variants with rumur, outside CI | 4 min |
 | `make coverage` | Every unit testbench and the short top-level scenarios with Verilator line coverage, against 90%, outside CI | 35 min on 2 cores |
 | `make netlist-smoke` | The top-level `clean` scenario on the synthesized `rme_prototype`, outside CI | 19 min |
@@ -121,12 +121,9 @@ The out-of-context figures of each unit are in the records under `runs/`.
   failed CRC from cancelling a cleared color (`!line_clear`) is never reached:
   removing it changed no cycle of the decoder case `clear_corrupt`, because the next
   color starts only after the CRC result (`runs/spot_unit_tests.md`).
-- The masked spot design case's worst band is derived with a finish figure of 51,489
-  cycles at 4:1, 2,511 under the limit, but the generated `spot_masked256_worst`
-  reaches 47,398 (6,602 under), because the model compresses its objects further than
-  4:1 (`doc/sizes_and_margins.rst`, section Spot layers). The derived margin is not
-  reached by any run. `spot_masked256` runs at full size only in the model (CTest),
-  and its worst band in CI.
+- `spot_masked256` runs at full size only in the model (CTest), and its worst band in
+  CI. The masked spot design case at exactly 4:1, `spot_masked256_4to1`, runs at the
+  top level in full (see After release 2.0).
 - The model names only the kind of a refused page's fault (a one-word detail in
   `queue.txt`), not the failing record, so the top-level testbench prints the record
   of a refusal and does not check it. The scheduler testbench's `spot_refusals`
@@ -214,6 +211,8 @@ generated text changed.
 | 1ce8e55, c8de078, 02ef896, dbc1226 | Hand-off documents, the release run record and the routing levers' record brought to the release; the pin plan's text in `scripts/check_pins.py` | `.ci/run` (`make pins` compares the pin plan) |
 | 09a4b2b | The top-level stand-in takes the merge units' and line sequencer's reset copies, so `make -C tb/top DUT=stub` builds again | `make -C tb/top DUT=stub clean` passed |
 | 7e18da3 | The four-state run prints the short case's page on both link sides, compares its frames with the model's lines and resets the core; `make -C tb/xprop early_release` is a listed known miss | `make xprop` in `.ci/run` |
+| 69bf228, 6770404 | `make utilisation` gives a cell the unit of its name only where Yosys' autoname did not carry the name from a neighbour, else of its source file, else of its neighbours; the placed cells by unit of 929aae4 and 84d4040 recounted (HyperRAM controller +10 and scheduler +58 between them, where the first count gave +2,322 and -1,390) | `make utilisation-test` in CI; the script on seed 1 of both commits rebuilt (`runs/utilisation_recount.rst`) |
+| a95b73a, cbc23f8, 741f902 | `spot_masked256_4to1`, the masked spot design case with its objects at exactly 4:1, whose 85 worst bands have the derived finish figure of 51,997 cycles at the read cost (2,003 under the limit); the derivation of that band corrected to its 60-byte mask chunks (51,489 at 19 clocks a burst counted 92); `+admit_ms` for its 21,888-placement page | `case_spot_masked256_4to1_worst` in `make model-test`; `spot_masked256_4to1_worst` in `make -C tb/top ci` (41 s, band 1 in 38,184 cycles); the whole case passed at the top level on 741f902 (34 min) |
 
 The spot_dense and spot_edges full-size cases also passed alone on cf51b98, the spot
 RTL before the routing levers (spot_dense in 1 h 36 min).
