@@ -90,7 +90,7 @@ SHORT := clean stall ethernet_errors reset_core reset_hyperram reset_eth_rx rese
 SHORT += trace_capture trace_edges late_line back_to_back masked256_worst budget_all form_rules early_trigger trigger_burst
 SHORT += trigger_rules trigger_drop last_band status_printing refuse_order
 SHORT += rxc_short rxc_long link_lost pause_stream reset_hyperram_download idle_stream
-SHORT += $(SPOT_CASES) spot_masked256_worst spot_mixed spot_reset_core spot_reset_hyperram
+SHORT += $(SPOT_CASES) spot_masked256_worst spot_masked256_4to1_worst spot_mixed spot_reset_core spot_reset_hyperram
 # The drift and outcome scenarios read the RTL hierarchy, which the stand-in lacks, the
 # stand-in does not merge the dense page and has no HyperRAM controller to fail a read,
 # and the budget and empty block cases have not been run on it
@@ -108,7 +108,7 @@ endif
 # before the drift, so no hop falls while page 1 prints (drift_lane).
 KNOWN_MISS := ten_reports drift_lane
 KNOWN_MISS_ERROR := (ten reports: at most [0-9] of the ten sources raised in one clock|drift: 0 slot hops after the drift started, at least 1 needed for the scenario|drift: no slot hop while page 1 printed)
-FULL  := dense mask_edges paint_order masked256 spot_dense spot_edges
+FULL  := dense mask_edges paint_order masked256 spot_dense spot_edges spot_masked256_4to1
 FULL_RUNS := pause_dense
 
 .PHONY: all ci full build model cases $(SHORT) $(FULL) clean page_mutants paint_order_216 \
@@ -133,6 +133,7 @@ cases: $(BUILD)/cases/short/lines.bin $(BUILD)/cases/corrupt_6/lines.bin
 cases: $(BUILD)/cases/back_to_back/lines.bin $(BUILD)/cases/masked256_worst/lines.bin
 cases: $(BUILD)/cases/budget_all/lines.bin $(BUILD)/cases/last_band/lines.bin
 cases: $(addprefix $(BUILD)/cases/,$(addsuffix /lines.bin,$(SPOT_CASES) spot_masked256_worst spot_mixed))
+cases: $(BUILD)/cases/spot_masked256_4to1_worst/lines.bin
 cases: $(BUILD)/cases/budget_limit/lines.bin $(BUILD)/cases/budget_over/lines.bin
 cases: $(BUILD)/cases/finish_limit/lines.bin $(BUILD)/cases/empty_blocks/lines.bin
 cases: $(BUILD)/cases/refuse_order/lines.bin
@@ -279,6 +280,10 @@ spot_mixed: $(SIM) $(BUILD)/cases/spot_mixed/lines.bin
 spot_masked256_worst: $(SIM) $(BUILD)/cases/spot_masked256_worst/lines.bin
 	$(call run,$@,$@,spot_masked256_worst,+form_lead_lines=8,900)
 
+# The masked spot design case at exactly 4:1, its band 1 at the derived finish figure
+spot_masked256_4to1_worst: $(SIM) $(BUILD)/cases/spot_masked256_4to1_worst/lines.bin
+	$(call run,$@,$@,spot_masked256_4to1_worst,+form_lead_lines=8,900)
+
 spot_reset_core spot_reset_hyperram: $(SIM) $(BUILD)/cases/spot_last/lines.bin
 	$(call run,$@,$@,spot_last,,900)
 
@@ -358,6 +363,11 @@ medium_spot_dense medium_spot_edges: medium_%: $(SIM) $(BUILD)/cases/%_64/lines.
 
 full_%: $(FULL_SIM) $(BUILD)/cases/%/lines.bin
 	$(call run,full_$*,clean,$*,+timeout_ms=1400 +form_lead_lines=8,86400)
+
+# Admission checks and pins 21,888 placements, which takes longer than the 2 ms that
+# the other cases are given
+full_spot_masked256_4to1: $(FULL_SIM) $(BUILD)/cases/spot_masked256_4to1/lines.bin
+	$(call run,full_spot_masked256_4to1,clean,spot_masked256_4to1,+timeout_ms=1400 +form_lead_lines=8 +admit_ms=8,86400)
 
 # Planted faults of the subsystem stand-in: each run must fail with its own message
 HARNESS_FAULTS := pixel:payload\ word skip:expected\ page late:above\ the\ line\ period slow:silicon\ time \

@@ -56,7 +56,7 @@ the release notes. The run holds the band store's 64 block RAMs at the locations
 
 | Target | What it does | Time |
 |---|---|---|
-| `make full` | The full-size cases (dense, paint_order, masked256, mask_edges, spot_dense and spot_edges) and the object stream under the whole dense page in the top-level testbench (seven runs, five at a time on a profile-guided simulator), beside place and route on seeds 1 to 4 with timing, crossing and placement reports, outside CI | 1 h 25 min for the cases; 29 to 35 min a seed, against a 4-hour limit (release run with `FULL_JOBS=7`, 11 cores) |
+| `make full` | The full-size cases (dense, paint_order, masked256, mask_edges, spot_dense, spot_edges and spot_masked256_4to1) and the object stream under the whole dense page in the top-level testbench (eight runs, five at a time on a profile-guided simulator), beside place and route on seeds 1 to 4 with timing, crossing and placement reports, outside CI | 1 h 25 min for the cases of the release run, spot_masked256_4to1 added since (34 min alone on the plain simulator); 29 to 35 min a seed, against a 4-hour limit (release run with `FULL_JOBS=7`, 11 cores) |
 | `make model` | Both Murphi models and their variants with rumur, outside CI | 4 min |
 | `make coverage` | Every unit testbench and the short top-level scenarios with Verilator line coverage, against 90%, outside CI | 35 min on 2 cores |
 | `make netlist-smoke` | The top-level `clean` scenario on the synthesized `rme_prototype`, outside CI | 19 min |
@@ -73,7 +73,7 @@ The out-of-context figures of each unit are in the records under `runs/`.
 
 | Target of the requirements | Status | Figure | Commit, record |
 |---|---|---|---|
-| About 50,000 LUTs | not met | 72,457 slice logic cells (86.6%), 52,286 LUT4, 6,336 CCU2C, 36,948 FF, 628 DPR16X4, 140 DP16KD; placed cells by unit on seed 1: scheduler 13,467 against 3,000, band store and sequencer 7,250 against 1,800, merge units 13,399 against 11,200, decoder lanes 23,266 against 20,800 | 84d4040, `doc/utilisation.rst` |
+| About 50,000 LUTs | not met | 72,457 slice logic cells (86.6%), 52,286 LUT4, 6,336 CCU2C, 36,948 FF, 628 DPR16X4, 140 DP16KD; placed cells by unit on seed 1: scheduler 14,456 against 3,000, band store and sequencer 8,049 against 1,800, decoder lanes 23,699 against 20,800, MAC with the download engine 5,543 against 3,000, merge units 12,828 against 11,200 | 84d4040, counted by the script of 69bf228, `doc/utilisation.rst` |
 | Spot-color knockout groups, line for line | met | ten spot scenarios in CI (three refusals, `spot_last`, `spot_bank_reuse`, `spot_corrupt`, `spot_masked256_worst`, `spot_mixed` and two resets) all passed; full-size `spot_dense` at 7,375 lines a second passed with every line equal to the model and a smallest finish margin of 23,577 cycles over 1,024 of 1,024 bands, and `spot_edges` passed with 2,945 cycles over 128 of 128 bands (`spot_edges` also passed at full size on cf51b98); every release 1.1 case expands byte for byte as in 929aae4 (`release_identity`, in CI) | 84d4040, `runs/release_run_84d4040.rst`; cf51b98 |
 | Spot-color change under a tenth more logic (at most 7,208 cells over 72,082) | met | 72,457 placed logic cells, 375 more than the 72,082 of 929aae4, the routing levers included; out of context the change added 150 logic cells to the scheduler and 46 to each decoder lane, and the levers gave 72,160 cells on 93878f9 | 84d4040, `doc/utilisation.rst`; `runs/scheduler_groups_ooc.rst`, `runs/decoder_ooc.md`, `runs/routing_levers_93878f9.rst` |
 | Core at 50 MHz, every interface at full rate | met on all four seeds | core 65.11, 63.33, 63.80 and 66.48 MHz (50); hyperram 143.95 to 155.42 (100); link_left 137.65 to 152.11 and link_right 125.49 to 135.98 (100); eth_tx 162.05 to 182.48 and eth_rx 147.47 to 171.26 (125); usb 123.95 to 134.48 (60); 0 hold violations; 30 crossings within bounds on each seed | 84d4040, `runs/release_run_84d4040.rst` |
@@ -128,12 +128,9 @@ The out-of-context figures of each unit are in the records under `runs/`.
   failed CRC from cancelling a cleared color (`!line_clear`) was never reached and was
   removed after release 2.0. `make formal` proves, for the token decoder alone, that no
   failed CRC ends a cleared color (`runs/decoder_clear_guard.md`).
-- The masked spot design case's worst band is derived with a finish figure of 51,489
-  cycles at 4:1, 2,511 under the limit, but the generated `spot_masked256_worst`
-  reaches 47,398 (6,602 under), because the model compresses its objects further than
-  4:1 (`doc/sizes_and_margins.rst`, section Spot layers). The derived margin is not
-  reached by any run. `spot_masked256` runs at full size only in the model (CTest),
-  and its worst band in CI.
+- `spot_masked256` runs at full size only in the model (CTest), and its worst band in
+  CI. The masked spot design case at exactly 4:1, `spot_masked256_4to1`, runs at the
+  top level in full (see After release 2.0).
 - The model cannot know the length a page was queued with (PAGE_BYTES), so a page
   longer than that is refused by the scheduler and not by the model. The scheduler
   testbench's `page_over_size` covers it with its own expectation.
@@ -232,6 +229,8 @@ documents, records, CI and the pin plan's generated text changed.
 | 99298a9 | Decoder lane cases on clears behind merge backpressure and a slow fetcher, and the merge ready model checked against the merge pipeline (`make -C tb/decoder merge-ready`) | `make -C tb/decoder test` and `mutants` (24 of 24) passed (`runs/decoder_clear_stalls.md`) |
 | f99dd92, d2fc191 | The model admits in the specification's order (budgets before records) and gives every refusal its reason and band or record, which `queue.txt` carries on a line under each refused page and `release_identity` takes out by name; the top-level and scheduler testbenches check both event 5 arguments against the model's, and the case `refuse_order` has a page that fails a budget and a record (`runs/admission_refusal_order.rst`) | `make model-test`, `make -C tb/scheduler test` and `make -C tb/top ci` passed, `ten_reports` the listed miss |
 | 38a0a40 | STATUS bit 5 is set from a page's top-of-form until its page-done, where it rose at admission; scenario `status_printing` | `status_printing` in `make -C tb/top ci`, `make -C tb/bandstore compare`, `make xprop` and `make synth` passed |
+| 69bf228, 6770404 | `make utilisation` gives a cell the unit of its name only where Yosys' autoname did not carry the name from a neighbour, else of its source file, else of its neighbours; the placed cells by unit of 929aae4 and 84d4040 recounted (HyperRAM controller +10 and scheduler +58 between them, where the first count gave +2,322 and -1,390) | `make utilisation-test` in CI; the script on seed 1 of both commits rebuilt (`runs/utilisation_recount.rst`) |
+| a95b73a, cbc23f8, 741f902 | `spot_masked256_4to1`, the masked spot design case with its objects at exactly 4:1, whose 85 worst bands have the derived finish figure of 51,997 cycles at the read cost (2,003 under the limit); the derivation of that band corrected to its 60-byte mask chunks (51,489 at 19 clocks a burst counted 92); `+admit_ms` for its 21,888-placement page | `case_spot_masked256_4to1_worst` in `make model-test`; `spot_masked256_4to1_worst` in `make -C tb/top ci` (41 s, band 1 in 38,184 cycles); the whole case passed at the top level on 741f902 (34 min) |
 
 The spot_dense and spot_edges full-size cases also passed alone on cf51b98, the spot
 RTL before the routing levers (spot_dense in 1 h 36 min).
