@@ -3,7 +3,8 @@
 
 module ft232h_model #(
     parameter real CLOCK_HALF = 8.333,
-    parameter real OUTPUT_DELAY = 5.0
+    parameter real OUTPUT_DELAY = 5.0,
+    parameter real LATENCY_NS = 1.0e6
 ) (
     output reg        clkout,
     output reg  [7:0] data_to_fpga,
@@ -19,13 +20,18 @@ module ft232h_model #(
 
     byte unsigned to_device [$];
     byte unsigned to_host [$];
+    byte unsigned tx_buffer [$];
 
     integer rxf_stall_percent = 5;
     integer txe_stall_percent = 10;
     integer host_buffer_limit = 64;
+    integer tx_buffer_bytes = 1024;
+    integer packet_bytes = 512;
+    real    latency_ns = LATENCY_NS;
     integer errors = 0;
     integer bytes_to_device = 0;
     integer bytes_to_host = 0;
+    integer packets_to_host = 0;
     integer siwu_pulses = 0;
     real    half_period = CLOCK_HALF;
 
@@ -54,6 +60,32 @@ module ft232h_model #(
     task automatic purge;
         to_device.delete();
         to_host.delete();
+        tx_buffer.delete();
+    endtask
+
+    // Drop every byte on its way to the host, as the host does when it empties its receive side
+    task automatic purge_to_host;
+        to_host.delete();
+        tx_buffer.delete();
+    endtask
+
+    // Send full packets at once and a short one when the latency timer runs out.
+    // The device restarts its timer at every packet it sends, so a short response
+    // waits between zero and the timer there. The model holds it for the whole
+    // timer from its first byte, the longest wait a host must allow for.
+    realtime short_since = 0;
+
+    task automatic deliver;
+        while (tx_buffer.size() >= packet_bytes) begin
+            repeat (packet_bytes)
+                to_host.push_back(tx_buffer.pop_front());
+            packets_to_host = packets_to_host + 1;
+        end
+        if (tx_buffer.size() != 0 && $realtime - short_since >= latency_ns) begin
+            while (tx_buffer.size() != 0)
+                to_host.push_back(tx_buffer.pop_front());
+            packets_to_host = packets_to_host + 1;
+        end
     endtask
 
     reg oe_n_last = 1'b1;
@@ -83,17 +115,22 @@ module ft232h_model #(
             bytes_to_device = bytes_to_device + 1;
         end
         if (!wr_n && !txe_n_now) begin
-            to_host.push_back(data_from_fpga);
+            if (tx_buffer.size() == 0)
+                short_since = $realtime;
+            tx_buffer.push_back(data_from_fpga);
             bytes_to_host = bytes_to_host + 1;
         end
         if (!siwu_n)
             siwu_pulses = siwu_pulses + 1;
         oe_n_last = oe_n;
+        if (tx_buffer.size() != 0)
+            deliver();
 
         // Update the flags and data after the output delay
         #(OUTPUT_DELAY);
         rxf_n = (to_device.size() == 0) || ($urandom_range(0, 99) < rxf_stall_percent);
-        txe_n = (to_host.size() >= host_buffer_limit) || ($urandom_range(0, 99) < txe_stall_percent);
+        txe_n = (tx_buffer.size() >= tx_buffer_bytes) || (to_host.size() >= host_buffer_limit) ||
+                ($urandom_range(0, 99) < txe_stall_percent);
         if (!oe_n && to_device.size() != 0)
             data_to_fpga = to_device[0];
         else

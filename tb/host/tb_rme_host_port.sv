@@ -47,7 +47,8 @@ module tb_rme_host_port;
     wire [12:0] trace_read_address;
     reg  [35:0] trace_read_data = 36'd0;
 
-    ft232h_model ft232h (
+    // The latency timer is off for the register traffic and set to 1 ms for its own check
+    ft232h_model #(.LATENCY_NS(0.0)) ft232h (
         .clkout         (usb_clk),
         .data_to_fpga   (data_to_fpga),
         .data_from_fpga (data_from_fpga),
@@ -288,7 +289,7 @@ module tb_rme_host_port;
     // Realign after a lost command, as the host does after a time-out
     task automatic resync;
         repeat (200) @(posedge usb_clk);
-        ft232h.to_host.delete();
+        ft232h.purge_to_host();
         repeat (8) ft232h.to_device.push_back(8'h00);
     endtask
 
@@ -402,6 +403,9 @@ module tb_rme_host_port;
     reg [31:0] value;
     reg [31:0] old_value;
     byte unsigned body [$];
+    integer written;
+    realtime first_written;
+    realtime held;
 
     initial begin : main
         integer i;
@@ -582,6 +586,54 @@ module tb_rme_host_port;
             fail("soft reset pulses wrong");
 
         random_traffic(40);
+
+        // Hold a short response for the latency timer, and send a full packet at once
+        $display("latency timer");
+        ft232h.latency_ns = 1.0e6;
+        ft232h.host_buffer_limit = 1024;
+        written = ft232h.bytes_to_host;
+        send_frame('{8'ha5, 8'h04, 8'h00, 8'h00});
+        wait (ft232h.bytes_to_host > written);
+        first_written = $realtime;
+        wait (ft232h.to_host.size() != 0);
+        held = $realtime - first_written;
+        $display("  7-byte response delivered %.3f us after its first byte was written", held / 1000.0);
+        if (held < 1.0e6 || held > 1.0e6 + 20.0 || ft232h.to_host.size() != 7)
+            fail($sformatf("short response of %0d bytes delivered %.3f us after its first byte, expected 7 after 1 ms",
+                           ft232h.to_host.size(), held / 1000.0));
+        receive(4, 10, status, body);
+        if (status != 0 || {body[0], body[1], body[2], body[3]} != 32'h524d4531)
+            fail("ID read under the latency timer gave a wrong response");
+
+        written = ft232h.bytes_to_host;
+        send_frame('{8'ha5, 8'h05, 8'h00, 8'h00, 8'h00, 8'd119});
+        wait (ft232h.bytes_to_host == written + 512);
+        first_written = $realtime;
+        wait (ft232h.to_host.size() != 0);
+        held = $realtime - first_written;
+        $display("  first 512 bytes of a 603-byte response delivered %.3f us after the 512th was written",
+                 held / 1000.0);
+        if (held > 20.0 || ft232h.to_host.size() != 512)
+            fail($sformatf("full packet delivered %.3f us after its last byte with %0d bytes, expected 512 at once",
+                           held / 1000.0, ft232h.to_host.size()));
+        wait (ft232h.bytes_to_host > written + 512);
+        first_written = $realtime;
+        wait (ft232h.to_host.size() > 512);
+        held = $realtime - first_written;
+        $display("  last 91 bytes delivered %.3f us after the first of them was written", held / 1000.0);
+        if (held < 1.0e6 || held > 1.0e6 + 20.0 || ft232h.to_host.size() != 603)
+            fail($sformatf("rest of the response delivered %.3f us after its first byte with %0d bytes in all",
+                           held / 1000.0, ft232h.to_host.size()));
+        receive(600, 10, status, body);
+        if (status != 0)
+            fail("trace read under the latency timer gave no response");
+        for (i = 0; i < 120; i = i + 1) begin
+            value = {body[5*i+1], body[5*i+2], body[5*i+3], body[5*i+4]};
+            if ({body[5*i][3:0], value} != trace_pattern(i))
+                fail($sformatf("trace sample %0d under the latency timer wrong", i));
+        end
+        ft232h.latency_ns = 0.0;
+        ft232h.host_buffer_limit = 64;
 
         // Final read-back of every register
         for (i = 0; i < REGISTERS; i = i + 1)

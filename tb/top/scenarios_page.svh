@@ -286,7 +286,7 @@
         usb_meter.restart();
         $display("usb reset released at %.1f us, %0d response bytes waiting at the host dropped", $realtime / 1000.0,
                  usb.to_host.size());
-        usb.to_host.delete();
+        usb.purge_to_host();
         repeat (8)
             usb.to_device.push_back(8'h00);
         usb_busy = 1'b0;

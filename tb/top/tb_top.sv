@@ -827,7 +827,7 @@ module tb_top;
                 if (status != 0 || data != IDENTIFICATION_VALUE)
                     fail_now("access finished before the usb reset answered wrongly");
             end
-            usb.to_host.delete();
+            usb.purge_to_host();
             repeat (8)
                 usb.to_device.push_back(8'h00);
             usb_command(8'h04, 16'h0000, 32'd0, frame);
@@ -1257,10 +1257,13 @@ module tb_top;
 
     initial begin
         logic [31:0] data;
+        int usb_latency_us = 0;
         void'($value$plusargs("case=%s", case_dir));
         void'($value$plusargs("scenario=%s", scenario));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("form_lead_lines=%d", form_lead_lines));
+        void'($value$plusargs("usb_latency_us=%d", usb_latency_us));
+        usb.latency_ns = 1000.0 * usb_latency_us;
         $display("tb_top: scenario %s, case %s, seed %0d", scenario, case_dir, seed);
 
         // Take the reset of the plain scenario on a spot page
