@@ -11,6 +11,8 @@
 #   make -C tb/top paint_order_216 paint_order at 216 lines, every band's finish measured, outside ci
 #   make -C tb/top medium_spot_dense  the first 64 lines of a full-size spot case, outside ci
 #   make -C tb/top drift           every capture phase drift run and the known miss drift_sparse
+#   make -C tb/top socket_build    the simulator and cases for socket mode
+#   make -C tb/top socket_check    socket mode against a minimal host, outside ci
 
 ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD ?= $(ROOT)/build/toptb
@@ -98,6 +100,7 @@ ifeq ($(DUT),real)
 SHORT += drift_hop drift_swing drift_lane medium_pause_dense
 SHORT += first_trigger_window link_reset_rows trigger_drop_middle trigger_drop_last reports_with_fetch_spoil
 SHORT += hyperram_read_error ten_reports budget_limit budget_over finish_limit empty_blocks
+SHORT += socket_smoke
 endif
 
 # Scenarios that fail on a known design fault: run by ci, reported as MISS, never as a pass.
@@ -109,7 +112,7 @@ FULL  := dense mask_edges paint_order masked256 spot_dense spot_edges
 FULL_RUNS := pause_dense
 
 .PHONY: all ci full build model cases $(SHORT) $(FULL) clean page_mutants paint_order_216 \
-        edge_clock_check full_build medium_spot_dense medium_spot_edges
+        edge_clock_check full_build medium_spot_dense medium_spot_edges socket_build
 
 all: ci
 
@@ -276,6 +279,51 @@ hyperram_read_error: $(SIM) $(BUILD)/cases/short/lines.bin
 ten_reports: $(SIM) $(BUILD)/cases/last_band/lines.bin
 	$(call run,$@,$@,last_band,,900)
 
+# Socket mode: the simulator and cases for the co-simulation of the host software, and
+# the smoke run of make ci, which reads the identification through rme_host.sim
+SOCKET_RUN := python3 $(ROOT)/tb/top/socket_run.py
+
+socket_build: $(SIM) cases
+
+socket_smoke: $(SIM)
+	@echo "socket_smoke: host/tests/smoke_sim.py on the testbench in socket mode"
+	@$(call coverage_mark,socket_smoke) $(SOCKET_RUN) start --sim $(SIM) --dir $(BUILD)/sockets/smoke \
+	    --log $(BUILD)/logs/socket_smoke_tb.log --case-root $(BUILD)/cases --seed $(SEED) --wall-limit 600 -- \
+	    +scenario=socket_smoke $(call coverage_file,socket_smoke) > $(BUILD)/logs/socket_smoke.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ]; then timeout 600 python3 $(ROOT)/host/tests/smoke_sim.py $(BUILD)/sockets/smoke \
+	        >> $(BUILD)/logs/socket_smoke.log 2>&1; status=$$?; fi; \
+	    $(SOCKET_RUN) wait --dir $(BUILD)/sockets/smoke --log $(BUILD)/logs/socket_smoke_tb.log --limit 60 \
+	        >> $(BUILD)/logs/socket_smoke.log 2>&1 || status=1; \
+	    if [ $$status -ne 0 ]; then echo "FAIL tb_top socket_smoke: see $(BUILD)/logs/socket_smoke.log" \
+	        >> $(BUILD)/logs/socket_smoke.log; fi; \
+	    sed "s/^/socket_smoke: /" $(BUILD)/logs/socket_smoke.log; \
+	    test $$status -eq 0
+
+# Socket mode against the minimal host of socket_check.py, outside ci, three runs side
+# by side
+SOCKET_CHECKS := socket_faults socket_print socket_stall socket_wrong_case
+SOCKET_CHECK_ARGS_socket_faults := --cases short --drop 5 --usb-reset --trace
+SOCKET_CHECK_ARGS_socket_print := --cases short,short,back_to_back
+SOCKET_CHECK_ARGS_socket_stall := --cases "" --stall
+SOCKET_CHECK_ARGS_socket_wrong_case := --cases short --expect back_to_back --must-fail
+
+.PHONY: socket_check $(SOCKET_CHECKS)
+
+socket_check: $(SIM) cases
+	@$(MAKE) --no-print-directory -k -j3 $(SOCKET_CHECKS) || true
+	@failed=""; for name in $(SOCKET_CHECKS); do \
+	    grep -q "^PASS $$name$$" $(BUILD)/logs/$$name.log 2>/dev/null || failed="$$failed $$name"; \
+	done; \
+	echo "socket_check: $(words $(SOCKET_CHECKS)) runs, failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+$(SOCKET_CHECKS): $(SIM) cases
+	@mkdir -p $(BUILD)/logs
+	@timeout 1800 python3 $(ROOT)/tb/top/socket_check.py --sim $(SIM) --build $(BUILD) --name $@ \
+	    $(SOCKET_CHECK_ARGS_$@) > $(BUILD)/logs/$@.log 2>&1; status=$$?; \
+	    sed "s/^/$@: /" $(BUILD)/logs/$@.log; exit $$status
+
 # Short scenarios three at a time
 ci: $(SIM) cases edge_clock_check
 	@$(MAKE) --no-print-directory -k -j$(CI_JOBS) $(SHORT) > $(BUILD)/ci.log 2>&1; \
@@ -404,6 +452,7 @@ DRIFT_RUNS  := drift_hop drift_swing drift_lane drift_two_hops
 .PHONY: drift drift_sparse $(DRIFT_RUNS) $(addsuffix _run,$(DRIFT_RUNS) drift_sparse)
 
 $(SIM) $(MUTANT_SIM): $(ROOT)/tb/top/scenarios_drift.svh $(ROOT)/tb/top/scenarios_memory.svh
+$(SIM) $(MUTANT_SIM) $(FULL_SIM): $(ROOT)/tb/top/socket_mode.svh $(ROOT)/tb/top/harness_socket.cpp
 
 drift:
 	@failed=""; for name in $(DRIFT_RUNS) drift_sparse; do \

@@ -27,19 +27,21 @@ const rme::MacAddress kHostMac = {0x02, 0x00, 0x00, 0x00, 0x00, 0x10};
 
 int failures = 0;
 int messages = 0;
+std::vector<std::string> error_lines;
 
 void fail(const char* format, ...)
 {
     failures++;
     if (messages++ >= kMaxMessages)
         return;
+    char text[512];
     va_list args;
     va_start(args, format);
-    std::printf("  error: ");
-    std::vprintf(format, args);
-    std::printf("\n");
+    std::vsnprintf(text, sizeof text, format, args);
     va_end(args);
+    std::printf("  error: %s\n", text);
     std::fflush(stdout);
+    error_lines.push_back(std::string("  error: ") + text);
 }
 
 void note(const char* format, ...)
@@ -82,6 +84,8 @@ struct QueuedPage {
     int refused_band = -1;
     std::vector<CorruptLine> reports;
     int first_frame = -1;  // index of line 0 left in lines.bin
+    std::string case_name;
+    std::vector<uint32_t> model_clocks;  // HyperRAM clocks of each band in summary.txt
 };
 
 // Timing of one line on one side
@@ -114,6 +118,10 @@ struct Instance {
 // Page scenarios (harness_page.cpp) that let a spoiled line be late
 bool page_late_allowed(const Instance& instance, int line);
 bool page_late_expected();
+
+// Socket mode (harness_socket.cpp)
+void socket_summary();
+void socket_check_printed();
 
 // Tolerance after a reset that reaches a side
 struct Window {
@@ -188,7 +196,6 @@ struct Harness {
     std::vector<double> trigger_ns;
     std::vector<long long> trigger_cycle;
     std::vector<long long> trigger_busy;
-    std::map<int, std::vector<uint32_t>> summary_clocks;
 
     // Spoil allowance waiting for the next top-of-form
     bool pending_allow = false;
@@ -200,6 +207,10 @@ struct Harness {
 
     Statistics stats;
     std::vector<std::string> latency_rows;
+
+    // Socket mode: the host software in place of the model's host
+    bool socket_mode = false;
+    bool startup_done = false;
 };
 
 Harness* tb = nullptr;
@@ -703,7 +714,7 @@ void take_status(Harness& h, const rme::Frame& payload, double now)
     switch (event) {
     case 1:
         h.core_reset_events++;
-        if (h.restart_allowed) {
+        if (h.restart_allowed && h.host) {
             h.restart_allowed = false;
             h.session = uint16_t(h.session % 65535 + 1);
             h.first_sequence = h.host->next_unacked_sequence() + 0x1000;
@@ -838,33 +849,37 @@ void check_events(Harness& h)
     }
 }
 
-void read_summary(Harness& h, const std::string& path)
+// Summary of the case whose pages start at queue entry first
+void read_summary(Harness& h, const std::string& path, size_t first)
 {
     std::ifstream in(path);
     std::string text;
-    int page = -1;
+    QueuedPage* page = nullptr;
     while (std::getline(in, text)) {
         std::istringstream line(text);
         std::string word;
         if (!(line >> word))
             continue;
         if (word == "page") {
-            line >> page;
+            int number = -1;
+            line >> number;
+            page = nullptr;
+            for (size_t i = first; i < h.pages.size(); i++)
+                if (h.pages[i].number == number)
+                    page = &h.pages[i];
 
             // the band a refused page names: "... over_budget <budget> in band <n>"
             size_t at = text.rfind(" in band ");
-            if (at != std::string::npos)
-                for (QueuedPage& queued : h.pages)
-                    if (queued.number == page && !queued.admitted)
-                        queued.refused_band = std::stoi(text.substr(at + 9));
+            if (page && at != std::string::npos && !page->admitted)
+                page->refused_band = std::stoi(text.substr(at + 9));
             continue;
         }
-        if (page < 0 || !std::isdigit(static_cast<unsigned char>(word[0])))
+        if (!page || !std::isdigit(static_cast<unsigned char>(word[0])))
             continue;
         uint32_t values[6] = {};
         for (uint32_t& value : values)
             line >> value;
-        h.summary_clocks[page].push_back(values[5]);
+        page->model_clocks.push_back(values[5]);
     }
 }
 
@@ -875,7 +890,7 @@ void band_report(Harness& h, const Instance& instance)
         return;
     note("  HyperRAM busy per band of page %u (clocks with CS# low between band triggers; budget 108,474 a band):",
          page.number);
-    const auto& model = h.summary_clocks[page.number];
+    const auto& model = page.model_clocks;
     long long peak = 0;
     for (int band = 0; band + 1 < page.bands; band++) {
         size_t from = size_t(instance.first_trigger + 8 * band), to = from + 8;
@@ -909,7 +924,7 @@ int tb_open(const char* case_dir, int seed, const char* scenario)
         tb->expected = rme::read_lines_file(dir + "/lines.bin");
         tb->image = rme::read_image_file(dir + "/hyperram.bin");
         tb->pages = read_queue(dir + "/queue.txt");
-        read_summary(*tb, dir + "/summary.txt");
+        read_summary(*tb, dir + "/summary.txt", 0);
         build_host(*tb);
 
         // Place each admitted page's frames in the line stream
@@ -992,7 +1007,7 @@ int tb_host_poll(double now_ns)
 int tb_host_byte(int index) { return tb->outgoing.at(size_t(index)); }
 int tb_host_fault() { return tb->fault_kind; }
 int tb_host_fault_at() { return tb->fault_at; }
-int tb_host_done() { return tb->host->done(); }
+int tb_host_done() { return tb->host ? tb->host->done() : 0; }
 int tb_host_unacked() { return int(tb->host->plan().size()) - int(tb->host->next_unacked_sequence() - tb->first_sequence); }
 
 int tb_host_restarted()
@@ -1035,7 +1050,13 @@ void tb_host_rx_end(double now_ns)
         tb->refusals++;
         rme::FrameHeader header;
         rme::decode_frame_header(payload, header);
-        fail("frame 0x%08X refused, object %u reason %u", header.sequence, header.object, header.argument);
+
+        // A refusal is the answer the host software must handle, so it fails only the model's host
+        if (tb->host)
+            fail("frame 0x%08X refused, object %u reason %u", header.sequence, header.object, header.argument);
+        else
+            note("  engine refused frame 0x%08X, object %u reason %u", header.sequence, header.object,
+                 header.argument);
         break;
     }
     case rme::FrameType::status:
@@ -1046,6 +1067,8 @@ void tb_host_rx_end(double now_ns)
         fail("engine frame of type 0x%02X", payload[0]);
         return;
     }
+    if (!tb->host)
+        return;
     tb->host->receive(payload, uint64_t(now_ns));
     if (tb->download_done_ns < 0 && tb->host->done()) {
         tb->download_done_ns = now_ns;
@@ -1346,7 +1369,7 @@ int tb_instances_done()
 int tb_lines_received(int side) { return tb->frames_seen[side]; }
 int tb_page_done_events() { return int(tb->page_done_events.size()); }
 int tb_refused_events() { return int(tb->refused_events.size()); }
-int tb_host_resends() { return int(tb->host->resends()); }
+int tb_host_resends() { return tb->host ? int(tb->host->resends()) : 0; }
 
 void tb_fail(const char* text) { fail("%s", text); }
 
@@ -1375,8 +1398,10 @@ int tb_finish(int stuck)
     }
     if (!stuck)
         check_events(*tb);
-    if (!stuck && tb->array_lost_events != 1)
+    if (!stuck && tb->array_lost_events != 1 && !(tb->socket_mode && !tb->startup_done))
         fail("%d array-lost status frames, expected the one of the power-up start-up", tb->array_lost_events);
+    if (tb->socket_mode)
+        socket_check_printed();
     for (const Instance& instance : tb->instances)
         if (!instance.abandoned)
             band_report(*tb, instance);
@@ -1392,10 +1417,13 @@ int tb_finish(int stuck)
     note("link: left %d frames (%d abort), right %d frames (%d abort), receiver locks %u and %u",
          tb->frames_seen[0], tb->aborts_seen[0], tb->frames_seen[1], tb->aborts_seen[1], tb->receiver[0].lock_count,
          tb->receiver[1].lock_count);
-    note("host: %d frames sent (%d dropped, %d bad FCS, %d receive errors, %d cut), %zu resends, %d acknowledges, "
-         "%d replays, %d status frames, %d session restarts",
-         tb->frames_polled, tb->faults[1], tb->faults[2], tb->faults[3], tb->faults[4], tb->host->resends(),
-         tb->acknowledges, tb->replays, tb->status_frames, tb->restarts);
+    if (tb->host)
+        note("host: %d frames sent (%d dropped, %d bad FCS, %d receive errors, %d cut), %zu resends, %d "
+             "acknowledges, %d replays, %d status frames, %d session restarts",
+             tb->frames_polled, tb->faults[1], tb->faults[2], tb->faults[3], tb->faults[4], tb->host->resends(),
+             tb->acknowledges, tb->replays, tb->status_frames, tb->restarts);
+    else
+        socket_summary();
     return failures;
 }
 
@@ -1403,3 +1431,4 @@ int tb_finish(int stuck)
 
 #include "harness_page.cpp"
 #include "harness_network.cpp"
+#include "harness_socket.cpp"

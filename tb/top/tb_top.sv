@@ -77,6 +77,13 @@ module tb_top;
     int      timeout_ms = 40;
     int      form_lead_lines = 2;
 
+    // Socket mode: the host software on two Unix sockets in place of the model's host
+    bit      socket_mode = 1'b0;
+    string   host_sockets = "";
+    string   host_cases = "";
+    string   case_root = "build/toptb/cases";
+    bit      harness_open = 1'b0;
+
     // Clocks, each with its own drift
     wire  ref_clk, core_clk, eth_tx_clk, eth_rx_clk, usb_clk;
     wire  hyperram_clk, link_left_clk, link_right_clk;
@@ -655,6 +662,8 @@ module tb_top;
                 foreach (frame.data[i])
                     tb_host_rx_byte(int'(frame.data[i]));
                 tb_host_rx_end($realtime);
+                if (socket_mode)
+                    socket_frame_out();
             end
         end
     end
@@ -791,7 +800,7 @@ module tb_top;
     // A register read that waits in the FT232H while the core is in reset, so the
     // bus master issues it in the first cycles after the release
     always @(posedge dut.core_rst) begin
-        if (powered) begin
+        if (powered && !socket_mode) begin
             byte unsigned frame [$];
             byte unsigned status;
             bit answered;
@@ -1141,6 +1150,7 @@ module tb_top;
 
     task automatic finish(input bit stuck);
         int failures;
+        string verdict;
         failures = tb_finish(stuck);
         for (int domain = 0; domain < 7; domain++)
             if (domain_resets[domain] != 0)
@@ -1214,10 +1224,11 @@ module tb_top;
 `endif
         failures = tb_failures();
         $display("simulated %.3f ms", $realtime / 1.0e6);
-        if (failures == 0)
-            $display("PASS tb_top %s", scenario);
-        else
-            $display("FAIL tb_top %s: %0d errors", scenario, failures);
+        verdict = failures == 0 ? $sformatf("PASS tb_top %s", scenario)
+                                : $sformatf("FAIL tb_top %s: %0d errors", scenario, failures);
+        $display("%s", verdict);
+        if (socket_mode)
+            tb_sock_end(verdict, now_ps());
         $finish;
     endtask
 
@@ -1237,9 +1248,11 @@ module tb_top;
 
     `include "scenarios_network.svh"
 
-    // Watchdog
+    // Watchdog, in socket mode only when it is asked for, because the host sets the pace
     initial begin
-        void'($value$plusargs("timeout_ms=%d", timeout_ms));
+        if (!$value$plusargs("timeout_ms=%d", timeout_ms) && $test$plusargs("host_sockets="))
+            timeout_ms = 0;
+        wait (timeout_ms != 0);
         #(real'(timeout_ms) * 1.0e6);
         tb_fail($sformatf("time-out after %0d ms", timeout_ms));
         finish(1'b1);
@@ -1259,21 +1272,35 @@ module tb_top;
         logic [31:0] data;
         int usb_latency_us = 0;
         void'($value$plusargs("case=%s", case_dir));
-        void'($value$plusargs("scenario=%s", scenario));
         void'($value$plusargs("seed=%d", seed));
+        if ($value$plusargs("host_sockets=%s", host_sockets)) begin
+            socket_mode = 1'b1;
+            scenario = "socket";
+            form_lead_lines = 8;
+            usb_latency_us = 1000;
+            void'($value$plusargs("host_cases=%s", host_cases));
+            void'($value$plusargs("case_root=%s", case_root));
+        end
+        void'($value$plusargs("scenario=%s", scenario));
         void'($value$plusargs("form_lead_lines=%d", form_lead_lines));
         void'($value$plusargs("usb_latency_us=%d", usb_latency_us));
         usb.latency_ns = 1000.0 * usb_latency_us;
-        $display("tb_top: scenario %s, case %s, seed %0d", scenario, case_dir, seed);
+        if (socket_mode)
+            $display("tb_top: scenario %s in socket mode on %s, cases '%s', seed %0d, FT232H latency timer %0d us",
+                     scenario, host_sockets, host_cases, seed, usb_latency_us);
+        else
+            $display("tb_top: scenario %s, case %s, seed %0d", scenario, case_dir, seed);
 
         // Take the reset of the plain scenario on a spot page
         action = scenario;
         if (scenario == "spot_reset_core" || scenario == "spot_reset_hyperram")
             action = scenario.substr(5, scenario.len() - 1);
-        if (tb_open(case_dir, seed, scenario) != 0) begin
+        if (socket_mode ? tb_open_cases(case_root, host_cases, seed, scenario) != 0
+                               : tb_open(case_dir, seed, scenario) != 0) begin
             $display("FAIL tb_top %s: case not readable", scenario);
             $finish;
         end
+        harness_open = 1'b1;
 `ifdef NETLIST
         // Refuse the scenarios whose own checks read the RTL hierarchy
         if (scenario == "trace_capture" || scenario == "trace_edges" || scenario == "trigger_drop") begin
@@ -1331,6 +1358,10 @@ module tb_top;
         link_right_meter.restart();
         usb_meter.restart();
         $display("every domain out of reset at %.1f us", $realtime / 1000.0);
+
+        // The host on the sockets drives the rest of the run, and its finish command ends it
+        if (socket_mode)
+            wait (1'b0);
         local_read(16'h0000, data);
         if (data != 32'h524D_4531)
             fail_now($sformatf("identification %08x", data));
@@ -1485,5 +1516,6 @@ module tb_top;
     `include "scenarios_drift.svh"
     `include "scenarios_outcomes.svh"
     `include "scenarios_memory.svh"
+    `include "socket_mode.svh"
 
 endmodule
