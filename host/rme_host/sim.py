@@ -1,6 +1,7 @@
 # Simulation transport
 
 import collections
+import math
 import os
 import select
 import socket
@@ -45,8 +46,10 @@ class Testbench:
     def now(self):
         return self.time_ps / 1.0e12
 
+    # Round a time-out up to whole picoseconds, so that a host loop on float seconds
+    # always moves the clock on and ends
     def deadline(self, timeout):
-        return self.time_ps + max(0, round(timeout * 1.0e12))
+        return self.time_ps + max(0, math.ceil(timeout * 1.0e12))
 
     def send(self, index, kind, payload=b"", time_ps=None):
         if self.verdict is not None or not self.sockets:

@@ -302,7 +302,8 @@ socket_smoke: $(SIM)
 
 # Socket mode against the minimal host of socket_check.py, outside ci, three runs side
 # by side
-SOCKET_CHECKS := socket_faults socket_print socket_stall socket_wrong_case
+SOCKET_CHECKS := socket_faults socket_print socket_stall socket_core_reset socket_wrong_case
+SOCKET_CHECK_ARGS_socket_core_reset := --cases short --core-reset
 SOCKET_CHECK_ARGS_socket_faults := --cases short --drop 5 --usb-reset --trace
 SOCKET_CHECK_ARGS_socket_print := --cases short,short,back_to_back
 SOCKET_CHECK_ARGS_socket_stall := --cases "" --stall

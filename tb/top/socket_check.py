@@ -134,6 +134,11 @@ class Link:
         elif session == self.session and kind == REPLAY:
             self.replay = sequence
 
+    def wait(self, seconds):
+        deadline = self.link.now() + seconds
+        while self.link.now() < deadline:
+            self.poll(deadline - self.link.now())
+
     def download(self, frames, session, first):
         """Go-back-N with a window of 32 and a resend 2 ms after the last acknowledge."""
         self.session = session
@@ -195,7 +200,27 @@ def page_bytes(frames, address):
     return int.from_bytes(data[20:24], "big")
 
 
-def print_case(port, link, case_dir, session, drop):
+def queue_pages(port, link, frames, pages):
+    for address, number, _ in pages:
+        port.write(REG_PAGE_ADDRESS, address)
+        port.write(REG_PAGE_BYTES, page_bytes(frames, address))
+        port.write(REG_PAGE_QUEUE, 1)
+        log(f"page {number} queued at {link.link.now() * 1e3:.3f} ms")
+
+
+def wait_events(link, kinds, numbers, since, limit):
+    """Wait until every number has an event of one of these kinds after event index since."""
+    waiting = set(numbers)
+    deadline = link.link.now() + limit
+    while waiting and link.link.now() < deadline:
+        link.poll(0.001)
+        for event in link.events[since:]:
+            if event[0] in kinds:
+                waiting.discard(event[1])
+    return waiting
+
+
+def print_case(port, link, case_dir, session, drop, core_reset):
     frames = read_frames(os.path.join(case_dir, "frames.bin"))
     pages = read_queue(os.path.join(case_dir, "queue.txt"))
     if drop:
@@ -207,20 +232,23 @@ def print_case(port, link, case_dir, session, drop):
     if drop and resends == 0:
         raise CheckError("a frame was dropped but nothing was sent again")
     events_before = len(link.events)
-    for address, number, _ in pages:
-        port.write(REG_PAGE_ADDRESS, address)
-        port.write(REG_PAGE_BYTES, page_bytes(frames, address))
-        port.write(REG_PAGE_QUEUE, 1)
-        log(f"page {number} queued at {link.link.now() * 1e3:.3f} ms")
+    queue_pages(port, link, frames, pages)
 
-    # Wait for a page-done or refusal event of every page
-    waiting = {number for _, number, _ in pages}
-    deadline = link.link.now() + 0.1
-    while waiting and link.link.now() < deadline:
-        link.poll(0.001)
-        for event in link.events[events_before:]:
-            if event[0] in (EVENT_PAGE_DONE, EVENT_REFUSED):
-                waiting.discard(event[1])
+    # Reset the core 1 ms into the page, then download again in a new session and queue again
+    if core_reset:
+        link.wait(0.001)
+        port.local_write(0x0004, 1)
+        log(f"core reset requested at {link.link.now() * 1e3:.3f} ms")
+        if wait_events(link, (1,), [0], events_before, 0.01):
+            raise CheckError("no core reset status event within 10 ms of the request")
+        session += 100
+        link.download(frames, session, 0x100 * session)
+        log(f"downloaded again in session {session} by {link.link.now() * 1e3:.3f} ms")
+        events_before = len(link.events)
+        queue_pages(port, link, frames, pages)
+
+    waiting = wait_events(link, (EVENT_PAGE_DONE, EVENT_REFUSED), [number for _, number, _ in pages],
+                          events_before, 0.1)
     if waiting:
         raise CheckError(f"pages {sorted(waiting)} without an outcome 100 ms after queueing")
     log(f"{os.path.basename(case_dir)} printed in {(link.link.now() - started) * 1e3:.3f} ms of simulated time")
@@ -287,6 +315,7 @@ def main():
     parser.add_argument("--expect", help="cases the testbench expects, if not those printed")
     parser.add_argument("--must-fail", action="store_true", help="pass only when the testbench fails the run")
     parser.add_argument("--drop", type=int, default=0, help="drop this host frame of the first download")
+    parser.add_argument("--core-reset", action="store_true", help="reset the core during the first case's page")
     parser.add_argument("--stall", action="store_true")
     parser.add_argument("--usb-reset", action="store_true")
     parser.add_argument("--trace", action="store_true")
@@ -314,7 +343,8 @@ def main():
         if args.trace:
             arm_trace(port)
         for index, name in enumerate(cases):
-            print_case(port, link, os.path.join(args.build, "cases", name), index + 1, args.drop if index == 0 else 0)
+            print_case(port, link, os.path.join(args.build, "cases", name), index + 1, args.drop if index == 0 else 0,
+                       args.core_reset and index == 0)
         if args.stall:
             check_stall(port)
         if args.trace:
