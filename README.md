@@ -60,6 +60,7 @@ the release notes. The run holds the band store's 64 block RAMs at the locations
 | `make utilisation` | Cells of every unit from a synthesis with the hierarchy kept, beside the estimates, from the routed netlist of a full run's seed (`PLACED=`, `doc/utilisation.rst`) | 10 min, most of it the hierarchical synthesis |
 | `make congestion SEED=n` | Router2 heatmaps of one seed and the overuse by unit, outside CI | 90 min |
 | `make -C tb/bandstore compare` | The band store against that of release 1.1 (929aae4, taken from git), cycle for cycle on random requests, and a Yosys equivalence proof of the line sequencer against release 1.1's, outside CI | 4 min |
+| `make -C tb/top socket_check` | The top-level testbench in socket mode against a minimal host of its own: a download with a dropped frame, a usb reset mid-command, a trace read-out against the probe record, three cases printed in turn, a register time-out, a core reset mid-page, and one run that must fail (`tb/top/README.rst`, section Socket mode), outside CI | 4 min on 3 cores (ac3b06b) |
 | `make -C tb/lib reset_equiv` | sby proof that every copy of the core reset's last stage asserts and releases with release 1.1's synchronizer, outside CI | 10 s |
 | `make cases` | Expands the full-size test cases from their manifests | 1 min |
 
