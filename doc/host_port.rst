@@ -91,35 +91,52 @@ domain is held in reset.
    :header-rows: 1
 
    * - Address
+     - Name
      - Access
      - Content
    * - 0x0000
+     - IDENTIFICATION
      - read
      - identification 0x524D4531
    * - 0x0004
+     - RESET_REQUEST
      - write
      - reset request: bit 0 core, 1 hyperram, 2 eth_tx, 3 eth_rx, 4 link_left,
        5 link_right, 6 usb. Reads as 0.
    * - 0x0008
+     - PORT_STATUS
      - read
      - status: [3:0] PLL locked (upper-left, upper-right, lower-left,
        lower-right), [4] RXC present, [5] RXC running for 100 us, [6] CLKOUT
        present, [7] CLKOUT running, [14:8] domain held in reset (same order as
        the reset request)
    * - 0x0010
+     - TRACE_CONTROL
      - read, write
-     - trace control. Write bit 0 to arm, bit 1 to force the trigger. Read [0]
-       armed, [1] triggered, [2] done, [3] wrapped.
+     - [0] armed, [1] triggered, [2] done, [3] wrapped. Write bit 0 to arm, bit 1 to
+       force the trigger.
    * - 0x0014
+     - TRACE_POST
      - read, write
      - [12:0] samples to keep after the trigger sample
-   * - 0x0018, 0x001C
+   * - 0x0018
+     - TRACE_MASK_LOW
      - read, write
-     - trigger mask bits [31:0] and [35:32]
-   * - 0x0020, 0x0024
+     - [31:0] trigger mask bits [31:0]
+   * - 0x001C
+     - TRACE_MASK_HIGH
      - read, write
-     - trigger value bits [31:0] and [35:32]
+     - [3:0] trigger mask bits [35:32]
+   * - 0x0020
+     - TRACE_VALUE_LOW
+     - read, write
+     - [31:0] trigger value bits [31:0]
+   * - 0x0024
+     - TRACE_VALUE_HIGH
+     - read, write
+     - [3:0] trigger value bits [35:32]
    * - 0x0028
+     - TRACE_ADDRESSES
      - read
      - [12:0] address of the trigger sample, [28:16] address after the last
        sample, both valid once done is set

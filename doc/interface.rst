@@ -661,33 +661,43 @@ An event in the same clock as a write that clears its bit stays set.
    :header-rows: 1
 
    * - Address
+     - Name
      - Counter
      - Cleared by
    * - 0x0400
+     - MAC_RX_FRAMES
      - Frames delivered to the core
      - eth_rx reset
    * - 0x0404
+     - MAC_FCS_ERRORS
      - FCS errors
      - eth_rx reset
    * - 0x0408
+     - MAC_LENGTH_ERRORS
      - Length errors
      - eth_rx reset
    * - 0x040C
+     - MAC_FILTERED
      - Frames filtered
      - eth_rx reset
    * - 0x0410
+     - MAC_RX_FIFO_DROPS
      - Frames dropped by the receive FIFO
      - eth_rx reset
    * - 0x0414
+     - MAC_TX_FRAMES
      - Frames sent
      - eth_tx reset
    * - 0x0418
+     - MAC_PAUSE_FRAMES
      - Pause frames sent
      - eth_tx reset
    * - 0x041C
+     - MAC_TX_UNDERRUNS
      - Transmit underruns
      - eth_tx reset
    * - 0x0420
+     - MAC_TX_DROPPED
      - Transmit frames dropped
      - core reset
 
@@ -797,6 +807,75 @@ core domain is held in reset. You reach them with the local register commands.
        once done is set
 
 Other local addresses read 0 and ignore writes.
+
+Trace probes
+~~~~~~~~~~~~
+
+Trace capture samples the 36 bits of ``trace_probe`` every core clock. Each probe is a
+handshake or state signal of ``rme_subsystem`` under its RTL name. The trigger mask and
+value registers use the same bit numbers.
+
+.. list-table:: Trace probes
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Bits
+     - Name
+     - Meaning
+   * - [35:28]
+     - ``lane_in_valid``
+     - The band fetcher offers an input word to decoder lane j (bit 28 + j)
+   * - [27:20]
+     - ``lane_in_ready``
+     - Decoder lane j takes an input word (bit 20 + j)
+   * - [19]
+     - ``page_valid``
+     - An admitted page is offered to the line sequencer and waits for top-of-form
+   * - [18]
+     - ``spoil_valid``
+     - A spoil request reaches the line sequencer
+   * - [17]
+     - ``page_done_valid``
+     - The line sequencer reports a page done
+   * - [16]
+     - ``left_line_valid``
+     - The line sequencer offers a line to the left link side
+   * - [15]
+     - ``right_line_valid``
+     - The line sequencer offers a line to the right link side
+   * - [14]
+     - ``left_line_sent``
+     - The left link side has sent a line
+   * - [13]
+     - ``right_line_sent``
+     - The right link side has sent a line
+   * - [12]
+     - ``rx_valid``
+     - The receive FIFO offers a word of a received frame to the download engine
+   * - [11]
+     - ``tx_valid``
+     - The download engine offers a word of an engine frame to the MAC
+   * - [10:8]
+     - ``hr_req_valid``
+     - HyperRAM request on port 0 (band fetcher), 1 (scheduler and walker) or 2 (downloads), port p in bit 8 + p
+   * - [7:5]
+     - ``hr_rd_valid``
+     - HyperRAM read data on port p in bit 5 + p. Bit 7 stays low, because the download port never reads.
+   * - [4]
+     - ``dir_busy``
+     - The directory is busy with a sweep or a clear
+   * - [3]
+     - ``session_active``
+     - A download session is active
+   * - [2]
+     - ``report_valid``
+     - A corrupt tile or mask report leaves the spoil unit
+   * - [1]
+     - ``refuse_valid``
+     - Admission refuses a page
+   * - [0]
+     - ``band_status_valid``
+     - The band fetcher reports the figures of a fetched band
 
 Where requests meet
 -------------------
