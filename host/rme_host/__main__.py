@@ -1,0 +1,6 @@
+# Command-line entry
+import sys
+
+from .cli import main
+
+sys.exit(main())
