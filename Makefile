@@ -7,10 +7,10 @@ RTL_SOURCES  := $(sort $(shell find rtl -name '*.v'))
 FPGA_SOURCES := $(sort $(shell find fpga -name '*.v'))
 UNIT_BENCHES := lib host link ethernet hyperram decoder merge bandstore scheduler spoil directory download registers
 
-.PHONY: ramlock ci lint model-test unit-tests top-tb xprop pins synth pack planted-bugs model full cases coverage netlist-smoke congestion utilisation
+.PHONY: host ramlock ci lint model-test unit-tests top-tb xprop pins synth pack planted-bugs model full cases coverage netlist-smoke congestion utilisation
 
 # Test command of CI
-ci: lint pins model-test unit-tests top-tb xprop synth pack ramlock planted-bugs
+ci: lint pins model-test unit-tests top-tb xprop synth pack ramlock planted-bugs host
 	@echo "PASS ci"
 
 lint:
@@ -68,6 +68,10 @@ ramlock: synth
 
 planted-bugs:
 	python3 scripts/plant_bugs.py check --work $(OUT)/planted
+
+# Host package: unit tests, its tables against the documents, imports with pyftdi (seconds)
+host:
+	$(MAKE) --no-print-directory -C host BUILD=$(abspath $(OUT)) ci
 
 # Line coverage of every unit testbench and the top-level short scenarios, outside CI.
 # A testbench that fails is reported after the coverage table and fails the target.
