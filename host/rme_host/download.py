@@ -12,6 +12,7 @@ ACKNOWLEDGE, REPLAY, REFUSED, STATUS = 0x81, 0x82, 0x83, 0x84
 EVENT_CORE_RESET, EVENT_PAGE_DONE, EVENT_CORRUPT, EVENT_ARRAY_LOST, EVENT_PAGE_REFUSED = 1, 2, 3, 4, 5
 
 HEADER_BYTES = 16
+MINIMUM_WAIT = 50e-6
 DATA_MAX = 1024
 ENGINE_MAC = bytes.fromhex("02524D450001")
 BROADCAST = bytes(6 * [0xFF])
@@ -347,7 +348,8 @@ class Sender:
                 sent = max(sent, following)
 
             # take engine frames until the resend time
-            wait = max(0.0, last_ack + self.resend - self.link.now())
+            # Wait a little at least, because a simulated clock moves only while we wait.
+            wait = max(MINIMUM_WAIT, last_ack + self.resend - self.link.now())
             received = self.link.receive(wait)
             while received is not None:
                 reply = parse_engine_frame(received)

@@ -63,6 +63,8 @@ class Engine:
         self.last_page = 0
         self.reset_after_frames = None
         self.reset_while_printing = False
+        self.drop_reset_status = False
+        self.stale_acknowledge = None
         self.accepted = 0
 
     def reply(self, kind, sequence, number=0, argument=0, data=b""):
@@ -87,7 +89,10 @@ class Engine:
             if entry["state"] == "loading":
                 entry["state"] = "free"
             entry["pins"] = 0
-        self.status(1)
+        if self.drop_reset_status:
+            self.status_count += 1
+        else:
+            self.status(1)
 
     def process(self, kind, number, argument, data):
         if kind == 1:
@@ -148,6 +153,9 @@ class Engine:
             else:
                 self.reply(0x81, self.expected, 0, self.refused_count)
             return
+        if self.stale_acknowledge is not None:
+            self.reply(0x81, self.expected + self.stale_acknowledge, 0, self.refused_count)
+            self.stale_acknowledge = None
         refusal = self.process(kind, number, argument, data)
         if refusal:
             self.refused_count += 1

@@ -90,6 +90,14 @@ class SenderSmoke(unittest.TestCase):
         self.assertNotEqual(session, 5)
         self.assertEqual(second.send(self.frames()), [])
 
+    def test_acknowledge_beyond_sent(self):
+        engine, _, link = fake_pair()
+        sender = download.Sender(link)
+        sender.open_session()
+        engine.stale_acknowledge = 1000
+        self.assertEqual(sender.send(self.frames()), [])
+        self.assertEqual(engine.accepted, len(self.frames()))
+
     def test_refusal_reported(self):
         engine, _, link = fake_pair()
         engine.refuse_objects = {402: 1}
@@ -152,7 +160,17 @@ class JobSmoke(unittest.TestCase):
         lines = []
         outcomes = jobs.print_case(HostPort(stream), download.Sender(link), SHORT, log=lines.append)
         self.assertEqual([outcome.kind for outcome in outcomes], ["printed"])
-        self.assertTrue(any("core reset" in line for line in lines))
+        self.assertTrue(any(line.startswith("core reset: new session") for line in lines))
+        self.assertFalse(any(line.startswith("core reset seen in EVENTS") for line in lines))
+
+    def test_core_reset_status_lost(self):
+        engine, stream, link = fake_pair()
+        engine.reset_while_printing = True
+        engine.drop_reset_status = True
+        lines = []
+        outcomes = jobs.print_case(HostPort(stream), download.Sender(link), SHORT, log=lines.append)
+        self.assertEqual([outcome.kind for outcome in outcomes], ["printed"])
+        self.assertTrue(any(line.startswith("core reset seen in EVENTS") for line in lines))
 
     def test_waiting(self):
         engine, stream, link = fake_pair()
