@@ -6,7 +6,7 @@ VENV   ?= $(BUILD)/host-venv
 DOC    ?= $(abspath ../doc)
 TABLES_OUT = $(BUILD)/host-tables
 
-.PHONY: ci test tables tables-check import-check venv
+.PHONY: ci test tables tables-check import-check venv rate
 
 ci: test tables-check import-check
 	@echo "PASS host ci"
@@ -39,3 +39,7 @@ import-check:
 	    echo "FAIL import-check: $(VENV) is missing, run make -C host venv"; exit 1; \
 	fi
 	$(VENV)/bin/python3 tools/import_check.py
+
+# Sender frame rate over a veth pair in a network namespace of its own, as root, outside CI
+rate:
+	$(PYTHON) tools/sender_rate.py
