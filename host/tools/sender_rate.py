@@ -86,6 +86,7 @@ def measure(interface: str, objects: int, object_bytes: int, rounds: int, window
           f"({1 / send:.0f} frames/s)", flush=True)
 
     # the whole protocol
+    rates = []
     for round_number in range(rounds):
         sender = download.Sender(link, window=window, timeout=2.0)
         sender.open_session()
@@ -95,21 +96,25 @@ def measure(interface: str, objects: int, object_bytes: int, rounds: int, window
         elapsed = time.perf_counter() - started
         cpu = time.process_time() - cpu
         rate = data_bytes / elapsed / 1e6
+        rates.append(rate)
         print(f"round {round_number + 1}: {len(frames)} frames in {elapsed * 1000:.1f} ms, "
               f"{len(frames) / elapsed:.0f} frames/s, {rate:.1f} MB/s of object data "
               f"({100 * rate / wire_rate:.1f}% of the wire), sender cpu {cpu / len(frames) * 1e6:.2f} us a frame, "
               f"{sender.resends} resends, "
               f"{sender.replays} replay requests, {len(refusals)} refused", flush=True)
     link.close()
+    rates.sort()
+    print(f"rate: median {rates[len(rates) // 2]:.1f} MB/s, least {rates[0]:.1f}, most {rates[-1]:.1f} over "
+          f"{rounds} rounds, against {wire_rate:.2f} MB/s on the wire", flush=True)
 
 
 def main() -> int:
     parser = argparse.ArgumentParser(description="Sender frame rate over a veth pair in a network namespace")
     parser.add_argument("--respond", metavar="IFACE", help=argparse.SUPPRESS)
     parser.add_argument("--send", metavar="IFACE", help=argparse.SUPPRESS)
-    parser.add_argument("--objects", type=int, default=64)
+    parser.add_argument("--objects", type=int, default=256)
     parser.add_argument("--object-bytes", type=int, default=16384)
-    parser.add_argument("--rounds", type=int, default=5)
+    parser.add_argument("--rounds", type=int, default=10)
     parser.add_argument("--window", type=int, default=32, help="frames unacknowledged (the protocol's is 32)")
     args = parser.parse_args()
     if args.respond:
