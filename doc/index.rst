@@ -45,6 +45,10 @@ documents after it are binding, and the unit documents give each unit's own desi
      - HyperRAM controller, arbiter and PHY
    * - :doc:`head_links`
      - Head link transmitters and LVDS outputs
+   * - :doc:`host_software`
+     - Host package and the ``rme-host`` tool: install, commands, exit codes
+   * - :doc:`bringup`
+     - First checks on a new board, in order
 
 .. toctree::
    :hidden:
@@ -67,3 +71,5 @@ documents after it are binding, and the unit documents give each unit's own desi
    ethernet
    hyperram
    head_links
+   host_software
+   bringup
