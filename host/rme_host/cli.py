@@ -80,8 +80,6 @@ class Transports:
         for transport in (self.stream, self.link):
             if transport is not None:
                 transport.close()
-                if transport is self.stream and self.link is self.stream:
-                    break
 
 
 def print_fields(value: int, register) -> None:

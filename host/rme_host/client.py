@@ -8,6 +8,9 @@ RESYNC_ZEROS = 8
 RESYNC_ATTEMPTS = 10
 RESYNC_SETTLE = 0.005
 
+# A simulated clock moves only while a call waits, so never wait for less than this.
+MINIMUM_WAIT = 1e-6
+
 
 class HostPortError(Exception):
     def __init__(self, status: int, message: str = ""):
@@ -45,7 +48,7 @@ class HostPort:
         response = b""
         while len(response) < expected:
             left = deadline - self.stream.now()
-            if left <= 0:
+            if left < MINIMUM_WAIT:
                 break
             response += self.stream.read(expected - len(response), left)
         if len(response) < expected:
@@ -106,13 +109,13 @@ class HostPort:
             received = b""
             while answer not in received:
                 left = deadline - self.stream.now()
-                if left <= 0:
+                if left < MINIMUM_WAIT:
                     break
                 received += self.stream.read(len(answer), left)
             if answer in received:
                 # Drop a second answer from an earlier attempt that the engine took late.
                 settle = self.stream.now() + RESYNC_SETTLE
-                while self.stream.now() < settle:
+                while settle - self.stream.now() >= MINIMUM_WAIT:
                     self.stream.read(4096, settle - self.stream.now())
                 self.stream.drain()
                 return

@@ -247,7 +247,7 @@ class Sender:
                     self.link.send(start)
                     self.frames_sent += 1
                     sent_at = now
-                frame = self.link.receive(max(0.0, sent_at + self.resend - self.link.now()))
+                frame = self.link.receive(max(MINIMUM_WAIT, sent_at + self.resend - self.link.now()))
                 reply = parse_engine_frame(frame) if frame else None
                 if reply is None:
                     continue
@@ -274,13 +274,13 @@ class Sender:
         deadline = self.link.now() + timeout
         while True:
             left = deadline - self.link.now()
-            frame = self.link.receive(max(0.0, left))
+            if left < MINIMUM_WAIT:
+                return
+            frame = self.link.receive(left)
             if frame is not None:
                 reply = parse_engine_frame(frame)
                 if reply is not None and reply.type == STATUS:
                     self._status(reply)
-            if self.link.now() >= deadline:
-                return
 
     def send(self, frames: list[DownloadFrame]) -> list[tuple[int, int]]:
         if self.session is None:

@@ -258,6 +258,9 @@ class PrintJob:
         self.sender.destination = read_engine_mac(self.port)
         self.log(f"{len(self.frames)} frames, {len(self.pages)} pages, engine {self.sender.destination.hex(':')}")
         self.download(self.frames)
+
+        # Events that came before the first page was queued are not this job's.
+        self.event_index = len(self.sender.events)
         self.to_queue = [index for index in range(len(self.pages)) if index not in self.outcomes]
         self.last_progress = self.now()
         next_check = self.now() + EVENTS_INTERVAL

@@ -143,6 +143,15 @@ class JobSmoke(unittest.TestCase):
             outcomes = jobs.print_case(port, download.Sender(link), SHORT, log=quiet)
             self.assertEqual([outcome.kind for outcome in outcomes], ["printed"])
 
+    def test_print_twice_one_sender(self):
+        engine, stream, link = fake_pair()
+        port = HostPort(stream)
+        sender = download.Sender(link)
+        for _ in range(2):
+            outcomes = jobs.print_case(port, sender, SHORT, log=quiet)
+            self.assertEqual([outcome.kind for outcome in outcomes], ["printed"])
+            self.assertIsNone(engine.printing)
+
     def test_refused_and_spoiled(self):
         engine, stream, link = fake_pair()
         engine.page_refusals = {1: (3, 2)}
