@@ -145,6 +145,7 @@ class JobSmoke(unittest.TestCase):
 
     def test_print_twice_one_sender(self):
         engine, stream, link = fake_pair()
+        engine.print_time = 0.05
         port = HostPort(stream)
         sender = download.Sender(link)
         for _ in range(2):
