@@ -12,7 +12,10 @@ prototype (PLLs, I/O cells, block RAM behind the SRAM macro ports, the USB host 
 trace capture) is under `fpga/`. The bit-exact C++ model is under `model/`, the
 testbenches and device models under `tb/`, the test cases under `tests/cases/`, the
 documents under `doc/` (start with `doc/index.rst`) and the record of every run that
-decided something under `runs/` (start with `runs/README.rst`).
+decided something under `runs/` (start with `runs/README.rst`). The host software,
+a Python package and the `rme-host` tool for downloads, print jobs, registers and
+trace capture, is under `host/` (`doc/host_software.rst`, and `doc/bringup.rst` for
+the first checks on a board).
 
 Release 2.0 is commit 84d4040. It is release 1.1 (929aae4) with spot-color
 knockout groups, two routing levers, the top-level tests that release 1.1 lacked and
@@ -42,7 +45,10 @@ of them on spot pages, and `ten_reports` as a listed known miss) and a four-stat
 of `rme_top` in Icarus, synthesizes and packs the whole design, applies the table of
 held band RAM locations to the packed netlist, and checks that each of the 11 planted
 bugs in `tests/planted_bugs.csv` is caught. Rows 6 to 11 were drawn from the lines
-that the knockout groups changed in the decoder and scheduler.
+that the knockout groups changed in the decoder and scheduler. Last, it runs the host
+package's unit tests, the check of its register and probe tables against the
+documents and its import check with the pinned pyftdi (`make -C host ci`, about 2 s,
+after `.ci/run` has made `build/host-venv` in about 7 s).
 
 To build the bitstream, run the full place and route (`fpga/flow/full_run.sh
 build/flow`, part of `make full`). It synthesizes once, places and routes seeds 1 to
