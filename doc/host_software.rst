@@ -218,8 +218,11 @@ Print jobs
 
 ``print`` reads the engine's MAC address from ``MAC_HIGH`` and ``MAC_LOW``, clears
 ``EVENTS`` bit 5, downloads the case and finds the pages in its page data by their
-headers. It then queues them in order while ``QUEUE_STATUS`` shows room, writing
-``PAGE_ADDRESS``, ``PAGE_BYTES`` and ``PAGE_QUEUE``, and reports each page as it ends:
+headers. An object refused as pinned, or a page refused as page busy, still belongs to
+a page that prints or has just ended, so the job sends that object or page again
+every 10 ms until it is taken or the job's time-out has passed. It then queues the
+pages in order while ``QUEUE_STATUS`` shows room, writing ``PAGE_ADDRESS``,
+``PAGE_BYTES`` and ``PAGE_QUEUE``, and reports each page as it ends:
 
 .. list-table:: Page outcomes
    :header-rows: 1

@@ -17,6 +17,7 @@ DATA_MAX = 1024
 ENGINE_MAC = bytes.fromhex("02524D450001")
 BROADCAST = bytes(6 * [0xFF])
 
+REFUSAL_PINNED, REFUSAL_NOT_LOADING, REFUSAL_RANGE, REFUSAL_PAGE_BUSY, REFUSAL_FORMAT = 1, 2, 3, 4, 5
 REFUSAL_REASONS = {1: "pinned", 2: "not loading", 3: "range", 4: "page busy", 5: "format"}
 EVENT_NAMES = {
     EVENT_CORE_RESET: "core reset",

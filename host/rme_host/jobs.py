@@ -6,7 +6,8 @@ from dataclasses import dataclass, field
 from .client import HostPort
 from .codec import TRACE_SAMPLES
 from .download import (EVENT_ARRAY_LOST, EVENT_CORE_RESET, EVENT_CORRUPT, EVENT_PAGE_DONE, EVENT_PAGE_REFUSED,
-                       PAGE_DATA, REFUSAL_REASONS, CoreResetSeen, DownloadFrame, Sender, frames_from_case)
+                       PAGE_DATA, REFUSAL_PAGE_BUSY, REFUSAL_PINNED, REFUSAL_REASONS, CoreResetSeen, DownloadFrame,
+                       Sender, frame_units, frames_from_case)
 from .probes import PROBES
 from .registers import REGISTERS
 
@@ -16,6 +17,7 @@ CORE_PERIOD_NS = 20.0
 TRACE_CHUNK = 2048
 POLL_INTERVAL = 0.005
 EVENTS_INTERVAL = 0.05
+BUSY_RETRY = 0.01
 
 SPOIL_REASONS = {
     1: "corrupt tile",
@@ -150,28 +152,45 @@ class PrintJob:
         self.last_progress = self.now()
         self.log(describe_outcome(outcome))
 
-    def download(self, frames: list[DownloadFrame]) -> None:
-        # Open a new session and send again what a core reset lost, as often as it happens.
-        while True:
+    def download(self, indices: list[int]) -> None:
+        # Send again what a core reset lost, and objects and pages that were pinned or busy.
+        units = frame_units(self.frames)
+        began = self.now()
+        refused: dict[int, int] = {}
+        while indices:
             try:
                 if self.sender.session is None:
                     self.sender.open_session()
                     self.log(f"session {self.sender.session} open")
-                refusals = self.sender.send(frames)
-                break
+                refusals = self.sender.send([self.frames[index] for index in indices])
             except CoreResetSeen as reset:
-                self.log(f"core reset during the download, {len(reset.pending)} of {len(frames)} frames to send again")
-                frames = [frames[index] for index in reset.pending]
+                self.log(f"core reset during the download, {len(reset.pending)} of {len(indices)} frames to send again")
+                indices = [indices[position] for position in reset.pending]
                 self.resets_seen = self.sender.core_resets
-        for index, reason in refusals:
-            frame = frames[index]
-            self.log(f"refused: {frame.describe()}, reason {reason} ({REFUSAL_REASONS.get(reason, 'unknown')})")
+                continue
+            for index in indices:
+                refused.pop(index, None)
+            for position, reason in refusals:
+                refused[indices[position]] = reason
+            self.log(f"download: {len(indices)} frames, {len(refusals)} refused, {self.sender.frames_sent} sent "
+                     f"in all, {self.sender.resends} resends, {self.sender.replays} replay requests")
+
+            busy = {units[indices[position]] for position, reason in refusals
+                    if reason in (REFUSAL_PINNED, REFUSAL_PAGE_BUSY)}
+            if not busy or self.now() - began > self.timeout:
+                break
+            self.log(f"{len(busy)} objects or pages pinned or busy, sent again in {BUSY_RETRY * 1000:g} ms")
+            self.sender.poll(BUSY_RETRY)
+            indices = [index for index in indices if units[index] in busy]
+
+        for index, reason in sorted(refused.items()):
+            frame = self.frames[index]
+            text = REFUSAL_REASONS.get(reason, "unknown")
+            self.log(f"refused: {frame.describe()}, reason {reason} ({text})")
             for page_index, page in enumerate(self.pages):
-                if page_index not in self.outcomes and any(self.frames[member] is frame for member in page.frames):
+                if page_index not in self.outcomes and index in page.frames:
                     self.end(page_index, PageOutcome(page.number, "refused", cause=reason,
-                                                     detail=f"page data refused ({REFUSAL_REASONS.get(reason, 'unknown')})"))
-        self.log(f"download done: {len(frames)} frames, {self.sender.frames_sent} sent, {self.sender.resends} resends, "
-                 f"{self.sender.replays} replay requests, {len(refusals)} refused")
+                                                     detail=f"page data refused ({text})"))
 
     def queue_pages(self) -> None:
         while self.to_queue:
@@ -199,7 +218,7 @@ class PrintJob:
         self.port.write("EVENTS", 1 << EVENT_BITS["core_reset"])
         if lost_everything:
             self.log("HyperRAM array lost: downloading every object and page again")
-            self.download(self.frames)
+            self.download(list(range(len(self.frames))))
         else:
             self.sender.open_session()
             self.log(f"session {self.sender.session} open")
@@ -257,7 +276,7 @@ class PrintJob:
         self.port.write("EVENTS", 1 << EVENT_BITS["core_reset"])
         self.sender.destination = read_engine_mac(self.port)
         self.log(f"{len(self.frames)} frames, {len(self.pages)} pages, engine {self.sender.destination.hex(':')}")
-        self.download(self.frames)
+        self.download(list(range(len(self.frames))))
 
         # Events that came before the first page was queued are not this job's.
         self.event_index = len(self.sender.events)

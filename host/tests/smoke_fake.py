@@ -53,6 +53,7 @@ class Engine:
         self.drop_refused = set()
         self.refused_sent = 0
         self.refuse_objects = {}
+        self.refuse_until = float("inf")
         self.page_refusals = {}
         self.page_spoils = {}
         self.queue = []
@@ -100,7 +101,7 @@ class Engine:
         if kind in (2, 3, 4, 5):
             entry = self.objects.setdefault(number, {"state": "free", "pins": 0, "base": 0, "size": 0})
             if kind == 2:
-                if entry["pins"] or self.refuse_objects.get(number) == 1:
+                if entry["pins"] or (self.refuse_objects.get(number) == 1 and self.clock.time < self.refuse_until):
                     return 1
                 entry.update(state="loading", base=argument, size=int.from_bytes(data[:4], "big"))
             elif kind == 3:

@@ -153,6 +153,17 @@ class JobSmoke(unittest.TestCase):
             self.assertEqual([outcome.kind for outcome in outcomes], ["printed"])
             self.assertIsNone(engine.printing)
 
+    def test_pinned_object_sent_again(self):
+        engine, stream, link = fake_pair()
+        engine.refuse_objects = {402: 1}
+        engine.refuse_until = 0.03
+        lines = []
+        outcomes = jobs.print_case(HostPort(stream), download.Sender(link), SHORT, log=lines.append)
+        self.assertEqual([outcome.kind for outcome in outcomes], ["printed"])
+        self.assertTrue(any("pinned or busy" in line for line in lines))
+        self.assertFalse(any(line.startswith("refused") for line in lines))
+        self.assertEqual(engine.objects[402]["state"], "resident")
+
     def test_refused_and_spoiled(self):
         engine, stream, link = fake_pair()
         engine.page_refusals = {1: (3, 2)}
