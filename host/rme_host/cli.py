@@ -92,16 +92,16 @@ def print_fields(value: int, register) -> None:
 
 def lookup(name: str, local: bool):
     table = LOCAL_REGISTERS if local else REGISTERS
-    upper = name.upper()
-    if upper in table:
-        return table[upper]
+    if name.upper() in table:
+        register = table[name.upper()]
+        return register, register.address
     try:
         address = int(name, 0)
     except ValueError:
         raise UsageError(f"unknown {'local ' if local else ''}register '{name}'") from None
     for register in table.values():
         if register.address == address:
-            return register
+            return register, address
     return None, address
 
 
@@ -137,29 +137,25 @@ def command_clocks(args, transports) -> int:
 
 
 def command_read(args, transports) -> int:
-    register = lookup(args.register, args.local)
+    register, address = lookup(args.register, args.local)
     port = transports.port()
-    if isinstance(register, tuple):
-        address = register[1]
-        value = port.local_read(address) if args.local else port.read(address)
+    value = port.local_read(address) if args.local else port.read(address)
+    if register is None:
         say(f"0x{address:04X} 0x{value:08X}")
-        return EXIT_DONE
-    value = port.local_read(register.address) if args.local else port.read(register.address)
-    say(f"{register.name} 0x{value:08X}")
-    print_fields(value, register)
+    else:
+        say(f"{register.name} 0x{value:08X}")
+        print_fields(value, register)
     return EXIT_DONE
 
 
 def command_write(args, transports) -> int:
-    register = lookup(args.register, args.local)
-    address = register[1] if isinstance(register, tuple) else register.address
-    name = f"0x{address:04X}" if isinstance(register, tuple) else register.name
+    register, address = lookup(args.register, args.local)
     port = transports.port()
     if args.local:
         port.local_write(address, args.value)
     else:
         port.write(address, args.value)
-    say(f"{name} <- 0x{args.value:08X}")
+    say(f"{register.name if register else f'0x{address:04X}'} <- 0x{args.value:08X}")
     return EXIT_DONE
 
 

@@ -1,11 +1,13 @@
 # Smoke checks against the fake engine
+import contextlib
+import io
 import os
 import tempfile
 import unittest
 
 from smoke_fake import fake_pair
 
-from rme_host import codec, download, jobs
+from rme_host import cli, codec, download, jobs
 from rme_host.client import HostPort, HostPortError, HostPortTimeout
 from rme_host.codec import CodecError
 
@@ -214,6 +216,54 @@ class JobSmoke(unittest.TestCase):
             self.assertIn("$var wire 8 ", text)
             self.assertIn("lane_in_valid", text)
             self.assertIn(f"#{trace.trigger_index * 20}\n", text)
+
+
+class CommandSmoke(unittest.TestCase):
+    def run_tool(self, engine_setup, *arguments):
+        engine, stream, link = fake_pair()
+        engine_setup(engine, stream)
+        original = cli.Transports
+
+        class FakeTransports(original):
+            def port(self):
+                return HostPort(stream, self.port_timeout)
+
+            def frame_link(self):
+                return link
+
+        cli.Transports = FakeTransports
+        output = io.StringIO()
+        try:
+            with contextlib.redirect_stdout(output), contextlib.redirect_stderr(output):
+                code = cli.main(list(arguments))
+        finally:
+            cli.Transports = original
+        return code, output.getvalue()
+
+    def test_exit_codes(self):
+        def nothing(engine, stream):
+            pass
+
+        def refuse(engine, stream):
+            engine.page_refusals = {1: (9, 3)}
+
+        def stall(engine, stream):
+            stream.stall_next = True
+
+        def corrupt(engine, stream):
+            stream.corrupt_next = True
+
+        self.assertEqual(self.run_tool(nothing, "id")[0], 0)
+        self.assertEqual(self.run_tool(nothing, "print", SHORT)[0], 0)
+        self.assertEqual(self.run_tool(refuse, "print", SHORT)[0], 1)
+        self.assertEqual(self.run_tool(nothing, "read", "NO_SUCH_REGISTER")[0], 2)
+        self.assertEqual(self.run_tool(nothing, "print", "/no/such/case")[0], 2)
+        self.assertEqual(self.run_tool(stall, "read", "STATUS")[0], 3)
+        self.assertEqual(self.run_tool(stall, "--port-timeout", "0.01", "read", "STATUS")[0], 3)
+        self.assertEqual(self.run_tool(corrupt, "id")[0], 4)
+        code, text = self.run_tool(nothing, "read", "QUEUE_STATUS")
+        self.assertEqual(code, 0)
+        self.assertIn("queue full", text)
 
 
 if __name__ == "__main__":
