@@ -6,7 +6,7 @@ VENV   ?= $(BUILD)/host-venv
 DOC    ?= $(abspath ../doc)
 TABLES_OUT = $(BUILD)/host-tables
 
-.PHONY: ci test tables tables-check import-check venv rate
+.PHONY: ci test tables tables-check import-check venv rate transcripts
 
 ci: test tables-check import-check
 	@echo "PASS host ci"
@@ -43,3 +43,20 @@ import-check:
 # Sender frame rate over a veth pair in a network namespace of its own, as root, outside CI
 rate:
 	$(PYTHON) tools/sender_rate.py
+
+# The co-simulation runs whose transcripts the host software and bring-up guides show,
+# outside CI, about four minutes after make -C tb/top socket_build
+TRANSCRIPTS = $(BUILD)/host-transcripts
+
+transcripts:
+	@mkdir -p $(TRANSCRIPTS)
+	cd .. && $(PYTHON) host/tools/cosim_transcript.py --name tr_bringup --cases short \
+	    "0:id" "0:clocks" "0:read STATUS" "0:read MAC_RX_FRAMES" "0:read HYPERRAM_STATUS" \
+	    "0:download tests/cases/short" "0:read ACCEPTED" "0:read MAC_RX_FRAMES" \
+	    "0:trace --mask 0x80000 --value 0x80000 --post 4096 --arm-only" "0:print tests/cases/short" \
+	    "0:read LINES_SENT" "0:read MAX_LATENCY" \
+	    "0:trace --read-only --vcd $(TRANSCRIPTS)/page.vcd" > $(TRANSCRIPTS)/bringup.txt 2>&1 & \
+	cd .. && $(PYTHON) host/tools/cosim_transcript.py --name tr_budget --cases budget_over \
+	    "1:print build/toptb/cases/budget_over" "0:events" > $(TRANSCRIPTS)/budget.txt 2>&1; \
+	status=$$?; wait $$! || status=1; \
+	tail -n 3 $(TRANSCRIPTS)/bringup.txt $(TRANSCRIPTS)/budget.txt; exit $$status

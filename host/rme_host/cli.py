@@ -39,10 +39,10 @@ def mac_address(text: str) -> bytes:
 
 
 class Transports:
-    def __init__(self, args):
+    def __init__(self, args, connection=None):
         self.args = args
-        self.stream = None
-        self.link = None
+        self.stream, self.link = connection if connection else (None, None)
+        self.shared = connection is not None
         self.port_timeout = args.port_timeout
 
     def open_sim(self):
@@ -51,7 +51,9 @@ class Transports:
             self.stream, self.link = connect(self.args.sim)
 
     def port(self) -> HostPort:
-        if self.args.sim:
+        if self.shared:
+            pass
+        elif self.args.sim:
             self.open_sim()
         elif self.stream is None:
             from .transport import Ft232hStream
@@ -65,7 +67,9 @@ class Transports:
         return HostPort(self.stream, self.port_timeout)
 
     def frame_link(self):
-        if self.args.sim:
+        if self.shared:
+            pass
+        elif self.args.sim:
             self.open_sim()
         elif self.link is None:
             if not self.args.eth:
@@ -75,6 +79,8 @@ class Transports:
         return self.link
 
     def close(self):
+        if self.shared:
+            return
         if self.args.finish and self.stream is not None and hasattr(self.stream, "finish"):
             say(self.stream.finish().rstrip())
         for transport in (self.stream, self.link):
@@ -241,9 +247,17 @@ def command_events(args, transports) -> int:
 
 
 def command_trace(args, transports) -> int:
+    if args.arm_only and args.read_only:
+        raise UsageError("give --arm-only or --read-only, not both")
+    if not args.arm_only and not args.vcd:
+        raise UsageError("--vcd FILE is needed unless --arm-only is given")
     port = transports.port()
-    say(f"trace: mask 0x{args.mask:09X}, value 0x{args.value:09X}, {args.post} samples after the trigger")
-    trace = jobs.capture_trace(port, args.mask, args.value, args.post, timeout=args.timeout, force=args.force)
+    if not args.read_only:
+        jobs.arm_trace(port, args.mask, args.value, args.post, force=args.force)
+        say(f"trace armed: mask 0x{args.mask:09X}, value 0x{args.value:09X}, {args.post} samples after the trigger")
+        if args.arm_only:
+            return EXIT_DONE
+    trace = jobs.read_trace(port, timeout=args.timeout)
     say(f"trace: {len(trace.samples)} samples, trigger at sample {trace.trigger_index}, "
         f"{'wrapped' if trace.wrapped else 'not wrapped'}")
     jobs.write_vcd(trace, args.vcd)
@@ -317,21 +331,26 @@ def parser() -> argparse.ArgumentParser:
 
     command = commands.add_parser("trace", help="capture a trace and write a VCD",
                                   description="Arm trace capture, wait for the trigger and the samples after it, "
-                                              "read all samples and write them as a VCD.")
+                                              "read all samples and write them as a VCD. With --arm-only the "
+                                              "tool only arms, so that another command can run before "
+                                              "trace --read-only reads the capture.")
     command.add_argument("--mask", type=number, default=0, metavar="M", help="trigger mask, 36 bits (default 0)")
     command.add_argument("--value", type=number, default=0, metavar="V", help="trigger value, 36 bits (default 0)")
     command.add_argument("--post", type=number, default=4096, metavar="N",
                          help="samples kept after the trigger, 0 to 8,191 (default 4,096)")
-    command.add_argument("--vcd", required=True, metavar="FILE")
+    command.add_argument("--vcd", metavar="FILE", help="VCD to write")
     command.add_argument("--force", action="store_true", help="force the trigger once armed")
+    command.add_argument("--arm-only", action="store_true", help="arm and return")
+    command.add_argument("--read-only", action="store_true", help="wait for done and read a capture armed before")
     command.add_argument("--timeout", type=float, default=1.0, metavar="S", help="wait for done (default 1)")
     command.set_defaults(run=command_trace)
     return top
 
 
-def main(argv: list[str] | None = None) -> int:
+def main(argv: list[str] | None = None, connection=None) -> int:
+    # A caller that runs several commands on one testbench passes its own (stream, link).
     args = parser().parse_args(argv)
-    transports = Transports(args)
+    transports = Transports(args, connection)
     try:
         return args.run(args, transports)
     except UsageError as error:

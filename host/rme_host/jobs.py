@@ -340,8 +340,7 @@ def events(port: HostPort) -> list[tuple[int, list[int]]]:
     return found
 
 
-def capture_trace(port: HostPort, mask: int, value: int, post: int, timeout: float = 1.0,
-                  force: bool = False) -> Trace:
+def arm_trace(port: HostPort, mask: int, value: int, post: int, force: bool = False) -> None:
     if not 0 <= post < TRACE_SAMPLES or mask >> 36 or value >> 36:
         raise ValueError("mask and value are 36 bits and post is below 8,192")
 
@@ -355,6 +354,8 @@ def capture_trace(port: HostPort, mask: int, value: int, post: int, timeout: flo
     if force:
         port.local_write("TRACE_CONTROL", 2)
 
+
+def read_trace(port: HostPort, timeout: float = 1.0) -> Trace:
     deadline = port.stream.now() + timeout
     while True:
         control = port.local_read("TRACE_CONTROL")
@@ -370,13 +371,19 @@ def capture_trace(port: HostPort, mask: int, value: int, post: int, timeout: flo
     if wrapped:
         first, count = end, TRACE_SAMPLES
     else:
-        first, count = 0, end
+        first, count = 0, end or TRACE_SAMPLES
     samples = []
     while len(samples) < count:
         chunk = min(TRACE_CHUNK, count - len(samples))
         samples += port.trace_read((first + len(samples)) % TRACE_SAMPLES, chunk)
     trigger_index = (trigger - first) % TRACE_SAMPLES
     return Trace(samples, trigger_index, CORE_PERIOD_NS, wrapped)
+
+
+def capture_trace(port: HostPort, mask: int, value: int, post: int, timeout: float = 1.0,
+                  force: bool = False) -> Trace:
+    arm_trace(port, mask, value, post, force)
+    return read_trace(port, timeout)
 
 
 def write_vcd(trace: Trace, path: str) -> None:
