@@ -45,7 +45,8 @@ rate:
 	$(PYTHON) tools/sender_rate.py
 
 # The co-simulation runs whose transcripts the host software and bring-up guides show,
-# outside CI, about four minutes after make -C tb/top socket_build
+# outside CI, about four minutes after make -C tb/top socket_build (the VCD goes to
+# build/page.vcd of the repository)
 TRANSCRIPTS = $(BUILD)/host-transcripts
 
 transcripts:
@@ -55,7 +56,7 @@ transcripts:
 	    "0:download tests/cases/short" "0:read ACCEPTED" "0:read MAC_RX_FRAMES" \
 	    "0:trace --mask 0x80000 --value 0x80000 --post 4096 --arm-only" "0:print tests/cases/short" \
 	    "0:read LINES_SENT" "0:read MAX_LATENCY" \
-	    "0:trace --read-only --vcd $(TRANSCRIPTS)/page.vcd" > $(TRANSCRIPTS)/bringup.txt 2>&1 & \
+	    "0:trace --read-only --vcd build/page.vcd" > $(TRANSCRIPTS)/bringup.txt 2>&1 & \
 	cd .. && $(PYTHON) host/tools/cosim_transcript.py --name tr_budget --cases budget_over \
 	    "1:print build/toptb/cases/budget_over" "0:events" > $(TRANSCRIPTS)/budget.txt 2>&1; \
 	status=$$?; wait $$! || status=1; \
