@@ -2,23 +2,31 @@ Board bring-up
 ==============
 
 This guide gives the first checks on a new board, in the order in which each one
-depends on the one before. Every check is one ``rme-host`` command (Host software).
-The output shown is that of the same command against the top-level testbench in
-socket mode, so it is what a healthy board must give, except where a figure depends
-on the board. Each check then lists what a different output points to.
+depends on the one before. Every check is one or two ``rme-host`` commands (Host
+software). The output shown is that of the same commands against the top-level
+testbench in socket mode, so it is what a healthy board must give, except where a
+figure depends on the board. Each check then lists what a different output points to.
+
+The transcripts come from one testbench run of ``make -C host transcripts`` on commit
+0a5163a, which passed with every line of the page compared with the model. There the
+tool runs with ``--sim DIR``. On a board you leave that out, because the FT232H is the
+default, and add ``--eth IFACE`` (the host interface that the engine is on) to
+``download`` and ``print``. The line in brackets is added by the transcript tool, with
+the exit code and the simulated time at the end of the command.
 
 Load the bitstream, connect the FT232H and the engine's Ethernet port to the host,
 and keep the press (encoder trigger and top-of-form) disconnected until the first
-page. In the commands below ``eth1`` stands for the host interface that the engine is
-on.
+page.
 
 Identification and the USB link
 -------------------------------
 
 .. code-block:: text
 
-   $ host/rme-host id
-   [co-simulation transcript pending]
+   $ host/rme-host --sim DIR id
+   host port identification 0x524D4531
+   core ID 0x524D4501
+   [exit 0, simulated time 2.165 ms]
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +57,16 @@ PLL lock and clock status
 
 .. code-block:: text
 
-   $ host/rme-host clocks
-   [co-simulation transcript pending]
+   $ host/rme-host --sim DIR clocks
+   PORT_STATUS 0x000000FF
+     PLL upper-left   locked
+     PLL upper-right  locked
+     PLL lower-left   locked
+     PLL lower-right  locked
+     RXC              present, running for 100 us
+     CLKOUT           present, running
+     held in reset    none
+   [exit 0, simulated time 3.165 ms]
 
 .. list-table::
    :header-rows: 1
@@ -74,12 +90,24 @@ PHY link and RXC
 
 .. code-block:: text
 
-   $ host/rme-host read STATUS
-   $ host/rme-host read MAC_RX_FRAMES
-   [co-simulation transcript pending]
+   $ host/rme-host --sim DIR read STATUS
+   STATUS 0x0000001A
+     [0]           0  Session active
+     [1]           1  Waiting for a session start (set after a core reset)
+     [2]           0  Directory busy with a sweep or a clear
+     [3]           1  Ethernet link up (MDIO)
+     [4]           1  HyperRAM ready
+     [5]           0  A page is printing
+     [6]           0  A page is admitted
+     [9:8]         0  Pages queued for admission, as QUEUE_STATUS [1:0]
+   [exit 0, simulated time 4.166 ms]
+   $ host/rme-host --sim DIR read MAC_RX_FRAMES
+   MAC_RX_FRAMES 0x00000000
+   [exit 0, simulated time 5.166 ms]
 
-``STATUS`` bit 3 is the link bit that the MDIO poller reads from the PHY. Send a few
-frames from the host (the first download below does so) and read the MAC counters.
+``STATUS`` bit 3 is the link bit that the MDIO poller reads from the PHY, and bit 1
+shows that the engine waits for its first session start. Send a few frames from the
+host (the first download below does so) and read the MAC counters again.
 
 .. list-table::
    :header-rows: 1
@@ -102,8 +130,16 @@ HyperRAM start-up
 
 .. code-block:: text
 
-   $ host/rme-host read HYPERRAM_STATUS
-   [co-simulation transcript pending]
+   $ host/rme-host --sim DIR read HYPERRAM_STATUS
+   HYPERRAM_STATUS 0x72640701
+     [0]           1  Ready
+     [1]           0  Start-up failed three times (reads then report errors)
+     [2]           0  A burst with doubled latency was seen since the last core reset
+     [3]           0  A response entry was dropped (only a core reset can cause it)
+     [11:8]        7  Read round trip in 5 ns beats
+     [23:16]     100  Capture phase chosen at start-up: [23] second slot, [22:16] delay tap
+     [31:24]     114  Eye width in taps
+   [exit 0, simulated time 6.167 ms]
 
 The PHY reports the device ready 152 us after its first clock, and the start-up
 takes about 146 us more (HyperRAM controller and PHY, section Start-up). The round
@@ -130,9 +166,16 @@ A first download
 
 .. code-block:: text
 
-   $ host/rme-host --eth eth1 download tests/cases/short
-   $ host/rme-host read ACCEPTED
-   [co-simulation transcript pending]
+   $ host/rme-host --sim DIR download tests/cases/short
+   session 50090 open from sequence 0x1953CFDA
+   download done: 56 frames, 57 sent, 0 resends, 0 replay requests, 0 refused
+   [exit 0, simulated time 6.586 ms]
+   $ host/rme-host --sim DIR read ACCEPTED
+   ACCEPTED 0x00000039
+   [exit 0, simulated time 7.586 ms]
+   $ host/rme-host --sim DIR read MAC_RX_FRAMES
+   MAC_RX_FRAMES 0x00000039
+   [exit 0, simulated time 8.587 ms]
 
 .. list-table::
    :header-rows: 1
@@ -159,8 +202,21 @@ signals. Then print the short case, whose two bands make one 16-line page:
 
 .. code-block:: text
 
-   $ host/rme-host --eth eth1 print tests/cases/short
-   [co-simulation transcript pending]
+   $ host/rme-host --sim DIR print tests/cases/short
+   case short
+   56 frames, 1 pages, engine 02:52:4d:45:00:01
+   session 9086 open
+   download: 56 frames, 0 refused, 57 sent in all, 0 resends, 0 replay requests
+   queued page 1 at 0x00C000, 700 bytes, 2 bands
+   page 1 printed
+   1 of 1 pages printed
+   [exit 0, simulated time 27.012 ms]
+   $ host/rme-host --sim DIR read LINES_SENT
+   LINES_SENT 0x00000010
+   [exit 0, simulated time 28.013 ms]
+   $ host/rme-host --sim DIR read MAX_LATENCY
+   MAX_LATENCY 0x000002CB
+   [exit 0, simulated time 29.013 ms]
 
 .. list-table::
    :header-rows: 1
@@ -190,13 +246,21 @@ A first trace
 
 .. code-block:: text
 
-   $ host/rme-host trace --mask 0x80000 --value 0x80000 --post 4096 --vcd page.vcd
-   [co-simulation transcript pending]
+   $ host/rme-host --sim DIR trace --mask 0x80000 --value 0x80000 --post 4096 --arm-only
+   trace armed: mask 0x000080000, value 0x000080000, 4096 samples after the trigger
+   [exit 0, simulated time 14.589 ms]
+   $ host/rme-host --sim DIR trace --read-only --vcd build/page.vcd
+   trace: 8192 samples, trigger at sample 4095, wrapped
+   trace: build/page.vcd written
+   [exit 0, simulated time 37.478 ms]
 
-The mask and value above trigger on ``page_valid`` (bit 19), so arm the trace and then
-print a page. Open the VCD in a waveform viewer and check that the lane handshakes,
-the HyperRAM requests and the line handshakes of both sides follow each other as in
-simulation.
+The mask and value trigger on ``page_valid`` (bit 19), which is high for one clock
+when the line sequencer takes an admitted page at top-of-form. The first command only
+arms the capture, the page is then printed as in the check above, and the second
+command waits for done and reads the 8,192 samples, 4,095 before the trigger and
+4,096 from it on. Open the VCD in a waveform viewer and check that the HyperRAM
+requests, the lane handshakes and the line handshakes of both sides follow the page
+start as in simulation.
 
 .. list-table::
    :header-rows: 1
@@ -210,6 +274,9 @@ simulation.
    * - Done at once with the trigger at sample 0
      - The mask was zero or the settings were lost to a usb reset, so the first
        sample triggered.
+   * - Not wrapped, with fewer samples
+     - The trigger came before the ring was full once, which is normal for a trigger
+       soon after arming.
 
 What only a board can show
 --------------------------

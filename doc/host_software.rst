@@ -118,7 +118,9 @@ Every command has its own ``--help``.
      - Reads ``EVENTS`` and the registers of the last page, refusal and corrupt
        report.
    * - ``trace --mask M --value V --post N --vcd FILE [--force]``
-     - Captures a trace and writes it as a VCD.
+     - Captures a trace and writes it as a VCD. ``--arm-only`` arms and returns, and
+       ``--read-only --vcd FILE`` reads that capture later, so that a page can print
+       in between.
 
 .. list-table:: Exit codes
    :header-rows: 1
@@ -143,20 +145,79 @@ Every command has its own ``--help``.
 Examples
 --------
 
-The transcripts below come from the co-simulation, where the tool runs against the
-top-level testbench in socket mode.
+The transcripts below come from the co-simulation: ``make -C host transcripts`` on
+commit 0a5163a ran the commands one after another on one run of the top-level
+testbench in socket mode, which compared every line of the printed page with the
+model and passed. ``DIR`` stands for the socket folder. The line in brackets after
+each command is not printed by ``rme-host``. The transcript tool adds it with the
+exit code and the simulated time at the end of the command.
 
 .. code-block:: text
 
-   [co-simulation transcript of id and clocks pending]
+   $ host/rme-host --sim DIR id
+   host port identification 0x524D4531
+   core ID 0x524D4501
+   [exit 0, simulated time 2.165 ms]
+   $ host/rme-host --sim DIR clocks
+   PORT_STATUS 0x000000FF
+     PLL upper-left   locked
+     PLL upper-right  locked
+     PLL lower-left   locked
+     PLL lower-right  locked
+     RXC              present, running for 100 us
+     CLKOUT           present, running
+     held in reset    none
+   [exit 0, simulated time 3.165 ms]
+
+The short case downloads 56 frames and prints one 16-line page:
 
 .. code-block:: text
 
-   [co-simulation transcript of print tests/cases/short pending]
+   $ host/rme-host --sim DIR print tests/cases/short
+   case short
+   56 frames, 1 pages, engine 02:52:4d:45:00:01
+   session 9086 open
+   download: 56 frames, 0 refused, 57 sent in all, 0 resends, 0 replay requests
+   queued page 1 at 0x00C000, 700 bytes, 2 bands
+   page 1 printed
+   1 of 1 pages printed
+   [exit 0, simulated time 27.012 ms]
+
+Every page of ``budget_over`` is just over one budget in band 2, so admission
+refuses each of them and the tool exits with 1. ``EVENTS`` bit 4 is set once after
+power-up, because the HyperRAM start-up finds the device reset.
 
 .. code-block:: text
 
-   [co-simulation transcript of print tests/cases/budget_over pending]
+   $ host/rme-host --sim DIR print build/toptb/cases/budget_over
+   case budget_over
+   233 frames, 5 pages, engine 02:52:4d:45:00:01
+   session 46525 open
+   download: 233 frames, 0 refused, 234 sent in all, 0 resends, 0 replay requests
+   queued page 1 at 0x007000, 736 bytes, 3 bands
+   queued page 2 at 0x007300, 6252 bytes, 3 bands
+   queued page 3 at 0x008C00, 48212 bytes, 3 bands
+   queued page 4 at 0x014900, 54384 bytes, 3 bands
+   queued page 5 at 0x021E00, 83176 bytes, 3 bands
+   page 1 refused: admission reason 3 (lane cycle budget), band or record 2
+   page 2 refused: admission reason 4 (placement budget), band or record 2
+   page 3 refused: admission reason 5 (burst budget), band or record 2
+   page 4 refused: admission reason 6 (byte budget), band or record 2
+   page 5 refused: admission reason 7 (clock budget), band or record 2
+   0 of 5 pages printed
+   [exit 1, simulated time 30.049 ms]
+   $ host/rme-host --sim DIR events
+   EVENTS 0x00000014
+     [0]           0  A page ends (page-done)
+     [1]           0  A page ends spoiled
+     [2]           1  A page is refused at admission
+     [3]           0  A lane or the fetcher reports a corrupt tile or mask
+     [4]           1  The HyperRAM array was found lost
+     [5]           0  The core domain was reset (set by the reset)
+     [6]           0  PAGE_QUEUE was written while the queue was full
+   HyperRAM array lost
+   last refusal: page 5, outcome 2 (over budget)
+   [exit 0, simulated time 33.050 ms]
 
 Host port
 ---------
@@ -261,7 +322,8 @@ Trace capture
 
 ``trace`` writes the trigger mask and value and the number of samples after the
 trigger, arms the capture (and forces the trigger with ``--force``), and reads the
-trace control register until done is set. With wrapped set it reads all 8,192
+trace control register until done is set. With ``--arm-only`` it stops after arming,
+and ``--read-only`` starts at the wait for done. With wrapped set it reads all 8,192
 samples from the address after the last sample, and otherwise the samples from
 address 0 to the end, in chunks of 2,048. The VCD has one variable for each probe of
 the trace probe table (Ports, registers and ordering, section Trace probes), under its
@@ -291,6 +353,11 @@ Checks
      - Imports every module in the virtual environment, checks that pyftdi has every
        name the FT232H transport uses, opens ``Ft232hStream`` until pyftdi reports
        that no device matches, and opens a raw socket on ``lo``.
+   * - ``make -C host transcripts``
+     - The co-simulation runs shown in this guide and the bring-up guide, outside CI,
+       about 4 minutes after ``make -C tb/top socket_build``. ``host/tools/cosim_transcript.py``
+       starts the testbench, runs each command line on the one connection, checks its
+       exit code and fails unless the testbench passes.
    * - ``make -C host rate``
      - The sender's frame rate over a veth pair, as root, outside CI (run record Host
        sender frame rate over a raw socket).
