@@ -68,6 +68,8 @@ the release notes. The run holds the band store's 64 block RAMs at the locations
 | `make -C tb/bandstore compare` | The band store against that of release 1.1 (929aae4, taken from git), cycle for cycle on random requests, and a Yosys equivalence proof of the line sequencer against release 1.1's, outside CI | 4 min |
 | `make -C tb/lib reset_equiv` | sby proof that every copy of the core reset's last stage asserts and releases with release 1.1's synchronizer, outside CI | 10 s |
 | `make cases` | Expands the full-size test cases from their manifests | 1 min |
+| `make -C host transcripts` | The host tool against the top-level testbench in socket mode: the bring-up commands and the short case printed with a trace, and `budget_over` refused page by page, each run passing only when the testbench passes (transcripts in `doc/host_software.rst` and `doc/bringup.rst`) | 4 min on 2 cores, after `make -C tb/top socket_build` |
+| `make -C host rate` | The download sender's frame rate over a veth pair in a network namespace of its own, as root (`runs/host_sender_rate.rst`) | 10 s |
 
 ## Status
 
