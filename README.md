@@ -12,7 +12,10 @@ prototype (PLLs, I/O cells, block RAM behind the SRAM macro ports, the USB host 
 trace capture) is under `fpga/`. The bit-exact C++ model is under `model/`, the
 testbenches and device models under `tb/`, the test cases under `tests/cases/`, the
 documents under `doc/` (start with `doc/index.rst`) and the record of every run that
-decided something under `runs/` (start with `runs/README.rst`).
+decided something under `runs/` (start with `runs/README.rst`). The host software,
+a Python package and the `rme-host` tool for downloads, print jobs, registers and
+trace capture, is under `host/` (`doc/host_software.rst`, and `doc/bringup.rst` for
+the first checks on a board).
 
 Release 2.0 is commit 84d4040. It is release 1.1 (929aae4) with spot-color
 knockout groups, two routing levers, the top-level tests that release 1.1 lacked and
@@ -45,7 +48,10 @@ of `rme_top` in Icarus, synthesizes and packs the whole design, applies the tabl
 held band RAM locations to the packed netlist, and checks that each of the 12 planted
 bugs in `tests/planted_bugs.csv` is caught. Rows 6 to 11 were drawn from the lines
 that the knockout groups changed in the decoder and scheduler, and row 12 from the
-token decoder line changed after release 2.0.
+token decoder line changed after release 2.0. Last, it runs the host package's unit
+tests, the check of its register and probe tables against the documents and its
+import check with the pinned pyftdi (`make -C host ci`, after `.ci/run` has made
+`build/host-venv`).
 
 To build the bitstream, run the full place and route (`fpga/flow/full_run.sh
 build/flow`, part of `make full`). It synthesizes once, places and routes seeds 1 to
@@ -66,6 +72,8 @@ the release notes. The run holds the band store's 64 block RAMs at the locations
 | `make -C tb/top socket_check` | The top-level testbench in socket mode against a minimal host of its own: a download with a dropped frame, a usb reset mid-command, a trace read-out against the probe record, three cases printed in turn, a register time-out, a core reset mid-page, and one run that must fail (`tb/top/README.rst`, section Socket mode), outside CI | 4 min on 3 cores (ac3b06b) |
 | `make -C tb/lib reset_equiv` | sby proof that every copy of the core reset's last stage asserts and releases with release 1.1's synchronizer, outside CI | 10 s |
 | `make cases` | Expands the full-size test cases from their manifests | 1 min |
+| `make -C host transcripts` | The host tool against the top-level testbench in socket mode: the bring-up commands and the short case printed with a trace, and `budget_over` refused page by page, each run passing only when the testbench passes (transcripts in `doc/host_software.rst` and `doc/bringup.rst`) | 4 min on 2 cores, after `make -C tb/top socket_build` |
+| `make -C host rate` | The download sender's frame rate over a veth pair in a network namespace of its own, as root (`runs/host_sender_rate.rst`) | 10 s |
 
 ## Status
 
