@@ -108,7 +108,12 @@ class Download(SenderCase):
         self.link.host_filter = lambda fields, position, occurrence: [] if position == 5 and occurrence == 0 else [0.0]
         self.assertEqual(self.sender.send(frames), [])
         self.check_delivered(frames)
-        self.assertTrue(any(fields["type"] == REPLAY for _, fields in self.link.engine_sent))
+
+        # the replay request brings the lost frame back at once, not after 2 ms
+        replay = min(time for time, frame in self.link.delivered if parse(frame)["type"] == REPLAY)
+        resent = [time for time, position, _ in self.link.sent if position == 5]
+        self.assertEqual(len(resent), 2)
+        self.assertLess(resent[1] - replay, 0.0002)
 
     def test_lost_acknowledge(self):
         frames = job()
