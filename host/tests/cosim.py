@@ -153,12 +153,22 @@ def scenario_print_twice(run):
 
 
 # HR-3: a core reset while the page prints, and the job ending it in a new session,
-# after a download with a frame dropped on the wire
+# after a usb reset in a command and a download with a frame dropped on the wire
 def scenario_core_reset(run):
     stream, inner = run.connect()
     link = RecordingLink(inner)
     port = HostPort(stream)
     wait_ready(run, port)
+
+    # cut a register write with a usb reset, then resynchronize
+    port.write("PAGE_ADDRESS", 0x00123400)
+    stream.write(codec.encode_command(codec.OP_WRITE, 0x0100, 0x00055500)[:4])
+    run.say(stream.control("usb_reset"))
+    stream.read(64, 0.0005)
+    port.resync()
+    run.say(f"resynchronized at {stream.now() * 1e3:.3f} ms")
+    run.check(port.read("PAGE_ADDRESS") == 0x00123400, "PAGE_ADDRESS changed by a write cut by the usb reset")
+
     run.say(stream.control("drop_frame 6"))
     reset = {}
 
