@@ -5,7 +5,7 @@ COSIM_SIM := $(TOPTB)/real/Vtb_top
 COSIM_LOG := $(TOPTB)/logs
 
 # Longest first, four side by side
-COSIM_RUNS := print_twice stall trace core_reset starved_lane budget_over
+COSIM_RUNS := print_twice stall core_reset trace budget_over starved_lane
 COSIM_JOBS ?= 4
 
 # Runs that fail on a known fault: reported as MISS, never as a pass. Each has its
