@@ -47,6 +47,8 @@ documents after it are binding, and the unit documents give each unit's own desi
      - Head link transmitters and LVDS outputs
    * - :doc:`host_software`
      - Host package and the ``rme-host`` tool: install, commands, exit codes
+   * - :doc:`host_tests`
+     - Unit tests, co-simulation against the RTL and planted faults of the host package
    * - :doc:`bringup`
      - First checks on a new board, in order
 
@@ -73,3 +75,4 @@ documents after it are binding, and the unit documents give each unit's own desi
    head_links
    host_software
    bringup
+   host_tests
