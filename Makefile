@@ -77,8 +77,10 @@ ramlock: synth
 planted-bugs:
 	python3 scripts/plant_bugs.py check --work $(OUT)/planted
 
-# Host package: unit tests, its tables against the documents, imports with pyftdi (seconds)
-host:
+# Host package: unit tests, its tables against the documents, imports with pyftdi, the
+# co-simulation runs against the RTL (about 4 min on 4 cores) and its planted faults.
+# It follows top-tb, whose simulator the co-simulation shares.
+host: top-tb
 	$(MAKE) --no-print-directory -C host BUILD=$(abspath $(OUT)) ci
 
 # Line coverage of every unit testbench and the top-level short scenarios, outside CI.

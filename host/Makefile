@@ -61,3 +61,6 @@ transcripts:
 	    "1:print build/toptb/cases/budget_over" "0:events" > $(TRANSCRIPTS)/budget.txt 2>&1; \
 	status=$$?; wait $$! || status=1; \
 	tail -n 3 $(TRANSCRIPTS)/bringup.txt $(TRANSCRIPTS)/budget.txt; exit $$status
+
+# Co-simulation and planted faults
+include tests.mk
