@@ -33,6 +33,11 @@ top-level scenarios and the full runs that cover it, with the results of the rel
 run of 84d4040 (run record Release 2.0 run on commit 84d4040) and of earlier runs
 where they exist.
 
+Rows HR-1 to HR-5 come from a review of the plan for release 2.1 (the HyperRAM read
+end, the model's refusal order and the host software) against the release 2.0
+documents and RTL. Their covers name the commit on which each run was made. None of
+them has yet been run in a release run.
+
 The model unit tests are run by ctest (``make model-test``), and the Murphi models
 and their variants by ``make model`` (outside CI). Every unit testbench named below
 runs in CI through ``make unit-tests``, and the top-level scenarios through
@@ -1018,3 +1023,90 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
      - ``make -C tb/hyperram sim`` and ``round_trip``, which inject a short burst at
        every round trip and require the error within four words of the cut (one of
        17 runs delivered one wrong word first, commit 7291df5).
+   * - HR-1
+     - A register access times out in the engine after 2^20 usb clocks (17.48 ms),
+       and its status-3 response can wait in the FT232H for the latency timer. A host
+       with its own 17.5 ms time-out resynchronizes, sends the next read and takes the
+       late response as that read's answer, and every later response is one command
+       off, because the engine's tags never reach the wire.
+     - major
+     - The host's time-out is 100 ms, well above 17.5 ms and the 1 ms latency timer.
+       After it, or after a usb reset, the host empties its receive side, sends eight
+       zero bytes and reads the identification register until 0x524D4531 returns,
+       discarding everything before it. The testbench's FT232H model holds a
+       response shorter than 512 bytes for the latency timer, as the device does.
+     - ``make -C host test``: the client test delivers a status-3 response 18.5 ms
+       late on a manual clock, and the next read must return its own value; it fails
+       with a 17.5 ms time-out. ``make -C host cosim`` run ``stall`` (in CI): the
+       testbench holds the register bus response, status 3 arrives after 18.477 ms
+       and the next read returns its own value (passed on commit a263353, fails with
+       a 17.5 ms time-out). ``make -C tb/host test`` checks the model's 1 ms hold.
+   * - HR-2
+     - Every case's ``frames.bin`` carries the same session and first sequence
+       number. Printing ``short`` and then another case without a core reset sends a
+       session start with the current session number, which the engine drops as
+       behind and answers with an acknowledge. A sender that takes any acknowledge up
+       to its frame count marks unsent frames delivered, and the second case prints
+       with the first case's objects.
+     - major
+     - The sender rewrites the session and sequence fields of every frame, picks a
+       fresh non-zero session number for each job, checks that the session start's
+       acknowledge names it and never takes an acknowledge beyond the frames sent.
+     - ``make -C host test``: sender tests against an engine stand-in written from
+       the download protocol, among them a session start behind the current session
+       and an acknowledge beyond the frames sent, each failing on the planted sender
+       fault it targets. ``make -C host cosim`` run ``print_twice`` (in CI): ``short``,
+       ``short`` again and ``back_to_back`` in one testbench run, every line compared
+       with the model (passed on commit a263353).
+   * - HR-3
+     - A refused page gets status event 5 and REFUSAL but never a page-done, so a
+       print job of ``budget_over`` or a ``spot_refuse_*`` case waits for ever. After a
+       core reset the page queue is lost and the printing page gets no page-done.
+     - major
+     - A page ends on page-done, spoil or refusal, each reported with its band, cause
+       or reason. After a core reset the job opens a new session, downloads again what
+       the reset lost and queues again every page without a page-done. Pages still
+       waiting for objects after the job's time-out are reported.
+     - ``make -C host cosim`` (in CI): ``budget_over`` and ``starved_lane`` through
+       ``rme-host print``, each ending with its report and exit code 1, and
+       ``core_reset`` (a cut write, a dropped frame and a core reset after four lines,
+       the page finished in a second session with every line compared); all passed on
+       commit a263353. The two refusal runs fail when the tool exits 0 on a refused
+       page.
+   * - HR-4
+     - The longer read changes figures that admission and the page builder use. At
+       19 clocks a burst, ``budget_limit`` page 3 band 2 (1,280 reads) would have 4,480
+       cycles that no figure counts against 237 cycles of margin, and the admission
+       clock budget, the finish figure, the tracking allowance and the long-wait
+       bound all held 19.
+     - minor
+     - The specification states the read cost once at a round trip of 11 beats (26
+       clocks a burst at doubled latency, 20 at single), and the admission clock sum,
+       the page builder's finish figure, the tracking allowance (2,724 clocks) and the
+       long-wait bound (538 clocks) take it from there. ``release_identity`` names the
+       changed finish fields and their table CRC words and requires every other byte
+       to be equal. ``budget_limit``, ``budget_over`` and ``finish_limit`` were rebuilt
+       at the new figures.
+     - ``make -C tb/hyperram round_trip`` measured the burst overhead again: 20 and
+       26 clocks at R = 11, 16 and 22 at R = 4 (commit 109752c). ``make -C tb/top
+       ci`` runs ``budget_limit_r11`` and ``finish_limit_r11``, the two limit pages at
+       a 52 ns round trip that start-up must measure as 11 beats, with the finish
+       monitor: 15 of 15 and 2 of 2 bands within their figures, the finish limit page
+       band 1 in 47,447 of 54,000 cycles (commit 7199641). The full-size cases passed on
+       commit 14ef373 (the read end without the STATUS bit 5 change).
+   * - HR-5
+     - The training reads run before the round trip R is measured, and after every
+       hyperram reset R reads 0, so the hold would be one clock. At R = 11 the last
+       beats of the training reads would then come from a released bus and start-up
+       could fail.
+     - minor
+     - The hold is that of R = 11 (7 clocks) until R is measured, after a failed
+       start-up and after every hyperram reset too.
+     - ``make -C tb/hyperram test``: the device model releases DQ and RWDS at CS#
+       rise, the bench fails any read word or passing training read that uses a beat
+       sampled after CS# rose and checks the hold of every read, and ``bus_release``
+       runs R = 4 and 11 at single and doubled latency with a hyperram reset in a
+       read's hold (commit bfbec4e; on 26e79f8 2,458 late beats at R = 4 and a failed
+       start-up at R = 11). A sequencer copy with an unmeasured hold of one clock fails
+       start-up at R = 11. ``make xprop`` runs the four-state run with the bus released
+       at CS# rise and passed (commit 6d55739 with the read end merged).

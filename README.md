@@ -205,10 +205,36 @@ The out-of-context figures of each unit are in the records under `runs/`.
   case, its page printed to the last line on both link sides and compared with the
   model's lines, and resets of link_left and of the core, but no other case, fault,
   domain reset or the real line rate (`tb/xprop/README.rst`).
-- The four-state run captures the last beat of a HyperRAM read only if the device
-  holds DQ at least 6 ns after CS# rises, which the interface budget does not cover.
-  With a 5 ns hold it reads the CR0 latency bit from the released bus
-  (`make -C tb/xprop early_release`, a known miss).
+- Every HyperRAM read now holds CS# low for ceil(R / 2) + 1 clocks after its last data
+  clock, one clock more than the controller's own clock needs. The four-state run
+  (R = 10, no board delay) also passed with a hold of one clock, so the pins need
+  less, but that rests on one round trip and on behavioural PHY models, and the hold
+  was not shortened (`runs/hyperram_read_hold.rst`). After a slot hop the hold follows
+  the round trip in use, not the one measured at start-up.
+- The long-wait bound of 538 clocks (a 128-word read let in behind a burst in flight)
+  is never reached in a run: the controller testbench's probe stream is writes only,
+  whose bound stays 531 + 8 clocks, and that is what it checks.
+- The requirements' 140 MB/s at 70% efficiency does not hold for every burst mix that
+  printing issues at the read cost of 26 clocks: band 1 of `masked256_worst` and
+  `spot_masked256_worst` (775 bursts of 80,212 bytes, at the model's compression)
+  reads at 66.6% (73.1% at 19 clocks). That band uses 55.5% of its period and stays
+  within the clock budget, so nothing is refused or late, and every design band at
+  4:1 stays above 70% (`doc/sizes_and_margins.rst`).
+- The clock budget of 81,355 is odd and every band's clock figure is now even, so no
+  real band can sit exactly at it: `budget_limit` page 5 is at 81,354 and `budget_over`
+  page 5 at 81,356. The boundary itself is reached only by rewritten table entries
+  (model unit test and scheduler testbench).
+- The host software's FT232H and raw socket transports have not run against a board
+  or a PHY; CI only imports them. The co-simulation runs use a 50 us FT232H latency
+  timer except `stall`, which uses the device's 1 ms, and the testbench takes one
+  connection per run, so only `budget_over` and `starved_lane` go through the
+  `rme-host` tool (`doc/host_tests.rst`). The sender's rate was measured over a veth
+  pair only, where it is bound by its own 8 to 9 us of cpu a frame
+  (`runs/host_sender_rate.rst`).
+- The floorplan picture (`scripts/placement_png.py`) and the congestion report by unit
+  (`scripts/congestion_report.py`) still give a cell the unit of its name, which
+  Yosys' autoname can carry from a neighbour, so their counts by unit were not
+  recounted with the rule of `make utilisation`.
 
 ### Unchecked until a board is at hand
 
@@ -221,25 +247,52 @@ The out-of-context figures of each unit are in the records under `runs/`.
 - The SRAM wrappers scramble idle read data in simulation only, so nothing checks
   the silicon macros' own behaviour after a clock without a read.
 
-## After release 2.0
+## Main line after release 2.0
 
-These commits on the main line are not part of release 2.0. The flow is that of the
-release. The RTL changed in the token decoder's CRC cancel (84c2679), which lost a
-test that no input can reach, in STATUS bit 5 (38a0a40) and in the HyperRAM read end
-and the admission clock budget (merged below); otherwise testbenches, the model,
-documents, records, CI and the pin plan's generated text changed.
+These commits on the main line are not part of release 2.0. They carry the work of
+release 2.1, whose release run has not yet been made: the HyperRAM read end, the read
+cost at R = 11 through the specification, the model and admission, the model's
+refusal order, STATUS bit 5, the token decoder's CRC cancel and the host software.
+The RTL changed in the HyperRAM sequencer (b8c7b15), the admission clock budget
+(9b142e4), the token decoder's CRC cancel (84c2679) and STATUS bit 5 (38a0a40). The
+flow, the LPF and the clock constraints are those of release 2.0 (`git diff 929aae4 --
+fpga/rme_top.lpf` is empty).
+
+A full run of commit 14ef373, which has every RTL change above except STATUS bit 5,
+was made from a clean clone (`make full FULL_JOBS=7` on a machine shared with other
+work, load 9 to 19):
+
+| Figure | 14ef373 | Release 2.0 (84d4040) |
+|---|---|---|
+| Seeds 1 to 4, core MHz (50) | 64.98, 60.62, 63.96, 63.77 | 65.11, 63.33, 63.80, 66.48 |
+| Every clock and hold met, 30 crossings bounded | yes, on all four seeds | yes |
+| Route wall time per seed | 45, 47, 68 and 51 min | 29, 29, 31 and 35 min |
+| Smallest finish margin: mask_edges, spot_edges, masked256, pause_dense (dense) | 3,018, 3,145, 5,628, 19,114 | 2,819, 2,945, 4,709, 18,757 |
+| Downloads under the whole dense page | 72.1 MB/s (floor 66.5) | 72.9 MB/s |
+| Each line within one line period | at most 14.19 us (limit 135.59), 14.064 us silicon (limit 16.95) | the same |
+| Bitstream | 2,252,245 bytes, packed | 2,252,245 bytes |
+
+The figures of dense, paint_order and spot_dense of that run are in its record
+(`runs/full_run_14ef373.rst`).
 
 | Commit | Change | Checked by |
 |---|---|---|
 | 1ce8e55, c8de078, 02ef896, dbc1226 | Hand-off documents, the release run record and the routing levers' record brought to the release; the pin plan's text in `scripts/check_pins.py` | `.ci/run` (`make pins` compares the pin plan) |
 | 09a4b2b | The top-level stand-in takes the merge units' and line sequencer's reset copies, so `make -C tb/top DUT=stub` builds again | `make -C tb/top DUT=stub clean` passed |
-| 7e18da3 | The four-state run prints the short case's page on both link sides, compares its frames with the model's lines and resets the core; `make -C tb/xprop early_release` is a listed known miss | `make xprop` in `.ci/run` |
+| 7e18da3 | The four-state run prints the short case's page on both link sides, compares its frames with the model's lines and resets the core; `make -C tb/xprop early_release` was a listed known miss until the read end | `make xprop` in `.ci/run` |
 | 84c2679, 93d184c, e1194a9 | The token decoder's CRC cancel without its clear test, with the sby proof `make formal` in CI; planted bug 12 drawn from the changed line | `make formal` passed and failed on four planted faults; `plant_bugs.py check --only 6 7 8 12` passed (`runs/decoder_clear_guard.md`); `.ci/run` on e1194a9 passed in 22 min 8 s at a machine load of 13 to 16, with `ten_reports` the listed miss |
 | 99298a9 | Decoder lane cases on clears behind merge backpressure and a slow fetcher, and the merge ready model checked against the merge pipeline (`make -C tb/decoder merge-ready`) | `make -C tb/decoder test` and `mutants` (24 of 24) passed (`runs/decoder_clear_stalls.md`) |
 | f99dd92, d2fc191 | The model admits in the specification's order (budgets before records) and gives every refusal its reason and band or record, which `queue.txt` carries on a line under each refused page and `release_identity` takes out by name; the top-level and scheduler testbenches check both event 5 arguments against the model's, and the case `refuse_order` has a page that fails a budget and a record (`runs/admission_refusal_order.rst`) | `make model-test`, `make -C tb/scheduler test` and `make -C tb/top ci` passed, `ten_reports` the listed miss |
 | 38a0a40 | STATUS bit 5 is set from a page's top-of-form until its page-done, where it rose at admission; scenario `status_printing` | `status_printing` in `make -C tb/top ci`, `make -C tb/bandstore compare`, `make xprop` and `make synth` passed |
 | 69bf228, 6770404 | `make utilisation` gives a cell the unit of its name only where Yosys' autoname did not carry the name from a neighbour, else of its source file, else of its neighbours; the placed cells by unit of 929aae4 and 84d4040 recounted (HyperRAM controller +10 and scheduler +58 between them, where the first count gave +2,322 and -1,390) | `make utilisation-test` in CI; the script on seed 1 of both commits rebuilt (`runs/utilisation_recount.rst`) |
 | a95b73a, cbc23f8, 741f902 | `spot_masked256_4to1`, the masked spot design case with its objects at exactly 4:1, whose 85 worst bands have the derived finish figure of 51,997 cycles at the read cost (2,003 under the limit); the derivation of that band corrected to its 60-byte mask chunks (51,489 at 19 clocks a burst counted 92); `+admit_ms` for its 21,888-placement page | `case_spot_masked256_4to1_worst` in `make model-test`; `spot_masked256_4to1_worst` in `make -C tb/top ci` (41 s, band 1 in 38,184 cycles); the whole case passed at the top level on 741f902 (34 min) |
+| b8c7b15, 109752c, e1d2868, f2d7747 | The HyperRAM read end: CS# held low with CK stopped for ceil(R / 2) + 1 clocks after every read's last data clock, 7 until R is measured, and the burst table and CS#-high-to-high-Z budget row (minimum 0) in `doc/hyperram.rst` | `make -C tb/hyperram test` (overhead 20 and 26 clocks at R = 11, 16 and 22 at R = 4); the controller's timing out of context on three seeds met 133 MHz (`runs/hyperram_read_hold.rst`) |
+| 4bfcb5b, bfbec4e, 6d55739, 816e913 | The HyperRAM model releases DQ and RWDS at CS# rise in every run; the controller testbench fails any read word or training read that takes a beat after CS# rose and checks every hold (`bus_release`: R = 4 and 11, single and doubled latency, a hyperram reset in a read's hold); the four-state run releases the bus at CS# rise, so `early_release` is no longer a miss | the same checks fail on 26e79f8 (2,458 late beats at R = 4, start-up failure at R = 11, CR0 read unknown in the four-state run) and pass with the read end |
+| 54b6cfe to 8c94564 | The read cost stated once in the specification at R = 11 (26 clocks a burst at doubled latency) and taken from there by the admission clock sum, the finish figure, the tracking allowance (2,724 clocks) and the long-wait bound (538); Sizes and margins re-derived; every case regenerated, `release_identity` naming the changed finish fields; `budget_limit`, `budget_over` and `finish_limit` rebuilt | `make model-test`, `make -C tb/scheduler test`; every committed case's changed words named by `release_identity` |
+| 0646140, 7199641 | `drift_lane_late` (the lane budget drift run 20 ps further from the tap end) and `budget_limit_r11`, `finish_limit_r11` (the limit pages at an 11-beat round trip, checked at start-up) in CI | all three passed; `+expect_latency` fails on a wrong expectation |
+| 1429ecd, 3668d26, ac3b06b | The top-level testbench's socket mode (the FT232H model and the PHY model's host side on two Unix sockets in lock step with a host program), the FT232H latency timer, `rme_host.sim`, `socket_smoke` in CI | `make -C tb/top socket_check` (five runs, one that must fail) passed on ac3b06b |
+| 2094430 to db892d4 | The host software under `host/`: transports, host port client, generated register and probe tables, download sender, print jobs, trace capture, `rme-host`, the host software and bring-up guides | `make -C host test tables-check import-check` in CI; `tables-check` fails on an edited table |
+| 9ba01c7 to 301053b | Host unit tests and six co-simulation runs against the RTL, written from the documents (`doc/host_tests.rst`), with planted faults in the sender and codec | `make -C host cosim mutants` in CI: 6 of 6 runs in 3 min 34 s on 4 cores, both planted faults caught |
 
 The spot_dense and spot_edges full-size cases also passed alone on cf51b98, the spot
 RTL before the routing levers (spot_dense in 1 h 36 min).
