@@ -260,20 +260,22 @@ fpga/rme_top.lpf` is empty).
 
 A full run of commit 14ef373, which has every RTL change above except STATUS bit 5,
 was made from a clean clone (`make full FULL_JOBS=7` on a machine shared with other
-work, load 9 to 19):
+work, load 9 to 19), and every part of it passed:
 
 | Figure | 14ef373 | Release 2.0 (84d4040) |
 |---|---|---|
 | Seeds 1 to 4, core MHz (50) | 64.98, 60.62, 63.96, 63.77 | 65.11, 63.33, 63.80, 66.48 |
 | Every clock and hold met, 30 crossings bounded | yes, on all four seeds | yes |
 | Route wall time per seed | 45, 47, 68 and 51 min | 29, 29, 31 and 35 min |
-| Smallest finish margin: mask_edges, spot_edges, masked256, pause_dense (dense) | 3,018, 3,145, 5,628, 19,114 | 2,819, 2,945, 4,709, 18,757 |
+| Smallest finish margin: dense, paint_order, masked256, mask_edges, spot_dense, spot_edges, pause_dense | 19,352, 1,712, 5,628, 3,018, 23,951, 3,145, 19,114 (every line equal to the model) | 18,968, 1,530, 4,709, 2,819, 23,577, 2,945, 18,757 |
 | Downloads under the whole dense page | 72.1 MB/s (floor 66.5) | 72.9 MB/s |
 | Each line within one line period | at most 14.19 us (limit 135.59), 14.064 us silicon (limit 16.95) | the same |
+| Slice logic cells placed, seed 1 | 72,435 (86.6%) | 72,457 (86.6%) |
 | Bitstream | 2,252,245 bytes, packed | 2,252,245 bytes |
 
-The figures of dense, paint_order and spot_dense of that run are in its record
-(`runs/full_run_14ef373.rst`).
+`make full` passed in 2 h 11 min (record `runs/full_run_14ef373.rst`, placement
+`runs/full_run_14ef373_seed1.png`). `spot_masked256_4to1` was added after 14ef373 and
+passed alone on 741f902.
 
 | Commit | Change | Checked by |
 |---|---|---|
