@@ -16,8 +16,8 @@ REGISTERS = {
         Field(2, 2, 'Directory busy with a sweep or a clear'),
         Field(3, 3, 'Ethernet link up (MDIO)'),
         Field(4, 4, 'HyperRAM ready'),
-        Field(5, 5, 'A page is printing'),
-        Field(6, 6, 'A page is admitted'),
+        Field(5, 5, 'A page is printing: it has been started by a top-of-form and its page-done has not been reported'),
+        Field(6, 6, 'A page is admitted and its pins have not yet been released'),
         Field(9, 8, 'Pages queued for admission, as QUEUE_STATUS [1:0]'),
     )),
     'EVENTS': Register('EVENTS', 0x000C, 'RW1C', 0x00000020, (
