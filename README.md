@@ -42,16 +42,18 @@ device database, builds the model and runs its tests (among them the check that
 every release 1.1 case still expands byte for byte as in 929aae4), runs every unit
 testbench (with the clear cases of the decoder lane, the spot bands of the merge
 unit and the spot scenarios of the scheduler), an sby proof that no failed CRC ends a
-cleared color in the token decoder, the 54 top-level short scenarios (ten
-of them on spot pages, and `ten_reports` as a listed known miss) and a four-state run
-of `rme_top` in Icarus, synthesizes and packs the whole design, applies the table of
+cleared color in the token decoder, the 61 top-level short scenarios (eleven of them
+on spot pages and one a smoke run of the socket mode, with `ten_reports` and
+`drift_lane` as listed known misses) and a four-state run of `rme_top` in Icarus with
+the HyperRAM bus released at CS# rise, synthesizes and packs the whole design, applies the table of
 held band RAM locations to the packed netlist, and checks that each of the 12 planted
 bugs in `tests/planted_bugs.csv` is caught. Rows 6 to 11 were drawn from the lines
 that the knockout groups changed in the decoder and scheduler, and row 12 from the
 token decoder line changed after release 2.0. Last, it runs the host package's unit
-tests, the check of its register and probe tables against the documents and its
-import check with the pinned pyftdi (`make -C host ci`, after `.ci/run` has made
-`build/host-venv`).
+tests, the check of its register and probe tables against the documents, its import
+check with the pinned pyftdi, six co-simulation runs of the host software against the
+RTL and its two planted faults (`make -C host ci`, about 4 minutes on 4 cores, after
+`.ci/run` has made `build/host-venv`).
 
 To build the bitstream, run the full place and route (`fpga/flow/full_run.sh
 build/flow`, part of `make full`). It synthesizes once, places and routes seeds 1 to
@@ -99,6 +101,7 @@ The out-of-context figures of each unit are in the records under `runs/`.
 | 90% line coverage | met | 97.5% of 6,112 RTL lines over every unit testbench and the 54 short top-level scenarios | 84d4040 |
 | Smoke test on the netlist | met | `clean` on the synthesized `rme_prototype` passed, every line matched | 84d4040 |
 | No unknown control output after reset (Icarus) | met | power-up, nine register accesses, a 64-byte download and a link_left reset with no control pin or handshake unknown (in CI), passed; after the release the run also prints the short case's page on both link sides against the model and resets the core (7e18da3, `tb/xprop/README.rst`) | 84d4040, `runs/four_state.rst` |
+| Host software against the RTL (register bus, downloads, print jobs, trace capture) | met in co-simulation | 65 unit tests; 6 of 6 co-simulation runs (`short` twice and `back_to_back`, a register time-out answered late, a core reset mid-page, a trace of 8,192 samples equal to the testbench's probe record, `budget_over` and `starved_lane` through `rme-host`) in 3 min 47 s; both planted faults caught; the FT232H and raw socket transports not run on a board | d0ecaca, `doc/host_tests.rst` |
 | CI near twenty minutes | met | `.ci/run` on a clean checkout with an empty HOME passed in 12 min 22 s, starting at a load of 9.3 | 84d4040 |
 
 ## Known issues
