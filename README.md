@@ -125,7 +125,10 @@ The out-of-context figures of each unit are in the records under `runs/`.
   `drift_lane` in `make -C tb/top ci`: with the HyperRAM read hold the capture phase
   goes past the last tap and hops before the drift starts, so the scenario's hop in
   band 2 of the lane cycle budget page no longer happens at its start delay of
-  32.44 ns (`tb/top/README.rst`, Known misses).
+  32.44 ns (`tb/top/README.rst`, Known misses). The failure is the scenario's own
+  check that a hop falls while page 1 prints, not a design check. `drift_lane_late`,
+  the same run started 20 ps further from the tap end, hops while page 1 prints and
+  passes in CI.
 - **Known misses outside CI.** `make -C tb/hyperram hop_past_range`: a slot hop that
   takes the read latency past 11 beats breaks bursts at doubled latency, outside the
   assumed round trip. `make -C tb/top drift_sparse`: on a page with few reads the
