@@ -291,6 +291,249 @@ ready synchronizer (``prototype.subsystem.hyperram.ready_cross``).
 The columns are those of the table of 929aae4 below, and the section Units and
 instances gives the instances of each row.
 
+Main line after release 2.0
+---------------------------
+
+Three units changed between 84d4040 and commit 14ef373. The HyperRAM sequencer keeps
+CS# low after every read until its last beat is captured (b8c7b15), admission counts
+the clock budget at 26 clocks a burst (9b142e4), and the token decoder's CRC cancel
+no longer tests for a cleared line (84c2679). The table counts seed 1 of a full run
+of 14ef373, placed with the band RAMs held, in which all four seeds met every clock
+and hold (seed 1 routed in 45 minutes, core clock 64.98 MHz).
+
+``make utilisation`` ran on a clean clone of 14ef373 whose build folder held the
+synthesis of that full run. Its stamp matched, so nothing was synthesized again, and
+the target took 198 s with ``make pack`` included:
+
+.. code-block:: sh
+
+   make utilisation PLACED=<run build>/flow/seed1/routed.json \
+       PLACED_LOG=<run build>/flow/seed1/nextpnr.log
+
+Commit 14ef373 does not contain the corrected count of 69bf228, so its own script
+gave each placed cell the unit at the start of its name, as the first count of
+release 2.0 did. Those figures cannot be set beside the corrected table of 84d4040
+(they gave the HyperRAM controller 3,840 cells and the MAC 4,333). The placed
+columns below were therefore counted again by ``scripts/utilisation.py`` of commit
+315839c on the same hierarchical synthesis and routed netlist. Every other column is
+the same from both scripts.
+
+.. list-table:: Placed logic cells by unit, 84d4040 and 14ef373, seed 1
+   :header-rows: 1
+
+   * - Unit
+     - 84d4040
+     - 14ef373
+     - Difference
+     - Changed since 84d4040
+   * - Host port, register bus, clock and SRAM wrappers
+     - 1,967
+     - 1,970
+     - +3
+     - none
+   * - RGMII MAC with pause-frame bridge
+     - 5,543
+     - 5,465
+     - -78
+     - none
+   * - HyperRAM controller and object cache
+     - 2,902
+     - 2,927
+     - +25
+     - read hold after the last data clock (b8c7b15)
+   * - Page scheduler and variable-data walker
+     - 14,456
+     - 14,465
+     - +9
+     - clock budget at 26 clocks a burst (9b142e4)
+   * - Tile decoder lanes
+     - 23,699
+     - 23,690
+     - -9
+     - CRC cancel without the clear test (84c2679)
+   * - Place, clip and merge, one per color
+     - 12,828
+     - 12,846
+     - +18
+     - none
+   * - Band store and line sequencer
+     - 8,049
+     - 8,071
+     - +22
+     - none
+   * - Head link transmitters
+     - 2,757
+     - 2,745
+     - -12
+     - none
+   * - Trace capture
+     - 256
+     - 256
+     - 0
+     - none
+   * - Total
+     - 72,457
+     - 72,435
+     - -22
+     -
+
+The design is 22 placed cells smaller than release 2.0, and no unit moved by more
+than the tens of cells that a placed figure is good to. The largest move is in the
+MAC, whose RTL did not change. With the hierarchy kept, the HyperRAM controller
+gained 17 LUT4 and 10 flip-flops for the hold count, the scheduler lost 40 LUT4 and
+the decoder lanes gained 8 LUT4 in all.
+
+.. list-table:: Utilisation by unit on commit 14ef373
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Estimate LUTs
+     - Estimate RAMs
+     - LUT4
+     - CCU2C
+     - FF
+     - DPR16X4
+     - DP16KD
+     - Logic cells
+     - Placed logic cells
+     - Placed by neighbours
+   * - Host port, register bus, clock and SRAM wrappers
+     - 1
+     - 2,000
+     - 2
+     - 2,121
+     - 163
+     - 1,699
+     - 28
+     - 0
+     - 2,615
+     - 1,970
+     - 1,561
+   * - RGMII MAC with pause-frame bridge
+     - 1
+     - 3,000
+     - 4
+     - 3,006
+     - 808
+     - 3,268
+     - 68
+     - 6
+     - 5,030
+     - 5,465
+     - 3,288
+   * - HyperRAM controller and object cache
+     - 1
+     - 2,400
+     - 4
+     - 2,343
+     - 321
+     - 1,611
+     - 6
+     - 10
+     - 3,021
+     - 2,927
+     - 2,012
+   * - Page scheduler and variable-data walker
+     - 1
+     - 3,000
+     - 8
+     - 9,586
+     - 2,173
+     - 6,753
+     - 71
+     - 8
+     - 14,358
+     - 14,465
+     - 9,596
+   * - Tile decoder lanes
+     - 8
+     - 20,800
+     - 32
+     - 15,048
+     - 2,480
+     - 9,016
+     - 392
+     - 24
+     - 22,360
+     - 23,690
+     - 14,606
+   * - Place, clip and merge, one per color
+     - 4
+     - 11,200
+     - 8
+     - 18,456
+     - 320
+     - 11,280
+     - 0
+     - 0
+     - 19,096
+     - 12,846
+     - 7,478
+   * - Band store and line sequencer
+     - 1
+     - 1,800
+     - 64
+     - 6,253
+     - 359
+     - 2,071
+     - 64
+     - 64
+     - 7,355
+     - 8,071
+     - 4,488
+   * - Head link transmitters
+     - 12
+     - 4,200
+     - 12
+     - 2,934
+     - 90
+     - 1,790
+     - 0
+     - 12
+     - 3,114
+     - 2,745
+     - 834
+   * - Trace capture
+     - 1
+     - 2,000
+     - 16
+     - 219
+     - 14
+     - 372
+     - 0
+     - 16
+     - 247
+     - 256
+     - 188
+   * - Total
+     -
+     - 50,400
+     - 150
+     - 59,966
+     - 6,728
+     - 37,860
+     - 629
+     - 140
+     - 77,196
+     - 72,435
+     - 44,051
+   * - Flat synthesis
+     -
+     -
+     -
+     - 52,290
+     - 6,325
+     - 36,958
+     - 628
+     - 140
+     - 68,708
+     - 72,435
+     -
+
+The placed netlist has 44,051 cells placed by their neighbours and 2 cells with no
+decided neighbour, counted in the first row as before.
+
 Utilisation by unit
 -------------------
 
