@@ -299,7 +299,7 @@ CS# low after every read until its last beat is captured (b8c7b15), admission co
 the clock budget at 26 clocks a burst (9b142e4), and the token decoder's CRC cancel
 no longer tests for a cleared line (84c2679). The table counts seed 1 of a full run
 of 14ef373, placed with the band RAMs held, in which all four seeds met every clock
-and hold (seed 1 routed in 45 minutes, core clock 64.98 MHz).
+and hold (seed 1 placed and routed in 45 minutes, core clock 64.98 MHz).
 
 ``make utilisation`` ran on a clean clone of 14ef373 whose build folder held the
 synthesis of that full run. Its stamp matched, so nothing was synthesized again, and
@@ -313,10 +313,10 @@ the target took 198 s with ``make pack`` included:
 Commit 14ef373 does not contain the corrected count of 69bf228, so its own script
 gave each placed cell the unit at the start of its name, as the first count of
 release 2.0 did. Those figures cannot be set beside the corrected table of 84d4040
-(they gave the HyperRAM controller 3,840 cells and the MAC 4,333). The placed
-columns below were therefore counted again by ``scripts/utilisation.py`` of commit
-315839c on the same hierarchical synthesis and routed netlist. Every other column is
-the same from both scripts.
+(they gave the HyperRAM controller 3,840 cells and the MAC 4,333). The placed cells
+below were therefore counted again by ``scripts/utilisation.py`` of commit 315839c
+on the same hierarchical synthesis and routed netlist, in 8 s. The columns of the
+synthesis are the same from both scripts.
 
 .. list-table:: Placed logic cells by unit, 84d4040 and 14ef373, seed 1
    :header-rows: 1
