@@ -169,7 +169,11 @@ The out-of-context figures of each unit are in the records under `runs/`.
   run after the levers, so it is not measured whether the core reset and the
   sequencer's addresses are still the most overused nets
   (`runs/routing_levers_93878f9.rst`, `runs/routing_congestion.rst`). Router2 has not
-  converged on any netlist tried.
+  converged on any netlist tried. A router2 run of 4483d82 after the release (seed 1,
+  band RAMs free) no longer has the core reset at the top, its six copies sharing the
+  overuse, while the sequencer's address bits are still 8 of the 20 most overused
+  nets and the two worst nets belong to link_left
+  (`runs/release_2_1_ooc_congestion.rst`).
 - No region holds a head link side next to its bank. The link side regions were
   taken out of the flow after release 1.1, because they could not be combined with
   the held band RAMs and `make place` with them did not finish on the release 1.0
