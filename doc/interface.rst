@@ -590,8 +590,9 @@ time. All core registers return to their reset values on a core reset.
      - DROPPED
      - RO
      - 0
-     - Download frames dropped (other session, out of order, too short, cut by a
-       receive FIFO flush, or behind a failed write in the write window)
+     - Download frames dropped (other session, before a session start, out of
+       order, too short, cut by a receive FIFO flush, or behind a failed write in
+       the write window)
    * - 0x0310
      - REPLAYS
      - RO
@@ -695,7 +696,7 @@ An event in the same clock as a write that clears its bit stays set.
      - eth_rx reset
    * - 0x0414
      - MAC_TX_FRAMES
-     - Frames sent
+     - Frames sent from the core, pause frames excluded
      - eth_tx reset
    * - 0x0418
      - MAC_PAUSE_FRAMES

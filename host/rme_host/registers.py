@@ -109,7 +109,7 @@ REGISTERS = {
         Field(31, 0, 'Download frames refused'),
     )),
     'DROPPED': Register('DROPPED', 0x030C, 'RO', 0x00000000, (
-        Field(31, 0, 'Download frames dropped (other session, out of order, too short, cut by a receive FIFO flush, or behind a failed write in the write window)'),
+        Field(31, 0, 'Download frames dropped (other session, before a session start, out of order, too short, cut by a receive FIFO flush, or behind a failed write in the write window)'),
     )),
     'REPLAYS': Register('REPLAYS', 0x0310, 'RO', 0x00000000, (
         Field(31, 0, 'Replay requests sent'),
@@ -142,7 +142,7 @@ REGISTERS = {
         Field(31, 0, 'Frames dropped by the receive FIFO, cleared by eth_rx reset'),
     )),
     'MAC_TX_FRAMES': Register('MAC_TX_FRAMES', 0x0414, 'RO', 0x00000000, (
-        Field(31, 0, 'Frames sent, cleared by eth_tx reset'),
+        Field(31, 0, 'Frames sent from the core, pause frames excluded, cleared by eth_tx reset'),
     )),
     'MAC_PAUSE_FRAMES': Register('MAC_PAUSE_FRAMES', 0x0418, 'RO', 0x00000000, (
         Field(31, 0, 'Pause frames sent, cleared by eth_tx reset'),
