@@ -757,7 +757,9 @@ budget and a record check is therefore refused for the budget.
      - Outcome
    * - 1
      - Page header: magic, CRC, zero fields (word 6 [3:0] and [31:16] included), band
-       count, offsets inside the page, page inside the device and within PAGE_BYTES
+       count, budget table and placement list wholly inside the page after the
+       header and starting on 4-byte boundaries, page inside the device and within
+       PAGE_BYTES
      - 1
    * - 2
      - Budget table CRC
@@ -1056,7 +1058,7 @@ Triggers and pages
    * - A trigger while the previous line is still being read or sent
      - Held with its own deadline timer, and its line starts when the line in flight
        has left both sides.
-   * - A trigger while one line is sent and another is held
+   * - A trigger while two lines are held
      - The page is spoiled with reason 6 from the first line not started (RTL). The
        line still waits with its own timer, and its latency counts in MAX_LATENCY
        like any other.
