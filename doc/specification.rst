@@ -1010,6 +1010,10 @@ its sender, and the engine reads only the data length.
      - Bytes 4 to 7 count status frames. The data is four words: event code and
        three arguments.
 
+The engine sends its frames to the source address of the last session start. Status
+frames sent while no session is active (before the first session start and after a
+core reset) go to broadcast.
+
 Status frames carry one of these events in their first data word. The same events are
 recorded in the event registers.
 
@@ -1194,7 +1198,7 @@ the next object end or after 1 ms. Pins are released when the page ends, spoiled
 not, by a second pass over its placement list.
 
 A page places one object at most 4,095 times. At most two pages hold pins at a time
-(one printing and one admitted), so a valid page never meets the pin limit. A page
+(two admitted pages, printing or not), so a valid page never meets the pin limit. A page
 that meets it all the same is refused as a bad page.
 
 Every access to the directory goes through one read-modify-write pipeline with three
