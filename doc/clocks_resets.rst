@@ -229,8 +229,9 @@ clock.
      - 24 ref cycles (0.96 us) after power-up or the PLL's lock, never after a
        register bit
 
-HyperRAM RESET# is driven by the HyperRAM PHY. It is low for the first 200 hyperram
-clocks (2 us) after configuration and high from then on, so the device is reset at
+HyperRAM RESET# is driven by the HyperRAM PHY. It is low from configuration until 200
+hyperram clocks (2 us) after the hyperram clock starts at the end of the power-on
+reset, about 166.5 us in all, and high from then on, so the device is reset at
 power-up only, and the PHY reports the device ready 15,200 hyperram clocks (152 us)
 after its first clock. The edge clock
 start-up of the HyperRAM PHY runs at power-up and after a loss of lock of the

@@ -403,8 +403,11 @@ is high in the middle two slots, so it rises 90 degrees into the clock and its e
 fall in the middle of the DQ bits. CS# changes at a half-clock boundary. The PHY
 takes the 200 MHz clock from the upper-left PLL through an ECLKSYNCB and makes the
 100 MHz hyperram clock with a CLKDIVF. The whole hyperram domain runs on that clock
-(``hyperram_clk``), so ``hyperram_clk90`` is not needed. RESET# is pulsed low for 2 us
-after configuration and held high from then on, and no domain reset touches it.
+(``hyperram_clk``), so ``hyperram_clk90`` is not needed. RESET# is low from configuration
+until 200 clocks after the hyperram clock starts and held high from then on, and no
+domain reset touches it. While RESET# is low, CS# is low until the hyperram clock
+starts, about 164.5 us after configuration, and high after that (in simulation with
+the project's cell models).
 
 Input gearing (IDDRX2F) routes only on the A and C pads of each pin quad in
 nextpnr-ecp5 0.11, while output gearing routes on any pad. DQ0 to DQ7 and RWDS
