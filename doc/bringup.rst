@@ -254,13 +254,17 @@ A first trace
    trace: build/page.vcd written
    [exit 0, simulated time 37.478 ms]
 
-The mask and value trigger on ``page_valid`` (bit 19), which is high for one clock
-when the line sequencer takes an admitted page at top-of-form. The first command only
-arms the capture, the page is then printed as in the check above, and the second
-command waits for done and reads the 8,192 samples, 4,095 before the trigger and
-4,096 from it on. Open the VCD in a waveform viewer and check that the HyperRAM
-requests, the lane handshakes and the line handshakes of both sides follow the page
-start as in simulation.
+The mask and value trigger on ``page_valid`` (bit 19), which rises when an admitted
+page is offered to the line sequencer, at admission and before the page's
+top-of-form. The first command only arms the capture, the page is then printed as in
+the check above, and the second command waits for done and reads the 8,192 samples,
+4,095 before the trigger and 4,096 from it on. Open the VCD in a waveform viewer and
+check that the HyperRAM requests and the lane handshakes of the first band follow the
+admission as in simulation. The page's first line starts at the first trigger after
+its top-of-form, which in simulation comes more than 1 ms after admission, outside
+the 82 us that follow the trigger. To capture the line handshakes of both sides
+instead, trigger on ``left_line_valid`` (bit 16) with ``--mask 0x10000 --value
+0x10000``.
 
 .. list-table::
    :header-rows: 1
