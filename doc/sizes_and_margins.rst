@@ -1082,6 +1082,13 @@ measured.
      - 121.3 us
      - 2.93 us
 
+One wait is not in the table. When the page is spoiled from band b + 1 while that
+band is merged (by a corrupt tile, for example), the line sequencer clears the buffer
+of band b + 1 once it is handed over, and no line is read from the band store during
+the 512 cycles of the clear. A line of band b whose trigger falls in the clear
+therefore waits up to 512 cycles more, which makes at most 1,229 cycles (24.6 us) in
+the prototype and 15.30 us in silicon, a silicon margin of 1.65 us.
+
 You can read the largest latency seen in ``MAX_LATENCY`` (core cycles). In the
 prototype the frame takes 10.6% of the line period, so a trigger that arrives while
 the previous line is still being sent is rare. In silicon the frame takes 83% of the
