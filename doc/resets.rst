@@ -448,7 +448,8 @@ pages).
      - As for reason 1
      - BAND_READS, BAND_BYTES, BAND_LANE_CYCLES
    * - 5
-     - More placements cross a band than the walker can hold
+     - The band's budget entry gives more placements than the walker can hold
+       (256). A band with more placements than its entry gives gets reason 4.
      - As for reason 1
      -
    * - 6
