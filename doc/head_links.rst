@@ -190,8 +190,11 @@ reopens, and ``line_ready`` is low until the handshake ends.
 
 A flush that reaches the framer during the last CRC slot leaves that frame intact.
 It still gives no ``line_sent``, because the core can no longer tell which line
-the pulse would belong to. The sequencer may also send an abort descriptor of its
-own after a reset. The receiving end then sees two abort frames.
+the pulse would belong to. A flush during the first CRC slot lets that slot leave
+with the true CRC and inverts the second slot on every lane, so the frame still
+fails on all six lanes and the abort frame follows. The sequencer may also send an
+abort descriptor of its own after a reset. The receiving end then sees two abort
+frames.
 
 ``line_sent`` crosses from the link domain as a two-bit Gray count of frames sent.
 Only a core reset clears the count, on both sides at once (in the link domain
