@@ -6,7 +6,9 @@ device. A four-output buffer carries the oscillator to the dedicated input pin o
 the PLL in each corner of the die, and the upper-left copy also clocks the ref
 domain. The Ethernet PHY supplies RXC and the FT232H supplies CLKOUT, each on a
 primary clock pin. Every domain has its own active-high reset, asserted
-asynchronously and released in its own clock by ``rme_reset_sync``.
+asynchronously and released in its own clock by ``rme_reset_sync``. A domain's reset
+clears the flip-flops of that domain only, so no flip-flop is ever cleared between its
+own clock edges by another domain's reset.
 
 Clock domains
 -------------
@@ -185,11 +187,22 @@ paths between domains. Every crossing of the top-level blocks and of the subsyst
 is listed by clock pair, with its synchronizer and the bound of its routed delay,
 in Interface timing budgets and clock crossings (section Clock-domain crossings).
 
-Inside ``rme_async_fifo`` the Gray-coded write and taken pointers cross through
-``rme_sync_bit`` and are converted to binary after the synchronizer. Either side
-reset reaches both sides as an asynchronous assertion and is released in each
-side's own clock, and a synchronized copy of each side's reset opens the side and
-produces its flush pulse.
+Inside ``rme_async_fifo`` and ``rme_eth_frame_fifo`` the Gray-coded pointers cross
+through ``rme_sync_bit`` and are converted to binary after the synchronizer. Each
+side is reset by its own domain only. A reset of the write side raises its request,
+the read side flushes, the write side acknowledges and opens once the read side is
+out of reset, and the read side opens when the acknowledge has fallen. A reset of the
+read side starts the same flush from its second step. The closing request of each
+domain crosses into the far side of the FIFO, which stops its port on its own edge
+before that domain's reset asserts and keeps its pointers until the flush clears
+them.
+
+``rme_pulse_sync`` carries a toggle. After a source reset the source keeps a live
+flag low until the destination has echoed it low, and the destination counts a
+toggle edge only while the live flag has been high for two samples, so the cleared
+toggle never reads as a pulse. After a destination reset the destination takes the
+toggle as found for four clocks. A pulse that meets the other side's reset is held
+by the source and sent once the echo returns.
 
 Reset sources
 -------------
@@ -223,11 +236,18 @@ clock.
      - as for RXC, on CLKOUT
    * - register bit
      - one domain
-     - 16 ref cycles (640 ns), plus release
+     - 16 ref cycles (640 ns), plus the closing lead and the release
    * - edge clock start-up
      - hyperram, link_left, link_right
      - 24 ref cycles (0.96 us) after power-up or the PLL's lock, never after a
        register bit
+
+For core, hyperram, eth_tx, eth_rx and usb the controller raises the domain's closing
+request at once and applies the hold 4 ref cycles (160 ns) later. Closing stays high
+until the hold has fallen. Every FIFO side that faces the domain synchronizes the
+request in two stages and closes its port on its own clock, at most three of its
+clocks (60 ns in core) after the request rises, so the port is closed before the
+reset asserts. The link domains use the handshake described below instead.
 
 HyperRAM RESET# is driven by the HyperRAM PHY. It is low for the first 200 hyperram
 clocks (2 us) after configuration and high from then on, so the device is reset at
@@ -306,9 +326,9 @@ it does inside the subsystem is given in the specification.
      - None after configuration. The ref domain is reset only by the power-on
        count.
 
-Note that a reset of one domain never resets another, with two exceptions that
-are part of the design: a FIFO between two domains flushes both of its sides, and
-a pulse synchronizer drops a pulse in flight when either side resets. A pulse
-synchronizer also drops a pulse sent during a destination reset or in the three
-source clocks after it, because the source toggle is held cleared until then. A
-pulse sent in the first clock after a source reset is delivered.
+Note that a reset of one domain never resets another. A FIFO between two domains
+flushes both of its sides through its handshake, on each side's own clock. A pulse
+synchronizer drops a pulse in flight at a destination reset, and a pulse in flight at
+a source reset is delivered or dropped. A pulse sent during a destination reset, or
+while the source waits for the destination's echo after either reset, is held and
+delivered once. A pulse sent in the first clock after a source reset is delivered.

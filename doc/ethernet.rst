@@ -263,9 +263,12 @@ never runs out while the FIFO stays above the low mark.
 Resets
 ------
 
-Each FIFO flushes both of its sides when either side's domain is reset, and reopens 4
-clocks of each side after both resets have ended. While a FIFO is closed, ``tx_ready``
-or ``rx_valid`` is low. The counters of each domain are cleared by that domain's reset
+Each FIFO side is reset by its own domain only. The side facing a domain that is about
+to be reset closes on that domain's closing request, on its own clock edge, and both
+sides flush through a handshake once the reset has asserted. The write side reopens
+about 4 of its clocks after the read side has seen the flush and is out of reset, and
+the read side when the handshake has ended. While a FIFO is closed, ``tx_ready`` or
+``rx_valid`` is low. The counters of each domain are cleared by that domain's reset
 only. A counter read while its source domain is in reset can show a mixed value for a
 few clocks.
 

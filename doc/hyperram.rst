@@ -104,7 +104,8 @@ device. A read of this kind returns ``req_words`` words (one word for 0) with
 Errors
 ~~~~~~
 
-A reset of the hyperram domain flushes both FIFOs. The arbiter then completes every
+A reset of the hyperram domain flushes both FIFOs, whose core sides have closed at the
+domain's closing request on a core edge. The arbiter then completes every
 request in flight with an error, in order. A read that had already delivered some
 words delivers the rest with ``rd_error`` set, so ``rd_error`` is set on the word with
 ``rd_last`` whenever any word of the read failed, and never clears within a read. A
@@ -339,7 +340,8 @@ and a request presented in the first core clock after the reset waits until
 ``status_ready`` returns. Because RESET# is never driven again, CR0 still reads
 0x8F17 and no device reset is reported.
 
-A core-domain reset clears the arbiter and flushes both FIFOs. The sequencer drops
+A core-domain reset clears the arbiter and flushes both FIFOs, whose hyperram sides
+have closed at the core's closing request on a hyperram edge. The sequencer drops
 the responses of the burst in progress and lets a cut write run masked to its end.
 It stays ready, so a request in the first core clock after the reset is served at
 once.

@@ -250,6 +250,14 @@ and ready high, and a port whose logic is in reset holds ready low.
      - 1 each
      - link_right
      - 100 MHz fabric clock of the right side and its reset
+   * - ``core_closing``, ``hyperram_closing``, ``eth_tx_closing``, ``eth_rx_closing``
+     - in
+     - 1 each
+     - ref
+     - Request that rises at least 4 ref clocks (160 ns) before that domain's reset
+       asserts and falls when its hold is released. The far side of every FIFO that
+       crosses into the domain takes it through its own synchronizer and closes its
+       port on its own clock edge.
    * - ``link_left_closing``, ``link_right_closing``
      - in
      - 1 each

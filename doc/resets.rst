@@ -2,12 +2,15 @@ Resets of one domain and spoiled pages
 ======================================
 
 Every clock domain has its own active-high reset, asserted asynchronously and
-released in its own clock. The rules below hold for every domain. A port whose logic
-is in reset holds its ready low. A FIFO between two domains flushes both of its sides
-when either side is reset, stays closed until both sides are out of reset, and pulses
-its flush output on each side when it opens again. Each reader then drops its partial
+released in its own clock, and it clears the flip-flops of that domain only. The rules
+below hold for every domain. A port whose logic is in reset holds its ready low. A
+domain's closing request rises 160 ns before its reset, and the far side of every FIFO
+into that domain closes on its own clock edge before the reset asserts. The FIFO then
+flushes both of its sides, stays closed until both sides are out of reset, and pulses
+its flush output on the side that was not reset. Each reader then drops its partial
 frame or line and starts again only at a word marked first. A pulse that crosses
-between two domains is lost when either of them is reset while it is in flight.
+between two domains is lost when the destination is reset while it is in flight, and
+may be lost or delivered when the source is.
 
 You request a reset of one domain with the host port's local register 0x0004 (Clocks
 and resets, Reset sources). The tables below give what that reset does at the
@@ -85,8 +88,9 @@ driven, so the array is kept.
    * - Aspect
      - Effect
    * - Ports not ready
-     - Every HyperRAM request port holds ``req_ready`` low from the assertion of the
-       reset until the start-up ends, because the command FIFO closes at once.
+     - Every HyperRAM request port holds ``req_ready`` low from before the reset
+       asserts until the start-up ends, because the command FIFO's core side closes
+       on a core edge at the hyperram closing request, 160 ns ahead of the reset.
    * - At the release
      - A request presented during the reset or in the first core clock after it
        waits through the start-up and then completes without an error.
@@ -295,7 +299,9 @@ handshake at every change of its signals. The top-level testbench cannot time an
 access to one clock, so the first-cycle transfers are made in the unit testbenches.
 Every one of them runs in CI with ``make -C tb/<unit> test``. The table gives each
 testbench (``tb/<unit>``) with its scenario or phase and, in quotes, the message or
-the part of it that fails the check.
+the part of it that fails the check. The ``ethernet``, ``hyperram``, ``host`` and
+``lib`` testbenches raise a domain's closing request 170 ns before its reset and drop
+it with the release, as the reset controller does.
 
 The ``link`` testbench builds and runs both sides (``sim`` and ``sim_lib`` for the
 right side, ``sim_left`` and ``sim_lib_left`` for the left), and checks the side bit

@@ -282,9 +282,10 @@ Clock-domain crossings
 
 Every crossing goes through one of the library cells, and each cell's source flop
 drives the first synchronizer stage with no logic between. Inside every FIFO and
-pulse synchronizer, each side's reset and open flag cross through ``rme_reset_sync``
-and ``rme_sync_bit`` of the cell itself, and the dual-clock RAM is read at least two
-destination clocks after the pointer that makes a word visible has crossed. One
+pulse synchronizer each side is reset by its own domain only. The flush handshake,
+the domain closing requests and the pulse synchronizer's live and echo flags cross
+through ``rme_sync_bit`` of the cell itself, and the dual-clock RAM is read at least
+two destination clocks after the pointer that makes a word visible has crossed. One
 exception is the frames-sent count of ``rme_link_fifo``. Only the core reset clears
 it, so that a frame sent just before a link reset is still counted. The core reset
 is asserted asynchronously on three flops of the link clock and released through
@@ -338,13 +339,15 @@ folder.
      - 39.00
    * - ref
      - usb
-     - status word (``rme_sync_bit``, 15 independent flags), usb hold
+     - status word (``rme_sync_bit``, 15 independent flags), usb hold, core closing
+       request, echo of each register reset request (``rme_sync_bit``)
      - sync
      - 15.67
    * - ref
      - core
      - core hold, link closing request of each side (``rme_sync_bit``, two stages
-       without a reset)
+       without a reset), closing requests of hyperram, eth_tx, eth_rx and usb into
+       the core sides of their FIFOs (``rme_sync_bit``)
      - sync
      - 19.00
    * - core
@@ -354,12 +357,12 @@ folder.
      - 39.00
    * - ref
      - hyperram
-     - hyperram hold (``rme_reset_sync``)
+     - hyperram hold (``rme_reset_sync``), core closing request (``rme_sync_bit``)
      - sync
      - 9.00
    * - ref
      - eth_tx, eth_rx
-     - domain hold (``rme_reset_sync``)
+     - domain hold (``rme_reset_sync``), core closing request (``rme_sync_bit``)
      - sync
      - 7.00
    * - ref

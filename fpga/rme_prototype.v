@@ -94,6 +94,11 @@ module rme_prototype (
     wire       eth_tx_rst;
     wire       link_left_rst;
     wire       link_right_rst;
+    wire       core_closing;
+    wire       hyperram_closing;
+    wire       eth_tx_closing;
+    wire       eth_rx_closing;
+    wire       usb_closing;
     wire       link_left_closing;
     wire       link_left_closed;
     wire       link_right_closing;
@@ -127,6 +132,11 @@ module rme_prototype (
         .link_left_rst        (link_left_rst),
         .link_right_clk       (link_right_clk),
         .link_right_rst       (link_right_rst),
+        .core_closing         (core_closing),
+        .hyperram_closing     (hyperram_closing),
+        .eth_tx_closing       (eth_tx_closing),
+        .eth_rx_closing       (eth_rx_closing),
+        .usb_closing          (usb_closing),
         .link_left_closing    (link_left_closing),
         .link_left_closed     (link_left_closed),
         .link_right_closing   (link_right_closing),
@@ -176,6 +186,7 @@ module rme_prototype (
     rme_host_port host_port (
         .usb_clk               (usb_clk),
         .usb_rst               (usb_rst),
+        .usb_closing           (usb_closing),
         .pad_data_in           (usb_data_in),
         .pad_data_out          (usb_data_out),
         .pad_data_oe           (usb_data_oe),
@@ -189,6 +200,7 @@ module rme_prototype (
         /* verilator lint_on PINCONNECTEMPTY */
         .core_clk              (core_clk),
         .core_rst              (core_rst),
+        .core_closing          (core_closing),
         .reg_valid             (reg_valid),
         .reg_ready             (reg_ready),
         .reg_write             (reg_write),
@@ -251,6 +263,10 @@ module rme_prototype (
         .link_left_rst          (link_left_rst),
         .link_right_clk         (link_right_clk),
         .link_right_rst         (link_right_rst),
+        .core_closing           (core_closing),
+        .hyperram_closing       (hyperram_closing),
+        .eth_tx_closing         (eth_tx_closing),
+        .eth_rx_closing         (eth_rx_closing),
         .link_left_closing      (link_left_closing),
         .link_left_closed       (link_left_closed),
         .link_right_closing     (link_right_closing),

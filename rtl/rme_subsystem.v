@@ -17,6 +17,12 @@ module rme_subsystem (
     input  wire        link_right_clk,
     input  wire        link_right_rst,
 
+    // closing requests ahead of each domain reset, not synchronized
+    input  wire        core_closing,
+    input  wire        hyperram_closing,
+    input  wire        eth_tx_closing,
+    input  wire        eth_rx_closing,
+
     // link closing requests, not synchronized, and their acknowledges, core domain
     input  wire        link_left_closing,
     output wire        link_left_closed,
@@ -106,8 +112,10 @@ module rme_subsystem (
     rme_hyperram hyperram (
         .core_clk                (core_clk),
         .core_rst                (core_rst),
+        .core_closing            (core_closing),
         .hyperram_clk            (hyperram_clk),
         .hyperram_rst            (hyperram_rst),
+        .hyperram_closing        (hyperram_closing),
         .req_valid               (hr_req_valid),
         .req_ready               (hr_req_ready),
         .req_write               (hr_req_write),
@@ -178,10 +186,13 @@ module rme_subsystem (
     rme_eth_mac mac (
         .core_clk               (core_clk),
         .core_rst               (core_rst),
+        .core_closing           (core_closing),
         .eth_rx_clk             (eth_rx_clk),
         .eth_rx_rst             (eth_rx_rst),
+        .eth_rx_closing         (eth_rx_closing),
         .eth_tx_clk             (eth_tx_clk),
         .eth_tx_rst             (eth_tx_rst),
+        .eth_tx_closing         (eth_tx_closing),
         .rx_valid               (rx_valid),
         .rx_ready               (rx_ready),
         .rx_data                (rx_data),

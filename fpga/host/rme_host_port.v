@@ -6,6 +6,7 @@ module rme_host_port #(
 ) (
     input  wire        usb_clk,
     input  wire        usb_rst,
+    input  wire        usb_closing,
 
     input  wire [7:0]  pad_data_in,
     output wire [7:0]  pad_data_out,
@@ -19,6 +20,7 @@ module rme_host_port #(
 
     input  wire        core_clk,
     input  wire        core_rst,
+    input  wire        core_closing,
     output wire        reg_valid,
     input  wire        reg_ready,
     output wire        reg_write,
@@ -130,6 +132,7 @@ module rme_host_port #(
     rme_async_fifo #(.DATA_WIDTH(53), .ADDR_WIDTH(4)) request_fifo (
         .wr_clk   (usb_clk),
         .wr_rst   (usb_rst),
+        .wr_closing (usb_closing),
         .wr_valid (usb_request_valid),
         .wr_ready (usb_request_ready),
         .wr_data  (usb_request_data),
@@ -138,6 +141,7 @@ module rme_host_port #(
         .wr_flush (usb_request_flush),
         .rd_clk   (core_clk),
         .rd_rst   (core_rst),
+        .rd_closing (core_closing),
         .rd_valid (core_request_valid),
         .rd_ready (core_request_ready),
         .rd_data  (core_request_data),
@@ -149,6 +153,7 @@ module rme_host_port #(
     rme_async_fifo #(.DATA_WIDTH(36), .ADDR_WIDTH(4)) response_fifo (
         .wr_clk   (core_clk),
         .wr_rst   (core_rst),
+        .wr_closing (core_closing),
         .wr_valid (core_response_valid),
         .wr_ready (core_response_ready),
         .wr_data  (core_response_data),
@@ -157,6 +162,7 @@ module rme_host_port #(
         .wr_flush (core_response_flush),
         .rd_clk   (usb_clk),
         .rd_rst   (usb_rst),
+        .rd_closing (usb_closing),
         .rd_valid (usb_response_valid),
         .rd_ready (usb_response_ready),
         .rd_data  (usb_response_data),

@@ -3,7 +3,8 @@
 
 module rme_reset_controller #(
     parameter POR_BITS     = 12,
-    parameter STRETCH_BITS = 4
+    parameter STRETCH_BITS = 4,
+    parameter HOLD_LEAD    = 4
 ) (
     input  wire       ref_clk,
     output wire       ref_rst,
@@ -32,6 +33,11 @@ module rme_reset_controller #(
     input  wire       link_right_clk,
     output wire       link_right_rst,
 
+    output wire       core_closing,
+    output wire       hyperram_closing,
+    output wire       eth_tx_closing,
+    output wire       eth_rx_closing,
+    output wire       usb_closing,
     output wire       link_left_closing,
     input  wire       link_left_closed,
     output wire       link_right_closing,
@@ -151,32 +157,65 @@ module rme_reset_controller #(
         end
     endgenerate
 
-    // Collect the hold of every domain
+    // Collect the hold request of every domain
     wire common_hold = por_active | board_rst_sync;
-    reg  [6:0] hold;
-    wire       link_left_sequence_done;
-    wire       link_right_sequence_done;
+    reg  [6:0] request;
+    wire       hyperram_sequence_done;
 
     always @(posedge ref_clk or posedge ref_rst) begin
         if (ref_rst) begin
-            hold <= 7'h7f;
+            request <= 7'h7f;
         end else begin
-            hold[CORE]       <= common_hold | ~locked_stable[0] | soft_active[CORE];
-            hold[HYPERRAM]   <= common_hold | ~locked_stable[0] | soft_active[HYPERRAM];
-            hold[ETH_TX]     <= common_hold | ~locked_stable[1] | soft_active[ETH_TX];
-            hold[ETH_RX]     <= common_hold | ~rxc_running | soft_active[ETH_RX];
-            hold[LINK_LEFT]  <= common_hold | ~locked_stable[2] | soft_active[LINK_LEFT];
-            hold[LINK_RIGHT] <= common_hold | ~locked_stable[3] | soft_active[LINK_RIGHT];
-            hold[USB]        <= common_hold | ~usb_clk_running | soft_active[USB];
+            request[CORE]       <= common_hold | ~locked_stable[0] | soft_active[CORE];
+            request[HYPERRAM]   <= common_hold | ~locked_stable[0] | soft_active[HYPERRAM] |
+                                   ~hyperram_sequence_done;
+            request[ETH_TX]     <= common_hold | ~locked_stable[1] | soft_active[ETH_TX];
+            request[ETH_RX]     <= common_hold | ~rxc_running | soft_active[ETH_RX];
+            request[LINK_LEFT]  <= common_hold | ~locked_stable[2] | soft_active[LINK_LEFT];
+            request[LINK_RIGHT] <= common_hold | ~locked_stable[3] | soft_active[LINK_RIGHT];
+            request[USB]        <= common_hold | ~usb_clk_running | soft_active[USB];
         end
     end
+
+    // Raise closing, then apply the hold HOLD_LEAD ref clocks later
+    // Every FIFO side facing the domain closes its port on its own clock edge
+    // while closing is high, so the domain's reset never cuts a port between
+    // the other side's edges. Closing stays high until the hold has fallen.
+    // The link sides have their own handshake below and take the request.
+    reg  [7*HOLD_LEAD-1:0] lead;
+    reg  [6:0]             lead_any;
+    wire [6:0]             hold = lead[7*HOLD_LEAD-1 -: 7];
+    wire [6:0]             closing_domain = request | lead_any;
+
+    integer stage;
+
+    always @(*) begin
+        lead_any = 7'h00;
+        for (stage = 0; stage < HOLD_LEAD; stage = stage + 1)
+            lead_any = lead_any | lead[7*stage +: 7];
+    end
+
+    always @(posedge ref_clk or posedge ref_rst) begin
+        if (ref_rst)
+            lead <= {(7*HOLD_LEAD){1'b1}};
+        else
+            lead <= {lead[7*(HOLD_LEAD-1)-1:0], request};
+    end
+
+    assign core_closing     = closing_domain[CORE];
+    assign hyperram_closing = closing_domain[HYPERRAM];
+    assign eth_tx_closing   = closing_domain[ETH_TX];
+    assign eth_rx_closing   = closing_domain[ETH_RX];
+    assign usb_closing      = closing_domain[USB];
+
+    wire link_left_sequence_done;
+    wire link_right_sequence_done;
 
     // Restart the edge clock and divider of each link side and of the HyperRAM PHY
     // The sequence runs only for power-up and PLL lock, so a domain reset of a link
     // side keeps its forwarded clock running.
     wire link_left_hold;
     wire link_right_hold;
-    wire hyperram_sequence_done;
 
     rme_ddr_clock_sync hyperram_sync (
         .ref_clk   (ref_clk),
@@ -210,8 +249,8 @@ module rme_reset_controller #(
     // whose reset also forces the acknowledge. Once raised it stays up until
     // the link hold has been applied, so a short request still ends in a
     // link reset.
-    wire [1:0] link_request = {hold[LINK_RIGHT] | ~link_right_sequence_done,
-                               hold[LINK_LEFT] | ~link_left_sequence_done};
+    wire [1:0] link_request = {request[LINK_RIGHT] | ~link_right_sequence_done,
+                               request[LINK_LEFT] | ~link_left_sequence_done};
     wire [1:0] closed_sync;
     reg  [1:0] closing;
     reg  [1:0] link_hold;
@@ -254,7 +293,7 @@ module rme_reset_controller #(
     assign core_rst_merge     = core_copies[4:1];
     assign core_rst_sequencer = core_copies[5];
 
-    rme_reset_sync hyperram_release   (.clk(hyperram_clk),   .rst_in(hold[HYPERRAM] | ~hyperram_sequence_done), .rst_out(hyperram_rst));
+    rme_reset_sync hyperram_release   (.clk(hyperram_clk),   .rst_in(hold[HYPERRAM]),   .rst_out(hyperram_rst));
     rme_reset_sync eth_tx_release     (.clk(eth_tx_clk),     .rst_in(hold[ETH_TX]),   .rst_out(eth_tx_rst));
     rme_reset_sync eth_rx_release     (.clk(eth_rx_clk),     .rst_in(hold[ETH_RX]),   .rst_out(eth_rx_rst));
     rme_reset_sync link_left_release  (.clk(link_left_clk),  .rst_in(link_left_hold), .rst_out(link_left_rst));

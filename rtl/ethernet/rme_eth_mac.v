@@ -11,10 +11,13 @@ module rme_eth_mac #(
 ) (
     input  wire        core_clk,
     input  wire        core_rst,
+    input  wire        core_closing,
     input  wire        eth_rx_clk,
     input  wire        eth_rx_rst,
+    input  wire        eth_rx_closing,
     input  wire        eth_tx_clk,
     input  wire        eth_tx_rst,
+    input  wire        eth_tx_closing,
 
     output wire        rx_valid,
     input  wire        rx_ready,
@@ -104,6 +107,7 @@ module rme_eth_mac #(
     rme_eth_frame_fifo #(.ADDR_WIDTH(11), .DATA_WIDTH(36)) rx_fifo (
         .wr_clk     (eth_rx_clk),
         .wr_rst     (eth_rx_rst),
+        .wr_closing (eth_rx_closing),
         .wr_open    (rx_fifo_open),
         .wr_valid   (rx_fifo_valid),
         .wr_ready   (rx_fifo_ready),
@@ -113,6 +117,7 @@ module rme_eth_mac #(
         .wr_level   (rx_fifo_wr_level),
         .rd_clk     (core_clk),
         .rd_rst     (core_rst),
+        .rd_closing (core_closing),
         .rd_valid   (rx_valid),
         .rd_ready   (rx_ready),
         .rd_data    (rx_word),
@@ -168,6 +173,7 @@ module rme_eth_mac #(
     rme_eth_frame_fifo #(.ADDR_WIDTH(9), .DATA_WIDTH(36)) tx_fifo (
         .wr_clk     (core_clk),
         .wr_rst     (core_rst),
+        .wr_closing (core_closing),
         .wr_open    (tx_fifo_open),
         .wr_valid   (tx_fifo_valid),
         .wr_ready   (tx_fifo_ready),
@@ -177,6 +183,7 @@ module rme_eth_mac #(
         .wr_level   (tx_fifo_wr_level),
         .rd_clk     (eth_tx_clk),
         .rd_rst     (eth_tx_rst),
+        .rd_closing (eth_tx_closing),
         .rd_valid   (tx_word_valid),
         .rd_ready   (tx_word_ready),
         .rd_data    (tx_word),

@@ -12,8 +12,10 @@ module rme_hyperram #(
 ) (
     input  wire        core_clk,
     input  wire        core_rst,
+    input  wire        core_closing,
     input  wire        hyperram_clk,
     input  wire        hyperram_rst,
+    input  wire        hyperram_closing,
 
     // Request ports, core domain
     input  wire [2:0]  req_valid,
@@ -85,6 +87,7 @@ module rme_hyperram #(
     ) command_fifo (
         .wr_clk   (core_clk),
         .wr_rst   (core_rst),
+        .wr_closing (core_closing),
         .wr_valid (cmd_wr_valid),
         .wr_ready (cmd_wr_ready),
         .wr_data  (cmd_wr_data),
@@ -93,6 +96,7 @@ module rme_hyperram #(
         .wr_flush (cmd_wr_flush),
         .rd_clk   (hyperram_clk),
         .rd_rst   (hyperram_rst),
+        .rd_closing (hyperram_closing),
         .rd_valid (cmd_rd_valid),
         .rd_ready (cmd_rd_ready),
         .rd_data  (cmd_rd_data),
@@ -123,6 +127,7 @@ module rme_hyperram #(
     ) response_fifo (
         .wr_clk   (hyperram_clk),
         .wr_rst   (hyperram_rst),
+        .wr_closing (hyperram_closing),
         .wr_valid (rsp_wr_valid),
         .wr_ready (rsp_wr_ready),
         .wr_data  (rsp_wr_data),
@@ -131,6 +136,7 @@ module rme_hyperram #(
         .wr_flush (rsp_wr_flush),
         .rd_clk   (core_clk),
         .rd_rst   (core_rst),
+        .rd_closing (core_closing),
         .rd_valid (rsp_rd_valid),
         .rd_ready (rsp_rd_ready),
         .rd_data  (rsp_rd_data),

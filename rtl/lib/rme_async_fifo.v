@@ -7,6 +7,7 @@ module rme_async_fifo #(
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_rst,
+    input  wire                  wr_closing,
     input  wire                  wr_valid,
     output wire                  wr_ready,
     input  wire [DATA_WIDTH-1:0] wr_data,
@@ -16,6 +17,7 @@ module rme_async_fifo #(
 
     input  wire                  rd_clk,
     input  wire                  rd_rst,
+    input  wire                  rd_closing,
     output wire                  rd_valid,
     input  wire                  rd_ready,
     output wire [DATA_WIDTH-1:0] rd_data,
@@ -44,52 +46,76 @@ module rme_async_fifo #(
         end
     endfunction
 
-    // Flush both sides on either reset
-    wire any_rst = wr_rst | rd_rst;
-    wire wr_side_rst;
-    wire rd_side_rst;
+    // Flush handshake
+    // Each side is reset by its own domain only. The read side leads every
+    // flush: a write reset raises write_request, the read side answers with
+    // read_flushing, and the write side, with its pointers cleared, then
+    // acknowledges and opens once the read side is out of reset. The read
+    // side opens when the acknowledge has fallen again. A request seen while
+    // it waits sends it back to flushing, because an acknowledge seen then
+    // can be one from before the write side's reset.
+    reg  write_request;
+    reg  write_ack;
+    reg  read_flushing;
+    reg  read_drain;
+    reg  read_live;
+    wire read_flushing_sync;
+    wire read_live_sync;
+    wire rd_closing_sync;
+    wire write_request_sync;
+    wire write_ack_sync;
+    wire wr_closing_sync;
 
-    rme_reset_sync wr_reset (
-        .clk     (wr_clk),
-        .rst_in  (any_rst),
-        .rst_out (wr_side_rst)
-    );
-
-    rme_reset_sync rd_reset (
-        .clk     (rd_clk),
-        .rst_in  (any_rst),
-        .rst_out (rd_side_rst)
-    );
-
-    // Write side open and flush state
-    // The open flag is set from a synchronized copy of the side reset, so a
-    // flush that follows an opening always shows as an edge and always pulses
-    // wr_flush, however short the other side's reset was.
-    wire wr_open_sync;
-    reg  wr_open;
-    reg  wr_open_seen;
-
-    rme_sync_bit #(.STAGES(2), .WIDTH(1)) wr_open_cross (
+    rme_sync_bit #(.STAGES(2), .WIDTH(3)) read_state_cross (
         .clk (wr_clk),
         .rst (wr_rst),
-        .d   (~wr_side_rst),
-        .q   (wr_open_sync)
+        .d   ({rd_closing, read_flushing, read_live}),
+        .q   ({rd_closing_sync, read_flushing_sync, read_live_sync})
     );
 
-    always @(posedge wr_clk or posedge wr_side_rst) begin
-        if (wr_side_rst)
-            wr_open <= 1'b0;
-        else
-            wr_open <= wr_open_sync;
+    rme_sync_bit #(.STAGES(2), .WIDTH(3)) write_state_cross (
+        .clk (rd_clk),
+        .rst (rd_rst),
+        .d   ({wr_closing, write_request, write_ack}),
+        .q   ({wr_closing_sync, write_request_sync, write_ack_sync})
+    );
+
+    // Write side state
+    // A closing read domain only stops new words, so the pointers stay valid
+    // for the read side until its reset starts the flush.
+    reg  write_request_next;
+    reg  write_ack_next;
+    reg  wr_open;
+    wire write_cut  = !write_request && !write_ack && read_flushing_sync;
+    wire write_hold = write_request | write_cut;
+
+    always @(*) begin
+        write_request_next = write_request;
+        write_ack_next     = write_ack;
+        if (write_request) begin
+            if (read_flushing_sync) begin
+                write_request_next = 1'b0;
+                write_ack_next     = 1'b1;
+            end
+        end else if (write_ack) begin
+            if (!read_flushing_sync)
+                write_ack_next = 1'b0;
+        end else if (read_flushing_sync) begin
+            write_ack_next = 1'b1;
+        end
     end
 
     always @(posedge wr_clk or posedge wr_rst) begin
         if (wr_rst) begin
-            wr_open_seen <= 1'b0;
-            wr_flush     <= 1'b0;
+            write_request <= 1'b1;
+            write_ack     <= 1'b0;
+            wr_open       <= 1'b0;
+            wr_flush      <= 1'b0;
         end else begin
-            wr_open_seen <= wr_open_sync;
-            wr_flush     <= wr_open_seen & ~wr_open_sync;
+            write_request <= write_request_next;
+            write_ack     <= write_ack_next;
+            wr_open       <= !write_request_next && !write_cut && read_live_sync && !rd_closing_sync;
+            wr_flush      <= write_cut;
         end
     end
 
@@ -111,22 +137,23 @@ module rme_async_fifo #(
 
     rme_sync_bit #(.STAGES(2), .WIDTH(PTR_WIDTH)) taken_cross (
         .clk (wr_clk),
-        .rst (wr_side_rst),
+        .rst (wr_rst),
         .d   (rd_taken_gray_out),
         .q   (wr_taken_gray)
     );
 
-    always @(posedge wr_clk or posedge wr_side_rst) begin
-        if (wr_side_rst) begin
+    always @(posedge wr_clk or posedge wr_rst) begin
+        if (wr_rst) begin
             wr_bin       <= {PTR_WIDTH{1'b0}};
             wr_gray      <= {PTR_WIDTH{1'b0}};
             wr_taken_bin <= {PTR_WIDTH{1'b0}};
             wr_level     <= {PTR_WIDTH{1'b0}};
         end else begin
-            wr_bin       <= wr_push ? wr_bin_step : wr_bin;
-            wr_gray      <= wr_push ? bin_to_gray(wr_bin_step) : bin_to_gray(wr_bin);
+            wr_bin       <= write_hold ? {PTR_WIDTH{1'b0}} : wr_push ? wr_bin_step : wr_bin;
+            wr_gray      <= write_hold ? {PTR_WIDTH{1'b0}} :
+                            wr_push ? bin_to_gray(wr_bin_step) : bin_to_gray(wr_bin);
             wr_taken_bin <= gray_to_bin(wr_taken_gray);
-            wr_level     <= wr_bin - wr_taken_bin;
+            wr_level     <= write_hold ? {PTR_WIDTH{1'b0}} : wr_bin - wr_taken_bin;
         end
     end
 
@@ -146,32 +173,48 @@ module rme_async_fifo #(
         .rd_data (ram_rd_word)
     );
 
-    // Read side open and flush state
-    wire rd_open_sync;
+    // Read side state
+    // A closing write domain stops the output at once. Words already queued
+    // belong to that domain's last frame and are flushed after its reset.
+    reg  read_flushing_next;
+    reg  read_drain_next;
     reg  rd_open;
-    reg  rd_open_seen;
+    wire read_cut  = !read_flushing && !read_drain && write_request_sync;
+    wire read_hold = read_flushing | read_drain | write_request_sync;
 
-    rme_sync_bit #(.STAGES(2), .WIDTH(1)) rd_open_cross (
-        .clk (rd_clk),
-        .rst (rd_rst),
-        .d   (~rd_side_rst),
-        .q   (rd_open_sync)
-    );
-
-    always @(posedge rd_clk or posedge rd_side_rst) begin
-        if (rd_side_rst)
-            rd_open <= 1'b0;
-        else
-            rd_open <= rd_open_sync;
+    always @(*) begin
+        read_flushing_next = read_flushing;
+        read_drain_next    = read_drain;
+        if (read_flushing) begin
+            if (write_ack_sync && !write_request_sync) begin
+                read_flushing_next = 1'b0;
+                read_drain_next    = 1'b1;
+            end
+        end else if (read_drain) begin
+            if (write_request_sync) begin
+                read_flushing_next = 1'b1;
+                read_drain_next    = 1'b0;
+            end else if (!write_ack_sync) begin
+                read_drain_next = 1'b0;
+            end
+        end else if (read_cut) begin
+            read_flushing_next = 1'b1;
+        end
     end
 
     always @(posedge rd_clk or posedge rd_rst) begin
         if (rd_rst) begin
-            rd_open_seen <= 1'b0;
-            rd_flush     <= 1'b0;
+            read_flushing <= 1'b1;
+            read_drain    <= 1'b0;
+            read_live     <= 1'b0;
+            rd_open       <= 1'b0;
+            rd_flush      <= 1'b0;
         end else begin
-            rd_open_seen <= rd_open_sync;
-            rd_flush     <= rd_open_seen & ~rd_open_sync;
+            read_live     <= 1'b1;
+            read_flushing <= read_flushing_next;
+            read_drain    <= read_drain_next;
+            rd_open       <= !read_flushing_next && !read_drain_next && !write_request_sync && !wr_closing_sync;
+            rd_flush      <= read_cut;
         end
     end
 
@@ -186,7 +229,7 @@ module rme_async_fifo #(
 
     rme_sync_bit #(.STAGES(2), .WIDTH(PTR_WIDTH)) write_cross (
         .clk (rd_clk),
-        .rst (rd_side_rst),
+        .rst (rd_rst),
         .d   (wr_gray),
         .q   (rd_wr_gray)
     );
@@ -199,7 +242,7 @@ module rme_async_fifo #(
     reg [WORD_WIDTH-1:0] queue_head;
     reg [WORD_WIDTH-1:0] queue_tail;
 
-    assign rd_valid = (queue_count != 2'd0);
+    assign rd_valid = (queue_count != 2'd0) & rd_open;
     assign rd_data  = queue_head[DATA_WIDTH-1:0];
     assign rd_first = queue_head[DATA_WIDTH];
 
@@ -213,8 +256,8 @@ module rme_async_fifo #(
     wire [PTR_WIDTH-1:0] rd_taken_step = rd_taken_bin + {{ADDR_WIDTH{1'b0}}, 1'b1};
     wire [PTR_WIDTH-1:0] rd_fetch_step = rd_fetch_bin + {{ADDR_WIDTH{1'b0}}, 1'b1};
 
-    always @(posedge rd_clk or posedge rd_side_rst) begin
-        if (rd_side_rst) begin
+    always @(posedge rd_clk or posedge rd_rst) begin
+        if (rd_rst) begin
             rd_wr_bin     <= {PTR_WIDTH{1'b0}};
             rd_fetch_bin  <= {PTR_WIDTH{1'b0}};
             rd_taken_bin  <= {PTR_WIDTH{1'b0}};
@@ -224,12 +267,13 @@ module rme_async_fifo #(
             queue_count   <= 2'd0;
         end else begin
             rd_wr_bin     <= gray_to_bin(rd_wr_gray);
-            rd_fetch_bin  <= rd_fetch ? rd_fetch_step : rd_fetch_bin;
-            rd_taken_bin  <= rd_take ? rd_taken_step : rd_taken_bin;
-            rd_taken_gray <= rd_take ? bin_to_gray(rd_taken_step) : bin_to_gray(rd_taken_bin);
-            rd_level      <= rd_wr_bin - rd_taken_bin;
-            fetch_pending <= rd_fetch;
-            queue_count   <= queue_count + {1'b0, fetch_pending} - {1'b0, rd_take};
+            rd_fetch_bin  <= read_hold ? {PTR_WIDTH{1'b0}} : rd_fetch ? rd_fetch_step : rd_fetch_bin;
+            rd_taken_bin  <= read_hold ? {PTR_WIDTH{1'b0}} : rd_take ? rd_taken_step : rd_taken_bin;
+            rd_taken_gray <= read_hold ? {PTR_WIDTH{1'b0}} :
+                             rd_take ? bin_to_gray(rd_taken_step) : bin_to_gray(rd_taken_bin);
+            rd_level      <= read_hold ? {PTR_WIDTH{1'b0}} : rd_wr_bin - rd_taken_bin;
+            fetch_pending <= rd_fetch & ~read_hold;
+            queue_count   <= read_hold ? 2'd0 : queue_count + {1'b0, fetch_pending} - {1'b0, rd_take};
         end
     end
 

@@ -28,6 +28,12 @@ module rme_eth_mac_tb;
     logic eth_tx_rst = 1'b1;
     logic eth_rx_rst = 1'b1;
 
+    // Closing requests ahead of each reset, as the reset controller raises them
+    // four ref clocks (160 ns) before the hold
+    logic core_closing   = 1'b1;
+    logic eth_tx_closing = 1'b1;
+    logic eth_rx_closing = 1'b1;
+
     // Device under test
     wire        eth_rx_clk;
     wire        rx_valid;
@@ -69,10 +75,13 @@ module rme_eth_mac_tb;
     rme_eth_mac dut (
         .core_clk               (core_clk),
         .core_rst               (core_rst),
+        .core_closing           (core_closing),
         .eth_rx_clk             (eth_rx_clk),
         .eth_rx_rst             (eth_rx_rst),
+        .eth_rx_closing         (eth_rx_closing),
         .eth_tx_clk             (eth_tx_clk),
         .eth_tx_rst             (eth_tx_rst),
+        .eth_tx_closing         (eth_tx_closing),
         .rx_valid               (rx_valid),
         .rx_ready               (rx_ready),
         .rx_data                (rx_data),
@@ -115,7 +124,7 @@ module rme_eth_mac_tb;
         .rx_data  (phy_rx_data),
         .rx_dv    (phy_rx_dv),
         .rx_er    (phy_rx_er),
-        .lossy    (eth_rx_rst | core_rst),
+        .lossy    (eth_rx_rst | core_rst | eth_rx_closing | core_closing),
         .tx_clk   (eth_tx_clk),
         .tx_data  (phy_tx_data),
         .tx_en    (phy_tx_en),
@@ -415,18 +424,37 @@ module rme_eth_mac_tb;
         @(posedge core_clk);
         #1;
         core_rst = 1'b0;
+        core_closing = 1'b0;
     endtask
 
     task automatic release_eth_tx();
         @(posedge eth_tx_clk);
         #1;
         eth_tx_rst = 1'b0;
+        eth_tx_closing = 1'b0;
     endtask
 
     task automatic release_eth_rx();
         @(posedge eth_rx_clk);
         #1;
         eth_rx_rst = 1'b0;
+        eth_rx_closing = 1'b0;
+    endtask
+
+    // Raise a domain's closing request and wait out the lead before its reset
+    task automatic close_core();
+        core_closing = 1'b1;
+        #170000;
+    endtask
+
+    task automatic close_eth_tx();
+        eth_tx_closing = 1'b1;
+        #170000;
+    endtask
+
+    task automatic close_eth_rx();
+        eth_rx_closing = 1'b1;
+        #170000;
     endtask
 
     task automatic clear_rx_expectations();
@@ -671,6 +699,7 @@ module rme_eth_mac_tb;
         flush_before = rx_flushes;
         xon_before = phy.xon_seen;
         #3217;
+        close_eth_rx();
         eth_rx_rst = 1'b1;
         mark_rx_in_flight();
         wait_us(1.0);
@@ -698,6 +727,7 @@ module rme_eth_mac_tb;
         phy.clock_running = 1'b0;
         phy.abort_current = 1'b1;
         wait_us(1.0);
+        close_eth_rx();
         eth_rx_rst = 1'b1;
         mark_rx_in_flight();
         clear_rx_expectations();
@@ -734,6 +764,7 @@ module rme_eth_mac_tb;
             @(posedge eth_tx_clk);
         phy.allow_bad_tx = 1'b1;
         #1731;
+        close_eth_tx();
         eth_tx_rst = 1'b1;
         mark_tx_in_flight();
         wait_us(1.0);
@@ -749,6 +780,7 @@ module rme_eth_mac_tb;
 
         // eth_tx reset alone with the core offering a frame through it, so the
         // offer stands in the first cycle after release
+        close_eth_tx();
         eth_tx_rst = 1'b1;
         wait_us(0.2);
         tx_q.push_back(status_frame(next_seq++, 200));
@@ -764,6 +796,7 @@ module rme_eth_mac_tb;
         phy.stream_enable = 1'b1;
         wait_us(200.0);
         xoff_before = phy.xoff_seen;
+        close_eth_tx();
         eth_tx_rst = 1'b1;
         wait_us(0.5);
         release_eth_tx();
@@ -786,6 +819,7 @@ module rme_eth_mac_tb;
         bad_before = phy.tx_bad_frames;
         phy.allow_bad_tx = 1'b1;
         #5311;
+        close_core();
         core_rst = 1'b1;
         mark_rx_in_flight();
         mark_tx_in_flight();

@@ -48,9 +48,9 @@ module rme_eth_mac_xcheck;
     wire        mdio_oe;
 
     rme_eth_mac dut (
-        .core_clk (core_clk), .core_rst (core_rst),
-        .eth_rx_clk (eth_rx_clk), .eth_rx_rst (eth_rx_rst),
-        .eth_tx_clk (eth_tx_clk), .eth_tx_rst (eth_tx_rst),
+        .core_clk (core_clk), .core_rst (core_rst), .core_closing (core_rst),
+        .eth_rx_clk (eth_rx_clk), .eth_rx_rst (eth_rx_rst), .eth_rx_closing (eth_rx_rst),
+        .eth_tx_clk (eth_tx_clk), .eth_tx_rst (eth_tx_rst), .eth_tx_closing (eth_tx_rst),
         .rx_valid (rx_valid), .rx_ready (1'b1), .rx_data (rx_data), .rx_first (rx_first),
         .rx_last (rx_last), .rx_last_bytes (rx_last_bytes), .rx_flush (rx_flush),
         .tx_valid (tx_valid), .tx_ready (tx_ready), .tx_data (tx_data), .tx_first (tx_first),

@@ -13,7 +13,7 @@ equivalent="flush_kept"
 mutants=(
     "fcs_ignored|rme_eth_rx.v|(crc != CRC_RESIDUE)<OR>line_error|line_error"
     "flush_kept|rme_eth_rx.v|if (!fifo_open)\n                        dropped <= 1'b1;|if (1'b0)\n                        dropped <= 1'b1;"
-    "no_rx_flush|rme_eth_frame_fifo.v|rd_flush       <= ~rd_open;|rd_flush       <= 1'b0;"
+    "no_rx_flush|rme_eth_frame_fifo.v|rd_flush       <= read_open_next & ~rd_open & flushed;|rd_flush       <= 1'b0;"
     "no_xoff|rme_eth_tx.v|xoff_due <= pause_request && (!xoff_active<OR>refresh_due);|xoff_due <= 1'b0;"
     "no_refresh|rme_eth_tx.v|refresh_due <= 1'b1;\n            end|refresh_due <= 1'b0;\n            end"
     "short_pad|rme_eth_tx.v|LAST_SHORT = 11'd58|LAST_SHORT = 11'd40"

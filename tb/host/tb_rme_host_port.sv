@@ -20,6 +20,11 @@ module tb_rme_host_port;
     reg  usb_rst = 1'b0;
     reg  core_rst = 1'b0;
 
+    // Closing requests ahead of each reset, as the reset controller raises them
+    // four ref clocks (160 ns) before the hold
+    reg  usb_closing = 1'b1;
+    reg  core_closing = 1'b1;
+
     // Assert both resets with an edge, so every flop sees them at time zero
     initial begin
         #(0.5);
@@ -64,6 +69,7 @@ module tb_rme_host_port;
     rme_host_port #(.RESPONSE_TIMEOUT_BITS(RESPONSE_TIMEOUT_BITS)) dut (
         .usb_clk               (usb_clk),
         .usb_rst               (usb_rst),
+        .usb_closing           (usb_closing),
         .pad_data_in           (data_to_fpga),
         .pad_data_out          (data_from_fpga),
         .pad_data_oe           (data_oe),
@@ -75,6 +81,7 @@ module tb_rme_host_port;
         .pad_siwu_n            (siwu_n),
         .core_clk              (core_clk),
         .core_rst              (core_rst),
+        .core_closing          (core_closing),
         .reg_valid             (reg_valid),
         .reg_ready             (reg_ready),
         .reg_write             (reg_write),
@@ -381,17 +388,21 @@ module tb_rme_host_port;
 
     // Reset a domain for some cycles of its clock, asserted off the edge
     task automatic pulse_usb_reset(input integer cycles);
-        #(3.1);
+        usb_closing = 1'b1;
+        #(170.0 + 3.1);
         usb_rst = 1'b1;
         repeat (cycles) @(posedge usb_clk);
         usb_rst <= 1'b0;
+        usb_closing <= 1'b0;
     endtask
 
     task automatic pulse_core_reset(input integer cycles);
-        #(2.3);
+        core_closing = 1'b1;
+        #(170.0 + 2.3);
         core_rst = 1'b1;
         repeat (cycles) @(posedge core_clk);
         core_rst <= 1'b0;
+        core_closing <= 1'b0;
     endtask
 
     integer step;
@@ -414,8 +425,10 @@ module tb_rme_host_port;
 
         repeat (5) @(posedge core_clk);
         core_rst <= 1'b0;
+        core_closing <= 1'b0;
         repeat (8) @(posedge usb_clk);
         usb_rst <= 1'b0;
+        usb_closing <= 1'b0;
 
         // Identify the port
         $display("local registers");
@@ -505,6 +518,7 @@ module tb_rme_host_port;
         fork
             pulse_core_reset(300);
             begin
+                wait (core_rst);
                 repeat (20) @(posedge usb_clk);
                 bus_write_checked(16'h0010, 32'hcafe_0001);
             end
@@ -518,6 +532,7 @@ module tb_rme_host_port;
         fork
             pulse_core_reset(2000);
             begin
+                wait (core_rst);
                 repeat (20) @(posedge usb_clk);
                 access(8'h02, 16'h0010, 0, 20000, status, result);
                 if (status != 8'h02)
@@ -565,6 +580,7 @@ module tb_rme_host_port;
         fork
             pulse_usb_reset(30);
             begin
+                wait (usb_rst);
                 repeat (5) @(posedge usb_clk);
                 bus_write_checked(16'h0020, 32'h1234_5678);
             end

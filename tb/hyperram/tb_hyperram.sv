@@ -17,6 +17,12 @@ module tb_hyperram #(
     logic core_rst = 1'b1;
     logic hyperram_rst = 1'b1;
 
+    // Closing requests ahead of each reset, as the reset controller raises them
+    // four ref clocks (160 ns) before the hold
+    logic core_closing = 1'b1;
+    logic hyperram_closing = 1'b1;
+    localparam real CLOSING_LEAD = 170.0;
+
     always #10.003 core_clk = ~core_clk;
     always #5.0 hyperram_clk = ~hyperram_clk;
 
@@ -74,8 +80,10 @@ module tb_hyperram #(
     ) dut (
         .core_clk                (core_clk),
         .core_rst                (core_rst),
+        .core_closing            (core_closing),
         .hyperram_clk            (hyperram_clk),
         .hyperram_rst            (hyperram_rst),
+        .hyperram_closing        (hyperram_closing),
         .req_valid               (req_valid),
         .req_ready               (req_ready),
         .req_write               (req_write),
@@ -750,7 +758,8 @@ module tb_hyperram #(
             #1.3;
         end else begin
             wait_in_flight(4);
-            #(3.7 + random_below(40));
+            hyperram_closing = 1'b1;
+            #(CLOSING_LEAD + random_below(40));
         end
         tolerate_errors = 1;
         mark_in_flight();
@@ -766,7 +775,10 @@ module tb_hyperram #(
         held_access(2, label);
         repeat (14) @(posedge hyperram_clk);
         resets_before = device_resets;
-        @(posedge hyperram_clk) hyperram_rst <= 1'b0;
+        @(posedge hyperram_clk) begin
+            hyperram_rst <= 1'b0;
+            hyperram_closing <= 1'b0;
+        end
         #0.1;
         release_cycle = core_cycle;
         first_cycle_access(0, label);
@@ -783,13 +795,22 @@ module tb_hyperram #(
     endtask
 
     // Run traffic until a memory read is in its hold with more requests behind it
+    // The closing request is raised during a read's data clocks, and the hold
+    // taken is the first one at least the closing lead later
     task automatic wait_read_hold(string label);
         int clocks;
+        realtime closing_at;
         traffic_target = issued + 1000;
         traffic_on = 1;
         for (clocks = 0; clocks < 100000; clocks++) begin
             @(posedge hyperram_clk);
-            if (model.selected && model.is_read && !model.is_register && model.ca_done &&
+            if (!hyperram_closing && model.selected && model.is_read && !model.is_register &&
+                model.in_data && total_in_flight() >= 4) begin
+                hyperram_closing = 1'b1;
+                closing_at = $realtime;
+            end
+            if (hyperram_closing && $realtime - closing_at >= CLOSING_LEAD &&
+                model.selected && model.is_read && !model.is_register && model.ca_done &&
                 model.pulses >= model.first_pulse && model.last_pulse_cycle < model.cycle - 1 &&
                 total_in_flight() >= 3)
                 break;
@@ -1289,8 +1310,14 @@ module tb_hyperram #(
 
         // Power-up
         #100;
-        @(posedge hyperram_clk) hyperram_rst <= 1'b0;
-        @(posedge core_clk) core_rst <= 1'b0;
+        @(posedge hyperram_clk) begin
+            hyperram_rst <= 1'b0;
+            hyperram_closing <= 1'b0;
+        end
+        @(posedge core_clk) begin
+            core_rst <= 1'b0;
+            core_closing <= 1'b0;
+        end
         // End a failed closed-eye run with $finish, not $fatal, so that a coverage
         // build still writes its data while the run stays a listed known miss
         if ($test$plusargs("closed_eye")) begin
@@ -1351,7 +1378,8 @@ module tb_hyperram #(
 
         // Core reset alone, in the middle of a burst
         wait_in_flight(4);
-        #(1.3 + random_below(40));
+        core_closing = 1'b1;
+        #(CLOSING_LEAD + 1.3 + random_below(40));
         mark_in_flight();
         core_rst = 1'b1;
         $display("core reset: asserted with %0d requests in flight", total_in_flight());
@@ -1360,6 +1388,7 @@ module tb_hyperram #(
         repeat (8) @(posedge core_clk);
         @(posedge core_clk) begin
             core_rst <= 1'b0;
+            core_closing <= 1'b0;
             first_cycle_access(1, "core reset");
         end
         check_first_cycle("core reset");
@@ -1371,9 +1400,14 @@ module tb_hyperram #(
         model.device_reset();
         forget_all();
         resets_before = device_resets;
+        hyperram_closing = 1'b1;
+        #(CLOSING_LEAD);
         hyperram_rst = 1'b1;
         repeat (10) @(posedge hyperram_clk);
-        @(posedge hyperram_clk) hyperram_rst <= 1'b0;
+        @(posedge hyperram_clk) begin
+            hyperram_rst <= 1'b0;
+            hyperram_closing <= 1'b0;
+        end
         wait_core(10);
         wait_ready("device reset");
         wait_core(10);

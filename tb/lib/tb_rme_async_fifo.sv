@@ -43,6 +43,8 @@ module tb_rme_async_fifo;
 
     reg                   wr_rst = 1'b1;
     reg                   rd_rst = 1'b1;
+    reg                   wr_closing = 1'b1;
+    reg                   rd_closing = 1'b1;
     reg                   wr_valid = 1'b0;
     wire                  wr_ready;
     reg  [DATA_WIDTH-1:0] wr_data = 0;
@@ -59,6 +61,7 @@ module tb_rme_async_fifo;
     rme_async_fifo #(.DATA_WIDTH(DATA_WIDTH), .ADDR_WIDTH(ADDR_WIDTH)) dut (
         .wr_clk   (wr_clk),
         .wr_rst   (wr_rst),
+        .wr_closing (wr_closing),
         .wr_valid (wr_valid),
         .wr_ready (wr_ready),
         .wr_data  (wr_data),
@@ -67,6 +70,7 @@ module tb_rme_async_fifo;
         .wr_flush (wr_flush),
         .rd_clk   (rd_clk),
         .rd_rst   (rd_rst),
+        .rd_closing (rd_closing),
         .rd_valid (rd_valid),
         .rd_ready (rd_ready),
         .rd_data  (rd_data),
@@ -260,6 +264,11 @@ module tb_rme_async_fifo;
     end
 
     // Flush pulse expectations
+    // When both sides are reset within one handshake, a side whose reset ends
+    // first can see the other side's request after it has reopened and flush
+    // once more, so a second pulse is allowed for a while after such a pair.
+    integer wr_overlap_until = 0;
+    integer rd_overlap_until = 0;
     integer wr_flush_due = 0;
     integer rd_flush_due = 0;
     integer wr_flush_count = 0;
@@ -278,7 +287,7 @@ module tb_rme_async_fifo;
             wr_flush_count = wr_flush_count + 1;
             if (wr_flush_prev)
                 fail("wr_flush longer than one cycle");
-            if (wr_since_event > FLUSH_LIMIT)
+            if (wr_since_event > FLUSH_LIMIT && wr_cycle > wr_overlap_until)
                 fail("wr_flush without a reset of the read side");
             wr_flush_due = 0;
         end
@@ -295,7 +304,7 @@ module tb_rme_async_fifo;
             rd_flush_count = rd_flush_count + 1;
             if (rd_flush_prev)
                 fail("rd_flush longer than one cycle");
-            if (rd_since_event > FLUSH_LIMIT)
+            if (rd_since_event > FLUSH_LIMIT && rd_cycle > rd_overlap_until)
                 fail("rd_flush without a reset of the write side");
             rd_flush_due = 0;
             rd_shown_valid = 1'b0;
@@ -326,17 +335,24 @@ module tb_rme_async_fifo;
             rd_flush_due = 1;
     end
 
-    // Reset one side for a few of its own cycles, asserted off the clock edge
+    // Reset one side for a few of its own cycles, asserted between its clock
+    // edges after the closing request has reached the other side, as the
+    // reset controller does
     integer wr_resets = 0;
     integer rd_resets = 0;
 
     task automatic pulse_wr_reset(input integer cycles);
         #($urandom_range(1, 9000) * 0.001);
+        wr_closing = 1'b1;
+        repeat (4) @(posedge rd_clk);
+        @(posedge wr_clk);
+        #(wr_half * $urandom_range(10, 90) * 0.01);
         wr_rst = 1'b1;
         repeat (cycles) @(posedge wr_clk);
 
         // Offer a word in the first cycle after the release
         wr_rst <= 1'b0;
+        wr_closing <= 1'b0;
         next_word();
         wr_valid <= 1'b1;
         first_cycle_writes = first_cycle_writes + 1;
@@ -345,11 +361,16 @@ module tb_rme_async_fifo;
 
     task automatic pulse_rd_reset(input integer cycles);
         #($urandom_range(1, 9000) * 0.001);
+        rd_closing = 1'b1;
+        repeat (4) @(posedge wr_clk);
+        @(posedge rd_clk);
+        #(rd_half * $urandom_range(10, 90) * 0.01);
         rd_rst = 1'b1;
         repeat (cycles) @(posedge rd_clk);
 
         // Take a word in the first cycle after the release
         rd_rst <= 1'b0;
+        rd_closing <= 1'b0;
         rd_ready <= 1'b1;
         first_cycle_reads = first_cycle_reads + 1;
         rd_resets = rd_resets + 1;
@@ -379,8 +400,10 @@ module tb_rme_async_fifo;
         // Release write side first, then read side
         repeat (3) @(posedge wr_clk);
         wr_rst <= 1'b0;
+        wr_closing <= 1'b0;
         repeat (5) @(posedge rd_clk);
         rd_rst <= 1'b0;
+        rd_closing <= 1'b0;
 
         // Traffic with resets of one side alone
         step = 0;
@@ -393,6 +416,8 @@ module tb_rme_async_fifo;
                 0, 1, 2, 3: pulse_wr_reset($urandom_range(1, 12));
                 4, 5, 6, 7: pulse_rd_reset($urandom_range(1, 12));
                 8: begin
+                    wr_overlap_until = wr_cycle + 400;
+                    rd_overlap_until = rd_cycle + 400;
                     fork
                         pulse_wr_reset($urandom_range(1, 6));
                         pulse_rd_reset($urandom_range(1, 6));

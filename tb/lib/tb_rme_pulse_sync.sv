@@ -30,30 +30,48 @@ module tb_rme_pulse_sync;
         $fatal(1);
     endtask
 
-    // Pulses in flight; a reset of either side drops them
+    // Pulses in flight. A destination reset drops them, and after a source
+    // reset each may still arrive within a few destination clocks or be
+    // dropped, so it is counted as uncertain. A pulse sent while the source
+    // waits for the destination is held, and later ones merge with it.
+    wire src_open = dut.src_live & dut.echo_at_src;
     integer  pending = 0;
+    integer  uncertain = 0;
     integer  sent = 0;
     integer  received = 0;
     integer  dropped = 0;
     realtime last_pulse = 0;
     integer  since_dst_reset = 100;
+    integer  dst_clocks = 100;
     reg      sending = 1'b0;
 
-    // Only the last pulse sent may still be in flight when a reset begins
-    realtime last_sent = 0;
+    // Only pulses sent within the synchronizer's latency may still be in
+    // flight when a reset begins
+    realtime sent_times[$];
 
     always @(posedge dst_rst)
         since_dst_reset = 0;
 
+    always @(posedge dst_clk)
+        dst_clocks = dst_rst ? 0 : dst_clocks + 1;
+
     always @(posedge src_rst or posedge dst_rst) begin
-        if (pending > 1 || (pending == 1 && $realtime - last_sent > 12.0 * dst_half + 4.0 * src_half))
+        if (pending > 0 && $realtime - sent_times[0] > 14.0 * dst_half + 4.0 * src_half)
             fail($sformatf("%0d pulses lost before a reset", pending));
-        dropped = dropped + pending;
+        sent_times.delete();
+        if (dst_rst) begin
+            dropped = dropped + pending + uncertain;
+            uncertain = 0;
+        end else begin
+            uncertain = uncertain + pending;
+        end
         pending = 0;
     end
 
     // Send pulses at least four destination clocks apart, never during a reset
-    // and not in the three source clocks after a destination reset ends
+    // and not in the three source clocks after a destination reset ends. A
+    // pulse sent before the destination has had two clocks out of reset may be
+    // dropped, because the destination takes the toggle as found until then.
     reg     first_after_src_reset = 1'b0;
     integer first_cycle_pulses = 0;
 
@@ -63,11 +81,11 @@ module tb_rme_pulse_sync;
         // A pulse that meets a destination reset is dropped by design
         if (src_pulse && !src_rst) begin
             sent = sent + 1;
-            if (since_dst_reset > 4) begin
+            if (since_dst_reset > 4 && dst_clocks >= 2 && !dst_rst && ((src_open && !dut.pulse_wait) || first_after_src_reset)) begin
                 pending = pending + 1;
-                last_sent = $realtime;
+                sent_times.push_back($realtime);
             end else begin
-                dropped = dropped + 1;
+                uncertain = uncertain + 1;
             end
         end
         if (first_after_src_reset) begin
@@ -84,9 +102,14 @@ module tb_rme_pulse_sync;
         if (dst_pulse) begin
             if (dst_rst)
                 fail("pulse during destination reset");
-            if (pending == 0)
+            if (pending > 0) begin
+                pending = pending - 1;
+                void'(sent_times.pop_front());
+            end else if (uncertain > 0) begin
+                uncertain = uncertain - 1;
+            end else begin
                 fail("pulse with none in flight");
-            pending = pending - 1;
+            end
             received = received + 1;
         end
     end
@@ -140,6 +163,7 @@ module tb_rme_pulse_sync;
         #(500.0);
         if (pending != 0)
             fail($sformatf("%0d pulses lost outside a reset", pending));
+        dropped = dropped + uncertain;
         $display("sent %0d, received %0d, dropped in resets %0d, first-cycle pulses %0d",
                  sent, received, dropped, first_cycle_pulses);
         if (received < 500)

@@ -98,6 +98,11 @@ module tb_rme_reset_controller;
         .link_left_rst        (link_left_rst),
         .link_right_clk       (link_right_clk),
         .link_right_rst       (link_right_rst),
+        .core_closing         (domain_closing[0]),
+        .hyperram_closing     (domain_closing[1]),
+        .eth_tx_closing       (domain_closing[2]),
+        .eth_rx_closing       (domain_closing[3]),
+        .usb_closing          (domain_closing[4]),
         .link_left_closing    (closing[0]),
         .link_left_closed     (closed[0]),
         .link_right_closing   (closing[1]),
@@ -113,6 +118,29 @@ module tb_rme_reset_controller;
 
     wire [6:0] resets = {usb_rst, link_right_rst, link_left_rst, eth_rx_rst,
                          eth_tx_rst, hyperram_rst, core_rst};
+
+    // Closing requests of core, hyperram, eth_tx, eth_rx and usb, each of which
+    // must lead its domain's reset by four ref clocks after configuration
+    wire [4:0] domain_closing;
+    wire [4:0] closed_resets = {usb_rst, eth_rx_rst, eth_tx_rst, hyperram_rst, core_rst};
+    realtime   closing_rise [0:4];
+    integer    closing_checks = 0;
+
+    genvar lead_domain;
+    generate
+        for (lead_domain = 0; lead_domain < 5; lead_domain = lead_domain + 1) begin : closing_lead
+            initial closing_rise[lead_domain] = 0;
+            always @(posedge domain_closing[lead_domain])
+                closing_rise[lead_domain] = $realtime;
+            always @(posedge closed_resets[lead_domain]) begin
+                if (!ref_rst) begin
+                    if (!domain_closing[lead_domain] || $realtime - closing_rise[lead_domain] < 4 * REF_PERIOD)
+                        fail($sformatf("domain %0d reset without 160 ns of closing ahead of it", lead_domain));
+                    closing_checks = closing_checks + 1;
+                end
+            end
+        end
+    endgenerate
 
     task automatic fail(input string reason);
         $display("FAIL tb_rme_reset_controller: %s (t=%0t)", reason, $time);
@@ -431,6 +459,9 @@ module tb_rme_reset_controller;
             fail($sformatf("core reset rose only %0d times, too few to check its copies", rises[0]));
         $display("core reset copies equal core_rst at %0d checks over %0d core resets",
                  core_copy_checks, rises[0]);
+        if (closing_checks < 10)
+            fail($sformatf("only %0d domain resets checked against their closing lead", closing_checks));
+        $display("%0d domain resets each followed their closing request by at least 160 ns", closing_checks);
         $display("PASS tb_rme_reset_controller");
         $finish;
     end

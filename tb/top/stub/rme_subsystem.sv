@@ -18,6 +18,12 @@ module rme_subsystem (
     input  wire         link_left_rst,
     input  wire         link_right_clk,
     input  wire         link_right_rst,
+    input  wire         core_closing,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire         hyperram_closing,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire         eth_tx_closing,
+    input  wire         eth_rx_closing,
     input  wire         link_left_closing,
     output wire         link_left_closed,
     input  wire         link_right_closing,
@@ -119,10 +125,13 @@ module rme_subsystem (
     rme_eth_mac mac (
         .core_clk               (core_clk),
         .core_rst               (core_rst),
+        .core_closing           (core_closing),
         .eth_rx_clk             (eth_rx_clk),
         .eth_rx_rst             (eth_rx_rst),
+        .eth_rx_closing         (eth_rx_closing),
         .eth_tx_clk             (eth_tx_clk),
         .eth_tx_rst             (eth_tx_rst),
+        .eth_tx_closing         (eth_tx_closing),
         .rx_valid               (rx_valid),
         .rx_ready               (rx_ready),
         .rx_data                (rx_data),
