@@ -7,10 +7,10 @@ RTL_SOURCES  := $(sort $(shell find rtl -name '*.v'))
 FPGA_SOURCES := $(sort $(shell find fpga -name '*.v'))
 UNIT_BENCHES := lib host link ethernet hyperram decoder merge bandstore scheduler spoil directory download registers
 
-.PHONY: host ramlock ci lint model-test unit-tests formal top-tb xprop pins synth pack planted-bugs model full cases coverage netlist-smoke congestion utilisation utilisation-test
+.PHONY: host ramlock reset-domains ci lint model-test unit-tests formal top-tb xprop pins synth pack planted-bugs model full cases coverage netlist-smoke congestion utilisation utilisation-test
 
 # Test command of CI
-ci: lint pins utilisation-test model-test unit-tests formal top-tb xprop synth pack ramlock planted-bugs host
+ci: lint reset-domains pins utilisation-test model-test unit-tests formal top-tb xprop synth pack ramlock planted-bugs host
 	@echo "PASS ci"
 
 lint:
@@ -22,6 +22,19 @@ lint:
 
 pins:
 	python3 scripts/check_pins.py
+
+# Every asynchronous reset of the flattened prototype core traced to its source, which must
+# be of the flop's own clock, under half a minute
+reset-domains:
+	@mkdir -p $(OUT)/reset_domains
+	@echo "reset-domains: yosys -c fpga/flow/reset_domains.tcl, log in $(OUT)/reset_domains"
+	@rm -f $(OUT)/reset_domains/prototype.json
+	@if ! FLOW_BUILD=$(OUT)/reset_domains yosys -q -l $(OUT)/reset_domains/yosys.log \
+	    -c fpga/flow/reset_domains.tcl > $(OUT)/reset_domains/yosys.out 2>&1; then \
+	    grep "ERROR" $(OUT)/reset_domains/yosys.out; \
+	    echo "FAIL reset-domains: yosys failed, see $(OUT)/reset_domains/yosys.log"; exit 1; \
+	fi
+	python3 scripts/reset_domains.py $(OUT)/reset_domains/prototype.json --doc doc/clocks_resets.rst
 
 # Placed cell count of make utilisation on small netlists, under a second
 utilisation-test:

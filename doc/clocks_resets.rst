@@ -332,3 +332,32 @@ synchronizer drops a pulse in flight at a destination reset, and a pulse in flig
 a source reset is delivered or dropped. A pulse sent during a destination reset, or
 while the source waits for the destination's echo after either reset, is held and
 delivered once. A pulse sent in the first clock after a source reset is delivered.
+
+Reset domain check
+------------------
+
+``make reset-domains`` (in CI) reads the prototype core, flattens it after ``proc``
+with Yosys and traces the asynchronous reset of every flip-flop back through logic to
+the flip-flops or pins that drive it. Each source must be clocked by the flip-flop's
+own clock. The one general exception is a release stage of a reset synchronizer (a
+flip-flop that loads a constant one or the stage before it), which may be asserted from
+the ref domain, where the reset controller keeps every domain's hold. Any other source
+fails the check with the flip-flop, its clock and the source, unless the table below
+allows it. An entry that matches nothing also fails.
+
+.. list-table:: Allowed reset crossings
+   :header-rows: 1
+   :widths: 30 16 14 40
+
+   * - Flip-flops
+     - Clock
+     - Reset from
+     - Reason
+   * - ``subsystem.link_*.fifo.sent_release``
+     - ``link_left_clk``, ``link_right_clk``
+     - ``core_clk``
+     - The frames-sent count of ``rme_link_fifo`` is cleared by the core reset only,
+       so that a frame that leaves just before a link reset is still counted. Its
+       three release flops and the 2-bit count they reset have no reader in the link
+       domain except the count itself, and the core side that reads it is in the
+       same reset.
