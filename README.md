@@ -37,8 +37,9 @@ and runs the test command:
 
     make -j4 ci
 
-It lints every RTL and wrapper file, checks the pin plan against the LPF and the
-device database, builds the model and runs its tests (among them the check that
+It lints every RTL and wrapper file, traces every asynchronous reset of the
+prototype core to a source of the flip-flop's own clock (`make reset-domains`),
+checks the pin plan against the LPF and the device database, builds the model and runs its tests (among them the check that
 every release 1.1 case still expands byte for byte as in 929aae4), runs every unit
 testbench (with the clear cases of the decoder lane, the spot bands of the merge
 unit and the spot scenarios of the scheduler), an sby proof that no failed CRC ends a
