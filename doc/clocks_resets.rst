@@ -249,7 +249,6 @@ request in two stages and closes its port on its own clock, at most three of its
 clocks (60 ns in core) after the request rises, so the port is closed before the
 reset asserts. The link domains use the handshake described below instead.
 
-
 HyperRAM RESET# is driven by the HyperRAM PHY. It is low from configuration until 200
 hyperram clocks (2 us) after the hyperram clock starts at the end of the power-on
 reset, about 166.5 us in all, and high from then on, so the device is reset at
