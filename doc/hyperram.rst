@@ -144,7 +144,7 @@ Status outputs
      - Longest run of passing taps in the training sweep.
    * - ``status_double_latency``
      - One pulse for every memory burst that the device answered with doubled
-       latency.
+       latency. The subsystem holds it in HYPERRAM_STATUS bit 2 until a core reset.
    * - ``status_response_dropped``
      - A response entry was refused by the response FIFO. Only a core reset at the
        same clock can cause it.

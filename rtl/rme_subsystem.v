@@ -148,6 +148,16 @@ module rme_subsystem (
         .phy_device_ready        (hyperram_device_ready)
     );
 
+    // Hold the doubled latency flag until a core reset
+    reg hr_double_latency_seen;
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst)
+            hr_double_latency_seen <= 1'b0;
+        else if (hr_double_latency)
+            hr_double_latency_seen <= 1'b1;
+    end
+
     // Register block
     wire        print_enable;
     wire [47:0] mac_address;
@@ -1059,7 +1069,7 @@ module rme_subsystem (
         .replays_sent       (count_replays),
         .mac_counters       (mac_counters),
         .hyperram_status    ({hr_eye_width, hr_capture_phase, 4'd0, hr_capture_latency,
-                              4'd0, hr_response_dropped, hr_double_latency, hr_init_failed,
+                              4'd0, hr_response_dropped, hr_double_latency_seen, hr_init_failed,
                               hr_status_ready})
     );
 
