@@ -1030,7 +1030,8 @@ Register writes while a page prints
    * - CONTROL
      - Print enable 0 lets no further page start at a top-of-form. The page that is
        printing finishes, and admission goes on. Print enable 1 lets the next
-       admitted page start at the next top-of-form.
+       admitted page start at the next rising edge of ``top_of_form``. A
+       top-of-form already high when print enable is written 1 starts no page.
    * - EVENTS
      - Clears the bits written as 1. An event in the same clock stays set.
    * - PAGE_ADDRESS, PAGE_BYTES

@@ -253,8 +253,11 @@ Encoder trigger and top-of-form
 -------------------------------
 
 Both inputs are asynchronous. Each passes a two-stage ``rme_sync_bit`` in the core
-domain, and the line sequencer detects its rising edge one clock later. The shortest
-trigger spacing that never holds a line is derived in Sizes and margins.
+domain, and the line sequencer detects its rising edge one clock later. Each pin
+drives its first flip-flop with no logic between. Print enable (CONTROL bit 0) gates
+the detected top-of-form edge, not the pin, so writing print enable while the pin is
+high makes no edge. The shortest trigger spacing that never holds a line is derived
+in Sizes and margins.
 
 .. list-table:: Encoder inputs
    :header-rows: 1

@@ -762,15 +762,12 @@ module rme_subsystem (
     wire [2:0]   status_pages_queued;
     wire         status_page_printing;
 
-    // Gate top-of-form with print enable, so a disabled engine starts no new page
-    // while the page that prints still gets its triggers
-    wire form_gated = top_of_form & print_enable;
-
     rme_line_sequencer sequencer (
         .clk                      (core_clk),
         .rst                      (core_rst_sequencer),
         .encoder_trigger          (encoder_trigger),
-        .top_of_form              (form_gated),
+        .top_of_form              (top_of_form),
+        .print_enable             (print_enable),
         .page_valid               (page_valid),
         .page_ready               (page_ready),
         .page_number              (page_number),

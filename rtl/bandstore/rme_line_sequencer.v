@@ -10,6 +10,7 @@ module rme_line_sequencer #(
 
     input  wire         encoder_trigger,
     input  wire         top_of_form,
+    input  wire         print_enable,
 
     input  wire         page_valid,
     output wire         page_ready,
@@ -121,7 +122,10 @@ module rme_line_sequencer #(
     end
 
     wire trigger_edge = pins[0] && !pins_last[0];
-    wire top_of_form_edge     = pins[1] && !pins_last[1];
+
+    // Gate the top-of-form edge rather than the pin with print enable. A gate on
+    // the pin turns a print enable written while the pin is high into an edge.
+    wire top_of_form_edge     = pins[1] && !pins_last[1] && print_enable;
 
     // Page queue, oldest page at the head
     reg  [1:0]  queue_head;

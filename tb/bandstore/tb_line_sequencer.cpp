@@ -682,6 +682,7 @@ int main(int argc, char **argv) {
     sides[0].side = 0;
     sides[1].side = 1;
     top->clk = 0;
+    top->print_enable = 1;
     core_reset(5);
 
     std::vector<Scenario> list;

@@ -7,6 +7,7 @@ module rme_sequencer_ooc (
 
     input  wire          encoder_trigger,
     input  wire          top_of_form,
+    input  wire          print_enable,
 
     input  wire          page_valid,
     output wire          page_ready,
@@ -90,6 +91,7 @@ module rme_sequencer_ooc (
         .rst                      (rst),
         .encoder_trigger          (encoder_trigger),
         .top_of_form              (top_of_form),
+        .print_enable             (print_enable),
         .page_valid               (page_valid),
         .page_ready               (page_ready),
         .page_number              (page_number),
