@@ -156,6 +156,16 @@ module rme_subsystem (
         .phy_device_ready        (hyperram_device_ready)
     );
 
+    // Hold the doubled latency flag until a core reset
+    reg hr_double_latency_seen;
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst)
+            hr_double_latency_seen <= 1'b0;
+        else if (hr_double_latency)
+            hr_double_latency_seen <= 1'b1;
+    end
+
     // Register block
     wire        print_enable;
     wire [47:0] mac_address;
@@ -763,15 +773,12 @@ module rme_subsystem (
     wire [2:0]   status_pages_queued;
     wire         status_page_printing;
 
-    // Gate top-of-form with print enable, so a disabled engine starts no new page
-    // while the page that prints still gets its triggers
-    wire form_gated = top_of_form & print_enable;
-
     rme_line_sequencer sequencer (
         .clk                      (core_clk),
         .rst                      (core_rst_sequencer),
         .encoder_trigger          (encoder_trigger),
-        .top_of_form              (form_gated),
+        .top_of_form              (top_of_form),
+        .print_enable             (print_enable),
         .page_valid               (page_valid),
         .page_ready               (page_ready),
         .page_number              (page_number),
@@ -1070,7 +1077,7 @@ module rme_subsystem (
         .replays_sent       (count_replays),
         .mac_counters       (mac_counters),
         .hyperram_status    ({hr_eye_width, hr_capture_phase, 4'd0, hr_capture_latency,
-                              4'd0, hr_response_dropped, hr_double_latency, hr_init_failed,
+                              4'd0, hr_response_dropped, hr_double_latency_seen, hr_init_failed,
                               hr_status_ready})
     );
 
