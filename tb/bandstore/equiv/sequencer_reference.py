@@ -47,11 +47,20 @@ if last_port not in text or "status_page_printing" in text:
     sys.exit("FAIL sequencer_reference: status_pages_queued is not the last port of %s" % args.source)
 text = text.replace(last_port, "    output wire [2:0]   status_pages_queued,\n"
                                "    output wire         status_page_printing\n);")
+# Gate the reference's top-of-form edge with print enable, where release 1.1 gated
+# the pin ahead of the sequencer
+port = "    input  wire         top_of_form,\n"
+edge = "    wire top_of_form_edge     = pins[1] && !pins_last[1];"
+if text.count(port) != 1 or text.count(edge) != 1 or "print_enable" in text:
+    sys.exit("FAIL sequencer_reference: the top-of-form port or edge of %s is not the ungated one" % args.source)
+text = text.replace(port, port + "    input  wire         print_enable,\n")
+text = text.replace(edge, edge[:-1] + " && print_enable;")
+
 end = "\nendmodule"
 if text.count(end) != 1:
     sys.exit("FAIL sequencer_reference: the end of the module was not found once")
 text = text.replace(end, "\n    assign status_page_printing = |(queue_started & ~queue_reported);\n" + end)
 
 open(args.output, "w").write(text)
-print("sequencer_reference: %s written, address registers fanned out to %d colors, printing flag added"
+print("sequencer_reference: %s written, address registers fanned out to %d colors, printing flag and top-of-form gate added"
       % (args.output, args.colors))
