@@ -432,7 +432,7 @@ pages).
      - Also reported
    * - 1
      - A corrupt tile line or tile-row header (codes 1 to 7)
-     - First line of the band being fetched or merged
+     - First line of the band whose data holds the fault
      - CORRUPT_CODE, CORRUPT_WHERE, EVENTS bit 3, status event 3
    * - 2
      - A corrupt mask chunk (code 8)

@@ -390,6 +390,7 @@ module rme_subsystem (
     wire [15:0]  lane_in_kind;
     wire [87:0]  lane_in_space;
     wire [31:0]  lane_end_taken;
+    wire [7:0]   lane_end_waiting;
     wire [7:0]   merge_handed;
     wire         finish_valid;
     wire [12:0]  finish_band;
@@ -519,6 +520,7 @@ module rme_subsystem (
         .lane_in_kind           (lane_in_kind),
         .lane_in_space          (lane_in_space),
         .lane_end_taken         (lane_end_taken),
+        .lane_end_waiting       (lane_end_waiting),
         .merge_handed           (merge_handed),
         .corrupt_valid          (corrupt_valid),
         .corrupt_code           (corrupt_code),
@@ -621,6 +623,7 @@ module rme_subsystem (
                 .merge_mode       (lane_merge_mode[lane]),
                 .merge_end        (lane_merge_end[lane]),
                 .merge_band_last  (lane_merge_band_last[lane]),
+                .end_waiting      (lane_end_waiting[lane]),
                 .corrupt_valid    (corrupt_valid[lane]),
                 .corrupt_code     (corrupt_code[4*lane +: 4]),
                 .corrupt_object   (corrupt_object[11*lane +: 11]),

@@ -19,6 +19,7 @@ module rme_decoder_lane (
     output wire        merge_mode,
     output wire        merge_end,
     output wire        merge_band_last,
+    output wire        end_waiting,
 
     output wire        corrupt_valid,
     output wire [3:0]  corrupt_code,
@@ -497,6 +498,7 @@ module rme_decoder_lane (
         .band_last       (band_last),
         .newest_slot     (line_slot),
         .end_busy        (end_busy),
+        .end_waiting     (end_waiting),
         .tile_rd_en      (out_tile_rd_en),
         .tile_rd_slot    (out_tile_rd_slot),
         .tile_rd_addr    (out_tile_rd_addr),

@@ -37,6 +37,7 @@ module rme_decoder_output (
     input  wire        band_last,
     input  wire [1:0]  newest_slot,
     output wire        end_busy,
+    output wire        end_waiting,
 
     output wire        tile_rd_en,
     output wire [1:0]  tile_rd_slot,
@@ -113,6 +114,7 @@ module rme_decoder_output (
     wire       head_quiet = (hold[out_slot] || dropped[out_slot]) && !head_bad;
     // A band's end marker follows its last line, so lines of the next band wait
     wire       end_hold   = end_request || (end_pending != 4'd0);
+    assign end_waiting    = end_hold;
     wire       head_ready = !streaming && head_done && !end_hold;
     wire       report     = head_ready && head_bad;
     wire       start      = head_ready && !head_bad && !head_quiet;

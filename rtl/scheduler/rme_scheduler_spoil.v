@@ -17,6 +17,9 @@ module rme_scheduler_spoil (
     input  wire [31:0] lane_end_taken,
     output wire [7:0]  lane_ended,
 
+    // lanes that have passed a band end not yet taken in every color
+    input  wire [7:0]  lane_end_waiting,
+
     // corrupt reports from the lanes
     input  wire [7:0]  corrupt_valid,
     input  wire [31:0] corrupt_code,
@@ -92,7 +95,9 @@ module rme_scheduler_spoil (
     assign lane_ended = lane_done;
     wire [7:0] lane_past;
     wire [15:0] lane_position [0:7];
-    wire [15:0] lane_next_position [0:7];
+    wire [15:0] lane_decoding [0:7];
+    wire [15:0] decode_position [0:7];
+    wire [15:0] decode_next_position [0:7];
     reg  [7:0]  past_r;
     reg         past_fresh;
 
@@ -110,12 +115,17 @@ module rme_scheduler_spoil (
             for (c = 0; c < 4; c = c + 1) begin : color
                 assign has_end[c] = (lane_ahead[l][2*c +: 2] != 2'd0) || lane_end_taken[4*l + c];
             end
-            assign lane_done[l]          = &has_end;
-            assign lane_position[l]      = completed[l] - start[merge_slot];
-            assign lane_next_position[l] = completed[l] - start[~merge_slot];
-            assign lane_past[l]          = lane_position[l] >= {3'd0, bands[merge_slot]};
-            assign in_merge[l]           = active[merge_slot] && !lane_past[l];
-            assign in_next[l]            = active[~merge_slot] && lane_next_position[l] < {3'd0, bands[~merge_slot]};
+            assign lane_done[l]     = &has_end;
+            assign lane_position[l] = completed[l] - start[merge_slot];
+            assign lane_past[l]     = lane_position[l] >= {3'd0, bands[merge_slot]};
+
+            // A lane decodes on past a band end that the merge units have not all
+            // taken, so its reports are placed by the ends it has passed.
+            assign lane_decoding[l]        = completed[l] + {15'd0, lane_end_waiting[l]};
+            assign decode_position[l]      = lane_decoding[l] - start[merge_slot];
+            assign decode_next_position[l] = lane_decoding[l] - start[~merge_slot];
+            assign in_merge[l]             = active[merge_slot] && decode_position[l] < {3'd0, bands[merge_slot]};
+            assign in_next[l]              = active[~merge_slot] && decode_next_position[l] < {3'd0, bands[~merge_slot]};
 
             always @(posedge clk or posedge rst) begin
                 if (rst) begin
@@ -137,7 +147,7 @@ module rme_scheduler_spoil (
                 past_r[l]       <= lane_past[l];
                 lane_in_r[l]    <= in_merge[l] || in_next[l];
                 lane_slot_r[l]  <= in_merge[l] ? merge_slot : ~merge_slot;
-                lane_band_r[l]  <= in_merge[l] ? lane_position[l][12:0] : lane_next_position[l][12:0];
+                lane_band_r[l]  <= in_merge[l] ? decode_position[l][12:0] : decode_next_position[l][12:0];
                 lane_merge_r[l] <= lane_position[l];
             end
         end
@@ -158,7 +168,7 @@ module rme_scheduler_spoil (
         slowest <= (quad_min[0] < quad_min[1]) ? quad_min[0][12:0] : quad_min[1][12:0];
     assign status_merge_band = slowest[12:0];
 
-    // reports wait here, with the band each lane was merging when it reported
+    // reports wait here, with the band each lane was decoding when it reported
     reg        pend_valid [0:7];
     reg        pend_slot  [0:7];
     reg [12:0] pend_band  [0:7];
