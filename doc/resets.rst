@@ -119,6 +119,10 @@ array (after power-up, or a device that lost its supply). The controller pulses
   directory (RTL),
 - EVENTS bit 4 is set and a status frame with event 4 is sent.
 
+A page whose bands have all been merged is spoiled from its first line not yet
+started, which is line 0 for a page that has not started. A page whose lines have
+all started ends unspoiled (RTL).
+
 The host must then download every object and page again.
 
 eth_rx

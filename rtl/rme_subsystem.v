@@ -771,6 +771,7 @@ module rme_subsystem (
         .spoil_valid              (spoil_valid),
         .spoil_band               (spoil_band),
         .spoil_reason             (spoil_reason),
+        .array_lost               (hr_array_lost),
         .page_done_valid          (page_done_valid),
         .page_done_number         (page_done_number),
         .page_done_spoiled        (page_done_spoiled),

@@ -19,6 +19,7 @@ module rme_line_sequencer #(
     input  wire         spoil_valid,
     input  wire [12:0]  spoil_band,
     input  wire [3:0]   spoil_reason,
+    input  wire         array_lost,
 
     output reg          page_done_valid,
     output reg  [15:0]  page_done_number,
@@ -85,6 +86,7 @@ module rme_line_sequencer #(
 );
 
     localparam [15:0] NO_SPOIL = 16'hFFFF;
+    localparam [3:0]  REASON_LOST  = 4'd3;
     localparam [3:0]  REASON_LATE  = 4'd6;
     localparam [3:0]  REASON_LINK  = 4'd7;
     localparam [3:0]  REASON_EARLY = 4'd8;
@@ -92,6 +94,7 @@ module rme_line_sequencer #(
     localparam        SPOIL_SETTLE = 16;
 
     integer page_entry, buffer_entry, queue_entry, order, job_entry, job_index, side_index, spoil_entry;
+    integer lost_entry, lost_job;
     integer flag_entry;
 
     reg running;
@@ -395,42 +398,94 @@ module rme_line_sequencer #(
     wire        late0_need = expired0 && (late0_line < queue_spoil_line[head_slot]);
     wire        late1_need = expired1 && (job_line[1] < queue_spoil_line[job_slot[1]]);
 
+    // A lost HyperRAM array spoils a page whose bands have all been merged from its
+    // first line not started. The scheduler spoils the pages still to merge, so such
+    // a page waits here until it is merged or a scheduler spoil has reached it.
+    reg  [3:0]  lost_wait;
+    reg  [3:0]  entry_queued;
+    reg         lost_next;
+    reg  [1:0]  lost_next_slot;
+
+    always @(*) begin
+        lost_next      = 1'b0;
+        lost_next_slot = 2'd0;
+        for (lost_entry = 3; lost_entry >= 0; lost_entry = lost_entry - 1) begin
+            entry_queued[lost_entry] = ({1'b0, lost_entry[1:0] - queue_head} < queue_count);
+            if (lost_wait[lost_entry] && queue_merged[lost_entry] && !queue_reported[lost_entry]) begin
+                lost_next      = 1'b1;
+                lost_next_slot = lost_entry[1:0];
+            end
+        end
+    end
+
+    // Pick the page a clock ahead to keep the pick off the event path
+    reg         lost_found;
+    reg  [1:0]  lost_slot;
+    reg         lost_line_found;
+    reg  [15:0] lost_line;
+    wire        lost_done;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            lost_found <= 1'b0;
+            lost_slot  <= 2'd0;
+        end else begin
+            lost_found <= lost_next && !lost_done;
+            lost_slot  <= lost_next_slot;
+        end
+    end
+
+    always @(*) begin
+        lost_line_found = !queue_started[lost_slot] || (trigger_page_valid && trigger_slot == lost_slot);
+        lost_line       = !queue_started[lost_slot] ? 16'd0 : trigger_line;
+        for (lost_job = 3; lost_job >= 0; lost_job = lost_job - 1)
+            if (job_valid[lost_job] && job_slot[lost_job] == lost_slot && !(lost_job == 0 && committed)) begin
+                lost_line_found = 1'b1;
+                lost_line       = job_line[lost_job];
+            end
+    end
+
     // Record one event a cycle in fixed priority
     reg        event_valid;
     reg [1:0]  event_slot;
     reg [15:0] event_line;
     reg [3:0]  event_reason;
-    reg [4:0]  event_grant;
+    reg [5:0]  event_grant;
 
     always @(*) begin
         event_valid  = 1'b1;
         event_slot   = head_slot;
         event_line   = late0_line;
         event_reason = REASON_LATE;
-        event_grant  = 5'd0;
+        event_grant  = 6'd0;
         if (drop_valid) begin
             event_slot  = drop_slot;
             event_line  = drop_line;
-            event_grant = 5'b10000;
+            event_grant = 6'b010000;
         end else if (link_valid[0]) begin
             event_slot   = link_slot[0];
             event_line   = link_line[0];
             event_reason = REASON_LINK;
-            event_grant  = 5'b00001;
+            event_grant  = 6'b000001;
         end else if (link_valid[1]) begin
             event_slot   = link_slot[1];
             event_line   = link_line[1];
             event_reason = REASON_LINK;
-            event_grant  = 5'b00010;
+            event_grant  = 6'b000010;
         end else if (early_valid) begin
             event_slot   = early_slot;
             event_line   = 16'd0;
             event_reason = REASON_EARLY;
-            event_grant  = 5'b00100;
+            event_grant  = 6'b000100;
         end else if (held_valid) begin
             event_slot  = held_slot;
             event_line  = held_line;
-            event_grant = 5'b01000;
+            event_grant = 6'b001000;
+        end else if (lost_found && lost_line_found) begin
+            event_slot   = lost_slot;
+            event_line   = lost_line;
+            event_reason = REASON_LOST;
+            event_grant  = 6'b100000;
         end else if (late0_need) begin
             event_slot = head_slot;
         end else if (late1_need) begin
@@ -442,6 +497,9 @@ module rme_line_sequencer #(
     end
 
     wire spoil_busy = event_valid;
+
+    // A page whose lines have all started takes no spoil
+    assign lost_done = lost_found && (event_grant[5] || !lost_line_found);
 
     // Line engine
     reg        sending_spoiled;
@@ -563,6 +621,7 @@ module rme_line_sequencer #(
             queue_merged    <= 4'd0;
             queue_spoiled   <= 4'd0;
             queue_owed      <= 4'd0;
+            lost_wait       <= 4'd0;
             for (queue_entry = 0; queue_entry < 4; queue_entry = queue_entry + 1) begin
                 queue_number[queue_entry]       <= 16'd0;
                 queue_bands[queue_entry]        <= 13'd0;
@@ -601,6 +660,16 @@ module rme_line_sequencer #(
                     queue_spoiled[queue_entry] <= 1'b1;
             end
 
+            // Mark the pages that a lost array leaves to this unit. A page already
+            // spoiled before it was merged keeps that spoil.
+            for (queue_entry = 0; queue_entry < 4; queue_entry = queue_entry + 1) begin
+                if (scheduler_hit[queue_entry] || (lost_done && lost_slot == queue_entry[1:0]))
+                    lost_wait[queue_entry] <= 1'b0;
+                if (array_lost && entry_queued[queue_entry] && !queue_reported[queue_entry] &&
+                    (queue_merged[queue_entry] || !queue_spoiled[queue_entry]))
+                    lost_wait[queue_entry] <= 1'b1;
+            end
+
             if (spoil_valid_q && scheduler_hit == 4'd0) begin
                 held_spoil_valid  <= 1'b1;
                 held_spoil_band   <= spoil_band_q;
@@ -619,6 +688,7 @@ module rme_line_sequencer #(
                 queue_merged[queue_tail]       <= (page_bands == 13'd0);
                 queue_spoiled[queue_tail]      <= 1'b0;
                 queue_owed[queue_tail]         <= 1'b0;
+                lost_wait[queue_tail]          <= 1'b0;
                 queue_spoil_line[queue_tail]   <= NO_SPOIL;
                 queue_spoil_reason[queue_tail] <= 4'd0;
                 if (held_spoil_valid && !(spoil_valid_q && scheduler_hit == 4'd0)) begin

@@ -352,10 +352,12 @@ module rme_scheduler_spoil (
                 fpend_line   <= fetch_report_line;
             end
 
+            // Keep the spoil on the page's last band once every lane has passed it, so
+            // that it never names a band the line sequencer cannot place.
             if (array_lost && active[merge_slot]) begin
                 lost_pending <= 1'b1;
                 lost_slot    <= merge_slot;
-                lost_band    <= slowest[12:0];
+                lost_band    <= (slowest < bands[merge_slot]) ? slowest : bands[merge_slot] - 13'd1;
             end
 
             // apply one spoil, the lowest band of a page wins

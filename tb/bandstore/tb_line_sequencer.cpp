@@ -311,6 +311,7 @@ void drive_merge() {
     top->merge_wr_en = 0;
     top->merge_rd_en = 0;
     top->spoil_valid = 0;
+    top->array_lost = 0;
 
     // The merge units drive zero on a data bus they are not writing
     for (int w = 0; w < 32; w++)

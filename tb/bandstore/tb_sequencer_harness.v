@@ -16,6 +16,7 @@ module tb_sequencer_harness (
     input  wire          spoil_valid,
     input  wire [12:0]   spoil_band,
     input  wire [3:0]    spoil_reason,
+    input  wire          array_lost,
 
     output wire          page_done_valid,
     output wire [15:0]   page_done_number,
@@ -97,6 +98,7 @@ module tb_sequencer_harness (
         .spoil_valid              (spoil_valid),
         .spoil_band               (spoil_band),
         .spoil_reason             (spoil_reason),
+        .array_lost               (array_lost),
         .page_done_valid          (page_done_valid),
         .page_done_number         (page_done_number),
         .page_done_spoiled        (page_done_spoiled),
