@@ -123,6 +123,10 @@ array (after power-up, or a device that lost its supply). The controller pulses
   directory (RTL),
 - EVENTS bit 4 is set and a status frame with event 4 is sent.
 
+A page whose bands have all been merged is spoiled from its first line not yet
+started, which is line 0 for a page that has not started. A page whose lines have
+all started ends unspoiled (RTL).
+
 The host must then download every object and page again.
 
 eth_rx
@@ -438,7 +442,7 @@ pages).
      - Also reported
    * - 1
      - A corrupt tile line or tile-row header (codes 1 to 7)
-     - First line of the band being fetched or merged
+     - First line of the band whose data holds the fault
      - CORRUPT_CODE, CORRUPT_WHERE, EVENTS bit 3, status event 3
    * - 2
      - A corrupt mask chunk (code 8)
