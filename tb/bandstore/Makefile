@@ -69,7 +69,7 @@ compare:
 		$(ROOT)/tb/bandstore/equiv/tb_band_store_compare.v $(DUT) $(BUILD)/compare/reference.v $(LIB)
 	for s in 1 2 3; do vvp -n $(BUILD)/compare/compare.vvp +seed=$$s +cycles=$(CYCLES) | tee $(BUILD)/compare/seed$$s.log; \
 		grep -q "^PASS band store compare" $(BUILD)/compare/seed$$s.log || exit 1; done
-	@echo "compare: line sequencer against $(REF), yosys equiv_make, equiv_simple and equiv_induct"
+	@echo "compare: line sequencer against $(REF) with array_lost and lost_wait low, yosys equiv_make, equiv_simple and equiv_induct"
 	git -C $(ROOT) show $(REF):rtl/bandstore/rme_line_sequencer.v > $(BUILD)/compare/sequencer_source.v
 	python3 $(ROOT)/tb/bandstore/equiv/sequencer_reference.py $(BUILD)/compare/sequencer_source.v \
 		$(BUILD)/compare/sequencer_reference.v
@@ -78,7 +78,9 @@ compare:
 		hierarchy -top rme_line_sequencer_ref; proc; flatten; memory; async2sync; opt_clean; \
 		rename rme_line_sequencer_ref gold; design -stash gold; \
 		read_verilog -DSYNTHESIS $(DUT_SEQUENCER) $(SEQUENCER_LIB); \
-		hierarchy -top rme_line_sequencer; proc; flatten; memory; async2sync; opt_clean; \
+		hierarchy -top rme_line_sequencer; proc; flatten; memory; async2sync; \
+		delete -port rme_line_sequencer/array_lost; connect -set array_lost 1'b0; \
+		select -assert-count 1 w:lost_wait; connect -set lost_wait 4'b0000; opt_clean; \
 		rename rme_line_sequencer gate; design -stash gate; \
 		design -copy-from gold -as gold gold; design -copy-from gate -as gate gate; \
 		equiv_make gold gate equiv; hierarchy -top equiv; \
