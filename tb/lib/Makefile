@@ -27,6 +27,24 @@ fifo_small: $(BUILD)/fifo_a4/tb
 fifo_large: $(BUILD)/fifo_a9/tb
 	$(call coverage_mark,fifo_large) $(BUILD)/fifo_a9/tb +verilator+seed+7 $(call coverage_file,fifo_large)
 
+# Resets of one side asserted between the other side's clock edges
+CROSS_SOURCES = $(ROOT)/tb/lib/tb_rme_async_fifo_reset.sv \
+                $(ROOT)/tb/lib/tb_edge_check.sv \
+                $(ROOT)/rtl/lib/rme_async_fifo.v \
+                $(ROOT)/rtl/lib/rme_sync_bit.v \
+                $(ROOT)/rtl/lib/rme_reset_sync.v \
+                $(ROOT)/fpga/lib/rme_sram_2c.v
+
+.PHONY: fifo_reset_edges
+all test: fifo_reset_edges
+
+$(BUILD)/fifo_reset/tb: $(CROSS_SOURCES)
+	mkdir -p $(dir $@)
+	verilator --binary --timing -O2 $(COVERAGE_FLAGS) +define+RME_SRAM_SCRAMBLE_IDLE -Wno-fatal -Wno-lint -Wno-style --top-module tb_rme_async_fifo_reset -Mdir $(dir $@) -o tb $(CROSS_SOURCES) > $(dir $@)/build.log 2>&1 || (cat $(dir $@)/build.log; exit 1)
+
+fifo_reset_edges: $(BUILD)/fifo_reset/tb
+	$(call coverage_mark,fifo_reset_edges) $(BUILD)/fifo_reset/tb +verilator+seed+3 $(call coverage_file,fifo_reset_edges)
+
 RESET_SOURCES = $(ROOT)/tb/lib/tb_rme_reset_controller.sv \
                 $(ROOT)/fpga/reset/rme_reset_controller.v \
                 $(ROOT)/fpga/reset/rme_ddr_clock_sync.v \
@@ -46,6 +64,7 @@ reset_controller: $(BUILD)/reset/tb
 	$(call coverage_mark,reset_controller) $(BUILD)/reset/tb $(call coverage_file,reset_controller)
 
 PULSE_SOURCES = $(ROOT)/tb/lib/tb_rme_pulse_sync.sv \
+                $(ROOT)/tb/lib/tb_edge_check.sv \
                 $(ROOT)/rtl/lib/rme_pulse_sync.v \
                 $(ROOT)/rtl/lib/rme_sync_bit.v \
                 $(ROOT)/rtl/lib/rme_reset_sync.v
