@@ -25,6 +25,19 @@ module tb_rme_pulse_sync;
         .dst_pulse (dst_pulse)
     );
 
+    // The destination pulse may change only at a destination clock edge
+    integer dst_edge_faults;
+    integer dst_edge_changes;
+
+    tb_edge_check #(.NAME("destination pulse"), .WIDTH(1), .INPUT_WIDTH(1)) dst_edges (
+        .clk     (dst_clk),
+        .rst     (dst_rst),
+        .watched (dst_pulse),
+        .inputs  (1'b0),
+        .faults  (dst_edge_faults),
+        .changes (dst_edge_changes)
+    );
+
     task automatic fail(input string reason);
         $display("FAIL tb_rme_pulse_sync: %s (t=%0t)", reason, $time);
         $fatal(1);
@@ -45,11 +58,27 @@ module tb_rme_pulse_sync;
     always @(posedge dst_rst)
         since_dst_reset = 0;
 
-    always @(posedge src_rst or posedge dst_rst) begin
-        if (pending > 1 || (pending == 1 && $realtime - last_sent > 12.0 * dst_half + 4.0 * src_half))
-            fail($sformatf("%0d pulses lost before a reset", pending));
-        dropped = dropped + pending;
-        pending = 0;
+    always @(dst_edge_faults)
+        if (dst_edge_faults != 0)
+            fail("destination pulse changed between destination clock edges");
+
+    // A pulse that the destination already shows in this cycle is no longer in
+    // flight, so a source reset must leave it to the next destination edge
+    reg shown = 1'b0;
+
+    always @(posedge dst_clk) begin
+        #0.001;
+        shown = dst_pulse;
+    end
+
+    always @(posedge src_rst or posedge dst_rst) begin : drop_in_flight
+        integer showing;
+        showing = (shown && !dst_rst && pending > 0) ? 1 : 0;
+        if (pending - showing > 1 ||
+            (pending - showing == 1 && $realtime - last_sent > 12.0 * dst_half + 4.0 * src_half))
+            fail($sformatf("%0d pulses lost before a reset", pending - showing));
+        dropped = dropped + pending - showing;
+        pending = showing;
     end
 
     // Send pulses at least four destination clocks apart, never during a reset
@@ -113,6 +142,7 @@ module tb_rme_pulse_sync;
     endtask
 
     integer round;
+    integer cut_pulses = 0;
 
     initial begin
         #(1.0);
@@ -135,13 +165,32 @@ module tb_rme_pulse_sync;
                 reset_destination($urandom_range(1, 5));
         end
 
+        // Reset the source while the destination shows a pulse, at points
+        // between destination edges
+        for (round = 1; round < 10; round = round + 1) begin
+            do begin
+                @(posedge dst_clk);
+                #0.001;
+            end while (!dst_pulse);
+            #(round * 0.2 * dst_half - 0.001);
+            if (!dst_pulse)
+                fail("destination pulse gone before the source reset");
+            cut_pulses = cut_pulses + 1;
+            src_rst = 1'b1;
+            repeat ($urandom_range(1, 5)) @(posedge src_clk);
+            src_rst <= 1'b0;
+            #($urandom_range(200, 600) * 1.0);
+        end
+
         // Let the last pulses arrive
         sending = 1'b0;
         #(500.0);
         if (pending != 0)
             fail($sformatf("%0d pulses lost outside a reset", pending));
-        $display("sent %0d, received %0d, dropped in resets %0d, first-cycle pulses %0d",
-                 sent, received, dropped, first_cycle_pulses);
+        if (dst_edge_changes == 0)
+            fail("edge check saw no change of the destination pulse");
+        $display("sent %0d, received %0d, dropped in resets %0d, first-cycle pulses %0d, source resets under a shown pulse %0d",
+                 sent, received, dropped, first_cycle_pulses, cut_pulses);
         if (received < 500)
             fail("too few pulses");
         $display("PASS tb_rme_pulse_sync");
