@@ -143,6 +143,69 @@ module rme_eth_mac_tb;
             fail("rx_valid high while its logic is in reset");
     end
 
+    // Check that a reset of one domain changes no output of another between that
+    // domain's own clock edges, at the core ports and at both FIFOs' Ethernet sides
+    localparam int CORE_WATCHED = $bits({tx_ready, rx_valid, rx_data, rx_first, rx_last, rx_last_bytes,
+                                         rx_flush, rx_fifo_level, count_rx_frames, count_rx_fcs_errors,
+                                         count_rx_length_errors, count_rx_filtered, count_rx_dropped,
+                                         count_tx_frames, count_tx_pause, count_tx_underruns,
+                                         count_tx_dropped});
+    localparam int CORE_INPUTS  = $bits({tx_valid, tx_data, tx_first, tx_last, tx_last_bytes, rx_ready});
+
+    wire [13:0] rx_fifo_eth_side = {dut.rx_fifo.wr_open, dut.rx_fifo.wr_ready, dut.rx_fifo.wr_level};
+    wire [47:0] tx_fifo_eth_side = {dut.tx_fifo.rd_valid, dut.tx_fifo.rd_data, dut.tx_fifo.rd_level,
+                                    dut.tx_fifo.rd_flush};
+
+    integer core_edge_faults;
+    integer core_edge_changes;
+    integer eth_rx_edge_faults;
+    integer eth_rx_edge_changes;
+    integer eth_tx_edge_faults;
+    integer eth_tx_edge_changes;
+
+    tb_edge_check #(.NAME("core side"), .WIDTH(CORE_WATCHED), .INPUT_WIDTH(CORE_INPUTS)) core_edges (
+        .clk     (core_clk),
+        .rst     (core_rst),
+        .watched ({tx_ready, rx_valid, rx_data, rx_first, rx_last, rx_last_bytes,
+                   rx_flush, rx_fifo_level, count_rx_frames, count_rx_fcs_errors,
+                   count_rx_length_errors, count_rx_filtered, count_rx_dropped,
+                   count_tx_frames, count_tx_pause, count_tx_underruns,
+                   count_tx_dropped}),
+        .inputs  ({tx_valid, tx_data, tx_first, tx_last, tx_last_bytes, rx_ready}),
+        .faults  (core_edge_faults),
+        .changes (core_edge_changes)
+    );
+
+    tb_edge_check #(.NAME("eth_rx side"), .WIDTH(14), .INPUT_WIDTH(1)) eth_rx_edges (
+        .clk     (eth_rx_clk),
+        .rst     (eth_rx_rst),
+        .watched (rx_fifo_eth_side),
+        .inputs  (1'b0),
+        .faults  (eth_rx_edge_faults),
+        .changes (eth_rx_edge_changes)
+    );
+
+    tb_edge_check #(.NAME("eth_tx side"), .WIDTH(48), .INPUT_WIDTH(1)) eth_tx_edges (
+        .clk     (eth_tx_clk),
+        .rst     (eth_tx_rst),
+        .watched (tx_fifo_eth_side),
+        .inputs  (1'b0),
+        .faults  (eth_tx_edge_faults),
+        .changes (eth_tx_edge_changes)
+    );
+
+    always @(core_edge_faults)
+        if (core_edge_faults != 0)
+            fail("core-side output changed between core clock edges");
+
+    always @(eth_rx_edge_faults)
+        if (eth_rx_edge_faults != 0)
+            fail("receive FIFO's eth_rx side changed between eth_rx clock edges");
+
+    always @(eth_tx_edge_faults)
+        if (eth_tx_edge_faults != 0)
+            fail("transmit FIFO's eth_tx side changed between eth_tx clock edges");
+
     // What the MAC sees on RGMII at the first eth_rx clock after a release
     bit rx_released = 1'b0;
     bit rx_dv_first_cycle = 1'b0;

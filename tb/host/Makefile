@@ -6,6 +6,7 @@ BUILD ?= $(ROOT)/build/top/tb_host
 include $(ROOT)/tb/coverage.mk
 
 SOURCES = $(ROOT)/tb/host/tb_rme_host_port.sv \
+          $(ROOT)/tb/lib/tb_edge_check.sv \
           $(ROOT)/tb/host/ft232h_model.sv \
           $(ROOT)/fpga/host/rme_host_port.v \
           $(ROOT)/fpga/host/rme_host_command.v \

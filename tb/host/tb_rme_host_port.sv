@@ -328,6 +328,41 @@ module tb_rme_host_port;
         if ((usb_rst || core_rst) && dut.core_response_ready)
             fail("response FIFO ready while a side is in reset");
 
+    // Check that a reset of one domain changes neither FIFO's side in the other
+    // domain between that domain's own clock edges
+    integer usb_edge_faults;
+    integer usb_edge_changes;
+    integer core_edge_faults;
+    integer core_edge_changes;
+
+    tb_edge_check #(.NAME("usb side"), .WIDTH(40), .INPUT_WIDTH(1)) usb_edges (
+        .clk     (usb_clk),
+        .rst     (usb_rst),
+        .watched ({dut.usb_request_ready, dut.usb_request_flush, dut.usb_response_valid,
+                   dut.usb_response_data, dut.usb_response_flush}),
+        .inputs  (1'b0),
+        .faults  (usb_edge_faults),
+        .changes (usb_edge_changes)
+    );
+
+    tb_edge_check #(.NAME("core side"), .WIDTH(57), .INPUT_WIDTH(1)) core_edges (
+        .clk     (core_clk),
+        .rst     (core_rst),
+        .watched ({dut.core_request_valid, dut.core_request_data, dut.core_request_flush,
+                   dut.core_response_ready, dut.core_response_flush}),
+        .inputs  (1'b0),
+        .faults  (core_edge_faults),
+        .changes (core_edge_changes)
+    );
+
+    always @(usb_edge_faults)
+        if (usb_edge_faults != 0)
+            fail("usb-side FIFO output changed between usb clock edges");
+
+    always @(core_edge_faults)
+        if (core_edge_faults != 0)
+            fail("core-side FIFO output changed between core clock edges");
+
     // Record what stands at the first usb clock after a release, from values
     // that only change at usb edges and are sampled between them
     reg     watch_core_release = 1'b0;

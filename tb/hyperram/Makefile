@@ -18,7 +18,8 @@ LIB := $(ROOT)/rtl/lib/rme_async_fifo.v \
        $(ROOT)/fpga/lib/rme_sram_2c.v
 PHY := $(ROOT)/fpga/hyperram/rme_hyperram_phy.v
 TB  := $(ROOT)/tb/hyperram/tb_hyperram.sv \
-       $(ROOT)/tb/hyperram/hyperram_model.sv
+       $(ROOT)/tb/hyperram/hyperram_model.sv \
+       $(ROOT)/tb/lib/tb_edge_check.sv
 PHY_TB := $(ROOT)/tb/hyperram/tb_hyperram_phy.v \
           $(ROOT)/tb/hyperram/ecp5_io_models.v
 

@@ -524,6 +524,59 @@ module tb_hyperram #(
               $sformatf("req_ready %b while in reset (core_rst %0b, hyperram_rst %0b)", req_ready, core_rst,
                         hyperram_rst));
 
+    // Check that a reset of one domain changes no output of the other between
+    // that domain's own clock edges, at the ports and at both FIFOs' sides
+    wire [59:0] core_fifo_sides = {dut.command_fifo.wr_ready, dut.command_fifo.wr_level,
+                                   dut.command_fifo.wr_flush, dut.response_fifo.rd_valid,
+                                   dut.response_fifo.rd_data, dut.response_fifo.rd_first,
+                                   dut.response_fifo.rd_level, dut.response_fifo.rd_flush};
+    wire [59:0] hyperram_fifo_sides = {dut.command_fifo.rd_valid, dut.command_fifo.rd_data,
+                                       dut.command_fifo.rd_first, dut.command_fifo.rd_level,
+                                       dut.command_fifo.rd_flush, dut.response_fifo.wr_ready,
+                                       dut.response_fifo.wr_level, dut.response_fifo.wr_flush};
+
+    localparam int CORE_WATCHED = $bits({req_ready, wr_ready, rd_valid, rd_data, rd_last, rd_error,
+                                         done_valid, done_error, status_ready, device_reset_detected,
+                                         status_init_failed, status_capture_phase, status_capture_latency,
+                                         status_eye_width, status_double_latency, status_response_dropped,
+                                         core_fifo_sides});
+    localparam int CORE_INPUTS  = $bits({req_valid, req_write, req_addr, req_words, wr_valid, wr_data,
+                                         rd_ready, other_open, other_hold});
+
+    integer core_edge_faults;
+    integer core_edge_changes;
+    integer hyperram_edge_faults;
+    integer hyperram_edge_changes;
+
+    tb_edge_check #(.NAME("core side"), .WIDTH(CORE_WATCHED), .INPUT_WIDTH(CORE_INPUTS)) core_edges (
+        .clk     (core_clk),
+        .rst     (core_rst),
+        .watched ({req_ready, wr_ready, rd_valid, rd_data, rd_last, rd_error,
+                   done_valid, done_error, status_ready, device_reset_detected,
+                   status_init_failed, status_capture_phase, status_capture_latency,
+                   status_eye_width, status_double_latency, status_response_dropped,
+                   core_fifo_sides}),
+        .inputs  ({req_valid, req_write, req_addr, req_words, wr_valid, wr_data,
+                   rd_ready, other_open, other_hold}),
+        .faults  (core_edge_faults),
+        .changes (core_edge_changes)
+    );
+
+    tb_edge_check #(.NAME("hyperram side"), .WIDTH(60), .INPUT_WIDTH(1)) hyperram_edges (
+        .clk     (hyperram_clk),
+        .rst     (hyperram_rst),
+        .watched (hyperram_fifo_sides),
+        .inputs  (1'b0),
+        .faults  (hyperram_edge_faults),
+        .changes (hyperram_edge_changes)
+    );
+
+    always @(core_edge_faults)
+        check(core_edge_faults == 0, "core-side output changed between core clock edges");
+
+    always @(hyperram_edge_faults)
+        check(hyperram_edge_faults == 0, "hyperram-side FIFO output changed between hyperram clock edges");
+
     // ------------------------------------------------------------------
     // Read end: beats taken before CS# rises, and the hold after the data
     // ------------------------------------------------------------------
