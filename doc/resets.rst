@@ -410,6 +410,29 @@ with the acknowledge delayed by up to 40 core clocks, and checks the order for
 register resets, two requests in a row, a lock loss with the link clock stopped,
 a lock loss together with the core PLL, and the board reset.
 
+A reset of one domain must never change a register of another domain between that
+domain's own clock edges. The ``ethernet``, ``hyperram`` and ``host`` testbenches
+watch every FIFO side that lies outside the domain being reset, and the core-side
+ports of the MAC and the HyperRAM controller. A change that falls neither on a clock
+edge of that side's domain nor on a change of the inputs that drive it through logic,
+while that domain's own reset is low, fails with "changed between ... clock edges".
+
+In ``lib``, ``fifo_reset_edges`` (``tb_rme_async_fifo_reset``) asserts the reset of
+one side of ``rme_async_fifo`` at 16 points spread over one period of the other
+side's clock, with words in flight, first for the read side and then for the write
+side. For each reset it checks that:
+
+- no output of the other side changes between that side's clock edges,
+- the other side is closed (``wr_ready`` or ``rd_valid`` low) from its ninth clock
+  edge after the assertion until the release, unless the reset lasted one clock,
+- the other side gives exactly one flush pulse,
+- every word written after the writer's last flush is read exactly once and in
+  order, starting at a word marked first, and no word written before it is read.
+
+``pulse_sync`` in ``lib`` also resets the source of ``rme_pulse_sync`` nine times
+while the destination shows a pulse, at points between destination edges. The pulse
+must stay until the next destination edge and counts as delivered.
+
 Spoiled pages
 -------------
 
