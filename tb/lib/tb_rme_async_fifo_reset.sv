@@ -10,7 +10,7 @@ module tb_rme_async_fifo_reset;
     localparam DEPTH       = 1 << ADDR_WIDTH;
     localparam EPOCH_BITS  = 10;
     localparam SEQ_BITS    = 22;
-    localparam CLOSE_LIMIT = 8;
+    localparam CLOSE_EDGES = 3;
     localparam WR_HALF     = 5.0;
     localparam RD_HALF     = 3.65;
 
@@ -23,6 +23,8 @@ module tb_rme_async_fifo_reset;
 
     reg                   wr_rst = 1'b1;
     reg                   rd_rst = 1'b1;
+    reg                   wr_closing = 1'b1;
+    reg                   rd_closing = 1'b1;
     reg                   wr_valid = 1'b0;
     wire                  wr_ready;
     reg  [DATA_WIDTH-1:0] wr_data = 0;
@@ -39,7 +41,7 @@ module tb_rme_async_fifo_reset;
     rme_async_fifo #(.DATA_WIDTH(DATA_WIDTH), .ADDR_WIDTH(ADDR_WIDTH)) dut (
         .wr_clk   (wr_clk),
         .wr_rst   (wr_rst),
-        .wr_closing (1'b0),
+        .wr_closing (wr_closing),
         .wr_valid (wr_valid),
         .wr_ready (wr_ready),
         .wr_data  (wr_data),
@@ -48,7 +50,7 @@ module tb_rme_async_fifo_reset;
         .wr_flush (wr_flush),
         .rd_clk   (rd_clk),
         .rd_rst   (rd_rst),
-        .rd_closing (1'b0),
+        .rd_closing (rd_closing),
         .rd_valid (rd_valid),
         .rd_ready (rd_ready),
         .rd_data  (rd_data),
@@ -204,22 +206,28 @@ module tb_rme_async_fifo_reset;
         end
     end
 
-    // Counts of the watched side across one reset of the other side
-    realtime asserted_at;
-    integer  watched_edges = 0;
-    integer  open_edges = 0;
-    integer  late_open_edges = 0;
-    bit      watching_wr = 1'b0;
-    bit      watching_rd = 1'b0;
+    // Counts of the watched side across one reset of the other side. With the
+    // closing request the port must be closed from the third of its own edges
+    // after the request until the release, and in every round from its flush
+    // pulse until the release.
+    integer watched_edges = 0;
+    integer open_edges = 0;
+    integer late_open_edges = 0;
+    bit     watching_wr = 1'b0;
+    bit     watching_rd = 1'b0;
+    bit     announced = 1'b0;
+    bit     flushed_in_round = 1'b0;
 
     always @(posedge wr_clk)
         if (watching_wr) begin
             watched_edges = watched_edges + 1;
             if (wr_ready) begin
                 open_edges = open_edges + 1;
-                if (watched_edges > CLOSE_LIMIT && rd_rst)
+                if ((announced && watched_edges > CLOSE_EDGES) || flushed_in_round)
                     late_open_edges = late_open_edges + 1;
             end
+            if (wr_flush)
+                flushed_in_round = 1'b1;
         end
 
     always @(posedge rd_clk)
@@ -227,9 +235,11 @@ module tb_rme_async_fifo_reset;
             watched_edges = watched_edges + 1;
             if (rd_valid) begin
                 open_edges = open_edges + 1;
-                if (watched_edges > CLOSE_LIMIT && wr_rst)
+                if ((announced && watched_edges > CLOSE_EDGES) || flushed_in_round)
                     late_open_edges = late_open_edges + 1;
             end
+            if (rd_flush)
+                flushed_in_round = 1'b1;
         end
 
     // Stop writing and wait until every word of the writer's epoch has been read
@@ -267,13 +277,18 @@ module tb_rme_async_fifo_reset;
         repeat ($urandom_range(30, 60)) @(posedge wr_clk);
     endtask
 
-    // Reset the read side a set time after a write clock edge, and watch the write side
-    task automatic read_reset_round(input integer phase, input bit short_hold);
+    // Reset the read side a set time after a write clock edge, and watch the
+    // write side. The closing request rises at that point of a write clock, and
+    // the reset follows at the same point three write clocks later, the
+    // earliest at which the write side must be closed.
+    task automatic read_reset_round(input integer phase, input bit with_request, input bit short_hold);
         integer hold;
         integer flushes_before;
         integer tries;
         string  label;
         label = $sformatf("read reset at phase %0d/%0d", phase, PHASES);
+        if (!with_request)
+            label = {label, " without closing"};
         if (short_hold)
             label = {label, ", short"};
         fill(70, 60);
@@ -289,18 +304,27 @@ module tb_rme_async_fifo_reset;
         watched_edges = 0;
         open_edges = 0;
         late_open_edges = 0;
+        announced = with_request;
+        flushed_in_round = 1'b0;
         watching_wr = 1'b1;
-        asserted_at = $realtime;
+        if (with_request) begin
+            rd_closing = 1'b1;
+            #(CLOSE_EDGES * 2.0 * WR_HALF);
+            if (wr_ready)
+                fail($sformatf("%s: write side open as the read reset asserts", label));
+        end
         rd_rst = 1'b1;
 
-        // Hold past the close limit, or for one read clock
-        hold = short_hold ? 1 : $urandom_range(CLOSE_LIMIT + 4, CLOSE_LIMIT + 20) * 2;
+        // Hold for some read clocks, or for one
+        hold = short_hold ? 1 : $urandom_range(12, 28) * 2;
         repeat (hold) @(posedge rd_clk);
         rd_rst <= 1'b0;
+        rd_closing <= 1'b0;
+        @(posedge rd_clk);
         watching_wr = 1'b0;
-        if (!short_hold && late_open_edges != 0)
-            fail($sformatf("%s: write side open at %0d write edges after the first %0d of the reset",
-                           label, late_open_edges, CLOSE_LIMIT));
+        if (late_open_edges != 0)
+            fail($sformatf("%s: write side open at %0d write edges while it must be closed",
+                           label, late_open_edges));
 
         // Let the FIFO reopen and carry words again
         repeat (40) @(posedge wr_clk);
@@ -308,17 +332,19 @@ module tb_rme_async_fifo_reset;
             fail($sformatf("%s: %0d write-side flush pulses, expected 1", label, wr_flushes - flushes_before));
         repeat (40) @(posedge wr_clk);
         drain(label);
-        $display("%s: %0d write edges open of the first %0d, %0d words written, %0d read",
+        $display("%s: %0d write edges open of %0d, %0d words written, %0d read",
                  label, open_edges, watched_edges, words_written, words_read);
     endtask
 
     // Reset the write side a set time after a read clock edge, and watch the read side
-    task automatic write_reset_round(input integer phase, input bit short_hold);
+    task automatic write_reset_round(input integer phase, input bit with_request, input bit short_hold);
         integer hold;
         integer flushes_before;
         integer tries;
         string  label;
         label = $sformatf("write reset at phase %0d/%0d", phase, PHASES);
+        if (!with_request)
+            label = {label, " without closing"};
         if (short_hold)
             label = {label, ", short"};
         fill(100, 20);
@@ -334,24 +360,33 @@ module tb_rme_async_fifo_reset;
         watched_edges = 0;
         open_edges = 0;
         late_open_edges = 0;
+        announced = with_request;
+        flushed_in_round = 1'b0;
         watching_rd = 1'b1;
-        asserted_at = $realtime;
+        if (with_request) begin
+            wr_closing = 1'b1;
+            #(CLOSE_EDGES * 2.0 * RD_HALF);
+            if (rd_valid)
+                fail($sformatf("%s: read side offers a word as the write reset asserts", label));
+        end
         wr_rst = 1'b1;
 
-        hold = short_hold ? 1 : $urandom_range(CLOSE_LIMIT + 4, CLOSE_LIMIT + 20);
+        hold = short_hold ? 1 : $urandom_range(12, 28);
         repeat (hold) @(posedge wr_clk);
         wr_rst <= 1'b0;
+        wr_closing <= 1'b0;
+        @(posedge wr_clk);
         watching_rd = 1'b0;
-        if (!short_hold && late_open_edges != 0)
-            fail($sformatf("%s: read side offered a word at %0d read edges after the first %0d of the reset",
-                           label, late_open_edges, CLOSE_LIMIT));
+        if (late_open_edges != 0)
+            fail($sformatf("%s: read side offered a word at %0d read edges while it must be closed",
+                           label, late_open_edges));
 
         repeat (40) @(posedge rd_clk);
         if (rd_flushes - flushes_before != 1)
             fail($sformatf("%s: %0d read-side flush pulses, expected 1", label, rd_flushes - flushes_before));
         repeat (40) @(posedge rd_clk);
         drain(label);
-        $display("%s: %0d read edges offering a word of the first %0d, %0d words written, %0d read",
+        $display("%s: %0d read edges offering a word of %0d, %0d words written, %0d read",
                  label, open_edges, watched_edges, words_written, words_read);
     endtask
 
@@ -365,20 +400,27 @@ module tb_rme_async_fifo_reset;
         // Release both sides and check plain traffic
         repeat (3) @(posedge wr_clk);
         wr_rst <= 1'b0;
+        wr_closing <= 1'b0;
         repeat (5) @(posedge rd_clk);
         rd_rst <= 1'b0;
+        rd_closing <= 1'b0;
         fill(90, 90);
         drain("start");
 
-        // Read-side resets swept over the write clock
+        // Read-side resets swept over the write clock, with the closing request
+        // as the reset controller raises it and then without it
         for (phase = 0; phase < PHASES; phase = phase + 1)
-            read_reset_round(phase, phase % 4 == 3);
+            read_reset_round(phase, 1'b1, phase % 4 == 3);
+        for (phase = 0; phase < PHASES; phase = phase + 1)
+            read_reset_round(phase, 1'b0, phase % 4 == 3);
         wr_faults_seen = wr_edge_faults;
         $display("read resets: %0d write-side changes between write edges", wr_faults_seen);
 
         // Write-side resets swept over the read clock
         for (phase = 0; phase < PHASES; phase = phase + 1)
-            write_reset_round(phase, phase % 4 == 3);
+            write_reset_round(phase, 1'b1, phase % 4 == 3);
+        for (phase = 0; phase < PHASES; phase = phase + 1)
+            write_reset_round(phase, 1'b0, phase % 4 == 3);
         rd_faults_seen = rd_edge_faults;
         $display("write resets: %0d read-side changes between read edges", rd_faults_seen);
 
