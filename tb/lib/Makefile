@@ -15,6 +15,11 @@ VERILATOR_FLAGS = --binary --timing -O2 $(COVERAGE_FLAGS) +define+RME_SRAM_SCRAM
 
 .PHONY: all test fifo_small fifo_large
 
+# Known misses of the reset crossing: run by test and reported as MISS, never as a
+# pass. A run fails if a listed miss is not seen or any other check fails.
+# double_flush: a second flush pulse after both sides of the FIFO were reset together.
+FIFO_KNOWN_MISS := double_flush
+
 all test: fifo_small fifo_large
 
 $(BUILD)/fifo_a%/tb: $(FIFO_SOURCES)
@@ -22,10 +27,10 @@ $(BUILD)/fifo_a%/tb: $(FIFO_SOURCES)
 	verilator $(VERILATOR_FLAGS) -GADDR_WIDTH=$* -Mdir $(dir $@) -o tb $(FIFO_SOURCES) > $(dir $@)/build.log 2>&1
 
 fifo_small: $(BUILD)/fifo_a4/tb
-	$(call coverage_mark,fifo_small) $(BUILD)/fifo_a4/tb +verilator+seed+1 $(call coverage_file,fifo_small)
+	$(call coverage_mark,fifo_small) $(BUILD)/fifo_a4/tb +verilator+seed+1 +known_miss=$(FIFO_KNOWN_MISS) $(call coverage_file,fifo_small)
 
 fifo_large: $(BUILD)/fifo_a9/tb
-	$(call coverage_mark,fifo_large) $(BUILD)/fifo_a9/tb +verilator+seed+7 $(call coverage_file,fifo_large)
+	$(call coverage_mark,fifo_large) $(BUILD)/fifo_a9/tb +verilator+seed+7 +known_miss=$(FIFO_KNOWN_MISS) $(call coverage_file,fifo_large)
 
 # Resets of one side asserted between the other side's clock edges
 CROSS_SOURCES = $(ROOT)/tb/lib/tb_rme_async_fifo_reset.sv \

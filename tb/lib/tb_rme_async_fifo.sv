@@ -126,7 +126,7 @@ module tb_rme_async_fifo;
         // Check the write side against the reset state
         if (wr_ready === 1'bx || wr_flush === 1'bx)
             fail("unknown write-side control");
-        if (wr_ready && (wr_rst || rd_rst))
+        if (wr_ready && (wr_rst || (rd_rst && !rd_unannounced)))
             fail("wr_ready high while a side is in reset");
         if (wr_flush && wr_rst)
             fail("wr_flush during own reset");
@@ -198,7 +198,7 @@ module tb_rme_async_fifo;
 
         if (rd_valid === 1'bx || rd_flush === 1'bx)
             fail("unknown read-side control");
-        if (rd_valid && (rd_rst || wr_rst))
+        if (rd_valid && (rd_rst || (wr_rst && !wr_unannounced)))
             fail("rd_valid high while a side is in reset");
         if (rd_flush && rd_rst)
             fail("rd_flush during own reset");
@@ -264,11 +264,24 @@ module tb_rme_async_fifo;
     end
 
     // Flush pulse expectations
-    // When both sides are reset within one handshake, a side whose reset ends
-    // first can see the other side's request after it has reopened and flush
-    // once more, so a second pulse is allowed for a while after such a pair.
+    // A second flush pulse after both sides were reset together is a known
+    // miss of the flush handshake. It is counted, and fails unless the run
+    // lists it with +known_miss=double_flush.
+    string  known_miss = "";
     integer wr_overlap_until = 0;
     integer rd_overlap_until = 0;
+    integer double_flushes = 0;
+
+    initial
+        void'($value$plusargs("known_miss=%s", known_miss));
+
+    task automatic unexpected_flush(input string reason, input bit overlap);
+        if (!overlap || known_miss != "double_flush")
+            fail(reason);
+        double_flushes = double_flushes + 1;
+        $display("  miss double_flush: %s after both sides were reset (t=%0t)", reason, $time);
+    endtask
+
     integer wr_flush_due = 0;
     integer rd_flush_due = 0;
     integer wr_flush_count = 0;
@@ -287,8 +300,8 @@ module tb_rme_async_fifo;
             wr_flush_count = wr_flush_count + 1;
             if (wr_flush_prev)
                 fail("wr_flush longer than one cycle");
-            if (wr_since_event > FLUSH_LIMIT && wr_cycle > wr_overlap_until)
-                fail("wr_flush without a reset of the read side");
+            if (wr_since_event > FLUSH_LIMIT)
+                unexpected_flush("wr_flush without a reset of the read side", wr_cycle <= wr_overlap_until);
             wr_flush_due = 0;
         end
         if (wr_flush_due > 0 && wr_since_event > FLUSH_LIMIT)
@@ -304,8 +317,8 @@ module tb_rme_async_fifo;
             rd_flush_count = rd_flush_count + 1;
             if (rd_flush_prev)
                 fail("rd_flush longer than one cycle");
-            if (rd_since_event > FLUSH_LIMIT && rd_cycle > rd_overlap_until)
-                fail("rd_flush without a reset of the write side");
+            if (rd_since_event > FLUSH_LIMIT)
+                unexpected_flush("rd_flush without a reset of the write side", rd_cycle <= rd_overlap_until);
             rd_flush_due = 0;
             rd_shown_valid = 1'b0;
         end
@@ -336,15 +349,39 @@ module tb_rme_async_fifo;
     end
 
     // Reset one side for a few of its own cycles, asserted between its clock
-    // edges after the closing request has reached the other side, as the
-    // reset controller does
+    // edges. Three resets in four follow the closing request by four clocks of
+    // the other side, as the reset controller does, and the other side must be
+    // closed throughout. Without the request the other side may stay open until
+    // its flush pulse.
     integer wr_resets = 0;
     integer rd_resets = 0;
+    integer unannounced_resets = 0;
+    bit     wr_unannounced = 1'b0;
+    bit     rd_unannounced = 1'b0;
+
+    always @(posedge rd_clk)
+        if (rd_flush)
+            wr_unannounced = 1'b0;
+
+    always @(negedge wr_rst)
+        wr_unannounced = 1'b0;
+
+    always @(posedge wr_clk)
+        if (wr_flush)
+            rd_unannounced = 1'b0;
+
+    always @(negedge rd_rst)
+        rd_unannounced = 1'b0;
 
     task automatic pulse_wr_reset(input integer cycles);
         #($urandom_range(1, 9000) * 0.001);
-        wr_closing = 1'b1;
-        repeat (4) @(posedge rd_clk);
+        if ($urandom_range(0, 3) != 0) begin
+            wr_closing = 1'b1;
+            repeat (4) @(posedge rd_clk);
+        end else begin
+            wr_unannounced = 1'b1;
+            unannounced_resets = unannounced_resets + 1;
+        end
         @(posedge wr_clk);
         #(wr_half * $urandom_range(10, 90) * 0.01);
         wr_rst = 1'b1;
@@ -361,8 +398,13 @@ module tb_rme_async_fifo;
 
     task automatic pulse_rd_reset(input integer cycles);
         #($urandom_range(1, 9000) * 0.001);
-        rd_closing = 1'b1;
-        repeat (4) @(posedge wr_clk);
+        if ($urandom_range(0, 3) != 0) begin
+            rd_closing = 1'b1;
+            repeat (4) @(posedge wr_clk);
+        end else begin
+            rd_unannounced = 1'b1;
+            unannounced_resets = unannounced_resets + 1;
+        end
         @(posedge rd_clk);
         #(rd_half * $urandom_range(10, 90) * 0.01);
         rd_rst = 1'b1;
@@ -443,11 +485,19 @@ module tb_rme_async_fifo;
             fail("FIFO never reached full");
         if (wr_flush_count == 0 || rd_flush_count == 0)
             fail("no flush pulses seen");
+        if (unannounced_resets == 0)
+            fail("no reset without a closing request");
+        if (known_miss == "double_flush" && double_flushes == 0)
+            fail("double_flush listed as a known miss but not seen");
         $display("written %0d read %0d frames %0d, wr resets %0d rd resets %0d",
                  words_written, words_read, frames_read, wr_resets, rd_resets);
-        $display("flush pulses wr %0d rd %0d, full cycles %0d, first-cycle writes %0d reads %0d",
-                 wr_flush_count, rd_flush_count, full_seen, first_cycle_writes, first_cycle_reads);
-        $display("PASS tb_rme_async_fifo");
+        $display("flush pulses wr %0d rd %0d, full cycles %0d, first-cycle writes %0d reads %0d, resets without closing %0d",
+                 wr_flush_count, rd_flush_count, full_seen, first_cycle_writes, first_cycle_reads, unannounced_resets);
+        if (double_flushes != 0)
+            $display("MISS tb_rme_async_fifo: second flush pulses after both sides were reset together, with no reset of the other side: %0d",
+                     double_flushes);
+        else
+            $display("PASS tb_rme_async_fifo");
         $finish;
     end
 
