@@ -18,7 +18,11 @@ VERILATOR_FLAGS = --binary --timing -O2 $(COVERAGE_FLAGS) +define+RME_SRAM_SCRAM
 # Known misses of the reset crossing: run by test and reported as MISS, never as a
 # pass. A run fails if a listed miss is not seen or any other check fails.
 # double_flush: a second flush pulse after both sides of the FIFO were reset together.
-FIFO_KNOWN_MISS := double_flush
+# held_merged: pulses held by the pulse synchronizer's source during one wait arrive as one.
+# early_destination_reset: a pulse taken by the source before it has seen a destination
+# reset is lost.
+FIFO_KNOWN_MISS  := double_flush
+PULSE_KNOWN_MISS := held_merged,early_destination_reset
 
 all test: fifo_small fifo_large
 
@@ -82,7 +86,7 @@ $(BUILD)/pulse/tb: $(PULSE_SOURCES)
 	verilator --binary --timing -O2 $(COVERAGE_FLAGS) -Wno-fatal -Wno-lint -Wno-style --top-module tb_rme_pulse_sync -Mdir $(dir $@) -o tb $(PULSE_SOURCES) > $(dir $@)/build.log 2>&1 || (cat $(dir $@)/build.log; exit 1)
 
 pulse_sync: $(BUILD)/pulse/tb
-	$(call coverage_mark,pulse_sync) $(BUILD)/pulse/tb $(call coverage_file,pulse_sync)
+	$(call coverage_mark,pulse_sync) $(BUILD)/pulse/tb +known_miss=$(PULSE_KNOWN_MISS) $(call coverage_file,pulse_sync)
 
 # Proof that every copy of the reset synchronizer's last stage asserts and releases
 # in the same cycle as the single synchronizer of an earlier commit, taken from git;

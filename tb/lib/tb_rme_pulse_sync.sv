@@ -43,30 +43,52 @@ module tb_rme_pulse_sync;
         $fatal(1);
     endtask
 
-    // Pulses in flight. A destination reset drops them, and after a source
-    // reset each may still arrive within a few destination clocks or be
-    // dropped, so it is counted as uncertain. A pulse sent while the source
-    // waits for the destination is held, and later ones merge with it.
+    // Pulses that must arrive, oldest first, each with the time it was sent and
+    // whether the source still holds it. A pulse sent during a destination reset
+    // or while the source waits for the echo is held and must arrive once. A
+    // destination reset drops the pulses in flight, and a source reset leaves
+    // each of them uncertain, because it may still arrive or be dropped.
     wire src_open = dut.src_live & dut.echo_at_src;
-    integer  pending = 0;
+    realtime pending_time[$];
+    bit      pending_held[$];
+    bit      pending_early[$];
     integer  uncertain = 0;
+    realtime uncertain_since = 0;
     integer  sent = 0;
+    integer  held_sent = 0;
     integer  received = 0;
     integer  dropped = 0;
     realtime last_pulse = 0;
-    integer  since_dst_reset = 100;
-    integer  dst_clocks = 100;
     reg      sending = 1'b0;
 
-    // Only pulses sent within the synchronizer's latency may still be in
-    // flight when a reset begins
-    realtime sent_times[$];
+    function automatic realtime latency();
+        return 14.0 * dst_half + 4.0 * src_half;
+    endfunction
 
-    always @(posedge dst_rst)
-        since_dst_reset = 0;
+    // Known misses, counted only when listed with +known_miss
+    string  known_miss = "";
+    integer merged_misses = 0;
+    integer early_misses = 0;
 
-    always @(posedge dst_clk)
-        dst_clocks = dst_rst ? 0 : dst_clocks + 1;
+    initial
+        void'($value$plusargs("known_miss=%s", known_miss));
+
+    function automatic bit listed(input string name);
+        for (int index = 0; index + name.len() <= known_miss.len(); index++)
+            if (known_miss.substr(index, index + name.len() - 1) == name)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    task automatic lost_by_rtl(input string name, input string reason);
+        if (!listed(name))
+            fail(reason);
+        $display("  miss %s: %s (t=%0t)", name, reason, $time);
+        if (name == "held_merged")
+            merged_misses = merged_misses + 1;
+        else
+            early_misses = early_misses + 1;
+    endtask
 
     always @(dst_edge_faults)
         if (dst_edge_faults != 0)
@@ -83,43 +105,82 @@ module tb_rme_pulse_sync;
 
     always @(posedge src_rst or posedge dst_rst) begin : drop_in_flight
         integer showing;
-        showing = (shown && !dst_rst && pending > 0) ? 1 : 0;
-        if (pending > showing && $realtime - sent_times[showing] > 14.0 * dst_half + 4.0 * src_half)
-            fail($sformatf("%0d pulses lost before a reset", pending - showing));
-        while (sent_times.size() > showing)
-            void'(sent_times.pop_back());
+        integer index;
+        showing = (shown && !dst_rst && pending_time.size() > 0 && !pending_held[0]) ? 1 : 0;
+
+        // Drop the pulses in flight at a destination reset, keep the held ones
         if (dst_rst) begin
-            dropped = dropped + pending + uncertain;
+            dropped = dropped + uncertain;
             uncertain = 0;
+            for (index = pending_time.size() - 1; index >= 0; index = index - 1)
+                if (!pending_held[index]) begin
+                    pending_time.delete(index);
+                    pending_held.delete(index);
+                    pending_early.delete(index);
+                    dropped = dropped + 1;
+                end
         end else begin
-            uncertain = uncertain + pending - showing;
+            while (pending_time.size() > showing) begin
+                void'(pending_time.pop_back());
+                void'(pending_held.pop_back());
+                void'(pending_early.pop_back());
+                uncertain = uncertain + 1;
+            end
+            uncertain_since = $realtime;
         end
-        pending = showing;
     end
 
-    // Send pulses at least four destination clocks apart, never during a reset
-    // and not in the three source clocks after a destination reset ends. A
-    // pulse sent before the destination has had two clocks out of reset may be
-    // dropped, because the destination takes the toggle as found until then.
+    // Send pulses at least four destination clocks after the last pulse sent or
+    // released at any time outside a source reset, destination resets included,
+    // and one in the first cycle after each source reset
     reg     first_after_src_reset = 1'b0;
     integer first_cycle_pulses = 0;
 
-    always @(posedge src_clk) begin
+    always @(posedge src_clk) begin : send
+        integer index;
+        bit     carried;
+        bit     dst_closed;
         src_pulse <= 1'b0;
-        since_dst_reset = dst_rst ? 0 : since_dst_reset + 1;
-        // A pulse that meets a destination reset is dropped by design
-        if (src_pulse && !src_rst) begin
+        dst_closed = dst_rst || !dut.dst_echo;
+
+        // Record each pulse the source takes as held until the source is open
+        if (!src_rst && src_pulse) begin
             sent = sent + 1;
-            if (since_dst_reset > 4 && dst_clocks >= 2 && !dst_rst && ((src_open && !dut.pulse_wait) || first_after_src_reset)) begin
-                pending = pending + 1;
-                sent_times.push_back($realtime);
-            end else begin
-                uncertain = uncertain + 1;
+            pending_time.push_back($realtime);
+            pending_held.push_back(1'b1);
+            pending_early.push_back(1'b0);
+            if (dst_rst || !src_open)
+                held_sent = held_sent + 1;
+        end
+
+        // Follow the held pulses into one toggle when the source is open. Only
+        // the first of them can arrive, and a toggle that meets a destination
+        // which has not echoed yet may be lost.
+        if (!src_rst && src_open) begin
+            carried = 1'b0;
+            for (index = 0; index < pending_time.size(); index = index + 1) begin
+                if (pending_held[index]) begin
+                    if (carried) begin
+                        lost_by_rtl("held_merged", $sformatf("pulse sent at %0.3f ns merged with an earlier held pulse",
+                                                             pending_time[index]));
+                        pending_time.delete(index);
+                        pending_held.delete(index);
+                        pending_early.delete(index);
+                        index = index - 1;
+                    end else begin
+                        carried = 1'b1;
+                        pending_held[index] = 1'b0;
+                        pending_early[index] = dst_closed;
+                        pending_time[index] = $realtime;
+                        last_pulse = $realtime;
+                    end
+                end
             end
         end
+
         if (first_after_src_reset) begin
             first_after_src_reset = 1'b0;
-        end else if (sending && !src_rst && since_dst_reset > 3
+        end else if (sending && !src_rst
                      && $realtime - last_pulse > 8.0 * dst_half + 2.0 * src_half
                      && $urandom_range(0, 3) == 0) begin
             src_pulse <= 1'b1;
@@ -127,19 +188,35 @@ module tb_rme_pulse_sync;
         end
     end
 
+    // Take each pulse at the destination, and check that none in flight is late
     always @(posedge dst_clk) begin
+        if (uncertain > 0 && $realtime - uncertain_since > latency()) begin
+            dropped = dropped + uncertain;
+            uncertain = 0;
+        end
         if (dst_pulse) begin
             if (dst_rst)
                 fail("pulse during destination reset");
-            if (pending > 0) begin
-                pending = pending - 1;
-                void'(sent_times.pop_front());
+            if (pending_time.size() > 0 && !pending_held[0]) begin
+                void'(pending_time.pop_front());
+                void'(pending_held.pop_front());
+                void'(pending_early.pop_front());
             end else if (uncertain > 0) begin
                 uncertain = uncertain - 1;
             end else begin
                 fail("pulse with none in flight");
             end
             received = received + 1;
+        end
+        if (pending_time.size() > 0 && !pending_held[0] && $realtime - pending_time[0] > latency()) begin
+            if (!pending_early[0])
+                fail($sformatf("pulse sent or released at %0.3f ns not delivered", pending_time[0]));
+            lost_by_rtl("early_destination_reset",
+                        $sformatf("pulse released at %0.3f ns lost, toggled while the destination was in reset or had not echoed",
+                                  pending_time[0]));
+            void'(pending_time.pop_front());
+            void'(pending_held.pop_front());
+            void'(pending_early.pop_front());
         end
     end
 
@@ -208,16 +285,26 @@ module tb_rme_pulse_sync;
         // Let the last pulses arrive
         sending = 1'b0;
         #(500.0);
-        if (pending != 0)
-            fail($sformatf("%0d pulses lost outside a reset", pending));
+        if (pending_time.size() != 0)
+            fail($sformatf("%0d pulses never delivered, the first sent at %0.3f ns",
+                           pending_time.size(), pending_time[0]));
         dropped = dropped + uncertain;
         if (dst_edge_changes == 0)
             fail("edge check saw no change of the destination pulse");
-        $display("sent %0d, received %0d, dropped in resets %0d, first-cycle pulses %0d, source resets under a shown pulse %0d",
-                 sent, received, dropped, first_cycle_pulses, cut_pulses);
+        $display("sent %0d (%0d held), received %0d, dropped in resets %0d, first-cycle pulses %0d, source resets under a shown pulse %0d",
+                 sent, held_sent, received, dropped, first_cycle_pulses, cut_pulses);
         if (received < 500)
             fail("too few pulses");
-        $display("PASS tb_rme_pulse_sync");
+        if (listed("held_merged") && merged_misses == 0)
+            fail("held_merged listed as a known miss but not seen");
+        if (listed("early_destination_reset") && early_misses == 0)
+            fail("early_destination_reset listed as a known miss but not seen");
+        if (merged_misses + early_misses > 0) begin
+            $display("MISS tb_rme_pulse_sync: %0d held pulses merged with another, %0d toggled into a destination reset before the echo fell",
+                     merged_misses, early_misses);
+        end else begin
+            $display("PASS tb_rme_pulse_sync");
+        end
         $finish;
     end
 
