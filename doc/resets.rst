@@ -8,9 +8,9 @@ domain's closing request rises 160 ns before its reset, and the far side of ever
 into that domain closes on its own clock edge before the reset asserts. The FIFO then
 flushes both of its sides, stays closed until both sides are out of reset, and pulses
 its flush output on the side that was not reset. Each reader then drops its partial
-frame or line and starts again only at a word marked first. A pulse that crosses
-between two domains is lost when the destination is reset while it is in flight, and
-may be lost or delivered when the source is.
+frame or line and starts again only at a word marked first. What a reset does to a
+pulse that crosses between two domains is given in Clocks and resets (section Reset
+of one domain alone).
 
 You request a reset of one domain with the host port's local register 0x0004 (Clocks
 and resets, Reset sources). The tables below give what that reset does at the
@@ -299,9 +299,11 @@ handshake at every change of its signals. The top-level testbench cannot time an
 access to one clock, so the first-cycle transfers are made in the unit testbenches.
 Every one of them runs in CI with ``make -C tb/<unit> test``. The table gives each
 testbench (``tb/<unit>``) with its scenario or phase and, in quotes, the message or
-the part of it that fails the check. The ``ethernet``, ``hyperram``, ``host`` and
-``lib`` testbenches raise a domain's closing request 170 ns before its reset and drop
-it with the release, as the reset controller does.
+the part of it that fails the check. The ``ethernet``, ``hyperram`` and ``host``
+testbenches raise a domain's closing request 170 ns before every reset of it and drop
+it with the release, as the reset controller does, so a reset without the request is
+not tested there. The FIFO testbenches in ``lib`` also reset a side without the
+request, as described below.
 
 The ``link`` testbench builds and runs both sides (``sim`` and ``sim_lib`` for the
 right side, ``sim_left`` and ``sim_lib_left`` for the left), and checks the side bit
@@ -423,21 +425,73 @@ ports of the MAC and the HyperRAM controller. A change that falls neither on a c
 edge of that side's domain nor on a change of the inputs that drive it through logic,
 while that domain's own reset is low, fails with "changed between ... clock edges".
 
-In ``lib``, ``fifo_reset_edges`` (``tb_rme_async_fifo_reset``) asserts the reset of
-one side of ``rme_async_fifo`` at 16 points spread over one period of the other
-side's clock, with words in flight, first for the read side and then for the write
-side. For each reset it checks that:
+In ``lib``, ``fifo_reset_edges`` (``tb_rme_async_fifo_reset``) resets one side of
+``rme_async_fifo`` with words in flight, first the read side at 16 points spread over
+one write clock period and then the write side at 16 points of a read clock period.
+Each sweep runs twice. In the first, the closing request rises at that point and the
+reset follows exactly three clocks of the other side later, the most that side may
+take to close (Clocks and resets, section Reset sources). In the second, the reset
+comes at that point without the request. Every fourth reset lasts one clock. For each
+reset it checks that:
 
 - no output of the other side changes between that side's clock edges,
-- the other side is closed (``wr_ready`` or ``rd_valid`` low) from its ninth clock
-  edge after the assertion until the release, unless the reset lasted one clock,
+- with the request, the other side is closed (``wr_ready`` or ``rd_valid`` low) as
+  the reset asserts and from its third clock edge after the request until the
+  release,
+- the other side is closed from its flush pulse until the release,
 - the other side gives exactly one flush pulse,
 - every word written after the writer's last flush is read exactly once and in
   order, starting at a word marked first, and no word written before it is read.
 
-``pulse_sync`` in ``lib`` also resets the source of ``rme_pulse_sync`` nine times
-while the destination shows a pulse, at points between destination edges. The pulse
-must stay until the next destination edge and counts as delivered.
+Without the request the documents give no bound for the close, so the other side may
+stay open until its flush pulse. The random FIFO testbench (``fifo_small`` and
+``fifo_large``) checks the ports at every edge and makes one reset in four without
+the request. A ready or valid at an edge while either side is in reset fails with
+"high while a side is in reset", except that after a reset without the request the
+other side may stay open until its flush pulse. Every flush pulse must follow a reset
+of the other side within 8 clocks ("without a reset of the ... side").
+
+``pulse_sync`` in ``lib`` sends pulses at least four destination clocks after the
+last pulse that the source sent or released, during destination resets too, and one
+in the first clock after each source reset. It holds the synchronizer to the rules
+of Clocks and resets (section Reset of one domain alone). A pulse in flight must
+arrive within 7 destination clocks and 2 source clocks of leaving the source ("not
+delivered"), and a pulse held by the source must arrive once it is released. A
+destination reset drops the pulses in flight, a source reset leaves them free to
+arrive or not, and any other pulse fails with "pulse with none in flight". The
+testbench also resets the source nine times while the destination shows a pulse, at
+points between destination edges. The pulse must stay until the next destination
+edge and counts as delivered.
+
+Three of these checks fail on the current RTL. They run in CI as known misses, each
+reported as MISS and never as a pass, and a run fails if a listed miss is not seen
+or any other check fails. They also stand in the known issues of the project.
+
+.. list-table:: Known misses of the reset crossing
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Miss
+     - Run
+     - Failing case
+   * - ``double_flush``
+     - ``fifo_small``, ``fifo_large``
+     - The read side is reset and, before its handshake has ended, the write side
+       too. Out of its reset, the write side takes the flushing level left from the
+       first reset as the answer to its request and opens. The read side takes the
+       old acknowledge and leaves flushing for a few clocks until the new request
+       sends it back, and the write side takes that return for a new flush. It
+       closes and pulses ``wr_flush`` again, dropping the words it took while open.
+   * - ``held_merged``
+     - ``pulse_sync``
+     - Two pulses sent while the source waits for the echo (the first often the
+       pulse in the first clock after a source reset), or one sent in the clock
+       that releases a held pulse, arrive as one pulse.
+   * - ``early_destination_reset``
+     - ``pulse_sync``
+     - A pulse that the source takes after the destination reset has asserted but
+       before the source has seen the echo fall toggles into the destination while
+       it is in reset or priming, and is lost.
 
 Spoiled pages
 -------------
