@@ -373,6 +373,24 @@ exits non-zero with a ``FAIL`` line when any check fails.
        lane 7, each followed by a one-line placement on another lane, and a noise
        object with no color enabled.
 
+.. list-table:: Cases for the status register scenarios
+   :header-rows: 1
+
+   * - Kind
+     - Page lines
+     - Contents
+   * - ``lost_array``
+     - 8, then 8
+     - Two pages of one band, each a 256 x 8 object at x = 100, so that both bands
+       are merged while the first page waits for its top-of-form.
+   * - ``budget_reads``
+     - 24
+     - One placement starting in each band. Band 1's budget entry claims one read more
+       than the walker and fetcher count (table CRC updated), so the page is spoiled
+       from line 8 for a budget difference. The generator checks that outcome and
+       writes the figures counted in band 1 into ``summary.txt``
+       (``counted band 1: R reads, B bytes, busiest lane L cycles``).
+
 .. list-table:: Short spot cases for the top-level testbench
    :header-rows: 1
 

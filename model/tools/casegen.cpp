@@ -290,6 +290,14 @@ int generate(const casegen::Spec& request, const std::string& folder)
         if (spec.kind.rfind("spot_", 0) == 0)
             spot_summary(summary, page, result);
 
+        // the figures the walker and fetcher count in the band that differs
+        if (spec.kind == "budget_reads" && result.budget_difference_band >= 0 &&
+            size_t(result.budget_difference_band) < result.measured.size()) {
+            const BandFigures& counted = result.measured[size_t(result.budget_difference_band)];
+            summary << "  counted band " << result.budget_difference_band << ": " << counted.reads << " reads, "
+                    << counted.bytes << " bytes, busiest lane " << counted.lane_cycles << " cycles\n";
+        }
+
         // check the outcome the kind was built for
         std::string problem;
         bool late = page.note.find("without the figure") != std::string::npos ||
@@ -301,6 +309,8 @@ int generate(const casegen::Spec& request, const std::string& folder)
                 problem = "late page refused for another budget";
         } else if (spec.kind == "refuse_order") {
             problem = casegen::refuse_order_problem(page, result);
+        } else if (spec.kind == "budget_reads") {
+            problem = casegen::budget_reads_problem(result);
         } else if (spec.kind == "last_band" && page.note.rfind("corrupt", 0) == 0) {
             problem = casegen::last_band_problem(result);
         } else if (spec.kind.rfind("spot_", 0) == 0) {

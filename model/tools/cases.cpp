@@ -1740,6 +1740,48 @@ void make_refuse_order(Builder& builder, Case& out, const Spec& spec)
                      std::to_string(refuse_order_later_record) + " bit 24 set (record CRC-32 updated)";
 }
 
+// Two pages of one band, each a 256 x 8 object at x = 100, so that both bands can be
+// merged and handed over while the first page waits for its top-of-form
+void make_lost_array(Builder& builder, const Spec& spec)
+{
+    int lines = round_up_lines(spec.lines);
+    for (int index = 0; index < 2; index++) {
+        uint16_t object = builder.add_object(make_raster(256, lines, Content::structured, spec.seed + index));
+        CasePage& page = builder.add_page(lines, {placement(object, 100, 0, MergeMode::knockout, 0xF, 0)},
+                                          index ? "one band, queued behind page 1" : "one band");
+        require_within_budgets(page);
+    }
+}
+
+// Three bands with one placement starting in each, and the budget entry of band 1
+// claiming one read more than its walk and fetch make
+void make_budget_reads(Builder& builder, Case& out, const Spec& spec)
+{
+    int lines = round_up_lines(spec.lines);
+    int bands = lines / band_lines;
+    if (bands <= budget_reads_band + 1)
+        throw std::invalid_argument("budget_reads needs a band after the one that differs");
+    std::vector<Placement> placements;
+    for (int band = 0; band < bands; band++) {
+        uint16_t object = builder.add_object(
+            make_raster(512 + 256 * (band % 3), band_lines, Content::structured, spec.seed + uint64_t(band)));
+        placements.push_back(placement(object, 100 + 700 * band, band * band_lines, MergeMode::knockout, 0xF,
+                                       uint16_t(band)));
+    }
+    CasePage& page = builder.add_page(lines, placements, "band 1 budget entry one read over its count");
+    require_within_budgets(page);
+
+    // raise word 0 of the band's entry and rewrite the table's CRC-32
+    std::vector<uint8_t>& bytes = page.build.bytes;
+    uint32_t table = page_word(bytes, 12);
+    uint32_t entry = table + uint32_t(budget_entry_bytes) * uint32_t(budget_reads_band);
+    set_page_word(bytes, entry, page_word(bytes, entry) + 1);
+    uint32_t table_bytes = uint32_t(budget_entry_bytes) * uint32_t(bands);
+    set_page_word(bytes, table + table_bytes, crc32(&bytes[table], table_bytes));
+    out.corruption = "band " + std::to_string(budget_reads_band) +
+                     " budget entry reads raised by one (table CRC-32 updated)";
+}
+
 // Group table of the masked spot cases. A placement enables one color, and each group
 // it may name clears the other three: group 1 holds every color, group 2 every color
 // but 3 and group 3 every color but 0.
@@ -1957,6 +1999,23 @@ std::string refuse_order_problem(const CasePage& page, const PageResult& result)
     }
 }
 
+std::string budget_reads_problem(const PageResult& result)
+{
+    const int first_line = budget_reads_band * band_lines;
+    if (result.admission != Admission::admitted)
+        return "page not admitted";
+    if (!result.spoiled || result.spoil_line != first_line || result.cause != SpoilCause::budget_difference ||
+        result.budget_difference_band != budget_reads_band)
+        return "expected a budget difference spoil from line " + std::to_string(first_line);
+    if (result.measured.size() <= size_t(budget_reads_band))
+        return "band " + std::to_string(budget_reads_band) + " not counted";
+    BandFigures claimed = result.measured[budget_reads_band];
+    claimed.reads++;
+    if (!(claimed == result.budgeted[budget_reads_band]))
+        return "band " + std::to_string(budget_reads_band) + " differs from its entry in more than one read";
+    return "";
+}
+
 std::vector<std::string> kinds()
 {
     return {"dense", "mask_edges", "paint_order", "masked256", "corrupt_1", "corrupt_1_value", "corrupt_2",
@@ -1966,7 +2025,7 @@ std::vector<std::string> kinds()
             "back_to_back", "budget_all", "last_band", "finish_limit", "empty_blocks", "spot_dense", "spot_edges",
             "spot_short", "spot_mixed", "spot_last", "spot_bank_reuse", "spot_corrupt", "spot_masked256",
             "spot_masked256_worst", "spot_masked256_4to1", "spot_refuse_overprint", "spot_refuse_zero_group",
-            "spot_refuse_word6", "refuse_order"};
+            "spot_refuse_word6", "refuse_order", "lost_array", "budget_reads"};
 }
 
 int default_lines(const std::string& kind)
@@ -2003,6 +2062,8 @@ int default_lines(const std::string& kind)
         return last_band_lines;
     if (kind == "finish_limit" || kind == "empty_blocks" || kind == "refuse_order")
         return 16;
+    if (kind == "lost_array")
+        return band_lines;
     return 24;
 }
 
@@ -2054,6 +2115,10 @@ Case make_case(const Spec& spec_in)
         make_spot(builder, out, spec);
     else if (kind == "refuse_order")
         make_refuse_order(builder, out, spec);
+    else if (kind == "lost_array")
+        make_lost_array(builder, spec);
+    else if (kind == "budget_reads")
+        make_budget_reads(builder, out, spec);
     else
         throw std::invalid_argument("unknown case kind " + kind);
 

@@ -66,4 +66,12 @@ constexpr int refuse_order_bits_record = 5;
 // refuse_order, empty when it matches
 std::string refuse_order_problem(const CasePage& page, const rme::PageResult& result);
 
+// The budget_reads case: band 1's budget entry claims one read more than the walker
+// and fetcher count, and bands follow it
+constexpr int budget_reads_band = 1;
+
+// What differs from the outcome that a budget difference in that band gives, empty
+// when it matches
+std::string budget_reads_problem(const rme::PageResult& result);
+
 }  // namespace casegen
