@@ -101,6 +101,7 @@ SHORT += drift_hop drift_swing drift_lane drift_lane_late medium_pause_dense
 SHORT += first_trigger_window link_reset_rows trigger_drop_middle trigger_drop_last reports_with_fetch_spoil
 SHORT += hyperram_read_error ten_reports budget_limit budget_over finish_limit empty_blocks
 SHORT += budget_limit_r11 finish_limit_r11
+SHORT += lost_array_merged budget_spoil_registers doubled_latency_status enable_form_high
 SHORT += socket_smoke
 endif
 
@@ -140,6 +141,7 @@ cases: $(BUILD)/cases/spot_masked256_4to1_worst/lines.bin
 cases: $(BUILD)/cases/budget_limit/lines.bin $(BUILD)/cases/budget_over/lines.bin
 cases: $(BUILD)/cases/finish_limit/lines.bin $(BUILD)/cases/empty_blocks/lines.bin
 cases: $(BUILD)/cases/refuse_order/lines.bin
+cases: $(BUILD)/cases/lost_array/lines.bin $(BUILD)/cases/budget_reads/lines.bin
 
 build: $(SIM)
 
@@ -296,6 +298,21 @@ hyperram_read_error: $(SIM) $(BUILD)/cases/short/lines.bin
 
 ten_reports: $(SIM) $(BUILD)/cases/last_band/lines.bin
 	$(call run,$@,$@,last_band,,900)
+
+# Status registers and page outcomes: the array lost behind two merged pages, the band
+# registers after a budget difference, doubled latency until a core reset, and
+# print enable written while top-of-form is high
+lost_array_merged: $(SIM) $(BUILD)/cases/lost_array/lines.bin
+	$(call run,$@,$@,lost_array,,900)
+
+budget_spoil_registers: $(SIM) $(BUILD)/cases/budget_reads/lines.bin
+	$(call run,$@,$@,budget_reads,,900)
+
+doubled_latency_status: $(SIM) $(BUILD)/cases/short/lines.bin
+	$(call run,$@,$@,short,+collision_percent=100,900)
+
+enable_form_high: $(SIM) $(BUILD)/cases/short/lines.bin
+	$(call run,$@,$@,short,,900)
 
 # Socket mode: the simulator and cases for the co-simulation of the host software, and
 # the smoke run of make ci, which reads the identification through rme_host.sim
@@ -477,6 +494,7 @@ DRIFT_RUNS  := drift_hop drift_swing drift_lane drift_lane_late drift_two_hops
 
 $(SIM) $(MUTANT_SIM): $(ROOT)/tb/top/scenarios_drift.svh $(ROOT)/tb/top/scenarios_memory.svh
 $(SIM) $(MUTANT_SIM) $(FULL_SIM): $(ROOT)/tb/top/socket_mode.svh $(ROOT)/tb/top/harness_socket.cpp
+$(SIM) $(MUTANT_SIM) $(FULL_SIM): $(ROOT)/tb/top/scenarios_status.svh $(ROOT)/tb/top/harness_status.cpp
 
 drift:
 	@failed=""; for name in $(DRIFT_RUNS) drift_sparse; do \

@@ -1418,3 +1418,4 @@ int tb_finish(int stuck)
 #include "harness_page.cpp"
 #include "harness_network.cpp"
 #include "harness_socket.cpp"
+#include "harness_status.cpp"

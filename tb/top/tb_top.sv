@@ -1484,7 +1484,9 @@ module tb_top;
             run_outcome_scenario(scenario);
         if (is_memory_scenario(scenario))
             run_memory_scenario(scenario);
-        if (scenario == "ten_reports")
+        if (is_status_scenario(scenario))
+            run_status_scenario(scenario);
+        if (scenario == "ten_reports" || is_status_scenario(scenario))
             ;
         else if (network_scenario(scenario))
             network_print();
@@ -1525,6 +1527,7 @@ module tb_top;
     `include "scenarios_drift.svh"
     `include "scenarios_outcomes.svh"
     `include "scenarios_memory.svh"
+    `include "scenarios_status.svh"
     `include "socket_mode.svh"
 
 endmodule
