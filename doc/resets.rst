@@ -120,14 +120,13 @@ array (after power-up, or a device that lost its supply). The controller pulses
   port not ready meanwhile,
 - the scheduler empties its page queue, and a page that is admitted or printing is
   spoiled with reason 3 and ends with a page-done, while its pins are kept out of the
-  directory (RTL). A page with a band still in the lanes is spoiled from the first
-  line of the band being merged, and a page whose bands have all been merged from the
-  next line that starts, which is line 0 for a page that has not started,
+  directory (RTL),
 - EVENTS bit 4 is set and a status frame with event 4 is sent.
 
-A page whose bands have all been merged is spoiled from its first line not yet
-started, which is line 0 for a page that has not started. A page whose lines have
-all started ends unspoiled (RTL).
+A page with a band still in the lanes is spoiled from the first line of the band
+being merged. A page whose bands have all been merged is spoiled from its first line
+not yet started, which is line 0 for a page that has not started. A page whose lines
+have all started ends unspoiled (RTL).
 
 The host must then download every object and page again.
 
