@@ -48,6 +48,8 @@ int uniform(int low, int high) { return low + int(random32() % uint32_t(high - l
 
 std::string failure;
 int failure_count = 0;
+std::vector<std::pair<long long, long long>> late_sweep;  // raised and band end, cycles after the last data word
+constexpr int late_sweep_last = 16;
 int known_count = 0;
 std::string known_pattern;  // the failure of a listed known miss
 bool run_on = false;        // a known miss runs to the end so that every other error is seen
@@ -114,6 +116,7 @@ struct PageSpec {
     bool fetch_spoil = false;  // found by the fetcher: later bands are band ends only
     int exact_bands = -1;      // bands checked word by word, -1 for every band before the spoil
     bool spoil_band_any = false;  // spoiled from a band that depends on timing
+    bool report_band_any = false; // reported in a band that depends on timing
     std::vector<CorruptReport> reports;
     std::vector<BandFigures> measured;
     std::vector<BandFigures> budgeted;
@@ -288,6 +291,10 @@ struct Scenario {
     uint64_t band_period = 0;        // lanes start band n at n periods, its band store half held until then
     int array_lost_band = -1;        // the HyperRAM array is lost while this band is fetched
     bool device_timing = false;      // memory at the finish figure's burst timing, lanes never hold back
+    int late_spoil_band = -1;        // spoil page 0 after every lane has this band's last data word
+    int late_spoil_offset = 0;       // cycles after that word
+    bool late_spoil_lost = false;    // by the array-lost input, else by a lane report
+    LaneReport late_spoil_report;    // the lane report raised
 };
 
 uint32_t load_u32(const std::vector<uint8_t>& bytes, size_t at) { return load32(&bytes[at]); }
@@ -540,6 +547,7 @@ public:
         }
         if (failure.empty() || run_on)
             final_checks();
+        check_late_spoil();
         // read data held back for long means a lane was fed beyond its free space
         if (max_stall_ > 64)
             fail("port 0 read data held for " + std::to_string(max_stall_) + " cycles");
@@ -614,6 +622,11 @@ private:
         if (page.exact_bands >= 0)
             limit = std::min(limit, page.exact_bands);
         auto exact = expected_bands(s_.ram, directory_, page.address, limit);
+        if (page_index == 0 && s_.late_spoil_band >= 0) {
+            auto words = expected_bands(s_.ram, directory_, page.address, s_.late_spoil_band + 1);
+            for (int lane = 0; lane < lanes; lane++)
+                late_words_[lane] = words[s_.late_spoil_band][lane].size();
+        }
         for (int band = 0; band < page.bands; band++) {
             for (int lane = 0; lane < lanes; lane++) {
                 Segment segment;
@@ -683,6 +696,7 @@ private:
         dut_->eval();
 
         sample_transfers(accept0, accept1, accept_s, accept_f);
+        arm_late_spoil();
         check_busy();
 
         // The arbiter drains downloads only under the hold, so every read of a page
@@ -805,6 +819,25 @@ private:
         while (completed_at_.size() < min_completed())
             completed_at_.push_back(cycle_);
 
+        // the timed spoil, by lane 0 or by the array
+        bool late_now = late_armed_ && !late_raised_ && cycle_ >= late_armed_ + uint64_t(s_.late_spoil_offset);
+        if (late_now && !s_.late_spoil_lost) {
+            const LaneReport& r = s_.late_spoil_report;
+            corrupt |= 1u;
+            dut_->corrupt_code = (dut_->corrupt_code & ~0xFu) | uint32_t(r.code);
+            set_bits(dut_->corrupt_object, 0, 11, r.object);
+            set_bits(dut_->corrupt_tile_row, 0, 12, uint64_t(r.tile_row));
+            dut_->corrupt_line = (dut_->corrupt_line & ~0xFu) | uint32_t(r.line);
+            dut_->corrupt_color = uint16_t((dut_->corrupt_color & ~0x3u) | uint32_t(r.color));
+            dut_->corrupt_column = (dut_->corrupt_column & ~uint64_t(0x1F)) | uint64_t(r.column);
+        }
+        if (late_now) {
+            late_raised_ = cycle_;
+            std::printf("  cycle %llu %s raised %llu cycles after band %d's last data word\n", (unsigned long long)cycle_,
+                        s_.late_spoil_lost ? "array lost" : "lane 0 report", (unsigned long long)(cycle_ - late_armed_),
+                        s_.late_spoil_band);
+        }
+
         dut_->lane_in_ready = uint8_t(ready);
         dut_->lane_end_taken = end_taken;
         dut_->corrupt_valid = uint8_t(corrupt);
@@ -847,8 +880,9 @@ private:
 
         // the array is lost: the directory clears every entry
         dut_->hyperram_array_lost = 0;
-        if (s_.array_lost_band >= 0 && !array_lost_ && dut_->status_fetch_state == 3 &&
-            dut_->status_fetch_band == uint32_t(s_.array_lost_band)) {
+        bool lost_late = s_.late_spoil_lost && late_raised_ == cycle_ && late_raised_ != 0;
+        if (lost_late || (s_.array_lost_band >= 0 && !array_lost_ && dut_->status_fetch_state == 3 &&
+                          dut_->status_fetch_band == uint32_t(s_.array_lost_band))) {
             array_lost_ = true;
             dut_->hyperram_array_lost = 1;
             for (DirectoryEntry& entry : directory_.entries) {
@@ -859,6 +893,43 @@ private:
         }
     }
     bool array_lost_ = false;
+
+    // spoil of page 0 timed from its band's last data word
+    std::array<size_t, lanes> late_words_{};
+    uint64_t late_armed_ = 0;
+    uint64_t late_end_ = 0;
+    uint64_t late_raised_ = 0;
+
+    void arm_late_spoil()
+    {
+        if (s_.late_spoil_band < 0 || late_armed_ || admitted_.empty() || admitted_[0].page != 0)
+            return;
+        for (const Lane& lane : lane_) {
+            if (lane.expected.empty())
+                return;
+            const Segment& seg = lane.expected.front();
+            if (seg.page != 0 || seg.band != s_.late_spoil_band || lane.position != late_words_[&lane - &lane_[0]])
+                return;
+        }
+        late_armed_ = cycle_;
+    }
+
+    void check_late_spoil()
+    {
+        if (s_.late_spoil_band < 0)
+            return;
+        if (!late_raised_) {
+            fail("late spoil never raised: band " + std::to_string(s_.late_spoil_band) + " data " +
+                 (late_armed_ ? "complete" : "never complete") + " in every lane");
+            return;
+        }
+        long long end = late_end_ ? (long long)(late_end_ - late_armed_) : -1;
+        if (end >= 0)
+            std::printf("  band %d's first end word %lld cycles after its last data word\n", s_.late_spoil_band, end);
+        else
+            std::printf("  band %d's end words never sent\n", s_.late_spoil_band);
+        late_sweep.push_back({(long long)(late_raised_ - late_armed_), end});
+    }
 
     // abort of page 0's spoiled band
     uint64_t abort_fault_ = 0;
@@ -1205,7 +1276,8 @@ private:
     // A page whose fetch is aborted is left out, because its bands are not measured reliably.
     bool pairing_checked() const
     {
-        return s_.device_timing && s_.pages.size() == 1 && s_.memory_error_band < 0 && s_.array_lost_band < 0;
+        return s_.device_timing && s_.pages.size() == 1 && s_.memory_error_band < 0 && s_.array_lost_band < 0 &&
+               s_.late_spoil_band < 0;
     }
 
     uint64_t half_release(uint64_t band) const
@@ -1237,7 +1309,7 @@ private:
             bool same = int(r.code) == int(dut_->report_code) && r.object == dut_->report_object &&
                         r.tile_row == int(dut_->report_tile_row) && r.line == int(dut_->report_line) &&
                         r.color == int(dut_->report_color) && r.column == int(dut_->report_column) &&
-                        r.band == int(dut_->report_band);
+                        (spec.report_band_any || r.band == int(dut_->report_band));
             found = found || same;
         }
         if (!found)
@@ -1307,6 +1379,9 @@ private:
         std::string where = "lane " + std::to_string(l) + " page " + std::to_string(s_.pages[seg.page].number) +
                             " band " + std::to_string(seg.band) + " word " + std::to_string(lane.position);
         uint32_t end_word = uint32_t(seg.band & 0x1FFF) | uint32_t(seg.last) << 16;
+
+        if (word.kind == 3 && seg.page == 0 && seg.band == s_.late_spoil_band && !late_end_)
+            late_end_ = cycle_;
 
         if (seg.exact) {
             if (lane.position < seg.words.size()) {
@@ -2397,6 +2472,61 @@ Scenario scenario_spot_refusals()
     return scenario;
 }
 
+// Page 0 of short at three bands spoiled from outside the fetcher after every lane has
+// band 1's last data word, while the fetcher waits to hand out band 1's ends. A lane's
+// report is followed by a clean copy of the page, which must print in full; the array
+// lost frees every object, so nothing follows it.
+Scenario scenario_late_spoil(bool lost, int offset)
+{
+    Scenario scenario = from_case("short", 24, 1);
+    scenario.name = lost ? "late_lost" : "late_report";
+    scenario.late_spoil_band = 1;
+    scenario.late_spoil_offset = offset;
+    scenario.late_spoil_lost = lost;
+    scenario.device_timing = true;
+    scenario.stall_lanes = false;
+    scenario.lane_rate = 100;
+
+    PageSpec& page = scenario.pages[0];
+    std::vector<uint8_t> bytes = scenario.ram.read(page.address, page.size);
+    PageHeader header = PageHeader::decode(bytes.data());
+    LaneReport& report = scenario.late_spoil_report;
+    report.object = PlacementRecord::decode(&bytes[header.list_offset]).object;
+    report.code = int(CorruptCode::crc);
+    report.line = 1;
+    report.color = 2;
+    report.column = 3;
+    if (!lost) {
+        set_page_number(bytes, uint16_t(page.number + 1));
+        uint32_t address = (page.address + page.size + 4095u) & ~4095u;
+        scenario.ram.write(address, bytes);
+        PageSpec copy;
+        copy.address = address;
+        copy.size = uint32_t(bytes.size());
+        copy.name = "clean copy";
+        scenario.pages.push_back(copy);
+        expect_pages(scenario);
+    }
+
+    PageSpec& spoiled = scenario.pages[0];
+    spoiled.spoil_band = 0;
+    spoiled.spoil_band_any = true;
+    spoiled.spoil_reason = lost ? 3 : 1;
+    spoiled.fetch_spoil = false;
+    spoiled.exact_bands = 0;
+    if (!lost) {
+        CorruptReport corrupt;
+        corrupt.code = CorruptCode::crc;
+        corrupt.object = report.object;
+        corrupt.line = report.line;
+        corrupt.color = report.color;
+        corrupt.column = report.column;
+        spoiled.reports = {corrupt};
+        spoiled.report_band_any = true;
+    }
+    return scenario;
+}
+
 struct Entry {
     std::string name;
     std::function<Scenario()> make;
@@ -2480,6 +2610,14 @@ int main(int argc, char** argv)
         {"spot_refusals", scenario_spot_refusals, 3000000},
     };
 
+    // The spoil swept across the end of band 1's fetch, a clock at a time
+    for (int offset = 0; offset <= late_sweep_last; offset++) {
+        entries.push_back({"late_report_" + std::to_string(offset), [offset] { return scenario_late_spoil(false, offset); },
+                           100000});
+        entries.push_back({"late_lost_" + std::to_string(offset), [offset] { return scenario_late_spoil(true, offset); },
+                           100000});
+    }
+
     int failed = 0;
     int misses = 0;
     int ran = 0;
@@ -2528,6 +2666,26 @@ int main(int argc, char** argv)
     if (ran == 0) {
         std::printf("FAIL tb_rme_scheduler: no case named %s\n", only.c_str());
         return 1;
+    }
+
+    // the sweep must start before band 1's ends go out and reach past them
+    if (only.empty()) {
+        long long first_end = -1;
+        for (const auto& [raised, end] : late_sweep)
+            if (end >= 0 && (first_end < 0 || end < first_end))
+                first_end = end;
+        bool before = false, after = false;
+        for (const auto& [raised, end] : late_sweep) {
+            before = before || (first_end >= 0 && raised < first_end);
+            after = after || (first_end >= 0 && raised >= first_end);
+        }
+        std::printf("late spoils: %zu runs, band 1's first end word at the earliest %lld cycles after its last data "
+                    "word, spoils raised %s and %s it\n",
+                    late_sweep.size(), first_end, before ? "before" : "never before", after ? "after" : "never after");
+        if (!before || !after) {
+            std::printf("late spoils: FAIL: the sweep does not span the end of band 1's fetch\n");
+            failed++;
+        }
     }
     if (failed) {
         std::printf("FAIL tb_rme_scheduler: %d of %d cases failed\n", failed, ran);
