@@ -443,6 +443,30 @@ names, that the pages of ``refuse_order`` get the reason and band or record abov
 spot page prints clean and matches the merge computed from the rasters, clears
 included.
 
+.. list-table:: Spoil cases for the top-level testbench
+   :header-rows: 1
+
+   * - Kind
+     - Page lines
+     - Contents
+   * - ``mask_band_ahead``
+     - 24
+     - A 256-pixel object at x = 10 in band 0, three knockout layers of one smooth
+       full-width object in band 1, and in band 2 a 512-pixel placement at x = 3,000
+       whose mask line 0 starts with a run that has bit 14 set (chunk CRC-32 updated).
+       The lanes reach band 2 while the merge units still merge band 1, and lane 0
+       reports code 8, so the page is spoiled from line 16 with band 1 printed.
+   * - ``segment_band_1``
+     - 24
+     - The noise object of ``corrupt_7_segment`` alone on the page at line 8, each
+       mask line filling its lane's segment to exactly 1,018 words. Every line's color 3
+       block is then made 4 bytes longer (row length and CRC-32 updated), so every
+       segment is one word over beside a valid mask line. The fetcher reports code 7
+       for tile row 0, line 0 and the page is spoiled from line 8.
+
+The generator checks that ``mask_band_ahead`` gives code 8 from line 16 and
+``segment_band_1`` code 7 from line 8.
+
 .. list-table:: Corrupt cases (object line 20, tile row 1 line 4, color 0, column 1)
    :header-rows: 1
 

@@ -305,6 +305,12 @@ int generate(const casegen::Spec& request, const std::string& folder)
             problem = casegen::last_band_problem(result);
         } else if (spec.kind.rfind("spot_", 0) == 0) {
             problem = spot_problem(spec, page, result);
+        } else if (spec.kind == "mask_band_ahead" || spec.kind == "segment_band_1") {
+            bool mask = spec.kind == "mask_band_ahead";
+            int line = mask ? 16 : 8;
+            if (result.reports.empty() || result.reports.front().code != (mask ? CorruptCode::mask : CorruptCode::header) ||
+                result.spoil_line != line)
+                problem = std::string("expected corrupt code ") + (mask ? "8" : "7") + " from line " + std::to_string(line);
         } else if (spec.kind.rfind("corrupt_", 0) == 0) {
             int code = std::atoi(spec.kind.c_str() + 8);
             if (result.reports.empty() || int(result.reports.front().code) != code || result.spoil_line != 16)

@@ -437,6 +437,74 @@ void make_segment(Builder& builder, Case& out, const Spec& spec)
                      "header CRC-32 updated";
 }
 
+// The object of the segment case alone on the page at line 8, with every mask line
+// filling its lane's segment to exactly 1,018 words, then every line's color 3 block made 4 bytes
+// longer (row length and CRC-32 updated), so every segment is one word over beside
+// a valid mask line and the fetcher reports tile row 0, line 0 in band 1.
+void make_segment_band_1(Builder& builder, Case& out, const Spec& spec)
+{
+    int lines = std::max(24, round_up_lines(spec.lines));
+    uint16_t target = 0;
+    bool found = false;
+    for (int width = 3712; width >= 1024 && !found; width -= 64) {
+        try {
+            target = builder.add_object(make_raster(width, 16, Content::noise, spec.seed + 1));
+            found = true;
+        } catch (const std::invalid_argument&) {
+        }
+    }
+    const ObjectLayout& layout = builder.layout(target);
+    const TileRowLayout& row = layout.rows[0];
+    if (!found || row.lines != 16)
+        throw std::logic_error("no object for the segment case");
+
+    // every mask line fills its segment to the limit
+    Placement p = placement(target, 3000, 8, MergeMode::knockout, 0xF, 1);
+    MaskRaster mask(layout.width, 16, 1);
+    std::vector<int> mask_words(16);
+    for (int y = 0; y < 16; y++) {
+        mask_words[y] = int(segment_words_max - segment_descriptor_words) - int(line_block_bytes(row.blocks[y]) / 4);
+        if (mask_words[y] < 1 || 2 * mask_words[y] > layout.width)
+            throw std::logic_error("line block of line " + std::to_string(y) + " leaves no room for its mask line");
+        set_mask_runs(mask, y, 2 * mask_words[y]);
+    }
+    p.mask = mask;
+    Placement longer = p;
+    set_mask_runs(*longer.mask, 0, 2 * mask_words[0] + 2);
+    bool refused = false;
+    try {
+        builder.try_page(1, lines, {longer});
+    } catch (const std::invalid_argument&) {
+        refused = true;
+    }
+    if (!refused)
+        throw std::logic_error("segment case is not at 1,018 words");
+    builder.add_page(lines, {p}, "long segments in band 1");
+
+    // grow every line's color 3 block by one word, the last line first
+    std::vector<uint8_t>& bytes = builder.object(target).encoded.bytes;
+    uint8_t* header = &bytes[row.offset];
+    uint32_t length = ((uint32_t(header[1]) << 16) | (uint32_t(header[2]) << 8) | header[3]) + 4 * 16;
+    header[1] = uint8_t(length >> 16);
+    header[2] = uint8_t(length >> 8);
+    header[3] = uint8_t(length);
+    for (int line = 0; line < 16; line++) {
+        uint8_t* color3 = header + 4 + 8 * line + 6;
+        uint16_t grown = uint16_t(((color3[0] << 8) | color3[1]) + 4);
+        color3[0] = uint8_t(grown >> 8);
+        color3[1] = uint8_t(grown);
+    }
+    uint32_t crc = crc32(header, row.header_bytes() - 4);
+    for (int i = 0; i < 4; i++)
+        header[row.header_bytes() - 4 + i] = uint8_t(crc >> (24 - 8 * i));
+    for (int line = 15; line >= 0; line--) {
+        uint32_t block_end = row.line_offsets[line] + line_block_bytes(row.blocks[line]);
+        bytes.insert(bytes.begin() + block_end, 4, uint8_t(0));
+    }
+    out.corruption = "tile row 0: every segment of 1,018 words grown to 1,019 by 4 bytes in color 3, "
+                     "header CRC-32 updated";
+}
+
 // Masked 256-pixel placement with an ellipse of random size
 Placement masked256_placement(uint16_t object, int column, int y, int height, int layer, Random& random)
 {
@@ -637,6 +705,44 @@ void make_corrupt(Builder& builder, Case& out, const Spec& spec, const std::stri
     } else {
         throw std::invalid_argument("unknown corrupt variant " + variant);
     }
+}
+
+// Three bands: a 256-pixel object in band 0, three knockout layers of one full-width
+// object in band 1, and in band 2 a masked 512-pixel placement whose first run of
+// line 0 has bit 14 set (CRC-32 updated), a fault that only lane 0 finds. The lanes
+// decode band 2 while the merge units still work through band 1.
+void make_mask_band_ahead(Builder& builder, Case& out, const Spec& spec)
+{
+    int lines = std::max(24, round_up_lines(spec.lines));
+    uint16_t small = builder.add_object(make_raster(256, 8, Content::structured, spec.seed));
+    uint16_t wide = builder.add_object(make_raster(page_width, 8, Content::smooth, spec.seed + 1));
+    uint16_t target = builder.add_object(make_raster(512, 8, Content::structured, spec.seed + 2));
+
+    std::vector<Placement> placements = {placement(small, 10, 0, MergeMode::knockout, 0xF, 0)};
+    for (int layer = 0; layer < 3; layer++)
+        placements.push_back(placement(wide, 0, 8, MergeMode::knockout, 0xF, uint16_t(1 + layer)));
+    Placement p = placement(target, 3000, 16, MergeMode::knockout, 0xF, 4);
+    MaskRaster mask(512, 8, 1);
+    for (int y = 0; y < 8; y++)
+        for (int x = 0; x < 512; x++)
+            mask.set(x, y, (x / 24 + y) % 4 != 0);
+    p.mask = mask;
+    placements.push_back(p);
+    CasePage& page = builder.add_page(lines, placements, "mask chunk fault after a slow band");
+
+    auto masked = std::find_if(page.build.records.begin(), page.build.records.end(),
+                               [](const PlacementRecord& r) { return r.mask_present; });
+    if (masked == page.build.records.end())
+        throw std::logic_error("no masked placement in the page");
+    const PlacementRecord& record = *masked;
+    std::vector<uint8_t>& bytes = page.build.bytes;
+    uint8_t* chunk = &bytes[record.mask_offset];
+    uint32_t length = record.mask_first_length;
+    chunk[24] |= 0x40;
+    uint32_t crc = crc32(chunk, length - 4);
+    for (int i = 0; i < 4; i++)
+        chunk[length - 4 + i] = uint8_t(crc >> (24 - 8 * i));
+    out.corruption = "band 2 mask chunk: first run of line 0 with bit 14 set, CRC-32 updated";
 }
 
 // A page whose last band has a corrupt tile in every lane, then a clean page. The
@@ -1966,7 +2072,7 @@ std::vector<std::string> kinds()
             "back_to_back", "budget_all", "last_band", "finish_limit", "empty_blocks", "spot_dense", "spot_edges",
             "spot_short", "spot_mixed", "spot_last", "spot_bank_reuse", "spot_corrupt", "spot_masked256",
             "spot_masked256_worst", "spot_masked256_4to1", "spot_refuse_overprint", "spot_refuse_zero_group",
-            "spot_refuse_word6", "refuse_order"};
+            "spot_refuse_word6", "refuse_order", "mask_band_ahead", "segment_band_1"};
 }
 
 int default_lines(const std::string& kind)
@@ -2054,6 +2160,10 @@ Case make_case(const Spec& spec_in)
         make_spot(builder, out, spec);
     else if (kind == "refuse_order")
         make_refuse_order(builder, out, spec);
+    else if (kind == "mask_band_ahead")
+        make_mask_band_ahead(builder, out, spec);
+    else if (kind == "segment_band_1")
+        make_segment_band_1(builder, out, spec);
     else
         throw std::invalid_argument("unknown case kind " + kind);
 

@@ -101,6 +101,7 @@ SHORT += drift_hop drift_swing drift_lane drift_lane_late medium_pause_dense
 SHORT += first_trigger_window link_reset_rows trigger_drop_middle trigger_drop_last reports_with_fetch_spoil
 SHORT += hyperram_read_error ten_reports budget_limit budget_over finish_limit empty_blocks
 SHORT += budget_limit_r11 finish_limit_r11
+SHORT += mask_band_ahead segment_band_1 mask_read_error
 SHORT += socket_smoke
 endif
 
@@ -140,6 +141,7 @@ cases: $(BUILD)/cases/spot_masked256_4to1_worst/lines.bin
 cases: $(BUILD)/cases/budget_limit/lines.bin $(BUILD)/cases/budget_over/lines.bin
 cases: $(BUILD)/cases/finish_limit/lines.bin $(BUILD)/cases/empty_blocks/lines.bin
 cases: $(BUILD)/cases/refuse_order/lines.bin
+cases: $(BUILD)/cases/mask_band_ahead/lines.bin $(BUILD)/cases/segment_band_1/lines.bin
 
 build: $(SIM)
 
@@ -154,7 +156,8 @@ PROFILE_OPT := -fprofile-use -fprofile-partial-training -Wno-missing-profile
 NETWORK := $(ROOT)/tb/top/scenarios_network.svh $(ROOT)/tb/top/harness_network.cpp
 
 $(SIM): $(TB_SV) $(TB_CPP) $(FPGA) $(RTL) $(ROOT)/tb/top/registers.svh $(NETWORK) $(MODEL_LIB) \
-        $(ROOT)/tb/top/scenarios_page.svh $(ROOT)/tb/top/harness_page.cpp $(ROOT)/tb/top/scenarios_outcomes.svh
+        $(ROOT)/tb/top/scenarios_page.svh $(ROOT)/tb/top/harness_page.cpp $(ROOT)/tb/top/scenarios_outcomes.svh \
+        $(ROOT)/tb/top/scenarios_spoil.svh
 	@echo "build: Verilator, subsystem $(DUT)"
 	mkdir -p $(dir $@)
 	verilator $(VERILATOR_FLAGS) -Mdir $(dir $@) -o Vtb_top $(TB_SV) $(FPGA) $(RTL) $(TB_CPP) $(MODEL_LIB) \
@@ -296,6 +299,14 @@ hyperram_read_error: $(SIM) $(BUILD)/cases/short/lines.bin
 
 ten_reports: $(SIM) $(BUILD)/cases/last_band/lines.bin
 	$(call run,$@,$@,last_band,,900)
+
+# Spoils: a lane report on a band whose predecessor the merge units still hold, a long
+# segment beside a valid mask, and a failed read of a mask chunk
+mask_band_ahead segment_band_1: %: $(SIM) $(BUILD)/cases/%/lines.bin
+	$(call run,$@,$@,$@,,900)
+
+mask_read_error: $(SIM) $(BUILD)/cases/short/lines.bin
+	$(call run,$@,$@,short,,900)
 
 # Socket mode: the simulator and cases for the co-simulation of the host software, and
 # the smoke run of make ci, which reads the identification through rme_host.sim

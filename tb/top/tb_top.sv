@@ -1484,6 +1484,8 @@ module tb_top;
             run_outcome_scenario(scenario);
         if (is_memory_scenario(scenario))
             run_memory_scenario(scenario);
+        if (is_spoil_scenario(scenario))
+            run_spoil_scenario(scenario);
         if (scenario == "ten_reports")
             ;
         else if (network_scenario(scenario))
@@ -1525,6 +1527,7 @@ module tb_top;
     `include "scenarios_drift.svh"
     `include "scenarios_outcomes.svh"
     `include "scenarios_memory.svh"
+    `include "scenarios_spoil.svh"
     `include "socket_mode.svh"
 
 endmodule

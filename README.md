@@ -42,7 +42,7 @@ device database, builds the model and runs its tests (among them the check that
 every release 1.1 case still expands byte for byte as in 929aae4), runs every unit
 testbench (with the clear cases of the decoder lane, the spot bands of the merge
 unit and the spot scenarios of the scheduler), an sby proof that no failed CRC ends a
-cleared color in the token decoder, the 61 top-level short scenarios (eleven of them
+cleared color in the token decoder, the 64 top-level short scenarios (eleven of them
 on spot pages and one a smoke run of the socket mode, with `ten_reports` and
 `drift_lane` as listed known misses) and a four-state run of `rme_top` in Icarus with
 the HyperRAM bus released at CS# rise, synthesizes and packs the whole design, applies the table of
