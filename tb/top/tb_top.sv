@@ -1486,6 +1486,8 @@ module tb_top;
             run_memory_scenario(scenario);
         if (is_status_scenario(scenario))
             run_status_scenario(scenario);
+        if (is_spoil_scenario(scenario))
+            run_spoil_scenario(scenario);
         if (scenario == "ten_reports" || is_status_scenario(scenario))
             ;
         else if (network_scenario(scenario))
@@ -1528,6 +1530,7 @@ module tb_top;
     `include "scenarios_outcomes.svh"
     `include "scenarios_memory.svh"
     `include "scenarios_status.svh"
+    `include "scenarios_spoil.svh"
     `include "socket_mode.svh"
 
 endmodule
