@@ -393,10 +393,17 @@ module rme_scheduler_fetcher (
                     end
                 end
 
-                // stop fetching, finish every lane's placement, then band ends only
+                // Stop fetching, finish every lane's placement, then band ends only. A
+                // band routed to its end waits in the router for band_go, so it is
+                // ended here, spoiled, or the drain would never start.
                 F_ABORT: begin
-                    if (plan_stopped && router_idle)
+                    if (band_ready) begin
+                        band_go         <= 1'b1;
+                        band_go_spoiled <= 1'b1;
+                        fetch_state     <= F_BAND_DONE;
+                    end else if (plan_stopped && router_idle) begin
                         fetch_state <= F_ENDS;
+                    end
                 end
 
                 F_ENDS: begin
