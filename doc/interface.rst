@@ -543,7 +543,9 @@ time. All core registers return to their reset values on a core reset.
      - BAND_READS
      - RO
      - 0
-     - HyperRAM bursts counted in the last band fetched
+     - HyperRAM bursts counted in the last band fetched. The bands that the fetcher
+       ends with band end words alone after a spoil leave the four band registers
+       unchanged.
    * - 0x0214
      - BAND_BYTES
      - RO

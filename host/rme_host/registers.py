@@ -81,7 +81,7 @@ REGISTERS = {
         Field(31, 16, 'page'),
     )),
     'BAND_READS': Register('BAND_READS', 0x0210, 'RO', 0x00000000, (
-        Field(31, 0, 'HyperRAM bursts counted in the last band fetched'),
+        Field(31, 0, 'HyperRAM bursts counted in the last band fetched. The bands that the fetcher ends with band end words alone after a spoil leave the four band registers unchanged'),
     )),
     'BAND_BYTES': Register('BAND_BYTES', 0x0214, 'RO', 0x00000000, (
         Field(31, 0, 'HyperRAM bytes of that band'),

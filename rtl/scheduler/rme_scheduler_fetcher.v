@@ -422,20 +422,11 @@ module rme_scheduler_fetcher (
                         band_go         <= 1'b1;
                         band_go_spoiled <= 1'b1;
                     end
+                    // push the band without figures, since it was not fetched
                     if (band_done) begin
-                        band_pushed         <= 1'b1;
-                        band_status_valid   <= 1'b1;
-                        band_status_page    <= number;
-                        band_status_band    <= band;
-                        band_status_reads   <= 32'd0;
-                        band_status_bytes   <= 32'd0;
-                        band_status_lane    <= 24'd0;
-                        band_status_places  <= 9'd0;
-                        band_status_wait    <= 24'd0;
-                        band_status_cycles  <= 24'd0;
-                        band_status_spoiled <= 1'b1;
-                        band                <= band + 13'd1;
-                        fetch_state         <= F_ENDS;
+                        band_pushed <= 1'b1;
+                        band        <= band + 13'd1;
+                        fetch_state <= F_ENDS;
                     end
                 end
 
