@@ -266,6 +266,12 @@ A chunk whose own length differs from the length announced for it, whose zero fi
 are not zero, or whose length is not its header, line data and CRC is corrupt with
 code 8, as is every failure of the table above.
 
+The fetcher gives its verdict on a chunk before a lane can report on it. A chunk whose
+lengths fail, or whose lines would make a lane's segment too long, reaches no lane
+until the fetcher has spoiled the page at the chunk's CRC-32, and a word of the chunk
+read with an error spoils the page at once (reason 3). The lanes' own reports on the
+void mask lines that follow therefore never replace the fetcher's reason or report.
+
 The chunk for band b holds the placement's lines that fall in band b, first line first.
 A line is a sequence of 16-bit run lengths, alternately clear and set, starting with a
 clear run. Any run may be zero, so a line that starts with set bits begins with a

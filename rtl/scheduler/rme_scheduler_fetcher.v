@@ -1711,7 +1711,9 @@ module rme_scheduler_fetcher (
                     owe_code[i] <= owe_code[i] - 17'd1;
             end
 
-            // the mask lengths are in: release each lane's d4 and its mask words
+            // The mask lengths are in: release each lane's d4 and its mask words. A
+            // voided chunk keeps d4 until the drain after its verdict at the CRC word,
+            // because a lane reports code 8 on a void mask line.
             if (mask_lengths) begin
                 mask_started <= 1'b1;
                 mask_line    <= 3'd0;
@@ -1727,9 +1729,10 @@ module rme_scheduler_fetcher (
                 end
                 for (i = 0; i < 8; i = i + 1)
                     if (ctx_covered[i]) begin
-                        desc_d4[i]  <= 1'b1;
                         if (mask_bad || segment_long)
                             owe_mask[i] <= 14'd0;
+                        else
+                            desc_d4[i] <= 1'b1;
                     end
             end
 
@@ -1876,8 +1879,15 @@ module rme_scheduler_fetcher (
                         word_index <= word_index + 18'd1;
                         if (!is_crc_word)
                             crc <= crc_next;
-                        if (head_error)
-                            word_failed <= 1'b1;
+                    end
+
+                    // A failed word ends the chunk at once, so that no lane takes a length
+                    // or a mask word after it before the read spoils the page.
+                    if (head_take && head_error) begin
+                        router_fault_r        <= 1'b1;
+                        router_fault_memory_r <= 1'b1;
+                        route_state           <= R_IDLE;
+                    end else if (head_take) begin
                         case (word_index)
                             18'd0: begin
                                 mask_len_ok   <= head_data[15:0] == words_total[15:0];
@@ -1917,10 +1927,7 @@ module rme_scheduler_fetcher (
 
                         if (is_crc_word) begin
                             route_state <= R_IDLE;
-                            if (head_error || word_failed) begin
-                                router_fault_r        <= 1'b1;
-                                router_fault_memory_r <= 1'b1;
-                            end else if (mask_crc_bad || (mask_bad && !segment_bad)) begin
+                            if (mask_crc_bad || (mask_bad && !segment_bad)) begin
                                 router_fault_r        <= 1'b1;
                                 router_fault_memory_r <= 1'b0;
                                 router_fault_code_r   <= 4'd8;
