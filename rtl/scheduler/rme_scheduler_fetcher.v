@@ -393,10 +393,17 @@ module rme_scheduler_fetcher (
                     end
                 end
 
-                // stop fetching, finish every lane's placement, then band ends only
+                // Stop fetching, finish every lane's placement, then band ends only. A
+                // band routed to its end waits in the router for band_go, so it is
+                // ended here, spoiled, or the drain would never start.
                 F_ABORT: begin
-                    if (plan_stopped && router_idle)
+                    if (band_ready) begin
+                        band_go         <= 1'b1;
+                        band_go_spoiled <= 1'b1;
+                        fetch_state     <= F_BAND_DONE;
+                    end else if (plan_stopped && router_idle) begin
                         fetch_state <= F_ENDS;
+                    end
                 end
 
                 F_ENDS: begin
@@ -415,20 +422,11 @@ module rme_scheduler_fetcher (
                         band_go         <= 1'b1;
                         band_go_spoiled <= 1'b1;
                     end
+                    // push the band without figures, since it was not fetched
                     if (band_done) begin
-                        band_pushed         <= 1'b1;
-                        band_status_valid   <= 1'b1;
-                        band_status_page    <= number;
-                        band_status_band    <= band;
-                        band_status_reads   <= 32'd0;
-                        band_status_bytes   <= 32'd0;
-                        band_status_lane    <= 24'd0;
-                        band_status_places  <= 9'd0;
-                        band_status_wait    <= 24'd0;
-                        band_status_cycles  <= 24'd0;
-                        band_status_spoiled <= 1'b1;
-                        band                <= band + 13'd1;
-                        fetch_state         <= F_ENDS;
+                        band_pushed <= 1'b1;
+                        band        <= band + 13'd1;
+                        fetch_state <= F_ENDS;
                     end
                 end
 
@@ -1713,7 +1711,9 @@ module rme_scheduler_fetcher (
                     owe_code[i] <= owe_code[i] - 17'd1;
             end
 
-            // the mask lengths are in: release each lane's d4 and its mask words
+            // The mask lengths are in: release each lane's d4 and its mask words. A
+            // voided chunk keeps d4 until the drain after its verdict at the CRC word,
+            // because a lane reports code 8 on a void mask line.
             if (mask_lengths) begin
                 mask_started <= 1'b1;
                 mask_line    <= 3'd0;
@@ -1729,9 +1729,10 @@ module rme_scheduler_fetcher (
                 end
                 for (i = 0; i < 8; i = i + 1)
                     if (ctx_covered[i]) begin
-                        desc_d4[i]  <= 1'b1;
                         if (mask_bad || segment_long)
                             owe_mask[i] <= 14'd0;
+                        else
+                            desc_d4[i] <= 1'b1;
                     end
             end
 
@@ -1878,8 +1879,15 @@ module rme_scheduler_fetcher (
                         word_index <= word_index + 18'd1;
                         if (!is_crc_word)
                             crc <= crc_next;
-                        if (head_error)
-                            word_failed <= 1'b1;
+                    end
+
+                    // A failed word ends the chunk at once, so that no lane takes a length
+                    // or a mask word after it before the read spoils the page.
+                    if (head_take && head_error) begin
+                        router_fault_r        <= 1'b1;
+                        router_fault_memory_r <= 1'b1;
+                        route_state           <= R_IDLE;
+                    end else if (head_take) begin
                         case (word_index)
                             18'd0: begin
                                 mask_len_ok   <= head_data[15:0] == words_total[15:0];
@@ -1919,10 +1927,7 @@ module rme_scheduler_fetcher (
 
                         if (is_crc_word) begin
                             route_state <= R_IDLE;
-                            if (head_error || word_failed) begin
-                                router_fault_r        <= 1'b1;
-                                router_fault_memory_r <= 1'b1;
-                            end else if (mask_crc_bad || (mask_bad && !segment_bad)) begin
+                            if (mask_crc_bad || (mask_bad && !segment_bad)) begin
                                 router_fault_r        <= 1'b1;
                                 router_fault_memory_r <= 1'b0;
                                 router_fault_code_r   <= 4'd8;
