@@ -45,72 +45,56 @@ module rme_eth_frame_fifo #(
     endfunction
 
     // Flush handshake
-    // Each side is reset by its own domain only. The read side leads every
-    // flush: a write reset raises write_request, the read side answers with
-    // read_flushing, and the write side, with its pointers cleared, then
-    // acknowledges and opens once the read side is out of reset. The read
-    // side opens when the acknowledge has fallen again. A request seen while
-    // it waits sends it back to flushing, because an acknowledge seen then
-    // can be one from before the write side's reset.
-    reg  write_request;
-    reg  write_ack;
-    reg  read_flushing;
-    reg  read_drain;
-    reg  read_live;
-    wire read_flushing_sync;
-    wire read_live_sync;
+    // Each side is reset by its own domain only. A side that leaves its reset
+    // stays busy until its handshake ends, and a side holds its pointers at
+    // zero while either side is busy.
+    wire write_busy;
+    wire write_echo;
+    wire read_busy;
+    wire read_echo;
+    wire read_busy_sync;
+    wire write_busy_sync;
     wire rd_closing_sync;
-    wire write_request_sync;
-    wire write_ack_sync;
     wire wr_closing_sync;
 
-    rme_sync_bit #(.STAGES(2), .WIDTH(3)) read_state_cross (
+    rme_reset_handshake write_handshake (
+        .clk           (wr_clk),
+        .rst           (wr_rst),
+        .far_busy      (read_busy),
+        .far_echo      (read_echo),
+        .busy          (write_busy),
+        .echo          (write_echo),
+        .far_busy_sync (read_busy_sync)
+    );
+
+    rme_reset_handshake read_handshake (
+        .clk           (rd_clk),
+        .rst           (rd_rst),
+        .far_busy      (write_busy),
+        .far_echo      (write_echo),
+        .busy          (read_busy),
+        .echo          (read_echo),
+        .far_busy_sync (write_busy_sync)
+    );
+
+    wire write_hold = write_busy | read_busy_sync;
+    wire read_hold  = read_busy | write_busy_sync;
+
+    // The closing requests cross without a reset, so that a side leaving
+    // its reset sees a request that is already up
+    rme_sync_bit #(.STAGES(2), .WIDTH(1)) read_closing_cross (
         .clk (wr_clk),
-        .rst (wr_rst),
-        .d   ({rd_closing, read_flushing, read_live}),
-        .q   ({rd_closing_sync, read_flushing_sync, read_live_sync})
+        .rst (1'b0),
+        .d   (rd_closing),
+        .q   (rd_closing_sync)
     );
 
-    rme_sync_bit #(.STAGES(2), .WIDTH(3)) write_state_cross (
+    rme_sync_bit #(.STAGES(2), .WIDTH(1)) write_closing_cross (
         .clk (rd_clk),
-        .rst (rd_rst),
-        .d   ({wr_closing, write_request, write_ack}),
-        .q   ({wr_closing_sync, write_request_sync, write_ack_sync})
+        .rst (1'b0),
+        .d   (wr_closing),
+        .q   (wr_closing_sync)
     );
-
-    // Step the write side through the handshake
-    // A closing read domain only stops new words, so the pointers stay valid
-    // for the read side until its reset starts the flush.
-    reg  write_request_next;
-    reg  write_ack_next;
-    wire write_cut  = !write_request && !write_ack && read_flushing_sync;
-    wire write_hold = write_request | write_cut;
-
-    always @(*) begin
-        write_request_next = write_request;
-        write_ack_next     = write_ack;
-        if (write_request) begin
-            if (read_flushing_sync) begin
-                write_request_next = 1'b0;
-                write_ack_next     = 1'b1;
-            end
-        end else if (write_ack) begin
-            if (!read_flushing_sync)
-                write_ack_next = 1'b0;
-        end else if (read_flushing_sync) begin
-            write_ack_next = 1'b1;
-        end
-    end
-
-    always @(posedge wr_clk or posedge wr_rst) begin
-        if (wr_rst) begin
-            write_request <= 1'b1;
-            write_ack     <= 1'b0;
-        end else begin
-            write_request <= write_request_next;
-            write_ack     <= write_ack_next;
-        end
-    end
 
     // Write side
     reg  [PTR_WIDTH-1:0] wr_ptr;
@@ -166,7 +150,7 @@ module rme_eth_frame_fifo #(
             wr_level     <= {PTR_WIDTH{1'b0}};
             wr_space     <= 1'b0;
         end else begin
-            wr_open <= read_live_sync && !rd_closing_sync;
+            wr_open <= !rd_closing_sync;
             if (wr_open) begin
                 wr_ptr <= wr_next;
                 if (wr_commit)
@@ -229,34 +213,6 @@ module rme_eth_frame_fifo #(
             queue[queue_tail] <= ram_data;
     end
 
-    // Step the read side through the handshake
-    // A closing write domain stops the output at once. Words already queued
-    // belong to that domain's last frame and are flushed after its reset.
-    reg  read_flushing_next;
-    reg  read_drain_next;
-    wire read_cut  = !read_flushing && !read_drain && write_request_sync;
-    wire read_hold = read_flushing | read_drain | write_request_sync;
-
-    always @(*) begin
-        read_flushing_next = read_flushing;
-        read_drain_next    = read_drain;
-        if (read_flushing) begin
-            if (write_ack_sync && !write_request_sync) begin
-                read_flushing_next = 1'b0;
-                read_drain_next    = 1'b1;
-            end
-        end else if (read_drain) begin
-            if (write_request_sync) begin
-                read_flushing_next = 1'b1;
-                read_drain_next    = 1'b0;
-            end else if (!write_ack_sync) begin
-                read_drain_next = 1'b0;
-            end
-        end else if (read_cut) begin
-            read_flushing_next = 1'b1;
-        end
-    end
-
     // Note a flush since the side last opened, so a closing request that
     // ends without a reset reopens without a flush pulse
     reg flushed;
@@ -271,13 +227,10 @@ module rme_eth_frame_fifo #(
     end
 
     // Pulse rd_flush in the first clock that the read side is open again
-    wire read_open_next = !read_flushing_next && !read_drain_next && !write_request_sync && !wr_closing_sync;
+    wire read_open_next = !read_hold && !wr_closing_sync;
 
     always @(posedge rd_clk or posedge rd_rst) begin
         if (rd_rst) begin
-            read_flushing  <= 1'b1;
-            read_drain     <= 1'b0;
-            read_live      <= 1'b0;
             rd_open        <= 1'b0;
             rd_flush       <= 1'b0;
             rd_ptr         <= {PTR_WIDTH{1'b0}};
@@ -288,9 +241,6 @@ module rme_eth_frame_fifo #(
             queue_count    <= 3'd0;
             fetch_pending  <= 1'b0;
         end else begin
-            read_live      <= 1'b1;
-            read_flushing  <= read_flushing_next;
-            read_drain     <= read_drain_next;
             rd_open        <= read_open_next;
             rd_flush       <= read_open_next & ~rd_open & flushed;
             rd_visible_bin <= gray_to_bin(rd_publish_gray);

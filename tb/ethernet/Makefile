@@ -6,7 +6,7 @@ JOBS  ?= 3
 
 include $(ROOT)/tb/coverage.mk
 
-LIB_RTL := $(ROOT)/rtl/lib/rme_sync_bit.v $(ROOT)/rtl/lib/rme_reset_sync.v $(ROOT)/fpga/lib/rme_sram_2c.v
+LIB_RTL := $(ROOT)/rtl/lib/rme_reset_handshake.v $(ROOT)/rtl/lib/rme_sync_bit.v $(ROOT)/rtl/lib/rme_reset_sync.v $(ROOT)/fpga/lib/rme_sram_2c.v
 MAC_RTL := $(sort $(wildcard $(ROOT)/rtl/ethernet/*.v))
 TB_SRC  := $(ROOT)/tb/ethernet/rme_eth_tb_pkg.sv $(ROOT)/tb/ethernet/rme_eth_phy_model.sv \
            $(ROOT)/tb/ethernet/rme_eth_mac_tb.sv $(ROOT)/tb/lib/tb_edge_check.sv

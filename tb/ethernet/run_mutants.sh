@@ -3,7 +3,7 @@
 set -u
 root="$(cd "$(dirname "$0")/../.." && pwd)"
 build="${BUILD:-$root/build/ethernet}/mutants"
-lib="$root/rtl/lib/rme_sync_bit.v $root/rtl/lib/rme_reset_sync.v $root/fpga/lib/rme_sram_2c.v"
+lib="$root/rtl/lib/rme_reset_handshake.v $root/rtl/lib/rme_sync_bit.v $root/rtl/lib/rme_reset_sync.v $root/fpga/lib/rme_sram_2c.v"
 tb="$root/tb/ethernet/rme_eth_tb_pkg.sv $root/tb/ethernet/rme_eth_phy_model.sv $root/tb/ethernet/rme_eth_mac_tb.sv $root/tb/lib/tb_edge_check.sv"
 
 # name|file|pattern|replacement, with <OR> for a logical or and \n for a new line.

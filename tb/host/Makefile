@@ -14,6 +14,7 @@ SOURCES = $(ROOT)/tb/host/tb_rme_host_port.sv \
           $(ROOT)/fpga/host/rme_ft232h_bridge.v \
           $(ROOT)/fpga/host/rme_host_queue.v \
           $(ROOT)/rtl/lib/rme_async_fifo.v \
+          $(ROOT)/rtl/lib/rme_reset_handshake.v \
           $(ROOT)/rtl/lib/rme_sync_bit.v \
           $(ROOT)/rtl/lib/rme_reset_sync.v \
           $(ROOT)/fpga/lib/rme_sram_2c.v
@@ -32,6 +33,7 @@ $(BUILD)/tb: $(SOURCES)
 TRACE_SOURCES = $(ROOT)/tb/host/tb_rme_trace_capture.sv \
                 $(ROOT)/fpga/trace/rme_trace_capture.v \
                 $(ROOT)/rtl/lib/rme_pulse_sync.v \
+                $(ROOT)/rtl/lib/rme_reset_handshake.v \
                 $(ROOT)/rtl/lib/rme_sync_bit.v \
                 $(ROOT)/rtl/lib/rme_reset_sync.v \
                 $(ROOT)/fpga/lib/rme_sram_2c.v

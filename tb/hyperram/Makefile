@@ -14,6 +14,7 @@ RTL := $(ROOT)/rtl/hyperram/rme_hyperram.v \
 LIB := $(ROOT)/rtl/lib/rme_async_fifo.v \
        $(ROOT)/rtl/lib/rme_sync_bit.v \
        $(ROOT)/rtl/lib/rme_pulse_sync.v \
+       $(ROOT)/rtl/lib/rme_reset_handshake.v \
        $(ROOT)/rtl/lib/rme_reset_sync.v \
        $(ROOT)/fpga/lib/rme_sram_2c.v
 PHY := $(ROOT)/fpga/hyperram/rme_hyperram_phy.v

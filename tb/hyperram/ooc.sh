@@ -18,7 +18,7 @@ rtl="$root/rtl/hyperram"
 lib="$root/rtl/lib"
 sequencer="$rtl/rme_hyperram_sequencer.v $rtl/rme_hyperram_capture.v $rtl/rme_hyperram_training.v"
 controller="$rtl/rme_hyperram.v $rtl/rme_hyperram_arbiter.v $sequencer \
-    $lib/rme_async_fifo.v $lib/rme_sync_bit.v $lib/rme_pulse_sync.v $lib/rme_reset_sync.v \
+    $lib/rme_async_fifo.v $lib/rme_sync_bit.v $lib/rme_pulse_sync.v $lib/rme_reset_handshake.v $lib/rme_reset_sync.v \
     $root/fpga/lib/rme_sram_2c.v"
 
 # Synthesize and place one unit out of context

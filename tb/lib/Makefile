@@ -7,6 +7,7 @@ include $(ROOT)/tb/coverage.mk
 
 FIFO_SOURCES = $(ROOT)/tb/lib/tb_rme_async_fifo.sv \
                $(ROOT)/rtl/lib/rme_async_fifo.v \
+               $(ROOT)/rtl/lib/rme_reset_handshake.v \
                $(ROOT)/rtl/lib/rme_sync_bit.v \
                $(ROOT)/rtl/lib/rme_reset_sync.v \
                $(ROOT)/fpga/lib/rme_sram_2c.v
@@ -15,15 +16,6 @@ VERILATOR_FLAGS = --binary --timing -O2 $(COVERAGE_FLAGS) +define+RME_SRAM_SCRAM
 
 .PHONY: all test fifo_small fifo_large
 
-# Known misses of the reset crossing: run by test and reported as MISS, never as a
-# pass. A run fails if a listed miss is not seen or any other check fails.
-# double_flush: a second flush pulse after both sides of the FIFO were reset together.
-# held_merged: pulses held by the pulse synchronizer's source during one wait arrive as one.
-# early_destination_reset: a pulse taken by the source before it has seen a destination
-# reset is lost.
-FIFO_KNOWN_MISS  := double_flush
-PULSE_KNOWN_MISS := held_merged,early_destination_reset
-
 all test: fifo_small fifo_large
 
 $(BUILD)/fifo_a%/tb: $(FIFO_SOURCES)
@@ -31,15 +23,16 @@ $(BUILD)/fifo_a%/tb: $(FIFO_SOURCES)
 	verilator $(VERILATOR_FLAGS) -GADDR_WIDTH=$* -Mdir $(dir $@) -o tb $(FIFO_SOURCES) > $(dir $@)/build.log 2>&1
 
 fifo_small: $(BUILD)/fifo_a4/tb
-	$(call coverage_mark,fifo_small) $(BUILD)/fifo_a4/tb +verilator+seed+1 +known_miss=$(FIFO_KNOWN_MISS) $(call coverage_file,fifo_small)
+	$(call coverage_mark,fifo_small) $(BUILD)/fifo_a4/tb +verilator+seed+1 $(call coverage_file,fifo_small)
 
 fifo_large: $(BUILD)/fifo_a9/tb
-	$(call coverage_mark,fifo_large) $(BUILD)/fifo_a9/tb +verilator+seed+7 +known_miss=$(FIFO_KNOWN_MISS) $(call coverage_file,fifo_large)
+	$(call coverage_mark,fifo_large) $(BUILD)/fifo_a9/tb +verilator+seed+7 $(call coverage_file,fifo_large)
 
 # Resets of one side asserted between the other side's clock edges
 CROSS_SOURCES = $(ROOT)/tb/lib/tb_rme_async_fifo_reset.sv \
                 $(ROOT)/tb/lib/tb_edge_check.sv \
                 $(ROOT)/rtl/lib/rme_async_fifo.v \
+                $(ROOT)/rtl/lib/rme_reset_handshake.v \
                 $(ROOT)/rtl/lib/rme_sync_bit.v \
                 $(ROOT)/rtl/lib/rme_reset_sync.v \
                 $(ROOT)/fpga/lib/rme_sram_2c.v
@@ -59,6 +52,7 @@ RESET_SOURCES = $(ROOT)/tb/lib/tb_rme_reset_controller.sv \
                 $(ROOT)/fpga/reset/rme_ddr_clock_sync.v \
                 $(ROOT)/fpga/reset/rme_clock_monitor.v \
                 $(ROOT)/rtl/lib/rme_pulse_sync.v \
+                $(ROOT)/rtl/lib/rme_reset_handshake.v \
                 $(ROOT)/rtl/lib/rme_sync_bit.v \
                 $(ROOT)/rtl/lib/rme_reset_sync.v
 
@@ -75,6 +69,7 @@ reset_controller: $(BUILD)/reset/tb
 PULSE_SOURCES = $(ROOT)/tb/lib/tb_rme_pulse_sync.sv \
                 $(ROOT)/tb/lib/tb_edge_check.sv \
                 $(ROOT)/rtl/lib/rme_pulse_sync.v \
+                $(ROOT)/rtl/lib/rme_reset_handshake.v \
                 $(ROOT)/rtl/lib/rme_sync_bit.v \
                 $(ROOT)/rtl/lib/rme_reset_sync.v
 
@@ -86,7 +81,7 @@ $(BUILD)/pulse/tb: $(PULSE_SOURCES)
 	verilator --binary --timing -O2 $(COVERAGE_FLAGS) -Wno-fatal -Wno-lint -Wno-style --top-module tb_rme_pulse_sync -Mdir $(dir $@) -o tb $(PULSE_SOURCES) > $(dir $@)/build.log 2>&1 || (cat $(dir $@)/build.log; exit 1)
 
 pulse_sync: $(BUILD)/pulse/tb
-	$(call coverage_mark,pulse_sync) $(BUILD)/pulse/tb +known_miss=$(PULSE_KNOWN_MISS) $(call coverage_file,pulse_sync)
+	$(call coverage_mark,pulse_sync) $(BUILD)/pulse/tb $(call coverage_file,pulse_sync)
 
 # Proof that every copy of the reset synchronizer's last stage asserts and releases
 # in the same cycle as the single synchronizer of an earlier commit, taken from git;

@@ -264,24 +264,6 @@ module tb_rme_async_fifo;
     end
 
     // Flush pulse expectations
-    // A second flush pulse after both sides were reset together is a known
-    // miss of the flush handshake. It is counted, and fails unless the run
-    // lists it with +known_miss=double_flush.
-    string  known_miss = "";
-    integer wr_overlap_until = 0;
-    integer rd_overlap_until = 0;
-    integer double_flushes = 0;
-
-    initial
-        void'($value$plusargs("known_miss=%s", known_miss));
-
-    task automatic unexpected_flush(input string reason, input bit overlap);
-        if (!overlap || known_miss != "double_flush")
-            fail(reason);
-        double_flushes = double_flushes + 1;
-        $display("  miss double_flush: %s after both sides were reset (t=%0t)", reason, $time);
-    endtask
-
     integer wr_flush_due = 0;
     integer rd_flush_due = 0;
     integer wr_flush_count = 0;
@@ -301,7 +283,7 @@ module tb_rme_async_fifo;
             if (wr_flush_prev)
                 fail("wr_flush longer than one cycle");
             if (wr_since_event > FLUSH_LIMIT)
-                unexpected_flush("wr_flush without a reset of the read side", wr_cycle <= wr_overlap_until);
+                fail("wr_flush without a reset of the read side");
             wr_flush_due = 0;
         end
         if (wr_flush_due > 0 && wr_since_event > FLUSH_LIMIT)
@@ -318,7 +300,7 @@ module tb_rme_async_fifo;
             if (rd_flush_prev)
                 fail("rd_flush longer than one cycle");
             if (rd_since_event > FLUSH_LIMIT)
-                unexpected_flush("rd_flush without a reset of the write side", rd_cycle <= rd_overlap_until);
+                fail("rd_flush without a reset of the write side");
             rd_flush_due = 0;
             rd_shown_valid = 1'b0;
         end
@@ -458,8 +440,6 @@ module tb_rme_async_fifo;
                 0, 1, 2, 3: pulse_wr_reset($urandom_range(1, 12));
                 4, 5, 6, 7: pulse_rd_reset($urandom_range(1, 12));
                 8: begin
-                    wr_overlap_until = wr_cycle + 400;
-                    rd_overlap_until = rd_cycle + 400;
                     fork
                         pulse_wr_reset($urandom_range(1, 6));
                         pulse_rd_reset($urandom_range(1, 6));
@@ -487,17 +467,11 @@ module tb_rme_async_fifo;
             fail("no flush pulses seen");
         if (unannounced_resets == 0)
             fail("no reset without a closing request");
-        if (known_miss == "double_flush" && double_flushes == 0)
-            fail("double_flush listed as a known miss but not seen");
         $display("written %0d read %0d frames %0d, wr resets %0d rd resets %0d",
                  words_written, words_read, frames_read, wr_resets, rd_resets);
         $display("flush pulses wr %0d rd %0d, full cycles %0d, first-cycle writes %0d reads %0d, resets without closing %0d",
                  wr_flush_count, rd_flush_count, full_seen, first_cycle_writes, first_cycle_reads, unannounced_resets);
-        if (double_flushes != 0)
-            $display("MISS tb_rme_async_fifo: second flush pulses after both sides were reset together, with no reset of the other side: %0d",
-                     double_flushes);
-        else
-            $display("PASS tb_rme_async_fifo");
+        $display("PASS tb_rme_async_fifo");
         $finish;
     end
 

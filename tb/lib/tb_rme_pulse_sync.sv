@@ -45,10 +45,9 @@ module tb_rme_pulse_sync;
 
     // Pulses that must arrive, oldest first, each with the time it was sent and
     // whether the source still holds it. A pulse sent during a destination reset
-    // or while the source waits for the echo is held and must arrive once. A
-    // destination reset drops the pulses in flight, and a source reset leaves
+    // or while the source waits for the destination is held and must arrive once.
+    // A destination reset drops the pulses in flight, and a source reset leaves
     // each of them uncertain, because it may still arrive or be dropped.
-    wire src_open = dut.src_live & dut.echo_at_src;
     realtime pending_time[$];
     bit      pending_held[$];
     bit      pending_early[$];
@@ -56,6 +55,7 @@ module tb_rme_pulse_sync;
     realtime uncertain_since = 0;
     integer  sent = 0;
     integer  held_sent = 0;
+    integer  held_again = 0;
     integer  received = 0;
     integer  dropped = 0;
     realtime last_pulse = 0;
@@ -65,30 +65,10 @@ module tb_rme_pulse_sync;
         return 14.0 * dst_half + 4.0 * src_half;
     endfunction
 
-    // Known misses, counted only when listed with +known_miss
-    string  known_miss = "";
-    integer merged_misses = 0;
-    integer early_misses = 0;
-
-    initial
-        void'($value$plusargs("known_miss=%s", known_miss));
-
-    function automatic bit listed(input string name);
-        for (int index = 0; index + name.len() <= known_miss.len(); index++)
-            if (known_miss.substr(index, index + name.len() - 1) == name)
-                return 1'b1;
-        return 1'b0;
+    // A held pulse may wait for the count to return from the destination
+    function automatic realtime send_limit();
+        return 16.0 * dst_half + 8.0 * src_half;
     endfunction
-
-    task automatic lost_by_rtl(input string name, input string reason);
-        if (!listed(name))
-            fail(reason);
-        $display("  miss %s: %s (t=%0t)", name, reason, $time);
-        if (name == "held_merged")
-            merged_misses = merged_misses + 1;
-        else
-            early_misses = early_misses + 1;
-    endtask
 
     always @(dst_edge_faults)
         if (dst_edge_faults != 0)
@@ -133,50 +113,67 @@ module tb_rme_pulse_sync;
     // Send pulses at least four destination clocks after the last pulse sent or
     // released at any time outside a source reset, destination resets included,
     // and one in the first cycle after each source reset
-    reg     first_after_src_reset = 1'b0;
-    integer first_cycle_pulses = 0;
+    reg      first_after_src_reset = 1'b0;
+    integer  first_cycle_pulses = 0;
+    realtime open_since = 0;
 
     always @(posedge src_clk) begin : send
         integer index;
-        bit     carried;
-        bit     dst_closed;
+        integer count;
+        bit     found;
+        bit     holding;
         src_pulse <= 1'b0;
-        dst_closed = dst_rst || !dut.dst_echo;
 
-        // Record each pulse the source takes as held until the source is open
+        // Record each pulse the source takes as held until the source sends it
         if (!src_rst && src_pulse) begin
             sent = sent + 1;
             pending_time.push_back($realtime);
             pending_held.push_back(1'b1);
             pending_early.push_back(1'b0);
-            if (dst_rst || !src_open)
+            if (dst_rst || !dut.src_open)
                 held_sent = held_sent + 1;
         end
 
-        // Follow the held pulses into one toggle when the source is open. Only
-        // the first of them can arrive, and a toggle that meets a destination
-        // which has not echoed yet may be lost.
-        if (!src_rst && src_open) begin
-            carried = 1'b0;
-            for (index = 0; index < pending_time.size(); index = index + 1) begin
-                if (pending_held[index]) begin
-                    if (carried) begin
-                        lost_by_rtl("held_merged", $sformatf("pulse sent at %0.3f ns merged with an earlier held pulse",
-                                                             pending_time[index]));
-                        pending_time.delete(index);
-                        pending_held.delete(index);
-                        pending_early.delete(index);
-                        index = index - 1;
-                    end else begin
-                        carried = 1'b1;
-                        pending_held[index] = 1'b0;
-                        pending_early[index] = dst_closed;
-                        pending_time[index] = $realtime;
-                        last_pulse = $realtime;
-                    end
+        // Hold again the pulses that left after the destination reset had
+        // asserted, once the source sees the destination closed, and check
+        // that the source holds the same number again
+        if (!src_rst && dut.src_closed) begin
+            count = 0;
+            for (index = 0; index < pending_time.size(); index = index + 1)
+                if (!pending_held[index] && pending_early[index]) begin
+                    pending_held[index] = 1'b1;
+                    count = count + 1;
                 end
-            end
+            if (count != dut.recent[0] + dut.recent[1])
+                fail($sformatf("source held again %0d pulses, but %0d left after the destination reset",
+                               dut.recent[0] + dut.recent[1], count));
+            held_again = held_again + count;
         end
+
+        // Follow each pulse the source sends, the oldest held one first
+        found = 1'b0;
+        if (!src_rst && dut.src_send) begin
+            for (index = 0; index < pending_time.size() && !found; index = index + 1)
+                if (pending_held[index]) begin
+                    found = 1'b1;
+                    pending_held[index] = 1'b0;
+                    pending_early[index] = dst_rst || !dut.dst_open;
+                    pending_time[index] = $realtime;
+                    last_pulse = $realtime;
+                end
+            if (!found)
+                fail("source sent a pulse that it did not hold");
+        end
+
+        // A held pulse must leave once the source is open
+        holding = 1'b0;
+        foreach (pending_held[index])
+            if (pending_held[index])
+                holding = 1'b1;
+        if (src_rst || !dut.src_open || !holding || found)
+            open_since = $realtime;
+        else if ($realtime - open_since > send_limit())
+            fail("held pulse not sent while the source is open");
 
         if (first_after_src_reset) begin
             first_after_src_reset = 1'b0;
@@ -208,16 +205,8 @@ module tb_rme_pulse_sync;
             end
             received = received + 1;
         end
-        if (pending_time.size() > 0 && !pending_held[0] && $realtime - pending_time[0] > latency()) begin
-            if (!pending_early[0])
-                fail($sformatf("pulse sent or released at %0.3f ns not delivered", pending_time[0]));
-            lost_by_rtl("early_destination_reset",
-                        $sformatf("pulse released at %0.3f ns lost, toggled while the destination was in reset or had not echoed",
-                                  pending_time[0]));
-            void'(pending_time.pop_front());
-            void'(pending_held.pop_front());
-            void'(pending_early.pop_front());
-        end
+        if (pending_time.size() > 0 && !pending_held[0] && $realtime - pending_time[0] > latency())
+            fail($sformatf("pulse sent or released at %0.3f ns not delivered", pending_time[0]));
     end
 
     // Reset the source and pulse in the first cycle after its release
@@ -226,9 +215,13 @@ module tb_rme_pulse_sync;
         src_rst = 1'b1;
         repeat (cycles) @(posedge src_clk);
         wait ($realtime - last_pulse > 8.0 * dst_half + 2.0 * src_half);
+
+        // Release just after an edge, so that the sending process sees the
+        // release and the first pulse at the same edge as the synchronizer
         @(posedge src_clk);
-        src_rst <= 1'b0;
-        src_pulse <= 1'b1;
+        #0.05;
+        src_rst = 1'b0;
+        src_pulse = 1'b1;
         last_pulse = $realtime;
         first_after_src_reset = 1'b1;
         first_cycle_pulses = first_cycle_pulses + 1;
@@ -291,20 +284,14 @@ module tb_rme_pulse_sync;
         dropped = dropped + uncertain;
         if (dst_edge_changes == 0)
             fail("edge check saw no change of the destination pulse");
-        $display("sent %0d (%0d held), received %0d, dropped in resets %0d, first-cycle pulses %0d, source resets under a shown pulse %0d",
-                 sent, held_sent, received, dropped, first_cycle_pulses, cut_pulses);
+        $display("sent %0d (%0d held, %0d held again after a destination reset), received %0d, dropped in resets %0d",
+                 sent, held_sent, held_again, received, dropped);
+        $display("first-cycle pulses %0d, source resets under a shown pulse %0d", first_cycle_pulses, cut_pulses);
         if (received < 500)
             fail("too few pulses");
-        if (listed("held_merged") && merged_misses == 0)
-            fail("held_merged listed as a known miss but not seen");
-        if (listed("early_destination_reset") && early_misses == 0)
-            fail("early_destination_reset listed as a known miss but not seen");
-        if (merged_misses + early_misses > 0) begin
-            $display("MISS tb_rme_pulse_sync: %0d held pulses merged with another, %0d toggled into a destination reset before the echo fell",
-                     merged_misses, early_misses);
-        end else begin
-            $display("PASS tb_rme_pulse_sync");
-        end
+        if (held_again == 0)
+            fail("no pulse sent during a destination reset before the source saw it");
+        $display("PASS tb_rme_pulse_sync");
         $finish;
     end
 

@@ -128,7 +128,7 @@ phy:
 
 # Forwarded clock lane across register resets, with the reset controller
 RESET_RTL = $(addprefix $(ROOT)/fpga/reset/,rme_reset_controller.v rme_ddr_clock_sync.v) \
-            $(addprefix $(ROOT)/rtl/lib/,rme_pulse_sync.v rme_reset_sync.v)
+            $(addprefix $(ROOT)/rtl/lib/,rme_pulse_sync.v rme_reset_handshake.v rme_reset_sync.v)
 
 clock_lane:
 	mkdir -p $(BUILD)
