@@ -189,20 +189,32 @@ in Interface timing budgets and clock crossings (section Clock-domain crossings)
 
 Inside ``rme_async_fifo`` and ``rme_eth_frame_fifo`` the Gray-coded pointers cross
 through ``rme_sync_bit`` and are converted to binary after the synchronizer. Each
-side is reset by its own domain only. A reset of the write side raises its request,
-the read side flushes, the write side acknowledges and opens once the read side is
-out of reset, and the read side opens when the acknowledge has fallen. A reset of the
-read side starts the same flush from its second step. The closing request of each
-domain crosses into the far side of the FIFO, which stops its port on its own edge
-before that domain's reset asserts and keeps its pointers until the flush clears
-them.
+side is reset by its own domain only. The two sides run the handshake of
+``rme_reset_handshake``. A side's busy flag is set by its own reset and cleared when
+the other side echoes it, and a side holds its pointers at zero and its port closed
+while either busy flag is set. The other side echoes a busy flag in the clock that
+starts its hold and gives its flush pulse in the same clock, once for each reset.
+The handshake synchronizers and the echo have no reset, so a side that is still in
+reset answers the other, and a side whose reset has been answered opens at its second
+clock edge after the release. The closing request of each domain crosses into the
+far side of the FIFO, which stops its port on its own edge before that domain's
+reset asserts and keeps its pointers until the busy flag clears them.
 
-``rme_pulse_sync`` carries a toggle. After a source reset the source keeps a live
-flag low until the destination has echoed it low, and the destination counts a
-toggle edge only while the live flag has been high for two samples, so the cleared
-toggle never reads as a pulse. After a destination reset the destination takes the
-toggle as found for four clocks. A pulse that meets the other side's reset is held
-by the source and sent once the echo returns.
+A busy flag is cleared by the first echo it meets, so a reset that asserts again
+before the echo of the previous one has fallen is answered at once. The far side is
+then still closed by the domain's closing request, which the reset controller raises
+160 ns before every reset, and it takes no word until it has seen the new reset.
+
+``rme_pulse_sync`` runs the same handshake and carries the pulses as a 2-bit Gray
+count, at most two ahead of the count that the destination has taken back. The
+destination delivers one pulse a clock while its count differs from the source's,
+and takes the source's count as found while either busy flag is set. The source
+sends only while the destination reports itself open, and holds every other pulse
+in a count of up to 15, which it sends once the destination is open again. A
+destination reset is seen by the source two of its clocks late, so the source holds
+again the pulses that it sent in those two clocks. The count crosses in one stage
+more than the busy flag, so that the count cleared by a source reset never reads
+as pulses.
 
 Reset sources
 -------------
@@ -331,8 +343,19 @@ Note that a reset of one domain never resets another. A FIFO between two domains
 flushes both of its sides through its handshake, on each side's own clock. A pulse
 synchronizer drops a pulse in flight at a destination reset, and a pulse in flight at
 a source reset is delivered or dropped. A pulse sent during a destination reset, or
-while the source waits for the destination's echo after either reset, is held and
-delivered once. A pulse sent in the first clock after a source reset is delivered.
+while the source waits for either side's handshake, is held and delivered once,
+and so is a pulse sent in the first clock after a source reset. The source holds up
+to 15 pulses, and a pulse sent while 15 are held is lost. No user of
+``rme_pulse_sync`` depends on a sixteenth held pulse:
+
+- The register reset requests cross into the ref domain, which is reset only with
+  every other domain at power-up, so they are held only until its handshake ends.
+- Trace arm and trace force each come from a local register write of the host, a
+  command of nine bytes, so they are at least nine usb clocks apart. A register
+  reset of the core holds it for less than 1 us, which is at most seven writes, and
+  a further held arm or force repeats one that is already held.
+- The HyperRAM device reset is sent at most once for each start-up of the
+  controller, and the doubled latency pulse only sets HYPERRAM_STATUS bit 2.
 
 Reset domain check
 ------------------

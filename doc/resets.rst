@@ -457,45 +457,18 @@ of the other side within 8 clocks ("without a reset of the ... side").
 
 ``pulse_sync`` in ``lib`` sends pulses at least four destination clocks after the
 last pulse that the source sent or released, during destination resets too, and one
-in the first clock after each source reset. It holds the synchronizer to the rules
-of Clocks and resets (section Reset of one domain alone). A pulse in flight must
-arrive within 7 destination clocks and 2 source clocks of leaving the source ("not
-delivered"), and a pulse held by the source must arrive once it is released. A
-destination reset drops the pulses in flight, a source reset leaves them free to
-arrive or not, and any other pulse fails with "pulse with none in flight". The
-testbench also resets the source nine times while the destination shows a pulse, at
-points between destination edges. The pulse must stay until the next destination
-edge and counts as delivered.
-
-Three of these checks fail on the current RTL. They run in CI as known misses, each
-reported as MISS and never as a pass, and a run fails if a listed miss is not seen
-or any other check fails. They also stand in the known issues of the project.
-
-.. list-table:: Known misses of the reset crossing
-   :header-rows: 1
-   :widths: 18 18 64
-
-   * - Miss
-     - Run
-     - Failing case
-   * - ``double_flush``
-     - ``fifo_small``, ``fifo_large``
-     - The read side is reset and, before its handshake has ended, the write side
-       too. Out of its reset, the write side takes the flushing level left from the
-       first reset as the answer to its request and opens. The read side takes the
-       old acknowledge and leaves flushing for a few clocks until the new request
-       sends it back, and the write side takes that return for a new flush. It
-       closes and pulses ``wr_flush`` again, dropping the words it took while open.
-   * - ``held_merged``
-     - ``pulse_sync``
-     - Two pulses sent while the source waits for the echo (the first often the
-       pulse in the first clock after a source reset), or one sent in the clock
-       that releases a held pulse, arrive as one pulse.
-   * - ``early_destination_reset``
-     - ``pulse_sync``
-     - A pulse that the source takes after the destination reset has asserted but
-       before the source has seen the echo fall toggles into the destination while
-       it is in reset or priming, and is lost.
+in the first clock after each source reset, whose release falls just after a source
+clock edge. It holds the synchronizer to the rules of Clocks and resets (section
+Reset of one domain alone) and follows every pulse that the source sends or holds. A
+pulse in flight must arrive within 7 destination clocks and 2 source clocks of leaving
+the source ("not delivered"), and a held pulse must leave once the source is open,
+within 8 destination clocks and 4 source clocks ("held pulse not sent"). A destination
+reset drops the pulses in flight. The source must hold again exactly the pulses that
+left after the destination reset had asserted ("held again"), and those must then
+arrive. A run in which no pulse is held again fails. A source reset leaves the pulses in flight free to arrive or not, and any
+other pulse fails with "pulse with none in flight". The testbench also resets the
+source nine times while the destination shows a pulse, at points between destination
+edges. The pulse must stay until the next destination edge and counts as delivered.
 
 Spoiled pages
 -------------

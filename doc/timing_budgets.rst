@@ -285,9 +285,9 @@ Clock-domain crossings
 
 Every crossing goes through one of the library cells, and each cell's source flop
 drives the first synchronizer stage with no logic between. Inside every FIFO and
-pulse synchronizer each side is reset by its own domain only. The flush handshake,
-the domain closing requests and the pulse synchronizer's live and echo flags cross
-through ``rme_sync_bit`` of the cell itself, and the dual-clock RAM is read at least
+pulse synchronizer each side is reset by its own domain only. The busy flags and
+echoes of the reset handshake, the domain closing requests and the pulse
+synchronizer's counts cross through ``rme_sync_bit`` of the cell itself, and the dual-clock RAM is read at least
 two destination clocks after the pointer that makes a word visible has crossed. One
 exception is the frames-sent count of ``rme_link_fifo``. Only the core reset clears
 it, so that a frame sent just before a link reset is still counted. The core reset
@@ -331,10 +331,10 @@ folder.
      - 15.67
    * - usb
      - ref
-     - register reset requests (``rme_pulse_sync``, one a domain), CLKOUT divided by
-       64 (``rme_sync_bit`` in the clock monitor)
-     - sync
-     - 39.00
+     - register reset requests (``rme_pulse_sync``, one a domain, 2-bit Gray count),
+       CLKOUT divided by 64 (``rme_sync_bit`` in the clock monitor)
+     - gray
+     - 15.67
    * - eth_rx
      - ref
      - RXC divided by 64 (``rme_sync_bit`` in the clock monitor)
@@ -343,8 +343,9 @@ folder.
    * - ref
      - usb
      - status word (``rme_sync_bit``, 15 independent flags), usb hold, core closing
-       request, echo of each register reset request (``rme_sync_bit``)
-     - sync
+       request, count taken back for each register reset request (``rme_pulse_sync``,
+       2-bit Gray count)
+     - gray
      - 15.67
    * - ref
      - core

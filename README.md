@@ -129,16 +129,7 @@ The out-of-context figures of each unit are in the records under `runs/`.
   32.44 ns (`tb/top/README.rst`, Known misses). The failure is the scenario's own
   check that a hop falls while page 1 prints, not a design check. `drift_lane_late`,
   the same run started 20 ps further from the tap end, hops while page 1 prints and
-  passes in CI. `double_flush` in `make -C tb/lib fifo_small` and `fifo_large`: when
-  both sides of `rme_async_fifo` are reset together, the write side can take a
-  flushing level left from the first reset as the answer to its request, open, and
-  then flush a second time with no further reset of the read side. `held_merged` and
-  `early_destination_reset` in `make -C tb/lib pulse_sync`: `rme_pulse_sync` delivers
-  two pulses held during one wait for the echo as one, and loses a pulse that the
-  source takes after a destination reset has asserted but before the echo has fallen
-  at the source, where Clocks and resets (section Reset of one domain alone) says
-  that both are held and delivered (Resets of one domain and spoiled pages, section
-  Tests of the resets).
+  passes in CI.
 - **Known misses outside CI.** `make -C tb/hyperram hop_past_range`: a slot hop that
   takes the read latency past 11 beats breaks bursts at doubled latency, outside the
   assumed round trip. `make -C tb/top drift_sparse`: on a page with few reads the
