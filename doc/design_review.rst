@@ -38,6 +38,10 @@ end, the model's refusal order and the host software) against the release 2.0
 documents and RTL. Their covers name the commit on which each run was made. None of
 them has yet been run in a release run.
 
+Rows TR-1 to TR-8 come from top-level simulations of commit f9b8c47 driven only at the
+pins of ``rme_top``, with the documents as the reference. Each was mended in the RTL
+and has a test that failed on f9b8c47 and passes on the commit named in its cover.
+
 The model unit tests are run by ctest (``make model-test``), and the Murphi models
 and their variants by ``make model`` (outside CI). Every unit testbench named below
 runs in CI through ``make unit-tests``, and the top-level scenarios through
@@ -1110,3 +1114,107 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        start-up at R = 11). A sequencer copy with an unmeasured hold of one clock fails
        start-up at R = 11. ``make xprop`` runs the four-state run with the bus released
        at CS# rise and passed (commit 6d55739 with the read end merged).
+   * - TR-1
+     - A spoil from outside the fetcher (a lane's corrupt report of any code, or a lost
+       array) that lands after the router has routed a band's last tag and before the
+       fetcher takes ``band_ready`` sends the fetcher to its abort state, which waits
+       for an idle router, while the router waits for ``band_go``. The page's lines all
+       leave but it never ends, and the next page prints blank and never ends either.
+     - major
+     - The abort state gives ``band_go``, marked spoiled, to a band that waits in the
+       router and ends it through the band end, so the drain and the band end words
+       follow for every abort source and router state.
+     - ``make -C tb/scheduler test`` (in CI): ``late_report_0`` to ``16`` and
+       ``late_lost_0`` to ``16`` spoil a page by a lane report or a lost array 0 to
+       16 clocks after band 1's last data word, across band 1's first end word, and
+       require every band end, the reason, the pins and a clean page after it. On
+       f9b8c47 19 of the runs time out in the abort state.
+   * - TR-2
+     - The spoil unit filed a lane's report under the band ends that the merge units
+       had taken from that lane in all four colors, so a report made after the lane
+       passed an end marker that a merge unit still held was charged one band early,
+       and the good lines of the band before were sent blank.
+     - major
+     - A lane's report is charged to the band its decoder was working on: the band
+       ends taken, plus one while the lane's end marker waits for a color. The Spoil
+       conditions table names the band whose data holds the fault.
+     - ``make -C tb/top ci`` scenario ``mask_band_ahead``: a mask fault that lane 0
+       finds in band 2 while band 1's three full-width layers still merge must spoil
+       from line 16 with band 1 printed. On f9b8c47 line 8 on is spoiled.
+   * - TR-3
+     - The fetcher released a voided mask chunk (bad lengths, a long segment, or
+       lengths from failed words) to the lanes before its own verdict at the chunk's
+       CRC word. The lanes reported code 8 first, so a failed mask read gave reason 2
+       with a corrupt report in place of reason 3, and a long segment gave code 8 and
+       reason 2 in place of code 7 and reason 1.
+     - major
+     - A voided chunk keeps the lanes' last descriptor word until the drain after the
+       verdict, and a mask word with a read error ends the chunk at once as a memory
+       fault.
+     - ``make -C tb/top ci`` scenarios ``segment_band_1`` (every segment one word over
+       1,018 beside a valid mask: code 7, reason 1) and ``mask_read_error`` (a late
+       read strobe on a mask chunk: reason 3, no corrupt report, EVENTS bit 3 clear).
+       Both fail on f9b8c47.
+   * - TR-4
+     - A page whose bands had all left the lanes, admitted or printing, was not
+       spoiled when the start-up found the array lost, because the spoil unit only
+       reaches the page in the lanes and the admission only pages not yet fetched.
+     - major
+     - The line sequencer takes ``array_lost`` and spoils such a page with reason 3
+       from its first line not yet started. Resets of one domain and spoiled pages
+       states from which line each page is spoiled.
+     - ``make -C tb/top ci`` scenario ``lost_array_merged``: two merged one-band pages
+       waiting for top-of-form, the array lost, both must end spoiled with reason 3
+       from line 0. On f9b8c47 both print with flags 0.
+       ``make -C tb/bandstore compare`` holds ``array_lost`` low for the proof.
+   * - TR-5
+     - After a reason-4 spoil of a band with bands after it, BAND_READS, BAND_BYTES and
+       BAND_LANE_CYCLES read 0, because the fetcher gave a band status of zeros for
+       every band it ended with band end words alone.
+     - minor
+     - Bands ended with band end words alone give no band status, so the registers
+       keep the spoiled band's figures.
+     - ``make -C tb/top ci`` scenario ``budget_spoil_registers``: the band 1 figures
+       that the case generator counts must be read after the page. On f9b8c47 they
+       read 0.
+   * - TR-6
+     - HYPERRAM_STATUS bit 2 (a burst with doubled latency seen) took the one-clock
+       output of a pulse synchronizer and was never seen set.
+     - minor
+     - The subsystem holds the pulse in a flag that only a core reset clears.
+     - ``make -C tb/top ci`` scenario ``doubled_latency_status``: every burst doubled,
+       bit 2 must be set after the download and stay set, and be clear after a core
+       reset. On f9b8c47 it reads 0.
+   * - TR-7
+     - Print enable gated the raw top-of-form pin ahead of the line sequencer's
+       synchronizer, so writing CONTROL bit 0 while the press held top-of-form high
+       made an edge, the page started on the next trigger out of register without a
+       flag, and logic sat in front of a synchronizer on an asynchronous pin.
+     - major
+     - The pin goes straight to the synchronizer and print enable gates the detected
+       edge.
+     - ``make -C tb/top ci`` scenario ``enable_form_high``: print enable written with
+       top-of-form high must not start the page before the next rising edge. On
+       f9b8c47 line 0 leaves on the next trigger. ``make -C tb/bandstore compare``
+       gives the release 1.1 reference the same gate.
+   * - TR-8
+     - Each side of an async FIFO and each pulse synchronizer was reset from both
+       domains' resets, so a hyperram reset cleared core-side registers between core
+       clock edges, and the arbiter and the download engine could count one handshake
+       differently and stop every download or all HyperRAM traffic until a core
+       reset. The Ethernet frame FIFOs and the host port FIFOs were built the same
+       way.
+     - major
+     - Every register is reset from its own domain only. The reset controller raises
+       the domain's closing request 160 ns before its reset, each FIFO side facing the
+       domain closes on its own clock, and a busy flag and echo handshake restarts
+       both sides with one flush. The pulse synchronizer carries a Gray count with up
+       to 15 held pulses (Clocks and resets, Reset domain check).
+     - ``make reset-domains`` (in CI) fails on any flip-flop whose asynchronous reset
+       comes from another clock, 27 on f9b8c47. ``make -C tb/lib test``:
+       ``fifo_reset_edges`` resets one side at 16 points of the other side's clock,
+       with and without the closing request, and requires the other side to change
+       only at its own edges, close within three clocks of the request, flush once and
+       lose or repeat no word; ``pulse_sync`` requires every held pulse to arrive
+       once. The hyperram, Ethernet and host testbenches check their core-side ports
+       and FIFO sides for changes between clock edges. Each fails on f9b8c47.
