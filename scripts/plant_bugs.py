@@ -142,7 +142,7 @@ def draw(args):
         lines = open(os.path.join(ROOT, path)).read().split("\n")
         index = rng.choice(changed[path]) if args.since else rng.randrange(len(lines))
         line = lines[index]
-        if not is_code_line(path, line) or lines.count(line) != 1:
+        if not is_code_line(path, line) or [l.strip() for l in lines].count(line.strip()) != 1:
             continue
         candidates = []
         for name, pattern, replacement in operators_for(path):

@@ -47,10 +47,11 @@ cleared color in the token decoder, the 68 top-level short scenarios (eleven of 
 on spot pages and one a smoke run of the socket mode, with `ten_reports` and
 `drift_lane` as listed known misses) and a four-state run of `rme_top` in Icarus with
 the HyperRAM bus released at CS# rise, synthesizes and packs the whole design, applies the table of
-held band RAM locations to the packed netlist, and checks that each of the 12 planted
+held band RAM locations to the packed netlist, and checks that each of the 14 planted
 bugs in `tests/planted_bugs.csv` is caught. Rows 6 to 11 were drawn from the lines
-that the knockout groups changed in the decoder and scheduler, and row 12 from the
-token decoder line changed after release 2.0. Last, it runs the host package's unit
+that the knockout groups changed in the decoder and scheduler, row 12 from the
+token decoder line changed after release 2.0, and rows 13 and 14 from the lines of
+the pulse synchronizer and the fetcher changed after f9b8c47. Last, it runs the host package's unit
 tests, the check of its register and probe tables against the documents, its import
 check with the pinned pyftdi, six co-simulation runs of the host software against the
 RTL and its two planted faults (`make -C host ci`, about 4 minutes on 4 cores, after
