@@ -38,6 +38,16 @@ end, the model's refusal order and the host software) against the release 2.0
 documents and RTL. Their covers name the commit on which each run was made. None of
 them has yet been run in a release run.
 
+Rows RC-1 to RC-5 come from a review of the changed reset-crossing plan (each FIFO
+side and pulse synchronizer reset by its own domain only, the closing request ahead
+of every domain reset, the busy flag and echo handshake, the pulse count with its
+held pulses, and ``make reset-domains``) against the requirements, on commit
+2232eb7. No fault was found in these cases: a hyperram reset requested during a
+128-word download burst, an eth_rx reset with RXC stopped, resets of both sides of
+a FIFO together, a second reset before the first handshake ends, a core reset during
+a link reset, power-up, a reset requested while another domain's closing request is
+up, and the level handshake of the link FIFO with both sides reset together.
+
 The model unit tests are run by ctest (``make model-test``), and the Murphi models
 and their variants by ``make model`` (outside CI). Every unit testbench named below
 runs in CI through ``make unit-tests``, and the top-level scenarios through
@@ -1110,3 +1120,107 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        start-up at R = 11). A sequencer copy with an unmeasured hold of one clock fails
        start-up at R = 11. ``make xprop`` runs the four-state run with the bus released
        at CS# rise and passed (commit 6d55739 with the read end merged).
+   * - RC-1
+     - The board reset pin is pressed for 10 ms during a HyperRAM burst. In the ref
+       clock that raises the hyperram closing request, ``rme_ddr_clock_sync`` also
+       raises the CLKDIVF reset of the HyperRAM PHY, so ``hyperram_clk`` stops 160 ns
+       before the hyperram reset asserts. The reset clears ``cs_n`` in the sequencer,
+       but CS# and CK reach the pins through ODDRX2F cells that load only on
+       ``hyperram_clk``, so CS# stays low until the divider restarts after the pin is
+       released. That is far beyond the 4 us CS# limit, so the device cannot refresh.
+       RESET# is not driven and CR0 keeps its value, so the start-up reports no device
+       reset, and the core reset's sweep keeps every object resident. A loss of lock
+       of the upper-left PLL takes the same path while its clock still runs. The
+       documents say that the edge clock start-up runs only at power-up and after a
+       loss of lock, but it also runs after every board reset. ``make
+       reset-domains`` cannot see this path, because it reads ``rme_prototype`` only
+       and the divider, the gearing and their resets sit in ``rme_top``.
+     - major
+     - The divider reset of the HyperRAM PHY follows the hyperram hold by at least
+       two ref clocks, so that the gearing has loaded CS# high and CK low before the
+       clock stops. A start-up that follows a loss of lock of the upper-left PLL
+       reports the array lost, because CS# may have stayed low with the clock
+       stopped. Clocks and resets (section Reset sources) and Resets of one domain
+       and spoiled pages (section link_left and link_right) say that the board reset
+       restarts the edge clocks and dividers.
+     - Not covered. The top-level testbench builds ``rme_prototype`` without the
+       HyperRAM PHY and holds the board reset only at power-up, and the HyperRAM PHY
+       testbench (``make -C tb/hyperram phy``) never raises ``divider_rst`` during a
+       burst. The HyperRAM device model fails a burst with CS# low for more than 800
+       beats (4 us), so a board reset in a burst through the PHY with the I/O models
+       of the HyperRAM testbench would fail it.
+   * - RC-2
+     - A destination reset asserts just before a source clock edge at which
+       ``rme_pulse_sync`` sends a pulse. The first stage of the source's copy of
+       ``dst_open`` resolves to its old value, so the source sees the destination
+       closed one clock later than in simulation. The pulses held again are those of
+       the last two source clocks before that, which no longer include the pulse. The
+       destination has taken it into its count without a pulse while held, so it is
+       lost, although Clocks and resets (section Reset of one domain alone) says that a
+       pulse sent during a destination reset is held and delivered once.
+     - minor
+     - The source holds again the pulses it sent in the last three source clocks
+       before it sees the destination closed, and the rule states that a pulse in
+       flight at a destination reset is dropped or delivered once. The third clock
+       can only add a pulse sent less than one source clock before the destination
+       reset, which cannot have been delivered yet, because a destination takes at
+       least four of its own clocks to show a pulse, and every user's destination
+       clock is slower than its source clock (usb to ref, usb to core and hyperram to
+       core).
+     - Not covered, because simulation resolves every synchronizer at the first edge
+       after its input changes. ``make -C tb/lib pulse_sync`` requires exactly the
+       pulses sent after the destination reset to be held again, and passes on
+       commit 2232eb7.
+   * - RC-3
+     - The start-up after the device has lost its supply finds the fixed-latency bit
+       of CR0 set and sends ``device_reset_detected``. A register reset of the core
+       asserts 40 ns later, while the pulse is in the destination's three synchronizer
+       stages. The rules drop a pulse in flight at a destination reset, and the source
+       holds again only the pulses of its last two clocks. The directory is never
+       cleared, the core reset's sweep keeps every object resident, and later pages
+       read the lost array, which is the case of AR-7. The list of users in Clocks and
+       resets covers only the sixteenth held pulse.
+     - minor
+     - The lost array crosses as a level. The hyperram side keeps it from the
+       start-up that found it until the core side has taken it through a four-phase
+       handshake, and a core reset clears only the core side's acknowledge, so the
+       level is taken again after the release.
+     - Not covered. The HyperRAM testbench (``make -C tb/hyperram sim``) checks the
+       device reset report after a device reset and after a hyperram reset alone, and
+       no test times a core reset against the report.
+   * - RC-4
+     - A register reset of eth_rx clears the Gray count of each receive counter in
+       ``rme_eth_event_counter`` asynchronously, so up to 32 bits change at once
+       between core edges. With RX_FRAMES at 5 (Gray 0111) the core's first stage can
+       take 0101, which reads as 6 for one core clock. The gray rule of the crossing
+       list allows only one bit to change at a time, and nothing in the core side
+       holds the value while the source is reset. The transmit counters have the same
+       fault at an eth_tx reset. A usb reset likewise clears the trace settings that
+       cross as static levels, so an armed capture can trigger with a post-trigger
+       count made of part of the old value and keep up to that many samples instead
+       of stopping.
+     - minor
+     - The core side of every event counter keeps its value while the source domain's
+       closing request, synchronized in the core, is high, and the trace capture keeps
+       its settings while the usb closing request is high. The closing request is up
+       from 160 ns before the reset asserts until the hold falls, and the source
+       count is then 0 and stable.
+     - Not covered, because simulation clears every bit of a count in the same
+       instant. The MAC testbench (``make -C tb/ethernet test``) checks that the
+       counters restart from 0 and that the core-side ports change only at core
+       edges.
+   * - RC-5
+     - The host writes TRACE_CONTROL bit 0 (arm) and then bit 1 (force) while the core
+       is in a register reset. Both pulses are held, both synchronizers reopen in the
+       same usb clock, and both reach the core in the same core clock. The trace
+       capture takes the arm and ignores the force, because an arm has priority, so the
+       capture waits for a trigger match that the host did not ask for. A single
+       write of both bits gives the same result without any reset.
+     - minor
+     - The trace capture keeps a force that arrives while it is not armed for four
+       core clocks and applies it to a capture that an arm starts in that time, so a
+       force in the same clock as an arm, or one clock ahead of it, triggers the new
+       capture. The host port description says so.
+     - Not covered. The trace capture testbench (``make -C tb/host test``) and
+       ``make -C tb/lib pulse_sync`` test one synchronizer at a time, and no test
+       writes arm and force during a core reset.
