@@ -147,8 +147,8 @@ Status outputs
      - One pulse for every memory burst that the device answered with doubled
        latency. The subsystem holds it in HYPERRAM_STATUS bit 2 until a core reset.
    * - ``status_response_dropped``
-     - A response entry was refused by the response FIFO. Only a core reset at the
-       same clock can cause it.
+     - A response entry was refused by the response FIFO. Only the core's closing
+       request or reset can cause it, and the bit stays set until a hyperram reset.
 
 The multi-bit fields change only while ``status_ready`` is low, so you read them
 while it is high.
