@@ -515,7 +515,7 @@ pages).
      -
    * - 6
      - A line has not left both sides 6,779 cycles after its trigger, a trigger
-       arrives while one line is sent and another is already held, or a trigger is
+       arrives while two lines are held, or a trigger is
        dropped because four lines are held
      - The late line if it has not started, else the next line. For a dropped trigger,
        the dropped line

@@ -137,6 +137,28 @@ The out-of-context figures of each unit are in the records under `runs/`.
   capture phase stops at the last tap until the hop, at 340 times the assumed drift
   rate (review row IR-11).
 
+### Open faults of the reset plan
+
+A review of the reset-crossing plan as changed after f9b8c47 found five faults, rows
+RC-1 to RC-5 of the design review table, none fixed yet and none covered by a test.
+
+- **RC-1 (major).** A board reset or a loss of lock of the upper-left PLL stops the
+  HyperRAM divider in the same ref clock that raises the hyperram closing request,
+  160 ns before the hyperram reset, so the ODDRX2F cells keep CS# low until the
+  divider restarts. With CS# low far beyond 4 us the device cannot refresh, and no
+  device reset is reported. It was there before the change too. `make reset-domains`
+  reads `rme_prototype` only, so the divider and gearing resets in `rme_top` are
+  outside it.
+- **RC-2.** A destination reset that a synchronizer stage resolves one clock late can
+  lose the pulse sent in that clock.
+- **RC-3.** The lost-array pulse can be dropped by a core reset in flight, so the
+  directory is never cleared.
+- **RC-4.** An eth_rx or eth_tx reset clears the event counters' Gray counts in one
+  step, so the core can read a value the counter never held for one clock. A usb
+  reset does the same to the trace settings.
+- **RC-5.** A trace arm and force that reach the core in the same clock (one write of
+  both bits, or both written during a core reset) start a capture without the force.
+
 ### Outcomes not simulated or checks not run on the release
 
 - The lane never had to skip a clear. In every run the lane sent every clear of a
@@ -189,7 +211,10 @@ The out-of-context figures of each unit are in the records under `runs/`.
   line sequencer and the core reset copies are proved equal to release 1.1, with
   the asynchronous resets modelled as synchronous to the clock (`async2sync`). Since
   38a0a40 the release 1.1 sequencer is given the STATUS bit 5 flag before the proof,
-  so the proof does not check that flag; `status_printing` does.
+  and since 9bd3d62 the print enable gate on its top-of-form edge, so the proof does
+  not check either (`status_printing` and `enable_form_high` do). Since 7270fc6 the
+  proof holds `array_lost` and the sequencer's lost-array marks low, so the spoil of
+  a merged page at a lost array is checked by `lost_array_merged` only.
 - With the tracking allowance taken out of every finish figure the budget pages still
   finish 3,736 cycles inside them, so the finish check cannot confirm the allowance;
   the per-band hold check stands in (`runs/toptb_drift.rst`).
@@ -247,6 +272,27 @@ The out-of-context figures of each unit are in the records under `runs/`.
   (`scripts/congestion_report.py`) still give a cell the unit of its name, which
   Yosys' autoname can carry from a neighbour, so their counts by unit were not
   recounted with the rule of `make utilisation`.
+
+- The fetcher's deadlock (review row TR-1) is tested in the scheduler testbench, with
+  stub lanes, by spoils swept across a band end, not by a top-level scenario.
+- A mask chunk fault that the fetcher finds (a non-zero bit in word 0 [31:20]) is
+  reported with source 8 by the device and with the lane of the page line by the
+  model, so the top-level checks would fail such a report. No scenario has one;
+  `mask_band_ahead` uses a run fault that a lane finds.
+- The spoil unit takes the band of a lost array from a register of the slowest band,
+  which lags the lanes by a cycle or two, so a loss in the clock that the lanes end a
+  band is charged to the band just merged (2 of 3,400 offsets in a scratch run of the
+  scheduler testbench, before and after the mends). The line sequencer records the
+  spoil of a merged page at least two clocks after the loss, so a line can start in
+  between, and a loss one clock after a page's first trigger spoils from line 1.
+- `lost_array_merged` loses the array behind pages waiting for top-of-form. A page
+  printing when the array is lost was run only in a scratch line sequencer testbench.
+  `doubled_latency_status` doubles every burst from power-up, so it does not check
+  that HYPERRAM_STATUS bit 2 is clear before the first doubled burst.
+- The pulse synchronizer testbench follows the source's held count inside the
+  design, so it is tied to that implementation. No testbench resets both sides of the
+  Ethernet frame FIFO together; `tb/lib` does it for `rme_async_fifo`, which uses the
+  same handshake.
 
 ### Unchecked until a board is at hand
 
