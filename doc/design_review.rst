@@ -912,14 +912,14 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        busiest lane of at most 25,550 cycles and a finish figure of at most 47,398 at
        19 clocks a burst, because the model compresses the objects beyond 4:1. The
        worst band's case ``spot_masked256_worst`` prints in ``make -C tb/top ci`` with
-       every band against its finish figure (passed in ``.ci/run``, smallest finish
-       margin 6,153 cycles). ``spot_masked256_4to1`` (commit a95b73a) encodes its
+       every band against its finish figure (passed in the ``.ci/run`` of commit
+       2232eb7, smallest finish margin 5,923 cycles). ``spot_masked256_4to1`` (commit a95b73a) encodes its
        objects at exactly 4:1 and has the derived worst band in every third band, at
        51,997 cycles on commit cbc23f8. Its 24-line version
        ``spot_masked256_4to1_worst`` prints in ``make -C tb/top ci`` (band 1 finished
-       in 38,184 cycles on commit 741f902) and the whole case in ``make full``
-       (passed on commit 741f902 with every line equal to
-       the model, its 85 worst bands finished in at most 38,191 cycles). Not covered: ``spot_masked256`` has no top-level run at
+       in 39,465 cycles on commit 2232eb7) and the whole case in ``make full``
+       (passed in the full run of commit 2232eb7 with every line equal to the model,
+       its 85 worst bands finished in at most 39,479 cycles). Not covered: ``spot_masked256`` has no top-level run at
        full size. In CI the decoder case ``clear_cost`` keeps the lane's busy cycles
        of full-width and 16-pixel spot placements within the cost, and the scheduler
        scenario

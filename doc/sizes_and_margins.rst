@@ -757,26 +757,24 @@ finish figure. It has no run of ``spot_masked256``.
      - 110,608
      - 25,600
      - 51,997
-     - 38,184 cycles
+     - 39,465 cycles
    * - ``spot_masked256_worst``, band 1
      - 80,212
      - 25,405
      - 48,938
-     - at least 6,572 cycles inside the figure
+     - at least 5,923 cycles inside the figure
 
 The top-level figures come from ``make -C tb/top spot_masked256_4to1_worst`` and
-``make -C tb/top spot_masked256_worst`` at commit 741f902. The RTL finishes band 1 of
-``spot_masked256_4to1_worst`` 13,813 cycles inside its figure, in the same 38,184
-cycles as at commit a95b73a with 19 clocks a burst, so only the figure moved. The figure bounds the band from the specification's
-lane cost, read cost and allowances, each taken in full, and is not a prediction of
-the RTL's time.
+``make -C tb/top spot_masked256_worst`` in the ``.ci/run`` of commit 2232eb7 (seed 1).
+The RTL finishes band 1 of ``spot_masked256_4to1_worst`` 12,532 cycles inside its
+figure. The figure bounds the band from the specification's lane cost, read cost and
+allowances, each taken in full, and is not a prediction of the RTL's time.
 
-The whole case ran once on commit 741f902 with the short runs' simulator and the
-plusargs of ``make full``, which are those of ``full_spot_masked256_4to1`` (34 min,
-314.9 ms simulated). It passed with every one of its 2,048 lines equal to the model
-and 256 of 256 bands measured. The 85 worst bands finished in 30,507 to 38,191 cycles
-against their figure of 51,997, and the smallest margin of the page was 6,566 cycles
-(band 0). Admission of its 21,888 placements took 3.07 ms.
+The whole case ran in the full run of commit 2232eb7 with the plusargs of ``make
+full`` (314.9 ms simulated). It passed with every one of its 2,048 lines equal to the
+model and 256 of 256 bands measured. The 85 worst bands finished in 31,558 to 39,479
+cycles against their figure of 51,997, and the smallest margin of the page was 5,846
+cycles (band 0).
 
 Downloads
 ---------
