@@ -317,22 +317,28 @@ folder.
      - Bound (ns)
    * - usb
      - core
-     - register requests (``rme_async_fifo``, 53 data bits by 16, 5-bit Gray
-       pointers), trace arm and force (``rme_pulse_sync`` each), trace mask, value
-       and post-trigger count (``rme_sync_bit``, 85 bits, static while armed)
+     - register requests (``rme_async_fifo``, 53 data bits by 16, 5-bit Gray write
+       pointer), register responses read pointer, busy flag and echo of the usb
+       side of both FIFOs, trace arm and force (``rme_pulse_sync`` each, 2-bit Gray
+       count, busy flag and echo), trace mask, value and post-trigger count
+       (``rme_sync_bit``, 85 bits, static while armed)
      - gray
      - 15.67
    * - core
      - usb
-     - register responses (``rme_async_fifo``, 36 data bits by 16), trace state and
-       addresses (``rme_sync_bit``, 30 bits, addresses valid once done is seen);
+     - register responses (``rme_async_fifo``, 36 data bits by 16, 5-bit Gray write
+       pointer), register requests read pointer, busy flag and echo of the core side
+       of both FIFOs, count taken back for trace arm and force (``rme_pulse_sync``,
+       2-bit Gray count and open flag, busy flag and echo), trace state and
+       addresses (``rme_sync_bit``, 30 bits, addresses valid once done is seen),
        trace samples in ``rme_sram_2c``, read only after done
      - gray
      - 15.67
    * - usb
      - ref
-     - register reset requests (``rme_pulse_sync``, one a domain, 2-bit Gray count),
-       CLKOUT divided by 64 (``rme_sync_bit`` in the clock monitor)
+     - register reset requests (``rme_pulse_sync``, one a domain, 2-bit Gray count,
+       busy flag and echo), CLKOUT divided by 64 (``rme_sync_bit`` in the clock
+       monitor)
      - gray
      - 15.67
    * - eth_rx
@@ -344,7 +350,7 @@ folder.
      - usb
      - status word (``rme_sync_bit``, 15 independent flags), usb hold, core closing
        request, count taken back for each register reset request (``rme_pulse_sync``,
-       2-bit Gray count)
+       2-bit Gray count and open flag, busy flag and echo)
      - gray
      - 15.67
    * - ref
@@ -377,24 +383,25 @@ folder.
    * - eth_rx
      - core
      - receive frames (``rme_eth_frame_fifo``, 36 bits by 2,048, 12-bit Gray committed
-       pointer), five receive counters (``rme_eth_event_counter``, 32-bit Gray count
-       each)
+       pointer), busy flag and echo of its write side, five receive counters
+       (``rme_eth_event_counter``, 32-bit Gray count each)
      - gray
      - 7.00
    * - core
      - eth_rx
-     - receive FIFO read pointer, flush
+     - receive FIFO read pointer, busy flag and echo of its read side
      - gray
      - 7.00
    * - core
      - eth_tx
      - transmit frames (``rme_eth_frame_fifo``, 36 bits by 512, 10-bit Gray committed
-       pointer), flush
+       pointer), busy flag and echo of its write side
      - gray
      - 7.00
    * - eth_tx
      - core
-     - transmit FIFO read pointer, three transmit counters (``rme_eth_event_counter``)
+     - transmit FIFO read pointer, busy flag and echo of its read side, three
+       transmit counters (``rme_eth_event_counter``)
      - gray
      - 7.00
    * - eth_rx
@@ -405,15 +412,19 @@ folder.
    * - core
      - hyperram
      - commands and write data (``rme_async_fifo``, 32 data bits by 512, 10-bit Gray
-       pointers), tracking window (registered, then ``rme_sync_bit``)
+       write pointer), responses read pointer, busy flag and echo of the core side
+       of both FIFOs, count taken back for device reset detected and doubled
+       latency seen (``rme_pulse_sync``, 2-bit Gray count and open flag, busy flag
+       and echo), tracking window (registered, then ``rme_sync_bit``)
      - gray
      - 9.00
    * - hyperram
      - core
-     - responses (``rme_async_fifo``, 35 data bits by 512), controller ready and
-       status fields (``rme_sync_bit``, 1 and 22 bits, the fields static while
-       ready), device reset detected and doubled latency seen (``rme_pulse_sync``
-       each)
+     - responses (``rme_async_fifo``, 35 data bits by 512, 10-bit Gray write
+       pointer), commands read pointer, busy flag and echo of the hyperram side of
+       both FIFOs, controller ready and status fields (``rme_sync_bit``, 1 and 22
+       bits, the fields static while ready), device reset detected and doubled
+       latency seen (``rme_pulse_sync`` each, 2-bit Gray count, busy flag and echo)
      - gray
      - 9.00
    * - core
