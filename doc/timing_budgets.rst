@@ -157,7 +157,7 @@ device figures are assumed, typical of the AC characteristics section of a 3.0 V
 
 The script figures are from commit 56661dc (run record HyperRAM read capture with
 phase tracking). ``tb/hyperram/capture_budget.py`` gives the same figures on the
-release commits 929aae4 and 84d4040, and neither the script nor the PHY has changed
+release commits 929aae4 and 84d4040 and on commit 2232eb7, and neither the script nor the PHY has changed
 since commit 9a284f3. The budget holds for the bank 7 pads of the committed LPF. It assumes
 that the input gearing works on pins that also carry output gearing, which nextpnr
 packs only as an unofficial mode, so the whole read path is unchecked until it is
@@ -499,10 +499,276 @@ ref without a bound.
      - 1 to 4, the band RAMs held
      - 30 pairs within their bounds on each, none over
      - Release 2.0 run on commit 84d4040
+   * - 2232eb7
+     - 1 to 4, the band RAMs held
+     - 30 pairs within their bounds on each
+     - Full run of commit 2232eb7
 
-The run records keep the result of each check but not the worst delay of each pair,
-so no per-pair delay is given here. The crossing list has changed only in its
-comments since commit bc92983. The reset of the frames-sent count came with commit
+Commit 2232eb7 is not a release. It carries the reset handshake, and the table
+below gives the worst routed delay of every pair on each seed of its full run, the
+paths from and to pins included (run record Full run of commit 2232eb7). The earlier
+run records keep the result of each check and at most its tightest pair. On
+2232eb7 the tightest pair is the core reset's release into the link_right FIFO on
+seeds 2 to 4 (6.52 to 7.20 ns against 9.00 ns) and the ref to link_right hold on
+seed 1 (5.97 ns against 9.00 ns). On release 2.0 (84d4040) it was the core reset's
+release into the link_right FIFO on every seed (7.17 to 7.68 ns).
+
+.. list-table:: Worst routed delay of each crossing pair, full run of commit 2232eb7
+   :header-rows: 1
+
+   * - Launch
+     - Capture
+     - Rule
+     - Bound (ns)
+     - Seed 1 (ns)
+     - Seed 2 (ns)
+     - Seed 3 (ns)
+     - Seed 4 (ns)
+   * - usb
+     - core
+     - gray
+     - 15.67
+     - 1.23
+     - 1.18
+     - 1.31
+     - 1.43
+   * - usb
+     - ref
+     - gray
+     - 15.67
+     - 1.25
+     - 1.36
+     - 1.33
+     - 1.38
+   * - core
+     - usb
+     - gray
+     - 15.67
+     - 1.63
+     - 1.38
+     - 1.42
+     - 1.66
+   * - core
+     - ref
+     - sync
+     - 39.00
+     - 2.65
+     - 0.93
+     - 2.28
+     - 1.41
+   * - core
+     - eth_rx
+     - gray
+     - 7.00
+     - 1.46
+     - 0.97
+     - 1.13
+     - 1.12
+   * - core
+     - eth_tx
+     - gray
+     - 7.00
+     - 1.02
+     - 1.19
+     - 1.14
+     - 1.16
+   * - core
+     - hyperram
+     - gray
+     - 9.00
+     - 1.14
+     - 1.58
+     - 1.12
+     - 1.13
+   * - core
+     - link_left
+     - gray
+     - 9.00
+     - 3.63
+     - 3.89
+     - 4.57
+     - 5.11
+   * - core
+     - link_right
+     - gray
+     - 9.00
+     - 5.73
+     - 6.52
+     - 6.84
+     - 7.20
+   * - ref
+     - usb
+     - gray
+     - 15.67
+     - 2.33
+     - 2.78
+     - 2.84
+     - 3.03
+   * - ref
+     - core
+     - sync
+     - 19.00
+     - 3.09
+     - 2.36
+     - 2.00
+     - 2.02
+   * - ref
+     - eth_rx
+     - sync
+     - 7.00
+     - 1.90
+     - 2.28
+     - 2.23
+     - 2.54
+   * - ref
+     - eth_tx
+     - sync
+     - 7.00
+     - 2.13
+     - 2.52
+     - 2.89
+     - 3.22
+   * - ref
+     - hyperram
+     - sync
+     - 9.00
+     - 2.17
+     - 2.68
+     - 2.95
+     - 3.20
+   * - ref
+     - link_left
+     - sync
+     - 9.00
+     - 5.47
+     - 6.09
+     - 5.62
+     - 5.66
+   * - ref
+     - link_right
+     - sync
+     - 9.00
+     - 5.97
+     - 5.68
+     - 6.18
+     - 5.84
+   * - eth_rx
+     - core
+     - gray
+     - 7.00
+     - 1.34
+     - 1.31
+     - 1.33
+     - 1.37
+   * - eth_rx
+     - ref
+     - sync
+     - 39.00
+     - 0.94
+     - 0.91
+     - 0.91
+     - 0.94
+   * - eth_rx
+     - eth_tx
+     - sync
+     - 7.00
+     - 0.77
+     - 0.94
+     - 0.94
+     - 1.23
+   * - eth_tx
+     - core
+     - gray
+     - 7.00
+     - 1.17
+     - 1.26
+     - 1.18
+     - 1.15
+   * - hyperram
+     - core
+     - gray
+     - 9.00
+     - 1.17
+     - 1.13
+     - 1.13
+     - 1.19
+   * - link_left
+     - core
+     - gray
+     - 9.00
+     - 1.18
+     - 1.10
+     - 1.15
+     - 1.85
+   * - link_right
+     - core
+     - gray
+     - 9.00
+     - 1.22
+     - 1.24
+     - 0.97
+     - 1.12
+   * - usb
+     - pins
+     - port
+     - 15.67
+     - 2.51
+     - 2.39
+     - 3.15
+     - 2.72
+   * - core
+     - pins
+     - port
+     - 19.00
+     - 5.51
+     - 5.70
+     - 5.64
+     - 5.39
+   * - ref
+     - pins
+     - port
+     - 39.00
+     - 4.82
+     - 5.31
+     - 5.08
+     - 5.07
+   * - hyperram
+     - pins
+     - port
+     - 9.00
+     - 3.30
+     - 3.89
+     - 3.51
+     - 3.63
+   * - pins
+     - usb
+     - port
+     - 15.67
+     - 1.22
+     - 1.21
+     - 0.95
+     - 1.25
+   * - pins
+     - core
+     - port
+     - 19.00
+     - 1.33
+     - 1.29
+     - 1.54
+     - 1.30
+   * - pins
+     - ref
+     - port
+     - 39.00
+     - 1.06
+     - 0.89
+     - 1.19
+     - 1.06
+
+The crossing list has kept its pairs since commit bc92983. The reset handshake
+(commit cb797f6) made the usb to ref and ref to usb pairs gray, which tightened the
+usb to ref bound from 39.00 to 15.67 ns, so the runs before 2232eb7 held that pair
+to 39.00 ns. The reset of the frames-sent count came with commit
 bb8856b, after the run of 038033c, so no earlier run covers it. It falls in the core
 to link pairs of the release runs. The six copies of the core reset (commit 93878f9)
 add no pair, because each is another load of the core hold in the ref to core pair.
