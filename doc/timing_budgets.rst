@@ -377,7 +377,8 @@ folder.
      - 7.00
    * - ref
      - link_left, link_right
-     - domain hold (``rme_reset_sync``)
+     - domain hold (``rme_reset_sync``), serializer reset of the side's ODDRX2F
+       cells (start-up sequence)
      - sync
      - 9.00
    * - eth_rx
@@ -444,9 +445,12 @@ folder.
 The paths between a pin and a flop are held to the period of their clocked end less
 1.0 ns as a sanity check. They are the encoder trigger, top-of-form and MDIO inputs
 into core, the board reset into ref and the FT232H and HyperRAM pads. The ECLKSYNCB
-STOP, CLKDIVF RST and ODDRX2F RST levels from ref to banks 6, 3 and 7 are checked the
-same way (39 ns), and the start-up sequence changes them four ref cycles (160 ns)
-apart. The PLL lock outputs are not clocked and cross through ``rme_sync_bit`` into
+STOP and CLKDIVF RST levels from ref to banks 6, 3 and 7 are checked the same way
+(39 ns), and the start-up sequence changes them four ref cycles (160 ns) apart. The
+reset of the ODDRX2F serializers of banks 6 and 3 comes from the same sequence, but
+nextpnr times it against the link clock of its side, so it is held in the ref to
+link pairs (9.00 ns), where it is the worst path on every seed of the full run of
+commit 2232eb7. The PLL lock outputs are not clocked and cross through ``rme_sync_bit`` into
 ref without a bound.
 
 .. list-table:: Results of the crossing check on the whole design
@@ -509,8 +513,8 @@ below gives the worst routed delay of every pair on each seed of its full run, t
 paths from and to pins included (run record Full run of commit 2232eb7). The earlier
 run records keep the result of each check and at most its tightest pair. On
 2232eb7 the tightest pair is the core reset's release into the link_right FIFO on
-seeds 2 to 4 (6.52 to 7.20 ns against 9.00 ns) and the ref to link_right hold on
-seed 1 (5.97 ns against 9.00 ns). On release 2.0 (84d4040) it was the core reset's
+seeds 2 to 4 (6.52 to 7.20 ns against 9.00 ns) and the serializer reset from ref
+into link_right on seed 1 (5.97 ns against 9.00 ns). On release 2.0 (84d4040) it was the core reset's
 release into the link_right FIFO on every seed (7.17 to 7.68 ns).
 
 .. list-table:: Worst routed delay of each crossing pair, full run of commit 2232eb7
