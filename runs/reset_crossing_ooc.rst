@@ -82,7 +82,7 @@ request is up:
    Info:      logic  0.35  4.44 Source rx_fifo.wr_base_LUT4_Z_1_C_CCU2C_A1_S0_..._CCU2_COMB1.FCO
 
 In the whole design on the same commit ``rgmii_rxc`` met 125 MHz on all four seeds at
-148.32 to 161.34 MHz (record Whole design on commit 2232eb7). The path was not
+148.32 to 161.34 MHz (record Full run of commit 2232eb7). The path was not
 shortened. Registering the closing term ahead of the push would take it off the
 carry chain, and that change would need its own full run.
 
