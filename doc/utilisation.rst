@@ -3,9 +3,10 @@ Utilisation
 
 The prototype fills 72,457 of the 83,640 slice logic cells of the LFE5U-85F (86.6%)
 and 140 of its 208 block RAMs on the release commit 84d4040 (release 2.0). Release
-1.1 (929aae4) filled 72,082 (86.2%) and 140. The tables below split these figures by the units of the
-specification's estimate table, in the same build order, with the estimate of each
-unit beside its count.
+1.1 (929aae4) filled 72,082 (86.2%) and 140. Commit 2232eb7 of the main line, which
+is not a release, fills 73,593 (88.0%) and 140. The tables below split these figures
+by the units of the specification's estimate table, in the same build order, with
+the estimate of each unit beside its count.
 
 You can regenerate the table with ``make utilisation``. The target runs the flow's
 own synthesis script with the hierarchy kept, sums the cells of every instance into
@@ -52,8 +53,8 @@ Release 2.0 beside release 1.1
 The requirement for the spot-color change is under a tenth more logic than release
 1.1, at most 7,208 slice logic cells over its 72,082, so at most 79,290 placed cells
 on the release commit. The difference below includes the routing levers, which are
-part of the release commit. Both columns are placed logic cells counted the same
-way, on seed 1 of each release run.
+part of the release commit. Both columns are the recounted placed logic cells of
+seed 1 of each commit, given to units as section Placed cells by unit describes.
 
 .. list-table:: Placed logic cells by unit, 929aae4 and 84d4040
    :header-rows: 1
@@ -64,51 +65,51 @@ way, on seed 1 of each release run.
      - Difference
      - Changed since 929aae4
    * - Host port, register bus, clock and SRAM wrappers
-     - 2,045
-     - 1,767
-     - -278
+     - 1,959
+     - 1,967
+     - +8
      - five more copies of the core reset's last stage in the reset controller
        (93878f9, 006a6b3), the refusal reason of status event 5 in the integration
        cells (f532bed)
    * - RGMII MAC with pause-frame bridge
-     - 5,011
-     - 4,439
-     - -572
+     - 5,494
+     - 5,543
+     - +49
      - none
    * - HyperRAM controller and object cache
-     - 3,130
-     - 5,452
-     - +2,322
+     - 2,892
+     - 2,902
+     - +10
      - none
    * - Page scheduler and variable-data walker
-     - 14,857
-     - 13,467
-     - -1,390
+     - 14,398
+     - 14,456
+     - +58
      - word 6 groups in admission, the clear set in the walker and fetcher, the cost
        term (a38456f, e0997f2, a1c1d90)
    * - Tile decoder lanes
-     - 22,911
-     - 23,266
-     - +355
+     - 23,431
+     - 23,699
+     - +268
      - clear slots (a8c0fb4, acb83ca, bd9dd9c)
    * - Place, clip and merge, one per color
-     - 13,498
-     - 13,399
-     - -99
+     - 12,873
+     - 12,828
+     - -45
      - none, each unit takes its own copy of the core reset (93878f9)
    * - Band store and line sequencer
-     - 7,248
-     - 7,250
-     - +2
+     - 8,035
+     - 8,049
+     - +14
      - per-color address register copies (394d6c3)
    * - Head link transmitters
-     - 3,128
-     - 3,159
-     - +31
+     - 2,748
+     - 2,757
+     - +9
      - none
    * - Trace capture
-     - 254
-     - 258
+     - 252
+     - 256
      - +4
      - none
    * - Total
@@ -534,6 +535,287 @@ the decoder lanes gained 8 LUT4 in all.
 The placed netlist has 44,051 cells placed by their neighbours and 2 cells with no
 decided neighbour, counted in the first row as before.
 
+Commit 2232eb7 is a main-line commit and not a release. Between 14ef373 and 2232eb7
+every clock-domain crossing gained a reset handshake. Each side of an asynchronous
+FIFO, of the Ethernet frame FIFO and of the pulse synchronizer is reset by its own
+domain alone, and a busy flag with its echo holds the pointers of both sides at zero
+until the far side has seen the reset (``rtl/lib/rme_reset_handshake.v``, 621bb38).
+The pulse synchronizer carries a 2-bit Gray count with up to 15 held pulses in place
+of its toggle. The reset controller raises a closing request four reference clocks
+ahead of every domain reset, so that each port facing that domain closes on its own
+clock edge first (c9b5c03). The same commits also contain the fetcher mends
+(4b19736, f11df21, a13e318), the spoil unit's placing of a lane's report by the band
+ends its decoder has passed (0db69db), the line sequencer's spoil of a merged page
+when the HyperRAM array is lost (7270fc6), STATUS bit 5 set from top-of-form to
+page-done (38a0a40), the top-of-form edge gated with print enable inside the
+sequencer (9bd3d62) and HYPERRAM_STATUS bit 2 held until a core reset (02b8716).
+
+The table counts seed 1 of the full run of commit 2232eb7, made from a clean clone
+and placed with the band RAMs held. All four seeds of that run met every clock and
+hold, and seed 1 placed and routed in 61 minutes with the core clock at 62.45 MHz.
+The script of 2232eb7 is that of 315839c, so the three columns below are counted the
+same way. ``make utilisation`` ran on a clean checkout of 2232eb7 with an empty
+build folder. Its ``make pack`` synthesized the design again, and that netlist is
+identical byte for byte to the one of the full run. The target took 9 minutes 14
+seconds, 2 minutes 11 seconds of it the hierarchical synthesis and the count:
+
+.. code-block:: sh
+
+   make utilisation PLACED=<run build>/flow/seed1/routed.json \
+       PLACED_LOG=<run build>/flow/seed1/nextpnr.log
+
+.. list-table:: Placed logic cells by unit, 84d4040, 14ef373 and 2232eb7, seed 1
+   :header-rows: 1
+
+   * - Unit
+     - 84d4040
+     - 14ef373
+     - 2232eb7
+     - Difference from 14ef373
+     - Changed since 14ef373
+   * - Host port, register bus, clock and SRAM wrappers
+     - 1,967
+     - 1,970
+     - 2,194
+     - +224
+     - closing requests and seven register reset requests on the counting pulse
+       synchronizer in the reset controller, the handshake in the host port's two
+       FIFOs (c9b5c03, 621bb38), HYPERRAM_STATUS bit 2 held in the integration
+       cells (02b8716)
+   * - RGMII MAC with pause-frame bridge
+     - 5,543
+     - 5,465
+     - 5,721
+     - +256
+     - the handshake in the receive and transmit frame FIFOs (621bb38, c9b5c03)
+   * - HyperRAM controller and object cache
+     - 2,902
+     - 2,927
+     - 3,118
+     - +191
+     - the handshake in the command and response FIFOs, the device reset and doubled
+       latency pulses on the counting pulse synchronizer (621bb38, c9b5c03)
+   * - Page scheduler and variable-data walker
+     - 14,456
+     - 14,465
+     - 14,968
+     - +503
+     - lane reports placed by the band ends passed (0db69db), the fetcher mends
+       (4b19736, f11df21, a13e318), the lost-array band kept inside the page
+       (7270fc6)
+   * - Tile decoder lanes
+     - 23,699
+     - 23,690
+     - 23,550
+     - -140
+     - the end marker's wait brought out to the spoil unit (0db69db)
+   * - Place, clip and merge, one per color
+     - 12,828
+     - 12,846
+     - 12,790
+     - -56
+     - none
+   * - Band store and line sequencer
+     - 8,049
+     - 8,071
+     - 8,209
+     - +138
+     - lost-array spoil of a merged page (7270fc6), STATUS bit 5 (38a0a40), the
+       top-of-form gate (9bd3d62)
+   * - Head link transmitters
+     - 2,757
+     - 2,745
+     - 2,751
+     - +6
+     - none
+   * - Trace capture
+     - 256
+     - 256
+     - 292
+     - +36
+     - arm and force on the counting pulse synchronizer (621bb38)
+   * - Total
+     - 72,457
+     - 72,435
+     - 73,593
+     - +1,158
+     -
+
+The design is 1,158 placed cells larger than 14ef373 and 1,136 larger than release
+2.0, which leaves 10,047 slice logic cells of the device free. The four units that
+hold the crossings (the first row, the MAC, the HyperRAM controller and trace
+capture) gained 707 of them. The merge units and the head links, whose RTL did not
+change, moved by 56 and 6 placed cells.
+
+The module counts that follow set the hierarchical synthesis of 2232eb7 beside one
+of 14ef373 made for this comparison. A pulse synchronizer grows from 6 LUT4 and 11
+flip-flops to 25 LUT4, 3 CCU2C and 38 flip-flops, and the design has eleven (seven in
+the reset controller, two in the HyperRAM controller and two in trace capture). Each
+asynchronous FIFO gains 29 to 63 LUT4 and 6 flip-flops, and each Ethernet frame FIFO
+62 or 77 LUT4 and 11 flip-flops. In the scheduler the spoil unit gains 205 CCU2C
+(410 slice logic cells) for the band position of every lane counted from the band
+ends that its decoder has passed, and the fetcher loses 114 LUT4. The line sequencer gains 133 LUT4 and 7 flip-flops for the lost-array spoil
+and STATUS bit 5.
+
+The decoder lanes lose 21 LUT4 each, although their only change brings out a signal
+that was already there. The link framers and the register block did not change, yet
+they lose 18 LUT4 each and 8 LUT4. Differences of this size in the hierarchical
+synthesis are therefore not traced to the RTL.
+
+The flat synthesis gained 564 LUT4, 227 CCU2C and 363 flip-flops over 14ef373, and
+packing added 3,867 cells to its 69,726 logic cells, 140 more than on 14ef373.
+
+.. list-table:: Utilisation by unit on commit 2232eb7
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Estimate LUTs
+     - Estimate RAMs
+     - LUT4
+     - CCU2C
+     - FF
+     - DPR16X4
+     - DP16KD
+     - Logic cells
+     - Placed logic cells
+     - Placed by neighbours
+   * - Host port, register bus, clock and SRAM wrappers
+     - 1
+     - 2,000
+     - 2
+     - 2,314
+     - 184
+     - 1,921
+     - 28
+     - 0
+     - 2,850
+     - 2,194
+     - 1,832
+   * - RGMII MAC with pause-frame bridge
+     - 1
+     - 3,000
+     - 4
+     - 3,145
+     - 808
+     - 3,290
+     - 68
+     - 6
+     - 5,169
+     - 5,721
+     - 3,541
+   * - HyperRAM controller and object cache
+     - 1
+     - 2,400
+     - 4
+     - 2,499
+     - 327
+     - 1,677
+     - 6
+     - 10
+     - 3,189
+     - 3,118
+     - 2,268
+   * - Page scheduler and variable-data walker
+     - 1
+     - 3,000
+     - 8
+     - 9,443
+     - 2,378
+     - 6,754
+     - 71
+     - 8
+     - 14,625
+     - 14,968
+     - 9,672
+   * - Tile decoder lanes
+     - 8
+     - 20,800
+     - 32
+     - 14,880
+     - 2,480
+     - 9,016
+     - 392
+     - 24
+     - 22,192
+     - 23,550
+     - 14,477
+   * - Place, clip and merge, one per color
+     - 4
+     - 11,200
+     - 8
+     - 18,456
+     - 320
+     - 11,280
+     - 0
+     - 0
+     - 19,096
+     - 12,790
+     - 7,422
+   * - Band store and line sequencer
+     - 1
+     - 1,800
+     - 64
+     - 6,386
+     - 359
+     - 2,078
+     - 64
+     - 64
+     - 7,488
+     - 8,209
+     - 4,672
+   * - Head link transmitters
+     - 12
+     - 4,200
+     - 12
+     - 2,898
+     - 90
+     - 1,790
+     - 0
+     - 12
+     - 3,078
+     - 2,751
+     - 968
+   * - Trace capture
+     - 1
+     - 2,000
+     - 16
+     - 257
+     - 20
+     - 426
+     - 0
+     - 16
+     - 297
+     - 292
+     - 224
+   * - Total
+     -
+     - 50,400
+     - 150
+     - 60,278
+     - 6,966
+     - 38,232
+     - 629
+     - 140
+     - 77,984
+     - 73,593
+     - 45,076
+   * - Flat synthesis
+     -
+     -
+     -
+     - 52,854
+     - 6,552
+     - 37,321
+     - 628
+     - 140
+     - 69,726
+     - 73,593
+     -
+
+The placed netlist has 45,076 cells placed by their neighbours and 2 cells with no
+decided neighbour, counted in the first row as before.
+
 Utilisation by unit
 -------------------
 
@@ -883,7 +1165,8 @@ What was not done
 -----------------
 
 Only seed 1 of each release commit was counted by the corrected script, on a run
-rebuilt from the commit, not the release run's own netlist. The carry cells that the
+rebuilt from the commit, not the release run's own netlist. Of 14ef373 and 2232eb7,
+too, only seed 1 of each full run was counted. The carry cells that the
 packer adds and the agreement of names and source files are not printed by ``make
 utilisation``. They were counted once from the packed netlists of both commits,
 outside the target. No count of a unit is checked against a reference, because the
