@@ -279,10 +279,10 @@
         $display("usb reset: CLKOUT stopped after %0d samples of the read-out at %.1f us", partial.size(),
                  $realtime / 1000.0);
         usb.running = 1'b0;
-        wait (dut.usb_rst);
+        wait (usb_rst);
         #(10000.0);
         usb.running = 1'b1;
-        wait (!dut.usb_rst);
+        wait (!usb_rst);
         usb_meter.restart();
         $display("usb reset released at %.1f us, %0d response bytes waiting at the host dropped", $realtime / 1000.0,
                  usb.to_host.size());

@@ -184,10 +184,10 @@
 
     task automatic socket_usb_reset();
         usb.running = 1'b0;
-        wait (dut.usb_rst);
+        wait (usb_rst);
         #(10000.0);
         usb.running = 1'b1;
-        wait (!dut.usb_rst);
+        wait (!usb_rst);
         usb_meter.restart();
         $display("usb reset released at %.3f us", $realtime / 1000.0);
         socket_usb_resetting = 1'b0;

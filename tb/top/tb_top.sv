@@ -118,8 +118,17 @@ module tb_top;
     logic        board_rst_n = 1'b0;
     logic [3:0]  pll_locked_raw = 4'h0;
     wire         hyperram_rst;
+`ifdef NETLIST
+    // Take the holds, which assert with these resets, because synthesis keeps no net
+    // of their names
+    wire         eth_rx_rst = dut.domain_hold[3];
+    wire         eth_tx_rst = dut.domain_hold[2];
+    wire         usb_rst    = dut.domain_hold[6];
+`else
     wire         eth_rx_rst = dut.eth_rx_rst;
     wire         eth_tx_rst = dut.eth_tx_rst;
+    wire         usb_rst    = dut.usb_rst;
+`endif
     wire         encoder_trigger, top_of_form;
     wire [2:0]   status_led;
     wire [1:0]   hyperram_phy_cs_n;
@@ -545,10 +554,10 @@ module tb_top;
 `ifdef NETLIST
     // Take the link sides' holds, which assert with their resets, because synthesis
     // keeps no net of either link reset's name
-    wire [6:0] domain_rst = {dut.usb_rst, dut.domain_hold[5:4], eth_rx_rst, eth_tx_rst, hyperram_rst,
+    wire [6:0] domain_rst = {usb_rst, dut.domain_hold[5:4], eth_rx_rst, eth_tx_rst, hyperram_rst,
                              dut.core_rst};
 `else
-    wire [6:0] domain_rst = {dut.usb_rst, dut.link_right_rst, dut.link_left_rst, eth_rx_rst, eth_tx_rst,
+    wire [6:0] domain_rst = {usb_rst, dut.link_right_rst, dut.link_left_rst, eth_rx_rst, eth_tx_rst,
                              hyperram_rst, dut.core_rst};
 `endif
     realtime release_time [7];
@@ -823,7 +832,7 @@ module tb_top;
     bit usb_reset_check = 1'b0;
     bit usb_reset_done  = 1'b0;
 
-    always @(posedge dut.usb_rst) begin
+    always @(posedge usb_rst) begin
         if (powered && usb_reset_check) begin
             byte unsigned frame [$];
             byte unsigned status;
@@ -994,6 +1003,8 @@ module tb_top;
         #(50000.0);
     endtask
 
+    int       expect_latency = 0;
+
 `ifdef RTL_HIERARCHY
     // ------------------------------------------------------------------
     // Corrupt report margin
@@ -1014,7 +1025,6 @@ module tb_top;
     logic [15:0] spoil_page_q = 16'd0;
     longint   spoil_from = -1;
     longint   handover_from = -1;
-    int       expect_latency = 0;
     longint   spoil_latency = -1;
     longint   handover_latency = -1;
     longint   margin_least = -1;
