@@ -200,6 +200,99 @@ most for this release are the following.
   capture margin, rest on assumed figures until a board is at hand (Interface timing
   budgets).
 
+Changes after the release
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commits after 84d4040 on the main line are not part of release 2.0. They hold the
+work planned for release 2.1 (the HyperRAM read end, the read cost at R = 11, the
+model's refusal order, STATUS bit 5, the token decoder's CRC cancel and the host
+software) and the mends of eight faults that top-level simulations at the pins found
+on commit f9b8c47. The README lists every commit. Release 2.1 has not been made,
+because a review of the changed reset plan found five faults that are not yet fixed.
+
+Faults of release 2.0 mended on the main line
+""""""""""""""""""""""""""""""""""""""""""""""
+
+Each of these is present in release 2.0 and is mended in commit 2232eb7 (design
+review rows TR-1 to TR-8).
+
+- A spoil from outside the fetcher (a lane's corrupt report or a lost array) that
+  lands just as the router ends a band hangs the engine: the page never ends and the
+  next page prints blank. Only a core reset recovers.
+- A lane's corrupt report made while a merge unit still holds the previous band's end
+  marker spoils the page from that earlier band, whose good lines go out blank.
+- A failed read of a mask chunk gives reason 2 with a corrupt report instead of reason
+  3 without one, and a segment longer than 1,018 words beside its mask gives code 8
+  and reason 2 instead of code 7 and reason 1.
+- A page whose bands have all been merged (admitted and waiting, or printing) is not
+  spoiled when the start-up finds the HyperRAM array lost, and prints from the lost
+  array.
+- BAND_READS, BAND_BYTES and BAND_LANE_CYCLES read 0 after a reason-4 spoil of a band
+  that has bands after it.
+- HYPERRAM_STATUS bit 2 (doubled latency seen) is never read as set.
+- Print enable written while the press holds top-of-form high starts the page on the
+  next trigger without a rising edge, out of register and without a flag.
+- A reset of one domain (hyperram, eth_rx, eth_tx, usb or core) clears registers of
+  the FIFOs and pulse synchronizers on the other side between that side's clock
+  edges. Depending on the routed delays, downloads or all HyperRAM traffic can stop
+  until a core reset. Since 2232eb7 each domain reset is preceded by a closing request
+  160 ns ahead, and every register is reset from its own domain only (Clocks and
+  resets, Reset domain check).
+
+Full run of commit 2232eb7
+""""""""""""""""""""""""""
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Commit
+     - 2232eb70333ddfc6e692d4d440b80dabde7a615d (not a release)
+   * - Committed seed
+     - 1, as for release 2.0
+   * - Bitstream
+     - ``build/flow/rme_top.bit`` of seed 1, 2,252,245 bytes, SHA-256
+       c60015d357c1b33d3ac5e05e078db72d4222b4bb30f6ece23db85b3d9a40ce87
+   * - ``.ci/run`` with an empty HOME
+     - PASS in 15 min 36 s beside ``make full``: 66 of the 68 short top-level
+       scenarios pass, with ``ten_reports`` and ``drift_lane`` reported as MISS (the
+       listed known misses), and each of the 12 planted bugs of that commit caught
+   * - ``make full``, place and route
+     - PASS: seeds 1 to 4 met every clock with no hold violation and the 30 crossings
+       within their bounds, the core clock at 59.80 to 64.28 MHz against 50 MHz,
+       nextpnr in 33 to 61 min a seed; 73,593 slice logic cells placed (88.0%)
+   * - ``make full``, full-size cases
+     - PASS: dense, paint_order, masked256, mask_edges, spot_dense, spot_edges,
+       spot_masked256_4to1 and full_pause_dense each sent every line equal to the
+       model, and every band met its finish figure (smallest margins 19,341, 1,712,
+       5,590, 3,008, 23,937, 3,146, 5,846 and 19,096 cycles). full_pause_dense
+       downloaded 72.1 MB/s of object data against the 66.5 MB/s floor
+   * - ``make coverage``
+     - PASS, 97.7% of 6,215 RTL lines covered
+   * - ``make netlist-smoke``
+     - FAIL in the testbench build (net names the netlist no longer keeps); with the
+       testbench mended in b8b777c, ``clean`` passed on the synthesized
+       ``rme_prototype`` of 2232eb7 with every line equal to the model
+   * - ``make model``
+     - PASS, 11 of 11 runs, the variants failing as they must
+
+The run record is Full run of commit 2232eb7. The pins, I/O standards and clock
+constraints are still those of release 1.1.
+
+Open faults of the main line
+""""""""""""""""""""""""""""
+
+A review of the changed reset plan found the faults of rows RC-1 to RC-5, which are
+not fixed. RC-1 is major and is present in release 2.0 too: a board reset or a loss of
+lock of the upper-left PLL stops the HyperRAM divider before the gearing has driven
+CS# high, so CS# can stay low for the whole reset, the device cannot refresh, and no
+device reset is reported. The others are minor: a pulse that a late-resolving
+destination reset can lose (RC-2), the lost-array report that a core reset can drop
+(RC-3), event counters read across an eth_rx or eth_tx reset (RC-4), and a trace arm
+and force that arrive together (RC-5).
+
 Release 1.1
 -----------
 

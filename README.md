@@ -66,7 +66,7 @@ the release notes. The run holds the band store's 64 block RAMs at the locations
 
 | Target | What it does | Time |
 |---|---|---|
-| `make full` | The full-size cases (dense, paint_order, masked256, mask_edges, spot_dense, spot_edges and spot_masked256_4to1) and the object stream under the whole dense page in the top-level testbench (eight runs, five at a time on a profile-guided simulator), beside place and route on seeds 1 to 4 with timing, crossing and placement reports, outside CI | 1 h 25 min for the cases of the release run, spot_masked256_4to1 added since (34 min alone on the plain simulator); 29 to 35 min a seed, against a 4-hour limit (release run with `FULL_JOBS=7`, 11 cores) |
+| `make full` | The full-size cases (dense, paint_order, masked256, mask_edges, spot_dense, spot_edges and spot_masked256_4to1) and the object stream under the whole dense page in the top-level testbench (eight runs, five at a time on a profile-guided simulator), beside place and route on seeds 1 to 4 with timing, crossing and placement reports, outside CI | 2 h 0 min with all eight runs at once (`FULL_JOBS=8`) and 33 to 61 min a seed on a shared machine (full run of 2232eb7); 1 h 25 min for the seven runs of the release 2.0 run and 29 to 35 min a seed (`FULL_JOBS=7`, 11 cores); 4-hour limit a seed |
 | `make model` | Both Murphi models and their variants with rumur, outside CI | 4 min |
 | `make coverage` | Every unit testbench and the short top-level scenarios with Verilator line coverage, against 90%, outside CI | 35 min on 2 cores |
 | `make netlist-smoke` | The top-level `clean` scenario on the synthesized `rme_prototype`, outside CI | 19 min |
@@ -81,37 +81,41 @@ the release notes. The run holds the band store's 64 block RAMs at the locations
 
 ## Status
 
-Figures are those of the release run of 84d4040 unless the row names another commit.
+Each row names the commit and run its figures come from: the release run of 84d4040
+(release 2.0), or the full run of 2232eb7, the main line's RTL since the mends of
+the faults found on f9b8c47, which is not a release.
 The out-of-context figures of each unit are in the records under `runs/`.
 
 | Target of the requirements | Status | Figure | Commit, record |
 |---|---|---|---|
-| About 50,000 LUTs | not met | 72,457 slice logic cells (86.6%), 52,286 LUT4, 6,336 CCU2C, 36,948 FF, 628 DPR16X4, 140 DP16KD; placed cells by unit on seed 1: scheduler 14,456 against 3,000, band store and sequencer 8,049 against 1,800, decoder lanes 23,699 against 20,800, MAC with the download engine 5,543 against 3,000, merge units 12,828 against 11,200 | 84d4040, counted by the script of 69bf228, `doc/utilisation.rst` |
-| Spot-color knockout groups, line for line | met | ten spot scenarios in CI (three refusals, `spot_last`, `spot_bank_reuse`, `spot_corrupt`, `spot_masked256_worst`, `spot_mixed` and two resets) all passed; full-size `spot_dense` at 7,375 lines a second passed with every line equal to the model and a smallest finish margin of 23,577 cycles over 1,024 of 1,024 bands, and `spot_edges` passed with 2,945 cycles over 128 of 128 bands (`spot_edges` also passed at full size on cf51b98); every release 1.1 case expands byte for byte as in 929aae4 (`release_identity`, in CI) | 84d4040, `runs/release_run_84d4040.rst`; cf51b98 |
+| About 50,000 LUTs | not met | 73,593 slice logic cells (88.0%), 52,854 LUT4, 6,552 CCU2C, 37,321 FF, 628 DPR16X4, 140 DP16KD; placed cells by unit on seed 1: scheduler 14,968 against 3,000, band store and sequencer 8,209 against 1,800, decoder lanes 23,550 against 20,800, MAC with the download engine 5,721 against 3,000, merge units 12,790 against 11,200 (72,457 on release 2.0) | 2232eb7, full run, `doc/utilisation.rst` |
+| Spot-color knockout groups, line for line | met | ten spot scenarios in CI (three refusals, `spot_last`, `spot_bank_reuse`, `spot_corrupt`, `spot_masked256_worst`, `spot_mixed` and two resets) all passed; full-size `spot_dense` at 7,375 lines a second passed with every line equal to the model and a smallest finish margin of 23,937 cycles over 1,024 of 1,024 bands, `spot_edges` with 3,146 cycles over 128 of 128 bands and `spot_masked256_4to1` with 5,846 cycles over 256 of 256 bands (2232eb7; 23,577 and 2,945 on 84d4040); every release 1.1 case expands byte for byte as in 929aae4 (`release_identity`, in CI) | 2232eb7, `runs/full_run_2232eb7.rst`; 84d4040, `runs/release_run_84d4040.rst` |
 | Spot-color change under a tenth more logic (at most 7,208 cells over 72,082) | met | 72,457 placed logic cells, 375 more than the 72,082 of 929aae4, the routing levers included; out of context the change added 150 logic cells to the scheduler and 46 to each decoder lane, and the levers gave 72,160 cells on 93878f9 | 84d4040, `doc/utilisation.rst`; `runs/scheduler_groups_ooc.rst`, `runs/decoder_ooc.md`, `runs/routing_levers_93878f9.rst` |
-| Core at 50 MHz, every interface at full rate | met on all four seeds | core 65.11, 63.33, 63.80 and 66.48 MHz (50); hyperram 143.95 to 155.42 (100); link_left 137.65 to 152.11 and link_right 125.49 to 135.98 (100); eth_tx 162.05 to 182.48 and eth_rx 147.47 to 171.26 (125); usb 123.95 to 134.48 (60); 0 hold violations; 30 crossings within bounds on each seed | 84d4040, `runs/release_run_84d4040.rst` |
-| Routing on every seed within the flow's 4-hour limit | met | seeds 1 to 4 routed in 29, 29, 31 and 35 min with the band RAMs held, and the committed seed 1 was packed; the levers' run on 93878f9 routed seeds 1 to 4 in 27, 39, 26 and 40 min, where 929aae4 took 33 min to 1 h 44 min | 84d4040, `runs/release_run_84d4040.rst`; 93878f9, `runs/routing_levers_93878f9.rst` |
-| 7,375 lines a second with four layers over every pixel, line for line | met | dense, paint_order, masked256 and mask_edges match every line, every band measured against its own figure and within it (smallest margins 18,968, 1,530, 4,709 and 2,819 cycles) | 84d4040, `runs/release_run_84d4040.rst` |
-| Each line within one line period | met | at most 14.19 us prototype (limit 135.59), 14.064 us silicon (limit 16.95) over every line of the seven full-size runs | 84d4040 |
+| Core at 50 MHz, every interface at full rate | met on all four seeds | core 62.45, 64.28, 59.80 and 61.46 MHz (50); hyperram 133.90 to 140.67 (100); link_left 138.29 to 143.82 and link_right 125.61 to 143.74 (100); eth_tx 148.06 to 172.00 and eth_rx 148.32 to 161.34 (125); usb 129.45 to 141.42 (60); 0 hold violations; 30 crossings within bounds on each seed | 2232eb7, `runs/full_run_2232eb7.rst` |
+| Routing on every seed within the flow's 4-hour limit | met | seeds 1 to 4 in 61, 33, 40 and 42 min of nextpnr with the band RAMs held on a shared machine, and the committed seed 1 was packed; release 2.0 took 29 to 35 min | 2232eb7, `runs/full_run_2232eb7.rst`; 84d4040 |
+| 7,375 lines a second with four layers over every pixel, line for line | met | dense, paint_order, masked256 and mask_edges match every line, every band measured against its own figure and within it (smallest margins 19,341, 1,712, 5,590 and 3,008 cycles) | 2232eb7, `runs/full_run_2232eb7.rst` |
+| Each line within one line period | met | at most 14.19 us prototype (limit 135.59), 14.064 us silicon (limit 16.95) over every line of the eight full-size runs | 2232eb7 |
 | Downloads at the wire rate when idle | met | 115.8 MB/s of object data, 98.5% of the wire's 117.52 MB/s for the stream (`idle_stream`, in CI) | 84d4040 |
-| Downloads beside a printing page | floor met | 85.0 MB/s under dense's first 64 lines (`medium_pause_dense`, in CI) and 72.9 MB/s under the whole page (`full_pause_dense`) against the derived 66.5 MB/s floor, the bursts at a long wait's end completing within 270 of 280 cycles | 84d4040, `runs/long_wait_bound.rst` |
-| Corrupt tiles flagged, memory stalls, dropped frames, resets mid-page, dropped triggers | met except `ten_reports` | 53 of the 54 top-level scenarios pass in CI, with `ten_reports` the one listed known miss | 84d4040 |
+| Downloads beside a printing page | floor met | 84.1 MB/s under dense's first 64 lines (`medium_pause_dense`, in CI) and 72.1 MB/s under the whole page (`full_pause_dense`) against the derived 66.5 MB/s floor | 2232eb7; the long-wait bound in `runs/long_wait_bound.rst` (84d4040) |
+| Corrupt tiles flagged, memory stalls, dropped frames, resets mid-page, dropped triggers | met except the listed misses | 66 of the 68 top-level scenarios pass in CI, with `ten_reports` and `drift_lane` the listed known misses; the faults found on f9b8c47 mended, each with a test that failed there (review rows TR-1 to TR-8); five faults of the reset plan open (RC-1 to RC-5) | 2232eb7 |
 | Lost PHY clock or link mid-page | met | RXC lost for 30 us and 2 ms and the PHY link lost mid-page, the page finished from the cache (`rxc_short`, `rxc_long`, `link_lost`, in CI), all three passed | 84d4040 |
 | HyperRAM capture over drift | met in simulation | drift_hop, drift_swing and drift_lane in CI (at most 1,362 clocks held in a band against 2,374); 400 ps across the budget pages with one slot hop each (1,246 to 1,327 clocks held) on 2ea6ae7, before the arbiter's second write | 84d4040; 2ea6ae7, `runs/toptb_drift.rst` |
-| Protocol models | met | 11 of 11 runs passed in 4 min 7 s, the variants without the RR-3 rule and with an object end in the window failing as they must | 84d4040, `doc/protocol_models.rst` |
-| Every port with its pin and I/O standard | met | the LPF of release 1.1, unchanged (`git diff 929aae4 84d4040 -- fpga/rme_top.lpf` is empty); the pin plan generated from it and compared in `make pins`, which passes on 84d4040 | 84d4040, `doc/pin_plan.rst` |
-| 90% line coverage | met | 97.5% of 6,112 RTL lines over every unit testbench and the 54 short top-level scenarios | 84d4040 |
-| Smoke test on the netlist | met | `clean` on the synthesized `rme_prototype` passed, every line matched | 84d4040 |
+| Protocol models | met | 11 of 11 runs passed, the variants without the RR-3 rule and with an object end in the window failing as they must | 2232eb7, `doc/protocol_models.rst` |
+| Every port with its pin and I/O standard | met | the LPF of release 1.1, unchanged (`git diff 929aae4 2232eb7 -- fpga/rme_top.lpf` is empty); the pin plan generated from it and compared in `make pins`, which passes on 2232eb7 | 2232eb7, `doc/pin_plan.rst` |
+| 90% line coverage | met | 97.7% of 6,215 RTL lines over every unit testbench and the 68 short top-level scenarios | 2232eb7 |
+| Smoke test on the netlist | met | `clean` on the synthesized `rme_prototype` of 2232eb7 passed, every line matched, with the testbench mended after the run (b8b777c), because the netlist no longer keeps three reset net names the testbench read | 2232eb7, `runs/full_run_2232eb7.rst` |
 | No unknown control output after reset (Icarus) | met | power-up, nine register accesses, a 64-byte download and a link_left reset with no control pin or handshake unknown (in CI), passed; after the release the run also prints the short case's page on both link sides against the model and resets the core (7e18da3, `tb/xprop/README.rst`) | 84d4040, `runs/four_state.rst` |
 | Host software against the RTL (register bus, downloads, print jobs, trace capture) | met in co-simulation | 65 unit tests; 6 of 6 co-simulation runs (`short` twice and `back_to_back`, a register time-out answered late, a core reset mid-page, a trace of 8,192 samples equal to the testbench's probe record, `budget_over` and `starved_lane` through `rme-host`) in 3 min 47 s; both planted faults caught; the FT232H and raw socket transports not run on a board | d0ecaca, `doc/host_tests.rst` |
-| CI near twenty minutes | met | `.ci/run` on a clean checkout with an empty HOME passed in 12 min 22 s, starting at a load of 9.3 | 84d4040 |
+| CI near twenty minutes | met | `.ci/run` on a clean checkout with an empty HOME passed in 15 min 36 s beside `make full`, at a load of about 16 | 2232eb7 |
 
 ## Known issues
 
 ### Targets not met
 
-- **Area.** The design fills 86.6% of
-  the slice logic cells against the estimate of about 50,000 LUTs, and the aim of 78%
+- **Area.** The design fills 88.0% of the slice logic cells on 2232eb7 (86.6% on
+  release 2.0) against the estimate of about 50,000 LUTs. The mends after f9b8c47
+  added 1,158 cells, 707 of them in the reset handshake of the clock crossings and the
+  counting pulse synchronizers (Utilisation). The aim of 78%
   (about 65,200 cells) for the spot-color change stays missed. Three reductions were
   made and recorded, each worth under 500 cells: the merge pipeline's join test
   (`runs/merge_area.rst`), the finish monitor (`runs/scheduler_area.rst`) and the line
@@ -120,6 +124,12 @@ The out-of-context figures of each unit are in the records under `runs/`.
   band store's selection around its 64 RAMs, which is already near its floor with one
   RAM per color line. One merge pipeline per band line for all four colors would cut
   the merge units but changes their ports, so it needs an architecture review first.
+- **eth_rx out of context.** The MAC alone reached 163.77 MHz on seed 2 of four
+  against the aim of 167 MHz, a third above its 125 MHz clock, through the receive
+  FIFO's closing term on the write pointer's carry chain; the other seeds reached
+  175 to 181 MHz and the whole design met 125 MHz on every seed
+  (`runs/reset_crossing_ooc.rst`). Only one attempt has been made; the path was not
+  shortened, because that needs its own full run.
 - **Known misses in CI.** `ten_reports` in `make -C tb/top ci`: the top level raises
   at most eight of the spoil unit's ten sources in one clock, because a HyperRAM read
   error reaches the spoil unit only through the fetcher, which has finished the band's
@@ -327,23 +337,24 @@ RC-1 to RC-5, under Known issues), so release 2.1 has not been made.
 A full run of commit 2232eb7, which has every RTL change above, was made from clean
 clones on a machine shared with other work (load 6 to 17): `.ci/run` with an empty
 HOME beside `make full FULL_JOBS=8`, then `make coverage`, `make netlist-smoke` and
-`make model`. Every part of it passed:
+`make model`. Every part passed except the netlist smoke test, whose testbench did
+not build on the netlist and passed once mended:
 
 | Figure | 2232eb7 | 14ef373 | Release 2.0 (84d4040) |
 |---|---|---|---|
 | Seeds 1 to 4, core MHz (50) | 62.45, 64.28, 59.80, 61.46 | 64.98, 60.62, 63.96, 63.77 | 65.11, 63.33, 63.80, 66.48 |
 | Every clock and hold met, 30 crossings bounded | yes, on all four seeds | yes, on all four seeds | yes |
 | nextpnr wall time per seed | 61, 33, 40 and 42 min | 45, 47, 68 and 51 min | 29, 29, 31 and 35 min |
-| Smallest finish margin: dense, paint_order, masked256, mask_edges, spot_dense, spot_edges, spot_masked256_4to1, pause_dense | @@MARGINS@@ (every line equal to the model) | 19,352, 1,712, 5,628, 3,018, 23,951, 3,145, not run, 19,114 | 18,968, 1,530, 4,709, 2,819, 23,577, 2,945, not run, 18,757 |
-| Downloads under the whole dense page | @@RATE@@ MB/s (floor 66.5) | 72.1 MB/s | 72.9 MB/s |
-| Each line within one line period | @@LINES@@ | at most 14.19 us (limit 135.59), 14.064 us silicon (limit 16.95) | the same |
+| Smallest finish margin: dense, paint_order, masked256, mask_edges, spot_dense, spot_edges, spot_masked256_4to1, pause_dense | 19,341, 1,712, 5,590, 3,008, 23,937, 3,146, 5,846, 19,096 (every line equal to the model) | 19,352, 1,712, 5,628, 3,018, 23,951, 3,145, not run, 19,114 | 18,968, 1,530, 4,709, 2,819, 23,577, 2,945, not run, 18,757 |
+| Downloads under the whole dense page | 72.1 MB/s (floor 66.5) | 72.1 MB/s | 72.9 MB/s |
+| Each line within one line period | at most 14.19 us (limit 135.59), 14.064 us silicon (limit 16.95) | at most 14.19 us (limit 135.59), 14.064 us silicon (limit 16.95) | the same |
 | Slice logic cells placed, seed 1 | 73,593 (88.0%) | 72,435 (86.6%) | 72,457 (86.6%) |
 | Bitstream | 2,252,245 bytes, packed | 2,252,245 bytes | 2,252,245 bytes |
 | `.ci/run`, empty HOME | passed in 15 min 36 s beside `make full` (68 top-level scenarios, `ten_reports` and `drift_lane` the listed misses) | not run | 12 min 22 s |
-| `make coverage` | @@COVERAGE@@ | not run | 97.5% of 6,112 lines |
-| `make netlist-smoke`, `make model` | @@SMOKE@@ | not run | passed, 11 of 11 |
+| `make coverage` | 97.7% of 6,215 lines, in 51 min 54 s | not run | 97.5% of 6,112 lines |
+| `make netlist-smoke`, `make model` | the smoke test's testbench did not build on the netlist, and with it mended (b8b777c) `clean` passed on the netlist of 2232eb7; model 11 of 11 passed | not run | passed, 11 of 11 |
 
-`make full` passed in @@FULLTIME@@ (record `runs/full_run_2232eb7.rst`, placement
+`make full` passed in 2 h 0 min (record `runs/full_run_2232eb7.rst`, placement
 `runs/full_run_2232eb7_seed1.png`). The hand-off documents (clock and reset plan,
 timing budgets, pin plan, floorplan, utilisation) give this run's figures beside
 those of release 2.0. Out of context the MAC's eth_rx clock reached 163.77 MHz on
