@@ -330,7 +330,8 @@ reset cleared another domain's registers between their clock edges. The RTL chan
 in the HyperRAM sequencer (b8c7b15), the admission clock budget (9b142e4), the token
 decoder's CRC cancel (84c2679), STATUS bit 5 (38a0a40) and the mends (4b19736 to
 621bb38, listed below). The flow, the LPF and the clock constraints are those of
-release 2.0 (`git diff 929aae4 -- fpga/rme_top.lpf` is empty). A review of the
+release 2.0 (`git diff 929aae4 -- fpga/rme_top.lpf` is empty), with the band RAMs
+held and both routing levers, so no earlier layout fix was dropped. A review of the
 changed reset plan found five faults that are not fixed yet, one of them major (rows
 RC-1 to RC-5, under Known issues), so release 2.1 has not been made.
 
