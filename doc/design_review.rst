@@ -55,6 +55,9 @@ up, and the level handshake of the link FIFO with both sides reset together. Non
 of RC-1 to RC-5 is fixed yet. RC-1 was there before the change too, because the
 divider reset and the hyperram hold rose in the same ref clock.
 
+Row TR-9 comes from top-level simulations of commit fe57c6d driven only at the pins
+of ``rme_top``.
+
 The model unit tests are run by ctest (``make model-test``), and the Murphi models
 and their variants by ``make model`` (outside CI). Every unit testbench named below
 runs in CI through ``make unit-tests``, and the top-level scenarios through
@@ -1335,3 +1338,18 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
      - Not covered. The trace capture testbench (``make -C tb/host test``) and
        ``make -C tb/lib pulse_sync`` test one synchronizer at a time, and no test
        writes arm and force during a core reset.
+   * - TR-9
+     - A band's budget entry gives more placements than cross the band, and a
+       placement starts in a later band. The walker takes the entry's count less the
+       continuing placements as the number of records that start in the band, reads
+       the next band's first record and finds that it starts in another band. The
+       fetcher spoils the page with reason 4 and goes on with band end words without
+       a band status for the spoiled band, so BAND_READS, BAND_BYTES and
+       BAND_LANE_CYCLES keep the figures of the band before, although the Spoil
+       conditions table reports them for reason 4.
+     - minor
+     - Fixed. When the walker finds the difference, the fetcher gives a band status
+       for the spoiled band with the bursts and bytes of the walker's reads for it
+       and a busiest lane of 0 cycles, because none of its placements has been
+       placed. The BAND_READS row of the core registers states these figures.
+     - Test to come.

@@ -551,9 +551,15 @@ time. All core registers return to their reset values on a core reset.
      - BAND_READS
      - RO
      - 0
-     - HyperRAM bursts counted in the last band fetched. The bands that the fetcher
-       ends with band end words alone after a spoil leave the four band registers
-       unchanged.
+     - HyperRAM bursts counted in the last band fetched. After a reason-4 spoil the
+       four band registers hold the spoiled band's figures. When the walker finds the
+       difference, in a placement record read for the band that starts in another
+       band, the band is read no further and the registers hold what was counted up
+       to that point. That is the bursts and bytes of the walker's reads for the band
+       (its budget entry and every record read, counted as for a band read in full)
+       and 0 busiest lane cycles, because none of the band's placements has been
+       placed. The bands that the fetcher ends with band end words alone after a
+       spoil leave the four band registers unchanged.
    * - 0x0214
      - BAND_BYTES
      - RO

@@ -507,7 +507,9 @@ pages).
      - A band's counted reads, bytes, lane cycles or placements differ from its
        budget entry
      - As for reason 1
-     - BAND_READS, BAND_BYTES, BAND_LANE_CYCLES
+     - BAND_READS, BAND_BYTES and BAND_LANE_CYCLES with the spoiled band's figures,
+       which are those of the walker's reads alone when the walker finds the
+       difference (Ports, registers and ordering, section Register bus)
    * - 5
      - The band's budget entry gives more placements than the walker can hold
        (256). A band with more placements than its entry gives gets reason 4.

@@ -81,7 +81,7 @@ REGISTERS = {
         Field(31, 16, 'page'),
     )),
     'BAND_READS': Register('BAND_READS', 0x0210, 'RO', 0x00000000, (
-        Field(31, 0, 'HyperRAM bursts counted in the last band fetched. The bands that the fetcher ends with band end words alone after a spoil leave the four band registers unchanged'),
+        Field(31, 0, "HyperRAM bursts counted in the last band fetched. After a reason-4 spoil the four band registers hold the spoiled band's figures. When the walker finds the difference, in a placement record read for the band that starts in another band, the band is read no further and the registers hold what was counted up to that point. That is the bursts and bytes of the walker's reads for the band (its budget entry and every record read, counted as for a band read in full) and 0 busiest lane cycles, because none of the band's placements has been placed. The bands that the fetcher ends with band end words alone after a spoil leave the four band registers unchanged"),
     )),
     'BAND_BYTES': Register('BAND_BYTES', 0x0214, 'RO', 0x00000000, (
         Field(31, 0, 'HyperRAM bytes of that band'),

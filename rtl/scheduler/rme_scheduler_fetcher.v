@@ -349,6 +349,22 @@ module rme_scheduler_fetcher (
                             spoil_request_reason <= walk_fault_error ? REASON_MEMORY :
                                                     walk_fault_limit ? REASON_LIMIT : REASON_BUDGET;
                             fetch_state          <= F_ABORT;
+
+                            // Report the band's figures so far on a budget difference, because
+                            // the band then ends with band end words alone. None of its
+                            // placements has been placed.
+                            if (!walk_fault_error && !walk_fault_limit) begin
+                                band_status_valid   <= 1'b1;
+                                band_status_page    <= number;
+                                band_status_band    <= band;
+                                band_status_reads   <= count_reads + {24'd0, walk_reads};
+                                band_status_bytes   <= count_bytes + {16'd0, walk_bytes};
+                                band_status_lane    <= 24'd0;
+                                band_status_places  <= walk_entries;
+                                band_status_wait    <= count_wait;
+                                band_status_cycles  <= count_cycles;
+                                band_status_spoiled <= 1'b1;
+                            end
                         end else begin
                             plan_start  <= 1'b1;
                             fetch_state <= F_PLAN;
