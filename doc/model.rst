@@ -390,6 +390,21 @@ exits non-zero with a ``FAIL`` line when any check fails.
        from line 8 for a budget difference. The generator checks that outcome and
        writes the figures counted in band 1 into ``summary.txt``
        (``counted band 1: R reads, B bytes, busiest lane L cycles``).
+   * - ``budget_places_more``, ``budget_places_fewer``
+     - 24
+     - Seven placements of three objects (512 x 12, 96 x 5 and 1,024 x 20 pixels) at
+       positions drawn from the seed, at least one continuing into band 1, one
+       starting in it and one starting in band 2. Band 1's budget entry gives one
+       placement more or one fewer than cross the band (table CRC updated), so the
+       page is spoiled from line 8 for a budget difference. ``summary.txt`` gives
+       band 0's figures (``band 0 read in full: ...``) and the figures counted in
+       band 1 up to the point where the difference is found (``counted band 1:
+       ...``). With one placement more, the walker reads the records that the entry
+       says start in band 1, the last of which starts in band 2, and the band is
+       spoiled before it is fetched, so the count is the walker's two reads (the
+       budget entry and the records) and no lane cycles. With one fewer, the walker
+       leaves out the band's last starting record, and the count is that of the band
+       fetched without it.
 
 .. list-table:: Short spot cases for the top-level testbench
    :header-rows: 1

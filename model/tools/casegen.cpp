@@ -298,6 +298,16 @@ int generate(const casegen::Spec& request, const std::string& folder)
                     << counted.bytes << " bytes, busiest lane " << counted.lane_cycles << " cycles\n";
         }
 
+        // the same up to the point where a placement count difference is found, after
+        // the figures of the band before it
+        if (test.counted_band > 0 && result.measured.size() >= size_t(test.counted_band)) {
+            const BandFigures& before = result.measured[size_t(test.counted_band - 1)];
+            summary << "  band " << test.counted_band - 1 << " read in full: " << before.reads << " reads, " << before.bytes
+                    << " bytes, busiest lane " << before.lane_cycles << " cycles\n";
+            summary << "  counted band " << test.counted_band << ": " << test.counted.reads << " reads, "
+                    << test.counted.bytes << " bytes, busiest lane " << test.counted.lane_cycles << " cycles\n";
+        }
+
         // check the outcome the kind was built for
         std::string problem;
         bool late = page.note.find("without the figure") != std::string::npos ||
@@ -311,6 +321,8 @@ int generate(const casegen::Spec& request, const std::string& folder)
             problem = casegen::refuse_order_problem(page, result);
         } else if (spec.kind == "budget_reads") {
             problem = casegen::budget_reads_problem(result);
+        } else if (spec.kind == "budget_places_more" || spec.kind == "budget_places_fewer") {
+            problem = casegen::budget_places_problem(test, result);
         } else if (spec.kind == "last_band" && page.note.rfind("corrupt", 0) == 0) {
             problem = casegen::last_band_problem(result);
         } else if (spec.kind.rfind("spot_", 0) == 0) {

@@ -1888,6 +1888,94 @@ void make_budget_reads(Builder& builder, Case& out, const Spec& spec)
                      " budget entry reads raised by one (table CRC-32 updated)";
 }
 
+// Seven placements of three objects at positions drawn from the seed, at least one
+// continuing into band 1, one starting in it and one starting in band 2. Band 1's
+// budget entry then gives one placement more or one fewer than cross the band.
+void make_budget_places(Builder& builder, Case& out, const Spec& spec, bool more)
+{
+    int lines = round_up_lines(spec.lines);
+    if (lines != 3 * band_lines)
+        throw std::invalid_argument("budget_places needs a page of three bands");
+    const int widths[] = {512, 96, 1024};
+    const int heights[] = {12, 5, 20};
+    std::vector<uint16_t> objects;
+    for (int i = 0; i < 3; i++)
+        objects.push_back(builder.add_object(
+            make_raster(widths[i], heights[i], Content::structured, spec.seed * 4 + uint64_t(i))));
+
+    // draw until the bands hold the placements the difference needs
+    Random random(spec.seed * 131 + 7);
+    std::vector<Placement> placements;
+    std::vector<int> kinds;
+    for (int attempt = 0;; attempt++) {
+        if (attempt == 10000)
+            throw std::logic_error("budget_places: no placement set found");
+        placements.clear();
+        kinds.clear();
+        int continuing = 0, starting = 0, later = 0;
+        for (int i = 0; i < 7; i++) {
+            int kind = random.uniform(0, 2);
+            int x = random.uniform(0, page_width - widths[kind]);
+            int y = random.uniform(0, lines - heights[kind]);
+            placements.push_back(placement(objects[kind], x, y, MergeMode::knockout, 0xF, uint16_t(i)));
+            kinds.push_back(kind);
+            int first = y / band_lines, last = (y + heights[kind] - 1) / band_lines;
+            continuing += first < budget_places_band && last >= budget_places_band;
+            starting += first == budget_places_band;
+            later += first > budget_places_band;
+        }
+        if (continuing && starting && later)
+            break;
+    }
+    CasePage& page = builder.add_page(lines, placements,
+                                      std::string("band 1 budget entry one placement ") + (more ? "over" : "under") +
+                                          " its count");
+    require_within_budgets(page);
+
+    // the records the walker reads in the band: those the entry says start there
+    uint32_t continuing = 0, starting = 0;
+    int last_starting = -1;
+    for (size_t index = 0; index < page.build.list_to_input.size(); index++) {
+        const Placement& p = placements[size_t(page.build.list_to_input[index])];
+        int kind = kinds[size_t(page.build.list_to_input[index])];
+        int first = p.y / band_lines, last = (p.y + heights[kind] - 1) / band_lines;
+        continuing += first < budget_places_band && last >= budget_places_band;
+        if (first == budget_places_band) {
+            starting++;
+            last_starting = page.build.list_to_input[index];
+        }
+    }
+    out.counted_band = budget_places_band;
+    if (more) {
+        // The walker reads one record more, which starts in band 2, so the difference is
+        // found before the band is fetched and the count holds the walker's reads alone
+        uint32_t records = (starting + 1) * placement_record_bytes;
+        out.counted = BandFigures{};
+        out.counted.reads = read_bursts(budget_entry_bytes) + read_bursts(records);
+        out.counted.bytes = budget_entry_bytes + records;
+        out.counted.placements = continuing + starting + 1;
+    } else {
+        // The walker leaves out the band's last starting record, and the band is fetched
+        // without it before the counts are compared
+        std::vector<Placement> fewer;
+        for (size_t i = 0; i < placements.size(); i++)
+            if (int(i) != last_starting)
+                fewer.push_back(placements[i]);
+        out.counted = builder.try_page(page.build.header.page_number, lines, fewer).figures[budget_places_band];
+    }
+
+    // move word 3 of the band's entry by one placement and rewrite the table's CRC-32
+    std::vector<uint8_t>& bytes = page.build.bytes;
+    int bands = lines / band_lines;
+    uint32_t table = page_word(bytes, 12);
+    uint32_t entry = table + uint32_t(budget_entry_bytes) * uint32_t(budget_places_band) + 12;
+    set_page_word(bytes, entry, more ? page_word(bytes, entry) + 1 : page_word(bytes, entry) - 1);
+    uint32_t table_bytes = uint32_t(budget_entry_bytes) * uint32_t(bands);
+    set_page_word(bytes, table + table_bytes, crc32(&bytes[table], table_bytes));
+    out.corruption = "band " + std::to_string(budget_places_band) + " budget entry placements " +
+                     (more ? "raised" : "lowered") + " by one (table CRC-32 updated)";
+}
+
 // Group table of the masked spot cases. A placement enables one color, and each group
 // it may name clears the other three: group 1 holds every color, group 2 every color
 // but 3 and group 3 every color but 0.
@@ -2122,6 +2210,26 @@ std::string budget_reads_problem(const PageResult& result)
     return "";
 }
 
+std::string budget_places_problem(const Case& test, const PageResult& result)
+{
+    const int first_line = budget_places_band * band_lines;
+    if (result.admission != Admission::admitted)
+        return "page not admitted";
+    if (!result.spoiled || result.spoil_line != first_line || result.cause != SpoilCause::budget_difference ||
+        result.budget_difference_band != budget_places_band)
+        return "expected a budget difference spoil from line " + std::to_string(first_line);
+    if (result.measured.size() <= size_t(budget_places_band))
+        return "band " + std::to_string(budget_places_band) + " not counted";
+    BandFigures claimed = result.measured[budget_places_band];
+    bool more = test.spec.kind == "budget_places_more";
+    claimed.placements = more ? claimed.placements + 1 : claimed.placements - 1;
+    if (!(claimed == result.budgeted[budget_places_band]))
+        return "band " + std::to_string(budget_places_band) + " differs from its entry in more than one placement";
+    if (test.counted_band != budget_places_band)
+        return "no figures counted up to the difference";
+    return "";
+}
+
 std::vector<std::string> kinds()
 {
     return {"dense", "mask_edges", "paint_order", "masked256", "corrupt_1", "corrupt_1_value", "corrupt_2",
@@ -2132,7 +2240,7 @@ std::vector<std::string> kinds()
             "spot_short", "spot_mixed", "spot_last", "spot_bank_reuse", "spot_corrupt", "spot_masked256",
             "spot_masked256_worst", "spot_masked256_4to1", "spot_refuse_overprint", "spot_refuse_zero_group",
             "spot_refuse_word6", "refuse_order", "lost_array", "budget_reads",
-            "mask_band_ahead", "segment_band_1"};
+            "mask_band_ahead", "segment_band_1", "budget_places_more", "budget_places_fewer"};
 }
 
 int default_lines(const std::string& kind)
@@ -2228,6 +2336,8 @@ Case make_case(const Spec& spec_in)
         make_budget_reads(builder, out, spec);
     else if (kind == "mask_band_ahead")
         make_mask_band_ahead(builder, out, spec);
+    else if (kind == "budget_places_more" || kind == "budget_places_fewer")
+        make_budget_places(builder, out, spec, kind == "budget_places_more");
     else if (kind == "segment_band_1")
         make_segment_band_1(builder, out, spec);
     else

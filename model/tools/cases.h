@@ -39,6 +39,11 @@ struct Case {
     std::vector<CaseObject> objects;
     std::vector<CasePage> pages;  // queue order
     std::string corruption;       // what was changed, empty for none
+
+    // figures that the walker and fetcher count in the band whose entry differs, up to
+    // the point where the difference is found, for the kinds that give them
+    int counted_band = -1;
+    rme::BandFigures counted;
 };
 
 // Build every object and page of a case, with any corruption applied to the bytes
@@ -73,5 +78,14 @@ constexpr int budget_reads_band = 1;
 // What differs from the outcome that a budget difference in that band gives, empty
 // when it matches
 std::string budget_reads_problem(const rme::PageResult& result);
+
+// The budget_places_more and budget_places_fewer cases: seven placements of three
+// objects on three bands, some starting in band 2, and band 1's budget entry giving
+// one placement more or one fewer than cross the band
+constexpr int budget_places_band = 1;
+
+// What differs from the outcome of a placement count difference in that band, empty
+// when it matches
+std::string budget_places_problem(const Case& test, const rme::PageResult& result);
 
 }  // namespace casegen

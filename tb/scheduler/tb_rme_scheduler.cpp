@@ -121,6 +121,8 @@ struct PageSpec {
     std::vector<BandFigures> measured;
     std::vector<BandFigures> budgeted;
     std::vector<uint32_t> format_lane;  // busiest lane figures by the specification's cost, where checked
+    int status_band = -1;               // spoiled band whose status must carry status_figures
+    BandFigures status_figures;         // reads, bytes and busiest lane counted up to the spoil
 };
 
 // Tile-row addresses of an object, walked from its base
@@ -601,6 +603,7 @@ private:
     std::vector<std::pair<int, uint64_t>> busy_pages_;   // queued and not yet refused or done, from cycle
     bool missing_resolved_ = false;
     uint64_t band_status_count_ = 0;
+    int status_bands_seen_ = 0;
     uint64_t finish_count_ = 0;
     std::vector<uint64_t> completed_at_;
     int64_t finish_margin_ = INT64_MAX;
@@ -1337,6 +1340,24 @@ private:
                           page.budgeted[band].lane_cycles, page.budgeted[band].placements);
             fail(text);
         }
+        if (page.status_band >= 0 && band == page.status_band) {
+            status_bands_seen_++;
+            const BandFigures& f = page.status_figures;
+            std::printf("  page %u band %d status after the spoil: %u bursts, %u bytes, lane %u, expected %u, %u, %u\n",
+                        unsigned(page.number), band, unsigned(dut_->band_status_reads),
+                        unsigned(dut_->band_status_bytes), unsigned(dut_->band_status_lane), f.reads, f.bytes,
+                        f.lane_cycles);
+            if (!dut_->band_status_spoiled || dut_->band_status_reads != f.reads ||
+                dut_->band_status_bytes != f.bytes || dut_->band_status_lane != f.lane_cycles)
+                fail("page " + std::to_string(page.number) + " band " + std::to_string(band) + " status " +
+                     std::to_string(dut_->band_status_reads) + "/" + std::to_string(dut_->band_status_bytes) + "/" +
+                     std::to_string(dut_->band_status_lane) + (dut_->band_status_spoiled ? " spoiled" : " not spoiled") +
+                     ", expected " + std::to_string(f.reads) + "/" + std::to_string(f.bytes) + "/" +
+                     std::to_string(f.lane_cycles) + " spoiled");
+        } else if (page.status_band >= 0 && band > page.status_band) {
+            fail("page " + std::to_string(page.number) + " band " + std::to_string(band) +
+                 " gave a status after the spoil of band " + std::to_string(page.status_band));
+        }
         if (dut_->band_status_spoiled)
             return;
         if (band >= int(page.budgeted.size())) {
@@ -1548,6 +1569,12 @@ private:
             any_report = any_report || !page.reports.empty();
         if (any_report && reports_seen_ == 0)
             fail("no corrupt report raised");
+        int status_bands = 0;
+        for (const PageSpec& page : s_.pages)
+            status_bands += page.status_band >= 0;
+        if (status_bands_seen_ != status_bands)
+            fail(std::to_string(status_bands_seen_) + " band statuses of spoiled bands, expected " +
+                 std::to_string(status_bands));
     }
 };
 
@@ -2147,6 +2174,28 @@ Scenario scenario_hidden_record()
     return scenario;
 }
 
+// Band 1's budget entry one placement over or under the placements that cross it. With
+// one over, the walker reads the first record of band 2 and spoils before band 1 is
+// fetched. The spoiled band's status must carry the figures counted up to the
+// difference, which the case gives, and the bands ended after it must give none.
+Scenario scenario_budget_places(bool more)
+{
+    casegen::Spec spec;
+    spec.kind = more ? "budget_places_more" : "budget_places_fewer";
+    spec.lines = 24;
+    casegen::Case c = casegen::make_case(spec);
+    Scenario scenario;
+    scenario.name = spec.kind;
+    load_case(scenario, c);
+    expect_pages(scenario);
+    PageSpec& page = scenario.pages[0];
+    if (page.spoil_band != c.counted_band || page.spoil_reason != 4)
+        throw std::logic_error("the model does not spoil band " + std::to_string(c.counted_band) + " with reason 4");
+    page.status_band = c.counted_band;
+    page.status_figures = c.counted;
+    return scenario;
+}
+
 // A masked line whose segment is exactly 1,018 words, printed clean. Grown, its
 // tile-row header takes one word more with every length and the CRC kept
 // consistent: a segment of 1,019 words, code 7 against that line
@@ -2590,6 +2639,8 @@ int main(int argc, char** argv)
         {"budget_table_over", [] { return scenario_budget_table(true); }, 2000000},
         {"budget_difference", scenario_budget_difference, 2000000},
         {"hidden_record", scenario_hidden_record, 1000000},
+        {"budget_places_more", [] { return scenario_budget_places(true); }, 1000000},
+        {"budget_places_fewer", [] { return scenario_budget_places(false); }, 1000000},
         {"memory_error", scenario_memory_error, 2000000},
         {"pins_missing", scenario_pins, 3000000},
         {"slow_lanes", scenario_slow_lanes, 4000000},

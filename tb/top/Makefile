@@ -101,7 +101,7 @@ SHORT += drift_hop drift_swing drift_lane drift_lane_late medium_pause_dense
 SHORT += first_trigger_window link_reset_rows trigger_drop_middle trigger_drop_last reports_with_fetch_spoil
 SHORT += hyperram_read_error ten_reports budget_limit budget_over finish_limit empty_blocks
 SHORT += budget_limit_r11 finish_limit_r11
-SHORT += lost_array_merged budget_spoil_registers doubled_latency_status enable_form_high
+SHORT += lost_array_merged budget_spoil_registers budget_places_more doubled_latency_status enable_form_high
 SHORT += mask_band_ahead segment_band_1 mask_read_error
 SHORT += socket_smoke
 endif
@@ -116,7 +116,7 @@ KNOWN_MISS_ERROR := (ten reports: at most [0-9] of the ten sources raised in one
 FULL  := dense mask_edges paint_order masked256 spot_dense spot_edges spot_masked256_4to1
 FULL_RUNS := pause_dense
 
-.PHONY: all ci full build model cases $(SHORT) $(FULL) clean page_mutants paint_order_216 \
+.PHONY: all ci full build model cases $(SHORT) $(FULL) clean page_mutants paint_order_216 budget_places_fewer \
         edge_clock_check full_build medium_spot_dense medium_spot_edges socket_build
 
 all: ci
@@ -143,6 +143,7 @@ cases: $(BUILD)/cases/budget_limit/lines.bin $(BUILD)/cases/budget_over/lines.bi
 cases: $(BUILD)/cases/finish_limit/lines.bin $(BUILD)/cases/empty_blocks/lines.bin
 cases: $(BUILD)/cases/refuse_order/lines.bin
 cases: $(BUILD)/cases/lost_array/lines.bin $(BUILD)/cases/budget_reads/lines.bin
+cases: $(BUILD)/cases/budget_places_more/lines.bin
 cases: $(BUILD)/cases/mask_band_ahead/lines.bin $(BUILD)/cases/segment_band_1/lines.bin
 
 build: $(SIM)
@@ -310,6 +311,11 @@ lost_array_merged: $(SIM) $(BUILD)/cases/lost_array/lines.bin
 
 budget_spoil_registers: $(SIM) $(BUILD)/cases/budget_reads/lines.bin
 	$(call run,$@,$@,budget_reads,,900)
+
+# The band registers after a placement count difference in band 1, one placement more
+# (found by the walker before the band is fetched) or one fewer (outside ci)
+budget_places_more budget_places_fewer: %: $(SIM) $(BUILD)/cases/%/lines.bin
+	$(call run,$@,budget_places_registers,$@,,900)
 
 doubled_latency_status: $(SIM) $(BUILD)/cases/short/lines.bin
 	$(call run,$@,$@,short,+collision_percent=100,900)

@@ -36,4 +36,26 @@ int tb_counted_band(int* band, int* reads, int* bytes, int* lane_cycles)
     return 1;
 }
 
+// Figures on the case's summary.txt line "<label>: R reads, Y bytes, busiest lane L cycles"
+int tb_summary_figures(const char* label, int* reads, int* bytes, int* lane_cycles)
+{
+    std::ifstream in(tb->case_dir + "/summary.txt");
+    std::string text;
+    std::string prefix = std::string(label) + ":";
+    while (std::getline(in, text)) {
+        size_t at = text.find_first_not_of(' ');
+        if (at == std::string::npos || text.compare(at, prefix.size(), prefix) != 0)
+            continue;
+        if (std::sscanf(text.c_str() + at + prefix.size(), " %d reads, %d bytes, busiest lane %d cycles", reads,
+                        bytes, lane_cycles) != 3) {
+            fail("summary.txt: unparsed line: %s", text.c_str());
+            return 1;
+        }
+        note("  summary %s: %d reads, %d bytes, busiest lane %d cycles", label, *reads, *bytes, *lane_cycles);
+        return 0;
+    }
+    fail("summary.txt of %s has no line for %s", tb->case_dir.c_str(), label);
+    return 1;
+}
+
 }  // extern "C"

@@ -4,12 +4,14 @@
     import "DPI-C" function int  tb_array_lost_events();
     import "DPI-C" function int  tb_counted_band(output int band, output int reads, output int bytes,
                                                  output int lane_cycles);
+    import "DPI-C" function int  tb_summary_figures(input string label, output int reads, output int bytes,
+                                                    output int lane_cycles);
 
     localparam logic [15:0] REG_CONTROL = 16'h0004;
     localparam int HYPERRAM_DOUBLED = 2;
 
     function automatic bit is_status_scenario(input string name);
-        return name == "lost_array_merged" || name == "budget_spoil_registers" ||
+        return name == "lost_array_merged" || name == "budget_spoil_registers" || name == "budget_places_registers" ||
                name == "doubled_latency_status" || name == "enable_form_high";
     endfunction
 
@@ -123,6 +125,40 @@
                                band_reads, band_bytes, band_lane, reads, bytes, lane_cycles, band));
     endtask
 
+    // Band 1's budget entry gives one placement more or one fewer than cross the band,
+    // so the page is spoiled with reason 4 from line 8. With one more, the walker reads
+    // the first record of band 2 among band 1's and finds the difference before band 1
+    // is fetched. The band registers must then hold band 1's figures counted up to the
+    // difference, which the case's summary gives, and never band 0's.
+    task automatic scenario_budget_places_registers();
+        int reads, bytes, lane_cycles, before_reads, before_bytes, before_lane;
+        logic [31:0] band_reads, band_bytes, band_lane, last_page, spoil_line;
+        if (tb_summary_figures("counted band 1", reads, bytes, lane_cycles) != 0 ||
+            tb_summary_figures("band 0 read in full", before_reads, before_bytes, before_lane) != 0)
+            return;
+        queue_page(0);
+        start_page(0, $realtime);
+
+        // Read the outcome and the registers after the page-done
+        reg_read(REG_LAST_PAGE, last_page);
+        reg_read(REG_SPOIL_LINE, spoil_line);
+        reg_read(REG_BAND_READS, band_reads);
+        reg_read(REG_BAND_BYTES, band_bytes);
+        reg_read(REG_BAND_LANE_CYCLES, band_lane);
+        $display("status: after the spoil LAST_PAGE %08x, SPOIL_LINE %0d, BAND_READS %0d, BAND_BYTES %0d, BAND_LANE_CYCLES %0d; counted in band 1: %0d, %0d, %0d; band 0: %0d, %0d, %0d",
+                 last_page, spoil_line, band_reads, band_bytes, band_lane, reads, bytes, lane_cycles,
+                 before_reads, before_bytes, before_lane);
+        if (!last_page[16] || last_page[23:20] != 4'd4 || spoil_line[15:0] != 16'd8)
+            fail_now($sformatf("LAST_PAGE %08x and SPOIL_LINE %0d, expected spoiled with reason 4 from line 8",
+                               last_page, spoil_line));
+        if (band_reads == 32'(before_reads) && band_bytes == 32'(before_bytes) && band_lane == 32'(before_lane))
+            fail_now($sformatf("band registers %0d, %0d and %0d after the reason 4 spoil are band 0's figures",
+                               band_reads, band_bytes, band_lane));
+        if (band_reads != 32'(reads) || band_bytes != 32'(bytes) || band_lane != 32'(lane_cycles))
+            fail_now($sformatf("band registers %0d, %0d and %0d after the reason 4 spoil, expected the %0d, %0d and %0d counted in band 1",
+                               band_reads, band_bytes, band_lane, reads, bytes, lane_cycles));
+    endtask
+
     // ------------------------------------------------------------------
     // Doubled latency in HYPERRAM_STATUS
     // ------------------------------------------------------------------
@@ -220,6 +256,7 @@
         case (name)
             "lost_array_merged":      scenario_lost_array_merged();
             "budget_spoil_registers": scenario_budget_spoil_registers();
+            "budget_places_registers": scenario_budget_places_registers();
             "doubled_latency_status": scenario_doubled_latency_status();
             "enable_form_high":       scenario_enable_form_high();
             default: fail_now({"unknown status scenario ", name});
