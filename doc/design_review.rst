@@ -1328,10 +1328,8 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        capture waits for a trigger match that the host did not ask for. A single
        write of both bits gives the same result without any reset.
      - minor
-     - The trace capture keeps a force that arrives while it is not armed for four
-       core clocks and applies it to a capture that an arm starts in that time, so a
-       force in the same clock as an arm, or one clock ahead of it, triggers the new
-       capture. The host port description says so.
-     - Not covered. The trace capture testbench (``make -C tb/host test``) and
-       ``make -C tb/lib pulse_sync`` test one synchronizer at a time, and no test
-       writes arm and force during a core reset.
+     - Fixed. The trace capture keeps a force that arrives while it is not armed for
+       four core clocks and applies it to a capture that an arm starts in that time,
+       so a force in the same clock as an arm, or up to three clocks ahead of it,
+       triggers the new capture. The host port description says so.
+     - Test to come.

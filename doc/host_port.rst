@@ -114,7 +114,7 @@ domain is held in reset.
      - TRACE_CONTROL
      - read, write
      - [0] armed, [1] triggered, [2] done, [3] wrapped. Write bit 0 to arm, bit 1 to
-       force the trigger.
+       force the trigger, or both to arm a capture that triggers at once.
    * - 0x0014
      - TRACE_POST
      - read, write
@@ -157,11 +157,21 @@ last sample. Without wrapped, the valid samples start at address 0. Set the mask
 and value before you arm, because they cross to the core domain as static
 levels. A mask of zero triggers on the first sample.
 
+A force triggers the armed capture. A force that arrives while the capture is not
+armed (bit 0 clear) is kept for four core clocks, and a capture that an arm starts
+in that time triggers on its first sample. A single write of 0x3 therefore ends
+triggered and done, and so do an arm and a force written one after the other
+while the core is in reset, because both are held and reach the core together. A
+force on its own while the capture is not armed has no effect.
+
 A usb reset during a read-out cuts the response, and no byte of it is sent after the
 reset. The capture itself is in the core domain, so it keeps its state, its trigger
 and end addresses and its samples, and after you resynchronize you can read the same
-samples again. The trigger settings read as zero, so you write them again before you
-arm the next capture.
+samples again. The capture keeps the mask, value and post-trigger count it had when
+the reset began until the usb domain has left its reset, so a reset never triggers
+it with settings that are partly cleared. It then takes the settings again, which
+are zero after the reset, so a capture that is still armed triggers on the next
+sample and stops. You write the settings again before you arm the next capture.
 
 Bus timing
 ----------

@@ -321,7 +321,8 @@ folder.
        pointer), register responses read pointer, busy flag and echo of the usb
        side of both FIFOs, trace arm and force (``rme_pulse_sync`` each, 2-bit Gray
        count, busy flag and echo), trace mask, value and post-trigger count
-       (``rme_sync_bit``, 85 bits, static while armed)
+       (``rme_sync_bit``, 85 bits, static while armed and held in the core while the
+       usb closing request is up)
      - gray
      - 15.67
    * - core
@@ -357,7 +358,8 @@ folder.
      - core
      - core hold, link closing request of each side (``rme_sync_bit``, two stages
        without a reset), closing requests of hyperram, eth_tx, eth_rx and usb into
-       the core sides of their FIFOs (``rme_sync_bit``)
+       the core sides of their FIFOs (``rme_sync_bit``), usb closing request into the
+       trace capture (``rme_sync_bit``)
      - sync
      - 19.00
    * - core

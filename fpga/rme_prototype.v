@@ -232,6 +232,7 @@ module rme_prototype (
         .probe           (trace_probe),
         .usb_clk         (usb_clk),
         .usb_rst         (usb_rst),
+        .usb_closing     (usb_closing),
         .arm             (trace_arm),
         .force_trigger   (trace_force),
         .post_count      (trace_post),

@@ -8,6 +8,7 @@ module rme_trace_capture (
 
     input  wire        usb_clk,
     input  wire        usb_rst,
+    input  wire        usb_closing,
     input  wire        arm,
     input  wire        force_trigger,
     input  wire [12:0] post_count,
@@ -28,10 +29,12 @@ module rme_trace_capture (
 
     // Bring the settings into the core domain
     // They are static while the capture is armed, because the host writes them
-    // before it arms, so plain level synchronizers are enough.
-    wire [12:0] core_post;
-    wire [35:0] core_mask;
-    wire [35:0] core_value;
+    // before it arms, so plain level synchronizers are enough. A usb reset clears
+    // them asynchronously, so they are held while the usb closing request is up.
+    wire [12:0] cross_post;
+    wire [35:0] cross_mask;
+    wire [35:0] cross_value;
+    wire        core_closing;
     wire        core_arm;
     wire        core_force;
 
@@ -39,8 +42,27 @@ module rme_trace_capture (
         .clk (clk),
         .rst (rst),
         .d   ({post_count, trigger_mask, trigger_value}),
-        .q   ({core_post, core_mask, core_value})
+        .q   ({cross_post, cross_mask, cross_value})
     );
+
+    rme_sync_bit #(.STAGES(2), .WIDTH(1)) closing_cross (
+        .clk (clk),
+        .rst (rst),
+        .d   (usb_closing),
+        .q   (core_closing)
+    );
+
+    // Hold the settings through a usb reset
+    reg [12:0] core_post;
+    reg [35:0] core_mask;
+    reg [35:0] core_value;
+
+    always @(posedge clk)
+        if (!core_closing) begin
+            core_post  <= cross_post;
+            core_mask  <= cross_mask;
+            core_value <= cross_value;
+        end
 
     rme_pulse_sync arm_cross (
         .src_clk   (usb_clk),
@@ -78,6 +100,13 @@ module rme_trace_capture (
     reg [12:0] remaining;
     reg        wrapped;
     reg [1:0]  done_delay;
+    reg [1:0]  force_age;
+    reg        force_first;
+
+    // Keep a force that finds no armed capture for four clocks
+    // Arm and force held in their pulse synchronizers, or written together, can
+    // reach the core in one clock or a few clocks apart in either order.
+    wire force_kept = core_force || (force_age != 2'd0);
 
     wire writing = (capture_state == ARMED) || (capture_state == POST);
 
@@ -89,6 +118,8 @@ module rme_trace_capture (
             remaining        <= 13'd0;
             wrapped          <= 1'b0;
             done_delay       <= 2'b00;
+            force_age        <= 2'd0;
+            force_first      <= 1'b0;
         end else begin
             done_delay <= {done_delay[0], capture_state == DONE};
 
@@ -102,10 +133,18 @@ module rme_trace_capture (
                 write_address <= 13'd0;
                 wrapped       <= 1'b0;
                 done_delay    <= 2'b00;
+                force_age     <= 2'd0;
+                force_first   <= force_kept;
             end else begin
+                force_first <= 1'b0;
+                if (core_force && (capture_state == IDLE || capture_state == DONE))
+                    force_age <= 2'd3;
+                else if (force_age != 2'd0)
+                    force_age <= force_age - 2'd1;
+
                 case (capture_state)
                     ARMED: begin
-                        if (match || core_force) begin
+                        if (match || core_force || force_first) begin
                             trigger_position <= write_address;
                             remaining        <= core_post;
                             capture_state    <= (core_post == 13'd0) ? DONE : POST;

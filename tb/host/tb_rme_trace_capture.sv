@@ -34,6 +34,7 @@ module tb_rme_trace_capture;
         .probe           (probe),
         .usb_clk         (usb_clk),
         .usb_rst         (usb_rst),
+        .usb_closing     (1'b0),
         .arm             (arm),
         .force_trigger   (force_trigger),
         .post_count      (post_count),
