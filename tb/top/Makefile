@@ -90,7 +90,7 @@ SPOT_CASES := spot_refuse_overprint spot_refuse_zero_group spot_refuse_word6 spo
 SHORT := clean stall ethernet_errors reset_core reset_hyperram reset_eth_rx reset_eth_tx \
          reset_link_left reset_link_right reset_usb corrupt
 SHORT += trace_capture trace_edges late_line back_to_back masked256_worst budget_all form_rules early_trigger trigger_burst
-SHORT += trigger_rules trigger_drop last_band status_printing refuse_order
+SHORT += trigger_rules trigger_drop last_band status_printing refuse_order trace_arm_force
 SHORT += rxc_short rxc_long link_lost pause_stream reset_hyperram_download idle_stream
 SHORT += $(SPOT_CASES) spot_masked256_worst spot_masked256_4to1_worst spot_mixed spot_reset_core spot_reset_hyperram
 # The drift and outcome scenarios read the RTL hierarchy, which the stand-in lacks, the
@@ -219,7 +219,7 @@ corrupt: $(SIM) $(BUILD)/cases/corrupt_6/lines.bin
 	$(call run,$@,corrupt,corrupt_6,,900)
 
 # Page-side scenarios
-trace_capture trace_edges form_rules trigger_burst trigger_rules trigger_drop status_printing: $(SIM) $(BUILD)/cases/short/lines.bin
+trace_capture trace_edges form_rules trigger_burst trigger_rules trigger_drop status_printing trace_arm_force: $(SIM) $(BUILD)/cases/short/lines.bin
 	$(call run,$@,$@,short,,900)
 
 # A page over a budget with a bad record, a bad record named by its index, then a clean page

@@ -24,7 +24,8 @@
         return name == "trace_capture" || name == "trace_edges" || name == "late_line" ||
                name == "back_to_back" || name == "form_rules" || name == "early_trigger" ||
                name == "trigger_burst" || name == "trigger_rules" || name == "trigger_drop" ||
-               name == "last_band" || name == "spot_mixed" || name == "status_printing";
+               name == "last_band" || name == "spot_mixed" || name == "status_printing" ||
+               name == "trace_arm_force";
     endfunction
 
     // ------------------------------------------------------------------
@@ -317,6 +318,26 @@
                 fail_now($sformatf("sample %0d of the cut read-out differs from the read after the usb reset", j));
                 break;
             end
+    endtask
+
+    // Arm and force in one write of TRACE_CONTROL, with a value that no sample matches
+    task automatic scenario_trace_arm_force();
+        logic [35:0] never = 36'hf_ffff_ffff;
+        logic [31:0] control, where;
+        trace_setup(never, never, 10);
+        local_write(LOCAL_TRACE_CONTROL, 32'h3);
+        $display("trace: arm and force written together at %.1f us", $realtime / 1000.0);
+        #(5000.0);
+        local_read(LOCAL_TRACE_CONTROL, control);
+        local_read(LOCAL_TRACE_WHERE, where);
+        $display("trace control %x, trigger sample %0d, end address %0d, 5 us after the write", control[3:0],
+                 where[12:0], where[28:16]);
+        if (control[3:0] != 4'b0110)
+            fail_now($sformatf("trace: control %x 5 us after one write of arm and force, expected triggered and done (6)",
+                               control[3:0]));
+        else if (where[12:0] > 13'd4 || where[28:16] != where[12:0] + 13'd11)
+            fail_now($sformatf("trace: trigger sample %0d and end address %0d, expected the trigger within four samples of the arm and 10 samples after it",
+                               where[12:0], where[28:16]));
     endtask
 
     // ------------------------------------------------------------------
@@ -749,6 +770,7 @@
             "last_band":     scenario_last_band();
             "spot_mixed":    scenario_spot_mixed();
             "status_printing": scenario_status_printing();
+            "trace_arm_force": scenario_trace_arm_force();
             default: fail_now({"unknown page scenario ", name});
         endcase
     endtask
