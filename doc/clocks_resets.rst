@@ -256,10 +256,17 @@ destination delivers one pulse a clock while its count differs from the source's
 and takes the source's count as found while either busy flag is set. The source
 sends only while the destination reports itself open, and holds every other pulse
 in a count of up to 15, which it sends once the destination is open again. A
-destination reset is seen by the source two of its clocks late, so the source holds
-again the pulses that it sent in those two clocks. The count crosses in one stage
-more than the busy flag, so that the count cleared by a source reset never reads
-as pulses.
+destination reset is seen by the source two of its clocks late, or three when the
+first synchronizer stage resolves late, so the source holds again the pulses that it
+sent in the last three clocks before it saw the destination closed. The third clock
+can add a pulse that left less than one source clock before the reset. The
+destination needs four of its own clocks to show a pulse, so that pulse has not been
+shown, provided that the destination clock is less than four times as fast as the
+source clock. Every user meets this with a slower destination clock (usb to ref,
+usb to core and hyperram to core). The count crosses in one stage more than the busy
+flag, so that the count cleared by a source reset never reads as pulses. The
+source's echo crosses in one stage more than the count, so that a count that
+resolves a clock late still reaches the destination before it leaves its hold.
 
 Reset sources
 -------------
@@ -304,7 +311,9 @@ request at once and applies the hold 4 ref cycles (160 ns) later. Closing stays 
 until the hold has fallen. Every FIFO side that faces the domain synchronizes the
 request in two stages and closes its port on its own clock, at most three of its
 clocks (60 ns in core) after the request rises, so the port is closed before the
-reset asserts. The link domains use the handshake described below instead.
+reset asserts. The core side of each event counter of the Ethernet MAC takes the
+eth_rx or eth_tx request in the same way and keeps its count while the request is
+high. The link domains use the handshake described below instead.
 
 HyperRAM RESET# is driven by the HyperRAM PHY. It is low from configuration until 200
 hyperram clocks (2 us) after the hyperram clock starts at the end of the power-on
@@ -386,12 +395,12 @@ it does inside the subsystem is given in the specification.
 
 Note that a reset of one domain never resets another. A FIFO between two domains
 flushes both of its sides through its handshake, on each side's own clock. A pulse
-synchronizer drops a pulse in flight at a destination reset, and a pulse in flight at
-a source reset is delivered or dropped. A pulse sent during a destination reset, or
-while the source waits for either side's handshake, is held and delivered once,
-and so is a pulse sent in the first clock after a source reset. The source holds up
-to 15 pulses, and a pulse sent while 15 are held is lost. No user of
-``rme_pulse_sync`` depends on a sixteenth held pulse:
+sent during a destination reset, or while the source waits for either side's
+handshake, is held and delivered once, and so is a pulse sent in the first clock
+after a source reset. A pulse in flight when a destination reset asserts is dropped
+or delivered once, never twice, and a pulse in flight at a source reset is delivered
+or dropped. The source holds up to 15 pulses, and a pulse sent while 15 are held is
+lost. No user of ``rme_pulse_sync`` depends on a sixteenth held pulse:
 
 - The register reset requests cross into the ref domain, which is reset only with
   every other domain at power-up, so they are held only until its handshake ends.

@@ -1270,18 +1270,18 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        lost, although Clocks and resets (section Reset of one domain alone) says that a
        pulse sent during a destination reset is held and delivered once.
      - minor
-     - The source holds again the pulses it sent in the last three source clocks
-       before it sees the destination closed, and the rule states that a pulse in
-       flight at a destination reset is dropped or delivered once. The third clock
-       can only add a pulse sent less than one source clock before the destination
-       reset, which cannot have been delivered yet, because a destination takes at
-       least four of its own clocks to show a pulse, and every user's destination
-       clock is slower than its source clock (usb to ref, usb to core and hyperram to
-       core).
-     - Not covered, because simulation resolves every synchronizer at the first edge
-       after its input changes. ``make -C tb/lib pulse_sync`` requires exactly the
-       pulses sent after the destination reset to be held again, and passes on
-       commit 2232eb7.
+     - Fixed. The source holds again the pulses it sent in the last three source
+       clocks before it sees the destination closed, and the rule states that a
+       pulse in flight at a destination reset is dropped or delivered once, never
+       twice. The third clock can only add a pulse sent less than one source clock
+       before the destination reset, which cannot have been shown yet, because a
+       destination takes four of its own clocks to show a pulse and every user's
+       destination clock is slower than its source clock (usb to ref, usb to core
+       and hyperram to core). The source's echo crosses into the destination in one
+       stage more than the count, so that a pulse sent just after the reset and
+       resolved a clock late is taken into the destination's count before its hold
+       ends and is not shown as well as held again.
+     - Test to come.
    * - RC-3
      - The start-up after the device has lost its supply finds the fixed-latency bit
        of CR0 set and sends ``device_reset_detected``. A register reset of the core
@@ -1311,15 +1311,14 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        count made of part of the old value and keep up to that many samples instead
        of stopping.
      - minor
-     - The core side of every event counter keeps its value while the source domain's
-       closing request, synchronized in the core, is high, and the trace capture keeps
-       its settings while the usb closing request is high. The closing request is up
-       from 160 ns before the reset asserts until the hold falls, and the source
-       count is then 0 and stable.
-     - Not covered, because simulation clears every bit of a count in the same
-       instant. The MAC testbench (``make -C tb/ethernet test``) checks that the
-       counters restart from 0 and that the core-side ports change only at core
-       edges.
+     - Fixed. The core side of every event counter keeps its value while the source
+       domain's closing request, synchronized in two core stages, is high, and takes
+       the Gray count again only when it is low. The trace capture keeps its
+       settings while the usb closing request is high. The closing request is seen
+       in the core at most 60 ns after it rises, 160 ns before the reset asserts,
+       and stays up until the hold falls, at least 16 ref clocks after the reset
+       cleared the source count, which is then 0 and stable.
+     - Test to come.
    * - RC-5
      - The host writes TRACE_CONTROL bit 0 (arm) and then bit 1 (force) while the core
        is in a register reset. Both pulses are held, both synchronizers reopen in the

@@ -269,8 +269,10 @@ sides flush through a handshake once the reset has asserted. The write side reop
 about 4 of its clocks after the read side has seen the flush and is out of reset, and
 the read side when the handshake has ended. While a FIFO is closed, ``tx_ready`` or
 ``rx_valid`` is low. The counters of each domain are cleared by that domain's reset
-only. A counter read while its source domain is in reset can show a mixed value for a
-few clocks.
+only. Each counter crosses into the core as a Gray count, and its core side keeps the
+last count from the closing request of its domain until that request falls with the
+hold, so you never read a value that the counter did not hold. The counter then
+reads from 0.
 
 .. list-table:: What each reset does
    :header-rows: 1

@@ -721,8 +721,8 @@ An event in the same clock as a write that clears its bit stays set.
      - Transmit frames dropped
      - core reset
 
-A counter read while its own domain is in reset can show a mixed value for a few
-clocks.
+A counter of eth_rx or eth_tx keeps its value from its domain's closing request until
+that domain's reset is released, and then counts from 0.
 
 .. list-table:: HYPERRAM_STATUS (0x0500)
    :header-rows: 1
@@ -1161,4 +1161,5 @@ Other meeting points
        page is spoiled with reason 7 from the next line in both cases (Resets of
        one domain and spoiled pages, section link_left and link_right).
    * - A register read of a counter in another domain while that domain is in reset
-     - The value can be mixed for a few clocks.
+     - The counter reads the value that it had when the domain's closing request
+       rose, until the reset is released.

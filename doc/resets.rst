@@ -155,7 +155,8 @@ has run for 100 us, so a lost PHY clock behaves as this reset.
        without an acknowledge or a replay request. The pause request ends, so eth_tx
        sends an XON.
    * - Registers
-     - The receive counters (0x0400 to 0x0410) restart from 0.
+     - The receive counters (0x0400 to 0x0410) keep their values until the release
+       and then restart from 0.
    * - Host
      - The lost frames draw no answer. The host resends them on its 2 ms time-out,
        or from the replay request that its next frame draws.
@@ -183,7 +184,8 @@ eth_tx
      - The engine's acknowledges, replay requests, refused frames and status frames
        that were waiting are lost. The engine does not send them again.
    * - Registers
-     - The transmit counters (0x0414 to 0x041C) restart from 0.
+     - The transmit counters (0x0414 to 0x041C) keep their values until the release
+       and then restart from 0.
    * - Host
      - The host drops the cut frame for its FCS. Without acknowledges it resends
        after 2 ms, and a resent frame behind the expected number draws an
@@ -461,15 +463,19 @@ last pulse that the source sent or released, during destination resets too, and 
 in the first clock after each source reset, whose release falls just after a source
 clock edge. It holds the synchronizer to the rules of Clocks and resets (section
 Reset of one domain alone) and follows every pulse that the source sends or holds. A
-pulse in flight must arrive within 7 destination clocks and 2 source clocks of leaving
-the source ("not delivered"), and a held pulse must leave once the source is open,
-within 8 destination clocks and 4 source clocks ("held pulse not sent"). A destination
-reset drops the pulses in flight. The source must hold again exactly the pulses that
-left after the destination reset had asserted ("held again"), and those must then
-arrive. A run in which no pulse is held again fails. A source reset leaves the pulses in flight free to arrive or not, and any
-other pulse fails with "pulse with none in flight". The testbench also resets the
-source nine times while the destination shows a pulse, at points between destination
-edges. The pulse must stay until the next destination edge and counts as delivered.
+pulse in flight must arrive within 7 destination clocks and 2 source clocks of
+leaving the source ("not delivered"), and a held pulse must leave once the source is
+open, within 8 destination clocks and 4 source clocks ("held pulse not sent"). A
+destination reset drops the pulses in flight. The source must hold again exactly the
+pulses of its last three clocks before it saw the destination closed ("held again").
+Those that left after the destination reset had asserted must be among them, a pulse
+of the third clock that was dropped at the reset is taken back, and every pulse held
+again must then arrive once. A run in which no pulse that left after a destination
+reset is held again fails. A source reset leaves the pulses in flight free to arrive
+or not, and any other pulse fails with "pulse with none in flight". The testbench
+also resets the source nine times while the destination shows a pulse, at points
+between destination edges. The pulse must stay until the next destination edge and
+counts as delivered.
 
 Spoiled pages
 -------------

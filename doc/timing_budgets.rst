@@ -357,7 +357,8 @@ folder.
      - core
      - core hold, link closing request of each side (``rme_sync_bit``, two stages
        without a reset), closing requests of hyperram, eth_tx, eth_rx and usb into
-       the core sides of their FIFOs (``rme_sync_bit``)
+       the core sides of their FIFOs, closing requests of eth_tx and eth_rx into the
+       core side of each event counter (``rme_sync_bit``)
      - sync
      - 19.00
    * - core
@@ -385,7 +386,8 @@ folder.
      - core
      - receive frames (``rme_eth_frame_fifo``, 36 bits by 2,048, 12-bit Gray committed
        pointer), busy flag and echo of its write side, five receive counters
-       (``rme_eth_event_counter``, 32-bit Gray count each)
+       (``rme_eth_event_counter``, 32-bit Gray count each, kept in the core while
+       eth_rx closes)
      - gray
      - 7.00
    * - core
@@ -402,7 +404,8 @@ folder.
    * - eth_tx
      - core
      - transmit FIFO read pointer, busy flag and echo of its read side, three
-       transmit counters (``rme_eth_event_counter``)
+       transmit counters (``rme_eth_event_counter``, kept in the core while eth_tx
+       closes)
      - gray
      - 7.00
    * - eth_rx

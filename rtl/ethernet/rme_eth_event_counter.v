@@ -6,6 +6,7 @@ module rme_eth_event_counter #(
 ) (
     input  wire             src_clk,
     input  wire             src_rst,
+    input  wire             src_closing,
     input  wire             event_pulse,
 
     input  wire             dst_clk,
@@ -47,10 +48,25 @@ module rme_eth_event_counter #(
         .q   (dst_gray)
     );
 
+    // Keep the count while the source domain closes
+    // The source reset clears every bit of the Gray count at once. The closing
+    // request is seen here within three clocks (60 ns) of its rise, 160 ns
+    // before that reset, and falls with the hold, at least 16 ref clocks after
+    // it. The synchronizer has no reset, so that a destination reset during a
+    // source reset still sees the request.
+    wire src_closing_sync;
+
+    rme_sync_bit #(.STAGES(2), .WIDTH(1)) closing_cross (
+        .clk (dst_clk),
+        .rst (1'b0),
+        .d   (src_closing),
+        .q   (src_closing_sync)
+    );
+
     always @(posedge dst_clk or posedge dst_rst) begin
         if (dst_rst)
             count <= {WIDTH{1'b0}};
-        else
+        else if (!src_closing_sync)
             count <= gray_to_bin(dst_gray);
     end
 

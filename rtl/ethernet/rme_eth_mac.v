@@ -237,42 +237,50 @@ module rme_eth_mac #(
 
     // Counters into core
     rme_eth_event_counter rx_frames_counter (
-        .src_clk (eth_rx_clk), .src_rst (eth_rx_rst), .event_pulse (rx_event_good),
+        .src_clk (eth_rx_clk), .src_rst (eth_rx_rst), .src_closing (eth_rx_closing),
+        .event_pulse (rx_event_good),
         .dst_clk (core_clk),   .dst_rst (core_rst),   .count (count_rx_frames)
     );
 
     rme_eth_event_counter rx_fcs_counter (
-        .src_clk (eth_rx_clk), .src_rst (eth_rx_rst), .event_pulse (rx_event_fcs_error),
+        .src_clk (eth_rx_clk), .src_rst (eth_rx_rst), .src_closing (eth_rx_closing),
+        .event_pulse (rx_event_fcs_error),
         .dst_clk (core_clk),   .dst_rst (core_rst),   .count (count_rx_fcs_errors)
     );
 
     rme_eth_event_counter rx_length_counter (
-        .src_clk (eth_rx_clk), .src_rst (eth_rx_rst), .event_pulse (rx_event_length_error),
+        .src_clk (eth_rx_clk), .src_rst (eth_rx_rst), .src_closing (eth_rx_closing),
+        .event_pulse (rx_event_length_error),
         .dst_clk (core_clk),   .dst_rst (core_rst),   .count (count_rx_length_errors)
     );
 
     rme_eth_event_counter rx_filtered_counter (
-        .src_clk (eth_rx_clk), .src_rst (eth_rx_rst), .event_pulse (rx_event_filtered),
+        .src_clk (eth_rx_clk), .src_rst (eth_rx_rst), .src_closing (eth_rx_closing),
+        .event_pulse (rx_event_filtered),
         .dst_clk (core_clk),   .dst_rst (core_rst),   .count (count_rx_filtered)
     );
 
     rme_eth_event_counter rx_dropped_counter (
-        .src_clk (eth_rx_clk), .src_rst (eth_rx_rst), .event_pulse (rx_event_dropped),
+        .src_clk (eth_rx_clk), .src_rst (eth_rx_rst), .src_closing (eth_rx_closing),
+        .event_pulse (rx_event_dropped),
         .dst_clk (core_clk),   .dst_rst (core_rst),   .count (count_rx_dropped)
     );
 
     rme_eth_event_counter tx_frames_counter (
-        .src_clk (eth_tx_clk), .src_rst (eth_tx_rst), .event_pulse (tx_event_frame),
+        .src_clk (eth_tx_clk), .src_rst (eth_tx_rst), .src_closing (eth_tx_closing),
+        .event_pulse (tx_event_frame),
         .dst_clk (core_clk),   .dst_rst (core_rst),   .count (count_tx_frames)
     );
 
     rme_eth_event_counter tx_pause_counter (
-        .src_clk (eth_tx_clk), .src_rst (eth_tx_rst), .event_pulse (tx_event_pause),
+        .src_clk (eth_tx_clk), .src_rst (eth_tx_rst), .src_closing (eth_tx_closing),
+        .event_pulse (tx_event_pause),
         .dst_clk (core_clk),   .dst_rst (core_rst),   .count (count_tx_pause)
     );
 
     rme_eth_event_counter tx_underrun_counter (
-        .src_clk (eth_tx_clk), .src_rst (eth_tx_rst), .event_pulse (tx_event_underrun),
+        .src_clk (eth_tx_clk), .src_rst (eth_tx_rst), .src_closing (eth_tx_closing),
+        .event_pulse (tx_event_underrun),
         .dst_clk (core_clk),   .dst_rst (core_rst),   .count (count_tx_underruns)
     );
 

@@ -31,10 +31,11 @@ module rme_pulse_sync (
         .far_busy_sync (dst_busy_sync)
     );
 
-    // The echo crosses in as many stages as the count, so that the
+    // The echo crosses in one stage more than the count, so that the
     // destination leaves its hold only after the pulses sent before the
-    // source saw its reset have reached it
-    rme_reset_handshake #(.ECHO_STAGES(3)) dst_handshake (
+    // source saw its reset have reached it, even when the count resolves a
+    // clock late
+    rme_reset_handshake #(.ECHO_STAGES(4)) dst_handshake (
         .clk           (dst_clk),
         .rst           (dst_rst),
         .far_busy      (src_busy),
@@ -52,7 +53,7 @@ module rme_pulse_sync (
     // of up to 15.
     reg  [1:0] sent;
     reg  [3:0] held;
-    reg  [1:0] recent;
+    reg  [2:0] recent;
     reg        dst_open;
     reg        dst_open_seen;
     reg  [1:0] taken;
@@ -71,24 +72,28 @@ module rme_pulse_sync (
     wire [1:0] taken_bin = {taken_at_src[1], ^taken_at_src};
     wire       src_send  = src_open && (sent_bin - taken_bin) < 2'd2 && (src_pulse || held != 4'd0);
 
-    // Hold again the pulses sent in the two clocks before the destination
-    // was seen closed. They left after its reset had asserted, and the
-    // destination takes them into its count without a pulse.
+    // Hold again the pulses sent in the three clocks before the destination
+    // was seen closed, because the destination takes those sent after its
+    // reset into its count without a pulse and dst_open may resolve a clock
+    // late. A pulse of the third clock that left before the reset cannot have
+    // been shown yet, because the destination needs four of its clocks to show
+    // it and its clock must be less than four times as fast as the source's.
     wire       src_closed = dst_open_seen && !dst_open_at_src;
     wire [4:0] held_next  = {1'b0, held} + {4'd0, src_pulse} - {4'd0, src_send} +
-                            (src_closed ? {4'd0, recent[0]} + {4'd0, recent[1]} : 5'd0);
+                            (src_closed ? {4'd0, recent[0]} + {4'd0, recent[1]} +
+                                          {4'd0, recent[2]} : 5'd0);
 
     always @(posedge src_clk or posedge src_rst) begin
         if (src_rst) begin
             sent          <= 2'd0;
             held          <= 4'd0;
-            recent        <= 2'd0;
+            recent        <= 3'd0;
             dst_open_seen <= 1'b0;
         end else begin
             if (src_send)
                 sent <= {sent[0], ~sent[1]};
             held          <= held_next[4] ? 4'd15 : held_next[3:0];
-            recent        <= {recent[0], src_send};
+            recent        <= {recent[1:0], src_send};
             dst_open_seen <= dst_open_at_src;
         end
     end

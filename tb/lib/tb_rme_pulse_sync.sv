@@ -46,16 +46,19 @@ module tb_rme_pulse_sync;
     // Pulses that must arrive, oldest first, each with the time it was sent and
     // whether the source still holds it. A pulse sent during a destination reset
     // or while the source waits for the destination is held and must arrive once.
-    // A destination reset drops the pulses in flight, and a source reset leaves
-    // each of them uncertain, because it may still arrive or be dropped.
+    // A destination reset drops the pulses in flight, unless the source holds one
+    // again, which must then arrive once. A source reset leaves each of them
+    // uncertain, because it may still arrive or be dropped.
     realtime pending_time[$];
     bit      pending_held[$];
     bit      pending_early[$];
+    realtime dropped_time[$];
     integer  uncertain = 0;
     realtime uncertain_since = 0;
     integer  sent = 0;
     integer  held_sent = 0;
     integer  held_again = 0;
+    integer  in_flight_again = 0;
     integer  received = 0;
     integer  dropped = 0;
     realtime last_pulse = 0;
@@ -92,8 +95,10 @@ module tb_rme_pulse_sync;
         if (dst_rst) begin
             dropped = dropped + uncertain;
             uncertain = 0;
+            dropped_time.delete();
             for (index = pending_time.size() - 1; index >= 0; index = index - 1)
                 if (!pending_held[index]) begin
+                    dropped_time.push_front(pending_time[index]);
                     pending_time.delete(index);
                     pending_held.delete(index);
                     pending_early.delete(index);
@@ -117,6 +122,8 @@ module tb_rme_pulse_sync;
     integer  first_cycle_pulses = 0;
     realtime open_since = 0;
 
+    realtime src_edge_time[0:2];
+
     always @(posedge src_clk) begin : send
         integer index;
         integer count;
@@ -135,8 +142,9 @@ module tb_rme_pulse_sync;
         end
 
         // Hold again the pulses that left after the destination reset had
-        // asserted, once the source sees the destination closed, and check
-        // that the source holds the same number again
+        // asserted, once the source sees the destination closed, and a pulse
+        // dropped at that reset if it left three source clocks back. Check that
+        // the source holds the same number again.
         if (!src_rst && dut.src_closed) begin
             count = 0;
             for (index = 0; index < pending_time.size(); index = index + 1)
@@ -144,10 +152,22 @@ module tb_rme_pulse_sync;
                     pending_held[index] = 1'b1;
                     count = count + 1;
                 end
-            if (count != dut.recent[0] + dut.recent[1])
-                fail($sformatf("source held again %0d pulses, but %0d left after the destination reset",
-                               dut.recent[0] + dut.recent[1], count));
             held_again = held_again + count;
+            found = 1'b0;
+            for (index = 0; index < dropped_time.size() && !found; index = index + 1)
+                if (dut.recent[2] && dropped_time[index] == src_edge_time[2]) begin
+                    found = 1'b1;
+                    pending_time.push_front(dropped_time[index]);
+                    pending_held.push_front(1'b1);
+                    pending_early.push_front(1'b0);
+                    dropped_time.delete(index);
+                    dropped = dropped - 1;
+                    count = count + 1;
+                    in_flight_again = in_flight_again + 1;
+                end
+            if (count != dut.recent[0] + dut.recent[1] + dut.recent[2])
+                fail($sformatf("source held again %0d pulses, but %0d left after the destination reset or were dropped by it",
+                               dut.recent[0] + dut.recent[1] + dut.recent[2], count));
         end
 
         // Follow each pulse the source sends, the oldest held one first
@@ -174,6 +194,10 @@ module tb_rme_pulse_sync;
             open_since = $realtime;
         else if ($realtime - open_since > send_limit())
             fail("held pulse not sent while the source is open");
+
+        src_edge_time[2] = src_edge_time[1];
+        src_edge_time[1] = src_edge_time[0];
+        src_edge_time[0] = $realtime;
 
         if (first_after_src_reset) begin
             first_after_src_reset = 1'b0;
@@ -284,8 +308,8 @@ module tb_rme_pulse_sync;
         dropped = dropped + uncertain;
         if (dst_edge_changes == 0)
             fail("edge check saw no change of the destination pulse");
-        $display("sent %0d (%0d held, %0d held again after a destination reset), received %0d, dropped in resets %0d",
-                 sent, held_sent, held_again, received, dropped);
+        $display("sent %0d (%0d held, %0d held again after a destination reset, %0d of them in flight at it), received %0d, dropped in resets %0d",
+                 sent, held_sent, held_again + in_flight_again, in_flight_again, received, dropped);
         $display("first-cycle pulses %0d, source resets under a shown pulse %0d", first_cycle_pulses, cut_pulses);
         if (received < 500)
             fail("too few pulses");
