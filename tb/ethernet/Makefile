@@ -30,6 +30,27 @@ $(BUILD)/tb/Vrme_eth_mac_tb: $(LIB_RTL) $(MAC_RTL) $(TB_SRC)
 	verilator --binary --timing -O2 -j $(JOBS) $(COVERAGE_FLAGS) +define+RME_SRAM_SCRAMBLE_IDLE -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module rme_eth_mac_tb -Mdir $(BUILD)/tb $(TB_SRC) $(LIB_RTL) $(MAC_RTL)
 
+# Event counter with the late-resolving stand-in for rme_sync_bit, eth_rx resets
+# under the closing request
+SKEW_SRC   := $(ROOT)/tb/ethernet/rme_eth_event_counter_skew_tb.sv $(ROOT)/tb/lib/tb_edge_check.sv \
+              $(ROOT)/tb/lib/rme_sync_bit_skew.sv $(ROOT)/rtl/lib/rme_reset_sync.v \
+              $(ROOT)/rtl/ethernet/rme_eth_event_counter.v
+SKEW_SEEDS ?= 1 2 3 4 5 6
+
+.PHONY: event_counter_skew
+test: event_counter_skew
+
+$(BUILD)/counter_skew/tb: $(SKEW_SRC)
+	mkdir -p $(BUILD)/counter_skew
+	verilator --binary --timing -O2 $(COVERAGE_FLAGS) -Wno-fatal -Wno-lint -Wno-style --top-module rme_eth_event_counter_skew_tb \
+	    -Mdir $(BUILD)/counter_skew -o tb $(SKEW_SRC) > $(BUILD)/counter_skew/build.log 2>&1 || (cat $(BUILD)/counter_skew/build.log; exit 1)
+
+event_counter_skew: $(BUILD)/counter_skew/tb
+	@for seed in $(SKEW_SEEDS); do \
+	    echo "event_counter_skew: seed $$seed"; \
+	    $(call coverage_mark,counter_skew_$$seed) $(BUILD)/counter_skew/tb +verilator+seed+$$seed +skew_seed=$$seed $(call coverage_file,counter_skew_$$seed) || exit 1; \
+	done
+
 mutants:
 	BUILD=$(BUILD) $(ROOT)/tb/ethernet/run_mutants.sh
 

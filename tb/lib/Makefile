@@ -83,6 +83,33 @@ $(BUILD)/pulse/tb: $(PULSE_SOURCES)
 pulse_sync: $(BUILD)/pulse/tb
 	$(call coverage_mark,pulse_sync) $(BUILD)/pulse/tb $(call coverage_file,pulse_sync)
 
+# Pulse synchronizer with the late-resolving stand-in for rme_sync_bit, at the clock
+# pairs of its users (usb to ref, usb to core, hyperram to core)
+SKEW_PULSE_SOURCES = $(ROOT)/tb/lib/tb_rme_pulse_sync_skew.sv \
+                     $(ROOT)/tb/lib/rme_sync_bit_skew.sv \
+                     $(ROOT)/rtl/lib/rme_pulse_sync.v \
+                     $(ROOT)/rtl/lib/rme_reset_handshake.v \
+                     $(ROOT)/rtl/lib/rme_reset_sync.v
+
+SKEW_PAIRS ?= 8334:20000 8334:10000 5000:10000
+SKEW_SEEDS ?= 1 2 3 4 5 6 7 8
+
+.PHONY: pulse_sync_skew
+all test: pulse_sync_skew
+
+$(BUILD)/pulse_skew/tb: $(SKEW_PULSE_SOURCES)
+	mkdir -p $(dir $@)
+	verilator --binary --timing -O2 $(COVERAGE_FLAGS) -Wno-fatal -Wno-lint -Wno-style --top-module tb_rme_pulse_sync_skew -Mdir $(dir $@) -o tb $(SKEW_PULSE_SOURCES) > $(dir $@)/build.log 2>&1 || (cat $(dir $@)/build.log; exit 1)
+
+pulse_sync_skew: $(BUILD)/pulse_skew/tb
+	@for pair in $(SKEW_PAIRS); do \
+	    for seed in $(SKEW_SEEDS); do \
+	        echo "pulse_sync_skew: half periods $$pair ps, seed $$seed"; \
+	        $(call coverage_mark,pulse_sync_skew_$${pair%:*}_$${pair#*:}_$$seed) $(BUILD)/pulse_skew/tb +verilator+seed+$$seed +skew_seed=$$seed \
+	            +src_half_ps=$${pair%:*} +dst_half_ps=$${pair#*:} $(call coverage_file,pulse_sync_skew_$${pair%:*}_$${pair#*:}_$$seed) || exit 1; \
+	    done; \
+	done
+
 # Proof that every copy of the reset synchronizer's last stage asserts and releases
 # in the same cycle as the single synchronizer of an earlier commit, taken from git;
 # outside CI. DUT can name a changed copy of rme_reset_sync.v.
