@@ -64,9 +64,9 @@ ECP5_CELLS := $(shell yosys-config --datdir)/ecp5
 
 TB_WARNINGS := -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-INITIALDLY -Wno-ZERODLY
 
-.PHONY: all test lint sim round_trip bus_release hop_past_range drift arbiter settle closed_eye phy ooc clean
+.PHONY: all test lint sim round_trip bus_release hop_past_range drift arbiter settle closed_eye phy board_reset lost_report ooc clean
 
-all test: lint arbiter settle bus_release sim round_trip drift closed_eye phy
+all test: lint arbiter settle bus_release sim round_trip drift closed_eye phy board_reset lost_report
 
 # Lint the silicon source and the PHY
 lint:
@@ -264,3 +264,43 @@ drift: $(BUILD)/obj_tb/tb_hyperram $(BUILD)/obj_fixed/tb_hyperram_fixed $(BUILD)
 	    grep -E "ready after|drift: (worst|longest|[0-9]+ words)|PASS|FAIL|check failed" $$log | head -n 12; \
 	    if [ $$status -ne 0 ] || ! grep -q "^PASS tb_hyperram" $$log; then echo "FAIL drift: two ways at $$delay ps"; exit 1; fi
 	@echo "PASS drift"
+
+# Board reset and loss of lock in bursts, through the reset controller, the PHY and its I/O models
+RESET_TB := $(ROOT)/tb/hyperram/tb_board_reset.sv \
+            $(ROOT)/tb/hyperram/hyperram_model.sv \
+            $(ROOT)/tb/hyperram/ecp5_io_models.v
+RESET_RTL := $(ROOT)/fpga/reset/rme_reset_controller.v \
+             $(ROOT)/fpga/reset/rme_ddr_clock_sync.v
+
+$(BUILD)/obj_board_reset/tb_board_reset: $(RTL) $(LIB) $(PHY) $(RESET_RTL) $(RESET_TB)
+	mkdir -p $(BUILD)
+	verilator --binary --timing -j $(JOBS) -O2 --timescale 1ns/1ps --top-module tb_board_reset \
+	    -Mdir $(BUILD)/obj_board_reset $(TB_WARNINGS) -Wno-PINCONNECTEMPTY -Wno-MULTIDRIVEN \
+	    $(RESET_TB) $(RESET_RTL) $(PHY) $(RTL) $(LIB) -o tb_board_reset
+
+board_reset: $(BUILD)/obj_board_reset/tb_board_reset
+	@echo "board_reset: board reset pressed 0 to 600 ns into bursts, then a loss of lock"
+	@timeout 90 $(BUILD)/obj_board_reset/tb_board_reset > $(BUILD)/board_reset.log 2>&1; status=$$?; \
+	    grep -E "ready|pressed|lock dropped|clock stop|RESET# pulse|read back|longest|model error|check failed|PASS|FAIL" \
+	        $(BUILD)/board_reset.log | sed 's/^/  /'; \
+	    if [ $$status -ne 0 ] || ! grep -q "^PASS tb_board_reset" $(BUILD)/board_reset.log; then \
+	        echo "FAIL board_reset (exit $$status)"; exit 1; fi
+	@echo "PASS board_reset"
+
+# Core reset swept 0 to 300 ns after the start-up finds the array lost
+LOST_TB := $(ROOT)/tb/hyperram/tb_lost_report.sv \
+           $(ROOT)/tb/hyperram/hyperram_model.sv
+
+$(BUILD)/obj_lost_report/tb_lost_report: $(RTL) $(LIB) $(LOST_TB)
+	mkdir -p $(BUILD)
+	verilator --binary --timing -j $(JOBS) -O2 --timescale 1ns/1ps --top-module tb_lost_report \
+	    -Mdir $(BUILD)/obj_lost_report $(TB_WARNINGS) $(LOST_TB) $(RTL) $(LIB) -o tb_lost_report
+
+lost_report: $(BUILD)/obj_lost_report/tb_lost_report
+	@echo "lost_report: core reset swept across the lost-array report"
+	@timeout 90 $(BUILD)/obj_lost_report/tb_lost_report > $(BUILD)/lost_report.log 2>&1; status=$$?; \
+	    grep -E "after the find|reached the port|model error|check failed|PASS|FAIL" \
+	        $(BUILD)/lost_report.log | sed 's/^/  /'; \
+	    if [ $$status -ne 0 ] || ! grep -q "^PASS tb_lost_report" $(BUILD)/lost_report.log; then \
+	        echo "FAIL lost_report (exit $$status)"; exit 1; fi
+	@echo "PASS lost_report"
