@@ -1284,7 +1284,16 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        stage more than the count, so that a pulse sent just after the reset and
        resolved a clock late is taken into the destination's count before its hold
        ends and is not shown as well as held again.
-     - Test to come.
+     - ``make -C tb/lib pulse_sync_skew`` (in CI) builds the pulse synchronizer
+       with a testbench stand-in for ``rme_sync_bit`` whose first stage resolves a
+       changed bit one edge late at random, and runs 200 reset rounds at each of the
+       three clock pairs on 8 seeds. A pulse taken after the last reset of either side
+       must arrive exactly once, and one in flight at a reset at most once. It failed
+       20 of the 24 runs on fe57c6d, a pulse sent 5.5 ns after the destination reset
+       being lost, and passes on the mend. It models a first stage that resolves one
+       edge late and nothing longer, and cannot tell pulses apart, so a lost pulse can
+       hide behind one in flight in the same reset window. ``make -C tb/lib
+       pulse_sync`` checks the held pulses of the last three source clocks.
    * - RC-3
      - The start-up after the device has lost its supply finds the fixed-latency bit
        of CR0 set and sends ``device_reset_detected``. A register reset of the core
@@ -1321,7 +1330,17 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        in the core at most 60 ns after it rises, 160 ns before the reset asserts,
        and stays up until the hold falls, at least 16 ref clocks after the reset
        cleared the source count, which is then 0 and stable.
-     - Test to come.
+     - ``make -C tb/ethernet event_counter_skew`` (in CI) runs a receive counter with
+       the late-resolving stand-in for ``rme_sync_bit``, 150 eth_rx resets on each of
+       6 seeds with the closing request 4 ref clocks ahead, and requires every core
+       value to be one the source held. On fe57c6d (with the new port as a stub) every
+       seed read values never held, and the mend passes. ``make -C tb/host
+       trace_settings_usb_reset`` (in CI) arms a capture with settings that no sample
+       matches and runs 600 usb resets on each of 3 seeds with the same stand-in. On
+       fe57c6d the capture triggered inside the closing window, and the mend passes.
+       Neither covers the transmit counters, bits above the small counts reached, a
+       bit that stays unresolved longer than one edge, or the routed skew between
+       bits.
    * - RC-5
      - The host writes TRACE_CONTROL bit 0 (arm) and then bit 1 (force) while the core
        is in a register reset. Both pulses are held, both synchronizers reopen in the
@@ -1334,7 +1353,12 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        four core clocks and applies it to a capture that an arm starts in that time,
        so a force in the same clock as an arm, or up to three clocks ahead of it,
        triggers the new capture. The host port description says so.
-     - Test to come.
+     - ``make -C tb/host trace_arm_force`` (in CI) writes arm and force in one usb
+       clock, sends both while the core is held in reset, and sends a force 20 and 40
+       core clocks ahead of an arm, which must not trigger. The top-level scenario
+       ``trace_arm_force`` (in CI) writes 0x3 to TRACE_CONTROL through the host port.
+       Both failed on fe57c6d with the capture armed and never triggered, and pass on
+       the mend.
    * - TR-9
      - A band's budget entry gives more placements than cross the band, and a
        placement starts in a later band. The walker takes the entry's count less the
@@ -1349,4 +1373,10 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        for the spoiled band with the bursts and bytes of the walker's reads for it
        and a busiest lane of 0 cycles, because none of its placements has been
        placed. The BAND_READS row of the core registers states these figures.
-     - Test to come.
+     - The case ``budget_places_more`` (band 1's entry one placement over its count,
+       seven placements of three objects, one starting in band 2) in the top-level
+       scenario ``budget_places_registers`` and in the scheduler testbench, both in
+       CI. On fe57c6d the registers read band 0's 22, 6,768 and 2,584, and the
+       scheduler testbench saw no status for band 1. With the mend they read 2, 64
+       and 0. The case ``budget_places_fewer`` (one under, found after the band is
+       read) passes on both and is a regression check only.
