@@ -219,9 +219,10 @@ ECLK0, bank 6 on ECLK1 and bank 3 on ECLK0, as its packer reported for release 1
 run of commit 2232eb7 with ``Promoted 'link_left_eclk' to bank 6 ECLK1``, and as the first
 whole-design run showed (run record First place and route of the whole design).
 Because the divider and the serializers must start in phase with the edge clock,
-``rme_ddr_clock_sync`` restarts them at power-up and after a loss of lock: it holds
-CLKDIVF RST and the ODDRX2F resets, stops the edge clock with STOP, releases the
-resets, restarts the edge clock and only then releases the link domain. A register
+``rme_ddr_clock_sync`` restarts them at power-up, after every board reset and after a
+loss of lock: it holds CLKDIVF RST and the ODDRX2F resets, stops the edge clock with
+STOP, releases the resets, restarts the edge clock and only then releases the
+domain. A register
 reset of a link domain resets its logic only, so the forwarded clock keeps running.
 
 Crossings
@@ -261,6 +262,23 @@ again the pulses that it sent in those two clocks. The count crosses in one stag
 more than the busy flag, so that the count cleared by a source reset never reads
 as pulses.
 
+The lost array crosses from hyperram to core as a level with a four-phase handshake
+instead. The hyperram side sets the level at the start-up that finds the device
+reset and clears it when the core's acknowledge arrives. The level has no reset and
+starts from its configuration value, so a hyperram reset during the handshake
+neither drops a report nor makes one. The core side synchronizes the level in two
+stages, pulses ``device_reset_detected`` in the clock in which it first sees it high,
+and raises its acknowledge in the next clock. It lowers the acknowledge when it sees
+the level low. A core reset clears the core side only:
+
+- A core reset that asserts before the core clock that gives the pulse delays the
+  pulse until two core clocks after the release, and it is given once.
+- A core reset that asserts after that clock, but before the hyperram side's first
+  synchronizer stage has taken the acknowledge (at most two hyperram clocks, 20 ns),
+  leaves the level high, so the pulse is given a second time two core clocks after
+  the release.
+- A core reset that asserts later gives no second pulse.
+
 Reset sources
 -------------
 
@@ -296,8 +314,8 @@ clock.
      - 16 ref cycles (640 ns), plus the closing lead and the release
    * - edge clock start-up
      - hyperram, link_left, link_right
-     - 24 ref cycles (0.96 us) after power-up or the PLL's lock, never after a
-       register bit
+     - 24 ref cycles (0.96 us) after power-up, the board reset or the PLL's lock,
+       never after a register bit
 
 For core, hyperram, eth_tx, eth_rx and usb the controller raises the domain's closing
 request at once and applies the hold 4 ref cycles (160 ns) later. Closing stays high
@@ -306,14 +324,28 @@ request in two stages and closes its port on its own clock, at most three of its
 clocks (60 ns in core) after the request rises, so the port is closed before the
 reset asserts. The link domains use the handshake described below instead.
 
+The edge clock start-up of the HyperRAM PHY runs at power-up, after every board
+reset and after a loss of lock of the upper-left PLL, like that of the link sides,
+and the hyperram domain stays in reset until it has ended. CS# and CK leave through
+ODDRX2F cells that load only on ``hyperram_clk``, so the controller stops the
+divider only when the hyperram hold has been high for two ref clocks (80 ns, eight
+hyperram clocks) and stays high. By then the hyperram reset has taken CS# high, CK
+low and both buses released at the pins. The request to stop is kept until the stop
+has been applied, so a board reset too short to hold the hyperram domain for two ref
+clocks still runs the start-up.
+
 HyperRAM RESET# is driven by the HyperRAM PHY. It is low from configuration until 200
 hyperram clocks (2 us) after the hyperram clock starts at the end of the power-on
-reset, about 166.5 us in all, and high from then on, so the device is reset at
-power-up only, and the PHY reports the device ready 15,200 hyperram clocks (152 us)
-after its first clock. The edge clock
-start-up of the HyperRAM PHY runs at power-up and after a loss of lock of the
-upper-left PLL only, like that of the link sides, and the hyperram domain stays in
-reset until it has ended.
+reset, about 166.5 us in all, and the PHY reports the device ready 15,200 hyperram
+clocks (152 us) after its first clock. A loss of lock of the upper-left PLL that had
+been steady pulses RESET# again, because the edge clock can stop or glitch before the
+hyperram reset has taken CS# high. The controller raises
+``hyperram_device_restart`` in the ref clock after the lock filter falls and lowers it
+in the ref clock in which the hyperram hold falls. The PHY synchronizes it and holds
+its power-up count at zero while it is high, so RESET# stays low until 200 hyperram
+clocks after the release and the device is ready again 152 us after the release.
+The start-up that follows finds CR0 at its reset value and reports the array lost.
+The board reset and the register bits never drive RESET#.
 
 Each release takes three clocks of the domain. A domain whose clock has stopped
 stays in reset, because the assertion is asynchronous and the release needs the
@@ -399,8 +431,7 @@ to 15 pulses, and a pulse sent while 15 are held is lost. No user of
   command of nine bytes, so they are at least nine usb clocks apart. A register
   reset of the core holds it for less than 1 us, which is at most seven writes, and
   a further held arm or force repeats one that is already held.
-- The HyperRAM device reset is sent at most once for each start-up of the
-  controller, and the doubled latency pulse only sets HYPERRAM_STATUS bit 2.
+- The doubled latency pulse only sets HYPERRAM_STATUS bit 2.
 
 Reset domain check
 ------------------

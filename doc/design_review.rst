@@ -51,9 +51,9 @@ held pulses, and ``make reset-domains``) against the requirements, on commit
 128-word download burst, an eth_rx reset with RXC stopped, resets of both sides of
 a FIFO together, a second reset before the first handshake ends, a core reset during
 a link reset, power-up, a reset requested while another domain's closing request is
-up, and the level handshake of the link FIFO with both sides reset together. None
-of RC-1 to RC-5 is fixed yet. RC-1 was there before the change too, because the
-divider reset and the hyperram hold rose in the same ref clock.
+up, and the level handshake of the link FIFO with both sides reset together. RC-1
+was there before the change too, because the divider reset and the hyperram hold
+rose in the same ref clock.
 
 The model unit tests are run by ctest (``make model-test``), and the Murphi models
 and their variants by ``make model`` (outside CI). Every unit testbench named below
@@ -178,7 +178,8 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
      - Pulsing RESET# with the hyperram domain reset stops self-refresh while the
        directory still shows every object resident.
      - major
-     - RESET# is driven at power-up only. The controller detects a device reset from
+     - RESET# is driven at power-up and after a loss of lock of the upper-left PLL
+       only, never at a hyperram reset. The controller detects a device reset from
        its configuration register and then frees every entry and page.
      - The top-level scenario reset_hyperram: the page is spoiled with reason 3 from
        a band start and then prints clean again from the retained objects. The
@@ -1247,19 +1248,19 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        reset-domains`` cannot see this path, because it reads ``rme_prototype`` only
        and the divider, the gearing and their resets sit in ``rme_top``.
      - major
-     - The divider reset of the HyperRAM PHY follows the hyperram hold by at least
-       two ref clocks, so that the gearing has loaded CS# high and CK low before the
-       clock stops. A start-up that follows a loss of lock of the upper-left PLL
-       reports the array lost, because CS# may have stayed low with the clock
-       stopped. Clocks and resets (section Reset sources) and Resets of one domain
-       and spoiled pages (section link_left and link_right) say that the board reset
-       restarts the edge clocks and dividers.
-     - Not covered. The top-level testbench builds ``rme_prototype`` without the
-       HyperRAM PHY and holds the board reset only at power-up, and the HyperRAM PHY
-       testbench (``make -C tb/hyperram phy``) never raises ``divider_rst`` during a
-       burst. The HyperRAM device model fails a burst with CS# low for more than 800
-       beats (4 us), so a board reset in a burst through the PHY with the I/O models
-       of the HyperRAM testbench would fail it.
+     - Fixed. The reset controller stops the HyperRAM divider only once the
+       hyperram hold has been high for two ref clocks and stays high, for the
+       power-on count, the board reset and a loss of lock of the upper-left PLL
+       alike, so the gearing has loaded CS# high and CK low before the clock stops.
+       The request to stop is kept until it is applied, so every board reset runs
+       the edge clock start-up. After a loss of lock the controller raises
+       ``hyperram_device_restart`` until the hyperram hold falls, the PHY restarts
+       its power-up count and pulses RESET#, and the start-up reports the array
+       lost through the existing device reset path. Clocks and resets (section
+       Reset sources) and Resets of one domain and spoiled pages (sections hyperram
+       and link_left and link_right) say that every board reset restarts the edge
+       clocks and dividers.
+     - Test to come.
    * - RC-2
      - A destination reset asserts just before a source clock edge at which
        ``rme_pulse_sync`` sends a pulse. The first stage of the source's copy of
@@ -1292,13 +1293,15 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        read the lost array, which is the case of AR-7. The list of users in Clocks and
        resets covers only the sixteenth held pulse.
      - minor
-     - The lost array crosses as a level. The hyperram side keeps it from the
-       start-up that found it until the core side has taken it through a four-phase
-       handshake, and a core reset clears only the core side's acknowledge, so the
-       level is taken again after the release.
-     - Not covered. The HyperRAM testbench (``make -C tb/hyperram sim``) checks the
-       device reset report after a device reset and after a hyperram reset alone, and
-       no test times a core reset against the report.
+     - Fixed. The lost array crosses as a level with a four-phase handshake. The
+       hyperram side keeps the level, which has no reset, from the start-up that
+       found the device reset until the core's acknowledge arrives, so a hyperram
+       reset neither drops nor makes a report. A core reset clears only the core
+       side, so the level is taken again after the release. The pulse is given once
+       more after the release when the core reset asserts within 20 ns after it,
+       as Clocks and resets (section Crossings) states, and the list of users of
+       ``rme_pulse_sync`` no longer names the device reset.
+     - Test to come.
    * - RC-4
      - A register reset of eth_rx clears the Gray count of each receive counter in
        ``rme_eth_event_counter`` asynchronously, so up to 32 bits change at once

@@ -131,7 +131,9 @@ Status outputs
      - The hyperram domain has finished its start-up and takes requests.
    * - ``device_reset_detected``
      - One pulse when the start-up finds that the device was reset, so its array is
-       lost. It also fires at power-up.
+       lost. It also fires at power-up and after a loss of lock of the upper-left
+       PLL. A core reset can delay it or give it once more (Clocks and resets,
+       section Crossings).
    * - ``status_init_failed``
      - The start-up failed three times. The controller takes requests, and reads will
        report errors.
@@ -328,8 +330,9 @@ After its own reset the sequencer waits for ``phy_device_ready`` and then:
 
 A failed step starts the sequence again, up to three times. The sweep takes about
 12,800 clocks, and the whole start-up about 149 us after ``phy_device_ready``, of
-which the read hold takes about 3 us at R = 11. At power-up the PHY adds 152 us for
-the RESET# pulse and the device's power-up time.
+which the read hold takes about 3 us at R = 11. At power-up and after a loss of lock
+of the upper-left PLL the PHY adds 152 us for the RESET# pulse and the device's
+power-up time.
 
 Resets
 ~~~~~~
@@ -337,8 +340,9 @@ Resets
 A hyperram-domain reset cuts the burst in progress at the next clock, flushes both
 FIFOs and fails every request in flight. The sequencer then runs its start-up again,
 and a request presented in the first core clock after the reset waits until
-``status_ready`` returns. Because RESET# is never driven again, CR0 still reads
-0x8F17 and no device reset is reported.
+``status_ready`` returns. RESET# is not driven, so CR0 still reads 0x8F17 and no
+device reset is reported. The same holds after a board reset, which also stops and
+restarts the hyperram clock behind the hyperram reset.
 
 A core-domain reset clears the arbiter and flushes both FIFOs, whose hyperram sides
 have closed at the core's closing request on a hyperram edge. The sequencer drops
@@ -406,10 +410,13 @@ fall in the middle of the DQ bits. CS# changes at a half-clock boundary. The PHY
 takes the 200 MHz clock from the upper-left PLL through an ECLKSYNCB and makes the
 100 MHz hyperram clock with a CLKDIVF. The whole hyperram domain runs on that clock
 (``hyperram_clk``), so ``hyperram_clk90`` is not needed. RESET# is low from configuration
-until 200 clocks after the hyperram clock starts and held high from then on, and no
-domain reset touches it. While RESET# is low, CS# is low until the hyperram clock
-starts, about 164.5 us after configuration, and high after that (in simulation with
-the project's cell models).
+until 200 clocks after the hyperram clock starts, and no domain reset touches it.
+After a loss of lock of the upper-left PLL the PHY's ``device_restart`` input, a
+ref-domain level synchronized into ``hyperram_clk``, holds the power-up count at
+zero, so RESET# is low again until 200 clocks after it falls and ``device_ready``
+waits another 15,200 clocks. While RESET# is low after configuration, CS# is low
+until the hyperram clock starts, about 164.5 us after configuration, and high after
+that (in simulation with the project's cell models).
 
 Input gearing (IDDRX2F) routes only on the A and C pads of each pin quad in
 nextpnr-ecp5 0.11, while output gearing routes on any pad. DQ0 to DQ7 and RWDS

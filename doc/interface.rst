@@ -101,7 +101,8 @@ asynchronous and is synchronized in the domain given.
      - 1
      - LVCMOS33, pull-down
      - none
-     - Device reset, driven low once after configuration only
+     - Device reset, driven low after configuration and after a loss of lock of the
+       upper-left PLL
    * - ``rgmii_rxc``
      - in
      - 1

@@ -81,6 +81,15 @@ A hyperram reset cuts the burst in progress and re-runs the controller's start-u
 which retrains the capture phase and rewrites CR0 (about 134 us). RESET# is not
 driven, so the array is kept.
 
+The board reset and a loss of lock of the upper-left PLL also stop the hyperram
+clock, but only two ref clocks (80 ns) after the hyperram reset has asserted. The
+burst is cut with CS# high and CK low at the pins before the clock stops, and the
+edge clock start-up (0.96 us) runs before the hyperram domain is released. After a
+board reset the array is kept, because RESET# is not driven and the device refreshes
+itself while CS# is high. After a loss of lock the PHY pulses RESET# again, because
+the clock may have failed before CS# went high. The start-up after the release then
+waits 152 us more for the device and reports the array lost as described below.
+
 .. list-table:: Reset of the hyperram domain
    :header-rows: 1
    :widths: 22 78
@@ -113,8 +122,12 @@ driven, so the array is kept.
        retained objects.
 
 When the start-up finds the fixed-latency bit of CR0 set, the device has lost its
-array (after power-up, or a device that lost its supply). The controller pulses
-``device_reset_detected`` once, and the subsystem then does the following:
+array (after power-up, a loss of lock of the upper-left PLL, or a device that lost its
+supply). The controller keeps this as a level until the core has acknowledged it,
+and ``device_reset_detected`` pulses once in the core. A core reset during the
+handshake delays the pulse until after the core's release, and it repeats the pulse
+once after the release if it asserts within 20 ns after the pulse (Clocks and resets,
+section Crossings). The subsystem then does the following:
 
 - the directory clears every entry to free (2,049 cycles), with every directory
   port not ready meanwhile,
@@ -198,8 +211,13 @@ link_left and link_right
 
 A reset of one link side resets its link-domain logic only. The edge clock, the
 fabric clock and the forwarded clock lane keep running, because the edge clock
-start-up runs only at power-up and after a loss of lock (design review table,
-RR-6). The other side is not affected.
+start-up runs only at power-up, after a board reset and after a loss of lock of the
+side's PLL (design review table, RR-6). The other side is not affected.
+
+A board reset holds the serializers of both sides in reset from three ref clocks
+after the pin falls, so every lane and the forwarded clock lane are low until the edge
+clock start-up restarts them after the pin is released. The head sees the line in
+flight unfinished, with no CRC.
 
 Every link reset is sequenced so that the line sequencer never sees a port fall
 between core clock edges. The reset controller raises the side's closing request,

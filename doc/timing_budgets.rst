@@ -367,7 +367,8 @@ folder.
      - 39.00
    * - ref
      - hyperram
-     - hyperram hold (``rme_reset_sync``), core closing request (``rme_sync_bit``)
+     - hyperram hold (``rme_reset_sync``), core closing request (``rme_sync_bit``),
+       device restart of the PHY (``rme_sync_bit``, two stages without a reset)
      - sync
      - 9.00
    * - ref
@@ -414,9 +415,10 @@ folder.
      - hyperram
      - commands and write data (``rme_async_fifo``, 32 data bits by 512, 10-bit Gray
        write pointer), responses read pointer, busy flag and echo of the core side
-       of both FIFOs, count taken back for device reset detected and doubled
-       latency seen (``rme_pulse_sync``, 2-bit Gray count and open flag, busy flag
-       and echo), tracking window (registered, then ``rme_sync_bit``)
+       of both FIFOs, count taken back for doubled latency seen (``rme_pulse_sync``,
+       2-bit Gray count and open flag, busy flag and echo), lost array acknowledge
+       (``rme_sync_bit``, four-phase), tracking window (registered, then
+       ``rme_sync_bit``)
      - gray
      - 9.00
    * - hyperram
@@ -424,8 +426,9 @@ folder.
      - responses (``rme_async_fifo``, 35 data bits by 512, 10-bit Gray write
        pointer), commands read pointer, busy flag and echo of the hyperram side of
        both FIFOs, controller ready and status fields (``rme_sync_bit``, 1 and 22
-       bits, the fields static while ready), device reset detected and doubled
-       latency seen (``rme_pulse_sync`` each, 2-bit Gray count, busy flag and echo)
+       bits, the fields static while ready), lost array (``rme_sync_bit``,
+       four-phase, held until acknowledged), doubled latency seen
+       (``rme_pulse_sync``, 2-bit Gray count, busy flag and echo)
      - gray
      - 9.00
    * - core

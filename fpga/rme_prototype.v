@@ -20,6 +20,7 @@ module rme_prototype (
     output wire        link_right_ddr_rst,
     output wire        hyperram_divider_rst,
     output wire        hyperram_eclk_stop,
+    output wire        hyperram_device_restart,
     output wire        hyperram_rst,
 
     input  wire        encoder_trigger,
@@ -147,6 +148,7 @@ module rme_prototype (
         .link_right_ddr_rst   (link_right_ddr_rst),
         .hyperram_eclk_stop   (hyperram_eclk_stop),
         .hyperram_divider_rst (hyperram_divider_rst),
+        .hyperram_device_restart (hyperram_device_restart),
         .domain_hold          (domain_hold),
         .pll_locked_stable    (pll_locked)
     );

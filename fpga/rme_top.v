@@ -282,6 +282,7 @@ module rme_top (
     wire        hyperram_clk;
     wire        hyperram_divider_rst;
     wire        hyperram_eclk_stop;
+    wire        hyperram_device_restart;
     wire        hyperram_rst;
     wire [1:0]  hyperram_phy_cs_n;
     wire        hyperram_phy_ck_enable;
@@ -302,6 +303,7 @@ module rme_top (
         .divider_rst      (hyperram_divider_rst),
         .hyperram_clk     (hyperram_clk),
         .hyperram_rst     (hyperram_rst),
+        .device_restart   (hyperram_device_restart),
         .cs_n             (hyperram_phy_cs_n),
         .ck_enable        (hyperram_phy_ck_enable),
         .dq_out           (hyperram_phy_dq_out),
@@ -397,6 +399,7 @@ module rme_top (
         .link_right_ddr_rst         (link_right_ddr_rst),
         .hyperram_divider_rst       (hyperram_divider_rst),
         .hyperram_eclk_stop         (hyperram_eclk_stop),
+        .hyperram_device_restart    (hyperram_device_restart),
         .hyperram_rst               (hyperram_rst),
         .encoder_trigger            (encoder_trigger),
         .top_of_form                (top_of_form),

@@ -85,7 +85,7 @@ CLOCK_NETS = {
 NOTES = {
     "ref_clk_ul": "also clocks the ref domain",
     "hyperram_rwds": "A or C pad for input gearing",
-    "hyperram_reset_n": "driven at power-up only",
+    "hyperram_reset_n": "driven at power-up and after a loss of lock",
     "rgmii_rxc": "eth_rx clock",
     "usb_clkout": "usb clock",
     "mdio": "external pull-up expected",

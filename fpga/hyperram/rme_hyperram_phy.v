@@ -11,6 +11,7 @@ module rme_hyperram_phy #(
     input  wire        divider_rst,
     output wire        hyperram_clk,
     input  wire        hyperram_rst,
+    input  wire        device_restart,
 
     // Parallel side, hyperram domain
     input  wire [1:0]  cs_n,
@@ -61,16 +62,27 @@ module rme_hyperram_phy #(
     // Power-up
     // ------------------------------------------------------------------
 
-    // Pulse RESET# once after configuration, then hold it high for good. The
-    // counter starts from its configuration value and no domain reset
-    // touches it, because a device reset loses the array.
+    // Pulse RESET# after configuration and again after a device restart
+    // The counter starts from its configuration value and no domain reset touches
+    // it, because a device reset loses the array. The restart level comes from the
+    // ref domain after a loss of lock and holds the counter at zero.
     /* verilator lint_off PROCASSINIT */
     reg [13:0] power_count = 14'd0;
     reg        reset_n_out = 1'b0;
     /* verilator lint_on PROCASSINIT */
+    wire       restart_sync;
+
+    rme_sync_bit #(.STAGES(2), .WIDTH(1)) restart_cross (
+        .clk (hyperram_clk),
+        .rst (1'b0),
+        .d   (device_restart),
+        .q   (restart_sync)
+    );
 
     always @(posedge hyperram_clk) begin
-        if (power_count != READY_CYCLES[13:0])
+        if (restart_sync)
+            power_count <= 14'd0;
+        else if (power_count != READY_CYCLES[13:0])
             power_count <= power_count + 14'd1;
         reset_n_out  <= (power_count >= RESET_CYCLES[13:0]);
         device_ready <= (power_count == READY_CYCLES[13:0]);

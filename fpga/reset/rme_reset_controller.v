@@ -50,6 +50,7 @@ module rme_reset_controller #(
 
     output wire       hyperram_eclk_stop,
     output wire       hyperram_divider_rst,
+    output wire       hyperram_device_restart,
     output wire [6:0] domain_hold,
     output wire [3:0] pll_locked_stable
 );
@@ -161,6 +162,7 @@ module rme_reset_controller #(
     wire common_hold = por_active | board_rst_sync;
     reg  [6:0] request;
     wire       hyperram_sequence_done;
+    reg        hyperram_stop_request;
 
     always @(posedge ref_clk or posedge ref_rst) begin
         if (ref_rst) begin
@@ -168,7 +170,7 @@ module rme_reset_controller #(
         end else begin
             request[CORE]       <= common_hold | ~locked_stable[0] | soft_active[CORE];
             request[HYPERRAM]   <= common_hold | ~locked_stable[0] | soft_active[HYPERRAM] |
-                                   ~hyperram_sequence_done;
+                                   hyperram_stop_request | ~hyperram_sequence_done;
             request[ETH_TX]     <= common_hold | ~locked_stable[1] | soft_active[ETH_TX];
             request[ETH_RX]     <= common_hold | ~rxc_running | soft_active[ETH_RX];
             request[LINK_LEFT]  <= common_hold | ~locked_stable[2] | soft_active[LINK_LEFT];
@@ -184,15 +186,17 @@ module rme_reset_controller #(
     // The link sides have their own handshake below and take the request.
     reg  [7*HOLD_LEAD-1:0] lead;
     reg  [6:0]             lead_any;
+    reg  [6:0]             lead_ahead;
     wire [6:0]             hold = lead[7*HOLD_LEAD-1 -: 7];
     wire [6:0]             closing_domain = request | lead_any;
 
     integer stage;
 
     always @(*) begin
-        lead_any = 7'h00;
-        for (stage = 0; stage < HOLD_LEAD; stage = stage + 1)
-            lead_any = lead_any | lead[7*stage +: 7];
+        lead_ahead = 7'h00;
+        for (stage = 0; stage < HOLD_LEAD - 1; stage = stage + 1)
+            lead_ahead = lead_ahead | lead[7*stage +: 7];
+        lead_any = lead_ahead | hold;
     end
 
     always @(posedge ref_clk or posedge ref_rst) begin
@@ -211,16 +215,58 @@ module rme_reset_controller #(
     wire link_left_sequence_done;
     wire link_right_sequence_done;
 
+    // Stop the HyperRAM divider behind the hyperram hold
+    // CS# and CK leave through gearing that loads only on hyperram_clk, so the
+    // divider stops only once the hold has been high for two ref clocks and stays
+    // high, after the reset has taken CS# high and CK low at the pins. The request
+    // is kept until the stop is applied, so every board reset restarts the divider.
+    reg  hyperram_hold_last;
+    wire hyperram_hold_next = lead[7*(HOLD_LEAD-2) + HYPERRAM];
+    wire hyperram_stop = hyperram_stop_request & hyperram_hold_last & hold[HYPERRAM] &
+                         hyperram_hold_next;
+
+    always @(posedge ref_clk or posedge ref_rst) begin
+        if (ref_rst) begin
+            hyperram_stop_request <= 1'b1;
+            hyperram_hold_last    <= 1'b1;
+        end else begin
+            hyperram_stop_request <= common_hold | ~locked_stable[0] |
+                                     (hyperram_stop_request & ~hyperram_stop);
+            hyperram_hold_last    <= hold[HYPERRAM];
+        end
+    end
+
+    // Flag a loss of lock of the upper-left PLL to the HyperRAM PHY
+    // The edge clock can stop or glitch before the hold takes CS# high, so the PHY
+    // pulses RESET# again and the start-up reports the array lost. The flag falls
+    // in the ref clock in which the hyperram hold falls.
+    reg upper_left_stable_last;
+    reg device_restart;
+
+    always @(posedge ref_clk or posedge ref_rst) begin
+        if (ref_rst) begin
+            upper_left_stable_last <= 1'b0;
+            device_restart         <= 1'b0;
+        end else begin
+            upper_left_stable_last <= locked_stable[0];
+            device_restart         <= (upper_left_stable_last & ~locked_stable[0]) |
+                                      (device_restart & (request[HYPERRAM] |
+                                       lead_ahead[HYPERRAM]));
+        end
+    end
+
+    assign hyperram_device_restart = device_restart;
+
     // Restart the edge clock and divider of each link side and of the HyperRAM PHY
-    // The sequence runs only for power-up and PLL lock, so a domain reset of a link
-    // side keeps its forwarded clock running.
+    // The sequence runs for power-up, the board reset and PLL lock, so a domain reset
+    // of a link side keeps its forwarded clock running.
     wire link_left_hold;
     wire link_right_hold;
 
     rme_ddr_clock_sync hyperram_sync (
         .ref_clk   (ref_clk),
         .ref_rst   (ref_rst),
-        .hold      (common_hold | ~locked_stable[0]),
+        .hold      (hyperram_stop),
         .eclk_stop (hyperram_eclk_stop),
         .ddr_rst   (hyperram_divider_rst),
         .done      (hyperram_sequence_done)

@@ -174,14 +174,42 @@ module rme_hyperram #(
         .q   (status_sync)
     );
 
-    rme_pulse_sync device_reset_cross (
-        .src_clk   (hyperram_clk),
-        .src_rst   (hyperram_rst),
-        .src_pulse (sequencer_device_reset),
-        .dst_clk   (core_clk),
-        .dst_rst   (core_rst),
-        .dst_pulse (device_reset_detected)
+    // Hand the lost array to the core as a level
+    // The level has no reset, so that a hyperram reset during the handshake
+    // neither drops a report nor makes one. A core reset clears only the
+    // acknowledge, and the core then takes the level again after its release.
+    // The next report needs a whole start-up, long after the acknowledge has fallen.
+    /* verilator lint_off PROCASSINIT */
+    reg  array_lost = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+    reg  array_lost_taken;
+    wire array_lost_sync;
+    wire array_lost_taken_sync;
+
+    always @(posedge hyperram_clk)
+        array_lost <= sequencer_device_reset | (array_lost & ~array_lost_taken_sync);
+
+    rme_sync_bit #(.STAGES(2), .WIDTH(1)) lost_cross (
+        .clk (core_clk),
+        .rst (core_rst),
+        .d   (array_lost),
+        .q   (array_lost_sync)
     );
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst)
+            array_lost_taken <= 1'b0;
+        else
+            array_lost_taken <= array_lost_sync;
+
+    rme_sync_bit #(.STAGES(2), .WIDTH(1)) taken_cross (
+        .clk (hyperram_clk),
+        .rst (hyperram_rst),
+        .d   (array_lost_taken),
+        .q   (array_lost_taken_sync)
+    );
+
+    assign device_reset_detected = array_lost_sync & ~array_lost_taken;
 
     rme_pulse_sync double_latency_cross (
         .src_clk   (hyperram_clk),

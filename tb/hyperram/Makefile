@@ -17,7 +17,7 @@ LIB := $(ROOT)/rtl/lib/rme_async_fifo.v \
        $(ROOT)/rtl/lib/rme_reset_handshake.v \
        $(ROOT)/rtl/lib/rme_reset_sync.v \
        $(ROOT)/fpga/lib/rme_sram_2c.v
-PHY := $(ROOT)/fpga/hyperram/rme_hyperram_phy.v
+PHY := $(ROOT)/fpga/hyperram/rme_hyperram_phy.v $(ROOT)/rtl/lib/rme_sync_bit.v
 TB  := $(ROOT)/tb/hyperram/tb_hyperram.sv \
        $(ROOT)/tb/hyperram/hyperram_model.sv \
        $(ROOT)/tb/lib/tb_edge_check.sv

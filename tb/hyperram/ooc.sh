@@ -59,7 +59,7 @@ for freq in 100 133; do
     ecppll -n hyperram_harness_pll --clkin_name ref_clk -i 25 --clkout0_name clk2x \
         -o "$edge" -f "pll_$freq.v" > "pll_$freq.log" 2>&1
     yosys -q -l "phy_$freq.synth.log" -p "read_verilog pll_$freq.v $root/tb/hyperram/phy_harness.v \
-        $root/fpga/hyperram/rme_hyperram_phy.v $sequencer $lib/rme_reset_sync.v; \
+        $root/fpga/hyperram/rme_hyperram_phy.v $sequencer $lib/rme_reset_sync.v $lib/rme_sync_bit.v; \
         synth_ecp5 -nowidelut -top phy_harness -json phy_$freq.json"
     nextpnr --85k --package CABGA756 --speed 8 --json "phy_$freq.json" \
         --lpf "$root/tb/hyperram/phy_harness.lpf" --placer static --seed "$seed" \

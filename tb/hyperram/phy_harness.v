@@ -104,6 +104,7 @@ module phy_harness (
         .divider_rst      (~locked),
         .hyperram_clk     (clk),
         .hyperram_rst     (rst),
+        .device_restart   (1'b0),
         .cs_n             (cs_n),
         .ck_enable        (ck_enable),
         .dq_out           (dq_out),
