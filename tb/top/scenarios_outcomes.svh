@@ -170,14 +170,19 @@
     // Request the link_left reset through the host port's reset register. Every byte
     // of the command but its CRC is queued in the FT232H first, with its random stalls
     // off, and the CRC byte is queued just after a usb clock edge when the request is
-    // due, so the request takes the same time in every printing.
+    // due, so the request takes the same time in every printing. The transmit stalls
+    // are off too, because the host port sends the write's response before it issues
+    // the request.
     int outcome_stall_percent = 0;
+    int outcome_txe_stall_percent = 0;
 
     task automatic outcome_link_reset_command(output byte unsigned crc);
         byte unsigned frame [$];
         usb_acquire();
         outcome_stall_percent = usb.rxf_stall_percent;
+        outcome_txe_stall_percent = usb.txe_stall_percent;
         usb.rxf_stall_percent = 0;
+        usb.txe_stall_percent = 0;
         usb_command(8'h03, 16'h0004, 32'(1) << 4, frame);
         crc = 0;
         foreach (frame[i]) begin
@@ -201,6 +206,7 @@
         reset = $realtime;
         usb_response(200000.0, answered, status, data);
         usb.rxf_stall_percent = outcome_stall_percent;
+        usb.txe_stall_percent = outcome_txe_stall_percent;
         usb_busy = 1'b0;
         if (!answered || status != 0)
             fail_now("link reset: the reset register write was not answered");
