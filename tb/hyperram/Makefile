@@ -276,7 +276,7 @@ $(BUILD)/obj_board_reset/tb_board_reset: $(RTL) $(LIB) $(PHY) $(RESET_RTL) $(RES
 	mkdir -p $(BUILD)
 	verilator --binary --timing -j $(JOBS) -O2 --timescale 1ns/1ps --top-module tb_board_reset \
 	    -Mdir $(BUILD)/obj_board_reset $(TB_WARNINGS) -Wno-PINCONNECTEMPTY -Wno-MULTIDRIVEN \
-	    $(RESET_TB) $(RESET_RTL) $(PHY) $(RTL) $(LIB) -o tb_board_reset
+	    $(RESET_TB) $(RESET_RTL) $(sort $(PHY) $(RTL) $(LIB)) -o tb_board_reset
 
 board_reset: $(BUILD)/obj_board_reset/tb_board_reset
 	@echo "board_reset: board reset pressed 0 to 600 ns into bursts, then a loss of lock"
