@@ -56,7 +56,9 @@ was there before the change too, because the divider reset and the hyperram hold
 rose in the same ref clock.
 
 Row TR-9 comes from top-level simulations of commit fe57c6d driven only at the pins
-of ``rme_top``.
+of ``rme_top``, which also found the faults of RC-1 and RC-5 again. Each of RC-1 to
+RC-5 and TR-9 is mended in the RTL and has a test in CI that failed on fe57c6d and
+passes on the mend.
 
 The model unit tests are run by ctest (``make model-test``), and the Murphi models
 and their variants by ``make model`` (outside CI). Every unit testbench named below
@@ -1263,7 +1265,18 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        Reset sources) and Resets of one domain and spoiled pages (sections hyperram
        and link_left and link_right) say that every board reset restarts the edge
        clocks and dividers.
-     - Test to come.
+     - ``make -C tb/hyperram board_reset`` (in CI) runs the reset controller, the
+       HyperRAM PHY on the ECP5 I/O and clock models and the controller, presses the
+       board reset pin for 100 us at seven offsets from 0 to 600 ns after CS# falls in
+       a burst, and drops the upper-left PLL's lock during a burst. It requires CS#
+       low for at most 4 us, CS# high and CK low at the pins before CK stops, RESET#
+       pulsed and one device reset reported after the loss of lock only, and the data
+       written before a press read back. On fe57c6d (with the two new ports as stubs)
+       it failed 18 checks, CS# low for up to 101.3 us, and it passes on the mend.
+       The device model works on the controller side of the PHY, so the read path
+       through the PHY's input cells is not exercised, and the PLL's clocks keep
+       running through the loss of lock. The 80 ns between the hold and the divider
+       stop is checked in this model of the gearing only.
    * - RC-2
      - A destination reset asserts just before a source clock edge at which
        ``rme_pulse_sync`` sends a pulse. The first stage of the source's copy of
@@ -1313,7 +1326,16 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        more after the release when the core reset asserts within 20 ns after it,
        as Clocks and resets (section Crossings) states, and the list of users of
        ``rme_pulse_sync`` no longer names the device reset.
-     - Test to come.
+     - ``make -C tb/hyperram lost_report`` (in CI) loses the array, asserts the core
+       reset of the controller at a sweep of offsets after the start-up finds it,
+       with the core closing request 160 ns ahead, and requires one report after the
+       release when none reached the core before the reset, at most one when one
+       did, and at least three offsets at which the reset came first. On fe57c6d a
+       core reset 10 to 80 ns after the find gave no report (8 checks failed), and
+       the mend passes. It times the reset from the sequencer's report and state by
+       hierarchical reference. The level's power-up value relies on the register's
+       initial value in the prototype. In silicon it can come up set and add a
+       second report to the one that every power-up gives.
    * - RC-4
      - A register reset of eth_rx clears the Gray count of each receive counter in
        ``rme_eth_event_counter`` asynchronously, so up to 32 bits change at once
