@@ -411,7 +411,8 @@ it does inside the subsystem is given in the specification.
        Bytes inside the FPGA and the command being parsed are lost, and no
        response is sent for it. An access already handed to the core domain is
        finished on the register bus, and its response is dropped. The trace
-       settings return to zero, so an armed capture triggers at once and stops.
+       capture keeps its settings until the hold falls, then takes the cleared
+       settings, so an armed capture triggers on the next sample and stops.
        The host resynchronizes with eight zero bytes.
    * - hyperram, eth_tx
      - Release only. The PLL and the edge clocks keep running.

@@ -291,8 +291,9 @@ usb
 The subsystem has no usb-domain logic. The host port's bridge, command engine and
 local registers are reset, and its FIFOs to the core domain flush. The FT232H is not
 read or written while the domain is held. An access that has already reached the
-register bus is finished there, and its response is dropped. The trace settings
-return to zero, so an armed capture triggers at once and stops. Bytes that wait in
+register bus is finished there, and its response is dropped. The trace capture
+keeps its settings until the hold falls and then takes the cleared settings, so an
+armed capture triggers on the next sample and stops. Bytes that wait in
 the FT232H at the release are read within a few clocks and form a command as usual.
 You resynchronize the host port by sending eight zero bytes. The clock monitor also
 holds usb in reset while CLKOUT is absent and for 100 us after it returns.
