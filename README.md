@@ -147,27 +147,30 @@ The out-of-context figures of each unit are in the records under `runs/`.
   capture phase stops at the last tap until the hop, at 340 times the assumed drift
   rate (review row IR-11).
 
-### Open faults of the reset plan
+### Limits of the reset plan's mends
 
-A review of the reset-crossing plan as changed after f9b8c47 found five faults, rows
-RC-1 to RC-5 of the design review table, none fixed yet and none covered by a test.
+The faults of the reset plan (review rows RC-1 to RC-5) and of the band registers
+after a walker's budget difference (TR-9) are mended, each with a test in CI that
+failed on fe57c6d. What those tests leave out:
 
-- **RC-1 (major).** A board reset or a loss of lock of the upper-left PLL stops the
-  HyperRAM divider in the same ref clock that raises the hyperram closing request,
-  160 ns before the hyperram reset, so the ODDRX2F cells keep CS# low until the
-  divider restarts. With CS# low far beyond 4 us the device cannot refresh, and no
-  device reset is reported. It was there before the change too. `make reset-domains`
-  reads `rme_prototype` only, so the divider and gearing resets in `rme_top` are
-  outside it.
-- **RC-2.** A destination reset that a synchronizer stage resolves one clock late can
-  lose the pulse sent in that clock.
-- **RC-3.** The lost-array pulse can be dropped by a core reset in flight, so the
-  directory is never cleared.
-- **RC-4.** An eth_rx or eth_tx reset clears the event counters' Gray counts in one
-  step, so the core can read a value the counter never held for one clock. A usb
-  reset does the same to the trace settings.
-- **RC-5.** A trace arm and force that reach the core in the same clock (one write of
-  both bits, or both written during a core reset) start a capture without the force.
+- `make -C tb/hyperram board_reset` drives the HyperRAM device model from the
+  controller's side of the PHY, so the PHY's input cells are not in the read path,
+  and the upper-left PLL's clocks keep running through its loss of lock. The 80 ns
+  between the hyperram hold and the divider stop is checked only against the
+  behavioural models of the output gearing.
+- The lost-array level relies on its register's initial value in the prototype. In
+  silicon it can come up set and add a second report at power-up.
+- `pulse_sync_skew`, `event_counter_skew` and `trace_settings_usb_reset` model a
+  synchronizer stage that resolves one edge late, bit by bit, and nothing longer or
+  any routed skew between bits. The event counter run covers the receive counters
+  at small counts only. The pulse check cannot tell pulses apart, so a lost pulse
+  can hide behind one in flight in the same reset window.
+- The pulse synchronizer's re-hold of three source clocks needs every destination
+  clock to be less than four times as fast as its source clock, which holds for its
+  three uses (usb to ref, usb to core, hyperram to core).
+- If the array is lost in the clock in which the walker finds a budget difference,
+  the fetcher's reason-4 request takes the place of its reason-3 request; the spoil
+  unit's own lost-array path still spoils the page. No test has that coincidence.
 
 ### Outcomes not simulated or checks not run on the release
 
