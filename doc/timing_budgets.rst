@@ -157,9 +157,11 @@ device figures are assumed, typical of the AC characteristics section of a 3.0 V
 
 The script figures are from commit 56661dc (run record HyperRAM read capture with
 phase tracking). ``tb/hyperram/capture_budget.py`` gives the same figures on the
-release commits 929aae4 and 84d4040 and on commit 2232eb7, and neither the script nor the PHY has changed
-since commit 9a284f3. The budget holds for the bank 7 pads of the committed LPF. It assumes
-that the input gearing works on pins that also carry output gearing, which nextpnr
+release commits 929aae4 and 84d4040 and on commits 2232eb7 and 89de0ea. The script
+has not changed since commit 9a284f3, and the PHY's read path has not changed either,
+because commit 77d7abe added only the RESET# pulse after a device restart. The
+budget holds for the bank 7 pads of the committed LPF. It assumes that the input
+gearing works on pins that also carry output gearing, which nextpnr
 packs only as an unofficial mode, so the whole read path is unchecked until it is
 measured on the board (HyperRAM controller and PHY document, Input and output gearing
 on one pin). On the board you read the PHY's trained phase and eye width from the
@@ -457,9 +459,9 @@ STOP and CLKDIVF RST levels from ref to banks 6, 3 and 7 are checked the same wa
 (39 ns), and the start-up sequence changes them four ref cycles (160 ns) apart. The
 reset of the ODDRX2F serializers of banks 6 and 3 comes from the same sequence, but
 nextpnr times it against the link clock of its side, so it is held in the ref to
-link pairs (9.00 ns), where it is the worst path on every seed of the full run of
-commit 2232eb7. The PLL lock outputs are not clocked and cross through ``rme_sync_bit`` into
-ref without a bound.
+link pairs (9.00 ns), where it is the worst path on every seed of the full runs of
+commits 2232eb7 and 89de0ea. The PLL lock outputs are not clocked and cross through
+``rme_sync_bit`` into ref without a bound.
 
 .. list-table:: Results of the crossing check on the whole design
    :header-rows: 1
@@ -515,17 +517,26 @@ ref without a bound.
      - 1 to 4, the band RAMs held
      - 30 pairs within their bounds on each
      - Full run of commit 2232eb7
+   * - 89de0ea
+     - 1 to 4, the band RAMs held
+     - 30 pairs within their bounds on each
+     - Full run of commit 89de0ea
 
-Commit 2232eb7 is not a release. It carries the reset handshake, and the table
-below gives the worst routed delay of every pair on each seed of its full run, the
-paths from and to pins included (run record Full run of commit 2232eb7). The earlier
-run records keep the result of each check and at most its tightest pair. On
-2232eb7 the tightest pair is the core reset's release into the link_right FIFO on
-seeds 2 to 4 (6.52 to 7.20 ns against 9.00 ns) and the serializer reset from ref
-into link_right on seed 1 (5.97 ns against 9.00 ns). On release 2.0 (84d4040) it was the core reset's
-release into the link_right FIFO on every seed (7.17 to 7.68 ns).
+Commit 89de0ea is not a release. Over 2232eb7 it adds the lost-array level and its
+acknowledge between hyperram and core, the device restart from ref into the PHY, and
+the closing requests of eth_tx, eth_rx and usb into the event counters and trace
+capture (commits 77d7abe, d4fea21 and c7af513), all inside pairs that were already
+listed. The table below gives the worst routed delay of every pair on each seed of
+its full run, the paths from and to pins included (run record Full run of commit
+89de0ea). The earlier run records keep the result of each check and at most its
+tightest pair. On 89de0ea the tightest pair is the core reset's release into the
+link_right FIFO on every seed (6.97 to 8.13 ns against 9.00 ns, 8.13 ns on seed 3).
+On 2232eb7 it was the same release on seeds 2 to 4 (6.52 to 7.20 ns) and the
+serializer reset from ref into link_right on seed 1 (5.97 ns), and on release 2.0
+(84d4040) the core reset's release into the link_right FIFO on every seed (7.17 to
+7.68 ns).
 
-.. list-table:: Worst routed delay of each crossing pair, full run of commit 2232eb7
+.. list-table:: Worst routed delay of each crossing pair, full run of commit 89de0ea
    :header-rows: 1
 
    * - Launch
@@ -540,242 +551,242 @@ release into the link_right FIFO on every seed (7.17 to 7.68 ns).
      - core
      - gray
      - 15.67
-     - 1.23
-     - 1.18
-     - 1.31
-     - 1.43
+     - 1.64
+     - 1.42
+     - 1.20
+     - 1.37
    * - usb
      - ref
      - gray
      - 15.67
-     - 1.25
-     - 1.36
-     - 1.33
+     - 1.37
      - 1.38
+     - 1.41
+     - 1.18
    * - core
      - usb
      - gray
      - 15.67
-     - 1.63
-     - 1.38
-     - 1.42
-     - 1.66
+     - 1.65
+     - 1.58
+     - 1.58
+     - 1.87
    * - core
      - ref
      - sync
      - 39.00
-     - 2.65
-     - 0.93
-     - 2.28
-     - 1.41
+     - 3.83
+     - 1.15
+     - 2.74
+     - 0.94
    * - core
      - eth_rx
      - gray
      - 7.00
-     - 1.46
-     - 0.97
-     - 1.13
      - 1.12
+     - 1.12
+     - 1.12
+     - 1.13
    * - core
      - eth_tx
      - gray
      - 7.00
-     - 1.02
-     - 1.19
-     - 1.14
-     - 1.16
+     - 1.21
+     - 0.98
+     - 1.20
+     - 1.12
    * - core
      - hyperram
      - gray
      - 9.00
      - 1.14
-     - 1.58
-     - 1.12
-     - 1.13
+     - 1.37
+     - 1.31
+     - 1.19
    * - core
      - link_left
      - gray
      - 9.00
-     - 3.63
-     - 3.89
-     - 4.57
-     - 5.11
+     - 5.39
+     - 4.37
+     - 5.96
+     - 3.06
    * - core
      - link_right
      - gray
      - 9.00
-     - 5.73
-     - 6.52
-     - 6.84
-     - 7.20
+     - 7.80
+     - 6.97
+     - 8.13
+     - 7.40
    * - ref
      - usb
      - gray
      - 15.67
-     - 2.33
-     - 2.78
-     - 2.84
-     - 3.03
+     - 2.69
+     - 2.83
+     - 2.70
+     - 2.42
    * - ref
      - core
      - sync
      - 19.00
-     - 3.09
-     - 2.36
-     - 2.00
-     - 2.02
+     - 2.79
+     - 2.19
+     - 2.29
+     - 2.37
    * - ref
      - eth_rx
      - sync
      - 7.00
-     - 1.90
-     - 2.28
-     - 2.23
-     - 2.54
+     - 2.62
+     - 3.11
+     - 2.48
+     - 2.62
    * - ref
      - eth_tx
      - sync
      - 7.00
-     - 2.13
-     - 2.52
-     - 2.89
-     - 3.22
+     - 2.23
+     - 2.40
+     - 2.04
+     - 2.18
    * - ref
      - hyperram
      - sync
      - 9.00
-     - 2.17
-     - 2.68
-     - 2.95
-     - 3.20
+     - 2.63
+     - 2.80
+     - 2.48
+     - 2.61
    * - ref
      - link_left
      - sync
      - 9.00
-     - 5.47
-     - 6.09
-     - 5.62
-     - 5.66
+     - 5.44
+     - 6.36
+     - 5.29
+     - 6.21
    * - ref
      - link_right
      - sync
      - 9.00
-     - 5.97
-     - 5.68
-     - 6.18
-     - 5.84
+     - 6.57
+     - 5.62
+     - 5.93
+     - 5.49
    * - eth_rx
      - core
      - gray
      - 7.00
-     - 1.34
-     - 1.31
-     - 1.33
-     - 1.37
+     - 1.41
+     - 1.42
+     - 1.42
+     - 1.36
    * - eth_rx
      - ref
      - sync
      - 39.00
-     - 0.94
-     - 0.91
      - 0.91
      - 0.94
+     - 0.92
+     - 0.91
    * - eth_rx
      - eth_tx
      - sync
      - 7.00
      - 0.77
-     - 0.94
-     - 0.94
-     - 1.23
+     - 1.20
+     - 0.99
+     - 0.79
    * - eth_tx
      - core
      - gray
      - 7.00
-     - 1.17
-     - 1.26
-     - 1.18
-     - 1.15
+     - 1.38
+     - 1.43
+     - 1.38
+     - 1.24
    * - hyperram
      - core
      - gray
      - 9.00
-     - 1.17
      - 1.13
-     - 1.13
-     - 1.19
+     - 0.97
+     - 1.20
+     - 1.12
    * - link_left
      - core
      - gray
      - 9.00
-     - 1.18
-     - 1.10
-     - 1.15
-     - 1.85
+     - 1.12
+     - 1.02
+     - 1.16
+     - 1.19
    * - link_right
      - core
      - gray
      - 9.00
-     - 1.22
-     - 1.24
-     - 0.97
-     - 1.12
+     - 1.13
+     - 1.11
+     - 1.23
+     - 1.13
    * - usb
      - pins
      - port
      - 15.67
-     - 2.51
-     - 2.39
-     - 3.15
-     - 2.72
+     - 2.74
+     - 2.62
+     - 2.79
+     - 2.95
    * - core
      - pins
      - port
      - 19.00
-     - 5.51
-     - 5.70
-     - 5.64
-     - 5.39
+     - 4.94
+     - 5.01
+     - 5.43
+     - 5.57
    * - ref
      - pins
      - port
      - 39.00
-     - 4.82
-     - 5.31
-     - 5.08
-     - 5.07
+     - 5.43
+     - 4.91
+     - 4.93
+     - 4.99
    * - hyperram
      - pins
      - port
      - 9.00
-     - 3.30
-     - 3.89
-     - 3.51
-     - 3.63
+     - 4.00
+     - 3.98
+     - 3.08
+     - 3.02
    * - pins
      - usb
      - port
      - 15.67
-     - 1.22
-     - 1.21
-     - 0.95
-     - 1.25
+     - 1.30
+     - 1.33
+     - 1.46
+     - 1.26
    * - pins
      - core
      - port
      - 19.00
-     - 1.33
-     - 1.29
-     - 1.54
-     - 1.30
+     - 1.48
+     - 1.70
+     - 1.46
+     - 2.00
    * - pins
      - ref
      - port
      - 39.00
-     - 1.06
-     - 0.89
-     - 1.19
-     - 1.06
+     - 1.15
+     - 1.07
+     - 0.98
+     - 1.09
 
 The crossing list has kept its pairs since commit bc92983. The reset handshake
 (commit cb797f6) made the usb to ref and ref to usb pairs gray, which tightened the
