@@ -3,8 +3,9 @@ Utilisation
 
 The prototype fills 72,457 of the 83,640 slice logic cells of the LFE5U-85F (86.6%)
 and 140 of its 208 block RAMs on the release commit 84d4040 (release 2.0). Release
-1.1 (929aae4) filled 72,082 (86.2%) and 140. Commit 2232eb7 of the main line, which
-is not a release, fills 73,593 (88.0%) and 140. The tables below split these figures
+1.1 (929aae4) filled 72,082 (86.2%) and 140. Commits 2232eb7 and 89de0ea of the
+main line, which are not releases, fill 73,593 (88.0%) and 73,433 (87.8%), each with
+140 block RAMs. The tables below split these figures
 by the units of the specification's estimate table, in the same build order, with
 the estimate of each unit beside its count.
 
@@ -816,6 +817,276 @@ packing added 3,867 cells to its 69,726 logic cells, 140 more than on 14ef373.
 The placed netlist has 45,076 cells placed by their neighbours and 2 cells with no
 decided neighbour, counted in the first row as before.
 
+Commit 89de0ea is also a main-line commit and not a release. Between 2232eb7 and
+89de0ea the HyperRAM controller hands a lost array to the core as a level with an
+acknowledge in place of a pulse synchronizer, the reset controller stops the
+HyperRAM divider behind the hyperram hold, and the PHY pulses RESET# again after a
+device restart from the reset controller (77d7abe). Each pulse synchronizer holds
+again the pulses of three source clocks and takes its echo through four stages, and
+each Ethernet event counter keeps its count while its source domain closes
+(d4fea21). Trace capture keeps a force for four core clocks and holds its settings
+while the usb domain closes (c7af513), and the fetcher reports the band status of a
+band spoiled by a budget difference (eb79c63).
+
+The table counts seed 1 of the full run of commit 89de0ea, made from a clean clone
+and placed with the band RAMs held, which met every clock and hold with the core
+clock at 56.91 MHz and placed and routed in 32 minutes (run record Full run of
+commit 89de0ea). The scripts and RTL of the checkout that counted it are those of
+89de0ea. Its ``make pack`` synthesized the design again, and that netlist is
+identical byte for byte to the one of the full run. The target took 9 minutes 49
+seconds, 2 minutes 8 seconds of it the hierarchical synthesis and the count.
+
+.. list-table:: Placed logic cells by unit, 84d4040, 2232eb7 and 89de0ea, seed 1
+   :header-rows: 1
+
+   * - Unit
+     - 84d4040
+     - 2232eb7
+     - 89de0ea
+     - Difference from 2232eb7
+     - Changed since 2232eb7
+   * - Host port, register bus, clock and SRAM wrappers
+     - 1,967
+     - 2,194
+     - 2,260
+     - +66
+     - the seven register reset requests on the changed pulse synchronizer, the
+       HyperRAM divider stop and the device restart in the reset controller
+       (d4fea21, 77d7abe)
+   * - RGMII MAC with pause-frame bridge
+     - 5,543
+     - 5,721
+     - 5,641
+     - -80
+     - eight event counters kept while their source domain closes (d4fea21)
+   * - HyperRAM controller and object cache
+     - 2,902
+     - 3,118
+     - 3,048
+     - -70
+     - the lost-array level and acknowledge in place of a pulse synchronizer
+       (77d7abe)
+   * - Page scheduler and variable-data walker
+     - 14,456
+     - 14,968
+     - 15,062
+     - +94
+     - the fetcher's band status on a budget difference (eb79c63)
+   * - Tile decoder lanes
+     - 23,699
+     - 23,550
+     - 23,429
+     - -121
+     - none
+   * - Place, clip and merge, one per color
+     - 12,828
+     - 12,790
+     - 12,846
+     - +56
+     - none
+   * - Band store and line sequencer
+     - 8,049
+     - 8,209
+     - 8,152
+     - -57
+     - none
+   * - Head link transmitters
+     - 2,757
+     - 2,751
+     - 2,703
+     - -48
+     - none
+   * - Trace capture
+     - 256
+     - 292
+     - 292
+     - 0
+     - the force kept four core clocks and the settings held while usb closes, arm and
+       force on the changed pulse synchronizer (c7af513, d4fea21)
+   * - Total
+     - 72,457
+     - 73,593
+     - 73,433
+     - -160
+     -
+
+The design is 160 placed cells smaller than 2232eb7 and 976 larger than release 2.0,
+which leaves 10,207 slice logic cells of the device free. The hierarchical synthesis
+gained 111 logic cells (117 LUT4 and 101 flip-flops, 3 CCU2C fewer), but the flat
+synthesis lost 144 LUT4 and 6 CCU2C and gained 85 flip-flops, 156 logic cells fewer
+in all, and packing added 3,863 cells, 4 fewer than on 2232eb7. The placed count
+follows the flat synthesis, so the placed difference of a unit is not that of its
+RTL. The decoder lanes, the merge units, the band store and the head links did not
+change and moved by -121 to +56 placed cells.
+
+The module counts of the hierarchical synthesis, against that of 2232eb7, give the
+logic that each change added:
+
+- A pulse synchronizer gains two flip-flops, one for the third held clock and one
+  for the fourth echo stage. The design has ten of them, because the HyperRAM
+  controller's device reset no longer crosses through one.
+- Each of the eight event counters gains 5 LUT4 and the two flip-flops of its
+  closing synchronizer (40 LUT4 and 16 flip-flops in the MAC).
+- The HyperRAM controller's lost-array level and acknowledge take 2 LUT4 and 7
+  flip-flops in place of a pulse synchronizer, so the unit loses 22 LUT4, 3 CCU2C
+  and 28 flip-flops. The PHY's restart takes 1 LUT4 and two flip-flops.
+- The reset controller gains 2 LUT4 and 4 flip-flops for the HyperRAM divider stop
+  and the device restart.
+- Trace capture gains 11 LUT4 and 89 flip-flops for the held settings and the kept
+  force.
+- The fetcher gains 86 LUT4 for the band status.
+
+.. list-table:: Utilisation by unit on commit 89de0ea
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Estimate LUTs
+     - Estimate RAMs
+     - LUT4
+     - CCU2C
+     - FF
+     - DPR16X4
+     - DP16KD
+     - Logic cells
+     - Placed logic cells
+     - Placed by neighbours
+   * - Host port, register bus, clock and SRAM wrappers
+     - 1
+     - 2,000
+     - 2
+     - 2,316
+     - 184
+     - 1,939
+     - 28
+     - 0
+     - 2,852
+     - 2,260
+     - 1,898
+   * - RGMII MAC with pause-frame bridge
+     - 1
+     - 3,000
+     - 4
+     - 3,185
+     - 808
+     - 3,306
+     - 68
+     - 6
+     - 5,209
+     - 5,641
+     - 3,459
+   * - HyperRAM controller and object cache
+     - 1
+     - 2,400
+     - 4
+     - 2,477
+     - 324
+     - 1,649
+     - 6
+     - 10
+     - 3,161
+     - 3,048
+     - 2,202
+   * - Page scheduler and variable-data walker
+     - 1
+     - 3,000
+     - 8
+     - 9,529
+     - 2,378
+     - 6,754
+     - 71
+     - 8
+     - 14,711
+     - 15,062
+     - 9,774
+   * - Tile decoder lanes
+     - 8
+     - 20,800
+     - 32
+     - 14,880
+     - 2,480
+     - 9,016
+     - 392
+     - 24
+     - 22,192
+     - 23,429
+     - 14,348
+   * - Place, clip and merge, one per color
+     - 4
+     - 11,200
+     - 8
+     - 18,456
+     - 320
+     - 11,280
+     - 0
+     - 0
+     - 19,096
+     - 12,846
+     - 7,478
+   * - Band store and line sequencer
+     - 1
+     - 1,800
+     - 64
+     - 6,386
+     - 359
+     - 2,078
+     - 64
+     - 64
+     - 7,488
+     - 8,152
+     - 4,615
+   * - Head link transmitters
+     - 12
+     - 4,200
+     - 12
+     - 2,898
+     - 90
+     - 1,790
+     - 0
+     - 12
+     - 3,078
+     - 2,703
+     - 792
+   * - Trace capture
+     - 1
+     - 2,000
+     - 16
+     - 268
+     - 20
+     - 521
+     - 0
+     - 16
+     - 308
+     - 292
+     - 224
+   * - Total
+     -
+     - 50,400
+     - 150
+     - 60,395
+     - 6,963
+     - 38,333
+     - 629
+     - 140
+     - 78,095
+     - 73,433
+     - 44,790
+   * - Flat synthesis
+     -
+     -
+     -
+     - 52,710
+     - 6,546
+     - 37,406
+     - 628
+     - 140
+     - 69,570
+     - 73,433
+     -
+
+The placed netlist has 44,790 cells placed by their neighbours and 2 cells with no
+decided neighbour, counted in the first row as before.
+
 Utilisation by unit
 -------------------
 
@@ -1165,8 +1436,8 @@ What was not done
 -----------------
 
 Only seed 1 of each release commit was counted by the corrected script, on a run
-rebuilt from the commit, not the release run's own netlist. Of 14ef373 and 2232eb7,
-too, only seed 1 of each full run was counted. The carry cells that the
+rebuilt from the commit, not the release run's own netlist. Of 14ef373, 2232eb7 and
+89de0ea, too, only seed 1 of each full run was counted. The carry cells that the
 packer adds and the agreement of names and source files are not printed by ``make
 utilisation``. They were counted once from the packed netlists of both commits,
 outside the target. No count of a unit is checked against a reference, because the
