@@ -394,6 +394,14 @@ seed 2 against the 167 MHz aim, through the receive FIFO's new closing term
 | c9b5c03, 7520b9e, 621bb38, cb797f6 | Every register reset from its own domain only: closing requests 160 ns ahead of each domain reset, a busy flag and echo handshake in every async FIFO and the Ethernet frame FIFO, a pulse synchronizer with a Gray count and up to 15 held pulses, and `make reset-domains` in CI (TR-8) | `make reset-domains` (27 offenders on f9b8c47, none now); `make -C tb/lib test` (`fifo_reset_edges`, `pulse_sync`, `fifo_small`, `fifo_large`) and the edge checks of the hyperram, Ethernet and host testbenches (5e7f64e to 6b72932), each failing on f9b8c47 |
 | 04d6980 | Planted bugs 13 and 14 from the changed lines of the pulse synchronizer and the fetcher | `plant_bugs.py check --only 13 14`: both caught |
 | 0857651 to 6a642ad | The hand-off documents, the masked spot figures and the utilisation brought to the full run of 2232eb7; review rows TR-1 to TR-8 and RC-1 to RC-5 | documents only |
+| 611323b | A testbench stand-in for `rme_sync_bit` whose first stage resolves a changed bit one edge late at random, bit by bit, so that two-state simulation shows a word taken as a value it never held | used by `pulse_sync_skew`, `event_counter_skew` and `trace_settings_usb_reset`, each failing on fe57c6d |
+| 77d7abe | The HyperRAM divider stops only once the hyperram hold has been high for two ref clocks, so CS# goes high and CK low at the pins first; a loss of lock of the upper-left PLL pulses RESET# again and the start-up reports the array lost; the lost array crosses to the core as a level with a four-phase handshake (RC-1, RC-3) | `make -C tb/hyperram board_reset` (CS# low up to 101.3 us on fe57c6d) and `lost_report` (no report after a core reset 10 to 80 ns after the find on fe57c6d), both from 4cdfe8b, in CI |
+| d4fea21 | The pulse synchronizer holds again the pulses of three source clocks and takes its echo through four stages; each Ethernet event counter keeps its count while its source domain closes (RC-2, RC-4) | `make -C tb/lib pulse_sync_skew` (20 of 24 runs failed on fe57c6d) and `make -C tb/ethernet event_counter_skew` (every seed read values never held on fe57c6d), from b21640a, in CI |
+| c7af513 | Trace capture keeps a force four core clocks for an arm that follows, and holds its settings while the usb domain closes (RC-5, RC-4) | `make -C tb/host trace_arm_force`, `trace_settings_usb_reset` and the top-level `trace_arm_force` (b162bce), each failing on fe57c6d, in CI |
+| eb79c63 | The fetcher gives a band status for a band that the walker finds over or under its budget, so the band registers hold that band's figures up to the find (TR-9) | `budget_places_registers` in `make -C tb/top ci` and the scheduler testbench's `budget_places_more` (aef53b5): band 0's 22, 6,768 and 2,584 on fe57c6d, 2, 64 and 0 now |
+| 4b11445 | `link_reset_rows` turns the FT232H transmit stalls off too while it requests the link reset, because they moved its aim by up to 140 ns between printings | seeds 1 to 4 pass, the two printings within 22 ns |
+| 3d8e3b6 | Planted bugs 15 and 16 from the changed lines of the reset controller and the trace capture | `plant_bugs.py check --only 15 16`: both caught |
+| 2fe9639 to d766d0a | The hand-off documents, the masked spot figures, the utilisation and review row SR brought to the full run of 89de0ea; the units out of context after the mends (`runs/reset_plan_mends_ooc.rst`) | documents only |
 
 The spot_dense and spot_edges full-size cases also passed alone on cf51b98, the spot
 RTL before the routing levers (spot_dense in 1 h 36 min).
