@@ -206,15 +206,17 @@ Changes after the release
 Commits after 84d4040 on the main line are not part of release 2.0. They hold the
 work planned for release 2.1 (the HyperRAM read end, the read cost at R = 11, the
 model's refusal order, STATUS bit 5, the token decoder's CRC cancel and the host
-software) and the mends of eight faults that top-level simulations at the pins found
-on commit f9b8c47. The README lists every commit. Release 2.1 has not been made,
-because a review of the changed reset plan found five faults that are not yet fixed.
+software), the mends of eight faults that top-level simulations at the pins found
+on commit f9b8c47, and the mends of five faults that a review of the changed reset
+plan found and of one more that top-level simulations found on commit fe57c6d. The
+README lists every commit. Release 2.1 has not been made.
 
 Faults of release 2.0 mended on the main line
 """"""""""""""""""""""""""""""""""""""""""""""
 
-Each of these is present in release 2.0 and is mended in commit 2232eb7 (design
-review rows TR-1 to TR-8).
+Each of these is present in release 2.0. The first eight are mended in commit
+2232eb7 (design review rows TR-1 to TR-8) and the last four in commit 89de0ea (rows
+RC-1, RC-3, RC-4 and RC-5).
 
 - A spoil from outside the fetcher (a lane's corrupt report or a lost array) that
   lands just as the router ends a band hangs the engine: the page never ends and the
@@ -238,8 +240,37 @@ review rows TR-1 to TR-8).
   until a core reset. Since 2232eb7 each domain reset is preceded by a closing request
   160 ns ahead, and every register is reset from its own domain only (Clocks and
   resets, Reset domain check).
+- A board reset pressed during a HyperRAM burst, or a loss of lock of the upper-left
+  PLL, stops the HyperRAM divider before the output gearing has taken CS# high, so
+  CS# stays low for the whole reset and the device cannot refresh. No device reset
+  is reported afterwards. Since 89de0ea the divider stops only once the hyperram
+  reset has taken CS# high and CK low at the pins, and a loss of lock pulses RESET#
+  again, so the start-up reports the array lost.
+- A register reset of the core asserted just after the start-up finds a device reset
+  drops the report, so the directory is never cleared and later pages read the lost
+  array. Since 89de0ea the report crosses as a level that the core takes again after
+  its reset.
+- An eth_rx or eth_tx reset clears the event counters' Gray counts in one step, so a
+  counter can read, for one core clock, a value it never held. A usb reset does the
+  same to the trace settings under an armed capture. Since 89de0ea the core side
+  keeps both while the domain's closing request is up.
+- One write of TRACE_CONTROL = 0x3 arms the capture and loses the force, and so do an
+  arm and a force written while the core is in reset. Since 89de0ea a force is kept
+  four core clocks for an arm that follows.
 
-Full run of commit 2232eb7
+Faults of the main line mended since
+""""""""""""""""""""""""""""""""""""
+
+These came with changes after release 2.0 and are mended in commit 89de0ea.
+
+- A pulse synchronizer can lose a pulse sent just after its destination reset
+  asserts, when the source sees that reset a clock late (review row RC-2).
+- A band spoiled by a budget difference that the walker finds before the band is
+  read leaves BAND_READS, BAND_BYTES and BAND_LANE_CYCLES at the band before (row
+  TR-9). The registers now hold the figures counted for the spoiled band up to the
+  find.
+
+Full run of commit 89de0ea
 """"""""""""""""""""""""""
 
 .. list-table::
@@ -249,49 +280,38 @@ Full run of commit 2232eb7
    * - Item
      - Value
    * - Commit
-     - 2232eb70333ddfc6e692d4d440b80dabde7a615d (not a release)
+     - 89de0ea76e1899617d8ebac0d61c35ac2e366046 (not a release)
    * - Committed seed
      - 1, as for release 2.0
    * - Bitstream
      - ``build/flow/rme_top.bit`` of seed 1, 2,252,245 bytes, SHA-256
-       c60015d357c1b33d3ac5e05e078db72d4222b4bb30f6ece23db85b3d9a40ce87
+       838d2e4c3aa0c28e5d09cc248ea1fbc2c4638a37064b7fff668d5e73c9d9d9c6
    * - ``.ci/run`` with an empty HOME
-     - PASS in 15 min 36 s beside ``make full``: 66 of the 68 short top-level
+     - PASS in 20 min 11 s beside ``make full``: 68 of the 70 short top-level
        scenarios pass, with ``ten_reports`` and ``drift_lane`` reported as MISS (the
-       listed known misses), and each of the 12 planted bugs of that commit caught
+       listed known misses), and each of the 14 planted bugs of that commit caught
    * - ``make full``, place and route
      - PASS: seeds 1 to 4 met every clock with no hold violation and the 30 crossings
-       within their bounds, the core clock at 59.80 to 64.28 MHz against 50 MHz,
-       nextpnr in 33 to 61 min a seed; 73,593 slice logic cells placed (88.0%)
+       within their bounds, the core clock at 55.00 to 59.11 MHz against 50 MHz,
+       nextpnr in 29 to 72 min a seed; 73,433 slice logic cells placed (87.8%)
    * - ``make full``, full-size cases
      - PASS: dense, paint_order, masked256, mask_edges, spot_dense, spot_edges,
        spot_masked256_4to1 and full_pause_dense each sent every line equal to the
-       model, and every band met its finish figure (smallest margins 19,341, 1,712,
-       5,590, 3,008, 23,937, 3,146, 5,846 and 19,096 cycles). full_pause_dense
+       model, and every band met its finish figure (smallest margins 19,340, 1,712,
+       5,611, 3,011, 23,939, 3,149, 5,846 and 19,148 cycles). full_pause_dense
        downloaded 72.1 MB/s of object data against the 66.5 MB/s floor
    * - ``make coverage``
-     - PASS, 97.7% of 6,215 RTL lines covered
+     - PASS, 97.7% of 6,264 RTL lines covered
    * - ``make netlist-smoke``
-     - FAIL in the testbench build (net names the netlist no longer keeps); with the
-       testbench mended in b8b777c, ``clean`` passed on the synthesized
-       ``rme_prototype`` of 2232eb7 with every line equal to the model
+     - PASS: ``clean`` on the synthesized ``rme_prototype`` of 89de0ea with its 16
+       lines compared with the model
    * - ``make model``
      - PASS, 11 of 11 runs, the variants failing as they must
 
-The run record is Full run of commit 2232eb7. The pins, I/O standards and clock
-constraints are still those of release 1.1.
-
-Open faults of the main line
-""""""""""""""""""""""""""""
-
-A review of the changed reset plan found the faults of rows RC-1 to RC-5, which are
-not fixed. RC-1 is major and is present in release 2.0 too: a board reset or a loss of
-lock of the upper-left PLL stops the HyperRAM divider before the gearing has driven
-CS# high, so CS# can stay low for the whole reset, the device cannot refresh, and no
-device reset is reported. The others are minor: a pulse that a late-resolving
-destination reset can lose (RC-2), the lost-array report that a core reset can drop
-(RC-3), event counters read across an eth_rx or eth_tx reset (RC-4), and a trace arm
-and force that arrive together (RC-5).
+The run record is Full run of commit 89de0ea. The pins, I/O standards and clock
+constraints are still those of release 1.1. The full run of commit 2232eb7, before
+these mends, met every clock on all four seeds too, with the core clock at 59.80 to
+64.28 MHz (run record Full run of commit 2232eb7).
 
 Release 1.1
 -----------
