@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Planted-bug draw and check
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -196,44 +197,60 @@ def check(args):
             shutil.copy2(source, target)
 
     # Each check must pass on a clean copy, or a failure would prove nothing
+    # Every run has a tree of its own, so the runs go side by side.
     control = os.path.join(args.work, "control")
     copy_tree(control)
-    for command in sorted({r["check"] for r in rows if not args.only or r["id"] in args.only}):
-        say("control run on a clean copy: %s" % command)
+    commands = sorted({r["check"] for r in rows if not args.only or r["id"] in args.only})
+
+    def control_run(command):
         log = os.path.join(args.work, "control_%d.log" % abs(hash(command)))
         with open(log, "w") as handle:
             result = subprocess.run(command, shell=True, cwd=control, stdout=handle,
                                     stderr=subprocess.STDOUT, timeout=args.timeout)
-        if result.returncode != 0:
-            sys.exit("FAIL plant_bugs: '%s' fails on a clean copy (log %s)" % (command, log))
+        return command, log, result.returncode
 
-    failures = 0
-    for row in rows:
-        if args.only and row["id"] not in args.only:
-            continue
+    broken = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for command in commands:
+            say("control run on a clean copy: %s" % command)
+        for command, log, status in pool.map(control_run, commands):
+            if status != 0:
+                broken.append("'%s' fails on a clean copy (log %s)" % (command, log))
+    if broken:
+        sys.exit("FAIL plant_bugs: " + "; ".join(broken))
+
+    def bug_run(row):
         tree = os.path.join(args.work, "bug%s" % row["id"])
         copy_tree(tree)
         try:
             plant(row, tree)
         except RuntimeError as error:
-            say("FAIL planted bug %s: %s" % (row["id"], error))
-            failures += 1
-            continue
-        say("planted bug %s in %s (%s), running: %s"
-            % (row["id"], row["file"], row["operator"], row["check"]))
+            return row, None, str(error)
         log = os.path.join(args.work, "bug%s.log" % row["id"])
         with open(log, "w") as handle:
             result = subprocess.run(row["check"], shell=True, cwd=tree,
                                     stdout=handle, stderr=subprocess.STDOUT,
                                     timeout=args.timeout)
-        if result.returncode == 0:
-            if row["status"] == "equivalent":
-                say("bug %s not caught, listed as equivalent" % row["id"])
-                continue
-            say("FAIL planted bug %s was not caught (log %s)" % (row["id"], log))
-            failures += 1
-        else:
-            say("caught planted bug %s (exit %d)" % (row["id"], result.returncode))
+        return row, result.returncode, log
+
+    failures = 0
+    chosen = [row for row in rows if not args.only or row["id"] in args.only]
+    for row in chosen:
+        say("planting bug %s in %s (%s), check: %s"
+            % (row["id"], row["file"], row["operator"], row["check"]))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for row, status, detail in pool.map(bug_run, chosen):
+            if status is None:
+                say("FAIL planted bug %s: %s" % (row["id"], detail))
+                failures += 1
+            elif status == 0:
+                if row["status"] == "equivalent":
+                    say("bug %s not caught, listed as equivalent" % row["id"])
+                    continue
+                say("FAIL planted bug %s was not caught (log %s)" % (row["id"], detail))
+                failures += 1
+            else:
+                say("caught planted bug %s (exit %d)" % (row["id"], status))
     if failures:
         sys.exit("plant_bugs: %d planted bug(s) not caught or not planted" % failures)
     say("PASS planted bugs")
@@ -252,6 +269,7 @@ def main():
     checking.add_argument("--work", required=True)
     checking.add_argument("--timeout", type=int, default=900)
     checking.add_argument("--only", nargs="*")
+    checking.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)
