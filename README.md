@@ -107,7 +107,7 @@ The out-of-context figures of each unit are in the records under `runs/`.
 | Smoke test on the netlist | met | `clean` on the synthesized `rme_prototype` of 89de0ea passed, its 16 lines compared with the model | 89de0ea, `runs/full_run_89de0ea.rst` |
 | No unknown control output after reset (Icarus) | met | power-up, nine register accesses, a 64-byte download and a link_left reset with no control pin or handshake unknown (in CI), passed; after the release the run also prints the short case's page on both link sides against the model and resets the core (7e18da3, `tb/xprop/README.rst`) | 84d4040, `runs/four_state.rst` |
 | Host software against the RTL (register bus, downloads, print jobs, trace capture) | met in co-simulation | 65 unit tests; 6 of 6 co-simulation runs (`short` twice and `back_to_back`, a register time-out answered late, a core reset mid-page, a trace of 8,192 samples equal to the testbench's probe record, `budget_over` and `starved_lane` through `rme-host`) in 3 min 47 s; both planted faults caught; the FT232H and raw socket transports not run on a board | d0ecaca, `doc/host_tests.rst` |
-| CI near twenty minutes | met | `.ci/run` on a clean checkout with an empty HOME passed in 20 min 11 s beside `make full` and out-of-context runs, at a load of about 15 | 89de0ea |
+| CI near twenty minutes | met | `.ci/run` on a clean checkout with an empty HOME passed in 20 min 11 s beside `make full` and out-of-context runs, at a load of about 15, and in 16 min 27 s alone once the planted copies ran three at a time | 89de0ea; 9c22bdf |
 
 ## Known issues
 
@@ -410,6 +410,7 @@ clock fell short of a third above their clocks (`runs/reset_plan_mends_ooc.rst`)
 | eb79c63 | The fetcher gives a band status for a band that the walker finds over or under its budget, so the band registers hold that band's figures up to the find (TR-9) | `budget_places_registers` in `make -C tb/top ci` and the scheduler testbench's `budget_places_more` (aef53b5): band 0's 22, 6,768 and 2,584 on fe57c6d, 2, 64 and 0 now |
 | 4b11445 | `link_reset_rows` turns the FT232H transmit stalls off too while it requests the link reset, because they moved its aim by up to 140 ns between printings | seeds 1 to 4 pass, the two printings within 22 ns |
 | 3d8e3b6 | Planted bugs 15 and 16 from the changed lines of the reset controller and the trace capture | `plant_bugs.py check --only 15 16`: both caught |
+| 9c22bdf | `plant_bugs.py check` runs the control runs and the planted copies three at a time (`--jobs`), each in its own tree | all 16 caught in 8 min 10 s; a row whose check cannot fail is reported as not caught; `.ci/run` passed in 16 min 27 s |
 | 2fe9639 to d766d0a | The hand-off documents, the masked spot figures, the utilisation and review row SR brought to the full run of 89de0ea; the units out of context after the mends (`runs/reset_plan_mends_ooc.rst`) | documents only |
 
 The spot_dense and spot_edges full-size cases also passed alone on cf51b98, the spot
