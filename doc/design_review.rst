@@ -60,6 +60,9 @@ of ``rme_top``, which also found the faults of RC-1 and RC-5 again. Each of RC-1
 RC-5 and TR-9 is mended in the RTL and has a test in CI that failed on fe57c6d and
 passes on the mend.
 
+Row RC-6 comes from top-level simulations of commit afac201 driven only at the pins
+of ``rme_top``. It is a case of RC-3 that the first mend left open.
+
 The model unit tests are run by ctest (``make model-test``), and the Murphi models
 and their variants by ``make model`` (outside CI). Every unit testbench named below
 runs in CI through ``make unit-tests``, and the top-level scenarios through
@@ -1323,9 +1326,11 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        found the device reset until the core's acknowledge arrives, so a hyperram
        reset neither drops nor makes a report. A core reset clears only the core
        side, so the level is taken again after the release. The pulse is given once
-       more after the release when the core reset asserts within 20 ns after it,
-       as Clocks and resets (section Crossings) states, and the list of users of
-       ``rme_pulse_sync`` no longer names the device reset.
+       more after the release when the core reset asserts before the acknowledge
+       reaches the hyperram side, as Clocks and resets (section Crossings) states,
+       and the list of users of ``rme_pulse_sync`` no longer names the device reset.
+       The acknowledge first came in the clock after the pulse, before the
+       directory's clear could survive a core reset (row RC-6).
      - ``make -C tb/hyperram lost_report`` (in CI) loses the array, asserts the core
        reset of the controller at a sweep of offsets after the start-up finds it,
        with the core closing request 160 ns ahead, and requires one report after the
@@ -1384,6 +1389,26 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        ``trace_arm_force`` (in CI) writes 0x3 to TRACE_CONTROL through the host port.
        Both failed on fe57c6d with the capture armed and never triggered, and pass on
        the mend.
+   * - RC-6
+     - The device loses its supply while an object is resident, and the start-up
+       after a hyperram reset finds the array lost. A core reset asserts one core
+       clock after ``device_reset_detected``. The core side raised its acknowledge
+       in the clock after the pulse, and the hyperram side lowered the level two
+       hyperram clocks later, but the directory writes the mark that makes a cut
+       clear start again only three core clocks after the pulse. The reset cut the
+       clear before its mark, the report was gone, and the sweep after the release
+       kept every resident entry. A page placing the lost object was admitted and
+       spoiled for a corrupt tile-row header, and EVENTS never showed the loss.
+     - minor
+     - Fixed. The directory pulses ``clear_marked`` in the clock after it has
+       written the mark, and the controller's core side acknowledges the level only
+       then (input ``device_reset_kept``), four core clocks after the pulse. A core
+       reset before the hyperram side has taken the acknowledge, at most 90 ns after
+       the pulse, leaves the level high, so the pulse and the clear are given again
+       after the release. A later reset finds the mark. Resets of one domain and
+       spoiled pages (core and hyperram) and Clocks and resets (Crossings) state
+       this.
+     - To be added with the test.
    * - TR-9
      - A band's budget entry gives more placements than cross the band, and a
        placement starts in a later band. The walker takes the entry's count less the

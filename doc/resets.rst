@@ -25,7 +25,10 @@ A core reset abandons everything in flight in the core domain. The object direct
 RAM keeps its contents, and the directory then sweeps every entry (2,048 cycles,
 41 us): a loading entry becomes free, every pin count becomes 0 and a resident
 entry stays resident. A clear of the directory that the reset cut short starts again
-as a clear (RTL).
+as a clear (RTL): the clear's first step marks entry 0, and the sweep that reads the
+mark turns into a clear. A clear cut before its mark was written is started again by
+the lost-array report, which the core acknowledges only after the mark (section
+hyperram below).
 
 .. list-table:: Reset of the core domain
    :header-rows: 1
@@ -124,10 +127,13 @@ waits 152 us more for the device and reports the array lost as described below.
 When the start-up finds the fixed-latency bit of CR0 set, the device has lost its
 array (after power-up, a loss of lock of the upper-left PLL, or a device that lost its
 supply). The controller keeps this as a level until the core has acknowledged it,
-and ``device_reset_detected`` pulses once in the core. A core reset during the
-handshake delays the pulse until after the core's release, and it repeats the pulse
-once after the release if it asserts within 20 ns after the pulse (Clocks and resets,
-section Crossings). The subsystem then does the following:
+and ``device_reset_detected`` pulses once in the core. The core acknowledges only
+after the directory has written the mark of its clear (four core clocks after the
+pulse), so a core reset cannot cut the clear short without the report being taken
+again. A core reset during the handshake delays the pulse until after the core's
+release, and it repeats the pulse once after the release if it asserts within 90 ns
+after the pulse (Clocks and resets, section Crossings). The subsystem then does the
+following:
 
 - the directory clears every entry to free (2,049 cycles), with every directory
   port not ready meanwhile,

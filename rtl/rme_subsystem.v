@@ -102,6 +102,7 @@ module rme_subsystem (
     wire        hr_other_hold;
     wire        hr_status_ready;
     wire        hr_array_lost;
+    wire        dir_clear_marked;
     wire        hr_init_failed;
     wire [7:0]  hr_capture_phase;
     wire [3:0]  hr_capture_latency;
@@ -136,6 +137,7 @@ module rme_subsystem (
         .other_hold              (hr_other_hold),
         .status_ready            (hr_status_ready),
         .device_reset_detected   (hr_array_lost),
+        .device_reset_kept       (dir_clear_marked),
         .status_init_failed      (hr_init_failed),
         .status_capture_phase    (hr_capture_phase),
         .status_capture_latency  (hr_capture_latency),
@@ -263,12 +265,14 @@ module rme_subsystem (
 
     // The controller reports the array lost at power-up too, because the device then
     // holds its default configuration, so this one pulse also clears the directory
-    // RAM whatever it powered up with.
+    // RAM whatever it powered up with. The controller keeps the report until the
+    // directory has marked its clear, so a core reset before the mark repeats the pulse.
     rme_directory directory (
         .clk           (core_clk),
         .rst           (core_rst),
         .clear         (hr_array_lost),
         .busy          (dir_busy),
+        .clear_marked  (dir_clear_marked),
         .d_req_valid   (d_req_valid),
         .d_req_ready   (d_req_ready),
         .d_req_op      (d_req_op),

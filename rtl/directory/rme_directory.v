@@ -8,6 +8,8 @@ module rme_directory (
     // clear every entry (power-up or HyperRAM array lost)
     input  wire        clear,
     output wire        busy,
+    // the clear walk has written its mark, so a core reset can no longer cut it short
+    output reg         clear_marked,
 
     // download port
     input  wire        d_req_valid,
@@ -69,7 +71,9 @@ module rme_directory (
     // Sweep and clear walk
     // A clear walk sets bit 71 of entry 0 at its first step and writes entry 0 to zero
     // at its last (step 2048). The RAM keeps the mark across a core reset, and a sweep
-    // that reads it turns into a clear walk, so a core reset cannot cut a clear short.
+    // that reads it turns into a clear walk, so a core reset after the mark's write
+    // cannot cut a clear short. clear_marked pulses in the clock after that write, four
+    // clocks after clear, and the requester of the clear holds its request until then.
     // A clear restarts the walk at once, even in the middle of a sweep.
     reg        walk_active;
     reg        walk_clear;
@@ -288,10 +292,13 @@ module rme_directory (
     assign write_entry  = new_entry;
 
     always @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
             written_valid <= 1'b0;
-        else
+            clear_marked  <= 1'b0;
+        end else begin
             written_valid <= write_enable;
+            clear_marked  <= write_enable && modify_port == PORT_INTERNAL && modify_op == WALK_MARK;
+        end
     end
 
     always @(posedge clk) begin

@@ -43,6 +43,7 @@ module rme_hyperram #(
     // Status, core domain
     output wire        status_ready,
     output wire        device_reset_detected,
+    input  wire        device_reset_kept,
     output wire        status_init_failed,
     output wire [7:0]  status_capture_phase,
     output wire [3:0]  status_capture_latency,
@@ -176,12 +177,16 @@ module rme_hyperram #(
 
     // Hand the lost array to the core as a level
     // The level has no reset, so that a hyperram reset during the handshake
-    // neither drops a report nor makes one. A core reset clears only the
-    // acknowledge, and the core then takes the level again after its release.
+    // neither drops a report nor makes one. The core pulses device_reset_detected
+    // once when it sees the level, but acknowledges it only when device_reset_kept
+    // says that the report's effect outlives a core reset (the directory has written
+    // the mark of its clear walk). A core reset before that clears the core side
+    // only, so the core takes the level again after its release and pulses once more.
     // The next report needs a whole start-up, long after the acknowledge has fallen.
     /* verilator lint_off PROCASSINIT */
     reg  array_lost = 1'b0;
     /* verilator lint_on PROCASSINIT */
+    reg  array_lost_seen;
     reg  array_lost_taken;
     wire array_lost_sync;
     wire array_lost_taken_sync;
@@ -197,10 +202,14 @@ module rme_hyperram #(
     );
 
     always @(posedge core_clk or posedge core_rst)
-        if (core_rst)
+        if (core_rst) begin
+            array_lost_seen  <= 1'b0;
             array_lost_taken <= 1'b0;
-        else
-            array_lost_taken <= array_lost_sync;
+        end else begin
+            array_lost_seen  <= array_lost_sync;
+            array_lost_taken <= array_lost_sync &
+                                (array_lost_taken | (array_lost_seen & device_reset_kept));
+        end
 
     rme_sync_bit #(.STAGES(2), .WIDTH(1)) taken_cross (
         .clk (hyperram_clk),
@@ -209,7 +218,7 @@ module rme_hyperram #(
         .q   (array_lost_taken_sync)
     );
 
-    assign device_reset_detected = array_lost_sync & ~array_lost_taken;
+    assign device_reset_detected = array_lost_sync & ~array_lost_seen;
 
     rme_pulse_sync double_latency_cross (
         .src_clk   (hyperram_clk),

@@ -164,6 +164,7 @@ module tb_rme_download_top (
         .rst           (rst),
         .clear         (dir_clear),
         .busy          (dir_busy),
+        .clear_marked  (),
         .d_req_valid   (d_req_valid),
         .d_req_ready   (d_req_ready),
         .d_req_op      (d_req_op),

@@ -48,6 +48,17 @@ module tb_hyperram #(
 
     logic        status_ready;
     logic        device_reset_detected;
+    // Stand-in for the directory: its clear walk writes the mark three core clocks
+    // after the report and says so in the next clock
+    logic [3:0]  clear_walk;
+    wire         device_reset_kept = clear_walk[3];
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst)
+            clear_walk <= 4'd0;
+        else
+            clear_walk <= {clear_walk[2:0], device_reset_detected};
+
     logic        status_init_failed;
     logic [7:0]  status_capture_phase;
     logic [3:0]  status_capture_latency;
@@ -104,6 +115,7 @@ module tb_hyperram #(
         .other_hold              (other_hold),
         .status_ready            (status_ready),
         .device_reset_detected   (device_reset_detected),
+        .device_reset_kept       (device_reset_kept),
         .status_init_failed      (status_init_failed),
         .status_capture_phase    (status_capture_phase),
         .status_capture_latency  (status_capture_latency),
