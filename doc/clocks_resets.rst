@@ -275,24 +275,27 @@ instead. The hyperram side sets the level at the start-up that finds the device
 reset and clears it when the core's acknowledge arrives. The level has no reset and
 starts from its configuration value, so a hyperram reset during the handshake
 neither drops a report nor makes one. The core side synchronizes the level in two
-stages and pulses ``device_reset_detected`` in the clock in which it first sees it
-high. The pulse starts the directory's clear walk, whose first step writes a mark
-into entry 0 three core clocks later. A core reset after that write cannot cut the
+stages and raises ``device_reset_detected`` for one clock at the core edge at which
+it first sees the level high. The directory takes the pulse at the next edge and
+starts its clear walk, whose first step writes a mark into entry 0 at the fourth
+core edge after the pulse rose (80 ns). A core reset after that write cannot cut the
 clear short, because the sweep after the release reads the mark and turns into a
-clear (Resets of one domain and spoiled pages, section core). The directory says
-so in the next clock (``clear_marked``), and only then, four core clocks (80 ns)
-after the pulse, does the core side raise its acknowledge. It lowers the acknowledge
-when it sees the level low. A core reset clears the core side only:
+clear (Resets of one domain and spoiled pages, section core). The directory says so
+in the next clock (``clear_marked``), and the core side raises its acknowledge at the
+fifth edge (100 ns). It lowers the acknowledge when it sees the level low. A core
+reset clears the core side only. Counted from the core edge that raises the pulse:
 
-- A core reset that asserts before the core clock that gives the pulse delays the
-  pulse until two core clocks after the release, and it is given once.
-- A core reset that asserts after that clock, but before the hyperram side's first
-  synchronizer stage has taken the acknowledge (at most 80 ns and one hyperram clock
-  after the pulse, 90 ns), leaves the level high, so the pulse is given a second time
-  two core clocks after the release and the directory's clear starts again from its
-  first entry.
-- A core reset that asserts later gives no second pulse. The directory's mark is
-  then written, so its clear runs to the end after the release.
+- A core reset that asserts before that edge delays the pulse until two core clocks
+  after the release, and it is given once.
+- A core reset that asserts less than 100 ns after it leaves the level high, so the
+  pulse is given a second time two core clocks after the release and the
+  directory's clear starts again from its first entry.
+- A core reset that asserts 100 to 120 ns after it may give the second pulse or not,
+  because the hyperram side's first stage can take the acknowledge up to two
+  hyperram clocks late. Either way the mark is written.
+- A core reset that asserts later gives no second pulse. The sweep after the release
+  reads the mark, runs the clear to the end and reports the lost array again in
+  EVENTS bit 4 and status event 4, which the reset cleared.
 
 Reset sources
 -------------

@@ -61,7 +61,19 @@ RC-5 and TR-9 is mended in the RTL and has a test in CI that failed on fe57c6d a
 passes on the mend.
 
 Row RC-6 comes from top-level simulations of commit afac201 driven only at the pins
-of ``rme_top``. It is a case of RC-3 that the first mend left open.
+of ``rme_top``. It is a case of RC-3 that the first mend left open. Rows RC-7 to RC-9
+come from a review of its mend (commit 4fc8321) against the requirements. The review
+ran the controller with the directory and the register block at core resets 0 to
+200 ns after the find in 1 ns steps, with drifting clocks, aligned clocks and a
+late-resolving first stage, hyperram resets 0 to 400 ns after the find, power-up with
+random directory RAM and the level set, and the directory alone at 736 timings of
+clear and reset. Every entry was free after each release. It also read every other
+crossing, pulse synchronizer and port for an event taken before its effect can
+survive the consumer's reset (download acknowledges, register reset requests, trace
+arm and force, doubled latency, the link sides' closing, flush and frame count, every
+FIFO, the level and Gray-count crossings, the reset controller, and the directory's
+other users) and found none. A hyperram reset within about 65 ns of the find, before
+the start-up's CR0 write, makes the next start-up report the loss a second time.
 
 The model unit tests are run by ctest (``make model-test``), and the Murphi models
 and their variants by ``make model`` (outside CI). Every unit testbench named below
@@ -1402,13 +1414,54 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
      - minor
      - Fixed. The directory pulses ``clear_marked`` in the clock after it has
        written the mark, and the controller's core side acknowledges the level only
-       then (input ``device_reset_kept``), four core clocks after the pulse. A core
-       reset before the hyperram side has taken the acknowledge, at most 90 ns after
-       the pulse, leaves the level high, so the pulse and the clear are given again
-       after the release. A later reset finds the mark. Resets of one domain and
-       spoiled pages (core and hyperram) and Clocks and resets (Crossings) state
-       this.
-     - To be added with the test.
+       then (input ``device_reset_kept``), 100 ns after the pulse rose. A core reset
+       before the hyperram side has taken the acknowledge leaves the level high, so
+       the pulse and the clear are given again after the release. A later reset
+       finds the mark. Resets of one domain and spoiled pages (core and hyperram) and
+       Clocks and resets (Crossings) state this.
+     - TEST-RC6
+   * - RC-7
+     - The case of RC-6 with the core reset 100 ns or more after the pulse, once the
+       acknowledge has risen but before the status frame with event 4 has left and
+       before the host has read EVENTS. The reset clears EVENTS to 0x20, the event
+       queue and the transmit FIFO. The level is low, so no second pulse comes. The
+       sweep after the release finds the mark and clears every entry, but the host
+       sees only a core reset, queues its pages again without downloading the
+       objects, and every page waits for free objects.
+     - minor
+     - Fixed. The directory pulses ``clear_resumed`` when a sweep finds the mark and
+       turns into a clear, and the subsystem sets EVENTS bit 4 and queues status
+       event 4 on it as on ``device_reset_detected``. The core reset's recovery in
+       Resets of one domain (core) tells the host to download every object again
+       when it sees either. A power-up clear cut by a core reset reports the loss
+       again too, which the power-up report gives anyway. A core reset after the
+       clear has ended, with the event 4 frame lost and EVENTS not yet read, still
+       loses the report.
+     - TEST-RC7
+   * - RC-8
+     - Clocks and resets (Crossings), Resets of one domain (hyperram) and RC-6 gave
+       the window for a second pulse as 90 ns after the pulse, counted from its end.
+       Counted from the core edge that raises the pulse, the mark is written at
+       80 ns and the acknowledge rises at 100 ns, and with the core and hyperram
+       edges aligned, as from the one PLL, the hyperram side's first stage can take
+       the acknowledge a clock late. In a controller bench with the directory, a core
+       reset 104.2 ns after the pulse edge with drifting clocks, 109.0 ns with
+       aligned clocks and 115.9 ns with a late-resolving first stage still gave a
+       second pulse.
+     - minor
+     - Fixed in the documents. Crossings counts from the edge that raises the pulse:
+       a core reset under 100 ns after it gives the pulse again, one from 100 to
+       120 ns may or may not, and a later one does not.
+     - The tests of RC-6 and RC-7 accept either outcome from 100 to 120 ns.
+   * - RC-9
+     - Host software. EVENTS bit 4 stays set until it is written, but the print job
+       reads EVENTS only for bit 5 and skips the event frames that arrive during its
+       first download. A lost array during the first download, or an event 4 frame
+       lost to an eth_tx reset, is never acted on.
+     - minor
+     - Open. The print job must poll EVENTS bit 4 as it does bit 5 and take event 4
+       frames that arrive during its download. No fault in the RTL.
+     - Read in the host package's print job only, not run.
    * - TR-9
      - A band's budget entry gives more placements than cross the band, and a
        placement starts in a later band. The walker takes the entry's count less the

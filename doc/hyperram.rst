@@ -137,9 +137,9 @@ Status outputs
    * - ``device_reset_kept`` (input)
      - The core has made the report's effect outlive a core reset: in the
        subsystem, the directory has written the mark of the clear that the pulse
-       started. The controller's core side acknowledges the report only from the
-       clock after this input is high, so a core reset before it gives the pulse once
-       more after the release.
+       started. The controller's core side acknowledges the report at the edge that
+       samples this input high, so a core reset before it gives the pulse once more
+       after the release.
    * - ``status_init_failed``
      - The start-up failed three times. The controller takes requests, and reads will
        report errors.

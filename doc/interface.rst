@@ -676,7 +676,8 @@ little after bit 5. A refused page sets neither bit, and a core reset clears bot
    * - [3]
      - A lane or the fetcher reports a corrupt tile or mask
    * - [4]
-     - The HyperRAM array was found lost
+     - The HyperRAM array was found lost, or the directory's clear of a lost array
+       runs again after a core reset cut it
    * - [5]
      - The core domain was reset (set by the reset)
    * - [6]

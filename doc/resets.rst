@@ -26,9 +26,11 @@ RAM keeps its contents, and the directory then sweeps every entry (2,048 cycles,
 41 us): a loading entry becomes free, every pin count becomes 0 and a resident
 entry stays resident. A clear of the directory that the reset cut short starts again
 as a clear (RTL): the clear's first step marks entry 0, and the sweep that reads the
-mark turns into a clear. A clear cut before its mark was written is started again by
-the lost-array report, which the core acknowledges only after the mark (section
-hyperram below).
+mark in its third clock turns into a clear, which keeps the directory busy for 2,052
+clocks after the release. The subsystem then sets EVENTS bit 4 and sends status event
+4 again, because the reset cleared both. A clear cut before its mark was written is
+started again by the lost-array report, which the core acknowledges only after the
+mark (section hyperram below).
 
 .. list-table:: Reset of the core domain
    :header-rows: 1
@@ -47,7 +49,7 @@ hyperram below).
      - A transfer waiting at a port, or presented in the first clock after the
        release, is taken once that port opens and completes normally. A frame
        waiting at the receive port is taken only after the sweep, 2,049 clocks
-       after the release. A HyperRAM request does not wait for a start-up, because
+       after the release (2,053 when the sweep turns into a clear). A HyperRAM request does not wait for a start-up, because
        the hyperram domain stays ready.
    * - FIFOs flushed
      - The Ethernet receive and transmit FIFOs, the HyperRAM command and response
@@ -55,7 +57,8 @@ hyperram below).
    * - State lost
      - The page queue, the admitted pages, the page being printed (it gets no
        page-done), the session and its expected sequence number, every core
-       register (EVENTS reads 0x20, core reset) and every core-domain counter. The
+       register (EVENTS reads 0x20, core reset, or 0x30 when the reset cut a clear of
+       the directory) and every core-domain counter. The
        counters of the eth_rx and eth_tx domains keep counting. ``link_up`` reads 0
        until the MDIO poller's first read (46.8 us).
    * - Other side
@@ -75,7 +78,9 @@ hyperram below).
    * - Recovery
      - The host sends a session start, downloads again every object or page that was
        not acknowledged in full (starting each object with object start) and queues
-       its pages again. Objects that were resident stay resident.
+       its pages again. Objects that were resident stay resident, unless EVENTS bit 4
+       is set or event 4 arrives, when the array was lost and every object must be
+       downloaded again.
 
 hyperram
 --------
@@ -128,12 +133,13 @@ When the start-up finds the fixed-latency bit of CR0 set, the device has lost it
 array (after power-up, a loss of lock of the upper-left PLL, or a device that lost its
 supply). The controller keeps this as a level until the core has acknowledged it,
 and ``device_reset_detected`` pulses once in the core. The core acknowledges only
-after the directory has written the mark of its clear (four core clocks after the
-pulse), so a core reset cannot cut the clear short without the report being taken
+after the directory has written the mark of its clear (100 ns after the pulse
+rose), so a core reset cannot cut the clear short without the report being taken
 again. A core reset during the handshake delays the pulse until after the core's
-release, and it repeats the pulse once after the release if it asserts within 90 ns
-after the pulse (Clocks and resets, section Crossings). The subsystem then does the
-following:
+release, and it repeats the pulse once after the release if it asserts less than
+100 ns after the pulse rose (Clocks and resets, section Crossings). A later core
+reset finds the directory's mark, and the subsystem reports the loss again as its
+clear resumes (section core above). The subsystem then does the following:
 
 - the directory clears every entry to free (2,049 cycles), with every directory
   port not ready meanwhile,

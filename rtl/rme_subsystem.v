@@ -103,6 +103,7 @@ module rme_subsystem (
     wire        hr_status_ready;
     wire        hr_array_lost;
     wire        dir_clear_marked;
+    wire        dir_clear_resumed;
     wire        hr_init_failed;
     wire [7:0]  hr_capture_phase;
     wire [3:0]  hr_capture_latency;
@@ -273,6 +274,7 @@ module rme_subsystem (
         .clear         (hr_array_lost),
         .busy          (dir_busy),
         .clear_marked  (dir_clear_marked),
+        .clear_resumed (dir_clear_resumed),
         .d_req_valid   (d_req_valid),
         .d_req_ready   (d_req_ready),
         .d_req_op      (d_req_op),
@@ -958,6 +960,11 @@ module rme_subsystem (
         end
     end
 
+    // Report the lost array again when a core reset cut the directory's clear, because
+    // the reset cleared EVENTS and the event queue after the controller's report had
+    // been acknowledged
+    wire array_lost_event = hr_array_lost || dir_clear_resumed;
+
     // Status events, one pending per source, sent to the host in a fixed order
     reg        pending_done;
     reg        pending_corrupt;
@@ -998,7 +1005,7 @@ module rme_subsystem (
                 pending_corrupt <= 1'b1;
             else if (event_taken && send_corrupt)
                 pending_corrupt <= 1'b0;
-            if (hr_array_lost)
+            if (array_lost_event)
                 pending_lost <= 1'b1;
             else if (event_taken && send_lost)
                 pending_lost <= 1'b0;
@@ -1057,7 +1064,7 @@ module rme_subsystem (
         .event_page_spoiled (page_done_valid && page_done_spoiled),
         .event_page_refused (refuse_valid),
         .event_corrupt      (report_valid),
-        .event_array_lost   (hr_array_lost),
+        .event_array_lost   (array_lost_event),
         .last_page          (last_page),
         .last_spoiled       (last_spoiled),
         .last_reason        (last_reason),

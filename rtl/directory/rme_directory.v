@@ -10,6 +10,8 @@ module rme_directory (
     output wire        busy,
     // the clear walk has written its mark, so a core reset can no longer cut it short
     output reg         clear_marked,
+    // a sweep after a core reset found the mark and runs the clear again
+    output reg         clear_resumed,
 
     // download port
     input  wire        d_req_valid,
@@ -295,9 +297,11 @@ module rme_directory (
         if (rst) begin
             written_valid <= 1'b0;
             clear_marked  <= 1'b0;
+            clear_resumed <= 1'b0;
         end else begin
             written_valid <= write_enable;
             clear_marked  <= write_enable && modify_port == PORT_INTERNAL && modify_op == WALK_MARK;
+            clear_resumed <= mark_seen;
         end
     end
 
