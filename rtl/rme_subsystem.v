@@ -103,7 +103,7 @@ module rme_subsystem (
     wire        hr_status_ready;
     wire        hr_array_lost;
     wire        dir_clear_marked;
-    wire        dir_clear_resumed;
+    wire        dir_clear_started;
     wire        hr_init_failed;
     wire [7:0]  hr_capture_phase;
     wire [3:0]  hr_capture_latency;
@@ -274,7 +274,7 @@ module rme_subsystem (
         .clear         (hr_array_lost),
         .busy          (dir_busy),
         .clear_marked  (dir_clear_marked),
-        .clear_resumed (dir_clear_resumed),
+        .clear_started (dir_clear_started),
         .d_req_valid   (d_req_valid),
         .d_req_ready   (d_req_ready),
         .d_req_op      (d_req_op),
@@ -960,10 +960,10 @@ module rme_subsystem (
         end
     end
 
-    // Report the lost array again when a core reset cut the directory's clear, because
-    // the reset cleared EVENTS and the event queue after the controller's report had
-    // been acknowledged
-    wire array_lost_event = hr_array_lost || dir_clear_resumed;
+    // Report the lost array when its clear starts, so the clear that a sweep resumes
+    // after a core reset reports it again, because the reset cleared EVENTS and the
+    // event queue after the controller's report had been acknowledged
+    wire array_lost_event = dir_clear_started;
 
     // Status events, one pending per source, sent to the host in a fixed order
     reg        pending_done;

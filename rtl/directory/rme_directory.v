@@ -10,8 +10,8 @@ module rme_directory (
     output wire        busy,
     // the clear walk has written its mark, so a core reset can no longer cut it short
     output reg         clear_marked,
-    // a sweep after a core reset found the mark and runs the clear again
-    output reg         clear_resumed,
+    // a clear walk starts where none was running (a clear, or a sweep that found the mark)
+    output reg         clear_started,
 
     // download port
     input  wire        d_req_valid,
@@ -77,6 +77,8 @@ module rme_directory (
     // cannot cut a clear short. clear_marked pulses in the clock after that write, four
     // clocks after clear, and the requester of the clear holds its request until then.
     // A clear restarts the walk at once, even in the middle of a sweep.
+    // clear_started is given once for a clear and the mark that a reset left of it,
+    // which can arrive in either order a clock apart after the release.
     reg        walk_active;
     reg        walk_clear;
     reg [11:0] walk_step;
@@ -297,11 +299,11 @@ module rme_directory (
         if (rst) begin
             written_valid <= 1'b0;
             clear_marked  <= 1'b0;
-            clear_resumed <= 1'b0;
+            clear_started <= 1'b0;
         end else begin
             written_valid <= write_enable;
             clear_marked  <= write_enable && modify_port == PORT_INTERNAL && modify_op == WALK_MARK;
-            clear_resumed <= mark_seen;
+            clear_started <= (clear || mark_seen) && !(walk_active && walk_clear);
         end
     end
 

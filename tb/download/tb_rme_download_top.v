@@ -165,7 +165,7 @@ module tb_rme_download_top (
         .clear         (dir_clear),
         .busy          (dir_busy),
         .clear_marked  (),
-        .clear_resumed (),
+        .clear_started (),
         .d_req_valid   (d_req_valid),
         .d_req_ready   (d_req_ready),
         .d_req_op      (d_req_op),
