@@ -293,9 +293,15 @@ reset clears the core side only. Counted from the core edge that raises the puls
 - A core reset that asserts 100 to 120 ns after it may give the second pulse or not,
   because the hyperram side's first stage can take the acknowledge up to two
   hyperram clocks late. Either way the mark is written.
-- A core reset that asserts later gives no second pulse. The sweep after the release
-  reads the mark, runs the clear to the end and reports the lost array again in
-  EVENTS bit 4 and status event 4, which the reset cleared.
+- A core reset that asserts later gives no second pulse. Until the clear ends
+  (2,052 core clocks after the pulse), the sweep after the release reads the mark,
+  runs the clear to the end and reports the lost array again in EVENTS bit 4 and
+  status event 4, which the reset cleared. A core reset after the clear has ended
+  reports nothing (Resets of one domain and spoiled pages, section core).
+
+The directory reports the loss once for each clear walk that it starts where none
+was running, so the repeated pulse and the mark found after a reset between 80 and
+120 ns give one EVENTS bit 4 and one status frame with event 4.
 
 Reset sources
 -------------

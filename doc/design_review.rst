@@ -74,6 +74,10 @@ arm and force, doubled latency, the link sides' closing, flush and frame count, 
 FIFO, the level and Gray-count crossings, the reset controller, and the directory's
 other users) and found none. A hyperram reset within about 65 ns of the find, before
 the start-up's CR0 write, makes the next start-up report the loss a second time.
+Rows RC-10 to RC-16 come from a second review, of commits 4fc8321 and 1a5eaf9, with a
+bench of the controller, the directory, the status event logic, the transmitter and
+the register block that swept the core reset 0.5 to 160.5 ns after the pulse edge in
+1 ns steps and near the end of the clear.
 
 The model unit tests are run by ctest (``make model-test``), and the Murphi models
 and their variants by ``make model`` (outside CI). Every unit testbench named below
@@ -1429,14 +1433,14 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        sees only a core reset, queues its pages again without downloading the
        objects, and every page waits for free objects.
      - minor
-     - Fixed. The directory pulses ``clear_resumed`` when a sweep finds the mark and
-       turns into a clear, and the subsystem sets EVENTS bit 4 and queues status
-       event 4 on it as on ``device_reset_detected``. The core reset's recovery in
-       Resets of one domain (core) tells the host to download every object again
+     - Fixed. The directory pulses ``clear_started`` when a clear walk starts where
+       none was running, on the controller's report or when a sweep after a core
+       reset finds the mark, and the subsystem sets EVENTS bit 4 and queues status
+       event 4 on that pulse alone (row RC-10). The core reset's recovery in Resets
+       of one domain (core) tells the host to download every object and page again
        when it sees either. A power-up clear cut by a core reset reports the loss
        again too, which the power-up report gives anyway. A core reset after the
-       clear has ended, with the event 4 frame lost and EVENTS not yet read, still
-       loses the report.
+       clear has ended still loses the report (row RC-11).
      - TEST-RC7
    * - RC-8
      - Clocks and resets (Crossings), Resets of one domain (hyperram) and RC-6 gave
@@ -1462,6 +1466,82 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
      - Open. The print job must poll EVENTS bit 4 as it does bit 5 and take event 4
        frames that arrive during its download. No fault in the RTL.
      - Read in the host package's print job only, not run.
+   * - RC-10
+     - The first mend of RC-7 set EVENTS bit 4 and the pending event 4 on the
+       controller's report and on the directory's found mark alike. A core reset
+       between the mark (80 ns after the pulse) and the hyperram side's taking of the
+       acknowledge gives both after the release, a clock apart, and the event queue
+       took the first before the second set it again, so two status frames with
+       event 4 left for one loss. A controller bench with the directory, the event
+       logic and the transmitter sent two at every reset from 80.5 to 102.5 ns after
+       the pulse edge on 1a5eaf9.
+     - minor
+     - Fixed. The directory reports a clear walk only when none was running
+       (``clear_started``), so the repeated report and the found mark give one
+       report in either order, and EVENTS bit 4 and event 4 follow that pulse alone.
+     - TEST-RC10
+   * - RC-11
+     - The mark lasts only as long as the clear, 2,052 core clocks after the report.
+       The status frame with event 4 does not reach the host (an eth_tx reset, the
+       link down, a bad frame), and a core reset asserts after the clear has ended
+       but before the host has read EVENTS. EVENTS reads 0x20 and no event 4 is
+       sent, so the host takes its resident objects for kept, and its pages wait for
+       free objects until its time-out.
+     - minor
+     - Open. Resets of one domain (core) and Clocks and resets (Crossings) give the
+       window. Closing it needs a record of the loss that survives a core reset
+       until the host writes EVENTS bit 4, for example a second bit in entry 0 of the
+       directory that the clear's last step keeps and a sweep reads.
+     - Not covered. A scenario that drops the event 4 frame, resets the core 100 us
+       after the report and requires bit 4 or event 4 after the release would fail.
+   * - RC-12
+     - The documents did not say when EVENTS bit 4 can be read after a release. A
+       register read taken in the first clocks after the release reads 0x20 even
+       when the reset cut a clear, and a host that queues its pages before it sees
+       bit 4 leaves them waiting for free objects.
+     - minor
+     - Fixed in the documents. Resets of one domain (core, Recovery) tells the host
+       to read EVENTS once STATUS bit 2 has fallen after the release, or after the
+       session start's acknowledge, and to decide on bit 4 before it downloads or
+       queues anything.
+     - Reading only.
+   * - RC-13
+     - After bit 4, the core recovery told the host to download every object again,
+       although the page data was lost too. Host software (Print jobs) said that
+       objects acknowledged in full stay resident across any core reset, and the core
+       table gave the longer wait of the first frame only when the sweep turns into a
+       clear, not after a repeated report.
+     - minor
+     - Fixed in the documents: every object and page, the exception in Host
+       software, and 2,053 clocks whenever a clear runs after the release.
+     - Reading only.
+   * - RC-14
+     - RC-6 and RC-7 were marked fixed before any test looked at ``clear_marked`` or
+       the directory's report. The directory bench did not check the new outputs,
+       the HyperRAM benches replace the directory with a four-clock stand-in that a
+       core reset clears, and no top-level scenario lost the array around a core
+       reset. RC-10 went unseen for that reason.
+     - major
+     - Fixed with the tests named in RC-6, RC-7 and RC-10.
+     - The tests of RC-6, RC-7 and RC-10.
+   * - RC-15
+     - The Murphi models of Protocol models have no array loss, clear walk, mark or
+       host knowledge of a loss, so they cannot show RC-11 or check the order of the
+       mark, the acknowledge and the sweep's read across a core reset.
+     - minor
+     - Open. The message model would need a loss and a core reset at any point, status
+       frames that can be lost, and the invariant that an object the host believes
+       resident is resident or the host holds an unread loss.
+     - Not run.
+   * - RC-16
+     - The silicon SRAM powers up with any content. When bit 71 of entry 0 comes up
+       set, the power-up sweep takes it for a mark, runs a clear and reports the
+       loss, and the start-up's own report follows, so event 4 is sent twice after
+       power-up. The prototype's block RAM comes up zero.
+     - none
+     - No fault, because power-up always loses the array. Host software says that
+       event 4 can come twice after power-up in silicon.
+     - A bench outside the repository with random initial state, 4 of 8 seeds.
    * - TR-9
      - A band's budget entry gives more placements than cross the band, and a
        placement starts in a later band. The walker takes the entry's count less the

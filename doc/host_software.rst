@@ -185,7 +185,9 @@ The short case downloads 56 frames and prints one 16-line page:
 
 Every page of ``budget_over`` is just over one budget in band 2, so admission
 refuses each of them and the tool exits with 1. ``EVENTS`` bit 4 is set once after
-power-up, because the HyperRAM start-up finds the device reset.
+power-up, because the HyperRAM start-up finds the device reset. In silicon, where
+the directory RAM can power up with the mark of a clear in entry 0, event 4 can be
+sent twice after power-up.
 
 .. code-block:: text
 
@@ -309,9 +311,11 @@ core reset (its status event, or ``EVENTS`` bit 5, which the job reads every 50 
 in case the status frame was lost) the job opens a new session and queues every page
 without its end again, in order. A download that the reset cut goes on with every
 object and page not acknowledged in full. Objects acknowledged in full stay resident,
-because the directory sweep of a core reset keeps resident entries. After status
-event 4 (HyperRAM array lost) the job downloads the whole case again before it queues
-the pages.
+because the directory sweep of a core reset keeps resident entries, unless the array
+was lost. After status event 4 (HyperRAM array lost) the job downloads the whole case
+again before it queues the pages. A core reset that cuts the directory's clear of a
+lost array sends event 4 again after the reset's event (Resets of one domain and
+spoiled pages, section core).
 
 Note that the page printing when the core was reset is printed again from its first
 line, and that a job only waits for the press, so top-of-form and the encoder

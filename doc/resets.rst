@@ -30,7 +30,13 @@ mark in its third clock turns into a clear, which keeps the directory busy for 2
 clocks after the release. The subsystem then sets EVENTS bit 4 and sends status event
 4 again, because the reset cleared both. A clear cut before its mark was written is
 started again by the lost-array report, which the core acknowledges only after the
-mark (section hyperram below).
+mark (section hyperram below). Either way EVENTS bit 4 is set within a few clocks
+of the release, long before STATUS bit 2 (directory busy) falls, and one status frame
+with event 4 is sent.
+
+The mark lasts only as long as the clear (2,052 core clocks after the report). A core
+reset after the clear has ended leaves EVENTS at 0x20 and sends no event 4, so you
+must have taken the loss from EVENTS bit 4 or from status event 4 before then.
 
 .. list-table:: Reset of the core domain
    :header-rows: 1
@@ -49,7 +55,7 @@ mark (section hyperram below).
      - A transfer waiting at a port, or presented in the first clock after the
        release, is taken once that port opens and completes normally. A frame
        waiting at the receive port is taken only after the sweep, 2,049 clocks
-       after the release (2,053 when the sweep turns into a clear). A HyperRAM request does not wait for a start-up, because
+       after the release (2,053 when a clear runs after the release). A HyperRAM request does not wait for a start-up, because
        the hyperram domain stays ready.
    * - FIFOs flushed
      - The Ethernet receive and transmit FIFOs, the HyperRAM command and response
@@ -78,9 +84,11 @@ mark (section hyperram below).
    * - Recovery
      - The host sends a session start, downloads again every object or page that was
        not acknowledged in full (starting each object with object start) and queues
-       its pages again. Objects that were resident stay resident, unless EVENTS bit 4
-       is set or event 4 arrives, when the array was lost and every object must be
-       downloaded again.
+       its pages again. Objects that were resident stay resident unless the array
+       was lost. Read EVENTS once STATUS bit 2 (directory busy) has fallen after the
+       release, or after the session start's acknowledge, which comes only after the
+       sweep, and before you download or queue anything. If bit 4 is set, or status
+       event 4 arrives, download every object and page again.
 
 hyperram
 --------

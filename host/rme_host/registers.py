@@ -25,7 +25,7 @@ REGISTERS = {
         Field(1, 1, 'A page ends spoiled'),
         Field(2, 2, 'A page is refused at admission'),
         Field(3, 3, 'A lane or the fetcher reports a corrupt tile or mask'),
-        Field(4, 4, 'The HyperRAM array was found lost'),
+        Field(4, 4, "The HyperRAM array was found lost, or the directory's clear of a lost array runs again after a core reset cut it"),
         Field(5, 5, 'The core domain was reset (set by the reset)'),
         Field(6, 6, 'PAGE_QUEUE was written while the queue was full'),
     )),
