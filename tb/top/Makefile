@@ -101,7 +101,7 @@ SHORT += drift_hop drift_swing drift_lane drift_lane_late medium_pause_dense
 SHORT += first_trigger_window link_reset_rows trigger_drop_middle trigger_drop_last reports_with_fetch_spoil
 SHORT += hyperram_read_error ten_reports budget_limit budget_over finish_limit empty_blocks
 SHORT += budget_limit_r11 finish_limit_r11
-SHORT += lost_array_merged budget_spoil_registers budget_places_more doubled_latency_status enable_form_high
+SHORT += lost_array_merged lost_array_core_reset budget_spoil_registers budget_places_more doubled_latency_status enable_form_high
 SHORT += mask_band_ahead segment_band_1 mask_read_error
 SHORT += socket_smoke
 endif
@@ -203,7 +203,7 @@ define run
 	@mkdir -p $(BUILD)/logs
 	@$(call coverage_mark,$(1)) timeout $(5) $(RUN_SIM) +scenario=$(2) +case=$(BUILD)/cases/$(3) +seed=$(SEED) +verilator+seed+$(SEED) $(4) $(call coverage_file,$(1)) \
 	    > $(BUILD)/logs/$(1).log 2>&1; status=$$?; \
-	    grep -E "^(PASS|FAIL|  error|reset |download |idle stream|read error|ten reports|page admitted|top-of-form|image|lines:|host:|link:|  page|  LAST|  MAX|simulated|corrupt reports|band hand-over|band finish|finish monitor|band starts|long waits|job of|  specification|  ports 1 and 2|STATUS [0-9a-f]{8} |\[)" \
+	    grep -E "^(PASS|FAIL|  error|reset |download |lost clear|idle stream|read error|ten reports|page admitted|top-of-form|image|lines:|host:|link:|  page|  LAST|  MAX|simulated|corrupt reports|band hand-over|band finish|finish monitor|band starts|long waits|job of|  specification|  ports 1 and 2|STATUS [0-9a-f]{8} |\[)" \
 	        $(BUILD)/logs/$(1).log | sed "s/^/$(1): /"; \
 	    if [ $$status -eq 124 ]; then echo "FAIL tb_top $(2): wall-clock time-out"; exit 1; fi; \
 	    grep -q "^PASS tb_top $(2)" $(BUILD)/logs/$(1).log || \
@@ -308,6 +308,13 @@ ten_reports: $(SIM) $(BUILD)/cases/last_band/lines.bin
 # print enable written while top-of-form is high
 lost_array_merged: $(SIM) $(BUILD)/cases/lost_array/lines.bin
 	$(call run,$@,$@,lost_array,,900)
+
+# The core reset written to land from just before the edge that takes the lost-array
+# report to past its acknowledge, one round of objects, loss and start-up each. The core
+# clock runs 40 ppm from the ref clock, so that the ref edges, on which the reset
+# asserts, move about 10 ns against the core edges from one round to the next.
+lost_array_core_reset: $(SIM) $(BUILD)/cases/lost_array/lines.bin
+	$(call run,$@,$@,lost_array,+core_ref_ppm=40,900)
 
 budget_spoil_registers: $(SIM) $(BUILD)/cases/budget_reads/lines.bin
 	$(call run,$@,$@,budget_reads,,900)

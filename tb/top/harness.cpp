@@ -160,6 +160,8 @@ struct Harness {
     uint16_t session = 0;
     uint32_t first_sequence = 0;
     std::vector<uint32_t> object_bases;
+    std::vector<rme::DownloadObject> case_objects;
+    std::vector<rme::DownloadPage> case_pages;
     std::vector<uint8_t> outgoing;
     int fault_kind = 0;
     int fault_at = 0;
@@ -204,6 +206,7 @@ struct Harness {
     bool restart_allowed = false;
     int hyperram_resets = 0;
     int array_lost_events = 0;
+    bool array_lost_counted = false;  // the scenario checks the array-lost frames itself
     int last_instance = -1;
 
     Statistics stats;
@@ -331,6 +334,8 @@ void build_host(Harness& h)
             throw std::runtime_error("frames.bin: unexpected frame type");
         }
     }
+    h.case_objects = objects;
+    h.case_pages = pages;
     h.host = std::make_unique<rme::Host>(h.session, h.first_sequence, objects, pages);
     if (h.host->plan() != h.frames)
         throw std::runtime_error("the host model does not reproduce frames.bin");
@@ -721,7 +726,7 @@ void take_status(Harness& h, const rme::Frame& payload, double now)
         break;
     case 4:
         // The power-up start-up always finds the array lost, and only that one
-        if (h.array_lost_events++)
+        if (h.array_lost_events++ && !h.array_lost_counted)
             fail("status frame: HyperRAM array lost, not expected");
         break;
     case 5:
@@ -1384,7 +1389,7 @@ int tb_finish(int stuck)
     }
     if (!stuck)
         check_events(*tb);
-    if (!stuck && tb->array_lost_events != 1 && !(tb->socket_mode && !tb->startup_done))
+    if (!stuck && tb->array_lost_events != 1 && !tb->array_lost_counted && !(tb->socket_mode && !tb->startup_done))
         fail("%d array-lost status frames, expected the one of the power-up start-up", tb->array_lost_events);
     if (tb->socket_mode)
         socket_check_printed();

@@ -14,6 +14,40 @@ void tb_expect_array_lost()
 
 int tb_array_lost_events() { return tb->array_lost_events; }
 
+// Take every array-lost status frame from here on, for the scenario to count
+void tb_count_array_lost()
+{
+    tb->array_lost_counted = true;
+    note("  array-lost status frames counted by the scenario");
+}
+
+// Open a new session that downloads every object of the case (objects 1), the page
+// at queue entry page_index (-1 for none), or both
+int tb_case_session(int objects, int page_index)
+{
+    std::vector<rme::DownloadObject> chosen_objects;
+    std::vector<rme::DownloadPage> chosen_pages;
+    if (objects)
+        chosen_objects = tb->case_objects;
+    if (page_index >= 0) {
+        uint32_t address = tb->pages.at(size_t(page_index)).address;
+        for (const rme::DownloadPage& page : tb->case_pages)
+            if (page.address == address)
+                chosen_pages.push_back(page);
+        if (chosen_pages.empty()) {
+            fail("no page data at 0x%06X in frames.bin", address);
+            return 0;
+        }
+    }
+    tb->session = uint16_t(tb->session % 65535 + 1);
+    tb->first_sequence = tb->host->next_unacked_sequence() + 0x1000;
+    tb->host = std::make_unique<rme::Host>(tb->session, tb->first_sequence, chosen_objects, chosen_pages);
+    tb->download_done_ns = -1;
+    note("  host: new session %u from sequence 0x%08X with %zu objects and %zu pages, %zu frames", tb->session,
+         tb->first_sequence, chosen_objects.size(), chosen_pages.size(), tb->host->plan().size());
+    return int(tb->host->plan().size());
+}
+
 // Figures that the model counted in the band whose budget entry differs, from the
 // case's summary.txt line "counted band B: R reads, Y bytes, busiest lane L cycles"
 int tb_counted_band(int* band, int* reads, int* bytes, int* lane_cycles)

@@ -2,6 +2,8 @@
 
     import "DPI-C" function void tb_expect_array_lost();
     import "DPI-C" function int  tb_array_lost_events();
+    import "DPI-C" function void tb_count_array_lost();
+    import "DPI-C" function int  tb_case_session(input int objects, input int page_index);
     import "DPI-C" function int  tb_counted_band(output int band, output int reads, output int bytes,
                                                  output int lane_cycles);
     import "DPI-C" function int  tb_summary_figures(input string label, output int reads, output int bytes,
@@ -12,7 +14,7 @@
 
     function automatic bit is_status_scenario(input string name);
         return name == "lost_array_merged" || name == "budget_spoil_registers" || name == "budget_places_registers" ||
-               name == "doubled_latency_status" || name == "enable_form_high";
+               name == "doubled_latency_status" || name == "enable_form_high" || name == "lost_array_core_reset";
     endfunction
 
     // Wait for the page-done frame after done_before, then check LAST_PAGE and SPOIL_LINE
@@ -252,6 +254,447 @@
         start_page(0, queued);
     endtask
 
+    // ------------------------------------------------------------------
+    // Core reset across the lost-array report
+    // ------------------------------------------------------------------
+
+    // Offsets are taken from the core edge that takes device_reset_detected, the third
+    // core edge after the hyperram side raises its level. The directory writes the mark
+    // of its clear three clocks after that edge, and the hyperram side has taken the
+    // acknowledge at most 90 ns after it (Clocks and resets, Crossings).
+    localparam real LOST_ACK_NS       = 80.0;
+    localparam real LOST_TAKEN_NS     = 90.0;
+    localparam real LOST_FIRST_NS     = -20.0;
+    localparam int  LOST_BINS         = 8;
+    localparam int  LOST_WINDOW_LEAST = 4;
+    localparam int  LOST_ROUNDS_LEAST = 12;
+    localparam int  LOST_ROUNDS_MOST  = 16;
+    localparam int  LOST_ANCHOR_CODE  = 252;
+    localparam int  LOST_CALIBRATION_WRITES = 5;
+
+    // Start-up and reset path times, taken by hierarchical reference for timing only
+    realtime lost_anchor_time = 0;
+    int      lost_anchors = 0;
+    realtime lost_level_time = 0;
+    realtime lost_span = 0;
+    realtime lost_take_time = 0;
+    int      lost_takes = 0;
+    realtime lost_pulse_time = 0;
+    int      lost_pulses = 0;
+    realtime lost_soft_time [2];
+    realtime lost_rise_time [2];
+    int      lost_rises [2];
+
+    // Push edge to the request pulse at the host port, and the reset path from that
+    // pulse, known only to lie between low and high before its ref edge
+    real     lost_usb_path = -1.0;
+    real     lost_path_low = -1.0e9;
+    real     lost_path_high = 1.0e9;
+
+`ifdef RTL_HIERARCHY
+    // Anchor on the sweep's step to code 252, a fixed count of hyperram clocks (about
+    // 2.9 us) before the level rises, which leaves time for the core reset's write
+    always @(posedge hyperram_clk)
+        if (dut.subsystem.hyperram.sequencer.state == 4'd1 &&
+            dut.subsystem.hyperram.sequencer.code == 8'(LOST_ANCHOR_CODE)) begin
+            lost_anchor_time = $realtime;
+            lost_anchors++;
+        end
+
+    always @(posedge dut.subsystem.hyperram.array_lost) begin
+        lost_level_time = $realtime;
+        lost_span = lost_level_time - lost_anchor_time;
+        repeat (3) @(posedge core_clk);
+        lost_take_time = $realtime;
+        lost_takes++;
+    end
+
+    always @(posedge dut.subsystem.hr_array_lost) begin
+        lost_pulse_time = $realtime;
+        lost_pulses++;
+    end
+
+    always @(posedge dut.soft_reset[0])
+        lost_soft_time[0] = $realtime;
+    always @(posedge dut.soft_reset[1])
+        lost_soft_time[1] = $realtime;
+
+    always @(posedge dut.core_rst) begin
+        lost_rise_time[0] = $realtime;
+        lost_rises[0]++;
+    end
+    always @(posedge hyperram_rst) begin
+        lost_rise_time[1] = $realtime;
+        lost_rises[1]++;
+    end
+`endif
+
+    function automatic real lost_ref_period();
+        return (ref_source.last_rise - ref_source.first_rise) / real'(ref_source.rises - 1);
+    endfunction
+
+    function automatic real lost_core_period();
+        return (core_source.last_rise - core_source.first_rise) / real'(core_source.rises - 1);
+    endfunction
+
+    // First edge strictly after a time, from a clock's last rise and period
+    function automatic realtime lost_edge_after(input realtime last, input real period, input realtime at);
+        return last + ($floor((at - last) / period) + 1.0) * period;
+    endfunction
+
+    function automatic int lost_bin(input real offset);
+        return int'($floor((offset - LOST_FIRST_NS) / 20.0));
+    endfunction
+
+    // Write a reset request to the local reset register, pushed on the first usb edge
+    // from half a clock before push_at, with the bus already held. The FT232H model
+    // stalls neither flag meanwhile, because the request leaves the host port only
+    // after its response and a stall would move it by whole usb clocks.
+    task automatic lost_reset_write(input int domain, input realtime push_at, output realtime pushed);
+        byte unsigned frame [$];
+        byte unsigned status;
+        bit answered;
+        logic [31:0] data;
+        real half_usb;
+        int rxf_stalls, txe_stalls;
+        half_usb = usb.half_period;
+        usb_command(8'h03, 16'h0004, 32'(1) << domain, frame);
+        rxf_stalls = usb.rxf_stall_percent;
+        txe_stalls = usb.txe_stall_percent;
+        usb.rxf_stall_percent = 0;
+        usb.txe_stall_percent = 0;
+        if (push_at - half_usb > $realtime)
+            #(push_at - half_usb - $realtime);
+        @(posedge usb_clk);
+        pushed = $realtime;
+        #(1.0);
+        usb_send(frame);
+        usb_response(200000.0, answered, status, data);
+        usb.rxf_stall_percent = rxf_stalls;
+        usb.txe_stall_percent = txe_stalls;
+        if (!answered || status != 0)
+            fail_now($sformatf("lost clear: reset write for domain %0d answered %0d with status %0d", domain,
+                               answered, status));
+    endtask
+
+    // Take one write's path times: the usb part, and the bounds of the ref part
+    task automatic lost_path_sample(input int domain, input realtime pushed, input bit show);
+        real usb_path, low, high;
+        usb_path = lost_soft_time[domain] - pushed;
+        low = lost_rise_time[domain] - lost_soft_time[domain] - lost_ref_period();
+        high = lost_rise_time[domain] - lost_soft_time[domain];
+        if (lost_usb_path >= 0.0 && (usb_path > lost_usb_path + 1.0 || usb_path < lost_usb_path - 1.0))
+            $display("lost clear: host port path %.3f ns, %.3f ns before", usb_path, lost_usb_path);
+        lost_usb_path = usb_path;
+        if (low > lost_path_low)
+            lost_path_low = low;
+        if (high < lost_path_high)
+            lost_path_high = high;
+        if (lost_path_low >= lost_path_high) begin
+            $display("lost clear: reset path bounds disagree, taking %.3f to %.3f ns", low, high);
+            lost_path_low = low;
+            lost_path_high = high;
+        end
+        if (show)
+            $display("lost clear: %s reset write, %.3f ns to the port's pulse, %.3f ns on to the reset, path %.3f to %.3f ns",
+                     domain == 0 ? "core" : "hyperram", usb_path, high, lost_path_low, lost_path_high);
+    endtask
+
+    // Count the directory entries that are not free, and those resident
+    task automatic lost_directory(output int taken, output int resident);
+`ifdef RTL_HIERARCHY
+        logic [71:0] entry;
+        taken = 0;
+        resident = 0;
+        for (int index = 0; index < 2048; index++) begin
+            entry = dut.subsystem.directory.entries.memory[index];
+            if (entry[22:21] != 2'd0)
+                taken++;
+            if (entry[22:21] == 2'd2)
+                resident++;
+        end
+`else
+        taken = -1;
+        resident = -1;
+`endif
+    endtask
+
+    // One round: make the objects resident, lose the array, restart the hyperram domain
+    // and time the core reset to land on the ref edge nearest the bin wanted
+    task automatic lost_round(input int round, input int wanted [$], output real offset, output int reachable);
+        logic [31:0] status, events;
+        realtime pushed, push_at, level_guess, take_guess, edge_time, chosen_edge, limit;
+        real ref_period, core_period, choice, best, center;
+        int taken, resident, anchors, takes, rises, pulses, frames, frames_before, pulses_after, frames_after;
+        int chosen_bin;
+        bit found;
+
+        // Download both objects again after the first round
+        if (round > 0) begin
+            void'(tb_case_session(1, -1));
+            wait_download(2000.0);
+        end
+        lost_directory(taken, resident);
+        if (resident == 0)
+            fail_now($sformatf("lost clear round %0d: no object resident before the loss", round));
+
+        // Lose the array and restart the hyperram domain, in the first round several
+        // times so that the reset path is seen at five phases of the ref clock
+        hram.device_reset();
+        frames_before = tb_array_lost_events();
+        usb_acquire();
+        push_at = $realtime;
+        for (int write = 0; write < (round == 0 ? LOST_CALIBRATION_WRITES : 1); write++) begin
+            rises = lost_rises[1];
+            lost_reset_write(1, push_at, pushed);
+            limit = $realtime + 5000.0;
+            while (lost_rises[1] == rises && $realtime < limit)
+                #(10.0);
+            if (lost_rises[1] == rises)
+                fail_now("lost clear: no hyperram reset after its write");
+            lost_path_sample(1, pushed, round == 0);
+
+            // 145 usb clocks on, the ref phase moves by about 16.7 ns
+            push_at = pushed + 145.0 * 2.0 * usb.half_period;
+        end
+        anchors = lost_anchors;
+        takes = lost_takes;
+        wait (lost_anchors != anchors);
+
+        // Predict the edge that takes the pulse from the last start-up's span
+        core_period = lost_core_period();
+        ref_period = lost_ref_period();
+        level_guess = lost_anchor_time + lost_span;
+        take_guess = lost_edge_after(core_source.last_rise, core_period, level_guess) + 2.0 * core_period;
+
+        // Choose a ref edge in the first bin wanted that has one
+        reachable = 0;
+        edge_time = lost_edge_after(ref_source.last_rise, ref_period, take_guess + LOST_FIRST_NS - ref_period);
+        while (edge_time < take_guess + 160.0 + ref_period) begin
+            choice = edge_time - take_guess;
+            if (choice >= LOST_FIRST_NS && lost_bin(choice) < LOST_BINS)
+                reachable |= 1 << lost_bin(choice);
+            edge_time += ref_period;
+        end
+        found = 1'b0;
+        chosen_edge = 0;
+        foreach (wanted[index]) begin
+            if (found)
+                break;
+            center = LOST_FIRST_NS + 20.0 * wanted[index] + 10.0;
+            best = 1.0e9;
+            edge_time = lost_edge_after(ref_source.last_rise, ref_period, take_guess + LOST_FIRST_NS - ref_period);
+            while (edge_time < take_guess + 160.0 + ref_period) begin
+                choice = edge_time - take_guess;
+                if (lost_bin(choice) == wanted[index] && (choice - center) * (choice - center) < best) begin
+                    best = (choice - center) * (choice - center);
+                    chosen_edge = edge_time;
+                    chosen_bin = wanted[index];
+                    found = 1'b1;
+                end
+                edge_time += ref_period;
+            end
+        end
+        if (!found)
+            fail_now($sformatf("lost clear round %0d: no ref edge in any bin wanted", round));
+
+        // Push the core reset write so that its pulse sits mid-way in the range that
+        // reaches the chosen ref edge
+        push_at = chosen_edge - (ref_period + lost_path_low + lost_path_high) / 2.0 - lost_usb_path;
+        if (push_at < $realtime + usb.half_period)
+            fail_now($sformatf("lost clear round %0d: the anchor came %.1f ns too late to time the core reset",
+                               round, $realtime + usb.half_period - push_at));
+        rises = lost_rises[0];
+        pulses = lost_pulses;
+        lost_reset_write(0, push_at, pushed);
+        limit = $realtime + 5000.0;
+        while (lost_rises[0] == rises && $realtime < limit)
+            #(10.0);
+        usb_busy = 1'b0;
+        if (lost_rises[0] == rises) begin
+            fail_now("lost clear: no core reset after its write");
+            offset = 1.0e9;
+            return;
+        end
+        lost_path_sample(0, pushed, round == 0);
+        wait (lost_takes != takes);
+        offset = lost_rise_time[0] - lost_take_time;
+
+        // Let the core restart and the directory end its walk
+        wait (!dut.core_rst);
+        frames = tb_array_lost_events();
+        pulses_after = lost_pulses;
+        #(5000.0);
+        limit = $realtime + 500000.0;
+        status = 32'h4;
+        while (status[2] && $realtime < limit) begin
+            reg_read(REG_STATUS, status);
+            if (status[2])
+                #(5000.0);
+        end
+        if (status[2])
+            fail_now($sformatf("lost clear round %0d: directory still busy 500 us after the core reset", round));
+        pulses_after = lost_pulses - pulses_after;
+        limit = $realtime + 40000.0;
+        while (pulses_after != 0 && tb_array_lost_events() == frames && $realtime < limit)
+            #(1000.0);
+        reg_read(REG_EVENTS, events);
+        lost_directory(taken, resident);
+        frames_after = tb_array_lost_events() - frames;
+        $display("lost clear round %0d: core reset %.1f ns after the edge that takes the pulse (%.1f ns after its rise, bin %0d of bins %08b reachable, predicted edge off by %.1f ns), %0d pulse(s) before and %0d after the release, EVENTS %08x, array-lost frames %0d before and %0d after the release, %0d entries not free (%0d resident)",
+                 round, offset, lost_rise_time[0] - lost_take_time + core_period, lost_bin(offset), reachable,
+                 take_guess - lost_take_time, lost_pulses - pulses - pulses_after, pulses_after, events,
+                 frames - frames_before, frames_after, taken, resident);
+
+        // Every entry free, whatever the offset
+        if (taken != 0)
+            fail_now($sformatf("lost clear round %0d: core reset %.1f ns after the pulse's edge left %0d directory entries not free (%0d resident) after the walk",
+                               round, offset, taken, resident));
+
+        // Before the acknowledge has reached the hyperram side, the report and its
+        // effects come once more after the release, and never after that
+        if (offset < LOST_ACK_NS) begin
+            if (pulses_after != 1)
+                fail_now($sformatf("lost clear round %0d: core reset %.1f ns after the pulse's edge, %0d pulses after the release, expected 1",
+                                   round, offset, pulses_after));
+            if (!events[4] || frames_after == 0)
+                fail_now($sformatf("lost clear round %0d: core reset %.1f ns after the pulse's edge, EVENTS %08x and %0d array-lost frames after the release",
+                                   round, offset, events, frames_after));
+            if (pulses_after == 1 && lost_pulse_time - release_time[0] > 3.0 * core_period)
+                fail_now($sformatf("lost clear round %0d: pulse %.1f ns after the release, expected two core clocks",
+                                   round, lost_pulse_time - release_time[0]));
+        end else if (offset > LOST_TAKEN_NS && pulses_after != 0) begin
+            fail_now($sformatf("lost clear round %0d: core reset %.1f ns after the pulse's edge, %0d pulses after the release, expected none",
+                               round, offset, pulses_after));
+        end else if (pulses_after > 1) begin
+            fail_now($sformatf("lost clear round %0d: %0d pulses after the release", round, pulses_after));
+        end
+
+        // Wait for the host's new session after the reset
+        limit = $realtime + 100000.0;
+        while (!tb_host_restarted() && $realtime < limit)
+            #(1000.0);
+        wait_download(2000.0);
+    endtask
+
+    // The device loses its supply with two objects resident and a hyperram reset finds
+    // the array lost. The core reset is then written so that it asserts from just
+    // before the edge that takes the report to past the acknowledge, each round with the
+    // objects downloaded again. The directory must end every round with every entry
+    // free. A page placing a lost object, written after the loss, must then wait for it
+    // and be admitted once the objects are downloaded again.
+    task automatic scenario_lost_array_core_reset();
+        real offsets [$];
+        real offset;
+        int bin_hits [LOST_BINS];
+        int window_hits, rounds, missed;
+        int order [$] = '{1, 2, 3, 0, 4, 5, 6, 7};
+        int window [$] = '{2, 1, 3};
+        int wanted [$];
+        int reachable, reachable_any;
+        logic [31:0] queue_status, status, events;
+        string list;
+`ifndef RTL_HIERARCHY
+        fail_now("lost clear: the scenario needs the RTL hierarchy");
+        return;
+`endif
+        tb_count_array_lost();
+        phy.allow_bad_tx = 1'b1;
+        page_extra_done = -2;
+        if (lost_span <= 0.0)
+            fail_now("lost clear: the power-up start-up gave no span from the anchor to the level");
+        $display("lost clear: anchor to level %.3f ns at power-up", lost_span);
+
+        // Each round takes the first bin in this order that it can reach and that has no
+        // core reset yet, or else the window bin with the fewest. The core reset asserts
+        // on a ref edge and the start-up runs a fixed count of hyperram clocks from one,
+        // so in a run the ref edges keep to about half of the core clock's period against
+        // the pulse's edge. Each span of one ref clock can be reached in every round, but
+        // a bin of one core clock only as the clock phases allow. The rounds stop once
+        // each span and each bin reached so far has a core reset, enough have landed in
+        // the window and the last round did.
+        window_hits = 0;
+        rounds = 0;
+        reachable_any = 0;
+        offset = 1.0e9;
+        foreach (bin_hits[index])
+            bin_hits[index] = 0;
+        while (rounds < LOST_ROUNDS_MOST) begin
+            missed = 0;
+            foreach (bin_hits[index])
+                missed += bin_hits[index] == 0 && (reachable_any[index] || rounds < LOST_ROUNDS_LEAST);
+            for (int span = 0; span < LOST_BINS; span += 2)
+                missed += bin_hits[span] + bin_hits[span + 1] == 0;
+            if (missed == 0 && window_hits >= LOST_WINDOW_LEAST && offset > 0.0 && offset < 60.0)
+                break;
+            wanted.delete();
+            foreach (order[index])
+                if (bin_hits[order[index]] == 0)
+                    wanted.push_back(order[index]);
+            for (int least = 1; least <= rounds; least++)
+                foreach (window[index])
+                    if (bin_hits[window[index]] == least)
+                        wanted.push_back(window[index]);
+            lost_round(rounds, wanted, offset, reachable);
+            reachable_any |= reachable;
+            rounds++;
+            offsets.push_back(offset);
+            if (offset >= LOST_FIRST_NS && offset < LOST_FIRST_NS + 20.0 * LOST_BINS)
+                bin_hits[lost_bin(offset)]++;
+            if (offset > 0.0 && offset < 60.0)
+                window_hits++;
+        end
+
+        // Offsets covered
+        offsets.sort();
+        list = "";
+        foreach (offsets[index])
+            list = {list, $sformatf(" %.1f", offsets[index])};
+        $display("lost clear: %0d rounds, core reset offsets (ns):%s", rounds, list);
+        $display("lost clear: %0d core resets between the pulse's edge and the directory's mark (0 to 60 ns), at least %0d needed",
+                 window_hits, LOST_WINDOW_LEAST);
+        if (window_hits < LOST_WINDOW_LEAST)
+            fail_now($sformatf("lost clear: %0d core resets landed 0 to 60 ns after the pulse's edge, at least %0d needed",
+                               window_hits, LOST_WINDOW_LEAST));
+        for (int span = 0; span < LOST_BINS; span += 2)
+            if (bin_hits[span] + bin_hits[span + 1] == 0)
+                fail_now($sformatf("lost clear: no core reset landed %.0f to %.0f ns after the pulse's edge",
+                                   LOST_FIRST_NS + 20.0 * span, LOST_FIRST_NS + 20.0 * (span + 2)));
+        foreach (bin_hits[index])
+            if (bin_hits[index] == 0)
+                $display("lost clear: no core reset %.0f to %.0f ns after the pulse's edge (%s)",
+                         LOST_FIRST_NS + 20.0 * index, LOST_FIRST_NS + 20.0 * (index + 1),
+                         reachable_any[index] ? "its rounds went to other clocks" : "no round had a ref edge there");
+
+        // A page written after the loss that places a lost object must wait for it
+        void'(tb_case_session(0, 0));
+        wait_download(2000.0);
+        queue_page(0);
+        #(200000.0);
+        reg_read(REG_QUEUE_STATUS, queue_status);
+        reg_read(REG_STATUS, status);
+        reg_read(REG_EVENTS, events);
+        $display("lost clear: page queued after the loss, 200 us later QUEUE_STATUS %08x, STATUS %08x, EVENTS %08x",
+                 queue_status, status, events);
+        if (queue_status[1:0] != 2'd1 || status[STATUS_ADMITTED]) begin
+            fail_now($sformatf("lost clear: the page placing a lost object was admitted (QUEUE_STATUS %08x, STATUS %08x)",
+                               queue_status, status));
+            return;
+        end
+        if (events[0] || events[3])
+            fail_now($sformatf("lost clear: EVENTS %08x with the page waiting for its object", events));
+
+        // Downloading the objects again admits it
+        void'(tb_case_session(1, -1));
+        wait_download(2000.0);
+        wait_admitted($realtime + 2.0e6);
+        reg_read(REG_EVENTS, events);
+        $display("lost clear: page admitted once its objects were downloaded again, EVENTS %08x", events);
+        if (events[3])
+            fail_now($sformatf("lost clear: EVENTS %08x, a corrupt report after the objects were downloaded again",
+                               events));
+    endtask
+
     task automatic run_status_scenario(input string name);
         case (name)
             "lost_array_merged":      scenario_lost_array_merged();
@@ -259,6 +702,7 @@
             "budget_places_registers": scenario_budget_places_registers();
             "doubled_latency_status": scenario_doubled_latency_status();
             "enable_form_high":       scenario_enable_form_high();
+            "lost_array_core_reset":  scenario_lost_array_core_reset();
             default: fail_now({"unknown status scenario ", name});
         endcase
     endtask

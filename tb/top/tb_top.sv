@@ -1283,6 +1283,7 @@ module tb_top;
     initial begin
         logic [31:0] data;
         int usb_latency_us = 0;
+        int core_ref_ppm = 0;
         void'($value$plusargs("case=%s", case_dir));
         void'($value$plusargs("seed=%d", seed));
         if ($value$plusargs("host_sockets=%s", host_sockets)) begin
@@ -1337,6 +1338,11 @@ module tb_top;
         phy.ppm               = drift_ppm();
         usb_ppm               = drift_ppm();
         usb.half_period       = 8.333 * (1.0 + usb_ppm * 1.0e-6);
+
+        // Set the core clock this many ppm from the ref clock, on the side that stays
+        // within 100 ppm, so that the ref edges walk across the core clock's period
+        if ($value$plusargs("core_ref_ppm=%d", core_ref_ppm))
+            core_source.ppm = ref_source.ppm + (ref_source.ppm + core_ref_ppm > 100.0 ? -core_ref_ppm : core_ref_ppm);
         ref_source.phase_ns        = 20.0 + drift_ppm() / 5.0;
         core_source.phase_ns       = 10.0 + drift_ppm() / 10.0;
         hyperram_source.phase_ns   = 2.5 + drift_ppm() / 40.0;
