@@ -64,9 +64,10 @@ ECP5_CELLS := $(shell yosys-config --datdir)/ecp5
 
 TB_WARNINGS := -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-INITIALDLY -Wno-ZERODLY
 
-.PHONY: all test lint sim round_trip bus_release hop_past_range drift arbiter settle closed_eye phy board_reset lost_report ooc clean
+.PHONY: all test lint sim round_trip bus_release hop_past_range drift arbiter settle closed_eye phy board_reset lost_report \
+        lost_clear ooc clean
 
-all test: lint arbiter settle bus_release sim round_trip drift closed_eye phy board_reset lost_report
+all test: lint arbiter settle bus_release sim round_trip drift closed_eye phy board_reset lost_report lost_clear
 
 # Lint the silicon source and the PHY
 lint:
@@ -304,3 +305,23 @@ lost_report: $(BUILD)/obj_lost_report/tb_lost_report
 	    if [ $$status -ne 0 ] || ! grep -q "^PASS tb_lost_report" $(BUILD)/lost_report.log; then \
 	        echo "FAIL lost_report (exit $$status)"; exit 1; fi
 	@echo "PASS lost_report"
+
+# Core reset swept in 2.5 ns steps from 30 ns before the edge that takes the lost-array
+# pulse to 200 ns after it, with the directory's clear and mark behind the acknowledge
+CLEAR_TB  := $(ROOT)/tb/hyperram/tb_lost_clear.sv \
+             $(ROOT)/tb/hyperram/hyperram_model.sv
+CLEAR_RTL := $(ROOT)/rtl/directory/rme_directory.v $(ROOT)/fpga/lib/rme_sram_1r1w.v
+
+$(BUILD)/obj_lost_clear/tb_lost_clear: $(RTL) $(LIB) $(CLEAR_RTL) $(CLEAR_TB)
+	mkdir -p $(BUILD)
+	verilator --binary --timing -j $(JOBS) -O2 --timescale 1ns/1ps +define+RME_SRAM_SCRAMBLE_IDLE --top-module tb_lost_clear \
+	    -Mdir $(BUILD)/obj_lost_clear $(TB_WARNINGS) $(CLEAR_TB) $(RTL) $(LIB) $(CLEAR_RTL) -o tb_lost_clear
+
+lost_clear: $(BUILD)/obj_lost_clear/tb_lost_clear
+	@echo "lost_clear: core reset swept across the lost-array pulse, the directory's mark and the acknowledge"
+	@timeout 300 $(BUILD)/obj_lost_clear/tb_lost_clear > $(BUILD)/lost_clear.log 2>&1; status=$$?; \
+	    grep -E "^tb_lost_clear|core resets between|model error|check failed|PASS|FAIL" \
+	        $(BUILD)/lost_clear.log | sed 's/^/  /'; \
+	    if [ $$status -ne 0 ] || ! grep -q "^PASS tb_lost_clear" $(BUILD)/lost_clear.log; then \
+	        echo "FAIL lost_clear (exit $$status)"; exit 1; fi
+	@echo "PASS lost_clear"
