@@ -1408,7 +1408,24 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        after the release. A later reset finds the mark. Resets of one domain and
        spoiled pages (core and hyperram) and Clocks and resets (Crossings) state
        this.
-     - To be added with the test.
+     - The top-level scenario ``lost_array_core_reset`` (in CI) makes both objects of
+       the ``lost_array`` case resident, loses the array, runs a hyperram reset and
+       writes the core reset through the FT232H to assert on a chosen ref edge from
+       20 ns before to 140 ns after the core edge that takes ``device_reset_detected``,
+       one start-up a round. Every directory entry must be free after each round, and
+       a page placing a lost object, downloaded and queued after the rounds, must wait
+       for it. On afac201 the core resets 7.9 to 59.6 ns after that edge (10 of 16
+       rounds at seed 1, 6 of 11 at seed 2) left both objects resident, and the page
+       was admitted with a corrupt report (code 7, object 5). The mend passes at both
+       seeds. ``make -C tb/hyperram lost_clear`` (in CI) wires the controller to the
+       real directory and sweeps the core reset from 30 ns before to 200 ns after that
+       edge in 2.5 ns steps. It passes on the mend and failed at the 14 offsets from
+       25 to 60 ns with an acknowledge that ignores ``device_reset_kept``. The core
+       reset asserts on a ref edge, so in one run the scenario reaches about half of
+       each core clock against that edge, and it times its writes by hierarchical
+       reference. A core reset 90 ns to at least 880 ns after that edge leaves EVENTS
+       at 0x20 and no status frame with event 4 reaches the host, so the host is not
+       told that the array was lost (scratch runs of the scenario at seed 1).
    * - TR-9
      - A band's budget entry gives more placements than cross the band, and a
        placement starts in a later band. The walker takes the entry's count less the
