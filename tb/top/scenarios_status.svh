@@ -396,8 +396,8 @@
             lost_path_high = high;
         end
         if (show)
-            $display("lost clear: %s reset write, %.3f ns to the port's pulse, %.3f ns on to the reset, path %.3f to %.3f ns",
-                     domain == 0 ? "core" : "hyperram", usb_path, high, lost_path_low, lost_path_high);
+            $display("lost clear: reset write for domain %0d, %.3f ns to the port's pulse, %.3f ns on to the reset, path %.3f to %.3f ns",
+                     domain, usb_path, high, lost_path_low, lost_path_high);
     endtask
 
     // Count the directory entries that are not free, and those resident
@@ -661,10 +661,13 @@
                 fail_now($sformatf("lost clear: no core reset landed %.0f to %.0f ns after the pulse's edge",
                                    LOST_FIRST_NS + 20.0 * span, LOST_FIRST_NS + 20.0 * (span + 2)));
         foreach (bin_hits[index])
-            if (bin_hits[index] == 0)
+            if (bin_hits[index] == 0) begin
+                list = "no round had a ref edge there";
+                if (reachable_any[index])
+                    list = "its rounds went to other clocks";
                 $display("lost clear: no core reset %.0f to %.0f ns after the pulse's edge (%s)",
-                         LOST_FIRST_NS + 20.0 * index, LOST_FIRST_NS + 20.0 * (index + 1),
-                         reachable_any[index] ? "its rounds went to other clocks" : "no round had a ref edge there");
+                         LOST_FIRST_NS + 20.0 * index, LOST_FIRST_NS + 20.0 * (index + 1), list);
+            end
 
         // A page written after the loss that places a lost object must wait for it
         void'(tb_case_session(0, 0));
