@@ -310,9 +310,10 @@ lost_array_merged: $(SIM) $(BUILD)/cases/lost_array/lines.bin
 	$(call run,$@,$@,lost_array,,900)
 
 # The core reset written to land from just before the edge that takes the lost-array
-# report to past its acknowledge, one round of objects, loss and start-up each. The core
-# clock runs 40 ppm from the ref clock, so that the ref edges, on which the reset
-# asserts, move about 10 ns against the core edges from one round to the next.
+# report to past its acknowledge, and 1, 20 and 40 us after that edge, one round of
+# objects, loss and start-up each. The core clock runs 40 ppm from the ref clock, so
+# that the ref edges, on which the reset asserts, move about 10 ns against the core
+# edges from one round to the next.
 lost_array_core_reset: $(SIM) $(BUILD)/cases/lost_array/lines.bin
 	$(call run,$@,$@,lost_array,+core_ref_ppm=40,900)
 

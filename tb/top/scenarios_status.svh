@@ -259,11 +259,12 @@
     // ------------------------------------------------------------------
 
     // Offsets are taken from the core edge that takes device_reset_detected, the third
-    // core edge after the hyperram side raises its level. The directory writes the mark
-    // of its clear three clocks after that edge, and the hyperram side has taken the
-    // acknowledge at most 90 ns after it (Clocks and resets, Crossings).
+    // core edge after the hyperram side raises its level and one core clock after the
+    // pulse rises. Counted from that edge, the directory writes the mark of its clear at
+    // 60 ns, the core raises its acknowledge at 80 ns and the hyperram side has taken it
+    // by 100 ns (Clocks and resets, Crossings).
     localparam real LOST_ACK_NS       = 80.0;
-    localparam real LOST_TAKEN_NS     = 90.0;
+    localparam real LOST_TAKEN_NS     = 100.0;
     localparam real LOST_FIRST_NS     = -20.0;
     localparam int  LOST_BINS         = 8;
     localparam int  LOST_WINDOW_LEAST = 4;
@@ -271,6 +272,7 @@
     localparam int  LOST_ROUNDS_MOST  = 16;
     localparam int  LOST_ANCHOR_CODE  = 252;
     localparam int  LOST_CALIBRATION_WRITES = 5;
+    localparam real LOST_SECOND_FRAME_NS    = 10000.0;
 
     // Start-up and reset path times, taken by hierarchical reference for timing only
     realtime lost_anchor_time = 0;
@@ -278,6 +280,7 @@
     realtime lost_level_time = 0;
     realtime lost_span = 0;
     realtime lost_take_time = 0;
+    realtime lost_take_rise = 0;
     int      lost_takes = 0;
     realtime lost_pulse_time = 0;
     int      lost_pulses = 0;
@@ -306,6 +309,7 @@
         lost_span = lost_level_time - lost_anchor_time;
         repeat (3) @(posedge core_clk);
         lost_take_time = $realtime;
+        lost_take_rise = lost_pulse_time;
         lost_takes++;
     end
 
@@ -420,8 +424,10 @@
     endtask
 
     // One round: make the objects resident, lose the array, restart the hyperram domain
-    // and time the core reset to land on the ref edge nearest the bin wanted
-    task automatic lost_round(input int round, input int wanted [$], output real offset, output int reachable);
+    // and time the core reset to land on the ref edge nearest the bin wanted, or nearest
+    // late ns after the edge that takes the pulse when late is not zero
+    task automatic lost_round(input int round, input int wanted [$], input real late, output real offset,
+                              output int reachable);
         logic [31:0] status, events;
         realtime pushed, push_at, level_guess, take_guess, edge_time, chosen_edge, limit;
         real ref_period, core_period, choice, best, center;
@@ -495,6 +501,10 @@
                 edge_time += ref_period;
             end
         end
+        if (late > 0.0) begin
+            chosen_edge = lost_edge_after(ref_source.last_rise, ref_period, take_guess + late - ref_period / 2.0);
+            found = 1'b1;
+        end
         if (!found)
             fail_now($sformatf("lost clear round %0d: no ref edge in any bin wanted", round));
 
@@ -535,16 +545,27 @@
         if (status[2])
             fail_now($sformatf("lost clear round %0d: directory still busy 500 us after the core reset", round));
         pulses_after = lost_pulses - pulses_after;
-        limit = $realtime + 40000.0;
-        while (pulses_after != 0 && tb_array_lost_events() == frames && $realtime < limit)
-            #(1000.0);
         reg_read(REG_EVENTS, events);
+
+        // Wait for the array-lost frame, then long enough for a second one to show
+        limit = $realtime + 40000.0;
+        while (tb_array_lost_events() == frames && $realtime < limit)
+            #(1000.0);
+        #(LOST_SECOND_FRAME_NS);
         lost_directory(taken, resident);
         frames_after = tb_array_lost_events() - frames;
         $display("lost clear round %0d: core reset %.1f ns after the edge that takes the pulse (%.1f ns after its rise, bin %0d of bins %08b reachable, predicted edge off by %.1f ns), %0d pulse(s) before and %0d after the release, EVENTS %08x, array-lost frames %0d before and %0d after the release, %0d entries not free (%0d resident)",
-                 round, offset, lost_rise_time[0] - lost_take_time + core_period, lost_bin(offset), reachable,
+                 round, offset, lost_rise_time[0] - lost_take_rise, lost_bin(offset), reachable,
                  take_guess - lost_take_time, lost_pulses - pulses - pulses_after, pulses_after, events,
                  frames - frames_before, frames_after, taken, resident);
+
+        // Offsets hold only if the pulse rose one core clock before the edge taken
+        if (lost_take_time - lost_take_rise < core_period - 0.5 || lost_take_time - lost_take_rise > core_period + 0.5)
+            fail_now($sformatf("lost clear round %0d: the pulse rose %.1f ns before the edge that takes it, expected one core clock",
+                               round, lost_take_time - lost_take_rise));
+        if (late > 0.0 && (offset < late - ref_period || offset > late + ref_period))
+            fail_now($sformatf("lost clear round %0d: core reset %.1f ns after the pulse's edge, wanted %.1f ns",
+                               round, offset, late));
 
         // Every entry free, whatever the offset
         if (taken != 0)
@@ -557,9 +578,6 @@
             if (pulses_after != 1)
                 fail_now($sformatf("lost clear round %0d: core reset %.1f ns after the pulse's edge, %0d pulses after the release, expected 1",
                                    round, offset, pulses_after));
-            if (!events[4] || frames_after == 0)
-                fail_now($sformatf("lost clear round %0d: core reset %.1f ns after the pulse's edge, EVENTS %08x and %0d array-lost frames after the release",
-                                   round, offset, events, frames_after));
             if (pulses_after == 1 && lost_pulse_time - release_time[0] > 3.0 * core_period)
                 fail_now($sformatf("lost clear round %0d: pulse %.1f ns after the release, expected two core clocks",
                                    round, lost_pulse_time - release_time[0]));
@@ -570,6 +588,15 @@
             fail_now($sformatf("lost clear round %0d: %0d pulses after the release", round, pulses_after));
         end
 
+        // Whether the pulse came again, the sweep found the mark or both, the loss is
+        // reported exactly once after the release
+        if (!events[4])
+            fail_now($sformatf("lost clear round %0d: core reset %.1f ns after the pulse's edge, EVENTS %08x once the directory was idle, bit 4 clear",
+                               round, offset, events));
+        if (frames_after != 1)
+            fail_now($sformatf("lost clear round %0d: core reset %.1f ns after the pulse's edge, %0d array-lost frames after the release, expected 1",
+                               round, offset, frames_after));
+
         // Wait for the host's new session after the reset
         limit = $realtime + 100000.0;
         while (!tb_host_restarted() && $realtime < limit)
@@ -579,10 +606,12 @@
 
     // The device loses its supply with two objects resident and a hyperram reset finds
     // the array lost. The core reset is then written so that it asserts from just
-    // before the edge that takes the report to past the acknowledge, each round with the
-    // objects downloaded again. The directory must end every round with every entry
-    // free. A page placing a lost object, written after the loss, must then wait for it
-    // and be admitted once the objects are downloaded again.
+    // before the edge that takes the report to past the acknowledge, and in three more
+    // rounds 1, 20 and 40 us after that edge, each round with the objects downloaded
+    // again. The directory must end every round with every entry free, and EVENTS bit 4
+    // and one status frame with event 4 must follow every release. A page placing a
+    // lost object, written after the loss, must then wait for it and be admitted once
+    // the objects are downloaded again.
     task automatic scenario_lost_array_core_reset();
         real offsets [$];
         real offset;
@@ -590,6 +619,7 @@
         int window_hits, rounds, missed;
         int order [$] = '{1, 2, 3, 0, 4, 5, 6, 7};
         int window [$] = '{2, 1, 3};
+        real late [$] = '{1000.0, 20000.0, 40000.0};
         int wanted [$];
         int reachable, reachable_any;
         logic [31:0] queue_status, status, events;
@@ -635,7 +665,7 @@
                 foreach (window[index])
                     if (bin_hits[window[index]] == least)
                         wanted.push_back(window[index]);
-            lost_round(rounds, wanted, offset, reachable);
+            lost_round(rounds, wanted, 0.0, offset, reachable);
             reachable_any |= reachable;
             rounds++;
             offsets.push_back(offset);
@@ -660,6 +690,12 @@
             if (bin_hits[span] + bin_hits[span + 1] == 0)
                 fail_now($sformatf("lost clear: no core reset landed %.0f to %.0f ns after the pulse's edge",
                                    LOST_FIRST_NS + 20.0 * span, LOST_FIRST_NS + 20.0 * (span + 2)));
+
+        // Require a core reset between the mark and the acknowledge, because only there
+        // are the repeated pulse and the found mark both certain to come
+        if (bin_hits[lost_bin(LOST_ACK_NS - 1.0)] == 0)
+            fail_now($sformatf("lost clear: no core reset landed %.0f to %.0f ns after the pulse's edge, between the mark and the acknowledge",
+                               LOST_ACK_NS - 20.0, LOST_ACK_NS));
         foreach (bin_hits[index])
             if (bin_hits[index] == 0) begin
                 list = "no round had a ref edge there";
@@ -668,6 +704,17 @@
                 $display("lost clear: no core reset %.0f to %.0f ns after the pulse's edge (%s)",
                          LOST_FIRST_NS + 20.0 * index, LOST_FIRST_NS + 20.0 * (index + 1), list);
             end
+
+        // Core resets well after the acknowledge, the last about 50 core clocks before
+        // the clear ends (2,052 core clocks after the pulse rose)
+        wanted.delete();
+        list = "";
+        foreach (late[index]) begin
+            lost_round(rounds, wanted, late[index], offset, reachable);
+            rounds++;
+            list = {list, $sformatf(" %.1f", offset)};
+        end
+        $display("lost clear: core resets inside the clear after the acknowledge, offsets (ns):%s", list);
 
         // A page written after the loss that places a lost object must wait for it
         void'(tb_case_session(0, 0));
