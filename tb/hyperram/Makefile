@@ -307,7 +307,8 @@ lost_report: $(BUILD)/obj_lost_report/tb_lost_report
 	@echo "PASS lost_report"
 
 # Core reset swept in 2.5 ns steps from 30 ns before the edge that takes the lost-array
-# pulse to 200 ns after it, with the directory's clear and mark behind the acknowledge
+# pulse to 200 ns after it, with the directory's clear and mark behind the acknowledge,
+# then every 20 ns with a second clear request a clock off the report after the release
 CLEAR_TB  := $(ROOT)/tb/hyperram/tb_lost_clear.sv \
              $(ROOT)/tb/hyperram/hyperram_model.sv
 CLEAR_RTL := $(ROOT)/rtl/directory/rme_directory.v $(ROOT)/fpga/lib/rme_sram_1r1w.v
@@ -320,7 +321,7 @@ $(BUILD)/obj_lost_clear/tb_lost_clear: $(RTL) $(LIB) $(CLEAR_RTL) $(CLEAR_TB)
 lost_clear: $(BUILD)/obj_lost_clear/tb_lost_clear
 	@echo "lost_clear: core reset swept across the lost-array pulse, the directory's mark and the acknowledge"
 	@timeout 300 $(BUILD)/obj_lost_clear/tb_lost_clear > $(BUILD)/lost_clear.log 2>&1; status=$$?; \
-	    grep -E "^tb_lost_clear|core resets between|model error|check failed|PASS|FAIL" \
+	    grep -E "^tb_lost_clear|core resets between|releases followed|model error|check failed|PASS|FAIL" \
 	        $(BUILD)/lost_clear.log | sed 's/^/  /'; \
 	    if [ $$status -ne 0 ] || ! grep -q "^PASS tb_lost_clear" $(BUILD)/lost_clear.log; then \
 	        echo "FAIL lost_clear (exit $$status)"; exit 1; fi

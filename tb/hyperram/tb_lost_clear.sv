@@ -22,11 +22,12 @@ module tb_lost_clear;
     localparam int OFFSET_LAST  = 200000;
     localparam int OFFSET_STEP  = 2500;
 
-    // The directory's mark is written three core clocks after that edge, and the
-    // hyperram side has taken the acknowledge at most 90 ns after it
+    // Counted from that edge, the directory's mark is written at 60 ns, the core raises
+    // its acknowledge at 80 ns and the hyperram side has taken it by 100 ns
     localparam real MARK_NS  = 60.0;
     localparam real ACK_NS   = 80.0;
-    localparam real TAKEN_NS = 90.0;
+    localparam real TAKEN_NS = 100.0;
+    localparam real CORE_NS  = 20.006;
 
     always #10.003 core_clk = ~core_clk;
     always #5.0 hyperram_clk = ~hyperram_clk;
@@ -38,6 +39,7 @@ module tb_lost_clear;
     wire         status_ready;
     wire         device_reset_detected;
     wire         clear_marked;
+    wire         clear_started;
     wire         directory_busy;
     wire         status_init_failed;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -119,6 +121,11 @@ module tb_lost_clear;
         .phy_device_ready        (phy_device_ready)
     );
 
+    // A second clear request a clock off the repeated pulse and the found mark, which
+    // the controller cannot give but the directory must report only once
+    logic        extra_clear = 1'b0;
+    wire         directory_clear = device_reset_detected | extra_clear;
+
     logic        d_req_valid = 1'b0;
     logic [2:0]  d_req_op = 3'd0;
     logic [10:0] d_req_object = 11'd0;
@@ -131,9 +138,10 @@ module tb_lost_clear;
     rme_directory directory (
         .clk           (core_clk),
         .rst           (core_rst),
-        .clear         (device_reset_detected),
+        .clear         (directory_clear),
         .busy          (directory_busy),
         .clear_marked  (clear_marked),
+        .clear_started (clear_started),
         .d_req_valid   (d_req_valid),
         .d_req_ready   (d_req_ready),
         .d_req_op      (d_req_op),
@@ -203,6 +211,7 @@ module tb_lost_clear;
     realtime level_time = 0;
     int      levels = 0;
     int      pulses = 0;
+    int      starts = 0;
     realtime mark_time = 0;
 
     always @(posedge core_clk)
@@ -216,6 +225,17 @@ module tb_lost_clear;
     always @(negedge core_clk)
         if (!core_rst && device_reset_detected)
             pulses++;
+
+    // The subsystem sets EVENTS bit 4 and queues event 4 on clear_started alone
+    always @(negedge core_clk)
+        if (!core_rst && clear_started)
+            starts++;
+
+    // Clocks in which the repeated pulse and the found mark meet
+    int meetings = 0;
+    always @(negedge core_clk)
+        if (!core_rst && device_reset_detected && directory.mark_seen)
+            meetings++;
 
     always @(posedge clear_marked)
         mark_time = $realtime;
@@ -285,13 +305,17 @@ module tb_lost_clear;
 
     // Make four entries resident, lose the array, restart the hyperram domain so that
     // its start-up finds the loss, and assert the core reset at the given offset from
-    // the core edge that takes the pulse
+    // the core edge that takes the pulse. A shift of -1 or 1 adds a clear request one
+    // clock before or after the second edge after the release, at which the repeated
+    // pulse and the found mark are taken.
     int windows = 0;
     int repeats = 0;
+    int reports = 0;
+    int rounds = 0;
 
-    task automatic lost_clear(int offset_ps);
+    task automatic lost_clear(int offset_ps, int shift);
         int      objects [4] = '{0, 5, 402, 2047};
-        int      taken, resident, levels_before, pulses_before, pulses_after;
+        int      taken, resident, levels_before, pulses_before, pulses_after, starts_before, starts_after;
         realtime take_time, reset_time, closing_time;
         bit      marked;
         string   mark_text;
@@ -300,6 +324,8 @@ module tb_lost_clear;
 
         offset = offset_ps / 1000.0;
         label = $sformatf("core reset %0.1f ns after the edge that takes the pulse", offset);
+        if (shift != 0)
+            label = {label, $sformatf(", second clear at release edge %0d", 2 + shift)};
         foreach (objects[index])
             make_resident(objects[index]);
         count_entries(taken, resident);
@@ -309,6 +335,7 @@ module tb_lost_clear;
         model.device_reset();
         levels_before = levels;
         pulses_before = pulses;
+        starts_before = starts;
         hyperram_closing = 1'b1;
         #(CLOSING_LEAD);
         hyperram_rst = 1'b1;
@@ -325,8 +352,8 @@ module tb_lost_clear;
         wait (levels != levels_before);
         take_time = last_core_edge;
         while (take_time <= level_time)
-            take_time += 20.006;
-        take_time += 2.0 * 20.006;
+            take_time += CORE_NS;
+        take_time += 2.0 * CORE_NS;
         #(take_time + offset - $realtime);
         core_rst = 1'b1;
         reset_time = $realtime;
@@ -341,17 +368,26 @@ module tb_lost_clear;
             core_closing <= 1'b0;
         end
         pulses_after = pulses;
+        starts_after = starts;
+        starts_before = starts - starts_before;
+        if (shift != 0) begin
+            repeat (1 + shift) @(posedge core_clk);
+            extra_clear <= 1'b1;
+            @(posedge core_clk);
+            extra_clear <= 1'b0;
+        end
         repeat (8) @(posedge core_clk);
         wait_ready(label);
         pulses_after = pulses - pulses_after;
+        starts_after = starts - starts_after;
         count_entries(taken, resident);
 
         mark_text = "no mark";
         if (marked)
             mark_text = "the mark";
-        $display("%s: level at %0.1f ns, reset at %0.1f ns with %s, %0d pulse(s) before and %0d after the release, %0d entries not free",
+        $display("%s: level at %0.1f ns, reset at %0.1f ns with %s, %0d pulse(s) before and %0d after the release, %0d clear start(s) before and %0d after, %0d entries not free",
                  label, level_time, reset_time, mark_text,
-                 pulses - pulses_before - pulses_after, pulses_after, taken);
+                 pulses - pulses_before - pulses_after, pulses_after, starts_before, starts_after, taken);
         check(taken == 0, $sformatf("%s: %0d entries not free after the walk (%0d resident)", label, taken, resident));
         if (offset < ACK_NS)
             check(pulses_after == 1, $sformatf("%s: %0d pulses after the release, expected 1", label, pulses_after));
@@ -359,8 +395,22 @@ module tb_lost_clear;
             check(pulses_after == 0, $sformatf("%s: %0d pulses after the release, expected none", label, pulses_after));
         else
             check(pulses_after <= 1, $sformatf("%s: %0d pulses after the release", label, pulses_after));
+
+        // One report after the release, from the repeated pulse, the found mark or both,
+        // and before it only the original, which a reset in its own clock may cut
+        check(starts_after == 1, $sformatf("%s: %0d clear starts after the release, expected 1", label, starts_after));
+        if (offset < 0.0)
+            check(starts_before == 0, $sformatf("%s: %0d clear starts before the release, expected none", label,
+                                                starts_before));
+        else if (offset >= CORE_NS)
+            check(starts_before == 1, $sformatf("%s: %0d clear starts before the release, expected 1", label,
+                                                starts_before));
+        else
+            check(starts_before <= 1, $sformatf("%s: %0d clear starts before the release", label, starts_before));
         windows += offset > 0.0 && offset < MARK_NS;
         repeats += pulses_after;
+        reports += starts_after == 1;
+        rounds++;
     endtask
 
     initial begin
@@ -380,13 +430,22 @@ module tb_lost_clear;
         wait_ready("power-up");
         repeat (20) @(posedge core_clk);
         check(pulses == 1, $sformatf("power-up: %0d device resets reported, expected 1", pulses));
+        check(starts == 1, $sformatf("power-up: %0d clear starts, expected 1", starts));
 
         // Sweep the core reset across the pulse, the mark and the acknowledge
         for (int offset = OFFSET_FIRST; offset <= OFFSET_LAST; offset += OFFSET_STEP)
-            lost_clear(offset);
+            lost_clear(offset, 0);
         $display("%0d core resets between the pulse's edge and the mark, %0d pulses repeated after a release",
                  windows, repeats);
         check(windows >= 20, $sformatf("only %0d core resets between the pulse's edge and the mark", windows));
+
+        // Repeat every 20 ns with a second clear request a clock either side
+        for (int offset = OFFSET_FIRST; offset <= OFFSET_LAST; offset += 8 * OFFSET_STEP) begin
+            lost_clear(offset, -1);
+            lost_clear(offset, 1);
+        end
+        $display("%0d of %0d releases followed by one clear start, %0d clocks with the repeated pulse and the found mark together",
+                 reports, rounds, meetings);
         check(model.errors == 0, $sformatf("%0d protocol errors in the model", model.errors));
 
         if (failures == 0) begin
