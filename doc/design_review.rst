@@ -1456,7 +1456,22 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        when it sees either. A power-up clear cut by a core reset reports the loss
        again too, which the power-up report gives anyway. A core reset after the
        clear has ended still loses the report (row RC-11).
-     - TEST-RC7
+     - The top-level scenario ``lost_array_core_reset`` (in CI) reads EVENTS once
+       STATUS bit 2 has fallen after every release and requires bit 4 and exactly one
+       status frame with event 4 after the release. Its rounds put the core reset
+       from 20 ns before to 140 ns after the core edge that takes the pulse (one core
+       clock after the edge that raises it), and three more rounds put it about 1, 20
+       and 40 us after that edge. On 4fc8321 EVENTS read 0x20 and no frame came in
+       every round without a second pulse (86.4, 117.5 and 136.9 ns and the three
+       late rounds at seed 1, 98.2, 108.8 and 138.7 ns and the late rounds at seed 2).
+       The mend passes at seeds 1, 2 and 3. ``make -C tb/hyperram lost_clear`` (in CI)
+       requires exactly one ``clear_started`` after every release, and before it one
+       for the original report when the reset came a core clock or more after that
+       edge and none when it came before the edge. With the found mark taken out of
+       ``clear_started`` it failed at every offset from 85 to 200 ns. Neither test
+       resets the core in the last 50 core clocks of the clear or after it (row
+       RC-11). The late rounds land only within a ref clock of their aim, and only
+       three of them are run, because each round costs about a second.
    * - RC-8
      - Clocks and resets (Crossings), Resets of one domain (hyperram) and RC-6 gave
        the window for a second pulse as 90 ns after the pulse, counted from its end.
@@ -1471,7 +1486,9 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
      - Fixed in the documents. Crossings counts from the edge that raises the pulse:
        a core reset under 100 ns after it gives the pulse again, one from 100 to
        120 ns may or may not, and a later one does not.
-     - The tests of RC-6 and RC-7 accept either outcome from 100 to 120 ns.
+     - The tests of RC-6 and RC-7 require the second pulse for a core reset under
+       100 ns after the edge that raises the pulse, accept either outcome from 100 to
+       120 ns and require none after 120 ns.
    * - RC-9
      - Host software. EVENTS bit 4 stays set until it is written, but the print job
        reads EVENTS only for bit 5 and skips the event frames that arrive during its
@@ -1494,7 +1511,20 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
      - Fixed. The directory reports a clear walk only when none was running
        (``clear_started``), so the repeated report and the found mark give one
        report in either order, and EVENTS bit 4 and event 4 follow that pulse alone.
-     - TEST-RC10
+     - The same scenario counts the frames with event 4 from the release until
+       10 us after the first of them, and fails unless a round puts the core reset
+       60 to 80 ns after the edge that takes the pulse, between the mark and the
+       acknowledge. On 1a5eaf9 two frames came in that round alone (76.2 ns at seed 1,
+       66.7 ns at seed 2, 0.7 us apart), and the mend passes at seeds 1, 2 and 3. In
+       the mend the directory takes the repeated pulse and the found mark at the same
+       edge, the second after the release, in every round of both tests. They
+       therefore never reach the term of ``clear_started`` that ignores a request
+       while a clear walk runs, and the scenario passes at seed 1 with that term
+       taken out. ``lost_clear`` adds a clear request at the first or the third edge
+       after the release, every 20 ns from 30 ns before to 190 ns after the edge that
+       takes the pulse, and requires one ``clear_started``. It failed all 24 of those
+       rounds with the term taken out. The controller cannot give such a request, and
+       no test has run the lost-array crossing with a late-resolving first stage.
    * - RC-11
      - The mark lasts only as long as the clear, 2,052 core clocks after the report.
        The status frame with event 4 does not reach the host (an eth_tx reset, the
