@@ -157,12 +157,12 @@ device figures are assumed, typical of the AC characteristics section of a 3.0 V
 
 The script figures are from commit 56661dc (run record HyperRAM read capture with
 phase tracking). ``tb/hyperram/capture_budget.py`` gives the same figures on the
-release commits 929aae4 and 84d4040 and on commits 2232eb7 and 89de0ea. The script
-has not changed since commit 9a284f3, and the PHY's read path has not changed either,
-because commit 77d7abe added only the RESET# pulse after a device restart. The
-budget holds for the bank 7 pads of the committed LPF. It assumes that the input
-gearing works on pins that also carry output gearing, which nextpnr
-packs only as an unofficial mode, so the whole read path is unchecked until it is
+release commits 929aae4 and 84d4040 and on commits 2232eb7, 89de0ea and acf48ca.
+The script has not changed since commit 9a284f3, and the PHY's read path has not
+changed either, because commit 77d7abe added only the RESET# pulse after a device
+restart. The budget holds for the bank 7 pads of the committed LPF. It assumes that
+the input gearing works on pins that also carry output gearing, which nextpnr packs
+only as an unofficial mode, so the whole read path is unchecked until it is
 measured on the board (HyperRAM controller and PHY document, Input and output gearing
 on one pin). On the board you read the PHY's trained phase and eye width from the
 status register, run a long read and write test over temperature, and compare the eye
@@ -460,8 +460,8 @@ STOP and CLKDIVF RST levels from ref to banks 6, 3 and 7 are checked the same wa
 reset of the ODDRX2F serializers of banks 6 and 3 comes from the same sequence, but
 nextpnr times it against the link clock of its side, so it is held in the ref to
 link pairs (9.00 ns), where it is the worst path on every seed of the full runs of
-commits 2232eb7 and 89de0ea. The PLL lock outputs are not clocked and cross through
-``rme_sync_bit`` into ref without a bound.
+commits 2232eb7, 89de0ea and acf48ca. The PLL lock outputs are not clocked and cross
+through ``rme_sync_bit`` into ref without a bound.
 
 .. list-table:: Results of the crossing check on the whole design
    :header-rows: 1
@@ -521,22 +521,25 @@ commits 2232eb7 and 89de0ea. The PLL lock outputs are not clocked and cross thro
      - 1 to 4, the band RAMs held
      - 30 pairs within their bounds on each
      - Full run of commit 89de0ea
+   * - acf48ca
+     - 1 to 4, the band RAMs held
+     - 30 pairs within their bounds on each
+     - Full run of commit acf48ca
 
-Commit 89de0ea is not a release. Over 2232eb7 it adds the lost-array level and its
-acknowledge between hyperram and core, the device restart from ref into the PHY, and
-the closing requests of eth_tx, eth_rx and usb into the event counters and trace
-capture (commits 77d7abe, d4fea21 and c7af513), all inside pairs that were already
-listed. The table below gives the worst routed delay of every pair on each seed of
-its full run, the paths from and to pins included (run record Full run of commit
-89de0ea). The earlier run records keep the result of each check and at most its
-tightest pair. On 89de0ea the tightest pair is the core reset's release into the
-link_right FIFO on every seed (6.97 to 8.13 ns against 9.00 ns, 8.13 ns on seed 3).
-On 2232eb7 it was the same release on seeds 2 to 4 (6.52 to 7.20 ns) and the
-serializer reset from ref into link_right on seed 1 (5.97 ns), and on release 2.0
-(84d4040) the core reset's release into the link_right FIFO on every seed (7.17 to
-7.68 ns).
+Commit acf48ca is not a release. Over 89de0ea the controller's core side holds its
+acknowledge of the lost-array level until the directory has marked its clear, and
+the directory pulses the mark and the start of each clear walk (commits 4fc8321,
+1a5eaf9 and acf48ca). These signals stay in core, and the acknowledge still crosses
+into hyperram through the synchronizer listed above, so no pair was added. The table
+below gives the worst routed delay of every pair on each seed of the full run of
+acf48ca, the paths from and to pins included (run record Full run of commit acf48ca).
+The earlier run records keep the result of each check and at most its tightest pair.
+On acf48ca the tightest pair is the core reset's release into the link_right FIFO on
+every seed (6.76 to 7.75 ns against 9.00 ns, 7.75 ns on seed 1). It was the same
+release on every seed of 89de0ea (6.97 to 8.13 ns) and of release 2.0 (84d4040,
+7.17 to 7.68 ns).
 
-.. list-table:: Worst routed delay of each crossing pair, full run of commit 89de0ea
+.. list-table:: Worst routed delay of each crossing pair, full run of commit acf48ca
    :header-rows: 1
 
    * - Launch
@@ -551,242 +554,242 @@ serializer reset from ref into link_right on seed 1 (5.97 ns), and on release 2.
      - core
      - gray
      - 15.67
-     - 1.64
-     - 1.42
-     - 1.20
-     - 1.37
+     - 1.40
+     - 1.49
+     - 1.18
+     - 1.33
    * - usb
      - ref
      - gray
      - 15.67
-     - 1.37
-     - 1.38
-     - 1.41
-     - 1.18
+     - 1.42
+     - 1.43
+     - 1.36
+     - 1.40
    * - core
      - usb
      - gray
      - 15.67
+     - 2.08
      - 1.65
-     - 1.58
-     - 1.58
-     - 1.87
+     - 1.79
+     - 1.62
    * - core
      - ref
      - sync
      - 39.00
-     - 3.83
-     - 1.15
-     - 2.74
-     - 0.94
+     - 3.00
+     - 1.30
+     - 1.92
+     - 0.77
    * - core
      - eth_rx
      - gray
      - 7.00
+     - 0.96
      - 1.12
      - 1.12
-     - 1.12
-     - 1.13
+     - 0.94
    * - core
      - eth_tx
      - gray
      - 7.00
-     - 1.21
-     - 0.98
-     - 1.20
-     - 1.12
+     - 1.13
+     - 1.38
+     - 1.19
+     - 1.40
    * - core
      - hyperram
      - gray
      - 9.00
-     - 1.14
-     - 1.37
-     - 1.31
-     - 1.19
+     - 1.11
+     - 1.16
+     - 1.32
+     - 1.02
    * - core
      - link_left
      - gray
      - 9.00
-     - 5.39
-     - 4.37
-     - 5.96
-     - 3.06
+     - 5.78
+     - 4.26
+     - 4.47
+     - 4.62
    * - core
      - link_right
      - gray
      - 9.00
-     - 7.80
-     - 6.97
-     - 8.13
-     - 7.40
+     - 7.75
+     - 6.76
+     - 7.03
+     - 7.03
    * - ref
      - usb
      - gray
      - 15.67
-     - 2.69
-     - 2.83
-     - 2.70
-     - 2.42
+     - 2.33
+     - 2.51
+     - 2.03
+     - 2.65
    * - ref
      - core
      - sync
      - 19.00
-     - 2.79
-     - 2.19
-     - 2.29
-     - 2.37
+     - 2.57
+     - 2.39
+     - 2.42
+     - 2.63
    * - ref
      - eth_rx
      - sync
      - 7.00
-     - 2.62
-     - 3.11
-     - 2.48
-     - 2.62
+     - 2.05
+     - 2.00
+     - 1.62
+     - 1.76
    * - ref
      - eth_tx
      - sync
      - 7.00
-     - 2.23
-     - 2.40
-     - 2.04
-     - 2.18
+     - 2.29
+     - 2.44
+     - 2.07
+     - 2.00
    * - ref
      - hyperram
      - sync
      - 9.00
-     - 2.63
-     - 2.80
-     - 2.48
-     - 2.61
+     - 2.44
+     - 2.45
+     - 2.23
+     - 2.21
    * - ref
      - link_left
      - sync
      - 9.00
-     - 5.44
-     - 6.36
-     - 5.29
-     - 6.21
+     - 5.20
+     - 5.99
+     - 5.86
+     - 6.20
    * - ref
      - link_right
      - sync
      - 9.00
-     - 6.57
-     - 5.62
-     - 5.93
+     - 6.27
      - 5.49
+     - 5.37
+     - 5.39
    * - eth_rx
      - core
      - gray
      - 7.00
-     - 1.41
-     - 1.42
-     - 1.42
-     - 1.36
+     - 1.33
+     - 1.43
+     - 1.38
+     - 1.26
    * - eth_rx
      - ref
      - sync
      - 39.00
-     - 0.91
-     - 0.94
+     - 0.92
+     - 0.92
      - 0.92
      - 0.91
    * - eth_rx
      - eth_tx
      - sync
      - 7.00
-     - 0.77
-     - 1.20
-     - 0.99
-     - 0.79
+     - 0.92
+     - 0.94
+     - 0.97
+     - 0.92
    * - eth_tx
      - core
      - gray
      - 7.00
-     - 1.38
-     - 1.43
-     - 1.38
-     - 1.24
+     - 1.36
+     - 1.39
+     - 1.20
+     - 1.40
    * - hyperram
      - core
      - gray
      - 9.00
-     - 1.13
-     - 0.97
+     - 1.32
      - 1.20
-     - 1.12
+     - 0.97
+     - 1.23
    * - link_left
      - core
      - gray
      - 9.00
+     - 1.61
+     - 1.14
      - 1.12
-     - 1.02
-     - 1.16
-     - 1.19
+     - 1.12
    * - link_right
      - core
      - gray
      - 9.00
-     - 1.13
-     - 1.11
-     - 1.23
-     - 1.13
+     - 1.27
+     - 0.96
+     - 1.38
+     - 1.20
    * - usb
      - pins
      - port
      - 15.67
-     - 2.74
-     - 2.62
-     - 2.79
-     - 2.95
+     - 2.90
+     - 3.21
+     - 3.07
+     - 2.63
    * - core
      - pins
      - port
      - 19.00
-     - 4.94
-     - 5.01
-     - 5.43
      - 5.57
+     - 4.99
+     - 4.87
+     - 4.42
    * - ref
      - pins
      - port
      - 39.00
-     - 5.43
-     - 4.91
-     - 4.93
-     - 4.99
+     - 5.14
+     - 5.36
+     - 5.06
+     - 5.40
    * - hyperram
      - pins
      - port
      - 9.00
-     - 4.00
-     - 3.98
-     - 3.08
-     - 3.02
+     - 3.43
+     - 3.85
+     - 3.94
+     - 3.72
    * - pins
      - usb
      - port
      - 15.67
-     - 1.30
-     - 1.33
-     - 1.46
-     - 1.26
+     - 1.69
+     - 1.55
+     - 1.71
+     - 1.15
    * - pins
      - core
      - port
      - 19.00
-     - 1.48
-     - 1.70
-     - 1.46
-     - 2.00
+     - 1.40
+     - 1.63
+     - 1.24
+     - 2.11
    * - pins
      - ref
      - port
      - 39.00
-     - 1.15
-     - 1.07
-     - 0.98
-     - 1.09
+     - 1.40
+     - 1.46
+     - 1.24
+     - 0.89
 
 The crossing list has kept its pairs since commit bc92983. The reset handshake
 (commit cb797f6) made the usb to ref and ref to usb pairs gray, which tightened the
