@@ -88,8 +88,8 @@ their own.
 
 Every clock met its constraint with no hold violation on all four seeds of the
 release commit 84d4040 (release 2.0, run record Release 2.0 run on commit 84d4040)
-and of commit 89de0ea, which is not a release (run record Full run of commit
-89de0ea). The table gives the frequency that nextpnr reported for each clock on
+and of commit acf48ca, which is not a release (run record Full run of commit
+acf48ca). The table gives the frequency that nextpnr reported for each clock on
 seeds 1 to 4. nextpnr reports that ``eth_tx_clk90`` has no interior paths, and it
 gives no frequency for the 200 MHz edge clocks, which clock only the I/O gearing
 and the dividers.
@@ -100,39 +100,39 @@ and the dividers.
    * - Clock net
      - Target
      - 84d4040 (release 2.0)
-     - 89de0ea
+     - acf48ca
    * - ``core_clk``
      - 50
      - 65.11, 63.33, 63.80, 66.48
-     - 56.91, 56.92, 59.11, 55.00
+     - 60.17, 57.35, 63.05, 60.38
    * - ``hyperram_clk``
      - 100
      - 155.42, 145.79, 146.37, 143.95
-     - 148.96, 136.91, 132.19, 133.53
+     - 142.80, 136.95, 149.10, 132.93
    * - ``eth_tx_clk``
      - 125
      - 182.48, 162.05, 182.42, 174.43
-     - 159.97, 159.67, 165.86, 163.37
+     - 168.15, 165.10, 179.89, 170.94
    * - ``rgmii_rxc``
      - 125
      - 161.00, 147.47, 171.26, 160.33
-     - 136.31, 155.01, 136.89, 145.20
+     - 149.05, 139.98, 133.51, 148.08
    * - ``link_left_clk``
      - 100
      - 152.11, 146.84, 140.79, 137.65
-     - 137.32, 140.88, 140.83, 135.85
+     - 147.06, 145.48, 138.70, 149.37
    * - ``link_right_clk``
      - 100
      - 133.56, 125.49, 134.55, 135.98
-     - 133.94, 135.72, 132.75, 134.01
+     - 128.49, 128.87, 146.84, 146.76
    * - ``usb_clkout``
      - 60
      - 130.16, 127.70, 134.48, 123.95
-     - 129.25, 131.63, 117.43, 130.12
+     - 128.63, 130.51, 141.24, 129.33
    * - ``ref_clk_ul``
      - 25
      - 211.01, 211.77, 191.72, 210.88
-     - 229.67, 228.47, 190.80, 203.54
+     - 265.82, 216.40, 219.73, 208.68
 
 The clock constraints are those of release 1.1, because the LPF has not changed. On
 release 1.1 (929aae4) all four seeds met every clock with no hold violation (run
@@ -216,9 +216,9 @@ bank 7 takes the left ECLK0 and CLKDIV0 for the HyperRAM PHY and a CLKDIVF must 
 at the index of its edge clock. In the whole design nextpnr then places bank 7 on
 ECLK0, bank 6 on ECLK1 and bank 3 on ECLK0, as its packer reported for release 1.1
 (929aae4), for release 2.0 (84d4040, ``make pack``) and on every seed of the full
-runs of commits 2232eb7 and 89de0ea with ``Promoted 'link_left_eclk' to bank 6
-ECLK1``, and as the first
-whole-design run showed (run record First place and route of the whole design).
+runs of commits 2232eb7, 89de0ea and acf48ca with ``Promoted 'link_left_eclk' to
+bank 6 ECLK1``, and as the first whole-design run showed (run record First place
+and route of the whole design).
 Because the divider and the serializers must start in phase with the edge clock,
 ``rme_ddr_clock_sync`` restarts them at power-up, after every board reset and after a
 loss of lock: it holds CLKDIVF RST and the ODDRX2F resets, stops the edge clock with
