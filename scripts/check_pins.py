@@ -47,10 +47,10 @@ LVDS_PORTS = {"link_left", "link_right"}
 # LPF of the release commit, and what its runs showed of it
 ROUTED_LPF_SHA256 = "669dc97ab146bac4b60b2ce2509a63d36965dac5dbe1c86289701d4eb43a8750"
 ROUTED_TEXT = """This LPF has not changed since commit 97d0b77. It is the one of release 1.1
-(929aae4), of release 2.0 (84d4040) and of commits 2232eb7 and 89de0ea, which are
-not releases, so the spot-color change and the work after it close on the pins, I/O
-standards and clock constraints of release 1.1 (``git diff 929aae4 89de0ea --
-fpga/rme_top.lpf`` is empty). In the release run of 929aae4 nextpnr placed every
+(929aae4), of release 2.0 (84d4040) and of commits 2232eb7, 89de0ea and acf48ca,
+which are not releases, so the spot-color change and the work after it close on the
+pins, I/O standards and clock constraints of release 1.1 (``git diff 929aae4 acf48ca
+-- fpga/rme_top.lpf`` is empty). In the release run of 929aae4 nextpnr placed every
 port on the same site and with the same I/O settings as in the release run of
 77c7327 (run record Release 1.1 run on commit 929aae4). In the release run of
 84d4040 nextpnr placed every port of seed 1 on the same site and with the same I/O
@@ -61,14 +61,16 @@ seeds have the same 36 IOLOGIC cells and the same PIO, IOLOGIC and bank settings
 their configurations (run record Full run of commit 2232eb7). Every seed of the
 full run of commit 89de0ea has the same I/O cells, sites and settings, the same
 IOLOGIC cells and the same PIO, IOLOGIC and bank settings as seed 1 of 2232eb7 (run
-record Full run of commit 89de0ea). The only warning of every seed of both runs was
-``Use of IDDRXN and ODDRXN primitives on the same pin is unofficial and
-unsupported!``, which the HyperRAM read capture causes. The whole-design runs of
-commits bc92983, 35f04e1, 6150407, 038033c, 77c7327 and 93878f9 used the same LPF,
-and ecppack packed seed 1 of bc92983, 6150407, 77c7327, 93878f9, 2232eb7 and 89de0ea
-(run records Whole design on commit bc92983, Whole design on commit 6150407, without
-the link regions, Release 1.0 run on commit 77c7327, Routing levers on commit
-93878f9, Full run of commit 2232eb7, and Full run of commit 89de0ea)."""
+record Full run of commit 89de0ea), and every seed of the full run of commit acf48ca
+has them all as seed 1 of 89de0ea (run record Full run of commit acf48ca). The only
+warning of every seed of these three runs was ``Use of IDDRXN and ODDRXN primitives
+on the same pin is unofficial and unsupported!``, which the HyperRAM read capture
+causes. The whole-design runs of commits bc92983, 35f04e1, 6150407, 038033c, 77c7327
+and 93878f9 used the same LPF, and ecppack packed seed 1 of bc92983, 6150407,
+77c7327, 93878f9, 2232eb7, 89de0ea and acf48ca (run records Whole design on commit
+bc92983, Whole design on commit 6150407, without the link regions, Release 1.0 run on
+commit 77c7327, Routing levers on commit 93878f9, Full run of commit 2232eb7, Full
+run of commit 89de0ea, and Full run of commit acf48ca)."""
 CHANGED_TEXT = """This LPF differs from the one of the release commit 84d4040, so it has not yet
 been placed and routed."""
 
