@@ -1,13 +1,13 @@
 Floorplan
 =========
 
-The prototype fills 87.8% of the logic cells of the LFE5U-85F on commit 89de0ea
-(73,433 of 83,640), against 86.6% on the release commit 84d4040 (release 2.0) and
+The prototype fills 88.0% of the logic cells of the LFE5U-85F on commit acf48ca
+(73,643 of 83,640), against 86.6% on the release commit 84d4040 (release 2.0) and
 86.2% on release 1.1 (929aae4), so the placer decides where almost every unit goes.
-Commit 89de0ea is not a release. The full run places the whole design with ``nextpnr-ecp5
---placer static`` and no region, each unit drawn to its pads, its clock buffers and
-the units it talks to. Only the band store's 64 block
-RAMs are given fixed locations (section Band RAM locations). The two head link sides
+Commit acf48ca is not a release. The full run places the whole design with
+``nextpnr-ecp5 --placer static`` and no region, each unit drawn to its pads, its
+clock buffers and the units it talks to. Only the band store's 64 block RAMs are
+given fixed locations (section Band RAM locations). The two head link sides
 are placed by the seed like every other unit. Their link clock runs at 100 MHz from
 the edge clock of their own bank, and before the link FIFO's read path was shortened
 (commit bc92983) a side placed across the die from its bank missed that target. Seed
@@ -162,12 +162,11 @@ In the release run of 84d4040, every seed printed ``ram_lock: 64 block RAMs unde
 prototype.subsystem.band_store. held``, the check of every routed netlist found each
 band RAM at its table location, and seeds 1 to 4 took 28 min 52 s, 28 min 32 s,
 30 min 34 s and 34 min 35 s in nextpnr (run record Release 2.0 run on commit
-84d4040). In the full run of commit 2232eb7 every seed printed the two lines below,
-and seeds 1 to 4 took 60 min 47 s, 33 min 4 s, 40 min 24 s and 42 min 13 s in
-nextpnr on a machine shared with other work (run record Full run of commit 2232eb7).
-In the full run of commit 89de0ea every seed printed the same two lines, and seeds
-1 to 4 took 32 min 29 s, 72 min 22 s, 29 min 0 s and 31 min 20 s in nextpnr (run
-record Full run of commit 89de0ea).
+84d4040). In the full runs of commits 2232eb7, 89de0ea and acf48ca every seed printed
+the two lines below (run records Full run of commit 2232eb7, Full run of commit
+89de0ea and Full run of commit acf48ca). Seeds 1 to 4 of acf48ca took 27 min 34 s,
+29 min 40 s, 42 min 46 s and 31 min 30 s in nextpnr, four at a time beside the
+full-size testbench runs.
 
 .. code-block:: text
 
@@ -202,7 +201,7 @@ die near their banks, with the download engine beside the MAC, but it mixes the 
 units, and on seed 1 of 929aae4 it puts link_left in the middle of the die and
 link_right in the lower right corner. The boxes below hold the middle 80% of each
 unit's cells in seed 1, the committed seed, of the release commits 929aae4 (release
-1.1) and 84d4040 (release 2.0) and of commit 89de0ea. They are read by
+1.1) and 84d4040 (release 2.0) and of commit acf48ca. They are read by
 ``scripts/placement_png.py`` from that seed's routed netlist, for the release commits
 the one that the Utilisation document counts (section Utilisation by unit), with the
 command of the full run, and the two link sides are
@@ -213,7 +212,7 @@ row holds the modules of the scheduler, walker and fetcher, and the band store r
 includes the four color stores. Cells of no listed unit, among them the top-level
 glue, the reset controller and the clock-activity monitors, are counted as other.
 
-.. list-table:: Unit placement, seed 1 of 929aae4, 84d4040 and 89de0ea
+.. list-table:: Unit placement, seed 1 of 929aae4, 84d4040 and acf48ca
    :header-rows: 1
 
    * - Unit
@@ -223,7 +222,7 @@ glue, the reset controller and the clock-activity monitors, are counted as other
      - Cells, 84d4040
      - Columns
      - Rows
-     - Cells, 89de0ea
+     - Cells, acf48ca
      - Columns
      - Rows
    * - Decoder lanes
@@ -233,8 +232,8 @@ glue, the reset controller and the clock-activity monitors, are counted as other
      - 31,300
      - 7 to 114
      - 20 to 85
-     - 31,079
-     - 8 to 115
+     - 31,076
+     - 9 to 115
      - 25 to 81
    * - Merge units
      - 24,734
@@ -243,7 +242,7 @@ glue, the reset controller and the clock-activity monitors, are counted as other
      - 24,606
      - 8 to 75
      - 63 to 91
-     - 24,597
+     - 24,757
      - 7 to 75
      - 64 to 91
    * - Scheduler, walker and fetcher
@@ -253,9 +252,9 @@ glue, the reset controller and the clock-activity monitors, are counted as other
      - 19,461
      - 46 to 109
      - 15 to 47
-     - 21,173
-     - 50 to 99
-     - 12 to 49
+     - 19,461
+     - 50 to 101
+     - 16 to 47
    * - Band store and line sequencer
      - 9,159
      - 21 to 119
@@ -263,9 +262,9 @@ glue, the reset controller and the clock-activity monitors, are counted as other
      - 9,099
      - 21 to 110
      - 37 to 83
-     - 11,235
-     - 26 to 118
-     - 13 to 83
+     - 9,760
+     - 23 to 118
+     - 30 to 83
    * - HyperRAM controller and directory
      - 4,712
      - 23 to 87
@@ -273,9 +272,9 @@ glue, the reset controller and the clock-activity monitors, are counted as other
      - 7,859
      - 20 to 102
      - 3 to 20
-     - 5,016
-     - 12 to 81
-     - 3 to 20
+     - 6,880
+     - 6 to 85
+     - 4 to 19
    * - Both link sides
      - 5,011
      - 49 to 112
@@ -283,9 +282,9 @@ glue, the reset controller and the clock-activity monitors, are counted as other
      - 5,053
      - 45 to 122
      - 50 to 89
-     - 4,989
-     - 44 to 118
-     - 48 to 91
+     - 4,939
+     - 40 to 120
+     - 51 to 91
    * - link_left alone
      - 2,456
      - 46 to 61
@@ -293,9 +292,9 @@ glue, the reset controller and the clock-activity monitors, are counted as other
      - 2,501
      - 43 to 55
      - 47 to 63
-     - 2,529
-     - 42 to 58
-     - 47 to 59
+     - 2,476
+     - 37 to 56
+     - 48 to 61
    * - link_right alone
      - 2,509
      - 102 to 114
@@ -303,8 +302,8 @@ glue, the reset controller and the clock-activity monitors, are counted as other
      - 2,506
      - 109 to 123
      - 78 to 91
-     - 2,460
-     - 106 to 121
+     - 2,463
+     - 101 to 122
      - 80 to 92
    * - Download engine
      - 4,413
@@ -313,9 +312,9 @@ glue, the reset controller and the clock-activity monitors, are counted as other
      - 3,702
      - 75 to 120
      - 4 to 16
-     - 3,615
-     - 81 to 120
-     - 3 to 15
+     - 4,119
+     - 69 to 121
+     - 3 to 14
    * - MAC
      - 3,530
      - 103 to 123
@@ -323,8 +322,8 @@ glue, the reset controller and the clock-activity monitors, are counted as other
      - 3,330
      - 104 to 123
      - 5 to 27
-     - 3,321
-     - 103 to 123
+     - 3,976
+     - 102 to 123
      - 4 to 26
    * - Host port
      - 2,239
@@ -333,9 +332,9 @@ glue, the reset controller and the clock-activity monitors, are counted as other
      - 2,176
      - 63 to 92
      - 3 to 12
-     - 2,454
-     - 37 to 98
-     - 3 to 13
+     - 2,234
+     - 36 to 82
+     - 2 to 9
    * - Trace capture
      - 601
      - 60 to 79
@@ -343,8 +342,8 @@ glue, the reset controller and the clock-activity monitors, are counted as other
      - 612
      - 53 to 73
      - 3 to 21
-     - 833
-     - 30 to 46
+     - 832
+     - 28 to 45
      - 3 to 21
    * - Other
      - 3,320
@@ -353,22 +352,23 @@ glue, the reset controller and the clock-activity monitors, are counted as other
      - 3,098
      - 24 to 116
      - 2 to 61
-     - 3,418
-     - 6 to 109
-     - 2 to 61
+     - 3,909
+     - 18 to 109
+     - 3 to 59
 
 On 84d4040 the HyperRAM row grows from 4,712 to 7,859 cells and the scheduler row
 shrinks from 21,092 to 19,461. This is the shift of boundary cells from one name to
 the other that the Utilisation document shows (section Release 2.0 beside release
-1.1), and the HyperRAM controller's box stays by bank 7 (rows 3 to 20). On 89de0ea
-the HyperRAM row holds 5,016 cells and the scheduler row 21,173, and the HyperRAM
-box is again by bank 7 (rows 3 to 20). The band store row holds 11,235 cells on
-89de0ea against 9,265 on seed 1 of 2232eb7, although the line sequencer did not
-change and the Utilisation document counts 57 placed cells fewer for its unit. The
-picture gives each cell to the unit whose name it carries, and more cells of the
-flat netlist of 89de0ea carry names of the sequencer. Of the sequencer's cells,
-2,980 sit above row 32 on 89de0ea and 825 on 2232eb7, so the box now reaches row 13
-beside the download engine.
+1.1), and the HyperRAM controller's box stays by bank 7 (rows 3 to 20). On acf48ca
+the HyperRAM row holds 6,880 cells and the scheduler row 19,461, and the HyperRAM
+box is again by bank 7 (rows 4 to 19). The Utilisation document counts 3,076 and
+14,997 placed cells for these two units. The picture gives each cell to the unit
+whose name it carries, and on acf48ca 1,578 cells carry names of the HyperRAM
+arbiter and 916 names of the directory's entries. Such names move with every
+synthesis, so a row of this table can change by a few thousand cells between runs
+whose unit barely changed. The band store row
+holds 9,760 cells in rows 30 to 83, with 1,099 of the line sequencer's cells above
+row 32.
 
 On seed 1 of 929aae4 the middle 80% of link_left's cells sit at columns 46 to 61,
 more than 45 columns from its pads in bank 6. On that seed link_left_clk reached
@@ -376,17 +376,16 @@ more than 45 columns from its pads in bank 6. On that seed link_left_clk reached
 on commit 929aae4). On seed 1 of 84d4040 link_left sits at columns 43 to 55, again
 more than 40 columns from its pads, and link_right in the lower right corner next to
 bank 3. There link_left_clk reached 152.11 MHz and link_right_clk 133.56 MHz (run
-record Release 2.0 run on commit 84d4040). On seed 1 of 89de0ea link_left sits at
-columns 42 to 58 and link_right again in the lower right corner, and link_left_clk
-reached 137.32 MHz and link_right_clk 133.94 MHz (run record Full run of commit
-89de0ea). Without the regions, both sides met 100 MHz on every routed seed of
-commits 35f04e1, 6150407, 038033c, 929aae4, 93878f9, 84d4040, 2232eb7 and 89de0ea,
-for example both at the lower right on seed 1 of commit 6150407 with 1.90 to 4.20 ns of
-slack (run record Whole design on commit 6150407, without the link regions). The lowest link clock of the levers' run on 93878f9 was 121.11 MHz
+record Release 2.0 run on commit 84d4040). On seed 1 of acf48ca link_left sits at
+columns 37 to 56 and link_right again in the lower right corner, and link_left_clk
+reached 147.06 MHz and link_right_clk 128.49 MHz (run record Full run of commit
+acf48ca). Without the regions, both sides met 100 MHz on every routed seed of
+commits 35f04e1, 6150407, 038033c, 929aae4, 93878f9, 84d4040, 2232eb7, 89de0ea and
+acf48ca, for example both at the lower right on seed 1 of commit 6150407 with 1.90
+to 4.20 ns of slack (run record Whole design on commit 6150407, without the link
+regions). The lowest link clock of the levers' run on 93878f9 was 121.11 MHz
 (link_right, seed 2, run record Routing levers on commit 93878f9), and that of the
-full run of 2232eb7 was 125.61 MHz (link_right, seed 3), and that of the full run
-of 89de0ea 132.75 MHz (link_right, seed 3). The first
-whole-design run (run record First place and route of the whole design) put
+full run of acf48ca was 128.49 MHz (link_right, seed 1). The first whole-design run (run record First place and route of the whole design) put
 link_left at columns 99 to 106 and missed, before the read path of the link FIFO
 was shortened. Every seed therefore still has to be checked for both link clocks,
 which the full run's timing report does.
@@ -396,7 +395,8 @@ Open points
 
 - The merge units spread over the lower half around the held band RAMs, and the band
   store's logic spreads further (rows 32 to 83 on seed 1 of 929aae4, rows 37 to 83
-  on seed 1 of 84d4040, rows 13 to 83 on seed 1 of 89de0ea). The band RAMs are held, but not in the groups of one color each that the architecture gives
+  on seed 1 of 84d4040, rows 30 to 83 on seed 1 of acf48ca). The band RAMs are
+  held, but not in the groups of one color each that the architecture gives
   (section Band RAM locations). No region is set for the logic, because the slabs
   tried for it stopped the static placer's legalisation.
 - The HyperRAM controller and the MAC stay near banks 7 and 2 without a region.
