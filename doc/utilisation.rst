@@ -3,9 +3,9 @@ Utilisation
 
 The prototype fills 72,457 of the 83,640 slice logic cells of the LFE5U-85F (86.6%)
 and 140 of its 208 block RAMs on the release commit 84d4040 (release 2.0). Release
-1.1 (929aae4) filled 72,082 (86.2%) and 140. Commits 2232eb7 and 89de0ea of the
-main line, which are not releases, fill 73,593 (88.0%) and 73,433 (87.8%), each with
-140 block RAMs. The tables below split these figures
+1.1 (929aae4) filled 72,082 (86.2%) and 140. Commits 2232eb7, 89de0ea and acf48ca
+of the main line, which are not releases, fill 73,593 (88.0%), 73,433 (87.8%) and
+73,643 (88.0%), each with 140 block RAMs. The tables below split these figures
 by the units of the specification's estimate table, in the same build order, with
 the estimate of each unit beside its count.
 
@@ -1087,6 +1087,266 @@ logic that each change added:
 The placed netlist has 44,790 cells placed by their neighbours and 2 cells with no
 decided neighbour, counted in the first row as before.
 
+Commit acf48ca is also a main-line commit and not a release. Between 89de0ea and
+acf48ca the HyperRAM controller's core side acknowledges a lost array only once the
+directory has written the mark of its clear walk (``device_reset_kept``, 4fc8321).
+The directory pulses when it has written the mark and when a clear walk starts where
+none was running, and EVENTS bit 4 and status event 4 now follow the start of the
+clear in place of the controller's report (1a5eaf9, acf48ca).
+
+The table counts seed 1 of the full run of commit acf48ca, made from a clean clone
+into an empty build folder and placed with the band RAMs held. Every seed met every
+clock and hold, and seed 1 placed and routed in 28 minutes with the core clock at
+60.17 MHz (run record Full run of commit acf48ca). ``make utilisation`` ran in that
+clone and build folder after the place and route, so its scripts and RTL are those
+of acf48ca. The synthesis stamp matched, so nothing was synthesized again and the
+count reads the run's own netlists. The target took 2 minutes 13 seconds, about
+1 minute 50 seconds of it the hierarchical synthesis.
+
+.. list-table:: Placed logic cells by unit, 84d4040, 89de0ea and acf48ca, seed 1
+   :header-rows: 1
+
+   * - Unit
+     - 84d4040
+     - 89de0ea
+     - acf48ca
+     - Difference from 89de0ea
+     - Changed since 89de0ea
+   * - Host port, register bus, clock and SRAM wrappers
+     - 1,967
+     - 2,260
+     - 2,278
+     - +18
+     - EVENTS bit 4 and status event 4 taken from the directory's clear start in
+       the integration cells (acf48ca)
+   * - RGMII MAC with pause-frame bridge
+     - 5,543
+     - 5,641
+     - 5,600
+     - -41
+     - none
+   * - HyperRAM controller and object cache
+     - 2,902
+     - 3,048
+     - 3,076
+     - +28
+     - the acknowledge held until the directory's mark, the mark and clear-start
+       pulses of the directory (4fc8321, 1a5eaf9, acf48ca)
+   * - Page scheduler and variable-data walker
+     - 14,456
+     - 15,062
+     - 14,997
+     - -65
+     - none
+   * - Tile decoder lanes
+     - 23,699
+     - 23,429
+     - 23,664
+     - +235
+     - none
+   * - Place, clip and merge, one per color
+     - 12,828
+     - 12,846
+     - 12,820
+     - -26
+     - none
+   * - Band store and line sequencer
+     - 8,049
+     - 8,152
+     - 8,182
+     - +30
+     - none
+   * - Head link transmitters
+     - 2,757
+     - 2,703
+     - 2,732
+     - +29
+     - none
+   * - Trace capture
+     - 256
+     - 292
+     - 294
+     - +2
+     - none
+   * - Total
+     - 72,457
+     - 73,433
+     - 73,643
+     - +210
+     -
+
+The design is 210 placed cells larger than 89de0ea and 1,186 larger than release
+2.0, which leaves 9,997 slice logic cells of the device free. The hierarchical
+synthesis lost 6 LUT4 and gained 3 flip-flops, 3 logic cells fewer. The module
+counts below set it beside a hierarchical synthesis of the sources of 89de0ea made
+for this comparison, which gives the table of 89de0ea above exactly:
+
+- The directory loses 7 LUT4 and gains the two flip-flops of its mark and
+  clear-start pulses.
+- The HyperRAM controller gains 1 LUT4 and the flip-flop that notes the lost-array
+  level before the acknowledge may rise.
+- The integration cells are unchanged, because the status event takes another
+  pulse in the place of the controller's.
+
+The flat synthesis gained 212 LUT4, 1 CCU2C and 3 flip-flops, 214 logic cells more,
+and packing added 3,859 cells, 4 fewer than on 89de0ea. The placed count follows the
+flat synthesis, so the placed difference of a unit is not that of its RTL. The
+decoder lanes, whose RTL did not change, gained 235 placed cells, well beyond the
+tens of cells that a placed figure is good to (section Utilisation by unit). This
+was not traced further. The other units whose RTL did not change moved by -65 to
++30 placed cells.
+
+.. list-table:: Utilisation by unit on commit acf48ca
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Estimate LUTs
+     - Estimate RAMs
+     - LUT4
+     - CCU2C
+     - FF
+     - DPR16X4
+     - DP16KD
+     - Logic cells
+     - Placed logic cells
+     - Placed by neighbours
+   * - Host port, register bus, clock and SRAM wrappers
+     - 1
+     - 2,000
+     - 2
+     - 2,316
+     - 184
+     - 1,939
+     - 28
+     - 0
+     - 2,852
+     - 2,278
+     - 1,916
+   * - RGMII MAC with pause-frame bridge
+     - 1
+     - 3,000
+     - 4
+     - 3,185
+     - 808
+     - 3,306
+     - 68
+     - 6
+     - 5,209
+     - 5,600
+     - 3,423
+   * - HyperRAM controller and object cache
+     - 1
+     - 2,400
+     - 4
+     - 2,471
+     - 324
+     - 1,652
+     - 6
+     - 10
+     - 3,155
+     - 3,076
+     - 2,226
+   * - Page scheduler and variable-data walker
+     - 1
+     - 3,000
+     - 8
+     - 9,529
+     - 2,378
+     - 6,754
+     - 71
+     - 8
+     - 14,711
+     - 14,997
+     - 9,701
+   * - Tile decoder lanes
+     - 8
+     - 20,800
+     - 32
+     - 14,880
+     - 2,480
+     - 9,016
+     - 392
+     - 24
+     - 22,192
+     - 23,664
+     - 14,604
+   * - Place, clip and merge, one per color
+     - 4
+     - 11,200
+     - 8
+     - 18,456
+     - 320
+     - 11,280
+     - 0
+     - 0
+     - 19,096
+     - 12,820
+     - 7,452
+   * - Band store and line sequencer
+     - 1
+     - 1,800
+     - 64
+     - 6,386
+     - 359
+     - 2,078
+     - 64
+     - 64
+     - 7,488
+     - 8,182
+     - 4,645
+   * - Head link transmitters
+     - 12
+     - 4,200
+     - 12
+     - 2,898
+     - 90
+     - 1,790
+     - 0
+     - 12
+     - 3,078
+     - 2,732
+     - 789
+   * - Trace capture
+     - 1
+     - 2,000
+     - 16
+     - 268
+     - 20
+     - 521
+     - 0
+     - 16
+     - 308
+     - 294
+     - 226
+   * - Total
+     -
+     - 50,400
+     - 150
+     - 60,389
+     - 6,963
+     - 38,336
+     - 629
+     - 140
+     - 78,089
+     - 73,643
+     - 44,982
+   * - Flat synthesis
+     -
+     -
+     -
+     - 52,922
+     - 6,547
+     - 37,409
+     - 628
+     - 140
+     - 69,784
+     - 73,643
+     -
+
+The placed netlist has 44,982 cells placed by their neighbours and 2 cells with no
+decided neighbour, counted in the first row as before.
+
 Utilisation by unit
 -------------------
 
@@ -1436,8 +1696,8 @@ What was not done
 -----------------
 
 Only seed 1 of each release commit was counted by the corrected script, on a run
-rebuilt from the commit, not the release run's own netlist. Of 14ef373, 2232eb7 and
-89de0ea, too, only seed 1 of each full run was counted. The carry cells that the
+rebuilt from the commit, not the release run's own netlist. Of 14ef373, 2232eb7,
+89de0ea and acf48ca, too, only seed 1 of each full run was counted. The carry cells that the
 packer adds and the agreement of names and source files are not printed by ``make
 utilisation``. They were counted once from the packed netlists of both commits,
 outside the target. No count of a unit is checked against a reference, because the
