@@ -765,12 +765,12 @@ finish figure. It has no run of ``spot_masked256``.
      - at least 5,913 cycles inside the figure
 
 The top-level figures come from ``make -C tb/top spot_masked256_4to1_worst`` and
-``make -C tb/top spot_masked256_worst`` in the ``.ci/run`` of commit 89de0ea (seed 1).
+``make -C tb/top spot_masked256_worst`` on commit acf48ca (seed 1).
 The RTL finishes band 1 of ``spot_masked256_4to1_worst`` 12,522 cycles inside its
 figure. The figure bounds the band from the specification's lane cost, read cost and
 allowances, each taken in full, and is not a prediction of the RTL's time.
 
-The whole case ran in the full run of commit 89de0ea with the plusargs of ``make
+The whole case ran in the full run of commit acf48ca with the plusargs of ``make
 full`` (314.9 ms simulated). It passed with every one of its 2,048 lines equal to the
 model and 256 of 256 bands measured. The 85 worst bands finished in 31,535 to 39,479
 cycles against their figure of 51,997, and the smallest margin of the page was 5,846
