@@ -938,12 +938,12 @@ runs in CI through ``make unit-tests``, and the top-level scenarios through
        19 clocks a burst, because the model compresses the objects beyond 4:1. The
        worst band's case ``spot_masked256_worst`` prints in ``make -C tb/top ci`` with
        every band against its finish figure (passed in the ``.ci/run`` of commit
-       89de0ea, smallest finish margin 5,913 cycles). ``spot_masked256_4to1`` (commit a95b73a) encodes its
+       5bc482c, which has the RTL of acf48ca, smallest finish margin 5,913 cycles). ``spot_masked256_4to1`` (commit a95b73a) encodes its
        objects at exactly 4:1 and has the derived worst band in every third band, at
        51,997 cycles on commit cbc23f8. Its 24-line version
        ``spot_masked256_4to1_worst`` prints in ``make -C tb/top ci`` (band 1 finished
-       in 39,475 cycles on commit 89de0ea) and the whole case in ``make full``
-       (passed in the full run of commit 89de0ea with every line equal to the model,
+       in 39,475 cycles in the same run) and the whole case in ``make full``
+       (passed in the full run of commit acf48ca with every line equal to the model,
        its 85 worst bands finished in at most 39,479 cycles). Not covered: ``spot_masked256`` has no top-level run at
        full size. In CI the decoder case ``clear_cost`` keeps the lane's busy cycles
        of full-width and 16-pixel spot placements within the cost, and the scheduler

@@ -207,16 +207,19 @@ Commits after 84d4040 on the main line are not part of release 2.0. They hold th
 work planned for release 2.1 (the HyperRAM read end, the read cost at R = 11, the
 model's refusal order, STATUS bit 5, the token decoder's CRC cancel and the host
 software), the mends of eight faults that top-level simulations at the pins found
-on commit f9b8c47, and the mends of five faults that a review of the changed reset
-plan found and of one more that top-level simulations found on commit fe57c6d. The
-README lists every commit. Release 2.1 has not been made.
+on commit f9b8c47, the mends of five faults that a review of the changed reset
+plan found and of one more that top-level simulations found on commit fe57c6d, and
+the mend of the lost-array report across a core reset that top-level simulations
+found on commit afac201. The README lists every commit. Release 2.1 has not been
+made.
 
 Faults of release 2.0 mended on the main line
 """"""""""""""""""""""""""""""""""""""""""""""
 
 Each of these is present in release 2.0. The first eight are mended in commit
 2232eb7 (design review rows TR-1 to TR-8) and the last four in commit 89de0ea (rows
-RC-1, RC-3, RC-4 and RC-5).
+RC-1, RC-3, RC-4 and RC-5), the lost-array report in full only in commit acf48ca
+(rows RC-6 and RC-7).
 
 - A spoil from outside the fetcher (a lane's corrupt report or a lost array) that
   lands just as the router ends a band hangs the engine: the page never ends and the
@@ -249,7 +252,12 @@ RC-1, RC-3, RC-4 and RC-5).
 - A register reset of the core asserted just after the start-up finds a device reset
   drops the report, so the directory is never cleared and later pages read the lost
   array. Since 89de0ea the report crosses as a level that the core takes again after
-  its reset.
+  its reset. On 89de0ea a reset one core clock after the report still cut the
+  directory's clear, and a later reset cleared EVENTS bit 4 and the status event 4
+  before the host saw them. Since acf48ca the core acknowledges the report only once
+  the directory has marked its clear, and a sweep that finds the mark after a reset
+  runs the clear again and reports the loss once more. A core reset after the clear
+  has ended can still leave the host without the report (row RC-11).
 - An eth_rx or eth_tx reset clears the event counters' Gray counts in one step, so a
   counter can read, for one core clock, a value it never held. A usb reset does the
   same to the trace settings under an armed capture. Since 89de0ea the core side
@@ -270,7 +278,7 @@ These came with changes after release 2.0 and are mended in commit 89de0ea.
   TR-9). The registers now hold the figures counted for the spoiled band up to the
   find.
 
-Full run of commit 89de0ea
+Full run of commit acf48ca
 """"""""""""""""""""""""""
 
 .. list-table::
@@ -280,20 +288,21 @@ Full run of commit 89de0ea
    * - Item
      - Value
    * - Commit
-     - 89de0ea76e1899617d8ebac0d61c35ac2e366046 (not a release)
+     - acf48caf2f4569628427eb75cccaf90e47531d8f (not a release)
    * - Committed seed
      - 1, as for release 2.0
    * - Bitstream
      - ``build/flow/rme_top.bit`` of seed 1, 2,252,245 bytes, SHA-256
-       838d2e4c3aa0c28e5d09cc248ea1fbc2c4638a37064b7fff668d5e73c9d9d9c6
+       73cf225b77e8ce49148e978ce388eb698766ba2779f7c2d5bbbae5530ba642d1
    * - ``.ci/run`` with an empty HOME
-     - PASS in 20 min 11 s beside ``make full``: 68 of the 70 short top-level
-       scenarios pass, with ``ten_reports`` and ``drift_lane`` reported as MISS (the
-       listed known misses), and each of the 14 planted bugs of that commit caught
+     - PASS in 15 min 31 s on a clean clone of 5bc482c, which has the RTL of acf48ca
+       and the new tests: 69 of the 71 short top-level scenarios pass, with
+       ``ten_reports`` and ``drift_lane`` reported as MISS (the listed known misses),
+       and each of the 17 planted bugs caught
    * - ``make full``, place and route
      - PASS: seeds 1 to 4 met every clock with no hold violation and the 30 crossings
-       within their bounds, the core clock at 55.00 to 59.11 MHz against 50 MHz,
-       nextpnr in 29 to 72 min a seed; 73,433 slice logic cells placed (87.8%)
+       within their bounds, the core clock at 57.35 to 63.05 MHz against 50 MHz,
+       nextpnr in 28 to 43 min a seed; 73,643 slice logic cells placed (88.0%)
    * - ``make full``, full-size cases
      - PASS: dense, paint_order, masked256, mask_edges, spot_dense, spot_edges,
        spot_masked256_4to1 and full_pause_dense each sent every line equal to the
@@ -301,17 +310,17 @@ Full run of commit 89de0ea
        5,611, 3,011, 23,939, 3,149, 5,846 and 19,148 cycles). full_pause_dense
        downloaded 72.1 MB/s of object data against the 66.5 MB/s floor
    * - ``make coverage``
-     - PASS, 97.7% of 6,264 RTL lines covered
+     - PASS on a clean clone of 5bc482c, 97.8% of 6,272 RTL lines covered
    * - ``make netlist-smoke``
-     - PASS: ``clean`` on the synthesized ``rme_prototype`` of 89de0ea with its 16
-       lines compared with the model
+     - PASS: ``clean`` on the synthesized ``rme_prototype`` of d6ba0a8 (the RTL of
+       acf48ca) with its 16 lines compared with the model
    * - ``make model``
      - PASS, 11 of 11 runs, the variants failing as they must
 
-The run record is Full run of commit 89de0ea. The pins, I/O standards and clock
-constraints are still those of release 1.1. The full run of commit 2232eb7, before
-these mends, met every clock on all four seeds too, with the core clock at 59.80 to
-64.28 MHz (run record Full run of commit 2232eb7).
+The run record is Full run of commit acf48ca. The pins, I/O standards and clock
+constraints are still those of release 1.1. The full run of commit 89de0ea, before
+the mends of the lost-array report, met every clock on all four seeds too, with the
+core clock at 55.00 to 59.11 MHz (run record Full run of commit 89de0ea).
 
 Release 1.1
 -----------

@@ -43,16 +43,18 @@ checks the pin plan against the LPF and the device database, builds the model an
 every release 1.1 case still expands byte for byte as in 929aae4), runs every unit
 testbench (with the clear cases of the decoder lane, the spot bands of the merge
 unit and the spot scenarios of the scheduler), an sby proof that no failed CRC ends a
-cleared color in the token decoder, the 70 top-level short scenarios (eleven of them
+cleared color in the token decoder, the 71 top-level short scenarios (eleven of them
 on spot pages and one a smoke run of the socket mode, with `ten_reports` and
 `drift_lane` as listed known misses) and a four-state run of `rme_top` in Icarus with
 the HyperRAM bus released at CS# rise, synthesizes and packs the whole design, applies the table of
-held band RAM locations to the packed netlist, and checks that each of the 16 planted
+held band RAM locations to the packed netlist, and checks that each of the 17 planted
 bugs in `tests/planted_bugs.csv` is caught. Rows 6 to 11 were drawn from the lines
 that the knockout groups changed in the decoder and scheduler, row 12 from the
 token decoder line changed after release 2.0, rows 13 and 14 from the lines of
-the pulse synchronizer and the fetcher changed after f9b8c47, and rows 15 and 16 from
-the lines of the reset controller and the trace capture changed after fe57c6d. Last, it runs the host package's unit
+the pulse synchronizer and the fetcher changed after f9b8c47, rows 15 and 16 from
+the lines of the reset controller and the trace capture changed after fe57c6d, and row
+17 from the lines of the directory and the HyperRAM controller changed after afac201.
+Last, it runs the host package's unit
 tests, the check of its register and probe tables against the documents, its import
 check with the pinned pyftdi, six co-simulation runs of the host software against the
 RTL and its two planted faults (`make -C host ci`, about 4 minutes on 4 cores, after
@@ -67,7 +69,7 @@ the release notes. The run holds the band store's 64 block RAMs at the locations
 
 | Target | What it does | Time |
 |---|---|---|
-| `make full` | The full-size cases (dense, paint_order, masked256, mask_edges, spot_dense, spot_edges and spot_masked256_4to1) and the object stream under the whole dense page in the top-level testbench (eight runs, five at a time on a profile-guided simulator), beside place and route on seeds 1 to 4 with timing, crossing and placement reports, outside CI | 2 h 2 min with all eight runs at once (`FULL_JOBS=8`) and 29 to 72 min a seed on a shared machine (full run of 89de0ea); 1 h 25 min for the seven runs of the release 2.0 run and 29 to 35 min a seed (`FULL_JOBS=7`, 11 cores); 4-hour limit a seed |
+| `make full` | The full-size cases (dense, paint_order, masked256, mask_edges, spot_dense, spot_edges and spot_masked256_4to1) and the object stream under the whole dense page in the top-level testbench (eight runs, five at a time on a profile-guided simulator), beside place and route on seeds 1 to 4 with timing, crossing and placement reports, outside CI | 1 h 42 min with all eight runs at once (`FULL_JOBS=8`) and 28 to 43 min a seed on a shared machine (full run of acf48ca); 1 h 25 min for the seven runs of the release 2.0 run and 29 to 35 min a seed (`FULL_JOBS=7`, 11 cores); 4-hour limit a seed |
 | `make model` | Both Murphi models and their variants with rumur, outside CI | 4 min |
 | `make coverage` | Every unit testbench and the short top-level scenarios with Verilator line coverage, against 90%, outside CI | 35 min on 2 cores |
 | `make netlist-smoke` | The top-level `clean` scenario on the synthesized `rme_prototype`, outside CI | 19 min |
@@ -83,41 +85,42 @@ the release notes. The run holds the band store's 64 block RAMs at the locations
 ## Status
 
 Each row names the commit and run its figures come from: the release run of 84d4040
-(release 2.0), or the full run of 89de0ea, the main line's RTL since the mends of
-the faults found on f9b8c47 and fe57c6d, which is not a release.
+(release 2.0), or the full run of acf48ca, the main line's RTL since the mends of
+the faults found on f9b8c47, fe57c6d and afac201, which is not a release.
 The out-of-context figures of each unit are in the records under `runs/`.
 
 | Target of the requirements | Status | Figure | Commit, record |
 |---|---|---|---|
-| About 50,000 LUTs | not met | 73,433 slice logic cells (87.8%), 52,710 LUT4, 6,546 CCU2C, 37,406 FF, 628 DPR16X4, 140 DP16KD; placed cells by unit on seed 1: scheduler 15,062 against 3,000, band store and sequencer 8,152 against 1,800, decoder lanes 23,429 against 20,800, MAC with the download engine 5,641 against 3,000, merge units 12,846 against 11,200 (72,457 on release 2.0) | 89de0ea, full run, `doc/utilisation.rst` |
-| Spot-color knockout groups, line for line | met | ten spot scenarios in CI (three refusals, `spot_last`, `spot_bank_reuse`, `spot_corrupt`, `spot_masked256_worst`, `spot_mixed` and two resets) all passed; full-size `spot_dense` at 7,375 lines a second passed with every line equal to the model and a smallest finish margin of 23,939 cycles over 1,024 of 1,024 bands, `spot_edges` with 3,149 cycles over 128 of 128 bands and `spot_masked256_4to1` with 5,846 cycles over 256 of 256 bands (89de0ea; 23,577 and 2,945 on 84d4040); every release 1.1 case expands byte for byte as in 929aae4 (`release_identity`, in CI) | 89de0ea, `runs/full_run_89de0ea.rst`; 84d4040, `runs/release_run_84d4040.rst` |
+| About 50,000 LUTs | not met | 73,643 slice logic cells (88.0%), 52,922 LUT4, 6,547 CCU2C, 37,409 FF, 628 DPR16X4, 140 DP16KD; placed cells by unit on seed 1: scheduler 14,997 against 3,000, band store and sequencer 8,182 against 1,800, decoder lanes 23,664 against 20,800, MAC with the download engine 5,600 against 3,000, merge units 12,820 against 11,200 (72,457 on release 2.0) | acf48ca, full run, `doc/utilisation.rst` |
+| Spot-color knockout groups, line for line | met | ten spot scenarios in CI (three refusals, `spot_last`, `spot_bank_reuse`, `spot_corrupt`, `spot_masked256_worst`, `spot_mixed` and two resets) all passed; full-size `spot_dense` at 7,375 lines a second passed with every line equal to the model and a smallest finish margin of 23,939 cycles over 1,024 of 1,024 bands, `spot_edges` with 3,149 cycles over 128 of 128 bands and `spot_masked256_4to1` with 5,846 cycles over 256 of 256 bands (acf48ca; 23,577 and 2,945 on 84d4040); every release 1.1 case expands byte for byte as in 929aae4 (`release_identity`, in CI) | acf48ca, `runs/full_run_acf48ca.rst`; 84d4040, `runs/release_run_84d4040.rst` |
 | Spot-color change under a tenth more logic (at most 7,208 cells over 72,082) | met | 72,457 placed logic cells, 375 more than the 72,082 of 929aae4, the routing levers included; out of context the change added 150 logic cells to the scheduler and 46 to each decoder lane, and the levers gave 72,160 cells on 93878f9 | 84d4040, `doc/utilisation.rst`; `runs/scheduler_groups_ooc.rst`, `runs/decoder_ooc.md`, `runs/routing_levers_93878f9.rst` |
-| Core at 50 MHz, every interface at full rate | met on all four seeds | core 56.91, 56.92, 59.11 and 55.00 MHz (50); hyperram 132.19 to 148.96 (100); link_left 135.85 to 140.88 and link_right 132.75 to 135.72 (100); eth_tx 159.67 to 165.86 and eth_rx 136.31 to 155.01 (125); usb 117.43 to 131.63 (60); 0 hold violations; 30 crossings within bounds on each seed | 89de0ea, `runs/full_run_89de0ea.rst` |
-| Routing on every seed within the flow's 4-hour limit | met | seeds 1 to 4 in 32, 72, 29 and 31 min of nextpnr with the band RAMs held on a shared machine, and the committed seed 1 was packed; release 2.0 took 29 to 35 min | 89de0ea, `runs/full_run_89de0ea.rst`; 84d4040 |
-| 7,375 lines a second with four layers over every pixel, line for line | met | dense, paint_order, masked256 and mask_edges match every line, every band measured against its own figure and within it (smallest margins 19,340, 1,712, 5,611 and 3,011 cycles) | 89de0ea, `runs/full_run_89de0ea.rst` |
-| Each line within one line period | met | at most 14.19 us prototype (limit 135.59), 14.064 us silicon (limit 16.95) over every line of the eight full-size runs | 89de0ea |
+| Core at 50 MHz, every interface at full rate | met on all four seeds | core 60.17, 57.35, 63.05 and 60.38 MHz (50); hyperram 132.93 to 149.10 (100); link_left 138.70 to 149.37 and link_right 128.49 to 146.84 (100); eth_tx 165.10 to 179.89 and eth_rx 133.51 to 149.05 (125); usb 128.63 to 141.24 (60); 0 hold violations; 30 crossings within bounds on each seed | acf48ca, `runs/full_run_acf48ca.rst` |
+| Routing on every seed within the flow's 4-hour limit | met | seeds 1 to 4 in 28, 30, 43 and 31 min of nextpnr with the band RAMs held on a shared machine, and the committed seed 1 was packed; release 2.0 took 29 to 35 min | acf48ca, `runs/full_run_acf48ca.rst`; 84d4040 |
+| 7,375 lines a second with four layers over every pixel, line for line | met | dense, paint_order, masked256 and mask_edges match every line, every band measured against its own figure and within it (smallest margins 19,340, 1,712, 5,611 and 3,011 cycles) | acf48ca, `runs/full_run_acf48ca.rst` |
+| Each line within one line period | met | at most 14.19 us prototype (limit 135.59), 14.064 us silicon (limit 16.95) over every line of the eight full-size runs | acf48ca |
 | Downloads at the wire rate when idle | met | 115.8 MB/s of object data, 98.5% of the wire's 117.52 MB/s for the stream (`idle_stream`, in CI) | 84d4040 |
-| Downloads beside a printing page | floor met | 84.1 MB/s under dense's first 64 lines (`medium_pause_dense`, in CI) and 72.1 MB/s under the whole page (`full_pause_dense`) against the derived 66.5 MB/s floor | 89de0ea; the long-wait bound in `runs/long_wait_bound.rst` (84d4040) |
-| Corrupt tiles flagged, memory stalls, dropped frames, resets mid-page, dropped triggers | met except the listed misses | 68 of the 70 top-level scenarios pass in CI, with `ten_reports` and `drift_lane` the listed known misses; the faults found on f9b8c47 and fe57c6d mended, each with a test in CI that failed there (review rows TR-1 to TR-9 and RC-1 to RC-5) | 89de0ea |
+| Downloads beside a printing page | floor met | 84.1 MB/s under dense's first 64 lines (`medium_pause_dense`, in CI) and 72.1 MB/s under the whole page (`full_pause_dense`) against the derived 66.5 MB/s floor | acf48ca; the long-wait bound in `runs/long_wait_bound.rst` (84d4040) |
+| Corrupt tiles flagged, memory stalls, dropped frames, resets mid-page, dropped triggers | met except the listed misses | 69 of the 71 top-level scenarios pass in CI, with `ten_reports` and `drift_lane` the listed known misses; the faults found on f9b8c47, fe57c6d and afac201 mended, each with a test in CI that failed there (review rows TR-1 to TR-9, RC-1 to RC-7 and RC-10); a core reset after the directory's clear of a lost array has ended can still leave the host without the report (RC-11, open) | acf48ca; 5bc482c |
 | Lost PHY clock or link mid-page | met | RXC lost for 30 us and 2 ms and the PHY link lost mid-page, the page finished from the cache (`rxc_short`, `rxc_long`, `link_lost`, in CI), all three passed | 84d4040 |
 | HyperRAM capture over drift | met in simulation | drift_hop, drift_swing and drift_lane in CI (at most 1,362 clocks held in a band against 2,374); 400 ps across the budget pages with one slot hop each (1,246 to 1,327 clocks held) on 2ea6ae7, before the arbiter's second write | 84d4040; 2ea6ae7, `runs/toptb_drift.rst` |
-| Protocol models | met | 11 of 11 runs passed, the variants without the RR-3 rule and with an object end in the window failing as they must | 89de0ea, `doc/protocol_models.rst` |
-| Every port with its pin and I/O standard | met | the LPF of release 1.1, unchanged (`git diff 929aae4 89de0ea -- fpga/rme_top.lpf` is empty); the pin plan generated from it and compared in `make pins`, which passes on 89de0ea | 89de0ea, `doc/pin_plan.rst` |
-| 90% line coverage | met | 97.7% of 6,264 RTL lines over every unit testbench and the 70 short top-level scenarios | 89de0ea |
-| Smoke test on the netlist | met | `clean` on the synthesized `rme_prototype` of 89de0ea passed, its 16 lines compared with the model | 89de0ea, `runs/full_run_89de0ea.rst` |
+| Protocol models | met | 11 of 11 runs passed, the variants without the RR-3 rule and with an object end in the window failing as they must; the models have no array loss (RC-15) | d6ba0a8, `doc/protocol_models.rst` |
+| Every port with its pin and I/O standard | met | the LPF of release 1.1, unchanged (`git diff 929aae4 acf48ca -- fpga/rme_top.lpf` is empty); the pin plan generated from it and compared in `make pins`, which passes on acf48ca | acf48ca, `doc/pin_plan.rst` |
+| 90% line coverage | met | 97.8% of 6,272 RTL lines over every unit testbench and the 71 short top-level scenarios | 5bc482c (the RTL of acf48ca), `runs/full_run_acf48ca.rst` |
+| Smoke test on the netlist | met | `clean` on the synthesized `rme_prototype` of d6ba0a8 (the RTL of acf48ca) passed, its 16 lines compared with the model | d6ba0a8, `runs/full_run_acf48ca.rst` |
 | No unknown control output after reset (Icarus) | met | power-up, nine register accesses, a 64-byte download and a link_left reset with no control pin or handshake unknown (in CI), passed; after the release the run also prints the short case's page on both link sides against the model and resets the core (7e18da3, `tb/xprop/README.rst`) | 84d4040, `runs/four_state.rst` |
 | Host software against the RTL (register bus, downloads, print jobs, trace capture) | met in co-simulation | 65 unit tests; 6 of 6 co-simulation runs (`short` twice and `back_to_back`, a register time-out answered late, a core reset mid-page, a trace of 8,192 samples equal to the testbench's probe record, `budget_over` and `starved_lane` through `rme-host`) in 3 min 47 s; both planted faults caught; the FT232H and raw socket transports not run on a board | d0ecaca, `doc/host_tests.rst` |
-| CI near twenty minutes | met | `.ci/run` on a clean checkout with an empty HOME passed in 20 min 11 s beside `make full` and out-of-context runs, at a load of about 15, and in 16 min 27 s alone once the planted copies ran three at a time | 89de0ea; 9c22bdf |
+| CI near twenty minutes | met | `.ci/run` on a clean checkout with an empty HOME passed in 15 min 31 s beside the full-size cases of `make full`, `make coverage` and other simulations, at a load of about 10 to 16 | 5bc482c |
 
 ## Known issues
 
 ### Targets not met
 
-- **Area.** The design fills 87.8% of the slice logic cells on 89de0ea (86.6% on
+- **Area.** The design fills 88.0% of the slice logic cells on acf48ca (86.6% on
   release 2.0) against the estimate of about 50,000 LUTs. The mends after f9b8c47
   added 1,158 cells on 2232eb7, 707 of them in the reset handshake of the clock
-  crossings and the counting pulse synchronizers, and the flat synthesis of 89de0ea
-  came out 160 placed cells smaller again (Utilisation). The aim of 78%
+  crossings and the counting pulse synchronizers, the flat synthesis of 89de0ea came
+  out 160 placed cells smaller again, and that of acf48ca 210 larger, with three
+  flip-flops more and no more logic in the hierarchical count (Utilisation). The aim of 78%
   (about 65,200 cells) for the spot-color change stays missed. Three reductions were
   made and recorded, each worth under 500 cells: the merge pipeline's join test
   (`runs/merge_area.rst`), the finish monitor (`runs/scheduler_area.rst`) and the line
@@ -131,9 +134,11 @@ The out-of-context figures of each unit are in the records under `runs/`.
   125 MHz clock, through the receive FIFO's push into the write pointer's carry chain
   (163.77 MHz on seed 2 only, on 2232eb7). The HyperRAM controller reached 130.68 MHz
   on seed 1 against 133 through the training's `gap_sum` carry chain, and 133.12 on
-  seed 2. Neither path is in logic that the mends changed, and the whole design met
-  125 and 100 MHz on every seed (`runs/reset_plan_mends_ooc.rst`). The paths were not
-  shortened, because that is work apart from the mends and needs its own full run.
+  seed 2 (`runs/reset_plan_mends_ooc.rst`). On 4fc8321 it reached 131.53 MHz on seed
+  1 through the command FIFO's head and 140.67 on seed 2 (`runs/lost_clear_ooc.rst`).
+  None of these paths is in logic that the mends changed, and the whole design met
+  125 and 100 MHz on every seed. The paths were not shortened, because that is work
+  apart from the mends and needs its own full run.
 - **Known misses in CI.** `ten_reports` in `make -C tb/top ci`: the top level raises
   at most eight of the spoil unit's ten sources in one clock, because a HyperRAM read
   error reaches the spoil unit only through the fetcher, which has finished the band's
@@ -175,6 +180,32 @@ failed on fe57c6d. What those tests leave out:
 - If the array is lost in the clock in which the walker finds a budget difference,
   the fetcher's reason-4 request takes the place of its reason-3 request; the spoil
   unit's own lost-array path still spoils the page. No test has that coincidence.
+
+### Limits of the mends of the lost-array report
+
+The lost-array report across a core reset (review rows RC-6, RC-7 and RC-10) is
+mended, with `lost_array_core_reset` and `make -C tb/hyperram lost_clear` in CI, which
+failed on afac201, 4fc8321 or 1a5eaf9. What is left:
+
+- The directory's mark lasts only as long as its clear, 2,052 core clocks after the
+  report. A core reset after the clear has ended, with the status frame of event 4
+  lost and EVENTS not yet read, leaves the host without any report of the loss, so
+  it takes its objects for resident and its pages wait for them (RC-11, open).
+  Closing it needs a record of the loss that a core reset keeps until the host
+  clears EVENTS bit 4.
+- The host software's print job reads EVENTS only for bit 5 and skips the event
+  frames that arrive during its first download, so a loss then, or an event 4 frame
+  lost to an eth_tx reset, is never acted on (RC-9, open).
+- The Murphi models have no array loss, clear walk or mark (RC-15, open).
+- In every round of both tests the directory takes the repeated report and the
+  found mark at the same edge, so the term of `clear_started` that ignores a request
+  while a clear runs is reached only by the bench's added clear request. No test
+  runs the lost-array crossing with a late-resolving synchronizer stage.
+- The scenario's core resets land on ref edges, so one run reaches about half of
+  each core clock against the pulse's edge, and the offsets covered depend on the
+  seed (CI runs seed 1, which covers every 20 ns bin from 20 ns before to 140 ns
+  after it). Its three late rounds land within a ref clock of 1, 20 and 40 us, and
+  none falls in the last 50 clocks of the clear.
 
 ### Outcomes not simulated or checks not run on the release
 
@@ -340,39 +371,49 @@ late-resolving destination reset, the lost-array report dropped by a core reset,
 counts and trace settings changing in one step at a foreign reset, and a trace arm
 and force arriving together) and the band registers after a budget difference that
 the walker finds (TR-9), which top-level simulations found on fe57c6d with RC-1 and
-RC-5 again. The RTL changed in the HyperRAM sequencer (b8c7b15), the admission clock
+RC-5 again. Last, they mend the lost-array report across a core reset, which
+top-level simulations found on afac201 (RC-6) and two reviews of its mend found
+incomplete (RC-7, RC-10): the directory's clear lost when the core reset came just
+after the report, and the host left without EVENTS bit 4 or event 4 when it came
+later. The RTL changed in the HyperRAM sequencer (b8c7b15), the admission clock
 budget (9b142e4), the token decoder's CRC cancel (84c2679), STATUS bit 5 (38a0a40)
-and the mends (4b19736 to 621bb38 and 77d7abe to eb79c63, listed below). The flow, the
+and the mends (4b19736 to 621bb38, 77d7abe to eb79c63 and 4fc8321 to acf48ca,
+listed below). The flow, the
 LPF and the clock constraints are those of release 2.0 (`git diff 929aae4 --
 fpga/rme_top.lpf` is empty), with the band RAMs held and both routing levers, so no
 earlier layout fix was dropped. Release 2.1 has not been made.
 
-A full run of commit 89de0ea, which has every RTL change above, was made from clean
-clones on a machine shared with other work (load 5 to 16): `.ci/run` with an empty
-HOME beside `make full FULL_JOBS=8`, then `make coverage`, `make netlist-smoke` and
-`make model`. Every part passed:
+A full run of commit acf48ca, which has every RTL change above, was made from a clean
+clone on a machine shared with other work (load 7 to 17): `make full FULL_JOBS=8`,
+with `.ci/run` (empty HOME, on 5bc482c, the RTL of acf48ca with the new tests),
+`make coverage`, `make netlist-smoke` and `make model` in clean clones beside it.
+Every part passed:
 
-| Figure | 89de0ea | 2232eb7 | Release 2.0 (84d4040) |
+| Figure | acf48ca | 89de0ea | Release 2.0 (84d4040) |
 |---|---|---|---|
-| Seeds 1 to 4, core MHz (50) | 56.91, 56.92, 59.11, 55.00 | 62.45, 64.28, 59.80, 61.46 | 65.11, 63.33, 63.80, 66.48 |
+| Seeds 1 to 4, core MHz (50) | 60.17, 57.35, 63.05, 60.38 | 56.91, 56.92, 59.11, 55.00 | 65.11, 63.33, 63.80, 66.48 |
 | Every clock and hold met, 30 crossings bounded | yes, on all four seeds | yes, on all four seeds | yes |
-| nextpnr wall time per seed | 32, 72, 29 and 31 min | 61, 33, 40 and 42 min | 29, 29, 31 and 35 min |
-| Smallest finish margin: dense, paint_order, masked256, mask_edges, spot_dense, spot_edges, spot_masked256_4to1, pause_dense | 19,340, 1,712, 5,611, 3,011, 23,939, 3,149, 5,846, 19,148 (every line equal to the model) | 19,341, 1,712, 5,590, 3,008, 23,937, 3,146, 5,846, 19,096 | 18,968, 1,530, 4,709, 2,819, 23,577, 2,945, not run, 18,757 |
+| nextpnr wall time per seed | 28, 30, 43 and 31 min | 32, 72, 29 and 31 min | 29, 29, 31 and 35 min |
+| Smallest finish margin: dense, paint_order, masked256, mask_edges, spot_dense, spot_edges, spot_masked256_4to1, pause_dense | 19,340, 1,712, 5,611, 3,011, 23,939, 3,149, 5,846, 19,148 (every line equal to the model) | the same | 18,968, 1,530, 4,709, 2,819, 23,577, 2,945, not run, 18,757 |
 | Downloads under the whole dense page | 72.1 MB/s (floor 66.5) | 72.1 MB/s | 72.9 MB/s |
 | Each line within one line period | at most 14.19 us (limit 135.59), 14.064 us silicon (limit 16.95) | the same | the same |
-| Slice logic cells placed, seed 1 | 73,433 (87.8%) | 73,593 (88.0%) | 72,457 (86.6%) |
+| Slice logic cells placed, seed 1 | 73,643 (88.0%) | 73,433 (87.8%) | 72,457 (86.6%) |
 | Bitstream | 2,252,245 bytes, packed | 2,252,245 bytes | 2,252,245 bytes |
-| `.ci/run`, empty HOME | passed in 20 min 11 s beside `make full` (70 top-level scenarios, `ten_reports` and `drift_lane` the listed misses) | passed in 15 min 36 s | 12 min 22 s |
-| `make coverage` | 97.7% of 6,264 lines, in 55 min 10 s | 97.7% of 6,215 lines | 97.5% of 6,112 lines |
-| `make netlist-smoke`, `make model` | `clean` passed on the netlist of 89de0ea; model 11 of 11 passed | `clean` passed once the testbench was mended (b8b777c); model 11 of 11 | passed, 11 of 11 |
+| `.ci/run`, empty HOME | passed in 15 min 31 s beside `make full` (71 top-level scenarios, `ten_reports` and `drift_lane` the listed misses, 17 planted bugs caught) | passed in 20 min 11 s | 12 min 22 s |
+| `make coverage` | 97.8% of 6,272 lines, in 45 min 56 s (on 5bc482c) | 97.7% of 6,264 lines | 97.5% of 6,112 lines |
+| `make netlist-smoke`, `make model` | `clean` passed on the netlist of d6ba0a8 (the RTL of acf48ca); model 11 of 11 passed | `clean` passed; model 11 of 11 | passed, 11 of 11 |
 
-`make full` passed in 2 h 2 min (record `runs/full_run_89de0ea.rst`, placement
-`runs/full_run_89de0ea_seed1.png`). The hand-off documents (clock and reset plan,
-timing budgets, pin plan, floorplan, utilisation) give this run's figures beside
-those of release 2.0. The core clock met 50 MHz with 10 to 18% to spare, against 20
-to 29% on 2232eb7, on paths that start at the fetcher's `band_go_spoiled` as before.
-Out of context the MAC's eth_rx clock and, on one seed, the HyperRAM controller's
-clock fell short of a third above their clocks (`runs/reset_plan_mends_ooc.rst`).
+`make full` passed in 1 h 42 min (record `runs/full_run_acf48ca.rst`, placement
+`runs/full_run_acf48ca_seed1.png`). The hand-off documents (clock and reset plan,
+timing budgets, pin plan, floorplan, utilisation, sizes and margins) give this run's
+figures beside those of earlier runs. The core clock met 50 MHz with 14 to 26% to
+spare (10 to 18% on 89de0ea), its worst paths now starting at the fetcher's
+`tag_last` and the arbiter's `order_head`. The mends add no logic there, so the gain
+is put down to placement. A full run of 4fc8321 met every clock on every seed too
+(core 58.63 to 61.33 MHz); its cases were stopped when a review found the host still
+left without the report, and a run of 1a5eaf9 was stopped while placing. Out of
+context the HyperRAM controller's clock fell short of a third above its clock on one
+seed (`runs/lost_clear_ooc.rst`), as on 89de0ea.
 
 | Commit | Change | Checked by |
 |---|---|---|
@@ -412,6 +453,12 @@ clock fell short of a third above their clocks (`runs/reset_plan_mends_ooc.rst`)
 | 3d8e3b6 | Planted bugs 15 and 16 from the changed lines of the reset controller and the trace capture | `plant_bugs.py check --only 15 16`: both caught |
 | 9c22bdf | `plant_bugs.py check` runs the control runs and the planted copies three at a time (`--jobs`), each in its own tree | all 16 caught in 8 min 10 s; a row whose check cannot fail is reported as not caught; `.ci/run` passed in 16 min 27 s |
 | 2fe9639 to d766d0a | The hand-off documents, the masked spot figures, the utilisation and review row SR brought to the full run of 89de0ea; the units out of context after the mends (`runs/reset_plan_mends_ooc.rst`) | documents only |
+| 4fc8321 | The controller's core side acknowledges the lost array only after the directory has written the mark of its clear (`clear_marked`, `device_reset_kept`), 100 ns after the pulse rose, so a core reset before that gives the pulse and the clear again (RC-6) | `lost_array_core_reset` in `make -C tb/top ci` (3be99bb; 10 of 16 rounds left both objects resident on afac201 at seed 1) and `make -C tb/hyperram lost_clear` (1f4eed7; fails with the acknowledge ignoring the mark), in CI |
+| 1a5eaf9, acf48ca | The directory reports the loss once for each clear walk it starts (`clear_started`), including one that a sweep resumes from the mark after a core reset, and EVENTS bit 4 and status event 4 follow that report alone (RC-7, RC-10); 1a5eaf9 first re-reported on the found mark beside the controller's report, which sent two event 4 frames | `lost_array_core_reset` (d8925a3: EVENTS 0x20 and no frame in 6 rounds on 4fc8321, two frames in one round on 1a5eaf9) and `lost_clear` (bd2d49b), in CI |
+| 2738723, c296ee8 | Crossings counts the second-pulse window from the edge that raises the pulse; Resets of one domain tells the host when to read EVENTS bit 4 after a release and to download every object and page again after a loss, and gives the window after the clear in which a core reset loses the report; host register table regenerated; review rows RC-6 to RC-16 | `make -C host tables-check` |
+| 83e97d5 | The directory and the HyperRAM controller out of context after the mends (`runs/lost_clear_ooc.rst`) | 145.41 and 142.63 MHz for the directory; the controller's hyperram clock 131.53 MHz on seed 1, a listed miss |
+| 5bc482c | Planted bug 17 from the changed lines of the directory | `plant_bugs.py check --only 17`: caught |
+| 03f62ed to fc8ed73 | The hand-off documents (timing budgets, clocks, pin plan with `scripts/check_pins.py`, floorplan, utilisation, sizes and margins) brought to the full run of acf48ca | `make pins` and `make -C host tables-check` |
 
 The spot_dense and spot_edges full-size cases also passed alone on cf51b98, the spot
 RTL before the routing levers (spot_dense in 1 h 36 min).
