@@ -109,7 +109,7 @@ The out-of-context figures of each unit are in the records under `runs/`.
 | Smoke test on the netlist | met | `clean` on the synthesized `rme_prototype` of d6ba0a8 (the RTL of acf48ca) passed, its 16 lines compared with the model | d6ba0a8, `runs/full_run_acf48ca.rst` |
 | No unknown control output after reset (Icarus) | met | power-up, nine register accesses, a 64-byte download and a link_left reset with no control pin or handshake unknown (in CI), passed; after the release the run also prints the short case's page on both link sides against the model and resets the core (7e18da3, `tb/xprop/README.rst`) | 84d4040, `runs/four_state.rst` |
 | Host software against the RTL (register bus, downloads, print jobs, trace capture) | met in co-simulation | 65 unit tests; 6 of 6 co-simulation runs (`short` twice and `back_to_back`, a register time-out answered late, a core reset mid-page, a trace of 8,192 samples equal to the testbench's probe record, `budget_over` and `starved_lane` through `rme-host`) in 3 min 47 s; both planted faults caught; the FT232H and raw socket transports not run on a board | d0ecaca, `doc/host_tests.rst` |
-| CI near twenty minutes | met | `.ci/run` on a clean checkout with an empty HOME passed in 15 min 31 s beside the full-size cases of `make full`, `make coverage` and other simulations, at a load of about 10 to 16 | 5bc482c |
+| CI near twenty minutes | met | `.ci/run` on a clean checkout with an empty HOME passed in 15 min 31 s beside the full-size cases of `make full`, `make coverage` and other simulations, at a load of about 10 to 16, and in 13 min 48 s alone | 5bc482c; dea4f2d |
 
 ## Known issues
 
